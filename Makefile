@@ -28,7 +28,7 @@ lock:
 
 bench:
 	@status=0; for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants -j 6 \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j 6 \
 	    --out build/signoff/$$level.bench || status=1; \
 	done; exit $$status
 
@@ -59,3 +59,193 @@ place-%:
 
 clean:
 	rm -rf build/flow build/signoff
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation and four-state X check
+# ----------------------------------------------------------------------------
+LEVEL             ?= rob_slice
+SCAN_STAGE        ?= 6_final
+level_db          = build/flow/$(1)/results/asap7/$(1)/base/$(SCAN_STAGE).odb
+SCAN_DB           ?= $(call level_db,$(LEVEL))
+SCAN_SLICE_DB     ?= $(call level_db,rob_slice)
+SCAN_SCHEDULER_DB ?= $(call level_db,rob_scheduler)
+
+.PHONY: scan-sim scan-sim-all scan-sim-test xcheck xcheck-gate xcheck-test
+
+scan-sim:
+	SCAN_SLICE_DB=$(SCAN_SLICE_DB) SCAN_SCHEDULER_DB=$(SCAN_SCHEDULER_DB) \
+	  scripts/scan_sim/run.sh $(LEVEL) $(SCAN_DB) build/scansim/$(LEVEL)
+
+scan-sim-all:
+	@status=0; for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory scan-sim LEVEL=$$level SCAN_DB=$(call level_db,$$level) || status=1; \
+	done; exit $$status
+
+scan-sim-test:
+	scripts/scan_sim/test_break.sh $(SCAN_SLICE_DB) build/scansim/test_break
+
+level_netlist     = build/flow/$(1)/results/asap7/$(1)/base/1_2_yosys.v
+XCHECK_NETLISTS   ?= $(foreach level,$(LEVELS),$(call level_netlist,$(level)))
+export XCHECK_NETLISTS
+
+xcheck:
+	scripts/scan_sim/xcheck.sh rtl build/xcheck/rtl
+
+xcheck-gate:
+	scripts/scan_sim/xcheck.sh gate build/xcheck/gate
+
+# The slice left out of reset must fail on RTL and gates. The unknown
+# request valid must fail on gates, and is a listed miss at RTL, where an if
+# statement takes an unknown as false.
+xcheck-test:
+	@if scripts/scan_sim/xcheck.sh rtl build/xcheck/test_reset_off tests/cases/xcheck_slice_reset_off.sv; then \
+	  echo "TEST FAIL: xcheck passed with slice 0 out of reset"; exit 1; \
+	else \
+	  echo "TEST PASS: xcheck failed with slice 0 out of reset, as it must"; \
+	fi
+	@if scripts/scan_sim/xcheck.sh gate build/xcheck/test_reset_off_gate tests/cases/xcheck_slice_reset_off.sv; then \
+	  echo "TEST FAIL: xcheck passed on gates with slice 0 out of reset"; exit 1; \
+	else \
+	  echo "TEST PASS: xcheck failed on gates with slice 0 out of reset, as it must"; \
+	fi
+	@if scripts/scan_sim/xcheck.sh rtl build/xcheck/test_request_x tests/cases/xcheck_request_x.sv; then \
+	  echo "MISS: xcheck passed at RTL with req_valid[1] unknown"; \
+	else \
+	  echo "TEST PASS: xcheck failed with req_valid[1] unknown"; \
+	fi
+	@if scripts/scan_sim/xcheck.sh gate build/xcheck/test_request_x_gate tests/cases/xcheck_request_x.sv; then \
+	  echo "TEST FAIL: xcheck passed on gates with req_valid[1] unknown"; exit 1; \
+	else \
+	  echo "TEST PASS: xcheck failed on gates with req_valid[1] unknown, as it must"; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Own measurements: flat timing, clock, cell shares, channels, IR sum
+# ----------------------------------------------------------------------------
+MEASURE_STAGE       ?= 6_final
+MEASURE_SIGNOFF     ?= full
+MEASURE_THREADS     ?= 4
+MEASURE_OUT         ?= build/measure
+MEASURE_DEV         := build/measure_dev
+MEASURE_DEVELOPMENT ?= 0
+measure_base         = build/flow/$(1)/results/asap7/$(1)/base/$(MEASURE_STAGE)
+
+MEASURE_TOP_ODB        ?= $(call measure_base,rob_top).odb
+MEASURE_SLICE_ODB      ?= $(call measure_base,rob_slice).odb
+MEASURE_SCHEDULER_ODB  ?= $(call measure_base,rob_scheduler).odb
+MEASURE_TOP_V          ?= $(call measure_base,rob_top).v
+MEASURE_SLICE_V        ?= $(call measure_base,rob_slice).v
+MEASURE_SCHEDULER_V    ?= $(call measure_base,rob_scheduler).v
+MEASURE_TOP_SPEF       ?= $(call measure_base,rob_top).spef
+MEASURE_SLICE_SPEF     ?= $(call measure_base,rob_slice).spef
+MEASURE_SCHEDULER_SPEF ?= $(call measure_base,rob_scheduler).spef
+measure_ir_report       = build/signoff/$(1).$(MEASURE_SIGNOFF)/report.json
+
+MEASURE_RUN      := scripts/measure/run_one.sh
+MEASURE_EXPECT   := scripts/measure/expect_fail.sh
+MEASURE_OPENROAD := openroad -exit -no_init -no_splash -threads $(MEASURE_THREADS)
+MEASURE_STA      := sta -exit -no_splash -threads $(MEASURE_THREADS)
+MEASURE_NETLISTS  = TOP_NETLIST=$(MEASURE_TOP_V) SLICE_NETLIST=$(MEASURE_SLICE_V) \
+                    SCHEDULER_NETLIST=$(MEASURE_SCHEDULER_V) DEVELOPMENT=$(MEASURE_DEVELOPMENT)
+MEASURE_SPEFS     = TOP_SPEF=$(MEASURE_TOP_SPEF) SLICE_SPEF=$(MEASURE_SLICE_SPEF) \
+                    SCHEDULER_SPEF=$(MEASURE_SCHEDULER_SPEF)
+
+.PHONY: measure measure-timing measure-cells measure-channels measure-ir
+.PHONY: measure-dev measure-dev-inputs test-measure
+
+measure:
+	@status=0; for part in timing cells channels ir; do \
+	  $(MAKE) --no-print-directory measure-$$part || status=1; \
+	done; \
+	cd $(MEASURE_OUT) && grep -h '^\(PASS\|FAIL\)' timing_ss.txt timing_ff.txt cells_rob_slice.txt \
+	  cells_rob_scheduler.txt cells_rob_top.txt channels.txt ir.txt > verdicts.txt; \
+	echo "measure: $$(grep -c '^FAIL' verdicts.txt) of $$(wc -l < verdicts.txt) figures fail"; exit $$status
+
+# One sta session per corner
+measure-timing:
+	@status=0; for corner in SS FF; do \
+	  $(MEASURE_RUN) $(MEASURE_OUT)/timing_$$(echo $$corner | tr A-Z a-z).txt \
+	    env CORNER=$$corner $(MEASURE_NETLISTS) $(MEASURE_SPEFS) \
+	    PATH_FILE=$(MEASURE_OUT)/timing_$$(echo $$corner | tr A-Z a-z)_paths.rpt \
+	    $(MEASURE_STA) scripts/measure/flat_timing.tcl || status=1; \
+	done; exit $$status
+
+measure-cells:
+	@status=0; \
+	$(MEASURE_RUN) $(MEASURE_OUT)/cells_rob_slice.txt env ODB_FILE=$(MEASURE_SLICE_ODB) DESIGN=rob_slice \
+	  $(MEASURE_OPENROAD) scripts/measure/cell_shares.tcl || status=1; \
+	$(MEASURE_RUN) $(MEASURE_OUT)/cells_rob_scheduler.txt env ODB_FILE=$(MEASURE_SCHEDULER_ODB) DESIGN=rob_scheduler \
+	  $(MEASURE_OPENROAD) scripts/measure/cell_shares.tcl || status=1; \
+	$(MEASURE_RUN) $(MEASURE_OUT)/cells_rob_top.txt env ODB_FILE=$(MEASURE_TOP_ODB) DESIGN=rob_top \
+	  $(MEASURE_OPENROAD) scripts/measure/cell_shares.tcl || status=1; \
+	exit $$status
+
+measure-channels:
+	@$(MEASURE_RUN) $(MEASURE_OUT)/channels.txt env ODB_FILE=$(MEASURE_TOP_ODB) \
+	  $(MEASURE_OPENROAD) scripts/measure/channels.tcl
+
+measure-ir:
+	@$(MEASURE_RUN) $(MEASURE_OUT)/ir.txt python3 scripts/measure/ir_sum.py \
+	  --top $(call measure_ir_report,rob_top) \
+	  --partition rob_slice=$(call measure_ir_report,rob_slice) \
+	  --partition rob_scheduler=$(call measure_ir_report,rob_scheduler)
+
+# Development only: placed databases copied apart once, netlists written
+# from them and no parasitics. Every timing line is marked DEVELOPMENT.
+# Remove build/measure_dev to take fresh copies.
+measure-dev-inputs: $(foreach level,$(LEVELS),$(MEASURE_DEV)/$(level).3_place.v)
+
+$(MEASURE_DEV)/%.3_place.v:
+	mkdir -p $(MEASURE_DEV)
+	cp build/flow/$*/results/asap7/$*/base/3_place.odb $(MEASURE_DEV)/$*.3_place.odb
+	ODB_FILE=$(MEASURE_DEV)/$*.3_place.odb NETLIST_FILE=$@ \
+	  $(MEASURE_OPENROAD) scripts/measure/write_netlist.tcl > $(MEASURE_DEV)/$*.netlist.log
+
+measure-dev: measure-dev-inputs
+	$(MAKE) --no-print-directory measure MEASURE_OUT=$(MEASURE_DEV)/out MEASURE_DEVELOPMENT=1 \
+	  MEASURE_TOP_ODB=$(MEASURE_DEV)/rob_top.3_place.odb \
+	  MEASURE_SLICE_ODB=$(MEASURE_DEV)/rob_slice.3_place.odb \
+	  MEASURE_SCHEDULER_ODB=$(MEASURE_DEV)/rob_scheduler.3_place.odb \
+	  MEASURE_TOP_V=$(MEASURE_DEV)/rob_top.3_place.v \
+	  MEASURE_SLICE_V=$(MEASURE_DEV)/rob_slice.3_place.v \
+	  MEASURE_SCHEDULER_V=$(MEASURE_DEV)/rob_scheduler.3_place.v \
+	  MEASURE_TOP_SPEF= MEASURE_SLICE_SPEF= MEASURE_SCHEDULER_SPEF=
+
+# Each measurement on a bad input, made from the development copies
+MEASURE_TEST := $(MEASURE_OUT)/test
+
+test-measure: measure-dev-inputs
+	@mkdir -p $(MEASURE_TEST); status=0; \
+	ODB_FILE=$(MEASURE_DEV)/rob_slice.3_place.odb BAD_ODB_FILE=$(MEASURE_TEST)/bad_cells.odb \
+	  $(MEASURE_OPENROAD) tests/cases/measure_bad_cells.tcl > $(MEASURE_TEST)/bad_cells.log || status=1; \
+	$(MEASURE_EXPECT) $(MEASURE_TEST)/cells.txt 'utilization' 'SLVT' 'hold buffers' -- \
+	  env ODB_FILE=$(MEASURE_TEST)/bad_cells.odb DESIGN=rob_slice \
+	  $(MEASURE_OPENROAD) scripts/measure/cell_shares.tcl || status=1; \
+	ODB_FILE=$(MEASURE_DEV)/rob_top.3_place.odb BAD_ODB_FILE=$(MEASURE_TEST)/bad_channel.odb \
+	  $(MEASURE_OPENROAD) tests/cases/measure_bad_channel.tcl > $(MEASURE_TEST)/bad_channel.log || status=1; \
+	$(MEASURE_EXPECT) $(MEASURE_TEST)/channels.txt 'channel u_scheduler to u_slice0' -- \
+	  env ODB_FILE=$(MEASURE_TEST)/bad_channel.odb \
+	  $(MEASURE_OPENROAD) scripts/measure/channels.tcl || status=1; \
+	$(MEASURE_EXPECT) $(MEASURE_TEST)/channels_missing.txt 'cannot be read' -- \
+	  env ODB_FILE=$(MEASURE_TEST)/missing.odb \
+	  $(MEASURE_OPENROAD) scripts/measure/channels.tcl || status=1; \
+	$(MEASURE_EXPECT) $(MEASURE_TEST)/ir.txt 'VDD: top 1.200 % + rob_slice 2.100 %' -- \
+	  python3 scripts/measure/ir_sum.py --top tests/cases/measure_ir_top.json \
+	  --partition rob_slice=tests/cases/measure_ir_slice.json \
+	  --partition rob_scheduler=tests/cases/measure_ir_scheduler.json || status=1; \
+	$(MEASURE_EXPECT) $(MEASURE_TEST)/ir_missing.txt 'rob_top: .*No such file' -- \
+	  python3 scripts/measure/ir_sum.py --top $(MEASURE_TEST)/missing.json \
+	  --partition rob_slice=tests/cases/measure_ir_slice.json || status=1; \
+	python3 tests/cases/measure_late_partition_clock.py $(MEASURE_DEV)/rob_top.3_place.v \
+	  $(MEASURE_TEST)/late_clock.v || status=1; \
+	$(MEASURE_EXPECT) $(MEASURE_TEST)/timing.txt 'setup WNS' 'hold WNS' 'flat core_clk' 'top.s own' \
+	  'u_slice0 from its pin' 'partition pins' -- \
+	  env CORNER=SS SDC_FILE=tests/cases/measure_bad_timing.sdc FLAT_MAX=1 FLAT_SKEW=0 PARTITION_MAX=1 \
+	  TOP_NETLIST=$(MEASURE_TEST)/late_clock.v SLICE_NETLIST=$(MEASURE_DEV)/rob_slice.3_place.v \
+	  SCHEDULER_NETLIST=$(MEASURE_DEV)/rob_scheduler.3_place.v DEVELOPMENT=1 \
+	  $(MEASURE_STA) scripts/measure/flat_timing.tcl || status=1; \
+	$(MEASURE_EXPECT) $(MEASURE_TEST)/timing_no_spef.txt 'TOP_SPEF' -- \
+	  env CORNER=SS TOP_NETLIST=$(MEASURE_DEV)/rob_top.3_place.v SLICE_NETLIST=$(MEASURE_DEV)/rob_slice.3_place.v \
+	  SCHEDULER_NETLIST=$(MEASURE_DEV)/rob_scheduler.3_place.v TOP_SPEF= \
+	  $(MEASURE_STA) scripts/measure/flat_timing.tcl || status=1; \
+	exit $$status

@@ -533,3 +533,168 @@ test-check-floorplan``).
        ``scan_out[n]``, every scan flop on one of them, lengths within one
        flop, no chain ending on a synchronizer's first stage, and no plain
        flop other than a first stage
+
+11. Own measurements
+====================
+
+11.1 Scripts
+------------
+
+The targets that sign-off does not measure are taken by the scripts in
+``scripts/measure`` from the final database, netlist and SPEF of each
+level (``6_final`` under ``build/flow/LEVEL``) and from each level's
+sign-off report. ``make measure`` runs them all and writes one report per
+script under ``build/measure``, with one PASS or FAIL line per figure, and
+gathers those lines in ``build/measure/verdicts.txt``. A script that cannot
+read an input, stops, or gives no PASS line fails (``run_one.sh``). The
+following table gives the scripts, their limits and the bad input that each
+was seen to fail on (``make test-measure``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 33 22 28
+
+   * - Script
+     - Figure
+     - Limit
+     - Bad input
+   * - ``flat_timing.tcl`` (sta, one session per corner)
+     - Parasitics: every SPEF read, and no driver with a load left
+       without parasitics
+     - None missing
+     - ``TOP_SPEF`` left empty
+   * - ``flat_timing.tcl``
+     - Setup WNS, TNS and failing endpoints at SS, hold WNS and failing
+       endpoints at SS and FF, worst paths
+     - No negative slack
+     - ``measure_bad_timing.sdc``: 2,000 ps of setup and hold uncertainty
+   * - ``flat_timing.tcl``
+     - ``core_clk`` latency from the pin to every sink, and skew
+     - 465 to 555 ps, skew at most 90 ps
+     - The window's upper end set to 1 ps and the skew limit to 0
+   * - ``flat_timing.tcl``
+     - Latency of the top's own sinks
+     - 465 to 555 ps
+     - As above
+   * - ``flat_timing.tcl``
+     - Latency of each partition's sinks from its clock pin
+     - 230 to 290 ps
+     - The window's upper end set to 1 ps
+   * - ``flat_timing.tcl``
+     - Arrival at the five partition clock pins
+     - Within 15 ps of each other (about 250 ps)
+     - ``measure_late_partition_clock.py``: four buffers in front of
+       ``u_slice2``'s clock pin
+   * - ``cell_shares.tcl`` (openroad, one level)
+     - Utilization
+     - 54% slice, 52% scheduler, within 1 point
+     - ``measure_bad_cells.tcl``: 1,500 added cells
+   * - ``cell_shares.tcl``
+     - SLVT share of cells (also given by area)
+     - At most 35% at every level
+     - ``measure_bad_cells.tcl``: every cell swapped to its SLVT twin
+   * - ``cell_shares.tcl``
+     - Hold-buffer area over cell area
+     - Under 10% in each partition
+     - ``measure_bad_cells.tcl``: the 1,500 cells are named ``holdN``
+   * - ``channels.tcl`` (openroad, rob_top)
+     - Width of the channel between neighbouring partitions
+     - At most 12 um
+     - ``measure_bad_channel.tcl``: ``u_scheduler`` moved 6.48 um west;
+       a missing database
+   * - ``ir_sum.py``
+     - Static drop of the top plus the worse partition, per rail
+     - At most 3%
+     - ``measure_ir_*.json``: VDD at 1.2% plus 2.1%; a missing report
+
+11.2 Rules of measurement
+-------------------------
+
+The flat session reads the kit's Liberty of its corner for LVT, RVT and
+SLVT and the macros' views, the three final netlists, the top's SPEF and
+each partition's SPEF with ``-path`` on every instance, and the top's
+functional SDC with every clock propagated. The SDC's port delays count
+from the mean clock arrival, so the clock tree is declared built before it
+is read. The partitions' SDCs derate the typical-only macros by 10%, which
+the top's SDC does not, so the flat session adds those derates.
+
+Latency is the late, derated arrival of the rising edge at a sink less the
+arrival at the ``core_clk`` pin. The sinks are every register clock pin and
+the macros' ``clk``, ``rclk`` and ``wclk``. OpenSTA keeps no arrival on a
+hierarchical pin, so a partition pin's arrival is taken at the first leaf
+loads of the partition's clock net, and the short wire from the pin to
+those loads counts on the top's side. A partition's latency includes its
+root buffer, whose delay follows the slew that the top delivers to the
+pin, so the partition windows are judged on the flat design only. The
+clock windows are judged at SS and only reported at FF.
+
+Utilization counts every standard cell and tap, clock tree and hold
+buffers included, over the core area less the macro area. ``FILLER`` and
+``DECAP`` cells are fill and left out, because the platform's fill list
+holds both and the flow places decaps nowhere else. The SLVT and hold
+shares leave taps out as well, which raises both shares. Hold buffers are
+the instances named ``holdN``, the names that hold repair gives. The
+utilization targets are read as values to be met within 1 point at the
+final database.
+
+The IR figure of a level is its worst drop per supply net from the ``ir``
+check of its own sign-off report (``build/signoff/LEVEL.full``). The top's
+worst drop may lie at one of its own cells rather than at a partition pin,
+so the sum is an upper bound.
+
+11.3 Development mode
+---------------------
+
+``make measure-dev`` runs the same scripts on copies of the placed
+databases in ``build/measure_dev``, with netlists written from them and no
+parasitics. Every timing line is then marked DEVELOPMENT. The real target
+fails when a SPEF is missing. The following table gives the figures of the
+placed databases of runs slice-4, scheduler-4 and rob_top-4. They have no
+clock tree and no hold repair, so the clock and timing figures say nothing
+about the design yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure (placed, development mode)
+     - rob_slice
+     - rob_scheduler
+     - rob_top
+   * - Utilization
+     - 51.75%
+     - 44.58%
+     - 8.84%
+   * - SLVT share of cells
+     - 27.94%
+     - 19.68%
+     - 25.45%
+   * - Hold-buffer area
+     - 0
+     - 0
+     - 0
+   * - Channels (um)
+     -
+     -
+     - 6.156, 6.102, 6.102, 6.102
+
+Flat at SS with ideal wires, setup WNS was -4,894 ps with 30,439 endpoints
+failing and hold WNS -4,558 ps, and at FF hold WNS was -1,415 ps. The
+latency to the 19,391 sinks was 6,156 to 9,078 ps. Each SS session took
+about 2 minutes at 4 threads, and ``make measure-dev`` took 4 minutes 41
+seconds in all. The IR sum failed because no sign-off report with an
+``ir`` check exists yet. ``make test-measure`` took 2 minutes 29 seconds,
+and every bad input failed as it must.
+
+11.4 Open items
+---------------
+
+Until a clock tree is built, the timing and clock tests fail on the good
+input too, so they show that a FAIL line is written and not that the bad
+input alone caused it. The clock windows' tests lower a limit below the
+measured value rather than change the design. The reading of the
+partitions' SPEF with ``-path`` and the parasitics count were tried only
+on SPEF estimated from the placed databases, not yet on extracted SPEF. The top's SDC names the partitions' ``scan_in``
+pins, which are not endpoints in the flat session, and sta warns about
+them. The flat session reads one SPEF per level, as the flow extracts at
+one corner.

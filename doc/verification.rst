@@ -31,7 +31,7 @@ the falling edge belongs to the cycle that it ends. A run is chosen by
 ``+test=NAME``, and ``+seed=N`` selects another random sequence (1 by
 default). A run prints ``BENCH FAIL`` with the cycle and the cause of each
 failure, and its last line is ``BENCH PASS`` only if no check failed. Each
-run has a watchdog of 7,000 to 20,000 core cycles and a time limit on every
+run has a watchdog of 7,000 to 45,000 core cycles and a time limit on every
 wait.
 
 1.1 Models around the block
@@ -234,7 +234,11 @@ section 2, and the findings of the design review table that each covers.
        request, a cell into an unreserved slot (4 slot discards) and the
        first credits are sent. Local queue 0 of each slice has one place,
        so a lost or extra credit stalls or overdraws it. The settings are
-       read back after the reset and the quiet time is measured.
+       read back after the reset and the quiet time is measured. Then
+       ``QUIET_TIME`` 11,200 and a 4-cycle core reset, after which both
+       request ports and all four link groups (one per slice) present an
+       access in every cycle until ``rob_ready`` rises.
+       ``NOT_READY_DISCARDS`` must then read 0xFFFF.
      - R6, C3, C4
    * - ``short_reset``
      - With ``SLOT_CAP`` 0, eight flows are filled 40 deep, then a 2-cycle
@@ -345,7 +349,12 @@ section 2, and the findings of the design review table that each covers.
        another slot (5 slot discards in slice 2), a cell
        into a slot never granted (4 in slice 3), a cell sent again after it
        arrived (4 in slice 1) and a cell with a bad CRC. Every status
-       register must then read the model's count.
+       register must then read the model's count. Last, both request ports
+       send a bad queue number and all four link groups a beat for one
+       slice in every cycle (two overflows and three collisions) until
+       the model has counted 0xFFFF of each. ``INGRESS_COLLISIONS`` and
+       ``REQUEST_OVERFLOWS`` must read 0xFFFF while this goes on, and every
+       register its count once it has stopped.
      - C1, R6
    * - every run
      - Slots are reused throughout (the figure is printed at the end of
@@ -477,8 +486,8 @@ The following points are not checked by any run:
   group),
 * a beat sent less than 8 cycles after its grant, whose outcome section
   4.2 leaves free,
-* status counters stopping at 0xFFFF, and more than 255 credits
-  outstanding,
+* ``CRC_ERRORS`` and ``SLOT_DISCARDS`` stopping at 0xFFFF, and more than
+  255 credits outstanding,
 * writes of more than eight bits to ``SLOT_CAP`` or ``THROTTLE``,
 * unknown values, because the bench runs in a two-state simulator,
 * scan, since ``scan_en`` is held low,
@@ -769,3 +778,326 @@ lock,design,bench,mutants -j 6``). The following table gives the scores.
      - 19 of 20
      - ``egress_port`` line 128, ``!egr_valid`` stuck at 0 in the output
        load of slice 2
+
+8. Coverage
+===========
+
+The coverage check of sign-off counts the RTL lines and branches of a
+level that the twelve runs reach together, with the instances of a module
+counted as one. A level passes at 90% of its lines and 90% of its
+branches. The partitions are measured where they stand in ``rob_top``, as
+``dut.u_scheduler`` and the four slices. Every figure below comes from
+``signoff run signoff/LEVEL.toml --only design,bench,coverage -j 4 --out
+build/signoff/cov_LEVEL``, and the points not reached are listed in
+``coverage/uncovered.txt`` of that folder.
+
+8.1 Points added to the runs
+----------------------------
+
+The first runs, on the bench before the phases below, passed on every
+level. The points that they did not reach were the scan arm of the reset
+synchronizer in every level, and the arms that hold ``REQUEST_OVERFLOWS``,
+``INGRESS_COLLISIONS`` and ``NOT_READY_DISCARDS`` at 0xFFFF. The interface
+document (section 7.2) says that status counters stop at 0xFFFF, so two
+runs now drive three of them to that value (section 3):
+
+* ``core_reset`` ends with ``QUIET_TIME`` 11,200 and a core reset, after
+  which six accesses are presented in every cycle until ``rob_ready``
+  rises, more than 67,000 in all.
+* ``ingress_errors`` ends with two bad requests and four beats for one
+  slice in every cycle, so it counts two overflows and three collisions
+  per cycle. It takes about 32,800 cycles to reach 0xFFFF in
+  ``REQUEST_OVERFLOWS``, and the counters are read while the events go
+  on.
+
+With these phases ``core_reset`` ran 15,268 cycles and ``ingress_errors``
+35,259, and the twelve runs took 10.6 s of Verilator wall time together
+(``cov_rob_top``, four runs at a time). The phases were also run, outside
+sign-off, on a copy of the RTL in the build folder in which the three
+counters wrap instead of stopping. ``core_reset`` failed because
+``NOT_READY_DISCARDS`` read 1,676, and ``ingress_errors`` because
+``INGRESS_COLLISIONS`` read 33,174 and ``REQUEST_OVERFLOWS`` 322, where
+65,535 was expected in each.
+
+8.2 Exclusions
+--------------
+
+One point is excluded, in the ``[[coverage.exclude]]`` tables of the three
+sign-off configurations. The following table gives it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Module
+     - Point
+     - Reason
+   * - ``reset_sync``
+     - ``scan_en ? scan_rst_n : second_stage``, the scan arm
+     - The arm is taken only while ``scan_en`` is high. No functional run
+       raises ``scan_en``, because the flow swaps in scan flops after
+       synthesis, so in shift the RTL and the netlist differ, and the
+       interface document gives the block no function in shift.
+
+8.3 Results
+-----------
+
+The following table gives the figures of each level before the phases of
+section 8.1 were added and with them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 22 38
+
+   * - Level
+     - Lines
+     - Branches
+     - Run
+   * - ``rob_scheduler``
+     - 100% (380 of 380)
+     - 98.2% (109 of 111)
+     - first run
+   * - ``rob_scheduler``
+     - 100% (379 of 379)
+     - 100% (109 of 109)
+     - ``cov_rob_scheduler``
+   * - ``rob_slice``
+     - 100% (317 of 317)
+     - 99.2% (132 of 133)
+     - first run
+   * - ``rob_slice``
+     - 100% (316 of 316)
+     - 100% (131 of 131)
+     - ``cov_rob_slice``
+   * - ``rob_top``
+     - 99.5% (839 of 843)
+     - 98.6% (291 of 295)
+     - first run
+   * - ``rob_top``
+     - 100% (842 of 842)
+     - 100% (293 of 293)
+     - ``cov_rob_top``
+
+The first runs used the same command and folders on the bench without the
+phases of section 8.1, and the runs named in the table have since replaced
+them. The exclusion takes one line and two branches out of each count.
+Sign-off also leaves out 10 points in constant functions, or in code that
+constants switch off, in ``rob_slice`` and ``rob_top``.
+
+8.4 Mutants with the added phases
+---------------------------------
+
+The mutant check was run again on the bench with the added phases
+(``signoff run signoff/LEVEL.toml --only design,bench,mutants -j 6 --out
+build/signoff/cov_LEVEL_mut``). The following table gives the scores,
+which equal those of section 7.4 with the same survivors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules (bar 26 of 30)
+     - Control logic (bar 14 of 20)
+   * - ``rob_scheduler``
+     - 30 of 30
+     - 20 of 20
+   * - ``rob_slice``
+     - 29 of 30 (1 set aside)
+     - 18 of 20 (2 proved equivalent)
+   * - ``rob_top``
+     - 30 of 30 (1 proved equivalent)
+     - 19 of 20
+
+9. Scan shift and four-state checks
+===================================
+
+9.1 Scan shift simulation
+-------------------------
+
+The sign-off command does not trace scan chains, so every level's chains
+are shifted in simulation with ``make scan-sim LEVEL=NAME``. The script
+reads the level's database (``SCAN_DB``, by default the level's
+``6_final.odb``), writes its netlist with OpenROAD and traces each chain
+from ``scan_in[n]`` through SI and QN to ``scan_out[n]``, across buffers
+and inverters. At ``rob_top`` the trace enters a partition at its
+``scan_in[n]`` pin and adds the partition's chain n, which is traced from
+the partition's own database (``SCAN_SLICE_DB``, ``SCAN_SCHEDULER_DB``).
+Every SDFH flop inverts, because it has only QN, so the trace also gives
+the parity of each chain. A chain with no single successor at some point,
+or a scan flop on no chain, fails the run.
+
+The netlist is simulated in Verilator. The standard cells are modelled
+from the ASAP7 SS Liberty (LVT, RVT and SLVT) read by Yosys, the clock
+gates by a latch that is open while CLK is low followed by an AND, and the
+macros by the project's own models. The testbench holds both resets
+inactive and ``scan_en`` high, and runs ``core_clk`` and, at the top,
+``ring_clk`` from one source. Four patterns are shifted into every
+``scan_in``, each for the longest chain plus 40 cycles: zeros, a walking
+one, alternating ones and zeros, and random bits. The walking one enters
+chain n 3n cycles into its phase and the random bits differ from chain to
+chain, so two chains crossed in the netlist cannot pass. From the
+end of the first chain length on, every ``scan_out`` sample must equal
+the bit shifted in exactly one chain length earlier, inverted where the
+chain inverts. The length measured from the walking one must equal the
+traced length.
+
+The following table gives the chains of the placed databases of runs
+slice-4, scheduler-4 and rob_top-4, from ``make scan-sim`` on copies of
+them. Every chain passed with no mismatch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 32 18
+
+   * - Level
+     - Chains and length (flops)
+     - Inverting chains
+     - Wall time
+   * - ``rob_slice``
+     - 0 to 7: 428
+     - none
+     - 70 s
+   * - ``rob_scheduler``
+     - 0, 1, 2, 4, 5, 6: 502. 3, 7: 503
+     - 3, 7
+     - 127 s
+   * - ``rob_top``
+     - 0, 3: 2,419. 1, 2, 4, 5, 6: 2,418. 7: 2,805
+     - 0, 3, 7
+     - 324 s
+
+A top chain holds 204 or 205 of the top's own flops (590 on chain 7),
+then the scheduler's chain and the four slices' chains. Most of the wall
+time is the Verilator build, which runs on four threads.
+
+``make scan-sim-test`` opens the SI pin of the hundredth flop of chain 2
+in a copy of the ``rob_slice`` database (``tests/cases/scan_break_chain.tcl``).
+The following table gives the outcome of its three runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Outcome
+   * - Good database
+     - Pass
+   * - Broken copy, its own trace
+     - Fails. The trace reports chain 2 open after 99 flops, and the
+       shift fails chain 2.
+   * - Broken copy, lengths of the good trace
+     - Fails on chain 2 alone, with no walking one seen and 1,186
+       mismatches. The other seven chains pass.
+
+9.2 Four-state check
+--------------------
+
+``make xcheck`` runs ``rob_xcheck_tb`` on the RTL of ``rob_top`` in Icarus
+(``iverilog -g2012``), with the macro models and the clock gate model of
+section 9.1. Every input starts unknown except the clocks, the resets and
+``scan_en``, which is a static test pin and is held low. ``scan_in`` stays
+unknown throughout, because only shift reads it. Both resets are asserted
+from time zero. Two core cycles before ``core_rst_n`` is released after 32
+cycles, the valids of the link groups, requests and credits are driven
+low and ``egr_ready`` high. The fields that these valids qualify stay
+unknown while their valid is low. ``ring_in_valid`` is driven low after 8
+``ring_clk`` cycles and ``ring_rst_n`` is released one cycle later.
+
+After the release every output is sampled at each falling edge of its
+clock for 800 core cycles. Once ``rob_ready`` is high the bench returns 16
+credits for every local queue, sends 48 requests on port 0, sends each
+granted cell on link group 0 ten cycles after its grant, and makes three
+ring reads. The check fails on any unknown or floating sample, if
+``rob_ready`` never rises, and if no grant, egress beat or ring flit is
+seen.
+
+``make xcheck-gate`` runs the same bench on the synthesized netlists of
+the three levels with the cell models of section 9.1. These netlists carry
+plain flops, because scan flops are put in after the floorplan.
+
+The following table gives the outputs checked and the outcome on the RTL
+of this tree and on the netlists of runs rob_top-4, slice-4 and
+scheduler-4. ``rob_ready`` rose 163 cycles after the release in both, and
+48 grants, 192 egress beats and 6 ring flits were seen. The RTL run took
+10 s and the gate run 75 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Output
+     - When checked
+     - Samples
+     - Unknown (RTL, gates)
+   * - ``rob_ready``, ``gnt_valid``
+     - every cycle
+     - 800 each
+     - 0, 0
+   * - ``egr_valid``
+     - every cycle
+     - 3,200
+     - 0, 0
+   * - ``ring_out_valid``
+     - every ``ring_clk`` cycle
+     - 186
+     - 0, 0
+   * - ``scan_out``
+     - every cycle
+     - 800
+     - 0, 0
+   * - ``gnt_source``, ``gnt_queue``, ``gnt_slot``
+     - ``gnt_valid`` high
+     - 48
+     - 0, 0
+   * - ``egr_first``, ``egr_last``, ``egr_error``, ``egr_queue``,
+       ``egr_data``
+     - ``egr_valid`` high
+     - 192 each
+     - 0, 0
+   * - ``ring_out_data``
+     - ``ring_out_valid`` high
+     - 6
+     - 0, 0
+
+``make xcheck-test`` runs two cases from ``tests/cases`` beside the bench.
+The following table gives their outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 30 35
+
+   * - Case
+     - Fault
+     - Outcome
+   * - ``xcheck_slice_reset_off``
+     - ``u_slice0`` never sees ``core_rst_n``
+     - RTL fails (800 unknown samples of ``rob_ready``). Gates fail
+       (4,728 unknown samples).
+   * - ``xcheck_request_x``
+     - ``req_valid[1]`` unknown from 10 cycles after ``rob_ready``
+       rises
+     - Gates fail (3,084 unknown samples on ``gnt_valid``, ``egr_valid``
+       and the grant fields). RTL passes, a listed miss.
+
+The RTL miss comes from the simulator's semantics. An ``if`` whose
+condition is unknown takes the ``else`` branch, so an unknown valid is
+read as low and never reaches an output. The gate run shows such
+unknowns, so it must be run on every netlist that is released.
+
+Icarus 13 is on the path of the development machines. A CI image without
+it needs the Debian or Ubuntu package ``iverilog``.
+
+9.3 Limits of these checks
+--------------------------
+
+The following points are not checked:
+
+* unknowns during shift, because Verilator has two states. An open SI pin
+  reads as 0 and shows as mismatches, as in section 9.1.
+* shift with a reset asserted, and capture cycles with ``scan_en`` low.
+* hold on the shift paths and the change of clock on chain 7 at the top.
+  The simulation has no delays, and the two clocks run from one source.
+* the final databases. The figures above are from the placed databases.
+* more than one reset sequence and one traffic pattern in the four-state
+  check, and the gate netlists after scan insertion and repair.
+

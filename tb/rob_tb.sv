@@ -104,6 +104,9 @@ module rob_tb;
   localparam int     QUEUE_FIELD_BITS   = PORTS * QUEUE_BITS;
   localparam int     SLOT_FIELD_BITS    = LINK_GROUPS * GLOBAL_SLOT_BITS;
   localparam int     CREDIT_FIELD_BITS  = SLICES * LOCAL_QUEUE_BITS;
+  localparam int     STATUS_FULL        = 'hFFFF;
+  localparam int     FLOOD_QUIET_TIME   = 11200;
+  localparam int     FLOOD_LIMIT        = 40000;
 
   // ==========================================================================
   // Run state
@@ -200,6 +203,10 @@ module rob_tb;
   bit          first_access_armed;
   bit          straddle_armed;
   longint      straddle_from;
+
+  // Status counter floods
+  bit          flood_ready;
+  bit          flood_not_ready;
 
   // Refill run: port 0 requests follow its recent grants
   int          chase_port;
@@ -1150,6 +1157,24 @@ module rob_tb;
         model.request(1'b0, port, 2, 9);
         sent = 1'b1;
       end
+
+      // Bad queue numbers while ready, any queue while not
+      if (!sent && ((ready && flood_ready && BAD_QUEUE_FIRST <= BAD_QUEUE_LAST) ||
+                    (!ready && flood_not_ready))) begin
+        int port_source;
+        int queue;
+        port_source = random_below(SOURCES_PER_PORT);
+        if (ready) begin
+          queue = BAD_QUEUE_FIRST + random_below(BAD_QUEUE_LAST - BAD_QUEUE_FIRST + 1);
+        end else begin
+          queue = random_below(QUEUES);
+        end
+        req_valid[port] = 1'b1;
+        req_source[port*PORT_SOURCE_BITS +: PORT_SOURCE_BITS] = PORT_SOURCE_BITS'(port_source);
+        req_queue[port*QUEUE_BITS +: QUEUE_BITS]             = QUEUE_BITS'(queue);
+        model.request(ready, port, port_source, queue);
+        sent = 1'b1;
+      end
       if (sent || !ready) begin
         continue;
       end
@@ -1207,6 +1232,22 @@ module rob_tb;
         cell_crc[link*CRC_BITS +: CRC_BITS]    = script[index].crc;
         used[link] = 1'b1;
         script.delete(index);
+      end
+    end
+
+    // Every link group at one slice while ready, so three beats collide in
+    // every cycle. While not ready each link group names its own slice.
+    if ((ready && flood_ready) || (!ready && flood_not_ready)) begin
+      int flood_slice;
+      flood_slice = int'(cycle % SLICES);
+      for (int link = 0; link < LINK_GROUPS; link++) begin
+        if (used[link]) begin
+          continue;
+        end
+        cell_valid[link] = 1'b1;
+        cell_slot[link*GLOBAL_SLOT_BITS +: GLOBAL_SLOT_BITS] =
+          GLOBAL_SLOT_BITS'((ready ? flood_slice : link % SLICES) * SLOTS + random_below(SLOTS));
+        used[link] = 1'b1;
       end
     end
 
@@ -2188,6 +2229,20 @@ module rob_tb;
                           model.status[STATUS_NOT_READY]));
     expect_true(model.status[STATUS_SLOT_DISCARDS + 1] == 4,
                 "bench: first-cycle cell not modelled as discarded");
+
+    // NOT_READY_DISCARDS stops at 0xFFFF: six accesses in every cycle of a
+    // long quiet time
+    write_setting(NODE_TOP, ADDRESS_QUIET_TIME, FLOOD_QUIET_TIME);
+    core_reset_pulse(4);
+    wait_cycles(4);
+    flood_not_ready = 1'b1;
+    wait_ready();
+    flood_not_ready = 1'b0;
+    expect_true(model.status[STATUS_NOT_READY] == STATUS_FULL,
+                $sformatf("bench: %0d not-ready discards modelled, not saturated",
+                          model.status[STATUS_NOT_READY]));
+    wait_cycles(SETTLE_CYCLES);
+    read_registers(1'b1);
   endtask
 
   // Two-cycle core reset with deep flows in the counter macros
@@ -2723,6 +2778,7 @@ module rob_tb;
     fabric_cell_t cell_e;
     longint       at;
     int           free_slot;
+    longint       flood_start;
 
     // Ring frames that name no register, a read-only one, no node, or none
     ring_read(NODE_TOP, 'h05, 1'b0);
@@ -2828,6 +2884,26 @@ module rob_tb;
                 model.status[STATUS_OVERFLOWS] == (BAD_QUEUE_FIRST <= BAD_QUEUE_LAST ? 2 : 0) &&
                 model.status[STATUS_NOT_READY] == 7,
                 "bench: modelled status counts differ from the script");
+
+    // INGRESS_COLLISIONS and REQUEST_OVERFLOWS stop at 0xFFFF. Both are read
+    // while the flood goes on past the top value.
+    flood_ready = 1'b1;
+    flood_start = cycle;
+    while (model.status[STATUS_COLLISIONS] < STATUS_FULL ||
+           (BAD_QUEUE_FIRST <= BAD_QUEUE_LAST && model.request_overflows() < STATUS_FULL)) begin
+      if (cycle - flood_start > FLOOD_LIMIT) begin
+        fail("bench: status counters not saturated by the flood");
+        break;
+      end
+      @(cycle_done);
+    end
+    wait_cycles(SETTLE_CYCLES);
+    ring_read(NODE_TOP, ADDRESS_STATUS_0, 1'b1);
+    ring_read(NODE_SCHEDULER, ADDRESS_STATUS_0, BAD_QUEUE_FIRST <= BAD_QUEUE_LAST);
+    ring_wait();
+    flood_ready = 1'b0;
+    wait_cycles(SETTLE_CYCLES);
+    read_registers(1'b1);
   endtask
 
   // Not-ready accesses of the ingress error run, before the first rise
@@ -2942,6 +3018,8 @@ module rob_tb;
     first_access_armed    = 1'b0;
     straddle_armed        = 1'b0;
     straddle_from         = 0;
+    flood_ready           = 1'b0;
+    flood_not_ready       = 1'b0;
     chase_port            = 0;
     chase_left            = 0;
     chase_flow            = -1;
@@ -3011,13 +3089,15 @@ module rob_tb;
     end
 
     case (test_name)
-      "workload":      run_limit = 9000;
-      "refill":        run_limit = 12000;
-      "burst":         run_limit = 20000;
-      "slot_rewrite":  run_limit = 12000;
-      "credit_starve": run_limit = 11000;
-      "crc_burst":     run_limit = 9000;
-      default:         run_limit = 7000;
+      "workload":       run_limit = 9000;
+      "refill":         run_limit = 12000;
+      "burst":          run_limit = 20000;
+      "slot_rewrite":   run_limit = 12000;
+      "credit_starve":  run_limit = 11000;
+      "crc_burst":      run_limit = 9000;
+      "core_reset":     run_limit = 20000;
+      "ingress_errors": run_limit = 45000;
+      default:          run_limit = 7000;
     endcase
     model = new();
 
