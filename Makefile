@@ -9,8 +9,9 @@ FLOW_OUT := build/flow
 .PHONY: help test lock bench flow-ci floorplan-check early model clean
 
 help:
-	@echo "make test          CI: lock; design, bench and mutants of every level; rob_slice through"
-	@echo "                   global placement with its checks; the floorplan check; early sign-off"
+	@echo "make test          CI: lock; design, bench, coverage and mutants of every level; rob_slice"
+	@echo "                   through global placement with its checks; the floorplan check; early"
+	@echo "                   sign-off; the four-state check on RTL"
 	@echo "make model         Murphi models (outside CI)"
 	@echo "make place-LEVEL   ORFS through detailed placement of one level"
 
@@ -21,7 +22,7 @@ help:
 # for the flow.
 test: lock
 	$(MAKE) --no-print-directory -j 2 bench flow-ci
-	$(MAKE) --no-print-directory floorplan-check early
+	$(MAKE) --no-print-directory floorplan-check early xcheck
 
 lock:
 	$(SIGNOFF) lock

@@ -71,20 +71,23 @@ table gives the settings by stage.
 2. Outline
 ==========
 
-2.1 Sizes from synthesis
-------------------------
+2.1 Sizes
+---------
 
-Each outline is set from the partition's synthesized area at its
-utilization target, 54% in the slice and 52% in the scheduler.
-Utilization is standard-cell area, taps and clock tree included and fill
-left out, over the core area less the macro area, at the final database.
-The scan netlist (flops swapped to SDFH, section 9) is measured after the
-floorplan step. Placement alone then added 5% to it in the slice and 15% in
-the scheduler, mostly buffers (runs slice-3 and scheduler-2), and the clock
-tree and hold repair are allowed 7 points more. The allowance is therefore
-12% in the slice and 22% in the scheduler, to be checked against the routed
-database. The following table gives the derivation for the RTL with eight
-queues per slice (runs slice-4 and scheduler-3).
+Each outline is set from the partition's cell area at its utilization
+target, 54% in the slice and 52% in the scheduler. Utilization is
+standard-cell area, taps and clock tree included and fill left out, over
+the core area less the macro area, at the final database. The first
+outlines were sized from synthesis with an allowance for the tree and
+repair (runs slice-4 and scheduler-3). The clock tree and hold repair then
+added more than that allowance in the slice: 3,313 hold buffers in run
+slice-5, most of them on the payload banks' inputs, which need 50 ps of
+hold at every corner. The slice's north strip also overflowed at global
+route (run slice-5). The slice was therefore made 7.56 um taller, all of it
+for the north strip, and the scheduler was given the same height at a
+narrower width. The following table gives the outlines in use and the
+utilization that run slice-8 and run scheduler-6 measured after the clock
+tree and its repair (``scripts/measure/cell_shares.tcl`` on ``4_cts.odb``).
 
 .. list-table::
    :header-rows: 1
@@ -93,61 +96,38 @@ queues per slice (runs slice-4 and scheduler-3).
    * - Item
      - rob_slice
      - rob_scheduler
-   * - Cells at synthesis, with buffers
-     - 15,191
-     - 44,085
-   * - Cells at synthesis, without buffers
-     - 14,099
-     - 39,787
-   * - Flops
-     - 3,424
-     - 4,206
-   * - Standard-cell area at synthesis (um2)
-     - 2,211
-     - 5,405
-   * - Scan netlist area (um2)
-     - 2,471
-     - 5,713
-   * - Allowance
-     - 12%
-     - 22%
-   * - Final area (um2)
-     - 2,768
-     - 6,969
-   * - Utilization target
-     - 54%
-     - 52%
+   * - Die (um)
+     - 101.466 x 123.66
+     - 110.16 x 123.66
+   * - Core (um)
+     - 99.306 x 121.50
+     - 108.00 x 121.50
    * - Macro area (um2)
      - 6,180
      - 562
-   * - Core area needed (um2)
-     - 11,305
-     - 13,965
-   * - Core chosen (um)
-     - 99.306 x 113.94
-     - 122.58 x 113.94
-   * - Die (um)
-     - 101.466 x 116.10
-     - 124.74 x 116.10
+   * - Cells and taps after the tree (um2)
+     - 3,081
+     - 6,409
+   * - Utilization after the tree
+     - 52.3%
+     - 51.0%
+   * - Target
+     - 54%
+     - 52%
 
 The core sits 1.08 um (four rows) inside the die on every side, so pins at
 the die edge never touch the M5 straps. The slice's width is set by its
 macro row (section 3): four banks, the regfile column and two logic columns
-of 9.85 um need 99.3 um. At 54% that leaves a core 113.94 um (422 rows)
-high, and the scheduler takes the same height. Both partitions are
-116.10 um high.
+of 9.85 um need 99.3 um. Global route and detailed route add a few tenths
+of a point to the figures above, and the final figures are in the README.
 
 2.2 Die
 -------
 
-The partitions stand in one row above the 50 um south band, scheduler at
-the west end. With 6 um between partitions and at each end of the row and
-a 4 um margin on the north edge, the die is 566.6 um by 170.1 um, or 3.3 to
-1. The plan's ratio of about 2.7 to 1 is out of reach at these sizes. The
-slice cannot grow taller without falling below 54%, because its width is
-fixed by the macros, and the scheduler is 2.5 times the width of the
-plan's. Even a 50 um scheduler would give 2.89 to 1. The outline of the
-row is therefore an open item for the top.
+The partitions stand in one row above the top's south band, scheduler at
+the west end. The top's outline follows from the partitions' views and its
+own band height, which is chosen so that the die is about 2.7 to 1 (top
+floorplan document, section 2).
 
 3. rob_slice floorplan
 ======================
@@ -161,7 +141,7 @@ logic in the north strip. The slot table and the order memory stand upright
 in one column between the pairs, back to back with bank 2, with their pins
 facing a 4.34 um routing channel on the west. The slot table is the lower
 one, nearer the grants and arrivals. The following table gives the macro
-positions of run slice-4 (lower left corner, um).
+positions of run slice-8 (lower left corner, um).
 
 .. list-table::
    :header-rows: 1
@@ -196,8 +176,10 @@ positions of run slice-4 (lower left corner, um).
      - 16.200
      - MX
 
-The banks sit 15.1 um above the south core edge and leave 14.8 um to the
-north edge. ``place_macros.tcl`` finds the macros by master name, orders
+The banks sit 15.1 um above the south core edge and leave 22.4 um to the
+north edge. The north strip takes the 512-bit read data into the egress
+rows and registers and the credit counters, and it overflowed at global
+route when it was as high as the south strip (run slice-5). ``place_macros.tcl`` finds the macros by master name, orders
 the banks by their bank index and finds the regfiles by the unit that holds
 them. It puts every macro on the site grid, and on a row whose height puts
 all of the macro's M4 pins on M4 tracks. Bank 0 and bank 3 are flush with
@@ -212,7 +194,9 @@ port 0 in R0 facing west and port 1 in MY facing east, each beside its own
 counter pipeline. They sit 16.2 um above the south core edge, so that the
 request registers have rows under them. The pending map, the arbiters, the
 slot allocator and the throttle take the rest of the core. Run scheduler-3
-placed port 0 at (54.000, 17.280) and port 1 at (62.370, 17.280).
+placed port 0 at (54.000, 17.280) and port 1 at (62.370, 17.280) on the
+first outline, and run scheduler-6 at (46.710, 17.280) and (55.080,
+17.280).
 
 5. Pins
 =======
@@ -302,16 +286,58 @@ not yet checked.
 7. Clocking
 ===========
 
-``core_clk`` enters at the centre of the south edge. The clock tree is not
-built yet. Clock gates are the RTL's ``clock_gate`` wrapper around
-``ICGx1_ASAP7_75t_R``, with ``scan_en`` on the test enable (7 in the slice
-and 69 in the scheduler, runs slice-4 and scheduler-3). The platform
-estimates clock wires at 51 ohm/um, well above the 19 ohm/um of M5, the
-middle of the M4 to M6 range the tree is routed on, so the flow sets the
-clock estimate to M5. For the tree step the macros' clock pins are to be
-taken off the macro tree and hung on the register tree after it is built,
-because the tree builder otherwise puts the macros on a tree of their own,
-clocked well before the flops.
+``core_clk`` enters at the centre of the south edge. Clock gates are the
+RTL's ``clock_gate`` wrapper around ``ICGx1_ASAP7_75t_R``, with ``scan_en``
+on the test enable. The platform estimates clock wires at 51 ohm/um, well
+above the 19 ohm/um of M5, the middle of the M4 to M6 range the tree is
+routed on, so the flow sets the clock estimate to M5.
+
+Every partition gives all of its sinks one window after its clock pin, 230
+to 290 ps at SS, so that the top can deliver one arrival to all partition
+pins. The tree step runs as follows.
+
+1. ``cts_pre.tcl`` takes the macros' clock pins off the clock net, because
+   the tree builder otherwise puts the macros on a tree of their own.
+2. The tree builder builds the register tree, gated branches included.
+3. ``cts_post.tcl`` gives each macro a clock buffer of its own beside its
+   clock pins, fed from the net that feeds the nearest register leaf. A
+   macro then sees the leaves' latency without a long leaf wire. A first
+   try that hung the regfile on the nearest leaf itself, whose driver stood
+   47 um away, clocked it late enough to leave 81.8 ps of hold that repair
+   could not mend (run slice-5).
+4. The latency of every register and macro pin is measured at SS. A tree
+   that is short of the window is padded with buffers at the root. A long
+   one is only reported (``cts_window.txt`` in the reports folder).
+5. The SDC is sourced again, so that port delays count from the mean
+   arrival of the built tree, and setup and hold are repaired. Hold repair
+   may use the kit's HB delay cells here, which the flow's list of cells
+   otherwise bars with the other weak cells, because the macros' 50 ps hold
+   requirement would otherwise take thousands of two-stage buffers.
+
+The following table gives the window that the tree step measured (SS,
+placement parasitics).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Run
+     - Registers min / mean / max (ps)
+     - Macro pins (ps)
+     - Note
+   * - slice-8
+     - 266.3 / 284.1 / 341.9
+     - 278.5 to 289.7
+     - 824 ungated registers reach 341.9 ps, every gated group is within
+       270 to 299 ps
+   * - scheduler-6
+     - 242.9 / 267.4 / 283.5
+     - 276.4 to 284.8
+     - inside the window
+
+The slice's egress rows have one clock gate for each quarter row (128
+bits, one pair of facing banks). With one gate for all 512 bits of a row,
+each gated tree spanned the slice and reached 369.4 ps (run slice-7).
 
 8. Constraints
 ==============

@@ -128,6 +128,12 @@ The next beat is even and loads the low half on the same edge as that
 write, so one hold register is enough. Row ``2 x slot`` holds beats 0 and 1,
 row ``2 x slot + 1`` holds beats 2 and 3.
 
+Each beat is split by quarters of 128 bits across the four banks. Banks 0
+and 1 hold bits 0 to 127 of the even and the odd beat, banks 2 and 3 bits
+128 to 255. Banks 0 and 1 face one logic column and banks 2 and 3 the
+other, so every ingress and egress bit stays within one pair of banks and
+never crosses the slice (partition implementation, section 3).
+
 3.3 CRC-32
 ----------
 
@@ -215,6 +221,9 @@ transferred. A row is counted from its read until its high half enters the
 output register, and no read is issued while three rows are counted. Three
 rows cover the two reads in flight while the oldest row drains, so the
 stream keeps one beat per cycle and a low ``egr_ready`` never loses a beat.
+Each egress row has one clock gate for each quarter of its 512 bits, all on
+the row's load enable, so that each gated clock tree stays within one pair
+of banks.
 ``egr_queue`` is ``cfg_queue_base`` plus the local queue. ``egr_error`` is
 high only on beat 3 of a cell whose CRC check failed.
 

@@ -46,8 +46,9 @@ the values that ``config.mk`` sets.
      - um
      - Use
    * - ``TOP_BAND_HEIGHT``
-     - 45.36
-     - South edge of the partitions above the die's south edge (section 3)
+     - 75.60
+     - South edge of the partitions above the die's south edge, set for
+       an outline of about 2.7 to 1 (section 3.2)
    * - ``TOP_CHANNEL``
      - 6.048
      - Least gap between partitions, before rounding to the grid
@@ -63,9 +64,9 @@ the values that ``config.mk`` sets.
      - Row keep-out around a partition. Half a channel in x, so that no
        row is left in a channel.
 
-The following table gives the outline that run rob_top-3 built from the
-partitions' placed views (rob_scheduler 124.74 x 116.10 um, rob_slice
-101.466 x 116.10 um).
+The following table gives the outline that the flow builds from the
+partitions' views (rob_scheduler 110.16 x 123.66 um, rob_slice 101.466 x
+123.66 um), as the floorplan step of run rob_top-5 reported it.
 
 .. list-table::
    :header-rows: 1
@@ -77,38 +78,32 @@ partitions' placed views (rob_scheduler 124.74 x 116.10 um, rob_slice
      - Note
    * - ``u_scheduler``
      - 7.776
-     - 45.36
+     - 75.60
      - West gap 7.776
    * - ``u_slice0``
-     - 138.672
-     - 45.36
-     - Channel 6.156 after the scheduler
+     - 123.984
+     - 75.60
+     - Channel 6.048 after the scheduler
    * - ``u_slice1``
-     - 246.240
-     - 45.36
+     - 231.552
+     - 75.60
      - Channel 6.102
    * - ``u_slice2``
-     - 353.808
-     - 45.36
+     - 339.120
+     - 75.60
      - Channel 6.102
    * - ``u_slice3``
-     - 461.376
-     - 45.36
+     - 446.688
+     - 75.60
      - Channel 6.102, east gap 7.830
    * - Die
-     - 570.672
-     - 170.640
-     - North gap 9.18, aspect 3.34 to 1
+     - 555.984
+     - 207.360
+     - North gap 8.10, aspect 2.68 to 1
    * - Core
-     - 1.08 to 569.592
-     - 1.08 to 169.56
+     - 1.08 to 554.904
+     - 1.08 to 206.28
      -
-
-Note that the outline is 3.34 to 1, not the 2.7 to 1 that the chip's
-floorplan expects. The row is set by the partitions' widths. The four
-slices with their channels and edge gaps are already 2.6 times the die's
-height, because the slice's width is fixed by its macros, and the
-scheduler's 124.74 um takes the row to 3.34.
 
 3. South band
 =============
@@ -153,17 +148,23 @@ The band's horizontal wiring runs on M2, M4 and M6. M2 has seven tracks in
 each 0.27 um row, one of which the rail takes, so 22.2 tracks per um. M4
 has 20.8 and M6 15.6, together 58.6 tracks per um of band. At 60% use each
 um of band height carries 35.2 wires, and the 1,328 wires need 37.8 um,
-or 38.88 um on the grid.
+or 38.88 um on the grid. Cell pin access and the grid's via stacks
+(section 5) took the band to 45.36 um in runs rob_top-3 and rob_top-4.
 
-The band is set three grid steps higher, at 45.36 um, to leave room for
-the cells' own pin access on M2 and for the grid's via stacks (section 5).
-Its 2,658 tracks at the cut are 50% used by the count above. Run rob_top-3
-measured the nets across every 20 um cut of the placed band with
-``scripts/top_band_report.tcl``: 1,430 at the worst cut (x = 340 um, at
-the east end of ``u_slice1``), or 54%, with repeater segments counted as
-nets. A trial global route of the same database (``trial_route.tcl``, M2
-to M7 at the platform's 25% derating) ended with no overflow on any layer,
-with M2 at 27.9%, M4 at 21.5% and M6 at 11.8% of the die's open tracks.
+The outline sets the band higher. The row of partitions is 556 um wide,
+set by the slices' macro rows and the utilization targets, so an outline of
+about 2.7 to 1 needs a die about 206 um high. Above the 123.66 um
+partitions and the 7.56 um north gap, that leaves 75.6 um (35 grid steps)
+for the band, which gives 2.68 to 1. The band's extra height is spread
+across the wiring and the top's own cells, and it leaves room for the B0
+repeaters and hold buffers.
+
+Run rob_top-3 measured the nets across every 20 um cut of the placed band
+with ``scripts/top_band_report.tcl``: 1,430 at the worst cut (x = 340 um,
+at the east end of ``u_slice1``), or 54% of a 45.36 um band, with repeater
+segments counted as nets. A trial global route of the same database
+(``trial_route.tcl``, M2 to M7 at the platform's 25% derating) ended with no
+overflow on any layer.
 
 4. Pins
 =======
@@ -399,8 +400,6 @@ The following table lists what is not done or not met.
 
    * - Item
      - State
-   * - Outline ratio
-     - 3.34 to 1 against about 2.7 to 1, set by the partitions' widths.
    * - Partition views
      - Written from each partition's placed database (``3_place``), with
        no clock tree. Their clock-tree arcs mean nothing, and the top's

@@ -19,6 +19,12 @@ orfs    = cd $(ROOT) && $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefil
           DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(if $(2),$(2),$(BUILD))/$(1) \
           NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 results = $(if $(2),$(2),$(BUILD))/$(1)/results/asap7/$(1)/base
+
+# A stage reruns when the content of its inputs changes, whatever their
+# dates (scripts/flow_stamp.py). $(1) level, $(2) ORFS targets, $(3) work.
+flow    = cd $(ROOT) && python3 scripts/flow_stamp.py check $(1) $(call results,$(1),$(3)) && \
+          $(call orfs,$(1),$(3)) $(2) && \
+          python3 scripts/flow_stamp.py record $(1) $(call results,$(1),$(3))
 summary = $(BUILD)/$(1)/summary
 configs = flow/common.mk flow/$(1)/config.mk
 
@@ -36,13 +42,21 @@ scheduler: place-rob_scheduler report-rob_scheduler check-rob_scheduler
 # Synthesis, floorplan and placement
 # ----------------------------------------------------------------------------
 synth-%:
-	$(call orfs,$*) synth
+	$(call flow,$*,synth)
 
 floorplan-%:
-	$(call orfs,$*) floorplan
+	$(call flow,$*,synth floorplan)
 
 place-%:
-	$(call orfs,$*) synth floorplan place
+	$(call flow,$*,synth floorplan place)
+
+# Clock tree and global route, to judge a run before detailed routing
+grt-%:
+	$(call flow,$*,synth floorplan place cts grt)
+
+# Detailed route, fill, GDS and the final reports
+final-%:
+	$(call flow,$*,synth floorplan place cts grt route finish)
 
 # ----------------------------------------------------------------------------
 # Reports: cells and utilization per stage, SS timing from the floorplan on
@@ -86,7 +100,7 @@ check-%:
 
 # CI: rob_slice through global placement only
 ci-slice:
-	$(call orfs,rob_slice,$(CI_BUILD)) synth floorplan 3_3_place_gp
+	$(call flow,rob_slice,synth floorplan 3_3_place_gp,$(CI_BUILD))
 	cd $(ROOT) && for mode in func shift; do \
 	  MODE=$$mode CORNER=SS ODB_FILE=$(call results,rob_slice,$(CI_BUILD))/3_3_place_gp.odb \
 	  SDC_FILE=constraints/rob_slice_$$mode.sdc $(OPENROAD) flow/scripts/ci_check.tcl || exit 1; \
@@ -129,8 +143,11 @@ TOP_RESULTS   := $(BUILD)/rob_top/results/asap7/rob_top/$(TOP_VARIANT)
 TOP_REPORTS   := $(BUILD)/rob_top/reports/asap7/rob_top/$(TOP_VARIANT)
 
 top_orfs = $(call orfs,rob_top) TOP_VIEWS_DIR=$(TOP_VIEWS_DIR) FLOW_VARIANT=$(TOP_VARIANT)
+top_flow = cd $(ROOT) && python3 scripts/flow_stamp.py check rob_top $(TOP_RESULTS) && \
+           $(top_orfs) $(1) && \
+           python3 scripts/flow_stamp.py record rob_top $(TOP_RESULTS)
 
-.PHONY: views views-scheduler views-slice synth-top top report-top
+.PHONY: views views-scheduler views-slice synth-top top top-grt top-final report-top
 
 views-scheduler:
 	cd $(ROOT) && TOP_VIEWS_DIR=$(TOP_VIEWS_DIR) NUM_CORES=$(NUM_CORES) scripts/top_views.sh rob_scheduler
@@ -141,10 +158,16 @@ views-slice:
 views: views-scheduler views-slice
 
 synth-top:
-	$(top_orfs) synth
+	$(call top_flow,synth)
 
 top:
-	$(top_orfs) synth floorplan place
+	$(call top_flow,synth floorplan place)
+
+top-grt:
+	$(call top_flow,synth floorplan place cts grt)
+
+top-final:
+	$(call top_flow,synth floorplan place cts grt route finish)
 
 # Cells and SS timing by stage as sign-off reads the SDC, FF at placement
 TOP_STAGES := 1_synth 2_floorplan 3_3_place_gp 3_place

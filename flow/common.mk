@@ -25,6 +25,9 @@ export CORNERS           = slow fast
 export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
+# Typical, for the partitions' third timing view only
+export TYP_LIB_FILES     = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # Clock wire estimate on M5, the tree's layer
 export LAYER_PARASITICS_FILE  = $(FLOW_SCRIPTS)/set_rc.tcl
 
@@ -66,7 +69,31 @@ export SCAN_CHAINS            = 8
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Setup repair after placement takes the worst 10% of failing endpoints
+# Setup repair after placement takes the worst 10% of failing endpoints.
+# Hold keeps 6 ps, which flat timing may read worse inside a partition.
 export PLACE_REPAIR_TNS       = 10
-export HOLD_SLACK_MARGIN      = 10
+export HOLD_SLACK_MARGIN      = 6
 export SETUP_SLACK_MARGIN     = 0
+
+# Transitions are repaired to 120 ps against the 150 ps limit, which leaves
+# the B0 limit of 100 ps a small repair.
+export SLEW_MARGIN            = 20
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Macro clock pins join the register tree after it is built, and the tree
+# is padded into the partition window. Repair then runs on the SDC sourced
+# again, so that port delays count from the built tree.
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export ROB_FLOW_SDC           = $(SDC_FILE)
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+export SKIP_REPORT_METRICS    = 1
+
+# The regfile macros have no layout in the kit
+export GDS_ALLOW_EMPTY        = fake.*

@@ -4,7 +4,8 @@
 # ============================================================================
 # Usage: scripts/top_views.sh PARTITION [WORK_HOME [CONFIG]]
 # Run from the project root. Writes PARTITION.lef, PARTITION_slow.lib and
-# PARTITION_fast.lib into $TOP_VIEWS_DIR (default build/flow/views).
+# PARTITION_fast.lib and PARTITION_typ.lib into $TOP_VIEWS_DIR (default
+# build/flow/views).
 set -euo pipefail
 
 partition=$1
@@ -60,7 +61,7 @@ fi
 # ----------------------------------------------------------------------------
 # With both corners loaded, the fast view would get the slow clock-to-output.
 mkdir -p "$views"
-for corner in slow fast; do
+for corner in slow fast typ; do
   make --no-print-directory -f "$flow_home/Makefile" \
     DESIGN_CONFIG="$config" WORK_HOME="$work" NUM_CORES="$cores" \
     ABSTRACT_SOURCE="$stage" CORNERS="$corner" do-generate_abstract \

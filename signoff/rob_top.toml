@@ -46,13 +46,13 @@ model = ["models/fakeregfile_128x64.sv"]
 name = "rob_scheduler"
 lef  = "build/flow/views/rob_scheduler.lef"
 gds  = "build/flow/rob_scheduler/results/asap7/rob_scheduler/base/6_final.gds"
-lib  = { slow = "build/flow/views/rob_scheduler_slow.lib", fast = "build/flow/views/rob_scheduler_fast.lib" }
+lib  = { slow = "build/flow/views/rob_scheduler_slow.lib", fast = "build/flow/views/rob_scheduler_fast.lib", typical = "build/flow/views/rob_scheduler_typ.lib" }
 
 [[macro]]
 name = "rob_slice"
 lef  = "build/flow/views/rob_slice.lef"
 gds  = "build/flow/rob_slice/results/asap7/rob_slice/base/6_final.gds"
-lib  = { slow = "build/flow/views/rob_slice_slow.lib", fast = "build/flow/views/rob_slice_fast.lib" }
+lib  = { slow = "build/flow/views/rob_slice_slow.lib", fast = "build/flow/views/rob_slice_fast.lib", typical = "build/flow/views/rob_slice_typ.lib" }
 
 [[inserted]]
 hold   = { scan_en = 0 }
@@ -72,3 +72,9 @@ name      = "*"
 modes     = ["shift"]
 input_ns  = [0.0, 0.470]
 output_ns = [0.0, 0.530]
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "reset_sync"
+text   = ["scan_en ? scan_rst_n : second_stage"]
+reason = "The scan arm passes the reset pin through only while scan_en is high. No functional run raises scan_en, because the flow swaps in scan flops after synthesis, so in shift the RTL and the netlist differ, and the interface document gives the block no function in shift."

@@ -17,6 +17,6 @@ export SDC_FILE      = constraints/rob_scheduler_func.sdc
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-export DIE_AREA      = 0 0 124.74 116.1
-export CORE_AREA     = 1.08 1.08 123.66 115.02
+export DIE_AREA      = 0 0 110.16 123.66
+export CORE_AREA     = 1.08 1.08 109.08 122.58
 export PLACE_DENSITY = 0.60

@@ -17,6 +17,6 @@ export SDC_FILE      = constraints/rob_slice_func.sdc
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-export DIE_AREA      = 0 0 101.466 116.1
-export CORE_AREA     = 1.08 1.08 100.386 115.02
+export DIE_AREA      = 0 0 101.466 123.66
+export CORE_AREA     = 1.08 1.08 100.386 122.58
 export PLACE_DENSITY = 0.60

@@ -18,6 +18,11 @@ export ADDITIONAL_LIBS = $(foreach p,$(TOP_PARTITIONS),$(TOP_VIEWS_DIR)/$(p)_slo
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) \
                          $(foreach p,$(TOP_PARTITIONS),$(TOP_VIEWS_DIR)/$(p)_fast.lib)
+export TYP_LIB_FILES   = $(TC_NLDM_LIB_FILES) \
+                         $(foreach p,$(TOP_PARTITIONS),$(TOP_VIEWS_DIR)/$(p)_typ.lib)
+
+# Each partition's layout is merged into the top's GDS
+export ADDITIONAL_GDS  = $(foreach p,$(TOP_PARTITIONS),build/flow/$(p)/results/asap7/$(p)/base/6_final.gds)
 
 # ----------------------------------------------------------------------------
 # Sources and constraints
@@ -40,7 +45,7 @@ export FOOTPRINT_TCL       = flow/rob_top/place_pins.tcl
 export MACRO_PLACEMENT_TCL = flow/rob_top/place_partitions.tcl
 export PDN_TCL             = flow/rob_top/pdn.tcl
 
-export TOP_BAND_HEIGHT     = 45.36
+export TOP_BAND_HEIGHT     = 75.6
 export TOP_CHANNEL         = 6.048
 export TOP_EDGE_GAP        = 7.56
 export TOP_CORE_MARGIN     = 1.08
@@ -71,3 +76,20 @@ export POST_GLOBAL_PLACE_TCL = flow/rob_top/global_place_post.tcl
 export PRE_RESIZE_TCL        = flow/rob_top/resize.tcl
 export PRE_GLOBAL_ROUTE_TCL  = flow/rob_top/band_slew.tcl
 export TOP_BAND_SLEW         = 80
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Partition pins 250 ps after the core_clk pin and within a few ps of each
+# other, the top's own flops one partition window later (top floorplan
+# document, section 5).
+export POST_CTS_TCL          = flow/rob_top/cts_post.tcl
+export TOP_PARTITION_LATENCY = 250
+export TOP_PARTITION_SPREAD  = 5
+export TOP_REGISTER_LATENCY  = 510
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+# The platform gives M8 and M9 no resistance, which stops the drop analysis
+export PRE_FINAL_REPORT_TCL  = flow/rob_top/final_report_pre.tcl

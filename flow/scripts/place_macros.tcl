@@ -124,9 +124,12 @@ switch $::env(DESIGN_NAME) {
       utl::error FLW 934 [format "Payload column %.2f um is too narrow" $column]
     }
 
-    # Egress logic north of the banks, input and CRC logic south
+    # Egress logic north of the banks, input and CRC logic south. The north
+    # strip takes the 512-bit read data into the egress registers and the
+    # credit counters, which crowded a strip as high as the south one
+    # (run slice-5), so it gets three fifths of the rows.
     set spare [expr {$core_h - $bank_h}]
-    set south [expr {$spare / 2.0}]
+    set south [expr {$spare * 0.4}]
     if {$spare - $south < $min_row_gap} {
       set south $spare
     }

@@ -11,6 +11,10 @@ source [file dirname [info script]]/read_views.tcl
 if {[info exists ::env(ROB_SCAN_FREE)]} {
   unset ::env(ROB_SCAN_FREE)
 }
+# After the tree, clocks are propagated and port delays follow it
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 estimate_parasitics -placement

@@ -32,7 +32,6 @@ module egress_port
   logic [LOCAL_QUEUE_BITS-1:0]                 capture_queue;
   logic                                        capture_error;
 
-  logic [ENTRIES-1:0]                          entry_clk;
   logic [ROW_BITS-1:0]                         entry_data [ENTRIES];
   logic [ENTRIES-1:0]                          entry_last;
   logic [ENTRIES-1:0][LOCAL_QUEUE_BITS-1:0]    entry_queue;
@@ -75,21 +74,26 @@ module egress_port
     end
   end
 
+  // Each row quarter has a clock gate of its own, so that a gated tree
+  // stays within one pair of facing banks instead of spanning the slice.
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
-    clock_gate u_entry_gate (
-      .clk         (core_clk),
-      .enable      (capture_valid && write_select[entry]),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk[entry])
-    );
+    for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
+      logic                  quarter_clk;
+      logic [ROW_BITS/4-1:0] quarter_data;
 
-    logic [ROW_BITS-1:0] row_data;
+      clock_gate u_quarter_gate (
+        .clk         (core_clk),
+        .enable      (capture_valid && write_select[entry]),
+        .test_enable (scan_en),
+        .gated_clk   (quarter_clk)
+      );
 
-    always_ff @(posedge entry_clk[entry]) begin
-      row_data <= read_data;
+      always_ff @(posedge quarter_clk) begin
+        quarter_data <= read_data[quarter*ROW_BITS/4 +: ROW_BITS/4];
+      end
+
+      assign entry_data[entry][quarter*ROW_BITS/4 +: ROW_BITS/4] = quarter_data;
     end
-
-    assign entry_data[entry] = row_data;
   end
 
   always_ff @(posedge core_clk) begin

@@ -1,0 +1,177 @@
+# ============================================================================
+# cts_post.tcl : rob_top register tree delay and partition clock trunk
+# ============================================================================
+source $::env(FLOW_SCRIPTS)/clock_tree.tcl
+global rob_macro_clock_pins
+
+set block [ord::get_db_block]
+set ::block $block
+set dbu   [$block getDbUnitsPerMicron]
+set ::dbu $dbu
+
+set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+
+set ::pad_cell BUFx4_ASAP7_75t_L
+
+# The top's own flops share the window of the partitions' flops, one
+# partition tree later than the partition pins.
+set partition_target [expr {$::env(TOP_PARTITION_LATENCY) * 1e-12}]
+set register_target  [expr {$::env(TOP_REGISTER_LATENCY) * 1e-12}]
+set partition_spread [expr {$::env(TOP_PARTITION_SPREAD) * 1e-12}]
+
+set clock_port [$block findBTerm core_clk]
+set root       [$clock_port getNet]
+lassign [centre [$clock_port getBBox]] port_x port_y
+set port_x [expr {$port_x / double($dbu)}]
+set port_y [expr {$port_y / double($dbu)}]
+
+proc register_mean {} {
+  return [lindex [window core_clk slow] 1]
+}
+
+# ----------------------------------------------------------------------------
+# Register tree into the top's window
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+lassign [window core_clk slow] low mean high sinks
+utl::info FLW 951 [format "Register tree as built: %d sinks, %.1f / %.1f / %.1f ps" \
+  $sinks [expr {$low * 1e12}] [expr {$mean * 1e12}] [expr {$high * 1e12}]]
+
+report_groups [register_groups core_clk slow]
+set moved [rehang_late core_clk slow 40e-12]
+estimate_parasitics -placement
+utl::info FLW 954 "$moved late registers moved to a nearer leaf"
+report_groups [register_groups core_clk slow]
+
+set register_loads [get_pins -of_objects [get_nets [$root getName]] -filter "direction == input"]
+set register_pads [pad_ahead $register_loads [list $port_x [expr {$port_y + 3.0}]] \
+  [expr {$register_target - 6e-12}] register_mean register_clock_pad 40]
+
+# ----------------------------------------------------------------------------
+# Partition clock trunk
+# ----------------------------------------------------------------------------
+# The partition pins were taken off before the tree (cts_pre.tcl). Each gets
+# a chain of its own from a root buffer at the clock pin: north to the top
+# of the band, then along it, with a repeater every 50 um and the last one
+# under the pin. Shorter chains are then padded at their start to the
+# longest, and the root to the target.
+set buffer_master [[ord::get_db] findMaster $::pad_cell]
+set repeat_pitch  50.0
+
+proc place_buffer {name master x y input output} {
+  global block dbu
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+
+proc new_clock_net {name} {
+  global block
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+set root_x [expr {$port_x + 3.0}]
+set root_y [expr {$port_y + 3.0}]
+set trunk_net [new_clock_net partition_clock]
+place_buffer partition_clock_root $buffer_master $root_x $root_y $root $trunk_net
+
+set partition_pins {}
+set chain_starts {}
+set index 0
+foreach entry $rob_macro_clock_pins {
+  lassign $entry inst_name pin_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [centre [$iterm getBBox]] pin_x pin_y
+  set pin_x [expr {$pin_x / double($dbu)}]
+  set tap_y [expr {$pin_y / double($dbu) - 3.0}]
+
+  # Points along the L from the root to the tap
+  set length [expr {abs($pin_x - $root_x) + abs($tap_y - $root_y)}]
+  set stages [expr {max(1, int(ceil($length / $repeat_pitch)))}]
+  incr index
+  set input $trunk_net
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set along [expr {$length * $stage / double($stages)}]
+    set rise  [expr {abs($tap_y - $root_y)}]
+    if {$along <= $rise} {
+      set x $root_x
+      set y [expr {$root_y + $along}]
+    } else {
+      set x [expr {$root_x + ($pin_x > $root_x ? 1 : -1) * ($along - $rise)}]
+      set y $tap_y
+    }
+    set output [new_clock_net partition_clock_${index}_$stage]
+    set inst [place_buffer partition_clock_${index}_$stage $buffer_master $x $y $input $output]
+    if {$stage == 1} {
+      lappend chain_starts [$inst getName]
+    }
+    set input $output
+  }
+  $iterm connect $input
+  lappend partition_pins $inst_name/$pin_name
+}
+
+estimate_parasitics -placement
+
+proc partition_arrivals {pins} {
+  set times {}
+  foreach pin $pins {
+    lappend times [pin_arrival $pin core_clk slow]
+  }
+  return $times
+}
+
+# Each chain to the latest, less the spread allowed
+set latest [tcl::mathfunc::max {*}[partition_arrivals $partition_pins]]
+foreach pin $partition_pins start $chain_starts {
+  set ::pad_pin $pin
+  proc chain_arrival {} {
+    return [pin_arrival $::pad_pin core_clk slow]
+  }
+  pad_ahead [get_pins $start/A] [list $root_x [expr {$root_y + 2.0}]] \
+    [expr {$latest - $partition_spread / 2.0}] chain_arrival ${start}_pad 20
+}
+
+proc partition_mean {} {
+  set times [partition_arrivals $::partition_pins]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+set ::partition_pins $partition_pins
+set trunk_pads [pad_ahead [get_pins partition_clock_root/A] [list $root_x [expr {$root_y + 1.0}]] \
+  [expr {$partition_target - 4e-12}] partition_mean partition_clock_pad 20]
+
+# ----------------------------------------------------------------------------
+# Window report
+# ----------------------------------------------------------------------------
+lassign [window core_clk slow] low mean high sinks
+set summary [format "core_clk at slow: %d top registers, min %.1f, mean %.1f, max %.1f ps, %d pad buffers" \
+  $sinks [expr {$low * 1e12}] [expr {$mean * 1e12}] [expr {$high * 1e12}] $register_pads]
+append summary "\npartition pins, $trunk_pads pad buffers at the trunk root:"
+foreach pin $partition_pins {
+  append summary [format "\n  %-30s %.1f ps" $pin [expr {[pin_arrival $pin core_clk slow] * 1e12}]]
+}
+utl::info FLW 953 $summary
+report_groups [register_groups core_clk slow]
+set report [open $::env(REPORTS_DIR)/cts_window.txt w]
+puts $report $summary
+close $report
+
+# ----------------------------------------------------------------------------
+# Constraints on the built tree, then repair
+# ----------------------------------------------------------------------------
+source $::env(ROB_FLOW_SDC)
+estimate_parasitics -placement
+unset_dont_use [get_lib_cells */HB*xp67*]
+repair_timing_helper -max_buffer_percent 60
+
+# Hold buffers crowd the macro pin columns, so legalization may move cells
+# further than the flow's default, without padding.
+set_placement_padding -global -left 0 -right 0
+detailed_placement -max_displacement {1500 300}
+check_placement -verbose

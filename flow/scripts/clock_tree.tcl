@@ -1,0 +1,249 @@
+# ============================================================================
+# clock_tree.tcl : procedures shared by the clock tree hooks
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Register tree leaves
+# ----------------------------------------------------------------------------
+# A leaf is a net that clocks flops and is reached from the clock port
+# through repeaters alone, so that no clock gate lies between.
+proc is_repeater {inst} {
+  set inputs 0
+  set outputs 0
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$mterm getIoType] eq "INPUT"} {
+      incr inputs
+    } elseif {[$mterm getIoType] eq "OUTPUT"} {
+      incr outputs
+    }
+  }
+  return [expr {$inputs == 1 && $outputs == 1}]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc register_leaves {root} {
+  set leaves {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set clocks_flops 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master] || [string match DFF* $master]} {
+        set clocks_flops 1
+      } elseif {[is_repeater $inst]} {
+        set next [output_net $inst]
+        if {$next ne "NULL"} {
+          lappend queue $next
+        }
+      }
+    }
+    if {$clocks_flops} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc driver_centre {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [centre [[$iterm getInst] getBBox]]
+    }
+  }
+  return ""
+}
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+# ----------------------------------------------------------------------------
+# Latency at the slow corner
+# ----------------------------------------------------------------------------
+proc window {clock corner} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set times {}
+  dict for {pin corners} $pins {
+    if {[dict exists $corners $corner]} {
+      lappend times [dict get $corners $corner]
+    }
+  }
+  if {![llength $times]} {
+    utl::error FLW 944 "No register latency of $clock at $corner"
+  }
+  return [list [tcl::mathfunc::min {*}$times] [dict get $means $corner] \
+               [tcl::mathfunc::max {*}$times] [llength $times]]
+}
+
+proc pin_arrival {pin_name clock corner} {
+  sta::worst_slack_cmd max
+  set pin [get_pins $pin_name]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrivals $clock $corner]} {
+    utl::error FLW 948 "$pin_name has no $clock arrival at $corner"
+  }
+  return [dict get $arrivals $clock $corner]
+}
+
+# Buffers in series ahead of the given load pins, at one location, until
+# the measured latency reaches the target. Returns the buffers inserted.
+proc pad_ahead {load_pins location target measure prefix {limit 40}} {
+  set count 0
+  set start [{*}$measure]
+  set latency $start
+  set batch 1
+  while {$latency < $target && $count < $limit} {
+    for {set step 0} {$step < $batch && $count < $limit} {incr step} {
+      incr count
+      insert_buffer -buffer_cell $::pad_cell -load_pins $load_pins -location $location \
+        -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+
+      # The tool may add a suffix to the name, so the new buffer is found
+      # as the driver of the first load.
+      set net [[sta::sta_to_db_pin [lindex $load_pins 0]] getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set buffer [$iterm getInst]
+        }
+      }
+      set load_pins [get_pins -of_objects [get_cells [$buffer getName]] -filter "direction == input"]
+    }
+    estimate_parasitics -placement
+    set latency [{*}$measure]
+
+    # After the first buffer, most of the estimated rest at once
+    set each [expr {($latency - $start) / $count}]
+    set batch 1
+    if {$each > 0} {
+      set batch [expr {max(1, int(0.7 * ($target - $latency) / $each))}]
+    }
+  }
+  return $count
+}
+
+# ----------------------------------------------------------------------------
+# Register groups by the clock gate above them
+# ----------------------------------------------------------------------------
+# Each register clock pin is traced up through repeaters to a clock gate's
+# output or to the clock port. Returns {group {pin seconds ...}} at corner.
+proc gate_above {net} {
+  while {1} {
+    if {[llength [$net getBTerms]]} {
+      return root
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return undriven
+    }
+    if {![is_repeater $driver]} {
+      return [$driver getName]
+    }
+    set net [input_net $driver]
+    if {$net eq "NULL"} {
+      return undriven
+    }
+  }
+}
+
+proc register_groups {clock corner} {
+  set block [ord::get_db_block]
+  lassign [::clock_arrival::measure $clock] name pins means
+  set groups [dict create]
+  set above [dict create]
+  dict for {pin corners} $pins {
+    if {![dict exists $corners $corner]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set net_name [$net getName]
+    if {![dict exists $above $net_name]} {
+      dict set above $net_name [gate_above $net]
+    }
+    dict lappend groups [dict get $above $net_name] [dict get $corners $corner]
+  }
+  return $groups
+}
+
+proc report_groups {groups} {
+  dict for {group times} $groups {
+    set total [tcl::mathop::+ {*}$times]
+    utl::info FLW 952 [format "  %-50s %5d sinks %7.1f %7.1f %7.1f ps" $group [llength $times] \
+      [expr {[tcl::mathfunc::min {*}$times] * 1e12}] [expr {$total / [llength $times] * 1e12}] \
+      [expr {[tcl::mathfunc::max {*}$times] * 1e12}]]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Late registers onto a nearer leaf
+# ----------------------------------------------------------------------------
+# A register placed apart from its cluster gets a long, repaired leaf wire
+# and arrives late. Registers of the ungated tree more than limit after the
+# mean move to the leaf whose driver is nearest. Returns the count moved.
+proc rehang_late {clock corner limit} {
+  set block [ord::get_db_block]
+  set root [[$block findBTerm $clock] getNet]
+  set leaves [register_leaves $root]
+  lassign [::clock_arrival::measure $clock] name pins means
+  set mean [dict get $means $corner]
+  set moved 0
+  dict for {pin corners} $pins {
+    if {[dict get $corners $corner] < $mean + $limit} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[gate_above [$iterm getNet]] ne "root"} {
+      continue
+    }
+    lassign [centre [[$iterm getInst] getBBox]] x y
+    set best ""
+    foreach leaf $leaves {
+      set driver [driver_centre $leaf]
+      if {$driver eq "" || $leaf eq [$iterm getNet]} {
+        continue
+      }
+      set distance [expr {abs([lindex $driver 0] - $x) + abs([lindex $driver 1] - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best ne ""} {
+      $iterm disconnect
+      $iterm connect $best
+      incr moved
+    }
+  }
+  return $moved
+}

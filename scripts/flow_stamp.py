@@ -1,0 +1,125 @@
+#!/usr/bin/env python3
+# ============================================================================
+# flow_stamp.py : flow stages rerun on content, not on dates
+# ============================================================================
+"""Record the content of a level's flow inputs after a run, and before the
+next one restore the dates of unchanged inputs and remove the results of
+every stage from the first one whose inputs changed.
+
+    flow_stamp.py check  LEVEL RESULTS_DIR
+    flow_stamp.py record LEVEL RESULTS_DIR
+"""
+import glob
+import hashlib
+import json
+import os
+import sys
+
+# ----------------------------------------------------------------------------
+# Inputs by the first stage that reads them
+# ----------------------------------------------------------------------------
+SOURCES = {
+    "rob_slice":     ["rtl/rob_pkg.sv", "rtl/common/*.sv", "rtl/slice/*.sv"],
+    "rob_scheduler": ["rtl/rob_pkg.sv", "rtl/common/*.sv", "rtl/scheduler/*.sv"],
+    "rob_top":       ["rtl/rob_pkg.sv", "rtl/common/*.sv", "rtl/top/*.sv",
+                      "build/flow/views/*.lef", "build/flow/views/*.lib"],
+}
+
+STAGES = [
+    ("1", ["constraints/*", "flow/common.mk", "flow/{level}/config.mk"]),
+    ("2", ["flow/scripts/set_rc.tcl", "flow/scripts/place_pins.tcl",
+           "flow/scripts/scan_replace.tcl", "flow/scripts/place_macros.tcl",
+           "flow/scripts/pdn.tcl", "flow/rob_top/outline.tcl",
+           "flow/rob_top/geometry.tcl", "flow/rob_top/place_pins.tcl",
+           "flow/rob_top/place_partitions.tcl", "flow/rob_top/pdn.tcl",
+           "flow/rob_top/scan_replace.tcl"]),
+    ("3", ["flow/scripts/global_place_post.tcl", "flow/scripts/scan_stitch.tcl",
+           "flow/scripts/connect_supplies.tcl", "flow/scripts/resize_post.tcl",
+           "flow/rob_top/global_place_post.tcl", "flow/rob_top/scan_stitch.tcl",
+           "flow/rob_top/port_buffers.tcl", "flow/rob_top/resize.tcl"]),
+    ("4", ["flow/scripts/cts_pre.tcl", "flow/scripts/cts_post.tcl",
+           "flow/scripts/clock_tree.tcl", "flow/rob_top/cts_post.tcl"]),
+    ("5", ["flow/rob_top/band_slew.tcl"]),
+    ("6", ["flow/rob_top/final_report_pre.tcl"]),
+]
+
+STAMP   = ".flow_stamp.json"
+PENDING = ".flow_stamp_pending.json"
+
+# 2000-01-01, before any result
+OLD_DATE = 946684800
+
+
+def inputs(level):
+    found = {}
+    stages = [("1", SOURCES[level])] + STAGES
+    for stage, patterns in stages:
+        for pattern in patterns:
+            for path in sorted(glob.glob(pattern.format(level=level))):
+                if os.path.isfile(path) and path not in found:
+                    found[path] = stage
+    return found
+
+
+def digest(path):
+    with open(path, "rb") as handle:
+        return hashlib.sha256(handle.read()).hexdigest()
+
+
+def snapshot(level):
+    return {path: {"stage": stage, "sha256": digest(path)}
+            for path, stage in inputs(level).items()}
+
+
+# The inputs are taken as they were when the run started, so that an edit
+# made while it ran still counts as a change.
+def record(level, results):
+    pending = os.path.join(results, PENDING)
+    if not os.path.isfile(pending):
+        sys.exit(f"flow_stamp: no snapshot from the start of the {level} run")
+    os.replace(pending, os.path.join(results, STAMP))
+    print(f"flow_stamp: inputs of {level} recorded")
+
+
+def check(level, results):
+    with open(os.path.join(results, PENDING), "w") as handle:
+        json.dump(snapshot(level), handle, indent=1, sort_keys=True)
+    stamp = os.path.join(results, STAMP)
+    if not os.path.isfile(stamp):
+        print(f"flow_stamp: no record for {level}, dates decide")
+        return
+    with open(stamp) as handle:
+        recorded = json.load(handle)
+
+    current = inputs(level)
+    changed = [path for path in set(current) | set(recorded)
+               if path not in current or path not in recorded
+               or recorded[path]["sha256"] != digest(path)]
+    first = min((current.get(path) or recorded[path]["stage"] for path in changed),
+                default=None)
+
+    # Unchanged inputs get a date older than any result can have
+    for path in current:
+        if path not in changed:
+            os.utime(path, (OLD_DATE, OLD_DATE))
+
+    results_files = glob.glob(os.path.join(results, "[1-6]_*"))
+
+    if first is None:
+        print(f"flow_stamp: {level} inputs unchanged")
+        return
+    removed = 0
+    for path in results_files:
+        if os.path.basename(path)[0] >= first:
+            os.remove(path)
+            removed += 1
+    print(f"flow_stamp: {level} changed from stage {first} "
+          f"({', '.join(sorted(changed)[:5])}); {removed} results removed")
+
+
+if __name__ == "__main__":
+    if len(sys.argv) != 4 or sys.argv[1] not in ("check", "record") \
+            or sys.argv[2] not in SOURCES:
+        sys.exit(__doc__)
+    os.makedirs(sys.argv[3], exist_ok=True)
+    {"check": check, "record": record}[sys.argv[1]](sys.argv[2], sys.argv[3])
