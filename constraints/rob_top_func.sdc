@@ -17,6 +17,11 @@ set_clock_uncertainty -hold  5  [get_clocks ring_clk]
 # ROB_SCAN_FREE and leaves it free, so that shift paths also get hold repair.
 if {![info exists ::env(ROB_SCAN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Flow only: scan_en is static in this mode and timed at the shift
+  # period in the shift mode, so its setup paths are left to that mode
+  # here and only hold is repaired.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 source constraints/rob_common.tcl

@@ -359,7 +359,56 @@ Of the 9,188 buffers that repair named as long-wire or load buffers,
 they stand closer than section 6.1 needs, which costs instances (section
 8).
 
-7. Scan
+7. Clock tree
+=============
+
+Every partition delivers its flops and macros 230 to 290 ps after its own
+clock pin (partition implementation, section 7). The top therefore brings
+``core_clk`` to all five partition pins about 250 ps after the die's
+``core_clk`` pin, within 12 ps of each other, and clocks its own flops one
+partition window later, 465 to 555 ps after the pin, so that a band
+register and a partition register see the same edge. The tree step runs as
+follows (``flow/rob_top/cts_post.tcl``).
+
+1. The partition clock pins are taken off the clock net before the tree
+   (``cts_pre.tcl``), and the tree builder builds the top's register trees
+   for ``core_clk`` and ``ring_clk``.
+2. The register tree is padded at the root with buffers until the mean
+   latency of the top's flops is about 505 ps at SS.
+3. The ``ring_clk`` tree is padded to the same latency. In shift both clocks
+   come from the tester at one phase, and chain 7 runs from core_clk flops
+   into ring_clk flops and back into the scheduler, so those links must see
+   no more skew than any other.
+4. A trunk of its own feeds the partition pins: a root buffer at the clock
+   pin and, for each partition, a chain of BUFx12f repeaters every 100 um,
+   north to the top of the band and then along it to a last repeater under
+   the pin. Chains more than 12 ps behind the latest are padded at their
+   start, one buffer a round, because each pad also loads the root.
+5. The SDC is sourced again and setup and hold are repaired, with the tree
+   cells held in place while the repair's buffers are legalized.
+
+The following table gives the latencies that run rob_top-5 measured on
+partition views from the partitions' tree databases (SS, placement
+parasitics).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Sinks
+     - Before padding (ps)
+     - After (ps)
+   * - 1,641 core_clk flops, min / mean / max
+     - 265.7 / 304.2 / 339.6
+     - 474.7 / 513.3 / 548.5
+   * - 394 ring_clk flops, min / mean / max
+     - not recorded
+     - 478.2 / 516.2 / 541.9
+   * - Partition pins, scheduler and slices 0 to 3
+     - 224.9, 175.2, 129.1, 175.3, 223.8
+     - 245.7, 242.7, 238.7, 243.4, 244.0
+
+8. Scan
 =======
 
 The RTL runs chain n from ``scan_in[n]`` through the scheduler and slices
@@ -389,7 +438,7 @@ chains of run rob_top-3.
      - 590
      - core_clk, then ring_clk
 
-8. Open items
+9. Open items
 =============
 
 The following table lists what is not done or not met.

@@ -26,7 +26,8 @@ SOURCES = {
 }
 
 STAGES = [
-    ("1", ["constraints/*", "flow/common.mk", "flow/{level}/config.mk"]),
+    ("1", ["constraints/rob_common.tcl", "constraints/{level}_*.sdc",
+           "flow/common.mk", "flow/{level}/config.mk"]),
     ("2", ["flow/scripts/set_rc.tcl", "flow/scripts/place_pins.tcl",
            "flow/scripts/scan_replace.tcl", "flow/scripts/place_macros.tcl",
            "flow/scripts/pdn.tcl", "flow/rob_top/outline.tcl",
@@ -55,6 +56,9 @@ def inputs(level):
     stages = [("1", SOURCES[level])] + STAGES
     for stage, patterns in stages:
         for pattern in patterns:
+            # The top's own hooks are no input of a partition
+            if level != "rob_top" and pattern.startswith("flow/rob_top/"):
+                continue
             for path in sorted(glob.glob(pattern.format(level=level))):
                 if os.path.isfile(path) and path not in found:
                     found[path] = stage
@@ -91,7 +95,11 @@ def check(level, results):
     with open(stamp) as handle:
         recorded = json.load(handle)
 
+    # A recorded file that still exists but is no input of this level any
+    # more is dropped; one that was deleted counts as a change.
     current = inputs(level)
+    recorded = {path: entry for path, entry in recorded.items()
+                if path in current or not os.path.exists(path)}
     changed = [path for path in set(current) | set(recorded)
                if path not in current or path not in recorded
                or recorded[path]["sha256"] != digest(path)]

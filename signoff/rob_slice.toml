@@ -25,6 +25,11 @@ model = ["models/fakeram_256x128.sv"]
 name  = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
+[[allow]]
+what   = "constant_output"
+names  = ["free_queue[3]"]
+reason = "The slot-free queue number keeps four bits so that the interface is the same for 8 to 16 queues per slice. With 8 queues its top bit is always 0."
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]

@@ -80,12 +80,12 @@ export TOP_BAND_SLEW         = 80
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# Partition pins 250 ps after the core_clk pin and within a few ps of each
+# Partition pins 250 ps after the core_clk pin and within 12 ps of each
 # other, the top's own flops one partition window later (top floorplan
-# document, section 5).
+# document, section 7).
 export POST_CTS_TCL          = flow/rob_top/cts_post.tcl
 export TOP_PARTITION_LATENCY = 250
-export TOP_PARTITION_SPREAD  = 5
+export TOP_PARTITION_SPREAD  = 12
 export TOP_REGISTER_LATENCY  = 510
 
 # ----------------------------------------------------------------------------

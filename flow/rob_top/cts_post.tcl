@@ -49,15 +49,35 @@ set register_pads [pad_ahead $register_loads [list $port_x [expr {$port_y + 3.0}
   [expr {$register_target - 6e-12}] register_mean register_clock_pad 40]
 
 # ----------------------------------------------------------------------------
+# Ring clock tree to the same latency
+# ----------------------------------------------------------------------------
+# In shift both clocks come from the tester at one phase, and chain 7 runs
+# from core_clk flops into ring_clk flops and back into the scheduler. The
+# ring tree is padded to the core registers' latency, so that those links
+# see no more skew than any other.
+proc ring_mean {} {
+  return [lindex [window ring_clk slow] 1]
+}
+set ring_port [$block findBTerm ring_clk]
+lassign [centre [$ring_port getBBox]] ring_x ring_y
+set ring_loads [get_pins -of_objects [get_nets [[$ring_port getNet] getName]] -filter "direction == input"]
+set ring_pads [pad_ahead $ring_loads [list [expr {$ring_x / double($dbu) - 3.0}] [expr {$ring_y / double($dbu)}]] \
+  [expr {$register_target - 6e-12}] ring_mean ring_clock_pad 40]
+lassign [window ring_clk slow] ring_low ring_mean ring_high ring_sinks
+utl::info FLW 958 [format "ring_clk at slow: %d registers, min %.1f, mean %.1f, max %.1f ps, %d pad buffers" \
+  $ring_sinks [expr {$ring_low * 1e12}] [expr {$ring_mean * 1e12}] [expr {$ring_high * 1e12}] $ring_pads]
+
+# ----------------------------------------------------------------------------
 # Partition clock trunk
 # ----------------------------------------------------------------------------
 # The partition pins were taken off before the tree (cts_pre.tcl). Each gets
 # a chain of its own from a root buffer at the clock pin: north to the top
-# of the band, then along it, with a repeater every 50 um and the last one
+# of the band, then along it, with a repeater every 100 um and the last one
 # under the pin. Shorter chains are then padded at their start to the
 # longest, and the root to the target.
 set buffer_master [[ord::get_db] findMaster $::pad_cell]
-set repeat_pitch  50.0
+set trunk_master  [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set repeat_pitch  100.0
 
 proc place_buffer {name master x y input output} {
   global block dbu
@@ -107,7 +127,7 @@ foreach entry $rob_macro_clock_pins {
       set y $tap_y
     }
     set output [new_clock_net partition_clock_${index}_$stage]
-    set inst [place_buffer partition_clock_${index}_$stage $buffer_master $x $y $input $output]
+    set inst [place_buffer partition_clock_${index}_$stage $trunk_master $x $y $input $output]
     if {$stage == 1} {
       lappend chain_starts [$inst getName]
     }
@@ -127,16 +147,38 @@ proc partition_arrivals {pins} {
   return $times
 }
 
-# Each chain to the latest, less the spread allowed
-set latest [tcl::mathfunc::max {*}[partition_arrivals $partition_pins]]
-foreach pin $partition_pins start $chain_starts {
-  set ::pad_pin $pin
-  proc chain_arrival {} {
-    return [pin_arrival $::pad_pin core_clk slow]
-  }
-  pad_ahead [get_pins $start/A] [list $root_x [expr {$root_y + 2.0}]] \
-    [expr {$latest - $partition_spread / 2.0}] chain_arrival ${start}_pad 20
+# Each chain that is more than the spread allowed behind the latest gets
+# one pad buffer at its start in each round, since a pad also loads the
+# root and moves every chain.
+proc partition_arrivals_ps {pins} {
+  return [lmap time [partition_arrivals $pins] {format %.1f [expr {$time * 1e12}]}]
 }
+utl::info FLW 956 "Partition pins before balancing: [partition_arrivals_ps $partition_pins] ps"
+set heads [dict create]
+foreach pin $partition_pins start $chain_starts {
+  dict set heads $pin [get_pins $start/A]
+}
+set chain_pads 0
+set ::pad_cell BUFx2_ASAP7_75t_L
+for {set round 0} {$round < 12} {incr round} {
+  set arrivals [partition_arrivals $partition_pins]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set behind 0
+  foreach pin $partition_pins time $arrivals {
+    if {$time < $latest - $partition_spread} {
+      incr chain_pads
+      dict set heads $pin [pad_once [dict get $heads $pin] \
+        [list $root_x [expr {$root_y + 2.0}]] partition_chain_pad_$chain_pads]
+      incr behind
+    }
+  }
+  if {!$behind} {
+    break
+  }
+  estimate_parasitics -placement
+}
+set ::pad_cell BUFx4_ASAP7_75t_L
+utl::info FLW 957 "Partition pins after $chain_pads chain pads: [partition_arrivals_ps $partition_pins] ps"
 
 proc partition_mean {} {
   set times [partition_arrivals $::partition_pins]
@@ -165,13 +207,20 @@ close $report
 # ----------------------------------------------------------------------------
 # Constraints on the built tree, then repair
 # ----------------------------------------------------------------------------
+utl::info FLW 955 "[buffer_bare_outputs BUFx2_ASAP7_75t_L] output ports buffered"
+
+# The trunk and pad buffers are legalized before the tree is held
+detailed_placement
+
 source $::env(ROB_FLOW_SDC)
 estimate_parasitics -placement
 unset_dont_use [get_lib_cells */HB*xp67*]
 repair_timing_helper -max_buffer_percent 60
 
 # Hold buffers crowd the macro pin columns, so legalization may move cells
-# further than the flow's default, without padding.
+# further than the flow's default, without padding. The tree stays put.
+set held [hold_tree_cells]
 set_placement_padding -global -left 0 -right 0
 detailed_placement -max_displacement {1500 300}
+release_tree_cells $held
 check_placement -verbose

@@ -113,6 +113,21 @@ proc pin_arrival {pin_name clock corner} {
 
 # Buffers in series ahead of the given load pins, at one location, until
 # the measured latency reaches the target. Returns the buffers inserted.
+proc pad_once {load_pins location name} {
+  insert_buffer -buffer_cell $::pad_cell -load_pins $load_pins -location $location \
+    -buffer_name $name -net_name ${name}_net
+
+  # The tool may add a suffix to the name, so the new buffer is found as the
+  # driver of the first load.
+  set net [[sta::sta_to_db_pin [lindex $load_pins 0]] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  return [get_pins -of_objects [get_cells [$buffer getName]] -filter "direction == input"]
+}
+
 proc pad_ahead {load_pins location target measure prefix {limit 40}} {
   set count 0
   set start [{*}$measure]
@@ -121,27 +136,16 @@ proc pad_ahead {load_pins location target measure prefix {limit 40}} {
   while {$latency < $target && $count < $limit} {
     for {set step 0} {$step < $batch && $count < $limit} {incr step} {
       incr count
-      insert_buffer -buffer_cell $::pad_cell -load_pins $load_pins -location $location \
-        -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
-
-      # The tool may add a suffix to the name, so the new buffer is found
-      # as the driver of the first load.
-      set net [[sta::sta_to_db_pin [lindex $load_pins 0]] getNet]
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set buffer [$iterm getInst]
-        }
-      }
-      set load_pins [get_pins -of_objects [get_cells [$buffer getName]] -filter "direction == input"]
+      set load_pins [pad_once $load_pins $location ${prefix}_$count]
     }
     estimate_parasitics -placement
     set latency [{*}$measure]
 
-    # After the first buffer, most of the estimated rest at once
+    # After the first buffer, half of the estimated rest at once
     set each [expr {($latency - $start) / $count}]
     set batch 1
     if {$each > 0} {
-      set batch [expr {max(1, int(0.7 * ($target - $latency) / $each))}]
+      set batch [expr {max(1, int(0.5 * ($target - $latency) / $each))}]
     }
   }
   return $count
@@ -246,4 +250,76 @@ proc rehang_late {clock corner limit} {
     }
   }
   return $moved
+}
+
+# ----------------------------------------------------------------------------
+# Tree cells held in place
+# ----------------------------------------------------------------------------
+# Legalization after hold repair may move cells far, and a tree buffer moved
+# 90 um from its sinks broke the clock slew at sign-off (run slice-8). The
+# tree's cells are held FIRM around it. Returns them for release.
+proc hold_tree_cells {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set net [output_net $inst]
+    set on_tree [expr {$net ne "NULL" && [$net getSigType] eq "CLOCK"}]
+    if {$on_tree || [regexp {^(clkbuf_|clkload|delaybuf_|macro_clock_buffer_|clock_pad|register_clock_pad|ring_clock_pad|partition_clock|partition_chain_pad)} [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  return $held
+}
+
+proc release_tree_cells {held} {
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Output port buffers
+# ----------------------------------------------------------------------------
+# Scan stitching can leave an output port driven straight by a flop. Each
+# such port gets a buffer of its own at the pin.
+proc buffer_bare_outputs {buffer_cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [is_repeater $driver]} {
+      continue
+    }
+
+    # Built in the database: the resizer's insert_buffer crashes on a
+    # driver inside a hierarchical module.
+    set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+    set buffer [odb::dbInst_create $block $master port_buffer_$name]
+    set port_net [odb::dbNet_create $block port_net_$name]
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    lassign [centre [$bterm getBBox]] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+  return $count
 }

@@ -138,6 +138,11 @@ if {$low < $window_low || $high > $window_high} {
 # ----------------------------------------------------------------------------
 # Constraints on the built tree, then repair
 # ----------------------------------------------------------------------------
+utl::info FLW 955 "[buffer_bare_outputs BUFx2_ASAP7_75t_L] output ports buffered"
+
+# The macro clock and pad buffers are legalized before the tree is held
+detailed_placement
+
 # Port delays now count from the mean arrival of the built tree.
 source $::env(ROB_FLOW_SDC)
 estimate_parasitics -placement
@@ -149,7 +154,9 @@ unset_dont_use [get_lib_cells */HB*xp67*]
 repair_timing_helper -max_buffer_percent 60
 
 # Hold buffers crowd the macro pin columns, so legalization may move cells
-# further than the flow's default, without padding.
+# further than the flow's default, without padding. The tree stays put.
+set held [hold_tree_cells]
 set_placement_padding -global -left 0 -right 0
 detailed_placement -max_displacement {1500 300}
+release_tree_cells $held
 check_placement -verbose
