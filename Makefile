@@ -6,7 +6,7 @@ JOBS     ?= 8
 SIGNOFF  ?= signoff
 FLOW_OUT := build/flow
 
-.PHONY: help test lock bench flow-ci floorplan-check early model clean
+.PHONY: help test lock bench flow-ci floorplan-check early model clean top handoff
 
 help:
 	@echo "make test          CI: lock; design, bench, coverage and mutants of every level; rob_slice"
@@ -57,6 +57,44 @@ synth-%:
 
 place-%:
 	$(MAKE) -C flow place-$* NUM_CORES=$(JOBS)
+
+final-%:
+	$(MAKE) -C flow final-$* NUM_CORES=$(JOBS)
+
+# The top is built on the partitions' views, written one corner a session
+top:
+	$(MAKE) -C flow views NUM_CORES=$(JOBS)
+	$(MAKE) -C flow top-final NUM_CORES=$(JOBS)
+
+signoff-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(JOBS) --out build/signoff/$*.full
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# GDS, netlist, SPEF and SDC of every level, and each partition's LEF and
+# Liberty views, copied from the final databases.
+HANDOFF := build/handoff
+
+handoff:
+	@for level in $(LEVELS); do \
+	  results=build/flow/$$level/results/asap7/$$level/base; \
+	  for file in 6_final.gds 6_final.v 6_final.spef 6_final.sdc; do \
+	    test -f $$results/$$file || { echo "handoff: $$results/$$file missing"; exit 1; }; \
+	  done; \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
+	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc constraints/rob_common.tcl $(HANDOFF)/$$level/; \
+	done
+	@for level in rob_scheduler rob_slice; do \
+	  for file in $$level.lef $${level}_slow.lib $${level}_fast.lib $${level}_typ.lib; do \
+	    test -f $(FLOW_OUT)/views/$$file || { echo "handoff: $(FLOW_OUT)/views/$$file missing"; exit 1; }; \
+	    cp $(FLOW_OUT)/views/$$file $(HANDOFF)/$$level/; \
+	  done; \
+	done
+	@echo "handoff: views in $(HANDOFF)"
 
 clean:
 	rm -rf build/flow build/signoff

@@ -70,6 +70,14 @@ set_output_delay {*}$ring -max 2000 $ring_outputs
 set_output_delay {*}$ring -min 0    $ring_outputs
 
 # ----------------------------------------------------------------------------
+# Partition constants
+# ----------------------------------------------------------------------------
+# With 8 queues per slice, each slice drives bit 3 of its slot-free queue
+# number from a tie cell, and its timing view has no arc to that pin. The
+# band registers behind it would otherwise be unconstrained endpoints.
+set_case_analysis 0 [get_pins {u_slice*/free_queue[3]}]
+
+# ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
 # Both resets are asynchronous at the pins and enter a reset_sync in their

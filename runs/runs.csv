@@ -35,3 +35,13 @@ rob_top-4,rob_top,synthesis,0,0,288.7,-11.5,,,1412.0,10458,9275,,40.9,rob_top-4_
 rob_top-4,rob_top,floorplan,-505.7,-3083.8,-505.7,-4.9,,,1561.3,10486,9303,4.9,40.9,rob_top-4_placement.rst
 rob_top-4,rob_top,global placement,-1504.4,-4103.8,-1504.4,16.2,,,1734.9,12867,9303,5.4,33.3,rob_top-4_placement.rst
 rob_top-4,rob_top,detailed placement,-43.2,-43.2,-43.2,15.7,,,2899.1,24717,9303,8.8,25.5,rob_top-4_placement.rst: read with the SDC of commit after 30d51ff (scan links bounded)
+slice-5,rob_slice,global route,,,,,overflow,,,,,,,slice-5_cts_route.rst: stopped; tree 236.5/258.9/280.0 ps; 3313 hold buffers; north strip overflowed
+scheduler-5,rob_scheduler,clock tree,-7.5,-11300,-7.5,-4.0,,,,,,,,scheduler-5_cts.rst: stopped for the taller outline
+slice-6,rob_slice,global route,,,,,overflow,,,,,,,slice-6_7_rtl.rst: taller outline; stopped; bank order found as the cause
+slice-7,rob_slice,clock tree,,,,,,,,,,,,slice-6_7_rtl.rst: bank order; tree 241.0/298.8/369.4 ps from 512-bit row gates
+slice-8,rob_slice,sign-off,0,0,83.5,2.0,0,0,3049.2,19885,14100,,,slice-8_routed.rst: failed structure (constant output) electrical (clock slew) record
+slice-9,rob_slice,sign-off,0,0,47.4,3.9,0,0,3050.4,,14100,52.73,24.40,slice-9_10.rst: failed structure equiv rtl (port buffer loop) electrical clocks ir
+slice-10,rob_slice,sign-off,0,0,85.3,-4.9,0,0,3040.9,19943,14100,52.57,24.64,slice-9_10.rst: failed slack (hold FF 5 endpoints) electrical (clock slew 157 ps FF); in signoff/pending
+scheduler-6,rob_scheduler,global route,-1.3,-1.6,-1.3,6.0,0,,,,,51.0,19.5,scheduler-6.rst: detailed route stalled at 43 violations; rerun to 6 iterations
+rob_top-5,rob_top,clock tree,-4.1,-4.1,-4.1,6.0,,,,,,,,rob_top-5_6.rst: tree step trials
+rob_top-6,rob_top,detailed route,-22.9,,-22.9,-24.9,0,0,3463.7,,,,,rob_top-5_6.rst: early layout sign-off; 18 setup and 34 hold endpoints miss

@@ -126,7 +126,7 @@ foreach entry $rob_macro_clock_pins {
       set x [expr {$root_x + ($pin_x > $root_x ? 1 : -1) * ($along - $rise)}]
       set y $tap_y
     }
-    set output [new_clock_net partition_clock_${index}_$stage]
+    set output [new_clock_net partition_clock_net_${index}_$stage]
     set inst [place_buffer partition_clock_${index}_$stage $trunk_master $x $y $input $output]
     if {$stage == 1} {
       lappend chain_starts [$inst getName]

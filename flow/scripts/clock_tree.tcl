@@ -303,7 +303,9 @@ proc buffer_bare_outputs {buffer_cell} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || [is_repeater $driver]} {
+    # A tie cell's net carries the port's own name, and a buffer there
+    # made a loop in the written netlist (run slice-9)
+    if {$driver eq "" || [is_repeater $driver] || [string match TIE* [[$driver getMaster] getName]]} {
       continue
     }
 

@@ -99,6 +99,9 @@ set root       [$clock_port getNet]
 lassign [centre [$clock_port getBBox]] port_x port_y
 
 estimate_parasitics -placement
+set moved [rehang_late core_clk $window_corner 35e-12]
+estimate_parasitics -placement
+utl::info FLW 949 "$moved late registers moved to a nearer leaf"
 lassign [window core_clk $window_corner] low mean high sinks
 utl::info FLW 945 [format "Tree: %d sinks, %.1f / %.1f / %.1f ps" \
   $sinks [expr {$low * 1e12}] [expr {$mean * 1e12}] [expr {$high * 1e12}]]

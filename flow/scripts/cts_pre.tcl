@@ -7,6 +7,11 @@
 global rob_macro_clock_pins
 set rob_macro_clock_pins {}
 
+# Repeaters every 60 um along the tree's trunk, read by the tree step after
+# this hook. Without them a branch buffer at the root drove leaves 100 um
+# away at 215 ps of slew (run slice-9).
+set ::env(CTS_BUF_DISTANCE) 60
+
 set block [ord::get_db_block]
 set clock_nets {}
 foreach clock [all_clocks] {
