@@ -15,7 +15,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 cells=$root/build/scansim/cells.v
 cd "$root"
-mkdir -p "$out_dir"
+mkdir -p "$out_dir" "$(dirname "$cells")"
 start=$(date +%s)
 
 for tool in iverilog vvp python3 yosys; do
