@@ -305,14 +305,24 @@ pins. The tree step runs as follows.
    try that hung the regfile on the nearest leaf itself, whose driver stood
    47 um away, clocked it late enough to leave 81.8 ps of hold that repair
    could not mend (run slice-5).
-4. The latency of every register and macro pin is measured at SS. A tree
-   that is short of the window is padded with buffers at the root. A long
-   one is only reported (``cts_window.txt`` in the reports folder).
+4. Registers more than 35 ps after the mean move to the nearest leaf of
+   the ungated tree. The latency of every register and macro pin is then
+   measured at SS. A tree that is short of the window is padded with
+   buffers at the root. A long one is only reported (``cts_window.txt`` in
+   the reports folder).
 5. The SDC is sourced again, so that port delays count from the mean
    arrival of the built tree, and setup and hold are repaired. Hold repair
    may use the kit's HB delay cells here, which the flow's list of cells
    otherwise bars with the other weak cells, because the macros' 50 ps hold
-   requirement would otherwise take thousands of two-stage buffers.
+   requirement would otherwise take thousands of two-stage buffers. An
+   output port driven straight by a flop gets a buffer first.
+6. The repair's buffers are legalized with the tree cells held in place.
+   A legalization that was free to move them put a branch buffer 90 um
+   from its leaves (run slice-8).
+
+The tree builder puts a repeater every 60 um along its trunk
+(``CTS_BUF_DISTANCE``, set in ``cts_pre.tcl``). Without it a branch buffer
+at the root drove leaves 100 um away at 215 ps of slew (run slice-9).
 
 The following table gives the window that the tree step measured (SS,
 placement parasitics).
@@ -330,6 +340,10 @@ placement parasitics).
      - 278.5 to 289.7
      - 824 ungated registers reach 341.9 ps, every gated group is within
        270 to 299 ps
+   * - slice-10
+     - 251.6 / 281.3 / 306.0
+     - not recorded
+     - with the trunk repeaters and the late registers moved
    * - scheduler-6
      - 242.9 / 267.4 / 283.5
      - 276.4 to 284.8

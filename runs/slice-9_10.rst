@@ -79,3 +79,23 @@ and routed again, in the flow variant ``fix`` so that run slice-9's
 database stayed whole for the top. Its tree landed at 251.6 / 281.3 /
 306.0 ps (SS, placement parasitics), against 266.3 / 284.1 / 341.9 ps in
 run slice-9, and only ``scan_out[7]`` got a port buffer.
+
+3. ECO attempt on run slice-10
+==============================
+
+``flow/eco/eco_partition.tcl`` was run on run slice-10's routed database
+with the sign-off parasitics (``build/signoff/rob_slice.full/parasitics``):
+hold repair to 3 ps and a BUFx12f feeding the two leaves at the far end of
+the slow clock branch. Before it, the script read setup +62.6 ps and hold
+-4.9 ps. Hold repair found 103 endpoints under its margin and inserted 97
+buffers. Its global route estimate then read setup +6.2 ps and hold
++3.0 ps. Detailed route went from 1,239 violations to 153 and 90, and then
+stopped:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_egress_port/g_entry\[2\].g_quarter\[0\].quarter_data\[80\]$_DFF_P_/D does not have access point
+
+The routed database of run slice-10 therefore stays as it was, and its two
+misses stay in ``signoff/pending``. The next try destroys the wires of the
+nets that the router names, as well as those whose pins moved.
