@@ -78,3 +78,49 @@ output_ns = [0.0, 0.530]
 module = "reset_sync"
 text   = ["scan_en ? scan_rst_n : second_stage"]
 reason = "The scan arm passes the reset pin through only while scan_en is high. No functional run raises scan_en, because the flow swaps in scan flops after synthesis, so in shift the RTL and the netlist differ, and the interface document gives the block no function in shift."
+
+# ----------------------------------------------------------------------------
+# Crossings between core_clk and ring_clk
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
+modes  = ["func"]
+reason = "The core reset pin is asynchronous and enters the core reset synchronizer."
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset_sync.first_stage", "u_ring_reset_sync.second_stage"]
+modes  = ["func"]
+reason = "The ring reset pin is asynchronous and enters the ring reset synchronizer."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_node*.request", "u_node*.acknowledge"]
+reason = "Each ring node's request and acknowledge cross into a two-stage synchronizer of the other clock (interface, section 6)."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_node*.g_settings.settings_hold"]
+to     = ["u_node*.core_settings"]
+reason = "Settings are held still in ring_clk from the request until the acknowledge, and core_settings loads them only on the synchronized request."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_node*.status_hold"]
+to     = ["u_node*.ring_status"]
+reason = "Status is held still in core_clk while the handshake is open, and ring_status loads it only on the synchronized acknowledge."
+
+[[crossing]]
+scheme = "other"
+from   = ["u_node*.status_valid"]
+to     = ["u_node*.status_take"]
+reason = "status_valid rises once after a core reset and falls only in a core reset. It passes one ring flop (status_take), which is used a ring cycle later, so a metastable sample resolves before it loads ring_status."
+
+[[crossing]]
+scheme = "other"
+from   = ["u_node1.ring_status[26]"]
+to     = ["u_scheduler.scan_in"]
+reason = "Scan link of chain 7 from the ring node into the scheduler's chain. In the functional mode scan_en is 0 and the scheduler's scan flops never select it."

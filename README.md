@@ -9,7 +9,7 @@ It is built in ASAP7 at 850 MHz with OpenROAD-flow-scripts and the
 project's own Tcl hooks, as three hardened levels: `rob_scheduler`,
 `rob_slice` (placed four times) and `rob_top`, with 26 SRAM macros.
 
-![rob_slice after detailed route, run slice-10](runs/rob_slice_routed.png)
+![rob_top after detailed route, run rob_top-6](runs/rob_top_routed.png)
 
 The specification is in `doc/`: the design specification
 (`doc/specification.rst`), the interface with every port, register and
