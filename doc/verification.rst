@@ -966,6 +966,10 @@ them. Every chain passed with no mismatch.
      - 0, 3, 7
      - 324 s
 
+The routed databases of runs slice-10, scheduler-6 and rob_top-6 gave the
+same chains and passed with no mismatch (``make scan-sim`` for each
+level: 59 s, 113 s and 301 s).
+
 A top chain holds 204 or 205 of the top's own flops (590 on chain 7),
 then the scheduler's chain and the four slices' chains. Most of the wall
 time is the Verilator build, which runs on four threads.
@@ -1097,7 +1101,6 @@ The following points are not checked:
 * shift with a reset asserted, and capture cycles with ``scan_en`` low.
 * hold on the shift paths and the change of clock on chain 7 at the top.
   The simulation has no delays, and the two clocks run from one source.
-* the final databases. The figures above are from the placed databases.
 * more than one reset sequence and one traffic pattern in the four-state
   check, and the gate netlists after scan insertion and repair.
 

@@ -45,3 +45,5 @@ slice-10,rob_slice,sign-off,0,0,85.3,-4.9,0,0,3040.9,19943,14100,52.57,24.64,sli
 scheduler-6,rob_scheduler,global route,-1.3,-1.6,-1.3,6.0,0,,,,,51.0,19.5,scheduler-6.rst: detailed route stalled at 43 violations; rerun to 6 iterations
 rob_top-5,rob_top,clock tree,-4.1,-4.1,-4.1,6.0,,,,,,,,rob_top-5_6.rst: tree step trials
 rob_top-6,rob_top,detailed route,-22.9,,-22.9,-24.9,0,0,3463.7,,,,,rob_top-5_6.rst: early layout sign-off; 18 setup and 34 hold endpoints miss
+scheduler-6,rob_scheduler,sign-off,-20.8,-284.8,-20.8,2.7,,43,6372.1,48263,35561,51.18,20.14,scheduler-6.rst: failed routing lvs slack electrical; power and ir stopped on a locked macro_mw entry
+measure-1,all,flat timing,-20.8,-313.7,-20.8,-10.6,,,,,,,,measure-1.rst: flat SS; FF hold -8.0 ps; flat clock 464.0/505.6/559.9 ps skew 95.9 ps

@@ -1,4 +1,36 @@
 name,figure,value
+rob_scheduler,bench_burst_grants_per_cycle,1
+rob_scheduler,bench_crc_errors,89
+rob_scheduler,bench_cycles,4694
+rob_scheduler,bench_deep_backlog_grants_per_cycle,1
+rob_scheduler,bench_egress_beats_per_cycle,4
+rob_scheduler,bench_one_port_grants_per_cycle,1
+rob_scheduler,bench_other_queues_beats_per_cycle,3.91
+rob_scheduler,bench_other_slices_beats_per_cycle,1
+rob_scheduler,bench_refill_cancels_in_flight_estimate,95
+rob_scheduler,bench_refill_queue_peak_estimate,10
+rob_scheduler,bench_release_latency_max,10
+rob_scheduler,bench_slice0_beats_per_cycle,0.91
+rob_scheduler,bench_slice2_grant_burst,158
+rob_scheduler,bench_slice_slots_peak,128
+rob_scheduler,bench_slot_rewrites,23
+rob_scheduler,bench_stalled_slice0_cells,129
+rob_scheduler,bench_stalled_slice1_cells,129
+rob_scheduler,bench_stalled_slice2_cells,129
+rob_scheduler,bench_stalled_slice3_cells,129
+rob_scheduler,bench_starved_queue_slots_peak,32
+rob_scheduler,bench_throttle_peak,3
+rob_scheduler,cell_area_um2,6372.06
+rob_scheduler,core_area_um2,13122
+rob_scheduler,die_area_um2,13622.4
+rob_scheduler,excepted_endpoints,0
+rob_scheduler,exceptions,2
+rob_scheduler,hold_slack_ns,0.002703
+rob_scheduler,period_ns,1.176
+rob_scheduler,setup_slack_ns,-0.020764
+rob_scheduler,synth_cells,39750
+rob_scheduler,timed_endpoints,16906
+rob_scheduler,wire_length_um,412372
 rob_slice,bench_burst_grants_per_cycle,1
 rob_slice,bench_crc_errors,89
 rob_slice,bench_cycles,4694
@@ -32,3 +64,38 @@ rob_slice,setup_slack_ns,0.085307
 rob_slice,synth_cells,15197
 rob_slice,timed_endpoints,15574
 rob_slice,wire_length_um,157622
+rob_top,bench_burst_grants_per_cycle,1
+rob_top,bench_crc_errors,89
+rob_top,bench_cycles,4694
+rob_top,bench_deep_backlog_grants_per_cycle,1
+rob_top,bench_egress_beats_per_cycle,4
+rob_top,bench_one_port_grants_per_cycle,1
+rob_top,bench_other_queues_beats_per_cycle,3.91
+rob_top,bench_other_slices_beats_per_cycle,1
+rob_top,bench_refill_cancels_in_flight_estimate,95
+rob_top,bench_refill_queue_peak_estimate,10
+rob_top,bench_release_latency_max,10
+rob_top,bench_slice0_beats_per_cycle,0.91
+rob_top,bench_slice2_grant_burst,158
+rob_top,bench_slice_slots_peak,128
+rob_top,bench_slot_rewrites,23
+rob_top,bench_stalled_slice0_cells,129
+rob_top,bench_stalled_slice1_cells,129
+rob_top,bench_stalled_slice2_cells,129
+rob_top,bench_stalled_slice3_cells,129
+rob_top,bench_starved_queue_slots_peak,32
+rob_top,bench_throttle_peak,3
+rob_top,cell_area_um2,3463.7
+rob_top,core_area_um2,113645
+rob_top,die_area_um2,115289
+rob_top,egress_gbps,870.748
+rob_top,excepted_endpoints,1604
+rob_top,exceptions,20
+rob_top,hold_slack_ns,-0.00078
+rob_top,max_delays_ns,1.176
+rob_top,period_ns,1.176
+rob_top,power_mw,245.023
+rob_top,setup_slack_ns,0.001115
+rob_top,synth_cells,10458
+rob_top,timed_endpoints,13216
+rob_top,wire_length_um,484453

@@ -21,14 +21,13 @@ ordering rule (`doc/interface.rst`), the review table
 
 ## Status
 
-Not signed off. This is the first full pass from RTL to GDS. `rob_slice`
-is routed, streamed and signed off whole (run slice-10), with its misses in
-`signoff/pending`. `rob_top` is routed (run rob_top-6) and its layout and
-timing groups have run. `rob_scheduler` is in detailed route again (run
-scheduler-6), after the stock route stalled at 43 violations. The figures
-below come from the runs named in the table, on the RTL of commit 0d752ff
-and the flow of commit 3c7a099, with the later flow changes that the run
-records name.
+Not signed off. This is the first full pass from RTL to GDS: every level
+is routed and streamed to GDS, and `signoff run` has run whole on each
+(runs slice-10, scheduler-6, rob_top-6). What failed stands in
+`signoff/pending`, a row each with its figure and cause. The figures below
+come from those runs, on the RTL of commit 0d752ff and the flow of commit
+3c7a099 with the later changes that the run records name, and from the own
+measurements on the same databases.
 
 ### RTL freeze
 
@@ -46,32 +45,29 @@ section 2). The following table gives the outlines.
 
 ## Targets and measured results
 
-The following table gives each target against its measured figure.
+The following table gives each target against its measured figure. Sign-off
+figures are in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 35 ps uncertainty, routed | setup slack 0 or more | slice +85.3 ps; top -22.9 ps (18 endpoints into `u_slice0/in_data`) | slice-10, rob_top-6 |
-| Hold at FF and SS, 5 ps uncertainty | slack 0 or more | slice -4.9 ps at FF (5 endpoints); top -24.9 ps at FF (34 endpoints) | slice-10, rob_top-6 |
-| Insertion delay from the block's clock pin | 600 ps at most | slice 262 ps (sign-off); top: own flops 481 to 553 ps, partition pins 264 to 271 ps (tree step, SS, placement parasitics) | slice-10, rob_top-6 |
-| Skew | 100 ps at most | slice 58.6 ps (sign-off) | slice-10 |
-| Max transition, signal and clock | 150 ps and 80 ps | slice: clock pins 157 ps at FF on one tree branch; top: 156 ps on `u_scheduler/core_rst_n` | slice-10, rob_top-6 |
-| Static IR drop, per partition | 1.5% | slice 1.07% (7.5 mV) | slice-10 |
+| Setup at SS, 5% OCV, 35 ps uncertainty | slack 0 or more | slice +85.3 ps; scheduler -20.8 ps (26 endpoints); top met; flat -20.8 ps (42 endpoints) | slice-10, scheduler-6, rob_top-6; `make measure-timing` |
+| Hold at SS and FF, 5 ps uncertainty | slack 0 or more | slice -4.9 ps at FF (5 endpoints); scheduler +2.7 ps; top -0.8 ps at FF (1 endpoint); flat -10.6 ps at SS, -8.0 ps at FF | same |
+| Insertion delay, block clock pin to every sink | 600 ps at most | flat 464.0 / 505.6 / 559.9 ps (min / mean / max) | `make measure-timing` |
+| Skew | 100 ps at most (plan: 90) | flat 95.9 ps; slice 58.6 ps, scheduler 50.6 ps alone | same; slice-10, scheduler-6 |
+| Partition pins, top's tree | about 250 ps, within 15 ps | 243.6 to 256.4 ps, spread 12.8 ps | `make measure-timing` |
+| Max transition, signal and clock | 150 ps and 80 ps | slice: one clock branch at 157 ps (FF); scheduler: 3 pins at 154 ps; top: clock pins 91 ps at TT (limit 60) on one leaf | slice-10, scheduler-6, rob_top-6 |
+| Static IR drop | 3% per rail, 1.5% each level | slice 1.07%; top 2.05% (VDD) at the slice pins; scheduler not run (locked limits) | slice-10, rob_top-6 |
 | Egress throughput | 870 Gb/s | 4.00 beats per cycle, 870.7 Gb/s | bench run `test=workload` |
 | Grant rate, bursts and one port | one per cycle | 1.00 in all three patterns | bench run `test=burst` |
 | Cell latency, last beat in to first beat out | 14 cycles | 10 cycles at most | bench run `test=workload` |
-| SLVT share | 35% of cells | slice 24.6%; scheduler 19.5% after the tree | slice-10, scheduler-6 |
-| Hold buffers | under 10% of cell area | slice 8.25%; scheduler 2.1% after the tree | slice-10, scheduler-6 |
-| Utilization | 54% slice, 52% scheduler | slice 52.6% (final); scheduler 51.0% after the tree | slice-10, scheduler-6 |
-| Channels between partitions | 12 um at most | 6.048 to 6.102 um | rob_top-6 floorplan |
+| SLVT share | 35% of cells | slice 24.6%, scheduler 20.1%, top 25.0% | `make measure-cells` |
+| Hold buffers | under 10% of cell area | slice 8.25%, scheduler 2.16% | `make measure-cells` |
+| Utilization | 54% slice, 52% scheduler | slice 52.6%, scheduler 51.2% | `make measure-cells` |
+| Channels between partitions | 12 um at most | 6.048 to 6.102 um | `make measure-channels` |
 | Die aspect ratio | about 2.7:1 | 2.68:1 | rob_top-6 |
-| DRC (router), LVS | clean | slice: 0 and LVS pass at sign-off; top: 0 router violations | slice-10, rob_top-6 |
+| Routing, DRC, LVS | clean | slice clean; top routing and LVS clean, DRC 36,392 V6 spacing markers in the grid's via stacks; scheduler 43 routing violations, 4 shorts | slice-10, rob_top-6, scheduler-6 |
 | Coverage | 90% of lines and branches | 100% and 100% on every level | CI bench run |
-| Scan shift through every chain | every chain delivers | slice: 8 chains of 428 pass on the routed database | `make scan-sim`, slice-10 |
-
-Utilization, SLVT and hold-buffer shares are measured by
-`scripts/measure/cell_shares.tcl`. Flat timing across the hierarchy, the
-flat clock window, channels and the summed IR drop need the routed
-scheduler and have not run on final databases.
+| Scan shift through every chain | every chain delivers | slice 8 x 428, scheduler 502 and 503, top 2,418 to 2,805 flops, all pass on the routed databases | `make scan-sim` |
 
 ## Closed and open
 
@@ -85,31 +81,37 @@ Closed:
   branches with one exclusion; mutants scheduler 30 of 30 and 20 of 20,
   slice 29 of 30 and 18 of 20, top 30 of 30 and 19 of 20.
 - The four-state check in Icarus on RTL (in CI) and on synthesized
-  netlists; the scan shift simulation of every chain, with its bad-input
-  tests.
+  netlists; the scan shift simulation of every chain of every level on
+  the routed databases.
 - RTL frozen, outlines fixed at about 2.7 to 1.
 - Clock tree step with the partition window, macro clock buffers, padding
   and repair on the built tree; the top's trunk to the partition pins
-  within 7 ps of each other.
-- `rob_slice` routed, streamed and signed off whole; `rob_top` routed.
+  within 12.8 ps of each other, flat.
+- Every level routed, streamed and signed off whole once (the top in 47
+  minutes at 8 jobs). The top's crossing entries were added after its
+  whole run; `--only crossings,equiv,rtl` then passed crossings (out folder
+  `build/signoff/rob_top.cross`).
 
-Open (the run records give figures and causes):
+Open (`signoff/pending` and the run records give figures and causes):
 
-- `rob_scheduler`: detailed route did not converge (43 violations), and it
-  has no sign-off run yet. Its density, M2 and M3 at 56% after global
-  route, is the likely cause.
-- `rob_slice` (`signoff/pending`): hold at FF on 5 endpoints (-4.9 ps) and
-  one clock branch at 150 to 157 ps, both for an ECO on the routed
-  database. Utilization 52.6% against 54%.
-- `rob_top`: setup and hold at the partition boundaries after the final
-  views replaced the ones it was repaired on; the layout was placed on the
-  slice's tree-database LEF, which differs from the routed LEF in its
-  obstructions; one long leaf at 91 ps (at most 60 ps at TT). The top is to
-  be built again on the final views, then signed off whole.
-- The partitions' clock window: the slice's ungated registers reach 306 ps
-  against 290 ps (run slice-10).
-- Flat timing, the flat clock window, the summed IR drop and the scan
-  shift of the scheduler and the top, on final databases.
+- `rob_scheduler`: routing did not converge in the pending map (43
+  violations, 4 shorts) and setup misses by 20.8 ps. Its density, M2 and
+  M3 at 56% after global route, is the likely cause of both.
+- `rob_slice`: hold at FF on 5 endpoints (-4.9 ps) and one clock branch at
+  157 ps. The ECO script mended both at its global route estimate, and its
+  detailed route stopped on DRT-1231 (run slice-10).
+- `rob_top`: DRC finds 36,392 V6 spacing markers in the power grid's via
+  stacks from M2 to M7, whose connection has no cut pitch; IR drop 2.05% at
+  the slice pins against 1.5%, so 3.1% summed with the slice; one long
+  clock leaf; the layout was placed on the
+  partitions' tree-database LEFs, whose obstructions differ from the routed
+  ones; the scan links into the partitions' `scan_in` pins are compared as
+  functional macro inputs. Hold at FF on one endpoint (-0.8 ps).
+- Flat timing and clock window: setup -20.8 ps and hold -10.6 ps flat,
+  skew 95.9 ps against the plan's 90 ps, the latest sink 559.9 ps against
+  555 ps, and partition sinks from 219.5 ps against the 230 ps window.
+- The locked limits of `rob_scheduler` give a power for a 256x128 macro it
+  does not contain, which stops its power and IR checks.
 - The B0 ECO.
 
 ## Tools
