@@ -54,9 +54,14 @@ place-%:
 grt-%:
 	$(call flow,$*,synth floorplan place cts grt)
 
-# Detailed route, fill, GDS and the final reports
+# Detailed route, fill, GDS and the final reports, then the ECO stage
 final-%:
 	$(call flow,$*,synth floorplan place cts grt route finish)
+	cd $(ROOT) && NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" scripts/eco_stage.sh $*
+
+# The ECO stage alone, on a partition routed and filled
+eco-%:
+	cd $(ROOT) && NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" scripts/eco_stage.sh $*
 
 # ----------------------------------------------------------------------------
 # Reports: cells and utilization per stage, SS timing from the floorplan on

@@ -325,3 +325,63 @@ proc buffer_bare_outputs {buffer_cell} {
   }
   return $count
 }
+
+# ----------------------------------------------------------------------------
+# Clock loads with slow edges
+# ----------------------------------------------------------------------------
+# Each clock net whose load pins see more than limit_ps (the largest slew
+# over the loaded corners) gets a buffer among those loads, which takes them
+# off the long wire. Nets whose name matches skip are left alone. Built in
+# the database, since insert_buffer crashes on a driver inside a
+# hierarchical module. Returns the count of nets split.
+proc split_slow_clock_loads {limit_ps buffer_cell prefix {skip {^$}}} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![regexp $skip [$net getName]]} {
+      lappend nets $net
+    }
+  }
+  set split 0
+  foreach net $nets {
+    set slow {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin ne "" && [get_property $pin slew_max] > $limit_ps} {
+        lappend slow $iterm
+      }
+    }
+    if {[llength $slow] == 0} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm $slow {
+      lassign [centre [[$iterm getInst] getBBox]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+    set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    set buffer [odb::dbInst_create $block $master ${prefix}_$split]
+    set branch [odb::dbNet_create $block ${prefix}_net_$split]
+    $branch setSigType CLOCK
+    foreach iterm $slow {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 960 [format "Clock net %s: %d loads over %.0f ps, buffered at (%.1f, %.1f) um" \
+      [$net getName] [llength $slow] $limit_ps [expr {$x / double([$block getDbUnitsPerMicron])}] \
+      [expr {$y / double([$block getDbUnitsPerMicron])}]]
+    incr split
+  }
+  return $split
+}

@@ -1,0 +1,113 @@
+#!/usr/bin/env bash
+# ============================================================================
+# eco_stage.sh : the ECO stage of a routed partition
+# ============================================================================
+# Usage: scripts/eco_stage.sh LEVEL   (from the project root)
+#
+# Runs flow/eco/eco_partition.tcl on the partition's filled, routed database
+# (base/6_1_fill.odb) in the flow variant 'eco', writes its final report and
+# GDS through ORFS there, and puts the results in place of base's 6_final.*,
+# which are kept as 6_final_pre_eco.*. The stage reruns when the content of
+# its inputs changes: the routed database, its SDC, the ECO script, this
+# script and the ECO settings below.
+set -euo pipefail
+
+level=$1
+flow_home=${FLOW_HOME:-/opt/orfs/flow}
+cores=${NUM_CORES:-8}
+work=build/flow/$level
+base=$work/results/asap7/$level/base
+eco=$work/results/asap7/$level/eco
+reports=$work/reports/asap7/$level/eco
+logs=$work/logs/asap7/$level/eco
+
+# Settings: hold kept 8 ps in hand, which flat timing may read worse inside
+# a partition; setup 5 ps; clock load pins above 130 ps (limit 150 ps) get
+# a buffer of their own.
+export ECO_HOLD_MARGIN=${ECO_HOLD_MARGIN:-8}
+export ECO_SETUP_MARGIN=${ECO_SETUP_MARGIN:-5}
+export ECO_CLOCK_SLEW=${ECO_CLOCK_SLEW:-130}
+
+for file in "$base/6_1_fill.odb" "$base/6_1_fill.sdc"; do
+  if [[ ! -f $file ]]; then
+    echo "eco_stage: $file missing; run the partition to its fill stage first" >&2
+    exit 1
+  fi
+done
+
+key=$( { sha256sum "$base/6_1_fill.odb" "$base/6_1_fill.sdc" flow/eco/eco_partition.tcl \
+           scripts/eco_stage.sh | cut -d' ' -f1
+         echo "$ECO_HOLD_MARGIN $ECO_SETUP_MARGIN $ECO_CLOCK_SLEW $cores"; } \
+       | sha256sum | cut -d' ' -f1)
+# The stamp holds the inputs' key and the digest of the 6_final.odb that the
+# ECO wrote, so that a 6_final.odb that a later route stage wrote is told
+# apart from an ECO's.
+stamp_key=""
+stamp_out=""
+if [[ -f $base/.eco_stamp ]]; then
+  { read -r stamp_key; read -r stamp_out; } < "$base/.eco_stamp" || true
+fi
+final_sum=""
+if [[ -f $base/6_final.odb ]]; then
+  final_sum=$(sha256sum "$base/6_final.odb" | cut -d' ' -f1)
+fi
+if [[ $stamp_key == "$key" && -n $final_sum && $final_sum == "$stamp_out" && -f $base/6_final.gds ]]; then
+  echo "eco_stage: $level ECO inputs unchanged"
+  exit 0
+fi
+# 6_final.* of the route stage are kept as 6_final_pre_eco.*; an earlier
+# ECO's are overwritten.
+save_route_results=1
+if [[ -n $final_sum && $final_sum == "$stamp_out" ]]; then
+  save_route_results=0
+fi
+rm -f "$base/.eco_stamp"
+
+rm -rf "$eco" "$reports" "$logs"
+mkdir -p "$eco" "$reports" "$logs"
+
+# ----------------------------------------------------------------------------
+# The ECO itself
+# ----------------------------------------------------------------------------
+ECO_INPUT=$base/6_1_fill.odb ECO_SDC=$base/6_1_fill.sdc \
+ECO_OUTPUT=$eco/6_1_fill.odb ECO_OUT_SDC=$eco/6_1_fill.sdc ECO_REPORT_DIR=$reports \
+  openroad -exit -no_init -no_splash -threads "$cores" flow/eco/eco_partition.tcl \
+  > "$logs/6_eco.log" 2>&1 || { tail -n 20 "$logs/6_eco.log" >&2; exit 1; }
+grep -E "FLW-098[0-3]" "$logs/6_eco.log"
+
+# ----------------------------------------------------------------------------
+# Final report and GDS in the variant, through ORFS
+# ----------------------------------------------------------------------------
+cp "$eco/6_1_fill.sdc" "$eco/6_final.sdc"
+cp "$base/1_2_yosys.v" "$eco/1_2_yosys.v"
+make -j1 --no-print-directory -f "$flow_home/Makefile" \
+  DESIGN_CONFIG="flow/$level/config.mk" WORK_HOME="$work" FLOW_VARIANT=eco \
+  NUM_CORES="$cores" DONT_USE_CELLS="${DONT_USE_CELLS:?DONT_USE_CELLS unset}" \
+  do-6_report do-gds > "$logs/6_eco_finish.log" 2>&1 \
+  || { tail -n 20 "$logs/6_eco_finish.log" >&2; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Results in place of the route stage's
+# ----------------------------------------------------------------------------
+for ext in odb v def spef sdc gds; do
+  if [[ ! -f $eco/6_final.$ext ]]; then
+    echo "eco_stage: $eco/6_final.$ext was not written" >&2
+    exit 1
+  fi
+done
+if [[ $save_route_results == 1 ]]; then
+  for ext in odb gds v def spef sdc; do
+    if [[ -f $base/6_final.$ext ]]; then
+      mv "$base/6_final.$ext" "$base/6_final_pre_eco.$ext"
+    fi
+  done
+fi
+# Written in the order that ORFS's own rules expect, so that it rebuilds
+# nothing from them
+for ext in odb v def spef sdc; do
+  cp "$eco/6_final.$ext" "$base/6_final.$ext"
+done
+cp "$eco/6_1_merged.gds" "$base/6_1_merged.gds"
+cp "$eco/6_final.gds" "$base/6_final.gds"
+printf "%s\n%s\n" "$key" "$(sha256sum "$base/6_final.odb" | cut -d' ' -f1)" > "$base/.eco_stamp"
+echo "eco_stage: $level ECO results in $base"
