@@ -90,6 +90,10 @@ export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export ROB_FLOW_SDC           = $(SDC_FILE)
 
+# Repair at global route leaves out pin swapping and gate cloning, which
+# do not honour the tree step's dont_touch nets (see the script)
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/global_route_pre.tcl
+
 # ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------

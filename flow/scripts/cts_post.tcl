@@ -154,6 +154,26 @@ estimate_parasitics -placement
 # may use the kit's delay cells, which the flow's list of cells otherwise
 # bars with the other weak cells.
 unset_dont_use [get_lib_cells */HB*xp67*]
+
+# Half and full adders (HAxp5, FAx1) carry timing arcs from their CON
+# output into their SN output, so repair counts SN as a load of CON's net.
+# Hold repair stopped on such a net twice (run scheduler-7): "ODB-1200
+# InsertBufferBeforeLoads: Load pin '_18619_/SN' is not connected to net
+# '_00342_'". The nets on CON outputs are kept from repair (dont_touch);
+# their loads' nets are not.
+set kept 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master findMTerm CON] eq "NULL" || [$master findMTerm SN] eq "NULL"} {
+    continue
+  }
+  set net [[$inst findITerm CON] getNet]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 1
+    incr kept
+  }
+}
+utl::info FLW 939 "$kept adder carry nets kept from repair"
 repair_timing_helper -max_buffer_percent 60
 
 # Hold buffers crowd the macro pin columns, so legalization may move cells
