@@ -87,9 +87,23 @@ export POST_CTS_TCL          = flow/rob_top/cts_post.tcl
 export TOP_PARTITION_LATENCY = 250
 export TOP_PARTITION_SPREAD  = 12
 export TOP_REGISTER_LATENCY  = 510
+# Register clock pins above this slew at the slow corner, on the placement
+# estimate, get a buffer among them (sign-off's limit: 60 ps at typical)
+export TOP_CLOCK_SLEW        = 60
 
 # ----------------------------------------------------------------------------
 # Final report
 # ----------------------------------------------------------------------------
 # The platform gives M8 and M9 no resistance, which stops the drop analysis
 export PRE_FINAL_REPORT_TCL  = flow/rob_top/final_report_pre.tcl
+
+# ----------------------------------------------------------------------------
+# Repair margins
+# ----------------------------------------------------------------------------
+# Routed slews on the band's longest nets read 152 to 155 ps at sign-off
+# (u_scheduler/core_rst_n among them, run rob_top-6), where repair had
+# aimed at 120 ps: repair aims at 97.5 ps here.
+export SLEW_MARGIN       = 35
+# Hold read -0.8 ps at FF on one scan link after routing (run rob_top-6),
+# with the flow's 6 ps margin.
+export HOLD_SLACK_MARGIN = 12

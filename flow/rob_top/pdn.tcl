@@ -21,12 +21,18 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54  -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54  -offset 0 -followpins
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 3.8   -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 3.8   -pitch 10.8 -offset 2.7
+# Straps of each net every 5.4 um: at 10.8 um the drop read 2.05% at the
+# slices' supply pins against the top's 1.5% (run rob_top-6), through the
+# M6 to M7 vias into the partitions and the M7 runs to M8. M8 and M9 carry
+# no signals, so they are as dense as M7.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.1   -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.1   -pitch 5.4 -offset 2.7
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# The stack's V6 cuts at the default pitch stood 34 nm apart against the
+# deck's 45 (36,392 V6.S markers, run rob_top-6)
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 # Default via arrays between M8 and M9 break the deck's cut spacing
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
