@@ -61,3 +61,11 @@ The CI check of supplies leaves standard cells out of the grid check
 detailed placement. ``signoff run --early`` is not part of the target: the
 partitions' design files for sign-off were not in the project when it ran.
 The CI run used the outline of run slice-2 (101.466 x 123.66 um).
+
+Run ci-3
+========
+
+``.ci/run`` on a clean clone of commit fe77034 (``env -i PATH FLOW_HOME
+HOME=<empty folder>``) passed in 16 min 51 s, with the flow's CI target,
+the floorplan check and its bad inputs, the early sign-off of every level
+and the four-state check on RTL.

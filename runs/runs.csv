@@ -47,3 +47,5 @@ rob_top-5,rob_top,clock tree,-4.1,-4.1,-4.1,6.0,,,,,,,,rob_top-5_6.rst: tree ste
 rob_top-6,rob_top,detailed route,-22.9,,-22.9,-24.9,0,0,3463.7,,,,,rob_top-5_6.rst: early layout sign-off; 18 setup and 34 hold endpoints miss
 scheduler-6,rob_scheduler,sign-off,-20.8,-284.8,-20.8,2.7,,43,6372.1,48263,35561,51.18,20.14,scheduler-6.rst: failed routing lvs slack electrical; power and ir stopped on a locked macro_mw entry
 measure-1,all,flat timing,-20.8,-313.7,-20.8,-10.6,,,,,,,,measure-1.rst: flat SS; FF hold -8.0 ps; flat clock 464.0/505.6/559.9 ps skew 95.9 ps
+slice-11,rob_slice,sign-off,0,0,88.3,4.4,0,0,3067.4,,,,,slice-11_eco.rst: rebuilt and ECO stage (hold and clock slew mended); failed electrical (signal slew 157.6 ps on one 63-load net); in signoff/pending
+ci-3,all,CI,,,,,,,,,,,,ci-1.rst: .ci/run on a clean clone of commit fe77034 with an empty HOME passed in 16 min 51 s

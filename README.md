@@ -21,13 +21,26 @@ ordering rule (`doc/interface.rst`), the review table
 
 ## Status
 
-Not signed off. This is the first full pass from RTL to GDS: every level
-is routed and streamed to GDS, and `signoff run` has run whole on each
-(runs slice-10, scheduler-6, rob_top-6). What failed stands in
-`signoff/pending`, a row each with its figure and cause. The figures below
-come from those runs, on the RTL of commit 0d752ff and the flow of commit
-3c7a099 with the later changes that the run records name, and from the own
-measurements on the same databases.
+Not signed off. The first full pass took every level from RTL to GDS and
+through a whole `signoff run` (runs slice-10, scheduler-6, rob_top-6, on
+the RTL of commit 0d752ff). Those databases were lost with the build
+machine, so the levels are being built again from the committed files:
+
+- `rob_slice` was rebuilt and mended by the new ECO stage (run slice-11,
+  flow of commit fe77034). Its whole sign-off run fails only on signal slew
+  (17 pins on one 63-load net, 157.6 ps against 150 ps), which stands in
+  `signoff/pending`; hold, clock slew, routing, LVS, DRC and IR pass.
+- `rob_scheduler` is being rebuilt with cell padding and a setup margin
+  (run scheduler-7); see that record for how far it got. Its sign-off
+  figures below are still those of run scheduler-6.
+- `rob_top` has its grid, clock and margin fixes committed (commit
+  fe77034) and a trial run (run rob_top-7) on the new slice views and the
+  scheduler's tree-database views; its sign-off figures below are still
+  those of run rob_top-6.
+
+What failed stands in `signoff/pending`, a row each with its figure, cause
+and run. Figures name their run; the own measurements (run measure-1) were
+made on the databases of the first pass.
 
 ### RTL freeze
 
@@ -50,13 +63,13 @@ figures are in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 35 ps uncertainty | slack 0 or more | slice +85.3 ps; scheduler -20.8 ps (26 endpoints); top met; flat -20.8 ps (42 endpoints) | slice-10, scheduler-6, rob_top-6; `make measure-timing` |
-| Hold at SS and FF, 5 ps uncertainty | slack 0 or more | slice -4.9 ps at FF (5 endpoints); scheduler +2.7 ps; top -0.8 ps at FF (1 endpoint); flat -10.6 ps at SS, -8.0 ps at FF | same |
+| Setup at SS, 5% OCV, 35 ps uncertainty | slack 0 or more | slice +88.3 ps; scheduler -20.8 ps (26 endpoints); top met; flat -20.8 ps (42 endpoints) | slice-11; scheduler-6, rob_top-6; `make measure-timing` (measure-1) |
+| Hold at SS and FF, 5 ps uncertainty | slack 0 or more | slice +4.4 ps (FF); scheduler +2.7 ps; top -0.8 ps at FF (1 endpoint); flat -10.6 ps at SS, -8.0 ps at FF | same |
 | Insertion delay, block clock pin to every sink | 600 ps at most | flat 464.0 / 505.6 / 559.9 ps (min / mean / max) | `make measure-timing` |
-| Skew | 100 ps at most (plan: 90) | flat 95.9 ps; slice 58.6 ps, scheduler 50.6 ps alone | same; slice-10, scheduler-6 |
+| Skew | 100 ps at most (plan: 90) | flat 95.9 ps; slice 56.4 ps, scheduler 50.6 ps alone | measure-1; slice-11, scheduler-6 |
 | Partition pins, top's tree | about 250 ps, within 15 ps | 243.6 to 256.4 ps, spread 12.8 ps | `make measure-timing` |
-| Max transition, signal and clock | 150 ps and 80 ps | slice: one clock branch at 157 ps (FF); scheduler: 3 pins at 154 ps; top: clock pins 91 ps at TT (limit 60) on one leaf | slice-10, scheduler-6, rob_top-6 |
-| Static IR drop | 3% per rail, 1.5% each level | slice 1.07%; top 2.05% (VDD) at the slice pins; scheduler not run (locked limits) | slice-10, rob_top-6 |
+| Max transition, signal and clock | 150 ps and 80 ps | slice: 17 pins of one 63-load net at up to 157.6 ps (FF), clock pins 37.5 ps (TT); scheduler: 3 pins at 154 ps; top: clock pins 91 ps at TT (limit 60) on one leaf | slice-11, scheduler-6, rob_top-6 |
+| Static IR drop | 3% per rail, 1.5% each level | slice 0.99% (6.9 mV); top 2.05% (VDD) at the slice pins; scheduler not run (locked limits) | slice-11, rob_top-6 |
 | Egress throughput | 870 Gb/s | 4.00 beats per cycle, 870.7 Gb/s | bench run `test=workload` |
 | Grant rate, bursts and one port | one per cycle | 1.00 in all three patterns | bench run `test=burst` |
 | Cell latency, last beat in to first beat out | 14 cycles | 10 cycles at most | bench run `test=workload` |
@@ -65,7 +78,7 @@ figures are in `runs/signoff.csv`.
 | Utilization | 54% slice, 52% scheduler | slice 52.6%, scheduler 51.2% | `make measure-cells` |
 | Channels between partitions | 12 um at most | 6.048 to 6.102 um | `make measure-channels` |
 | Die aspect ratio | about 2.7:1 | 2.68:1 | rob_top-6 |
-| Routing, DRC, LVS | clean | slice clean; top routing and LVS clean, DRC 36,392 V6 spacing markers in the grid's via stacks; scheduler 43 routing violations, 4 shorts | slice-10, rob_top-6, scheduler-6 |
+| Routing, DRC, LVS | clean | slice clean; top routing and LVS clean, DRC 36,392 V6 spacing markers in the grid's via stacks; scheduler 43 routing violations, 4 shorts | slice-11, rob_top-6, scheduler-6 |
 | Coverage | 90% of lines and branches | 100% and 100% on every level | CI bench run |
 | Scan shift through every chain | every chain delivers | slice 8 x 428, scheduler 502 and 503, top 2,418 to 2,805 flops, all pass on the routed databases | `make scan-sim` |
 
