@@ -49,3 +49,7 @@ scheduler-6,rob_scheduler,sign-off,-20.8,-284.8,-20.8,2.7,,43,6372.1,48263,35561
 measure-1,all,flat timing,-20.8,-313.7,-20.8,-10.6,,,,,,,,measure-1.rst: flat SS; FF hold -8.0 ps; flat clock 464.0/505.6/559.9 ps skew 95.9 ps
 slice-11,rob_slice,sign-off,0,0,88.3,4.4,0,0,3067.4,,,,,slice-11_eco.rst: rebuilt and ECO stage (hold and clock slew mended); failed electrical (signal slew 157.6 ps on one 63-load net); in signoff/pending
 ci-3,all,CI,,,,,,,,,,,,ci-1.rst: .ci/run on a clean clone of commit fe77034 with an empty HOME passed in 16 min 51 s
+slice-12,rob_slice,sign-off,,,,-12.7,0,,,,,,,slice-11_eco.rst: ECO with 40% slew margin; slew met but 34 overlaps, 18 shorts and hold -12.7 ps at FF; stopped; not recorded in signoff.csv
+slice-13,rob_slice,sign-off,0,0,37.5,-0.4,0,0,3092.0,,,,,slice-11_eco.rst: ECO with both fixes; failed slack (hold -0.4 ps at TT on one scan link); in signoff/pending
+scheduler-7,rob_scheduler,global route,-5.1,-25.4,-5.1,6.0,0,,,,,,,scheduler-7.rst: padding and 10 ps setup margin (figures against the margin); M2 59.8% M3 58.2%; detailed route unfinished at the stop (4407 violations after pass 2)
+rob_top-7,rob_top,floorplan,,,,,,,,,,,,rob_top-7.rst: trial on the new grid; stopped in global placement

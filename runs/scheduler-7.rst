@@ -50,7 +50,23 @@ two changes taken from run scheduler-6:
 The tree itself was the same in every try: 4,018 registers at 246.9 /
 270.3 / 298.1 ps (SS, placement parasitics), 3 output ports buffered.
 
-3. Results
-==========
+3. Global route
+===============
 
-(figures below)
+Global route had no overflow, with M2 at 59.8% and M3 at 58.2% (56.8% and
+56.3% in run scheduler-6): the padding spread the cells but did not lower
+the layers' mean use. Repair at global route (pin swapping and gate
+cloning left out) then took setup to -5.1 ps against its 10 ps margin,
+that is +4.9 ps on the flow's estimate, on the request counters' clock
+gate enables, with 161 buffers, and hold to +6.0 ps with 97 buffers.
+
+4. Detailed route
+=================
+
+Detailed route (stock settings, 8 threads) ended its first three passes
+with 17,978, 5,285 and 4,407 violations, at about 25 minutes a pass, and
+was still running when the session stopped; the run has no routed
+database. Run scheduler-6 had stalled at 43 violations from its 6th pass;
+whether the padding cures the pending map's hot spots is therefore not
+known yet. Sign-off figures of the scheduler remain those of run
+scheduler-6, whose database is gone.

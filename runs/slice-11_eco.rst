@@ -141,3 +141,112 @@ pins, and ``signoff run ... --only slack,electrical --out
 build/signoff/rob_slice.pending_check`` reads electrical as open and slack
 as passed with them. The next ECO round should repair slew on the
 extracted wires after routing, or split that net before it.
+
+5. Run slice-12: the ECO stage with a slew margin of 40%
+=========================================================
+
+The ECO stage was run again with its slew repair aiming at 90 ps
+(``ECO_SLEW_MARGIN`` = 40): it found 249 slew violations on placement
+estimates, resized 92 cells and inserted 292 buffers on 161 nets. The
+route was clean, and its own extraction read setup +6.8 ps and hold
+-12.7 ps. A sign-off run (``--out build/signoff/rob_slice.eco2``, stopped
+after the checks below) found the slew misses gone and three new faults:
+
+.. code-block:: text
+
+   fail legal: check_placement: overlap (34): _1324_ (INVx2_ASAP7_75t_R) overlaps _1171_ ...
+   fail hold/func/FF: -0.012683 ns (at least 0), u_cell_writer/low_data[207]$_DFF_P_/QN
+        to u_payload_buffer.u_sram/g_bank[2].u_ram/wd_in[79]; 4 of 7464 endpoints miss
+   fail shorts: 18 shorts: in_data[231] to u_cell_writer/_0597_ ...
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Cause
+     - Fix
+   * - The cells that slew repair resized were still held FIRM from the
+       legalization before it, so they overlapped their neighbours, and
+       the router shorted them.
+     - Each legalization holds only the cells left as they were, counted
+       afresh.
+   * - Slew repair upsized and buffered paths that hold repair had padded
+       just before.
+     - The extracted parasitics are read again after slew repair, and hold
+       is repaired once more.
+
+Its results were not recorded in ``runs/signoff.csv``.
+
+6. Run slice-13: the ECO stage with both fixes
+==============================================
+
+The ECO stage with the two fixes of run slice-12 (``make -C flow
+eco-rob_slice NUM_CORES=7``, 48 minutes): the same clock split and 251 hold
+buffers, slew repair at 40% (249 violations on placement estimates, 92
+cells resized, 292 buffers on 161 nets), then hold again on the extracted
+parasitics (9 endpoints, 9 buffers); 643 cells new, moved or resized. Its
+own state lines:
+
+.. code-block:: text
+
+   [INFO FLW-0980] Before, extracted: setup 27.3 ps, hold -5.9 ps
+   [INFO FLW-0980] After the repairs, before routing: setup 49.3 ps, hold 8.0 ps
+   [INFO FLW-0980] After, extracted: setup 11.6 ps, hold 0.3 ps
+
+Detailed route ended clean. ``signoff run signoff/rob_slice.toml -j 7
+--out build/signoff/rob_slice.full --record`` (11 minutes) rewrote the
+slice's rows of ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - slice-11
+     - slice-13
+   * - Setup slack, SS
+     - +88.3 ps
+     - +37.5 ps
+   * - Hold slack, SS / FF / TT
+     - met / +4.4 ps / met
+     - +0.8 / +0.3 / -0.4 ps
+   * - Signal slew
+     - 17 pins at up to 157.6 ps
+     - met
+   * - Clock skew, clock slew at the registers (TT)
+     - 56.4 ps, 37.5 ps
+     - 54.2 ps, 36.8 ps
+   * - IR drop
+     - 0.99%
+     - 1.00% (7.0 mV)
+   * - Cell area, power
+     - 3,067.4 um2, 57.1 mW
+     - 3,092.0 um2, 57.2 mW
+   * - Placement, routing, DRC, LVS
+     - clean
+     - clean
+
+It failed on slack and electrical. Electrical failed only on the six slew
+rows of ``signoff/pending``, which nothing fails under any more (removed).
+Slack failed on one endpoint at the typical corner:
+
+.. code-block:: text
+
+   fail hold/func/TT: -0.00039 ns (at least 0), u_crc32_check/remainder[26]$_DFFE_PP_/QN
+        to u_cell_writer/beat_data[132]$_DFF_P_/SI; 1 of 7464 endpoints miss
+
+The ECO stage loads only the slow and fast corners, as the flow does, so
+it does not see the typical one. The miss is listed in
+``signoff/pending``; ``--only slack,electrical --out
+build/signoff/rob_slice.pending_check`` then reads slack as open and
+electrical as passed. Setup fell by 51 ps with the slew repair's buffers
+and the second hold repair, and stays met.
+
+The next round: load the typical corner in the ECO stage's hold repair.
+
+A fault in the stage itself was found here too: a run stopped half way
+had removed the stamp, so the next run took an ECO's results for the
+route stage's and kept them as ``6_final_pre_eco.*``. The stamp now stays
+until new results are in place. In this build folder the files named
+``6_final_pre_eco.*`` are therefore those of the ECO run that lost the
+router's patches (section 2), not the route stage's; the route stage's
+routed database stands as ``6_1_fill.odb``.

@@ -27,6 +27,9 @@ logs=$work/logs/asap7/$level/eco
 export ECO_HOLD_MARGIN=${ECO_HOLD_MARGIN:-8}
 export ECO_SETUP_MARGIN=${ECO_SETUP_MARGIN:-5}
 export ECO_CLOCK_SLEW=${ECO_CLOCK_SLEW:-130}
+# Slew repair on placement estimates aims at 90 ps: with 120 ps, one net
+# read 157.6 ps after the new route (run slice-11)
+export ECO_SLEW_MARGIN=${ECO_SLEW_MARGIN:-40}
 
 for file in "$base/6_1_fill.odb" "$base/6_1_fill.sdc"; do
   if [[ ! -f $file ]]; then
@@ -37,7 +40,7 @@ done
 
 key=$( { sha256sum "$base/6_1_fill.odb" "$base/6_1_fill.sdc" flow/eco/eco_partition.tcl \
            scripts/eco_stage.sh | cut -d' ' -f1
-         echo "$ECO_HOLD_MARGIN $ECO_SETUP_MARGIN $ECO_CLOCK_SLEW $cores"; } \
+         echo "$ECO_HOLD_MARGIN $ECO_SETUP_MARGIN $ECO_CLOCK_SLEW $ECO_SLEW_MARGIN $cores"; } \
        | sha256sum | cut -d' ' -f1)
 # The stamp holds the inputs' key and the digest of the 6_final.odb that the
 # ECO wrote, so that a 6_final.odb that a later route stage wrote is told
@@ -61,7 +64,9 @@ save_route_results=1
 if [[ -n $final_sum && $final_sum == "$stamp_out" ]]; then
   save_route_results=0
 fi
-rm -f "$base/.eco_stamp"
+# The stamp stays until new results are in place: a run stopped half way
+# that had removed it left the next run taking an ECO's results for the
+# route stage's and keeping them as 6_final_pre_eco.* (run slice-13).
 
 rm -rf "$eco" "$reports" "$logs"
 mkdir -p "$eco" "$reports" "$logs"

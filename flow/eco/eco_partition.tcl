@@ -11,6 +11,8 @@
 #   ECO_SETUP_MARGIN          setup margin, ps
 #   ECO_CLOCK_SLEW            clock load pins above this slew (ps) get a
 #                             buffer of their own
+#   ECO_SLEW_MARGIN           slew margin of the repair on placement
+#                             estimates, percent
 
 # ----------------------------------------------------------------------------
 # Libraries, database, constraints
@@ -91,31 +93,59 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $::env(ECO_HOLD_MARGIN)} {
 # ----------------------------------------------------------------------------
 # Placement: only new and resized cells move
 # ----------------------------------------------------------------------------
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    continue
+# Cells that the edits so far left as they were are held FIRM around each
+# legalization; new and resized cells move.
+proc hold_unchanged {before} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      continue
+    }
+    if {[lindex [dict get $before $name] 3] ne [[$inst getMaster] getName]} {
+      continue
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
   }
-  if {[lindex [dict get $before $name] 3] ne [[$inst getMaster] getName]} {
-    continue
-  }
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus FIRM
-    lappend held $inst
+  return $held
+}
+proc release {held} {
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
   }
 }
-detailed_placement
+proc legalize {before} {
+  set held [hold_unchanged $before]
+  detailed_placement
+  release $held
+}
+legalize $before
 
 # A hold buffer placed away from its load left a long net: 180 ps at SS on
-# input264/A against 150 ps (run slice-11). The new nets are estimated from
-# placement and repaired for slew as the flow does, then placed again.
+# input264/A against 150 ps (run slice-11). The nets are estimated from
+# placement and repaired for slew, then placed again. The new route made
+# other nets slower than their estimate: with a margin of 20%, one 63-load
+# net read 157.6 ps after routing, so the margin is ECO_SLEW_MARGIN. Cells
+# that this repair resizes move too: held, they overlapped (34 overlaps and
+# 18 shorts in run slice-12).
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20 -verbose
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 20 -verbose
+legalize $before
+
+# Slew repair upsized and buffered paths that hold repair had just padded:
+# hold read -12.7 ps after routing in run slice-12. The extracted
+# parasitics are read again (the new nets have none, which reads their
+# delay short, the safe side for hold) and hold is repaired once more.
+read_spef -corner slow $::env(ECO_REPORT_DIR)/eco_before.spef
+read_spef -corner fast $::env(ECO_REPORT_DIR)/eco_before.spef
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $::env(ECO_HOLD_MARGIN)} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }
+legalize $before
+report_state "After the repairs, before routing"
 
 # Cells new, moved or resized
 set changed_cells 0
@@ -146,7 +176,6 @@ set_global_routing_layer_adjustment M2-M6 0.25
 set_routing_layers -signal M2-M6 -clock M4-M6
 global_route -congestion_report_file $::env(ECO_REPORT_DIR)/eco_congestion.rpt \
   -congestion_iterations 30 -verbose
-report_state "After placement, before routing"
 
 detailed_route -output_drc $::env(ECO_REPORT_DIR)/eco_route_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]

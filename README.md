@@ -26,10 +26,11 @@ through a whole `signoff run` (runs slice-10, scheduler-6, rob_top-6, on
 the RTL of commit 0d752ff). Those databases were lost with the build
 machine, so the levels are being built again from the committed files:
 
-- `rob_slice` was rebuilt and mended by the new ECO stage (run slice-11,
-  flow of commit fe77034). Its whole sign-off run fails only on signal slew
-  (17 pins on one 63-load net, 157.6 ps against 150 ps), which stands in
-  `signoff/pending`; hold, clock slew, routing, LVS, DRC and IR pass.
+- `rob_slice` was rebuilt and mended by the new ECO stage (runs slice-11
+  to slice-13; flow of this commit). Its whole sign-off run fails only on
+  hold at the typical corner, -0.4 ps on one scan link, which stands in
+  `signoff/pending`; setup, hold at SS and FF, slew, clocks, routing, LVS,
+  DRC and IR pass.
 - `rob_scheduler` is being rebuilt with cell padding and a setup margin
   (run scheduler-7); see that record for how far it got. Its sign-off
   figures below are still those of run scheduler-6.
@@ -63,13 +64,13 @@ figures are in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 35 ps uncertainty | slack 0 or more | slice +88.3 ps; scheduler -20.8 ps (26 endpoints); top met; flat -20.8 ps (42 endpoints) | slice-11; scheduler-6, rob_top-6; `make measure-timing` (measure-1) |
-| Hold at SS and FF, 5 ps uncertainty | slack 0 or more | slice +4.4 ps (FF); scheduler +2.7 ps; top -0.8 ps at FF (1 endpoint); flat -10.6 ps at SS, -8.0 ps at FF | same |
+| Setup at SS, 5% OCV, 35 ps uncertainty | slack 0 or more | slice +37.5 ps; scheduler -20.8 ps (26 endpoints); top met; flat -20.8 ps (42 endpoints) | slice-13; scheduler-6, rob_top-6; `make measure-timing` (measure-1) |
+| Hold at SS and FF, 5 ps uncertainty | slack 0 or more | slice -0.4 ps at TT on 1 scan link, +0.3 ps at FF; scheduler +2.7 ps; top -0.8 ps at FF (1 endpoint); flat -10.6 ps at SS, -8.0 ps at FF | same |
 | Insertion delay, block clock pin to every sink | 600 ps at most | flat 464.0 / 505.6 / 559.9 ps (min / mean / max) | `make measure-timing` |
-| Skew | 100 ps at most (plan: 90) | flat 95.9 ps; slice 56.4 ps, scheduler 50.6 ps alone | measure-1; slice-11, scheduler-6 |
+| Skew | 100 ps at most (plan: 90) | flat 95.9 ps; slice 54.2 ps, scheduler 50.6 ps alone | measure-1; slice-13, scheduler-6 |
 | Partition pins, top's tree | about 250 ps, within 15 ps | 243.6 to 256.4 ps, spread 12.8 ps | `make measure-timing` |
-| Max transition, signal and clock | 150 ps and 80 ps | slice: 17 pins of one 63-load net at up to 157.6 ps (FF), clock pins 37.5 ps (TT); scheduler: 3 pins at 154 ps; top: clock pins 91 ps at TT (limit 60) on one leaf | slice-11, scheduler-6, rob_top-6 |
-| Static IR drop | 3% per rail, 1.5% each level | slice 0.99% (6.9 mV); top 2.05% (VDD) at the slice pins; scheduler not run (locked limits) | slice-11, rob_top-6 |
+| Max transition, signal and clock | 150 ps and 80 ps | slice met, clock pins 36.8 ps (TT); scheduler: 3 pins at 154 ps; top: clock pins 91 ps at TT (limit 60) on one leaf | slice-13, scheduler-6, rob_top-6 |
+| Static IR drop | 3% per rail, 1.5% each level | slice 1.00% (7.0 mV); top 2.05% (VDD) at the slice pins; scheduler not run (locked limits) | slice-13, rob_top-6 |
 | Egress throughput | 870 Gb/s | 4.00 beats per cycle, 870.7 Gb/s | bench run `test=workload` |
 | Grant rate, bursts and one port | one per cycle | 1.00 in all three patterns | bench run `test=burst` |
 | Cell latency, last beat in to first beat out | 14 cycles | 10 cycles at most | bench run `test=workload` |
@@ -78,7 +79,7 @@ figures are in `runs/signoff.csv`.
 | Utilization | 54% slice, 52% scheduler | slice 52.6%, scheduler 51.2% | `make measure-cells` |
 | Channels between partitions | 12 um at most | 6.048 to 6.102 um | `make measure-channels` |
 | Die aspect ratio | about 2.7:1 | 2.68:1 | rob_top-6 |
-| Routing, DRC, LVS | clean | slice clean; top routing and LVS clean, DRC 36,392 V6 spacing markers in the grid's via stacks; scheduler 43 routing violations, 4 shorts | slice-11, rob_top-6, scheduler-6 |
+| Routing, DRC, LVS | clean | slice clean; top routing and LVS clean, DRC 36,392 V6 spacing markers in the grid's via stacks; scheduler 43 routing violations, 4 shorts | slice-13, rob_top-6, scheduler-6 |
 | Coverage | 90% of lines and branches | 100% and 100% on every level | CI bench run |
 | Scan shift through every chain | every chain delivers | slice 8 x 428, scheduler 502 and 503, top 2,418 to 2,805 flops, all pass on the routed databases | `make scan-sim` |
 
@@ -104,25 +105,36 @@ Closed:
   minutes at 8 jobs). The top's crossing entries were added after its
   whole run; `--only crossings,equiv,rtl` then passed crossings (out folder
   `build/signoff/rob_top.cross`).
+- The ECO stage (`scripts/eco_stage.sh`, `make -C flow eco-LEVEL`, and
+  the last step of `make final-LEVEL`): on the routed partition it
+  extracts the wires, splits clock nets with slow edges, repairs setup,
+  hold and slew, places only the new and resized cells, routes the block
+  again and writes the final report and GDS (run slice-11).
+- `rob_slice` hold at SS and FF, clock slew and signal slew (runs
+  slice-11 to slice-13).
 
 Open (`signoff/pending` and the run records give figures and causes):
 
-- `rob_scheduler`: routing did not converge in the pending map (43
-  violations, 4 shorts) and setup misses by 20.8 ps. Its density, M2 and
-  M3 at 56% after global route, is the likely cause of both.
-- `rob_slice`: hold at FF on 5 endpoints (-4.9 ps) and one clock branch at
-  157 ps. The ECO script mended both at its global route estimate, and its
-  detailed route stopped on DRT-1231 (run slice-10).
-- `rob_top`: DRC finds 36,392 V6 spacing markers in the power grid's via
-  stacks from M2 to M7, whose connection has no cut pitch; IR drop 2.05% at
-  the slice pins against 1.5%, so 3.1% summed with the slice; one long
-  clock leaf; the layout was placed on the
-  partitions' tree-database LEFs, whose obstructions differ from the routed
-  ones; the scan links into the partitions' `scan_in` pins are compared as
-  functional macro inputs. Hold at FF on one endpoint (-0.8 ps).
-- Flat timing and clock window: setup -20.8 ps and hold -10.6 ps flat,
-  skew 95.9 ps against the plan's 90 ps, the latest sink 559.9 ps against
-  555 ps, and partition sinks from 219.5 ps against the 230 ps window.
+- `rob_slice`: hold at the typical corner, -0.4 ps on one scan link; the
+  ECO stage repairs hold at SS and FF only (run slice-13).
+- `rob_scheduler`: its rebuild with cell padding and a setup margin (run
+  scheduler-7) is not routed yet. Its sign-off figures are those of run
+  scheduler-6: routing did not converge in the pending map (43
+  violations, 4 shorts) and setup missed by 20.8 ps.
+- `rob_top`: the grid's cut pitch, the denser straps on M7 to M9, the
+  clock leaf split and the wider margins are committed but not yet run to
+  sign-off (run rob_top-7 is a trial on the scheduler's tree views). Its
+  figures are those of run rob_top-6: DRC 36,392 V6 spacing markers in the
+  grid's via stacks; IR drop 2.05% at the slice pins against 1.5%; one long
+  clock leaf (91 ps at TT against 60 ps); the layout was placed on the
+  partitions' tree-database LEFs; the scan links into the partitions'
+  `scan_in` pins are compared as functional macro inputs (a 'tool:' row);
+  hold at FF on one endpoint (-0.8 ps). The top is to be rebuilt on the
+  final views of both partitions.
+- Flat timing and clock window (run measure-1, first-pass databases):
+  setup -20.8 ps and hold -10.6 ps flat, skew 95.9 ps against the plan's
+  90 ps, the latest sink 559.9 ps against 555 ps, and partition sinks from
+  219.5 ps against the 230 ps window.
 - The locked limits of `rob_scheduler` give a power for a 256x128 macro it
   does not contain, which stops its power and IR checks.
 - The B0 ECO.
@@ -144,7 +156,8 @@ The test command is `make test`, which `.ci/run` calls.
 | `make test` | CI: lock; design, bench, coverage and mutants of every level; the flow of `rob_slice` through global placement with its checks; the floorplan check; the early sign-off checks of every level; the four-state check on RTL |
 | `make model` | the Murphi models (outside CI) |
 | `make place-LEVEL` | ORFS through detailed placement of one level |
-| `make final-LEVEL` | a partition from RTL to GDS (`rob_slice`, `rob_scheduler`); stages rerun when their inputs' content changes |
+| `make final-LEVEL` | a partition from RTL to GDS (`rob_slice`, `rob_scheduler`), ending with the ECO stage; stages rerun when their inputs' content changes |
+| `make -C flow eco-LEVEL` | the ECO stage alone on a routed partition; its results replace `6_final.*`, the route stage's are kept as `6_final_pre_eco.*` |
 | `make top` | the partitions' views, one corner a session, then `rob_top` from RTL to GDS |
 | `make signoff-LEVEL` | `signoff run` whole on one level, into `build/signoff/LEVEL.full` |
 | `make handoff` | GDS, netlist, SPEF and SDC of every level, LEF and Liberty of the partitions, into `build/handoff` |
