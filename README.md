@@ -27,10 +27,12 @@ the RTL of commit 0d752ff). Those databases were lost with the build
 machine, so the levels are being built again from the committed files:
 
 - `rob_slice` was rebuilt and mended by the new ECO stage (runs slice-11
-  to slice-13; flow of this commit). Its whole sign-off run fails only on
-  hold at the typical corner, -0.4 ps on one scan link, which stands in
+  to slice-13; flow of commit 711ccc6). Its whole sign-off run misses only
+  hold at the typical corner, -0.4 ps on one scan link, now a row of
   `signoff/pending`; setup, hold at SS and FF, slew, clocks, routing, LVS,
-  DRC and IR pass.
+  DRC and IR pass. The whole run read the earlier rows and says FAIL;
+  `--only slack,electrical` with the present rows reads slack as open and
+  electrical as passed.
 - `rob_scheduler` is being rebuilt with cell padding and a setup margin
   (run scheduler-7); see that record for how far it got. Its sign-off
   figures below are still those of run scheduler-6.
