@@ -6,7 +6,8 @@ JOBS     ?= 8
 SIGNOFF  ?= signoff
 FLOW_OUT := build/flow
 
-.PHONY: help test lock bench flow-ci floorplan-check early model clean top handoff
+.PHONY: help test lock bench flow-ci floorplan-check early model clean top handoff signoff
+.PHONY: partition-rob_slice partition-rob_scheduler
 
 help:
 	@echo "make test          CI: lock; design, bench, coverage and mutants of every level; rob_slice"
@@ -14,13 +15,14 @@ help:
 	@echo "                   sign-off; the four-state check on RTL"
 	@echo "make model         Murphi models (outside CI)"
 	@echo "make place-LEVEL   ORFS through detailed placement of one level"
+	@echo "make signoff       every level built, routed and signed off, then the own checks"
 
 # ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
 # The benches and the flow run side by side: six cores for sign-off, eight
 # for the flow.
-test: lock
+test: lock check-b0-limits test-touched
 	$(MAKE) --no-print-directory -j 2 bench flow-ci
 	$(MAKE) --no-print-directory floorplan-check early xcheck
 
@@ -68,6 +70,40 @@ top:
 
 signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(JOBS) --out build/signoff/$*.full
+
+# ----------------------------------------------------------------------------
+# Whole build and sign-off from an empty build folder
+# ----------------------------------------------------------------------------
+# The two partitions are built and signed off side by side on 7 and 8
+# threads, then the top on their views. Every step runs whatever an earlier
+# one gave, and the target fails if any did.
+SLICE_JOBS     ?= 7
+SCHEDULER_JOBS ?= 8
+SIGNOFF_LOG    := build/signoff/verdicts.txt
+
+partition-rob_slice partition-rob_scheduler: partition-%:
+	$(MAKE) --no-print-directory -C flow final-$* \
+	  NUM_CORES=$(if $(filter rob_slice,$*),$(SLICE_JOBS),$(SCHEDULER_JOBS))
+	$(MAKE) --no-print-directory signoff-$* \
+	  JOBS=$(if $(filter rob_slice,$*),$(SLICE_JOBS),$(SCHEDULER_JOBS))
+
+signoff:
+	@mkdir -p build/signoff; : > $(SIGNOFF_LOG); start=$$(date +%s); status=0; \
+	step() { name=$$1; shift; \
+	  if "$$@"; then echo "PASS $$name" >> $(SIGNOFF_LOG); \
+	  else echo "FAIL $$name" >> $(SIGNOFF_LOG); status=1; fi; }; \
+	step partitions $(MAKE) --no-print-directory -k -j 2 partition-rob_slice partition-rob_scheduler; \
+	step top $(MAKE) --no-print-directory top JOBS=$(JOBS); \
+	step signoff-rob_top $(MAKE) --no-print-directory signoff-rob_top JOBS=$(JOBS); \
+	step measure $(MAKE) --no-print-directory measure MEASURE_THREADS=$(JOBS); \
+	step scan-sim $(MAKE) --no-print-directory scan-sim-all; \
+	step xcheck $(MAKE) --no-print-directory xcheck xcheck-gate; \
+	echo "signoff: $$(( ($$(date +%s) - start) / 60 )) minutes" >> $(SIGNOFF_LOG); \
+	cat $(SIGNOFF_LOG); \
+	for level in $(LEVELS); do \
+	  python3 -c 'import json,sys; print(sys.argv[2] + ": SIGNOFF " + json.load(open(sys.argv[1]))["verdict"])' \
+	    build/signoff/$$level.full/report.json $$level 2>/dev/null || echo "$$level: no sign-off report"; \
+	done; exit $$status
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -288,3 +324,40 @@ test-measure: measure-dev-inputs
 	  SCHEDULER_NETLIST=$(MEASURE_DEV)/rob_scheduler.3_place.v TOP_SPEF= \
 	  $(MEASURE_STA) scripts/measure/flat_timing.tcl || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# B0 revision: limits files and instances touched by the ECO
+# ----------------------------------------------------------------------------
+.PHONY: check-b0-limits touched test-touched
+
+check-b0-limits:
+	python3 scripts/check_b0_limits.py
+	@expect() { output=$$(python3 scripts/check_b0_limits.py $$1 $$2); status=$$?; \
+	  echo "$$output" | grep '^FAIL'; \
+	  if [ $$status -ne 0 ] && [ $$(echo "$$output" | grep -c '^FAIL') -eq 1 ] \
+	     && echo "$$output" | grep -q "^FAIL $$2: $$3:"; then \
+	    echo "TEST PASS: check_b0_limits failed on $$2 alone, as it must"; \
+	  else \
+	    echo "TEST FAIL: check_b0_limits did not fail on $$2 as it must"; return 1; \
+	  fi; }; \
+	expect signoff/rob_slice.limits.toml tests/cases/b0_limits_changed_period.toml 'timing.clock\[0\].period_ns' && \
+	expect signoff/rob_scheduler.limits.toml tests/cases/b0_limits_hold_unchanged.toml \
+	  'timing.clock\[1\].uncertainty_ns\[0\]'
+
+# The ECO run's frozen figures against the A0 run's placed cells
+touched:
+	python3 scripts/count_touched.py build/signoff/$(LEVEL)_b0.full --a0 build/signoff/$(LEVEL).full \
+	  --config signoff/$(LEVEL)_b0.toml
+
+test-touched:
+	@touched="python3 scripts/count_touched.py --a0 tests/cases/touched_a0.json --config signoff/rob_slice_b0.toml"; \
+	$$touched tests/cases/touched_within_limit.json || { echo "TEST FAIL: count_touched failed within the limit"; exit 1; }; \
+	for case in over_limit:'^FAIL touched: 1042 of 20000' missing_figure:'^FAIL touched: .* gives no cells_moved'; do \
+	  output=$$($$touched tests/cases/touched_$${case%%:*}.json); status=$$?; \
+	  echo "$$output" | grep '^FAIL'; \
+	  if [ $$status -ne 0 ] && echo "$$output" | grep -q "$${case#*:}"; then \
+	    echo "TEST PASS: count_touched failed on touched_$${case%%:*}.json, as it must"; \
+	  else \
+	    echo "TEST FAIL: count_touched did not fail on touched_$${case%%:*}.json"; exit 1; \
+	  fi; \
+	done

@@ -1104,3 +1104,111 @@ The following points are not checked:
 * more than one reset sequence and one traffic pattern in the four-state
   check, and the gate netlists after scan insertion and repair.
 
+
+10. B0 revision checks
+======================
+
+B0 is made by ECO on the routed A0 database of each level. Its limits are
+those of A0 with the two changes in the following table. Clock nets and
+the setup uncertainty of 35 ps stay as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Limit
+     - A0
+     - B0
+   * - Hold uncertainty, every clock and mode
+     - 5 ps
+     - 10 ps
+   * - Max transition, signal nets
+     - 150 ps
+     - 100 ps
+
+A configuration cannot include the locked limits file of its level and
+tighten a key that the file sets, so each level has a B0 limits file
+(``signoff/LEVEL_b0.limits.toml``) that restates the locked one with the
+two changes. Sign-off times hold with the uncertainty that the SDC sets,
+and holds the SDC's uncertainty and transition limit to the limits file.
+The B0 constraints (``constraints/LEVEL_b0_func.sdc`` and
+``constraints/LEVEL_b0_shift.sdc``) therefore source the A0 files and set
+both values again. The B0 configurations (``signoff/LEVEL_b0.toml``) keep
+the clock tree, pins, pin order, outline, logic and placement of the
+routed A0 database under ``[frozen]``.
+
+10.1 Limits files
+-----------------
+
+``make check-b0-limits`` runs ``scripts/check_b0_limits.py``, which reads
+each B0 limits file and its locked file with ``tomllib``, applies the two
+changes to the locked values and compares the result with the B0 file key
+by key. Clock and port entries are compared in order, because the first
+entry that matches a clock or port binds. The script prints a ``FAIL``
+line for each difference and exits in error on any difference other than
+the two changes, on a change that is missing, on a locked value other than
+the A0 value of the table above, and on a file that is missing or cannot
+be parsed. The target runs in CI as the first step of ``make test`` after
+the lock check, and passes only if the three B0 files pass and both bad
+inputs fail, each with exactly one ``FAIL`` line.
+
+The following table gives the bad inputs, which are kept in
+``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 35 30
+
+   * - Case
+     - Fault
+     - Expected ``FAIL`` line
+   * - ``b0_limits_changed_period.toml``
+     - ``rob_slice`` B0 limits with ``core_clk`` at 1.250 ns
+     - ``timing.clock[0].period_ns``
+   * - ``b0_limits_hold_unchanged.toml``
+     - ``rob_scheduler`` B0 limits with the shift clock's hold
+       uncertainty left at 5 ps
+     - ``timing.clock[1].uncertainty_ns[0]``
+
+10.2 Instances touched by the ECO
+---------------------------------
+
+The ECO may touch at most 5% of the instances of the A0 database.
+``make touched LEVEL=NAME`` runs ``scripts/count_touched.py`` on the B0
+sign-off run (``build/signoff/NAME_b0.full``) and the A0 run
+(``build/signoff/NAME.full``). The touched count is the sum of the
+``frozen`` check's figures ``cells_added``, ``cells_removed``,
+``cells_resized`` and ``cells_moved`` in the B0 run's ``report.json``. A
+resized cell that also moved counts twice, so the sum is an upper bound.
+The A0 count is the figure ``placed_cells`` of the A0 run's
+``report.json``, which leaves out fill, decap and tap cells. The script
+takes that figure only if the A0 run judged the database that the B0
+configuration names as its ``[frozen]`` start, by the digests that both
+reports list among their inputs. It fails on a share over 5%, on a
+``frozen`` check that is missing or judged nothing, and on a figure that
+is missing or is not a count.
+
+``make test-touched`` runs the script on three small fabricated reports
+in ``tests/cases`` against a fabricated A0 report of 20,000 placed cells
+(``touched_a0.json``). The following table gives the cases and their
+outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 40 25
+
+   * - Case
+     - Figures
+     - Outcome
+   * - ``touched_within_limit.json``
+     - 301 added, 0 removed, 92 resized, 50 moved
+     - passes, 2.21%
+   * - ``touched_over_limit.json``
+     - 700 added, 12 removed, 240 resized, 90 moved
+     - fails, 5.21%
+   * - ``touched_missing_figure.json``
+     - no ``cells_moved``
+     - fails
+
+No B0 database and no B0 sign-off run exist yet, so neither the touched
+count nor the B0 configurations have been run on B0 layout.

@@ -63,6 +63,10 @@ final-%:
 eco-%:
 	cd $(ROOT) && NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" scripts/eco_stage.sh $*
 
+# B0 revision of a finished partition, by ECO on its routed database
+b0-%:
+	cd $(ROOT) && NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" flow/eco/b0_stage.sh $*
+
 # ----------------------------------------------------------------------------
 # Reports: cells and utilization per stage, SS timing from the floorplan on
 # ----------------------------------------------------------------------------
@@ -161,6 +165,13 @@ views-slice:
 	cd $(ROOT) && TOP_VIEWS_DIR=$(TOP_VIEWS_DIR) NUM_CORES=$(NUM_CORES) scripts/top_views.sh rob_slice
 
 views: views-scheduler views-slice
+
+# B0 views, from each partition's B0 variant
+views-b0:
+	cd $(ROOT) && for partition in rob_scheduler rob_slice; do \
+	  TOP_VIEWS_DIR=build/flow/views_b0 VIEWS_VARIANT=b0 NUM_CORES=$(NUM_CORES) \
+	    scripts/top_views.sh $$partition || exit 1; \
+	done
 
 synth-top:
 	$(call top_flow,synth)

@@ -11,6 +11,8 @@
 # its inputs changes: the routed database, its SDC, the ECO script, this
 # script and the ECO settings below.
 set -euo pipefail
+# The script is read whole before it runs, for the same reason
+{
 
 level=$1
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
@@ -39,7 +41,8 @@ for file in "$base/6_1_fill.odb" "$base/6_1_fill.sdc"; do
 done
 
 key=$( { sha256sum "$base/6_1_fill.odb" "$base/6_1_fill.sdc" flow/eco/eco_partition.tcl \
-           scripts/eco_stage.sh | cut -d' ' -f1
+           scripts/eco_stage.sh $(ls flow/$level/global_route_layers.tcl 2>/dev/null) \
+           | cut -d' ' -f1
          echo "$ECO_HOLD_MARGIN $ECO_SETUP_MARGIN $ECO_CLOCK_SLEW $ECO_SLEW_MARGIN $cores"; } \
        | sha256sum | cut -d' ' -f1)
 # The stamp holds the inputs' key and the digest of the 6_final.odb that the
@@ -74,9 +77,12 @@ mkdir -p "$eco" "$reports" "$logs"
 # ----------------------------------------------------------------------------
 # The ECO itself
 # ----------------------------------------------------------------------------
-ECO_INPUT=$base/6_1_fill.odb ECO_SDC=$base/6_1_fill.sdc \
+# OpenROAD reads its script as it goes, so it runs a copy that later
+# edits cannot reach
+cp flow/eco/eco_partition.tcl "$reports/eco_partition.tcl"
+ECO_INPUT=$base/6_1_fill.odb ECO_SDC=$base/6_1_fill.sdc ECO_DESIGN_DIR=flow/$level \
 ECO_OUTPUT=$eco/6_1_fill.odb ECO_OUT_SDC=$eco/6_1_fill.sdc ECO_REPORT_DIR=$reports \
-  openroad -exit -no_init -no_splash -threads "$cores" flow/eco/eco_partition.tcl \
+  openroad -exit -no_init -no_splash -threads "$cores" "$reports/eco_partition.tcl" \
   > "$logs/6_eco.log" 2>&1 || { tail -n 20 "$logs/6_eco.log" >&2; exit 1; }
 grep -E "FLW-098[0-3]" "$logs/6_eco.log"
 
@@ -116,3 +122,5 @@ cp "$eco/6_1_merged.gds" "$base/6_1_merged.gds"
 cp "$eco/6_final.gds" "$base/6_final.gds"
 printf "%s\n%s\n" "$key" "$(sha256sum "$base/6_final.odb" | cut -d' ' -f1)" > "$base/.eco_stamp"
 echo "eco_stage: $level ECO results in $base"
+exit
+}

@@ -5,7 +5,7 @@
 # Usage: scripts/top_views.sh PARTITION [WORK_HOME [CONFIG]]
 # Run from the project root. Writes PARTITION.lef, PARTITION_slow.lib and
 # PARTITION_fast.lib and PARTITION_typ.lib into $TOP_VIEWS_DIR (default
-# build/flow/views).
+# build/flow/views), from the flow variant VIEWS_VARIANT (default base).
 set -euo pipefail
 
 partition=$1
@@ -15,7 +15,7 @@ views=${TOP_VIEWS_DIR:-build/flow/views}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 cores=${NUM_CORES:-4}
 
-results=$source_home/results/asap7/$partition/base
+results=$source_home/results/asap7/$partition/${VIEWS_VARIANT:-base}
 if [[ ! -f $config ]]; then
   echo "top_views: $config missing" >&2
   exit 1

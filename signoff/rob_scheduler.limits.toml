@@ -1,9 +1,10 @@
 # rob_scheduler: request counters, grant arbitration and slot allocation.
-# Planned size 20,000 cells; 'cells' is set so that the size check's
-# ceiling (1.5 x cells) is about twice the planned size.
+# Planned size corrected at RTL freeze to 40,000 cells, at eight queues per
+# slice (the frozen RTL synthesizes to 39,750); the size check's ceiling is
+# 1.5 x cells.
 kind = "block"
 kit = "asap7"
-cells = 26700
+cells = 40000
 
 [timing]
 max_slew_ns = 0.150
@@ -30,6 +31,11 @@ ir_drop_pct = 1.5
 top_layer = "M6"
 top_supply_layer = "M6"
 
+# The two request counter macros
 [power]
-macro_mw.fakeram_256x128 = 6.0
 macro_mw.fakeregfile_128x64 = 3.0
+
+# Outline fixed at RTL freeze: 110.16 x 123.66 um for 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 13623.0

@@ -33,3 +33,8 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram_256x128 = 6.0
 macro_mw.fakeregfile_128x64 = 3.0
+
+# Outline fixed at RTL freeze: 101.466 x 123.66 um for 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 12548.0

@@ -58,6 +58,23 @@ name = "req_*"
 modes = ["func"]
 input_ns = [0.0, 0.470]
 
+# Egress ready and credits, registered outputs of the egress receiver
+[[timing.port]]
+name = "egr_ready"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "crd_*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+
+# Block ready goes to the transmit block with the grants
+[[timing.port]]
+name = "rob_ready"
+modes = ["func"]
+output_ns = [0.0, 0.590]
+
 # Egress beats
 [[timing.port]]
 name = "egr_*"
@@ -83,3 +100,8 @@ top_supply_layer = "M9"
 figure = "egress_gbps"
 value = "bench_egress_beats_per_cycle * 256 / period_ns"
 min = 870.0
+
+# Outline fixed at RTL freeze: 555.984 x 207.36 um, 2.68 to 1
+[[goal]]
+figure = "die_area_um2"
+max = 115290.0

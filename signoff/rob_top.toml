@@ -18,22 +18,6 @@ sdc  = ["constraints/rob_top_func.sdc"]
 name = "shift"
 sdc  = ["constraints/rob_top_shift.sdc"]
 
-# Budgets that the specification gives beyond the locked ones
-[[timing.port]]
-name     = "egr_ready"
-modes    = ["func"]
-input_ns = [0.0, 0.470]
-
-[[timing.port]]
-name     = "crd_*"
-modes    = ["func"]
-input_ns = [0.0, 0.470]
-
-[[timing.port]]
-name      = "rob_ready"
-modes     = ["func"]
-output_ns = [0.0, 0.590]
-
 [[macro]]
 name  = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]

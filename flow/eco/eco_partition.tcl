@@ -7,6 +7,7 @@
 #   ECO_INPUT, ECO_SDC        routed database and its SDC
 #   ECO_OUTPUT, ECO_OUT_SDC   the patched database and its SDC
 #   ECO_REPORT_DIR            reports
+#   ECO_DESIGN_DIR            the level's flow folder (flow/LEVEL)
 #   ECO_HOLD_MARGIN           hold margin, ps
 #   ECO_SETUP_MARGIN          setup margin, ps
 #   ECO_CLOCK_SLEW            clock load pins above this slew (ps) get a
@@ -19,9 +20,11 @@
 # ----------------------------------------------------------------------------
 set platform $::env(FLOW_HOME)/platforms/asap7
 source $platform/liberty_suppressions.tcl
-define_corners slow fast
+# Every corner that sign-off times: with SS and FF only, a scan link read
+# -0.4 ps of hold at TT (run slice-13)
+define_corners slow fast typical
 set releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
-foreach {corner tag} {slow SS fast FF} {
+foreach {corner tag} {slow SS fast FF typical TT} {
   foreach vt {L R SL} {
     dict for {family release} $releases {
       read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}VT_${tag}_nldm_$release
@@ -31,13 +34,34 @@ foreach {corner tag} {slow SS fast FF} {
   read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_128x64.lib
 }
 
+# Partition views, at the top
+if {[info exists ::env(ECO_VIEWS_DIR)]} {
+  foreach {corner view} {slow slow fast fast typical typ} {
+    foreach partition {rob_scheduler rob_slice} {
+      read_liberty -corner $corner $::env(ECO_VIEWS_DIR)/${partition}_$view.lib
+    }
+  }
+}
+set top_layer M6
+if {[info exists ::env(ECO_TOP_LAYER)]} {
+  set top_layer $::env(ECO_TOP_LAYER)
+}
+
 read_db $::env(ECO_INPUT)
 set ::env(PLATFORM_DIR) $platform
 source $platform/setRC.tcl
-set_routing_layers -signal M2-M6 -clock M4-M6
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
+
+# Revision margins
+if {[info exists ::env(ECO_HOLD_UNCERTAINTY)]} {
+  set_clock_uncertainty -hold $::env(ECO_HOLD_UNCERTAINTY) [all_clocks]
+}
+if {[info exists ::env(ECO_MAX_SLEW)]} {
+  set_max_transition $::env(ECO_MAX_SLEW) [current_design]
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -50,8 +74,9 @@ proc extract_routed {tag} {
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
   set spef $::env(ECO_REPORT_DIR)/eco_$tag.spef
   write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
+  foreach corner {slow fast typical} {
+    read_spef -corner $corner $spef
+  }
 }
 
 proc report_state {label} {
@@ -76,8 +101,25 @@ remove_fillers
 # ----------------------------------------------------------------------------
 # A clock net whose load pins see more than ECO_CLOCK_SLEW at either corner
 # gets a BUFx12f among those loads, which takes them off the long wire.
-source [file join [file dirname [file normalize [info script]]] .. scripts clock_tree.tcl]
-set split [split_slow_clock_loads $::env(ECO_CLOCK_SLEW) BUFx12f_ASAP7_75t_L eco_clock_split]
+set split 0
+if {$::env(ECO_CLOCK_SLEW) > 0} {
+  source flow/scripts/clock_tree.tcl
+  set split [split_slow_clock_loads $::env(ECO_CLOCK_SLEW) BUFx12f_ASAP7_75t_L eco_clock_split]
+}
+
+# A frozen revision: every cell in the database stays as it is, so that
+# repair can only add buffers on signal nets, and legalization moves only
+# those
+set held_cells {}
+if {[info exists ::env(ECO_FREEZE_CELLS)] && $::env(ECO_FREEZE_CELLS)} {
+  foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held_cells $inst
+    }
+  }
+  utl::info FLW 985 "ECO: [llength $held_cells] cells held as they are"
+}
 
 # ----------------------------------------------------------------------------
 # Setup and hold
@@ -139,8 +181,9 @@ legalize $before
 # hold read -12.7 ps after routing in run slice-12. The extracted
 # parasitics are read again (the new nets have none, which reads their
 # delay short, the safe side for hold) and hold is repaired once more.
-read_spef -corner slow $::env(ECO_REPORT_DIR)/eco_before.spef
-read_spef -corner fast $::env(ECO_REPORT_DIR)/eco_before.spef
+foreach corner {slow fast typical} {
+  read_spef -corner $corner $::env(ECO_REPORT_DIR)/eco_before.spef
+}
 if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $::env(ECO_HOLD_MARGIN)} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }
@@ -171,9 +214,16 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-# The platform's global route settings (fastroute.tcl), as the route stage
-set_global_routing_layer_adjustment M2-M6 0.25
-set_routing_layers -signal M2-M6 -clock M4-M6
+# The route stage's global route settings: the level's own capacity by layer
+# where it has one (flow/LEVEL/global_route_layers.tcl), else the platform's
+# (fastroute.tcl)
+set layers [file join $::env(ECO_DESIGN_DIR) global_route_layers.tcl]
+if {[file exists $layers]} {
+  source $layers
+} else {
+  set_global_routing_layer_adjustment M2-$top_layer 0.25
+}
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 global_route -congestion_report_file $::env(ECO_REPORT_DIR)/eco_congestion.rpt \
   -congestion_iterations 30 -verbose
 
@@ -191,6 +241,10 @@ foreach vt {L R SL} {
 }
 filler_placement $fill_cells
 global_connect
+
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
+}
 
 # Written before the last extraction, which drops the router's patches
 # (run slice-11: 9,373 minimum-area and 2,085 corner-spacing markers and 9

@@ -9,3 +9,9 @@
 # repair; sizing, buffering and Vt swaps remain.
 set ::env(SKIP_PIN_SWAP) 1
 set ::env(SKIP_GATE_CLONING) 1
+
+# A level's own global route capacity by layer, where it has one
+set layers [file join $::env(DESIGN_DIR) global_route_layers.tcl]
+if {[file exists $layers]} {
+  source $layers
+}

@@ -1,0 +1,92 @@
+#!/usr/bin/env bash
+# ============================================================================
+# b0_stage.sh : B0 revision of a routed partition by ECO
+# ============================================================================
+# Usage: flow/eco/b0_stage.sh LEVEL   (from the project root)
+#
+# The top's B0 needs the partitions' B0 views in build/flow/views_b0.
+set -euo pipefail
+# The script is read whole before it runs, for the same reason
+{
+
+level=$1
+flow_home=${FLOW_HOME:-/opt/orfs/flow}
+cores=${NUM_CORES:-8}
+work=build/flow/$level
+base=$work/results/asap7/$level/base
+b0=$work/results/asap7/$level/b0
+reports=$work/reports/asap7/$level/b0
+logs=$work/logs/asap7/$level/b0
+
+# B0 limits: hold uncertainty 10 ps, signal transition 100 ps
+export ECO_HOLD_UNCERTAINTY=10
+export ECO_MAX_SLEW=100
+export ECO_HOLD_MARGIN=${B0_HOLD_MARGIN:-4}
+export ECO_SETUP_MARGIN=${B0_SETUP_MARGIN:-3}
+export ECO_SLEW_MARGIN=${B0_SLEW_MARGIN:-20}
+export ECO_FREEZE_CELLS=1
+export ECO_CLOCK_SLEW=0
+
+# The top is timed on the partitions' B0 views and routes up to M7
+top_settings=()
+if [[ $level == rob_top ]]; then
+  export ECO_VIEWS_DIR=build/flow/views_b0
+  export ECO_TOP_LAYER=M7
+  top_settings=(TOP_VIEWS_DIR="$ECO_VIEWS_DIR"
+    ADDITIONAL_GDS="build/flow/rob_scheduler/results/asap7/rob_scheduler/b0/6_final.gds build/flow/rob_slice/results/asap7/rob_slice/b0/6_final.gds")
+fi
+
+for file in "$base/6_final.odb" "$base/6_final.sdc" "$base/1_2_yosys.v"; do
+  if [[ ! -f $file ]]; then
+    echo "b0_stage: $file missing; finish the A0 partition first" >&2
+    exit 1
+  fi
+done
+
+key=$( { sha256sum "$base/6_final.odb" "$base/6_final.sdc" flow/eco/eco_partition.tcl \
+           flow/eco/b0_stage.sh $(ls flow/$level/global_route_layers.tcl 2>/dev/null) \
+           ${ECO_VIEWS_DIR:+$ECO_VIEWS_DIR/*.lib} \
+           | cut -d' ' -f1
+         echo "$ECO_HOLD_MARGIN $ECO_SETUP_MARGIN $ECO_SLEW_MARGIN $cores"; } \
+       | sha256sum | cut -d' ' -f1)
+if [[ -f $b0/.b0_stamp && -f $b0/6_final.gds && $(cat "$b0/.b0_stamp") == "$key" ]]; then
+  echo "b0_stage: $level B0 inputs unchanged"
+  exit 0
+fi
+
+rm -rf "$b0" "$reports" "$logs"
+mkdir -p "$b0" "$reports" "$logs"
+
+# ----------------------------------------------------------------------------
+# The ECO
+# ----------------------------------------------------------------------------
+# OpenROAD reads its script as it goes, so it runs a copy that later
+# edits cannot reach
+cp flow/eco/eco_partition.tcl "$reports/eco_partition.tcl"
+ECO_INPUT=$base/6_final.odb ECO_SDC=$base/6_final.sdc ECO_DESIGN_DIR=flow/$level \
+ECO_OUTPUT=$b0/6_1_fill.odb ECO_OUT_SDC=$b0/6_1_fill.sdc ECO_REPORT_DIR=$reports \
+  openroad -exit -no_init -no_splash -threads "$cores" "$reports/eco_partition.tcl" \
+  > "$logs/6_b0.log" 2>&1 || { tail -n 20 "$logs/6_b0.log" >&2; exit 1; }
+grep -E "FLW-098[0-5]" "$logs/6_b0.log"
+
+# ----------------------------------------------------------------------------
+# Final report and GDS through ORFS
+# ----------------------------------------------------------------------------
+cp "$b0/6_1_fill.sdc" "$b0/6_final.sdc"
+cp "$base/1_2_yosys.v" "$b0/1_2_yosys.v"
+make -j1 --no-print-directory -f "$flow_home/Makefile" \
+  DESIGN_CONFIG="flow/$level/config.mk" WORK_HOME="$work" FLOW_VARIANT=b0 \
+  NUM_CORES="$cores" DONT_USE_CELLS="${DONT_USE_CELLS:?DONT_USE_CELLS unset}" "${top_settings[@]}" \
+  do-6_report do-gds > "$logs/6_b0_finish.log" 2>&1 \
+  || { tail -n 20 "$logs/6_b0_finish.log" >&2; exit 1; }
+
+for ext in odb v spef gds; do
+  if [[ ! -f $b0/6_final.$ext ]]; then
+    echo "b0_stage: $b0/6_final.$ext was not written" >&2
+    exit 1
+  fi
+done
+echo "$key" > "$b0/.b0_stamp"
+echo "b0_stage: $level B0 results in $b0"
+exit
+}

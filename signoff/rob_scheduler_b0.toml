@@ -1,0 +1,91 @@
+# ============================================================================
+# rob_scheduler_b0.toml : sign-off configuration of the scheduler partition, B0
+# ============================================================================
+include = "signoff/rob_scheduler_b0.limits.toml"
+design  = "designs/rob_scheduler.json"
+
+[files]
+synth = "build/flow/rob_scheduler/results/asap7/rob_scheduler/base/1_2_yosys.v"
+odb   = "build/flow/rob_scheduler/results/asap7/rob_scheduler/b0/6_final.odb"
+gds   = "build/flow/rob_scheduler/results/asap7/rob_scheduler/b0/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/rob_scheduler_b0_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rob_scheduler_b0_shift.sdc"]
+
+# The payload macro is not in this partition, but its model is needed by
+# the top-level bench that tests the partition where it stands.
+[[macro]]
+name  = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched by the flow after synthesis"
+
+# Partition port budgets
+[[timing.port]]
+name = "req_*"
+input_ns = [0.0, 0.540]
+
+[[timing.port]]
+name = "gnt_*"
+output_ns = [0.0, 0.620]
+
+[[timing.port]]
+name = "free_*"
+input_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = "arr_*"
+input_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = "core_rst_n"
+input_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = "sts_*"
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "reset_sync"
+text   = ["scan_en ? scan_rst_n : second_stage"]
+reason = "The scan arm passes the reset pin through only while scan_en is high. No functional run raises scan_en, because the flow swaps in scan flops after synthesis, so in shift the RTL and the netlist differ, and the interface document gives the block no function in shift."
+
+# ----------------------------------------------------------------------------
+# Frozen against the routed A0 database
+# ----------------------------------------------------------------------------
+# The ECO may add and resize buffers (logic allows both) and must leave every
+# start cell where it stands. New cells need no entry here, because
+# placement judges only the start database's cells and fill is not counted.
+# A start cell that the ECO moves or removes fails placement, and would have
+# to be named under except, with its reason.
+[frozen]
+start = "build/flow/rob_scheduler/results/asap7/rob_scheduler/base/6_final.odb"
+keep  = ["clock_tree", "pins", "pin_order", "outline", "logic", "placement"]
