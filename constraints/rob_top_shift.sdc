@@ -48,13 +48,26 @@ set_output_delay {*}$core -max 590 $west_outputs
 set_output_delay {*}$core -min 0   $west_outputs
 
 # ----------------------------------------------------------------------------
-# core_clk, east edge: scan
+# core_clk, east and south edges: scan
 # ----------------------------------------------------------------------------
-set scan_inputs [get_ports {scan_en scan_in*}]
+# The last chain holds the top's ring_clk flops and is timed on ring_clk below
+set ring_chain [expr {[llength [get_ports scan_in*]] - 1}]
+set scan_inputs  {}
+set scan_outputs {}
+foreach port [get_ports {scan_en scan_in* scan_out*}] {
+  set name [get_full_name $port]
+  if {$name eq "scan_in\[$ring_chain\]"} {
+    set ring_scan_input $port
+  } elseif {$name eq "scan_out\[$ring_chain\]"} {
+    set ring_scan_output $port
+  } elseif {[string match scan_out* $name]} {
+    lappend scan_outputs $port
+  } else {
+    lappend scan_inputs $port
+  }
+}
 set_input_delay {*}$core -max 470 $scan_inputs
 set_input_delay {*}$core -min 0   $scan_inputs
-
-set scan_outputs [get_ports scan_out*]
 set_output_delay {*}$core -max 530 $scan_outputs
 set_output_delay {*}$core -min 0   $scan_outputs
 
@@ -68,6 +81,14 @@ set_input_delay {*}$ring -min 0    $ring_inputs
 set ring_outputs [get_ports ring_out_*]
 set_output_delay {*}$ring -max 2000 $ring_outputs
 set_output_delay {*}$ring -min 0    $ring_outputs
+
+# ----------------------------------------------------------------------------
+# ring_clk, east edge: the top's ring_clk scan chain
+# ----------------------------------------------------------------------------
+set_input_delay {*}$ring -max 470 $ring_scan_input
+set_input_delay {*}$ring -min 0   $ring_scan_input
+set_output_delay {*}$ring -max 530 $ring_scan_output
+set_output_delay {*}$ring -min 0   $ring_scan_output
 
 # ----------------------------------------------------------------------------
 # Partition constants

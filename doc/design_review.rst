@@ -220,3 +220,43 @@ same way. The table below lists them.
      - Murphi run ``starve`` (listed as a failing run); a bench pattern
        at the pins is not yet built
 
+
+4. Sign-off findings
+====================
+
+The first whole sign-off of ``rob_top`` found the faults below in the
+design rather than in its layout. Their fixes change the RTL after the
+freeze. The table below lists them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - S1
+     - The flow stitched the top's scan flops in front of the scheduler on
+       every chain, so a net made by the flow reached each
+       ``u_scheduler/scan_in`` pin. The equivalence checks compare a
+       partition's inputs as functional, and failed on those 8 links.
+     - serious
+     - The RTL wires chains 0 to 7 from the pins through the partitions.
+       The top's own flops get chains 8 to 12 between pins of their own,
+       tied low in the RTL and stitched by the flow (Gerenuk-ROB top
+       level, section 8).
+     - ``signoff`` equiv and rtl on ``rob_top``; the stitch step stops if a
+       top flop drives a partition pin; the scan shift trace fails a
+       partition chain that holds a top flop
+       (``tests/cases/scan_mix_chains.tcl``)
+   * - S2
+     - Chain 7 passed from ``core_clk`` flops to ``ring_clk`` flops and back
+       with no lockup latch. Shift times both clocks as one, so the hold of
+       those links rested on the skew between the two trees.
+     - serious
+     - The ``ring_clk`` flops have chain 12 to themselves, timed on
+       ``ring_clk`` at its pins, and no chain changes clock.
+     - scan shift trace fails a chain with two clocks
+       (``tests/cases/scan_mix_chains.tcl``); shift timing in sign-off

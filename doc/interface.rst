@@ -166,12 +166,14 @@ of width ``W``.
      - Scan shift enable; also the test enable of every clock gate.
    * - ``scan_in``
      - in
-     - 8
-     - Scan chain inputs.
+     - 13
+     - Scan chain inputs. Chains 0 to 7 pass through the partitions,
+       chains 8 to 11 hold the top's ``core_clk`` flops and chain 12 its
+       ``ring_clk`` flops.
    * - ``scan_out``
      - out
-     - 8
-     - Scan chain outputs.
+     - 13
+     - Scan chain outputs, numbered as ``scan_in``.
 
 The following table gives the timing budget of each interface in the
 functional mode. Delays are measured from the mean clock arrival at the
@@ -193,6 +195,9 @@ block's registers.
      - output delay 590 ps (the transmit block is across the die)
    * - ``ring_in_*``, ``ring_out_*``
      - 2.0 ns each way on ``ring_clk``
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - input delay 470 ps, output delay 530 ps, on ``ring_clk`` for chain
+       12 and on ``core_clk`` for the rest
 
 3. Requests and grants
 ======================

@@ -478,36 +478,51 @@ in reset never becomes ready.
 8. Scan
 =======
 
-The partitions' chains are joined in series. The following table gives the
-order.
+The block has 13 scan chains, all shifted with ``scan_en`` high. Chains 0 to
+7 pass through the partitions and are wired in the RTL. Chains 8 to 12 hold
+the top's own flops, which the flow swaps for scan flops and stitches after
+placement. The RTL ties ``scan_out[12:8]`` low and leaves ``scan_in[12:8]``
+unread until then. The number of the top's own chains is
+``TOP_SCAN_CHAINS`` in ``rob_pkg``. The following table gives the chains.
 
 .. list-table::
    :header-rows: 1
+   :widths: 14 16 40 16 14
 
-   * - Chain segment
+   * - Chains
      - From
+     - Through
      - To
-   * - 1
-     - ``scan_in``
-     - ``u_scheduler``
-   * - 2
-     - ``u_scheduler``
-     - ``u_slice0``
-   * - 3
-     - ``u_slice0``
-     - ``u_slice1``
-   * - 4
-     - ``u_slice1``
-     - ``u_slice2``
-   * - 5
-     - ``u_slice2``
-     - ``u_slice3``
-   * - 6
-     - ``u_slice3``
-     - ``scan_out``
+     - Clock
+   * - 0 to 7
+     - ``scan_in[n]``
+     - ``u_scheduler``, then ``u_slice0`` to ``u_slice3``, each on its
+       own chain n
+     - ``scan_out[n]``
+     - ``core_clk``
+   * - 8 to 11
+     - ``scan_in[n]``
+     - The top's ``core_clk`` scan flops
+     - ``scan_out[n]``
+     - ``core_clk``
+   * - 12
+     - ``scan_in[12]``
+     - The top's ``ring_clk`` scan flops
+     - ``scan_out[12]``
+     - ``ring_clk``
 
-The top's own flops are stitched into chains after synthesis. Synchronizer
-first stages and reset synchronizers stay off the chains.
+No flop of the top is on a partition chain, so every net into a
+partition's ``scan_in`` pin is the one that the RTL gives it. No chain
+passes from one clock to the other, so shift needs no lockup latch, and
+the hold of a scan link never depends on the skew between the
+``core_clk`` and ``ring_clk`` trees. The ports of chain 12 are timed on
+``ring_clk``.
+
+The stitch gives each ``core_clk`` chain the same number of flops, to one
+flop. The reset synchronizers stay off the chains, because their flops have
+an asynchronous reset, which no ASAP7 scan flop has. The first stages of the
+``sync_2ff`` stay off too, so that nothing but the foreign signal enters
+them.
 
 9. Decisions on the interface
 =============================

@@ -15,6 +15,9 @@ package rob_pkg;
   localparam int BEATS_PER_CELL   = 4;
   localparam int SCAN_CHAINS      = 8;
 
+  // The top's own chains: core_clk on all but the last, ring_clk on the last
+  localparam int TOP_SCAN_CHAINS  = 5;
+
   // Field widths
   localparam int BEAT_BITS        = 256;
   localparam int ROW_BITS         = 2 * BEAT_BITS;

@@ -118,9 +118,3 @@ scheme = "other"
 from   = ["u_node*.status_valid"]
 to     = ["u_node*.status_take"]
 reason = "status_valid rises once after a core reset and falls only in a core reset. It passes one ring flop (status_take), which is used a ring cycle later, so a metastable sample resolves before it loads ring_status."
-
-[[crossing]]
-scheme = "other"
-from   = ["u_node1.ring_status[26]"]
-to     = ["u_scheduler.scan_in"]
-reason = "Scan link of chain 7 from the ring node into the scheduler's chain. In the functional mode scan_en is 0 and the scheduler's scan flops never select it."

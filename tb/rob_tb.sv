@@ -43,8 +43,8 @@ module rob_tb;
   logic                                     ring_out_valid;
   logic [RING_BITS-1:0]                     ring_out_data;
   logic                                     scan_en        = 1'b0;
-  logic [SCAN_CHAINS-1:0]                   scan_in        = '0;
-  logic [SCAN_CHAINS-1:0]                   scan_out;
+  logic [SCAN_CHAINS+TOP_SCAN_CHAINS-1:0]   scan_in        = '0;
+  logic [SCAN_CHAINS+TOP_SCAN_CHAINS-1:0]   scan_out;
 
   rob_top dut (
     .core_clk       (core_clk),

@@ -38,7 +38,7 @@ module rob_xcheck_tb;
   logic                                    ring_in_valid = 'x;
   logic [RING_BITS-1:0]                    ring_in_data  = 'x;
   logic                                    scan_en = 1'b0;
-  logic [SCAN_CHAINS-1:0]                  scan_in = 'x;
+  logic [SCAN_CHAINS+TOP_SCAN_CHAINS-1:0]  scan_in = 'x;
 
   logic                                    gnt_valid;
   logic [SOURCE_BITS-1:0]                  gnt_source;
@@ -53,7 +53,7 @@ module rob_xcheck_tb;
   logic [SLICES*BEAT_BITS-1:0]             egr_data;
   logic                                    ring_out_valid;
   logic [RING_BITS-1:0]                    ring_out_data;
-  logic [SCAN_CHAINS-1:0]                  scan_out;
+  logic [SCAN_CHAINS+TOP_SCAN_CHAINS-1:0]  scan_out;
 
   rob_top dut (
     .core_clk       (core_clk),

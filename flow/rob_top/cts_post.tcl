@@ -58,10 +58,9 @@ set register_pads [pad_ahead $register_loads [list $port_x [expr {$port_y + 3.0}
 # ----------------------------------------------------------------------------
 # Ring clock tree to the same latency
 # ----------------------------------------------------------------------------
-# In shift both clocks come from the tester at one phase, and chain 7 runs
-# from core_clk flops into ring_clk flops and back into the scheduler. The
-# ring tree is padded to the core registers' latency, so that those links
-# see no more skew than any other.
+# In shift both clocks come from the tester at one phase. The ring tree is
+# padded to the core registers' latency, so that paths between the two
+# clocks see no more skew than paths inside one.
 proc ring_mean {} {
   return [lindex [window ring_clk slow] 1]
 }

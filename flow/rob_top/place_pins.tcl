@@ -118,6 +118,22 @@ foreach pair [partition_pins u_scheduler {^req_}] {
 }
 
 # ----------------------------------------------------------------------------
+# South: partition chain inputs under the scheduler's scan_in pins
+# ----------------------------------------------------------------------------
+# These chains enter the scheduler at the west end straight from the pins.
+# From the east edge, the run across the die failed setup after the pins'
+# 470 ps input delay (run rob_top-2).
+foreach pair [partition_pins u_scheduler {^scan_in}] {
+  lassign $pair iterm mterm
+  set port [port_of $iterm]
+  if {$port eq ""} {
+    utl::error FLW 972 "u_scheduler/[$mterm getName] has no port of its own"
+  }
+  put_pin [$port getName] south [lindex [pin_centre u_scheduler $mterm] 0]
+  lappend placed [$port getName]
+}
+
+# ----------------------------------------------------------------------------
 # South: link group g under u_slice<g>, across that slice's in_ pins
 # ----------------------------------------------------------------------------
 # In the order of the slice's pins, so that its own beats go straight up
@@ -180,11 +196,16 @@ lappend placed rob_ready
 # ----------------------------------------------------------------------------
 # East: ring and scan, low on the edge where the ring nodes sit
 # ----------------------------------------------------------------------------
+# The partition chains' inputs are already placed, and every other scan pin
+# goes here
 set east_names {}
 foreach base {ring_clk ring_rst_n ring_in_valid ring_in_data ring_out_valid ring_out_data
               scan_en scan_in scan_out} {
   set bits {}
   foreach bterm [$block getBTerms] {
+    if {[lsearch -exact $placed [$bterm getName]] >= 0} {
+      continue
+    }
     if {[regexp "^${base}(\\\[(\\d+)\\\])?\$" [$bterm getName] -> - bit]} {
       lappend bits [list [expr {$bit eq "" ? 0 : $bit}] [$bterm getName]]
     }

@@ -43,13 +43,21 @@ module rob_top
   output logic                                    ring_out_valid,
   output logic [RING_BITS-1:0]                    ring_out_data,
 
-  // Scan
+  // Scan: partition chains, then the top's own
   input  logic                                    scan_en,
-  input  logic [SCAN_CHAINS-1:0]                  scan_in,
-  output logic [SCAN_CHAINS-1:0]                  scan_out
+  input  logic [SCAN_CHAINS+TOP_SCAN_CHAINS-1:0]  scan_in,
+  output logic [SCAN_CHAINS+TOP_SCAN_CHAINS-1:0]  scan_out
 );
 
   localparam int NODES = SLICES + 2;
+
+  // --------------------------------------------------------------------------
+  // Top's own scan chains
+  // --------------------------------------------------------------------------
+  // The flow stitches the top's scan flops between the upper scan_in and
+  // scan_out bits after placement. Until then the outputs are tied low and
+  // the inputs are not read.
+  assign scan_out[SCAN_CHAINS +: TOP_SCAN_CHAINS] = '0;
 
   // --------------------------------------------------------------------------
   // Resets
@@ -201,7 +209,7 @@ module rob_top
     .arr_source            (band_arr_source),
     .sts_request_overflows (request_overflows),
     .scan_en               (scan_en),
-    .scan_in               (scan_in),
+    .scan_in               (scan_in[SCAN_CHAINS-1:0]),
     .scan_out              (scan_scheduler)
   );
 
@@ -351,7 +359,7 @@ module rob_top
     .sts_slot_discards (slot_discards[3]),
     .scan_en           (scan_en),
     .scan_in           (scan_slice2),
-    .scan_out          (scan_out)
+    .scan_out          (scan_out[SCAN_CHAINS-1:0])
   );
 
   // --------------------------------------------------------------------------

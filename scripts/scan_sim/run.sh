@@ -28,7 +28,7 @@ fi
 for file in "${databases[@]}"; do
   [ -f "$file" ] || { echo "SCAN FAIL: $file missing"; exit 1; }
 done
-mkdir -p "$out_dir"
+mkdir -p "$out_dir" "$(dirname "$cells")"
 cd "$root"
 
 # ----------------------------------------------------------------------------
@@ -45,7 +45,7 @@ trace() {
   local db=$1 dir=$2 partitions=$3
   mkdir -p "$dir"
   rm -f "$dir/chains.txt" "$dir/netlist.v"
-  SCAN_DB=$db SCAN_OUT=$dir SCAN_CHAINS=8 SCAN_PARTITIONS=$partitions \
+  SCAN_DB=$db SCAN_OUT=$dir SCAN_PARTITIONS=$partitions \
     $openroad_cmd "$here/trace_chains.tcl" > "$dir/trace.log" 2>&1 || {
       tail -20 "$dir/trace.log"
       echo "SCAN FAIL: trace of $db did not finish"
@@ -76,8 +76,10 @@ if grep -q "broken" "$out_dir/chains.txt"; then
   echo "Trace: broken chains in $database"
 fi
 off_chain=$(awk '/^off_chain/ {print $2}' "$out_dir/chains.txt")
+chains=$(grep -c "^chain [0-9]" "$out_dir/chains.txt" || true)
 expect=${SCAN_EXPECT:-$out_dir/chains.txt}
-echo "Expected lengths from $expect"
+echo "Expected lengths from $expect, $chains chains"
+defines+=(+define+SCAN_CHAINS=$chains)
 
 # ----------------------------------------------------------------------------
 # Build

@@ -1,14 +1,15 @@
 // ============================================================================
 // scan_tb.sv : scan shift testbench for one level's netlist
 // ============================================================================
-// The level is chosen by SCAN_DUT, and SCAN_RING adds the top's ring clock
-// and reset. Each chain's traced length and inversion come in as plusargs
-// (+length0=N +invert0=P ... , length -1 for a chain the trace found broken).
+// The level is chosen by SCAN_DUT and its chain count by SCAN_CHAINS, and
+// SCAN_RING adds the top's ring clock and reset. Each chain's traced length
+// and inversion come in as plusargs (+length0=N +invert0=P ... , length -1
+// for a chain the trace found broken).
 `timescale 1ns/1ps
 
 module scan_tb;
 
-  localparam int CHAINS = 8;
+  localparam int CHAINS = `SCAN_CHAINS;
   localparam int MARGIN = 16;
   localparam int PHASES = 4;
   localparam int WALK_STEP = 3;

@@ -2,11 +2,15 @@
 # ============================================================================
 # test_break.sh : scan simulation must fail on a broken chain
 # ============================================================================
-# Usage: test_break.sh GOOD_DATABASE OUT_DIR (a rob_slice database)
+# Usage: test_break.sh GOOD_DATABASE OUT_DIR [TOP_DATABASE SCHEDULER_DATABASE]
+# GOOD_DATABASE is a rob_slice database. With a rob_top database and the
+# scheduler's, the top's chains are also restitched against their rules.
 set -uo pipefail
 
 good_db=$1
 out_dir=$2
+top_db=${3:-}
+scheduler_db=${4:-}
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 cd "$root"
@@ -61,13 +65,52 @@ if SCAN_EXPECT=$out_dir/good/chains.txt \
   status=1
 fi
 grep -E "^SCAN MISMATCH chain 2|^chain  |^ +[0-9] |^SCAN" "$out_dir/shift.log"
-failing=$(awk '$NF == "FAIL" && $1 ~ /^[0-9]$/ {print $1}' "$out_dir/shift.log" | tr '\n' ' ')
+failing=$(awk '$NF == "FAIL" && $1 ~ /^[0-9]+$/ {print $1}' "$out_dir/shift.log" | tr '\n' ' ')
 if [ "$failing" != "2 " ]; then
   echo "TEST FAIL: the shift failed chains '$failing', expected chain 2 alone"
   status=1
 fi
 
+# ----------------------------------------------------------------------------
+# rob_top: a chain with two clocks, and a top flop on a partition chain
+# ----------------------------------------------------------------------------
+if [ -n "$top_db" ]; then
+  export SCAN_SLICE_DB=$good_db SCAN_SCHEDULER_DB=${scheduler_db:?scheduler database missing}
+  echo "== rob_top, good database"
+  if ! "$here/run.sh" rob_top "$top_db" "$out_dir/top_good" > "$out_dir/top_good.log" 2>&1; then
+    tail -20 "$out_dir/top_good.log"
+    echo "TEST FAIL: the good rob_top database does not pass, so the test proves nothing"
+    exit 1
+  fi
+  grep "^SCAN" "$out_dir/top_good.log"
+
+  for case in clock:8:"mixes clocks" partition:0:"holds 1 flops of this level beside partitions"; do
+    IFS=: read -r name chain message <<< "$case"
+    echo "== rob_top, $name case"
+    SCAN_DB=$top_db SCAN_BROKEN_DB=$out_dir/top_$name.odb SCAN_CASE=$name \
+      openroad -exit -no_init -no_splash -threads 4 tests/cases/scan_mix_chains.tcl \
+      > "$out_dir/top_${name}_edit.log" 2>&1
+    if [ ! -f "$out_dir/top_$name.odb" ]; then
+      cat "$out_dir/top_${name}_edit.log"
+      echo "TEST FAIL: $name database not written"
+      status=1
+      continue
+    fi
+    grep "^Moved" "$out_dir/top_${name}_edit.log"
+    if "$here/run.sh" rob_top "$out_dir/top_$name.odb" "$out_dir/top_$name" > "$out_dir/top_$name.log" 2>&1; then
+      echo "TEST FAIL: run.sh passed the $name database"
+      status=1
+    fi
+    grep -E "^Chain|^SCAN" "$out_dir/top_$name.log"
+    broken=$(grep "BROKEN" "$out_dir/top_$name.log")
+    if [ "$(echo "$broken" | wc -l)" != 1 ] || ! echo "$broken" | grep -q "^Chain $chain: BROKEN.*$message"; then
+      echo "TEST FAIL: the trace did not report chain $chain alone ($message)"
+      status=1
+    fi
+  done
+fi
+
 if [ $status = 0 ]; then
-  echo "TEST PASS: scan simulation failed on the broken chain, as it must"
+  echo "TEST PASS: scan simulation failed on every broken input, as it must"
 fi
 exit $status

@@ -1,15 +1,26 @@
 # ============================================================================
 # trace_chains.tcl : write a level's netlist and trace its scan chains
 # ============================================================================
-# Environment: SCAN_DB (database), SCAN_OUT (folder), SCAN_CHAINS (count),
-# SCAN_PARTITIONS (optional list of "module chains-file" pairs for the hard
-# partitions that the level instances).
+# Environment: SCAN_DB (database), SCAN_OUT (folder), SCAN_PARTITIONS
+# (optional list of "module chains-file" pairs for the hard partitions that
+# the level instances). The chain count is the width of scan_in.
 
 read_db $::env(SCAN_DB)
 set block [ord::get_db_block]
 set out_dir $::env(SCAN_OUT)
-set chain_count $::env(SCAN_CHAINS)
 file mkdir $out_dir
+
+set chain_count 0
+while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} {
+  incr chain_count
+}
+set output_count 0
+while {[$block findBTerm "scan_out\[$output_count\]"] ne "NULL"} {
+  incr output_count
+}
+if {$chain_count == 0 || $output_count != $chain_count} {
+  utl::error FLW 989 "$chain_count scan_in and $output_count scan_out ports"
+}
 
 # ----------------------------------------------------------------------------
 # Netlist
@@ -47,6 +58,38 @@ if {[info exists ::env(SCAN_PARTITIONS)]} {
     }
     close $handle
   }
+}
+
+# ----------------------------------------------------------------------------
+# Clock port of a flop, back through clock buffers and clock gates
+# ----------------------------------------------------------------------------
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return ""
 }
 
 # ----------------------------------------------------------------------------
@@ -108,6 +151,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set local    0
   set invert   0
   set segments {}
+  set clocks   {}
   set problem  ""
   while {$problem eq ""} {
     if {$net eq "NULL"} {
@@ -135,6 +179,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       dict set on_chain [$object getName] $chain
       incr length
       incr local
+      set clock [clock_port $object]
+      if {$clock eq ""} {
+        set problem "no clock port found behind [$object getName]"
+        break
+      }
+      if {$clock ni $clocks} {
+        lappend clocks $clock
+      }
       set invert [expr {1 - $invert}]
       set net [[$object findITerm QN] getNet]
       continue
@@ -164,13 +216,26 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set net [[$inst findITerm "scan_out\[$chain\]"] getNet]
   }
 
+  # A chain keeps to one clock, and a chain through the partitions holds
+  # none of this level's own flops
+  if {$problem eq "" && [llength $clocks] > 1} {
+    set problem "mixes clocks [join $clocks { and }]"
+  }
+  if {$problem eq "" && [llength $segments] > 0 && $local > 0} {
+    set problem "holds $local flops of this level beside partitions"
+  }
+
   if {$problem ne ""} {
     puts $report "chain $chain broken after $length flops: $problem"
     puts "Chain $chain: BROKEN after $length flops: $problem"
     incr failures
   } else {
     puts $report "chain $chain length $length invert $invert"
-    puts "Chain $chain: $length flops ($local in this level[expr {[llength $segments] ? ", [join $segments {, }]" : ""}]), inverts $invert"
+    set detail [concat [list "$local in this level"] $segments]
+    if {[llength $clocks] > 0} {
+      lappend detail [lindex $clocks 0]
+    }
+    puts "Chain $chain: $length flops ([join $detail {, }]), inverts $invert"
   }
 }
 
