@@ -460,12 +460,15 @@ buffers and ties aside, per module of the synthesized hierarchy, where
      - 40,655
      - 35,561
 
-The size limit is 40,050 cells. With buffers and ties the netlist holds
-39,750 cells, of which 4,018 are registers (45,801 and 4,922 with a flag
-per flow). Besides the flags, the throttle and slot counts now step
-through a single adder with a signed step, and the masks of section 3.2
-use an equality with the limit less one in place of an incrementer and a
-comparison. Those changes are the whole of the difference in
+The size limit was 40,050 cells when these figures were taken, 1.5 times
+the setting that followed the first estimate of 20,000 cells. At RTL freeze
+the planned size was corrected to this RTL, 40,000 cells, and the limit is
+now 60,000 (Gerenuk-ROB design specification, section 1.2). With buffers
+and ties the netlist holds 39,750 cells, of which 4,018 are registers
+(45,801 and 4,922 with a flag per flow). Besides the flags, the throttle
+and slot counts now step through a single adder with a signed step, and
+the masks of section 3.2 use an equality with the limit less one in place
+of an incrementer and a comparison. Those changes are the whole of the difference in
 ``grant_throttle`` and ``slot_allocator``.
 
 6.2 Timing

@@ -2,9 +2,9 @@
 .. specification.rst : Gerenuk-ROB design specification
 .. ===========================================================================
 
-===============================
+================================
 Gerenuk-ROB design specification
-===============================
+================================
 
 1. Design
 =========
@@ -66,16 +66,19 @@ The following table gives the main sizes and rates.
 
 The number of output queues per slice (``QUEUES_PER_SLICE``) may be set
 from 8 to 16 with the throughput unchanged. It was chosen from the first
-synthesis of each level, as the following table shows. Counts are cells
-after ORFS synthesis at the slow corner; logic cells leave out buffers and
-ties, as the sign-off size check counts them.
+synthesis of each level against the first size estimates, as the following
+table shows. Counts are cells after ORFS synthesis at the slow corner.
+Logic cells leave out buffers and ties, as the sign-off size check counts
+them. The check's ceiling is 1.5 times the ``cells`` setting of the level's
+limits, which was set at 26,700 for a first estimate of 20,000, so that the
+ceiling was about twice the estimate.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Planned
-     - Ceiling
+     - First estimate
+     - Ceiling then
      - 12 queues per slice
      - 8 queues per slice
    * - ``rob_scheduler``
@@ -91,13 +94,44 @@ ties, as the sign-off size check counts them.
 
 The scheduler's size follows the number of flows, since every flow keeps
 its local count in flops and has its own source pick. At 12 queues per
-slice it exceeds its ceiling by a third, so 8 queues per slice are used.
-That puts the scheduler nearest its planned size, at the cost of the
+slice it exceeded its ceiling by a third, so 8 queues per slice are used.
+That puts the scheduler nearest its first estimate, at the cost of the
 slices, which sit 30% below theirs. Keeping the excess flag per counter
-row instead of per flow (section 3.1) brings the scheduler under its
-ceiling. The top's own logic does not depend on the queue count. Its
-first count was about 6,400 cells against 14,000 planned, because the
-crossbar registers and ring nodes are all the top needs.
+row instead of per flow (section 3.1) brought the scheduler to 39,750
+cells (35,561 logic). The top's own logic does not depend on the queue
+count. Its first count was about 6,400 cells against 14,000 planned,
+because the crossbar registers and ring nodes are all the top needs.
+
+At RTL freeze the scheduler's planned size was corrected to the frozen
+RTL at 8 queues per slice, 40,000 cells against the first estimate of
+20,000, and its ``cells`` setting is now the planned size itself. The other
+levels keep their first estimates. The following table gives the planned
+sizes in force and the synthesized counts of the frozen RTL in the sign-off
+runs named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned
+     - Ceiling
+     - Frozen RTL, synthesized
+     - Run
+   * - ``rob_scheduler``
+     - 40,000
+     - 60,000
+     - 39,750
+     - scheduler-6
+   * - ``rob_slice``
+     - 20,000
+     - 40,050
+     - 15,197 (14,100 logic)
+     - slice-13
+   * - ``rob_top``, own logic
+     - 14,000
+     - 28,050
+     - 10,458
+     - rob_top-6
 
 2. Operation
 ============

@@ -116,7 +116,8 @@ and every slice's select takes all four groups, so every beat bit crosses
 the band. The worst vertical cut is the channel between ``u_slice1`` and
 ``u_slice2``, which groups 0 and 1 cross eastward and groups 2 and 3
 westward. The following table counts the wires at that cut from the RTL
-widths.
+widths and, for the top's own scan chains, from the stitch order of
+section 8.
 
 .. list-table::
    :header-rows: 1
@@ -134,12 +135,14 @@ widths.
      - 34
    * - Settings-loaded flags and ``QUIET_TIME`` to the ready control
      - 22
-   * - Scan links between partitions and through the top's segments
-     - 16
+   * - Scan chains 0 to 7 from ``u_slice1`` to ``u_slice2``
+     - 8
+   * - The top's scan chains 8 to 12, each across the cut and back
+     - 10
    * - Block ready, synchronized core reset, scan enable
      - 3
    * - Total
-     - 1,328
+     - 1,330
 
 3.2 Height
 ----------
@@ -147,7 +150,7 @@ widths.
 The band's horizontal wiring runs on M2, M4 and M6. M2 has seven tracks in
 each 0.27 um row, one of which the rail takes, so 22.2 tracks per um. M4
 has 20.8 and M6 15.6, together 58.6 tracks per um of band. At 60% use each
-um of band height carries 35.2 wires, and the 1,328 wires need 37.8 um,
+um of band height carries 35.2 wires, and the 1,330 wires need 37.8 um,
 or 38.88 um on the grid. Cell pin access and the grid's via stacks
 (section 5) took the band to 45.36 um in runs rob_top-3 and rob_top-4.
 
@@ -187,8 +190,9 @@ edge.
        ``u_slice<n>`` that it continues
    * - South
      - M5
-     - ``req_*`` stand under the scheduler's own request pins. Link group
-       g (``cell_valid``, ``cell_first``, ``cell_slot``, ``cell_data``,
+     - ``req_*`` and ``scan_in[0]`` to ``scan_in[7]`` stand under the
+       scheduler's own request and ``scan_in`` pins. Link group g
+       (``cell_valid``, ``cell_first``, ``cell_slot``, ``cell_data``,
        ``cell_crc``) is spread over the span of the ``in_*`` pins of
        ``u_slice<g>``, in the same order. ``core_clk`` is at the centre of
        the edge with ``core_rst_n`` 0.48 um east of it, and no other pin
@@ -200,8 +204,17 @@ edge.
    * - East
      - M4
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``,
-       ``scan_en``, ``scan_in``, ``scan_out``, from 3.08 um up at a
-       0.384 um pitch, beside the band
+       ``scan_en``, ``scan_in[8]`` to ``scan_in[12]`` and ``scan_out[0]``
+       to ``scan_out[12]``, in that order from 3.08 um up at a 0.384 um
+       pitch, beside the band
+
+Chains 0 to 7 enter the scheduler at the west end of the row straight from
+their pins, with no flop of the top in front of them (section 8). From the
+east edge they would cross about 540 um of the die after the pins' 470 ps
+input delay. The same run across the wider die of run rob_top-2 (600 um)
+failed setup by 89.7 ps, so these eight inputs are placed on the south edge
+under the scheduler. The other scan pins stay on the east edge, where the
+top's own chains begin and end.
 
 Two pins on one track, or a port left without an edge, stop the floorplan
 step. After global placement, ``port_buffers.tcl`` moves each port buffer
@@ -260,7 +273,7 @@ Between straps of one net 10.8 um apart, an M7 strap (0.74 ohm per um at
 0.40 ohm a square) then drops 0.5 mV and an M8 strap (0.25 ohm per um at
 the same sheet resistance) 0.2 mV. If each rail's bumps stand 50 um apart along M9, M9 drops 3.4 mV,
 so the top's grid is estimated at about 4 mV, or 0.6%. The static drop
-has not been computed by any tool yet (section 8).
+has not been computed by any tool yet (section 9).
 
 6. Repeaters
 ============
@@ -357,7 +370,7 @@ rob_top-3, placement estimate at SS).
 Of the 9,188 buffers that repair named as long-wire or load buffers,
 5,445 are BUFx3, 1,497 BUFx6f and 1,302 BUFx2. At a median of about 30 um
 they stand closer than section 6.1 needs, which costs instances (section
-8).
+9).
 
 7. Clock tree
 =============
@@ -376,9 +389,9 @@ follows (``flow/rob_top/cts_post.tcl``).
 2. The register tree is padded at the root with buffers until the mean
    latency of the top's flops is about 505 ps at SS.
 3. The ``ring_clk`` tree is padded to the same latency. In shift both clocks
-   come from the tester at one phase, and chain 7 runs from core_clk flops
-   into ring_clk flops and back into the scheduler, so those links must see
-   no more skew than any other.
+   come from the tester at one phase, and the padding keeps any path between
+   the two trees at the skew of a path within one. No scan chain changes
+   clock (section 8), so no scan link depends on it.
 4. A trunk of its own feeds the partition pins: a root buffer at the clock
    pin and, for each partition, a chain of BUFx12f repeaters every 100 um,
    north to the top of the band and then along it to a last repeater under
@@ -411,32 +424,55 @@ parasitics).
 8. Scan
 =======
 
-The RTL runs chain n from ``scan_in[n]`` through the scheduler and slices
-0 to 3 to ``scan_out[n]``. After global placement, ``scan_stitch.tcl``
-puts the top's own scan flops between the ``scan_in`` pins on the east edge
-and the scheduler at the west end. The long run across the die then starts
-at a flop, not at a pin with a 470 ps input delay (run rob_top-2). The
-core_clk flops are dealt out by x, one in eight to each chain, and each
-chain takes its flops east to west. Every ring_clk flop goes on chain 7
-after that chain's core_clk flops, west to east, so that only chain 7
-changes clock, once into ring_clk and once back at the scheduler. The
-reset synchronizers and the first stages of the ``sync_2ff`` stay off the
-chains (``flow/rob_top/scan_replace.tcl``). The following table gives the
-chains of run rob_top-3.
+The block has 13 scan chains, all shifted with ``scan_en`` high. Chains 0
+to 7 are wired in the RTL from ``scan_in[n]`` through ``u_scheduler`` and
+``u_slice0`` to ``u_slice3`` to ``scan_out[n]``, and hold none of the top's
+flops. The top's own flops go on chains 8 to 12, between ports of their
+own, so no net that the flow makes reaches a partition pin. Chains 8 to 11
+hold the ``core_clk`` flops and chain 12 the ``ring_clk`` flops, so no
+chain changes clock and shift needs no lockup latch.
+
+``scan_replace.tcl`` swaps the top's flops for scan flops after the
+floorplan step and leaves the reset synchronizers and the first stages of
+the ``sync_2ff`` as plain flops. After global placement ``scan_stitch.tcl``
+sorts the flops of each clock by y and cuts them into two strips per chain.
+A chain runs west along its lower strip from ``scan_in[n]`` and back east
+along its upper strip to ``scan_out[n]``, so both of its ends are on the
+east edge and no link crosses the die from a pin. The script stops on a
+chain that would end on a synchronizer's first stage, on a scan flop that
+neither clock reaches, and on any top scan flop that drives a partition's
+``scan_in`` pin. The ports of chain 12 are timed on ``ring_clk`` in both
+modes, and the other scan ports on ``core_clk``.
+
+The following table gives the chains. The lengths of chains 0 to 7 follow
+from the partitions' own chains in runs scheduler-6 and slice-10 (502 or
+503 flops, and 428). Those of chains 8 to 12 come from a trial placement of
+the present RTL, which is not a recorded run. It stitched all 2,019 scan
+flops of the top.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 12 44 14 30
 
    * - Chains
-     - Top flops each
-     - Clocks
-   * - 0 to 6
-     - 204 or 205
-     - core_clk
-   * - 7
-     - 590
-     - core_clk, then ring_clk
+     - Path
+     - Clock
+     - Flops
+   * - 0 to 7
+     - ``scan_in[n]`` on the south edge, chain n of ``u_scheduler``, then
+       of ``u_slice0`` to ``u_slice3``, ``scan_out[n]`` on the east edge
+     - ``core_clk``
+     - 2,214 or 2,215
+   * - 8 to 11
+     - ``scan_in[n]``, the top's ``core_clk`` flops, ``scan_out[n]``, all
+       on the east edge
+     - ``core_clk``
+     - 408, 408, 408 and 409 (trial placement)
+   * - 12
+     - ``scan_in[12]``, the top's ``ring_clk`` flops, ``scan_out[12]``, all
+       on the east edge
+     - ``ring_clk``
+     - 386 (trial placement)
 
 9. Open items
 =============
@@ -453,10 +489,6 @@ The following table lists what is not done or not met.
      - Written from each partition's placed database (``3_place``), with
        no clock tree. Their clock-tree arcs mean nothing, and the top's
        clock tree must wait for views from after the partitions' trees.
-   * - Crossings on chain 7
-     - The functional SDC bounds crossings only into named data pins, so
-       the two scan links between the clocks are timed as synchronous
-       paths and fail (run rob_top-3).
    * - Instance count
      - 24,697 cells after placement, 15,424 of them buffers, and 4,142
        taps, before the clock tree and hold repair.
@@ -465,4 +497,11 @@ The following table lists what is not done or not met.
    * - Routed slew
      - The 20 ps margin between 80 ps and 100 ps is not measured.
    * - Scan
-     - The chains were traced in the database, not shifted in simulation.
+     - The chains of section 8 were stitched in a trial placement only. No
+       recorded run has yet built, traced or shifted them. The earlier
+       arrangement, with the top's flops ahead of the scheduler on every
+       chain, was shifted on the routed database of run rob_top-6.
+
+The two scan links at which chain 7 changed clock, which were timed as
+synchronous paths and failed in run rob_top-3, no longer exist, because no
+chain of section 8 passes from one clock to the other.
