@@ -734,7 +734,5 @@ input too, so they show that a FAIL line is written and not that the bad
 input alone caused it. The clock windows' tests lower a limit below the
 measured value rather than change the design. The reading of the
 partitions' SPEF with ``-path`` and the parasitics count were tried only
-on SPEF estimated from the placed databases, not yet on extracted SPEF. The top's SDC names the partitions' ``scan_in``
-pins, which are not endpoints in the flat session, and sta warns about
-them. The flat session reads one SPEF per level, as the flow extracts at
+on SPEF estimated from the placed databases, not yet on extracted SPEF. The flat session reads one SPEF per level, as the flow extracts at
 one corner.

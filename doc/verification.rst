@@ -970,8 +970,12 @@ The routed databases of runs slice-10, scheduler-6 and rob_top-6 gave the
 same chains and passed with no mismatch (``make scan-sim`` for each
 level: 59 s, 113 s and 301 s).
 
-A top chain holds 204 or 205 of the top's own flops (590 on chain 7),
-then the scheduler's chain and the four slices' chains. Most of the wall
+In those runs a top chain held 204 or 205 of the top's own flops (590 on
+chain 7), then the scheduler's chain and the four slices' chains. The top's
+chains have since been split: chains 0 to 7 run through the partitions only,
+as the RTL wires them, and the top's own flops form chains 8 to 12 (chain 12
+for ring_clk). The simulation traces both arrangements, and fails on a chain
+that mixes clocks or puts a top flop ahead of a partition. Most of the wall
 time is the Verilator build, which runs on four threads.
 
 ``make scan-sim-test`` opens the SI pin of the hundredth flop of chain 2
@@ -1099,8 +1103,9 @@ The following points are not checked:
 * unknowns during shift, because Verilator has two states. An open SI pin
   reads as 0 and shows as mismatches, as in section 9.1.
 * shift with a reset asserted, and capture cycles with ``scan_en`` low.
-* hold on the shift paths and the change of clock on chain 7 at the top.
-  The simulation has no delays, and the two clocks run from one source.
+* hold on the shift paths. The simulation has no delays, and the two
+  clocks run from one source. No chain changes clock since the top's own
+  flops were given chains of their own.
 * more than one reset sequence and one traffic pattern in the four-state
   check, and the gate netlists after scan insertion and repair.
 
