@@ -7,7 +7,7 @@ SIGNOFF  ?= signoff
 FLOW_OUT := build/flow
 
 .PHONY: help test lock bench flow-ci floorplan-check early model clean top handoff signoff
-.PHONY: partition-rob_slice partition-rob_scheduler
+.PHONY: partition-rob_slice partition-rob_scheduler b0-rob_slice b0-rob_scheduler b0-rob_top
 
 help:
 	@echo "make test          CI: lock; design, bench, coverage and mutants of every level; rob_slice"
@@ -98,12 +98,29 @@ signoff:
 	step measure $(MAKE) --no-print-directory measure MEASURE_THREADS=$(JOBS); \
 	step scan-sim $(MAKE) --no-print-directory scan-sim-all; \
 	step xcheck $(MAKE) --no-print-directory xcheck xcheck-gate; \
+	step b0-partitions $(MAKE) --no-print-directory -k -j 2 b0-rob_slice b0-rob_scheduler; \
+	step b0-top $(MAKE) --no-print-directory b0-rob_top; \
+	for level in $(LEVELS); do step touched-$$level $(MAKE) --no-print-directory touched LEVEL=$$level; done; \
+	step measure-b0 $(MAKE) --no-print-directory measure-timing MEASURE_THREADS=$(JOBS) \
+	  MEASURE_VARIANT=b0 MEASURE_MARGINS=b0 MEASURE_OUT=build/measure_b0; \
 	echo "signoff: $$(( ($$(date +%s) - start) / 60 )) minutes" >> $(SIGNOFF_LOG); \
 	cat $(SIGNOFF_LOG); \
-	for level in $(LEVELS); do \
+	for run in $(LEVELS) $(addsuffix _b0,$(LEVELS)); do \
 	  python3 -c 'import json,sys; print(sys.argv[2] + ": SIGNOFF " + json.load(open(sys.argv[1]))["verdict"])' \
-	    build/signoff/$$level.full/report.json $$level 2>/dev/null || echo "$$level: no sign-off report"; \
+	    build/signoff/$$run.full/report.json $$run 2>/dev/null || echo "$$run: no sign-off report"; \
 	done; exit $$status
+
+# B0 of each level by ECO on its routed A0 database, then its sign-off
+b0-rob_slice b0-rob_scheduler: b0-%:
+	$(MAKE) --no-print-directory -C flow b0-$* \
+	  NUM_CORES=$(if $(filter rob_slice,$*),$(SLICE_JOBS),$(SCHEDULER_JOBS))
+	$(MAKE) --no-print-directory signoff-$*_b0 \
+	  JOBS=$(if $(filter rob_slice,$*),$(SLICE_JOBS),$(SCHEDULER_JOBS))
+
+b0-rob_top:
+	$(MAKE) --no-print-directory -C flow views-b0 NUM_CORES=$(JOBS)
+	$(MAKE) --no-print-directory -C flow b0-rob_top NUM_CORES=$(JOBS)
+	$(MAKE) --no-print-directory signoff-rob_top_b0 JOBS=$(JOBS)
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -203,7 +220,8 @@ MEASURE_THREADS     ?= 4
 MEASURE_OUT         ?= build/measure
 MEASURE_DEV         := build/measure_dev
 MEASURE_DEVELOPMENT ?= 0
-measure_base         = build/flow/$(1)/results/asap7/$(1)/base/$(MEASURE_STAGE)
+MEASURE_VARIANT     ?= base
+measure_base         = build/flow/$(1)/results/asap7/$(1)/$(MEASURE_VARIANT)/$(MEASURE_STAGE)
 
 MEASURE_TOP_ODB        ?= $(call measure_base,rob_top).odb
 MEASURE_SLICE_ODB      ?= $(call measure_base,rob_slice).odb
@@ -232,18 +250,23 @@ measure:
 	@status=0; for part in timing cells channels ir; do \
 	  $(MAKE) --no-print-directory measure-$$part || status=1; \
 	done; \
-	cd $(MEASURE_OUT) && grep -h '^\(PASS\|FAIL\)' timing_ss.txt timing_ff.txt cells_rob_slice.txt \
+	cd $(MEASURE_OUT) && grep -h '^\(PASS\|FAIL\)' timing_*_*.txt cells_rob_slice.txt \
 	  cells_rob_scheduler.txt cells_rob_top.txt channels.txt ir.txt > verdicts.txt; \
 	echo "measure: $$(grep -c '^FAIL' verdicts.txt) of $$(wc -l < verdicts.txt) figures fail"; exit $$status
 
-# One sta session per corner
+# One sta session per mode and corner. MEASURE_MARGINS=b0 adds B0's hold
+# uncertainty and slew limit.
+MEASURE_MARGINS ?= a0
+measure_margins  = $(if $(filter b0,$(MEASURE_MARGINS)),HOLD_UNCERTAINTY=10 MAX_SLEW=100)
+
 measure-timing:
-	@status=0; for corner in SS FF; do \
-	  $(MEASURE_RUN) $(MEASURE_OUT)/timing_$$(echo $$corner | tr A-Z a-z).txt \
-	    env CORNER=$$corner $(MEASURE_NETLISTS) $(MEASURE_SPEFS) \
-	    PATH_FILE=$(MEASURE_OUT)/timing_$$(echo $$corner | tr A-Z a-z)_paths.rpt \
+	@status=0; for mode in func shift; do for corner in SS TT FF; do \
+	  name=timing_$${mode}_$$(echo $$corner | tr A-Z a-z); \
+	  $(MEASURE_RUN) $(MEASURE_OUT)/$$name.txt \
+	    env CORNER=$$corner MODE=$$mode $(measure_margins) $(MEASURE_NETLISTS) $(MEASURE_SPEFS) \
+	    PATH_FILE=$(MEASURE_OUT)/$${name}_paths.rpt \
 	    $(MEASURE_STA) scripts/measure/flat_timing.tcl || status=1; \
-	done; exit $$status
+	done; done; exit $$status
 
 measure-cells:
 	@status=0; \
@@ -314,8 +337,8 @@ test-measure: measure-dev-inputs
 	python3 tests/cases/measure_late_partition_clock.py $(MEASURE_DEV)/rob_top.3_place.v \
 	  $(MEASURE_TEST)/late_clock.v || status=1; \
 	$(MEASURE_EXPECT) $(MEASURE_TEST)/timing.txt 'setup WNS' 'hold WNS' 'flat core_clk' 'top.s own' \
-	  'u_slice0 from its pin' 'partition pins' -- \
-	  env CORNER=SS SDC_FILE=tests/cases/measure_bad_timing.sdc FLAT_MAX=1 FLAT_SKEW=0 PARTITION_MAX=1 \
+	  'u_slice0 from its pin' 'partition pins' 'over their limit in u_slice3' -- \
+	  env CORNER=SS SDC_FILE=tests/cases/measure_bad_timing.sdc FLAT_MAX=1 FLAT_SKEW=0 PARTITION_MAX=1 MAX_SLEW=1 \
 	  TOP_NETLIST=$(MEASURE_TEST)/late_clock.v SLICE_NETLIST=$(MEASURE_DEV)/rob_slice.3_place.v \
 	  SCHEDULER_NETLIST=$(MEASURE_DEV)/rob_scheduler.3_place.v DEVELOPMENT=1 \
 	  $(MEASURE_STA) scripts/measure/flat_timing.tcl || status=1; \

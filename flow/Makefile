@@ -184,6 +184,8 @@ top-grt:
 
 top-final:
 	$(call top_flow,synth floorplan place cts grt route finish)
+	cd $(ROOT) && NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" TOP_VIEWS_DIR=$(TOP_VIEWS_DIR) \
+	  scripts/eco_stage.sh rob_top
 
 # Cells and SS timing by stage as sign-off reads the SDC, FF at placement
 TOP_STAGES := 1_synth 2_floorplan 3_3_place_gp 3_place

@@ -53,3 +53,4 @@ slice-12,rob_slice,sign-off,,,,-12.7,0,,,,,,,slice-11_eco.rst: ECO with 40% slew
 slice-13,rob_slice,sign-off,0,0,37.5,-0.4,0,0,3092.0,,,,,slice-11_eco.rst: ECO with both fixes; failed slack (hold -0.4 ps at TT on one scan link); in signoff/pending
 scheduler-7,rob_scheduler,global route,-5.1,-25.4,-5.1,6.0,0,,,,,,,scheduler-7.rst: padding and 10 ps setup margin (figures against the margin); M2 59.8% M3 58.2%; detailed route unfinished at the stop (4407 violations after pass 2)
 rob_top-7,rob_top,floorplan,,,,,,,,,,,,rob_top-7.rst: trial on the new grid; stopped in global placement
+scheduler-8,rob_scheduler,detailed route (stopped),3.6,,3.6,,0,,,,,,,scheduler-8.rst: layer capacity 0.65/0.5/0.15; pass 0 15365 violations in 32 min; pass 1 11711 at 40% after 18 min; stopped

@@ -33,6 +33,16 @@ export ECO_CLOCK_SLEW=${ECO_CLOCK_SLEW:-130}
 # read 157.6 ps after the new route (run slice-11)
 export ECO_SLEW_MARGIN=${ECO_SLEW_MARGIN:-40}
 
+# The top is timed on the partitions' views and routes up to M7. Its
+# partition clock nets are balanced by the tree step and left alone.
+if [[ $level == rob_top ]]; then
+  export ECO_VIEWS_DIR=${TOP_VIEWS_DIR:-build/flow/views}
+  export ECO_TOP_LAYER=M7
+  export ECO_CLOCK_SKIP=^partition_clock
+  # Sign-off's clock limit is 60 ps at TT, about 75 ps at SS
+  export ECO_CLOCK_SLEW=75
+fi
+
 for file in "$base/6_1_fill.odb" "$base/6_1_fill.sdc"; do
   if [[ ! -f $file ]]; then
     echo "eco_stage: $file missing; run the partition to its fill stage first" >&2
@@ -40,10 +50,11 @@ for file in "$base/6_1_fill.odb" "$base/6_1_fill.sdc"; do
   fi
 done
 
-key=$( { sha256sum "$base/6_1_fill.odb" "$base/6_1_fill.sdc" flow/eco/eco_partition.tcl \
+key=$( { sha256sum "$base/6_1_fill.odb" "$base/6_1_fill.sdc" flow/eco/eco_*.tcl \
            scripts/eco_stage.sh $(ls flow/$level/global_route_layers.tcl 2>/dev/null) \
+           ${ECO_VIEWS_DIR:+$ECO_VIEWS_DIR/*.lib} \
            | cut -d' ' -f1
-         echo "$ECO_HOLD_MARGIN $ECO_SETUP_MARGIN $ECO_CLOCK_SLEW $ECO_SLEW_MARGIN $cores"; } \
+         echo "${ECO_TOUCHUP_MARGIN:-3} $ECO_HOLD_MARGIN $ECO_SETUP_MARGIN $ECO_CLOCK_SLEW $ECO_SLEW_MARGIN $cores"; } \
        | sha256sum | cut -d' ' -f1)
 # The stamp holds the inputs' key and the digest of the 6_final.odb that the
 # ECO wrote, so that a 6_final.odb that a later route stage wrote is told
@@ -79,12 +90,31 @@ mkdir -p "$eco" "$reports" "$logs"
 # ----------------------------------------------------------------------------
 # OpenROAD reads its script as it goes, so it runs a copy that later
 # edits cannot reach
-cp flow/eco/eco_partition.tcl "$reports/eco_partition.tcl"
+cp flow/eco/eco_setup.tcl flow/eco/eco_partition.tcl flow/eco/eco_hold.tcl "$reports/"
 ECO_INPUT=$base/6_1_fill.odb ECO_SDC=$base/6_1_fill.sdc ECO_DESIGN_DIR=flow/$level \
 ECO_OUTPUT=$eco/6_1_fill.odb ECO_OUT_SDC=$eco/6_1_fill.sdc ECO_REPORT_DIR=$reports \
   openroad -exit -no_init -no_splash -threads "$cores" "$reports/eco_partition.tcl" \
   > "$logs/6_eco.log" 2>&1 || { tail -n 20 "$logs/6_eco.log" >&2; exit 1; }
 grep -E "FLW-098[0-3]" "$logs/6_eco.log"
+
+# Hold on the new route, from the SPEF that the ECO extracted, with only the
+# nets of new cells routed again
+mv "$eco/6_1_fill.odb" "$eco/6_1_fill_routed.odb"
+ECO_INPUT=$eco/6_1_fill_routed.odb ECO_SDC=$eco/6_1_fill.sdc ECO_DESIGN_DIR=flow/$level \
+ECO_SPEF=$reports/eco_after.spef ECO_TOUCHUP_MARGIN=${ECO_TOUCHUP_MARGIN:-3} \
+ECO_OUTPUT=$eco/6_1_fill.odb ECO_OUT_SDC=$eco/6_1_fill_hold.sdc ECO_REPORT_DIR=$reports \
+  openroad -exit -no_init -no_splash -threads "$cores" "$reports/eco_hold.tcl" \
+  > "$logs/6_eco_hold.log" 2>&1 || {
+    # A failed round leaves the routed database as it was; sign-off then
+    # reports whatever hold it missed
+    tail -n 5 "$logs/6_eco_hold.log" >&2
+    echo "eco_stage: WARNING: the hold round on the new route failed, its database is not used" >&2
+    rm -f "$eco/6_1_fill.odb"
+  }
+if [[ ! -f $eco/6_1_fill.odb ]]; then
+  mv "$eco/6_1_fill_routed.odb" "$eco/6_1_fill.odb"
+fi
+grep -E "FLW-098[0-8]" "$logs/6_eco_hold.log" || true
 
 # ----------------------------------------------------------------------------
 # Final report and GDS in the variant, through ORFS

@@ -26,7 +26,8 @@ SOURCES = {
 }
 
 STAGES = [
-    ("1", ["constraints/rob_common.tcl", "constraints/{level}_*.sdc",
+    ("1", ["constraints/rob_common.tcl", "constraints/{level}_func.sdc",
+           "constraints/{level}_shift.sdc",
            "flow/common.mk", "flow/{level}/config.mk"]),
     ("2", ["flow/scripts/set_rc.tcl", "flow/scripts/place_pins.tcl",
            "flow/scripts/scan_replace.tcl", "flow/scripts/place_macros.tcl",

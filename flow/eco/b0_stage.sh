@@ -43,11 +43,11 @@ for file in "$base/6_final.odb" "$base/6_final.sdc" "$base/1_2_yosys.v"; do
   fi
 done
 
-key=$( { sha256sum "$base/6_final.odb" "$base/6_final.sdc" flow/eco/eco_partition.tcl \
+key=$( { sha256sum "$base/6_final.odb" "$base/6_final.sdc" flow/eco/eco_*.tcl \
            flow/eco/b0_stage.sh $(ls flow/$level/global_route_layers.tcl 2>/dev/null) \
            ${ECO_VIEWS_DIR:+$ECO_VIEWS_DIR/*.lib} \
            | cut -d' ' -f1
-         echo "$ECO_HOLD_MARGIN $ECO_SETUP_MARGIN $ECO_SLEW_MARGIN $cores"; } \
+         echo "${ECO_TOUCHUP_MARGIN:-3} $ECO_HOLD_MARGIN $ECO_SETUP_MARGIN $ECO_SLEW_MARGIN $cores"; } \
        | sha256sum | cut -d' ' -f1)
 if [[ -f $b0/.b0_stamp && -f $b0/6_final.gds && $(cat "$b0/.b0_stamp") == "$key" ]]; then
   echo "b0_stage: $level B0 inputs unchanged"
@@ -62,12 +62,31 @@ mkdir -p "$b0" "$reports" "$logs"
 # ----------------------------------------------------------------------------
 # OpenROAD reads its script as it goes, so it runs a copy that later
 # edits cannot reach
-cp flow/eco/eco_partition.tcl "$reports/eco_partition.tcl"
+cp flow/eco/eco_setup.tcl flow/eco/eco_partition.tcl flow/eco/eco_hold.tcl "$reports/"
 ECO_INPUT=$base/6_final.odb ECO_SDC=$base/6_final.sdc ECO_DESIGN_DIR=flow/$level \
 ECO_OUTPUT=$b0/6_1_fill.odb ECO_OUT_SDC=$b0/6_1_fill.sdc ECO_REPORT_DIR=$reports \
   openroad -exit -no_init -no_splash -threads "$cores" "$reports/eco_partition.tcl" \
   > "$logs/6_b0.log" 2>&1 || { tail -n 20 "$logs/6_b0.log" >&2; exit 1; }
 grep -E "FLW-098[0-5]" "$logs/6_b0.log"
+
+# Hold on the new route, from the SPEF that the ECO extracted, with only the
+# nets of new cells routed again
+mv "$b0/6_1_fill.odb" "$b0/6_1_fill_routed.odb"
+ECO_INPUT=$b0/6_1_fill_routed.odb ECO_SDC=$b0/6_1_fill.sdc ECO_DESIGN_DIR=flow/$level \
+ECO_SPEF=$reports/eco_after.spef ECO_TOUCHUP_MARGIN=${ECO_TOUCHUP_MARGIN:-3} \
+ECO_OUTPUT=$b0/6_1_fill.odb ECO_OUT_SDC=$b0/6_1_fill_hold.sdc ECO_REPORT_DIR=$reports \
+  openroad -exit -no_init -no_splash -threads "$cores" "$reports/eco_hold.tcl" \
+  > "$logs/6_b0_hold.log" 2>&1 || {
+    # A failed round leaves the routed database as it was; sign-off then
+    # reports whatever hold it missed
+    tail -n 5 "$logs/6_b0_hold.log" >&2
+    echo "b0_stage: WARNING: the hold round on the new route failed, its database is not used" >&2
+    rm -f "$b0/6_1_fill.odb"
+  }
+if [[ ! -f $b0/6_1_fill.odb ]]; then
+  mv "$b0/6_1_fill_routed.odb" "$b0/6_1_fill.odb"
+fi
+grep -E "FLW-098[0-8]" "$logs/6_b0_hold.log" || true
 
 # ----------------------------------------------------------------------------
 # Final report and GDS through ORFS

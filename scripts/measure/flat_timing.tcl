@@ -1,15 +1,16 @@
 # ============================================================================
 # flat_timing.tcl : flat timing and clock insertion across the hierarchy
 # ============================================================================
-# Run from the project root in sta, one session per corner:
-#   CORNER=SS TOP_NETLIST=... SLICE_NETLIST=... SCHEDULER_NETLIST=...
+# Run from the project root in sta, one session per corner and mode:
+#   CORNER=SS MODE=func TOP_NETLIST=... SLICE_NETLIST=... SCHEDULER_NETLIST=...
 #   TOP_SPEF=... SLICE_SPEF=... SCHEDULER_SPEF=... sta -exit flat_timing.tcl
 # DEVELOPMENT=1 lets the SPEF variables be empty, for placed databases with
 # no extraction. Every line then carries DEVELOPMENT.
 
 set corner      $::env(CORNER)
+set mode        [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set development [expr {[info exists ::env(DEVELOPMENT)] && $::env(DEVELOPMENT) eq "1"}]
-set label       [expr {$development ? "DEVELOPMENT $corner" : $corner}]
+set label       [expr {$development ? "DEVELOPMENT $mode/$corner" : "$mode/$corner"}]
 set failures    0
 
 proc env_or {name default} {
@@ -33,8 +34,11 @@ proc stop {text} {
 # ----------------------------------------------------------------------------
 # Libraries and netlists
 # ----------------------------------------------------------------------------
-if {$corner ni {SS FF}} {
-  stop "corner '$corner' is neither SS nor FF"
+if {$corner ni {SS TT FF}} {
+  stop "corner '$corner' is not SS, TT or FF"
+}
+if {$mode ni {func shift}} {
+  stop "mode '$mode' is neither func nor shift"
 }
 foreach name {TOP_NETLIST SLICE_NETLIST SCHEDULER_NETLIST} {
   if {![file readable [env_or $name ""]]} {
@@ -121,8 +125,18 @@ set ::clock_tree_built 1
 if {[info exists ::env(ROB_SCAN_FREE)]} {
   unset ::env(ROB_SCAN_FREE)
 }
-read_sdc [env_or SDC_FILE constraints/rob_top_func.sdc]
+read_sdc [env_or SDC_FILE constraints/rob_top_$mode.sdc]
 set_propagated_clock [all_clocks]
+
+# Revision margins (B0: hold uncertainty 10 ps, signal slew 100 ps)
+set hold_uncertainty [env_or HOLD_UNCERTAINTY ""]
+if {$hold_uncertainty ne ""} {
+  set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
+}
+set max_slew [env_or MAX_SLEW ""]
+if {$max_slew ne ""} {
+  set_max_transition $max_slew [current_design]
+}
 
 # The partitions' own SDCs derate the typical-only macros by 10%, which the
 # top's SDC leaves out, so they are repeated here.
@@ -144,10 +158,28 @@ if {$corner eq "SS"} {
   judge [expr {$setup_wns >= 0}] [format "setup WNS %.1f ps, TNS %.1f ps, %d endpoints failing (limit 0)" \
     $setup_wns $setup_tns $setup_failing]
 } else {
-  puts [format "     %-16s setup WNS %.1f ps, not judged at FF" $label $setup_wns]
+  puts [format "     %-16s setup WNS %.1f ps, judged at SS only" $label $setup_wns]
 }
 judge [expr {$hold_wns >= 0}] [format "hold WNS %.1f ps, %d endpoints failing (limit 0)" \
   $hold_wns $hold_failing]
+
+# Transition limits on every pin, each slice copy counted apart
+with_output_to_variable slews { report_check_types -max_slew -violators }
+set slew_failing [dict create]
+foreach line [split $slews "\n"] {
+  if {![string match "*VIOLATED*" $line]} {
+    continue
+  }
+  set owner [lindex [split [lindex $line 0] /] 0]
+  if {$owner ni $partitions} {
+    set owner top
+  }
+  dict incr slew_failing $owner
+}
+foreach owner [concat top $partitions] {
+  set count [expr {[dict exists $slew_failing $owner] ? [dict get $slew_failing $owner] : 0}]
+  judge [expr {$count == 0}] [format "slew: %d pins over their limit in %s (limit 0)" $count $owner]
+}
 
 set report [env_or PATH_FILE ""]
 if {$report ne ""} {
@@ -234,7 +266,7 @@ set flat_skew_limit   [env_or FLAT_SKEW 90]
 set partition_window  [list [env_or PARTITION_MIN 230] [env_or PARTITION_MAX 290]]
 set pin_target        [env_or PIN_TARGET 250]
 set pin_spread_limit  [env_or PIN_SPREAD 15]
-set judge_clock       [expr {$corner eq "SS"}]
+set judge_clock       [expr {$corner eq "SS" && $mode eq "func"}]
 
 proc window {name times window {skew_limit ""}} {
   global judge_clock label
@@ -256,7 +288,7 @@ proc window {name times window {skew_limit ""}} {
   if {$judge_clock} {
     judge $ok $text
   } else {
-    puts [format "     %-16s %s, not judged at FF" $label $text]
+    puts [format "     %-16s %s, judged at func/SS only" $label $text]
   }
 }
 
@@ -281,7 +313,7 @@ if {[llength $pin_times] == [llength $partitions]} {
   if {$judge_clock} {
     judge [expr {$spread <= $pin_spread_limit}] $text
   } else {
-    puts [format "     %-16s %s, not judged at FF" $label $text]
+    puts [format "     %-16s %s, judged at func/SS only" $label $text]
   }
 }
 

@@ -1,0 +1,133 @@
+# ============================================================================
+# eco_setup.tcl : libraries, constraints and common steps of the ECOs
+# ============================================================================
+# ----------------------------------------------------------------------------
+# Libraries, database, constraints
+# ----------------------------------------------------------------------------
+set platform $::env(FLOW_HOME)/platforms/asap7
+source $platform/liberty_suppressions.tcl
+# Every corner that sign-off times: with SS and FF only, a scan link read
+# -0.4 ps of hold at TT (run slice-13)
+define_corners slow fast typical
+set releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
+foreach {corner tag} {slow SS fast FF typical TT} {
+  foreach vt {L R SL} {
+    dict for {family release} $releases {
+      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}VT_${tag}_nldm_$release
+    }
+  }
+  read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib
+  read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_128x64.lib
+}
+
+# Partition views, at the top
+if {[info exists ::env(ECO_VIEWS_DIR)]} {
+  foreach {corner view} {slow slow fast fast typical typ} {
+    foreach partition {rob_scheduler rob_slice} {
+      read_liberty -corner $corner $::env(ECO_VIEWS_DIR)/${partition}_$view.lib
+    }
+  }
+}
+set top_layer M6
+if {[info exists ::env(ECO_TOP_LAYER)]} {
+  set top_layer $::env(ECO_TOP_LAYER)
+}
+
+read_db $::env(ECO_INPUT)
+set ::env(PLATFORM_DIR) $platform
+source $platform/setRC.tcl
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+
+# Revision margins
+if {[info exists ::env(ECO_HOLD_UNCERTAINTY)]} {
+  set_clock_uncertainty -hold $::env(ECO_HOLD_UNCERTAINTY) [all_clocks]
+}
+if {[info exists ::env(ECO_MAX_SLEW)]} {
+  set_max_transition $::env(ECO_MAX_SLEW) [current_design]
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Parasitics of the routed wires, as the final report extracts them
+# ----------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
+proc extract_routed {tag} {
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  set spef $::env(ECO_REPORT_DIR)/eco_$tag.spef
+  write_spef $spef
+  foreach corner {slow fast typical} {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc report_state {label} {
+  utl::info FLW 980 [format "%s: setup %.1f ps, hold %.1f ps" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
+
+# Cells that the edits so far left as they were are held FIRM around each
+# legalization; new and resized cells move.
+proc hold_unchanged {before} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      continue
+    }
+    if {[lindex [dict get $before $name] 3] ne [[$inst getMaster] getName]} {
+      continue
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  return $held
+}
+proc release {held} {
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+proc legalize {before} {
+  set held [hold_unchanged $before]
+  detailed_placement
+  release $held
+}
+
+proc place_fill {} {
+  set fill_cells {}
+  foreach vt {L R SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+      lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $fill_cells
+}
+
+# Where every cell stands, and the cells placed or sized since
+proc cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] \
+      [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  }
+  return $places
+}
+proc changed_since {before} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set now [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
