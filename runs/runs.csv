@@ -54,3 +54,5 @@ slice-13,rob_slice,sign-off,0,0,37.5,-0.4,0,0,3092.0,,,,,slice-11_eco.rst: ECO w
 scheduler-7,rob_scheduler,global route,-5.1,-25.4,-5.1,6.0,0,,,,,,,scheduler-7.rst: padding and 10 ps setup margin (figures against the margin); M2 59.8% M3 58.2%; detailed route unfinished at the stop (4407 violations after pass 2)
 rob_top-7,rob_top,floorplan,,,,,,,,,,,,rob_top-7.rst: trial on the new grid; stopped in global placement
 scheduler-8,rob_scheduler,detailed route (stopped),3.6,,3.6,,0,,,,,,,scheduler-8.rst: layer capacity 0.65/0.5/0.15; pass 0 15365 violations in 32 min; pass 1 11711 at 40% after 18 min; stopped
+slice-14,rob_slice,ECO,11.6,,,-0.4,0,0,,,,,,slice-14_15.rst: ECO at SS/TT/FF; TT added no repair; the new route took one scan link from +16.5 to -0.4 ps
+slice-15,rob_slice,sign-off,0,0,35.3,2.6,0,0,3092.3,,,,,slice-14_15.rst: hold round on the final route (3 buffers; 6 nets routed incrementally); SIGNOFF PASS
