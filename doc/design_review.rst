@@ -260,3 +260,68 @@ freeze. The table below lists them.
        ``ring_clk`` at its pins, and no chain changes clock.
      - scan shift trace fails a chain with two clocks
        (``tests/cases/scan_mix_chains.tcl``); shift timing in sign-off
+
+5. Implementation findings
+==========================
+
+The runs after the first pass found the faults below in the layout and
+its flow. The table below lists them with their state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - P1
+     - ``rob_scheduler`` does not route in reasonable time. Detailed route
+       takes 26 to 45 minutes a pass at 8 threads with thousands of
+       violations, most of them end-of-line keep-out on M2, although global
+       route has no overflow (runs scheduler-6 to scheduler-8). The routed
+       wire is about twice as dense as in the platform's examples.
+     - serious
+     - Open. Global route capacity by layer moved half of M2's demand to
+       M4 to M6 (run scheduler-8) but did not cure it. Placement of the
+       pending map's rows beside their arbiters, or padding on the densest
+       instances, is the next step.
+     - ``signoff`` routing and drc on ``rob_scheduler``
+   * - P2
+     - Sign-off read the scheduler's G1 pick loop (``stage_valid``,
+       ``stage_source`` back to ``stage_*``, 27 to 29 levels) 19.5 ps worse
+       than the flow's global route estimate (run scheduler-6).
+     - serious
+     - Open. The loop starts and ends on the same registers, so useful skew
+       cannot help. The ECO stage repairs setup on the extracted wires, as
+       sign-off reads them; if the loop still misses, the pick needs an RTL
+       change with that report as its reason.
+     - ``signoff`` slack on ``rob_scheduler``
+   * - P3
+     - The band's longest nets (``u_scheduler/core_rst_n`` and a crossbar
+       wire buffer) read 152 to 155 ps at sign-off, where the flow had
+       repaired them to 80 ps on its estimate (run rob_top-6).
+     - moderate
+     - The top now ends with the ECO stage, which repairs slew after the
+       route from placement estimates at a 40% margin and checks hold on
+       the extracted wires. Not yet run on the top.
+     - ``signoff`` electrical on ``rob_top``; flat slew per slice copy
+       (``make measure-timing``)
+   * - P4
+     - Flat timing of the first pass missed setup by 20.8 ps and hold by
+       10.6 ps at SS and 8.0 ps at FF, and the flat skew was 95.9 ps
+       (run measure-1).
+     - serious
+     - Open until every level is final. Flat timing now covers both modes
+       at SS, TT and FF, and reports slew and clock figures for each slice
+       copy.
+     - ``make measure-timing``
+   * - P5
+     - The ECO lays every wire anew, and that moved the delay of short
+       paths: one scan link went from +16.5 ps to -0.4 ps of hold at TT,
+       beyond any margin the repair keeps (run slice-14).
+     - serious
+     - A hold round on the final route repairs hold from the extracted
+       wires and routes only the nets of its new cells (run slice-15).
+     - ``signoff`` slack on every level

@@ -20,15 +20,13 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= 0} {
 
 remove_fillers
 set before [cell_places]
-if {[info exists ::env(ECO_FREEZE_CELLS)] && $::env(ECO_FREEZE_CELLS)} {
-  foreach inst [$block getInsts] {
-    $inst setDoNotTouch 1
-  }
-}
 
 global_route -start_incremental
 unset_dont_use [get_lib_cells */HB*xp67*]
 repair_timing -hold -hold_margin $::env(ECO_TOUCHUP_MARGIN) -verbose
+if {[info exists ::env(ECO_FREEZE_CELLS)] && $::env(ECO_FREEZE_CELLS)} {
+  restore_frozen $before
+}
 legalize $before
 
 # Nets on a new, moved or resized cell lose their wires and are routed again
@@ -58,8 +56,5 @@ if {$violations > 0} {
 
 place_fill
 global_connect
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
-}
 write_db $::env(ECO_OUTPUT)
 write_sdc $::env(ECO_OUT_SDC)

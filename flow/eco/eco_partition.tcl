@@ -41,25 +41,27 @@ if {$::env(ECO_CLOCK_SLEW) > 0} {
   set split [split_slow_clock_loads $::env(ECO_CLOCK_SLEW) BUFx12f_ASAP7_75t_L eco_clock_split $skip]
 }
 
-# A frozen revision: every cell in the database stays as it is, so that
-# repair can only add buffers on signal nets, and legalization moves only
-# those
-set held_cells {}
-if {[info exists ::env(ECO_FREEZE_CELLS)] && $::env(ECO_FREEZE_CELLS)} {
-  foreach inst [$block getInsts] {
-    if {![$inst isDoNotTouch]} {
-      $inst setDoNotTouch 1
-      lappend held_cells $inst
-    }
+# A frozen revision keeps its registers, clock cells and macros. Held as
+# dont_touch, a register stops hold repair at its D and SI pins, so their
+# masters are put back after each repair instead, and setup repair only
+# sizes and buffers.
+set frozen [expr {[info exists ::env(ECO_FREEZE_CELLS)] && $::env(ECO_FREEZE_CELLS)}]
+set setup_moves {}
+if {$frozen} {
+  set setup_moves [list -sequence "vt_swap,sizeup,buffer"]
+}
+proc settle {before} {
+  if {$::frozen} {
+    restore_frozen $before
   }
-  utl::info FLW 985 "ECO: [llength $held_cells] cells held as they are"
+  legalize $before
 }
 
 # ----------------------------------------------------------------------------
 # Setup and hold
 # ----------------------------------------------------------------------------
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $::env(ECO_SETUP_MARGIN)} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap {*}$setup_moves -verbose
 }
 unset_dont_use [get_lib_cells */HB*xp67*]
 if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $::env(ECO_HOLD_MARGIN)} {
@@ -69,7 +71,7 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $::env(ECO_HOLD_MARGIN)} {
 # ----------------------------------------------------------------------------
 # Placement: only new and resized cells move
 # ----------------------------------------------------------------------------
-legalize $before
+settle $before
 
 # A hold buffer placed away from its load left a long net: 180 ps at SS on
 # input264/A against 150 ps (run slice-11). The nets are estimated from
@@ -80,7 +82,7 @@ legalize $before
 # 18 shorts in run slice-12).
 estimate_parasitics -placement
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 20 -verbose
-legalize $before
+settle $before
 
 # Slew repair upsized and buffered paths that hold repair had just padded:
 # hold read -12.7 ps after routing in run slice-12. The extracted
@@ -92,7 +94,7 @@ foreach corner {slow fast typical} {
 if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $::env(ECO_HOLD_MARGIN)} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }
-legalize $before
+settle $before
 report_state "After the repairs, before routing"
 
 # Cells new, moved or resized
@@ -141,9 +143,6 @@ if {$violations > 0} {
 place_fill
 global_connect
 
-foreach inst $held_cells {
-  $inst setDoNotTouch 0
-}
 
 # Written before the last extraction, which drops the router's patches
 # (run slice-11: 9,373 minimum-area and 2,085 corner-spacing markers and 9

@@ -131,3 +131,25 @@ proc changed_since {before} {
   }
   return $changed
 }
+
+# Registers and macros that a repair resized get their masters back
+proc restore_frozen {before} {
+  set db [ord::get_db]
+  set restored 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      continue
+    }
+    set original [lindex [dict get $before $name] 3]
+    set master [$inst getMaster]
+    if {[$master getName] eq $original} {
+      continue
+    }
+    if {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL)} $original]} {
+      $inst swapMaster [$db findMaster $original]
+      incr restored
+    }
+  }
+  utl::info FLW 989 "ECO: $restored registers given their masters back"
+}
