@@ -56,3 +56,5 @@ rob_top-7,rob_top,floorplan,,,,,,,,,,,,rob_top-7.rst: trial on the new grid; sto
 scheduler-8,rob_scheduler,detailed route (stopped),3.6,,3.6,,0,,,,,,,scheduler-8.rst: layer capacity 0.65/0.5/0.15; pass 0 15365 violations in 32 min; pass 1 11711 at 40% after 18 min; stopped
 slice-14,rob_slice,ECO,11.6,,,-0.4,0,0,,,,,,slice-14_15.rst: ECO at SS/TT/FF; TT added no repair; the new route took one scan link from +16.5 to -0.4 ps
 slice-15,rob_slice,sign-off,0,0,35.3,2.6,0,0,3092.3,,,,,slice-14_15.rst: hold round on the final route (3 buffers; 6 nets routed incrementally); SIGNOFF PASS
+rob_top-8,rob_top,detailed route (stopped),,,,,0,,,,,,,rob_top-8.rst: new scan chains and grid; clock split after the tree pushed top registers to 705 ps at SS; stopped in route pass 2 (2729 violations)
+ci-4,all,CI dry run,,,,,,,,,,,,clean clone of 98cbd27 with an empty HOME, .ci/run passed in 25 min 10 s at nice 19 beside two flow runs

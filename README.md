@@ -21,29 +21,37 @@ ordering rule (`doc/interface.rst`), the review table
 
 ## Status
 
-Not signed off. The first full pass took every level from RTL to GDS and
-through a whole `signoff run` (runs slice-10, scheduler-6, rob_top-6, on
-the RTL of commit 0d752ff). Those databases were lost with the build
-machine, so the levels are being built again from the committed files:
+Not signed off as a whole. `rob_slice` is signed off; `rob_scheduler` and
+`rob_top` are not. Each figure names its run; `runs/` holds the records.
 
-- `rob_slice` was rebuilt and mended by the new ECO stage (runs slice-11
-  to slice-13; flow of commit 711ccc6). Its whole sign-off run misses only
-  hold at the typical corner, -0.4 ps on one scan link, now a row of
-  `signoff/pending`; setup, hold at SS and FF, slew, clocks, routing, LVS,
-  DRC and IR pass. The whole run read the earlier rows and says FAIL;
-  `--only slack,electrical` with the present rows reads slack as open and
-  electrical as passed.
-- `rob_scheduler` is being rebuilt with cell padding and a setup margin
-  (run scheduler-7); see that record for how far it got. Its sign-off
-  figures below are still those of run scheduler-6.
-- `rob_top` has its grid, clock and margin fixes committed (commit
-  fe77034) and a trial run (run rob_top-7) on the new slice views and the
-  scheduler's tree-database views; its sign-off figures below are still
-  those of run rob_top-6.
+- `rob_slice`: **SIGNOFF PASS** (run slice-15, whole `signoff run` with
+  `--record`, flow scripts of commit c6686f3): setup +35.3 ps at SS, hold
+  +2.6 ps at FF (the worst corner), skew 52.7 ps, clock slew 37.0 ps at
+  TT, IR drop 1.00%, DRC and LVS clean. The ECO stage repairs hold at SS,
+  TT and FF and ends with a hold round on the final route that routes only
+  the nets of its new cells (runs slice-14 and slice-15). The route
+  stage's database under it was made by the flow of commit 711ccc6 (run
+  slice-11); the slice has not been rebuilt from RTL with the present flow.
+- `rob_scheduler`: not routed. Detailed route takes 26 to 45 minutes a
+  pass with thousands of M2 end-of-line violations although global route
+  has no overflow (runs scheduler-7 and scheduler-8); global route capacity
+  by layer halved M2's demand without curing it. Its sign-off figures are
+  still those of run scheduler-6 (first pass).
+- `rob_top`: rebuilt with the new scan chains and grid (run rob_top-8) and
+  stopped in detailed route: the clock leaf split, made after the tree was
+  balanced, left the latest top register at 705 ps at SS against the
+  555 ps window. Its sign-off figures are still those of run rob_top-6.
+- B0: sign-off configurations and limits files for every level, the limits
+  check and the touched-cell count (both in CI), and the B0 ECO stage
+  (`make -C flow b0-LEVEL`). The first B0 ECO of `rob_slice` (run
+  slice-b0-1) touched 631 of 22,342 instances (2.8%) and routed clean, but
+  own timing of its route read 120 pins over the 100 ps slew limit (worst
+  144.7 ps); B0 is not signed off on any level.
 
 What failed stands in `signoff/pending`, a row each with its figure, cause
-and run. Figures name their run; the own measurements (run measure-1) were
-made on the databases of the first pass.
+and run. `make signoff` (every level built, signed off and measured, A0
+then B0) has not been run from an empty build folder yet, so its duration
+is not known.
 
 ### RTL freeze
 
@@ -66,13 +74,13 @@ figures are in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 35 ps uncertainty | slack 0 or more | slice +37.5 ps; scheduler -20.8 ps (26 endpoints); top met; flat -20.8 ps (42 endpoints) | slice-13; scheduler-6, rob_top-6; `make measure-timing` (measure-1) |
-| Hold at SS and FF, 5 ps uncertainty | slack 0 or more | slice -0.4 ps at TT on 1 scan link, +0.3 ps at FF; scheduler +2.7 ps; top -0.8 ps at FF (1 endpoint); flat -10.6 ps at SS, -8.0 ps at FF | same |
+| Setup at SS, 5% OCV, 35 ps uncertainty | slack 0 or more | slice +35.3 ps; scheduler -20.8 ps (26 endpoints); top +1.1 ps; flat -20.8 ps (42 endpoints) | slice-15; scheduler-6, rob_top-6; `make measure-timing` (measure-1) |
+| Hold at SS, TT and FF, 5 ps uncertainty | slack 0 or more | slice +8.3 / +5.5 / +2.6 ps; scheduler +2.7 ps; top -0.8 ps at FF (1 endpoint); flat -10.6 ps at SS, -8.0 ps at FF | same |
 | Insertion delay, block clock pin to every sink | 600 ps at most | flat 464.0 / 505.6 / 559.9 ps (min / mean / max) | `make measure-timing` |
-| Skew | 100 ps at most (plan: 90) | flat 95.9 ps; slice 54.2 ps, scheduler 50.6 ps alone | measure-1; slice-13, scheduler-6 |
+| Skew | 100 ps at most (plan: 90) | flat 95.9 ps; slice 52.7 ps, scheduler 50.6 ps alone | measure-1; slice-15, scheduler-6 |
 | Partition pins, top's tree | about 250 ps, within 15 ps | 243.6 to 256.4 ps, spread 12.8 ps | `make measure-timing` |
-| Max transition, signal and clock | 150 ps and 80 ps | slice met, clock pins 36.8 ps (TT); scheduler: 3 pins at 154 ps; top: clock pins 91 ps at TT (limit 60) on one leaf | slice-13, scheduler-6, rob_top-6 |
-| Static IR drop | 3% per rail, 1.5% each level | slice 1.00% (7.0 mV); top 2.05% (VDD) at the slice pins; scheduler not run (locked limits) | slice-13, rob_top-6 |
+| Max transition, signal and clock | 150 ps and 80 ps | slice met, clock pins 37.0 ps (TT); scheduler: 3 pins at 154 ps; top: clock pins 91 ps at TT (limit 60) on one leaf | slice-15, scheduler-6, rob_top-6 |
+| Static IR drop | 3% per rail, 1.5% each level | slice 1.00% (6.98 mV); top 2.05% (VDD) at the slice pins; scheduler not run since its limits were corrected | slice-15, rob_top-6 |
 | Egress throughput | 870 Gb/s | 4.00 beats per cycle, 870.7 Gb/s | bench run `test=workload` |
 | Grant rate, bursts and one port | one per cycle | 1.00 in all three patterns | bench run `test=burst` |
 | Cell latency, last beat in to first beat out | 14 cycles | 10 cycles at most | bench run `test=workload` |
@@ -81,65 +89,54 @@ figures are in `runs/signoff.csv`.
 | Utilization | 54% slice, 52% scheduler | slice 52.6%, scheduler 51.2% | `make measure-cells` |
 | Channels between partitions | 12 um at most | 6.048 to 6.102 um | `make measure-channels` |
 | Die aspect ratio | about 2.7:1 | 2.68:1 | rob_top-6 |
-| Routing, DRC, LVS | clean | slice clean; top routing and LVS clean, DRC 36,392 V6 spacing markers in the grid's via stacks; scheduler 43 routing violations, 4 shorts | slice-13, rob_top-6, scheduler-6 |
+| Routing, DRC, LVS | clean | slice clean; top routing and LVS clean, DRC 36,392 V6 spacing markers in the grid's via stacks; scheduler 43 routing violations, 4 shorts | slice-15, rob_top-6, scheduler-6 |
 | Coverage | 90% of lines and branches | 100% and 100% on every level | CI bench run |
-| Scan shift through every chain | every chain delivers | slice 8 x 428, scheduler 502 and 503, top 2,418 to 2,805 flops, all pass on the routed databases | `make scan-sim` |
+| Scan shift through every chain | every chain delivers | slice 8 x 428, scheduler 502 and 503, top 2,418 to 2,805 flops, all pass on the routed databases of the first pass; the top's new chains (0 to 7 through the partitions, 8 to 12 its own) only on a trial placement | `make scan-sim` (first pass) |
 
 ## Closed and open
 
 Closed:
 
-- Specification, interface and review table, with every finding and its
-  cover; the reference model and a twelve-run self-checking testbench,
-  written from the specification, that pass on the RTL (about 11 s in
-  Verilator).
+- Specification, interface, integration notes and review table, with every
+  finding and its cover; the reference model and a twelve-run
+  self-checking testbench, written from the specification, that pass on
+  the RTL (about 11 s in Verilator).
 - Coverage and mutants in CI on every level: coverage 100% of lines and
   branches with one exclusion; mutants scheduler 30 of 30 and 20 of 20,
   slice 29 of 30 and 18 of 20, top 30 of 30 and 19 of 20.
 - The four-state check in Icarus on RTL (in CI) and on synthesized
   netlists; the scan shift simulation of every chain of every level on
-  the routed databases.
-- RTL frozen, outlines fixed at about 2.7 to 1.
-- Clock tree step with the partition window, macro clock buffers, padding
-  and repair on the built tree; the top's trunk to the partition pins
-  within 12.8 ps of each other, flat.
-- Every level routed, streamed and signed off whole once (the top in 47
-  minutes at 8 jobs). The top's crossing entries were added after its
-  whole run; `--only crossings,equiv,rtl` then passed crossings (out folder
-  `build/signoff/rob_top.cross`).
-- The ECO stage (`scripts/eco_stage.sh`, `make -C flow eco-LEVEL`, and
-  the last step of `make final-LEVEL`): on the routed partition it
-  extracts the wires, splits clock nets with slow edges, repairs setup,
-  hold and slew, places only the new and resized cells, routes the block
-  again and writes the final report and GDS (run slice-11).
-- `rob_slice` hold at SS and FF, clock slew and signal slew (runs
-  slice-11 to slice-13).
+  the routed databases of the first pass.
+- RTL frozen, outlines fixed at about 2.7 to 1. One change after the
+  freeze, with its reason from sign-off (review rows S1 and S2): the top's
+  scan chains. Chains 0 to 7 run through the partitions as the RTL wires
+  them, the top's own flops are on chains 8 to 12, and no chain changes
+  clock, so no lockup latch is needed.
+- `rob_slice` signed off (run slice-15).
+- The ECO stage: extraction, clock-slew split, setup, hold and slew repair
+  at SS, TT and FF, placement of new and resized cells only, a new route,
+  and a hold round on the final route with incremental routing.
+- B0 sign-off configurations and limits files, the limits check and the
+  touched-cell count, each failing on its bad inputs in CI; the B0 ECO
+  stage, which keeps the registers, clock cells and macros.
+- `make signoff`, which builds and signs off every level side by side,
+  then B0, then runs the own checks.
 
 Open (`signoff/pending` and the run records give figures and causes):
 
-- `rob_slice`: hold at the typical corner, -0.4 ps on one scan link; the
-  ECO stage repairs hold at SS and FF only (run slice-13).
-- `rob_scheduler`: its rebuild with cell padding and a setup margin (run
-  scheduler-7) is not routed yet. Its sign-off figures are those of run
-  scheduler-6: routing did not converge in the pending map (43
-  violations, 4 shorts) and setup missed by 20.8 ps.
-- `rob_top`: the grid's cut pitch, the denser straps on M7 to M9, the
-  clock leaf split and the wider margins are committed but not yet run to
-  sign-off (run rob_top-7 is a trial on the scheduler's tree views). Its
-  figures are those of run rob_top-6: DRC 36,392 V6 spacing markers in the
-  grid's via stacks; IR drop 2.05% at the slice pins against 1.5%; one long
-  clock leaf (91 ps at TT against 60 ps); the layout was placed on the
-  partitions' tree-database LEFs; the scan links into the partitions'
-  `scan_in` pins are compared as functional macro inputs (a 'tool:' row);
-  hold at FF on one endpoint (-0.8 ps). The top is to be rebuilt on the
-  final views of both partitions.
-- Flat timing and clock window (run measure-1, first-pass databases):
-  setup -20.8 ps and hold -10.6 ps flat, skew 95.9 ps against the plan's
-  90 ps, the latest sink 559.9 ps against 555 ps, and partition sinks from
-  219.5 ps against the 230 ps window.
-- The locked limits of `rob_scheduler` give a power for a 256x128 macro it
-  does not contain, which stops its power and IR checks.
-- The B0 ECO.
+- `rob_scheduler` routing (review row P1) and its G1 pick loop's setup
+  (review row P2): not routed in this pass; figures of run scheduler-6.
+- `rob_top`: the clock leaf split must come before the tree is balanced
+  (run rob_top-8). Not yet run to sign-off on the new grid and chains, so
+  its DRC (36,392 V6 markers), IR drop (2.05%), clock slew (91 ps at TT),
+  band slew (155 ps), hold at FF (-0.8 ps), LEF and 'tool:' rows keep the
+  figures of run rob_top-6. The new scan chains should close the 'tool:'
+  rows (review row S1); no sign-off has judged them yet.
+- Flat timing and clock window (review row P4): run measure-1 on the first
+  pass, setup -20.8 ps and hold -10.6 ps flat, skew 95.9 ps.
+- B0: slew after the B0 route (run slice-b0-1) needs a slew round on the
+  final route; `rob_scheduler` and `rob_top` need their A0 first.
+- The hand-off views of B0 and the release.
 
 ## Tools
 
@@ -155,13 +152,16 @@ The test command is `make test`, which `.ci/run` calls.
 
 | Command | What it does |
 |---|---|
-| `make test` | CI: lock; design, bench, coverage and mutants of every level; the flow of `rob_slice` through global placement with its checks; the floorplan check; the early sign-off checks of every level; the four-state check on RTL |
+| `make test` | CI: lock; the B0 limits check and the touched-cell count on their bad inputs; design, bench, coverage and mutants of every level; the flow of `rob_slice` through global placement with its checks; the floorplan check; the early sign-off checks of every level; the four-state check on RTL |
 | `make model` | the Murphi models (outside CI) |
 | `make place-LEVEL` | ORFS through detailed placement of one level |
-| `make final-LEVEL` | a partition from RTL to GDS (`rob_slice`, `rob_scheduler`), ending with the ECO stage; stages rerun when their inputs' content changes |
+| `make final-LEVEL` | a partition from RTL to GDS (`rob_slice`, `rob_scheduler`), ending with the ECO stage and its hold round; stages rerun when their inputs' content changes |
 | `make -C flow eco-LEVEL` | the ECO stage alone on a routed partition; its results replace `6_final.*`, the route stage's are kept as `6_final_pre_eco.*` |
-| `make top` | the partitions' views, one corner a session, then `rob_top` from RTL to GDS |
+| `make signoff` | every level built and signed off (partitions side by side, then the top), the own measurements, scan shift and four-state checks, then B0 of every level with its sign-off, touched-cell count and flat timing at B0 margins; verdicts in `build/signoff/verdicts.txt` |
+| `make b0-LEVEL` | the B0 ECO on a level's routed A0 database and its B0 sign-off (`make -C flow b0-LEVEL` for the ECO alone; the top needs `make -C flow views-b0` first) |
+| `make touched LEVEL=...` | cells touched by B0 against A0, from the two sign-off reports, at most 5% |
+| `make top` | the partitions' views, one corner a session, then `rob_top` from RTL to GDS, ending with the ECO stage |
 | `make signoff-LEVEL` | `signoff run` whole on one level, into `build/signoff/LEVEL.full` |
 | `make handoff` | GDS, netlist, SPEF and SDC of every level, LEF and Liberty of the partitions, into `build/handoff` |
 | `make scan-sim LEVEL=...`, `make xcheck` | scan shift simulation of a level's routed database; four-state check on RTL |
-| `make measure` | own measurements on the final databases (flat timing, clock window, cell shares, channels, summed IR drop) |
+| `make measure` | own measurements on the final databases (flat timing in both modes at SS, TT and FF with slew per slice copy, clock window, cell shares, channels, summed IR drop); `MEASURE_VARIANT=b0 MEASURE_MARGINS=b0` for B0 |
