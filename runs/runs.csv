@@ -58,3 +58,4 @@ slice-14,rob_slice,ECO,11.6,,,-0.4,0,0,,,,,,slice-14_15.rst: ECO at SS/TT/FF; TT
 slice-15,rob_slice,sign-off,0,0,35.3,2.6,0,0,3092.3,,,,,slice-14_15.rst: hold round on the final route (3 buffers; 6 nets routed incrementally); SIGNOFF PASS
 rob_top-8,rob_top,detailed route (stopped),,,,,0,,,,,,,rob_top-8.rst: new scan chains and grid; clock split after the tree pushed top registers to 705 ps at SS; stopped in route pass 2 (2729 violations)
 ci-4,all,CI dry run,,,,,,,,,,,,clean clone of 98cbd27 with an empty HOME, .ci/run passed in 25 min 10 s at nice 19 beside two flow runs
+slice-b0-1,rob_slice,B0 sign-off,8.3,,8.3,-2.8,0,0,3137.5,,,,,slice-b0-1.rst: B0 ECO, 702 of 20499 instances touched (3.42%); fails slew (120 pins, 144.7 ps), hold -2.8 ps at FF (hold round stopped), frozen placement (71 moved)

@@ -60,11 +60,32 @@ the scan enable's SE pins at 100 to 103 ps. Slew repaired on placement
 estimates does not hold once that net is routed, and restoring the
 registers that slew repair had sized up leaves their nets slower.
 
-B0_SIGNOFF
+The hold round repaired 21 endpoints with 20 buffers, but was stopped in
+its first routing pass to leave time for sign-off, so the stage used the
+routed database without it (its fallback).
+
+``signoff run signoff/rob_slice_b0.toml -j 14`` (out folder
+``build/signoff/rob_slice_b0.full``) ended ``SIGNOFF FAIL rob_slice_b0:
+26 passed; failed: frozen, slack, electrical, record``:
+
+.. code-block:: text
+
+   fail slew/func/SS: 120 pins over; worst u_release_arbiter/_3992_/A1 0.1447 ns (at most 0.1)
+   fail hold/func/FF: -0.002786 ns (at least 0), u_cell_writer/beat_data[175]$_DFF_P_/QN
+        to u_cell_writer/hold_data[129]$_DFF_P_/SI; 1 of 7464 endpoints miss
+   fail placement: 71 changes: _0885_ (was 72.684 115.02 R0, is 72.576 115.02 R0), ...
+
+Setup (+8.3 ps at SS), equivalence with the A0 netlist and the RTL, LVS,
+DRC, routing, clocks (skew 53.6 ps), IR drop (0.99%) and power (57.2 mW)
+passed. ``make touched LEVEL=rob_slice`` read 492 added, 0 removed, 139
+resized and 71 moved cells, 702 of 20,499 A0 instances or 3.42%, under
+the 5% limit. The misses are rows of ``signoff/pending``.
 
 4. Next
 =======
 
 A slew round on the final route, as the hold round does for hold (repair
-on the extracted wires, incremental route of the changed nets), and a
-split of the release arbiter's 63-load net before the route. Not run.
+on the extracted wires, incremental route of the changed nets), a split of
+the release arbiter's 63-load net before the route, and a legalization
+that keeps resized cells in place (or lists them under ``[frozen]``
+except with their reason). None was run.

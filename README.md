@@ -44,9 +44,11 @@ Not signed off as a whole. `rob_slice` is signed off; `rob_scheduler` and
 - B0: sign-off configurations and limits files for every level, the limits
   check and the touched-cell count (both in CI), and the B0 ECO stage
   (`make -C flow b0-LEVEL`). The first B0 ECO of `rob_slice` (run
-  slice-b0-1) touched 631 of 22,342 instances (2.8%) and routed clean, but
-  own timing of its route read 120 pins over the 100 ps slew limit (worst
-  144.7 ps); B0 is not signed off on any level.
+  slice-b0-1) touched 702 of 20,499 A0 instances (3.42%, limit 5%) and
+  routed clean; its sign-off passed setup (+8.3 ps), equivalence, LVS,
+  DRC and IR, and failed slew (120 pins over 100 ps, worst 144.7 ps), hold
+  at FF (-2.8 ps, one scan link, its hold round stopped for time) and
+  frozen placement (71 A0 cells moved). B0 is not signed off on any level.
 
 What failed stands in `signoff/pending`, a row each with its figure, cause
 and run. `make signoff` (every level built, signed off and measured, A0
@@ -134,8 +136,10 @@ Open (`signoff/pending` and the run records give figures and causes):
   rows (review row S1); no sign-off has judged them yet.
 - Flat timing and clock window (review row P4): run measure-1 on the first
   pass, setup -20.8 ps and hold -10.6 ps flat, skew 95.9 ps.
-- B0: slew after the B0 route (run slice-b0-1) needs a slew round on the
-  final route; `rob_scheduler` and `rob_top` need their A0 first.
+- B0 (run slice-b0-1, rows of `signoff/pending`): slew after the B0 route
+  needs a slew round on the final route, resized cells must stay in place
+  or be listed, and the hold round must run to its end; `rob_scheduler`
+  and `rob_top` need their A0 first.
 - The hand-off views of B0 and the release.
 
 ## Tools
