@@ -33,6 +33,14 @@ export ECO_CLOCK_SLEW=${ECO_CLOCK_SLEW:-130}
 # read 157.6 ps after the new route (run slice-11)
 export ECO_SLEW_MARGIN=${ECO_SLEW_MARGIN:-40}
 
+# A detailed route of the scheduler or the top takes hours (runs
+# scheduler-6 to scheduler-8, rob_top-8), so their ECOs route only the nets
+# on the cells they change. The slice's ECO lays every wire anew.
+export ECO_ROUTE=${ECO_ROUTE:-full}
+if [[ $level != rob_slice ]]; then
+  export ECO_ROUTE=incremental
+fi
+
 # The top is timed on the partitions' views and routes up to M7. Its
 # partition clock nets are balanced by the tree step and left alone.
 if [[ $level == rob_top ]]; then
@@ -54,7 +62,7 @@ key=$( { sha256sum "$base/6_1_fill.odb" "$base/6_1_fill.sdc" flow/eco/eco_*.tcl 
            scripts/eco_stage.sh $(ls flow/$level/global_route_layers.tcl 2>/dev/null) \
            ${ECO_VIEWS_DIR:+$ECO_VIEWS_DIR/*.lib} \
            | cut -d' ' -f1
-         echo "${ECO_TOUCHUP_MARGIN:-3} $ECO_HOLD_MARGIN $ECO_SETUP_MARGIN $ECO_CLOCK_SLEW $ECO_SLEW_MARGIN $cores"; } \
+         echo "${ECO_TOUCHUP_MARGIN:-3} $ECO_HOLD_MARGIN $ECO_SETUP_MARGIN $ECO_CLOCK_SLEW $ECO_SLEW_MARGIN $ECO_ROUTE $cores"; } \
        | sha256sum | cut -d' ' -f1)
 # The stamp holds the inputs' key and the digest of the 6_final.odb that the
 # ECO wrote, so that a 6_final.odb that a later route stage wrote is told

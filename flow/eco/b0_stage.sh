@@ -26,6 +26,11 @@ export ECO_SETUP_MARGIN=${B0_SETUP_MARGIN:-3}
 export ECO_SLEW_MARGIN=${B0_SLEW_MARGIN:-20}
 export ECO_FREEZE_CELLS=1
 export ECO_CLOCK_SLEW=0
+# A revision keeps the A0 wires: only the nets on changed cells are routed
+# again. Laid anew, the wires of untouched nets changed their slew, and 120
+# pins read over 100 ps after the repair had met it on placement estimates
+# (run slice-b0-1).
+export ECO_ROUTE=incremental
 
 # The top is timed on the partitions' B0 views and routes up to M7
 top_settings=()
@@ -47,7 +52,7 @@ key=$( { sha256sum "$base/6_final.odb" "$base/6_final.sdc" flow/eco/eco_*.tcl \
            flow/eco/b0_stage.sh $(ls flow/$level/global_route_layers.tcl 2>/dev/null) \
            ${ECO_VIEWS_DIR:+$ECO_VIEWS_DIR/*.lib} \
            | cut -d' ' -f1
-         echo "${ECO_TOUCHUP_MARGIN:-3} $ECO_HOLD_MARGIN $ECO_SETUP_MARGIN $ECO_SLEW_MARGIN $cores"; } \
+         echo "${ECO_TOUCHUP_MARGIN:-3} $ECO_HOLD_MARGIN $ECO_SETUP_MARGIN $ECO_SLEW_MARGIN $ECO_ROUTE $cores"; } \
        | sha256sum | cut -d' ' -f1)
 if [[ -f $b0/.b0_stamp && -f $b0/6_final.gds && $(cat "$b0/.b0_stamp") == "$key" ]]; then
   echo "b0_stage: $level B0 inputs unchanged"

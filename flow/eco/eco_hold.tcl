@@ -31,28 +31,12 @@ legalize $before
 
 # Nets on a new, moved or resized cell lose their wires and are routed again
 set changed [changed_since $before]
-set nets {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-dict for {name net} $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+set nets [nets_of_cells $changed]
 utl::info FLW 987 "ECO hold round: [llength $changed] cells new or changed, [dict size $nets] nets routed again"
 global_route -end_incremental
 
 detailed_route -output_drc $::env(ECO_REPORT_DIR)/eco_hold_route_drc.rpt -verbose 1
-set violations [detailed_route_num_drvs]
-if {$violations > 0} {
-  utl::error FLW 988 "ECO hold round: detailed route left $violations violations"
-}
+route_clean_up $::env(ECO_REPORT_DIR)/eco_hold_route_drc.rpt 988
 
 place_fill
 global_connect

@@ -14,6 +14,9 @@
 #                             buffer of their own
 #   ECO_SLEW_MARGIN           slew margin of the repair on placement
 #                             estimates, percent
+#   ECO_ROUTE                 'full' (default): every signal wire is laid
+#                             anew; 'incremental': only the nets on new,
+#                             moved or resized cells are routed again
 
 source [file join [file dirname [file normalize [info script]]] eco_setup.tcl]
 
@@ -21,13 +24,31 @@ extract_routed before
 report_state "Before, extracted"
 
 # Where every cell stands before the edits
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] \
-    [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-}
+set before [cell_places]
 
 remove_fillers
+
+# The level's global route settings: its own capacity by layer where it has
+# one (flow/LEVEL/global_route_layers.tcl), else the platform's
+proc global_route_settings {} {
+  set layers [file join $::env(ECO_DESIGN_DIR) global_route_layers.tcl]
+  if {[file exists $layers]} {
+    source $layers
+  } else {
+    set_global_routing_layer_adjustment M2-$::top_layer 0.25
+  }
+  set_routing_layers -signal M2-$::top_layer -clock M4-$::top_layer
+}
+
+# An incremental ECO starts from a global route of its own, whose guides
+# serve the nets routed again. The detailed wires stay.
+set incremental [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "incremental"}]
+if {$incremental} {
+  global_route_settings
+  global_route -congestion_report_file $::env(ECO_REPORT_DIR)/eco_congestion.rpt \
+    -congestion_iterations 30
+  global_route -start_incremental
+}
 
 # ----------------------------------------------------------------------------
 # Clock branches
@@ -80,7 +101,17 @@ settle $before
 # net read 157.6 ps after routing, so the margin is ECO_SLEW_MARGIN. Cells
 # that this repair resizes move too: held, they overlapped (34 overlaps and
 # 18 shorts in run slice-12).
+# Nets that the repair changes are estimated from placement. An incremental
+# ECO keeps most wires, so the others keep their extracted parasitics, read
+# again over the estimate. With global routes as the source, repair_design
+# stopped on a net whose route it could not follow (RSZ-0074, run
+# slice-b0-2).
 estimate_parasitics -placement
+if {$incremental} {
+  foreach corner {slow fast typical} {
+    read_spef -corner $corner $::env(ECO_REPORT_DIR)/eco_before.spef
+  }
+}
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 20 -verbose
 settle $before
 
@@ -98,47 +129,36 @@ settle $before
 report_state "After the repairs, before routing"
 
 # Cells new, moved or resized
-set changed_cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-    incr changed_cells
-  }
-}
+set changed_cells [llength [changed_since $before]]
 utl::info FLW 983 "ECO: $split clock nets split, $changed_cells cells new, moved or resized"
 
 # ----------------------------------------------------------------------------
 # Route again
 # ----------------------------------------------------------------------------
-# An incremental route (global_route -start_incremental and -end_incremental,
-# then detailed_route) kept the old wires and laid new ones over them: 706,173
-# violations after the first pass, and earlier a stop on DRT-1231 (run
-# slice-11). Every signal wire goes, and the block is routed again from a
-# new global route, with the route stage's settings.
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-# The route stage's global route settings: the level's own capacity by layer
-# where it has one (flow/LEVEL/global_route_layers.tcl), else the platform's
-# (fastroute.tcl)
-set layers [file join $::env(ECO_DESIGN_DIR) global_route_layers.tcl]
-if {[file exists $layers]} {
-  source $layers
+# Full: an incremental route that kept the old wires of every net laid new
+# ones over them (706,173 violations after the first pass, and earlier a
+# stop on DRT-1231, run slice-11), so every signal wire goes and the block
+# is routed again from a new global route, with the route stage's
+# settings. Incremental: only the nets on new, moved or resized cells lose
+# their wires, as in the hold round, which routed so in 4 passes (run
+# slice-15); on a large block a full route costs hours.
+if {$incremental} {
+  set nets [nets_of_cells [changed_since $before]]
+  utl::info FLW 990 "ECO: [dict size $nets] nets routed again"
+  global_route -end_incremental
 } else {
-  set_global_routing_layer_adjustment M2-$top_layer 0.25
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route_settings
+  global_route -congestion_report_file $::env(ECO_REPORT_DIR)/eco_congestion.rpt \
+    -congestion_iterations 30 -verbose
 }
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-global_route -congestion_report_file $::env(ECO_REPORT_DIR)/eco_congestion.rpt \
-  -congestion_iterations 30 -verbose
 
 detailed_route -output_drc $::env(ECO_REPORT_DIR)/eco_route_drc.rpt -verbose 1
-set violations [detailed_route_num_drvs]
-if {$violations > 0} {
-  utl::error FLW 984 "ECO detailed route left $violations violations"
-}
+route_clean_up $::env(ECO_REPORT_DIR)/eco_route_drc.rpt 984
 
 place_fill
 global_connect

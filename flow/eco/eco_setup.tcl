@@ -153,3 +153,66 @@ proc restore_frozen {before} {
   }
   utl::info FLW 989 "ECO: $restored registers given their masters back"
 }
+
+# The signal nets on the given cells lose their wires, to be routed again.
+# Returns a dict of them by name.
+proc nets_of_cells {cells} {
+  set nets {}
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return $nets
+}
+
+# Nets that the router's report names in its markers ('srcs: net:NAME')
+proc report_nets {report} {
+  set names {}
+  set handle [open $report r]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*srcs:} $line]} {
+      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        dict set names $name 1
+      }
+    }
+  }
+  close $handle
+  return [dict keys $names]
+}
+
+# Violations left by detailed_route: the nets in its markers lose their
+# wires and are routed again, up to ECO_CLEANUP_ROUNDS times (default 2).
+# A pin without access stopped an ECO's route on nets it had not touched;
+# routing those nets again cleared it. Violations left after the last round
+# stop the run with the given message code.
+proc route_clean_up {report code} {
+  set rounds [expr {[info exists ::env(ECO_CLEANUP_ROUNDS)] ? $::env(ECO_CLEANUP_ROUNDS) : 2}]
+  set block [ord::get_db_block]
+  for {set round 1} {[detailed_route_num_drvs] > 0 && $round <= $rounds} {incr round} {
+    set names [report_nets $report]
+    if {[llength $names] == 0} {
+      utl::error FLW $code "[detailed_route_num_drvs] violations, and no net read from $report"
+    }
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    utl::info FLW 991 "Route clean-up $round: [detailed_route_num_drvs] violations, [llength $names] nets routed again"
+    detailed_route -output_drc $report -verbose 1
+  }
+  set violations [detailed_route_num_drvs]
+  if {$violations > 0} {
+    utl::error FLW $code "detailed route left $violations violations"
+  }
+}

@@ -24,13 +24,14 @@ export PLACE_DENSITY = 0.60
 # ----------------------------------------------------------------------------
 # Placement and repair
 # ----------------------------------------------------------------------------
-# Run scheduler-6 stalled in detailed route at 43 violations, all in the
-# pending map's densest rows (cut spacing on V3 and V4, end-of-line on M2
-# and M3, 4 shorts), with M2 and M3 at 56% after global route. One site on
-# each side of every cell spreads that logic at placement and leaves the
-# router room for pin access.
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
-export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+# Run scheduler-6 (no padding) stalled in detailed route at 43 violations,
+# with passes of about 6 minutes from the 4th on. One site of padding on
+# each side of every cell (run scheduler-7) made global placement pack the
+# padded cells to its timing-driven target of 0.696 (utilization 54% as
+# global placement read it): M2 and M3 rose from 56% to 60% after global route and the first
+# passes of detailed route took 25 to 45 minutes with 15,000 to 21,000
+# violations (runs scheduler-7 and scheduler-8). The padding is therefore
+# left out again.
 
 # Sign-off read setup 19.5 ps worse on the routed parasitics than the flow
 # at global route (-20.8 against -1.3 ps, run scheduler-6), so repair keeps

@@ -45,8 +45,11 @@ utl::info FLW 954 "$moved late registers moved to a nearer leaf"
 
 # A leaf whose registers' clock pins see slow edges gets a buffer among
 # them: one leaf read 91 ps at the typical corner against 60 ps
-# (u_ready_control, run rob_top-6). The partition trunk is balanced below.
-set split [split_slow_clock_loads $::env(TOP_CLOCK_SLEW) BUFx4_ASAP7_75t_L top_clock_split {^partition_clock}]
+# (u_ready_control, run rob_top-6). Only leaves are split, ahead of the
+# padding below, which lifts the early registers to the window; a split
+# higher in the tree pushed whole branches past it (run rob_top-8). The
+# partition trunk is balanced below.
+set split [split_slow_clock_loads $::env(TOP_CLOCK_SLEW) BUFx4_ASAP7_75t_L top_clock_split {^partition_clock} 1]
 estimate_parasitics -placement
 utl::info FLW 959 "$split clock nets split for slew"
 report_groups [register_groups core_clk slow]

@@ -326,6 +326,26 @@ proc buffer_bare_outputs {buffer_cell} {
   return $count
 }
 
+# A net whose every load is a flop's clock pin: a buffer in front of some
+# of its loads delays those flops alone. On a net higher in the tree it
+# delays whole branches: in run rob_top-8 the clock port's own net and a pad
+# net were split, and the top's latest register stood at 705 ps at SS after
+# padding, against 434 ps as built.
+proc clocks_flops_only {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {!([string match SDF* $master] || [string match DFF* $master])} {
+      return 0
+    }
+    incr loads
+  }
+  return [expr {$loads > 0}]
+}
+
 # ----------------------------------------------------------------------------
 # Clock loads with slow edges
 # ----------------------------------------------------------------------------
@@ -333,13 +353,15 @@ proc buffer_bare_outputs {buffer_cell} {
 # over the loaded corners) gets a buffer among those loads, which takes them
 # off the long wire. Nets whose name matches skip are left alone. Built in
 # the database, since insert_buffer crashes on a driver inside a
-# hierarchical module. Returns the count of nets split.
-proc split_slow_clock_loads {limit_ps buffer_cell prefix {skip {^$}}} {
+# hierarchical module. With leaves_only, only nets that clock flops alone
+# are split. Returns the count of nets split.
+proc split_slow_clock_loads {limit_ps buffer_cell prefix {skip {^$}} {leaves_only 0}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_cell]
   set nets {}
   foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK" && ![regexp $skip [$net getName]]} {
+    if {[$net getSigType] eq "CLOCK" && ![regexp $skip [$net getName]]
+        && (!$leaves_only || [clocks_flops_only $net])} {
       lappend nets $net
     }
   }

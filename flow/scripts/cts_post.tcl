@@ -174,6 +174,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 939 "$kept adder carry nets kept from repair"
+
+# Pin swapping and gate cloning do not honour dont_touch: a pin swap stopped
+# on a carry net here too (run scheduler-9, ODB-0372 at
+# u_slot_allocator/_13489_/B). Sizing, buffering and Vt swaps remain.
+set ::env(SKIP_PIN_SWAP) 1
+set ::env(SKIP_GATE_CLONING) 1
 repair_timing_helper -max_buffer_percent 60
 
 # Hold buffers crowd the macro pin columns, so legalization may move cells
