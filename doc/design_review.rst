@@ -290,13 +290,18 @@ its flow. The table below lists them with their state.
      - ``signoff`` routing and drc on ``rob_scheduler``
    * - P2
      - Sign-off read the scheduler's G1 pick loop (``stage_valid``,
-       ``stage_source`` back to ``stage_*``, 27 to 29 levels) 19.5 ps worse
-       than the flow's global route estimate (run scheduler-6).
+       ``stage_source`` back to ``stage_*``, 27 to 29 levels) at -20.8 ps
+       (run scheduler-6), where the global route stage's repair table had
+       ended at -1.3 ps.
      - serious
-     - Open. The loop starts and ends on the same registers, so useful skew
-       cannot help. The ECO stage repairs setup on the extracted wires, as
-       sign-off reads them; if the loop still misses, the pick needs an RTL
-       change with that report as its reason.
+     - Open. The flow's global route estimate is not kinder than sign-off
+       (run correlation-1, mean -4.7 ps over every endpoint of the slice);
+       the setup is lost inside the global route stage after its repair
+       table (-20.0 ps in its closing report in run scheduler-8). Repair
+       keeps 10 ps in hand, and the ECO stage repairs setup on the
+       extracted wires, as sign-off reads them. The loop starts and ends on
+       the same registers, so useful skew cannot help; if it still misses,
+       the pick needs an RTL change with that report as its reason.
      - ``signoff`` slack on ``rob_scheduler``
    * - P3
      - The band's longest nets (``u_scheduler/core_rst_n`` and a crossbar

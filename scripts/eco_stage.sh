@@ -100,6 +100,7 @@ mkdir -p "$eco" "$reports" "$logs"
 # edits cannot reach
 cp flow/eco/eco_setup.tcl flow/eco/eco_partition.tcl flow/eco/eco_hold.tcl "$reports/"
 ECO_INPUT=$base/6_1_fill.odb ECO_SDC=$base/6_1_fill.sdc ECO_DESIGN_DIR=flow/$level \
+ECO_SPEF=$base/6_final.spef \
 ECO_OUTPUT=$eco/6_1_fill.odb ECO_OUT_SDC=$eco/6_1_fill.sdc ECO_REPORT_DIR=$reports \
   openroad -exit -no_init -no_splash -threads "$cores" "$reports/eco_partition.tcl" \
   > "$logs/6_eco.log" 2>&1 || { tail -n 20 "$logs/6_eco.log" >&2; exit 1; }

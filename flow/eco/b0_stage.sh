@@ -69,7 +69,7 @@ mkdir -p "$b0" "$reports" "$logs"
 # edits cannot reach
 cp flow/eco/eco_setup.tcl flow/eco/eco_partition.tcl flow/eco/eco_hold.tcl "$reports/"
 ECO_INPUT=$base/6_final.odb ECO_SDC=$base/6_final.sdc ECO_DESIGN_DIR=flow/$level \
-ECO_OUTPUT=$b0/6_1_fill.odb ECO_OUT_SDC=$b0/6_1_fill.sdc ECO_REPORT_DIR=$reports \
+ECO_SPEF=$base/6_final.spef ECO_OUTPUT=$b0/6_1_fill.odb ECO_OUT_SDC=$b0/6_1_fill.sdc ECO_REPORT_DIR=$reports \
   openroad -exit -no_init -no_splash -threads "$cores" "$reports/eco_partition.tcl" \
   > "$logs/6_b0.log" 2>&1 || { tail -n 20 "$logs/6_b0.log" >&2; exit 1; }
 grep -E "FLW-098[0-5]" "$logs/6_b0.log"

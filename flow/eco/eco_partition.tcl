@@ -20,7 +20,20 @@
 
 source [file join [file dirname [file normalize [info script]]] eco_setup.tcl]
 
-extract_routed before
+# An extraction in this session drops the router's patches from the wires
+# (run slice-11), which an incremental ECO keeps: 220,662 violations in
+# its first pass (run slice-b0-2). It reads the extraction of the final
+# report instead.
+set incremental [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "incremental"}]
+if {$incremental} {
+  set before_spef $::env(ECO_SPEF)
+  foreach corner {slow fast typical} {
+    read_spef -corner $corner $before_spef
+  }
+} else {
+  extract_routed before
+  set before_spef $::env(ECO_REPORT_DIR)/eco_before.spef
+}
 report_state "Before, extracted"
 
 # Where every cell stands before the edits
@@ -28,25 +41,10 @@ set before [cell_places]
 
 remove_fillers
 
-# The level's global route settings: its own capacity by layer where it has
-# one (flow/LEVEL/global_route_layers.tcl), else the platform's
-proc global_route_settings {} {
-  set layers [file join $::env(ECO_DESIGN_DIR) global_route_layers.tcl]
-  if {[file exists $layers]} {
-    source $layers
-  } else {
-    set_global_routing_layer_adjustment M2-$::top_layer 0.25
-  }
-  set_routing_layers -signal M2-$::top_layer -clock M4-$::top_layer
-}
-
-# An incremental ECO starts from a global route of its own, whose guides
-# serve the nets routed again. The detailed wires stay.
-set incremental [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "incremental"}]
+# An incremental ECO keeps the database's guides and wires. A fresh global
+# route gave every net new guides, and the router then laid new wires over
+# the old ones (487,601 violations in the first pass, run slice-b0-2).
 if {$incremental} {
-  global_route_settings
-  global_route -congestion_report_file $::env(ECO_REPORT_DIR)/eco_congestion.rpt \
-    -congestion_iterations 30
   global_route -start_incremental
 }
 
@@ -109,7 +107,7 @@ settle $before
 estimate_parasitics -placement
 if {$incremental} {
   foreach corner {slow fast typical} {
-    read_spef -corner $corner $::env(ECO_REPORT_DIR)/eco_before.spef
+    read_spef -corner $corner $before_spef
   }
 }
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 20 -verbose
@@ -120,7 +118,7 @@ settle $before
 # parasitics are read again (the new nets have none, which reads their
 # delay short, the safe side for hold) and hold is repaired once more.
 foreach corner {slow fast typical} {
-  read_spef -corner $corner $::env(ECO_REPORT_DIR)/eco_before.spef
+  read_spef -corner $corner $before_spef
 }
 if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $::env(ECO_HOLD_MARGIN)} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
@@ -152,7 +150,16 @@ if {$incremental} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route_settings
+  # The route stage's global route settings: the level's own capacity by
+  # layer where it has one (flow/LEVEL/global_route_layers.tcl), else the
+  # platform's
+  set layers [file join $::env(ECO_DESIGN_DIR) global_route_layers.tcl]
+  if {[file exists $layers]} {
+    source $layers
+  } else {
+    set_global_routing_layer_adjustment M2-$top_layer 0.25
+  }
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
   global_route -congestion_report_file $::env(ECO_REPORT_DIR)/eco_congestion.rpt \
     -congestion_iterations 30 -verbose
 }

@@ -24,18 +24,18 @@ export PLACE_DENSITY = 0.60
 # ----------------------------------------------------------------------------
 # Placement and repair
 # ----------------------------------------------------------------------------
-# Run scheduler-6 (no padding) stalled in detailed route at 43 violations,
-# with passes of about 6 minutes from the 4th on. One site of padding on
-# each side of every cell (run scheduler-7) made global placement pack the
-# padded cells to its timing-driven target of 0.696 (utilization 54% as
-# global placement read it): M2 and M3 rose from 56% to 60% after global route and the first
-# passes of detailed route took 25 to 45 minutes with 15,000 to 21,000
-# violations (runs scheduler-7 and scheduler-8). The padding is therefore
-# left out again.
+# Run scheduler-6, without padding, came down to 43 violations in detailed
+# route at about 6 minutes a pass from its 4th pass. Runs scheduler-7 and
+# scheduler-8, with one site of padding on each side of every cell, took
+# 25 to 45 minutes for each of their first passes with 15,000 to 21,000
+# violations, and M2 and M3 rose from 56% to 60% after global route. The
+# padding is left out again.
 
-# Sign-off read setup 19.5 ps worse on the routed parasitics than the flow
-# at global route (-20.8 against -1.3 ps, run scheduler-6), so repair keeps
-# 10 ps in hand. With 20 ps, the tree step's repair chased the pending map's
-# clock gate enables for 55 minutes (run scheduler-7).
+# The global route stage lost 20 ps of setup after its repair in run
+# scheduler-8 (+3.6 ps in the repair table, -20.0 ps in its closing
+# report), while its estimate is not kinder than sign-off (run
+# correlation-1). Repair keeps 10 ps in hand. With 20 ps, the tree step's
+# repair chased the pending map's clock gate enables for 55 minutes (run
+# scheduler-7).
 export SETUP_SLACK_MARGIN = 10
 
