@@ -71,3 +71,49 @@ leaves read 248.1 to 352.9 ps as built.
 Global route had no overflow. Repair at global route ended at +1.4 ps of
 setup (194 buffers removed, 189 cells resized, 9 buffers) and hold at
 +12.0 ps against its 12 ps margin with 194 hold buffers.
+
+5. Detailed route
+=================
+
+Detailed route ran at 7 threads beside the scheduler's route. The
+following table gives the violations after each pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Passes
+     - Violations after each
+   * - 0 to 3
+     - 10,254, 2,810, 2,599, 184 (30, 39, 21 and 12 minutes)
+   * - 4 to 8
+     - 52, 44, 42, 41, 41 (2 minutes each)
+   * - 9 to 15
+     - 10, 6, 4, 4, 3, 3, 3 (the 9th took 45 minutes at 25 GB)
+
+The violations that stay are shorts on M3 between signal wires and VDD or
+VSS, in boxes of 0.018 by 0.034 um: the M3 pads of the grid's via stacks
+from the M2 rails to the M7 straps. The report after the 5th pass held
+30 such shorts among its 44 violations, at x = 214 to 228 um and 320 to
+366 um (the crossbar), and the one after the 15th held 3:
+
+.. code-block:: text
+
+   violation type: Short
+   	srcs: net:u_crossbar/_03329_ net:VSS
+   	bbox = (354.8160, 33.4630) - (354.8340, 33.4970) on Layer M3
+
+The grid of this run (commit fe77034) puts an M7 strap every 2.7 um and a
+stack from each M2 rail to each strap, so a row of pads crosses M3 at
+every rail under every strap. Run rob_top-6's grid routed clean. The
+stacks need fewer cuts per row, or the connection must skip M3 to M6
+where the straps cross the crossbar, before the top can route clean on
+this grid; neither is tried yet.
+
+6. Not checked
+==============
+
+The route was still running at the end of this record, so there is no
+routed database, no ECO and no sign-off of this run. Setup, hold, slew,
+IR drop, the V6 cut pitch and the new chains' equivalence at the top
+keep run rob_top-6's figures.

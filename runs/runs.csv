@@ -49,7 +49,7 @@ scheduler-6,rob_scheduler,sign-off,-20.8,-284.8,-20.8,2.7,,43,6372.1,48263,35561
 measure-1,all,flat timing,-20.8,-313.7,-20.8,-10.6,,,,,,,,measure-1.rst: flat SS; FF hold -8.0 ps; flat clock 464.0/505.6/559.9 ps skew 95.9 ps
 slice-11,rob_slice,sign-off,0,0,88.3,4.4,0,0,3067.4,,,,,slice-11_eco.rst: rebuilt and ECO stage (hold and clock slew mended); failed electrical (signal slew 157.6 ps on one 63-load net); in signoff/pending
 ci-3,all,CI,,,,,,,,,,,,ci-1.rst: .ci/run on a clean clone of commit fe77034 with an empty HOME passed in 16 min 51 s
-slice-12,rob_slice,sign-off,,,,-12.7,0,,,,,,,slice-11_eco.rst: ECO with 40% slew margin; slew met but 34 overlaps, 18 shorts and hold -12.7 ps at FF; stopped; not recorded in signoff.csv
+slice-12,rob_slice,sign-off,,,,-12.7,0,,,,,,,"slice-11_eco.rst: ECO with 40% slew margin; slew met but 34 overlaps, 18 shorts and hold -12.7 ps at FF; stopped; not recorded in signoff.csv"
 slice-13,rob_slice,sign-off,0,0,37.5,-0.4,0,0,3092.0,,,,,slice-11_eco.rst: ECO with both fixes; failed slack (hold -0.4 ps at TT on one scan link); in signoff/pending
 scheduler-7,rob_scheduler,global route,-5.1,-25.4,-5.1,6.0,0,,,,,,,scheduler-7.rst: padding and 10 ps setup margin (figures against the margin); M2 59.8% M3 58.2%; detailed route unfinished at the stop (4407 violations after pass 2)
 rob_top-7,rob_top,floorplan,,,,,,,,,,,,rob_top-7.rst: trial on the new grid; stopped in global placement
@@ -57,5 +57,11 @@ scheduler-8,rob_scheduler,detailed route (stopped),3.6,,3.6,,0,,,,,,,scheduler-8
 slice-14,rob_slice,ECO,11.6,,,-0.4,0,0,,,,,,slice-14_15.rst: ECO at SS/TT/FF; TT added no repair; the new route took one scan link from +16.5 to -0.4 ps
 slice-15,rob_slice,sign-off,0,0,35.3,2.6,0,0,3092.3,,,,,slice-14_15.rst: hold round on the final route (3 buffers; 6 nets routed incrementally); SIGNOFF PASS
 rob_top-8,rob_top,detailed route (stopped),,,,,0,,,,,,,rob_top-8.rst: new scan chains and grid; clock split after the tree pushed top registers to 705 ps at SS; stopped in route pass 2 (2729 violations)
-ci-4,all,CI dry run,,,,,,,,,,,,clean clone of 98cbd27 with an empty HOME, .ci/run passed in 25 min 10 s at nice 19 beside two flow runs
-slice-b0-1,rob_slice,B0 sign-off,8.3,,8.3,-2.8,0,0,3137.5,,,,,slice-b0-1.rst: B0 ECO, 702 of 20499 instances touched (3.42%); fails slew (120 pins, 144.7 ps), hold -2.8 ps at FF (hold round stopped), frozen placement (71 moved)
+ci-4,all,CI dry run,,,,,,,,,,,,"clean clone of 98cbd27 with an empty HOME, .ci/run passed in 25 min 10 s at nice 19 beside two flow runs"
+slice-b0-1,rob_slice,B0 sign-off,8.3,,8.3,-2.8,0,0,3137.5,,,,,"slice-b0-1.rst: B0 ECO, 702 of 20499 instances touched (3.42%); fails slew (120 pins, 144.7 ps), hold -2.8 ps at FF (hold round stopped), frozen placement (71 moved)"
+correlation-1,rob_slice,setup correlation,,,,,,,,,,,,correlation-1.rst: global route estimate mean -4.7 ps against sign-off over every endpoint; the scheduler's -1.3 ps of run scheduler-6 was a repair table line
+scheduler-9,rob_scheduler,global route,-2.1,,-2.1,5.5,0,,6387,48420,,50.9,,scheduler-9.rst: padding off; closing report FLW-0009; 13.7 signal pins per um2
+scheduler-9,rob_scheduler,detailed route (stopped),,,,,0,18526,,,,,,scheduler-9.rst: first pass 18526 violations in about 40 min; stopped in the second pass for memory
+rob_top-9,rob_top,clock tree,,,,12.0,,,,,,,,rob_top-9.rst: leaves-only clock split; top registers 457.7/509.2/562.5 ps at SS; 1131 hold buffers
+rob_top-9,rob_top,detailed route (running),1.4,,1.4,12.0,0,3,,,,,,rob_top-9.rst: 10254 violations after the first pass; 3 shorts at the grid's M3 via pads after the 15th
+slice-b0-2,rob_slice,B0 ECO (running),,,,,,6786,,,,,,slice-b0-2.rst: incremental route; 1030 cells changed; 1731 nets routed again; 6786 violations after the first pass

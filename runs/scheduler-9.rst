@@ -62,3 +62,34 @@ this density over its whole height (12,000 to 17,000 pins in every 10 um
 band), where the slice's logic fills only three bands at that density.
 Buffers are 11,000 of the scheduler's cells, 3,736 of them from the slew
 repair of timing-driven placement.
+
+4. Detailed route
+=================
+
+Detailed route was started with ``DETAILED_ROUTE_END_ITERATION=2`` at 8
+threads, beside the top's route at 7 threads. Its first pass took about
+40 minutes and ended with 18,526 violations, against 15,365 in run
+scheduler-8, most of them again end-of-line keep-out on M2:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   EOL                  0    840      0    136      0    231      0     46      0      1
+   Short               25    599     14    219     19    492     43    437     15     83
+   eolKeepOut           0   6267      0    480      0   1152      0    267      0      9
+
+The first 20% of the die (its lowest rows) came through clean, as in
+run scheduler-8. The run was stopped in its second pass when the top's
+route reached 25 GB and the machine had 5 GB left. Taking the padding out
+did not lower the violations, so the padding was not their cause; the
+pin density of section 3 and the long nets of the pending map, which
+take 9,920 of the buffers of placement's slew repair (4,666 of them
+inside ``u_pending_map``), remain the lead. The synthesized netlist has
+4,089 nets with 9 to 16 loads and 83 with more.
+
+5. Not checked
+==============
+
+No routed database, no sign-off. Whether run scheduler-6's layout, which
+reached 43 violations, had fewer violations after its first pass is not
+known; its logs are gone.

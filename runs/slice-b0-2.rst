@@ -1,0 +1,64 @@
+.. ===========================================================================
+.. slice-b0-2.rst : rob_slice B0 ECO with an incremental route
+.. ===========================================================================
+
+=====================================================================
+Run slice-b0-2: rob_slice B0 ECO routed incrementally
+=====================================================================
+
+1. Cause and fix
+================
+
+Run slice-b0-1 repaired slew on placement estimates and then laid every
+wire anew. The new route made 120 pins read over the B0 limit of 100 ps
+(worst 144.7 ps on the release arbiter's 63-load net), although the
+repair had met it on its estimates. A revision should keep the A0 wires
+where it changes nothing, so the B0 stage now runs the ECO with
+``ECO_ROUTE=incremental``: only the nets on new, moved or resized cells
+lose their wires, and the others keep their extracted parasitics in the
+slew repair.
+
+2. Tries
+========
+
+The B0 ECO was run at 4 threads beside the scheduler's and the top's
+routes. The following table gives each try, its failure and the change
+that followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Try
+     - Tool lines
+     - Change
+   * - Global routes as the slew repair's parasitics
+     - ``[ERROR RSZ-0074] Failed to build tree from global routes for pin
+       'u_cell_writer/load_slew8534/Y' ... found route to 1 pins, expected
+       8``
+     - repair_design reads placement estimates for the nets it changes,
+       over the extracted parasitics of the others
+   * - A fresh global route ahead of the incremental one
+     - 487,601 violations at 90% of the first detailed-route pass: every
+       net had new guides and the router laid new wires over the old ones
+     - the database's own guides are kept
+   * - Extraction in the ECO session
+     - 220,662 violations at 40% of the first pass: the extraction drops
+       the router's patches from the wires it keeps (seen before in run
+       slice-11)
+     - the incremental ECO reads the final report's extraction
+       (``6_final.spef``) and does not extract until its database is
+       written
+
+Every try repaired the same cells before routing:
+
+.. code-block:: text
+
+   [INFO FLW-0980] Before, extracted: setup 11.2 ps, hold -2.4 ps
+   [INFO FLW-0980] After the repairs, before routing: setup -89.4 ps, hold 4.0 ps
+   [INFO FLW-0983] ECO: 0 clock nets split, 1030 cells new, moved or resized
+   [INFO FLW-0990] ECO: 1731 nets routed again
+
+The setup figure before routing mixes placement estimates on the changed
+nets with the old extraction of nets whose pins changed, so it is not a
+routed figure.

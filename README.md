@@ -23,6 +23,8 @@ ordering rule (`doc/interface.rst`), the review table
 
 Not signed off as a whole. `rob_slice` is signed off; `rob_scheduler` and
 `rob_top` are not. Each figure names its run; `runs/` holds the records.
+Runs scheduler-9 and rob_top-9 used the flow of commit 8f96dac, and the
+last try of run slice-b0-2 that of commit a972a38.
 
 - `rob_slice`: **SIGNOFF PASS** (run slice-15, whole `signoff run` with
   `--record`, flow scripts of commit c6686f3): setup +35.3 ps at SS, hold
@@ -32,15 +34,24 @@ Not signed off as a whole. `rob_slice` is signed off; `rob_scheduler` and
   the nets of its new cells (runs slice-14 and slice-15). The route
   stage's database under it was made by the flow of commit 711ccc6 (run
   slice-11); the slice has not been rebuilt from RTL with the present flow.
-- `rob_scheduler`: not routed. Detailed route takes 26 to 45 minutes a
-  pass with thousands of M2 end-of-line violations although global route
-  has no overflow (runs scheduler-7 and scheduler-8); global route capacity
-  by layer halved M2's demand without curing it. Its sign-off figures are
-  still those of run scheduler-6 (first pass).
-- `rob_top`: rebuilt with the new scan chains and grid (run rob_top-8) and
-  stopped in detailed route: the clock leaf split, made after the tree was
-  balanced, left the latest top register at 705 ps at SS against the
-  555 ps window. Its sign-off figures are still those of run rob_top-6.
+- `rob_scheduler`: not routed. Every build so far ends the first pass of
+  detailed route with 15,000 to 21,000 violations after 25 to 45 minutes,
+  most of them end-of-line keep-out on M2, though global route has no
+  overflow (runs scheduler-7 to scheduler-9). Neither cell
+  padding nor global route capacity by layer cured it. The scheduler holds
+  13.7 signal pins per um2 over its whole height, against 10.65 in the
+  slice, with 11,000 buffers, most from placement's slew repair on the
+  pending map's long nets (run scheduler-9). Setup at global route now
+  closes at -2.1 ps (run scheduler-9); the flow's estimate is not kinder
+  than sign-off (run correlation-1). Its sign-off figures are still those
+  of run scheduler-6 (first pass).
+- `rob_top`: the tree step now splits slow clock leaves only (run
+  rob_top-9): top registers at 457.7 / 509.2 / 562.5 ps at SS, against
+  705.3 ps at most in run rob_top-8. Detailed route on the dense grid
+  (straps every 2.7 um, via stacks from M2 to M7) stalled at about 40
+  violations, 30 of them shorts between signal wires and the grid's M3 via
+  pads (run rob_top-9). Its sign-off figures are still those of run
+  rob_top-6.
 - B0: sign-off configurations and limits files for every level, the limits
   check and the touched-cell count (both in CI), and the B0 ECO stage
   (`make -C flow b0-LEVEL`). The first B0 ECO of `rob_slice` (run
@@ -48,7 +59,11 @@ Not signed off as a whole. `rob_slice` is signed off; `rob_scheduler` and
   routed clean; its sign-off passed setup (+8.3 ps), equivalence, LVS,
   DRC and IR, and failed slew (120 pins over 100 ps, worst 144.7 ps), hold
   at FF (-2.8 ps, one scan link, its hold round stopped for time) and
-  frozen placement (71 A0 cells moved). B0 is not signed off on any level.
+  frozen placement (71 A0 cells moved). The B0 stage now keeps the A0
+  wires and routes only the nets on changed cells (run slice-b0-2: 1,030
+  cells changed, 1,731 nets routed again, 6,786 violations after the
+  first pass; still routing at the time of this README). B0 is not signed
+  off on any level.
 
 What failed stands in `signoff/pending`, a row each with its figure, cause
 and run. `make signoff` (every level built, signed off and measured, A0
@@ -127,13 +142,16 @@ Closed:
 Open (`signoff/pending` and the run records give figures and causes):
 
 - `rob_scheduler` routing (review row P1) and its G1 pick loop's setup
-  (review row P2): not routed in this pass; figures of run scheduler-6.
-- `rob_top`: the clock leaf split must come before the tree is balanced
-  (run rob_top-8). Not yet run to sign-off on the new grid and chains, so
-  its DRC (36,392 V6 markers), IR drop (2.05%), clock slew (91 ps at TT),
-  band slew (155 ps), hold at FF (-0.8 ps), LEF and 'tool:' rows keep the
-  figures of run rob_top-6. The new scan chains should close the 'tool:'
-  rows (review row S1); no sign-off has judged them yet.
+  (review row P2): not routed; figures of run scheduler-6. The lead is the
+  pin density and the pending map's long nets (run scheduler-9); the
+  scheduler's ECO now routes incrementally, as a full route costs hours.
+- `rob_top`: the route on the dense grid stalls on shorts at the grid's M3
+  via pads (run rob_top-9); the stacks from M2 to M7 need fewer cuts per
+  row, or the router's clean-up rounds of the ECO must clear them. Not yet
+  run to sign-off on the new grid and chains, so its DRC (36,392 V6
+  markers), IR drop (2.05%), clock slew (91 ps at TT), band slew
+  (155 ps), hold at FF (-0.8 ps) and LEF rows keep the figures of run
+  rob_top-6, and no sign-off has judged the new chains (review row S1).
 - Flat timing and clock window (review row P4): run measure-1 on the first
   pass, setup -20.8 ps and hold -10.6 ps flat, skew 95.9 ps.
 - B0 (run slice-b0-1, rows of `signoff/pending`): slew after the B0 route
