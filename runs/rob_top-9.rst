@@ -117,3 +117,35 @@ The route was still running at the end of this record, so there is no
 routed database, no ECO and no sign-off of this run. Setup, hold, slew,
 IR drop, the V6 cut pitch and the new chains' equivalence at the top
 keep run rob_top-6's figures.
+
+7. Grid change for the next run
+===============================
+
+The grid's pads were read from the floorplan database, and the grid was
+built again in a scratch session with two columns of cuts in the M2 to
+M7 stacks (``add_pdn_connect -max_columns 2``). The following table gives
+the pads of one stack.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Layer
+     - Pads per net
+     - Full strap width
+     - Two columns
+   * - M3
+     - 30,124 (VDD)
+     - 0.496 x 0.034 um
+     - 0.106 x 0.034 um
+   * - M4
+     - 30,124 (VDD)
+     - 0.514 x 0.024 um
+     - 0.124 x 0.024 um
+   * - M5
+     - 30,124 (VDD)
+     - 0.492 x 0.046 um
+     - 0.102 x 0.046 um
+
+``flow/rob_top/pdn.tcl`` now builds the stacks so. Neither a route nor
+the IR drop of this grid has been run.

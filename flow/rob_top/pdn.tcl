@@ -31,8 +31,11 @@ add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.1   -pitch 5.4 -offs
 
 add_pdn_connect -grid core -layers {M1 M2}
 # The stack's V6 cuts at the default pitch stood 34 nm apart against the
-# deck's 45 (36,392 V6.S markers, run rob_top-6)
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
+# deck's 45 (36,392 V6.S markers, run rob_top-6). Across the full strap
+# width, each stack left a 0.496 um pad on M3 at every rail, a ladder that
+# no vertical wire could cross, and detailed route stalled on shorts with
+# those pads (run rob_top-9). Two columns of cuts leave 0.106 um.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078 -max_columns 2
 add_pdn_connect -grid core -layers {M7 M8}
 # Default via arrays between M8 and M9 break the deck's cut spacing
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
