@@ -147,5 +147,30 @@ the pads of one stack.
      - 0.492 x 0.046 um
      - 0.102 x 0.046 um
 
-``flow/rob_top/pdn.tcl`` now builds the stacks so. Neither a route nor
-the IR drop of this grid has been run.
+A global route of the tree database with each grid (no repair, 2
+threads, the top's layers and the platform's adjustment of 0.25) gave the
+capacities below, with no overflow in either.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Layer
+     - Full strap width
+     - Two columns
+     - Change
+   * - M3
+     - 1,537,335
+     - 1,787,939
+     - +16.3%
+   * - M5
+     - 1,149,103
+     - 1,320,747
+     - +14.9%
+   * - All layers
+     - 7,219,018
+     - 7,641,433
+     - +5.9%
+
+``flow/rob_top/pdn.tcl`` now builds the stacks so. Neither a detailed
+route nor the IR drop of this grid has been run.
