@@ -88,10 +88,12 @@ following table gives the violations after each pass.
      - 10,254, 2,810, 2,599, 184 (30, 39, 21 and 12 minutes)
    * - 4 to 8
      - 52, 44, 42, 41, 41 (2 minutes each)
-   * - 9 to 15
-     - 10, 6, 4, 4, 3, 3, 3 (the 9th took 45 minutes at 25 GB)
+   * - 9 to 17
+     - 10, 6, 4, 4, 3, 3, 3, 1, 0 (the 9th took 45 minutes at 25 GB)
 
-The violations that stay are shorts on M3 between signal wires and VDD or
+The route took 3 hours 5 minutes and 26 GB at its peak.
+
+The last violations to go were shorts on M3 between signal wires and VDD or
 VSS, in boxes of 0.018 by 0.034 um: the M3 pads of the grid's via stacks
 from the M2 rails to the M7 straps. The report after the 5th pass held
 30 such shorts among its 44 violations, at x = 214 to 228 um and 320 to
@@ -105,18 +107,65 @@ from the M2 rails to the M7 straps. The report after the 5th pass held
 
 The grid of this run (commit fe77034) puts an M7 strap every 2.7 um and a
 stack from each M2 rail to each strap, so a row of pads crosses M3 at
-every rail under every strap. Run rob_top-6's grid routed clean. The
-stacks need fewer cuts per row, or the connection must skip M3 to M6
-where the straps cross the crossbar, before the top can route clean on
-this grid; neither is tried yet.
+every rail under every strap. Run rob_top-6's grid routed clean in fewer
+passes.
 
-6. Not checked
-==============
+6. Sign-off of the route stage's layout
+=======================================
 
-The route was still running at the end of this record, so there is no
-routed database, no ECO and no sign-off of this run. Setup, hold, slew,
-IR drop, the V6 cut pitch and the new chains' equivalence at the top
-keep run rob_top-6's figures.
+The route stage's layout (no ECO stage) was signed off in part with
+``signoff run signoff/rob_top.toml --only logic,timing,layout`` at 8
+threads, on the partitions' views named in section 2. The following table
+gives the checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Check
+     - Verdict
+     - Figure
+   * - equiv, rtl
+     - pass
+     - the new scan chains: every item passes, and the pending rows of
+       the flow-stitched links into ``u_scheduler/scan_in`` match nothing
+       any more (review row S1)
+   * - routing
+     - pass
+     - the route stage's route, clean
+   * - structure, crossings, placement, grid, parasitics, corners
+     - pass
+     -
+   * - exceptions, constrained, sdc
+     - pass
+     -
+   * - macros
+     - pass
+     - the pending rows on the tree-database LEFs match nothing any more
+   * - slack
+     - fail
+     - setup -5.0 ps on 1 of 5,494 endpoints at SS
+       (``u_crossbar/g_group[0].beat_slot[8]`` to ``u_slice0/in_data[171]``);
+       hold +7.7 ps, the worst over every corner
+   * - clocks
+     - fail
+     - clock-pin slew 95.6 ps at TT against 60 ps, 10 of 2,035 pins
+       (``band_free_queue[14]/CLK``); window and skew pass
+   * - electrical
+     - fail
+     - 25 pins over 150 ps at SS: ``band_free_queue[15]/D`` 500.8 ps,
+       ``wire17706/A`` 255.3 ps, ``u_slice1/core_rst_n`` 250.4 ps, and the
+       inputs of ring_clk's leaf buffers 153 to 206 ps behind its pad chain
+   * - power, ir
+     - error
+     - the scheduler's GDS is missing
+   * - drc, lvs, function, project
+     - not run
+     - no scheduler GDS to merge
+
+The verdict was SIGNOFF FAIL (cell area 3,776.5 um2 of the top's own
+cells, 469,930 um of wire). The ECO stage, which repairs slew, setup and
+clock loads on the extracted wires, was not run on this layout for time.
 
 7. Grid change for the next run
 ===============================

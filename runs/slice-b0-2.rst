@@ -62,3 +62,29 @@ Every try repaired the same cells before routing:
 The setup figure before routing mixes placement estimates on the changed
 nets with the old extraction of nets whose pins changed, so it is not a
 routed figure.
+
+3. Result of the last try
+=========================
+
+The ECO found 685 slew misses against the B0 limit (100 ps, repaired to
+80 ps), resized 304 cells and inserted 696 buffers on 401 nets, and put
+in 68 and then 27 hold buffers. Setup was not repaired, since it read
++11.2 ps before the repairs. The incremental route came clean in five
+passes at 4 threads (22.7, 20.1, 10.9 and 5.3 minutes and a short one):
+6,786, 383, 267, 1 and 0 violations. Extracted after the route:
+
+.. code-block:: text
+
+   [INFO FLW-0980] After, extracted: setup -54.3 ps, hold 2.3 ps
+
+The slew repair's buffers and sizes cost 65 ps of setup, and no setup
+repair follows it. The next try needs a setup repair after the slew
+repair, limited to sizes and buffers that keep the frozen registers, and
+hold again after it. The hold round on the final route was still running
+when this record was written; the run has no B0 sign-off.
+
+4. Not checked
+==============
+
+Slew, frozen placement and the touched count of this layout: no sign-off
+ran on it.

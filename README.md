@@ -9,7 +9,7 @@ It is built in ASAP7 at 850 MHz with OpenROAD-flow-scripts and the
 project's own Tcl hooks, as three hardened levels: `rob_scheduler`,
 `rob_slice` (placed four times) and `rob_top`, with 26 SRAM macros.
 
-![rob_top after detailed route, run rob_top-6](runs/rob_top_routed.png)
+![rob_top after detailed route, run rob_top-9](runs/rob_top_routed.png)
 
 The specification is in `doc/`: the design specification
 (`doc/specification.rst`), the interface with every port, register and
@@ -45,13 +45,18 @@ last try of run slice-b0-2 that of commit a972a38.
   closes at -2.1 ps (run scheduler-9); the flow's estimate is not kinder
   than sign-off (run correlation-1). Its sign-off figures are still those
   of run scheduler-6 (first pass).
-- `rob_top`: the tree step now splits slow clock leaves only (run
-  rob_top-9): top registers at 457.7 / 509.2 / 562.5 ps at SS, against
-  705.3 ps at most in run rob_top-8. Detailed route on the dense grid
-  (straps every 2.7 um, via stacks from M2 to M7) stalled at about 40
-  violations, 30 of them shorts between signal wires and the grid's M3 via
-  pads (run rob_top-9). Its sign-off figures are still those of run
-  rob_top-6.
+- `rob_top`: rebuilt from its placement with the tree step splitting slow
+  clock leaves only (run rob_top-9): top registers at 457.7 / 509.2 /
+  562.5 ps at SS, against 705.3 ps at most in run rob_top-8. Detailed route
+  on the dense grid ended clean after 17 passes (3 hours 5 minutes), its
+  last violations shorts at the grid's M3 via pads, which the grid now
+  narrows. A sign-off of the route stage's layout without the ECO stage
+  (`--only logic,timing,layout`, run rob_top-9) passed equivalence and RTL
+  with the new scan chains (review row S1), routing, grid, placement,
+  structure, crossings, constraints and macros, and failed setup by 5.0 ps
+  on one endpoint, signal slew (25 pins, worst 500.8 ps on one band net)
+  and clock-pin slew (95.6 ps at TT); hold met (+7.7 ps). Power, IR, DRC
+  and LVS could not run without a scheduler GDS.
 - B0: sign-off configurations and limits files for every level, the limits
   check and the touched-cell count (both in CI), and the B0 ECO stage
   (`make -C flow b0-LEVEL`). The first B0 ECO of `rob_slice` (run
@@ -91,12 +96,12 @@ figures are in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 35 ps uncertainty | slack 0 or more | slice +35.3 ps; scheduler -20.8 ps (26 endpoints); top +1.1 ps; flat -20.8 ps (42 endpoints) | slice-15; scheduler-6, rob_top-6; `make measure-timing` (measure-1) |
-| Hold at SS, TT and FF, 5 ps uncertainty | slack 0 or more | slice +8.3 / +5.5 / +2.6 ps; scheduler +2.7 ps; top -0.8 ps at FF (1 endpoint); flat -10.6 ps at SS, -8.0 ps at FF | same |
+| Setup at SS, 5% OCV, 35 ps uncertainty | slack 0 or more | slice +35.3 ps; scheduler -20.8 ps (26 endpoints); top -5.0 ps (1 endpoint, before its ECO); flat -20.8 ps (42 endpoints) | slice-15; scheduler-6, rob_top-9; `make measure-timing` (measure-1) |
+| Hold at SS, TT and FF, 5 ps uncertainty | slack 0 or more | slice +8.3 / +5.5 / +2.6 ps; scheduler +2.7 ps; top +7.7 ps (worst corner); flat -10.6 ps at SS, -8.0 ps at FF | same |
 | Insertion delay, block clock pin to every sink | 600 ps at most | flat 464.0 / 505.6 / 559.9 ps (min / mean / max) | `make measure-timing` |
 | Skew | 100 ps at most (plan: 90) | flat 95.9 ps; slice 52.7 ps, scheduler 50.6 ps alone | measure-1; slice-15, scheduler-6 |
 | Partition pins, top's tree | about 250 ps, within 15 ps | 243.6 to 256.4 ps, spread 12.8 ps | `make measure-timing` |
-| Max transition, signal and clock | 150 ps and 80 ps | slice met, clock pins 37.0 ps (TT); scheduler: 3 pins at 154 ps; top: clock pins 91 ps at TT (limit 60) on one leaf | slice-15, scheduler-6, rob_top-6 |
+| Max transition, signal and clock | 150 ps and 80 ps | slice met, clock pins 37.0 ps (TT); scheduler: 3 pins at 154 ps; top: 25 pins over, worst 500.8 ps, clock pins 95.6 ps at TT (limit 60), before its ECO | slice-15, scheduler-6, rob_top-9 |
 | Static IR drop | 3% per rail, 1.5% each level | slice 1.00% (6.98 mV); top 2.05% (VDD) at the slice pins; scheduler not run since its limits were corrected | slice-15, rob_top-6 |
 | Egress throughput | 870 Gb/s | 4.00 beats per cycle, 870.7 Gb/s | bench run `test=workload` |
 | Grant rate, bursts and one port | one per cycle | 1.00 in all three patterns | bench run `test=burst` |
@@ -106,7 +111,7 @@ figures are in `runs/signoff.csv`.
 | Utilization | 54% slice, 52% scheduler | slice 52.6%, scheduler 51.2% | `make measure-cells` |
 | Channels between partitions | 12 um at most | 6.048 to 6.102 um | `make measure-channels` |
 | Die aspect ratio | about 2.7:1 | 2.68:1 | rob_top-6 |
-| Routing, DRC, LVS | clean | slice clean; top routing and LVS clean, DRC 36,392 V6 spacing markers in the grid's via stacks; scheduler 43 routing violations, 4 shorts | slice-15, rob_top-6, scheduler-6 |
+| Routing, DRC, LVS | clean | slice clean; top routing clean (rob_top-9), LVS clean and DRC 36,392 V6 spacing markers in the grid's via stacks (rob_top-6); scheduler 43 routing violations, 4 shorts | slice-15, rob_top-9, rob_top-6, scheduler-6 |
 | Coverage | 90% of lines and branches | 100% and 100% on every level | CI bench run |
 | Scan shift through every chain | every chain delivers | slice 8 x 428, scheduler 502 and 503, top 2,418 to 2,805 flops, all pass on the routed databases of the first pass; the top's new chains (0 to 7 through the partitions, 8 to 12 its own) only on a trial placement | `make scan-sim` (first pass) |
 
@@ -145,13 +150,10 @@ Open (`signoff/pending` and the run records give figures and causes):
   (review row P2): not routed; figures of run scheduler-6. The lead is the
   pin density and the pending map's long nets (run scheduler-9); the
   scheduler's ECO now routes incrementally, as a full route costs hours.
-- `rob_top`: the route on the dense grid stalls on shorts at the grid's M3
-  via pads (run rob_top-9); the stacks from M2 to M7 need fewer cuts per
-  row, or the router's clean-up rounds of the ECO must clear them. Not yet
-  run to sign-off on the new grid and chains, so its DRC (36,392 V6
-  markers), IR drop (2.05%), clock slew (91 ps at TT), band slew
-  (155 ps), hold at FF (-0.8 ps) and LEF rows keep the figures of run
-  rob_top-6, and no sign-off has judged the new chains (review row S1).
+- `rob_top`: the ECO stage on run rob_top-9's layout (slew, one setup
+  endpoint, clock-pin slew), then a whole sign-off on the scheduler's
+  layout; its DRC (36,392 V6 markers) and IR drop (2.05%) keep the figures
+  of run rob_top-6. The narrower grid stacks are not yet routed.
 - Flat timing and clock window (review row P4): run measure-1 on the first
   pass, setup -20.8 ps and hold -10.6 ps flat, skew 95.9 ps.
 - B0 (run slice-b0-1, rows of `signoff/pending`): slew after the B0 route
