@@ -284,9 +284,12 @@ its flow. The table below lists them with their state.
        wire is about twice as dense as in the platform's examples.
      - serious
      - Open. Global route capacity by layer moved half of M2's demand to
-       M4 to M6 (run scheduler-8) but did not cure it. Placement of the
-       pending map's rows beside their arbiters, or padding on the densest
-       instances, is the next step.
+       M4 to M6 (run scheduler-8) and taking the cell padding out left the
+       first pass at 18,526 violations (run scheduler-9), so neither was
+       the cause. The scheduler holds 13.7 signal pins per um2 over its
+       whole height against the slice's 10.65, with 9,920 buffers from
+       placement's slew repair, 4,666 of them in the pending map. Fewer
+       and shorter nets from the pending map's readers are the next step.
      - ``signoff`` routing and drc on ``rob_scheduler``
    * - P2
      - Sign-off read the scheduler's G1 pick loop (``stage_valid``,
@@ -306,11 +309,14 @@ its flow. The table below lists them with their state.
    * - P3
      - The band's longest nets (``u_scheduler/core_rst_n`` and a crossbar
        wire buffer) read 152 to 155 ps at sign-off, where the flow had
-       repaired them to 80 ps on its estimate (run rob_top-6).
+       repaired them to 80 ps on its estimate (run rob_top-6). On the
+       route stage's layout of run rob_top-9, 25 pins read over 150 ps,
+       the worst ``band_free_queue[15]/D`` at 500.8 ps, with the resets
+       into the slices and ring_clk's pad chain.
      - moderate
-     - The top now ends with the ECO stage, which repairs slew after the
-       route from placement estimates at a 40% margin and checks hold on
-       the extracted wires. Not yet run on the top.
+     - Open. The top ends with the ECO stage, which repairs slew on the
+       extracted wires and routes only the nets it changes. Not yet run on
+       the top.
      - ``signoff`` electrical on ``rob_top``; flat slew per slice copy
        (``make measure-timing``)
    * - P4
@@ -330,3 +336,25 @@ its flow. The table below lists them with their state.
      - A hold round on the final route repairs hold from the extracted
        wires and routes only the nets of its new cells (run slice-15).
      - ``signoff`` slack on every level
+   * - P6
+     - The top's tree step split slow clock nets after the tree was built,
+       the clock port's own net among them, and the latest top register
+       stood at 705.3 ps at SS against the window's 555 ps (run
+       rob_top-8).
+     - serious
+     - Only nets that clock flops alone are split (run rob_top-9: 457.7 /
+       509.2 / 562.5 ps, no net over the limit on placement estimates).
+       The spread of 104.8 ps still reaches 7 ps past both ends of the
+       window.
+     - the tree step's window report; ``signoff`` clocks on ``rob_top``;
+       ``make measure-timing``
+   * - P7
+     - The top's grid stacks from the M2 rails to every M7 strap left a
+       0.496 um pad on M3 at every rail, a ladder under each strap that no
+       vertical wire crosses; detailed route needed 17 passes and its last
+       violations were shorts with those pads (run rob_top-9).
+     - moderate
+     - Two columns of cuts per stack leave 0.106 um pads and 16% more M3
+       capacity at global route (run rob_top-9, section 7). Not yet
+       routed.
+     - ``signoff`` routing and drc on ``rob_top``

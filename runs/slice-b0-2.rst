@@ -78,9 +78,9 @@ passes at 4 threads (22.7, 20.1, 10.9 and 5.3 minutes and a short one):
    [INFO FLW-0980] After, extracted: setup -54.3 ps, hold 2.3 ps
 
 The slew repair's buffers and sizes cost 65 ps of setup, and no setup
-repair follows it. The next try needs a setup repair after the slew
-repair, limited to sizes and buffers that keep the frozen registers, and
-hold again after it. The hold round on the final route was still running
+repair followed it. The ECO now repairs setup again after the slew repair
+(with the same moves, which keep the frozen registers), ahead of its
+second hold repair; that order has not been run yet. The hold round on the final route was still running
 when this record was written; the run has no B0 sign-off.
 
 4. Not checked

@@ -113,6 +113,13 @@ if {$incremental} {
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 20 -verbose
 settle $before
 
+# The slew repair's buffers cost setup: from +11.2 ps to -54.3 ps after
+# the route in run slice-b0-2, where setup was repaired only before it
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $::env(ECO_SETUP_MARGIN)} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap {*}$setup_moves -verbose
+  settle $before
+}
+
 # Slew repair upsized and buffered paths that hold repair had just padded:
 # hold read -12.7 ps after routing in run slice-12. The extracted
 # parasitics are read again (the new nets have none, which reads their
