@@ -137,7 +137,12 @@ Closed:
 - `rob_slice` signed off (run slice-15).
 - The ECO stage: extraction, clock-slew split, setup, hold and slew repair
   at SS, TT and FF, placement of new and resized cells only, a new route,
-  and a hold round on the final route with incremental routing.
+  and a hold round on the final route with incremental routing. An
+  incremental mode keeps the routed wires and routes only the nets on
+  changed cells; the scheduler, the top and B0 use it (run slice-b0-2:
+  1,731 nets routed again, clean in five passes).
+- The top's new scan chains pass equivalence and the RTL comparison at
+  sign-off, and the stale 'macros' rows are gone (run rob_top-9).
 - B0 sign-off configurations and limits files, the limits check and the
   touched-cell count, each failing on its bad inputs in CI; the B0 ECO
   stage, which keeps the registers, clock cells and macros.
@@ -156,10 +161,14 @@ Open (`signoff/pending` and the run records give figures and causes):
   of run rob_top-6. The narrower grid stacks are not yet routed.
 - Flat timing and clock window (review row P4): run measure-1 on the first
   pass, setup -20.8 ps and hold -10.6 ps flat, skew 95.9 ps.
-- B0 (run slice-b0-1, rows of `signoff/pending`): slew after the B0 route
-  needs a slew round on the final route, resized cells must stay in place
-  or be listed, and the hold round must run to its end; `rob_scheduler`
-  and `rob_top` need their A0 first.
+- B0 (runs slice-b0-1 and slice-b0-2, rows of `signoff/pending`): the
+  incremental B0 of `rob_slice` routed clean but lost setup to its slew
+  repair (-54.3 ps extracted); the ECO now repairs setup after slew, not
+  yet run. Resized cells must stay in place or be listed under the frozen
+  placement's exceptions; `rob_scheduler` and `rob_top` need their A0
+  first.
+- `make signoff` from an empty build folder has not run, so its duration
+  is not known.
 - The hand-off views of B0 and the release.
 
 ## Tools
