@@ -77,14 +77,53 @@ passes at 4 threads (22.7, 20.1, 10.9 and 5.3 minutes and a short one):
 
    [INFO FLW-0980] After, extracted: setup -54.3 ps, hold 2.3 ps
 
-The slew repair's buffers and sizes cost 65 ps of setup, and no setup
-repair followed it. The ECO now repairs setup again after the slew repair
-(with the same moves, which keep the frozen registers), ahead of its
-second hold repair; that order has not been run yet. The hold round on the final route was still running
-when this record was written; the run has no B0 sign-off.
+The slew repair's buffers and sizes cost setup, and no setup repair
+followed it. The ECO now repairs setup again after the slew repair (with
+the same moves, which keep the frozen registers), ahead of its second
+hold repair; that order has not been run yet. The hold round on the final
+route found no hold miss and changed nothing.
 
-4. Not checked
+4. B0 sign-off
 ==============
 
-Slew, frozen placement and the touched count of this layout: no sign-off
-ran on it.
+``make signoff-rob_slice_b0`` (whole run, 7 threads) ended SIGNOFF FAIL:
+26 checks passed, among them routing, DRC, LVS, equivalence, RTL, clocks,
+power, IR, gate simulation and the bench. The following table gives the
+rest and the touched count (``make touched LEVEL=rob_slice``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Check
+     - Run slice-b0-1
+     - Run slice-b0-2
+   * - slack
+     - setup +8.3 ps, hold -2.8 ps at FF
+     - setup -8.0 ps on 4 of 7,464 endpoints (``core_rst_n`` to
+       ``u_slot_table/slot_reserved[108]``), hold +2.1 ps
+   * - electrical
+     - 120 pins over 100 ps, worst 144.7 ps
+     - 30 pins at SS, worst 134.6 ps (``u_cell_writer/_2349_/A``); 6 at
+       TT and FF, the inputs of the tree's leaf buffers at 109 to 112 ps
+   * - frozen placement
+     - 71 A0 cells moved
+     - 128 A0 cells moved
+   * - touched
+     - 702 of 20,499 (3.42%)
+     - 1,158 of 20,499 (5.65%, limit 5%): 791 added, 239 resized, 128
+       moved
+
+Sign-off's setup (-8.0 ps) is far from the ECO's own extracted figure
+(-54.3 ps). The ECO's session times the SDC that the route stage wrote,
+which leaves ``scan_en`` free, where sign-off holds it by mode; whether
+that is the whole difference has not been traced. The slew repair aimed at 80 ps on
+685 nets and added 696 buffers: too many for the 5% limit, and still 30
+pins over at SS. The record check errored, since runs/signoff.csv has no
+B0 row yet; B0 rows are recorded when a run passes.
+
+5. Not checked
+==============
+
+The new order (setup after slew) and a slew margin that fits the touched
+limit.

@@ -31,7 +31,8 @@ def frozen_figures(path, report):
     check = report.get("checks", {}).get("frozen")
     if check is None:
         raise ValueError(f"{path} has no frozen check (not run: {'frozen' in report.get('not_run', [])})")
-    if check.get("status") not in ("pass", "fail"):
+    # "open": it failed, and the failure is on the pending list
+    if check.get("status") not in ("pass", "fail", "open"):
         raise ValueError(f"{path}: the frozen check judged nothing ({check.get('status')}: "
                          f"{'; '.join(check.get('notes', []))})")
     figures = {}

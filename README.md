@@ -66,9 +66,9 @@ last try of run slice-b0-2 that of commit a972a38.
   at FF (-2.8 ps, one scan link, its hold round stopped for time) and
   frozen placement (71 A0 cells moved). The B0 stage now keeps the A0
   wires and routes only the nets on changed cells (run slice-b0-2: 1,030
-  cells changed, 1,731 nets routed again, 6,786 violations after the
-  first pass; still routing at the time of this README). B0 is not signed
-  off on any level.
+  cells changed, 1,731 nets routed again, clean in five passes; sign-off
+  failed setup by 8.0 ps, slew and frozen placement, and 5.65% of the A0
+  instances were touched). B0 is not signed off on any level.
 
 What failed stands in `signoff/pending`, a row each with its figure, cause
 and run. `make signoff` (every level built, signed off and measured, A0
@@ -162,11 +162,13 @@ Open (`signoff/pending` and the run records give figures and causes):
 - Flat timing and clock window (review row P4): run measure-1 on the first
   pass, setup -20.8 ps and hold -10.6 ps flat, skew 95.9 ps.
 - B0 (runs slice-b0-1 and slice-b0-2, rows of `signoff/pending`): the
-  incremental B0 of `rob_slice` routed clean but lost setup to its slew
-  repair (-54.3 ps extracted); the ECO now repairs setup after slew, not
-  yet run. Resized cells must stay in place or be listed under the frozen
-  placement's exceptions; `rob_scheduler` and `rob_top` need their A0
-  first.
+  incremental B0 of `rob_slice` routed clean, and its sign-off failed
+  setup (-8.0 ps, 4 endpoints, no setup repair after the slew repair),
+  slew (30 pins at SS, worst 134.6 ps; the tree's leaf buffer inputs at
+  109 to 112 ps at TT and FF) and frozen placement (128 A0 cells moved);
+  it touched 5.65% of the A0 instances against 5%. The ECO now repairs
+  setup after slew, not yet run; the slew repair's margin must fit the
+  touched limit. `rob_scheduler` and `rob_top` need their A0 first.
 - `make signoff` from an empty build folder has not run, so its duration
   is not known.
 - The hand-off views of B0 and the release.
