@@ -26,6 +26,8 @@ placement was made on the slice's views of run slice-14; the views of run
 slice-15 differ from them by the three hold buffers of the slice's hold
 round. The scheduler's views are still those of its tree database (run
 scheduler-7). ``do-route`` repeated the global route step (28 minutes).
+The finish step (``do-finish``, 8 threads) then wrote the final database
+and report; no GDS was merged, since the scheduler has none.
 
 3. Tree step
 ============
