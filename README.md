@@ -49,8 +49,8 @@ last try of run slice-b0-2 that of commit a972a38.
   clock leaves only (run rob_top-9): top registers at 457.7 / 509.2 /
   562.5 ps at SS, against 705.3 ps at most in run rob_top-8. Detailed route
   on the dense grid ended clean after 17 passes (3 hours 5 minutes), its
-  last violations shorts at the grid's M3 via pads, which the grid now
-  narrows. A sign-off of the route stage's layout without the ECO stage
+  last violations shorts at the grid's M3 via pads; the committed grid
+  narrows those pads, not yet routed. A sign-off of the route stage's layout without the ECO stage
   (`--only logic,timing,layout`, run rob_top-9) passed equivalence and RTL
   with the new scan chains (review row S1), routing, grid, placement,
   structure, crossings, constraints and macros, and failed setup by 5.0 ps
