@@ -68,3 +68,4 @@ slice-b0-2,rob_slice,B0 ECO (running),,,,,,6786,,,,,,slice-b0-2.rst: incremental
 rob_top-9,rob_top,sign-off (route stage; logic timing layout),-5.0,,-5.0,7.7,,0,3776.5,,,,,rob_top-9.rst: equiv and rtl pass with the new chains; slew 25 pins (500.8 ps); clock slew 95.6 ps at TT; power and IR need the scheduler GDS
 slice-b0-2,rob_slice,B0 sign-off,-8.0,,-8.0,2.1,0,0,3168.1,,,,,slice-b0-2.rst: routed clean incrementally; slew 30 pins (134.6 ps); frozen placement 128 moved; touched 1158 of 20499 (5.65%)
 ci-5,all,CI dry run,,,,,,,,,,,,clean clone of a0ab5ae with an empty HOME; .ci/run passed in 1131 s at nice 5 beside a B0 sign-off
+ci-6,all,CI dry run,,,,,,,,,,,,clean clone of 1126956 with an empty HOME; .ci/run passed in 1191 s at nice 5
