@@ -35,7 +35,7 @@ STAGES = [
            "flow/rob_top/geometry.tcl", "flow/rob_top/place_pins.tcl",
            "flow/rob_top/place_partitions.tcl", "flow/rob_top/pdn.tcl",
            "flow/rob_top/scan_replace.tcl"]),
-    ("3", ["flow/scripts/global_place_post.tcl", "flow/scripts/scan_stitch.tcl",
+    ("3", ["flow/{level}/place.mk", "flow/scripts/global_place_post.tcl", "flow/scripts/scan_stitch.tcl",
            "flow/scripts/connect_supplies.tcl", "flow/scripts/resize_post.tcl",
            "flow/rob_top/global_place_post.tcl", "flow/rob_top/scan_stitch.tcl",
            "flow/rob_top/port_buffers.tcl", "flow/rob_top/resize.tcl"]),
@@ -72,9 +72,37 @@ def digest(path):
         return hashlib.sha256(handle.read()).hexdigest()
 
 
+# Whole-line comments and blank lines do not change what a stage does: a
+# comment edit in a level's config.mk removed every result of run
+# scheduler-9, from synthesis on. The code digest leaves them out.
+COMMENT = {".mk": "#", ".tcl": "#", ".sdc": "#", ".sv": "//", ".v": "//"}
+
+
+def code_digest(path):
+    mark = COMMENT.get(os.path.splitext(path)[1])
+    if mark is None or not os.path.isfile(path):
+        return None
+    hasher = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for line in handle:
+            text = line.strip()
+            if text and not text.startswith(mark.encode()):
+                hasher.update(text + b"\n")
+    return hasher.hexdigest()
+
+
 def snapshot(level):
-    return {path: {"stage": stage, "sha256": digest(path)}
+    return {path: {"stage": stage, "sha256": digest(path), "code": code_digest(path)}
             for path, stage in inputs(level).items()}
+
+
+def same(entry, path):
+    """An input is unchanged when its bytes are, or, where both digests
+    exist, when its code outside comments is."""
+    if entry["sha256"] == digest(path):
+        return True
+    code = entry.get("code")
+    return code is not None and code == code_digest(path)
 
 
 # The inputs are taken as they were when the run started, so that an edit
@@ -104,7 +132,7 @@ def check(level, results):
                 if path in current or not os.path.exists(path)}
     changed = [path for path in set(current) | set(recorded)
                if path not in current or path not in recorded
-               or recorded[path]["sha256"] != digest(path)]
+               or not same(recorded[path], path)]
     first = min((current.get(path) or recorded[path]["stage"] for path in changed),
                 default=None)
 

@@ -19,11 +19,14 @@ export SDC_FILE      = constraints/rob_scheduler_func.sdc
 # ----------------------------------------------------------------------------
 export DIE_AREA      = 0 0 110.16 123.66
 export CORE_AREA     = 1.08 1.08 109.08 122.58
-export PLACE_DENSITY = 0.60
 
 # ----------------------------------------------------------------------------
 # Placement and repair
 # ----------------------------------------------------------------------------
+# Placement settings stand in place.mk, which only the placement stage and
+# those after it read again when it changes (scripts/flow_stamp.py)
+include flow/rob_scheduler/place.mk
+
 # Run scheduler-6, without padding, came down to 43 violations in detailed
 # route at about 6 minutes a pass from its 4th pass. Runs scheduler-7 and
 # scheduler-8, with one site of padding on each side of every cell, took
