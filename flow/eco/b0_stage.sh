@@ -23,7 +23,11 @@ export ECO_HOLD_UNCERTAINTY=10
 export ECO_MAX_SLEW=100
 export ECO_HOLD_MARGIN=${B0_HOLD_MARGIN:-4}
 export ECO_SETUP_MARGIN=${B0_SETUP_MARGIN:-3}
-export ECO_SLEW_MARGIN=${B0_SLEW_MARGIN:-20}
+# Slew is repaired to 90 ps on placement estimates, and the touch-up round
+# on the final route repairs what the route left over 100 ps. At 80 ps,
+# the first repair alone touched 4.6% of the A0 cells and the route left
+# 64 signal pins at 100 to 110 ps (run slice-b0-4).
+export ECO_SLEW_MARGIN=${B0_SLEW_MARGIN:-10}
 export ECO_FREEZE_CELLS=1
 export ECO_CLOCK_SLEW=0
 # A revision keeps the A0 wires: only the nets on changed cells are routed

@@ -1,11 +1,15 @@
 # ============================================================================
-# eco_hold.tcl : hold repair on the final route, routed incrementally
+# eco_hold.tcl : touch-up round on the final route, routed incrementally
 # ============================================================================
 # Every wire is laid anew by the ECO, and that changes the delay of short
 # paths: a scan link at +16.5 ps before read -0.4 ps after (run slice-14).
-# This round reads the routed database and the SPEF extracted from it in
-# another session (an extraction here would drop the router's patches),
-# repairs hold, and routes only the nets whose pins are new or moved.
+# The slew repair works on placement estimates, and some routed nets read
+# more: 70 pins at 100 to 110 ps against the B0 limit of 100 ps after a
+# repair to 80 ps (run slice-b0-4). This round reads the routed database
+# and the SPEF extracted from it in another session (an extraction here
+# would drop the router's patches), repairs slew (ECO_TOUCHUP_SLEW_MARGIN
+# percent, default 10), setup and hold, and routes only the nets whose
+# pins are new or moved.
 source [file join [file dirname [file normalize [info script]]] eco_setup.tcl]
 
 foreach corner {slow fast typical} {
@@ -13,26 +17,57 @@ foreach corner {slow fast typical} {
 }
 report_state "Routed, extracted"
 
-if {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= 0} {
+set slew_misses [sta::max_slew_violation_count]
+set setup_miss [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0}]
+set hold_miss [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0}]
+utl::info FLW 985 "ECO touch-up round: $slew_misses slew misses, setup [expr {$setup_miss ? "missed" : "met"}], hold [expr {$hold_miss ? "missed" : "met"}]"
+if {$slew_misses == 0 && !$setup_miss && !$hold_miss} {
   utl::info FLW 986 "ECO hold round: no hold miss, nothing changed"
   exit 0
 }
 
 remove_fillers
 set before [cell_places]
+set frozen [expr {[info exists ::env(ECO_FREEZE_CELLS)] && $::env(ECO_FREEZE_CELLS)}]
+proc settle {before} {
+  if {$::frozen} {
+    restore_frozen $before
+    widen_back $before
+  }
+  legalize $before
+}
 
 global_route -start_incremental
-unset_dont_use [get_lib_cells */HB*xp67*]
-repair_timing -hold -hold_margin $::env(ECO_TOUCHUP_MARGIN) -verbose
-if {[info exists ::env(ECO_FREEZE_CELLS)] && $::env(ECO_FREEZE_CELLS)} {
-  restore_frozen $before
+
+# Slew: the nets that the repair changes are estimated from placement, the
+# others keep their extraction
+if {$slew_misses > 0} {
+  estimate_parasitics -placement
+  foreach corner {slow fast typical} {
+    read_spef -corner $corner $::env(ECO_SPEF)
+  }
+  set margin [expr {[info exists ::env(ECO_TOUCHUP_SLEW_MARGIN)] ? $::env(ECO_TOUCHUP_SLEW_MARGIN) : 10}]
+  repair_design -slew_margin $margin -cap_margin 20 -verbose
+  settle $before
 }
-legalize $before
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
+  set moves {}
+  if {$frozen} {
+    set moves [list -sequence "vt_swap,sizeup,buffer"]
+  }
+  repair_timing -setup -setup_margin $::env(ECO_TOUCHUP_MARGIN) -skip_pin_swap {*}$moves -verbose
+  settle $before
+}
+unset_dont_use [get_lib_cells */HB*xp67*]
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $::env(ECO_TOUCHUP_MARGIN)} {
+  repair_timing -hold -hold_margin $::env(ECO_TOUCHUP_MARGIN) -verbose
+  settle $before
+}
 
 # Nets on a new, moved or resized cell lose their wires and are routed again
 set changed [changed_since $before]
 set nets [nets_of_cells $changed]
-utl::info FLW 987 "ECO hold round: [llength $changed] cells new or changed, [dict size $nets] nets routed again"
+utl::info FLW 987 "ECO touch-up round: [llength $changed] cells new or changed, [dict size $nets] nets routed again"
 global_route -end_incremental
 
 detailed_route -output_drc $::env(ECO_REPORT_DIR)/eco_hold_route_drc.rpt -verbose 1

@@ -72,6 +72,7 @@ if {$frozen} {
 proc settle {before} {
   if {$::frozen} {
     restore_frozen $before
+    widen_back $before
   }
   legalize $before
 }

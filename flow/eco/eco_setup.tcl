@@ -80,7 +80,14 @@ proc hold_unchanged {before} {
     if {![dict exists $before $name]} {
       continue
     }
-    if {[lindex [dict get $before $name] 3] ne [[$inst getMaster] getName]} {
+    # A frozen revision holds its resized cells too: widen_back left only
+    # those that fit where they stand. Free to move, 23 of them were pushed
+    # aside for new cells (run slice-b0-3).
+    set frozen [expr {[info exists ::frozen] && $::frozen}]
+    if {!$frozen && [lindex [dict get $before $name] 3] ne [[$inst getMaster] getName]} {
+      continue
+    }
+    if {$frozen && [lrange [dict get $before $name] 0 2] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
       continue
     }
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -152,6 +159,84 @@ proc restore_frozen {before} {
     }
   }
   utl::info FLW 989 "ECO: $restored registers given their masters back"
+}
+
+# A frozen revision moves only its new cells. A resized cell that grew
+# wider overlapped its neighbours and was legalized away from its place:
+# 128 A0 cells moved in run slice-b0-2. With every size wider than a logic
+# function's narrowest barred, setup repair could not size up and read
+# -32.9 ps after the route (run slice-b0-3). So widen_back gives an A0 cell
+# that grew its old master back only where the wider cell, at its old
+# origin, would overlap another cell or leave its row; a cell that fits
+# stays where it was and needs no legalization.
+proc row_height {} {
+  set box [[lindex [[ord::get_db_block] getRows] 0] getBBox]
+  return [expr {[$box yMax] - [$box yMin]}]
+}
+proc row_spans {} {
+  set spans {}
+  set step [row_height]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set box [$inst getBBox]
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $step} {
+      dict lappend spans $y [list [$box xMin] [$box xMax] [$inst getName]]
+    }
+  }
+  return $spans
+}
+proc fits_in_place {inst spans row_ends} {
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  set y [$box yMin]
+  if {![dict exists $row_ends $y] || $x1 > [lindex [dict get $row_ends $y] 1]
+      || $x0 < [lindex [dict get $row_ends $y] 0]} {
+    return 0
+  }
+  for {set row $y} {$row < [$box yMax]} {incr row [row_height]} {
+    if {![dict exists $spans $row]} {
+      continue
+    }
+    foreach span [dict get $spans $row] {
+      lassign $span a b name
+      if {$name ne [$inst getName] && $a < $x1 && $b > $x0} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+proc widen_back {before} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set row_ends {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict set row_ends [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set grown {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      continue
+    }
+    set entry [dict get $before $name]
+    set original [$db findMaster [lindex $entry 3]]
+    if {[[$inst getMaster] getWidth] > [$original getWidth]
+        && [lrange $entry 0 1] eq [$inst getLocation]} {
+      lappend grown [list $inst $original]
+    }
+  }
+  set spans [row_spans]
+  set reverted 0
+  foreach pair $grown {
+    lassign $pair inst original
+    if {![fits_in_place $inst $spans $row_ends]} {
+      $inst swapMaster $original
+      incr reverted
+    }
+  }
+  utl::info FLW 993 "ECO: [llength $grown] A0 cells grew wider, $reverted of them overlapped and got their masters back"
 }
 
 # The signal nets on the given cells lose their wires, to be routed again.
