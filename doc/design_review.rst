@@ -286,10 +286,15 @@ its flow. The table below lists them with their state.
      - Open. Global route capacity by layer moved half of M2's demand to
        M4 to M6 (run scheduler-8) and taking the cell padding out left the
        first pass at 18,526 violations (run scheduler-9), so neither was
-       the cause. The scheduler holds 13.7 signal pins per um2 over its
-       whole height against the slice's 10.65, with 9,920 buffers from
-       placement's slew repair, 4,666 of them in the pending map. Fewer
-       and shorter nets from the pending map's readers are the next step.
+       the cause. Placement packed the logic to about 70% locally, its
+       timing-driven target raised from 0.60 to 0.695; at a target of
+       0.50 (raised to 0.60) the hottest bins hold no more signal pins per
+       um2 than the routed slice's (p99 23.0), and the first two passes
+       ended at 15,342 and 2,570 violations in 25 and 46 minutes (run
+       scheduler-11), against 18,526 in 40 minutes for the first before.
+       The M2 keep-out markers at the pins barely fell (5,832 against
+       6,267), so the cells' own pin access is the next lead
+       (``scripts/measure/marker_cells.tcl`` counts them by master).
      - ``signoff`` routing and drc on ``rob_scheduler``
    * - P2
      - Sign-off read the scheduler's G1 pick loop (``stage_valid``,

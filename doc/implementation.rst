@@ -56,11 +56,15 @@ table gives the settings by stage.
      - ``LAYER_PARASITICS_FILE`` ``set_rc.tcl``
      - The platform's RC with the clock wire estimate on M5 (section 7).
    * - Placement
-     - ``PLACE_DENSITY`` 0.60, timing and routability driven;
+     - ``PLACE_DENSITY`` 0.60 in the slice and 0.50 in the scheduler
+       (``flow/rob_scheduler/place.mk``), timing and routability driven;
        ``POST_GLOBAL_PLACE_TCL`` ``global_place_post.tcl``
      - Chains are stitched by location after global placement
        (section 9). Placement adds buffers with open supply pins, which
-       ``global_connect`` joins.
+       ``global_connect`` joins. The timing-driven mode keeps the buffers
+       of its own slew repair and raises the target to fit them: from 0.60
+       to 0.695 in the scheduler, whose logic then packed to about 70%
+       locally; from 0.50 it ends at 0.60 (run scheduler-11).
    * - Placement
      - ``POST_RESIZE_TCL`` ``resize_post.tcl``, ``PLACE_REPAIR_TNS`` 10
      - The stock flow repairs setup before placement, with no wires, and

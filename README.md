@@ -34,17 +34,17 @@ last try of run slice-b0-2 that of commit a972a38.
   the nets of its new cells (runs slice-14 and slice-15). The route
   stage's database under it was made by the flow of commit 711ccc6 (run
   slice-11); the slice has not been rebuilt from RTL with the present flow.
-- `rob_scheduler`: not routed. Every build so far ends the first pass of
-  detailed route with 15,000 to 21,000 violations after 25 to 45 minutes,
-  most of them end-of-line keep-out on M2, though global route has no
-  overflow (runs scheduler-7 to scheduler-9). Neither cell
-  padding nor global route capacity by layer cured it. The scheduler holds
-  13.7 signal pins per um2 over its whole height, against 10.65 in the
-  slice, with 11,000 buffers, most from placement's slew repair on the
-  pending map's long nets (run scheduler-9). Setup at global route now
-  closes at -2.1 ps (run scheduler-9); the flow's estimate is not kinder
-  than sign-off (run correlation-1). Its sign-off figures are still those
-  of run scheduler-6 (first pass).
+- `rob_scheduler`: not routed yet. Its placement now aims at a target
+  density of 0.50 (run scheduler-11): global placement's timing-driven
+  mode raised the old 0.60 to 0.695 and packed the logic to about 70%
+  locally. At 0.50 (raised to 0.60) the hottest 2.7 um bins hold no more
+  signal pins per um2 than the routed slice's, and detailed route's first
+  two passes ended at 15,342 and 2,570 violations in 25 and 46 minutes
+  at 8 threads, against 18,526 in 40 minutes for the first pass of run
+  scheduler-9. The route was still running when these figures were
+  taken. Setup at global route: -18.7 ps in the stage's closing report,
+  left to the ECO stage, which repairs on extracted wires. Its sign-off
+  figures are still those of run scheduler-6 (first pass).
 - `rob_top`: rebuilt from its placement with the tree step splitting slow
   clock leaves only (run rob_top-9): top registers at 457.7 / 509.2 /
   562.5 ps at SS, against 705.3 ps at most in run rob_top-8. Detailed route
