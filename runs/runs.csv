@@ -71,7 +71,9 @@ ci-5,all,CI dry run,,,,,,,,,,,,clean clone of a0ab5ae with an empty HOME; .ci/ru
 ci-6,all,CI dry run,,,,,,,,,,,,clean clone of 1126956 with an empty HOME; .ci/run passed in 1191 s at nice 5
 scheduler-10,rob_scheduler,placement (stopped),-1107.4,,-1107.4,,,,,,,,,scheduler-10_11.rst: target 0.56 with timing-driven buffers discarded; 11111 buffers from placement's slew repair; 6392 failing endpoints before repair; stopped
 scheduler-11,rob_scheduler,global route,-18.7,,-18.7,,0,,,48661,,,,scheduler-10_11.rst: target density 0.50 (raised to 0.60); pins per um2 per bin p99 23.0; M2 68.9% M3 67.6%
-scheduler-11,rob_scheduler,detailed route (running),,,,,0,2570,,,,,,scheduler-10_11.rst: pass 0 15342 violations in 25 min; pass 1 2570 in 46 min at 8 threads
-slice-b0-3,rob_slice,B0 sign-off,-8.2,,-8.2,1.9,0,0,,,,,,slice-b0-3_4.rst: wider logic sizes barred; 847 added 72 resized 23 moved (4.60%); slew 53 pins at SS (148.4 ps)
-slice-b0-4,rob_slice,B0 sign-off,-1.0,,-1.0,2.2,0,0,,,,,,slice-b0-3_4.rst: resized A0 cells kept where they fit; 790 added 154 resized 0 moved (4.61%); frozen placement passes; 64 signal pins at 100-110 ps; 6 leaf-buffer inputs at 112 ps
+scheduler-11,rob_scheduler,detailed route,,,,,0,0,,48661,,51.65,21.03,scheduler-10_11.rst: clean after 8 passes in 2 h 29 min at 8 threads (15342 2570 2039 43 4 3 3 0)
+slice-b0-3,rob_slice,B0 sign-off,-8.2,,-8.2,1.9,0,0,,,,,,slice-b0-3_5.rst: wider logic sizes barred; 847 added 72 resized 23 moved (4.60%); slew 53 pins at SS (148.4 ps)
+slice-b0-4,rob_slice,B0 sign-off,-1.0,,-1.0,2.2,0,0,,,,,,slice-b0-3_5.rst: resized A0 cells kept where they fit; 790 added 154 resized 0 moved (4.61%); frozen placement passes; 64 signal pins at 100-110 ps; 6 leaf-buffer inputs at 112 ps
 ci-7,all,CI dry run,,,,,,,,,,,,clean clone of 56067b9 with an empty HOME; .ci/run passed in 3823 s at nice 10 beside a detailed route (8 threads) and a B0 ECO (7 threads)
+slice-b0-5,rob_slice,B0 sign-off,39.1,,39.1,2.9,0,0,,,,,,slice-b0-3_5.rst: touch-up round on the final route; 378 added 37 resized 0 moved (2.02%); setup and frozen placement met; slew 12 pins at SS (8 clock-tree inputs and 4 signal pins at 101.5-105.9 ps)
+scheduler-11,rob_scheduler,sign-off (route stage; layout timing),-15.1,,-15.1,-1.7,0,,,,,,,scheduler-10_11.rst: routing clean (0 shorts 0 opens); IR 0.87%; clocks pass; slew 4 pins (174.5 ps) and tree leaf inputs 158.8 ps at FF; DRC and LVS not run

@@ -122,3 +122,73 @@ end-of-line keep-out on M2, 4 hours 50 minutes of CPU), the lower
 density took 17% off the violations and a third off the CPU time, but the
 M2 keep-out markers at the pins barely moved (-7%): they come from the
 cells' own pin access rather than from how closely the cells stand.
+
+5. Detailed route: clean
+========================
+
+The route went on and ended with no violation after eight passes, the
+first time a scheduler layout has routed clean, in 2 hours 29 minutes at
+8 threads (7.0 cores in use on average, 19.4 GB at its peak), beside the
+slice's B0 runs at 7 threads and a CI dry run:
+
+.. code-block:: text
+
+   pass 0 (optimization)       15,342 violations   25 min 10 s
+   pass 1 (optimization)        2,570              46 min 01 s
+   pass 2 (optimization)        2,039              38 min 59 s
+   pass 3 (optimization)           43              22 min 25 s
+   pass 4 (guides tiles)            4               4 min 13 s
+   pass 5 (guides tiles)            3               1 min 13 s
+   pass 6 (guides tiles)            3               0 min 00 s
+   pass 7 (stubborn tiles)          0               5 min 49 s
+
+Three passes took more than the 20 minutes a pass that marks a congested
+route, so item 1 of the routing finding (review row P1) stays open for
+its run time, though the layout routes. The build goes on by itself with
+fill, the final report, GDS and the ECO stage (``make -C flow
+final-rob_scheduler``), which had not ended when this record was written.
+
+6. Sign-off of the route stage's layout (before its ECO)
+========================================================
+
+``signoff run signoff/rob_scheduler.toml --only layout,timing -j 6`` on
+the route stage's ``6_final`` (before the ECO stage replaced it), beside
+the ECO at 8 threads. SIGNOFF FAIL, 11 checks passed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Check
+     - Result
+   * - routing
+     - 0 violations, 0 shorts, 0 opens of 49,510 signal nets; fails only
+       on the pending row of run scheduler-6, now removed
+   * - ir
+     - 0.833% on VDD and 0.874% on VSS (limit 1.5%), at the request
+       counter's regfile
+   * - clocks
+     - clock-pin slew 20.8 ps at TT (limit 60), port skew 30.3 ps at SS
+       (limit 58.8)
+   * - power, placement, grid, macros, parasitics, corners, exceptions,
+       constrained, sdc
+     - pass
+   * - slack
+     - setup -15.1 ps on 13 of 8,408 endpoints at SS (``stage_queue[1]``
+       to the request counters' entry clock gate enables); hold -1.7 ps
+       on 4 endpoints at FF
+   * - electrical
+     - 4 pins over 150 ps at SS in the pending map (worst 174.5 ps); the
+       register tree's leaf buffer inputs at 150.1 ps at TT and up to
+       158.8 ps at FF (clock nets, over the specification's 80 ps)
+
+DRC, LVS, equivalence and the rest were not run. The ECO stage is to
+repair setup, hold and slew on this layout.
+
+The cell shares of the same database (``scripts/measure/cell_shares.tcl``):
+
+.. code-block:: text
+
+   PASS rob_scheduler  utilization 51.65 % (cells and taps 6487.5 um2 over core 13122.0 less macros 561.8 um2; fill 5832.7 um2 left out), target 52.0 +/- 1.0
+   PASS rob_scheduler  SLVT 10232 of 48661 cells, 21.03 % (limit 35.0 %); 20.69 % of cell area
+   PASS rob_scheduler  hold buffers 1501, 149.5 um2, 2.32 % of cell area (limit under 10.0 %), masters BUFx2_ASAP7_75t_R 127 BUFx4_ASAP7_75t_R 1 HB4xp67_ASAP7_75t_R 1373

@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. slice-b0-3_4.rst : rob_slice B0 with frozen placement held
+.. slice-b0-3_5.rst : rob_slice B0 with frozen placement held
 .. ===========================================================================
 
-=====================================================================
-Runs slice-b0-3 and slice-b0-4: rob_slice B0, A0 cells held in place
-=====================================================================
+======================================================================
+Runs slice-b0-3 to slice-b0-5: rob_slice B0, A0 cells held in place
+======================================================================
 
 1. Cause
 ========
@@ -62,20 +62,53 @@ Every other check of both sign-offs passed but ``record`` (no B0 row in
 power, IR, hold at SS, TT and FF (+2.2 ps at FF in slice-b0-4), gate
 simulation, bench and mutants.
 
-3. What remains
+3. Run slice-b0-5: a touch-up round on the final route
+=====================================================
+
+The 64 signal pins of run slice-b0-4: the ECO repairs slew on placement
+estimates, and the new route read up to 109.6 ps. The round on the final
+route (``eco_hold.tcl``) now repairs slew on the extracted parasitics (to
+90 ps), then setup, then hold, each only where it misses, and the first
+repair aims at 90 ps instead of 80 ps. Run at 7 threads:
+
+.. code-block:: text
+
+   [INFO FLW-0983] ECO: 0 clock nets split, 386 cells new, moved or resized
+   [INFO FLW-0990] ECO: 660 nets routed again
+   [INFO FLW-0980] After, extracted: setup -4.7 ps, hold 2.7 ps
+   [INFO FLW-0985] ECO touch-up round: 18 slew misses, setup missed, hold met
+   [INFO FLW-0987] ECO touch-up round: 32 cells new or changed, 51 nets routed again
+
+The first route came clean in four passes, the touch-up route in six.
+B0 sign-off (whole run, 7 threads): SIGNOFF FAIL, with setup +39.1 ps at
+SS, hold +8.7 / +6.8 / +2.9 ps at SS / TT / FF, frozen placement met (0
+A0 cells moved) and 378 added and 37 resized: 415 of 20,499 A0 instances
+touched (2.02%, ``make touched LEVEL=rob_slice``). What fails is slew (12
+pins at SS, 6 at TT and FF) and two pending rows that nothing fails under
+any more (frozen placement and setup, now removed). The 12 pins at SS:
+
+.. code-block:: text
+
+   clkbuf_leaf_41..46_core_clk_regs/A         106.7 to 113.2 ps  (clock tree)
+   macro_clock_buffer_4/A, macro_clock_buffer_5/A  101.4, 101.8 ps (clock tree)
+   egr_data[132]                              105.9 ps   output port
+   u_payload_buffer.u_sram/place4440/Y        103.3 ps
+   u_cell_writer/_2356_/B                     101.5 ps
+   u_cell_writer/hold7945/Y                   101.5 ps
+
+4. What remains
 ===============
 
-- The 64 signal pins: the ECO repairs slew to 80 ps on placement
-  estimates, and the new route reads up to 109.6 ps. The round on the
-  final route (``eco_hold.tcl``) now repairs slew on the extracted
-  parasitics (to 90 ps) and setup as well as hold, and the first repair
-  aims at 90 ps, so that the two rounds together stay under the 5%
-  touched limit (run slice-b0-5).
-- The 6 leaf-buffer inputs belong to the clock tree, which B0 keeps. They
-  read 107.5 to 112.0 ps in the A0 layout too, where the signal limit is
+- The 4 signal pins: the touch-up round aimed at 90 ps on its estimates
+  and the route read 101.5 to 105.9 ps. Six registers that its slew repair
+  resized got their masters back (registers are frozen), which leaves
+  their nets as they were.
+- The 6 leaf-buffer inputs belong to the clock tree, which B0 keeps:
+  sign-off's ``clock_tree`` item finds no change and their wires are
+  A0's, so the A0 layout has the same nets, where the signal limit is
   150 ps and sign-off checks clock slew at the registers' clock pins
-  only. They exceed the specification's 80 ps for clock nets in A0
-  already; the fix is in A0's tree step, and the slice's A0 has not been
-  rebuilt with one.
+  only (A0 was not timed for them here). They exceed the specification's
+  80 ps for clock nets, so the fix is in A0's tree step, and the slice's
+  A0 has not been rebuilt with one.
 - The reset path: its A0 buffer tree takes 8 stages from the input pin,
   and the B0 hold repair put a buffer on the input that costs it 32 ps.

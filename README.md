@@ -23,8 +23,9 @@ ordering rule (`doc/interface.rst`), the review table
 
 Not signed off as a whole. `rob_slice` is signed off; `rob_scheduler` and
 `rob_top` are not. Each figure names its run; `runs/` holds the records.
-Runs scheduler-9 and rob_top-9 used the flow of commit 8f96dac, and the
-last try of run slice-b0-2 that of commit a972a38.
+Run rob_top-9 used the flow of commit 8f96dac, run scheduler-11 that of
+commit 4c8dd39 up to detailed route, and run slice-b0-5 that of commit
+56067b9.
 
 - `rob_slice`: **SIGNOFF PASS** (run slice-15, whole `signoff run` with
   `--record`, flow scripts of commit c6686f3): setup +35.3 ps at SS, hold
@@ -34,17 +35,23 @@ last try of run slice-b0-2 that of commit a972a38.
   the nets of its new cells (runs slice-14 and slice-15). The route
   stage's database under it was made by the flow of commit 711ccc6 (run
   slice-11); the slice has not been rebuilt from RTL with the present flow.
-- `rob_scheduler`: not routed yet. Its placement now aims at a target
-  density of 0.50 (run scheduler-11): global placement's timing-driven
-  mode raised the old 0.60 to 0.695 and packed the logic to about 70%
-  locally. At 0.50 (raised to 0.60) the hottest 2.7 um bins hold no more
-  signal pins per um2 than the routed slice's, and detailed route's first
-  two passes ended at 15,342 and 2,570 violations in 25 and 46 minutes
-  at 8 threads, against 18,526 in 40 minutes for the first pass of run
-  scheduler-9. The route was still running when these figures were
-  taken. Setup at global route: -18.7 ps in the stage's closing report,
-  left to the ECO stage, which repairs on extracted wires. Its sign-off
-  figures are still those of run scheduler-6 (first pass).
+- `rob_scheduler`: routed clean for the first time (run scheduler-11):
+  its placement now aims at a target density of 0.50, since global
+  placement's timing-driven mode had raised the old 0.60 to 0.695 and
+  packed the logic to about 70% locally. At 0.50 (raised to 0.60) the
+  hottest 2.7 um bins hold no more signal pins per um2 than the routed
+  slice's, and detailed route ended with no violation after eight passes
+  in 2 hours 29 minutes at 8 threads (15,342, 2,570, 2,039 and 43
+  violations after the first four), against 18,526 after the first pass
+  of run scheduler-9. Three passes took over 20 minutes. Setup before the
+  ECO stage reads -15.1 ps and hold -1.7 ps on the final report's
+  extraction; the ECO stage was running when these figures were taken.
+  A sign-off of the route stage's layout (`--only layout,timing`) passed
+  routing (0 shorts, 0 opens), IR (0.87%), clocks, power and the
+  constraints, and failed setup (-15.1 ps, 13 endpoints), hold (-1.7 ps at
+  FF) and slew (4 pins in the pending map, worst 174.5 ps; the tree's
+  leaf-buffer inputs up to 158.8 ps at FF); DRC, LVS and equivalence were
+  not run.
 - `rob_top`: rebuilt from its placement with the tree step splitting slow
   clock leaves only (run rob_top-9): top registers at 457.7 / 509.2 /
   562.5 ps at SS, against 705.3 ps at most in run rob_top-8. Detailed route
@@ -59,16 +66,17 @@ last try of run slice-b0-2 that of commit a972a38.
   and LVS could not run without a scheduler GDS.
 - B0: sign-off configurations and limits files for every level, the limits
   check and the touched-cell count (both in CI), and the B0 ECO stage
-  (`make -C flow b0-LEVEL`). The first B0 ECO of `rob_slice` (run
-  slice-b0-1) touched 702 of 20,499 A0 instances (3.42%, limit 5%) and
-  routed clean; its sign-off passed setup (+8.3 ps), equivalence, LVS,
-  DRC and IR, and failed slew (120 pins over 100 ps, worst 144.7 ps), hold
-  at FF (-2.8 ps, one scan link, its hold round stopped for time) and
-  frozen placement (71 A0 cells moved). The B0 stage now keeps the A0
-  wires and routes only the nets on changed cells (run slice-b0-2: 1,030
-  cells changed, 1,731 nets routed again, clean in five passes; sign-off
-  failed setup by 8.0 ps, slew and frozen placement, and 5.65% of the A0
-  instances were touched). B0 is not signed off on any level.
+  (`make -C flow b0-LEVEL`). The B0 of `rob_slice` (run slice-b0-5)
+  keeps every A0 cell in place (a resized cell stays where its wider size
+  fits, and gets its old master back otherwise), routes only the nets of
+  changed cells, and ends with a touch-up round on the final route that
+  repairs slew, setup and hold on the extracted wires. It touched 415 of
+  20,499 A0 instances (2.02%), moved none, met setup (+39.1 ps at SS) and
+  hold (+2.9 ps at FF), and passed routing, DRC, LVS, equivalence, RTL,
+  IR and the bench; its sign-off fails only slew: the 6 inputs of the
+  register tree's leaf buffers (106.7 to 113.2 ps) and 2 macro clock
+  buffer inputs, clock nets that the frozen tree keeps from A0, and 4
+  signal pins at 101.5 to 105.9 ps. B0 is not signed off on any level.
 
 What failed stands in `signoff/pending`, a row each with its figure, cause
 and run. `make signoff` (every level built, signed off and measured, A0
@@ -96,22 +104,22 @@ figures are in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 35 ps uncertainty | slack 0 or more | slice +35.3 ps; scheduler -20.8 ps (26 endpoints); top -5.0 ps (1 endpoint, before its ECO); flat -20.8 ps (42 endpoints) | slice-15; scheduler-6, rob_top-9; `make measure-timing` (measure-1) |
-| Hold at SS, TT and FF, 5 ps uncertainty | slack 0 or more | slice +8.3 / +5.5 / +2.6 ps; scheduler +2.7 ps; top +7.7 ps (worst corner); flat -10.6 ps at SS, -8.0 ps at FF | same |
+| Setup at SS, 5% OCV, 35 ps uncertainty | slack 0 or more | slice +35.3 ps; scheduler -15.1 ps (13 endpoints, before its ECO); top -5.0 ps (1 endpoint, before its ECO); flat -20.8 ps (42 endpoints, first pass) | slice-15; scheduler-11, rob_top-9; `make measure-timing` (measure-1) |
+| Hold at SS, TT and FF, 5 ps uncertainty | slack 0 or more | slice +8.3 / +5.5 / +2.6 ps; scheduler -1.7 ps at FF before its ECO; top +7.7 ps (worst corner); flat -10.6 ps at SS, -8.0 ps at FF | same |
 | Insertion delay, block clock pin to every sink | 600 ps at most | flat 464.0 / 505.6 / 559.9 ps (min / mean / max) | `make measure-timing` |
 | Skew | 100 ps at most (plan: 90) | flat 95.9 ps; slice 52.7 ps, scheduler 50.6 ps alone | measure-1; slice-15, scheduler-6 |
 | Partition pins, top's tree | about 250 ps, within 15 ps | 243.6 to 256.4 ps, spread 12.8 ps | `make measure-timing` |
-| Max transition, signal and clock | 150 ps and 80 ps | slice met, clock pins 37.0 ps (TT); scheduler: 3 pins at 154 ps; top: 25 pins over, worst 500.8 ps, clock pins 95.6 ps at TT (limit 60), before its ECO | slice-15, scheduler-6, rob_top-9 |
-| Static IR drop | 3% per rail, 1.5% each level | slice 1.00% (6.98 mV); top 2.05% (VDD) at the slice pins; scheduler not run since its limits were corrected | slice-15, rob_top-6 |
+| Max transition, signal and clock | 150 ps and 80 ps | slice met, clock pins 37.0 ps (TT); scheduler before its ECO: 4 pins over, worst 174.5 ps, tree leaf-buffer inputs up to 158.8 ps at FF, clock pins 20.8 ps (TT); top: 25 pins over, worst 500.8 ps, clock pins 95.6 ps at TT (limit 60), before its ECO | slice-15, scheduler-11, rob_top-9 |
+| Static IR drop | 3% per rail, 1.5% each level | slice 1.00% (6.98 mV); scheduler 0.87% (VSS, 6.12 mV) before its ECO; top 2.05% (VDD) at the slice pins | slice-15, scheduler-11, rob_top-6 |
 | Egress throughput | 870 Gb/s | 4.00 beats per cycle, 870.7 Gb/s | bench run `test=workload` |
 | Grant rate, bursts and one port | one per cycle | 1.00 in all three patterns | bench run `test=burst` |
 | Cell latency, last beat in to first beat out | 14 cycles | 10 cycles at most | bench run `test=workload` |
-| SLVT share | 35% of cells | slice 24.6%, scheduler 20.1%, top 25.0% | `make measure-cells` |
-| Hold buffers | under 10% of cell area | slice 8.25%, scheduler 2.16% | `make measure-cells` |
-| Utilization | 54% slice, 52% scheduler | slice 52.6%, scheduler 51.2% | `make measure-cells` |
+| SLVT share | 35% of cells | slice 24.6%, scheduler 21.0% (scheduler-11, route stage), top 25.0% | `make measure-cells`; `cell_shares.tcl` on scheduler-11 |
+| Hold buffers | under 10% of cell area | slice 8.25%, scheduler 2.32% (scheduler-11, route stage) | `make measure-cells`; `cell_shares.tcl` on scheduler-11 |
+| Utilization | 54% slice, 52% scheduler | slice 52.6%, scheduler 51.65% (scheduler-11, route stage) | `make measure-cells`; `cell_shares.tcl` on scheduler-11 |
 | Channels between partitions | 12 um at most | 6.048 to 6.102 um | `make measure-channels` |
 | Die aspect ratio | about 2.7:1 | 2.68:1 | rob_top-6 |
-| Routing, DRC, LVS | clean | slice clean; top routing clean (rob_top-9), LVS clean and DRC 36,392 V6 spacing markers in the grid's via stacks (rob_top-6); scheduler 43 routing violations, 4 shorts | slice-15, rob_top-9, rob_top-6, scheduler-6 |
+| Routing, DRC, LVS | clean | slice clean; top routing clean (rob_top-9), LVS clean and DRC 36,392 V6 spacing markers in the grid's via stacks (rob_top-6); scheduler routing clean at sign-off, 0 shorts and 0 opens (scheduler-11, before its ECO; DRC and LVS not run) | slice-15, rob_top-9, rob_top-6, scheduler-11, scheduler-6 |
 | Coverage | 90% of lines and branches | 100% and 100% on every level | CI bench run |
 | Scan shift through every chain | every chain delivers | slice 8 x 428, scheduler 502 and 503, top 2,418 to 2,805 flops, all pass on the routed databases of the first pass; the top's new chains (0 to 7 through the partitions, 8 to 12 its own) only on a trial placement | `make scan-sim` (first pass) |
 
@@ -145,30 +153,30 @@ Closed:
   sign-off, and the stale 'macros' rows are gone (run rob_top-9).
 - B0 sign-off configurations and limits files, the limits check and the
   touched-cell count, each failing on its bad inputs in CI; the B0 ECO
-  stage, which keeps the registers, clock cells and macros.
+  stage, which keeps the registers, clock cells and macros, moves no A0
+  cell and touched 2.02% of the slice's A0 instances (run slice-b0-5:
+  setup, hold and frozen placement met).
 - `make signoff`, which builds and signs off every level side by side,
   then B0, then runs the own checks.
 
 Open (`signoff/pending` and the run records give figures and causes):
 
-- `rob_scheduler` routing (review row P1) and its G1 pick loop's setup
-  (review row P2): not routed; figures of run scheduler-6. The lead is the
-  pin density and the pending map's long nets (run scheduler-9); the
-  scheduler's ECO now routes incrementally, as a full route costs hours.
+- `rob_scheduler`: routed clean (run scheduler-11), but its detailed
+  route still takes three passes of over 20 minutes (review row P1); the
+  ECO stage, final views and a whole sign-off on this layout, and the G1
+  pick loop's setup (review row P2; -15.1 ps before the ECO). Its
+  pending rows keep the figures of run scheduler-6.
 - `rob_top`: the ECO stage on run rob_top-9's layout (slew, one setup
   endpoint, clock-pin slew), then a whole sign-off on the scheduler's
   layout; its DRC (36,392 V6 markers) and IR drop (2.05%) keep the figures
   of run rob_top-6. The narrower grid stacks are not yet routed.
 - Flat timing and clock window (review row P4): run measure-1 on the first
   pass, setup -20.8 ps and hold -10.6 ps flat, skew 95.9 ps.
-- B0 (runs slice-b0-1 and slice-b0-2, rows of `signoff/pending`): the
-  incremental B0 of `rob_slice` routed clean, and its sign-off failed
-  setup (-8.0 ps, 4 endpoints, no setup repair after the slew repair),
-  slew (30 pins at SS, worst 134.6 ps; the tree's leaf buffer inputs at
-  109 to 112 ps at TT and FF) and frozen placement (128 A0 cells moved);
-  it touched 5.65% of the A0 instances against 5%. The ECO now repairs
-  setup after slew, not yet run; the slew repair's margin must fit the
-  touched limit. `rob_scheduler` and `rob_top` need their A0 first.
+- B0 of `rob_slice` (run slice-b0-5): slew on the tree's leaf-buffer and
+  macro clock-buffer inputs (clock nets at 101.4 to 113.2 ps, kept from
+  A0, where they already exceed the specification's 80 ps for clock
+  nets, so the fix belongs to A0's tree step) and on 4 signal pins at
+  101.5 to 105.9 ps. `rob_scheduler` and `rob_top` need their A0 first.
 - `make signoff` from an empty build folder has not run, so its duration
   is not known.
 - The hand-off views of B0 and the release.
