@@ -24,14 +24,14 @@ reports=$work/reports/asap7/$level/eco
 logs=$work/logs/asap7/$level/eco
 
 # Settings: hold kept 8 ps in hand, which flat timing may read worse inside
-# a partition; setup 5 ps; clock load pins above 130 ps (limit 150 ps) get
-# a buffer of their own.
+# a partition; setup 5 ps. Clock load pins above 75 ps get a buffer of
+# their own: the specification limits clock nets to 80 ps, and the tree's
+# leaf-buffer inputs read 106.7 to 113.2 ps in the slice (run slice-15)
+# and up to 158.8 ps in the scheduler (run scheduler-11) while sign-off
+# checks clock slew at the register clock pins only.
 export ECO_HOLD_MARGIN=${ECO_HOLD_MARGIN:-8}
 export ECO_SETUP_MARGIN=${ECO_SETUP_MARGIN:-5}
-export ECO_CLOCK_SLEW=${ECO_CLOCK_SLEW:-130}
-# Slew repair on placement estimates aims at 90 ps: with 120 ps, one net
-# read 157.6 ps after the new route (run slice-11)
-export ECO_SLEW_MARGIN=${ECO_SLEW_MARGIN:-40}
+export ECO_CLOCK_SLEW=${ECO_CLOCK_SLEW:-75}
 
 # A detailed route of the scheduler or the top takes hours (runs
 # scheduler-6 to scheduler-8, rob_top-8), so their ECOs route only the nets
@@ -39,6 +39,18 @@ export ECO_SLEW_MARGIN=${ECO_SLEW_MARGIN:-40}
 export ECO_ROUTE=${ECO_ROUTE:-full}
 if [[ $level != rob_slice ]]; then
   export ECO_ROUTE=incremental
+fi
+# Slew repair on placement estimates aims at 90 ps when every wire is laid
+# anew: with 120 ps, one net read 157.6 ps after the new route (run
+# slice-11). An incremental ECO keeps the extracted wires of every net it
+# does not change, so 10% covers the estimate of the new ones: at 40%,
+# the scheduler's repair buffered 508 nets between 90 and 150 ps, setup
+# fell from +5.1 to -24.0 ps and the setup repair after it stopped on
+# GRT-0703 (run scheduler-11).
+if [[ $ECO_ROUTE == incremental ]]; then
+  export ECO_SLEW_MARGIN=${ECO_SLEW_MARGIN:-10}
+else
+  export ECO_SLEW_MARGIN=${ECO_SLEW_MARGIN:-40}
 fi
 
 # The top is timed on the partitions' views and routes up to M7. Its

@@ -13,6 +13,7 @@ import glob
 import hashlib
 import json
 import os
+import re
 import sys
 
 # ----------------------------------------------------------------------------
@@ -78,7 +79,28 @@ def digest(path):
 COMMENT = {".mk": "#", ".tcl": "#", ".sdc": "#", ".sv": "//", ".v": "//"}
 
 
+# A partition's timing view changes with every repair inside it, while the
+# top's implementation reads from it only what the top connects to: cells,
+# pins, buses, their directions and the arcs between them. The top's stages
+# rerun when that interface changes; new delays reach the top through its
+# ECO stage, which times on the latest views (scripts/eco_stage.sh keys on
+# their whole content).
+INTERFACE = re.compile(rb"^\s*(library|cell|pin|bus|type|direction|bus_type|data_type|"
+                       rb"base_type|bit_width|bit_from|bit_to|related_pin|timing_type)\s*[(:]")
+
+
+def interface_digest(path):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for line in handle:
+            if INTERFACE.match(line):
+                hasher.update(line.strip() + b"\n")
+    return hasher.hexdigest()
+
+
 def code_digest(path):
+    if path.endswith(".lib") and os.path.isfile(path):
+        return interface_digest(path)
     mark = COMMENT.get(os.path.splitext(path)[1])
     if mark is None or not os.path.isfile(path):
         return None

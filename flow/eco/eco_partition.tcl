@@ -51,13 +51,13 @@ if {$incremental} {
 # ----------------------------------------------------------------------------
 # Clock branches
 # ----------------------------------------------------------------------------
-# A clock net whose load pins see more than ECO_CLOCK_SLEW at either corner
-# gets a BUFx12f among those loads, which takes them off the long wire.
+# A clock net whose load pins see more than ECO_CLOCK_SLEW at any corner
+# gets a buffer for each group of those loads, which takes them off the
+# long wire (split_clock_clusters in eco_setup.tcl).
 set split 0
 if {$::env(ECO_CLOCK_SLEW) > 0} {
-  source flow/scripts/clock_tree.tcl
   set skip [expr {[info exists ::env(ECO_CLOCK_SKIP)] ? $::env(ECO_CLOCK_SKIP) : {^$}}]
-  set split [split_slow_clock_loads $::env(ECO_CLOCK_SLEW) BUFx12f_ASAP7_75t_L eco_clock_split $skip]
+  set split [split_clock_clusters $::env(ECO_CLOCK_SLEW) BUFx12f_ASAP7_75t_L eco_clock_split $skip]
 }
 
 # A frozen revision keeps its registers, clock cells and macros. Held as
@@ -136,7 +136,7 @@ report_state "After the repairs, before routing"
 
 # Cells new, moved or resized
 set changed_cells [llength [changed_since $before]]
-utl::info FLW 983 "ECO: $split clock nets split, $changed_cells cells new, moved or resized"
+utl::info FLW 983 "ECO: $split clock buffers added, $changed_cells cells new, moved or resized"
 
 # ----------------------------------------------------------------------------
 # Route again

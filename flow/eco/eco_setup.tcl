@@ -301,3 +301,99 @@ proc route_clean_up {report code} {
     utl::error FLW $code "detailed route left $violations violations"
   }
 }
+
+# ----------------------------------------------------------------------------
+# Clock nets over their slew limit
+# ----------------------------------------------------------------------------
+# A clock net whose load pins read over limit_ps at any corner gets one
+# buffer per group of those loads. One buffer at the centre of all of
+# them, as the tree step's split does, sat in the middle of a tree net
+# whose leaf buffers stand on both sides of its driver, 95 um apart
+# (clknet_2_0__leaf_core_clk_regs of the slice), and left both long wires
+# on it. The loads are cut at the widest gap along the longer side of
+# their box until each group spans at most span_um (width plus height).
+# A group's buffer is the net driver's own master where that is a buffer,
+# else buffer_cell, at the centre of the group. Returns the number of
+# buffers.
+proc clock_load_groups {loads span_um} {
+  if {[llength $loads] <= 1} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $span_um} {
+    return [list $loads]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $loads]
+  set gap -1
+  set cut 1
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set step [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+    if {$step > $gap} {
+      set gap $step
+      set cut $i
+    }
+  }
+  return [concat [clock_load_groups [lrange $sorted 0 [expr {$cut - 1}]] $span_um] \
+                 [clock_load_groups [lrange $sorted $cut end] $span_um]]
+}
+
+proc split_clock_clusters {limit_ps buffer_cell prefix {skip {^$}} {span_um 30}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set db [ord::get_db]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![regexp $skip [$net getName]]} {
+      lappend nets $net
+    }
+  }
+  set count 0
+  foreach net $nets {
+    set slow {}
+    set driver_master ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set master [[$iterm getInst] getMaster]
+        if {[string match BUF* [$master getName]]} {
+          set driver_master $master
+        }
+        continue
+      }
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin ne "" && [get_property $pin slew_max] > $limit_ps} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend slow [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      }
+    }
+    if {[llength $slow] == 0} {
+      continue
+    }
+    set master [expr {$driver_master ne "" ? $driver_master : [$db findMaster $buffer_cell]}]
+    foreach group [clock_load_groups $slow $span_um] {
+      set xs [lmap load $group {lindex $load 1}]
+      set ys [lmap load $group {lindex $load 2}]
+      set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+      set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      set buffer [odb::dbInst_create $block $master ${prefix}_$count]
+      set branch [odb::dbNet_create $block ${prefix}_net_$count]
+      $branch setSigType CLOCK
+      foreach load $group {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $branch
+      $buffer setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+      $buffer setPlacementStatus PLACED
+      utl::info FLW 961 [format "Clock net %s: %d of %d slow loads over %.0f ps on %s at (%.1f, %.1f) um" \
+        [$net getName] [llength $group] [llength $slow] $limit_ps [$master getName] $x $y]
+      incr count
+    }
+  }
+  return $count
+}
