@@ -57,15 +57,15 @@ grt-%:
 # Detailed route, fill, GDS and the final reports, then the ECO stage
 final-%:
 	$(call flow,$*,synth floorplan place cts grt route finish)
-	cd $(ROOT) && NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" scripts/eco_stage.sh $*
+	cd $(ROOT) && $(TOP_STACK) && NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" scripts/eco_stage.sh $*
 
 # The ECO stage alone, on a partition routed and filled
 eco-%:
-	cd $(ROOT) && NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" scripts/eco_stage.sh $*
+	cd $(ROOT) && $(TOP_STACK) && NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" scripts/eco_stage.sh $*
 
 # B0 revision of a finished partition, by ECO on its routed database
 b0-%:
-	cd $(ROOT) && NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" flow/eco/b0_stage.sh $*
+	cd $(ROOT) && $(TOP_STACK) && NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" flow/eco/b0_stage.sh $*
 
 # ----------------------------------------------------------------------------
 # Reports: cells and utilization per stage, SS timing from the floorplan on
@@ -151,8 +151,14 @@ TOP_VARIANT   ?= base
 TOP_RESULTS   := $(BUILD)/rob_top/results/asap7/rob_top/$(TOP_VARIANT)
 TOP_REPORTS   := $(BUILD)/rob_top/reports/asap7/rob_top/$(TOP_VARIANT)
 
+# The timing graph's levelization recurses once per pin along the longest
+# path: on the placement of run rob_top-10 it went 34,600 frames deep in the
+# placement stage's slew repair and overflowed the default 8 MB stack
+# (signal 11 twice at the same net, backtrace under gdb), so the top's
+# OpenROAD runs get 256 MB.
+TOP_STACK := ulimit -s 262144
 top_orfs = $(call orfs,rob_top) TOP_VIEWS_DIR=$(TOP_VIEWS_DIR) FLOW_VARIANT=$(TOP_VARIANT)
-top_flow = cd $(ROOT) && python3 scripts/flow_stamp.py check rob_top $(TOP_RESULTS) && \
+top_flow = cd $(ROOT) && $(TOP_STACK) && python3 scripts/flow_stamp.py check rob_top $(TOP_RESULTS) && \
            $(top_orfs) $(1) && \
            python3 scripts/flow_stamp.py record rob_top $(TOP_RESULTS)
 
@@ -184,7 +190,7 @@ top-grt:
 
 top-final:
 	$(call top_flow,synth floorplan place cts grt route finish)
-	cd $(ROOT) && NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" TOP_VIEWS_DIR=$(TOP_VIEWS_DIR) \
+	cd $(ROOT) && $(TOP_STACK) && NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" TOP_VIEWS_DIR=$(TOP_VIEWS_DIR) \
 	  scripts/eco_stage.sh rob_top
 
 # Cells and SS timing by stage as sign-off reads the SDC, FF at placement
