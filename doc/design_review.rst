@@ -363,3 +363,33 @@ its flow. The table below lists them with their state.
        capacity at global route (run rob_top-9, section 7). Not yet
        routed.
      - ``signoff`` routing and drc on ``rob_top``
+   * - P8
+     - The clock trees' own nets exceed the specification's 80 ps for
+       clock nets: in the slice the inputs of six register-tree leaf
+       buffers and two macro clock buffers read 101.4 to 113.2 ps (run
+       slice-b0-5), in the scheduler the leaf-buffer inputs up to 158.8 ps
+       at FF (run scheduler-11). Sign-off checks clock slew at the
+       registers' clock pins only and judged these pins against the
+       150 ps signal limit, so A0 passed; B0's 100 ps limit caught them.
+     - serious
+     - The ECO stage splits every clock net whose load pins read over
+       75 ps on the extracted wires, one buffer of the driver's master per
+       group of loads at most 30 um across (run slice-16: 17 buffers,
+       worst clock-net load 74.5 ps, 0 of 4,073 over 80 ps; SIGNOFF PASS).
+     - ``scripts/measure/clock_net_slew.tcl`` on the final database;
+       ``signoff`` electrical on B0
+   * - P9
+     - On the narrow-pad grid, the top's placement-stage slew repair stops
+       with signal 11 at the same net twice: the timing graph's
+       levelization recursed 34,600 frames deep and overflowed the stack;
+       with a 256 MB stack it stood in incremental levelization for over
+       an hour (run rob_top-10). The same step on run rob_top-9's
+       placement ends in 90 s.
+     - serious
+     - Open. The views have no combinational arc, and the netlist's
+       longest combinational run is 31 cells with no loop, so the depth
+       comes from the timing graph's own edges (lead: the views' clock
+       tree path arcs from each partition clock pin to itself); the net
+       under repair is not yet known. The top's OpenROAD runs keep the
+       256 MB stack.
+     - the top's placement stage; ``signoff`` on ``rob_top``

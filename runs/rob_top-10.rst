@@ -52,8 +52,17 @@ samples), and was stopped.
 - ``check_setup -loops`` on this run's global placement reports no
   combinational loop.
 - The longest chain of buffers and inverters after the first pass is 38
-  cells long (an own count on the same database), so the deep recursion is
+  cells long (``scripts/measure/buffer_chain.tcl``), so the deep recursion is
   not a buffer chain.
+- The longest combinational run of the global placement's netlist is 31
+  cells, with no back edge (``scripts/measure/comb_depth.tcl``, depth
+  first over the database's nets; registers, macros and partitions cut
+  it, clock, power and ground nets left out). A levelization 34,600 frames deep is
+  therefore not a path of the netlist: it comes from the timing graph's
+  own edges. One lead not yet tested: each partition view gives its clock
+  pin ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs with the
+  clock pin as their related pin, an edge from the pin to itself, which
+  an incremental level update could follow without end.
 
 Not found: which net the second pass was repairing, and which path the
 levelization followed. The next run needs that net (a debug build or a
