@@ -388,8 +388,8 @@ its flow. The table below lists them with their state.
      - serious
      - Open. The views have no combinational arc, and the netlist's
        longest combinational run is 31 cells with no loop, so the depth
-       comes from the timing graph's own edges (lead: the views' clock
-       tree path arcs from each partition clock pin to itself); the net
-       under repair is not yet known. The top's OpenROAD runs keep the
+       comes from the timing graph's own edges; taking the views' clock
+       tree path arcs out did not change it, and the net under repair is
+       not yet known. The top's OpenROAD runs keep the
        256 MB stack.
      - the top's placement stage; ``signoff`` on ``rob_top``

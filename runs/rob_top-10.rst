@@ -59,10 +59,12 @@ samples), and was stopped.
   first over the database's nets; registers, macros and partitions cut
   it, clock, power and ground nets left out). A levelization 34,600 frames deep is
   therefore not a path of the netlist: it comes from the timing graph's
-  own edges. One lead not yet tested: each partition view gives its clock
-  pin ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs with the
-  clock pin as their related pin, an edge from the pin to itself, which
-  an incremental level update could follow without end.
+  own edges.
+- Each partition view gives its clock pin ``max_clock_tree_path`` and
+  ``min_clock_tree_path`` arcs with the clock pin as their related pin, an
+  edge from the pin to itself. A trial with those arcs taken out of
+  copies of the six views (one thread, same placement) stood at the same
+  row 16,000 after 12 minutes and was stopped, so they are not the cause.
 
 Not found: which net the second pass was repairing, and which path the
 levelization followed. The next run needs that net (a debug build or a

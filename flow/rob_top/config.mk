@@ -35,6 +35,16 @@ export VERILOG_FILES = rtl/rob_pkg.sv \
                        $(sort $(wildcard rtl/top/*.sv))
 export SDC_FILE      = constraints/rob_top_func.sdc
 
+# No full- or half-adder cells at the top. FAx1's Liberty has an arc from
+# its output CON to its output SN, and repairing the net on such an output
+# left the placement stage's slew repair in the timing graph's incremental
+# levelization: signal 11 from a 34,600-frame recursion, and over an hour
+# with a larger stack, on the net u_crossbar/_11235_/SN (run rob_top-10).
+# With the 160 adder output nets held from repair the same pass took 22 s.
+# The top's 7 FAx1 and 73 HAxp5 come from the platform's adder map only,
+# so with no map its counters are built from simple gates.
+export ADDER_MAP_FILE =
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
