@@ -386,10 +386,10 @@ its flow. The table below lists them with their state.
        an hour (run rob_top-10). The same step on run rob_top-9's
        placement ends in 90 s.
      - serious
-     - Open. The views have no combinational arc, and the netlist's
-       longest combinational run is 31 cells with no loop, so the depth
-       comes from the timing graph's own edges; taking the views' clock
-       tree path arcs out did not change it, and the net under repair is
-       not yet known. The top's OpenROAD runs keep the
-       256 MB stack.
+     - The netlist's longest combinational run is 31 cells with no loop;
+       the pass stood on the SN output of a FAx1, whose Liberty has an
+       arc from output CON to output SN, and with the 160 adder output
+       nets held it took 22 s. The top is synthesized without the
+       platform's adder map, so it has no adder cells (run rob_top-11).
+       The top's OpenROAD runs keep the 256 MB stack.
      - the top's placement stage; ``signoff`` on ``rob_top``

@@ -66,10 +66,23 @@ samples), and was stopped.
   copies of the six views (one thread, same placement) stood at the same
   row 16,000 after 12 minutes and was stopped, so they are not the cause.
 
-Not found: which net the second pass was repairing, and which path the
-levelization followed. The next run needs that net (a debug build or a
-per-net trace of the repair), or a second pass that does not re-level on
-every repeater.
+- A trace of the second pass (``set_debug_level RSZ repair_net 1``, one
+  thread) printed 16,474 nets and stood at ``u_crossbar/_11235_/SN``, the
+  SN output of a FAx1 in the crossbar's lost-beat counter, which drives
+  one inverter. FAx1's Liberty (SS, TT and FF) has an arc from its output
+  CON to its output SN.
+- The same pass with the nets on every FAx1 and HAxp5 output held
+  (``set_dont_touch``, 160 nets of the top's 7 FAx1 and 73 HAxp5) ended
+  in 22 s (3,387 buffers in 1,363 nets).
+
+Cause, as far as measured: repairing a net at an adder cell's output
+leaves the timing graph's incremental levelization recursing without end;
+the tool's levelization, not the netlist, is at fault. The adder cells
+come into the top only through the platform's adder map in synthesis. Fix
+(run rob_top-11): ``ADDER_MAP_FILE`` is empty for the top
+(``flow/rob_top/config.mk``), so its counters are built from simple gates
+and no cell with an output-to-output arc is left; the partitions keep
+theirs, where no repair has stalled.
 
 4. State
 ========
