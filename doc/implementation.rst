@@ -357,6 +357,33 @@ The slice's egress rows have one clock gate for each quarter row (128
 bits, one pair of facing banks). With one gate for all 512 bits of a row,
 each gated tree spanned the slice and reached 369.4 ps (run slice-7).
 
+The tree step works on placement estimates; the specification's 80 ps
+for clock nets is met on the extracted wires by the ECO stage
+(``split_clock_clusters`` in ``flow/eco/eco_setup.tcl``). Every clock net
+whose load pins read over 75 ps at any corner has those loads cut into
+groups at most 30 um across (at the widest gap along the longer side of
+their box), and each group gets a buffer of the net driver's master at its
+centre. Sign-off checks clock slew only at the registers' clock pins, so
+``scripts/measure/clock_net_slew.tcl`` reads every clock-net load pin on
+the final layout. The following table gives the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Run
+     - Group buffers
+     - Worst clock-net load pin
+     - Skew, mean arrival at SS
+   * - slice-16
+     - 17 on 7 nets
+     - 74.5 ps, 0 of 4,073 over 80 ps
+     - 62.4 ps, 264.3 ps
+   * - scheduler-12
+     - 17 on 7 nets
+     - 67.7 ps, 0 of 4,960 over 80 ps
+     - 54.0 ps, 268.4 ps
+
 8. Constraints
 ==============
 

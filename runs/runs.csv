@@ -77,3 +77,7 @@ slice-b0-4,rob_slice,B0 sign-off,-1.0,,-1.0,2.2,0,0,,,,,,slice-b0-3_5.rst: resiz
 ci-7,all,CI dry run,,,,,,,,,,,,clean clone of 56067b9 with an empty HOME; .ci/run passed in 3823 s at nice 10 beside a detailed route (8 threads) and a B0 ECO (7 threads)
 slice-b0-5,rob_slice,B0 sign-off,39.1,,39.1,2.9,0,0,,,,,,slice-b0-3_5.rst: touch-up round on the final route; 378 added 37 resized 0 moved (2.02%); setup and frozen placement met; slew 12 pins at SS (8 clock-tree inputs and 4 signal pins at 101.5-105.9 ps)
 scheduler-11,rob_scheduler,sign-off (route stage; layout timing),-15.1,,-15.1,-1.7,0,,,,,,,scheduler-10_11.rst: routing clean (0 shorts 0 opens); IR 0.87%; clocks pass; slew 4 pins (174.5 ps) and tree leaf inputs 158.8 ps at FF; DRC and LVS not run
+slice-16,rob_slice,sign-off (whole; ECO stage with clock split by groups),29.7,,29.7,3.4,0,0,3101.6,20535,,53.6,23.9,slice-16.rst: SIGNOFF PASS; 17 clock group buffers; worst clock-net load 74.5 ps (0 of 4073 over 80 ps); skew 62.4 ps; IR 0.997%
+scheduler-12,rob_scheduler,sign-off (whole; ECO stage on scheduler-11),7.7,,7.7,3.2,0,0,6455.9,48852,,51.85,20.95,scheduler-12.rst: ECO 3 h 43 min at 8 threads; slew met; worst clock-net load 67.7 ps; skew 54.0 ps; IR 0.87%; DRC and LVS clean; pending rows removed
+rob_top-10,rob_top,placement (stopped),,,,,,,,,,,,rob_top-10.rst: narrow-pad grid; placement-stage slew repair signal 11 (34600-frame levelization) then stalled at a FAx1 SN net; held adder nets gave 22 s
+slice-b0-6,rob_slice,B0 ECO (stopped),-17.0,,-17.0,4.1,,,,,,,,slice-b0-6.rst: on slice-16; 428 cells changed before routing; detailed route stopped on DRT-1231 at a frozen register's D pin in pass 3

@@ -21,62 +21,48 @@ ordering rule (`doc/interface.rst`), the review table
 
 ## Status
 
-Not signed off as a whole. `rob_slice` is signed off; `rob_scheduler` and
-`rob_top` are not. Each figure names its run; `runs/` holds the records.
-Run rob_top-9 used the flow of commit 8f96dac, run scheduler-11 that of
-commit 4c8dd39 up to detailed route, and run slice-b0-5 that of commit
-56067b9.
+Not signed off as a whole. `rob_slice` and `rob_scheduler` are signed off
+(A0); `rob_top` is not, and no level's B0 is. Each figure names its run;
+`runs/` holds the records. Runs slice-16 and scheduler-12 used the flow of
+commit 5270401 for their ECO stages (the route stages under them: run
+slice-11, and run scheduler-11 with the flow of commit 4c8dd39); run
+rob_top-11 used the flow of commit ce9cbd1.
 
-- `rob_slice`: **SIGNOFF PASS** (run slice-15, whole `signoff run` with
-  `--record`, flow scripts of commit c6686f3): setup +35.3 ps at SS, hold
-  +2.6 ps at FF (the worst corner), skew 52.7 ps, clock slew 37.0 ps at
-  TT, IR drop 1.00%, DRC and LVS clean. The ECO stage repairs hold at SS,
-  TT and FF and ends with a hold round on the final route that routes only
-  the nets of its new cells (runs slice-14 and slice-15). The route
-  stage's database under it was made by the flow of commit 711ccc6 (run
-  slice-11); the slice has not been rebuilt from RTL with the present flow.
-- `rob_scheduler`: routed clean for the first time (run scheduler-11):
-  its placement now aims at a target density of 0.50, since global
-  placement's timing-driven mode had raised the old 0.60 to 0.695 and
-  packed the logic to about 70% locally. At 0.50 (raised to 0.60) the
-  hottest 2.7 um bins hold no more signal pins per um2 than the routed
-  slice's, and detailed route ended with no violation after eight passes
-  in 2 hours 29 minutes at 8 threads (15,342, 2,570, 2,039 and 43
-  violations after the first four), against 18,526 after the first pass
-  of run scheduler-9. Three passes took over 20 minutes. Setup before the
-  ECO stage reads -15.1 ps and hold -1.7 ps on the final report's
-  extraction; the ECO stage was running when these figures were taken.
-  A sign-off of the route stage's layout (`--only layout,timing`) passed
-  routing (0 shorts, 0 opens), IR (0.87%), clocks, power and the
-  constraints, and failed setup (-15.1 ps, 13 endpoints), hold (-1.7 ps at
-  FF) and slew (4 pins in the pending map, worst 174.5 ps; the tree's
-  leaf-buffer inputs up to 158.8 ps at FF); DRC, LVS and equivalence were
-  not run.
-- `rob_top`: rebuilt from its placement with the tree step splitting slow
-  clock leaves only (run rob_top-9): top registers at 457.7 / 509.2 /
-  562.5 ps at SS, against 705.3 ps at most in run rob_top-8. Detailed route
-  on the dense grid ended clean after 17 passes (3 hours 5 minutes), its
-  last violations shorts at the grid's M3 via pads; the committed grid
-  narrows those pads, not yet routed. A sign-off of the route stage's layout without the ECO stage
-  (`--only logic,timing,layout`, run rob_top-9) passed equivalence and RTL
-  with the new scan chains (review row S1), routing, grid, placement,
-  structure, crossings, constraints and macros, and failed setup by 5.0 ps
-  on one endpoint, signal slew (25 pins, worst 500.8 ps on one band net)
-  and clock-pin slew (95.6 ps at TT); hold met (+7.7 ps). Power, IR, DRC
-  and LVS could not run without a scheduler GDS.
+- `rob_slice`: **SIGNOFF PASS** (run slice-16, whole `signoff run`, then
+  again with `--record`): setup +29.7 ps at SS, hold +10.7 / +5.5 /
+  +3.4 ps at SS / TT / FF, skew 62.4 ps, clock slew 35.5 ps at TT, IR
+  drop 0.997%, DRC and LVS clean. The ECO stage now splits every clock
+  net whose loads read over 75 ps into groups, each with its own buffer
+  (review row P8): the tree's own nets read 74.5 ps at worst, 0 of 4,073
+  clock-net load pins over the specification's 80 ps, where run slice-15
+  had leaf-buffer inputs at 106.7 to 113.2 ps. The slice has not been
+  rebuilt from RTL with the present flow; its route stage is run
+  slice-11's.
+- `rob_scheduler`: **SIGNOFF PASS** (run scheduler-12, whole `signoff run`
+  with `--record`, see below): setup +7.7 ps at SS, hold +8.3 / +5.5 /
+  +3.2 ps, skew 54.0 ps, clock slew 19.9 ps at TT, worst clock-net load
+  67.7 ps, IR drop 0.87%, DRC and LVS clean, 48,852 placed cells. The
+  ECO stage on run scheduler-11's clean route took 3 hours 43 minutes at 8
+  threads: its incremental detailed routes visit the whole block, 15 to
+  32 minutes a pass (review row P1).
+- `rob_top`: not built on the present partitions. On the grid with
+  narrow via pads (review row P7) the placement stage's slew repair
+  stopped on signal 11 and then stalled in the timing graph's incremental
+  levelization at the output of a full-adder cell, whose Liberty has an
+  arc from output to output (run rob_top-10, review row P9). The top is
+  now synthesized without adder cells, and its placement repair takes
+  14 s (run rob_top-11, placed on the scheduler's route-stage views of
+  run scheduler-11 and the slice's views of run slice-15). Run rob_top-11
+  was stopped after its tree step or global route (see its record); the
+  top has no detailed route, ECO or sign-off on this grid. The last
+  sign-off figures of the top are run rob_top-9's (old grid, route stage).
 - B0: sign-off configurations and limits files for every level, the limits
   check and the touched-cell count (both in CI), and the B0 ECO stage
-  (`make -C flow b0-LEVEL`). The B0 of `rob_slice` (run slice-b0-5)
-  keeps every A0 cell in place (a resized cell stays where its wider size
-  fits, and gets its old master back otherwise), routes only the nets of
-  changed cells, and ends with a touch-up round on the final route that
-  repairs slew, setup and hold on the extracted wires. It touched 415 of
-  20,499 A0 instances (2.02%), moved none, met setup (+39.1 ps at SS) and
-  hold (+2.9 ps at FF), and passed routing, DRC, LVS, equivalence, RTL,
-  IR and the bench; its sign-off fails only slew: the 6 inputs of the
-  register tree's leaf buffers (106.7 to 113.2 ps) and 2 macro clock
-  buffer inputs, clock nets that the frozen tree keeps from A0, and 4
-  signal pins at 101.5 to 105.9 ps. B0 is not signed off on any level.
+  (`make -C flow b0-LEVEL`). The B0 of `rob_slice` on run slice-15 (run
+  slice-b0-5) touched 2.02% of the A0 instances and failed only slew; it
+  is being redone on run slice-16 (run slice-b0-6, see its record). B0 is
+  not signed off on any level; the scheduler's and the top's B0 have not
+  run.
 
 What failed stands in `signoff/pending`, a row each with its figure, cause
 and run. `make signoff` (every level built, signed off and measured, A0
@@ -104,22 +90,22 @@ figures are in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 35 ps uncertainty | slack 0 or more | slice +35.3 ps; scheduler -15.1 ps (13 endpoints, before its ECO); top -5.0 ps (1 endpoint, before its ECO); flat -20.8 ps (42 endpoints, first pass) | slice-15; scheduler-11, rob_top-9; `make measure-timing` (measure-1) |
-| Hold at SS, TT and FF, 5 ps uncertainty | slack 0 or more | slice +8.3 / +5.5 / +2.6 ps; scheduler -1.7 ps at FF before its ECO; top +7.7 ps (worst corner); flat -10.6 ps at SS, -8.0 ps at FF | same |
+| Setup at SS, 5% OCV, 35 ps uncertainty | slack 0 or more | slice +29.7 ps; scheduler +7.7 ps; top -5.0 ps (1 endpoint, old grid, before its ECO); flat -20.8 ps (42 endpoints, first pass) | slice-16, scheduler-12; rob_top-9; `make measure-timing` (measure-1) |
+| Hold at SS, TT and FF, 5 ps uncertainty | slack 0 or more | slice +10.7 / +5.5 / +3.4 ps; scheduler +8.3 / +5.5 / +3.2 ps; top +7.7 ps (worst corner, old grid); flat -10.6 ps at SS, -8.0 ps at FF | same |
 | Insertion delay, block clock pin to every sink | 600 ps at most | flat 464.0 / 505.6 / 559.9 ps (min / mean / max) | `make measure-timing` |
-| Skew | 100 ps at most (plan: 90) | flat 95.9 ps; slice 52.7 ps, scheduler 50.6 ps alone | measure-1; slice-15, scheduler-6 |
+| Skew | 100 ps at most (plan: 90) | flat 95.9 ps (first pass); slice 62.4 ps, scheduler 54.0 ps alone | measure-1; slice-16, scheduler-12 |
 | Partition pins, top's tree | about 250 ps, within 15 ps | 243.6 to 256.4 ps, spread 12.8 ps | `make measure-timing` |
-| Max transition, signal and clock | 150 ps and 80 ps | slice met, clock pins 37.0 ps (TT); scheduler before its ECO: 4 pins over, worst 174.5 ps, tree leaf-buffer inputs up to 158.8 ps at FF, clock pins 20.8 ps (TT); top: 25 pins over, worst 500.8 ps, clock pins 95.6 ps at TT (limit 60), before its ECO | slice-15, scheduler-11, rob_top-9 |
-| Static IR drop | 3% per rail, 1.5% each level | slice 1.00% (6.98 mV); scheduler 0.87% (VSS, 6.12 mV) before its ECO; top 2.05% (VDD) at the slice pins | slice-15, scheduler-11, rob_top-6 |
+| Max transition, signal and clock | 150 ps and 80 ps | slice met, clock pins 35.5 ps (TT), every clock-net load at most 74.5 ps; scheduler met, clock pins 19.9 ps (TT), clock-net loads at most 67.7 ps; top (old grid, before its ECO): 25 pins over, worst 500.8 ps, clock pins 95.6 ps at TT (limit 60) | slice-16, scheduler-12 (`clock_net_slew.tcl`), rob_top-9 |
+| Static IR drop | 3% per rail, 1.5% each level | slice 0.997% (6.98 mV); scheduler 0.87%; top 2.05% (VDD) at the slice pins | slice-16, scheduler-12, rob_top-6 |
 | Egress throughput | 870 Gb/s | 4.00 beats per cycle, 870.7 Gb/s | bench run `test=workload` |
 | Grant rate, bursts and one port | one per cycle | 1.00 in all three patterns | bench run `test=burst` |
 | Cell latency, last beat in to first beat out | 14 cycles | 10 cycles at most | bench run `test=workload` |
-| SLVT share | 35% of cells | slice 24.6%, scheduler 21.0% (scheduler-11, route stage), top 25.0% | `make measure-cells`; `cell_shares.tcl` on scheduler-11 |
-| Hold buffers | under 10% of cell area | slice 8.25%, scheduler 2.32% (scheduler-11, route stage) | `make measure-cells`; `cell_shares.tcl` on scheduler-11 |
-| Utilization | 54% slice, 52% scheduler | slice 52.6%, scheduler 51.65% (scheduler-11, route stage) | `make measure-cells`; `cell_shares.tcl` on scheduler-11 |
+| SLVT share | 35% of cells | slice 23.9%, scheduler 20.95%, top 25.0% (first pass) | `cell_shares.tcl` on slice-16 and scheduler-12; `make measure-cells` (measure-1) |
+| Hold buffers | under 10% of cell area | slice 9.01%, scheduler 2.58% | `cell_shares.tcl` on slice-16 and scheduler-12 |
+| Utilization | 54% slice, 52% scheduler | slice 53.60%, scheduler 51.85% | `cell_shares.tcl` on slice-16 and scheduler-12 |
 | Channels between partitions | 12 um at most | 6.048 to 6.102 um | `make measure-channels` |
 | Die aspect ratio | about 2.7:1 | 2.68:1 | rob_top-6 |
-| Routing, DRC, LVS | clean | slice clean; top routing clean (rob_top-9), LVS clean and DRC 36,392 V6 spacing markers in the grid's via stacks (rob_top-6); scheduler routing clean at sign-off, 0 shorts and 0 opens (scheduler-11, before its ECO; DRC and LVS not run) | slice-15, rob_top-9, rob_top-6, scheduler-11, scheduler-6 |
+| Routing, DRC, LVS | clean | slice and scheduler clean; top routing clean (rob_top-9, old grid), LVS clean and DRC 36,392 V6 spacing markers in the grid's via stacks (rob_top-6) | slice-16, scheduler-12, rob_top-9, rob_top-6 |
 | Coverage | 90% of lines and branches | 100% and 100% on every level | CI bench run |
 | Scan shift through every chain | every chain delivers | slice 8 x 428, scheduler 502 and 503, top 2,418 to 2,805 flops, all pass on the routed databases of the first pass; the top's new chains (0 to 7 through the partitions, 8 to 12 its own) only on a trial placement | `make scan-sim` (first pass) |
 
@@ -142,8 +128,10 @@ Closed:
   scan chains. Chains 0 to 7 run through the partitions as the RTL wires
   them, the top's own flops are on chains 8 to 12, and no chain changes
   clock, so no lockup latch is needed.
-- `rob_slice` signed off (run slice-15).
-- The ECO stage: extraction, clock-slew split, setup, hold and slew repair
+- `rob_slice` signed off (run slice-16) and `rob_scheduler` signed off
+  (run scheduler-12), with every clock net under 80 ps.
+- The ECO stage: extraction, a clock split by groups of loads over 75 ps,
+  setup, hold and slew repair
   at SS, TT and FF, placement of new and resized cells only, a new route,
   and a hold round on the final route with incremental routing. An
   incremental mode keeps the routed wires and routes only the nets on
@@ -161,22 +149,19 @@ Closed:
 
 Open (`signoff/pending` and the run records give figures and causes):
 
-- `rob_scheduler`: routed clean (run scheduler-11), but its detailed
-  route still takes three passes of over 20 minutes (review row P1); the
-  ECO stage, final views and a whole sign-off on this layout, and the G1
-  pick loop's setup (review row P2; -15.1 ps before the ECO). Its
-  pending rows keep the figures of run scheduler-6.
-- `rob_top`: the ECO stage on run rob_top-9's layout (slew, one setup
-  endpoint, clock-pin slew), then a whole sign-off on the scheduler's
-  layout; its DRC (36,392 V6 markers) and IR drop (2.05%) keep the figures
-  of run rob_top-6. The narrower grid stacks are not yet routed.
+- `rob_top`: detailed route, ECO and sign-off on the narrow-pad grid and
+  the present partitions (run rob_top-11 reached its tree step or global
+  route, see its record); its DRC (36,392 V6 markers) and IR drop (2.05%)
+  keep the figures of run rob_top-6, its slew and clock-pin slew those of
+  run rob_top-9.
+- `rob_scheduler`: detailed route still takes 15 to 46 minutes a pass,
+  also in the ECO's incremental routes (review row P1); the G1 pick loop
+  (review row P2) now meets setup (+7.7 ps) after the ECO stage.
 - Flat timing and clock window (review row P4): run measure-1 on the first
-  pass, setup -20.8 ps and hold -10.6 ps flat, skew 95.9 ps.
-- B0 of `rob_slice` (run slice-b0-5): slew on the tree's leaf-buffer and
-  macro clock-buffer inputs (clock nets at 101.4 to 113.2 ps, kept from
-  A0, where they already exceed the specification's 80 ps for clock
-  nets, so the fix belongs to A0's tree step) and on 4 signal pins at
-  101.5 to 105.9 ps. `rob_scheduler` and `rob_top` need their A0 first.
+  pass, setup -20.8 ps and hold -10.6 ps flat, skew 95.9 ps; not run on
+  the present partitions.
+- B0: `rob_slice` on the present A0 (run slice-b0-6, see its record);
+  `rob_scheduler` and `rob_top` not run.
 - `make signoff` from an empty build folder has not run, so its duration
   is not known.
 - The hand-off views of B0 and the release.
