@@ -20,17 +20,18 @@ rob_scheduler,bench_stalled_slice2_cells,129
 rob_scheduler,bench_stalled_slice3_cells,129
 rob_scheduler,bench_starved_queue_slots_peak,32
 rob_scheduler,bench_throttle_peak,3
-rob_scheduler,cell_area_um2,6372.06
+rob_scheduler,cell_area_um2,6455.86
 rob_scheduler,core_area_um2,13122
 rob_scheduler,die_area_um2,13622.4
 rob_scheduler,excepted_endpoints,0
 rob_scheduler,exceptions,2
-rob_scheduler,hold_slack_ns,0.002703
+rob_scheduler,hold_slack_ns,0.003172
 rob_scheduler,period_ns,1.176
-rob_scheduler,setup_slack_ns,-0.020764
+rob_scheduler,power_mw,23.168
+rob_scheduler,setup_slack_ns,0.007669
 rob_scheduler,synth_cells,39750
 rob_scheduler,timed_endpoints,16906
-rob_scheduler,wire_length_um,412372
+rob_scheduler,wire_length_um,415091
 rob_slice,bench_burst_grants_per_cycle,1
 rob_slice,bench_crc_errors,89
 rob_slice,bench_cycles,4694

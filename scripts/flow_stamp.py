@@ -65,10 +65,39 @@ def inputs(level):
             for path in sorted(glob.glob(pattern.format(level=level))):
                 if os.path.isfile(path) and path not in found:
                     found[path] = stage
+    # A partition abstract's obstructions follow its routed shapes and
+    # move with every ECO inside it (0.05 um at the slice's edge between
+    # runs slice-15 and slice-16). They are first read by the top's global
+    # route, its pins and outline by synthesis and floorplan.
+    for path in list(found):
+        if path.endswith(".lef"):
+            found[path + OBS] = "5"
     return found
 
 
+OBS = "#obstructions"
+
+
+def lef_part(path, obstructions):
+    """The lines of a LEF inside (or outside) its OBS sections."""
+    inside = False
+    with open(path, "rb") as handle:
+        for line in handle:
+            word = line.strip()
+            if word == b"OBS":
+                inside = True
+            if inside == obstructions:
+                yield word
+            if inside and word == b"END":
+                inside = False
+
+
 def digest(path):
+    if path.endswith(OBS):
+        hasher = hashlib.sha256()
+        for line in lef_part(path[:-len(OBS)], True):
+            hasher.update(line + b"\n")
+        return hasher.hexdigest()
     with open(path, "rb") as handle:
         return hashlib.sha256(handle.read()).hexdigest()
 
@@ -99,6 +128,13 @@ def interface_digest(path):
 
 
 def code_digest(path):
+    if path.endswith(OBS):
+        return digest(path)
+    if path.endswith(".lef") and os.path.isfile(path):
+        hasher = hashlib.sha256()
+        for line in lef_part(path, False):
+            hasher.update(line + b"\n")
+        return hasher.hexdigest()
     if path.endswith(".lib") and os.path.isfile(path):
         return interface_digest(path)
     mark = COMMENT.get(os.path.splitext(path)[1])
@@ -151,7 +187,7 @@ def check(level, results):
     # more is dropped; one that was deleted counts as a change.
     current = inputs(level)
     recorded = {path: entry for path, entry in recorded.items()
-                if path in current or not os.path.exists(path)}
+                if path in current or not os.path.exists(path.split(OBS)[0])}
     changed = [path for path in set(current) | set(recorded)
                if path not in current or path not in recorded
                or not same(recorded[path], path)]
@@ -161,7 +197,8 @@ def check(level, results):
     # Unchanged inputs get a date older than any result can have
     for path in current:
         if path not in changed:
-            os.utime(path, (OLD_DATE, OLD_DATE))
+            if not path.endswith(OBS):
+                os.utime(path, (OLD_DATE, OLD_DATE))
 
     results_files = glob.glob(os.path.join(results, "[1-6]_*"))
 

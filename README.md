@@ -53,8 +53,10 @@ rob_top-11 used the flow of commit ce9cbd1.
   now synthesized without adder cells, and its placement repair takes
   14 s (run rob_top-11, placed on the scheduler's route-stage views of
   run scheduler-11 and the slice's views of run slice-15). Run rob_top-11
-  was stopped after its tree step or global route (see its record); the
-  top has no detailed route, ECO or sign-off on this grid. The last
+  ran to global route: no overflow, setup +1.5 ps and hold met after the
+  stage's repair, top registers at 466.0 / 529.4 / 563.8 ps at SS (8.8 ps
+  past the plan's window), partition pins within 7.4 ps. The top has no
+  detailed route, ECO or sign-off on this grid. The last
   sign-off figures of the top are run rob_top-9's (old grid, route stage).
 - B0: sign-off configurations and limits files for every level, the limits
   check and the touched-cell count (both in CI), and the B0 ECO stage
@@ -150,8 +152,9 @@ Closed:
 Open (`signoff/pending` and the run records give figures and causes):
 
 - `rob_top`: detailed route, ECO and sign-off on the narrow-pad grid and
-  the present partitions (run rob_top-11 reached its tree step or global
-  route, see its record); its DRC (36,392 V6 markers) and IR drop (2.05%)
+  the present partitions (run rob_top-11 reached global route with no
+  overflow; its next run starts there, since the slice's abstract moved
+  its obstructions); its DRC (36,392 V6 markers) and IR drop (2.05%)
   keep the figures of run rob_top-6, its slew and clock-pin slew those of
   run rob_top-9.
 - `rob_scheduler`: detailed route still takes 15 to 46 minutes a pass,
