@@ -43,18 +43,23 @@ first two passes and stopped in the third:
    [ERROR DRT-1231] Pin u_egress_port/g_entry\[0\].g_quarter\[0\].quarter_data\[110\]$_DFF_P_/D does not have access point
    Error: eco_partition.tcl, 175 DRT-1231
 
-The pin belongs to a frozen A0 register. The database before routing is
-not written, so the cells beside it were not read; the likely cause is a
-new or resized cell placed against the register so that the D pin has no
-access left, as the router found once before in an incremental route (run
-slice-11). Not checked.
+The pin belongs to a frozen A0 register (SDFHx1 at (20.790, 33.480) um,
+unmoved). A second run of the same B0 ECO up to the route, with the
+database written before ``detailed_route`` (a copy of the script outside
+the project, 7 threads), repeated the lines above. Against the A0
+database, the only new cells within 2 um of the register are two BUFx2
+(``wire9221`` and ``u_payload_buffer.u_sram/wire9079``), one and two rows
+above it at x = 20.088 to 20.358 um, 0.43 um to its left; none abuts it,
+and its row neighbours are A0 cells in their A0 places. So a new cell
+blocking the pin is not shown; the cause is open. The router stopped on
+this pin once before in an incremental route (run slice-11).
 
 3. State
 ========
 
 No B0 database of the slice exists for run slice-16's A0; run
 slice-b0-5's B0 (on run slice-15) was removed by this run. The pending
-rows of ``rob_slice_b0`` keep run slice-b0-5's figures. Next: write the
-database before routing, read the cells around the pin, and keep the
-register's pin access (a placement blockage beside frozen registers' data
-pins, or a legalizer check of pin access) before routing again.
+rows of ``rob_slice_b0`` keep run slice-b0-5's figures. Next: the
+router's pin access for this register on the database before routing
+(which nets changed at its pins, and whether the register's access points
+are computed again in the incremental route).

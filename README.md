@@ -38,9 +38,9 @@ rob_top-11 used the flow of commit ce9cbd1.
   had leaf-buffer inputs at 106.7 to 113.2 ps. The slice has not been
   rebuilt from RTL with the present flow; its route stage is run
   slice-11's.
-- `rob_scheduler`: **SIGNOFF PASS** (run scheduler-12, whole `signoff run`
-  with `--record`, see below): setup +7.7 ps at SS, hold +8.3 / +5.5 /
-  +3.2 ps, skew 54.0 ps, clock slew 19.9 ps at TT, worst clock-net load
+- `rob_scheduler`: **SIGNOFF PASS** (run scheduler-12, whole `signoff
+  run`, then again with `--record` once its pending rows were removed):
+  setup +7.7 ps at SS, hold +8.3 / +5.5 / +3.2 ps, skew 54.0 ps, clock slew 19.9 ps at TT, worst clock-net load
   67.7 ps, IR drop 0.87%, DRC and LVS clean, 48,852 placed cells. The
   ECO stage on run scheduler-11's clean route took 3 hours 43 minutes at 8
   threads: its incremental detailed routes visit the whole block, 15 to
@@ -56,15 +56,16 @@ rob_top-11 used the flow of commit ce9cbd1.
   ran to global route: no overflow, setup +1.5 ps and hold met after the
   stage's repair, top registers at 466.0 / 529.4 / 563.8 ps at SS (8.8 ps
   past the plan's window), partition pins within 7.4 ps. The top has no
-  detailed route, ECO or sign-off on this grid. The last
-  sign-off figures of the top are run rob_top-9's (old grid, route stage).
+  detailed route, ECO or sign-off on this grid. The last sign-off figures
+  of the top are run rob_top-9's (old grid, route stage).
 - B0: sign-off configurations and limits files for every level, the limits
   check and the touched-cell count (both in CI), and the B0 ECO stage
   (`make -C flow b0-LEVEL`). The B0 of `rob_slice` on run slice-15 (run
-  slice-b0-5) touched 2.02% of the A0 instances and failed only slew; it
-  is being redone on run slice-16 (run slice-b0-6, see its record). B0 is
-  not signed off on any level; the scheduler's and the top's B0 have not
-  run.
+  slice-b0-5) touched 2.02% of the A0 instances and failed only slew. On
+  run slice-16's A0 (run slice-b0-6) its detailed route stopped on
+  DRT-1231, a frozen register's D pin left without an access point, so no
+  B0 database of the slice stands. B0 is not signed off on any level; the
+  scheduler's and the top's B0 have not run.
 
 What failed stands in `signoff/pending`, a row each with its figure, cause
 and run. `make signoff` (every level built, signed off and measured, A0
@@ -163,8 +164,8 @@ Open (`signoff/pending` and the run records give figures and causes):
 - Flat timing and clock window (review row P4): run measure-1 on the first
   pass, setup -20.8 ps and hold -10.6 ps flat, skew 95.9 ps; not run on
   the present partitions.
-- B0: `rob_slice` on the present A0 (run slice-b0-6, see its record);
-  `rob_scheduler` and `rob_top` not run.
+- B0: `rob_slice` on the present A0 stopped on DRT-1231 in detailed
+  route (run slice-b0-6); `rob_scheduler` and `rob_top` not run.
 - `make signoff` from an empty build folder has not run, so its duration
   is not known.
 - The hand-off views of B0 and the release.
