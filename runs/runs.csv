@@ -83,3 +83,4 @@ rob_top-10,rob_top,placement (stopped),,,,,,,,,,,,rob_top-10.rst: narrow-pad gri
 slice-b0-6,rob_slice,B0 ECO (stopped),-17.0,,-17.0,4.1,,,,,,,,slice-b0-6.rst: on slice-16; 428 cells changed before routing; detailed route stopped on DRT-1231 at a frozen register's D pin in pass 3
 rob_top-11,rob_top,global route,1.5,,1.5,12.0,0,,,,,,,rob_top-11.rst: no adder cells; placement repair 14 s; top registers 466.0/529.4/563.8 ps at SS; partition pins 236.3-243.7 ps; no overflow
 ci-8,all,CI dry run,,,,,,,,,,,,clean clone of a5462f8 with an empty HOME; .ci/run passed in 1398 s at nice 10 beside a whole sign-off (8 threads) and the top's global route
+ci-9,all,CI dry run,,,,,,,,,,,,clean clone of aa8673e with an empty HOME; .ci/run passed in about 935 s beside a B0 ECO trial (7 threads); later commits change records and README only
