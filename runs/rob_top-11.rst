@@ -68,5 +68,6 @@ margin with 190 hold buffers.
 
 Detailed route, the ECO stage and sign-off. A detailed route of the top
 took 3 hours 5 minutes and 26 GB in run rob_top-9, which did not fit
-beside the partitions' ECO routes (18 to 22 GB) in this session. The
+beside the partitions' ECO routes of runs scheduler-12 and slice-16
+(18 to 22 GB). The
 placed picture (``runs/rob_top_placed.png``) is of this run.
