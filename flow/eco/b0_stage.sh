@@ -53,7 +53,7 @@ for file in "$base/6_final.odb" "$base/6_final.sdc" "$base/1_2_yosys.v"; do
 done
 
 key=$( { sha256sum "$base/6_final.odb" "$base/6_final.sdc" flow/eco/eco_*.tcl \
-           flow/eco/b0_stage.sh $(ls flow/$level/global_route_layers.tcl 2>/dev/null) \
+           flow/eco/b0_*.tcl flow/eco/b0_stage.sh $(ls flow/$level/global_route_layers.tcl 2>/dev/null) \
            ${ECO_VIEWS_DIR:+$ECO_VIEWS_DIR/*.lib} \
            | cut -d' ' -f1
          echo "${ECO_TOUCHUP_MARGIN:-3} $ECO_HOLD_MARGIN $ECO_SETUP_MARGIN $ECO_SLEW_MARGIN $ECO_ROUTE $cores"; } \
@@ -71,20 +71,29 @@ mkdir -p "$b0" "$reports" "$logs"
 # ----------------------------------------------------------------------------
 # OpenROAD reads its script as it goes, so it runs a copy that later
 # edits cannot reach
-cp flow/eco/eco_setup.tcl flow/eco/eco_partition.tcl flow/eco/eco_hold.tcl "$reports/"
+cp flow/eco/eco_setup.tcl flow/eco/eco_partition.tcl flow/eco/eco_hold.tcl \
+   flow/eco/b0_route.tcl "$reports/"
+# Each session first wraps detailed_route (b0_route.tcl), which reads the
+# session's own log
+for script in eco_partition eco_hold; do
+  printf 'source [file join [file dirname [info script]] b0_route.tcl]\nsource [file join [file dirname [info script]] %s.tcl]\n' \
+    "$script" > "$reports/b0_$script.tcl"
+done
+B0_ROUTE_LOG=$logs/6_b0.log \
 ECO_INPUT=$base/6_final.odb ECO_SDC=$base/6_final.sdc ECO_DESIGN_DIR=flow/$level \
 ECO_SPEF=$base/6_final.spef ECO_OUTPUT=$b0/6_1_fill.odb ECO_OUT_SDC=$b0/6_1_fill.sdc ECO_REPORT_DIR=$reports \
-  openroad -exit -no_init -no_splash -threads "$cores" "$reports/eco_partition.tcl" \
+  openroad -exit -no_init -no_splash -threads "$cores" "$reports/b0_eco_partition.tcl" \
   > "$logs/6_b0.log" 2>&1 || { tail -n 20 "$logs/6_b0.log" >&2; exit 1; }
 grep -E "FLW-098[0-5]" "$logs/6_b0.log"
 
 # Hold on the new route, from the SPEF that the ECO extracted, with only the
 # nets of new cells routed again
 mv "$b0/6_1_fill.odb" "$b0/6_1_fill_routed.odb"
+B0_ROUTE_LOG=$logs/6_b0_hold.log \
 ECO_INPUT=$b0/6_1_fill_routed.odb ECO_SDC=$b0/6_1_fill.sdc ECO_DESIGN_DIR=flow/$level \
 ECO_SPEF=$reports/eco_after.spef ECO_TOUCHUP_MARGIN=${ECO_TOUCHUP_MARGIN:-3} \
 ECO_OUTPUT=$b0/6_1_fill.odb ECO_OUT_SDC=$b0/6_1_fill_hold.sdc ECO_REPORT_DIR=$reports \
-  openroad -exit -no_init -no_splash -threads "$cores" "$reports/eco_hold.tcl" \
+  openroad -exit -no_init -no_splash -threads "$cores" "$reports/b0_eco_hold.tcl" \
   > "$logs/6_b0_hold.log" 2>&1 || {
     # A failed round leaves the routed database as it was; sign-off then
     # reports whatever hold it missed
