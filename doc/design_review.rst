@@ -393,3 +393,52 @@ its flow. The table below lists them with their state.
        platform's adder map, so it has no adder cells (run rob_top-11).
        The top's OpenROAD runs keep the 256 MB stack.
      - the top's placement stage; ``signoff`` on ``rob_top``
+   * - P10
+     - The slice's B0 route stops on DRT-1231 at the D pin of a register
+       that the ECO did not touch (run slice-b0-6). Routed again, it
+       stands at 146 markers from its fifth pass to its 64th with the
+       passes taking no time: 49 are clock-net spacing markers on M1 and
+       M2 that the router also finds on the signed-off A0 layout (50 with
+       no net changed) and that the deck does not flag; 97 come with the
+       B0 nets, among them shorts on M2 and contacts with the grid's M3
+       via pads (run slice-b0-7).
+     - serious
+     - The B0 stage lays a net anew when the router names its pin in
+       DRT-1231 and routes again (``flow/eco/b0_route.tcl``): the pin
+       stop passed. The 146 markers are open; the clock nets'
+       non-default rule is under test.
+     - ``signoff`` routing and drc on ``rob_slice_b0``
+   * - P11
+     - At the top, the ECO stage's clock split puts a buffer at the
+       centre of each group of slow loads; on the ring_clk tree the new
+       buffers' own inputs read 152.7 to 158.1 ps, over the 150 ps limit,
+       and the split also took five nets of the chain that balances the
+       partition pins, which the skip pattern ``^partition_clock`` does
+       not cover (run rob_top-12).
+     - serious
+     - Open. The top needs its clock nets fixed in the tree step (where
+       the partition chain is built) rather than split after routing.
+     - ``signoff`` electrical on ``rob_top``; ``make measure-timing``
+   * - P12
+     - A partition abstract whose obstructions change restarts the top at
+       global route, but global route reads the partition masters from
+       the tree database, so the new abstract never reaches the layout;
+       sign-off's macros check found the slice's obstructions 12 layers
+       apart (run rob_top-12).
+     - serious
+     - An abstract's obstructions now count as an input of synthesis
+       (``scripts/flow_stamp.py``), whose database holds the masters.
+       Not yet run.
+     - ``signoff`` macros on ``rob_top``
+   * - P13
+     - The top's routed clock tree is 40 to 60 ps later than the tree
+       step's placement estimate: top registers 473.4 / 574.5 / 614.9 ps
+       against 466.0 / 529.4 / 563.8 ps, so the latest passes the
+       specification's 600 ps insertion limit; partition pins 277.7 to
+       303.5 ps, port skew 76.4 ps against sign-off's 58.8 ps (runs
+       rob_top-12, measure-2).
+     - serious
+     - Open. The tree step should balance on the routed clock layers'
+       resistance and capacitance, and the port registers' spread needs
+       its own cover.
+     - ``signoff`` clocks on ``rob_top``; ``make measure-timing``

@@ -84,3 +84,9 @@ slice-b0-6,rob_slice,B0 ECO (stopped),-17.0,,-17.0,4.1,,,,,,,,slice-b0-6.rst: on
 rob_top-11,rob_top,global route,1.5,,1.5,12.0,0,,,,,,,rob_top-11.rst: no adder cells; placement repair 14 s; top registers 466.0/529.4/563.8 ps at SS; partition pins 236.3-243.7 ps; no overflow
 ci-8,all,CI dry run,,,,,,,,,,,,clean clone of a5462f8 with an empty HOME; .ci/run passed in 1398 s at nice 10 beside a whole sign-off (8 threads) and the top's global route
 ci-9,all,CI dry run,,,,,,,,,,,,clean clone of aa8673e with an empty HOME; .ci/run passed in about 935 s beside a B0 ECO trial (7 threads); later commits change records and README only
+rob_top-12,rob_top,global route,0.6,,0.6,12.0,0,,,,,,,rob_top-12.rst: restarted at global route on rob_top-11's tree database; 948 slew buffers; 237 hold buffers; no overflow
+rob_top-12,rob_top,detailed route,,,,,0,0,,,,,,rob_top-12.rst: 8 passes (11393 to 0) in 1 h 11 min at 8 threads; 17.4 GB peak
+rob_top-12,rob_top,sign-off (whole; ECO stage; not recorded),12.2,,12.2,5.4,0,0,3680.6,30840,,,18.81,rob_top-12.rst: SIGNOFF FAIL: slew 2-3 pins at the ECO's ring_clk split buffers (158.1 ps FF); port skew 76.4 ps; slice abstract of slice-15 in the layout; IR 0.68/1.15%; DRC and LVS pass
+measure-2,all,flat timing,0.2,0.0,0.2,-19.2,,,,,,,,"rob_top-12.rst: final layouts of slice-16, scheduler-12 and rob_top-12; hold -19.2/-4.3/-14.4 ps SS/TT/FF; insertion 473.4/548.8/614.9 ps; skew 141.5 ps; partition pins 277.7-303.5 ps"
+scan-2,all,scan shift,,,,,,,,,,,,"scan-2.rst: every chain of slice-16, scheduler-12 and rob_top-12 passes (8x428; 502/503; 13 chains of the top)"
+slice-b0-7,rob_slice,B0 ECO (failed in route),-17.0,,-17.0,4.1,,146,,,,,,slice-b0-7.rst: DRT-1231 passed by routing the pin's net again; 146 markers stood from pass 5 to 64 and after two clean-up rounds

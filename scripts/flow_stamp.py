@@ -67,11 +67,15 @@ def inputs(level):
                     found[path] = stage
     # A partition abstract's obstructions follow its routed shapes and
     # move with every ECO inside it (0.05 um at the slice's edge between
-    # runs slice-15 and slice-16). They are first read by the top's global
-    # route, its pins and outline by synthesis and floorplan.
+    # runs slice-15 and slice-16). The database that synthesis writes holds
+    # the partition masters, and every later stage reads them from there:
+    # run rob_top-12, restarted at global route on new obstructions, was
+    # routed on the old ones, and sign-off's macros check found the slice
+    # abstract 12 layers apart. So they count from synthesis, as the pins
+    # and outline do.
     for path in list(found):
         if path.endswith(".lef"):
-            found[path + OBS] = "5"
+            found[path + OBS] = "1"
     return found
 
 

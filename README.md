@@ -9,7 +9,7 @@ It is built in ASAP7 at 850 MHz with OpenROAD-flow-scripts and the
 project's own Tcl hooks, as three hardened levels: `rob_scheduler`,
 `rob_slice` (placed four times) and `rob_top`, with 26 SRAM macros.
 
-![rob_top after detailed route, run rob_top-9](runs/rob_top_routed.png)
+![rob_top after detailed route and its ECO stage, run rob_top-12](runs/rob_top_routed.png)
 
 The specification is in `doc/`: the design specification
 (`doc/specification.rst`), the interface with every port, register and
@@ -25,8 +25,9 @@ Not signed off as a whole. `rob_slice` and `rob_scheduler` are signed off
 (A0); `rob_top` is not, and no level's B0 is. Each figure names its run;
 `runs/` holds the records. Runs slice-16 and scheduler-12 used the flow of
 commit 5270401 for their ECO stages (the route stages under them: run
-slice-11, and run scheduler-11 with the flow of commit 4c8dd39); run
-rob_top-11 used the flow of commit ce9cbd1.
+slice-11, and run scheduler-11 with the flow of commit 4c8dd39); runs
+rob_top-11 and rob_top-12 used the flow of commit ce9cbd1, run
+slice-b0-7 that of commit 724f7e4.
 
 - `rob_slice`: **SIGNOFF PASS** (run slice-16, whole `signoff run`, then
   again with `--record`): setup +29.7 ps at SS, hold +10.7 / +5.5 /
@@ -45,27 +46,39 @@ rob_top-11 used the flow of commit ce9cbd1.
   ECO stage on run scheduler-11's clean route took 3 hours 43 minutes at 8
   threads: its incremental detailed routes visit the whole block, 15 to
   32 minutes a pass (review row P1).
-- `rob_top`: not built on the present partitions. On the grid with
-  narrow via pads (review row P7) the placement stage's slew repair
-  stopped on signal 11 and then stalled in the timing graph's incremental
-  levelization at the output of a full-adder cell, whose Liberty has an
-  arc from output to output (run rob_top-10, review row P9). The top is
-  now synthesized without adder cells, and its placement repair takes
-  14 s (run rob_top-11, placed on the scheduler's route-stage views of
-  run scheduler-11 and the slice's views of run slice-15). Run rob_top-11
-  ran to global route: no overflow, setup +1.5 ps and hold met after the
-  stage's repair, top registers at 466.0 / 529.4 / 563.8 ps at SS (8.8 ps
-  past the plan's window), partition pins within 7.4 ps. The top has no
-  detailed route, ECO or sign-off on this grid. The last sign-off figures
-  of the top are run rob_top-9's (old grid, route stage).
+- `rob_top`: routed, through its ECO stage and a whole `signoff run`
+  (run rob_top-12, not recorded) on the final views of runs slice-16 and
+  scheduler-12. Verdict SIGNOFF FAIL. Three misses are the design's:
+  slew on 2 to 3 pins at 152.7 to
+  158.1 ps (inputs of buffers that the ECO's clock split put on the
+  ring_clk tree, review row P11), port skew on core_clk 76.4 ps against
+  sign-off's 58.8 ps (review row P13), and the slice's abstract in the
+  layout, which is the one of run slice-15 (review row P12). Power, IR,
+  DRC, slack, levels and two clock items failed only because old pending
+  rows had no miss left under them (those rows are now removed), and
+  'record' because six figures differ from the recorded run (cell area
+  3,680.6 against 3,463.7 um2, power 268.2 against 245.0 mW). Slack at
+  every corner and mode, power, IR (VDD 0.68%, VSS 1.15%), routing and
+  LVS pass, and DRC passes on the 236 windows that the deck ran (the V6
+  spacing markers of run rob_top-6 are gone). Setup +12.2 ps at SS, hold
+  +5.4 ps at FF, clock slew 57.1 ps at TT. Detailed route took 1 hour 11 minutes in 8
+  passes (17.4 GB), the ECO stage 1 hour 55 minutes.
+- Flat timing (run measure-2, on the final layouts of the three levels):
+  setup met (+0.2 ps at SS), hold -19.2 / -4.3 / -14.4 ps at SS / TT / FF
+  on the crossbar's input registers, and the routed tree is 40 to 60 ps
+  later than the tree step's estimate: top registers up to 614.9 ps
+  against the specification's 600 ps, skew 141.5 ps, partition pins 277.7
+  to 303.5 ps.
 - B0: sign-off configurations and limits files for every level, the limits
   check and the touched-cell count (both in CI), and the B0 ECO stage
   (`make -C flow b0-LEVEL`). The B0 of `rob_slice` on run slice-15 (run
   slice-b0-5) touched 2.02% of the A0 instances and failed only slew. On
-  run slice-16's A0 (run slice-b0-6) its detailed route stopped on
-  DRT-1231, a frozen register's D pin left without an access point, so no
-  B0 database of the slice stands. B0 is not signed off on any level; the
-  scheduler's and the top's B0 have not run.
+  run slice-16's A0 the route first stopped on DRT-1231 (run slice-b0-6);
+  the B0 stage now lays the named pin's net anew and routes again, which
+  passed that stop, but the route then stood at 146 markers and two
+  clean-up rounds left the same 146 (run slice-b0-7, review row P10), so
+  no B0 database of the slice stands. B0 is not signed off on any level;
+  the scheduler's and the top's B0 have not run.
 
 What failed stands in `signoff/pending`, a row each with its figure, cause
 and run. `make signoff` (every level built, signed off and measured, A0
@@ -93,24 +106,24 @@ figures are in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 35 ps uncertainty | slack 0 or more | slice +29.7 ps; scheduler +7.7 ps; top -5.0 ps (1 endpoint, old grid, before its ECO); flat -20.8 ps (42 endpoints, first pass) | slice-16, scheduler-12; rob_top-9; `make measure-timing` (measure-1) |
-| Hold at SS, TT and FF, 5 ps uncertainty | slack 0 or more | slice +10.7 / +5.5 / +3.4 ps; scheduler +8.3 / +5.5 / +3.2 ps; top +7.7 ps (worst corner, old grid); flat -10.6 ps at SS, -8.0 ps at FF | same |
-| Insertion delay, block clock pin to every sink | 600 ps at most | flat 464.0 / 505.6 / 559.9 ps (min / mean / max) | `make measure-timing` |
-| Skew | 100 ps at most (plan: 90) | flat 95.9 ps (first pass); slice 62.4 ps, scheduler 54.0 ps alone | measure-1; slice-16, scheduler-12 |
-| Partition pins, top's tree | about 250 ps, within 15 ps | 243.6 to 256.4 ps, spread 12.8 ps | `make measure-timing` |
-| Max transition, signal and clock | 150 ps and 80 ps | slice met, clock pins 35.5 ps (TT), every clock-net load at most 74.5 ps; scheduler met, clock pins 19.9 ps (TT), clock-net loads at most 67.7 ps; top (old grid, before its ECO): 25 pins over, worst 500.8 ps, clock pins 95.6 ps at TT (limit 60) | slice-16, scheduler-12 (`clock_net_slew.tcl`), rob_top-9 |
-| Static IR drop | 3% per rail, 1.5% each level | slice 0.997% (6.98 mV); scheduler 0.87%; top 2.05% (VDD) at the slice pins | slice-16, scheduler-12, rob_top-6 |
+| Setup at SS, 5% OCV, 35 ps uncertainty | slack 0 or more | slice +29.7 ps; scheduler +7.7 ps; top +12.2 ps; flat +0.2 ps | slice-16, scheduler-12, rob_top-12; `make measure-timing` (measure-2) |
+| Hold at SS, TT and FF, 5 ps uncertainty | slack 0 or more | slice +10.7 / +5.5 / +3.4 ps; scheduler +8.3 / +5.5 / +3.2 ps; top +10.4 / +9.8 / +5.4 ps; flat -19.2 / -4.3 / -14.4 ps (40, 5 and 17 endpoints, crossbar input registers) | same |
+| Insertion delay, block clock pin to every sink | 600 ps at most | flat 473.4 / 548.8 / 614.9 ps (min / mean / max) | measure-2 |
+| Skew | 100 ps at most (plan: 90) | flat 141.5 ps; slice 62.4 ps, scheduler 54.0 ps alone; top port registers 76.4 ps against sign-off's 58.8 ps | measure-2; slice-16, scheduler-12, rob_top-12 |
+| Partition pins, top's tree | about 250 ps, within 15 ps | 277.7 to 303.5 ps, spread 25.9 ps | measure-2 |
+| Max transition, signal and clock | 150 ps and 80 ps | slice met, clock pins 35.5 ps (TT), every clock-net load at most 74.5 ps; scheduler met, clock pins 19.9 ps (TT), clock-net loads at most 67.7 ps; top: 2 pins over 150 ps at SS (154.3 ps), 3 at FF (158.1 ps), all inputs of the ECO's clock split buffers, clock pins met at TT, 9 of 2,355 clock-net loads over 80 ps | slice-16, scheduler-12, rob_top-12 (`clock_net_slew.tcl`) |
+| Static IR drop | 3% per rail, 1.5% each level | slice 0.997% (6.98 mV); scheduler 0.87%; top 0.68% (VDD), 1.15% (VSS) at its own grid; summed top and slice 1.664% (VDD), 2.148% (VSS) | slice-16, scheduler-12, rob_top-12; `make measure-ir` (measure-2) |
 | Egress throughput | 870 Gb/s | 4.00 beats per cycle, 870.7 Gb/s | bench run `test=workload` |
 | Grant rate, bursts and one port | one per cycle | 1.00 in all three patterns | bench run `test=burst` |
 | Cell latency, last beat in to first beat out | 14 cycles | 10 cycles at most | bench run `test=workload` |
-| SLVT share | 35% of cells | slice 23.9%, scheduler 20.95%, top 25.0% (first pass) | `cell_shares.tcl` on slice-16 and scheduler-12; `make measure-cells` (measure-1) |
-| Hold buffers | under 10% of cell area | slice 9.01%, scheduler 2.58% | `cell_shares.tcl` on slice-16 and scheduler-12 |
+| SLVT share | 35% of cells | slice 23.9%, scheduler 20.95%, top 18.81% | `cell_shares.tcl` on slice-16, scheduler-12 and rob_top-12 |
+| Hold buffers | under 10% of cell area | slice 9.01%, scheduler 2.58% (top 4.42%, not judged outside a partition) | `cell_shares.tcl` on slice-16, scheduler-12 and rob_top-12 |
 | Utilization | 54% slice, 52% scheduler | slice 53.60%, scheduler 51.85% | `cell_shares.tcl` on slice-16 and scheduler-12 |
 | Channels between partitions | 12 um at most | 6.048 to 6.102 um | `make measure-channels` |
 | Die aspect ratio | about 2.7:1 | 2.68:1 | rob_top-6 |
-| Routing, DRC, LVS | clean | slice and scheduler clean; top routing clean (rob_top-9, old grid), LVS clean and DRC 36,392 V6 spacing markers in the grid's via stacks (rob_top-6) | slice-16, scheduler-12, rob_top-9, rob_top-6 |
+| Routing, DRC, LVS | clean | slice and scheduler clean; top routing and LVS clean, DRC 0 judged markers in the 236 of 1,176 windows that the deck ran (sign-off leaves out 326,539 markers in 18 rules that stock blocks break too) | slice-16, scheduler-12, rob_top-12 |
 | Coverage | 90% of lines and branches | 100% and 100% on every level | CI bench run |
-| Scan shift through every chain | every chain delivers | slice 8 x 428, scheduler 502 and 503, top 2,418 to 2,805 flops, all pass on the routed databases of the first pass; the top's new chains (0 to 7 through the partitions, 8 to 12 its own) only on a trial placement | `make scan-sim` (first pass) |
+| Scan shift through every chain | every chain delivers | slice 8 x 428, scheduler 502 and 503, top chains 0 to 7 2,214 and 2,215 flops through the partitions, 8 to 12 386 to 409 of its own: all pass on the final databases | `make scan-sim` (scan-2) |
 
 ## Closed and open
 
@@ -125,7 +138,8 @@ Closed:
   slice 29 of 30 and 18 of 20, top 30 of 30 and 19 of 20.
 - The four-state check in Icarus on RTL (in CI) and on synthesized
   netlists; the scan shift simulation of every chain of every level on
-  the routed databases of the first pass.
+  the final databases of runs slice-16, scheduler-12 and rob_top-12 (run
+  scan-2).
 - RTL frozen, outlines fixed at about 2.7 to 1. One change after the
   freeze, with its reason from sign-off (review rows S1 and S2): the top's
   scan chains. Chains 0 to 7 run through the partitions as the RTL wires
@@ -133,6 +147,10 @@ Closed:
   clock, so no lockup latch is needed.
 - `rob_slice` signed off (run slice-16) and `rob_scheduler` signed off
   (run scheduler-12), with every clock net under 80 ps.
+- The top's grid: DRC passes with the via stacks' cut pitch (no V6
+  spacing marker) and the top's own IR drop is 0.68% on VDD and 1.15% on
+  VSS against 1.5% (run rob_top-12); the top routes in 8 passes and
+  1 hour 11 minutes on the narrow via pads.
 - The ECO stage: extraction, a clock split by groups of loads over 75 ps,
   setup, hold and slew repair
   at SS, TT and FF, placement of new and resized cells only, a new route,
@@ -152,20 +170,25 @@ Closed:
 
 Open (`signoff/pending` and the run records give figures and causes):
 
-- `rob_top`: detailed route, ECO and sign-off on the narrow-pad grid and
-  the present partitions (run rob_top-11 reached global route with no
-  overflow; its next run starts there, since the slice's abstract moved
-  its obstructions); its DRC (36,392 V6 markers) and IR drop (2.05%)
-  keep the figures of run rob_top-6, its slew and clock-pin slew those of
-  run rob_top-9.
+- `rob_top` (run rob_top-12): slew at the ECO's clock split buffers on
+  the ring_clk tree (review row P11), port skew on core_clk (review row
+  P13), and a layout made with the slice abstract of run slice-15 (review
+  row P12: the stamps restarted the top at global route when only an
+  abstract's obstructions changed, and global route keeps the masters of
+  the synthesis database; an abstract's obstructions now count from
+  synthesis, so the next top run starts there).
 - `rob_scheduler`: detailed route still takes 15 to 46 minutes a pass,
   also in the ECO's incremental routes (review row P1); the G1 pick loop
   (review row P2) now meets setup (+7.7 ps) after the ECO stage.
-- Flat timing and clock window (review row P4): run measure-1 on the first
-  pass, setup -20.8 ps and hold -10.6 ps flat, skew 95.9 ps; not run on
-  the present partitions.
-- B0: `rob_slice` on the present A0 stopped on DRT-1231 in detailed
-  route (run slice-b0-6); `rob_scheduler` and `rob_top` not run.
+- Flat timing and clock window (review rows P4 and P13, run measure-2):
+  hold -19.2 ps at SS flat on the crossbar's input registers (the top
+  alone meets hold on them; the port delays count from the propagated
+  mean arrival, which differs between the top alone and the flat netlist,
+  a suspected cause not yet shown), insertion up to 614.9 ps, skew
+  141.5 ps, partition pins spread 25.9 ps.
+- B0: `rob_slice` on the present A0: 146 route markers that the router
+  neither fixes nor works on (run slice-b0-7, review row P10);
+  `rob_scheduler` and `rob_top` not run.
 - `make signoff` from an empty build folder has not run, so its duration
   is not known.
 - The hand-off views of B0 and the release.
