@@ -405,8 +405,9 @@ its flow. The table below lists them with their state.
      - serious
      - The B0 stage lays a net anew when the router names its pin in
        DRT-1231 and routes again (``flow/eco/b0_route.tcl``): the pin
-       stop passed. The 146 markers are open; the clock nets'
-       non-default rule is under test.
+       stop passed. Without the clock nets' non-default rule the route
+       ends at 94 markers, none on a clock net (diagnostic route in run
+       slice-b0-7's record); the other classes are open.
      - ``signoff`` routing and drc on ``rob_slice_b0``
    * - P11
      - At the top, the ECO stage's clock split puts a buffer at the

@@ -178,6 +178,24 @@ compares with the top's recorded figures in ``runs/signoff.csv`` (an
 earlier run's: setup +1.1 ps, hold -0.78 ps, cell area 3,463.7 um2); this
 run was not recorded.
 
+With the stale rows removed, ``signoff run --only
+lock,macros,slack,electrical,clocks,power,levels -j 8`` on the same
+layout (own ``--out``) read the new pending map:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 136 s
+   PASS  slack        36 of 36 items passed, 136 s
+   PASS  power        4 of 4 items passed, 245 s
+   OPEN  macros       10 of 11 items passed, 309 s
+   OPEN  clocks       15 of 16 items passed, 500 s
+   PASS  levels       2 of 2 items passed, 0 s
+   SIGNOFF PARTIAL rob_top (not signed off): 4 passed; open: macros, clocks, electrical; not run: design, ...
+
+The top's results of this run were moved out of the build folder after
+these runs, so that its next run starts from synthesis on the new
+abstract.
+
 8. Not checked
 ==============
 

@@ -84,7 +84,22 @@ know. The other 97 markers come with the B0 nets.
 ======================
 
 No B0 database of the slice; the ``rob_slice_b0`` pending rows keep run
-slice-b0-5's figures. Not found yet: why the router's later passes skip
-the 97 B0 markers. A diagnostic route of the database before routing with
-the 39 non-default rules taken off the nets was started beside the top's
-sign-off; its figures, if it ends, are in the next record.
+slice-b0-5's figures.
+
+A diagnostic route (a script outside the project, 3 threads, with the
+wrapper above) of the database written before routing in run
+slice-b0-6, with the non-default rule taken off its 39 clock nets and
+``-droute_end_iter 8``: the first route stopped on DRT-1231 at the same
+pin after two passes (2,611 and 170 markers), and the second route ran
+2,704, 259, 186, 95, 94, 94, 94 and ended at 94 markers. None of them is a
+clock-net spacing marker, so the non-default rule accounts for that class
+(49 in this run). The other classes stay at the same counts: 33 M2 shorts,
+each between a net that the ECO did not touch and a new net
+(``u_release_arbiter/net9128`` against ``_0051_``, ``net9184`` against
+``beat_data[228]``), 0.001 to 0.17 um long; 29 markers at the grid's M3
+via pads; 32 end-of-line, cut-spacing and recheck markers.
+
+Not found yet: why the router stops working on these markers, and why a
+clean-up that lays both nets of each marker anew gives the same count. A
+reading to test next: the new cells stand in A0 whitespace under M2
+segments of untouched nets, and their pin access needs that M2.

@@ -57,7 +57,9 @@ slice-b0-7 that of commit 724f7e4.
   DRC, slack, levels and two clock items failed only because old pending
   rows had no miss left under them (those rows are now removed), and
   'record' because six figures differ from the recorded run (cell area
-  3,680.6 against 3,463.7 um2, power 268.2 against 245.0 mW). Slack at
+  3,680.6 against 3,463.7 um2, power 268.2 against 245.0 mW); a run of
+  the failing checks alone then found every miss under its pending row
+  (SIGNOFF PARTIAL). Slack at
   every corner and mode, power, IR (VDD 0.68%, VSS 1.15%), routing and
   LVS pass, and DRC passes on the 236 windows that the deck ran (the V6
   spacing markers of run rob_top-6 are gone). Setup +12.2 ps at SS, hold
