@@ -49,22 +49,22 @@ slice-b0-7 that of commit 724f7e4.
 - `rob_top`: routed, through its ECO stage and a whole `signoff run`
   (run rob_top-12, not recorded) on the final views of runs slice-16 and
   scheduler-12. Verdict SIGNOFF FAIL. Three misses are the design's:
-  slew on 2 to 3 pins at 152.7 to
-  158.1 ps (inputs of buffers that the ECO's clock split put on the
-  ring_clk tree, review row P11), port skew on core_clk 76.4 ps against
-  sign-off's 58.8 ps (review row P13), and the slice's abstract in the
-  layout, which is the one of run slice-15 (review row P12). Power, IR,
-  DRC, slack, levels and two clock items failed only because old pending
-  rows had no miss left under them (those rows are now removed), and
-  'record' because six figures differ from the recorded run (cell area
-  3,680.6 against 3,463.7 um2, power 268.2 against 245.0 mW); a run of
-  the failing checks alone then found every miss under its pending row
-  (SIGNOFF PARTIAL). Slack at
-  every corner and mode, power, IR (VDD 0.68%, VSS 1.15%), routing and
-  LVS pass, and DRC passes on the 236 windows that the deck ran (the V6
+  slew on 2 to 3 pins at 152.7 to 158.1 ps (inputs of buffers that the
+  ECO's clock split put on the ring_clk tree, review row P11), port skew
+  on core_clk 76.4 ps against sign-off's 58.8 ps (review row P13), and
+  the slice's abstract in the layout, which is the one of run slice-15
+  (review row P12). Power, IR, DRC, slack, levels and two clock items
+  failed only because old pending rows had no miss left under them
+  (those rows are now removed), and 'record' because six figures differ
+  from the recorded run (cell area 3,680.6 against 3,463.7 um2, power
+  268.2 against 245.0 mW); a run of macros, slack, electrical, clocks,
+  power and levels alone then found every miss under its pending row
+  (SIGNOFF PARTIAL; IR and DRC were not run again). Slack at every
+  corner and mode, power, IR (VDD 0.68%, VSS 1.15%), routing and LVS
+  pass, and DRC passes on the 236 windows that the deck ran (the V6
   spacing markers of run rob_top-6 are gone). Setup +12.2 ps at SS, hold
-  +5.4 ps at FF, clock slew 57.1 ps at TT. Detailed route took 1 hour 11 minutes in 8
-  passes (17.4 GB), the ECO stage 1 hour 55 minutes.
+  +5.4 ps at FF, clock slew 57.1 ps at TT. Detailed route took 1 hour 11
+  minutes in 8 passes (17.4 GB), the ECO stage 1 hour 55 minutes.
 - Flat timing (run measure-2, on the final layouts of the three levels):
   setup met (+0.2 ps at SS), hold -19.2 / -4.3 / -14.4 ps at SS / TT / FF
   on the crossbar's input registers, and the routed tree is 40 to 60 ps
