@@ -133,9 +133,11 @@ under 3%.
 
 The worst hold paths run from the ``cell_data`` and ``cell_crc`` inputs to
 ``u_crossbar/g_group[0]`` registers. Top sign-off passes hold on the same
-ports; the flat script reads the top's SDC, whose port delays count from
-the propagated mean arrival, and that mean differs between the top alone
-and the flat netlist. That is the suspected cause, not yet shown.
+ports. The flat script reads the top's SDC, whose port delays count from
+the mean clock arrival at the registers (``at_mean_arrival``); sign-off
+gives the top alone a mean latency of 538.0 ps, and the flat run reads
+the top's own sinks at a mean of 574.5 ps. Which arrival each run's port
+delays used was not read, so the cause is not found yet.
 
 The routed tree is 40 to 60 ps later than the tree step's placement
 estimate (top registers 466.0 / 529.4 / 563.8 ps at the tree step,

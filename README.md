@@ -183,10 +183,8 @@ Open (`signoff/pending` and the run records give figures and causes):
   also in the ECO's incremental routes (review row P1); the G1 pick loop
   (review row P2) now meets setup (+7.7 ps) after the ECO stage.
 - Flat timing and clock window (review rows P4 and P13, run measure-2):
-  hold -19.2 ps at SS flat on the crossbar's input registers (the top
-  alone meets hold on them; the port delays count from the propagated
-  mean arrival, which differs between the top alone and the flat netlist,
-  a suspected cause not yet shown), insertion up to 614.9 ps, skew
+  hold -19.2 ps at SS flat on the crossbar's input registers, which the
+  top alone passes (cause not found yet), insertion up to 614.9 ps, skew
   141.5 ps, partition pins spread 25.9 ps.
 - B0: `rob_slice` on the present A0: 146 route markers that the router
   neither fixes nor works on (run slice-b0-7, review row P10);
