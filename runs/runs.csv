@@ -90,3 +90,4 @@ rob_top-12,rob_top,sign-off (whole; ECO stage; not recorded),12.2,,12.2,5.4,0,0,
 measure-2,all,flat timing,0.2,0.0,0.2,-19.2,,,,,,,,"rob_top-12.rst: final layouts of slice-16, scheduler-12 and rob_top-12; hold -19.2/-4.3/-14.4 ps SS/TT/FF; insertion 473.4/548.8/614.9 ps; skew 141.5 ps; partition pins 277.7-303.5 ps"
 scan-2,all,scan shift,,,,,,,,,,,,"scan-2.rst: every chain of slice-16, scheduler-12 and rob_top-12 passes (8x428; 502/503; 13 chains of the top)"
 slice-b0-7,rob_slice,B0 ECO (failed in route),-17.0,,-17.0,4.1,,146,,,,,,slice-b0-7.rst: DRT-1231 passed by routing the pin's net again; 146 markers stood from pass 5 to 64 and after two clean-up rounds
+ci-10,all,CI dry run,,,,,,,,,,,,clean clone of bc47792 with an empty HOME; .ci/run passed in about 1050 s at nice 10 beside a limited top sign-off (8 threads) and a diagnostic route (3 threads); later commits change records and README only
