@@ -43,7 +43,7 @@ STAGES = [
     ("4", ["flow/scripts/cts_pre.tcl", "flow/scripts/cts_post.tcl",
            "flow/scripts/clock_tree.tcl", "flow/rob_top/cts_post.tcl"]),
     ("5", ["flow/scripts/global_route_pre.tcl", "flow/{level}/global_route_layers.tcl",
-           "flow/rob_top/band_slew.tcl"]),
+           "flow/rob_top/band_slew.tcl", "flow/rob_top/global_route_pre.tcl"]),
     ("6", ["flow/rob_top/final_report_pre.tcl"]),
 ]
 

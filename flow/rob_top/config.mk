@@ -84,7 +84,7 @@ export POST_GLOBAL_PLACE_TCL = flow/rob_top/global_place_post.tcl
 
 # Band nets are repaired to a tighter transition than the SDC's
 export PRE_RESIZE_TCL        = flow/rob_top/resize.tcl
-export PRE_GLOBAL_ROUTE_TCL  = flow/rob_top/band_slew.tcl
+export PRE_GLOBAL_ROUTE_TCL  = flow/rob_top/global_route_pre.tcl
 export TOP_BAND_SLEW         = 80
 
 # ----------------------------------------------------------------------------
@@ -100,6 +100,10 @@ export TOP_REGISTER_LATENCY  = 510
 # Register clock pins above this slew at the slow corner, on the placement
 # estimate, get a buffer among them (sign-off's limit: 60 ps at typical)
 export TOP_CLOCK_SLEW        = 60
+# Ungated registers more than this before the register mean at the slow
+# corner, on the placement estimate, get a buffer ahead of them (sign-off
+# allows port registers 58.8 ps either side of the mean)
+export TOP_EARLY_LIMIT       = 30
 
 # ----------------------------------------------------------------------------
 # Final report

@@ -54,6 +54,60 @@ estimate_parasitics -placement
 utl::info FLW 959 "$split clock nets split for slew"
 report_groups [register_groups core_clk slow]
 
+# Early registers of the ungated tree are lifted toward the mean. The tree
+# builder spread the 449 registers that no clock gate drives from 206 to
+# 304 ps at the slow corner (mean 265) while the four gated groups stayed
+# within 30 ps, and sign-off read u_crossbar/group_valid[2], an early
+# ungated port register, 76.4 ps before the registers' mean at SS against
+# 58.8 ps (5% of the period; run rob_top-12). Each round puts, for every
+# leaf net, one buffer ahead of its registers that are more than
+# TOP_EARLY_LIMIT before the mean, among them; one buffer adds about 15 to
+# 20 ps. The root padding below moves every register alike.
+proc lift_early {clock corner limit rounds} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set total 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set mean [dict get $means $corner]
+    set early [dict create]
+    dict for {pin corners} $pins {
+      if {![dict exists $corners $corner] || [dict get $corners $corner] >= $mean - $limit} {
+        continue
+      }
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {[gate_above $net] ne "root"} {
+        continue
+      }
+      dict lappend early [$net getName] $pin
+    }
+    if {![dict size $early]} {
+      break
+    }
+    set count 0
+    dict for {net_name loads} $early {
+      set xs {}
+      set ys {}
+      foreach pin $loads {
+        lassign [centre [[[sta::sta_to_db_pin $pin] getInst] getBBox]] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+      set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+      incr total
+      incr count
+      pad_once $loads [list $x $y] early_clock_pad_$total
+    }
+    estimate_parasitics -placement
+    utl::info FLW 962 [format "Round %d: %d leaf nets with registers over %.0f ps before the mean of %.1f ps got a buffer" \
+      $round $count [expr {$limit * 1e12}] [expr {$mean * 1e12}]]
+  }
+  return $total
+}
+set lifted [lift_early core_clk slow [expr {$::env(TOP_EARLY_LIMIT) * 1e-12}] 4]
+utl::info FLW 963 "$lifted buffers ahead of early registers"
+report_groups [register_groups core_clk slow]
+
 set register_loads [get_pins -of_objects [get_nets [$root getName]] -filter "direction == input"]
 set register_pads [pad_ahead $register_loads [list $port_x [expr {$port_y + 3.0}]] \
   [expr {$register_target - 6e-12}] register_mean register_clock_pad 40]
@@ -176,8 +230,15 @@ for {set round 0} {$round < 12} {incr round} {
   foreach pin $partition_pins time $arrivals {
     if {$time < $latest - $partition_spread} {
       incr chain_pads
+      # The pad stands beside the chain's head, so that the root drives
+      # the long wire and the pad only a short one: a BUFx2 at the root
+      # driving the wire to the head read over 75 ps at its load on the
+      # routed layout (run rob_top-12).
+      set head [sta::sta_to_db_pin [lindex [dict get $heads $pin] 0]]
+      lassign [centre [[$head getInst] getBBox]] head_x head_y
       dict set heads $pin [pad_once [dict get $heads $pin] \
-        [list $root_x [expr {$root_y + 2.0}]] partition_chain_pad_$chain_pads]
+        [list [expr {$head_x / double($dbu)}] [expr {$head_y / double($dbu) + 1.0}]] \
+        partition_chain_pad_$chain_pads]
       incr behind
     }
   }
