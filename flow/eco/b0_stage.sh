@@ -30,11 +30,16 @@ export ECO_SETUP_MARGIN=${B0_SETUP_MARGIN:-3}
 export ECO_SLEW_MARGIN=${B0_SLEW_MARGIN:-10}
 export ECO_FREEZE_CELLS=1
 export ECO_CLOCK_SLEW=0
-# A revision keeps the A0 wires: only the nets on changed cells are routed
-# again. Laid anew, the wires of untouched nets changed their slew, and 120
-# pins read over 100 ps after the repair had met it on placement estimates
-# (run slice-b0-1).
-export ECO_ROUTE=incremental
+# Every signal wire is laid anew from a new global route, as in the A0
+# ECO of the slice, which routed clean in five passes (run slice-16). The
+# incremental route, which keeps the A0 wires and routes only the nets on
+# changed cells, stood at 146 violations from its fifth pass to its 64th,
+# two clean-up rounds of the marker nets changed nothing (run slice-b0-7),
+# and a diagnostic route with the clock rule off still left 94. Laid anew,
+# the untouched nets change their slew (120 pins over 100 ps in run
+# slice-b0-1, before the touch-up round existed); the touch-up round on the
+# final route repairs that. B0_ROUTE=incremental keeps the A0 wires.
+export ECO_ROUTE=${B0_ROUTE:-full}
 
 # The top is timed on the partitions' B0 views and routes up to M7
 top_settings=()
