@@ -92,11 +92,10 @@ export TOP_BAND_SLEW         = 80
 # ----------------------------------------------------------------------------
 # Partition pins 250 ps after the core_clk pin and within 12 ps of each
 # other, the top's own flops one partition window later (top floorplan
-# document, section 7).
+# document, section 7); the register target is set in cts_post.tcl.
 export POST_CTS_TCL          = flow/rob_top/cts_post.tcl
 export TOP_PARTITION_LATENCY = 250
 export TOP_PARTITION_SPREAD  = 12
-export TOP_REGISTER_LATENCY  = 510
 # Register clock pins above this slew at the slow corner, on the placement
 # estimate, get a buffer among them (sign-off's limit: 60 ps at typical)
 export TOP_CLOCK_SLEW        = 60

@@ -17,7 +17,15 @@ set ::pad_cell BUFx4_ASAP7_75t_L
 # The top's own flops share the window of the partitions' flops, one
 # partition tree later than the partition pins.
 set partition_target [expr {$::env(TOP_PARTITION_LATENCY) * 1e-12}]
-set register_target  [expr {$::env(TOP_REGISTER_LATENCY) * 1e-12}]
+# The register target sits at the partitions' own registers: partition
+# pins at 250 ps plus about 245 ps inside each partition at the slow corner
+# (244 in the slice, 249 in the scheduler, mid-way between early and late,
+# run measure-2). At 510 ps the top's registers came out 27 ps after the
+# partitions' in flat timing, and the crossbar's input registers missed
+# hold there by 19.2 ps against input delays that count from the flat mean
+# (run measure-2). The padding stops within about one pad buffer above its
+# target, so the target is set 10 ps under the 495 ps aimed at.
+set register_target  485e-12
 set partition_spread [expr {$::env(TOP_PARTITION_SPREAD) * 1e-12}]
 
 set clock_port [$block findBTerm core_clk]
