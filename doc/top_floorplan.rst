@@ -386,8 +386,14 @@ follows (``flow/rob_top/cts_post.tcl``).
 1. The partition clock pins are taken off the clock net before the tree
    (``cts_pre.tcl``), and the tree builder builds the top's register trees
    for ``core_clk`` and ``ring_clk``.
-2. The register tree is padded at the root with buffers until the mean
-   latency of the top's flops is about 505 ps at SS.
+2. Registers that no clock gate drives and that arrive more than 30 ps
+   before the mean get, for each leaf net, a buffer ahead of them, in up to
+   four rounds: the tree builder spread those 449 flops over 98 ps, and
+   sign-off's port-register window is 5% of the period either side of the
+   mean (58.8 ps). The register tree is then padded at the root with
+   buffers until the mean latency of the top's flops is about 480 to
+   495 ps at SS on the placement estimate, the latency of the partitions'
+   own flops (a 250 ps pin plus about 245 ps inside).
 3. The ``ring_clk`` tree is padded to the same latency. In shift both clocks
    come from the tester at one phase, and the padding keeps any path between
    the two trees at the skew of a path within one. No scan chain changes
@@ -396,9 +402,15 @@ follows (``flow/rob_top/cts_post.tcl``).
    pin and, for each partition, a chain of BUFx12f repeaters every 100 um,
    north to the top of the band and then along it to a last repeater under
    the pin. Chains more than 12 ps behind the latest are padded at their
-   start, one buffer a round, because each pad also loads the root.
+   start, one buffer a round, because each pad also loads the root. Each
+   pad stands beside the chain's first repeater, so that it drives a short
+   wire.
 5. The SDC is sourced again and setup and hold are repaired, with the tree
    cells held in place while the repair's buffers are legalized.
+6. At global route, clock nets that drive other tree cells (the trunk, the
+   pads and the trees' upper levels) are routed on M4 to M7, the layers
+   whose resistance the tree's estimate assumes; the leaf nets keep the
+   signal range (``flow/rob_top/global_route_pre.tcl``).
 
 The following table gives the latencies that run rob_top-5 measured on
 partition views from the partitions' tree databases (SS, placement
