@@ -61,6 +61,12 @@ if [[ $level == rob_top ]]; then
   export ECO_CLOCK_SKIP=^partition_clock
   # Sign-off's clock limit is 60 ps at TT, about 75 ps at SS
   export ECO_CLOCK_SLEW=75
+  # The top's slow clock loads are wire-bound: the ring_clk tree's upper
+  # nets span about 200 um on M4 and M5, and its leaf buffers' inputs read
+  # 166 to 182 ps at SS. A split buffer among them kept its input on that
+  # wire, 152.7 to 158.1 ps (run rob_top-12); halfway, each wire is half
+  # as long.
+  export ECO_CLOCK_SPLIT_AT=${ECO_CLOCK_SPLIT_AT:-0.5}
 fi
 
 for file in "$base/6_1_fill.odb" "$base/6_1_fill.sdc"; do
@@ -74,7 +80,7 @@ key=$( { sha256sum "$base/6_1_fill.odb" "$base/6_1_fill.sdc" flow/eco/eco_*.tcl 
            scripts/eco_stage.sh $(ls flow/$level/global_route_layers.tcl 2>/dev/null) \
            ${ECO_VIEWS_DIR:+$ECO_VIEWS_DIR/*.lib} \
            | cut -d' ' -f1
-         echo "${ECO_TOUCHUP_MARGIN:-3} $ECO_HOLD_MARGIN $ECO_SETUP_MARGIN $ECO_CLOCK_SLEW $ECO_SLEW_MARGIN $ECO_ROUTE $cores"; } \
+         echo "${ECO_TOUCHUP_MARGIN:-3} $ECO_HOLD_MARGIN $ECO_SETUP_MARGIN $ECO_CLOCK_SLEW $ECO_SLEW_MARGIN $ECO_ROUTE $cores ${ECO_CLOCK_SPLIT_AT:-1}"; } \
        | sha256sum | cut -d' ' -f1)
 # The stamp holds the inputs' key and the digest of the 6_final.odb that the
 # ECO wrote, so that a 6_final.odb that a later route stage wrote is told

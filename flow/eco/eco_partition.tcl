@@ -10,6 +10,9 @@
 #   ECO_DESIGN_DIR            the level's flow folder (flow/LEVEL)
 #   ECO_HOLD_MARGIN           hold margin, ps
 #   ECO_SETUP_MARGIN          setup margin, ps
+#   ECO_CLOCK_SPLIT_AT        where a clock split's buffer stands, as the
+#                             fraction of the way from the net's driver to
+#                             its group of loads (default 1: among them)
 #   ECO_CLOCK_SLEW            clock load pins above this slew (ps) get a
 #                             buffer of their own
 #   ECO_SLEW_MARGIN           slew margin of the repair on placement
@@ -57,7 +60,8 @@ if {$incremental} {
 set split 0
 if {$::env(ECO_CLOCK_SLEW) > 0} {
   set skip [expr {[info exists ::env(ECO_CLOCK_SKIP)] ? $::env(ECO_CLOCK_SKIP) : {^$}}]
-  set split [split_clock_clusters $::env(ECO_CLOCK_SLEW) BUFx12f_ASAP7_75t_L eco_clock_split $skip]
+  set toward [expr {[info exists ::env(ECO_CLOCK_SPLIT_AT)] ? $::env(ECO_CLOCK_SPLIT_AT) : 1.0}]
+  set split [split_clock_clusters $::env(ECO_CLOCK_SLEW) BUFx12f_ASAP7_75t_L eco_clock_split $skip 30 $toward]
 }
 
 # A frozen revision keeps its registers, clock cells and macros. Held as

@@ -313,8 +313,9 @@ proc route_clean_up {report code} {
 # on it. The loads are cut at the widest gap along the longer side of
 # their box until each group spans at most span_um (width plus height).
 # A group's buffer is the net driver's own master where that is a buffer,
-# else buffer_cell, at the centre of the group. Returns the number of
-# buffers.
+# else buffer_cell, at the centre of the group, or, with toward under 1,
+# that fraction of the way from the net's driver to the centre. Returns
+# the number of buffers.
 proc clock_load_groups {loads span_um} {
   if {[llength $loads] <= 1} {
     return [list $loads]
@@ -341,7 +342,7 @@ proc clock_load_groups {loads span_um} {
                  [clock_load_groups [lrange $sorted $cut end] $span_um]]
 }
 
-proc split_clock_clusters {limit_ps buffer_cell prefix {skip {^$}} {span_um 30}} {
+proc split_clock_clusters {limit_ps buffer_cell prefix {skip {^$}} {span_um 30} {toward 1.0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set db [ord::get_db]
@@ -355,8 +356,12 @@ proc split_clock_clusters {limit_ps buffer_cell prefix {skip {^$}} {span_um 30}}
   foreach net $nets {
     set slow {}
     set driver_master ""
+    set driver_xy ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
+        set box [[$iterm getInst] getBBox]
+        set driver_xy [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                            [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
         set master [[$iterm getInst] getMaster]
         if {[string match BUF* [$master getName]]} {
           set driver_master $master
@@ -378,6 +383,11 @@ proc split_clock_clusters {limit_ps buffer_cell prefix {skip {^$}} {span_um 30}}
       set ys [lmap load $group {lindex $load 2}]
       set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
       set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      if {$toward < 1.0 && $driver_xy ne ""} {
+        lassign $driver_xy driver_x driver_y
+        set x [expr {$driver_x + $toward * ($x - $driver_x)}]
+        set y [expr {$driver_y + $toward * ($y - $driver_y)}]
+      }
       set buffer [odb::dbInst_create $block $master ${prefix}_$count]
       set branch [odb::dbNet_create $block ${prefix}_net_$count]
       $branch setSigType CLOCK
