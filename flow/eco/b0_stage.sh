@@ -40,6 +40,7 @@ export ECO_CLOCK_SLEW=0
 # slice-b0-1, before the touch-up round existed); the touch-up round on the
 # final route repairs that. B0_ROUTE=incremental keeps the A0 wires.
 export ECO_ROUTE=${B0_ROUTE:-full}
+export ECO_TOUCHUP_ROUTE=$ECO_ROUTE
 
 # The top is timed on the partitions' B0 views and routes up to M7
 top_settings=()

@@ -9,7 +9,8 @@
 # and the SPEF extracted from it in another session (an extraction here
 # would drop the router's patches), repairs slew (ECO_TOUCHUP_SLEW_MARGIN
 # percent, default 10), setup and hold, and routes only the nets whose
-# pins are new or moved.
+# pins are new or moved; with ECO_TOUCHUP_ROUTE=full it lays every signal
+# wire anew instead.
 source [file join [file dirname [file normalize [info script]]] eco_setup.tcl]
 
 foreach corner {slow fast typical} {
@@ -37,7 +38,15 @@ proc settle {before} {
   legalize $before
 }
 
-global_route -start_incremental
+# A revision's new cells stand only in the A0 whitespace, beside cells
+# that do not move, and an incremental route there stopped on DRT-1231 at
+# untouched pins and then stood at 455 violations (run slice-b0-8, after
+# 146 in run slice-b0-7), while a route of every wire came out clean. The
+# B0 stage therefore asks for a full route here too.
+set full_route [expr {[info exists ::env(ECO_TOUCHUP_ROUTE)] && $::env(ECO_TOUCHUP_ROUTE) eq "full"}]
+if {!$full_route} {
+  global_route -start_incremental
+}
 
 # Slew: the nets that the repair changes are estimated from placement, the
 # others keep their extraction
@@ -64,11 +73,17 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $::env(ECO_TOUCHUP_MARGIN)} 
   settle $before
 }
 
-# Nets on a new, moved or resized cell lose their wires and are routed again
+# Nets on a new, moved or resized cell lose their wires and are routed
+# again, or every signal net with a full route
 set changed [changed_since $before]
-set nets [nets_of_cells $changed]
-utl::info FLW 987 "ECO touch-up round: [llength $changed] cells new or changed, [dict size $nets] nets routed again"
-global_route -end_incremental
+if {$full_route} {
+  utl::info FLW 987 "ECO touch-up round: [llength $changed] cells new or changed, every signal net routed again"
+  route_anew $::env(ECO_REPORT_DIR)/eco_hold_congestion.rpt
+} else {
+  set nets [nets_of_cells $changed]
+  utl::info FLW 987 "ECO touch-up round: [llength $changed] cells new or changed, [dict size $nets] nets routed again"
+  global_route -end_incremental
+}
 
 detailed_route -output_drc $::env(ECO_REPORT_DIR)/eco_hold_route_drc.rpt -verbose 1
 route_clean_up $::env(ECO_REPORT_DIR)/eco_hold_route_drc.rpt 988

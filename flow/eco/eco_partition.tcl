@@ -157,23 +157,7 @@ if {$incremental} {
   utl::info FLW 990 "ECO: [dict size $nets] nets routed again"
   global_route -end_incremental
 } else {
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  # The route stage's global route settings: the level's own capacity by
-  # layer where it has one (flow/LEVEL/global_route_layers.tcl), else the
-  # platform's
-  set layers [file join $::env(ECO_DESIGN_DIR) global_route_layers.tcl]
-  if {[file exists $layers]} {
-    source $layers
-  } else {
-    set_global_routing_layer_adjustment M2-$top_layer 0.25
-  }
-  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-  global_route -congestion_report_file $::env(ECO_REPORT_DIR)/eco_congestion.rpt \
-    -congestion_iterations 30 -verbose
+  route_anew $::env(ECO_REPORT_DIR)/eco_congestion.rpt
 }
 
 detailed_route -output_drc $::env(ECO_REPORT_DIR)/eco_route_drc.rpt -verbose 1

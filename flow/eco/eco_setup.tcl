@@ -259,6 +259,27 @@ proc nets_of_cells {cells} {
   return $nets
 }
 
+# Every signal wire goes, and the block gets a new global route with the
+# route stage's settings: the level's own capacity by layer where it has
+# one (flow/LEVEL/global_route_layers.tcl), else the platform's.
+proc route_anew {congestion_report} {
+  global top_layer
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set layers [file join $::env(ECO_DESIGN_DIR) global_route_layers.tcl]
+  if {[file exists $layers]} {
+    source $layers
+  } else {
+    set_global_routing_layer_adjustment M2-$top_layer 0.25
+  }
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+  global_route -congestion_report_file $congestion_report -congestion_iterations 30 -verbose
+}
+
 # Nets that the router's report names in its markers ('srcs: net:NAME')
 proc report_nets {report} {
   set names {}
