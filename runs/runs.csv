@@ -91,3 +91,4 @@ measure-2,all,flat timing,0.2,0.0,0.2,-19.2,,,,,,,,"rob_top-12.rst: final layout
 scan-2,all,scan shift,,,,,,,,,,,,"scan-2.rst: every chain of slice-16, scheduler-12 and rob_top-12 passes (8x428; 502/503; 13 chains of the top)"
 slice-b0-7,rob_slice,B0 ECO (failed in route),-17.0,,-17.0,4.1,,146,,,,,,slice-b0-7.rst: DRT-1231 passed by routing the pin's net again; 146 markers stood from pass 5 to 64 and after two clean-up rounds
 ci-10,all,CI dry run,,,,,,,,,,,,clean clone of bc47792 with an empty HOME; .ci/run passed in about 1050 s at nice 10 beside a limited top sign-off (8 threads) and a diagnostic route (3 threads); later commits change records and README only
+slice-b0-8,rob_slice,B0 ECO (stopped in touch-up route),22.5,,19.7,0.7,,455,,,,,,"slice-b0-8.rst: every wire laid anew, clean in 7 passes (110 cells changed); the incremental touch-up route (331 cells, 537 nets) stood at 455 markers after two DRT-1231 stops; stopped by hand"
