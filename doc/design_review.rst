@@ -407,7 +407,11 @@ its flow. The table below lists them with their state.
        DRT-1231 and routes again (``flow/eco/b0_route.tcl``): the pin
        stop passed. Without the clock nets' non-default rule the route
        ends at 94 markers, none on a clock net (diagnostic route in run
-       slice-b0-7's record); the other classes are open.
+       slice-b0-7's record). The B0 stage now lays every signal wire
+       anew in both of its routes (``ECO_ROUTE`` and
+       ``ECO_TOUCHUP_ROUTE`` full): the first route came out clean in
+       seven passes, where the incremental touch-up route stood at 455
+       markers (run slice-b0-8). SLICE_B0_STATE
      - ``signoff`` routing and drc on ``rob_slice_b0``
    * - P11
      - At the top, the ECO stage's clock split puts a buffer at the
@@ -417,8 +421,13 @@ its flow. The table below lists them with their state.
        partition pins, which the skip pattern ``^partition_clock`` does
        not cover (run rob_top-12).
      - serious
-     - Open. The top needs its clock nets fixed in the tree step (where
-       the partition chain is built) rather than split after routing.
+     - The top's split now puts each buffer halfway from the net's
+       driver to its loads (``ECO_CLOCK_SPLIT_AT``): the ring_clk leaf
+       inputs, 153 to 182 ps before the ECO, read 69.5 ps at worst after
+       it, and sign-off finds no clock pin over 150 ps (run rob_top-13).
+       Open: seven loads of the partition trunk, which the split leaves
+       alone, read 99 to 119 ps against the specification's 80 ps; the
+       trunk's 100 um repeater pitch is too long.
      - ``signoff`` electrical on ``rob_top``; ``make measure-timing``
    * - P12
      - A partition abstract whose obstructions change restarts the top at
@@ -429,7 +438,8 @@ its flow. The table below lists them with their state.
      - serious
      - An abstract's obstructions now count as an input of synthesis
        (``scripts/flow_stamp.py``), whose database holds the masters.
-       Not yet run.
+       Run rob_top-13 started from synthesis on run slice-16's views:
+       sign-off's macros check passes, 11 of 11 items.
      - ``signoff`` macros on ``rob_top``
    * - P13
      - The top's routed clock tree is 40 to 60 ps later than the tree
@@ -439,7 +449,41 @@ its flow. The table below lists them with their state.
        303.5 ps, port skew 76.4 ps against sign-off's 58.8 ps (runs
        rob_top-12, measure-2).
      - serious
-     - Open. The tree step should balance on the routed clock layers'
-       resistance and capacitance, and the port registers' spread needs
-       its own cover.
+     - The tree step lifts ungated registers more than 30 ps before the
+       mean by a buffer per leaf net (15 buffers), aims the register mean
+       at the partitions' own flops (485 ps target), and routes the
+       upper clock nets on M4 to M7 (``flow/rob_top``). Run rob_top-13:
+       sign-off's clocks check passes (port skew within 58.8 ps at every
+       corner), flat hold passes at SS, TT and FF, and the latest top
+       register arrives at 594.8 ps (run measure-3). Open: flat skew
+       110.1 ps and partition pins 269.1 to 289.6 ps (spread 20.6 ps),
+       and the lift also delays the reset synchronizer, whose path to
+       the scheduler misses setup by 4.7 ps in flat timing (row P15).
      - ``signoff`` clocks on ``rob_top``; ``make measure-timing``
+   * - P14
+     - The top's ECO left one net without wire or guide
+       (``net19841``, ``load_slew19842/Y`` to ``wire18910/A``, 96 um):
+       its setup repair removed 7 buffers on the reset net to
+       ``u_scheduler/core_rst_n`` after its slew repair, and the
+       incremental global route did not take the net that this left.
+       Sign-off fails routing (one open) and parasitics (run
+       rob_top-13).
+     - serious
+     - Open. The ECO should check for signal nets without wires before
+       it writes its database, and the top's setup repair can leave
+       buffer removal out.
+     - ``signoff`` routing and parasitics on ``rob_top``
+   * - P15
+     - Two band registers, ``band_free_queue[15]`` and ``[11]``, take
+       their D input over 245 um and 156 um of unbuffered wire from
+       ``free_queue[3]`` of slices 3 and 2, a constant bit with no timing
+       arc in the slice's view, so no repair buffers the net: 460 and
+       222 ps against 150 ps at SS (run rob_top-13; the same nets passed
+       in run rob_top-12). In flat timing the reset synchronizer, which
+       the tree step's lift clocks 55 ps later, misses setup into the
+       scheduler by 4.7 ps (run measure-3).
+     - serious
+     - Open. A buffer at each partition output without a timing arc (so
+       that repair can repeat its wire), and the lift kept to registers
+       on port paths.
+     - ``signoff`` electrical on ``rob_top``; ``make measure-timing``
