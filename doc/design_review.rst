@@ -411,7 +411,9 @@ its flow. The table below lists them with their state.
        anew in both of its routes (``ECO_ROUTE`` and
        ``ECO_TOUCHUP_ROUTE`` full): the first route came out clean in
        seven passes, where the incremental touch-up route stood at 455
-       markers (run slice-b0-8). SLICE_B0_STATE
+       markers (run slice-b0-8). With both routes full (run slice-b0-9) the B0 routes clean and
+       misses only slew on 3 pins at 102.2 to 114.6 ps, which the
+       second route moved back over 100 ps.
      - ``signoff`` routing and drc on ``rob_slice_b0``
    * - P11
      - At the top, the ECO stage's clock split puts a buffer at the

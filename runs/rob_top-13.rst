@@ -92,7 +92,46 @@ The touch-up round counts slew against the flow's 80 ps band target
 5. Sign-off (whole run, 9 threads)
 ==================================
 
-SIGNOFF_TAIL
+Started 01:44, ended 02:52 (68 minutes; DRC 4,009 s of it). The top's
+pending rows of run rob_top-12 were removed before it, so that every miss
+shows.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  macros       11 of 11 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed, 4009 s
+   FAIL  parasitics   0 of 3 items passed
+           fail SS: 1 of 33123 loaded nets have no or partial parasitics (unrouted or open?): net19841
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/SS: 2 pins over; worst band_free_queue[15]$_DFF_P_/D 0.4601 ns (at most 0.15),
+                band_free_queue[11]$_DFF_P_/D 0.2225 ns
+   FAIL  routing      5 of 6 items passed
+           fail opens: 1 of 33123 signal nets open: net19841 (load_slew19842/Y on M1 at 451.531 72.324 um
+                does not reach wire18910/A)
+   FAIL  lvs          6 of 7 items passed
+           fail opens: 1 of 33125 nets open: net19841
+   N/A   record       35 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL rob_top (not signed off): 25 passed; failed: routing, lvs, parasitics, electrical
+
+Figures from its report: setup +19.5 / +192.3 / +243.8 ps and hold
++15.9 / +11.6 / +6.3 ps at SS / TT / FF in function mode (shift: setup
++89.0 ps, hold +6.3 ps at worst); port skew 53.4 ps at SS against
+58.8 ps (farthest port register ``u_crossbar/g_group[0].beat_crc[5]``,
+late, at 556.6 ps against a mean of 503.2 ps; run rob_top-12: 76.4 ps); clock slew 43.0 ps
+at TT (57.1 ps); skew 100.8 ps; IR drop 0.68% (VDD) and 1.15% (VSS);
+power 268.2 mW; cell area 3,654.3 um2; 30,603 placed cells, SLVT 19.05%,
+hold buffers 3.45% of cell area (``cell_shares.tcl``). DRC ran all 258
+rules with no judged marker. ``--record`` wrote this run's figures to
+``runs/signoff.csv`` although the run failed; the top's row there is now
+this run's, not a signed-off one.
+
+The three misses of run rob_top-12 are gone: no clock pin over 150 ps,
+port skew within its window, and the layout holds the abstract of run
+slice-16. Two new ones remain (section 6).
 
 6. Causes of the misses
 =======================
@@ -116,7 +155,36 @@ SIGNOFF_TAIL
 7. Flat timing and clock window (run measure-3)
 ===============================================
 
-MEASURE_TAIL
+``make measure-timing MEASURE_THREADS=2`` on the final netlists and SPEF
+of runs slice-16, scheduler-12 and this run (output kept outside the
+build's measure folder):
+
+.. code-block:: text
+
+   FAIL func/SS   parasitics: 1 loaded drivers without parasitics (limit 0) load_slew19842/Y
+   FAIL func/SS   setup WNS -4.7 ps, TNS -9.0 ps, 2 endpoints failing (limit 0)
+   PASS func/SS   hold WNS 6.9 ps, 0 endpoints failing
+   PASS func/TT   hold WNS 5.5 ps
+   PASS func/FF   hold WNS 3.4 ps
+   PASS shift/SS  setup WNS 61.5 ps, hold WNS 21.4 ps
+   PASS shift/TT  hold WNS 10.7 ps
+   PASS shift/FF  hold WNS 3.5 ps
+   FAIL           slew: 2 pins over their limit in top (every corner); 0 in every partition copy
+   FAIL func/SS   flat core_clk to every sink: 19391 sinks, latency 484.7 / 534.8 / 594.8 ps, skew 110.1 ps
+   FAIL func/SS   top's own sinks: 1641 sinks, latency 484.7 / 537.5 / 594.8 ps, window 465 to 555 ps
+   FAIL func/SS   partition pins: 269.1 to 289.6 ps, spread 20.6 ps (target about 250, spread at most 15)
+
+Run measure-2 had hold -19.2 / -4.3 / -14.4 ps at SS / TT / FF on the
+crossbar's input registers and -6.8 ps in shift at FF; with the top's
+registers aimed at the partitions' own flops, hold passes in both modes
+at every corner. The latest sink now arrives at 594.8 ps (614.9 ps). The
+flat setup miss is the reset synchronizer's path into the scheduler
+(``u_core_reset_sync.second_stage`` to ``u_scheduler/slot_cap[1]``, and
+one more endpoint): the lift put two buffers ahead of the
+synchronizer, which launches at 499.6 ps against a capture at 466.9 ps
+inside the scheduler. Sign-off of the top alone reads that path through
+the scheduler's view at +19.5 ps. The slew and parasitics lines are the
+misses of section 6.
 
 8. Clock-net slew (``clock_net_slew.tcl``)
 ==========================================
@@ -157,3 +225,19 @@ root and the chain pads beside them take the root's long wire (the pads
 moved the slow point rather than removing it). The ECO leaves the trunk
 alone (``ECO_CLOCK_SKIP``); it needs a shorter repeater pitch in the tree
 step.
+
+9. Scan shift (run scan-3)
+==========================
+
+``make scan-sim LEVEL=rob_top SCAN_DB=build/flow/rob_top/results/asap7/rob_top/base/6_final.odb``
+on this run's final database, with the final databases of runs slice-16
+and scheduler-12 for the partitions:
+
+.. code-block:: text
+
+   Chain 12: 386 flops (386 in this level, ring_clk), inverts 0
+   Scan flops in this level: 2019, off every chain: 0
+   Expected lengths from build/scansim/rob_top/chains.txt, 13 chains
+   Shifted 2270 cycles per phase, 9080 in all
+   SCAN PASS
+   Runtime: 416 s

@@ -92,3 +92,8 @@ scan-2,all,scan shift,,,,,,,,,,,,"scan-2.rst: every chain of slice-16, scheduler
 slice-b0-7,rob_slice,B0 ECO (failed in route),-17.0,,-17.0,4.1,,146,,,,,,slice-b0-7.rst: DRT-1231 passed by routing the pin's net again; 146 markers stood from pass 5 to 64 and after two clean-up rounds
 ci-10,all,CI dry run,,,,,,,,,,,,clean clone of bc47792 with an empty HOME; .ci/run passed in about 1050 s at nice 10 beside a limited top sign-off (8 threads) and a diagnostic route (3 threads); later commits change records and README only
 slice-b0-8,rob_slice,B0 ECO (stopped in touch-up route),22.5,,19.7,0.7,,455,,,,,,"slice-b0-8.rst: every wire laid anew, clean in 7 passes (110 cells changed); the incremental touch-up route (331 cells, 537 nets) stood at 455 markers after two DRT-1231 stops; stopped by hand"
+rob_top-13,rob_top,sign-off (whole; ECO stage; figures written by --record),19.5,,19.5,6.3,0,0,3654.3,30603,,,19.05,"rob_top-13.rst: from synthesis with the new tree step; SIGNOFF FAIL: one open net from the ECO's buffer removal (routing, LVS, parasitics), 2 slew pins at 460/222 ps on unbuffered constant partition outputs; slack, clocks (port skew 53.4 ps), macros, DRC, power and IR (0.68/1.15%) pass"
+measure-3,all,flat timing,-4.7,-9.0,-4.7,3.4,,,,,,,,"rob_top-13.rst: final layouts of slice-16, scheduler-12 and rob_top-13; hold +6.9/+5.5/+3.4 ps SS/TT/FF, shift hold +3.5 ps at FF; setup -4.7 ps on the reset synchronizer's path; insertion 484.7/534.8/594.8 ps; skew 110.1 ps; partition pins 269.1-289.6 ps"
+slice-b0-9,rob_slice,B0 ECO and sign-off (whole; figures written by --record),9.1,,9.1,2.2,0,0,3142.6,,,,,"slice-b0-9.rst: both routes laid anew, clean; 441 of 20,535 A0 instances touched (2.15%); frozen, slack, DRC, LVS, IR pass; SIGNOFF FAIL on 3 slew pins at 102.2-114.6 ps against 100 ps at SS"
+scan-3,rob_top,scan shift,,,,,,,,,,,,"rob_top-13.rst: 13 chains of rob_top-13 with slice-16 and scheduler-12, 9,080 shift cycles, SCAN PASS in 416 s"
+ci-11,all,CI dry run,,,,,,,,,,,,clean clone of 75f60a2 with an empty HOME; .ci/run passed in 1285 s at nice 10 beside the top's sign-off (9 threads) and the slice's B0 route (6 threads)

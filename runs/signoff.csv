@@ -65,6 +65,39 @@ rob_slice,setup_slack_ns,0.029702
 rob_slice,synth_cells,15197
 rob_slice,timed_endpoints,15574
 rob_slice,wire_length_um,159066
+rob_slice_b0,bench_burst_grants_per_cycle,1
+rob_slice_b0,bench_crc_errors,89
+rob_slice_b0,bench_cycles,4694
+rob_slice_b0,bench_deep_backlog_grants_per_cycle,1
+rob_slice_b0,bench_egress_beats_per_cycle,4
+rob_slice_b0,bench_one_port_grants_per_cycle,1
+rob_slice_b0,bench_other_queues_beats_per_cycle,3.91
+rob_slice_b0,bench_other_slices_beats_per_cycle,1
+rob_slice_b0,bench_refill_cancels_in_flight_estimate,95
+rob_slice_b0,bench_refill_queue_peak_estimate,10
+rob_slice_b0,bench_release_latency_max,10
+rob_slice_b0,bench_slice0_beats_per_cycle,0.91
+rob_slice_b0,bench_slice2_grant_burst,158
+rob_slice_b0,bench_slice_slots_peak,128
+rob_slice_b0,bench_slot_rewrites,23
+rob_slice_b0,bench_stalled_slice0_cells,129
+rob_slice_b0,bench_stalled_slice1_cells,129
+rob_slice_b0,bench_stalled_slice2_cells,129
+rob_slice_b0,bench_stalled_slice3_cells,129
+rob_slice_b0,bench_starved_queue_slots_peak,32
+rob_slice_b0,bench_throttle_peak,3
+rob_slice_b0,cell_area_um2,3142.65
+rob_slice_b0,core_area_um2,12065.7
+rob_slice_b0,die_area_um2,12547.3
+rob_slice_b0,excepted_endpoints,0
+rob_slice_b0,exceptions,2
+rob_slice_b0,hold_slack_ns,0.002208
+rob_slice_b0,period_ns,1.176
+rob_slice_b0,power_mw,57.2804
+rob_slice_b0,setup_slack_ns,0.009094
+rob_slice_b0,synth_cells,15197
+rob_slice_b0,timed_endpoints,15574
+rob_slice_b0,wire_length_um,159690
 rob_top,bench_burst_grants_per_cycle,1
 rob_top,bench_crc_errors,89
 rob_top,bench_cycles,4694
@@ -86,17 +119,17 @@ rob_top,bench_stalled_slice2_cells,129
 rob_top,bench_stalled_slice3_cells,129
 rob_top,bench_starved_queue_slots_peak,32
 rob_top,bench_throttle_peak,3
-rob_top,cell_area_um2,3463.7
+rob_top,cell_area_um2,3654.27
 rob_top,core_area_um2,113645
 rob_top,die_area_um2,115289
 rob_top,egress_gbps,870.748
-rob_top,excepted_endpoints,1604
-rob_top,exceptions,20
-rob_top,hold_slack_ns,-0.00078
+rob_top,excepted_endpoints,1600
+rob_top,exceptions,16
+rob_top,hold_slack_ns,0.006345
 rob_top,max_delays_ns,1.176
 rob_top,period_ns,1.176
-rob_top,power_mw,245.023
-rob_top,setup_slack_ns,0.001115
-rob_top,synth_cells,10458
-rob_top,timed_endpoints,13216
-rob_top,wire_length_um,484453
+rob_top,power_mw,268.181
+rob_top,setup_slack_ns,0.019489
+rob_top,synth_cells,10804
+rob_top,timed_endpoints,13226
+rob_top,wire_length_um,469697

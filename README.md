@@ -9,7 +9,7 @@ It is built in ASAP7 at 850 MHz with OpenROAD-flow-scripts and the
 project's own Tcl hooks, as three hardened levels: `rob_scheduler`,
 `rob_slice` (placed four times) and `rob_top`, with 26 SRAM macros.
 
-![rob_top after detailed route and its ECO stage, run rob_top-12](runs/rob_top_routed.png)
+![rob_top after detailed route and its ECO stage, run rob_top-13](runs/rob_top_routed.png)
 
 The specification is in `doc/`: the design specification
 (`doc/specification.rst`), the interface with every port, register and
@@ -25,62 +25,62 @@ Not signed off as a whole. `rob_slice` and `rob_scheduler` are signed off
 (A0); `rob_top` is not, and no level's B0 is. Each figure names its run;
 `runs/` holds the records. Runs slice-16 and scheduler-12 used the flow of
 commit 5270401 for their ECO stages (the route stages under them: run
-slice-11, and run scheduler-11 with the flow of commit 4c8dd39); runs
-rob_top-11 and rob_top-12 used the flow of commit ce9cbd1, run
-slice-b0-7 that of commit 724f7e4.
+slice-11, and run scheduler-11 with the flow of commit 4c8dd39). Run
+rob_top-13 used the flow of commit 604cc41 to placement, of commit
+3db49b8 from the tree step to the route stage and of commit dafc7e7 for
+its ECO stage; run slice-b0-9 used the flow of commit 94e81bb.
 
 - `rob_slice`: **SIGNOFF PASS** (run slice-16, whole `signoff run`, then
   again with `--record`): setup +29.7 ps at SS, hold +10.7 / +5.5 /
   +3.4 ps at SS / TT / FF, skew 62.4 ps, clock slew 35.5 ps at TT, IR
-  drop 0.997%, DRC and LVS clean. The ECO stage now splits every clock
-  net whose loads read over 75 ps into groups, each with its own buffer
+  drop 0.997%, DRC and LVS clean. The ECO stage splits every clock net
+  whose loads read over 75 ps into groups, each with its own buffer
   (review row P8): the tree's own nets read 74.5 ps at worst, 0 of 4,073
-  clock-net load pins over the specification's 80 ps, where run slice-15
-  had leaf-buffer inputs at 106.7 to 113.2 ps. The slice has not been
-  rebuilt from RTL with the present flow; its route stage is run
+  clock-net load pins over the specification's 80 ps. The slice has not
+  been rebuilt from RTL with the present flow; its route stage is run
   slice-11's.
 - `rob_scheduler`: **SIGNOFF PASS** (run scheduler-12, whole `signoff
   run`, then again with `--record` once its pending rows were removed):
-  setup +7.7 ps at SS, hold +8.3 / +5.5 / +3.2 ps, skew 54.0 ps, clock slew 19.9 ps at TT, worst clock-net load
-  67.7 ps, IR drop 0.87%, DRC and LVS clean, 48,852 placed cells. The
-  ECO stage on run scheduler-11's clean route took 3 hours 43 minutes at 8
-  threads: its incremental detailed routes visit the whole block, 15 to
-  32 minutes a pass (review row P1).
-- `rob_top`: routed, through its ECO stage and a whole `signoff run`
-  (run rob_top-12, not recorded) on the final views of runs slice-16 and
-  scheduler-12. Verdict SIGNOFF FAIL. Three misses are the design's:
-  slew on 2 to 3 pins at 152.7 to 158.1 ps (inputs of buffers that the
-  ECO's clock split put on the ring_clk tree, review row P11), port skew
-  on core_clk 76.4 ps against sign-off's 58.8 ps (review row P13), and
-  the slice's abstract in the layout, which is the one of run slice-15
-  (review row P12). Power, IR, DRC, slack, levels and two clock items
-  failed only because old pending rows had no miss left under them
-  (those rows are now removed), and 'record' because six figures differ
-  from the recorded run (cell area 3,680.6 against 3,463.7 um2, power
-  268.2 against 245.0 mW); a run of macros, slack, electrical, clocks,
-  power and levels alone then found every miss under its pending row
-  (SIGNOFF PARTIAL; IR and DRC were not run again). Slack at every
-  corner and mode, power, IR (VDD 0.68%, VSS 1.15%), routing and LVS
-  pass, and DRC passes on the 236 windows that the deck ran (the V6
-  spacing markers of run rob_top-6 are gone). Setup +12.2 ps at SS, hold
-  +5.4 ps at FF, clock slew 57.1 ps at TT. Detailed route took 1 hour 11
-  minutes in 8 passes (17.4 GB), the ECO stage 1 hour 55 minutes.
-- Flat timing (run measure-2, on the final layouts of the three levels):
-  setup met (+0.2 ps at SS), hold -19.2 / -4.3 / -14.4 ps at SS / TT / FF
-  on the crossbar's input registers, and the routed tree is 40 to 60 ps
-  later than the tree step's estimate: top registers up to 614.9 ps
-  against the specification's 600 ps, skew 141.5 ps, partition pins 277.7
-  to 303.5 ps.
+  setup +7.7 ps at SS, hold +8.3 / +5.5 / +3.2 ps, skew 54.0 ps, clock
+  slew 19.9 ps at TT, worst clock-net load 67.7 ps, IR drop 0.87%, DRC
+  and LVS clean, 48,852 placed cells. The ECO stage on run scheduler-11's
+  clean route took 3 hours 43 minutes at 8 threads: its incremental
+  detailed routes visit the whole block, 15 to 32 minutes a pass (review
+  row P1).
+- `rob_top`: rebuilt from synthesis on the final views of runs slice-16
+  and scheduler-12 with a new tree step (run rob_top-13): whole `signoff
+  run`, SIGNOFF FAIL on two causes, each with its pending row. Slack
+  passes at every corner and mode (setup +19.5 ps at SS, hold +6.3 ps at
+  FF), clocks pass (port skew 53.4 ps against 58.8 ps, clock slew 43.0 ps
+  at TT), macros pass (the layout holds run slice-16's abstract), DRC
+  passes all 258 rules, IR 0.68% (VDD) and 1.15% (VSS), power 268.2 mW.
+  Misses: one net left open by the ECO stage's setup repair, which
+  removed buffers whose remaining net the incremental route never took
+  (routing, LVS and parasitics; review row P14), and two band registers
+  fed over 245 um and 156 um of unbuffered wire from a constant slice
+  output with no timing arc, 460 and 222 ps against 150 ps (electrical;
+  review row P15). Detailed route took 59 minutes in 8 passes (17.2 GB),
+  the ECO stage 59 minutes, sign-off 68 minutes.
+- Flat timing (run measure-3, final layouts of the three levels): hold
+  passes in both modes at SS, TT and FF (+6.9 / +5.5 / +3.4 ps; run
+  measure-2 had -19.2 ps), the latest sink arrives at 594.8 ps (limit
+  600 ps); setup misses by 4.7 ps on the reset synchronizer's path into
+  the scheduler, which the tree step's early-register buffers delay;
+  skew 110.1 ps and partition pins 269.1 to 289.6 ps (spread 20.6 ps)
+  miss the plan.
 - B0: sign-off configurations and limits files for every level, the limits
   check and the touched-cell count (both in CI), and the B0 ECO stage
-  (`make -C flow b0-LEVEL`). The B0 of `rob_slice` on run slice-15 (run
-  slice-b0-5) touched 2.02% of the A0 instances and failed only slew. On
-  run slice-16's A0 the route first stopped on DRT-1231 (run slice-b0-6);
-  the B0 stage now lays the named pin's net anew and routes again, which
-  passed that stop, but the route then stood at 146 markers and two
-  clean-up rounds left the same 146 (run slice-b0-7, review row P10), so
-  no B0 database of the slice stands. B0 is not signed off on any level;
-  the scheduler's and the top's B0 have not run.
+  (`make -C flow b0-LEVEL`), which now lays every signal wire anew in
+  both of its routes: the incremental routes stood at 146 and 455 markers
+  (runs slice-b0-7 and slice-b0-8, review row P10), the full route of
+  run slice-b0-8 came out clean in seven passes. The slice's B0 on run
+  slice-16 (run slice-b0-9) routes clean in both rounds, touches 441 of
+  20,535 A0 instances (2.15%), keeps every frozen item and meets slack
+  at B0 margins (setup +9.1 ps, hold +2.2 ps at FF, DRC and LVS clean);
+  its whole sign-off fails only on 3 signal pins at 102.2 to 114.6 ps
+  against B0's 100 ps at SS, which the second full route moved back over
+  after the slew repair (pending rows; SIGNOFF FAIL, not signed off). The
+  scheduler's and the top's B0 have not run.
 
 What failed stands in `signoff/pending`, a row each with its figure, cause
 and run. `make signoff` (every level built, signed off and measured, A0
@@ -108,24 +108,24 @@ figures are in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 35 ps uncertainty | slack 0 or more | slice +29.7 ps; scheduler +7.7 ps; top +12.2 ps; flat +0.2 ps | slice-16, scheduler-12, rob_top-12; `make measure-timing` (measure-2) |
-| Hold at SS, TT and FF, 5 ps uncertainty | slack 0 or more | slice +10.7 / +5.5 / +3.4 ps; scheduler +8.3 / +5.5 / +3.2 ps; top +10.4 / +9.8 / +5.4 ps; flat -19.2 / -4.3 / -14.4 ps (40, 5 and 17 endpoints, crossbar input registers) | same |
-| Insertion delay, block clock pin to every sink | 600 ps at most | flat 473.4 / 548.8 / 614.9 ps (min / mean / max) | measure-2 |
-| Skew | 100 ps at most (plan: 90) | flat 141.5 ps; slice 62.4 ps, scheduler 54.0 ps alone; top port registers 76.4 ps against sign-off's 58.8 ps | measure-2; slice-16, scheduler-12, rob_top-12 |
-| Partition pins, top's tree | about 250 ps, within 15 ps | 277.7 to 303.5 ps, spread 25.9 ps | measure-2 |
-| Max transition, signal and clock | 150 ps and 80 ps | slice met, clock pins 35.5 ps (TT), every clock-net load at most 74.5 ps; scheduler met, clock pins 19.9 ps (TT), clock-net loads at most 67.7 ps; top: 2 pins over 150 ps at SS (154.3 ps), 3 at FF (158.1 ps), all inputs of the ECO's clock split buffers, clock pins met at TT, 9 of 2,355 clock-net loads over 80 ps | slice-16, scheduler-12, rob_top-12 (`clock_net_slew.tcl`) |
-| Static IR drop | 3% per rail, 1.5% each level | slice 0.997% (6.98 mV); scheduler 0.87%; top 0.68% (VDD), 1.15% (VSS) at its own grid; summed top and slice 1.664% (VDD), 2.148% (VSS) | slice-16, scheduler-12, rob_top-12; `make measure-ir` (measure-2) |
+| Setup at SS, 5% OCV, 35 ps uncertainty | slack 0 or more | slice +29.7 ps; scheduler +7.7 ps; top +19.5 ps; flat -4.7 ps (2 endpoints, reset synchronizer to the scheduler) | slice-16, scheduler-12, rob_top-13; `make measure-timing` (measure-3) |
+| Hold at SS, TT and FF, 5 ps uncertainty | slack 0 or more | slice +10.7 / +5.5 / +3.4 ps; scheduler +8.3 / +5.5 / +3.2 ps; top +15.9 / +11.6 / +6.3 ps; flat +6.9 / +5.5 / +3.4 ps (shift +3.5 ps at FF) | same |
+| Insertion delay, block clock pin to every sink | 600 ps at most | flat 484.7 / 534.8 / 594.8 ps (min / mean / max) | measure-3 |
+| Skew | 100 ps at most (plan: 90) | flat 110.1 ps; slice 62.4 ps, scheduler 54.0 ps, top 100.8 ps alone; top port registers 53.4 ps against sign-off's 58.8 ps | measure-3; slice-16, scheduler-12, rob_top-13 |
+| Partition pins, top's tree | about 250 ps, within 15 ps | 269.1 to 289.6 ps, spread 20.6 ps | measure-3 |
+| Max transition, signal and clock | 150 ps and 80 ps | slice met, clock pins 35.5 ps (TT), every clock-net load at most 74.5 ps; scheduler met, clock pins 19.9 ps (TT), clock-net loads at most 67.7 ps; top: 2 signal pins over 150 ps (460 and 222 ps, unbuffered constant partition outputs), clock pins 43.0 ps (TT), 7 of 2,346 clock-net loads over 80 ps (the partition trunk's, 99 to 119 ps) | slice-16, scheduler-12, rob_top-13 (`clock_net_slew.tcl`) |
+| Static IR drop | 3% per rail, 1.5% each level | slice 0.997% (6.98 mV); scheduler 0.87%; top 0.68% (VDD), 1.15% (VSS) at its own grid; summed top and slice 1.664% (VDD), 2.148% (VSS) | slice-16, scheduler-12, rob_top-13; `make measure-ir` (measure-3) |
 | Egress throughput | 870 Gb/s | 4.00 beats per cycle, 870.7 Gb/s | bench run `test=workload` |
 | Grant rate, bursts and one port | one per cycle | 1.00 in all three patterns | bench run `test=burst` |
 | Cell latency, last beat in to first beat out | 14 cycles | 10 cycles at most | bench run `test=workload` |
-| SLVT share | 35% of cells | slice 23.9%, scheduler 20.95%, top 18.81% | `cell_shares.tcl` on slice-16, scheduler-12 and rob_top-12 |
-| Hold buffers | under 10% of cell area | slice 9.01%, scheduler 2.58% (top 4.42%, not judged outside a partition) | `cell_shares.tcl` on slice-16, scheduler-12 and rob_top-12 |
+| SLVT share | 35% of cells | slice 23.9%, scheduler 20.95%, top 19.05% | `cell_shares.tcl` on slice-16, scheduler-12 and rob_top-13 |
+| Hold buffers | under 10% of cell area | slice 9.01%, scheduler 2.58% (top 3.45%, not judged outside a partition) | `cell_shares.tcl` on slice-16, scheduler-12 and rob_top-13 |
 | Utilization | 54% slice, 52% scheduler | slice 53.60%, scheduler 51.85% | `cell_shares.tcl` on slice-16 and scheduler-12 |
 | Channels between partitions | 12 um at most | 6.048 to 6.102 um | `make measure-channels` |
 | Die aspect ratio | about 2.7:1 | 2.68:1 | rob_top-6 |
-| Routing, DRC, LVS | clean | slice and scheduler clean; top routing and LVS clean, DRC 0 judged markers in the 236 of 1,176 windows that the deck ran (sign-off leaves out 326,539 markers in 18 rules that stock blocks break too) | slice-16, scheduler-12, rob_top-12 |
+| Routing, DRC, LVS | clean | slice and scheduler clean; top DRC clean on all 258 rules, routing and LVS 1 open net (review row P14) | slice-16, scheduler-12, rob_top-13 |
 | Coverage | 90% of lines and branches | 100% and 100% on every level | CI bench run |
-| Scan shift through every chain | every chain delivers | slice 8 x 428, scheduler 502 and 503, top chains 0 to 7 2,214 and 2,215 flops through the partitions, 8 to 12 386 to 409 of its own: all pass on the final databases | `make scan-sim` (scan-2) |
+| Scan shift through every chain | every chain delivers | slice 8 x 428, scheduler 502 and 503, top chains 0 to 7 2,214 and 2,215 flops through the partitions, 8 to 12 386 to 409 of its own: all pass on the final databases | `make scan-sim` (scan-2; the top again on rob_top-13, scan-3) |
 
 ## Closed and open
 
@@ -141,7 +141,8 @@ Closed:
 - The four-state check in Icarus on RTL (in CI) and on synthesized
   netlists; the scan shift simulation of every chain of every level on
   the final databases of runs slice-16, scheduler-12 and rob_top-12 (run
-  scan-2).
+  scan-2), and of the top's run rob_top-13 (run scan-3: 13 chains, 9,080
+  shift cycles, 416 s).
 - RTL frozen, outlines fixed at about 2.7 to 1. One change after the
   freeze, with its reason from sign-off (review rows S1 and S2): the top's
   scan chains. Chains 0 to 7 run through the partitions as the RTL wires
@@ -149,17 +150,21 @@ Closed:
   clock, so no lockup latch is needed.
 - `rob_slice` signed off (run slice-16) and `rob_scheduler` signed off
   (run scheduler-12), with every clock net under 80 ps.
-- The top's grid: DRC passes with the via stacks' cut pitch (no V6
-  spacing marker) and the top's own IR drop is 0.68% on VDD and 1.15% on
-  VSS against 1.5% (run rob_top-12); the top routes in 8 passes and
-  1 hour 11 minutes on the narrow via pads.
-- The ECO stage: extraction, a clock split by groups of loads over 75 ps,
-  setup, hold and slew repair
-  at SS, TT and FF, placement of new and resized cells only, a new route,
-  and a hold round on the final route with incremental routing. An
-  incremental mode keeps the routed wires and routes only the nets on
-  changed cells; the scheduler, the top and B0 use it (run slice-b0-2:
-  1,731 nets routed again, clean in five passes).
+- The top's grid: DRC passes all 258 rules with the via stacks' cut
+  pitch and the top's own IR drop is 0.68% on VDD and 1.15% on VSS
+  against 1.5% (runs rob_top-12 and rob_top-13); the top routes in 8
+  passes and about an hour on the narrow via pads.
+- The top's clock tree (run rob_top-13): port registers within sign-off's
+  window at every corner (53.4 ps against 58.8 ps), clock pins at 43.0 ps
+  at TT, flat hold met in both modes, latest sink at 594.8 ps; the
+  layout holds the final slice abstract (review rows P11 to P13).
+- The ECO stage: extraction, a clock split by groups of loads over 75 ps
+  (at the top, buffers halfway to their loads), setup, hold and slew
+  repair at SS, TT and FF, placement of new and resized cells only, a new
+  route, and a hold round on the final route with incremental routing.
+  An incremental mode keeps the routed wires and routes only the nets on
+  changed cells; the scheduler and the top use it. B0 lays every wire
+  anew in both routes (review row P10).
 - The top's new scan chains pass equivalence and the RTL comparison at
   sign-off, and the stale 'macros' rows are gone (run rob_top-9).
 - B0 sign-off configurations and limits files, the limits check and the
@@ -172,23 +177,27 @@ Closed:
 
 Open (`signoff/pending` and the run records give figures and causes):
 
-- `rob_top` (run rob_top-12): slew at the ECO's clock split buffers on
-  the ring_clk tree (review row P11), port skew on core_clk (review row
-  P13), and a layout made with the slice abstract of run slice-15 (review
-  row P12: the stamps restarted the top at global route when only an
-  abstract's obstructions changed, and global route keeps the masters of
-  the synthesis database; an abstract's obstructions now count from
-  synthesis, so the next top run starts there).
+- `rob_top` (run rob_top-13): one net left open by the ECO stage's
+  setup repair (review row P14: routing, LVS, parasitics), and two band
+  registers fed over long unbuffered wire from a constant slice output
+  (review row P15: slew 460 and 222 ps). Both need an ECO or flow change
+  and a new run; not yet tried. The partition trunk's first repeaters
+  stand 100 um from the root, and 7 clock-net loads read 99 to 119 ps
+  against the specification's 80 ps (review row P11).
 - `rob_scheduler`: detailed route still takes 15 to 46 minutes a pass,
   also in the ECO's incremental routes (review row P1); the G1 pick loop
   (review row P2) now meets setup (+7.7 ps) after the ECO stage.
-- Flat timing and clock window (review rows P4 and P13, run measure-2):
-  hold -19.2 ps at SS flat on the crossbar's input registers, which the
-  top alone passes (cause not found yet), insertion up to 614.9 ps, skew
-  141.5 ps, partition pins spread 25.9 ps.
-- B0: `rob_slice` on the present A0: 146 route markers that the router
-  neither fixes nor works on (run slice-b0-7, review row P10);
-  `rob_scheduler` and `rob_top` not run.
+- Flat timing and clock window (review rows P4, P13 and P15, run
+  measure-3): setup -4.7 ps on the reset synchronizer's path into the
+  scheduler (the tree step's early-register buffers delay the
+  synchronizer by about 55 ps), skew 110.1 ps, partition pins spread
+  20.6 ps. The crossbar's flat hold miss of run measure-2 is gone: its
+  input delays count from the flat mean, and the top's registers were
+  27 ps after the partitions' flops.
+- B0: `rob_slice` (run slice-b0-9): 3 signal pins at 102.2 to 114.6 ps
+  against 100 ps at SS after its second full route (review row P10);
+  flat timing at B0 margins not run. `rob_scheduler` and `rob_top` not
+  run.
 - `make signoff` from an empty build folder has not run, so its duration
   is not known.
 - The hand-off views of B0 and the release.
