@@ -104,7 +104,8 @@ section 2). The following table gives the outlines.
 ## Targets and measured results
 
 The following table gives each target against its measured figure. Sign-off
-figures are in `runs/signoff.csv`.
+figures are in `runs/signoff.csv`; its `rob_top` and `rob_slice_b0` rows
+were written by runs rob_top-13 and slice-b0-9, which are not signed off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
