@@ -97,3 +97,4 @@ measure-3,all,flat timing,-4.7,-9.0,-4.7,3.4,,,,,,,,"rob_top-13.rst: final layou
 slice-b0-9,rob_slice,B0 ECO and sign-off (whole; figures written by --record),9.1,,9.1,2.2,0,0,3142.6,,,,,"slice-b0-9.rst: both routes laid anew, clean; 441 of 20,535 A0 instances touched (2.15%); frozen, slack, DRC, LVS, IR pass; SIGNOFF FAIL on 3 slew pins at 102.2-114.6 ps against 100 ps at SS"
 scan-3,rob_top,scan shift,,,,,,,,,,,,"rob_top-13.rst: 13 chains of rob_top-13 with slice-16 and scheduler-12, 9,080 shift cycles, SCAN PASS in 416 s"
 ci-11,all,CI dry run,,,,,,,,,,,,clean clone of 75f60a2 with an empty HOME; .ci/run passed in 1285 s at nice 10 beside the top's sign-off (9 threads) and the slice's B0 route (6 threads)
+ci-12,all,CI dry run,,,,,,,,,,,,clean clone of cc2f49e with an empty HOME; .ci/run passed in 1016 s on an otherwise idle machine; the later commit changes the README only
