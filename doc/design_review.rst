@@ -489,3 +489,34 @@ its flow. The table below lists them with their state.
        that repair can repeat its wire), and the lift kept to registers
        on port paths.
      - ``signoff`` electrical on ``rob_top``; ``make measure-timing``
+   * - P16
+     - A second ECO stage on the same route read the first ECO's
+       extraction (``6_final.spef``, which the first ECO had replaced)
+       over the route stage's database, and saw none of the clock loads
+       that the first had split (first try of run rob_top-14). In an
+       incremental ECO the extraction is read again over the placement
+       estimate, and the nets that the ECO creates then have no
+       parasitics: repair saw no slew on the new net of a buffer put at
+       a partition output (second try of run rob_top-14).
+     - serious
+     - The ECO stage reads ``6_final_pre_eco.spef`` once an earlier ECO's
+       results stand in ``6_final.*``. The partition outputs without an
+       arc get their repeaters from ``buffer_arcless_outputs`` itself,
+       one every 60 um. Open: the slew repair of an incremental ECO does
+       not see the nets that it creates; the touch-up round, which reads
+       the extraction of the new route, is what finds them.
+     - ECO stage log lines FLW-0980 and FLW-0966; ``signoff`` electrical
+   * - P17
+     - Each full route of the slice's B0 moves the slew of nets that no
+       repair touched by up to about 20%: three nets at 81 to 87 ps on
+       the first route read 102 to 115 ps on the second (run
+       slice-b0-9); with a 60 um wire limit in both repairs, 62 pins
+       read 100.2 to 110.5 ps after the second route (run slice-b0-10).
+       A repair followed by a full route cannot hold every net under
+       B0's 100 ps.
+     - serious
+     - The B0 stage adds a last round on the second route's extraction
+       whose route is incremental, so that the nets it leaves alone keep
+       their wires (run slice-b0-11, section on its result in its
+       record). The wire limit is off by default.
+     - ``signoff`` electrical on ``rob_slice_b0``

@@ -76,7 +76,7 @@ for file in "$base/6_1_fill.odb" "$base/6_1_fill.sdc"; do
   fi
 done
 
-key=$( { sha256sum "$base/6_1_fill.odb" "$base/6_1_fill.sdc" flow/eco/eco_*.tcl \
+key=$( { sha256sum "$base/6_1_fill.odb" "$base/6_1_fill.sdc" flow/eco/eco_*.tcl flow/eco/b0_route.tcl \
            scripts/eco_stage.sh $(ls flow/$level/global_route_layers.tcl 2>/dev/null) \
            ${ECO_VIEWS_DIR:+$ECO_VIEWS_DIR/*.lib} \
            | cut -d' ' -f1
@@ -104,6 +104,19 @@ save_route_results=1
 if [[ -n $final_sum && $final_sum == "$stamp_out" ]]; then
   save_route_results=0
 fi
+# The route stage's extraction: 6_final.spef, or 6_final_pre_eco.spef
+# once an earlier ECO's results stand in 6_final.*. A second ECO on run
+# rob_top-13 read the first ECO's SPEF over the route stage's database and
+# saw none of the clock loads that the first one had split.
+route_spef=$base/6_final.spef
+if [[ $save_route_results == 0 ]]; then
+  route_spef=$base/6_final_pre_eco.spef
+fi
+if [[ ! -f $route_spef ]]; then
+  echo "eco_stage: $route_spef missing" >&2
+  exit 1
+fi
+
 # The stamp stays until new results are in place: a run stopped half way
 # that had removed it left the next run taking an ECO's results for the
 # route stage's and keeping them as 6_final_pre_eco.* (run slice-13).
@@ -116,21 +129,32 @@ mkdir -p "$eco" "$reports" "$logs"
 # ----------------------------------------------------------------------------
 # OpenROAD reads its script as it goes, so it runs a copy that later
 # edits cannot reach
-cp flow/eco/eco_setup.tcl flow/eco/eco_partition.tcl flow/eco/eco_hold.tcl "$reports/"
+cp flow/eco/eco_setup.tcl flow/eco/eco_partition.tcl flow/eco/eco_hold.tcl \
+   flow/eco/b0_route.tcl "$reports/"
+# Each session first wraps detailed_route (b0_route.tcl): a pin without an
+# access point that the route names in DRT-1231 gets its net laid anew and
+# the route runs again. The top's incremental ECO route stopped so on an
+# untouched ring register's SE pin in its third pass (run rob_top-14).
+for script in eco_partition eco_hold; do
+  printf 'source [file join [file dirname [info script]] b0_route.tcl]\nsource [file join [file dirname [info script]] %s.tcl]\n' \
+    "$script" > "$reports/wrapped_$script.tcl"
+done
+B0_ROUTE_LOG=$logs/6_eco.log \
 ECO_INPUT=$base/6_1_fill.odb ECO_SDC=$base/6_1_fill.sdc ECO_DESIGN_DIR=flow/$level \
-ECO_SPEF=$base/6_final.spef \
+ECO_SPEF=$route_spef \
 ECO_OUTPUT=$eco/6_1_fill.odb ECO_OUT_SDC=$eco/6_1_fill.sdc ECO_REPORT_DIR=$reports \
-  openroad -exit -no_init -no_splash -threads "$cores" "$reports/eco_partition.tcl" \
+  openroad -exit -no_init -no_splash -threads "$cores" "$reports/wrapped_eco_partition.tcl" \
   > "$logs/6_eco.log" 2>&1 || { tail -n 20 "$logs/6_eco.log" >&2; exit 1; }
 grep -E "FLW-098[0-3]" "$logs/6_eco.log"
 
 # Hold on the new route, from the SPEF that the ECO extracted, with only the
 # nets of new cells routed again
 mv "$eco/6_1_fill.odb" "$eco/6_1_fill_routed.odb"
+B0_ROUTE_LOG=$logs/6_eco_hold.log \
 ECO_INPUT=$eco/6_1_fill_routed.odb ECO_SDC=$eco/6_1_fill.sdc ECO_DESIGN_DIR=flow/$level \
 ECO_SPEF=$reports/eco_after.spef ECO_TOUCHUP_MARGIN=${ECO_TOUCHUP_MARGIN:-3} \
 ECO_OUTPUT=$eco/6_1_fill.odb ECO_OUT_SDC=$eco/6_1_fill_hold.sdc ECO_REPORT_DIR=$reports \
-  openroad -exit -no_init -no_splash -threads "$cores" "$reports/eco_hold.tcl" \
+  openroad -exit -no_init -no_splash -threads "$cores" "$reports/wrapped_eco_hold.tcl" \
   > "$logs/6_eco_hold.log" 2>&1 || {
     # A failed round leaves the routed database as it was; sign-off then
     # reports whatever hold it missed

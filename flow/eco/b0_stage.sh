@@ -28,6 +28,17 @@ export ECO_SETUP_MARGIN=${B0_SETUP_MARGIN:-3}
 # the first repair alone touched 4.6% of the A0 cells and the route left
 # 64 signal pins at 100 to 110 ps (run slice-b0-4).
 export ECO_SLEW_MARGIN=${B0_SLEW_MARGIN:-10}
+# B0_MAX_WIRE (um) repeats longer wires in both repairs. Three
+# point-to-point nets of 78 to 82 um under 90 ps after the first full
+# route read 102 to 115 ps after the second (run slice-b0-9); with a
+# 60 um limit the second route left 62 pins over 100 ps, most of them
+# loads of high-fanout nets in the egress port and the slot table (run
+# slice-b0-10), so the limit is off by default. The top's band nets are
+# repeated to the band's own slew target and keep no such limit.
+export ECO_MAX_WIRE=${B0_MAX_WIRE:-0}
+if [[ $level == rob_top ]]; then
+  export ECO_MAX_WIRE=0
+fi
 export ECO_FREEZE_CELLS=1
 export ECO_CLOCK_SLEW=0
 # Every signal wire is laid anew from a new global route, as in the A0
@@ -62,7 +73,7 @@ key=$( { sha256sum "$base/6_final.odb" "$base/6_final.sdc" flow/eco/eco_*.tcl \
            flow/eco/b0_*.tcl flow/eco/b0_stage.sh $(ls flow/$level/global_route_layers.tcl 2>/dev/null) \
            ${ECO_VIEWS_DIR:+$ECO_VIEWS_DIR/*.lib} \
            | cut -d' ' -f1
-         echo "${ECO_TOUCHUP_MARGIN:-3} $ECO_HOLD_MARGIN $ECO_SETUP_MARGIN $ECO_SLEW_MARGIN $ECO_ROUTE $cores"; } \
+         echo "${ECO_TOUCHUP_MARGIN:-3} $ECO_HOLD_MARGIN $ECO_SETUP_MARGIN $ECO_SLEW_MARGIN $ECO_ROUTE $cores $ECO_MAX_WIRE ${B0_LAST_ROUND:-1}"; } \
        | sha256sum | cut -d' ' -f1)
 if [[ -f $b0/.b0_stamp && -f $b0/6_final.gds && $(cat "$b0/.b0_stamp") == "$key" ]]; then
   echo "b0_stage: $level B0 inputs unchanged"
@@ -98,6 +109,7 @@ mv "$b0/6_1_fill.odb" "$b0/6_1_fill_routed.odb"
 B0_ROUTE_LOG=$logs/6_b0_hold.log \
 ECO_INPUT=$b0/6_1_fill_routed.odb ECO_SDC=$b0/6_1_fill.sdc ECO_DESIGN_DIR=flow/$level \
 ECO_SPEF=$reports/eco_after.spef ECO_TOUCHUP_MARGIN=${ECO_TOUCHUP_MARGIN:-3} \
+ECO_TOUCHUP_EXTRACT=$( [[ ${B0_LAST_ROUND:-1} == 1 ]] && echo touchup ) \
 ECO_OUTPUT=$b0/6_1_fill.odb ECO_OUT_SDC=$b0/6_1_fill_hold.sdc ECO_REPORT_DIR=$reports \
   openroad -exit -no_init -no_splash -threads "$cores" "$reports/b0_eco_hold.tcl" \
   > "$logs/6_b0_hold.log" 2>&1 || {
@@ -111,6 +123,32 @@ if [[ ! -f $b0/6_1_fill.odb ]]; then
   mv "$b0/6_1_fill_routed.odb" "$b0/6_1_fill.odb"
 fi
 grep -E "FLW-098[0-8]" "$logs/6_b0_hold.log" || true
+
+# A last round on the second route's extraction, routed incrementally:
+# every full route moves the slew of nets that no repair touched, by up to
+# 20% (60 pins at 100 to 110 ps after the second full route of run
+# slice-b0-10, where the first route's extraction had them under 90 ps).
+# Here only the nets on cells that this round changes lose their wires,
+# so the others keep the slew that this round reads. B0_LAST_ROUND=0
+# leaves it out.
+if [[ ${B0_LAST_ROUND:-1} == 1 && -f $reports/eco_touchup.spef ]]; then
+  mv "$b0/6_1_fill.odb" "$b0/6_1_fill_round2.odb"
+  B0_ROUTE_LOG=$logs/6_b0_last.log \
+  ECO_INPUT=$b0/6_1_fill_round2.odb ECO_SDC=$b0/6_1_fill.sdc ECO_DESIGN_DIR=flow/$level \
+  ECO_SPEF=$reports/eco_touchup.spef ECO_TOUCHUP_MARGIN=${ECO_TOUCHUP_MARGIN:-3} \
+  ECO_TOUCHUP_ROUTE=incremental ECO_TOUCHUP_EXTRACT= \
+  ECO_OUTPUT=$b0/6_1_fill.odb ECO_OUT_SDC=$b0/6_1_fill_last.sdc ECO_REPORT_DIR=$reports \
+    openroad -exit -no_init -no_splash -threads "$cores" "$reports/b0_eco_hold.tcl" \
+    > "$logs/6_b0_last.log" 2>&1 || {
+      tail -n 5 "$logs/6_b0_last.log" >&2
+      echo "b0_stage: WARNING: the last round failed, its database is not used" >&2
+      rm -f "$b0/6_1_fill.odb"
+    }
+  if [[ ! -f $b0/6_1_fill.odb ]]; then
+    mv "$b0/6_1_fill_round2.odb" "$b0/6_1_fill.odb"
+  fi
+  grep -E "FLW-098[0-8]" "$logs/6_b0_last.log" || true
+fi
 
 # ----------------------------------------------------------------------------
 # Final report and GDS through ORFS

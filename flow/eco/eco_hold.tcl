@@ -10,7 +10,8 @@
 # would drop the router's patches), repairs slew (ECO_TOUCHUP_SLEW_MARGIN
 # percent, default 10), setup and hold, and routes only the nets whose
 # pins are new or moved; with ECO_TOUCHUP_ROUTE=full it lays every signal
-# wire anew instead.
+# wire anew instead. ECO_TOUCHUP_ROUTE=incremental asks for the
+# incremental route even where the caller set full for an earlier round.
 source [file join [file dirname [file normalize [info script]]] eco_setup.tcl]
 
 foreach corner {slow fast typical} {
@@ -56,13 +57,18 @@ if {$slew_misses > 0} {
     read_spef -corner $corner $::env(ECO_SPEF)
   }
   set margin [expr {[info exists ::env(ECO_TOUCHUP_SLEW_MARGIN)] ? $::env(ECO_TOUCHUP_SLEW_MARGIN) : 10}]
-  repair_design -slew_margin $margin -cap_margin 20 -verbose
+  set wire_limit {}
+  if {[info exists ::env(ECO_MAX_WIRE)] && $::env(ECO_MAX_WIRE) > 0} {
+    set wire_limit [list -max_wire_length $::env(ECO_MAX_WIRE)]
+  }
+  repair_design -slew_margin $margin -cap_margin 20 {*}$wire_limit -verbose
   settle $before
 }
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
-  set moves {}
+  # No buffer removal, as in eco_partition.tcl
+  set moves [list -skip_buffer_removal]
   if {$frozen} {
-    set moves [list -sequence "vt_swap,sizeup,buffer"]
+    lappend moves -sequence "vt_swap,sizeup,buffer"
   }
   repair_timing -setup -setup_margin $::env(ECO_TOUCHUP_MARGIN) -skip_pin_swap {*}$moves -verbose
   settle $before
@@ -90,5 +96,13 @@ route_clean_up $::env(ECO_REPORT_DIR)/eco_hold_route_drc.rpt 988
 
 place_fill
 global_connect
+check_wired 969
 write_db $::env(ECO_OUTPUT)
 write_sdc $::env(ECO_OUT_SDC)
+
+# A later round reads this route's extraction (ECO_TOUCHUP_EXTRACT names
+# its tag), written after the database, since an extraction in this
+# session drops the router's patches from the wires
+if {[info exists ::env(ECO_TOUCHUP_EXTRACT)] && $::env(ECO_TOUCHUP_EXTRACT) ne ""} {
+  extract_routed $::env(ECO_TOUCHUP_EXTRACT)
+}

@@ -64,14 +64,30 @@ if {$::env(ECO_CLOCK_SLEW) > 0} {
   set split [split_clock_clusters $::env(ECO_CLOCK_SLEW) BUFx12f_ASAP7_75t_L eco_clock_split $skip 30 $toward]
 }
 
+# Partition outputs with no timing arc get a buffer at the pin, for the
+# slew repair below to repeat (buffer_arcless_outputs in eco_setup.tcl;
+# only the top has such pins)
+set arcless [buffer_arcless_outputs BUFx4_ASAP7_75t_R eco_arcless]
+
 # A frozen revision keeps its registers, clock cells and macros. Held as
 # dont_touch, a register stops hold repair at its D and SI pins, so their
 # masters are put back after each repair instead, and setup repair only
 # sizes and buffers.
 set frozen [expr {[info exists ::env(ECO_FREEZE_CELLS)] && $::env(ECO_FREEZE_CELLS)}]
-set setup_moves {}
+# Setup repair removes no buffer: the top's ECO removed 7, and the net
+# that remained of them had neither wire nor guide after the incremental
+# route, an open at sign-off (run rob_top-13).
+set setup_moves [list -skip_buffer_removal]
 if {$frozen} {
-  set setup_moves [list -sequence "vt_swap,sizeup,buffer"]
+  lappend setup_moves -sequence "vt_swap,sizeup,buffer"
+}
+# Repair repeats wires longer than ECO_MAX_WIRE um where it is set: a
+# routed net's slew depends on the layers that the router gives it, and
+# three point-to-point nets of 78 to 82 um read 81 to 87 ps after one full
+# route and 102 to 115 ps after the next (run slice-b0-9).
+set wire_limit {}
+if {[info exists ::env(ECO_MAX_WIRE)] && $::env(ECO_MAX_WIRE) > 0} {
+  set wire_limit [list -max_wire_length $::env(ECO_MAX_WIRE)]
 }
 proc settle {before} {
   if {$::frozen} {
@@ -115,7 +131,7 @@ if {$incremental} {
     read_spef -corner $corner $before_spef
   }
 }
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 20 -verbose
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 20 {*}$wire_limit -verbose
 settle $before
 
 # The slew repair's buffers cost setup: from +11.2 ps to -54.3 ps after
@@ -140,7 +156,7 @@ report_state "After the repairs, before routing"
 
 # Cells new, moved or resized
 set changed_cells [llength [changed_since $before]]
-utl::info FLW 983 "ECO: $split clock buffers added, $changed_cells cells new, moved or resized"
+utl::info FLW 983 "ECO: $split clock buffers added, $arcless outputs without timing arcs buffered, $changed_cells cells new, moved or resized"
 
 # ----------------------------------------------------------------------------
 # Route again
@@ -165,7 +181,7 @@ route_clean_up $::env(ECO_REPORT_DIR)/eco_route_drc.rpt 984
 
 place_fill
 global_connect
-
+check_wired 994
 
 # Written before the last extraction, which drops the router's patches
 # (run slice-11: 9,373 minimum-area and 2,085 corner-spacing markers and 9

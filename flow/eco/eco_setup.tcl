@@ -428,3 +428,137 @@ proc split_clock_clusters {limit_ps buffer_cell prefix {skip {^$}} {span_um 30} 
   }
   return $count
 }
+
+# ----------------------------------------------------------------------------
+# Partition outputs that the timer cannot drive
+# ----------------------------------------------------------------------------
+# A partition output with no timing arc in its view (a constant bit, such
+# as the slice's free_queue[3]) has no drive model, and repair passes the
+# net it drives: sign-off read 460 ps and 222 ps at two band registers fed
+# over 245 um and 156 um of bare wire from such pins (run rob_top-13).
+# Each such net that has loads gets a chain of buffers from the pin toward
+# its loads, first away from the pin's edge, then along the band, one every
+# pitch_um, the last driving the loads. Repair cannot be left to place
+# them: an incremental ECO reads the extracted parasitics again after the
+# placement estimate, and a new net then has no parasitics, so repair saw
+# no slew on these nets (first try of run rob_top-14). Returns the number
+# of buffers.
+proc box_centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc buffer_arcless_outputs {buffer_cell prefix {pitch_um 60.0}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  if {$master eq "NULL"} {
+    utl::error FLW 968 "buffer_arcless_outputs: no master $buffer_cell"
+  }
+  set count 0
+  set index 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
+      }
+      set name [$inst getName]/[[$iterm getMTerm] getName]
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        utl::error FLW 965 "buffer_arcless_outputs: the timer has no pin $name"
+      }
+      if {[llength [get_timing_edges -to $pin]] > 0} {
+        continue
+      }
+      lassign [box_centre [$iterm getBBox]] x y
+      # Loads and their centre
+      set loads {}
+      set xs {}
+      set ys {}
+      foreach load [$net getITerms] {
+        if {$load ne $iterm} {
+          lappend loads $load
+          lassign [box_centre [[$load getInst] getBBox]] load_x load_y
+          lappend xs $load_x
+          lappend ys $load_y
+        }
+      }
+      set ports [$net getBTerms]
+      foreach port $ports {
+        lassign [box_centre [$port getBBox]] port_x port_y
+        lappend xs $port_x
+        lappend ys $port_y
+      }
+      set to_x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+      set to_y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+      set rise [expr {abs($to_y - $y)}]
+      set length [expr {$rise + abs($to_x - $x)}]
+      set stages [expr {max(1, int(ceil($length / ($pitch_um * $dbu))))}]
+      # The chain: the pin's net feeds the first buffer, the last buffer
+      # drives a new net that takes the loads
+      set input $net
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        set along [expr {$length * $stage / double($stages)}]
+        if {$along <= $rise} {
+          set at_x $x
+          set at_y [expr {$y + ($to_y >= $y ? 1 : -1) * $along}]
+        } else {
+          set at_x [expr {$x + ($to_x >= $x ? 1 : -1) * ($along - $rise)}]
+          set at_y $to_y
+        }
+        set buffer [odb::dbInst_create $block $master ${prefix}_${index}_$stage]
+        set output [odb::dbNet_create $block ${prefix}_net_${index}_$stage]
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation [expr {int($at_x)}] [expr {int($at_y)}]
+        $buffer setPlacementStatus PLACED
+        set input $output
+        incr count
+      }
+      foreach load $loads {
+        $load disconnect
+        $load connect $input
+      }
+      foreach port $ports {
+        $port disconnect
+        $port connect $input
+      }
+      utl::info FLW 966 [format "Output %s has no timing arc: %d buffers over %.1f um from (%.1f, %.1f) um, loads on %s" \
+        $name $stages [expr {$length / double($dbu)}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$input getName]]
+      incr index
+    }
+  }
+  return $count
+}
+
+# ----------------------------------------------------------------------------
+# Nets left without wires
+# ----------------------------------------------------------------------------
+# Every net with two or more pins must have a wire before the database is
+# written. The top's ECO once removed buffers in its setup repair, and the
+# incremental route never took the net that remained: 96 um from
+# load_slew19842/Y to wire18910/A without wire or guide (run rob_top-13),
+# found only at sign-off. The run stops here instead, naming the nets.
+proc check_wired {code} {
+  set open {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      lappend open [$net getName]
+    }
+  }
+  if {[llength $open] > 0} {
+    utl::error FLW $code "[llength $open] nets with two or more pins have no wire: [lrange $open 0 9]"
+  }
+  utl::info FLW 967 "Every net with two or more pins has a wire"
+}
