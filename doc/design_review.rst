@@ -471,9 +471,13 @@ its flow. The table below lists them with their state.
        Sign-off fails routing (one open) and parasitics (run
        rob_top-13).
      - serious
-     - Open. The ECO should check for signal nets without wires before
-       it writes its database, and the top's setup repair can leave
-       buffer removal out.
+     - The ECO stage stops with an error if a net with two or more
+       pins has no wire before it writes its database (``check_wired``,
+       seen failing on run rob_top-13's final database, where it found
+       ``net19841``), and its setup repair removes no buffer
+       (``-skip_buffer_removal``). Run rob_top-14 removed none; its
+       route did not converge and the machine stopped before sign-off.
+       Open until a top ECO routes clean and signs off.
      - ``signoff`` routing and parasitics on ``rob_top``
    * - P15
      - Two band registers, ``band_free_queue[15]`` and ``[11]``, take
@@ -485,9 +489,13 @@ its flow. The table below lists them with their state.
        the tree step's lift clocks 55 ps later, misses setup into the
        scheduler by 4.7 ps (run measure-3).
      - serious
-     - Open. A buffer at each partition output without a timing arc (so
-       that repair can repeat its wire), and the lift kept to registers
-       on port paths.
+     - The ECO stage puts a chain of buffers, one every 60 um, on each
+       partition output without a timing arc (``buffer_arcless_outputs``):
+       run rob_top-14 put 10 on the four slices' outputs (158 and 249 um
+       of wire on slices 2 and 3) before its route, which did not
+       converge; no sign-off ran. Open until a top ECO routes clean and
+       signs off. The reset synchronizer's flat setup miss is open: the
+       lift is not yet kept to registers on port paths.
      - ``signoff`` electrical on ``rob_top``; ``make measure-timing``
    * - P16
      - A second ECO stage on the same route read the first ECO's
@@ -517,6 +525,8 @@ its flow. The table below lists them with their state.
      - serious
      - The B0 stage adds a last round on the second route's extraction
        whose route is incremental, so that the nets it leaves alone keep
-       their wires (run slice-b0-11, section on its result in its
-       record). The wire limit is off by default.
+       their wires. The wire limit is off by default. Run slice-b0-11
+       (3 slew misses on its second route's extraction) stopped with the
+       machine in the last round's route; run slice-b0-12 repeats it on
+       the rebuilt A0.
      - ``signoff`` electrical on ``rob_slice_b0``

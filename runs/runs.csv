@@ -98,3 +98,6 @@ slice-b0-9,rob_slice,B0 ECO and sign-off (whole; figures written by --record),9.
 scan-3,rob_top,scan shift,,,,,,,,,,,,"rob_top-13.rst: 13 chains of rob_top-13 with slice-16 and scheduler-12, 9,080 shift cycles, SCAN PASS in 416 s"
 ci-11,all,CI dry run,,,,,,,,,,,,clean clone of 75f60a2 with an empty HOME; .ci/run passed in 1285 s at nice 10 beside the top's sign-off (9 threads) and the slice's B0 route (6 threads)
 ci-12,all,CI dry run,,,,,,,,,,,,clean clone of cc2f49e with an empty HOME; .ci/run passed in 1016 s on an otherwise idle machine; the later commit changes the README only
+slice-b0-11,rob_slice,B0 ECO (cut off in the last round's route),2.7,,2.7,2.2,,,,,,,,"slice-b0-11.rst: last round on the second route's extraction (3 slew misses there); 96 cells, 159 nets routed incrementally; the machine stopped during that route; no sign-off"
+rob_top-14,rob_top,ECO stage (cut off in detailed route),41.8,,41.8,8.5,,190,,,,,,"rob_top-14.rst: no buffer removed; 10 buffers on partition outputs without an arc; route stood at 190 markers after a DRT-1231 restart; the machine stopped in the clean-up rounds; no sign-off"
+ci-13,all,CI dry run,,,,,,,,,,,,clean clone of d79e11a with an empty HOME on a new machine; .ci/run passed in 548 s at nice 10 beside the slice's and the scheduler's route stages (6 and 8 threads)
