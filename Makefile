@@ -129,25 +129,11 @@ b0-rob_top:
 # Liberty views, copied from the final databases.
 HANDOFF := build/handoff
 
+# GDS, netlist, SPEF at SS, TT and FF and the SDC of each mode of every
+# level, and each partition's LEF and Liberty views, for A0 and B0
+# (scripts/handoff.sh; HANDOFF_REVISIONS=a0 for A0 alone).
 handoff:
-	@for level in $(LEVELS); do \
-	  results=build/flow/$$level/results/asap7/$$level/base; \
-	  for file in 6_final.gds 6_final.v 6_final.spef 6_final.sdc; do \
-	    test -f $$results/$$file || { echo "handoff: $$results/$$file missing"; exit 1; }; \
-	  done; \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
-	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v; \
-	  cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
-	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc constraints/rob_common.tcl $(HANDOFF)/$$level/; \
-	done
-	@for level in rob_scheduler rob_slice; do \
-	  for file in $$level.lef $${level}_slow.lib $${level}_fast.lib $${level}_typ.lib; do \
-	    test -f $(FLOW_OUT)/views/$$file || { echo "handoff: $(FLOW_OUT)/views/$$file missing"; exit 1; }; \
-	    cp $(FLOW_OUT)/views/$$file $(HANDOFF)/$$level/; \
-	  done; \
-	done
-	@echo "handoff: views in $(HANDOFF)"
+	scripts/handoff.sh $(HANDOFF)
 
 clean:
 	rm -rf build/flow build/signoff

@@ -40,6 +40,18 @@ export ECO_ROUTE=${ECO_ROUTE:-full}
 if [[ $level != rob_slice ]]; then
   export ECO_ROUTE=incremental
 fi
+# The slice's hold round lays every wire anew too: its incremental route
+# stood at 103 metal spacing markers, every one between a clock net (the
+# tree's root and clock-gate output nets, which the round did not touch)
+# and VDD or VSS on M1 and M2, through 60 passes and two clean-up rounds
+# (run slice-17, first try); the full route of the first round had ended
+# clean in seven passes.
+# A route of every wire moves the slack of nets that the round does not
+# touch, so that round repairs with 6 ps in hand, not 3.
+if [[ $level == rob_slice ]]; then
+  export ECO_TOUCHUP_ROUTE=${ECO_TOUCHUP_ROUTE:-full}
+  export ECO_TOUCHUP_MARGIN=${ECO_TOUCHUP_MARGIN:-6}
+fi
 # Slew repair on placement estimates aims at 90 ps when every wire is laid
 # anew: with 120 ps, one net read 157.6 ps after the new route (run
 # slice-11). An incremental ECO keeps the extracted wires of every net it
@@ -80,7 +92,7 @@ key=$( { sha256sum "$base/6_1_fill.odb" "$base/6_1_fill.sdc" flow/eco/eco_*.tcl 
            scripts/eco_stage.sh $(ls flow/$level/global_route_layers.tcl 2>/dev/null) \
            ${ECO_VIEWS_DIR:+$ECO_VIEWS_DIR/*.lib} \
            | cut -d' ' -f1
-         echo "${ECO_TOUCHUP_MARGIN:-3} $ECO_HOLD_MARGIN $ECO_SETUP_MARGIN $ECO_CLOCK_SLEW $ECO_SLEW_MARGIN $ECO_ROUTE $cores ${ECO_CLOCK_SPLIT_AT:-1}"; } \
+         echo "${ECO_TOUCHUP_MARGIN:-3} $ECO_HOLD_MARGIN $ECO_SETUP_MARGIN $ECO_CLOCK_SLEW $ECO_SLEW_MARGIN $ECO_ROUTE $cores ${ECO_CLOCK_SPLIT_AT:-1} ${ECO_TOUCHUP_ROUTE:-incremental}"; } \
        | sha256sum | cut -d' ' -f1)
 # The stamp holds the inputs' key and the digest of the 6_final.odb that the
 # ECO wrote, so that a 6_final.odb that a later route stage wrote is told
