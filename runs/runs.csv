@@ -101,3 +101,5 @@ ci-12,all,CI dry run,,,,,,,,,,,,clean clone of cc2f49e with an empty HOME; .ci/r
 slice-b0-11,rob_slice,B0 ECO (cut off in the last round's route),2.7,,2.7,2.2,,,,,,,,"slice-b0-11.rst: last round on the second route's extraction (3 slew misses there); 96 cells, 159 nets routed incrementally; the machine stopped during that route; no sign-off"
 rob_top-14,rob_top,ECO stage (cut off in detailed route),41.8,,41.8,8.5,,190,,,,,,"rob_top-14.rst: no buffer removed; 10 buffers on partition outputs without an arc; route stood at 190 markers after a DRT-1231 restart; the machine stopped in the clean-up rounds; no sign-off"
 ci-13,all,CI dry run,,,,,,,,,,,,clean clone of d79e11a with an empty HOME on a new machine; .ci/run passed in 548 s at nice 10 beside the slice's and the scheduler's route stages (6 and 8 threads)
+slice-17,rob_slice,sign-off (whole; rebuilt from RTL; hold round routed anew),25.2,,25.2,5.4,0,0,3102.3,20536,,53.62,23.89,slice-17.rst: SIGNOFF PASS; route stage equal to slice-11; first ECO try's incremental hold route stood at 103 clock-to-rail markers; skew 63.4 ps; IR 0.996%; 0 of 4073 clock-net loads over 80 ps
+scheduler-13,rob_scheduler,sign-off (whole; rebuilt from RTL),7.5,,7.5,3.2,0,0,6455.8,48851,,51.85,20.95,scheduler-13.rst: SIGNOFF PASS; route 8 passes in 45 min; ECO about 63 min at 8 threads; skew 54.0 ps; IR 0.874%; 0 of 4960 clock-net loads over 80 ps
