@@ -103,3 +103,4 @@ rob_top-14,rob_top,ECO stage (cut off in detailed route),41.8,,41.8,8.5,,190,,,,
 ci-13,all,CI dry run,,,,,,,,,,,,clean clone of d79e11a with an empty HOME on a new machine; .ci/run passed in 548 s at nice 10 beside the slice's and the scheduler's route stages (6 and 8 threads)
 slice-17,rob_slice,sign-off (whole; rebuilt from RTL; hold round routed anew),25.2,,25.2,5.4,0,0,3102.3,20536,,53.62,23.89,slice-17.rst: SIGNOFF PASS; route stage equal to slice-11; first ECO try's incremental hold route stood at 103 clock-to-rail markers; skew 63.4 ps; IR 0.996%; 0 of 4073 clock-net loads over 80 ps
 scheduler-13,rob_scheduler,sign-off (whole; rebuilt from RTL),7.5,,7.5,3.2,0,0,6455.8,48851,,51.85,20.95,scheduler-13.rst: SIGNOFF PASS; route 8 passes in 45 min; ECO about 63 min at 8 threads; skew 54.0 ps; IR 0.874%; 0 of 4960 clock-net loads over 80 ps
+slice-b0-12,rob_slice,B0 ECO and sign-off (whole; on slice-17; last round),21.2,,21.2,1.4,0,0,,21011,,,,"slice-b0-12.rst: last round routed incrementally clean; SIGNOFF OPEN on 7 slew pins at up to 105.7 ps against 100 ps at SS; 512 of 20,536 A0 instances touched (2.49%)"

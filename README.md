@@ -23,69 +23,80 @@ ordering rule (`doc/interface.rst`), the review table
 
 Not signed off as a whole. `rob_slice` and `rob_scheduler` are signed off
 (A0); `rob_top` is not, and no level's B0 is. Each figure names its run;
-`runs/` holds the records. Runs slice-16 and scheduler-12 used the flow of
-commit 5270401 for their ECO stages (the route stages under them: run
-slice-11, and run scheduler-11 with the flow of commit 4c8dd39). Run
-rob_top-13 used the flow of commit 604cc41 to placement, of commit
-3db49b8 from the tree step to the route stage and of commit dafc7e7 for
-its ECO stage; run slice-b0-9 used the flow of commit 94e81bb.
+`runs/` holds the records.
 
-- `rob_slice`: **SIGNOFF PASS** (run slice-16, whole `signoff run`, then
-  again with `--record`): setup +29.7 ps at SS, hold +10.7 / +5.5 /
-  +3.4 ps at SS / TT / FF, skew 62.4 ps, clock slew 35.5 ps at TT, IR
-  drop 0.997%, DRC and LVS clean. The ECO stage splits every clock net
-  whose loads read over 75 ps into groups, each with its own buffer
-  (review row P8): the tree's own nets read 74.5 ps at worst, 0 of 4,073
-  clock-net load pins over the specification's 80 ps. The slice has not
-  been rebuilt from RTL with the present flow; its route stage is run
-  slice-11's.
-- `rob_scheduler`: **SIGNOFF PASS** (run scheduler-12, whole `signoff
-  run`, then again with `--record` once its pending rows were removed):
-  setup +7.7 ps at SS, hold +8.3 / +5.5 / +3.2 ps, skew 54.0 ps, clock
-  slew 19.9 ps at TT, worst clock-net load 67.7 ps, IR drop 0.87%, DRC
-  and LVS clean, 48,852 placed cells. The ECO stage on run scheduler-11's
-  clean route took 3 hours 43 minutes at 8 threads: its incremental
-  detailed routes visit the whole block, 15 to 32 minutes a pass (review
-  row P1).
-- `rob_top`: rebuilt from synthesis on the final views of runs slice-16
-  and scheduler-12 with a new tree step (run rob_top-13): whole `signoff
-  run`, SIGNOFF FAIL on two causes, each with its pending row. Slack
-  passes at every corner and mode (setup +19.5 ps at SS, hold +6.3 ps at
-  FF), clocks pass (port skew 53.4 ps against 58.8 ps, clock slew 43.0 ps
-  at TT), macros pass (the layout holds run slice-16's abstract), DRC
-  passes all 258 rules, IR 0.68% (VDD) and 1.15% (VSS), power 268.2 mW.
-  Misses: one net left open by the ECO stage's setup repair, which
-  removed buffers whose remaining net the incremental route never took
-  (routing, LVS and parasitics; review row P14), and two band registers
-  fed over 245 um and 156 um of unbuffered wire from a constant slice
-  output with no timing arc, 460 and 222 ps against 150 ps (electrical;
-  review row P15). Detailed route took 59 minutes in 8 passes (17.2 GB),
-  the ECO stage 59 minutes, sign-off 68 minutes.
-- Flat timing (run measure-3, final layouts of the three levels): hold
-  passes in both modes at SS, TT and FF (+6.9 / +5.5 / +3.4 ps; run
-  measure-2 had -19.2 ps), the latest sink arrives at 594.8 ps (limit
+The build folder of the earlier runs was lost with its machine. On the
+present machine both partitions were built again from RTL, from an empty
+build folder, with the flow of commit d79e11a and the slice's hold round
+of commit 0e2d7f0 (runs slice-17 and scheduler-13); the top has not been
+rebuilt on them yet, so its figures below are still those of run
+rob_top-13 (on the layouts of runs slice-16 and scheduler-12, with the
+flow of commits 604cc41, 3db49b8 and dafc7e7), and flat timing is run
+measure-3's on the same three layouts.
+
+- `rob_slice`: **SIGNOFF PASS** (run slice-17, whole `signoff run`,
+  7 minutes): setup +25.2 ps at SS, hold +19.1 / +10.6 / +5.4 ps at SS /
+  TT / FF, skew 63.4 ps, clock slew 38.7 ps at TT, IR drop 0.996%, DRC
+  and LVS clean, 20,536 placed cells, 0 of 4,073 clock-net load pins over
+  the specification's 80 ps (worst 74.7 ps). The ECO stage took 44
+  minutes at 6 threads; its hold round now lays every wire anew, since
+  the incremental route stood at 103 spacing markers between untouched
+  clock nets and the rails (run slice-17, first try).
+- `rob_scheduler`: **SIGNOFF PASS** (run scheduler-13, whole `signoff
+  run`, 6 minutes): setup +7.5 ps at SS, hold +8.2 / +5.4 / +3.2 ps, skew
+  54.0 ps, clock slew 19.9 ps at TT, IR drop 0.874%, DRC and LVS clean,
+  48,851 placed cells, worst clock-net load 67.7 ps. The whole partition
+  took 2 hours 29 minutes at 8 threads from RTL (detailed route 45
+  minutes in 8 passes, ECO stage about 63 minutes; on the earlier machine
+  the same route took 2 hours 29 minutes and the ECO 3 hours 43 minutes,
+  runs scheduler-11 and scheduler-12).
+- `rob_top` (run rob_top-13, on runs slice-16 and scheduler-12): whole
+  `signoff run`, SIGNOFF FAIL on two causes, each with its pending row.
+  Slack passes at every corner and mode (setup +19.5 ps at SS, hold
+  +6.3 ps at FF), clocks pass (port skew 53.4 ps against 58.8 ps, clock
+  slew 43.0 ps at TT), macros, DRC (258 rules), IR 0.68% (VDD) and 1.15%
+  (VSS) and power (268.2 mW) pass. Misses: one net left open by the ECO
+  stage's setup repair, which removed buffers (review row P14), and two
+  band registers fed over 245 um and 156 um of unbuffered wire from a
+  constant slice output with no timing arc, 460 and 222 ps against
+  150 ps (review row P15). The ECO stage of commit d79e11a removes no
+  buffer, checks for nets without wires and repeats partition outputs
+  without an arc; run rob_top-14 tried it on run rob_top-13's route: both
+  long wires got their buffers and none was removed, but its detailed
+  route stood at 190 markers after a DRT-1231 restart, most of them
+  spacing between the clock nets' pads and the rails, and the machine
+  stopped before it ended. Not signed off.
+- Flat timing (run measure-3, final layouts of runs slice-16,
+  scheduler-12 and rob_top-13): hold passes in both modes at SS, TT and FF
+  (+6.9 / +5.5 / +3.4 ps), the latest sink arrives at 594.8 ps (limit
   600 ps); setup misses by 4.7 ps on the reset synchronizer's path into
   the scheduler, which the tree step's early-register buffers delay;
   skew 110.1 ps and partition pins 269.1 to 289.6 ps (spread 20.6 ps)
   miss the plan.
-- B0: sign-off configurations and limits files for every level, the limits
-  check and the touched-cell count (both in CI), and the B0 ECO stage
-  (`make -C flow b0-LEVEL`), which now lays every signal wire anew in
-  both of its routes: the incremental routes stood at 146 and 455 markers
-  (runs slice-b0-7 and slice-b0-8, review row P10), the full route of
-  run slice-b0-8 came out clean in seven passes. The slice's B0 on run
-  slice-16 (run slice-b0-9) routes clean in both rounds, touches 441 of
-  20,535 A0 instances (2.15%), keeps every frozen item and meets slack
-  at B0 margins (setup +9.1 ps, hold +2.2 ps at FF, DRC and LVS clean);
-  its whole sign-off fails only on 3 signal pins at 102.2 to 114.6 ps
-  against B0's 100 ps at SS, which the second full route moved back over
-  after the slew repair (pending rows; SIGNOFF FAIL, not signed off). The
-  scheduler's and the top's B0 have not run.
+- B0: sign-off configurations and limits files for every level, the
+  limits check and the touched-cell count (both in CI), and the B0 ECO
+  stage (`make -C flow b0-LEVEL`), which lays every signal wire anew in
+  its first two routes and then runs a last round on the second route's
+  extraction with an incremental route (review rows P10 and P17). The
+  slice's B0 on run slice-16 (run slice-b0-9) touched 441 of 20,535 A0
+  instances (2.15%), kept every frozen item and met slack at B0 margins
+  (setup +9.1 ps, hold +2.2 ps at FF, DRC and LVS clean); its whole
+  sign-off failed only on 3 signal pins at 102.2 to 114.6 ps against
+  B0's 100 ps at SS. Run slice-b0-10 (a 60 um wire limit) left 62 pins
+  over; run slice-b0-11 (the last round) was stopped with the machine.
+  On the rebuilt A0 (run slice-b0-12, on run slice-17) the last round
+  routed clean and the whole sign-off is open only on electrical: 7
+  signal pins at up to 105.7 ps against 100 ps at SS (pending rows);
+  setup +21.2 ps, hold +1.4 ps at FF, 512 of 20,536 A0 instances touched
+  (2.49%). Not signed off. The scheduler's and the top's B0 have not
+  run.
 
 What failed stands in `signoff/pending`, a row each with its figure, cause
 and run. `make signoff` (every level built, signed off and measured, A0
-then B0) has not been run from an empty build folder yet, so its duration
-is not known.
+then B0) has not been run whole from an empty build folder; its partition
+step, run by hand as its two make targets side by side (runs slice-17 and
+scheduler-13), took 2 hours 29 minutes on this machine, bounded by the
+scheduler. The top's steps and B0 were not timed here.
 
 ### RTL freeze
 
@@ -109,22 +120,22 @@ were written by runs rob_top-13 and slice-b0-9, which are not signed off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 35 ps uncertainty | slack 0 or more | slice +29.7 ps; scheduler +7.7 ps; top +19.5 ps; flat -4.7 ps (2 endpoints, reset synchronizer to the scheduler) | slice-16, scheduler-12, rob_top-13; `make measure-timing` (measure-3) |
-| Hold at SS, TT and FF, 5 ps uncertainty | slack 0 or more | slice +10.7 / +5.5 / +3.4 ps; scheduler +8.3 / +5.5 / +3.2 ps; top +15.9 / +11.6 / +6.3 ps; flat +6.9 / +5.5 / +3.4 ps (shift +3.5 ps at FF) | same |
+| Setup at SS, 5% OCV, 35 ps uncertainty | slack 0 or more | slice +25.2 ps; scheduler +7.5 ps; top +19.5 ps; flat -4.7 ps (2 endpoints, reset synchronizer to the scheduler) | slice-17, scheduler-13, rob_top-13; `make measure-timing` (measure-3, on slice-16 and scheduler-12) |
+| Hold at SS, TT and FF, 5 ps uncertainty | slack 0 or more | slice +19.1 / +10.6 / +5.4 ps; scheduler +8.2 / +5.4 / +3.2 ps; top +15.9 / +11.6 / +6.3 ps; flat +6.9 / +5.5 / +3.4 ps (shift +3.5 ps at FF) | same |
 | Insertion delay, block clock pin to every sink | 600 ps at most | flat 484.7 / 534.8 / 594.8 ps (min / mean / max) | measure-3 |
-| Skew | 100 ps at most (plan: 90) | flat 110.1 ps; slice 62.4 ps, scheduler 54.0 ps, top 100.8 ps alone; top port registers 53.4 ps against sign-off's 58.8 ps | measure-3; slice-16, scheduler-12, rob_top-13 |
+| Skew | 100 ps at most (plan: 90) | flat 110.1 ps; slice 63.4 ps, scheduler 54.0 ps, top 100.8 ps alone; top port registers 53.4 ps against sign-off's 58.8 ps | measure-3; slice-17, scheduler-13, rob_top-13 |
 | Partition pins, top's tree | about 250 ps, within 15 ps | 269.1 to 289.6 ps, spread 20.6 ps | measure-3 |
-| Max transition, signal and clock | 150 ps and 80 ps | slice met, clock pins 35.5 ps (TT), every clock-net load at most 74.5 ps; scheduler met, clock pins 19.9 ps (TT), clock-net loads at most 67.7 ps; top: 2 signal pins over 150 ps (460 and 222 ps, unbuffered constant partition outputs), clock pins 43.0 ps (TT), 7 of 2,346 clock-net loads over 80 ps (the partition trunk's, 99 to 119 ps) | slice-16, scheduler-12, rob_top-13 (`clock_net_slew.tcl`) |
-| Static IR drop | 3% per rail, 1.5% each level | slice 0.997% (6.98 mV); scheduler 0.87%; top 0.68% (VDD), 1.15% (VSS) at its own grid; summed top and slice 1.664% (VDD), 2.148% (VSS) | slice-16, scheduler-12, rob_top-13; `make measure-ir` (measure-3) |
+| Max transition, signal and clock | 150 ps and 80 ps | slice met, clock pins 38.7 ps (TT), every clock-net load at most 74.7 ps; scheduler met, clock pins 19.9 ps (TT), clock-net loads at most 67.7 ps; top: 2 signal pins over 150 ps (460 and 222 ps, unbuffered constant partition outputs), clock pins 43.0 ps (TT), 7 of 2,346 clock-net loads over 80 ps (the partition trunk's, 99 to 119 ps) | slice-17, scheduler-13, rob_top-13 (`clock_net_slew.tcl`) |
+| Static IR drop | 3% per rail, 1.5% each level | slice 0.996% (6.97 mV); scheduler 0.874%; top 0.68% (VDD), 1.15% (VSS) at its own grid; summed top and slice 1.664% (VDD), 2.148% (VSS) | slice-17, scheduler-13, rob_top-13; `make measure-ir` (measure-3, on slice-16) |
 | Egress throughput | 870 Gb/s | 4.00 beats per cycle, 870.7 Gb/s | bench run `test=workload` |
 | Grant rate, bursts and one port | one per cycle | 1.00 in all three patterns | bench run `test=burst` |
 | Cell latency, last beat in to first beat out | 14 cycles | 10 cycles at most | bench run `test=workload` |
-| SLVT share | 35% of cells | slice 23.9%, scheduler 20.95%, top 19.05% | `cell_shares.tcl` on slice-16, scheduler-12 and rob_top-13 |
-| Hold buffers | under 10% of cell area | slice 9.01%, scheduler 2.58% (top 3.45%, not judged outside a partition) | `cell_shares.tcl` on slice-16, scheduler-12 and rob_top-13 |
-| Utilization | 54% slice, 52% scheduler | slice 53.60%, scheduler 51.85% | `cell_shares.tcl` on slice-16 and scheduler-12 |
+| SLVT share | 35% of cells | slice 23.89%, scheduler 20.95%, top 19.05% | `cell_shares.tcl` on slice-17, scheduler-13 and rob_top-13 |
+| Hold buffers | under 10% of cell area | slice 9.04%, scheduler 2.58% (top 3.45%, not judged outside a partition) | `cell_shares.tcl` on slice-17, scheduler-13 and rob_top-13 |
+| Utilization | 54% slice, 52% scheduler | slice 53.62%, scheduler 51.85% | `cell_shares.tcl` on slice-17 and scheduler-13 |
 | Channels between partitions | 12 um at most | 6.048 to 6.102 um | `make measure-channels` |
 | Die aspect ratio | about 2.7:1 | 2.68:1 | rob_top-6 |
-| Routing, DRC, LVS | clean | slice and scheduler clean; top DRC clean on all 258 rules, routing and LVS 1 open net (review row P14) | slice-16, scheduler-12, rob_top-13 |
+| Routing, DRC, LVS | clean | slice and scheduler clean; top DRC clean on all 258 rules, routing and LVS 1 open net (review row P14) | slice-17, scheduler-13, rob_top-13 |
 | Coverage | 90% of lines and branches | 100% and 100% on every level | CI bench run |
 | Scan shift through every chain | every chain delivers | slice 8 x 428, scheduler 502 and 503, top chains 0 to 7 2,214 and 2,215 flops through the partitions, 8 to 12 386 to 409 of its own: all pass on the final databases | `make scan-sim` (scan-2; the top again on rob_top-13, scan-3) |
 
@@ -149,8 +160,10 @@ Closed:
   scan chains. Chains 0 to 7 run through the partitions as the RTL wires
   them, the top's own flops are on chains 8 to 12, and no chain changes
   clock, so no lockup latch is needed.
-- `rob_slice` signed off (run slice-16) and `rob_scheduler` signed off
-  (run scheduler-12), with every clock net under 80 ps.
+- `rob_slice` signed off (run slice-16, and again rebuilt from RTL on
+  the present machine, run slice-17) and `rob_scheduler` signed off (run
+  scheduler-12; rebuilt, run scheduler-13), with every clock net under
+  80 ps.
 - The top's grid: DRC passes all 258 rules with the via stacks' cut
   pitch and the top's own IR drop is 0.68% on VDD and 1.15% on VSS
   against 1.5% (runs rob_top-12 and rob_top-13); the top routes in 8
