@@ -74,12 +74,18 @@ signoff-%:
 # ----------------------------------------------------------------------------
 # Whole build and sign-off from an empty build folder
 # ----------------------------------------------------------------------------
-# The two partitions are built and signed off side by side on 7 and 8
-# threads, then the top on their views. Every step runs whatever an earlier
-# one gave, and the target fails if any did.
-SLICE_JOBS     ?= 7
-SCHEDULER_JOBS ?= 8
-SIGNOFF_LOG    := build/signoff/verdicts.txt
+# The steps form a graph that keeps the 15 cores busy and no more: the
+# slice on 6 threads beside the scheduler on 8; the slice's B0 as soon as
+# its A0 is signed off; the top on 8 threads once both partitions are,
+# beside the scheduler's B0 on 7; the own checks on the A0 databases, then
+# the top's B0 on the B0 views, then the B0 checks. Every step runs on
+# whatever an earlier one gave, its output in build/signoff/steps/, and the
+# target fails at the end if any step did.
+SLICE_JOBS        ?= 6
+SCHEDULER_JOBS    ?= 8
+B0_SCHEDULER_JOBS ?= 7
+SIGNOFF_LOG       := build/signoff/verdicts.txt
+STEP               = scripts/signoff_step.sh $(SIGNOFF_LOG)
 
 partition-rob_slice partition-rob_scheduler: partition-%:
 	$(MAKE) --no-print-directory -C flow final-$* \
@@ -88,27 +94,39 @@ partition-rob_slice partition-rob_scheduler: partition-%:
 	  JOBS=$(if $(filter rob_slice,$*),$(SLICE_JOBS),$(SCHEDULER_JOBS))
 
 signoff:
-	@mkdir -p build/signoff; : > $(SIGNOFF_LOG); start=$$(date +%s); status=0; \
-	step() { name=$$1; shift; \
-	  if "$$@"; then echo "PASS $$name" >> $(SIGNOFF_LOG); \
-	  else echo "FAIL $$name" >> $(SIGNOFF_LOG); status=1; fi; }; \
-	step partitions $(MAKE) --no-print-directory -k -j 2 partition-rob_slice partition-rob_scheduler; \
-	step top $(MAKE) --no-print-directory top JOBS=$(JOBS); \
-	step signoff-rob_top $(MAKE) --no-print-directory signoff-rob_top JOBS=$(JOBS); \
-	step measure $(MAKE) --no-print-directory measure MEASURE_THREADS=$(JOBS); \
-	step scan-sim $(MAKE) --no-print-directory scan-sim-all; \
-	step xcheck $(MAKE) --no-print-directory xcheck xcheck-gate; \
-	step b0-partitions $(MAKE) --no-print-directory -k -j 2 b0-rob_slice b0-rob_scheduler; \
-	step b0-top $(MAKE) --no-print-directory b0-rob_top; \
-	for level in $(LEVELS); do step touched-$$level $(MAKE) --no-print-directory touched LEVEL=$$level; done; \
-	step measure-b0 $(MAKE) --no-print-directory measure-timing MEASURE_THREADS=$(JOBS) \
-	  MEASURE_VARIANT=b0 MEASURE_MARGINS=b0 MEASURE_OUT=build/measure_b0; \
+	@mkdir -p build/signoff; : > $(SIGNOFF_LOG); start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j 2 step-b0-checks; \
 	echo "signoff: $$(( ($$(date +%s) - start) / 60 )) minutes" >> $(SIGNOFF_LOG); \
 	cat $(SIGNOFF_LOG); \
 	for run in $(LEVELS) $(addsuffix _b0,$(LEVELS)); do \
 	  python3 -c 'import json,sys; print(sys.argv[2] + ": SIGNOFF " + json.load(open(sys.argv[1]))["verdict"])' \
 	    build/signoff/$$run.full/report.json $$run 2>/dev/null || echo "$$run: no sign-off report"; \
-	done; exit $$status
+	done; ! grep -q '^FAIL' $(SIGNOFF_LOG)
+
+.PHONY: step-slice step-scheduler step-b0-slice step-top step-b0-scheduler step-checks
+.PHONY: step-b0-top step-b0-checks
+step-slice:
+	@$(STEP) partition-rob_slice $(MAKE) --no-print-directory partition-rob_slice
+step-scheduler:
+	@$(STEP) partition-rob_scheduler $(MAKE) --no-print-directory partition-rob_scheduler
+step-b0-slice: step-slice
+	@$(STEP) b0-rob_slice $(MAKE) --no-print-directory b0-rob_slice
+step-top: step-slice step-scheduler
+	@$(STEP) top $(MAKE) --no-print-directory top JOBS=8
+	@$(STEP) signoff-rob_top $(MAKE) --no-print-directory signoff-rob_top JOBS=8
+step-b0-scheduler: step-scheduler step-b0-slice
+	@$(STEP) b0-rob_scheduler $(MAKE) --no-print-directory b0-rob_scheduler SCHEDULER_JOBS=$(B0_SCHEDULER_JOBS)
+step-checks: step-top
+	@$(STEP) measure $(MAKE) --no-print-directory measure MEASURE_THREADS=8
+	@$(STEP) scan-sim $(MAKE) --no-print-directory scan-sim-all
+	@$(STEP) xcheck $(MAKE) --no-print-directory xcheck xcheck-gate
+step-b0-top: step-checks step-b0-slice step-b0-scheduler
+	@$(STEP) b0-rob_top $(MAKE) --no-print-directory b0-rob_top JOBS=8
+step-b0-checks: step-b0-top
+	@for level in $(LEVELS); do \
+	  $(STEP) touched-$$level $(MAKE) --no-print-directory touched LEVEL=$$level; done
+	@$(STEP) measure-b0 $(MAKE) --no-print-directory measure-timing MEASURE_THREADS=8 \
+	  MEASURE_VARIANT=b0 MEASURE_MARGINS=b0 MEASURE_OUT=build/measure_b0
 
 # B0 of each level by ECO on its routed A0 database, then its sign-off
 b0-rob_slice b0-rob_scheduler: b0-%:

@@ -79,6 +79,11 @@ if [[ $level == rob_top ]]; then
   # wire, 152.7 to 158.1 ps (run rob_top-12); halfway, each wire is half
   # as long.
   export ECO_CLOCK_SPLIT_AT=${ECO_CLOCK_SPLIT_AT:-0.5}
+  # The incremental hold round stops after 20 passes: the slice's stood at
+  # 103 clock-to-rail markers for 60 (run slice-17, first try), and the
+  # top's stopped on DRT-1231 (run rob_top-14). A failed round is then run
+  # again with every wire laid anew (below).
+  export ECO_DROUTE_END_ITER=${ECO_DROUTE_END_ITER:-20}
 fi
 
 for file in "$base/6_1_fill.odb" "$base/6_1_fill.sdc"; do
@@ -92,7 +97,7 @@ key=$( { sha256sum "$base/6_1_fill.odb" "$base/6_1_fill.sdc" flow/eco/eco_*.tcl 
            scripts/eco_stage.sh $(ls flow/$level/global_route_layers.tcl 2>/dev/null) \
            ${ECO_VIEWS_DIR:+$ECO_VIEWS_DIR/*.lib} \
            | cut -d' ' -f1
-         echo "${ECO_TOUCHUP_MARGIN:-3} $ECO_HOLD_MARGIN $ECO_SETUP_MARGIN $ECO_CLOCK_SLEW $ECO_SLEW_MARGIN $ECO_ROUTE $cores ${ECO_CLOCK_SPLIT_AT:-1} ${ECO_TOUCHUP_ROUTE:-incremental}"; } \
+         echo "${ECO_TOUCHUP_MARGIN:-3} $ECO_HOLD_MARGIN $ECO_SETUP_MARGIN $ECO_CLOCK_SLEW $ECO_SLEW_MARGIN $ECO_ROUTE $cores ${ECO_CLOCK_SPLIT_AT:-1} ${ECO_TOUCHUP_ROUTE:-incremental} ${ECO_DROUTE_END_ITER:-}"; } \
        | sha256sum | cut -d' ' -f1)
 # The stamp holds the inputs' key and the digest of the 6_final.odb that the
 # ECO wrote, so that a 6_final.odb that a later route stage wrote is told
@@ -160,24 +165,35 @@ ECO_OUTPUT=$eco/6_1_fill.odb ECO_OUT_SDC=$eco/6_1_fill.sdc ECO_REPORT_DIR=$repor
 grep -E "FLW-098[0-3]" "$logs/6_eco.log"
 
 # Hold on the new route, from the SPEF that the ECO extracted, with only the
-# nets of new cells routed again
+# nets of new cells routed again (or every net, ECO_TOUCHUP_ROUTE=full)
 mv "$eco/6_1_fill.odb" "$eco/6_1_fill_routed.odb"
-B0_ROUTE_LOG=$logs/6_eco_hold.log \
-ECO_INPUT=$eco/6_1_fill_routed.odb ECO_SDC=$eco/6_1_fill.sdc ECO_DESIGN_DIR=flow/$level \
-ECO_SPEF=$reports/eco_after.spef ECO_TOUCHUP_MARGIN=${ECO_TOUCHUP_MARGIN:-3} \
-ECO_OUTPUT=$eco/6_1_fill.odb ECO_OUT_SDC=$eco/6_1_fill_hold.sdc ECO_REPORT_DIR=$reports \
-  openroad -exit -no_init -no_splash -threads "$cores" "$reports/wrapped_eco_hold.tcl" \
-  > "$logs/6_eco_hold.log" 2>&1 || {
-    # A failed round leaves the routed database as it was; sign-off then
-    # reports whatever hold it missed
-    tail -n 5 "$logs/6_eco_hold.log" >&2
-    echo "eco_stage: WARNING: the hold round on the new route failed, its database is not used" >&2
-    rm -f "$eco/6_1_fill.odb"
-  }
+hold_round() {  # LOG ROUTE MARGIN
+  B0_ROUTE_LOG=$1 ECO_TOUCHUP_ROUTE=$2 ECO_TOUCHUP_MARGIN=$3 \
+  ECO_INPUT=$eco/6_1_fill_routed.odb ECO_SDC=$eco/6_1_fill.sdc ECO_DESIGN_DIR=flow/$level \
+  ECO_SPEF=$reports/eco_after.spef \
+  ECO_OUTPUT=$eco/6_1_fill.odb ECO_OUT_SDC=$eco/6_1_fill_hold.sdc ECO_REPORT_DIR=$reports \
+    openroad -exit -no_init -no_splash -threads "$cores" "$reports/wrapped_eco_hold.tcl" \
+    > "$1" 2>&1
+}
+hold_log=$logs/6_eco_hold.log
+if ! hold_round "$hold_log" "${ECO_TOUCHUP_ROUTE:-incremental}" "${ECO_TOUCHUP_MARGIN:-3}"; then
+  tail -n 5 "$hold_log" >&2
+  rm -f "$eco/6_1_fill.odb"
+  # A failed incremental round is run again with every wire laid anew and
+  # 6 ps in hand, as the slice's hold round always is
+  if [[ ${ECO_TOUCHUP_ROUTE:-incremental} != full ]]; then
+    echo "eco_stage: the incremental hold round failed; again with every wire laid anew" >&2
+    hold_log=$logs/6_eco_hold_full.log
+    hold_round "$hold_log" full 6 || { tail -n 5 "$hold_log" >&2; rm -f "$eco/6_1_fill.odb"; }
+  fi
+fi
 if [[ ! -f $eco/6_1_fill.odb ]]; then
+  # A failed round leaves the routed database as it was; sign-off then
+  # reports whatever hold it missed
+  echo "eco_stage: WARNING: the hold round on the new route failed, its database is not used" >&2
   mv "$eco/6_1_fill_routed.odb" "$eco/6_1_fill.odb"
 fi
-grep -E "FLW-098[0-8]" "$logs/6_eco_hold.log" || true
+grep -E "FLW-098[0-8]" "$hold_log" || true
 
 # ----------------------------------------------------------------------------
 # Final report and GDS in the variant, through ORFS

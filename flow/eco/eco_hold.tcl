@@ -91,7 +91,13 @@ if {$full_route} {
   global_route -end_incremental
 }
 
-detailed_route -output_drc $::env(ECO_REPORT_DIR)/eco_hold_route_drc.rpt -verbose 1
+# ECO_DROUTE_END_ITER caps the passes of an incremental route, so that a
+# route that stands still ends early and the stage can lay every wire anew
+set passes {}
+if {!$full_route && [info exists ::env(ECO_DROUTE_END_ITER)] && $::env(ECO_DROUTE_END_ITER) ne ""} {
+  set passes [list -droute_end_iter $::env(ECO_DROUTE_END_ITER)]
+}
+detailed_route -output_drc $::env(ECO_REPORT_DIR)/eco_hold_route_drc.rpt -verbose 1 {*}$passes
 route_clean_up $::env(ECO_REPORT_DIR)/eco_hold_route_drc.rpt 988
 
 place_fill
