@@ -73,7 +73,7 @@ key=$( { sha256sum "$base/6_final.odb" "$base/6_final.sdc" flow/eco/eco_*.tcl \
            flow/eco/b0_*.tcl flow/eco/b0_stage.sh $(ls flow/$level/global_route_layers.tcl 2>/dev/null) \
            ${ECO_VIEWS_DIR:+$ECO_VIEWS_DIR/*.lib} \
            | cut -d' ' -f1
-         echo "${ECO_TOUCHUP_MARGIN:-3} $ECO_HOLD_MARGIN $ECO_SETUP_MARGIN $ECO_SLEW_MARGIN $ECO_ROUTE $cores $ECO_MAX_WIRE ${B0_LAST_ROUND:-1}"; } \
+         echo "${ECO_TOUCHUP_MARGIN:-3} $ECO_HOLD_MARGIN $ECO_SETUP_MARGIN $ECO_SLEW_MARGIN $ECO_ROUTE $cores $ECO_MAX_WIRE ${B0_LAST_ROUND:-1} ${B0_LAST_SLEW_MARGIN:-20}"; } \
        | sha256sum | cut -d' ' -f1)
 if [[ -f $b0/.b0_stamp && -f $b0/6_final.gds && $(cat "$b0/.b0_stamp") == "$key" ]]; then
   echo "b0_stage: $level B0 inputs unchanged"
@@ -130,13 +130,15 @@ grep -E "FLW-098[0-8]" "$logs/6_b0_hold.log" || true
 # slice-b0-10, where the first route's extraction had them under 90 ps).
 # Here only the nets on cells that this round changes lose their wires,
 # so the others keep the slew that this round reads. B0_LAST_ROUND=0
-# leaves it out.
+# leaves it out. Its slew repair aims at 80 ps (B0_LAST_SLEW_MARGIN=20):
+# at 90 ps it took the second route's 23 misses to 7 pins at up to
+# 105.7 ps on the new route (run slice-b0-12).
 if [[ ${B0_LAST_ROUND:-1} == 1 && -f $reports/eco_touchup.spef ]]; then
   mv "$b0/6_1_fill.odb" "$b0/6_1_fill_round2.odb"
   B0_ROUTE_LOG=$logs/6_b0_last.log \
   ECO_INPUT=$b0/6_1_fill_round2.odb ECO_SDC=$b0/6_1_fill.sdc ECO_DESIGN_DIR=flow/$level \
   ECO_SPEF=$reports/eco_touchup.spef ECO_TOUCHUP_MARGIN=${ECO_TOUCHUP_MARGIN:-3} \
-  ECO_TOUCHUP_ROUTE=incremental ECO_TOUCHUP_EXTRACT= \
+  ECO_TOUCHUP_ROUTE=incremental ECO_TOUCHUP_EXTRACT= ECO_TOUCHUP_SLEW_MARGIN=${B0_LAST_SLEW_MARGIN:-20} \
   ECO_OUTPUT=$b0/6_1_fill.odb ECO_OUT_SDC=$b0/6_1_fill_last.sdc ECO_REPORT_DIR=$reports \
     openroad -exit -no_init -no_splash -threads "$cores" "$reports/b0_eco_hold.tcl" \
     > "$logs/6_b0_last.log" 2>&1 || {
