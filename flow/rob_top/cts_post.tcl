@@ -71,6 +71,11 @@ report_groups [register_groups core_clk slow]
 # leaf net, one buffer ahead of its registers that are more than
 # TOP_EARLY_LIMIT before the mean, among them; one buffer adds about 15 to
 # 20 ps. The root padding below moves every register alike.
+# The reset synchronizers are left early: they are no port registers, and
+# their release paths run through the top's reset distribution into the
+# partitions' registers. Lifted, the core synchronizer launched at 499.6 ps
+# against a capture at 466.9 ps in the scheduler, and flat timing missed
+# setup there by 4.7 ps (run measure-3).
 proc lift_early {clock corner limit rounds} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set total 0
@@ -84,6 +89,9 @@ proc lift_early {clock corner limit rounds} {
       }
       set net [[sta::sta_to_db_pin $pin] getNet]
       if {[gate_above $net] ne "root"} {
+        continue
+      }
+      if {[string match {u_*_reset_sync*} [[[sta::sta_to_db_pin $pin] getInst] getName]]} {
         continue
       }
       dict lappend early [$net getName] $pin
