@@ -151,12 +151,17 @@ utl::info FLW 958 [format "ring_clk at slow: %d registers, min %.1f, mean %.1f, 
 # ----------------------------------------------------------------------------
 # The partition pins were taken off before the tree (cts_pre.tcl). Each gets
 # a chain of its own from a root buffer at the clock pin: north to the top
-# of the band, then along it, with a repeater every 100 um and the last one
+# of the band, then along it, with a repeater every 70 um and the last one
 # under the pin. Shorter chains are then padded at their start to the
 # longest, and the root to the target.
-set buffer_master [[ord::get_db] findMaster $::pad_cell]
+# With a BUFx4 root and a repeater every 100 um, the root's loads (each
+# chain's first repeater and the pads beside it) read 113 to 119 ps and
+# two second repeaters 99 and 106 ps at SS on the routed layout, against
+# the specification's 80 ps for clock nets (run rob_top-13). The root is
+# now of the trunk's own master, and the pitch 70 um: a wire's own delay
+# grows with its length squared.
 set trunk_master  [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set repeat_pitch  100.0
+set repeat_pitch  70.0
 
 proc place_buffer {name master x y input output} {
   global block dbu
@@ -178,7 +183,7 @@ proc new_clock_net {name} {
 set root_x [expr {$port_x + 3.0}]
 set root_y [expr {$port_y + 3.0}]
 set trunk_net [new_clock_net partition_clock]
-place_buffer partition_clock_root $buffer_master $root_x $root_y $root $trunk_net
+place_buffer partition_clock_root $trunk_master $root_x $root_y $root $trunk_net
 
 set partition_pins {}
 set chain_starts {}
