@@ -620,22 +620,47 @@ printed them.
    * - ``REQUEST_OVERFLOWS``
      - 209
 
-The same bench was also run outside sign-off at 12 queues per slice, in a
-copy of the tree in the build folder with ``QUEUES_PER_SLICE`` set to 12
-in ``rob_pkg``. ``short_reset`` failed in the same way
-(``NOT_READY_DISCARDS`` read 72, 74 expected, at cycle 2657) and the other
-eleven runs passed. There ``burst`` checked 2,902 grants for their exact
-order in 14,762 cycles. Seeds 2 to 5 were not run with the directed
-phases. The paragraphs below describe runs of the bench before these
-phases were added.
+The bench was also run outside sign-off at 12 and 16 queues per slice, in
+copies of the tree with ``QUEUES_PER_SLICE`` changed in ``rob_pkg`` (the
+bench and design groups of ``signoff run`` on the top's configuration,
+seed 1). At 12 queues per slice all twelve runs pass. At 16 the first try
+failed every run: the block issued no grant and ``REQUEST_OVERFLOWS``
+counted every request (805 in ``ingress_errors``, 1,536 in ``workload``).
+The scheduler compared the request's queue number with ``QUEUES`` cast to
+the queue field's width, and 64 does not fit in 6 bits, so no queue number
+was in range. The comparison is now one bit wider. At 8 queues per slice
+the flow's synthesis of ``rob_scheduler`` gives a netlist identical, byte
+for byte, to the one before the change, so the built design is unchanged.
 
-The bench was also run at 16 queues per slice, outside sign-off, in
-another copy of the tree. Every run failed. The block issued no grant, and
-``REQUEST_OVERFLOWS`` counted every request (805 in ``ingress_errors``,
-1,536 in ``workload``), as if no queue number were valid. The interface
-document (section 1) allows 16 queues per slice, so this is a fault of the
-RTL at that value. It does not touch the committed value of 8, and no row
-of the pending list is kept for it.
+The following table gives the runs with the corrected comparison.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Queues per slice
+     - 8
+     - 12
+     - 16
+   * - Runs passed (seed 1)
+     - 12 of 12
+     - 12 of 12
+     - 11 of 12
+   * - ``workload`` grants
+     - all
+     - all
+     - 3,996 of 3,996
+
+The miss at 16 is ``credit_starve``, a fault of the run rather than of the
+block. The run gives every queue nine cells with no credit, which at 16
+queues is 144 cells for a slice of 128 slots, and the interface grants only
+while the slice has a free slot. Its later checks also allow 200 cycles
+for 64 cells of four beats each. The run stays listed as a miss until it
+is sized from ``QUEUES_PER_SLICE``. With seeds 2 and 3, which are not in
+the bench's list, ``workload`` at 16 queues per slice measured 3.994 and
+3.993 beats per cycle against its bar of 3.995, while the block granted in
+every cycle of the window. At 12 queues per slice, seeds 2 and 3 passed
+every run.
 
 The bench was also run against a behavioural stand-in of the block (kept
 out of the repository, with 12 queues per slice only) with 23 deliberate

@@ -103,8 +103,8 @@ module rob_scheduler
 
   for (genvar p = 0; p < PORTS; p++) begin : g_check
     logic in_range;
-
-    assign in_range     = (request_queue[p*QUEUE_BITS +: QUEUE_BITS] < QUEUE_BITS'(QUEUES));
+    // One bit wider than the field, since QUEUES reaches 64 at 16 queues per slice
+    assign in_range     = ({1'b0, request_queue[p*QUEUE_BITS +: QUEUE_BITS]} < (QUEUE_BITS+1)'(QUEUES));
     assign accepted[p]  = request_held[p] && in_range;
     assign bad_queue[p] = request_held[p] && !in_range;
   end
