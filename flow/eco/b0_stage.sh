@@ -73,7 +73,7 @@ key=$( { sha256sum "$base/6_final.odb" "$base/6_final.sdc" flow/eco/eco_*.tcl \
            flow/eco/b0_*.tcl flow/eco/b0_stage.sh $(ls flow/$level/global_route_layers.tcl 2>/dev/null) \
            ${ECO_VIEWS_DIR:+$ECO_VIEWS_DIR/*.lib} \
            | cut -d' ' -f1
-         echo "${ECO_TOUCHUP_MARGIN:-3} $ECO_HOLD_MARGIN $ECO_SETUP_MARGIN $ECO_SLEW_MARGIN $ECO_ROUTE $cores $ECO_MAX_WIRE ${B0_LAST_ROUND:-1} ${B0_LAST_SLEW_MARGIN:-20}"; } \
+         echo "${ECO_TOUCHUP_MARGIN:-3} $ECO_HOLD_MARGIN $ECO_SETUP_MARGIN $ECO_SLEW_MARGIN $ECO_ROUTE $cores $ECO_MAX_WIRE ${B0_LAST_ROUND:-1} ${B0_LAST_ROUNDS:-3}"; } \
        | sha256sum | cut -d' ' -f1)
 if [[ -f $b0/.b0_stamp && -f $b0/6_final.gds && $(cat "$b0/.b0_stamp") == "$key" ]]; then
   echo "b0_stage: $level B0 inputs unchanged"
@@ -124,32 +124,42 @@ if [[ ! -f $b0/6_1_fill.odb ]]; then
 fi
 grep -E "FLW-098[0-8]" "$logs/6_b0_hold.log" || true
 
-# A last round on the second route's extraction, routed incrementally:
+# Last rounds on the second route's extraction, routed incrementally:
 # every full route moves the slew of nets that no repair touched, by up to
 # 20% (60 pins at 100 to 110 ps after the second full route of run
 # slice-b0-10, where the first route's extraction had them under 90 ps).
-# Here only the nets on cells that this round changes lose their wires,
-# so the others keep the slew that this round reads. B0_LAST_ROUND=0
-# leaves it out. Its slew repair aims at 80 ps (B0_LAST_SLEW_MARGIN=20):
-# at 90 ps it took the second route's 23 misses to 7 pins at up to
-# 105.7 ps on the new route (run slice-b0-12).
+# Here only the nets on cells that a round changes lose their wires, so
+# the others keep the slew that the round reads. One such round took 23
+# misses to 7 pins at up to 105.7 ps (run slice-b0-12); a round aimed at
+# 80 ps instead of 90 repaired 515 nets and took the slice past 5% of its
+# A0 cells touched (run slice-b0-13, first try). So each round reads the
+# extraction of the one before, up to B0_LAST_ROUNDS (default 3), and the
+# rounds end when one finds nothing to repair. B0_LAST_ROUND=0 leaves them
+# out.
 if [[ ${B0_LAST_ROUND:-1} == 1 && -f $reports/eco_touchup.spef ]]; then
-  mv "$b0/6_1_fill.odb" "$b0/6_1_fill_round2.odb"
-  B0_ROUTE_LOG=$logs/6_b0_last.log \
-  ECO_INPUT=$b0/6_1_fill_round2.odb ECO_SDC=$b0/6_1_fill.sdc ECO_DESIGN_DIR=flow/$level \
-  ECO_SPEF=$reports/eco_touchup.spef ECO_TOUCHUP_MARGIN=${ECO_TOUCHUP_MARGIN:-3} \
-  ECO_TOUCHUP_ROUTE=incremental ECO_TOUCHUP_EXTRACT= ECO_TOUCHUP_SLEW_MARGIN=${B0_LAST_SLEW_MARGIN:-20} \
-  ECO_OUTPUT=$b0/6_1_fill.odb ECO_OUT_SDC=$b0/6_1_fill_last.sdc ECO_REPORT_DIR=$reports \
-    openroad -exit -no_init -no_splash -threads "$cores" "$reports/b0_eco_hold.tcl" \
-    > "$logs/6_b0_last.log" 2>&1 || {
-      tail -n 5 "$logs/6_b0_last.log" >&2
-      echo "b0_stage: WARNING: the last round failed, its database is not used" >&2
-      rm -f "$b0/6_1_fill.odb"
-    }
-  if [[ ! -f $b0/6_1_fill.odb ]]; then
-    mv "$b0/6_1_fill_round2.odb" "$b0/6_1_fill.odb"
-  fi
-  grep -E "FLW-098[0-8]" "$logs/6_b0_last.log" || true
+  spef=$reports/eco_touchup.spef
+  for round in $(seq 1 "${B0_LAST_ROUNDS:-3}"); do
+    mv "$b0/6_1_fill.odb" "$b0/6_1_fill_before_last$round.odb"
+    last_log=$logs/6_b0_last$round.log
+    B0_ROUTE_LOG=$last_log \
+    ECO_INPUT=$b0/6_1_fill_before_last$round.odb ECO_SDC=$b0/6_1_fill.sdc ECO_DESIGN_DIR=flow/$level \
+    ECO_SPEF=$spef ECO_TOUCHUP_MARGIN=${ECO_TOUCHUP_MARGIN:-3} \
+    ECO_TOUCHUP_ROUTE=incremental ECO_TOUCHUP_EXTRACT=last$round \
+    ECO_OUTPUT=$b0/6_1_fill.odb ECO_OUT_SDC=$b0/6_1_fill_last.sdc ECO_REPORT_DIR=$reports \
+      openroad -exit -no_init -no_splash -threads "$cores" "$reports/b0_eco_hold.tcl" \
+      > "$last_log" 2>&1 || {
+        tail -n 5 "$last_log" >&2
+        echo "b0_stage: WARNING: last round $round failed, its database is not used" >&2
+        rm -f "$b0/6_1_fill.odb"
+      }
+    grep -E "FLW-098[0-8]" "$last_log" || true
+    # A round with nothing to repair writes no database
+    if [[ ! -f $b0/6_1_fill.odb ]]; then
+      mv "$b0/6_1_fill_before_last$round.odb" "$b0/6_1_fill.odb"
+      break
+    fi
+    spef=$reports/eco_last$round.spef
+  done
 fi
 
 # ----------------------------------------------------------------------------
