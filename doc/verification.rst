@@ -269,10 +269,13 @@ section 2, and the findings of the design review table that each covers.
      - No queue gets a credit at first. With ``SLOT_CAP`` 3, each queue in
        turn gets five requests and must then hold exactly three slots with
        two requests left. With ``SLOT_CAP`` back at 32 every queue fills to
-       nine cells. Every slice is then stalled while each queue gets
+       nine cells, or to its share of the slice's 128 slots where that is
+       less (eight at 16 queues per slice, topped up before the step that
+       needs more). Every slice is then stalled while each queue gets
        exactly two credits, and once ``egr_ready`` is high again every
-       queue must release exactly two cells within 200 cycles. The same
-       follows with three and with four credits. Then queue 5 keeps no
+       queue must release exactly two cells within 200 cycles at 8 queues
+       per slice (16 beats a queue, plus 72 cycles). The same follows with
+       three and with four credits. Then queue 5 keeps no
        credit and gets a third of the requests. It must hold exactly
        ``SLOT_CAP`` (32) slots, the block must keep 3.8 beats per cycle
        over 1,000 cycles, slice 0 must keep 95% of its share (see below),
@@ -642,25 +645,34 @@ The following table gives the runs with the corrected comparison.
      - 8
      - 12
      - 16
-   * - Runs passed (seed 1)
+   * - Runs passed (seed 1), corrected ``credit_starve``
      - 12 of 12
      - 12 of 12
-     - 11 of 12
+     - 12 of 12
    * - ``workload`` grants
      - all
      - all
      - 3,996 of 3,996
 
-The miss at 16 is ``credit_starve``, a fault of the run rather than of the
-block. The run gives every queue nine cells with no credit, which at 16
-queues is 144 cells for a slice of 128 slots, and the interface grants only
-while the slice has a free slot. Its later checks also allow 200 cycles
-for 64 cells of four beats each. The run stays listed as a miss until it
-is sized from ``QUEUES_PER_SLICE``. With seeds 2 and 3, which are not in
-the bench's list, ``workload`` at 16 queues per slice measured 3.994 and
-3.993 beats per cycle against its bar of 3.995, while the block granted in
-every cycle of the window. At 12 queues per slice, seeds 2 and 3 passed
-every run.
+The first runs at 16 also failed ``credit_starve``, a fault of the run
+rather than of the block. It gave every queue nine cells with no credit,
+144 cells for a slice of 128 slots, while the interface grants only while
+the slice has a free slot, and it allowed 200 cycles for the four-credit
+step, which at 16 queues needs 256. The run now fills each queue to its
+share of the slots, tops it up before the step that needs more, and
+scales its wait, drain time and watchdog with ``QUEUES_PER_SLICE``. At 8
+queues per slice its stimulus is unchanged: every port of ``rob_top`` was
+traced at every clock edge in all twelve runs before and after the
+change, and the traces match. With it, all twelve runs pass at 8, 12 and
+16 queues per slice, and ``credit_starve`` at 16 also with seeds 2 and 3.
+
+With seeds 2 and 3, which are not in the bench's list, ``workload`` at 16
+queues per slice measured 3.994 and 3.993 beats per cycle against its bar
+of 3.995, while the block granted in every cycle of the window. These two
+stay listed as misses. At 12 queues per slice, seeds 2 and 3 passed every
+run (before the change to ``credit_starve``). At 16 queues per slice
+``burst`` uses 17,649 and ``core_reset`` 15,263 of their 20,000-cycle
+watchdogs.
 
 The bench was also run against a behavioural stand-in of the block (kept
 out of the repository, with 12 queues per slice only) with 23 deliberate

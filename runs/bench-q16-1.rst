@@ -60,3 +60,39 @@ kept as a miss. With seeds 2 and 3 (not in the bench's list) ``workload``
 at 16 measured 3.994 and 3.993 beats per cycle against its bar of 3.995;
 at 12, seeds 2 and 3 passed every run. Not run: seeds beyond 3, gate-level
 benches at 12 or 16, any layout at 12 or 16.
+
+4. The credit_starve run
+========================
+
+The run was then sized from the package (``tb/rob_tb.sv``): each queue
+fills to the lesser of nine cells and its share of the slice's 128 slots,
+gets the rest before the step that needs it, and the wait of each credit
+step, the drain time and the watchdog scale with ``QUEUES_PER_SLICE``
+(200, 264 and 328 cycles of wait at 8, 12 and 16). At 8 queues per slice
+every port of ``rob_top`` was traced at every clock edge in scratch
+copies of the bench before and after the change: the traces match in all
+twelve runs (seed 1) and in ``credit_starve`` at seeds 2 and 3, and the
+printed lines and figures are identical (``bench_cycles`` 4,694).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Queues per slice
+     - Runs passed (seed 1)
+     - ``credit_starve`` cycles
+   * - 8
+     - 12 of 12
+     - 6,258
+   * - 12
+     - 12 of 12
+     - 8,146
+   * - 16
+     - 12 of 12
+     - 10,268 (seeds 2 and 3 pass too)
+
+Mutants at 8 (``--only lock,design,bench,coverage,mutants -j 1`` on the
+top's configuration): 30 of 30 and 19 of 20 with both benches, the same
+51 mutants drawn with the same verdicts. Still missed: ``workload`` at 16
+with seeds 2 and 3 (3.994 and 3.993 beats per cycle against 3.995). Not
+run: ``workload`` at 12 with the new bench, mutants at 12 or 16, gate-level
+runs at 12 or 16.

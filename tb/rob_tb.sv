@@ -108,6 +108,19 @@ module rob_tb;
   localparam int     FLOOD_QUIET_TIME   = 11200;
   localparam int     FLOOD_LIMIT        = 40000;
 
+  // Credit steps of credit_starve: nine cells a queue where the slice has the
+  // slots for them. Each slice sends one beat a cycle, so the largest step
+  // needs four cells of four beats from each of its queues, and the wait
+  // leaves 72 cycles over that.
+  localparam int     STARVE_CAP         = 3;
+  localparam int     CREDIT_STEP_FIRST  = 2;
+  localparam int     CREDIT_STEP_LAST   = 4;
+  localparam int     CREDIT_STEP_CELLS  = 9;
+  localparam int     QUEUE_SLOT_SHARE   = SLOTS / QUEUES_PER_SLICE;
+  localparam int     CREDIT_STEP_FILL   = CREDIT_STEP_CELLS < QUEUE_SLOT_SHARE ? CREDIT_STEP_CELLS
+                                                                               : QUEUE_SLOT_SHARE;
+  localparam int     CREDIT_STEP_WAIT   = QUEUES_PER_SLICE * CREDIT_STEP_LAST * BEATS_PER_CELL + 72;
+
   // ==========================================================================
   // Run state
   // ==========================================================================
@@ -2039,12 +2052,38 @@ module rob_tb;
     write_setting(NODE_SCHEDULER, ADDRESS_SLOT_CAP, int'(SLOT_CAP_RESET));
   endtask
 
+  // Every queue gets count more requests, and their cells must arrive while
+  // no queue has a credit
+  task automatic fill_queues(int count);
+    longint start;
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      for (int index = 0; index < count; index++) begin
+        push_request(index % PORTS, random_below(SOURCES_PER_PORT), queue);
+      end
+    end
+    start = cycle;
+    while ((model.pending_requests != 0 || !fabric_idle()) && cycle - start < 1000) begin
+      @(cycle_done);
+    end
+    expect_true(model.pending_requests == 0 && fabric_idle(), "cells for the credit steps did not arrive");
+  endtask
+
   // Every queue holds cells and no credit. Each slice is stalled while every
   // queue is given exactly amount credits, and each queue must then release
   // exactly that many cells.
   task automatic credit_steps();
-    for (int amount = 2; amount <= 4; amount++) begin
+    int waiting;
+    waiting = CREDIT_STEP_FILL;
+    for (int amount = CREDIT_STEP_FIRST; amount <= CREDIT_STEP_LAST; amount++) begin
       int released_before [QUEUES];
+
+      // A slice with too few slots for every step at once gets the rest of
+      // the cells before the step that needs them
+      if (waiting < amount) begin
+        fill_queues(amount - waiting);
+        waiting = amount;
+      end
+
       for (int slice = 0; slice < SLICES; slice++) begin
         ready_low[slice] = 1'b1;
       end
@@ -2063,12 +2102,13 @@ module rob_tb;
       for (int slice = 0; slice < SLICES; slice++) begin
         ready_low[slice] = 1'b0;
       end
-      wait_cycles(200);
+      wait_cycles(CREDIT_STEP_WAIT);
       for (int queue = 0; queue < QUEUES; queue++) begin
         expect_true(queue_released[queue] - released_before[queue] == amount,
                     $sformatf("queue %0d given %0d credits released %0d cells", queue, amount,
                               queue_released[queue] - released_before[queue]));
       end
+      waiting -= amount;
     end
   endtask
 
@@ -2360,18 +2400,10 @@ module rob_tb;
     real    slice_share;
 
     // No queue has a credit yet: the cap binds exactly, then credits are
-    // given two, three and four at a time
-    cap_phase(3);
-    for (int queue = 0; queue < QUEUES; queue++) begin
-      for (int index = 0; index < 4; index++) begin
-        push_request(index % PORTS, random_below(SOURCES_PER_PORT), queue);
-      end
-    end
-    start = cycle;
-    while ((model.pending_requests != 0 || !fabric_idle()) && cycle - start < 1000) begin
-      @(cycle_done);
-    end
-    expect_true(model.pending_requests == 0 && fabric_idle(), "cells for the credit steps did not arrive");
+    // given two, three and four at a time. The cap phase leaves cap + 2
+    // cells in every queue.
+    cap_phase(STARVE_CAP);
+    fill_queues(CREDIT_STEP_FILL - (STARVE_CAP + 2));
     credit_steps();
     for (int queue = 0; queue < QUEUES; queue++) begin
       if (queue != 5) begin
@@ -2412,7 +2444,9 @@ module rob_tb;
                   $sformatf("queue %0d released nothing while queue 5 was starved", queue));
     end
     release_withheld(5);
-    drain(3000);
+
+    // Drain time grows with the queue count
+    drain(3000 * QUEUES_PER_SLICE / 8);
   endtask
 
   // Random and long-held egr_ready, slow credit returns
@@ -3093,7 +3127,8 @@ module rob_tb;
       "refill":         run_limit = 12000;
       "burst":          run_limit = 20000;
       "slot_rewrite":   run_limit = 12000;
-      "credit_starve":  run_limit = 11000;
+      // credit_starve goes through every queue in turn
+      "credit_starve":  run_limit = 11000 * QUEUES_PER_SLICE / 8;
       "crc_burst":      run_limit = 9000;
       "core_reset":     run_limit = 20000;
       "ingress_errors": run_limit = 45000;
