@@ -73,7 +73,7 @@ key=$( { sha256sum "$base/6_final.odb" "$base/6_final.sdc" flow/eco/eco_*.tcl \
            flow/eco/b0_*.tcl flow/eco/b0_stage.sh $(ls flow/$level/global_route_layers.tcl 2>/dev/null) \
            ${ECO_VIEWS_DIR:+$ECO_VIEWS_DIR/*.lib} \
            | cut -d' ' -f1
-         echo "${ECO_TOUCHUP_MARGIN:-3} $ECO_HOLD_MARGIN $ECO_SETUP_MARGIN $ECO_SLEW_MARGIN $ECO_ROUTE $cores $ECO_MAX_WIRE ${B0_LAST_ROUND:-1} ${B0_LAST_ROUNDS:-3}"; } \
+         echo "${ECO_TOUCHUP_MARGIN:-3} $ECO_HOLD_MARGIN $ECO_SETUP_MARGIN $ECO_SLEW_MARGIN $ECO_ROUTE $cores $ECO_MAX_WIRE ${B0_LAST_ROUND:-1} ${B0_LAST_ROUNDS:-1}"; } \
        | sha256sum | cut -d' ' -f1)
 if [[ -f $b0/.b0_stamp && -f $b0/6_final.gds && $(cat "$b0/.b0_stamp") == "$key" ]]; then
   echo "b0_stage: $level B0 inputs unchanged"
@@ -132,13 +132,16 @@ grep -E "FLW-098[0-8]" "$logs/6_b0_hold.log" || true
 # the others keep the slew that the round reads. One such round took 23
 # misses to 7 pins at up to 105.7 ps (run slice-b0-12); a round aimed at
 # 80 ps instead of 90 repaired 515 nets and took the slice past 5% of its
-# A0 cells touched (run slice-b0-13, first try). So each round reads the
-# extraction of the one before, up to B0_LAST_ROUNDS (default 3), and the
-# rounds end when one finds nothing to repair. B0_LAST_ROUND=0 leaves them
-# out.
+# A0 cells touched (run slice-b0-13, first try). Each round reads the
+# extraction of the one before, up to B0_LAST_ROUNDS, and the rounds end
+# when one finds nothing to repair. Three rounds left 9 pins at up to
+# 113.2 ps (run slice-b0-13): this session's extraction reads setup about
+# 20 ps worse than sign-off's, so the rounds chase misses that sign-off
+# does not see and miss some that it does. The default is one round.
+# B0_LAST_ROUND=0 leaves them out.
 if [[ ${B0_LAST_ROUND:-1} == 1 && -f $reports/eco_touchup.spef ]]; then
   spef=$reports/eco_touchup.spef
-  for round in $(seq 1 "${B0_LAST_ROUNDS:-3}"); do
+  for round in $(seq 1 "${B0_LAST_ROUNDS:-1}"); do
     mv "$b0/6_1_fill.odb" "$b0/6_1_fill_before_last$round.odb"
     last_log=$logs/6_b0_last$round.log
     B0_ROUTE_LOG=$last_log \
