@@ -104,3 +104,7 @@ ci-13,all,CI dry run,,,,,,,,,,,,clean clone of d79e11a with an empty HOME on a n
 slice-17,rob_slice,sign-off (whole; rebuilt from RTL; hold round routed anew),25.2,,25.2,5.4,0,0,3102.3,20536,,53.62,23.89,slice-17.rst: SIGNOFF PASS; route stage equal to slice-11; first ECO try's incremental hold route stood at 103 clock-to-rail markers; skew 63.4 ps; IR 0.996%; 0 of 4073 clock-net loads over 80 ps
 scheduler-13,rob_scheduler,sign-off (whole; rebuilt from RTL),7.5,,7.5,3.2,0,0,6455.8,48851,,51.85,20.95,scheduler-13.rst: SIGNOFF PASS; route 8 passes in 45 min; ECO about 63 min at 8 threads; skew 54.0 ps; IR 0.874%; 0 of 4960 clock-net loads over 80 ps
 slice-b0-12,rob_slice,B0 ECO and sign-off (whole; on slice-17; last round),21.2,,21.2,1.4,0,0,,21011,,,,"slice-b0-12.rst: last round routed incrementally clean; SIGNOFF OPEN on 7 slew pins at up to 105.7 ps against 100 ps at SS; 512 of 20,536 A0 instances touched (2.49%)"
+bench-q16-1,rob_top,bench at 12 and 16 queues per slice,,,,,,,,,,,,"bench-q16-1.rst: scheduler range check one bit wider (QUEUES = 64 cast to 6 bits was 0); netlist at 8 byte-identical; credit_starve sized from the queue count; 12 of 12 runs at 8, 12 and 16"
+slice-18,rob_slice,sign-off (whole; make signoff step graph),25.2,,25.2,5.4,0,0,3102.3,20536,,53.62,23.89,signoff-1.rst: SIGNOFF PASS; every ECO line and sign-off figure equal to slice-17; 85 min at 6 threads
+scheduler-14,rob_scheduler,sign-off (whole; make signoff step graph),7.5,,7.5,3.2,0,0,6455.8,48851,,51.85,20.95,signoff-1.rst: SIGNOFF PASS; figures equal to scheduler-13; 186 min at 8 threads beside other jobs
+slice-b0-13,rob_slice,B0 ECO and sign-off (whole; on slice-18; three last rounds),23.3,,23.3,3.1,0,0,3148.4,21024,,,,"signoff-1.rst: first try at 80 ps took the slice past 5% touched (stopped); second try: SIGNOFF OPEN on 9 slew pins at up to 113.2 ps; 525 of 20,536 A0 instances touched (2.56%)"

@@ -120,7 +120,10 @@ proc lift_early {clock corner limit rounds} {
   }
   return $total
 }
-set lifted [lift_early core_clk slow [expr {$::env(TOP_EARLY_LIMIT) * 1e-12}] 4]
+# Four rounds still left one leaf net early (round 3 of run rob_top-16), and
+# sign-off read u_crossbar/group_valid[2] 62.1 ps before the port
+# registers' mean against 58.8 ps
+set lifted [lift_early core_clk slow [expr {$::env(TOP_EARLY_LIMIT) * 1e-12}] 8]
 utl::info FLW 963 "$lifted buffers ahead of early registers"
 report_groups [register_groups core_clk slow]
 

@@ -1,0 +1,120 @@
+.. ===========================================================================
+.. signoff-1.rst : make signoff from an empty build folder
+.. ===========================================================================
+
+=============================================================================
+Run signoff-1: make signoff from an empty build folder
+=============================================================================
+
+1. What was run
+===============
+
+``make signoff`` from 16:23 with an empty build folder, on commit 272c927
+(the step graph: the slice on 6 threads beside the scheduler on 8, the
+slice's B0 on the slice's cores, the top on 8 beside the scheduler's B0
+on 7, then the own checks, the top's B0 and the B0 checks). Later commits
+changed files that steps read after they were committed, each before the
+step that reads it began:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - First step that read it
+   * - b080606, 2a2a027
+     - B0 stage: last rounds (section 4)
+     - slice B0 (second try, by hand), scheduler B0
+   * - a2117cd, 2aef9f8
+     - top tree step: synchronizers not lifted, partition trunk
+     - top
+   * - bc03677
+     - scheduler range check, netlist at 8 queues byte-identical
+     - scheduler sign-off (its rtl and bench checks)
+   * - 17ec16f
+     - bench ``credit_starve`` sized from the queue count, stimulus at 8
+       unchanged
+     - scheduler sign-off (its bench check)
+
+The runs are named slice-18, scheduler-14, rob_top-16, slice-b0-13,
+scheduler-b0-1 and rob_top-b0-1.
+
+2. Partitions
+=============
+
+Both partitions reproduced runs slice-17 and scheduler-13 exactly: every
+line of their ECO stages and every sign-off figure are the same (setup
++25.2 and +7.5 ps at SS, hold +5.4 and +3.2 ps at FF, skew 63.4 and
+54.0 ps, IR drop 0.996% and 0.874%, 20,536 and 48,851 placed cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Verdict
+     - Minutes
+   * - ``partition-rob_slice`` (route, ECO, sign-off; 6 threads)
+     - SIGNOFF PASS
+     - 85
+   * - ``partition-rob_scheduler`` (8 threads)
+     - SIGNOFF PASS
+     - 186
+
+The scheduler took 37 minutes longer than run scheduler-13 (149). From
+18:45 the slice's B0 ran again by hand beside it (section 4), and two
+single-thread bench jobs ran at low priority, so the machine carried 15
+to 21 threads. The scheduler's hold round routed in 272, 237, 236, 0
+markers (272, 236, 0 in run scheduler-13).
+
+3. Slice B0 (run slice-b0-13)
+=============================
+
+First try, in the step graph on commit b080606, with the last round's
+slew repair aimed at 80 ps instead of 90 ps (run slice-b0-12 had left 7
+pins at up to 105.7 ps):
+
+.. code-block:: text
+
+   [INFO FLW-0985] ECO touch-up round: 23 slew misses, setup missed, hold met
+   [INFO RSZ-0034] Found 515 slew violations.
+   [INFO RSZ-0039] Resized 196 instances.
+   [INFO RSZ-0038] Inserted 551 buffers in 321 nets.
+   [INFO FLW-0987] ECO touch-up round: 693 cells new or changed, 1139 nets routed again
+
+With the two earlier rounds' 377 or so cells this came to about 1,070 of
+20,536 A0 instances, past the 5% that B0 may touch, so the step was
+stopped in that round's route (it records as FAIL in the step log).
+
+Second try, by hand (``make b0-rob_slice SLICE_JOBS=6`` at nice 5, commit
+2a2a027): up to three last rounds at 90 ps, each on the extraction that
+the round before it wrote:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Read on its input (ECO session's extraction)
+     - Changed
+   * - last 1
+     - setup -0.5 ps, 23 slew misses
+     - 135 cells, 227 nets
+   * - last 2
+     - setup +2.7 ps, 7 slew misses
+     - 8 cells, 13 nets
+   * - last 3
+     - setup +2.7 ps, 7 slew misses
+     - 5 cells, 8 nets
+
+Sign-off (whole): SIGNOFF OPEN on electrical only, 9 signal pins over
+100 ps at SS, worst ``u_cell_writer/wire9344/A`` 113.2 ps; setup +23.3 ps,
+hold +11.8 / +7.0 / +3.1 ps at SS / TT / FF, IR drop 0.986%, 21,024 placed
+cells, 29 checks passed. ``make touched``: 525 of 20,536 A0 instances
+(488 added, 37 resized), 2.56%, PASS.
+
+The rounds did not converge: each reads slew from the ECO session's own
+extraction, which reads setup about 20 ps worse than sign-off's on the
+same layout, so the rounds repair misses that sign-off does not see and
+leave some that it does. The B0 stage's default is back to one last round
+(commit of this record); the best figure stays run slice-b0-12's 7 pins at
+105.7 ps. Next lead: last rounds on an extraction made as sign-off makes
+it.
