@@ -427,9 +427,11 @@ its flow. The table below lists them with their state.
        driver to its loads (``ECO_CLOCK_SPLIT_AT``): the ring_clk leaf
        inputs, 153 to 182 ps before the ECO, read 69.5 ps at worst after
        it, and sign-off finds no clock pin over 150 ps (run rob_top-13).
-       Open: seven loads of the partition trunk, which the split leaves
-       alone, read 99 to 119 ps against the specification's 80 ps; the
-       trunk's 100 um repeater pitch is too long.
+       Seven loads of the partition trunk, which the split leaves alone,
+       then read 99 to 119 ps against the specification's 80 ps. The
+       trunk's root is now a BUFx12f and its repeaters stand every 70 um:
+       0 of 2,367 clock-net loads over 80 ps, worst 69.4 ps (run
+       rob_top-16, ``clock_net_slew.tcl``).
      - ``signoff`` electrical on ``rob_top``; ``make measure-timing``
    * - P12
      - A partition abstract whose obstructions change restarts the top at
@@ -459,8 +461,13 @@ its flow. The table below lists them with their state.
        corner), flat hold passes at SS, TT and FF, and the latest top
        register arrives at 594.8 ps (run measure-3). Open: flat skew
        110.1 ps and partition pins 269.1 to 289.6 ps (spread 20.6 ps),
-       and the lift also delays the reset synchronizer, whose path to
-       the scheduler misses setup by 4.7 ps in flat timing (row P15).
+       and the lift also delayed the reset synchronizer, whose path to
+       the scheduler missed setup by 4.7 ps in flat timing (row P15).
+       The synchronizers are no longer lifted, and the tree step's
+       estimate put the partition pins within 5.7 ps (run rob_top-16).
+       Sign-off then read one early port register 62.1 ps before the
+       mean against 58.8 ps, the lift having stopped at its four-round
+       cap; the cap is now eight rounds (not yet run).
      - ``signoff`` clocks on ``rob_top``; ``make measure-timing``
    * - P14
      - The top's ECO left one net without wire or guide
@@ -475,9 +482,8 @@ its flow. The table below lists them with their state.
        pins has no wire before it writes its database (``check_wired``,
        seen failing on run rob_top-13's final database, where it found
        ``net19841``), and its setup repair removes no buffer
-       (``-skip_buffer_removal``). Run rob_top-14 removed none; its
-       route did not converge and the machine stopped before sign-off.
-       Open until a top ECO routes clean and signs off.
+       (``-skip_buffer_removal``). Run rob_top-16 (``make signoff``):
+       routing, LVS and parasitics pass at sign-off.
      - ``signoff`` routing and parasitics on ``rob_top``
    * - P15
      - Two band registers, ``band_free_queue[15]`` and ``[11]``, take
@@ -493,9 +499,9 @@ its flow. The table below lists them with their state.
        partition output without a timing arc (``buffer_arcless_outputs``):
        run rob_top-14 put 10 on the four slices' outputs (158 and 249 um
        of wire on slices 2 and 3) before its route, which did not
-       converge; no sign-off ran. Open until a top ECO routes clean and
-       signs off. The reset synchronizer's flat setup miss is open: the
-       lift is not yet kept to registers on port paths.
+       converge. Run rob_top-16: sign-off's slew checks pass at every
+       corner in both modes. The tree step no longer lifts the reset
+       synchronizers (flat timing of run rob_top-16 in run signoff-1).
      - ``signoff`` electrical on ``rob_top``; ``make measure-timing``
    * - P16
      - A second ECO stage on the same route read the first ECO's

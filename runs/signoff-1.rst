@@ -118,3 +118,72 @@ leave some that it does. The B0 stage's default is back to one last round
 (commit of this record); the best figure stays run slice-b0-12's 7 pins at
 105.7 ps. Next lead: last rounds on an extraction made as sign-off makes
 it.
+
+4. Top (run rob_top-16)
+=======================
+
+``top`` (views one corner a session, synthesis to route, ECO stage; 8
+threads) took 106 minutes beside the scheduler's B0. The tree step put
+the partition pins at 265.8 to 271.5 ps on its estimate (3 pad buffers at
+the trunk root, 11 chain pads) and lifted early registers with 12
+buffers in four rounds, the last still finding one leaf net. Detailed
+route: 7 passes, 10,760 to 0. ECO stage:
+
+.. code-block:: text
+
+   [INFO FLW-0980] Before, extracted: setup 51.2 ps, hold 6.2 ps
+   [INFO FLW-0983] ECO: 9 clock buffers added, 10 outputs without timing arcs buffered, 29 cells new, moved or resized
+   [INFO FLW-0980] After, extracted: setup 12.3 ps, hold -16.8 ps
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   [INFO FLW-0987] ECO touch-up round: 1 cells new or changed, 2 nets routed again
+
+The hold round's incremental route ended at 0 markers in four passes, so
+the full-route fallback was not needed.
+
+Sign-off (``signoff run signoff/rob_top.toml -j 8``), every group but drc
+at landing: routing, LVS, parasitics, electrical (slew at every corner
+and mode), IR drop, power, macros, equiv, rtl, bench, gate simulation,
+crossings, corners, sdc, constrained and exceptions pass, apart from the
+pending rows that no longer match a failure (P14, P15), which are now
+removed. Misses:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.000841 ns (at least 0), cell_data[382] to u_crossbar/g_group[1].beat_data[126]$_DFF_P_/D; 3 of 5480 endpoints miss
+   fail port_skew/func/SS/core_clk: 0.062087 ns (at most 0.0588), u_crossbar/group_valid[2]$_DFF_P_/CLK at 0.4375, mean 0.4996; 4 of 1206 port registers over
+
+``clock_net_slew.tcl`` on the final database: 2,367 clock-net load pins,
+worst 69.4 ps, 0 over 80 ps (run rob_top-13: 7 over, worst 119.0 ps).
+
+5. Flat timing
+==============
+
+``scripts/measure/flat_timing.tcl`` in func mode at SS and FF only, by
+hand with 2 threads beside the sign-off (the step graph's measure step
+had not started):
+
+.. code-block:: text
+
+   PASS func/SS   setup WNS 10.6 ps, TNS 0.0 ps, 0 endpoints failing (limit 0)
+   PASS func/SS   hold WNS 6.3 ps, 0 endpoints failing (limit 0)
+   FAIL func/FF   hold WNS -3.1 ps, 2 endpoints failing (limit 0)
+   FAIL func/SS   flat core_clk to every sink: 19391 sinks, latency 440.4 / 541.1 / 589.3 ps (min / mean / max), skew 148.9 ps
+   FAIL func/SS   top's own sinks: 1641 sinks, latency 440.4 / 534.0 / 568.5 ps, window 465 to 555 ps
+   FAIL func/SS   u_slice0 from its pin (pin at 283.3 ps): 3432 sinks, latency 219.2 / 257.6 / 300.0 ps, window 230 to 290 ps
+   FAIL func/SS   partition pins: 272.1 to 289.3 ps, spread 17.2 ps (target about 250, spread at most 15)
+
+Slew passes in the top and every partition copy at both corners. The
+reset synchronizer's flat setup miss of run measure-3 (-4.7 ps) is gone.
+The FF hold miss is the ring node's status capture from ``core_clk`` into
+``ring_clk`` (``u_node5.status_hold`` to ``u_node5.ring_status``); why
+flat timing times it as a hold path here was not read. TT, shift mode,
+cell shares, channels and summed IR were not run on these layouts, nor
+scan shift or the four-state check on gates.
+
+6. Not finished at landing
+==========================
+
+The top's drc group, the scheduler's B0 (in its hold round's full route:
+its first full route left 1,193 slew misses and setup -20.1 ps on the
+ECO's extraction, 1,578 cells new or changed by then) and every step
+after them. The run's total duration is therefore not known.

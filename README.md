@@ -9,7 +9,7 @@ It is built in ASAP7 at 850 MHz with OpenROAD-flow-scripts and the
 project's own Tcl hooks, as three hardened levels: `rob_scheduler`,
 `rob_slice` (placed four times) and `rob_top`, with 26 SRAM macros.
 
-![rob_top after detailed route and its ECO stage, run rob_top-13](runs/rob_top_routed.png)
+![rob_top after detailed route and its ECO stage, run rob_top-16](runs/rob_top_routed.png)
 
 The specification is in `doc/`: the design specification
 (`doc/specification.rst`), the interface with every port, register and
@@ -25,78 +25,85 @@ Not signed off as a whole. `rob_slice` and `rob_scheduler` are signed off
 (A0); `rob_top` is not, and no level's B0 is. Each figure names its run;
 `runs/` holds the records.
 
-The build folder of the earlier runs was lost with its machine. On the
-present machine both partitions were built again from RTL, from an empty
-build folder, with the flow of commit d79e11a and the slice's hold round
-of commit 0e2d7f0 (runs slice-17 and scheduler-13); the top has not been
-rebuilt on them yet, so its figures below are still those of run
-rob_top-13 (on the layouts of runs slice-16 and scheduler-12, with the
-flow of commits 604cc41, 3db49b8 and dafc7e7), and flat timing is run
-measure-3's on the same three layouts.
+The figures below come from one `make signoff` from an empty build folder
+(run signoff-1, started on commit 272c927 at 16:23). Commits bc03677 to
+dad6be8 landed while it ran, each before the step that reads its files:
+the B0 stage's last rounds, the top's tree step (reset synchronizers,
+partition trunk), the scheduler's range check (its netlist at 8 queues
+per slice is byte-identical) and the bench's `credit_starve` sizing (its
+stimulus at 8 queues per slice is unchanged). `runs/signoff-1.rst` lists
+which step read which commit. The run was still going at this landing
+(the top's sign-off, the scheduler's B0 and the steps after them), so its
+duration is not known yet. Its steps so far:
 
-- `rob_slice`: **SIGNOFF PASS** (run slice-17, whole `signoff run`,
-  7 minutes): setup +25.2 ps at SS, hold +19.1 / +10.6 / +5.4 ps at SS /
-  TT / FF, skew 63.4 ps, clock slew 38.7 ps at TT, IR drop 0.996%, DRC
-  and LVS clean, 20,536 placed cells, 0 of 4,073 clock-net load pins over
-  the specification's 80 ps (worst 74.7 ps). The ECO stage took 44
-  minutes at 6 threads; its hold round now lays every wire anew, since
-  the incremental route stood at 103 spacing markers between untouched
-  clock nets and the rails (run slice-17, first try).
-- `rob_scheduler`: **SIGNOFF PASS** (run scheduler-13, whole `signoff
-  run`, 6 minutes): setup +7.5 ps at SS, hold +8.2 / +5.4 / +3.2 ps, skew
-  54.0 ps, clock slew 19.9 ps at TT, IR drop 0.874%, DRC and LVS clean,
-  48,851 placed cells, worst clock-net load 67.7 ps. The whole partition
-  took 2 hours 29 minutes at 8 threads from RTL (detailed route 45
-  minutes in 8 passes, ECO stage about 63 minutes; on the earlier machine
-  the same route took 2 hours 29 minutes and the ECO 3 hours 43 minutes,
-  runs scheduler-11 and scheduler-12).
-- `rob_top` (run rob_top-13, on runs slice-16 and scheduler-12): whole
-  `signoff run`, SIGNOFF FAIL on two causes, each with its pending row.
-  Slack passes at every corner and mode (setup +19.5 ps at SS, hold
-  +6.3 ps at FF), clocks pass (port skew 53.4 ps against 58.8 ps, clock
-  slew 43.0 ps at TT), macros, DRC (258 rules), IR 0.68% (VDD) and 1.15%
-  (VSS) and power (268.2 mW) pass. Misses: one net left open by the ECO
-  stage's setup repair, which removed buffers (review row P14), and two
-  band registers fed over 245 um and 156 um of unbuffered wire from a
-  constant slice output with no timing arc, 460 and 222 ps against
-  150 ps (review row P15). The ECO stage of commit d79e11a removes no
-  buffer, checks for nets without wires and repeats partition outputs
-  without an arc; run rob_top-14 tried it on run rob_top-13's route: both
-  long wires got their buffers and none was removed, but its detailed
-  route stood at 190 markers after a DRT-1231 restart, most of them
-  spacing between the clock nets' pads and the rails, and the machine
-  stopped before it ended. Not signed off.
-- Flat timing (run measure-3, final layouts of runs slice-16,
-  scheduler-12 and rob_top-13): hold passes in both modes at SS, TT and FF
-  (+6.9 / +5.5 / +3.4 ps), the latest sink arrives at 594.8 ps (limit
-  600 ps); setup misses by 4.7 ps on the reset synchronizer's path into
-  the scheduler, which the tree step's early-register buffers delay;
-  skew 110.1 ps and partition pins 269.1 to 289.6 ps (spread 20.6 ps)
-  miss the plan.
-- B0: sign-off configurations and limits files for every level, the
-  limits check and the touched-cell count (both in CI), and the B0 ECO
-  stage (`make -C flow b0-LEVEL`), which lays every signal wire anew in
-  its first two routes and then runs a last round on the second route's
-  extraction with an incremental route (review rows P10 and P17). The
-  slice's B0 on run slice-16 (run slice-b0-9) touched 441 of 20,535 A0
-  instances (2.15%), kept every frozen item and met slack at B0 margins
-  (setup +9.1 ps, hold +2.2 ps at FF, DRC and LVS clean); its whole
-  sign-off failed only on 3 signal pins at 102.2 to 114.6 ps against
-  B0's 100 ps at SS. Run slice-b0-10 (a 60 um wire limit) left 62 pins
-  over; run slice-b0-11 (the last round) was stopped with the machine.
-  On the rebuilt A0 (run slice-b0-12, on run slice-17) the last round
-  routed clean and the whole sign-off is open only on electrical: 7
-  signal pins at up to 105.7 ps against 100 ps at SS (pending rows);
-  setup +21.2 ps, hold +1.4 ps at FF, 512 of 20,536 A0 instances touched
-  (2.49%). Not signed off. The scheduler's and the top's B0 have not
-  run.
+| Step | Verdict | Minutes |
+|---|---|---|
+| `partition-rob_slice` (6 threads) | SIGNOFF PASS (run slice-18) | 85 |
+| `partition-rob_scheduler` (8 threads) | SIGNOFF PASS (run scheduler-14) | 186 |
+| `b0-rob_slice` | stopped (run slice-b0-13, first try); again by hand: SIGNOFF OPEN | 57 |
+| `top` (views, synthesis to route, ECO; 8 threads) | built (run rob_top-16) | 106 |
+| `signoff-rob_top` (8 threads) | not finished at landing (every group but drc reported, see below) | over 30 |
 
-What failed stands in `signoff/pending`, a row each with its figure, cause
-and run. `make signoff` (every level built, signed off and measured, A0
-then B0) has not been run whole from an empty build folder; its partition
-step, run by hand as its two make targets side by side (runs slice-17 and
-scheduler-13), took 2 hours 29 minutes on this machine, bounded by the
-scheduler. The top's steps and B0 were not timed here.
+- `rob_slice` (run slice-18): **SIGNOFF PASS**, every ECO line and
+  sign-off figure equal to run slice-17's: setup +25.2 ps at SS, hold
+  +19.1 / +10.6 / +5.4 ps at SS / TT / FF, skew 63.4 ps, clock slew
+  38.7 ps at TT, IR drop 0.996%, DRC and LVS clean, 20,536 placed cells,
+  0 of 4,073 clock-net load pins over the specification's 80 ps.
+- `rob_scheduler` (run scheduler-14): **SIGNOFF PASS**, figures equal to
+  run scheduler-13's: setup +7.5 ps at SS, hold +8.2 / +5.4 / +3.2 ps,
+  skew 54.0 ps, clock slew 19.9 ps at TT, IR drop 0.874%, DRC and LVS
+  clean, 48,851 placed cells, worst clock-net load 67.7 ps.
+- `rob_top` (run rob_top-16, on runs slice-18 and scheduler-14):
+  every check group but drc had reported at landing (drc was still
+  running). Routing, LVS, parasitics, IR drop, power, macros, equiv, rtl,
+  bench, gate simulation, crossings and slew pass, so the ECO stage's
+  fixes of review rows P14 (open net) and P15 (unbuffered constant
+  partition outputs) hold; their pending rows are gone. Two misses, each
+  with its pending row: hold -0.84 ps at FF on 3 of 5,480 endpoints (input
+  `cell_data[382]` to the crossbar's `beat_data`), and port skew 62.1 ps
+  against 58.8 ps at SS (`u_crossbar/group_valid[2]` early; the tree
+  step's lift stopped at its four-round cap, now eight, not yet run).
+  `clock_net_slew.tcl`: 0 of 2,367 clock-net loads over 80 ps, worst
+  69.4 ps (7 over, worst 119 ps, in run rob_top-13), after the partition
+  trunk's root became a BUFx12f with a repeater every 70 um. The top took
+  106 minutes from the partitions' views to its ECO's GDS at 8 threads
+  (detailed route 7 passes, 10,760 to 0; the ECO's hold round routed
+  incrementally to 0 in four passes).
+- Flat timing (run signoff-1, func mode at SS and FF only, run by hand
+  beside the sign-off): setup +10.6 ps and hold +6.3 ps at SS (setup was -4.7 ps on
+  the reset synchronizer's path in run measure-3, now that the
+  synchronizers are not lifted); hold -3.1 ps at FF on 2 endpoints, the
+  ring node's status capture from `core_clk` into `ring_clk`
+  (`u_node5.status_hold` to `u_node5.ring_status`), not yet read further;
+  slew within limits in the top and every partition copy. The clock
+  window misses: insertion 440.4 / 541.1 / 589.3 ps (limit 600 ps), skew
+  148.9 ps against 100 ps (plan 90), the top's own registers 440.4 to
+  568.5 ps against their 465 to 555 ps window, partition pins 272.1 to
+  289.3 ps (spread 17.2 ps), each slice's sinks 219 to 300 ps after its
+  pin. TT, shift mode and the cell, channel and IR measurements were not
+  run on these layouts.
+- B0: `rob_slice` (run slice-b0-13): SIGNOFF OPEN on electrical only, 9
+  signal pins at up to 113.2 ps against B0's 100 ps at SS after three last
+  rounds; the best remains run slice-b0-12's 7 pins at 105.7 ps, and the
+  B0 stage is back to one last round. Setup +23.3 ps, hold +3.1 ps at FF,
+  525 of 20,536 A0 instances touched (2.56%). The rounds read slew from
+  the ECO session's own extraction, which reads setup about 20 ps worse
+  than sign-off's; an extraction made as sign-off makes it is the next
+  lead. `rob_scheduler` (run scheduler-b0-1) was in its hold round at
+  landing: its first full route left 1,193 slew misses and setup
+  -20.1 ps on the ECO's extraction, and 1,578 cells (3.2% of A0) were
+  new or changed by then. `rob_top`'s B0 has not run.
+- Queue counts: the design is built and signed off at 8 queues per slice.
+  The bench passes all twelve runs at 8, 12 and 16 queues per slice (run
+  bench-q16-1) after two fixes: the scheduler's queue-number range check,
+  which at 16 queues per slice accepted no queue (every run failed, no
+  grant), and the `credit_starve` run, which asked a slice for more cells
+  than it has slots. Still missed: `workload` at 16 queues per slice with
+  seeds 2 and 3 (3.994 and 3.993 beats per cycle against 3.995; these
+  seeds are not in the bench's list). No layout was built at 12 or 16.
+
+What fails stands in `signoff/pending`, a row each with its figure, cause
+and the attempts made.
 
 ### RTL freeze
 
@@ -117,15 +124,16 @@ section 2). The following table gives the outlines.
 The following table gives each target against its measured figure. Sign-off
 figures are in `runs/signoff.csv`; its `rob_top` and `rob_slice_b0` rows
 were written by runs rob_top-13 and slice-b0-9, which are not signed off.
+Rows that name run rob_top-16 or signoff-1 come from the `make signoff` run above.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 35 ps uncertainty | slack 0 or more | slice +25.2 ps; scheduler +7.5 ps; top +19.5 ps; flat -4.7 ps (2 endpoints, reset synchronizer to the scheduler) | slice-17, scheduler-13, rob_top-13; `make measure-timing` (measure-3, on slice-16 and scheduler-12) |
+| Setup at SS, 5% OCV, 35 ps uncertainty | slack 0 or more | slice +25.2 ps; scheduler +7.5 ps; top met at every corner (sign-off's slack group); flat +10.6 ps | slice-18, scheduler-14, rob_top-16; flat timing func/SS (signoff-1) |
 | Hold at SS, TT and FF, 5 ps uncertainty | slack 0 or more | slice +19.1 / +10.6 / +5.4 ps; scheduler +8.2 / +5.4 / +3.2 ps; top +15.9 / +11.6 / +6.3 ps; flat +6.9 / +5.5 / +3.4 ps (shift +3.5 ps at FF) | same |
-| Insertion delay, block clock pin to every sink | 600 ps at most | flat 484.7 / 534.8 / 594.8 ps (min / mean / max) | measure-3 |
-| Skew | 100 ps at most (plan: 90) | flat 110.1 ps; slice 63.4 ps, scheduler 54.0 ps, top 100.8 ps alone; top port registers 53.4 ps against sign-off's 58.8 ps | measure-3; slice-17, scheduler-13, rob_top-13 |
-| Partition pins, top's tree | about 250 ps, within 15 ps | 269.1 to 289.6 ps, spread 20.6 ps | measure-3 |
-| Max transition, signal and clock | 150 ps and 80 ps | slice met, clock pins 38.7 ps (TT), every clock-net load at most 74.7 ps; scheduler met, clock pins 19.9 ps (TT), clock-net loads at most 67.7 ps; top: 2 signal pins over 150 ps (460 and 222 ps, unbuffered constant partition outputs), clock pins 43.0 ps (TT), 7 of 2,346 clock-net loads over 80 ps (the partition trunk's, 99 to 119 ps) | slice-17, scheduler-13, rob_top-13 (`clock_net_slew.tcl`) |
+| Insertion delay, block clock pin to every sink | 600 ps at most | flat 440.4 / 541.1 / 589.3 ps (min / mean / max) | signoff-1 |
+| Skew | 100 ps at most (plan: 90) | flat 148.9 ps (miss); slice 63.4 ps, scheduler 54.0 ps; top port registers 62.1 ps against sign-off's 58.8 ps (miss) | signoff-1; slice-18, scheduler-14, rob_top-16 |
+| Partition pins, top's tree | about 250 ps, within 15 ps | 272.1 to 289.3 ps, spread 17.2 ps (miss) | signoff-1 |
+| Max transition, signal and clock | 150 ps and 80 ps | slice met, clock pins 38.7 ps (TT), every clock-net load at most 74.7 ps; scheduler met, clock pins 19.9 ps (TT), clock-net loads at most 67.7 ps; top: sign-off's slew checks pass, 0 of 2,367 clock-net loads over 80 ps (worst 69.4 ps) | slice-18, scheduler-14, rob_top-16 (`clock_net_slew.tcl`) |
 | Static IR drop | 3% per rail, 1.5% each level | slice 0.996% (6.97 mV); scheduler 0.874%; top 0.68% (VDD), 1.15% (VSS) at its own grid; summed top and slice 1.664% (VDD), 2.148% (VSS) | slice-17, scheduler-13, rob_top-13; `make measure-ir` (measure-3, on slice-16) |
 | Egress throughput | 870 Gb/s | 4.00 beats per cycle, 870.7 Gb/s | bench run `test=workload` |
 | Grant rate, bursts and one port | one per cycle | 1.00 in all three patterns | bench run `test=burst` |
@@ -135,7 +143,7 @@ were written by runs rob_top-13 and slice-b0-9, which are not signed off.
 | Utilization | 54% slice, 52% scheduler | slice 53.62%, scheduler 51.85% | `cell_shares.tcl` on slice-17 and scheduler-13 |
 | Channels between partitions | 12 um at most | 6.048 to 6.102 um | `make measure-channels` |
 | Die aspect ratio | about 2.7:1 | 2.68:1 | rob_top-6 |
-| Routing, DRC, LVS | clean | slice and scheduler clean; top DRC clean on all 258 rules, routing and LVS 1 open net (review row P14) | slice-17, scheduler-13, rob_top-13 |
+| Routing, DRC, LVS | clean | slice and scheduler clean; top routing and LVS clean, DRC not finished at landing (clean on all 258 rules in run rob_top-13) | slice-18, scheduler-14, rob_top-16 |
 | Coverage | 90% of lines and branches | 100% and 100% on every level | CI bench run |
 | Scan shift through every chain | every chain delivers | slice 8 x 428, scheduler 502 and 503, top chains 0 to 7 2,214 and 2,215 flops through the partitions, 8 to 12 386 to 409 of its own: all pass on the final databases | `make scan-sim` (scan-2; the top again on rob_top-13, scan-3) |
 
@@ -191,29 +199,26 @@ Closed:
 
 Open (`signoff/pending` and the run records give figures and causes):
 
-- `rob_top` (run rob_top-13): one net left open by the ECO stage's
-  setup repair (review row P14: routing, LVS, parasitics), and two band
-  registers fed over long unbuffered wire from a constant slice output
-  (review row P15: slew 460 and 222 ps). Both need an ECO or flow change
-  and a new run; not yet tried. The partition trunk's first repeaters
-  stand 100 um from the root, and 7 clock-net loads read 99 to 119 ps
-  against the specification's 80 ps (review row P11).
-- `rob_scheduler`: detailed route still takes 15 to 46 minutes a pass,
-  also in the ECO's incremental routes (review row P1); the G1 pick loop
-  (review row P2) now meets setup (+7.7 ps) after the ECO stage.
-- Flat timing and clock window (review rows P4, P13 and P15, run
-  measure-3): setup -4.7 ps on the reset synchronizer's path into the
-  scheduler (the tree step's early-register buffers delay the
-  synchronizer by about 55 ps), skew 110.1 ps, partition pins spread
-  20.6 ps. The crossbar's flat hold miss of run measure-2 is gone: its
-  input delays count from the flat mean, and the top's registers were
-  27 ps after the partitions' flops.
-- B0: `rob_slice` (run slice-b0-9): 3 signal pins at 102.2 to 114.6 ps
-  against 100 ps at SS after its second full route (review row P10);
-  flat timing at B0 margins not run. `rob_scheduler` and `rob_top` not
+- `rob_top` (run rob_top-16): hold -0.84 ps at FF on 3 input endpoints
+  and port skew 62.1 ps against 58.8 ps (pending rows); its DRC had not
+  reported at landing. The lift's round cap is raised to eight (not yet
+  run); a hold round on sign-off's own extraction is not yet tried.
+- `rob_scheduler`: detailed route still takes long passes (review row
+  P1); the scheduler took 186 minutes in `make signoff` beside other jobs.
+- Flat timing and clock window (review rows P4 and P13, run signoff-1):
+  hold -3.1 ps at FF on the ring node's status capture (core_clk to
+  ring_clk), skew 148.9 ps, the top's own registers from 440.4 ps, each
+  slice's sinks 219 to 300 ps after its pin, partition pins spread
+  17.2 ps; TT and shift mode not run on these layouts.
+- B0: `rob_slice` open on 7 to 9 slew pins over 100 ps (best run
+  slice-b0-12, 105.7 ps); `rob_scheduler` (run scheduler-b0-1) did not
+  finish before landing; `rob_top` not run; flat timing at B0 margins not
   run.
-- `make signoff` from an empty build folder has not run, so its duration
-  is not known.
+- `make signoff` whole: run signoff-1 was still in its top sign-off and
+  scheduler B0 at landing, so its total duration is not known; its
+  partition step took 186 minutes and the top 106 more.
+- Scan shift and the four-state check on the gate netlists were not run
+  on the run signoff-1 layouts (last: scan-3 on run rob_top-13).
 - The hand-off views of B0 and the release.
 
 ## Tools
