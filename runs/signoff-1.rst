@@ -140,8 +140,10 @@ route: 7 passes, 10,760 to 0. ECO stage:
 The hold round's incremental route ended at 0 markers in four passes, so
 the full-route fallback was not needed.
 
-Sign-off (``signoff run signoff/rob_top.toml -j 8``), every group but drc
-at landing: routing, LVS, parasitics, electrical (slew at every corner
+Sign-off (``signoff run signoff/rob_top.toml -j 8``, 30 minutes, 18 of
+them drc): SIGNOFF FAIL, 24 groups passed. Setup +19.6 ps at SS, hold
++4.5 / +5.0 / -0.8 ps at SS / TT / FF, IR drop 1.15%, 30,366 placed cells;
+drc passes all items. Further, routing, LVS, parasitics, electrical (slew at every corner
 and mode), IR drop, power, macros, equiv, rtl, bench, gate simulation,
 crossings, corners, sdc, constrained and exceptions pass, apart from the
 pending rows that no longer match a failure (P14, P15), which are now
@@ -158,9 +160,10 @@ worst 69.4 ps, 0 over 80 ps (run rob_top-13: 7 over, worst 119.0 ps).
 5. Flat timing
 ==============
 
-``scripts/measure/flat_timing.tcl`` in func mode at SS and FF only, by
-hand with 2 threads beside the sign-off (the step graph's measure step
-had not started):
+``scripts/measure/flat_timing.tcl`` in func mode at SS and FF, by hand
+with 2 threads beside the sign-off, then the step graph's ``measure``
+step (8 minutes, all six sessions and the other measurements), which
+gave the same figures:
 
 .. code-block:: text
 
@@ -176,14 +179,16 @@ Slew passes in the top and every partition copy at both corners. The
 reset synchronizer's flat setup miss of run measure-3 (-4.7 ps) is gone.
 The FF hold miss is the ring node's status capture from ``core_clk`` into
 ``ring_clk`` (``u_node5.status_hold`` to ``u_node5.ring_status``); why
-flat timing times it as a hold path here was not read. TT, shift mode,
-cell shares, channels and summed IR were not run on these layouts, nor
-scan shift or the four-state check on gates.
+flat timing times it as a hold path here was not read. The ``measure``
+step: hold +7.5 / +10.7 ps at TT (func / shift), shift setup +78.0 ps,
+-3.1 ps at FF in shift too; SLVT, hold buffers, utilization, channels and
+summed IR (1.664% VDD, 2.147% VSS) pass. Scan shift and the four-state
+check on gates had not finished at landing.
 
 6. Not finished at landing
 ==========================
 
-The top's drc group, the scheduler's B0 (in its hold round's full route:
+Scan shift, the scheduler's B0 (in its hold round's full route:
 its first full route left 1,193 slew misses and setup -20.1 ps on the
 ECO's extraction, 1,578 cells new or changed by then) and every step
 after them. The run's total duration is therefore not known.

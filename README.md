@@ -33,7 +33,7 @@ partition trunk), the scheduler's range check (its netlist at 8 queues
 per slice is byte-identical) and the bench's `credit_starve` sizing (its
 stimulus at 8 queues per slice is unchanged). `runs/signoff-1.rst` lists
 which step read which commit. The run was still going at this landing
-(the top's sign-off, the scheduler's B0 and the steps after them), so its
+(scan shift, the scheduler's B0 and the steps after them), so its
 duration is not known yet. Its steps so far:
 
 | Step | Verdict | Minutes |
@@ -42,7 +42,8 @@ duration is not known yet. Its steps so far:
 | `partition-rob_scheduler` (8 threads) | SIGNOFF PASS (run scheduler-14) | 186 |
 | `b0-rob_slice` | stopped (run slice-b0-13, first try); again by hand: SIGNOFF OPEN | 57 |
 | `top` (views, synthesis to route, ECO; 8 threads) | built (run rob_top-16) | 106 |
-| `signoff-rob_top` (8 threads) | not finished at landing (every group but drc reported, see below) | over 30 |
+| `signoff-rob_top` (8 threads) | SIGNOFF FAIL (run rob_top-16, see below) | 30 |
+| `measure` (own checks on the A0 layouts) | FAIL (flat FF hold, clock window) | 8 |
 
 - `rob_slice` (run slice-18): **SIGNOFF PASS**, every ECO line and
   sign-off figure equal to run slice-17's: setup +25.2 ps at SS, hold
@@ -54,9 +55,12 @@ duration is not known yet. Its steps so far:
   skew 54.0 ps, clock slew 19.9 ps at TT, IR drop 0.874%, DRC and LVS
   clean, 48,851 placed cells, worst clock-net load 67.7 ps.
 - `rob_top` (run rob_top-16, on runs slice-18 and scheduler-14):
-  every check group but drc had reported at landing (drc was still
-  running). Routing, LVS, parasitics, IR drop, power, macros, equiv, rtl,
-  bench, gate simulation, crossings and slew pass, so the ECO stage's
+  SIGNOFF FAIL as run, 24 groups passed.
+  Setup +19.6 ps at SS, hold +4.5 / +5.0 ps at SS / TT, IR drop 1.15%,
+  power 268.2 mW, 30,366 placed cells. DRC (258 rules), routing, LVS,
+  parasitics, IR drop, power, macros, equiv, rtl, bench, gate simulation,
+  crossings and slew pass; routing, LVS, parasitics and electrical read
+  FAIL only because their pending rows no longer matched a failure, so the ECO stage's
   fixes of review rows P14 (open net) and P15 (unbuffered constant
   partition outputs) hold; their pending rows are gone. Two misses, each
   with its pending row: hold -0.84 ps at FF on 3 of 5,480 endpoints (input
@@ -80,8 +84,12 @@ duration is not known yet. Its steps so far:
   148.9 ps against 100 ps (plan 90), the top's own registers 440.4 to
   568.5 ps against their 465 to 555 ps window, partition pins 272.1 to
   289.3 ps (spread 17.2 ps), each slice's sinks 219 to 300 ps after its
-  pin. TT, shift mode and the cell, channel and IR measurements were not
-  run on these layouts.
+  pin. The step graph's `measure` step then ran all six mode and corner
+  sessions: hold +7.5 / +10.7 ps at TT (func / shift), shift setup
+  +78.0 ps, the same -3.1 ps at FF in shift mode; SLVT 23.89% / 20.95% /
+  19.04%, hold buffers 9.04% / 2.58% of the partitions' cell area,
+  utilization 53.62% / 51.85%, channels 6.048 to 6.102 um, summed IR
+  1.664% (VDD) and 2.147% (VSS): all pass.
 - B0: `rob_slice` (run slice-b0-13): SIGNOFF OPEN on electrical only, 9
   signal pins at up to 113.2 ps against B0's 100 ps at SS after three last
   rounds; the best remains run slice-b0-12's 7 pins at 105.7 ps, and the
@@ -143,7 +151,7 @@ Rows that name run rob_top-16 or signoff-1 come from the `make signoff` run abov
 | Utilization | 54% slice, 52% scheduler | slice 53.62%, scheduler 51.85% | `cell_shares.tcl` on slice-17 and scheduler-13 |
 | Channels between partitions | 12 um at most | 6.048 to 6.102 um | `make measure-channels` |
 | Die aspect ratio | about 2.7:1 | 2.68:1 | rob_top-6 |
-| Routing, DRC, LVS | clean | slice and scheduler clean; top routing and LVS clean, DRC not finished at landing (clean on all 258 rules in run rob_top-13) | slice-18, scheduler-14, rob_top-16 |
+| Routing, DRC, LVS | clean | slice and scheduler clean; top DRC, routing and LVS clean | slice-18, scheduler-14, rob_top-16 |
 | Coverage | 90% of lines and branches | 100% and 100% on every level | CI bench run |
 | Scan shift through every chain | every chain delivers | slice 8 x 428, scheduler 502 and 503, top chains 0 to 7 2,214 and 2,215 flops through the partitions, 8 to 12 386 to 409 of its own: all pass on the final databases | `make scan-sim` (scan-2; the top again on rob_top-13, scan-3) |
 
@@ -200,8 +208,7 @@ Closed:
 Open (`signoff/pending` and the run records give figures and causes):
 
 - `rob_top` (run rob_top-16): hold -0.84 ps at FF on 3 input endpoints
-  and port skew 62.1 ps against 58.8 ps (pending rows); its DRC had not
-  reported at landing. The lift's round cap is raised to eight (not yet
+  and port skew 62.1 ps against 58.8 ps (pending rows); DRC clean. The lift's round cap is raised to eight (not yet
   run); a hold round on sign-off's own extraction is not yet tried.
 - `rob_scheduler`: detailed route still takes long passes (review row
   P1); the scheduler took 186 minutes in `make signoff` beside other jobs.
@@ -209,13 +216,13 @@ Open (`signoff/pending` and the run records give figures and causes):
   hold -3.1 ps at FF on the ring node's status capture (core_clk to
   ring_clk), skew 148.9 ps, the top's own registers from 440.4 ps, each
   slice's sinks 219 to 300 ps after its pin, partition pins spread
-  17.2 ps; TT and shift mode not run on these layouts.
+  17.2 ps.
 - B0: `rob_slice` open on 7 to 9 slew pins over 100 ps (best run
   slice-b0-12, 105.7 ps); `rob_scheduler` (run scheduler-b0-1) did not
   finish before landing; `rob_top` not run; flat timing at B0 margins not
   run.
-- `make signoff` whole: run signoff-1 was still in its top sign-off and
-  scheduler B0 at landing, so its total duration is not known; its
+- `make signoff` whole: run signoff-1 was still in scan shift and the
+  scheduler's B0 at landing, so its total duration is not known; its
   partition step took 186 minutes and the top 106 more.
 - Scan shift and the four-state check on the gate netlists were not run
   on the run signoff-1 layouts (last: scan-3 on run rob_top-13).
