@@ -26,7 +26,7 @@ Not signed off as a whole. `rob_slice` and `rob_scheduler` are signed off
 `runs/` holds the records.
 
 The figures below come from one `make signoff` from an empty build folder
-(run signoff-1, started on commit 272c927 at 16:23). Commits bc03677 to
+(run signoff-1, started on commit 272c927 at 16:23). Commits b080606 to
 dad6be8 landed while it ran, each before the step that reads its files:
 the B0 stage's last rounds, the top's tree step (reset synchronizers,
 partition trunk), the scheduler's range check (its netlist at 8 queues
