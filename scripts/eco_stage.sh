@@ -84,6 +84,11 @@ if [[ $level == rob_top ]]; then
   # top's stopped on DRT-1231 (run rob_top-14). A failed round is then run
   # again with every wire laid anew (below).
   export ECO_DROUTE_END_ITER=${ECO_DROUTE_END_ITER:-20}
+  # Hold at the partition pins keeps the views' missing on-chip variation
+  # in hand (eco_setup.tcl): 5% of up to about 200 ps of clock and 100 ps
+  # of data inside a partition at FF is 15 ps, of which the hold round's
+  # own 3 ps margin is part.
+  export ECO_PARTITION_HOLD_EXTRA=${ECO_PARTITION_HOLD_EXTRA:-12}
 fi
 
 for file in "$base/6_1_fill.odb" "$base/6_1_fill.sdc"; do
@@ -97,7 +102,7 @@ key=$( { sha256sum "$base/6_1_fill.odb" "$base/6_1_fill.sdc" flow/eco/eco_*.tcl 
            scripts/eco_stage.sh $(ls flow/$level/global_route_layers.tcl 2>/dev/null) \
            ${ECO_VIEWS_DIR:+$ECO_VIEWS_DIR/*.lib} \
            | cut -d' ' -f1
-         echo "${ECO_TOUCHUP_MARGIN:-3} $ECO_HOLD_MARGIN $ECO_SETUP_MARGIN $ECO_CLOCK_SLEW $ECO_SLEW_MARGIN $ECO_ROUTE $cores ${ECO_CLOCK_SPLIT_AT:-1} ${ECO_TOUCHUP_ROUTE:-incremental} ${ECO_DROUTE_END_ITER:-}"; } \
+         echo "${ECO_TOUCHUP_MARGIN:-3} $ECO_HOLD_MARGIN $ECO_SETUP_MARGIN $ECO_CLOCK_SLEW $ECO_SLEW_MARGIN $ECO_ROUTE $cores ${ECO_CLOCK_SPLIT_AT:-1} ${ECO_TOUCHUP_ROUTE:-incremental} ${ECO_DROUTE_END_ITER:-} ${ECO_PARTITION_HOLD_EXTRA:-}"; } \
        | sha256sum | cut -d' ' -f1)
 # The stamp holds the inputs' key and the digest of the 6_final.odb that the
 # ECO wrote, so that a 6_final.odb that a later route stage wrote is told

@@ -58,6 +58,8 @@ top_settings=()
 if [[ $level == rob_top ]]; then
   export ECO_VIEWS_DIR=build/flow/views_b0
   export ECO_TOP_LAYER=M7
+  # As in the A0 ECO of the top (scripts/eco_stage.sh)
+  export ECO_PARTITION_HOLD_EXTRA=${ECO_PARTITION_HOLD_EXTRA:-12}
   top_settings=(TOP_VIEWS_DIR="$ECO_VIEWS_DIR"
     ADDITIONAL_GDS="build/flow/rob_scheduler/results/asap7/rob_scheduler/b0/6_final.gds build/flow/rob_slice/results/asap7/rob_slice/b0/6_final.gds")
 fi
@@ -73,7 +75,7 @@ key=$( { sha256sum "$base/6_final.odb" "$base/6_final.sdc" flow/eco/eco_*.tcl \
            flow/eco/b0_*.tcl flow/eco/b0_stage.sh $(ls flow/$level/global_route_layers.tcl 2>/dev/null) \
            ${ECO_VIEWS_DIR:+$ECO_VIEWS_DIR/*.lib} \
            | cut -d' ' -f1
-         echo "${ECO_TOUCHUP_MARGIN:-3} $ECO_HOLD_MARGIN $ECO_SETUP_MARGIN $ECO_SLEW_MARGIN $ECO_ROUTE $cores $ECO_MAX_WIRE ${B0_LAST_ROUND:-1} ${B0_LAST_ROUNDS:-1}"; } \
+         echo "${ECO_TOUCHUP_MARGIN:-3} $ECO_HOLD_MARGIN $ECO_SETUP_MARGIN $ECO_SLEW_MARGIN $ECO_ROUTE $cores $ECO_MAX_WIRE ${B0_LAST_ROUND:-1} ${B0_LAST_ROUNDS:-1} ${ECO_PARTITION_HOLD_EXTRA:-}"; } \
        | sha256sum | cut -d' ' -f1)
 if [[ -f $b0/.b0_stamp && -f $b0/6_final.gds && $(cat "$b0/.b0_stamp") == "$key" ]]; then
   echo "b0_stage: $level B0 inputs unchanged"

@@ -17,6 +17,7 @@ source [file join [file dirname [file normalize [info script]]] eco_setup.tcl]
 foreach corner {slow fast typical} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
+port_delays_as_signoff
 report_state "Routed, extracted"
 
 set slew_misses [sta::max_slew_violation_count]
@@ -104,7 +105,7 @@ place_fill
 global_connect
 check_wired 969
 write_db $::env(ECO_OUTPUT)
-write_sdc $::env(ECO_OUT_SDC)
+write_constraints $::env(ECO_OUT_SDC)
 
 # A later round reads this route's extraction (ECO_TOUCHUP_EXTRACT names
 # its tag), written after the database, since an extraction in this

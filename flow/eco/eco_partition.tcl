@@ -37,6 +37,7 @@ if {$incremental} {
   extract_routed before
   set before_spef $::env(ECO_REPORT_DIR)/eco_before.spef
 }
+port_delays_as_signoff
 report_state "Before, extracted"
 
 # Where every cell stands before the edits
@@ -187,6 +188,6 @@ check_wired 994
 # (run slice-11: 9,373 minimum-area and 2,085 corner-spacing markers and 9
 # wires missing from the GDS when the database was written after it)
 write_db $::env(ECO_OUTPUT)
-write_sdc $::env(ECO_OUT_SDC)
+write_constraints $::env(ECO_OUT_SDC)
 extract_routed after
 report_state "After, extracted"

@@ -2,6 +2,153 @@
 # eco_setup.tcl : libraries, constraints and common steps of the ECOs
 # ============================================================================
 # ----------------------------------------------------------------------------
+# Port delays as sign-off times them
+# ----------------------------------------------------------------------------
+# The project's SDCs count port delays from the register nearest the
+# clock's mean arrival (at_mean_arrival of the sign-off helper). Sign-off
+# picks that register again on the final database in each corner's own
+# session, while the flow's SDC names the one that was nearest, over all
+# corners at once, when the flow wrote it. At the top, the flow's register
+# stood later at FF than sign-off's, and an input hold path that this
+# session read 3 ps in hand read -0.84 ps at sign-off (run rob_top-16).
+# So the port delays that name a reference pin are held back when the SDC
+# is read (read_constraints) and set once parasitics are in place
+# (port_delays_as_signoff), each moved by the difference between the
+# named register's latency and that of sign-off's register at each
+# corner, taking the worst of the corners for each check: an input's
+# earliest arrival and an output's latest hold requirement are moved
+# earlier, an input's latest arrival and an output's setup requirement
+# later. The SDC written out keeps the port delays as read.
+set ::port_delay_lines {}
+set ::port_delays_set 0
+proc port_delay_line {line} {
+  return [expr {[regexp {^set_(input|output)_delay } $line] && [string match {*-reference_pin*} $line]}]
+}
+proc read_constraints {sdc} {
+  set in [open $sdc]
+  set lines [split [read $in] "\n"]
+  close $in
+  set rest {}
+  foreach line $lines {
+    if {[port_delay_line $line]} {
+      lappend ::port_delay_lines $line
+    } else {
+      lappend rest $line
+    }
+  }
+  set out [file tempfile held eco_constraints.sdc]
+  puts $out [join $rest "\n"]
+  close $out
+  read_sdc $held
+  file delete $held
+}
+# The register that this session's port delays count from, and how far
+# its latency stands from that of sign-off's register (the one nearest the
+# mean at each corner alone), by corner. It is the register whose
+# distance changes least between corners; the flow's own stood 18.8 ps
+# late at SS and 9.3 ps late at FF at the top (run rob_top-16), and a
+# port delay moved by the worst of those would carry 9.5 ps of needless
+# margin at the other corner.
+proc signoff_reference {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict size $means]} {
+    utl::error FLW 942 "no propagated latency on $clock to set its port delays from"
+  }
+  set chosen [dict create]
+  dict for {corner mean} $means {
+    set best ""
+    dict for {pin corners} $pins {
+      if {![dict exists $corners $corner]} {
+        continue
+      }
+      set off [expr {abs([dict get $corners $corner] - $mean)}]
+      if {$best eq "" || $off < $best} {
+        set best $off
+        dict set chosen $corner [dict get $corners $corner]
+      }
+    }
+  }
+  set ranked {}
+  dict for {pin corners} $pins {
+    set offsets [dict create]
+    foreach corner [dict keys $means] {
+      if {![dict exists $corners $corner]} {
+        set offsets {}
+        break
+      }
+      dict set offsets $corner [sta::time_sta_ui [expr {[dict get $corners $corner] - [dict get $chosen $corner]}]]
+    }
+    if {![dict size $offsets]} {
+      continue
+    }
+    set values [dict values $offsets]
+    set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+    set far [tcl::mathfunc::max {*}[lmap value $values { expr {abs($value)} }]]
+    lappend ranked [list $spread $far [sta::get_full_name $pin] $pin $offsets]
+  }
+  # A reference pin counts from the rising edge where the clock is not
+  # inverted, as at_mean_arrival requires
+  foreach entry [lsort -real -index 1 [lsort -real -index 0 $ranked]] {
+    lassign $entry spread far label pin offsets
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {[dict exists $rising $name]} {
+      return [list $label $offsets]
+    }
+  }
+  utl::error FLW 943 "no register of $clock to count port delays from"
+}
+proc port_delays_as_signoff {} {
+  if {$::port_delays_set} {
+    return
+  }
+  set ::port_delays_set 1
+  set references [dict create]
+  foreach line $::port_delay_lines {
+    # As write_sdc writes them; any other form stops the session
+    if {![regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{([^\}]+)\}\] -(min|max) -add_delay -reference_pin \[get_pins \{([^\}]+)\}\] (\[get_ports \{[^\}]+\}\])$} \
+            $line -> kind value clock side reference ports]} {
+      utl::error FLW 945 "port delay line not understood: $line"
+    }
+    if {![dict exists $references $clock]} {
+      lassign [signoff_reference $clock] label offsets
+      set values [dict values $offsets]
+      dict set references $clock [list $label [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+      set text {}
+      dict for {corner offset} $offsets {
+        lappend text [format "%s %+.1f" $corner $offset]
+      }
+      utl::info FLW 946 "port delays on $clock count from $label, against sign-off's register: [join $text {, }] ps (the SDC's: $reference)"
+    }
+    lassign [dict get $references $clock] label low high
+    switch -- $kind,$side {
+      input,min  { set moved [expr {$value - $high}] }
+      input,max  { set moved [expr {$value - $low}] }
+      output,max { set moved [expr {$value + $high}] }
+      output,min { set moved [expr {$value + $low}] }
+    }
+    set_${kind}_delay $moved -clock [get_clocks $clock] -$side -add_delay \
+      -reference_pin [get_pins $label] [eval "list $ports"]
+  }
+  utl::info FLW 947 "[llength $::port_delay_lines] port delays set against sign-off's registers"
+}
+# write_sdc, with the port delays as they were read
+proc write_constraints {file} {
+  write_sdc $file
+  set in [open $file]
+  set lines [split [read $in] "\n"]
+  close $in
+  set kept {}
+  foreach line $lines {
+    if {![port_delay_line $line]} {
+      lappend kept $line
+    }
+  }
+  set out [open $file w]
+  puts $out [join [concat $kept $::port_delay_lines] "\n"]
+  close $out
+}
+
+# ----------------------------------------------------------------------------
 # Libraries, database, constraints
 # ----------------------------------------------------------------------------
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -37,8 +184,22 @@ read_db $::env(ECO_INPUT)
 set ::env(PLATFORM_DIR) $platform
 source $platform/setRC.tcl
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+
+# Cut resistances, in ohms, as the platform's RC settings give them for
+# vias (setRC.tcl) and as sign-off's extraction sets them on the cut
+# layers before it extracts. The technology LEF gives none, so without
+# them an extraction here reads every via as a short.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+  set cut [[ord::get_db_tech] findLayer $layer]
+  if {$cut eq "NULL"} {
+    utl::error FLW 941 "cut layer $layer not in the technology"
+  }
+  $cut setResistance $ohms
+}
+
 set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
+source /opt/signoff/sdc.tcl
+read_constraints $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
 # Revision margins
@@ -51,6 +212,31 @@ if {[info exists ::env(ECO_MAX_SLEW)]} {
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Partition clock pins at the top. The partitions' timing views carry no
+# on-chip variation (write_timing_model leaves out the 5% early and late
+# derates of the partitions' SDCs), so a hold check at a partition input
+# reads 5% of the clock latency and data delay inside the partition less
+# than flat timing does: u_slice2/gnt_slot[2] read +10.4 ps on the view
+# and -3.1 ps flat at FF, with 182 ps of clock and 68 ps of data inside
+# (run signoff-1). ECO_PARTITION_HOLD_EXTRA (ps) is added to the hold
+# uncertainty at those clock pins, so that the repairs keep that share in
+# hand; sign-off's own constraints are unchanged.
+if {[info exists ::env(ECO_PARTITION_HOLD_EXTRA)] && $::env(ECO_PARTITION_HOLD_EXTRA) > 0} {
+  set hold_base [expr {[info exists ::env(ECO_HOLD_UNCERTAINTY)] ? $::env(ECO_HOLD_UNCERTAINTY) : 5}]
+  set partition_clock_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in {rob_slice rob_scheduler}} {
+      lappend partition_clock_pins [get_pins [$inst getName]/core_clk]
+    }
+  }
+  if {![llength $partition_clock_pins]} {
+    utl::error FLW 948 "ECO_PARTITION_HOLD_EXTRA set, but no partition instance in [$block getName]"
+  }
+  set_clock_uncertainty -hold [expr {$hold_base + $::env(ECO_PARTITION_HOLD_EXTRA)}] $partition_clock_pins
+  utl::info FLW 949 [format "hold uncertainty %.1f ps at %d partition clock pins" \
+    [expr {$hold_base + $::env(ECO_PARTITION_HOLD_EXTRA)}] [llength $partition_clock_pins]]
+}
 
 # ----------------------------------------------------------------------------
 # Parasitics of the routed wires, as the final report extracts them
