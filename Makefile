@@ -68,8 +68,10 @@ top:
 	$(MAKE) -C flow views NUM_CORES=$(JOBS)
 	$(MAKE) -C flow top-final NUM_CORES=$(JOBS)
 
+# Every whole run writes its figures to runs/signoff.csv (--record); rows
+# of a run that did not pass are not committed.
 signoff-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(JOBS) --out build/signoff/$*.full
+	$(SIGNOFF) run signoff/$*.toml -j $(JOBS) --record --out build/signoff/$*.full
 
 # ----------------------------------------------------------------------------
 # Whole build and sign-off from an empty build folder
