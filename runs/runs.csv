@@ -109,5 +109,7 @@ slice-18,rob_slice,sign-off (whole; make signoff step graph),25.2,,25.2,5.4,0,0,
 scheduler-14,rob_scheduler,sign-off (whole; make signoff step graph),7.5,,7.5,3.2,0,0,6455.8,48851,,51.85,20.95,signoff-1.rst: SIGNOFF PASS; figures equal to scheduler-13; 186 min at 8 threads beside other jobs
 slice-b0-13,rob_slice,B0 ECO and sign-off (whole; on slice-18; three last rounds),23.3,,23.3,3.1,0,0,3148.4,21024,,,,"signoff-1.rst: first try at 80 ps took the slice past 5% touched (stopped); second try: SIGNOFF OPEN on 9 slew pins at up to 113.2 ps; 525 of 20,536 A0 instances touched (2.56%)"
 rob_top-16,rob_top,sign-off (whole; make signoff step graph),19.6,,19.6,-0.8,0,0,,30366,,,19.04,"signoff-1.rst: SIGNOFF FAIL as run; DRC, routing, LVS, parasitics, slew pass (P14, P15 closed); hold -0.84 ps at FF on 3 inputs, port skew 62.1 ps; 0 clock-net loads over 80 ps"
-measure-4,all,flat timing and own measurements (signoff-1),10.6,0.0,10.6,-3.1,,,,,,,,"signoff-1.rst: setup +10.6 ps; hold -3.1 ps at FF on the ring status crossing; skew 148.9 ps; partition pins spread 17.2 ps; shares, channels, summed IR pass"
+measure-4,all,flat timing and own measurements (signoff-1),10.6,0.0,10.6,-3.1,,,,,,,,"signoff-1.rst: setup +10.6 ps; hold -3.1 ps at FF on two slice grant inputs (first read as the ring status crossing; corrected in signoff-2.rst); skew 148.9 ps; partition pins spread 17.2 ps; shares, channels, summed IR pass"
 ci-14,all,CI dry run,,,,,,,,,,,,clean clone of 4bcfdb2 with an empty HOME; .ci/run passed in 716 s at nice 10 beside the top's sign-off and the scheduler's B0
+slice-19,rob_slice,sign-off (whole; make signoff step graph; ECO stage again on slice-18's route),35.8,,35.8,2.1,0,0,3102.7,,,,,"signoff-2.rst: SIGNOFF PASS; ECO with port delays against sign-off's registers and cut resistances; hold +19.5 / +8.0 / +2.1 ps at SS / TT / FF; IR 0.995%; 49 min at 6 threads from the ECO stage"
+ci-15,all,CI dry run,,,,,,,,,,,,clean clone of bf0cb5c with an empty HOME; .ci/run passed in 702 s at nice 10 beside the slice's B0 and the scheduler's route

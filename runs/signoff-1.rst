@@ -177,9 +177,14 @@ gave the same figures:
 
 Slew passes in the top and every partition copy at both corners. The
 reset synchronizer's flat setup miss of run measure-3 (-4.7 ps) is gone.
-The FF hold miss is the ring node's status capture from ``core_clk`` into
-``ring_clk`` (``u_node5.status_hold`` to ``u_node5.ring_status``); why
-flat timing times it as a hold path here was not read. The ``measure``
+The FF hold miss was first read here as the ring node's status capture;
+that was the first path of the report's max-delay group, not a hold
+path. Read again in run signoff-2 (``build/measure/timing_func_ff_paths.rpt``
+of this run): the two failing endpoints are the slices' grant inputs,
+``band_gnt_slot[16]`` to ``u_slice2/grant_slot[2]`` (-3.1 ps) and
+``band_gnt_slot[23]`` to ``u_slice3/grant_slot[2]`` (-1.7 ps), which the
+top's sign-off reads through the slice view at +10.4 ps (see run
+signoff-2, section 2). The ``measure``
 step: hold +7.5 / +10.7 ps at TT (func / shift), shift setup +78.0 ps,
 -3.1 ps at FF in shift too; SLVT, hold buffers, utilization, channels and
 summed IR (1.664% VDD, 2.147% VSS) pass. Scan shift and the four-state

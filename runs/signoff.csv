@@ -53,18 +53,18 @@ rob_slice,bench_stalled_slice2_cells,129
 rob_slice,bench_stalled_slice3_cells,129
 rob_slice,bench_starved_queue_slots_peak,32
 rob_slice,bench_throttle_peak,3
-rob_slice,cell_area_um2,3101.59
+rob_slice,cell_area_um2,3102.71
 rob_slice,core_area_um2,12065.7
 rob_slice,die_area_um2,12547.3
 rob_slice,excepted_endpoints,0
 rob_slice,exceptions,2
-rob_slice,hold_slack_ns,0.003443
+rob_slice,hold_slack_ns,0.00205
 rob_slice,period_ns,1.176
-rob_slice,power_mw,57.2377
-rob_slice,setup_slack_ns,0.029702
+rob_slice,power_mw,57.2392
+rob_slice,setup_slack_ns,0.035838
 rob_slice,synth_cells,15197
 rob_slice,timed_endpoints,15574
-rob_slice,wire_length_um,159066
+rob_slice,wire_length_um,159028
 rob_slice_b0,bench_burst_grants_per_cycle,1
 rob_slice_b0,bench_crc_errors,89
 rob_slice_b0,bench_cycles,4694
