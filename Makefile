@@ -103,7 +103,7 @@ signoff:
 	for run in $(LEVELS) $(addsuffix _b0,$(LEVELS)); do \
 	  python3 -c 'import json,sys; print(sys.argv[2] + ": SIGNOFF " + json.load(open(sys.argv[1]))["verdict"])' \
 	    build/signoff/$$run.full/report.json $$run 2>/dev/null || echo "$$run: no sign-off report"; \
-	done; ! grep -q '^FAIL' $(SIGNOFF_LOG)
+	done; ! grep -qE '^(FAIL|OPEN)' $(SIGNOFF_LOG)
 
 .PHONY: step-slice step-scheduler step-b0-slice step-top step-b0-scheduler step-checks
 .PHONY: step-b0-top step-b0-checks
