@@ -113,3 +113,5 @@ measure-4,all,flat timing and own measurements (signoff-1),10.6,0.0,10.6,-3.1,,,
 ci-14,all,CI dry run,,,,,,,,,,,,clean clone of 4bcfdb2 with an empty HOME; .ci/run passed in 716 s at nice 10 beside the top's sign-off and the scheduler's B0
 slice-19,rob_slice,sign-off (whole; make signoff step graph; ECO stage again on slice-18's route),35.8,,35.8,2.1,0,0,3102.7,,,,,"signoff-2.rst: SIGNOFF PASS; ECO with port delays against sign-off's registers and cut resistances; hold +19.5 / +8.0 / +2.1 ps at SS / TT / FF; IR 0.995%; 49 min at 6 threads from the ECO stage"
 ci-15,all,CI dry run,,,,,,,,,,,,clean clone of bf0cb5c with an empty HOME; .ci/run passed in 702 s at nice 10 beside the slice's B0 and the scheduler's route
+scheduler-15,rob_scheduler,sign-off (whole; make signoff step graph; rebuilt from synthesis),7.1,,7.1,3.2,0,0,,,,,,"signoff-2.rst: SIGNOFF PASS; rebuilt from synthesis after the range-check RTL change; hold +8.9 / +6.1 / +3.2 ps; IR 0.874%; clock slew 19.9 ps at TT; 181 min at 8 threads"
+slice-b0-14,rob_slice,B0 ECO and sign-off (whole; on slice-19),41.2,,41.2,0.1,0,0,3138.3,,,,,"signoff-2.rst: SIGNOFF OPEN on 29 slew pins at up to 117.3 ps; the last round's incremental route stood at 404 markers for 64 passes and was stopped; 394 of 20,538 A0 instances touched (1.92%)"

@@ -20,18 +20,18 @@ rob_scheduler,bench_stalled_slice2_cells,129
 rob_scheduler,bench_stalled_slice3_cells,129
 rob_scheduler,bench_starved_queue_slots_peak,32
 rob_scheduler,bench_throttle_peak,3
-rob_scheduler,cell_area_um2,6455.86
+rob_scheduler,cell_area_um2,6457.19
 rob_scheduler,core_area_um2,13122
 rob_scheduler,die_area_um2,13622.4
 rob_scheduler,excepted_endpoints,0
 rob_scheduler,exceptions,2
-rob_scheduler,hold_slack_ns,0.003172
+rob_scheduler,hold_slack_ns,0.003158
 rob_scheduler,period_ns,1.176
-rob_scheduler,power_mw,23.168
-rob_scheduler,setup_slack_ns,0.007669
+rob_scheduler,power_mw,23.1681
+rob_scheduler,setup_slack_ns,0.007076
 rob_scheduler,synth_cells,39750
 rob_scheduler,timed_endpoints,16906
-rob_scheduler,wire_length_um,415091
+rob_scheduler,wire_length_um,415123
 rob_slice,bench_burst_grants_per_cycle,1
 rob_slice,bench_crc_errors,89
 rob_slice,bench_cycles,4694
@@ -86,18 +86,18 @@ rob_slice_b0,bench_stalled_slice2_cells,129
 rob_slice_b0,bench_stalled_slice3_cells,129
 rob_slice_b0,bench_starved_queue_slots_peak,32
 rob_slice_b0,bench_throttle_peak,3
-rob_slice_b0,cell_area_um2,3142.65
+rob_slice_b0,cell_area_um2,3138.3
 rob_slice_b0,core_area_um2,12065.7
 rob_slice_b0,die_area_um2,12547.3
 rob_slice_b0,excepted_endpoints,0
 rob_slice_b0,exceptions,2
-rob_slice_b0,hold_slack_ns,0.002208
+rob_slice_b0,hold_slack_ns,9.7e-05
 rob_slice_b0,period_ns,1.176
-rob_slice_b0,power_mw,57.2804
-rob_slice_b0,setup_slack_ns,0.009094
+rob_slice_b0,power_mw,57.2786
+rob_slice_b0,setup_slack_ns,0.041246
 rob_slice_b0,synth_cells,15197
 rob_slice_b0,timed_endpoints,15574
-rob_slice_b0,wire_length_um,159690
+rob_slice_b0,wire_length_um,159849
 rob_top,bench_burst_grants_per_cycle,1
 rob_top,bench_crc_errors,89
 rob_top,bench_cycles,4694
