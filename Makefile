@@ -68,8 +68,9 @@ top:
 	$(MAKE) -C flow views NUM_CORES=$(JOBS)
 	$(MAKE) -C flow top-final NUM_CORES=$(JOBS)
 
-# Every whole run writes its figures to runs/signoff.csv (--record); rows
-# of a run that did not pass are not committed.
+# Every whole run writes its figures to runs/signoff.csv (--record), so a
+# level's rows are those of its last whole run, signed off or not; the
+# README names that run and its verdict.
 signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(JOBS) --record --out build/signoff/$*.full
 
