@@ -536,3 +536,32 @@ its flow. The table below lists them with their state.
        machine in the last round's route; run slice-b0-12 repeats it on
        the rebuilt A0.
      - ``signoff`` electrical on ``rob_slice_b0``
+   * - P18
+     - The ECO sessions timed port paths against the register that the
+       flow's SDC names as nearest the clock's mean arrival, chosen over
+       all corners when the flow wrote it; sign-off chooses again in each
+       corner's own session on the final database. At the top the flow's
+       register stood 18.8 ps (SS) to 9.3 ps (FF) later than sign-off's,
+       so the ECO's hold round read an input hold path at +3 ps that
+       sign-off read at -0.84 ps (run rob_top-16). The ECO's extractions
+       also read the vias as shorts, where sign-off sets the cut layers'
+       resistance first.
+     - serious
+     - The ECO sessions set the port delays once parasitics are read,
+       from the register whose distance to sign-off's changes least
+       between corners, moved by the worst corner's distance
+       (``port_delays_as_signoff``), and set the cut resistances before
+       they extract (``flow/eco/eco_setup.tcl``; run signoff-2).
+     - ``signoff`` slack on every level; ECO log line FLW-0946
+   * - P19
+     - The partitions' timing views carry no on-chip variation
+       (``write_timing_model`` leaves out the partitions' 5% derates), so
+       the top's sign-off reads a partition input's hold about 5% of the
+       clock and data delay inside the partition better than flat timing:
+       ``u_slice2/gnt_slot[2]`` at +10.4 ps on the view and -3.1 ps flat
+       at FF (run signoff-1).
+     - serious
+     - The top's ECO sessions add 12 ps to the hold uncertainty at the
+       partitions' clock pins (``ECO_PARTITION_HOLD_EXTRA``); sign-off's
+       constraints are unchanged (run signoff-2).
+     - ``make measure-timing`` (flat hold at SS, TT and FF)

@@ -71,3 +71,107 @@ leaves free in the functional mode so that shift paths get hold repair,
 while sign-off's functional mode holds ``scan_en`` at 0. Sign-off's worst
 is ``core_rst_n`` at +25.2 ps. The two readings do not disagree on any
 path that both time.
+
+3. Partitions
+=============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Verdict
+     - Minutes
+   * - ``partition-rob_slice`` (ECO stage and sign-off; 6 threads)
+     - SIGNOFF PASS (slice-19)
+     - 49
+   * - ``partition-rob_scheduler`` (synthesis to sign-off; 8 threads)
+     - SIGNOFF PASS (scheduler-15)
+     - 181
+
+Slice ECO (``6_eco.log``): port delays from
+``quarter_data[24]`` at -0.1 / +0.1 / +0.2 ps from sign-off's register;
+before, setup +26.8 ps and hold -5.8 ps; 17 clock buffers, 663 cells new,
+moved or resized; touch-up round 37 cells, every net routed again.
+Sign-off: setup +35.8 ps at SS (+25.2 ps in run slice-18), hold +19.5 /
++8.0 / +2.1 ps at SS / TT / FF (+5.4 ps at FF in slice-18), port skew
+28.8 ps, IR drop 0.986% and 0.995%, 20,538 placed cells, DRC, LVS and
+every other group pass.
+
+Scheduler: synthesis to route as in run scheduler-14 (detailed route
+15,342 markers after pass 0, clean at the end); ECO: before, setup
+-15.1 ps and hold -1.7 ps; 17 clock buffers, 178 cells; hold round 30
+cells, 60 nets routed again. Sign-off: setup +7.1 ps, hold +8.9 / +6.1 /
++3.2 ps, port skew 36.2 ps, IR drop 0.833% and 0.874%, 48,865 placed
+cells.
+
+4. Top (run rob_top-17)
+=======================
+
+Views one corner a session from slice-19 and scheduler-15, then the top
+from synthesis. Tree step: register tree as built 206.1 / 273.4 /
+305.3 ps; the lift put 18 buffers ahead of early registers in six rounds
+(6, 3, 4, 2, 2, 1 leaf nets) and found none in the seventh; registers
+417.5 / 489.8 / 516.7 ps at the slow corner on placement estimates;
+partition pins 193.2 to 198.9 ps after 11 chain pads. Detailed route
+clean. ECO stage:
+
+.. code-block:: text
+
+   [INFO FLW-0949] hold uncertainty 17.0 ps at 5 partition clock pins
+   [INFO FLW-0946] port delays on core_clk count from u_crossbar/g_group[1].beat_data[13]$_DFF_P_/CLK, against sign-off's register: slow +0.7, fast -0.3, typical +0.1 ps
+   [INFO FLW-0980] Before, extracted: setup 51.5 ps, hold -3.4 ps
+   [INFO FLW-0980] After the repairs, before routing: setup 61.3 ps, hold 8.3 ps
+   [INFO FLW-0983] ECO: 8 clock buffers added, 10 outputs without timing arcs buffered, 33 cells new, moved or resized
+   [ERROR DRT-1231] Pin u_crossbar/g_group\[2\].beat_data\[170\]$_DFF_P_/SI does not have access point
+   [INFO FLW-0973] b0_route: DRT-1231 at ...beat_data\[170\]$_DFF_P_/SI; net u_crossbar/_00468_ loses its wires, route again (1 of 4)
+   [INFO DRT-0199]   Number of violations = 749.      (pass 0 of the restarted route)
+   [INFO DRT-0199]   Number of violations = 370.      (passes to 64)
+   [INFO FLW-0991] Route clean-up 1: 370 violations, 117 nets routed again
+   [INFO FLW-0991] Route clean-up 2: 370 violations, 117 nets routed again
+
+Markers after the restarted route (``eco_route_drc.rpt``): 171 metal
+spacing, 121 shorts, 47 cut spacing, 24 end-of-line keep-out, 7
+end-of-line spacing; 40 on VDD and 40 on VSS, the rest on the register
+and ring clock nets' pad shapes (``register_clock_pad_*``,
+``ring_clock_pad_*``), the ECO's clock split nets and the buffered
+partition outputs. The ECO was stopped in its second clean-up round at
+03:13 and no sign-off ran. Run rob_top-14 stood the same way after a
+DRT-1231 restart (186 markers on the same clock pad shapes), while runs
+rob_top-13 and rob_top-16 had no restart and routed clean, so the
+restart, which starts the whole incremental route again after laying one
+net anew, is the lead. Not read: which cell took the access of the SI pin.
+
+5. B0
+=====
+
+Slice (slice-b0-14, on slice-19): first full route 259 signal pins over
+100 ps on the ECO's extraction; touch-up round 318 cells, full route: 29
+pins; last round 102 cells, 171 nets routed incrementally, whose route
+stood at 404 markers (332 metal spacing, 50 shorts; 142 on VDD, 123 on
+VSS, most others on the gated clock nets ``quarter_clk`` and
+``clknet_*``) for 64 passes; stopped in its first clean-up round, so the
+stage kept the touch-up round's database. Sign-off: SIGNOFF OPEN on
+electrical only, 29 pins at up to 117.3 ps
+(``u_egress_port/egr_data[117]/D``); setup +41.2 ps, hold +0.1 ps at FF;
+frozen checks pass; ``make touched``: 394 of 20,538 A0 instances
+(1.92%). The step log wrote PASS for it, since the step read only the
+exit status (SIGNOFF OPEN exits 0); ``scripts/signoff_step.sh`` now
+writes OPEN (commit dceff56, tried on a fake step log of each kind).
+
+Scheduler (scheduler-b0-2, on scheduler-15): port delays from a register
+at -1.8 to +2.1 ps from sign-off's. Before, setup +7.1 ps and hold
+-1.8 ps at B0's 10 ps uncertainty; hold repair 131 buffers, slew repair
+519 buffers and 207 resizes, setup repair 57 resizes; after the repairs
+and the frozen registers' masters given back, setup -62.4 ps on placement
+estimates; 726 cells. First full route clean in seven passes (15,206 to
+0); on its extraction setup -20.5 ps, hold -9.5 ps and 1,201 signal pins
+over 100 ps. Touch-up round: 856 cells new or changed, every signal net
+routed again; stopped in that route at 03:13. Run scheduler-b0-1 read
+1,193 pins and -20.1 ps at the same point.
+
+6. Not run
+==========
+
+Sign-off of the top, flat timing, the clock window, shares, channels,
+summed IR, scan shift and the four-state check on these layouts, the
+top's B0 and the B0 checks.

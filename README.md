@@ -25,82 +25,71 @@ Not signed off as a whole. `rob_slice` and `rob_scheduler` are signed off
 (A0); `rob_top` is not, and no level's B0 is. Each figure names its run;
 `runs/` holds the records.
 
-The figures below come from one `make signoff` from an empty build folder
-(run signoff-1, started on commit 272c927 at 16:23). Commits b080606 to
-dad6be8 landed while it ran, each before the step that reads its files:
-the B0 stage's last rounds, the top's tree step (reset synchronizers,
-partition trunk), the scheduler's range check (its netlist at 8 queues
-per slice is byte-identical) and the bench's `credit_starve` sizing (its
-stimulus at 8 queues per slice is unchanged). `runs/signoff-1.rst` lists
-which step read which commit. The run was still going at this landing
-(scan shift, the scheduler's B0 and the steps after them), so its
-duration is not known yet. Its steps so far:
+The latest figures come from run signoff-2: `make signoff` from 22:34 on
+commit 0717c41, on the build folder of run signoff-1 (the ECO stage of
+every level ran again, and the scheduler was built again from synthesis
+because its RTL had changed during run signoff-1). The commits after
+0717c41 change sign-off's records (`--record`), the step log's OPEN
+verdict, records and docs; `runs/signoff-2.rst` says which step read
+which. The run was stopped at 03:13 (see below). Before it,
+three differences between what the ECO timed and what sign-off times
+were found and corrected (review rows P18 and P19): the port delays'
+reference register, the partition views' missing on-chip variation, and
+the vias' resistance in the ECO's own extraction.
 
 | Step | Verdict | Minutes |
 |---|---|---|
-| `partition-rob_slice` (6 threads) | SIGNOFF PASS (run slice-18) | 85 |
-| `partition-rob_scheduler` (8 threads) | SIGNOFF PASS (run scheduler-14) | 186 |
-| `b0-rob_slice` | stopped (run slice-b0-13, first try); again by hand: SIGNOFF OPEN | 57 |
-| `top` (views, synthesis to route, ECO; 8 threads) | built (run rob_top-16) | 106 |
-| `signoff-rob_top` (8 threads) | SIGNOFF FAIL (run rob_top-16, see below) | 30 |
-| `measure` (own checks on the A0 layouts) | FAIL (flat FF hold, clock window) | 8 |
+| `partition-rob_slice` (ECO stage and sign-off, 6 threads) | SIGNOFF PASS (run slice-19) | 49 |
+| `partition-rob_scheduler` (synthesis to sign-off, 8 threads) | SIGNOFF PASS (run scheduler-15) | 181 |
+| `b0-rob_slice` | SIGNOFF OPEN (run slice-b0-14; the step log wrote PASS, now OPEN) | 115 |
+| `top` (views, synthesis to ECO, 8 threads) | stopped in the ECO's route, not converging (run rob_top-17) | 97 |
+| `b0-rob_scheduler` (7 threads) | stopped in its touch-up round's full route (run scheduler-b0-2) | 97 |
 
-- `rob_slice` (run slice-18): **SIGNOFF PASS**, every ECO line and
-  sign-off figure equal to run slice-17's: setup +25.2 ps at SS, hold
-  +19.1 / +10.6 / +5.4 ps at SS / TT / FF, skew 63.4 ps, clock slew
-  38.7 ps at TT, IR drop 0.996%, DRC and LVS clean, 20,536 placed cells,
-  0 of 4,073 clock-net load pins over the specification's 80 ps.
-- `rob_scheduler` (run scheduler-14): **SIGNOFF PASS**, figures equal to
-  run scheduler-13's: setup +7.5 ps at SS, hold +8.2 / +5.4 / +3.2 ps,
-  skew 54.0 ps, clock slew 19.9 ps at TT, IR drop 0.874%, DRC and LVS
-  clean, 48,851 placed cells, worst clock-net load 67.7 ps.
-- `rob_top` (run rob_top-16, on runs slice-18 and scheduler-14):
-  SIGNOFF FAIL as run, 24 groups passed.
-  Setup +19.6 ps at SS, hold +4.5 / +5.0 ps at SS / TT, IR drop 1.15%,
-  power 268.2 mW, 30,366 placed cells. DRC (258 rules), routing, LVS,
-  parasitics, IR drop, power, macros, equiv, rtl, bench, gate simulation,
-  crossings and slew pass; routing, LVS, parasitics and electrical read
-  FAIL only because their pending rows no longer matched a failure, so the ECO stage's
-  fixes of review rows P14 (open net) and P15 (unbuffered constant
-  partition outputs) hold; their pending rows are gone. Two misses, each
-  with its pending row: hold -0.84 ps at FF on 3 of 5,480 endpoints (input
-  `cell_data[382]` to the crossbar's `beat_data`), and port skew 62.1 ps
-  against 58.8 ps at SS (`u_crossbar/group_valid[2]` early; the tree
-  step's lift stopped at its four-round cap, now eight, not yet run).
-  `clock_net_slew.tcl`: 0 of 2,367 clock-net loads over 80 ps, worst
-  69.4 ps (7 over, worst 119 ps, in run rob_top-13), after the partition
-  trunk's root became a BUFx12f with a repeater every 70 um. The top took
-  106 minutes from the partitions' views to its ECO's GDS at 8 threads
-  (detailed route 7 passes, 10,760 to 0; the ECO's hold round routed
-  incrementally to 0 in four passes).
-- Flat timing (run signoff-1, func mode at SS and FF only, run by hand
-  beside the sign-off): setup +10.6 ps and hold +6.3 ps at SS (setup was -4.7 ps on
-  the reset synchronizer's path in run measure-3, now that the
-  synchronizers are not lifted); hold -3.1 ps at FF on 2 endpoints, the
-  ring node's status capture from `core_clk` into `ring_clk`
-  (`u_node5.status_hold` to `u_node5.ring_status`), not yet read further;
-  slew within limits in the top and every partition copy. The clock
-  window misses: insertion 440.4 / 541.1 / 589.3 ps (limit 600 ps), skew
-  148.9 ps against 100 ps (plan 90), the top's own registers 440.4 to
-  568.5 ps against their 465 to 555 ps window, partition pins 272.1 to
-  289.3 ps (spread 17.2 ps), each slice's sinks 219 to 300 ps after its
-  pin. The step graph's `measure` step then ran all six mode and corner
-  sessions: hold +7.5 / +10.7 ps at TT (func / shift), shift setup
-  +78.0 ps, the same -3.1 ps at FF in shift mode; SLVT 23.89% / 20.95% /
-  19.04%, hold buffers 9.04% / 2.58% of the partitions' cell area,
-  utilization 53.62% / 51.85%, channels 6.048 to 6.102 um, summed IR
-  1.664% (VDD) and 2.147% (VSS): all pass.
-- B0: `rob_slice` (run slice-b0-13): SIGNOFF OPEN on electrical only, 9
-  signal pins at up to 113.2 ps against B0's 100 ps at SS after three last
-  rounds; the best remains run slice-b0-12's 7 pins at 105.7 ps, and the
-  B0 stage is back to one last round. Setup +23.3 ps, hold +3.1 ps at FF,
-  525 of 20,536 A0 instances touched (2.56%). The rounds read slew from
-  the ECO session's own extraction, which reads setup about 20 ps worse
-  than sign-off's; an extraction made as sign-off makes it is the next
-  lead. `rob_scheduler` (run scheduler-b0-1) was in its hold round at
-  landing: its first full route left 1,193 slew misses and setup
-  -20.1 ps on the ECO's extraction, and 1,578 cells (3.2% of A0) were
-  new or changed by then. `rob_top`'s B0 has not run.
+- `rob_slice` (run slice-19): **SIGNOFF PASS**. Setup +35.8 ps at SS,
+  hold +19.5 / +8.0 / +2.1 ps at SS / TT / FF, port skew 28.8 ps against
+  58.8 ps, clock slew 33.2 ps at TT, IR drop 0.986% (VDD) and 0.995%
+  (VSS), DRC and LVS clean, 20,538 placed cells, 57.2 mW.
+- `rob_scheduler` (run scheduler-15): **SIGNOFF PASS**. Setup +7.1 ps
+  at SS, hold +8.9 / +6.1 / +3.2 ps, port skew 36.2 ps, clock slew
+  19.9 ps at TT, IR drop 0.833% and 0.874%, DRC and LVS clean, 48,865
+  placed cells, 23.2 mW.
+- `rob_top` (run rob_top-17, on slice-19 and scheduler-15): the tree
+  step's lift ended in six rounds with no early register left (the cap
+  is eight); the route stage routed clean. The ECO stage's repairs left
+  setup +61.3 ps and hold +8.3 ps on placement estimates with 33 cells
+  changed, but its incremental route hit DRT-1231 (no access point on
+  `u_crossbar/g_group[2].beat_data[170]/SI`), laid that net anew and
+  started over, and then stood at 370 markers (metal spacing and shorts,
+  mostly the register and ring clock nets' pad shapes against VDD and
+  VSS) through 64 passes and two clean-up rounds. The same happened in
+  run rob_top-14 after a DRT-1231 restart, while runs rob_top-13 and
+  rob_top-16, with no restart, routed clean. The ECO was stopped at
+  03:13 in its last clean-up round; no sign-off ran on this top.
+  The last sign-off of the top is run rob_top-16's (signoff-1): SIGNOFF
+  FAIL on hold -0.84 ps at FF on 3 inputs and port skew 62.1 ps, both
+  fixed at their cause since (their pending rows say how), not yet
+  shown by a sign-off.
+- B0: `rob_slice` (run slice-b0-14) SIGNOFF OPEN on electrical only, 29
+  signal pins at up to 117.3 ps against 100 ps; setup +41.2 ps, hold
+  +0.1 ps at FF; 394 of 20,538 A0 instances touched (1.92%). Its last
+  round's incremental route stood at 404 markers (most between untouched
+  clock nets and VDD/VSS) for 64 passes and was stopped, so the second
+  full route's result stands. The best stays run slice-b0-12's 7 pins at
+  105.7 ps. `rob_scheduler` (run scheduler-b0-2): its first
+  full route was clean in seven passes but read 1,201 signal pins over
+  100 ps, setup -20.5 ps and hold -9.5 ps on the ECO's extraction (run
+  scheduler-b0-1 read 1,193 and -20.1 ps); it was stopped in the touch-up
+  round's full route (856 cells new or changed). A repair on placement
+  estimates followed by a full route does not hold the scheduler's nets
+  under 100 ps; the A0 ECO's incremental route, which keeps the untouched
+  wires, is the next lead.
+  `rob_top`'s B0 has not run.
+- Flat timing, clock window, scan shift and four-state on gates: not run
+  on these layouts (their step follows the top's sign-off). From run
+  signoff-1: flat setup +10.6 ps, hold -3.1 ps at FF on two slice grant
+  inputs (`band_gnt_slot[16]` to `u_slice2/grant_slot[2]`; first read as
+  the ring status crossing, corrected), which the top's view-based
+  sign-off reads at +10.4 ps (row P19); skew 148.9 ps.
 - Queue counts: the design is built and signed off at 8 queues per slice.
   The bench passes all twelve runs at 8, 12 and 16 queues per slice (run
   bench-q16-1) after two fixes: the scheduler's queue-number range check,
@@ -109,6 +98,13 @@ duration is not known yet. Its steps so far:
   than it has slots. Still missed: `workload` at 16 queues per slice with
   seeds 2 and 3 (3.994 and 3.993 beats per cycle against 3.995; these
   seeds are not in the bench's list). No layout was built at 12 or 16.
+
+Run signoff-1 (commit 272c927, from an empty build folder) signed off
+both partitions (runs slice-18 and scheduler-14, 85 and 186 minutes) and
+built the top in 106 minutes; its records are in `runs/signoff-1.rst`.
+No `make signoff` has yet run to its end, so its total duration is not
+known: partitions about 3 hours, the top about 2 hours, its sign-off
+30 minutes.
 
 What fails stands in `signoff/pending`, a row each with its figure, cause
 and the attempts made.
@@ -130,19 +126,20 @@ section 2). The following table gives the outlines.
 ## Targets and measured results
 
 The following table gives each target against its measured figure. Sign-off
-figures are in `runs/signoff.csv`; its `rob_top` and `rob_slice_b0` rows
-were written by runs rob_top-13 and slice-b0-9, which are not signed off.
-Rows that name run rob_top-16 or signoff-1 come from the `make signoff` run above.
+figures are in `runs/signoff.csv`, each level's rows from its last whole
+sign-off: `rob_slice` slice-19 and `rob_scheduler` scheduler-15 (signed
+off), `rob_slice_b0` slice-b0-14 (open), `rob_top` rob_top-13 (not signed
+off; run rob_top-16's sign-off ran without `--record`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 35 ps uncertainty | slack 0 or more | slice +25.2 ps; scheduler +7.5 ps; top met at every corner (sign-off's slack group); flat +10.6 ps | slice-18, scheduler-14, rob_top-16; flat timing func/SS (signoff-1) |
-| Hold at SS, TT and FF, 5 ps uncertainty | slack 0 or more | slice +19.1 / +10.6 / +5.4 ps; scheduler +8.2 / +5.4 / +3.2 ps; top +15.9 / +11.6 / +6.3 ps; flat +6.9 / +5.5 / +3.4 ps (shift +3.5 ps at FF) | same |
+| Setup at SS, 5% OCV, 35 ps uncertainty | slack 0 or more | slice +35.8 ps; scheduler +7.1 ps; top +19.6 ps; flat +10.6 ps | slice-19, scheduler-15, rob_top-16; flat timing func/SS (signoff-1) |
+| Hold at SS, TT and FF, 5 ps uncertainty | slack 0 or more | slice +19.5 / +8.0 / +2.1 ps; scheduler +8.9 / +6.1 / +3.2 ps; top +4.5 / +5.0 / -0.84 ps (miss, cause corrected, row P18); flat +6.3 / +7.5 / -3.1 ps (miss, row P19) | slice-19, scheduler-15, rob_top-16, signoff-1 |
 | Insertion delay, block clock pin to every sink | 600 ps at most | flat 440.4 / 541.1 / 589.3 ps (min / mean / max) | signoff-1 |
-| Skew | 100 ps at most (plan: 90) | flat 148.9 ps (miss); slice 63.4 ps, scheduler 54.0 ps; top port registers 62.1 ps against sign-off's 58.8 ps (miss) | signoff-1; slice-18, scheduler-14, rob_top-16 |
+| Skew | 100 ps at most (plan: 90) | flat 148.9 ps (miss); port registers against sign-off's 58.8 ps: slice 28.8 ps, scheduler 36.2 ps, top 62.1 ps (miss; lift cap raised, run rob_top-17 lifted in six rounds, not signed off) | signoff-1; slice-19, scheduler-15, rob_top-16 |
 | Partition pins, top's tree | about 250 ps, within 15 ps | 272.1 to 289.3 ps, spread 17.2 ps (miss) | signoff-1 |
-| Max transition, signal and clock | 150 ps and 80 ps | slice met, clock pins 38.7 ps (TT), every clock-net load at most 74.7 ps; scheduler met, clock pins 19.9 ps (TT), clock-net loads at most 67.7 ps; top: sign-off's slew checks pass, 0 of 2,367 clock-net loads over 80 ps (worst 69.4 ps) | slice-18, scheduler-14, rob_top-16 (`clock_net_slew.tcl`) |
-| Static IR drop | 3% per rail, 1.5% each level | slice 0.996% (6.97 mV); scheduler 0.874%; top 0.68% (VDD), 1.15% (VSS) at its own grid; summed top and slice 1.664% (VDD), 2.148% (VSS) | slice-17, scheduler-13, rob_top-13; `make measure-ir` (measure-3, on slice-16) |
+| Max transition, signal and clock | 150 ps and 80 ps | slice met, clock pins 33.2 ps (TT); scheduler met, clock pins 19.9 ps (TT); clock-net loads at most 74.7 and 67.7 ps (slice-18, scheduler-14); top: sign-off's slew checks pass, 0 of 2,367 clock-net loads over 80 ps (worst 69.4 ps) | slice-19, scheduler-15, rob_top-16 (`clock_net_slew.tcl`) |
+| Static IR drop | 3% per rail, 1.5% each level | slice 0.995% (6.96 mV); scheduler 0.874%; top 0.68% (VDD), 1.15% (VSS) at its own grid; summed top and slice 1.664% (VDD), 2.148% (VSS) | slice-19, scheduler-15, rob_top-13; `make measure-ir` (measure-3, on slice-16) |
 | Egress throughput | 870 Gb/s | 4.00 beats per cycle, 870.7 Gb/s | bench run `test=workload` |
 | Grant rate, bursts and one port | one per cycle | 1.00 in all three patterns | bench run `test=burst` |
 | Cell latency, last beat in to first beat out | 14 cycles | 10 cycles at most | bench run `test=workload` |
@@ -151,7 +148,7 @@ Rows that name run rob_top-16 or signoff-1 come from the `make signoff` run abov
 | Utilization | 54% slice, 52% scheduler | slice 53.62%, scheduler 51.85% | `cell_shares.tcl` on slice-17 and scheduler-13 |
 | Channels between partitions | 12 um at most | 6.048 to 6.102 um | `make measure-channels` |
 | Die aspect ratio | about 2.7:1 | 2.68:1 | rob_top-6 |
-| Routing, DRC, LVS | clean | slice and scheduler clean; top DRC, routing and LVS clean | slice-18, scheduler-14, rob_top-16 |
+| Routing, DRC, LVS | clean | slice and scheduler clean; top DRC, routing and LVS clean (rob_top-16); run rob_top-17's ECO route stood at 370 markers | slice-19, scheduler-15, rob_top-16, rob_top-17 |
 | Coverage | 90% of lines and branches | 100% and 100% on every level | CI bench run |
 | Scan shift through every chain | every chain delivers | slice 8 x 428, scheduler 502 and 503, top chains 0 to 7 2,214 and 2,215 flops through the partitions, 8 to 12 386 to 409 of its own: all pass on the final databases | `make scan-sim` (scan-2; the top again on rob_top-13, scan-3) |
 
@@ -207,25 +204,32 @@ Closed:
 
 Open (`signoff/pending` and the run records give figures and causes):
 
-- `rob_top` (run rob_top-16): hold -0.84 ps at FF on 3 input endpoints
-  and port skew 62.1 ps against 58.8 ps (pending rows); DRC clean. The lift's round cap is raised to eight (not yet
-  run); a hold round on sign-off's own extraction is not yet tried.
-- `rob_scheduler`: detailed route still takes long passes (review row
-  P1); the scheduler took 186 minutes in `make signoff` beside other jobs.
-- Flat timing and clock window (review rows P4 and P13, run signoff-1):
-  hold -3.1 ps at FF on the ring node's status capture (core_clk to
-  ring_clk), skew 148.9 ps, the top's own registers from 440.4 ps, each
-  slice's sinks 219 to 300 ps after its pin, partition pins spread
-  17.2 ps.
-- B0: `rob_slice` open on 7 to 9 slew pins over 100 ps (best run
-  slice-b0-12, 105.7 ps); `rob_scheduler` (run scheduler-b0-1) did not
-  finish before landing; `rob_top` not run; flat timing at B0 margins not
-  run.
-- `make signoff` whole: run signoff-1 was still in scan shift and the
-  scheduler's B0 at landing, so its total duration is not known; its
-  partition step took 186 minutes and the top 106 more.
+- `rob_top`: no sign-off of the present scripts yet. Run rob_top-17's
+  ECO route did not converge after a DRT-1231 restart (370 markers on the
+  clock nets' pad shapes and the grid, as in run rob_top-14); the next
+  lead is the restart itself, which lays one net anew and starts the
+  whole incremental route over. The causes of run rob_top-16's two misses
+  (hold -0.84 ps at FF, port skew 62.1 ps) are corrected (rows P18 and
+  P13), but no sign-off has shown it; their pending rows stay.
+- Flat timing and clock window (review rows P4, P13, P19; run signoff-1):
+  hold -3.1 ps at FF on two slice grant inputs (the views' missing
+  on-chip variation, row P19, corrected in the top's ECO, not yet run to
+  a layout), skew 148.9 ps against 100 ps. Of that skew the slices' own
+  sinks take 81 ps (219 to 300 ps after the pin, derated), the partition
+  pins 17 ps, and the reset synchronizers, which the tree step leaves
+  early (row P15), stand 16 ps under the other top registers. Three tree
+  steps (runs rob_top-12, rob_top-13, rob_top-16) missed it; the slice's
+  own tree is the next lead.
+- B0: `rob_slice` open on slew (best 7 pins at 105.7 ps, run
+  slice-b0-12; 29 at 117.3 ps in run slice-b0-14); `rob_scheduler` not
+  finished (run scheduler-b0-2); `rob_top` not run; flat timing at B0
+  margins not run.
+- `rob_scheduler`: 181 minutes from synthesis to sign-off at 8 threads
+  (review row P1).
+- `make signoff` whole has not run to its end; its total duration is not
+  known.
 - Scan shift and the four-state check on the gate netlists were not run
-  on the run signoff-1 layouts (last: scan-3 on run rob_top-13).
+  on the latest layouts (last: scan-3 on run rob_top-13).
 - The hand-off views of B0 and the release.
 
 ## Tools
