@@ -169,9 +169,18 @@ over 100 ps. Touch-up round: 856 cells new or changed, every signal net
 routed again; stopped in that route at 03:13. Run scheduler-b0-1 read
 1,193 pins and -20.1 ps at the same point.
 
-6. Not run
+6. Scan shift and four-state (run scan-4)
+==========================================
+
+After the run was stopped, by hand: ``make scan-sim`` on the final
+databases of slice-19 (8 chains of 428 flops, SCAN PASS, 37 s) and
+scheduler-15 (chains of 502 and 503, SCAN PASS, 81 s), and ``make
+xcheck-gate`` on the synthesized netlists of slice-19, scheduler-15 and
+rob_top-17 (XCHECK PASS, 27 s).
+
+7. Not run
 ==========
 
 Sign-off of the top, flat timing, the clock window, shares, channels,
-summed IR, scan shift and the four-state check on these layouts, the
-top's B0 and the B0 checks.
+summed IR and scan shift of the top on these layouts, the top's B0 and
+the B0 checks.

@@ -150,7 +150,7 @@ off; run rob_top-16's sign-off ran without `--record`).
 | Die aspect ratio | about 2.7:1 | 2.68:1 | rob_top-6 |
 | Routing, DRC, LVS | clean | slice and scheduler clean; top DRC, routing and LVS clean (rob_top-16); run rob_top-17's ECO route stood at 370 markers | slice-19, scheduler-15, rob_top-16, rob_top-17 |
 | Coverage | 90% of lines and branches | 100% and 100% on every level | CI bench run |
-| Scan shift through every chain | every chain delivers | slice 8 x 428, scheduler 502 and 503, top chains 0 to 7 2,214 and 2,215 flops through the partitions, 8 to 12 386 to 409 of its own: all pass on the final databases | `make scan-sim` (scan-2; the top again on rob_top-13, scan-3) |
+| Scan shift through every chain | every chain delivers | slice 8 x 428, scheduler 502 and 503, top chains 0 to 7 2,214 and 2,215 flops through the partitions, 8 to 12 386 to 409 of its own: all pass on the final databases | `make scan-sim` (scan-2; the top again on rob_top-13, scan-3; slice-19 and scheduler-15, scan-4) |
 
 ## Closed and open
 
@@ -228,8 +228,11 @@ Open (`signoff/pending` and the run records give figures and causes):
   (review row P1).
 - `make signoff` whole has not run to its end; its total duration is not
   known.
-- Scan shift and the four-state check on the gate netlists were not run
-  on the latest layouts (last: scan-3 on run rob_top-13).
+- Scan shift of the top on its latest layout (last: scan-3 on run
+  rob_top-13). The partitions' final databases of runs slice-19 and
+  scheduler-15 pass scan shift, and the four-state check passes on the
+  synthesized netlists of slice-19, scheduler-15 and rob_top-17 (run
+  scan-4).
 - The hand-off views of B0 and the release.
 
 ## Tools
