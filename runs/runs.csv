@@ -118,3 +118,4 @@ slice-b0-14,rob_slice,B0 ECO and sign-off (whole; on slice-19),41.2,,41.2,0.1,0,
 rob_top-17,rob_top,views to ECO (make signoff step graph; on slice-19 and scheduler-15),,,,,,370,,,,,,"signoff-2.rst: lift in six rounds; route clean; ECO repairs to setup +61.3 / hold +8.3 ps before routing, then DRT-1231 restart and 370 markers through 64 passes and two clean-up rounds; stopped, no sign-off"
 scheduler-b0-2,rob_scheduler,B0 ECO (on scheduler-15),-20.5,,-20.5,-9.5,0,0,,,,,,"signoff-2.rst: first full route clean, 1,201 signal pins over 100 ps on the ECO's extraction; stopped in the touch-up round's full route"
 scan-4,all,scan shift and four-state on gates (signoff-2 layouts),,,,,,,,,,,,"signoff-2.rst: make scan-sim on slice-19 (8 x 428 flops, 37 s) and scheduler-15 (502 and 503, 81 s): SCAN PASS; make xcheck-gate on the synthesized netlists of slice-19, scheduler-15 and rob_top-17: XCHECK PASS (27 s)"
+ci-16,all,CI dry run,,,,,,,,,,,,clean clone of 487fe28 with an empty HOME; .ci/run passed in 573 s; later commits change README and runs/ only
