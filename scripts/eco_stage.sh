@@ -33,12 +33,18 @@ export ECO_HOLD_MARGIN=${ECO_HOLD_MARGIN:-8}
 export ECO_SETUP_MARGIN=${ECO_SETUP_MARGIN:-5}
 export ECO_CLOCK_SLEW=${ECO_CLOCK_SLEW:-75}
 
-# A detailed route of the scheduler or the top takes hours (runs
-# scheduler-6 to scheduler-8, rob_top-8), so their ECOs route only the nets
-# on the cells they change. The slice's ECO lays every wire anew.
+# A detailed route of the scheduler takes hours (runs scheduler-6 to
+# scheduler-8), so its ECO routes only the nets on the cells it changes.
+# The slice's ECO lays every wire anew. The top's lays every wire anew in
+# the guides of the incremental global route: its incremental detailed
+# route stood at 370 markers on untouched clock nets through 64 passes
+# (run rob_top-17, as rob_top-14), while its route stage lays every wire
+# in 25 minutes at 8 threads.
 export ECO_ROUTE=${ECO_ROUTE:-full}
-if [[ $level != rob_slice ]]; then
+if [[ $level == rob_scheduler ]]; then
   export ECO_ROUTE=incremental
+elif [[ $level == rob_top ]]; then
+  export ECO_ROUTE=guides
 fi
 # The slice's hold round lays every wire anew too: its incremental route
 # stood at 103 metal spacing markers, every one between a clock net (the
@@ -84,6 +90,8 @@ if [[ $level == rob_top ]]; then
   # top's stopped on DRT-1231 (run rob_top-14). A failed round is then run
   # again with every wire laid anew (below).
   export ECO_DROUTE_END_ITER=${ECO_DROUTE_END_ITER:-20}
+  # and that again lays every wire in its guides, as the first round does
+  export ECO_TOUCHUP_FALLBACK=${ECO_TOUCHUP_FALLBACK:-guides}
   # Hold at the partition pins keeps the views' missing on-chip variation
   # in hand (eco_setup.tcl): 5% of up to about 200 ps of clock and 100 ps
   # of data inside a partition at FF is 15 ps, of which the hold round's
@@ -102,7 +110,7 @@ key=$( { sha256sum "$base/6_1_fill.odb" "$base/6_1_fill.sdc" flow/eco/eco_*.tcl 
            scripts/eco_stage.sh $(ls flow/$level/global_route_layers.tcl 2>/dev/null) \
            ${ECO_VIEWS_DIR:+$ECO_VIEWS_DIR/*.lib} \
            | cut -d' ' -f1
-         echo "${ECO_TOUCHUP_MARGIN:-3} $ECO_HOLD_MARGIN $ECO_SETUP_MARGIN $ECO_CLOCK_SLEW $ECO_SLEW_MARGIN $ECO_ROUTE $cores ${ECO_CLOCK_SPLIT_AT:-1} ${ECO_TOUCHUP_ROUTE:-incremental} ${ECO_DROUTE_END_ITER:-} ${ECO_PARTITION_HOLD_EXTRA:-}"; } \
+         echo "${ECO_TOUCHUP_MARGIN:-3} $ECO_HOLD_MARGIN $ECO_SETUP_MARGIN $ECO_CLOCK_SLEW $ECO_SLEW_MARGIN $ECO_ROUTE $cores ${ECO_CLOCK_SPLIT_AT:-1} ${ECO_TOUCHUP_ROUTE:-incremental} ${ECO_DROUTE_END_ITER:-} ${ECO_PARTITION_HOLD_EXTRA:-} ${ECO_TOUCHUP_FALLBACK:-full}"; } \
        | sha256sum | cut -d' ' -f1)
 # The stamp holds the inputs' key and the digest of the 6_final.odb that the
 # ECO wrote, so that a 6_final.odb that a later route stage wrote is told
@@ -185,11 +193,12 @@ if ! hold_round "$hold_log" "${ECO_TOUCHUP_ROUTE:-incremental}" "${ECO_TOUCHUP_M
   tail -n 5 "$hold_log" >&2
   rm -f "$eco/6_1_fill.odb"
   # A failed incremental round is run again with every wire laid anew and
-  # 6 ps in hand, as the slice's hold round always is
-  if [[ ${ECO_TOUCHUP_ROUTE:-incremental} != full ]]; then
+  # 6 ps in hand, as the slice's hold round always is (in the incremental
+  # global route's guides where ECO_TOUCHUP_FALLBACK=guides)
+  if [[ ${ECO_TOUCHUP_ROUTE:-incremental} == incremental ]]; then
     echo "eco_stage: the incremental hold round failed; again with every wire laid anew" >&2
     hold_log=$logs/6_eco_hold_full.log
-    hold_round "$hold_log" full 6 || { tail -n 5 "$hold_log" >&2; rm -f "$eco/6_1_fill.odb"; }
+    hold_round "$hold_log" "${ECO_TOUCHUP_FALLBACK:-full}" 6 || { tail -n 5 "$hold_log" >&2; rm -f "$eco/6_1_fill.odb"; }
   fi
 fi
 if [[ ! -f $eco/6_1_fill.odb ]]; then

@@ -75,7 +75,7 @@ key=$( { sha256sum "$base/6_final.odb" "$base/6_final.sdc" flow/eco/eco_*.tcl \
            flow/eco/b0_*.tcl flow/eco/b0_stage.sh $(ls flow/$level/global_route_layers.tcl 2>/dev/null) \
            ${ECO_VIEWS_DIR:+$ECO_VIEWS_DIR/*.lib} \
            | cut -d' ' -f1
-         echo "${ECO_TOUCHUP_MARGIN:-3} $ECO_HOLD_MARGIN $ECO_SETUP_MARGIN $ECO_SLEW_MARGIN $ECO_ROUTE $cores $ECO_MAX_WIRE ${B0_LAST_ROUND:-1} ${B0_LAST_ROUNDS:-1} ${ECO_PARTITION_HOLD_EXTRA:-}"; } \
+         echo "${ECO_TOUCHUP_MARGIN:-3} $ECO_HOLD_MARGIN $ECO_SETUP_MARGIN $ECO_SLEW_MARGIN $ECO_ROUTE $cores $ECO_MAX_WIRE ${B0_LAST_ROUND:-1} ${B0_LAST_ROUNDS:-1} ${ECO_PARTITION_HOLD_EXTRA:-} ${B0_LAST_ROUTE:-guides}"; } \
        | sha256sum | cut -d' ' -f1)
 if [[ -f $b0/.b0_stamp && -f $b0/6_final.gds && $(cat "$b0/.b0_stamp") == "$key" ]]; then
   echo "b0_stage: $level B0 inputs unchanged"
@@ -141,6 +141,13 @@ grep -E "FLW-098[0-8]" "$logs/6_b0_hold.log" || true
 # 20 ps worse than sign-off's, so the rounds chase misses that sign-off
 # does not see and miss some that it does. The default is one round.
 # B0_LAST_ROUND=0 leaves them out.
+# The rounds' route lays every wire anew in the guides of their incremental
+# global route (B0_LAST_ROUTE=guides, the default), so that untouched nets
+# keep their layers. The incremental detailed route stood at 404 markers
+# between untouched gated clock nets and VDD/VSS for 20 passes after three
+# DRT-1231 stops, each of which left about 135 more markers in the next
+# pass 0 (run slice-b0-14). B0_LAST_ROUTE=incremental routes only the
+# changed nets.
 if [[ ${B0_LAST_ROUND:-1} == 1 && -f $reports/eco_touchup.spef ]]; then
   spef=$reports/eco_touchup.spef
   for round in $(seq 1 "${B0_LAST_ROUNDS:-1}"); do
@@ -149,7 +156,7 @@ if [[ ${B0_LAST_ROUND:-1} == 1 && -f $reports/eco_touchup.spef ]]; then
     B0_ROUTE_LOG=$last_log \
     ECO_INPUT=$b0/6_1_fill_before_last$round.odb ECO_SDC=$b0/6_1_fill.sdc ECO_DESIGN_DIR=flow/$level \
     ECO_SPEF=$spef ECO_TOUCHUP_MARGIN=${ECO_TOUCHUP_MARGIN:-3} \
-    ECO_TOUCHUP_ROUTE=incremental ECO_TOUCHUP_EXTRACT=last$round \
+    ECO_TOUCHUP_ROUTE=${B0_LAST_ROUTE:-guides} ECO_TOUCHUP_EXTRACT=last$round \
     ECO_OUTPUT=$b0/6_1_fill.odb ECO_OUT_SDC=$b0/6_1_fill_last.sdc ECO_REPORT_DIR=$reports \
       openroad -exit -no_init -no_splash -threads "$cores" "$reports/b0_eco_hold.tcl" \
       > "$last_log" 2>&1 || {

@@ -45,7 +45,11 @@ proc settle {before} {
 # untouched pins and then stood at 455 violations (run slice-b0-8, after
 # 146 in run slice-b0-7), while a route of every wire came out clean. The
 # B0 stage therefore asks for a full route here too.
-set full_route [expr {[info exists ::env(ECO_TOUCHUP_ROUTE)] && $::env(ECO_TOUCHUP_ROUTE) eq "full"}]
+set touchup_route [expr {[info exists ::env(ECO_TOUCHUP_ROUTE)] ? $::env(ECO_TOUCHUP_ROUTE) : "incremental"}]
+if {$touchup_route ni {full incremental guides}} {
+  utl::error FLW 978 "ECO_TOUCHUP_ROUTE is '$touchup_route', not full, incremental or guides"
+}
+set full_route [expr {$touchup_route eq "full"}]
 if {!$full_route} {
   global_route -start_incremental
 }
@@ -90,12 +94,16 @@ if {$full_route} {
   set nets [nets_of_cells $changed]
   utl::info FLW 987 "ECO touch-up round: [llength $changed] cells new or changed, [dict size $nets] nets routed again"
   global_route -end_incremental
+  # Guides: as ECO_ROUTE=guides in eco_partition.tcl
+  if {$touchup_route eq "guides"} {
+    utl::info FLW 979 "ECO touch-up round: [unwire_signals] more signal nets lose their wires, routed again in their guides"
+  }
 }
 
 # ECO_DROUTE_END_ITER caps the passes of an incremental route, so that a
 # route that stands still ends early and the stage can lay every wire anew
 set passes {}
-if {!$full_route && [info exists ::env(ECO_DROUTE_END_ITER)] && $::env(ECO_DROUTE_END_ITER) ne ""} {
+if {$touchup_route eq "incremental" && [info exists ::env(ECO_DROUTE_END_ITER)] && $::env(ECO_DROUTE_END_ITER) ne ""} {
   set passes [list -droute_end_iter $::env(ECO_DROUTE_END_ITER)]
 }
 detailed_route -output_drc $::env(ECO_REPORT_DIR)/eco_hold_route_drc.rpt -verbose 1 {*}$passes

@@ -19,7 +19,10 @@
 #                             estimates, percent
 #   ECO_ROUTE                 'full' (default): every signal wire is laid
 #                             anew; 'incremental': only the nets on new,
-#                             moved or resized cells are routed again
+#                             moved or resized cells are routed again;
+#                             'guides': global route as 'incremental', then
+#                             every signal wire is laid anew in the old and
+#                             new nets' guides
 
 source [file join [file dirname [file normalize [info script]]] eco_setup.tcl]
 
@@ -27,7 +30,11 @@ source [file join [file dirname [file normalize [info script]]] eco_setup.tcl]
 # (run slice-11), which an incremental ECO keeps: 220,662 violations in
 # its first pass (run slice-b0-2). It reads the extraction of the final
 # report instead.
-set incremental [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "incremental"}]
+set route_mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "full"}]
+if {$route_mode ni {full incremental guides}} {
+  utl::error FLW 978 "ECO_ROUTE is '$route_mode', not full, incremental or guides"
+}
+set incremental [expr {$route_mode ne "full"}]
 if {$incremental} {
   set before_spef $::env(ECO_SPEF)
   foreach corner {slow fast typical} {
@@ -169,10 +176,18 @@ utl::info FLW 983 "ECO: $split clock buffers added, $arcless outputs without tim
 # settings. Incremental: only the nets on new, moved or resized cells lose
 # their wires, as in the hold round, which routed so in 4 passes (run
 # slice-15); on a large block a full route costs hours.
+# Guides: the top's incremental route stood at 370 markers on untouched
+# clock nets (the clock port's pad buffers against VDD and VSS) and the
+# ECO's new nets through 64 passes (run rob_top-17; rob_top-14 the same),
+# while every route of all its wires has ended clean. The guides of the
+# untouched nets stay, so their wires keep their layers.
 if {$incremental} {
   set nets [nets_of_cells [changed_since $before]]
   utl::info FLW 990 "ECO: [dict size $nets] nets routed again"
   global_route -end_incremental
+  if {$route_mode eq "guides"} {
+    utl::info FLW 979 "ECO: [unwire_signals] more signal nets lose their wires, routed again in their guides"
+  }
 } else {
   route_anew $::env(ECO_REPORT_DIR)/eco_congestion.rpt
 }

@@ -448,14 +448,21 @@ proc nets_of_cells {cells} {
 # Every signal wire goes, and the block gets a new global route with the
 # route stage's settings: the level's own capacity by layer where it has
 # one (flow/LEVEL/global_route_layers.tcl), else the platform's.
-proc route_anew {congestion_report} {
-  global top_layer
-  set block [ord::get_db_block]
-  foreach net [$block getNets] {
+# Every signal net loses its wires; guides stay. Returns how many nets.
+proc unwire_signals {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      incr count
     }
   }
+  return $count
+}
+
+proc route_anew {congestion_report} {
+  global top_layer
+  unwire_signals
   set layers [file join $::env(ECO_DESIGN_DIR) global_route_layers.tcl]
   if {[file exists $layers]} {
     source $layers
