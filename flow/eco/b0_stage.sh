@@ -50,7 +50,18 @@ export ECO_CLOCK_SLEW=0
 # the untouched nets change their slew (120 pins over 100 ps in run
 # slice-b0-1, before the touch-up round existed); the touch-up round on the
 # final route repairs that. B0_ROUTE=incremental keeps the A0 wires.
-export ECO_ROUTE=${B0_ROUTE:-full}
+# The scheduler and the top lay every wire anew in the guides of an
+# incremental global route (B0_ROUTE=guides): the scheduler's repair on
+# placement estimates followed by a new global route left 1,201 signal
+# pins over 100 ps (run scheduler-b0-2; 1,193 in scheduler-b0-1), while
+# the incremental ECO reads the untouched nets' A0 extraction and keeps
+# their guides, and so their layers. The top's A0 ECO routes so too
+# (scripts/eco_stage.sh).
+if [[ $level == rob_slice ]]; then
+  export ECO_ROUTE=${B0_ROUTE:-full}
+else
+  export ECO_ROUTE=${B0_ROUTE:-guides}
+fi
 export ECO_TOUCHUP_ROUTE=$ECO_ROUTE
 
 # The top is timed on the partitions' B0 views and routes up to M7
