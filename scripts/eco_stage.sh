@@ -65,10 +65,13 @@ fi
 # the scheduler's repair buffered 508 nets between 90 and 150 ps, setup
 # fell from +5.1 to -24.0 ps and the setup repair after it stopped on
 # GRT-0703 (run scheduler-11).
-if [[ $ECO_ROUTE == incremental ]]; then
-  export ECO_SLEW_MARGIN=${ECO_SLEW_MARGIN:-10}
-else
+# The top's route in the guides reads the untouched nets' extraction too
+# and keeps their layers; at 40% its repair put 819 buffers on 693 nets,
+# the reset path into the scheduler among them (run rob_top-18).
+if [[ $ECO_ROUTE == full ]]; then
   export ECO_SLEW_MARGIN=${ECO_SLEW_MARGIN:-40}
+else
+  export ECO_SLEW_MARGIN=${ECO_SLEW_MARGIN:-10}
 fi
 
 # The top is timed on the partitions' views and routes up to M7. Its
@@ -97,6 +100,13 @@ if [[ $level == rob_top ]]; then
   # of data inside a partition at FF is 15 ps, of which the hold round's
   # own 3 ps margin is part.
   export ECO_PARTITION_HOLD_EXTRA=${ECO_PARTITION_HOLD_EXTRA:-12}
+  # Sign-off's clock pin limit at TT, less 3 ps, for the registers' clock
+  # pins; split buffers in SLVT; the touch-up round splits what the route
+  # of every wire left slow (split_clock_clusters in eco_setup.tcl, run
+  # rob_top-18)
+  export ECO_CLOCK_SLEW_TT=${ECO_CLOCK_SLEW_TT:-57}
+  export ECO_CLOCK_SPLIT_SLVT=${ECO_CLOCK_SPLIT_SLVT:-1}
+  export ECO_TOUCHUP_CLOCK_SPLIT=${ECO_TOUCHUP_CLOCK_SPLIT:-1}
 fi
 
 for file in "$base/6_1_fill.odb" "$base/6_1_fill.sdc"; do
@@ -110,7 +120,7 @@ key=$( { sha256sum "$base/6_1_fill.odb" "$base/6_1_fill.sdc" flow/eco/eco_*.tcl 
            scripts/eco_stage.sh $(ls flow/$level/global_route_layers.tcl 2>/dev/null) \
            ${ECO_VIEWS_DIR:+$ECO_VIEWS_DIR/*.lib} \
            | cut -d' ' -f1
-         echo "${ECO_TOUCHUP_MARGIN:-3} $ECO_HOLD_MARGIN $ECO_SETUP_MARGIN $ECO_CLOCK_SLEW $ECO_SLEW_MARGIN $ECO_ROUTE $cores ${ECO_CLOCK_SPLIT_AT:-1} ${ECO_TOUCHUP_ROUTE:-incremental} ${ECO_DROUTE_END_ITER:-} ${ECO_PARTITION_HOLD_EXTRA:-} ${ECO_TOUCHUP_FALLBACK:-full}"; } \
+         echo "${ECO_TOUCHUP_MARGIN:-3} $ECO_HOLD_MARGIN $ECO_SETUP_MARGIN $ECO_CLOCK_SLEW $ECO_SLEW_MARGIN $ECO_ROUTE $cores ${ECO_CLOCK_SPLIT_AT:-1} ${ECO_TOUCHUP_ROUTE:-incremental} ${ECO_DROUTE_END_ITER:-} ${ECO_PARTITION_HOLD_EXTRA:-} ${ECO_TOUCHUP_FALLBACK:-full} ${ECO_CLOCK_SLEW_TT:-} ${ECO_CLOCK_SPLIT_SLVT:-} ${ECO_TOUCHUP_CLOCK_SPLIT:-}"; } \
        | sha256sum | cut -d' ' -f1)
 # The stamp holds the inputs' key and the digest of the 6_final.odb that the
 # ECO wrote, so that a 6_final.odb that a later route stage wrote is told

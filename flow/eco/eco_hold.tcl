@@ -23,22 +23,9 @@ report_state "Routed, extracted"
 set slew_misses [sta::max_slew_violation_count]
 set setup_miss [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0}]
 set hold_miss [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0}]
-utl::info FLW 985 "ECO touch-up round: $slew_misses slew misses, setup [expr {$setup_miss ? "missed" : "met"}], hold [expr {$hold_miss ? "missed" : "met"}]"
-if {$slew_misses == 0 && !$setup_miss && !$hold_miss} {
-  utl::info FLW 986 "ECO hold round: no hold miss, nothing changed"
-  exit 0
-}
 
 remove_fillers
 set before [cell_places]
-set frozen [expr {[info exists ::env(ECO_FREEZE_CELLS)] && $::env(ECO_FREEZE_CELLS)}]
-proc settle {before} {
-  if {$::frozen} {
-    restore_frozen $before
-    widen_back $before
-  }
-  legalize $before
-}
 
 # A revision's new cells stand only in the A0 whitespace, beside cells
 # that do not move, and an incremental route there stopped on DRT-1231 at
@@ -53,6 +40,40 @@ set full_route [expr {$touchup_route eq "full"}]
 if {!$full_route} {
   global_route -start_incremental
 }
+
+# Clock loads that the new route left slow get a buffer of their own, as
+# in the first round (ECO_TOUCHUP_CLOCK_SPLIT=1 with ECO_CLOCK_SLEW set):
+# the top's route of every wire took a ring_clk leaf from 58.5 to 63.2 ps
+# at TT against sign-off's 60 ps (run rob_top-18). The hold repair below
+# then reads the new latencies.
+set split 0
+if {[info exists ::env(ECO_TOUCHUP_CLOCK_SPLIT)] && $::env(ECO_TOUCHUP_CLOCK_SPLIT) && $::env(ECO_CLOCK_SLEW) > 0} {
+  set skip [expr {[info exists ::env(ECO_CLOCK_SKIP)] ? $::env(ECO_CLOCK_SKIP) : {^$}}]
+  set toward [expr {[info exists ::env(ECO_CLOCK_SPLIT_AT)] ? $::env(ECO_CLOCK_SPLIT_AT) : 1.0}]
+  set split [split_clock_clusters $::env(ECO_CLOCK_SLEW) BUFx12f_ASAP7_75t_L eco_touchup_clock_split $skip 30 $toward]
+}
+utl::info FLW 985 "ECO touch-up round: $slew_misses slew misses, setup [expr {$setup_miss ? "missed" : "met"}], hold [expr {$hold_miss ? "missed" : "met"}], $split clock buffers added"
+if {$split == 0 && $slew_misses == 0 && !$setup_miss && !$hold_miss} {
+  utl::info FLW 986 "ECO hold round: no hold miss, nothing changed"
+  exit 0
+}
+# The split's new nets are estimated from placement, the others keep
+# their extraction
+if {$split > 0} {
+  estimate_parasitics -placement
+  foreach corner {slow fast typical} {
+    read_spef -corner $corner $::env(ECO_SPEF)
+  }
+}
+set frozen [expr {[info exists ::env(ECO_FREEZE_CELLS)] && $::env(ECO_FREEZE_CELLS)}]
+proc settle {before} {
+  if {$::frozen} {
+    restore_frozen $before
+    widen_back $before
+  }
+  legalize $before
+}
+
 
 # Slew: the nets that the repair changes are estimated from placement, the
 # others keep their extraction

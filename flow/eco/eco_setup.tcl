@@ -132,6 +132,24 @@ proc port_delays_as_signoff {} {
   utl::info FLW 947 "[llength $::port_delay_lines] port delays set against sign-off's registers"
 }
 # write_sdc, with the port delays as they were read
+# The setup uncertainty that an SDC file sets on a clock; no such line is
+# an error
+proc sdc_setup_uncertainty {sdc clock} {
+  set in [open $sdc]
+  set text [read $in]
+  close $in
+  foreach line [split $text "\n"] {
+    if {[regexp {^set_clock_uncertainty\s+-setup\s+([0-9.]+)\s+(?:\[get_clocks\s+\{?)?([^\s\]\}]+)} $line -> value name]
+        && $name eq $clock} {
+      return $value
+    }
+  }
+  utl::error FLW 940 "no set_clock_uncertainty -setup for $clock in $sdc"
+}
+
+# The SDC written out keeps the port delays as read and leaves out the
+# uncertainty that this session sets on pins (the partitions' clock pins),
+# which the project's constraints do not set.
 proc write_constraints {file} {
   write_sdc $file
   set in [open $file]
@@ -139,7 +157,7 @@ proc write_constraints {file} {
   close $in
   set kept {}
   foreach line $lines {
-    if {![port_delay_line $line]} {
+    if {![port_delay_line $line] && ![regexp {^set_clock_uncertainty .*\[get_pins } $line]} {
       lappend kept $line
     }
   }
@@ -233,9 +251,16 @@ if {[info exists ::env(ECO_PARTITION_HOLD_EXTRA)] && $::env(ECO_PARTITION_HOLD_E
   if {![llength $partition_clock_pins]} {
     utl::error FLW 948 "ECO_PARTITION_HOLD_EXTRA set, but no partition instance in [$block getName]"
   }
+  # An uncertainty set on a pin replaces the clock's at that pin for both
+  # checks, so the setup uncertainty is set there again. Set for hold
+  # alone, setup at the partition inputs lost its 35 ps: the ECO read the
+  # reset path into u_scheduler/core_rst_n at +15.8 ps and sign-off at
+  # -19.2 ps (run rob_top-18).
+  set setup_base [sdc_setup_uncertainty $::env(ECO_SDC) core_clk]
+  set_clock_uncertainty -setup $setup_base $partition_clock_pins
   set_clock_uncertainty -hold [expr {$hold_base + $::env(ECO_PARTITION_HOLD_EXTRA)}] $partition_clock_pins
-  utl::info FLW 949 [format "hold uncertainty %.1f ps at %d partition clock pins" \
-    [expr {$hold_base + $::env(ECO_PARTITION_HOLD_EXTRA)}] [llength $partition_clock_pins]]
+  utl::info FLW 949 [format "hold uncertainty %.1f ps, setup %.1f ps at %d partition clock pins" \
+    [expr {$hold_base + $::env(ECO_PARTITION_HOLD_EXTRA)}] $setup_base [llength $partition_clock_pins]]
 }
 
 # ----------------------------------------------------------------------------
@@ -556,7 +581,43 @@ proc clock_load_groups {loads span_um} {
                  [clock_load_groups [lrange $sorted $cut end] $span_um]]
 }
 
+# Worst slew (ps) at a pin in one corner
+proc pin_slew_at {pin corner} {
+  array set keys [list -corner $corner]
+  set scenes [sta::parse_scenes_or_all keys]
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach rf {rise fall} {
+      set value [$vertex slew_scenes_string $rf $scenes max 0 3]
+      if {$value > $worst} {
+        set worst $value
+      }
+    }
+  }
+  return $worst
+}
+
+# The SLVT cell of the same function and size, or the master itself where
+# there is none
+proc fastest_flavour {master} {
+  set name [regsub {_ASAP7_75t_[LR]$} [$master getName] {_ASAP7_75t_SL}]
+  set fast [[ord::get_db] findMaster $name]
+  return [expr {$fast eq "NULL" ? $master : $fast}]
+}
+
+# Besides loads over limit_ps at any corner, a sequential cell's clock pin
+# over ECO_CLOCK_SLEW_TT (ps) at the typical corner counts as slow where
+# that is set: sign-off limits clock pins to 60 ps at TT, and on a
+# wire-bound leaf the typical slew stands within 5% of the slow one
+# (u_node2.ring_out_valid/CLK: 63.2 ps at TT, 66.8 ps at SS, run
+# rob_top-18), under a slow-corner limit of 75 ps. With
+# ECO_CLOCK_SPLIT_SLVT=1 a split buffer is the SLVT cell of the driver's
+# master: the buffer adds a stage to every register below it, and the
+# slowest flavour put the 13 registers of one crossbar leaf 1.6 ps over the
+# top's port skew limit at SS (run rob_top-18).
 proc split_clock_clusters {limit_ps buffer_cell prefix {skip {^$}} {span_um 30} {toward 1.0}} {
+  set tt_limit [expr {[info exists ::env(ECO_CLOCK_SLEW_TT)] && $::env(ECO_CLOCK_SLEW_TT) ne "" ? $::env(ECO_CLOCK_SLEW_TT) : 0}]
+  set slvt [expr {[info exists ::env(ECO_CLOCK_SPLIT_SLVT)] && $::env(ECO_CLOCK_SPLIT_SLVT)}]
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set db [ord::get_db]
@@ -583,7 +644,14 @@ proc split_clock_clusters {limit_ps buffer_cell prefix {skip {^$}} {span_um 30} 
         continue
       }
       set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      if {$pin ne "" && [get_property $pin slew_max] > $limit_ps} {
+      if {$pin eq ""} {
+        continue
+      }
+      set over [expr {[get_property $pin slew_max] > $limit_ps}]
+      if {!$over && $tt_limit > 0 && [[[$iterm getInst] getMaster] isSequential]} {
+        set over [expr {[pin_slew_at $pin typical] > $tt_limit}]
+      }
+      if {$over} {
         lassign [[$iterm getInst] getLocation] x y
         lappend slow [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
       }
@@ -592,6 +660,9 @@ proc split_clock_clusters {limit_ps buffer_cell prefix {skip {^$}} {span_um 30} 
       continue
     }
     set master [expr {$driver_master ne "" ? $driver_master : [$db findMaster $buffer_cell]}]
+    if {$slvt} {
+      set master [fastest_flavour $master]
+    }
     foreach group [clock_load_groups $slow $span_um] {
       set xs [lmap load $group {lindex $load 1}]
       set ys [lmap load $group {lindex $load 2}]
