@@ -86,18 +86,18 @@ rob_slice_b0,bench_stalled_slice2_cells,129
 rob_slice_b0,bench_stalled_slice3_cells,129
 rob_slice_b0,bench_starved_queue_slots_peak,32
 rob_slice_b0,bench_throttle_peak,3
-rob_slice_b0,cell_area_um2,3138.3
+rob_slice_b0,cell_area_um2,3146.12
 rob_slice_b0,core_area_um2,12065.7
 rob_slice_b0,die_area_um2,12547.3
 rob_slice_b0,excepted_endpoints,0
 rob_slice_b0,exceptions,2
-rob_slice_b0,hold_slack_ns,9.7e-05
+rob_slice_b0,hold_slack_ns,0.003224
 rob_slice_b0,period_ns,1.176
-rob_slice_b0,power_mw,57.2786
-rob_slice_b0,setup_slack_ns,0.041246
+rob_slice_b0,power_mw,57.2896
+rob_slice_b0,setup_slack_ns,0.040837
 rob_slice_b0,synth_cells,15197
 rob_slice_b0,timed_endpoints,15574
-rob_slice_b0,wire_length_um,159849
+rob_slice_b0,wire_length_um,159891
 rob_top,bench_burst_grants_per_cycle,1
 rob_top,bench_crc_errors,89
 rob_top,bench_cycles,4694
@@ -119,17 +119,17 @@ rob_top,bench_stalled_slice2_cells,129
 rob_top,bench_stalled_slice3_cells,129
 rob_top,bench_starved_queue_slots_peak,32
 rob_top,bench_throttle_peak,3
-rob_top,cell_area_um2,3654.27
+rob_top,cell_area_um2,3731.65
 rob_top,core_area_um2,113645
 rob_top,die_area_um2,115289
 rob_top,egress_gbps,870.748
 rob_top,excepted_endpoints,1600
 rob_top,exceptions,16
-rob_top,hold_slack_ns,0.006345
+rob_top,hold_slack_ns,0.004486
 rob_top,max_delays_ns,1.176
 rob_top,period_ns,1.176
-rob_top,power_mw,268.181
-rob_top,setup_slack_ns,0.019489
+rob_top,power_mw,268.352
+rob_top,setup_slack_ns,-0.019214
 rob_top,synth_cells,10804
 rob_top,timed_endpoints,13226
-rob_top,wire_length_um,469697
+rob_top,wire_length_um,471268
