@@ -119,17 +119,17 @@ rob_top,bench_stalled_slice2_cells,129
 rob_top,bench_stalled_slice3_cells,129
 rob_top,bench_starved_queue_slots_peak,32
 rob_top,bench_throttle_peak,3
-rob_top,cell_area_um2,3731.65
+rob_top,cell_area_um2,3654.61
 rob_top,core_area_um2,113645
 rob_top,die_area_um2,115289
 rob_top,egress_gbps,870.748
 rob_top,excepted_endpoints,1600
 rob_top,exceptions,16
-rob_top,hold_slack_ns,0.004486
+rob_top,hold_slack_ns,0.005669
 rob_top,max_delays_ns,1.176
 rob_top,period_ns,1.176
-rob_top,power_mw,268.352
-rob_top,setup_slack_ns,-0.019214
+rob_top,power_mw,268.205
+rob_top,setup_slack_ns,0.016818
 rob_top,synth_cells,10804
 rob_top,timed_endpoints,13226
-rob_top,wire_length_um,471268
+rob_top,wire_length_um,469671
