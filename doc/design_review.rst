@@ -565,3 +565,39 @@ its flow. The table below lists them with their state.
        partitions' clock pins (``ECO_PARTITION_HOLD_EXTRA``); sign-off's
        constraints are unchanged (run signoff-2).
      - ``make measure-timing`` (flat hold at SS, TT and FF)
+   * - P20
+     - An incremental detailed route on a routed database (only the nets
+       of changed cells without wires) stood at 370 markers at the top
+       (run rob_top-17) and 404 in the slice's B0 (run slice-b0-14), most
+       between clock nets that no edit touched (the clock ports' pad
+       chains, gated clock nets) and VDD or VSS on M1 and M2; each
+       DRT-1231 stop of such a route left about 135 more markers in the
+       next first pass.
+     - serious
+     - ``ECO_ROUTE=guides``: the incremental global route gives the new
+       nets guides, then every signal wire is laid anew in the guides
+       (``flow/eco/eco_partition.tcl``, ``flow/eco/eco_hold.tcl``). The
+       top's ECO routes so (runs rob_top-18 and rob_top-19: 6 and 8
+       passes to 0), as do the B0 last rounds (run slice-b0-15: 5
+       passes) and the B0 of the scheduler and the top.
+     - ECO logs (FLW-0979, detailed route's marker count);
+       ``signoff`` routing and DRC
+   * - P21
+     - The hold uncertainty that the top's ECO sets on the partitions'
+       clock pins (row P19) replaced the clock's uncertainty at those
+       pins for setup as well, so every setup check at a partition input
+       lost its 35 ps in the ECO: the reset path into
+       ``u_scheduler/core_rst_n`` read +15.8 ps there and -19.2 ps at
+       sign-off (run rob_top-18). The ECO's clock split judged clock
+       pins at SS only, where a wire-bound ring_clk leaf read 66.8 ps
+       against 75 ps and 63.2 ps at TT against sign-off's 60 ps; its LVT
+       split buffer on a crossbar leaf put that leaf's registers over the
+       port skew limit.
+     - serious
+     - The ECO sets the clock's setup uncertainty at those pins too and
+       leaves the pin lines out of its SDC; the clock split also takes a
+       register clock pin over 57 ps at TT, uses the SLVT cell of the
+       driver's master, and runs again in the touch-up round
+       (``flow/eco/eco_setup.tcl``, ``flow/eco/eco_hold.tcl``). Run
+       rob_top-19 signed off.
+     - ``signoff`` slack and clocks on ``rob_top``; ECO log line FLW-0949
