@@ -9,7 +9,7 @@ It is built in ASAP7 at 850 MHz with OpenROAD-flow-scripts and the
 project's own Tcl hooks, as three hardened levels: `rob_scheduler`,
 `rob_slice` (placed four times) and `rob_top`, with 26 SRAM macros.
 
-![rob_top after detailed route and its ECO stage, run rob_top-16](runs/rob_top_routed.png)
+![rob_top after detailed route and its ECO stage, run rob_top-19 (signed off)](runs/rob_top_routed.png)
 
 The specification is in `doc/`: the design specification
 (`doc/specification.rst`), the interface with every port, register and
@@ -21,75 +21,56 @@ ordering rule (`doc/interface.rst`), the review table
 
 ## Status
 
-Not signed off as a whole. `rob_slice` and `rob_scheduler` are signed off
-(A0); `rob_top` is not, and no level's B0 is. Each figure names its run;
-`runs/` holds the records.
+Every level is signed off at A0: `rob_slice` (run slice-19),
+`rob_scheduler` (run scheduler-15) and `rob_top` (run rob_top-19) give
+SIGNOFF PASS. They were not signed off from one `make signoff` on a clean
+checkout: the partitions in run signoff-2 (`make signoff` from 22:34 on
+commit 0717c41, stopped at 03:13), the top's ECO stage and sign-off by
+hand on commit e435fe5, on the routed database of run rob_top-17. No B0
+level is signed off. Each figure names its run; `runs/` holds the
+records, and the figures below come from the commit that adds this text.
 
-The latest figures come from run signoff-2: `make signoff` from 22:34 on
-commit 0717c41, on the build folder of run signoff-1 (the ECO stage of
-every level ran again, and the scheduler was built again from synthesis
-because its RTL had changed during run signoff-1). The commits after
-0717c41 change sign-off's records (`--record`), the step log's OPEN
-verdict, records and docs; `runs/signoff-2.rst` says which step read
-which. The run was stopped at 03:13 (see below). Before it,
-three differences between what the ECO timed and what sign-off times
-were found and corrected (review rows P18 and P19): the port delays'
-reference register, the partition views' missing on-chip variation, and
-the vias' resistance in the ECO's own extraction.
+| Level | Verdict | Run | Commit |
+|---|---|---|---|
+| `rob_slice` | SIGNOFF PASS | slice-19 (49 minutes from its ECO stage, 6 threads) | 0717c41 |
+| `rob_scheduler` | SIGNOFF PASS | scheduler-15 (181 minutes from synthesis, 8 threads) | 0717c41 |
+| `rob_top` | SIGNOFF PASS | rob_top-19 (ECO stage 67 minutes, sign-off 48 minutes, 8 threads) | e435fe5 |
+| `rob_slice_b0` | SIGNOFF OPEN (electrical: 9 slew pins, up to 111.5 ps) | slice-b0-15 | c4b4743 |
+| `rob_scheduler_b0` | not finished | scheduler-b0-3 | d4d9f8c |
+| `rob_top_b0` | not run | | |
 
-| Step | Verdict | Minutes |
-|---|---|---|
-| `partition-rob_slice` (ECO stage and sign-off, 6 threads) | SIGNOFF PASS (run slice-19) | 49 |
-| `partition-rob_scheduler` (synthesis to sign-off, 8 threads) | SIGNOFF PASS (run scheduler-15) | 181 |
-| `b0-rob_slice` | SIGNOFF OPEN (run slice-b0-14; the step log wrote PASS, now OPEN) | 115 |
-| `top` (views, synthesis to ECO, 8 threads) | stopped in the ECO's route, not converging (run rob_top-17) | 97 |
-| `b0-rob_scheduler` (7 threads) | stopped in its touch-up round's full route (run scheduler-b0-2) | 97 |
-
-- `rob_slice` (run slice-19): **SIGNOFF PASS**. Setup +35.8 ps at SS,
-  hold +19.5 / +8.0 / +2.1 ps at SS / TT / FF, port skew 28.8 ps against
-  58.8 ps, clock slew 33.2 ps at TT, IR drop 0.986% (VDD) and 0.995%
-  (VSS), DRC and LVS clean, 20,538 placed cells, 57.2 mW.
-- `rob_scheduler` (run scheduler-15): **SIGNOFF PASS**. Setup +7.1 ps
-  at SS, hold +8.9 / +6.1 / +3.2 ps, port skew 36.2 ps, clock slew
-  19.9 ps at TT, IR drop 0.833% and 0.874%, DRC and LVS clean, 48,865
-  placed cells, 23.2 mW.
-- `rob_top` (run rob_top-17, on slice-19 and scheduler-15): the tree
-  step's lift ended in six rounds with no early register left (the cap
-  is eight); the route stage routed clean. The ECO stage's repairs left
-  setup +61.3 ps and hold +8.3 ps on placement estimates with 33 cells
-  changed, but its incremental route hit DRT-1231 (no access point on
-  `u_crossbar/g_group[2].beat_data[170]/SI`), laid that net anew and
-  started over, and then stood at 370 markers (metal spacing and shorts,
-  mostly the register and ring clock nets' pad shapes against VDD and
-  VSS) through 64 passes and two clean-up rounds. The same happened in
-  run rob_top-14 after a DRT-1231 restart, while runs rob_top-13 and
-  rob_top-16, with no restart, routed clean. The ECO was stopped at
-  03:13 in its last clean-up round; no sign-off ran on this top.
-  The last sign-off of the top is run rob_top-16's (signoff-1): SIGNOFF
-  FAIL on hold -0.84 ps at FF on 3 inputs and port skew 62.1 ps, both
-  fixed at their cause since (their pending rows say how), not yet
-  shown by a sign-off.
-- B0: `rob_slice` (run slice-b0-14) SIGNOFF OPEN on electrical only, 29
-  signal pins at up to 117.3 ps against 100 ps; setup +41.2 ps, hold
-  +0.1 ps at FF; 394 of 20,538 A0 instances touched (1.92%). Its last
-  round's incremental route stood at 404 markers (most between untouched
-  clock nets and VDD/VSS) for 64 passes and was stopped, so the second
-  full route's result stands. The best stays run slice-b0-12's 7 pins at
-  105.7 ps. `rob_scheduler` (run scheduler-b0-2): its first
-  full route was clean in seven passes but read 1,201 signal pins over
-  100 ps, setup -20.5 ps and hold -9.5 ps on the ECO's extraction (run
-  scheduler-b0-1 read 1,193 and -20.1 ps); it was stopped in the touch-up
-  round's full route (856 cells new or changed). A repair on placement
-  estimates followed by a full route does not hold the scheduler's nets
-  under 100 ps; the A0 ECO's incremental route, which keeps the untouched
-  wires, is the next lead.
-  `rob_top`'s B0 has not run.
-- Flat timing, clock window, scan shift and four-state on gates: not run
-  on these layouts (their step follows the top's sign-off). From run
-  signoff-1: flat setup +10.6 ps, hold -3.1 ps at FF on two slice grant
-  inputs (`band_gnt_slot[16]` to `u_slice2/grant_slot[2]`; first read as
-  the ring status crossing, corrected), which the top's view-based
-  sign-off reads at +10.4 ps (row P19); skew 148.9 ps.
+- `rob_slice` (run slice-19): setup +35.8 ps at SS, hold +19.5 / +8.0 /
+  +2.1 ps at SS / TT / FF, port skew 28.8 ps against 58.8 ps, clock slew
+  33.2 ps at TT, IR drop 0.986% (VDD) and 0.995% (VSS), DRC and LVS
+  clean, 20,538 placed cells, 57.2 mW.
+- `rob_scheduler` (run scheduler-15): setup +7.1 ps, hold +8.9 / +6.1 /
+  +3.2 ps, port skew 36.2 ps, clock slew 19.9 ps at TT, IR drop 0.833%
+  and 0.874%, DRC and LVS clean, 48,865 placed cells, 23.2 mW.
+- `rob_top` (run rob_top-19, on the views of slice-19 and scheduler-15):
+  setup +16.8 ps at SS, hold +12.6 / +12.2 / +5.7 ps, port skew 54.6 ps
+  against 58.8 ps, clock pins 44.7 ps at TT against 60 ps, IR drop 0.68%
+  and 1.15% against 1.5%, DRC (258 rules), LVS and routing clean, 30,559
+  placed cells, 268.2 mW with the partitions. Its ECO lays every wire
+  anew in the guides of an incremental global route (review row P20) and
+  keeps the setup uncertainty at the partition pins (row P21); run
+  rob_top-18, before those fixes, failed on the reset path (-19.2 ps),
+  port skew (60.4 ps) and three clock pins (63.2 ps).
+- Flat timing and own measurements (run measure-5, on the three signed-off
+  layouts): flat setup +8.1 ps and hold +12.7 / +8.0 / +2.0 ps in func
+  mode, hold met in shift; SLVT, hold buffers, utilization, channels and
+  summed IR (1.667% VDD, 2.145% VSS) pass. Misses: flat shift/SS setup
+  -18.4 ps on two paths from the `core_rst_n` port into the scheduler's
+  synchronous-reset registers (the top's sign-off reads the same path to
+  the scheduler's pin at +99.1 ps; cause not yet found), and the clock
+  window: skew 176.3 ps against 100 ps (top sinks 411.9 to 585.5 ps,
+  slices' own sinks 81 ps apart).
+- B0: `rob_slice` (run slice-b0-15) SIGNOFF OPEN on slew only, 9 pins at
+  up to 111.5 ps against 100 ps; setup +40.8 ps, hold +3.2 ps, 496 of
+  20,538 A0 instances touched (2.42%). The best stays run slice-b0-12's 7
+  pins at 105.7 ps. `rob_scheduler` (run scheduler-b0-3, routing in the
+  guides): its first route read setup -55.2 ps on the ECO's extraction,
+  the touch-up round repaired to +4.7 ps on estimates; not finished at
+  the time of this text. `rob_top`'s B0 has not run.
 - Queue counts: the design is built and signed off at 8 queues per slice.
   The bench passes all twelve runs at 8, 12 and 16 queues per slice (run
   bench-q16-1) after two fixes: the scheduler's queue-number range check,
@@ -99,12 +80,9 @@ the vias' resistance in the ECO's own extraction.
   seeds 2 and 3 (3.994 and 3.993 beats per cycle against 3.995; these
   seeds are not in the bench's list). No layout was built at 12 or 16.
 
-Run signoff-1 (commit 272c927, from an empty build folder) signed off
-both partitions (runs slice-18 and scheduler-14, 85 and 186 minutes) and
-built the top in 106 minutes; its records are in `runs/signoff-1.rst`.
-No `make signoff` has yet run to its end, so its total duration is not
-known: partitions about 3 hours, the top about 2 hours, its sign-off
-30 minutes.
+No `make signoff` has run to its end, so its total duration is not known:
+partitions about 3 hours side by side, the top about 2 hours and its
+sign-off 45 minutes, then B0.
 
 What fails stands in `signoff/pending`, a row each with its figure, cause
 and the attempts made.
@@ -127,30 +105,29 @@ section 2). The following table gives the outlines.
 
 The following table gives each target against its measured figure. Sign-off
 figures are in `runs/signoff.csv`, each level's rows from its last whole
-sign-off: `rob_slice` slice-19 and `rob_scheduler` scheduler-15 (signed
-off), `rob_slice_b0` slice-b0-14 (open), `rob_top` rob_top-13 (not signed
-off; run rob_top-16's sign-off ran without `--record`).
+sign-off: `rob_slice` slice-19, `rob_scheduler` scheduler-15 and
+`rob_top` rob_top-19 (signed off), `rob_slice_b0` slice-b0-15 (open).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 35 ps uncertainty | slack 0 or more | slice +35.8 ps; scheduler +7.1 ps; top +19.6 ps; flat +10.6 ps | slice-19, scheduler-15, rob_top-16; flat timing func/SS (signoff-1) |
-| Hold at SS, TT and FF, 5 ps uncertainty | slack 0 or more | slice +19.5 / +8.0 / +2.1 ps; scheduler +8.9 / +6.1 / +3.2 ps; top +4.5 / +5.0 / -0.84 ps (miss, cause corrected, row P18); flat +6.3 / +7.5 / -3.1 ps (miss, row P19) | slice-19, scheduler-15, rob_top-16, signoff-1 |
-| Insertion delay, block clock pin to every sink | 600 ps at most | flat 440.4 / 541.1 / 589.3 ps (min / mean / max) | signoff-1 |
-| Skew | 100 ps at most (plan: 90) | flat 148.9 ps (miss); port registers against sign-off's 58.8 ps: slice 28.8 ps, scheduler 36.2 ps, top 62.1 ps (miss; lift cap raised, run rob_top-17 lifted in six rounds, not signed off) | signoff-1; slice-19, scheduler-15, rob_top-16 |
-| Partition pins, top's tree | about 250 ps, within 15 ps | 272.1 to 289.3 ps, spread 17.2 ps (miss) | signoff-1 |
-| Max transition, signal and clock | 150 ps and 80 ps | slice met, clock pins 33.2 ps (TT); scheduler met, clock pins 19.9 ps (TT); clock-net loads at most 74.7 and 67.7 ps (slice-18, scheduler-14); top: sign-off's slew checks pass, 0 of 2,367 clock-net loads over 80 ps (worst 69.4 ps) | slice-19, scheduler-15, rob_top-16 (`clock_net_slew.tcl`) |
-| Static IR drop | 3% per rail, 1.5% each level | slice 0.995% (6.96 mV); scheduler 0.874%; top 0.68% (VDD), 1.15% (VSS) at its own grid; summed top and slice 1.664% (VDD), 2.148% (VSS) | slice-19, scheduler-15, rob_top-13; `make measure-ir` (measure-3, on slice-16) |
+| Setup at SS, 5% OCV, 35 ps uncertainty | slack 0 or more | slice +35.8 ps; scheduler +7.1 ps; top +16.8 ps; flat +8.1 ps (func), -18.4 ps in shift mode on two reset paths (miss) | slice-19, scheduler-15, rob_top-19; measure-5 |
+| Hold at SS, TT and FF, 5 ps uncertainty | slack 0 or more | slice +19.5 / +8.0 / +2.1 ps; scheduler +8.9 / +6.1 / +3.2 ps; top +12.6 / +12.2 / +5.7 ps; flat +12.7 / +8.0 / +2.0 ps (func), +21.4 / +10.7 / +3.5 ps (shift) | slice-19, scheduler-15, rob_top-19; measure-5 |
+| Insertion delay, block clock pin to every sink | 600 ps at most | flat 411.9 / 537.1 / 588.2 ps (min / mean / max) | measure-5 |
+| Skew | 100 ps at most (plan: 90) | flat 176.3 ps (miss); port registers against sign-off's 58.8 ps: slice 28.8 ps, scheduler 36.2 ps, top 54.6 ps | measure-5; slice-19, scheduler-15, rob_top-19 |
+| Partition pins, top's tree | about 250 ps, within 15 ps | 272.2 to 287.2 ps, spread 15.0 ps | measure-5 |
+| Max transition, signal and clock | 150 ps and 80 ps | every level's sign-off slew checks pass; clock pins at TT: slice 33.2 ps, scheduler 19.9 ps, top 44.7 ps; flat slew passes in every copy | slice-19, scheduler-15, rob_top-19; measure-5 |
+| Static IR drop | 3% per rail, 1.5% each level | slice 0.986% / 0.995%; scheduler 0.833% / 0.874%; top 0.68% / 1.15%; summed top and slice 1.667% (VDD), 2.145% (VSS) | slice-19, scheduler-15, rob_top-19; measure-5 |
 | Egress throughput | 870 Gb/s | 4.00 beats per cycle, 870.7 Gb/s | bench run `test=workload` |
 | Grant rate, bursts and one port | one per cycle | 1.00 in all three patterns | bench run `test=burst` |
 | Cell latency, last beat in to first beat out | 14 cycles | 10 cycles at most | bench run `test=workload` |
-| SLVT share | 35% of cells | slice 23.89%, scheduler 20.95%, top 19.05% | `cell_shares.tcl` on slice-17, scheduler-13 and rob_top-13 |
-| Hold buffers | under 10% of cell area | slice 9.04%, scheduler 2.58% (top 3.45%, not judged outside a partition) | `cell_shares.tcl` on slice-17, scheduler-13 and rob_top-13 |
-| Utilization | 54% slice, 52% scheduler | slice 53.62%, scheduler 51.85% | `cell_shares.tcl` on slice-17 and scheduler-13 |
-| Channels between partitions | 12 um at most | 6.048 to 6.102 um | `make measure-channels` |
+| SLVT share | 35% of cells | slice 23.91%, scheduler 20.95%, top 19.10% | measure-5 |
+| Hold buffers | under 10% of cell area | slice 9.04%, scheduler 2.60% (the top's not judged outside a partition) | measure-5 |
+| Utilization | 54% slice, 52% scheduler | slice 53.62%, scheduler 51.86% | measure-5 |
+| Channels between partitions | 12 um at most | 6.048 to 6.102 um | measure-5 |
 | Die aspect ratio | about 2.7:1 | 2.68:1 | rob_top-6 |
-| Routing, DRC, LVS | clean | slice and scheduler clean; top DRC, routing and LVS clean (rob_top-16); run rob_top-17's ECO route stood at 370 markers | slice-19, scheduler-15, rob_top-16, rob_top-17 |
+| Routing, DRC, LVS | clean | clean on every level | slice-19, scheduler-15, rob_top-19 |
 | Coverage | 90% of lines and branches | 100% and 100% on every level | CI bench run |
-| Scan shift through every chain | every chain delivers | slice 8 x 428, scheduler 502 and 503, top chains 0 to 7 2,214 and 2,215 flops through the partitions, 8 to 12 386 to 409 of its own: all pass on the final databases | `make scan-sim` (scan-2; the top again on rob_top-13, scan-3; slice-19 and scheduler-15, scan-4) |
+| Scan shift through every chain | every chain delivers | slice 8 x 428, scheduler 502 and 503, top chains 0 to 7 2,214 and 2,215 flops through the partitions, 8 to 12 386 to 409 of its own: all pass on the final databases; the top's rob_top-19 layout: see run scan-5 | `make scan-sim` (scan-3 on rob_top-13; slice-19 and scheduler-15, scan-4) |
 
 ## Closed and open
 
@@ -190,8 +167,11 @@ Closed:
   repair at SS, TT and FF, placement of new and resized cells only, a new
   route, and a hold round on the final route with incremental routing.
   An incremental mode keeps the routed wires and routes only the nets on
-  changed cells; the scheduler and the top use it. B0 lays every wire
-  anew in both routes (review row P10).
+  changed cells (the scheduler's A0 ECO); the guides mode lays every wire
+  anew in the incremental global route's guides (the top's A0 ECO, the
+  B0 of the scheduler and the top, and the B0 last rounds); the slice's
+  A0 ECO and its first B0 routes lay every wire from a new global route
+  (review rows P10 and P20).
 - The top's new scan chains pass equivalence and the RTL comparison at
   sign-off, and the stale 'macros' rows are gone (run rob_top-9).
 - B0 sign-off configurations and limits files, the limits check and the
@@ -201,38 +181,37 @@ Closed:
   setup, hold and frozen placement met).
 - `make signoff`, which builds and signs off every level side by side,
   then B0, then runs the own checks.
+- Every level signed off at A0 (runs slice-19, scheduler-15, rob_top-19),
+  with flat hold met at SS, TT and FF in both modes and flat func setup
+  met (run measure-5).
+- The ECO's routing: an incremental detailed route on a routed database
+  stood still on markers between untouched clock nets and the rails;
+  laid anew in the incremental global route's guides, the top's ECO
+  routes in about 25 minutes (review row P20).
 
 Open (`signoff/pending` and the run records give figures and causes):
 
-- `rob_top`: no sign-off of the present scripts yet. Run rob_top-17's
-  ECO route did not converge after a DRT-1231 restart (370 markers on the
-  clock nets' pad shapes and the grid, as in run rob_top-14); the next
-  lead is the restart itself, which lays one net anew and starts the
-  whole incremental route over. The causes of run rob_top-16's two misses
-  (hold -0.84 ps at FF, port skew 62.1 ps) are corrected (rows P18 and
-  P13), but no sign-off has shown it; their pending rows stay.
-- Flat timing and clock window (review rows P4, P13, P19; run signoff-1):
-  hold -3.1 ps at FF on two slice grant inputs (the views' missing
-  on-chip variation, row P19, corrected in the top's ECO, not yet run to
-  a layout), skew 148.9 ps against 100 ps. Of that skew the slices' own
-  sinks take 81 ps (219 to 300 ps after the pin, derated), the partition
-  pins 17 ps, and the reset synchronizers, which the tree step leaves
-  early (row P15), stand 16 ps under the other top registers. Three tree
-  steps (runs rob_top-12, rob_top-13, rob_top-16) missed it; the slice's
-  own tree is the next lead.
+- One `make signoff` from a clean checkout giving these verdicts: not run.
+  The ECO scripts changed after the partitions' ECO stages ran (the
+  changes are set for the top and B0 only), so a rebuild runs them again.
+- Flat shift-mode setup (run measure-5): -18.4 ps on two paths from the
+  `core_rst_n` port through the reset synchronizer's scan bypass into the
+  scheduler's synchronous-reset registers; the top's sign-off passes the
+  same path to the scheduler's pin. Cause not yet found.
+- Clock window (review rows P4, P13; run measure-5): skew 176.3 ps
+  against 100 ps. The top's own sinks span 411.9 to 585.5 ps after its
+  ECO's clock splits (not read sink by sink), the slices' own sinks 81 ps
+  and the scheduler's 66 ps. Three tree steps (runs rob_top-12,
+  rob_top-13, rob_top-16) missed it; the partitions' own trees and a
+  tree-aware clock split in the top's ECO are the next leads.
 - B0: `rob_slice` open on slew (best 7 pins at 105.7 ps, run
-  slice-b0-12; 29 at 117.3 ps in run slice-b0-14); `rob_scheduler` not
-  finished (run scheduler-b0-2); `rob_top` not run; flat timing at B0
+  slice-b0-12; 9 at 111.5 ps in run slice-b0-15); `rob_scheduler` (run
+  scheduler-b0-3) not finished; `rob_top` not run; flat timing at B0
   margins not run.
 - `rob_scheduler`: 181 minutes from synthesis to sign-off at 8 threads
   (review row P1).
-- `make signoff` whole has not run to its end; its total duration is not
-  known.
-- Scan shift of the top on its latest layout (last: scan-3 on run
-  rob_top-13). The partitions' final databases of runs slice-19 and
-  scheduler-15 pass scan shift, and the four-state check passes on the
-  synthesized netlists of slice-19, scheduler-15 and rob_top-17 (run
-  scan-4).
+- Scan shift of the top on the rob_top-19 layout (run scan-5), and the
+  four-state check on its netlist: see the run records.
 - The hand-off views of B0 and the release.
 
 ## Tools
