@@ -46,8 +46,16 @@ Findings:
   hold buffer of 103.9 ps. The top's sign-off reads the same port to the
   scheduler's pin through the scheduler's view and passes (shift setup
   +99.1 ps); run measure-4 read shift setup +78.0 ps on the layouts of
-  signoff-1. Not yet found: why the view's arc at ``core_rst_n`` and the
-  flat path differ here.
+  signoff-1. Reading of the numbers (not yet checked in a session of its
+  own): flat, the path takes 438.7 ps from the scheduler's pin to the
+  register's D pin plus 20.9 ps of setup, 459.6 ps; the scheduler's view
+  gives ``core_rst_n`` a setup arc of 229.7 ps at SS (run rob_top-18's
+  report), which is about that less the scheduler's own clock latency
+  (221 to 287 ps after its pin). The view's arc counts from the
+  partition's clock pin, so the top's check credits that latency, which
+  the top's ``set_max_delay -ignore_clock_latency`` on the reset ports
+  means to leave out. In func mode the path starts at the synchronizer's
+  register and the credit is right.
 - Clock window: skew 176.3 ps (measure-4: 148.9 ps). The top's own sinks
   span 411.9 to 585.5 ps, against 440.4 to 568.5 ps in run measure-4 and
   the tree step's window of 465 to 555 ps. The top's ECO of run

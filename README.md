@@ -197,7 +197,11 @@ Open (`signoff/pending` and the run records give figures and causes):
 - Flat shift-mode setup (run measure-5): -18.4 ps on two paths from the
   `core_rst_n` port through the reset synchronizer's scan bypass into the
   scheduler's synchronous-reset registers; the top's sign-off passes the
-  same path to the scheduler's pin. Cause not yet found.
+  same path to the scheduler's pin. Reading of the figures (run
+  measure-5): the scheduler's view gives `core_rst_n` a setup arc that
+  counts from its clock pin and so credits about 230 ps of the
+  scheduler's clock latency, which the top's `-ignore_clock_latency`
+  budget on the reset ports leaves out in flat timing.
 - Clock window (review rows P4, P13; run measure-5): skew 176.3 ps
   against 100 ps. The top's own sinks span 411.9 to 585.5 ps after its
   ECO's clock splits (not read sink by sink), the slices' own sinks 81 ps
