@@ -60,8 +60,8 @@ records, and the figures below come from the commit that adds this text.
   mode, hold met in shift; SLVT, hold buffers, utilization, channels and
   summed IR (1.667% VDD, 2.145% VSS) pass. Misses: flat shift/SS setup
   -18.4 ps on two paths from the `core_rst_n` port into the scheduler's
-  synchronous-reset registers (the top's sign-off reads the same path to
-  the scheduler's pin at +99.1 ps; cause not yet found), and the clock
+  synchronous-reset registers (the top's sign-off, through the scheduler's
+  view, passes it; see the open list), and the clock
   window: skew 176.3 ps against 100 ps (top sinks 411.9 to 585.5 ps,
   slices' own sinks 81 ps apart).
 - B0: `rob_slice` (run slice-b0-15) SIGNOFF OPEN on slew only, 9 pins at
