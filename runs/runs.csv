@@ -123,3 +123,5 @@ slice-b0-15,rob_slice,B0 ECO and sign-off (whole; on slice-19),40.8,,40.8,3.2,0,
 rob_top-18,rob_top,ECO in the guides and sign-off (whole),-19.2,-19.2,-19.2,4.5,0,0,3731.6,31481,,59.6,,"rob_top-18.rst: ECO route in the guides 6 passes to 0, touch-up 5 passes to 0; SIGNOFF FAIL: setup -19.2 ps on the reset path into u_scheduler/core_rst_n (the ECO's pin hold uncertainty dropped setup's), port skew 60.4 ps (ECO clock split on a crossbar leaf), clock slew 63.2 ps at TT on 3 ring pins (clock wires laid anew); DRC, LVS, IR 1.15% pass"
 rob_top-19,rob_top,ECO in the guides and sign-off (whole; on slice-19 and scheduler-15),16.8,0,16.8,5.7,0,0,3654.6,30559,,59.5,,"rob_top-19.rst: SIGNOFF PASS; setup uncertainty kept at the partition pins, TT clock split, SLVT split buffers; hold +12.6/+12.2/+5.7 ps, port skew 54.6 ps, clock pins 44.7 ps at TT, IR 0.68/1.15%"
 measure-5,all,flat timing and own measurements (slice-19 / scheduler-15 / rob_top-19),8.1,0,8.1,2.0,,,,,,,,"measure-5.rst: flat hold passes at SS/TT/FF in both modes (+12.7/+8.0/+2.0 ps func); flat shift/SS setup -18.4 ps on 2 core_rst_n paths into the scheduler (open); skew 176.3 ps, top sinks 411.9 to 585.5 ps (open); SLVT, hold buffers, utilization, channels, summed IR pass"
+scan-5,rob_top,scan shift (rob_top-19 layout),,,,,,,,,,,,"make scan-sim LEVEL=rob_top on rob_top-19's 6_final.odb with slice-19 and scheduler-15: 13 chains, SCAN PASS in 365 s"
+ci-17,all,CI dry run,,,,,,,,,,,,clean clone of 8e9719d with an empty HOME; .ci/run passed in 659 s beside two B0 runs; later commits change README and runs/ only
