@@ -127,7 +127,7 @@ sign-off: `rob_slice` slice-19, `rob_scheduler` scheduler-15 and
 | Die aspect ratio | about 2.7:1 | 2.68:1 | rob_top-6 |
 | Routing, DRC, LVS | clean | clean on every level | slice-19, scheduler-15, rob_top-19 |
 | Coverage | 90% of lines and branches | 100% and 100% on every level | CI bench run |
-| Scan shift through every chain | every chain delivers | slice 8 x 428, scheduler 502 and 503, top chains 0 to 7 2,214 and 2,215 flops through the partitions, 8 to 12 386 to 409 of its own: all pass on the final databases; the top's rob_top-19 layout: see run scan-5 | `make scan-sim` (scan-3 on rob_top-13; slice-19 and scheduler-15, scan-4) |
+| Scan shift through every chain | every chain delivers | slice 8 x 428, scheduler 502 and 503, top chains 0 to 7 2,214 and 2,215 flops through the partitions, 8 to 12 386 to 409 of its own: all pass on the final databases, the top's on the rob_top-19 layout | `make scan-sim` (slice-19 and scheduler-15, scan-4; rob_top-19, scan-5) |
 
 ## Closed and open
 
@@ -214,8 +214,6 @@ Open (`signoff/pending` and the run records give figures and causes):
   margins not run.
 - `rob_scheduler`: 181 minutes from synthesis to sign-off at 8 threads
   (review row P1).
-- Scan shift of the top on the rob_top-19 layout (run scan-5), and the
-  four-state check on its netlist: see the run records.
 - The hand-off views of B0 and the release.
 
 ## Tools
