@@ -60,6 +60,14 @@ Findings:
   span 411.9 to 585.5 ps, against 440.4 to 568.5 ps in run measure-4 and
   the tree step's window of 465 to 555 ps. The top's ECO of run
   rob_top-19 added nine clock split buffers in SLVT (one on the register
-  tree's trunk) and laid the clock wires anew; which sinks moved, and by
-  which edit, was not read. The slices' own sinks span 81 ps and the
-  scheduler's 66 ps, against the plan's 60 (230 to 290 ps after the pin).
+  tree's trunk) and laid the clock wires anew. The slices' own sinks span
+  81 ps and the scheduler's 66 ps, against the plan's 60 (230 to 290 ps
+  after the pin). Listed afterwards (``SINK_LIST=25`` on
+  ``scripts/measure/flat_timing.tcl``, func/SS, same inputs, 3 threads):
+  the earliest top sinks are the core reset synchronizer's two flops at
+  411.9 ps (the tree step leaves them off its lift, review row P15), the
+  next 457.2 ps; the latest are the 13 ``u_crossbar/g_group[0].beat_crc``
+  flops at 584.8 to 585.5 ps, below the ECO's clock split on that leaf
+  (the next latest 555.3 ps). Without those two groups the top's sinks
+  would span 457 to 555 ps, and the flat skew would still be about
+  131 ps against the slices' latest sinks at 588 ps.

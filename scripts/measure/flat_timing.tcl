@@ -295,6 +295,22 @@ proc window {name times window {skew_limit ""}} {
 window "flat core_clk to every sink" [dict get $groups flat] $flat_window $flat_skew_limit
 window "top's own sinks" [dict get $groups top] $flat_window
 
+# SINK_LIST=N lists the N earliest and the N latest of the top's own sinks
+# (a reading aid; it judges nothing)
+set sink_list [env_or SINK_LIST 0]
+if {$sink_list > 0} {
+  set top_sinks {}
+  dict for {name pin} $sinks {
+    if {[lindex [split $name /] 0] ni $partitions} {
+      lappend top_sinks [list [latency $pin] $name]
+    }
+  }
+  set top_sinks [lsort -real -index 0 $top_sinks]
+  foreach entry [concat [lrange $top_sinks 0 [expr {$sink_list - 1}]] [lrange $top_sinks end-[expr {$sink_list - 1}] end]] {
+    puts [format "     sink %8.1f ps  %s" {*}$entry]
+  }
+}
+
 set pin_times {}
 foreach instance $partitions {
   set pin [pin_arrival $instance]

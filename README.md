@@ -203,8 +203,10 @@ Open (`signoff/pending` and the run records give figures and causes):
   scheduler's clock latency, which the top's `-ignore_clock_latency`
   budget on the reset ports leaves out in flat timing.
 - Clock window (review rows P4, P13; run measure-5): skew 176.3 ps
-  against 100 ps. The top's own sinks span 411.9 to 585.5 ps after its
-  ECO's clock splits (not read sink by sink), the slices' own sinks 81 ps
+  against 100 ps. The top's own sinks span 411.9 to 585.5 ps: the core
+  reset synchronizer's two flops at 411.9 ps (left off the tree step's
+  lift) and 13 crossbar flops at 585 ps below the ECO's clock split on
+  their leaf, the rest 457 to 555 ps; the slices' own sinks span 81 ps
   and the scheduler's 66 ps. Three tree steps (runs rob_top-12,
   rob_top-13, rob_top-16) missed it; the partitions' own trees and a
   tree-aware clock split in the top's ECO are the next leads.
