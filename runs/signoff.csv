@@ -86,18 +86,18 @@ rob_slice_b0,bench_stalled_slice2_cells,129
 rob_slice_b0,bench_stalled_slice3_cells,129
 rob_slice_b0,bench_starved_queue_slots_peak,32
 rob_slice_b0,bench_throttle_peak,3
-rob_slice_b0,cell_area_um2,3146.12
+rob_slice_b0,cell_area_um2,3166.78
 rob_slice_b0,core_area_um2,12065.7
 rob_slice_b0,die_area_um2,12547.3
 rob_slice_b0,excepted_endpoints,0
 rob_slice_b0,exceptions,2
-rob_slice_b0,hold_slack_ns,0.003224
+rob_slice_b0,hold_slack_ns,0.002452
 rob_slice_b0,period_ns,1.176
-rob_slice_b0,power_mw,57.2896
-rob_slice_b0,setup_slack_ns,0.040837
+rob_slice_b0,power_mw,57.3169
+rob_slice_b0,setup_slack_ns,-0.000406
 rob_slice_b0,synth_cells,15197
 rob_slice_b0,timed_endpoints,15574
-rob_slice_b0,wire_length_um,159891
+rob_slice_b0,wire_length_um,160131
 rob_top,bench_burst_grants_per_cycle,1
 rob_top,bench_crc_errors,89
 rob_top,bench_cycles,4694

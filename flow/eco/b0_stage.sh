@@ -86,7 +86,7 @@ key=$( { sha256sum "$base/6_final.odb" "$base/6_final.sdc" flow/eco/eco_*.tcl \
            flow/eco/b0_*.tcl flow/eco/b0_stage.sh $(ls flow/$level/global_route_layers.tcl 2>/dev/null) \
            ${ECO_VIEWS_DIR:+$ECO_VIEWS_DIR/*.lib} \
            | cut -d' ' -f1
-         echo "${ECO_TOUCHUP_MARGIN:-3} $ECO_HOLD_MARGIN $ECO_SETUP_MARGIN $ECO_SLEW_MARGIN $ECO_ROUTE $cores $ECO_MAX_WIRE ${B0_LAST_ROUND:-1} ${B0_LAST_ROUNDS:-1} ${ECO_PARTITION_HOLD_EXTRA:-} ${B0_LAST_ROUTE:-guides} ${B0_LAST_SLEW_MARGIN:-15}"; } \
+         echo "${ECO_TOUCHUP_MARGIN:-3} $ECO_HOLD_MARGIN $ECO_SETUP_MARGIN $ECO_SLEW_MARGIN $ECO_ROUTE $cores $ECO_MAX_WIRE ${B0_LAST_ROUND:-1} ${B0_LAST_ROUNDS:-1} ${ECO_PARTITION_HOLD_EXTRA:-} ${B0_LAST_ROUTE:-guides} ${B0_LAST_SLEW_MARGIN:-10}"; } \
        | sha256sum | cut -d' ' -f1)
 if [[ -f $b0/.b0_stamp && -f $b0/6_final.gds && $(cat "$b0/.b0_stamp") == "$key" ]]; then
   echo "b0_stage: $level B0 inputs unchanged"
@@ -160,10 +160,17 @@ grep -E "FLW-098[0-8]" "$logs/6_b0_hold.log" || true
 # pass 0 (run slice-b0-14). B0_LAST_ROUTE=incremental routes only the
 # changed nets.
 # The rounds repair slew to B0_LAST_SLEW_MARGIN percent under the limit
-# (default 15, so 85 ps): at 10% the round repaired its 29 misses and the
-# route in the guides moved 9 untouched pins over 100 ps, up to 111.5 ps
-# (run slice-b0-15); at 20%, in an incremental round, the repair took 515
-# nets and the slice past 5% touched (run slice-b0-13, first try).
+# (default 10, so 90 ps): at 10% the round repaired its 29 misses and the
+# route in the guides left 9 pins over 100 ps, up to 111.5 ps (run
+# slice-b0-15); at 15% it changed 349 cells, left 11 pins up to 114.0 ps
+# and setup -0.4 ps, 3.59% touched (run slice-b0-16); at 20%, in an
+# incremental round, the repair took 515 nets and the slice past 5%
+# touched (run slice-b0-13, first try). The worst pins of runs
+# slice-b0-15 and -16 are the same single-load drivers of SRAM inputs
+# (u_cell_writer/_3683_, an INVx2, and u_payload_buffer.u_sram/place4424,
+# a BUFx2); why the rounds leave them is not yet read (each round takes
+# back the wider sizes of A0 cells that would overlap a neighbour: 18 in
+# run slice-b0-16's last round).
 if [[ ${B0_LAST_ROUND:-1} == 1 && -f $reports/eco_touchup.spef ]]; then
   spef=$reports/eco_touchup.spef
   for round in $(seq 1 "${B0_LAST_ROUNDS:-1}"); do
@@ -172,7 +179,7 @@ if [[ ${B0_LAST_ROUND:-1} == 1 && -f $reports/eco_touchup.spef ]]; then
     B0_ROUTE_LOG=$last_log \
     ECO_INPUT=$b0/6_1_fill_before_last$round.odb ECO_SDC=$b0/6_1_fill.sdc ECO_DESIGN_DIR=flow/$level \
     ECO_SPEF=$spef ECO_TOUCHUP_MARGIN=${ECO_TOUCHUP_MARGIN:-3} \
-    ECO_TOUCHUP_SLEW_MARGIN=${B0_LAST_SLEW_MARGIN:-15} \
+    ECO_TOUCHUP_SLEW_MARGIN=${B0_LAST_SLEW_MARGIN:-10} \
     ECO_TOUCHUP_ROUTE=${B0_LAST_ROUTE:-guides} ECO_TOUCHUP_EXTRACT=last$round \
     ECO_OUTPUT=$b0/6_1_fill.odb ECO_OUT_SDC=$b0/6_1_fill_last.sdc ECO_REPORT_DIR=$reports \
       openroad -exit -no_init -no_splash -threads "$cores" "$reports/b0_eco_hold.tcl" \
