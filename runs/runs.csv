@@ -125,3 +125,4 @@ rob_top-19,rob_top,ECO in the guides and sign-off (whole; on slice-19 and schedu
 measure-5,all,flat timing and own measurements (slice-19 / scheduler-15 / rob_top-19),8.1,0,8.1,2.0,,,,,,,,"measure-5.rst: flat hold passes at SS/TT/FF in both modes (+12.7/+8.0/+2.0 ps func); flat shift/SS setup -18.4 ps on 2 core_rst_n paths into the scheduler (open); skew 176.3 ps, top sinks 411.9 to 585.5 ps (open); SLVT, hold buffers, utilization, channels, summed IR pass"
 scan-5,rob_top,scan shift (rob_top-19 layout),,,,,,,,,,,,"make scan-sim LEVEL=rob_top on rob_top-19's 6_final.odb with slice-19 and scheduler-15: 13 chains, SCAN PASS in 365 s"
 ci-17,all,CI dry run,,,,,,,,,,,,clean clone of 8e9719d with an empty HOME; .ci/run passed in 659 s beside two B0 runs; later commits change README and runs/ only
+slice-b0-16,rob_slice,B0 ECO and sign-off (whole; on slice-19),-0.4,-0.4,-0.4,2.5,0,0,3166.8,,,,,"slice-b0-16.rst: last round at 85 ps (349 cells); SIGNOFF FAIL: 11 slew pins at up to 114.0 ps, setup -0.4 ps on core_rst_n to slot_reserved[108]; 737 of 20,538 touched (3.59%); default back to 90 ps"
