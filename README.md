@@ -35,7 +35,7 @@ records, and the figures below come from the commit that adds this text.
 | `rob_slice` | SIGNOFF PASS | slice-19 (49 minutes from its ECO stage, 6 threads) | 0717c41 |
 | `rob_scheduler` | SIGNOFF PASS | scheduler-15 (181 minutes from synthesis, 8 threads) | 0717c41 |
 | `rob_top` | SIGNOFF PASS | rob_top-19 (ECO stage 67 minutes, sign-off 48 minutes, 8 threads) | e435fe5 |
-| `rob_slice_b0` | SIGNOFF OPEN (electrical: 9 slew pins, up to 111.5 ps) | slice-b0-15 | c4b4743 |
+| `rob_slice_b0` | SIGNOFF OPEN (electrical: 9 slew pins, up to 111.5 ps); slice-b0-16 at a tighter last round: FAIL (11 pins, setup -0.4 ps) | slice-b0-15 | c4b4743 |
 | `rob_scheduler_b0` | not finished | scheduler-b0-3 | d4d9f8c |
 | `rob_top_b0` | not run | | |
 
@@ -66,8 +66,10 @@ records, and the figures below come from the commit that adds this text.
   slices' own sinks 81 ps apart).
 - B0: `rob_slice` (run slice-b0-15) SIGNOFF OPEN on slew only, 9 pins at
   up to 111.5 ps against 100 ps; setup +40.8 ps, hold +3.2 ps, 496 of
-  20,538 A0 instances touched (2.42%). The best stays run slice-b0-12's 7
-  pins at 105.7 ps. `rob_scheduler` (run scheduler-b0-3, routing in the
+  20,538 A0 instances touched (2.42%). A last round at 85 ps instead of
+  90 ps (run slice-b0-16) left 11 pins and setup -0.4 ps. The worst pins
+  of both are single-load drivers of SRAM inputs left at their A0 size.
+  The best stays run slice-b0-12's 7 pins at 105.7 ps. `rob_scheduler` (run scheduler-b0-3, routing in the
   guides): its first route read setup -55.2 ps on the ECO's extraction,
   the touch-up round repaired to +4.7 ps on estimates; not finished at
   the time of this text. `rob_top`'s B0 has not run.
@@ -106,7 +108,7 @@ section 2). The following table gives the outlines.
 The following table gives each target against its measured figure. Sign-off
 figures are in `runs/signoff.csv`, each level's rows from its last whole
 sign-off: `rob_slice` slice-19, `rob_scheduler` scheduler-15 and
-`rob_top` rob_top-19 (signed off), `rob_slice_b0` slice-b0-15 (open).
+`rob_top` rob_top-19 (signed off), `rob_slice_b0` slice-b0-16 (FAIL; run slice-b0-15, with the committed defaults, was OPEN).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
