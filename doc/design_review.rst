@@ -534,7 +534,9 @@ its flow. The table below lists them with their state.
        their wires. The wire limit is off by default. Run slice-b0-11
        (3 slew misses on its second route's extraction) stopped with the
        machine in the last round's route; run slice-b0-12 repeats it on
-       the rebuilt A0.
+       the rebuilt A0 (7 pins at up to 105.7 ps). Since run slice-b0-15
+       the last round lays every wire anew in its guides (row P20): 9
+       pins at up to 111.5 ps. Open.
      - ``signoff`` electrical on ``rob_slice_b0``
    * - P18
      - The ECO sessions timed port paths against the register that the
