@@ -31,8 +31,8 @@ Routes in the guides: 16,456 to 0 in seven passes (first round), 16,226
 to 0 in seven (touch-up round), about 15 to 20 minutes a pass at 5
 threads on a loaded machine. With the untouched nets' extraction read
 over the estimates, the first repair found 919 slew misses (run
-scheduler-b0-2's repair on estimates alone found far fewer and its route
-left 1,201); setup repair with registers frozen left -64.9 ps on
+scheduler-b0-2 repaired on estimates alone, and its route left 1,201);
+setup repair with registers frozen left -64.9 ps on
 estimates. The touch-up round's repair read +4.7 ps on its estimates
 (51 cells resized), and its route read -32.2 ps: the new nets' placement
 estimates read setup about 37 ps better than their routes.
