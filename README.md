@@ -71,8 +71,9 @@ records, and the figures below come from the commit that adds this text.
   of both are single-load drivers of SRAM inputs left at their A0 size.
   The best stays run slice-b0-12's 7 pins at 105.7 ps. `rob_scheduler` (run scheduler-b0-3, routing in the
   guides): its first route read setup -55.2 ps on the ECO's extraction,
-  the touch-up round repaired to +4.7 ps on estimates; not finished at
-  the time of this text. `rob_top`'s B0 has not run.
+  the touch-up round repaired to +4.7 ps on estimates and its route read
+  -32.2 ps with 109 slew misses; the last round was still routing at
+  landing, no sign-off. `rob_top`'s B0 has not run.
 - Queue counts: the design is built and signed off at 8 queues per slice.
   The bench passes all twelve runs at 8, 12 and 16 queues per slice (run
   bench-q16-1) after two fixes: the scheduler's queue-number range check,
