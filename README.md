@@ -27,8 +27,9 @@ SIGNOFF PASS. They were not signed off from one `make signoff` on a clean
 checkout: the partitions in run signoff-2 (`make signoff` from 22:34 on
 commit 0717c41, stopped at 03:13), the top's ECO stage and sign-off by
 hand on commit e435fe5, on the routed database of run rob_top-17. No B0
-level is signed off. Each figure names its run; `runs/` holds the
-records, and the figures below come from the commit that adds this text.
+level is signed off. Each figure names its run, and each run the commit
+it ran on (table below, and its record in `runs/`); this text was last
+brought up to date at the commit that records run scheduler-b0-3.
 
 | Level | Verdict | Run | Commit |
 |---|---|---|---|
