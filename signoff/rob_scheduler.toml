@@ -75,5 +75,5 @@ load_ff = 5
 # Coverage exclusions
 [[coverage.exclude]]
 module = "reset_sync"
-text   = ["scan_en ? scan_rst_n : second_stage"]
+text   = ["scan_en ? scan_rst_n : release_stage"]
 reason = "The scan arm passes the reset pin through only while scan_en is high. No functional run raises scan_en, because the flow swaps in scan flops after synthesis, so in shift the RTL and the netlist differ, and the interface document gives the block no function in shift."

@@ -64,7 +64,7 @@ output_ns = [0.0, 0.530]
 # Coverage exclusions
 [[coverage.exclude]]
 module = "reset_sync"
-text   = ["scan_en ? scan_rst_n : second_stage"]
+text   = ["scan_en ? scan_rst_n : release_stage"]
 reason = "The scan arm passes the reset pin through only while scan_en is high. No functional run raises scan_en, because the flow swaps in scan flops after synthesis, so in shift the RTL and the netlist differ, and the interface document gives the block no function in shift."
 
 # ----------------------------------------------------------------------------
@@ -85,14 +85,14 @@ keep  = ["clock_tree", "pins", "pin_order", "outline", "logic", "placement"]
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n"]
-to     = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
+to     = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage", "u_core_reset_sync.third_stage"]
 modes  = ["func"]
 reason = "The core reset pin is asynchronous and enters the core reset synchronizer."
 
 [[crossing]]
 scheme = "reset"
 from   = ["ring_rst_n"]
-to     = ["u_ring_reset_sync.first_stage", "u_ring_reset_sync.second_stage"]
+to     = ["u_ring_reset_sync.first_stage", "u_ring_reset_sync.second_stage", "u_ring_reset_sync.third_stage"]
 modes  = ["func"]
 reason = "The ring reset pin is asynchronous and enters the ring reset synchronizer."
 

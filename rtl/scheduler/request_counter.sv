@@ -56,7 +56,6 @@ module request_counter
   // Refill queue
   // --------------------------------------------------------------------------
   logic [ENTRIES-1:0]    entry_valid;
-  logic [ENTRIES-1:0]    entry_level;
   logic [FLOW_BITS-1:0]  entry_flow [ENTRIES];
   logic [ENTRY_BITS-1:0] head;
   logic [ENTRY_BITS-1:0] tail;
@@ -86,13 +85,11 @@ module request_counter
   logic                 read_valid;
   logic                 read_refill;
   logic                 read_flag;
-  logic                 read_level;
   logic [FLOW_BITS-1:0] read_flow;
 
   logic                  update_valid;
   logic                  update_refill;
   logic                  update_cancelled;
-  logic                  update_level;
   logic [FLOW_BITS-1:0]  update_flow;
   logic [COUNT_BITS-1:0] update_field;
   logic [FIELDS-1:0]     update_map;
@@ -165,8 +162,10 @@ module request_counter
     pending = pending || (update_valid && update_refill && !update_cancelled && (update_flow == grant_flow));
   end
 
-  // The grant leaves at most one request in L, and G1 keeps a free entry
-  assign post = grant_valid && grant_flag && (grant_count != 2'd3) && !pending;
+  // A refill is posted only once the grant empties L, so that requests
+  // land in L rather than spill and each refill read brings two. G1 keeps
+  // a free entry.
+  assign post = grant_valid && grant_flag && (grant_count == 2'd1) && !pending;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -198,18 +197,6 @@ module request_counter
       used     <= post ? used_kept + (ENTRY_BITS+1)'(1) : used_kept;
       room_one <= post ? (used_kept < (ENTRY_BITS+1)'(ENTRIES - 1)) : (used_kept < (ENTRY_BITS+1)'(ENTRIES));
       room_two <= post ? (used_kept < (ENTRY_BITS+1)'(ENTRIES - 2)) : (used_kept < (ENTRY_BITS+1)'(ENTRIES - 1));
-    end
-  end
-
-  // A grant to a waiting flow leaves it one request fewer in L
-  always_ff @(posedge core_clk) begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (entry_granted[i]) begin
-        entry_level[i] <= 1'b0;
-      end
-    end
-    if (post) begin
-      entry_level[tail] <= grant_count[1];
     end
   end
 
@@ -296,12 +283,10 @@ module request_counter
 
     read_refill      <= !spill_valid;
     read_flag        <= issue_flag;
-    read_level       <= entry_level[head] && !entry_granted[head];
     read_flow        <= issue_flow;
 
     update_refill    <= read_refill;
     update_cancelled <= request_valid && (read_flow == request_flow);
-    update_level     <= read_level && !(grant_valid && (read_flow == grant_flow));
     update_flow      <= read_flow;
     update_field     <= read_field;
     update_map       <= read_map;
@@ -319,7 +304,6 @@ module request_counter
   logic [COUNT_BITS-1:0] excess_old;
   logic [COUNT_BITS-1:0] excess_next;
   logic                  update_drop;
-  logic                  update_granted;
   logic [1:0]            refill_amount;
 
   assign update_index   = update_flow[FIELD_BITS-1:0];
@@ -331,7 +315,6 @@ module request_counter
 
   // A request to the flow in this cycle drops a refill at write-back
   assign update_drop    = update_refill && (update_cancelled || (request_valid && (update_flow == request_flow)));
-  assign update_granted = grant_valid && (update_flow == grant_flow);
   assign refill_amount  = (excess_old >= 8'd2) ? 2'd2 : excess_old[1:0];
 
   always_comb begin
@@ -374,7 +357,7 @@ module request_counter
   assign refill_valid  = update_valid && update_refill && !update_drop && (excess_old != '0);
   assign refill_source = update_flow[FLOW_BITS-1:QUEUE_BITS];
   assign refill_queue  = update_flow[QUEUE_BITS-1:0];
-  assign refill_count  = 2'(update_level && !update_granted) + refill_amount;
+  assign refill_count  = refill_amount;
 
   // --------------------------------------------------------------------------
   // Forwarding stage S4

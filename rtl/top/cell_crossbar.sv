@@ -37,10 +37,12 @@ module cell_crossbar
   logic [BEAT_BITS-1:0]        group_data [LINK_GROUPS];
   logic [CRC_BITS-1:0]         group_crc  [LINK_GROUPS];
 
-  // No reset here: ready is low through every core reset, so the register
-  // is clear two edges into the reset.
   always_ff @(posedge core_clk) begin
-    group_valid <= cell_valid & {LINK_GROUPS{ready}};
+    if (!core_rst_n) begin
+      group_valid <= '0;
+    end else begin
+      group_valid <= cell_valid & {LINK_GROUPS{ready}};
+    end
   end
 
   for (genvar group = 0; group < LINK_GROUPS; group++) begin : g_group
@@ -138,8 +140,13 @@ module cell_crossbar
 
   // Flags, then count, then add, so that no long band wire meets the adder
   always_ff @(posedge core_clk) begin
-    lost_beats <= lost;
-    lost_count <= lost_sum;
+    if (!core_rst_n) begin
+      lost_beats <= '0;
+      lost_count <= '0;
+    end else begin
+      lost_beats <= lost;
+      lost_count <= lost_sum;
+    end
   end
 
   assign collision_sum = {1'b0, ingress_collisions} + (STATUS_BITS + 1)'(lost_count);

@@ -23,6 +23,10 @@ module ready_control
   // Count of arrivals in one cycle, up to ARRIVALS
   localparam int ARRIVAL_BITS = 3;
 
+  // Edges from the reset pin's release to the synchronized release, less
+  // the flag and count registers
+  localparam int RELEASE_EDGES = 3;
+
   // --------------------------------------------------------------------------
   // Quiet time
   // --------------------------------------------------------------------------
@@ -53,12 +57,15 @@ module ready_control
   // --------------------------------------------------------------------------
   logic [ARRIVALS-1:0]     dropped;
   logic [ARRIVAL_BITS-1:0] dropped_sum;
+  logic [ARRIVAL_BITS-1:0] dropped_delay [RELEASE_EDGES];
   logic [ARRIVAL_BITS-1:0] dropped_count;
   logic [STATUS_BITS:0]    discard_sum;
 
-  // The flags have no reset. The count is held clear until the synchronized
-  // reset releases, two cycles after the pin, and arrivals in those two
-  // cycles still reach it through the flags.
+  // The flags and their delay have no reset. The count is held clear until
+  // the synchronized reset releases, five edges after the pin, and the
+  // delay brings arrivals from every edge after the pin to the count
+  // after that release. Arrivals from before the pin rose reach the count
+  // while it is still held clear.
   always_ff @(posedge core_clk) begin
     dropped <= {req_valid, cell_valid} & {ARRIVALS{!rob_ready}};
   end
@@ -70,9 +77,12 @@ module ready_control
     end
   end
 
-  // The flags sit at the pins, so the count has a register of its own
   always_ff @(posedge core_clk) begin
-    dropped_count <= dropped_sum;
+    dropped_delay[0] <= dropped_sum;
+    for (int stage = 1; stage < RELEASE_EDGES; stage++) begin
+      dropped_delay[stage] <= dropped_delay[stage-1];
+    end
+    dropped_count <= dropped_delay[RELEASE_EDGES-1];
   end
 
   assign discard_sum = {1'b0, not_ready_discards} + (STATUS_BITS + 1)'(dropped_count);

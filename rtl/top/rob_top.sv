@@ -138,8 +138,7 @@ module rob_top
   logic [SLICES-1:0][SLOT_BITS-1:0]        band_gnt_slot;
 
   // Each slice's copy loads only on its own grants, so the four copies stay
-  // apart in synthesis and each can be placed under its slice. No reset,
-  // because the scheduler clears gnt_valid in the same reset.
+  // apart in synthesis and each can be placed under its slice
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_grant
     localparam logic [QUEUE_BITS-1:0] QUEUE_BASE = QUEUE_BITS'(slice * QUEUES_PER_SLICE);
 
@@ -148,7 +147,14 @@ module rob_top
     assign owned = gnt_valid && int'(gnt_queue) >= slice * QUEUES_PER_SLICE && int'(gnt_queue) < (slice + 1) * QUEUES_PER_SLICE;
 
     always_ff @(posedge core_clk) begin
-      band_gnt_valid[slice] <= owned;
+      if (!core_rst_sync_n) begin
+        band_gnt_valid[slice] <= 1'b0;
+      end else begin
+        band_gnt_valid[slice] <= owned;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
       if (owned) begin
         band_gnt_source[slice] <= gnt_source;
         band_gnt_queue[slice]  <= LOCAL_QUEUE_BITS'(gnt_queue - QUEUE_BASE);
@@ -172,12 +178,19 @@ module rob_top
   logic [SLICES-1:0]                       band_arr_valid;
   logic [SLICES*SOURCE_BITS-1:0]           band_arr_source;
 
-  // No reset, because the slices clear their valids in the same reset
   always_ff @(posedge core_clk) begin
-    band_free_valid <= slice_free_valid;
+    if (!core_rst_sync_n) begin
+      band_free_valid <= '0;
+      band_arr_valid  <= '0;
+    end else begin
+      band_free_valid <= slice_free_valid;
+      band_arr_valid  <= slice_arr_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
     band_free_slot  <= slice_free_slot;
     band_free_queue <= slice_free_queue;
-    band_arr_valid  <= slice_arr_valid;
     band_arr_source <= slice_arr_source;
   end
 
