@@ -22,7 +22,7 @@ help:
 # ----------------------------------------------------------------------------
 # The benches and the flow run side by side: six cores for sign-off, eight
 # for the flow.
-test: lock check-b0-limits test-touched
+test: lock
 	$(MAKE) --no-print-directory -j 2 bench flow-ci
 	$(MAKE) --no-print-directory floorplan-check early xcheck
 
@@ -77,16 +77,15 @@ signoff-%:
 # ----------------------------------------------------------------------------
 # Whole build and sign-off from an empty build folder
 # ----------------------------------------------------------------------------
-# The steps form a graph that keeps the 15 cores busy and no more: the
-# slice on 6 threads beside the scheduler on 8; the slice's B0 as soon as
-# its A0 is signed off; the top on 8 threads once both partitions are,
-# beside the scheduler's B0 on 7; the own checks on the A0 databases, then
-# the top's B0 on the B0 views, then the B0 checks. Every step runs on
-# whatever an earlier one gave, its output in build/signoff/steps/, and the
-# target fails at the end if any step did.
+# The steps form a graph that keeps the cores busy and no more: the slice
+# on 6 threads beside the scheduler on 8, the top on 8 threads once both
+# partitions are built, then the own checks on the A0 databases. Every
+# step runs on whatever an earlier one gave, its output in
+# build/signoff/steps/, and the target fails at the end if any step did.
+# The B0 revision is deferred, so its ECO targets below stay outside this
+# graph and outside CI.
 SLICE_JOBS        ?= 6
 SCHEDULER_JOBS    ?= 8
-B0_SCHEDULER_JOBS ?= 7
 SIGNOFF_LOG       := build/signoff/verdicts.txt
 STEP               = scripts/signoff_step.sh $(SIGNOFF_LOG)
 
@@ -98,39 +97,30 @@ partition-rob_slice partition-rob_scheduler: partition-%:
 
 signoff:
 	@mkdir -p build/signoff; : > $(SIGNOFF_LOG); start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j 2 step-b0-checks; \
+	$(MAKE) --no-print-directory -j 2 step-checks; \
 	echo "signoff: $$(( ($$(date +%s) - start) / 60 )) minutes" >> $(SIGNOFF_LOG); \
 	cat $(SIGNOFF_LOG); \
-	for run in $(LEVELS) $(addsuffix _b0,$(LEVELS)); do \
+	for run in $(LEVELS); do \
 	  python3 -c 'import json,sys; print(sys.argv[2] + ": SIGNOFF " + json.load(open(sys.argv[1]))["verdict"])' \
 	    build/signoff/$$run.full/report.json $$run 2>/dev/null || echo "$$run: no sign-off report"; \
 	done; ! grep -qE '^(FAIL|OPEN)' $(SIGNOFF_LOG)
 
-.PHONY: step-slice step-scheduler step-b0-slice step-top step-b0-scheduler step-checks
-.PHONY: step-b0-top step-b0-checks
+.PHONY: step-slice step-scheduler step-top step-checks
 step-slice:
 	@$(STEP) partition-rob_slice $(MAKE) --no-print-directory partition-rob_slice
 step-scheduler:
 	@$(STEP) partition-rob_scheduler $(MAKE) --no-print-directory partition-rob_scheduler
-step-b0-slice: step-slice
-	@$(STEP) b0-rob_slice $(MAKE) --no-print-directory b0-rob_slice
 step-top: step-slice step-scheduler
 	@$(STEP) top $(MAKE) --no-print-directory top JOBS=8
 	@$(STEP) signoff-rob_top $(MAKE) --no-print-directory signoff-rob_top JOBS=8
-step-b0-scheduler: step-scheduler step-b0-slice
-	@$(STEP) b0-rob_scheduler $(MAKE) --no-print-directory b0-rob_scheduler SCHEDULER_JOBS=$(B0_SCHEDULER_JOBS)
 step-checks: step-top
 	@$(STEP) measure $(MAKE) --no-print-directory measure MEASURE_THREADS=8
 	@$(STEP) scan-sim $(MAKE) --no-print-directory scan-sim-all
 	@$(STEP) xcheck $(MAKE) --no-print-directory xcheck xcheck-gate
-step-b0-top: step-checks step-b0-slice step-b0-scheduler
-	@$(STEP) b0-rob_top $(MAKE) --no-print-directory b0-rob_top JOBS=8
-step-b0-checks: step-b0-top
-	@for level in $(LEVELS); do \
-	  $(STEP) touched-$$level $(MAKE) --no-print-directory touched LEVEL=$$level; done
-	@$(STEP) measure-b0 $(MAKE) --no-print-directory measure-timing MEASURE_THREADS=8 \
-	  MEASURE_VARIANT=b0 MEASURE_MARGINS=b0 MEASURE_OUT=build/measure_b0
 
+# ----------------------------------------------------------------------------
+# B0 revision (deferred, outside make signoff and CI)
+# ----------------------------------------------------------------------------
 # B0 of each level by ECO on its routed A0 database, then its sign-off
 b0-rob_slice b0-rob_scheduler: b0-%:
 	$(MAKE) --no-print-directory -C flow b0-$* \
@@ -356,7 +346,7 @@ test-measure: measure-dev-inputs
 	exit $$status
 
 # ----------------------------------------------------------------------------
-# B0 revision: limits files and instances touched by the ECO
+# B0 revision: limits files and instances touched by the ECO (outside CI)
 # ----------------------------------------------------------------------------
 .PHONY: check-b0-limits touched test-touched
 
