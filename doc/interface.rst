@@ -17,8 +17,9 @@ egress streams. Every port except the register ring is synchronous to
 for 8 queues per slice (``QUEUES_PER_SLICE`` = 8, 32 queues). Queue
 fields keep the widths below for any value from 8 to 16.
 
-A queue number on a top-level port is global: queue ``q`` (0 to 31) belongs
-to slice ``q / 8`` and is local queue ``q % 8`` there. A slot number on a
+A queue number on a top-level port is global. With ``QUEUES_PER_SLICE``
+written Q, queue ``q`` belongs to slice ``q / Q`` and is local queue
+``q % Q`` there, and the block has 4Q queues. A slot number on a
 top-level port has nine bits: slice in bits 8:7, slot within the slice in
 bits 6:0. Sources are numbered 0 to 31, and request port ``p`` carries
 sources ``16p`` to ``16p + 15``. A flow is one (source, queue) pair.
@@ -45,7 +46,8 @@ of width ``W``.
    * - ``core_rst_n``
      - in
      - 1
-     - Core reset, active low, asynchronous assertion.
+     - Core reset, active low, asynchronous at the pin, asserted and
+       released on ``core_clk`` edges (section 6).
    * - ``ring_clk``
      - in
      - 1
@@ -53,7 +55,8 @@ of width ``W``.
    * - ``ring_rst_n``
      - in
      - 1
-     - Ring reset, active low, asynchronous assertion.
+     - Ring reset, active low, asynchronous at the pin, asserted and
+       released on ``ring_clk`` edges (section 6).
    * - ``cell_valid``
      - in
      - 4
@@ -219,8 +222,8 @@ counts it in ``REQUEST_OVERFLOWS``. Where the count's storage is full, one
 counted request of the flow is discarded with it and counted there too.
 Grants plus ``REQUEST_OVERFLOWS`` therefore always equal the requests
 presented, no grant is issued without a request, and no request is
-discarded while its flow holds 255 or fewer. A request for a queue number
-of 32 or more is discarded and counted in ``REQUEST_OVERFLOWS``.
+discarded while its flow holds 255 or fewer. A request for queue 4Q or
+more is discarded and counted in ``REQUEST_OVERFLOWS``.
 
 3.2 Grants
 ----------
@@ -229,8 +232,9 @@ The scheduler issues at most one grant per cycle. A grant in a cycle in
 which ``gnt_valid`` is high names a flow with at least one counted request
 and takes one request from its count. Each counted request is granted
 exactly once. The slot in ``gnt_slot`` lies in the slice that owns
-``gnt_queue`` and is reserved until the slice releases the cell that is
-sent into it. A slot is never granted again while it is reserved.
+``gnt_queue``. It is reserved until the slice has read the cell out for
+release, which can be before its beat 0 leaves the egress pins. A slot is
+never granted again while it is reserved.
 
 A grant is issued only when all of the following hold:
 
@@ -248,9 +252,9 @@ are served in round-robin order, and each queue's pointer starts at a different 
 do not move in step under throttling. A source skipped because it is
 throttled does not move the pointer.
 
-With requests spread over both ports the scheduler sustains one grant per
-cycle. It sustains one grant per cycle also while both ports present a
-request in every cycle, and while all requests come through one port.
+The scheduler sustains one grant per cycle with requests spread over both
+ports, while both ports present a request in every cycle, and while all
+requests come through one port, also when the flows are deep.
 
 4. Cells
 ========
@@ -267,8 +271,8 @@ CRC-32 (polynomial 0x04C11DB7, reflected input and output, initial value
 4.2 Ingress contract
 --------------------
 
-The fabric's last stage must keep to the following rules. The block
-detects each violation and acts as the table says.
+The fabric's last stage must keep to the following rules. The following
+table gives them with the block's action on a violation.
 
 .. list-table::
    :header-rows: 1
@@ -284,7 +288,8 @@ detects each violation and acts as the table says.
      - A beat that does not continue a cell in progress, and every
        remaining beat of a cell whose sequence breaks, is discarded and
        counted in ``SLOT_DISCARDS``. A cell that is cut short is not
-       written.
+       written. A cell whose beats stay consecutive for its slice but
+       move to another link group is accepted.
    * - A cell is sent only into a slot that the block granted since the
        last rise of ``rob_ready``, once.
      - Beats for a slot that is not reserved, or whose cell has already
@@ -319,10 +324,12 @@ Each queue's cells leave in the order in which their slots were granted. A
 cell leaves only when it has arrived whole and every cell granted earlier
 to its queue has left. Queues of one slice are served in round-robin order
 among the queues whose head cell has arrived and which hold a credit.
+After a core reset, each slice's round-robin starts at local queue 0.
 
-With ``egr_ready`` high, the queue holding a credit and no other cell of the
-slice in progress, beat 0 of a cell that is next in its queue leaves the
-egress pins at most 14 cycles after its beat 3 was on the cell pins.
+When, from four cycles before its beat 3 is on the cell pins, ``egr_ready``
+is high, its queue holds a credit and no other cell of the slice starts to
+leave, beat 0 of a cell that is next in its queue leaves the egress pins
+at most 14 cycles after its beat 3.
 
 5.2 Credits
 -----------
@@ -338,29 +345,73 @@ Every count is zero after a core reset. While ``rob_ready`` is low the
 block ignores ``crd_valid`` and offers no egress beat. The egress receiver
 therefore discards a partial cell when ``rob_ready`` falls, and returns one
 credit for each free place of every queue after ``rob_ready`` rises. A
-return for a local queue of 8 or more is ignored.
+credit return for local queue Q or more is ignored.
 
 6. Block ready and resets
 =========================
 
-``core_rst_n`` and ``ring_rst_n`` are asserted asynchronously and released
-synchronously inside the block, each in its own clock domain. A core reset
-alone clears every slot, request count, credit count, throttle count,
-status counter and cell in flight, and leaves the ring registers as they
-are. A ring reset alone returns every ring register to its reset value and
-leaves traffic running.
+``core_rst_n`` and ``ring_rst_n`` are active low and asynchronous at the
+pins. Each enters a synchronizer of its own clock, with three capture
+stages cleared by the pin and two plain stages after them, so the reset is
+asserted and released on clock edges and every register of the domain
+enters and leaves reset on the same edges. The clock must therefore run
+for a reset to take effect. A core reset alone clears every slot, request
+count, credit count, throttle count, status counter and cell in flight, and
+leaves the ring registers as they are. A ring reset alone returns every
+ring register to its reset value and leaves traffic running.
 
-``rob_ready`` is low during a core reset. After the core reset ends, every
-node of the register ring transfers its settings to the core domain again,
-and ``rob_ready`` then stays low for ``QUIET_TIME`` more cycles of
-``core_clk``, so that cells granted before the reset have left the fabric.
+The following table gives the rising edges of the domain's clock, numbered
+1, 2, 3 and so on after the pin changes, at which the registers are reset.
+A stage can resolve late when the pin changes close to an edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Pin
+     - Registers
+   * - Falls
+     - In reset from edge 3, or edge 4 if the first plain stage resolves
+       late. ``rob_ready`` is still high after edges 1 and 2 and low from
+       the first reset edge.
+   * - Rises
+     - Edge 5 is the last reset edge, one later for each capture stage
+       that resolves late. The logic runs from the edge after it.
+   * - Falls and rises between two edges
+     - Reset on edges 3, 4 and 5. A stage that resolves late removes
+       edge 3 or adds edge 6.
+
+A pulse therefore resets the domain on at least two edges in every case,
+and any pulse that clears the synchronizer's capture flops resets the
+block. The shortest such pulse is the minimum pulse width of the capture
+flops' asynchronous clear at their pins: 30.2 ps at the slow corner with
+an input transition of 10 ps, 40.3 ps at 40 ps and 161.1 ps at 160 ps.
+
+After the core reset, every node of the register ring transfers its
+settings to the core domain again, and ``rob_ready`` then stays low for
+``QUIET_TIME`` more cycles of ``core_clk``, so that cells granted before
+the reset have left the fabric. While ``rob_ready`` is low, the wait is
+compared in every cycle with the core copy of ``QUIET_TIME``, so a write or
+a ring reset during the wait applies as soon as it reaches the core copy
+(section 7.2).
+
+With ``ring_clk`` running and ``ring_rst_n`` released, ``rob_ready`` rises
+no sooner than ``QUIET_TIME`` + 5 and no later than ``QUIET_TIME`` + 4
+``core_clk`` cycles plus 6 ``ring_clk`` cycles after the fifth rising edge
+of ``core_clk`` after ``core_rst_n`` rises (the last reset edge above),
+one cycle more for each
+synchronizer that resolves late. The later bound holds with ``core_clk`` at
+least four times as fast as ``ring_clk``, as at the rated clocks. At any
+other ratio it is ``QUIET_TIME`` + 7 ``core_clk`` cycles plus 6 ``ring_clk``
+cycles.
+
 While ``rob_ready`` is low no request, beat or credit is accepted and no
-grant or egress beat is issued. Requests and beats presented from the
-first cycle after ``core_rst_n`` rises until ``rob_ready`` rises are
-counted in ``NOT_READY_DISCARDS``. When ``rob_ready`` rises the ingress has dropped
-every grant from before the reset and resends requests for its backlog. A
-request or beat in the first cycle in which ``rob_ready`` is high is
-accepted.
+grant or egress beat is issued. Requests and beats sampled with
+``rob_ready`` low on any rising edge of ``core_clk`` after ``core_rst_n``
+rises, until ``rob_ready`` rises, are counted in ``NOT_READY_DISCARDS``.
+When ``rob_ready`` rises the ingress has dropped every grant from before
+the reset and resends requests for its backlog. A request or beat in the
+first cycle in which ``rob_ready`` is high is accepted.
 
 Cells in flight at a core reset are lost. The rule that no cell is dropped
 holds from the rise of ``rob_ready``.
@@ -405,7 +456,9 @@ The header is laid out as the following table shows.
 The node whose number matches a header with ``done`` low carries out the
 frame. A write loads the data flit into the register. A read replaces the
 data flit with the register's value, zero-extended. Either sets ``done``.
-A frame that returns with ``done`` low named no node.
+A frame that returns with ``done`` low named no node. A frame cut by a ring
+reset is lost. The first valid flit after the reset ends is taken as a
+header.
 
 7.2 Nodes and registers
 -----------------------
@@ -474,9 +527,27 @@ registers.
      - Requests discarded at a full flow count or a bad queue number.
 
 Status counters count in the core domain, stop at 0xFFFF and are cleared
-by a core reset. Settings take effect in the core domain a few cycles of
-both clocks after a write, and a read of a status register returns a value
-at most a few cycles old.
+by a core reset. Settings and status cross between the clocks in a
+handshake that repeats without pause. The following table gives its
+bounds, one cycle of the synchronizer's clock more for each synchronizer
+that resolves late.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Bound
+     - ``core_clk`` at least four times as fast as ``ring_clk``, as at the
+       rated clocks
+     - Any clock ratio
+   * - From the ``ring_clk`` edge at which the node writes a setting until
+       its core copy holds it
+     - 6 ``ring_clk`` + 3 ``core_clk`` cycles
+     - 6 ``ring_clk`` + 9 ``core_clk`` cycles
+   * - Age of the counter value that a status read returns, at the
+       ``ring_clk`` edge at which the node reads it
+     - 10 ``ring_clk`` cycles
+     - 10 ``ring_clk`` + 6 ``core_clk`` cycles
 
 8. Partition ports
 ==================
@@ -561,7 +632,7 @@ The following table lists the ports of ``rob_slice``.
    * - ``cfg_queue_base``
      - in
      - 6
-     - Global number of local queue 0, tied by the top to ``8 x slice``.
+     - Global number of local queue 0, tied by the top to Q x slice.
    * - ``gnt_valid``, ``gnt_source``, ``gnt_queue``, ``gnt_slot``
      - in
      - 1, 5, 4, 7
@@ -641,7 +712,7 @@ address or resource in one cycle, or where the order is left free.
    * - A beat for a slot in the cycle its grant reaches the slice
      - Not allowed by the ingress contract (section 4.2).
    * - A ring write and a change of the same setting's core copy
-     - The core copy takes the new value within a few cycles. The order
-       against traffic in those cycles is free.
+     - The core copy takes the new value within the bound of section 7.2.
+       The order against traffic in those cycles is free.
    * - Frames on the ring
      - Carried out in ring order, one at a time per node.
