@@ -392,12 +392,27 @@ budget. In the functional mode ``scan_en`` is held at 0.
 6.1 Resets
 ----------
 
-``core_rst_n`` and ``ring_rst_n`` are active low. Each is asserted
-asynchronously and released inside the block by a ``reset_sync`` of its
-own clock, on the second rising edge after the pin rises. The logic behind
-it is cleared on those edges, so its clock must run while the reset is
-released. During shift the synchronized resets follow the pins. The
-following table gives what each reset alone does, as the interface
+``core_rst_n`` and ``ring_rst_n`` are active low and asynchronous at the
+pins. Each enters a ``reset_sync`` of its own clock, in which three capture
+stages are cleared by the pin and two plain stages follow, so the
+distributed reset is asserted and released on clock edges and every
+register of the domain enters and leaves reset on the same edges. With the
+rising edges after a pin transition numbered 1, 2, 3 and so on, the logic
+is in reset from edge 3 after the pin falls (edge 4 if the first plain
+stage resolves late). After the pin rises, edge 5 is the last reset edge
+and the logic runs from edge 6, one edge later for each capture stage that
+resolves late. A pulse that falls and rises between two edges resets the
+logic on edges 3, 4 and 5, and any pulse resets it on at least two edges.
+The clock of each domain must therefore run while its reset is asserted
+and while it is released. During shift the synchronized resets follow the
+pins.
+
+Any pulse on ``core_rst_n`` or ``ring_rst_n`` that clears the capture
+flops resets the block. The shortest such pulse is the minimum pulse width
+of their asynchronous clear at their pins: 30.2 ps at the slow corner with
+an input transition of 10 ps, 40.3 ps at 40 ps and 161.1 ps at 160 ps.
+
+The following table gives what each reset alone does, as the interface
 (section 6) and the top level document (section 7) give it.
 
 .. list-table::
@@ -412,8 +427,8 @@ following table gives what each reset alone does, as the interface
        flight is cleared. Cells in flight are lost.
      - Runs on
    * - ``rob_ready``
-     - Low from the first edge of the reset, then high again as section
-       6.2 gives
+     - High after edges 1 and 2 after ``core_rst_n`` falls, low from the
+       first reset edge, then high again as section 6.2 gives
      - Unchanged
    * - Ring registers
      - Unchanged
@@ -438,24 +453,41 @@ core within one transfer, so the ring's owner must write them again.
 receivers. After a core reset it rises as follows.
 
 1. Every ring node completes one transfer of its settings to the core
-   domain, which takes about six ``ring_clk`` cycles (30 ns).
+   domain (Gerenuk-ROB top level, section 5.3).
 2. ``rob_ready`` rises on the (``QUIET_TIME`` + 3)rd rising edge of
    ``core_clk`` after the edge at which the last node's transfer
    completes. ``QUIET_TIME`` is 128 after a ring reset and is set over the
    ring. It must cover the time for cells granted before the reset to
-   leave the fabric.
+   leave the fabric. While ``rob_ready`` is low, the wait is compared in
+   every cycle with the core copy of ``QUIET_TIME``, so a write or a ring
+   reset during the wait applies as soon as it reaches the core copy
+   (section 9).
 3. Once high, ``rob_ready`` stays high until the next core reset. A later
    write to ``QUIET_TIME`` takes effect at the next core reset.
 
-In the four-state check on RTL and netlists (Gerenuk-ROB verification
-plan, section 9.2), ``rob_ready`` rose 163 ``core_clk`` cycles after the
-core reset was released, with ``QUIET_TIME`` at 128. ``rob_ready`` needs
-``ring_clk`` running and ``ring_rst_n`` released, and a block whose ring
-is held in reset never becomes ready.
+Counted from the pin, ``rob_ready`` rises no sooner than ``QUIET_TIME`` + 5
+and no later than ``QUIET_TIME`` + 4 ``core_clk`` cycles plus 6
+``ring_clk`` cycles after the fifth rising edge of ``core_clk`` after
+``core_rst_n`` rises, one cycle more for each synchronizer that resolves
+late. With ``QUIET_TIME`` at 128 and the rated clocks, that is edges 138 to
+162 after the pin rises. The later bound holds with ``core_clk`` at least
+four times as fast as ``ring_clk``. At any other ratio it is
+``QUIET_TIME`` + 7 ``core_clk`` cycles plus 6 ``ring_clk`` cycles.
+
+``rob_ready`` needs ``ring_clk`` running and ``ring_rst_n`` released, and a
+block whose ring is held in reset never becomes ready. A ring reset that
+starts while the first transfer after a core reset is under way may let
+``rob_ready`` rise on the settings of that transfer. Once a ``ring_clk``
+edge has acted on the ring reset and two more ``core_clk`` edges have
+passed without the core domain taking a transfer, ``rob_ready`` waits for
+the ring to run again. ``ring_clk`` may stop while ``rob_ready`` is high.
+Traffic then runs on the settings that the core domain took in the last
+transfer before the clock stopped.
 
 While ``rob_ready`` is low the block takes no request, beat or credit and
-issues no grant or egress beat. Requests and beats presented from the first
-cycle after the reset are discarded and counted in ``NOT_READY_DISCARDS``.
+issues no grant or egress beat. Requests and beats sampled with
+``rob_ready`` low on any rising edge of ``core_clk`` after ``core_rst_n``
+rises, until ``rob_ready`` rises, are counted in ``NOT_READY_DISCARDS``.
 The chip's side must act as the following table gives.
 
 .. list-table::
@@ -554,13 +586,20 @@ scheduler. Frames of two 16-bit flits, a header and a data flit, enter on
 Frames may follow each other without a gap. The header, the registers and
 their reset values are given in the interface, section 7.
 
-A setting written over the ring reaches its core copy within about seven
-``ring_clk`` cycles (35 ns), and a status read returns a value at most
-about ten cycles (50 ns) old. A frame that returns with ``done`` low named
-no node. Node numbers are fixed at 0 to 5 in every copy of the block. If
-both copies of the chip shared one ring, the first copy in ring order would
-carry out every frame and the second would never be reached, so the two
-copies cannot share one ring as the block stands.
+A setting written over the ring reaches its core copy at most 6
+``ring_clk`` cycles plus 3 ``core_clk`` cycles (33.5 ns at the rated
+clocks) after the ``ring_clk`` edge at which the node writes it. A status
+read returns the counter as it stood at most 10 ``ring_clk`` cycles (50 ns)
+before the node reads it. Both bounds hold with ``core_clk`` at least four
+times as fast as ``ring_clk``. At any other ratio they are 6 ``ring_clk``
+plus 9 ``core_clk`` cycles and 10 ``ring_clk`` plus 6 ``core_clk`` cycles.
+Each is one cycle longer for each synchronizer that resolves late.
+
+A frame that returns with ``done`` low named no node. Node numbers are
+fixed at 0 to 5 in every copy of the block. If both copies of the chip
+shared one ring, the first copy in ring order would carry out every frame
+and the second would never be reached, so the two copies cannot share one
+ring as the block stands.
 
 10. Revisions
 =============

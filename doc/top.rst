@@ -72,8 +72,8 @@ table shows.
      - 4 x (1 + 7 + 4 + 1 + 5)
      - 72
    * - Ready control
-     - 3 + 16 + 6 + 3 + 16
-     - 44
+     - 3 + 16 + 6 + 3 x 3 + 3 + 16
+     - 53
    * - Ring node 0
      - 30 + 2 x 32 + 1 + 3 x 16
      - 143
@@ -84,11 +84,11 @@ table shows.
      - 30 + 32 + 1 + 3 x 16
      - 111
    * - Reset synchronizers
-     - 2 x 2
-     - 4
+     - 2 x 5
+     - 10
    * - Total
      -
-     - 2,037
+     - 2,052
 
 Two of these bits are always zero, because link group 0 never loses a beat
 and no more than three beats are lost in a cycle.
@@ -108,9 +108,8 @@ slice. The payload registers of a link group run on a clock from a
 on ``scan_en``. A payload register therefore holds its last beat while its
 link group is idle.
 
-The valid register has no reset. ``rob_ready`` is low through every core
-reset, and a reset lasts at least two edges, so the register is clear when
-the reset ends.
+The valid register is cleared by the core reset. The payload registers
+have no reset, because the valid register qualifies them.
 
 2.2 Slice select
 ----------------
@@ -132,15 +131,17 @@ Every beat that hits a slice and is not picked is lost and counted in
 ``INGRESS_COLLISIONS``, up to three in a cycle. The count runs in three
 register steps (flags, count, saturating add), so that no band wire feeds
 the adder. A beat lost in cycle n + 1 is in the counter from cycle n + 4.
-The counter stops at 0xFFFF and is cleared by a core reset. Beats dropped
-while ``rob_ready`` is low are not collisions.
+The counter stops at 0xFFFF and is cleared by a core reset, with the flag
+and count stages. Beats dropped while ``rob_ready`` is low are not
+collisions.
 
 3. Grant and slot-free band
 ===========================
 
 ``gnt_*`` at the west pins come straight from the scheduler's grant
 register. The top also decodes the grant to the slice that owns its queue
-and registers it under that slice. The following table gives the decode.
+and registers it under that slice. The following table gives the decode,
+with Q for ``QUEUES_PER_SLICE``.
 
 .. list-table::
    :header-rows: 1
@@ -150,21 +151,21 @@ and registers it under that slice. The following table gives the decode.
      - Local queue on ``gnt_queue``
      - ``cfg_queue_base``
    * - 0
-     - 0 to 11
+     - 0 to Q - 1
      - queue
      - 0
    * - 1
-     - 12 to 23
-     - queue - 12
-     - 12
+     - Q to 2Q - 1
+     - queue - Q
+     - Q
    * - 2
-     - 24 to 35
-     - queue - 24
-     - 24
+     - 2Q to 3Q - 1
+     - queue - 2Q
+     - 2Q
    * - 3
-     - 36 to 47
-     - queue - 36
-     - 36
+     - 3Q to 4Q - 1
+     - queue - 3Q
+     - 3Q
 
 The slice gets ``gnt_source`` and ``gnt_slot`` bits 6:0 with the local
 queue, one cycle after the grant is on the west pins. The slice bits of
@@ -176,8 +177,9 @@ each can be placed under its slice.
 to the scheduler, so the scheduler sees a free or an arrival one cycle after
 the slice drives it.
 
-The band registers have no reset. Their sources are partition registers
-cleared by the same reset, and a reset lasts at least two edges.
+The valid bits of the band registers (grant, slot-free and arrival) are
+cleared by the core reset. Their data bits have no reset, because each is
+qualified by its valid bit.
 
 4. Block ready
 ==============
@@ -202,12 +204,17 @@ high until the next core reset, whatever is later written to
 4.2 NOT_READY_DISCARDS
 ----------------------
 
-Each request and each beat presented in a cycle in which the block is out
-of reset and ``rob_ready`` is low is counted in ``NOT_READY_DISCARDS``, up
-to six in a cycle. Arrivals in a cycle of core reset are not counted. The
-count runs in three register steps like the collision count, so an arrival
-in cycle n is in the counter from cycle n + 3. The counter stops at 0xFFFF
-and is cleared by a core reset.
+Requests and beats sampled with ``rob_ready`` low on any rising edge of
+``core_clk`` after ``core_rst_n`` rises, until ``rob_ready`` rises, are
+counted in ``NOT_READY_DISCARDS``, up to six in a cycle. The count runs in
+six register steps (flags, three delay stages, count, saturating add), so
+an arrival in cycle n is in the counter from cycle n + 6. The flag, delay
+and count registers have no reset, and the counter is held clear until the
+last reset edge, the fifth after the pin rises (section 7). The delay
+brings the arrivals of the first edges after the pin rises to the counter
+after that edge, and those from before the pin rose reach it while it is
+still held clear. The counter stops at 0xFFFF and is cleared by a core
+reset.
 
 5. Register ring
 ================
@@ -330,10 +337,22 @@ request rises, when each synchronizer resolves at its second edge.
    * - R6
      - The ring sees the acknowledge low and the next transfer starts.
 
-A transfer takes six ``ring_clk`` cycles (30 ns), and one more for each
-synchronizer that resolves late. A setting written over the ring reaches
-its core copy in at most about seven ``ring_clk`` cycles (35 ns). A status
-read returns a value at most about ten ``ring_clk`` cycles (50 ns) old.
+With ``core_clk`` at least four times as fast as ``ring_clk``, as at the
+rated clocks, the capture comes before the ``ring_clk`` edge after R0, and
+a transfer takes six ``ring_clk`` cycles (30 ns). A setting written at the
+``ring_clk`` edge of a request rise misses that transfer's hold, so it
+reaches its core copy at most 6 ``ring_clk`` cycles plus 3 ``core_clk``
+cycles after the ``ring_clk`` edge at which the node writes it. A status
+read returns the counter as it stood at the capture, which is at most 10
+``ring_clk`` cycles before the ring status registers load again, so no
+more than that before the ``ring_clk`` edge at which the node reads it.
+
+At any other ratio each half of the transfer waits for the first
+``ring_clk`` edge after the core's three edges, and a transfer takes at
+most 6 ``ring_clk`` plus 6 ``core_clk`` cycles. The setting bound is then
+6 ``ring_clk`` plus 9 ``core_clk`` cycles, and the status bound 10
+``ring_clk`` plus 6 ``core_clk`` cycles. Every bound is one cycle of the
+synchronizer's clock longer for each synchronizer that resolves late.
 
 The hold registers keep their data safe as follows.
 
@@ -392,11 +411,11 @@ lists the synchronizers, with n from 0 to 5.
    * - ``u_core_reset_sync``
      - ``core_rst_n`` pin
      - ``core_clk``
-     - Core reset release
+     - Core reset, asserted and released
    * - ``u_ring_reset_sync``
      - ``ring_rst_n`` pin
      - ``ring_clk``
-     - Ring reset release
+     - Ring reset, asserted and released
 
 The following table lists the qualified data crossings. Each destination
 register loads only on an enable that follows from a synchronizer of its
@@ -426,11 +445,19 @@ checked. The bounds of section 5.3 hold only with those limits.
 7. Resets
 =========
 
-Each reset pin enters its own ``reset_sync``, which asserts at once and
-releases on the second edge of its clock. During scan shift the
-synchronized reset follows the pin. The top's own logic uses the
-synchronized resets synchronously, as do the partitions. The following
-table gives the effect of each reset alone on the top's units.
+Each reset pin enters its own ``reset_sync``. Three capture stages are
+cleared by the pin and two plain stages follow them, so the synchronized
+reset falls and rises on clock edges, and every register of the domain
+enters and leaves reset on the same edges. Numbering the rising edges
+after a pin transition 1, 2, 3 and so on, the registers are reset from
+edge 3 after the pin falls (4 if the first plain stage resolves late).
+After the pin rises, edge 5 is the last reset edge and the logic runs from
+edge 6, one edge later for each capture stage that resolves late. A pulse
+that falls and rises between two edges resets on edges 3, 4 and 5, and on
+at least two edges in every case. During scan shift the synchronized reset
+follows the pin. The top's own logic uses the synchronized resets
+synchronously, as do the partitions. The following table gives the effect
+of each reset alone on the top's units.
 
 .. list-table::
    :header-rows: 1
@@ -439,10 +466,11 @@ table gives the effect of each reset alone on the top's units.
      - Core reset alone
      - Ring reset alone
    * - ``rob_ready``
-     - Low at the first edge of the reset, high again as section 4.1 says
+     - Low from edge 3 after ``core_rst_n`` falls, high again as section
+       4.1 says
      - Unchanged
    * - Crossbar and band registers
-     - Clear after two edges, beats in flight lost
+     - Valid bits clear from edge 3, beats in flight lost
      - Unchanged, traffic runs
    * - ``INGRESS_COLLISIONS``, ``NOT_READY_DISCARDS``
      - Cleared
@@ -473,7 +501,13 @@ that no data is damaged by this.
 
 ``rob_ready`` rises only after the loaded flags are set, so it needs
 ``ring_clk`` running and ``ring_rst_n`` released. A block whose ring is held
-in reset never becomes ready.
+in reset never becomes ready. A ring reset that starts while the first
+transfer after a core reset is under way may let ``rob_ready`` rise on the
+settings of that transfer, because the ring reset lowers the request and
+the core then completes. Once a ``ring_clk`` edge has acted on the ring
+reset, the core can still capture the request up to the second
+``core_clk`` edge after it. If none is captured by then, ``rob_ready``
+waits for the ring to run again.
 
 8. Scan
 =======
@@ -519,10 +553,10 @@ the hold of a scan link never depends on the skew between the
 ``ring_clk``.
 
 The stitch gives each ``core_clk`` chain the same number of flops, to one
-flop. The reset synchronizers stay off the chains, because their flops have
-an asynchronous reset, which no ASAP7 scan flop has. The first stages of the
-``sync_2ff`` stay off too, so that nothing but the foreign signal enters
-them.
+flop. The reset synchronizers stay off the chains. Their capture stages
+have an asynchronous reset, which no ASAP7 scan flop has, and the plain
+stages are left off with them. The first stages of the ``sync_2ff`` stay
+off too, so that nothing but the foreign signal enters them.
 
 9. Decisions on the interface
 =============================
@@ -541,8 +575,10 @@ implements them as the table says.
    * - A write to ``QUIET_TIME`` while ``rob_ready`` is high
      - Takes effect at the next core reset only
    * - What ``NOT_READY_DISCARDS`` counts
-     - Every request and every beat, one each, in cycles out of reset with
-       ``rob_ready`` low. Arrivals in a reset cycle are not counted.
+     - Every request and every beat, one each. Requests and beats sampled
+       with ``rob_ready`` low on any rising edge of ``core_clk`` after
+       ``core_rst_n`` rises, until ``rob_ready`` rises, are counted
+       (section 4.2).
    * - Beats while not ready
      - Dropped at the crossbar input, so they are not counted in
        ``SLOT_DISCARDS`` or ``INGRESS_COLLISIONS``
