@@ -99,8 +99,8 @@ cycle in which the request is on ``req_valid``.
    * - 4
      - S3
      - S4 is applied again where it holds a write to the row. The new
-       ``M`` is written, the row flag is updated, and a refill writes
-       ``L`` back into the pending map.
+       ``M`` is written, the row flag is updated, and a refill loads ``k``
+       into ``L`` in the pending map.
    * - 5
      - S4
      - The last write is kept for forwarding, as its field, value and map.
@@ -130,8 +130,8 @@ Where two events meet one flow, the earlier row of the table wins.
    * - Event
      - ``L``
    * - Refill
-     - Loaded from S3 (``L`` at the post, less any later grant, plus
-       ``k``).
+     - Loaded with ``k`` from S3. ``L`` is 0 from the post until then,
+       because the flow is not eligible and a request cancels the refill.
    * - Request
      - ``L + 1``, or 2 when ``L`` was 3.
    * - Grant
@@ -183,23 +183,26 @@ only and a whole-row write leaves the other fields zero. A whole-row write
 is always a spill into a zero row, which writes 2, so only bit 1 of the
 other fields is driven low.
 
-The refill queue holds eight entries in order of posting. Each entry keeps
-its flow and the value of ``L`` after the posting grant, which a later
-grant of the flow clears to 0. A request compares its flow with every
-entry and with the refills in S2 and S3, and cancels any match. A
-cancelled head is skipped without a read.
+The refill queue holds eight entries in order of posting, and each entry
+keeps its flow. A request compares its flow with every entry and with the
+refills in S2 and S3, and cancels any match. A cancelled head is skipped
+without a read.
 
 2.4 Refill posting
 ------------------
 
-A grant in G2 posts a refill when ``L`` is then 1 or 0, the flag of the
+A grant in G2 posts a refill when it leaves ``L`` at 0, the flag of the
 granted flow's row is high, and no refill of the flow waits or is in
-flight. The flag is taken from its flop, or as high when a spill of the
-granted flow is in S1, S2 or S3. A spill raises the flop only at its
-write in S3, and a flow spilled at ``L`` = 3 can be granted twice before
-then. Without that term, those two grants would leave ``L`` at 0 with the
-spilled requests in the macro, and the flow would get no grant until its
-next request.
+flight. The refill takes ``k = min(M, 2)``, so ``L + k`` never exceeds 2
+after it. Waiting for ``L`` to empty lets requests land in ``L`` rather
+than spill, and each refill read then brings two requests.
+
+The flag is taken from its flop, or as high when a spill of the granted
+flow is in S1, S2 or S3. A spill raises the flop only at its write in S3,
+and a flow spilled at ``L`` = 3 can be granted twice before then. Without
+that term, those two grants would leave ``L`` at 0 with the spilled
+requests in the macro, and the flow would get no grant until its next
+request.
 
 3. Grant path
 =============
@@ -545,53 +548,41 @@ this RTL.
 ----------------
 
 ``verilator --lint-only -Wall`` on ``rob_scheduler`` gives no warning of
-this RTL, only the unused parameters of the package. An Icarus four-state
-run finds no unknown output after reset and over 400 cycles of traffic,
-with the macros holding unknown data. The project testbench passed all
-twelve runs. A unit bench outside the repository checks every grant and
-every count against a model, with the macros filled with random data
-before reset. The following table gives its results, which were the same
-over six seeds.
+this RTL, only the unused parameters of the package. The scheduler is
+verified inside ``rob_top`` by the project testbench, which checks every
+grant and every count against the reference model (Gerenuk-ROB
+verification plan, section 2). The following table gives the runs that
+check the grant rate and the counter pipeline.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 40 60
 
    * - Check
-     - Result
-   * - Spread requests on both ports, grants per cycle
-     - 1.000
-   * - Two requests per cycle to deep flows, several in one row
-     - 1.000
-   * - One port alone, deep flows, grants per cycle
-     - 1.000
-   * - One port alone, spread flows, grants per cycle
-     - 1.000
-   * - Every flow's ``L + (flag ? M : 0)`` equal to the model at 97 quiet
-       points, with spills, refills and grants interleaved
-     - no mismatch
-   * - A spill followed at once by two grants of the same flow, ten cases
-     - every request granted
-   * - Grants plus ``REQUEST_OVERFLOWS`` equal to requests after contract
-       violations
-     - exact
-   * - Macro rows read before a whole-row write, flags high on a zero row
-     - none
+     - Run
+   * - Grant rate with spread requests on both ports, with all requests
+       on port 0 and with two requests per cycle to deep flows
+     - ``burst``
+   * - Grant rate with every request on one port to deep flows
+     - the testbench's one-port deep-flow run
+   * - Grant rate with deep and shallow flows mixed in the rows of one
+       port
+     - the testbench's mixed-row run
+   * - Spills, refills, cancellation in flight, a full refill queue and
+       flows taken to and past their limit
+     - ``refill``
+   * - Deep flows in the macros across a two-cycle core reset
+     - ``short_reset``
 
-Five altered copies of the counter pipeline each made the unit bench
-fail: without the in-flight spill term of refill posting, without
-forwarding into S2, without clearing the other fields at a whole-row
-write, with the flag kept high after a refill from ``M`` = 2, and with
-reads not gated by the flag. The first needs the directed case of a spill
-followed by two grants, because random traffic always finds another flow
-to grant in between. The sign-off mutant check of the partition is given
-in the Gerenuk-ROB verification plan, section 7.4.
+The four-state check of the verification plan, section 9.2, covers the
+scheduler inside ``rob_top``, and the sign-off mutant check of the
+partition is given in section 7.4 of that plan.
 
 6.4 Open points
 ---------------
 
 One port alone with deep and shallow flows mixed in rows can need more
 than one read per cycle, because every grant that empties a shallow flow
-in a flagged row posts a refill that finds ``M`` = 0. The unit bench
-measured 0.999 grants per cycle there, and the design specification bounds
-only the deep-flow case.
+in a flagged row posts a refill that finds ``M`` = 0. The design
+specification bounds only the deep-flow case. The testbench's mixed-row
+run checks the grant rate there.

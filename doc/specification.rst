@@ -61,6 +61,9 @@ The following table gives the main sizes and rates.
      - 2 x 128 x 64 bits
      - 16 sources x 8 queue groups rows, 8 queues x 8 bits a row
 
+The egress rate holds while every slice has an arrived cell with a credit.
+A slice whose queues have no requests idles.
+
 1.2 Size and queue count
 ------------------------
 
@@ -191,8 +194,8 @@ order grant, then request.
      - read, write
    * - Grant
      - ``L`` >= 1
-     - ``L - 1``; if ``L`` is then 1 or 0 and ``H`` is high, and no refill
-       of the flow is waiting or in flight, a refill is posted
+     - ``L - 1``; if ``L`` is then 0 and ``H`` is high, and no refill of
+       the flow is waiting or in flight, a refill is posted
      - none
    * - Refill
      - ``H`` high
@@ -205,17 +208,25 @@ so no request within the ingress contract is discarded. A flow can hold up
 to 258 counted requests after a violation, ``M`` never wraps, and grants
 plus overflows always equal the requests presented.
 
-A refill is posted only when ``L`` is 1 or less and is cancelled by any
-request to its flow, so ``L + k`` never exceeds 3. A spill needs ``L`` = 3
-and so never meets a refill that will write. In the steady state a deep
-flow spills once every two requests and refills once every two grants, so
-a port's read port carries half a read per request and half a read per
-grant. At the required peak of one request per port per cycle and one
-grant per cycle, a port uses at most 0.5 + 0.5 = 1.0 read per cycle when
-every grant falls on that port, and 0.75 when grants are spread over both.
-Flows of up to three requests never use the macro, unless their row also
-holds a deeper flow's excess, and then their grants cost at most one read
-each.
+A refill is posted only when a grant leaves ``L`` at 0 and is cancelled by
+any request to its flow, so ``L`` is 0 when the refill writes and ``L + k``
+never exceeds 2 after it. A spill needs ``L`` = 3 and so never meets a
+refill that will write. Because ``L`` is not kept full, the requests of a
+deep flow land in ``L`` until it holds three, and a refill read brings two
+requests while ``M`` holds two.
+
+A flow spills at most once every two requests, because a spill leaves
+``L`` at 2, and a deep flow refills at most once every two grants. A port's
+read port therefore carries at most half a read per request and half a
+read per grant. At the required peak of one request per port per cycle and
+one grant per cycle, a port uses at most 0.5 + 0.5 = 1.0 read per cycle
+when every request and grant falls on that port, and 0.75 when grants are
+spread evenly over both. These are worst cases. A deep flow reads the macro
+only when a request finds ``L`` at 3 or a grant empties it, so a load that
+keeps a port's flows deep does not by itself hold the read port near that
+bound. Flows of up to three requests never use the macro, unless their row
+also holds a deeper flow's excess, and then their grants cost at most one
+read each.
 
 The flag is kept per row and not per flow to save area: per flow it would
 add 1,024 flops and their update paths to the 2,048 of ``L``. At reset
@@ -323,16 +334,17 @@ core domain by a four-phase request-acknowledge handshake, so the
 partitions have one clock. Transfers repeat without pause, so the core copy
 follows the ring register. After a core reset the core copies return to
 their reset values and a node reports its settings loaded once the first
-transfer after the reset completes. ``rob_ready`` rises ``QUIET_TIME``
+transfer after the reset completes. ``rob_ready`` rises ``QUIET_TIME`` + 3
 cycles after every node has reported its settings loaded.
 
 6. Resets
 =========
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous at the pins and pass a
-``reset_sync`` in their own domain. The partitions get the synchronized
-core reset on ``core_rst_n`` and use it synchronously, because no ASAP7
-scan flop has an asynchronous reset. The effect of each reset alone is
-given in the interface document. A handshake interrupted by a reset of
-either side returns to idle, because each side resets to its idle state
-and the other side waits for it.
+``reset_sync`` in their own domain, which asserts and releases the reset
+on clock edges. The partitions get the synchronized core reset on
+``core_rst_n`` and use it synchronously, because no ASAP7 scan flop has an
+asynchronous reset. The effect of each reset alone is given in the
+interface document. A handshake interrupted by a reset of either side
+returns to idle, because each side resets to its idle state and the other
+side waits for it.
