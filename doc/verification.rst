@@ -870,7 +870,7 @@ sign-off configurations. The following table gives it.
      - Point
      - Reason
    * - ``reset_sync``
-     - ``scan_en ? scan_rst_n : second_stage``, the scan arm
+     - ``scan_en ? scan_rst_n : release_stage``, the scan arm
      - The arm is taken only while ``scan_en`` is high. No functional run
        raises ``scan_en``, because the flow swaps in scan flops after
        synthesis, so in shift the RTL and the netlist differ, and the
