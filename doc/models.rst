@@ -290,9 +290,9 @@ The following table lists the checks.
    * - Cap and throttle
      - G2 never raises a slot count above ``SLOT_CAP`` or a throttle count
        above ``THROTTLE``.
-   * - ``L`` at most 3
-     - A refill that takes from ``M`` finds ``L`` at most 1, and never
-       raises ``L`` above 3.
+   * - ``L`` after a refill
+     - A refill that takes from ``M`` finds ``L`` at 0, and never raises
+       ``L`` above 2.
    * - No refill lost
      - A flow with ``L`` = 0 and a nonzero ``M`` in a row whose ``H`` is
        high always has a refill waiting or in flight. A posted refill
@@ -602,7 +602,7 @@ following table gives the mutants.
      - a refill is posted while one is in flight
      - refill finds L above 1
    * - ``post_only_at_one``
-     - a refill is posted only when ``L`` falls to 1
+     - a refill is posted only when ``L`` falls to 1, not to 0
      - posted refill never lost
    * - ``refill_clears_h``
      - a refill always clears ``H``

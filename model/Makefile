@@ -132,30 +132,30 @@ no_post_count.expect                := posted refill finds the queue full
 no_cancel_waiting.model             := scheduler_pipeline
 no_cancel_waiting.from              := & !(cancel & refill_queue.entry[i] = request)
 no_cancel_waiting.to                :=
-no_cancel_waiting.expect            := refill raises L above 3
+no_cancel_waiting.expect            := refill raises L above 2
 
 no_drop_at_write.model              := scheduler_pipeline
 no_drop_at_write.from               := write_stage.drop := true;
 no_drop_at_write.to                 :=
-no_drop_at_write.expect             := refill raises L above 3
+no_drop_at_write.expect             := refill raises L above 2
 
 no_drop_at_read.model               := scheduler_pipeline
 no_drop_at_read.from                := issue.drop := cancel & request = issue.flow;
 no_drop_at_read.to                  := issue.drop := false;
-no_drop_at_read.expect              := refill raises L above 3
+no_drop_at_read.expect              := refill raises L above 2
 
 no_cancel_post.model                := scheduler_pipeline
 no_cancel_post.from                 := post := false;\n          cover
 no_cancel_post.to                   := cover
-no_cancel_post.expect               := refill raises L above 3
+no_cancel_post.expect               := refill raises L above 2
 
 post_ignores_flight.model           := scheduler_pipeline
 post_ignores_flight.from            := high[flow_row(take_flow)] & !refill_pending(take_flow)
 post_ignores_flight.to              := high[flow_row(take_flow)] & !refill_waiting(take_flow)
-post_ignores_flight.expect          := refill finds L above 1
+post_ignores_flight.expect          := refill finds L above 0
 
 post_only_at_one.model              := scheduler_pipeline
-post_only_at_one.from               := found & local[take_flow] <= 2
+post_only_at_one.from               := found & local[take_flow] = 1
 post_only_at_one.to                 := found & local[take_flow] = 2
 post_only_at_one.expect             := posted refill never lost
 

@@ -369,7 +369,7 @@ ruleset request : request_t; freed : slot_choice_t; arrived : source_choice_t do
         end;
       end;
       assert found "G2 finds no free slot";
-      post := found & local[take_flow] <= 2 & high[flow_row(take_flow)] & !refill_pending(take_flow);
+      post := found & local[take_flow] = 1 & high[flow_row(take_flow)] & !refill_pending(take_flow);
     end;
     grant := take & found;
 
@@ -496,8 +496,8 @@ ruleset request : request_t; freed : slot_choice_t; arrived : source_choice_t do
           cover "refill finds M = 1" refill_amount = 1;
           if refill_amount > 0 then
             assert high[write_row] "refill of a row with H low";
-            assert local[write_flow] + refill_amount <= 3 "refill raises L above 3";
-            assert local[write_flow] <= 1 "refill finds L above 1";
+            assert local[write_flow] + refill_amount <= 2 "refill raises L above 2";
+            assert local[write_flow] = 0 "refill finds L above 0";
             local[write_flow] := local[write_flow] + refill_amount;
             macro[write_flow] := write_stage.data - refill_amount;
             high[write_row] := row_nonzero(write_row);

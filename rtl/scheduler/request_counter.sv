@@ -1,5 +1,5 @@
 // ============================================================================
-// request_counter.sv : counter macro pipeline, row flags and refill queue
+// request_counter.sv : counter macro pipeline, field maps and refill queue
 // ============================================================================
 module request_counter
   import rob_pkg::*;
@@ -100,19 +100,29 @@ module request_counter
   logic [FIELDS-1:0]     written_map;
 
   // --------------------------------------------------------------------------
-  // Row flags
+  // Field maps and row flags
   // --------------------------------------------------------------------------
-  // A flag is high while its row holds a nonzero field. A row whose flag is
-  // low reads as zero, whatever the macro holds.
-  logic [FLAGS-1:0] flag;
-  logic             write_enable;
-  logic             flag_next;
+  // A row's map holds a bit for each nonzero field, as the row was last
+  // written, and its flag is high while any bit is. A row whose flag is low
+  // reads as zero, whatever the macro holds.
+  logic [FIELDS-1:0] field_map [FLAGS];
+  logic [FLAGS-1:0]  flag;
+  logic              write_enable;
+  logic [FIELDS-1:0] map_next;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      flag <= '0;
+      for (int r = 0; r < FLAGS; r++) begin
+        field_map[r] <= '0;
+      end
     end else if (write_enable) begin
-      flag[flag_index(update_flow[FLOW_BITS-1:FIELD_BITS])] <= flag_next;
+      field_map[flag_index(update_flow[FLOW_BITS-1:FIELD_BITS])] <= map_next;
+    end
+  end
+
+  always_comb begin
+    for (int r = 0; r < FLAGS; r++) begin
+      flag[r] = (field_map[r] != '0);
     end
   end
 
@@ -138,19 +148,20 @@ module request_counter
   // --------------------------------------------------------------------------
   // Refill posting
   // --------------------------------------------------------------------------
-  // The flag of a row is raised only when a spill writes it, so a spill of
-  // the granted flow that is still in S1 to S3 counts as a raised flag.
+  // A field's map bit is raised only when a spill writes it, so a spill of
+  // the granted flow that is still in S1 to S3 counts as a raised bit.
   // Without it, grants that follow a spill closely would leave L at 0 and
   // the excess without a refill.
   logic grant_spilling;
-  logic grant_flag;
+  logic grant_excess;
   logic pending;
   logic post;
 
   assign grant_spilling = (spill_valid && (spill_flow == grant_flow))
                           || (read_valid && !read_refill && (read_flow == grant_flow))
                           || (update_valid && !update_refill && (update_flow == grant_flow));
-  assign grant_flag     = flag[flag_index(grant_flow[FLOW_BITS-1:FIELD_BITS])] || grant_spilling;
+  assign grant_excess   = field_map[flag_index(grant_flow[FLOW_BITS-1:FIELD_BITS])][grant_flow[FIELD_BITS-1:0]]
+                          || grant_spilling;
 
   // A refill is waiting or in flight for the granted flow
   always_comb begin
@@ -162,10 +173,11 @@ module request_counter
     pending = pending || (update_valid && update_refill && !update_cancelled && (update_flow == grant_flow));
   end
 
-  // A refill is posted only once the grant empties L, so that requests
-  // land in L rather than spill and each refill read brings two. G1 keeps
+  // A refill is posted only once the grant empties L and only for a flow
+  // with excess in the macro, so that requests land in L rather than spill,
+  // each refill read brings two and no read finds its field empty. G1 keeps
   // a free entry.
-  assign post = grant_valid && grant_flag && (grant_count == 2'd1) && !pending;
+  assign post = grant_valid && grant_excess && (grant_count == 2'd1) && !pending;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -298,7 +310,6 @@ module request_counter
   logic [FIELD_BITS-1:0] update_index;
   logic                  update_forward;
   logic [FIELDS-1:0]     map_old;
-  logic [FIELDS-1:0]     map_next;
   logic [FIELDS-1:0]     field_select;
   logic                  flag_old;
   logic [COUNT_BITS-1:0] excess_old;
@@ -351,8 +362,7 @@ module request_counter
   end
 
   // After a spill the field is nonzero, after a refill only from M = 3
-  assign map_next  = (map_old & ~field_select) | (field_select & {FIELDS{!update_refill || (excess_old > 8'd2)}});
-  assign flag_next = (map_next != '0);
+  assign map_next = (map_old & ~field_select) | (field_select & {FIELDS{!update_refill || (excess_old > 8'd2)}});
 
   assign refill_valid  = update_valid && update_refill && !update_drop && (excess_old != '0);
   assign refill_source = update_flow[FLOW_BITS-1:QUEUE_BITS];
