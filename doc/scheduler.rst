@@ -15,8 +15,8 @@ the Gerenuk-ROB interface, section 8.1, and its function is that of the
 Gerenuk-ROB design specification, section 3. Requests pass through two
 independent port pipelines, one per request port, and grants through a
 two-stage pipeline (G1, G2) that ends in the grant register. Each port owns
-one ``fakeregfile_128x64`` behind the ``sram_regfile`` wrapper, with one
-excess flag per macro row in flops beside it. All state is in the
+one ``fakeregfile_128x64`` behind the ``sram_regfile`` wrapper, with a map
+of its nonzero fields per macro row in flops beside it. All state is in the
 ``core_clk`` domain and is reset synchronously by ``core_rst_n``. Sizes
 below are for 8 queues per slice (32 queues).
 
@@ -99,7 +99,7 @@ cycle in which the request is on ``req_valid``.
    * - 4
      - S3
      - S4 is applied again where it holds a write to the row. The new
-       ``M`` is written, the row flag is updated, and a refill loads ``k``
+       ``M`` is written, the row's map is updated, and a refill loads ``k``
        into ``L`` in the pending map.
    * - 5
      - S4
@@ -142,15 +142,16 @@ A request and a grant of one flow in one cycle leave ``L`` as it was, so
 refills. A refill of a flow that meets a request of that flow is dropped
 before it reaches the map.
 
-2.3 Counter macro and row flags
--------------------------------
+2.3 Counter macro, field maps and row flags
+-------------------------------------------
 
 Row ``{source within the port, queue[5:3]}`` of the port's macro holds the
 ``M`` fields of eight queues, field ``queue[2:0]``. With 32 queues, rows of
-``queue[5:3]`` from 4 to 7 are never addressed, so each port has 64 row
-flags. A flag is high while its row holds a nonzero field. At reset every
-flag is low, so every row is written whole before it is read, and the
-macros are never cleared. The following table lists the operations that
+``queue[5:3]`` from 4 to 7 are never addressed, so each port keeps 64 row
+maps of eight bits in flops. A map bit is high while its field is nonzero
+in the row as last written, and the row's flag is the OR of its map. At
+reset every map is clear, so every row is written whole before it is read,
+and the macros are never cleared. The following table lists the operations that
 pass S1 to S3.
 
 .. list-table::
@@ -171,8 +172,9 @@ pass S1 to S3.
        and two overflows.
    * - Refill, flag high
      - yes
-     - Field only, ``M - k`` with ``k = min(M, 2)``. The flag falls when
-       the row is then all zero. A refill that finds ``M`` = 0 writes
+     - Field only, ``M - k`` with ``k = min(M, 2)``. The field's map bit
+       falls when ``M`` is then 0, and the flag when the row is then all
+       zero. A refill that finds ``M`` = 0 writes
        nothing and leaves ``L`` alone, and one whose flow has had a
        request since its issue is dropped.
 
@@ -191,14 +193,16 @@ without a read.
 2.4 Refill posting
 ------------------
 
-A grant in G2 posts a refill when it leaves ``L`` at 0, the flag of the
-granted flow's row is high, and no refill of the flow waits or is in
-flight. The refill takes ``k = min(M, 2)``, so ``L + k`` never exceeds 2
+A grant in G2 posts a refill when it leaves ``L`` at 0, the map bit of
+the granted flow's field is high, and no refill of the flow waits or is in
+flight. Posting by the flow's own bit rather than its row's flag keeps the
+shallow flows of a row that a deep flow keeps flagged from posting
+refills that would read an empty field. The refill takes ``k = min(M, 2)``, so ``L + k`` never exceeds 2
 after it. Waiting for ``L`` to empty lets requests land in ``L`` rather
 than spill, and each refill read then brings two requests.
 
-The flag is taken from its flop, or as high when a spill of the granted
-flow is in S1, S2 or S3. A spill raises the flop only at its write in S3,
+The map bit is taken from its flop, or as high when a spill of the granted
+flow is in S1, S2 or S3. A spill raises the bit only at its write in S3,
 and a flow spilled at ``L`` = 3 can be granted twice before then. Without
 that term, those two grants would leave ``L`` at 0 with the spilled
 requests in the macro, and the flow would get no grant until its next

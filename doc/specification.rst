@@ -158,11 +158,13 @@ four beats. The slot is then returned to the scheduler.
 Each flow's count of ungranted requests ``C`` is held in two parts. A local
 count ``L`` (0 to 3) is kept in flops for every flow. The excess ``M`` (0
 to 255) is kept in the request-counter macro of the flow's port, eight
-flows to a macro row. Each macro row has a flag ``H`` in flops, which is
-high while the row has been written since reset and holds a nonzero field.
-A row whose flag is low reads as all zero, whatever the macro holds. So
-``C = L + (H ? M : 0)``, with ``H`` the flag of the flow's row. A flow is
-eligible for a grant when ``L`` is at least 1.
+flows to a macro row. Each macro row has a field map in flops, a bit for
+each field that is nonzero in the row as last written, and a flag ``H``,
+the OR of the map, which is high while the row has been written since
+reset and holds a nonzero field. A row whose flag is low reads as all zero,
+whatever the macro holds. So ``C = L + (H ? M : 0)``, with ``H`` the flag
+of the flow's row. A flow is eligible for a grant when ``L`` is at least
+1.
 
 Requests and grants change ``L`` alone, and the macro is used only to
 spill two requests from ``L`` or to refill ``L`` with up to two. The
@@ -194,13 +196,15 @@ order grant, then request.
      - read, write
    * - Grant
      - ``L`` >= 1
-     - ``L - 1``; if ``L`` is then 0 and ``H`` is high, and no refill of
-       the flow is waiting or in flight, a refill is posted
+     - ``L - 1``; if ``L`` is then 0, the flow's map bit is high or a
+       spill of the flow is in flight, and no refill of the flow is
+       waiting or in flight, a refill is posted
      - none
    * - Refill
      - ``H`` high
-     - ``k = min(M, 2)``; ``M - k``; ``L + k``; ``H`` = (row after the
-       write is nonzero). A refill that finds ``M`` = 0 changes nothing.
+     - ``k = min(M, 2)``; ``M - k``; ``L + k``; the map and ``H`` follow
+       the row as written. A refill that finds ``M`` = 0 (its request
+       cancelled it in flight) changes nothing.
      - read, write
 
 A spill finds ``M`` at 253 or more only when ``C`` is already 256 or more,
@@ -224,9 +228,16 @@ when every request and grant falls on that port, and 0.75 when grants are
 spread evenly over both. These are worst cases. A deep flow reads the macro
 only when a request finds ``L`` at 3 or a grant empties it, so a load that
 keeps a port's flows deep does not by itself hold the read port near that
-bound. Flows of up to three requests never use the macro, unless their row
-also holds a deeper flow's excess, and then their grants cost at most one
-read each.
+bound. Flows of up to three requests never use the macro, and their grants
+post no refill even where their row holds a deeper flow's excess, because
+posting follows the flow's own map bit.
+
+The field maps take 512 flops a port. A flag per row alone would post a
+refill at every grant of a shallow flow in a row that a deep flow keeps
+flagged, and each such refill would read an empty field. With every other
+request of one port on a deep flow and the rest on single requests in the
+same rows, those reads held the refill queue full and the port below one
+grant per cycle (the testbench's one-port mixed-row run).
 
 The flag is kept per row and not per flow to save area: per flow it would
 add 1,024 flops and their update paths to the 2,048 of ``L``. At reset

@@ -185,6 +185,14 @@ begin
   return refill_waiting(flow) | refill_in_flight(flow);
 end;
 
+-- A spill of the flow that is read but not yet written
+function spill_writing(flow : flow_t) : boolean;
+begin
+  return write_stage.valid
+         & write_stage.kind != OP_REFILL
+         & write_stage.flow = flow;
+end;
+
 -- A row whose flag is low reads as all zero
 function field(flow : flow_t) : m_t;
 begin
@@ -369,7 +377,7 @@ ruleset request : request_t; freed : slot_choice_t; arrived : source_choice_t do
         end;
       end;
       assert found "G2 finds no free slot";
-      post := found & local[take_flow] = 1 & high[flow_row(take_flow)] & !refill_pending(take_flow);
+      post := found & local[take_flow] = 1 & (field(take_flow) > 0 | spill_writing(take_flow)) & !refill_pending(take_flow);
     end;
     grant := take & found;
 
@@ -492,7 +500,7 @@ ruleset request : request_t; freed : slot_choice_t; arrived : source_choice_t do
           else
             refill_amount := 2;
           end;
-          cover "refill finds M = 0" refill_amount = 0;
+          assert refill_amount > 0 "refill finds its field empty";
           cover "refill finds M = 1" refill_amount = 1;
           if refill_amount > 0 then
             assert high[write_row] "refill of a row with H low";
