@@ -2166,7 +2166,7 @@ module rob_tb;
     if (whole) begin
       $display("FIGURE %s %0d", name, int'(value));
     end else begin
-      $display("FIGURE %s %.2f", name, value);
+      $display("FIGURE %s %.4f", name, value);
     end
   endfunction
 
@@ -2383,7 +2383,7 @@ module rob_tb;
     for (int slice = 0; slice < SLICES; slice++) begin
       if (slice != 1) begin
         expect_true(measured_rate(slice, slice) >= 0.95,
-                    $sformatf("slice %0d egress %.2f beats per cycle while slice 1 is full",
+                    $sformatf("slice %0d egress %.4f beats per cycle while slice 1 is full",
                               slice, measured_rate(slice, slice)));
       end
     end
@@ -2430,14 +2430,14 @@ module rob_tb;
     figure("other_queues_beats_per_cycle", measured_rate(0, SLICES - 1), 1'b0);
     figure("slice0_beats_per_cycle", measured_rate(0, 0), 1'b0);
     expect_true(measured_rate(0, SLICES - 1) >= 3.8,
-                $sformatf("other queues egress %.2f beats per cycle", measured_rate(0, SLICES - 1)));
+                $sformatf("other queues egress %.4f beats per cycle", measured_rate(0, SLICES - 1)));
 
     // At one grant per cycle the queue round-robin gives slice 0 the share of
     // its other queues among all queues but the starved one. The bar is 95%
     // of that share.
     slice_share = 0.95 * real'(BEATS_PER_CELL * (QUEUES_PER_SLICE - 1)) / real'(QUEUES - 1);
     expect_true(measured_rate(0, 0) >= slice_share,
-                $sformatf("slice 0 egress %.2f beats per cycle, %.2f required",
+                $sformatf("slice 0 egress %.4f beats per cycle, %.4f required",
                           measured_rate(0, 0), slice_share));
     for (int queue = 0; queue < QUEUES_PER_SLICE; queue++) begin
       expect_true(queue == 5 || measure_queue_cells[queue] > 0,
