@@ -537,9 +537,10 @@ module rob_tb;
   longint  measure_cycles;
   longint  measure_beats [SLICES];
   longint  measure_queue_cells [QUEUES];
-  longint  grant_count;
-  longint  grant_first_cycle;
-  longint  grant_last_cycle;
+  longint  window_from;
+  longint  window_length;
+  longint  window_grants;
+  bit      window_open;
   longint  grants_total;
   longint  cells_out;
   longint  beats_out;
@@ -567,10 +568,28 @@ module rob_tb;
     end
   endfunction
 
-  function automatic void reset_grant_rate();
-    grant_count       = 0;
-    grant_first_cycle = -1;
-    grant_last_cycle  = -1;
+  // Grant window: the grants on the pins in window_length cycles from
+  // window_from. One opened at the next grant takes that grant's cycle.
+  function automatic void open_window_now(longint length);
+    window_open   = 1'b1;
+    window_from   = cycle + 1;
+    window_length = length;
+    window_grants = 0;
+  endfunction
+
+  function automatic void open_window_at_grant(longint length);
+    window_open   = 1'b1;
+    window_from   = -1;
+    window_length = length;
+    window_grants = 0;
+  endfunction
+
+  function automatic bit window_closed();
+    return window_from >= 0 && cycle >= window_from + window_length - 1;
+  endfunction
+
+  function automatic real window_rate();
+    return real'(window_grants) / real'(window_length);
   endfunction
 
   function automatic void start_measure();
@@ -987,11 +1006,14 @@ module rob_tb;
     slice  = slot / SLOTS;
 
     grants_total++;
-    grant_count++;
-    if (grant_first_cycle < 0) begin
-      grant_first_cycle = cycle;
+    if (window_open) begin
+      if (window_from < 0) begin
+        window_from = cycle;
+      end
+      if (cycle < window_from + window_length) begin
+        window_grants++;
+      end
     end
-    grant_last_cycle = cycle;
     if (slice == slice_grant_run_slice && cycle == grant_previous_cycle + 1) begin
       slice_grant_run++;
     end else begin
@@ -2170,12 +2192,19 @@ module rob_tb;
     end
   endfunction
 
-  function automatic real grant_rate();
-    if (grant_count == 0) begin
-      return 0.0;
+  // Waits for the grant window to end, prints its rate and requires a grant
+  // in every cycle of it
+  task automatic check_window(string name);
+    // The watchdog ends a run whose window never opens
+    while (!window_closed()) begin
+      @(cycle_done);
     end
-    return real'(grant_count) / real'(grant_last_cycle - grant_first_cycle + 1);
-  endfunction
+    window_open = 1'b0;
+    figure($sformatf("%s_grants_per_cycle", name), window_rate(), 1'b0);
+    expect_true(window_from >= 0 && window_grants == window_length,
+                $sformatf("%s: %0d grants in the %0d cycles from cycle %0d, one in every cycle required",
+                          name, window_grants, window_length, window_from));
+  endtask
 
   task automatic finish_run();
     figure("cycles", real'(cycle), 1'b1);
@@ -2472,30 +2501,33 @@ module rob_tb;
   endtask
 
   // Grant rate under bursts, one-port traffic and deep backlogs (R1)
+  // Each pattern must have a grant in every cycle of its window.
   task automatic run_burst();
-    longint window_grants;
-
-    // Two requests per cycle for 100 cycles, then idle
+    // Two requests per cycle for 100 cycles, then idle. The window is the
+    // 100 cycles from the first grant, while the backlog builds. The drain
+    // after it, when the last requests may sit in a few flows or sources,
+    // is not the load of the requirement.
     for (int index = 0; index < 100; index++) begin
       for (int port = 0; port < PORTS; port++) begin
         push_request(port, random_below(SOURCES_PER_PORT), random_below(QUEUES));
       end
     end
-    reset_grant_rate();
+    open_window_at_grant(100);
     drain(2000);
-    figure("burst_grants_per_cycle", grant_rate(), 1'b0);
-    expect_true(grant_rate() >= 0.95, $sformatf("burst grant rate %.2f", grant_rate()));
+    check_window("burst");
 
-    // Every request on port 0
+    // Every request on port 0, one in each of 300 cycles. The window is the
+    // 300 cycles from the first grant: the request stream, delayed by the
+    // request-to-grant latency.
     for (int index = 0; index < 300; index++) begin
       push_request(0, random_below(SOURCES_PER_PORT), random_below(QUEUES));
     end
-    reset_grant_rate();
+    open_window_at_grant(300);
     drain(2000);
-    figure("one_port_grants_per_cycle", grant_rate(), 1'b0);
-    expect_true(grant_rate() >= 0.95, $sformatf("one-port grant rate %.2f", grant_rate()));
+    check_window("one_port");
 
-    // Two requests per cycle to 16 deep flows
+    // Two requests per cycle to 16 deep flows for 400 cycles. The window is
+    // 350 cycles from the 50th, while both ports still present requests.
     for (int index = 0; index < 400; index++) begin
       for (int port = 0; port < PORTS; port++) begin
         int flow;
@@ -2504,14 +2536,9 @@ module rob_tb;
       end
     end
     wait_cycles(50);
-    window_grants = grants_total;
-    start_measure();
+    open_window_now(350);
     wait_cycles(350);
-    measuring     = 1'b0;
-    window_grants = grants_total - window_grants;
-    figure("deep_backlog_grants_per_cycle", real'(window_grants) / 350.0, 1'b0);
-    expect_true(window_grants >= 333,
-                $sformatf("deep backlog: %0d grants in 350 cycles", window_grants));
+    check_window("deep_backlog");
     drain(3000);
 
     // Grant order, then every flow alone
@@ -3067,6 +3094,10 @@ module rob_tb;
     latency_checks        = 0;
     latency_max           = 0;
     measuring             = 1'b0;
+    window_open           = 1'b0;
+    window_from           = -1;
+    window_length         = 0;
+    window_grants         = 0;
     grants_total          = 0;
     cells_out             = 0;
     beats_out             = 0;
@@ -3094,7 +3125,6 @@ module rob_tb;
       queued_queue[queue] = 0;
     end
     reset_peaks();
-    reset_grant_rate();
     traffic_defaults();
     estimate_reset();
     order_reset();
