@@ -107,6 +107,7 @@ module rob_tb;
   localparam int     STATUS_FULL        = 'hFFFF;
   localparam int     FLOOD_QUIET_TIME   = 11200;
   localparam int     FLOOD_LIMIT        = 40000;
+  localparam real    EGRESS_TARGET_GBPS = 870.0;
 
   // Credit steps of credit_starve: nine cells a queue where the slice has the
   // slots for them. Each slice sends one beat a cycle, so the largest step
@@ -601,6 +602,13 @@ module rob_tb;
     for (int queue = 0; queue < QUEUES; queue++) begin
       measure_queue_cells[queue] = 0;
     end
+  endfunction
+
+  // The block's egress target is 870 Gb/s. The sign-off goal egress_gbps is
+  // the workload's beats per cycle x 256 / period_ns, so the bar in beats
+  // per cycle is 870 x period_ns / 256, 3.99656 at 1.176 ns.
+  function automatic real egress_target();
+    return EGRESS_TARGET_GBPS * period_ns / real'(BEAT_BITS);
   endfunction
 
   function automatic real measured_rate(int slice_first, int slice_last);
@@ -2238,16 +2246,22 @@ module rob_tb;
     expect_true(latency_checks >= QUEUES / 2,
                 $sformatf("only %0d isolated cells met the latency conditions", latency_checks));
 
+    // The window is the steady load: 2,000 cycles from 400 cycles after the
+    // sustained traffic starts, so the ramp-up and the drain are left out.
     crc_error_percent = 1;
     auto_traffic      = 1'b1;
     wait_cycles(400);
     start_measure();
+    open_window_now(2000);
     wait_cycles(2000);
-    measuring = 1'b0;
+    measuring   = 1'b0;
+    window_open = 1'b0;
+    $display("workload: %0d grants in the 2000-cycle window", window_grants);
     figure("egress_beats_per_cycle", measured_rate(0, SLICES - 1), 1'b0);
-    expect_true(measured_rate(0, SLICES - 1) >= 3.995,
-                $sformatf("egress rate %.3f beats per cycle, four are required",
-                          measured_rate(0, SLICES - 1)));
+    expect_true(measured_rate(0, SLICES - 1) >= egress_target(),
+                $sformatf("egress rate %.4f beats per cycle (%.2f Gb/s), %.5f (%.0f Gb/s) required",
+                          measured_rate(0, SLICES - 1), measured_rate(0, SLICES - 1) * real'(BEAT_BITS) / period_ns,
+                          egress_target(), EGRESS_TARGET_GBPS));
     drain(3000);
   endtask
 
