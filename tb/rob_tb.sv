@@ -109,6 +109,25 @@ module rob_tb;
   localparam int     FLOOD_LIMIT        = 40000;
   localparam real    EGRESS_TARGET_GBPS = 870.0;
 
+  // One-port rate loads: port 0 requests in every cycle. Deep flows are
+  // local queue 0 of each slice from every source of port 0, each kept below
+  // 60 ungranted requests; shallow flows hold at most one. The backlog builds
+  // with SLOT_CAP 0, and the grants are counted over a window that starts
+  // after the first grants of the backlog.
+  localparam int     LOAD_NONE          = 0;
+  localparam int     LOAD_DEEP          = 1;
+  localparam int     LOAD_MIXED         = 2;
+  localparam int     LOAD_SPREAD        = 3;
+  localparam int     DEEP_FLOW_LIMIT    = 60;
+  localparam int     SPREAD_FLOW_LIMIT  = 8;
+  localparam int     LOAD_DRAWS         = 64;
+  localparam int     LOAD_CREDITS       = 32;
+  localparam int     LOAD_THROTTLE      = 16;
+  localparam int     LOAD_SLOT_CAP      = 32;
+  localparam int     LOAD_BACKLOG       = 800;
+  localparam int     LOAD_SETTLE        = 300;
+  localparam int     LOAD_WINDOW        = 3000;
+
   // Credit steps of credit_starve: nine cells a queue where the slice has the
   // slots for them. Each slice sends one beat a cycle, so the largest step
   // needs four cells of four beats from each of its queues, and the wait
@@ -230,6 +249,12 @@ module rob_tb;
   int          chase_percent;
   bit          chase_spill;
 
+  // One-port rate loads
+  int          load_kind;
+  bit          load_shallow_turn;
+  int          load_missed;
+  int          load_deepest;
+
   // ==========================================================================
   // Sources
   // ==========================================================================
@@ -299,6 +324,74 @@ module rob_tb;
       end
     end
     push_request(chase_port, flow % SOURCES_PER_PORT, chase_queues[flow / SOURCES_PER_PORT]);
+  endfunction
+
+  // Ungranted requests of a flow: presented and not yet granted at the pins,
+  // or still waiting at the source
+  function automatic int flow_ungranted(int source, int queue);
+    return model.flow_count[source][queue] + queued_flow[source][queue];
+  endfunction
+
+  // Flows of port 0 that the rate load in force draws from in this turn,
+  // numbered source first: deep flows are local queue 0 of each slice,
+  // shallow ones the other queues of a deep flow's counter row
+  // {source, queue[5:3]}, spread ones every queue.
+  function automatic bit load_shallow();
+    return load_kind == LOAD_MIXED && load_shallow_turn;
+  endfunction
+
+  function automatic int load_flows();
+    if (load_kind == LOAD_SPREAD) begin
+      return SOURCES_PER_PORT * QUEUES;
+    end
+    return SOURCES_PER_PORT * SLICES * (load_shallow() ? ROW_FIELDS - 1 : 1);
+  endfunction
+
+  function automatic int load_queue(int index);
+    int rest;
+    rest = index / SOURCES_PER_PORT;
+    if (load_kind == LOAD_SPREAD) begin
+      return rest;
+    end
+    if (load_shallow()) begin
+      return (rest / (ROW_FIELDS - 1)) * QUEUES_PER_SLICE + 1 + rest % (ROW_FIELDS - 1);
+    end
+    return rest * QUEUES_PER_SLICE;
+  endfunction
+
+  function automatic int load_limit();
+    if (load_kind == LOAD_SPREAD) begin
+      return SPREAD_FLOW_LIMIT;
+    end
+    return load_shallow() ? 1 : DEEP_FLOW_LIMIT;
+  endfunction
+
+  // One request of port 0 for the rate load in force. A drawn flow that
+  // already holds its limit is skipped and another is drawn. After
+  // LOAD_DRAWS draws the flows are searched in turn from a random one, and
+  // a cycle with no open flow at all carries no request and is counted.
+  function automatic void load_request();
+    int flows;
+    int start;
+    flows = load_flows();
+    start = random_below(flows);
+    for (int attempt = 0; attempt < LOAD_DRAWS + flows; attempt++) begin
+      int index;
+      int port_source;
+      int queue;
+      index       = attempt < LOAD_DRAWS ? random_below(flows) : (start + attempt - LOAD_DRAWS) % flows;
+      port_source = index % SOURCES_PER_PORT;
+      queue       = load_queue(index);
+      if (flow_ungranted(port_source, queue) < load_limit()) begin
+        push_request(0, port_source, queue);
+        if (flow_ungranted(port_source, queue) > load_deepest) begin
+          load_deepest = flow_ungranted(port_source, queue);
+        end
+        load_shallow_turn = load_kind == LOAD_MIXED && !load_shallow_turn;
+        return;
+      end
+    end
+    load_missed++;
   endfunction
 
   function automatic bit queue_open(int queue);
@@ -372,6 +465,7 @@ module rob_tb;
   bit           link_busy [LINK_GROUPS];
   int           link_beat [LINK_GROUPS];
   longint       slice_busy_until [SLICES];
+  int           fabric_late;
   script_beat_t script [$];
   int           slot_last_cell [SLICES*SLOTS];
   bit           slot_crc_last [SLICES*SLOTS];
@@ -502,6 +596,25 @@ module rob_tb;
       credit_fifo[queue / QUEUES_PER_SLICE].push(queue % QUEUES_PER_SLICE);
     end
     credit_withheld[queue] = 0;
+  endfunction
+
+  // Returns credits until every queue holds amount, counting those still
+  // waiting at the receiver
+  function automatic void credits_to(int amount);
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      int held;
+      int slice;
+      slice = queue / QUEUES_PER_SLICE;
+      held  = model.spare_credits(queue);
+      for (int index = 0; index < credit_fifo[slice].size(); index++) begin
+        if (credit_fifo[slice].at(index) == queue % QUEUES_PER_SLICE) begin
+          held++;
+        end
+      end
+      for (int index = held; index < amount; index++) begin
+        credit_fifo[slice].push(queue % QUEUES_PER_SLICE);
+      end
+    end
   endfunction
 
   function automatic int credits_queued();
@@ -1227,6 +1340,9 @@ module rob_tb;
       if (port == chase_port && chase_left > 0 && request_fifo[port].size() == 0) begin
         chase_request();
       end
+      if (port == 0 && load_kind != LOAD_NONE && request_fifo[port].size() == 0) begin
+        load_request();
+      end
       if (request_fifo[port].size() > 0 && chance(send_percent[port])) begin
         request_t entry;
         longint   code;
@@ -1340,6 +1456,9 @@ module rob_tb;
         end
         if (fabric_pending[index].held || slice_busy_until[fabric_pending[index].slice] >= cycle) begin
           continue;
+        end
+        if (fabric_pending[index].ready_cycle < cycle) begin
+          fabric_late++;
         end
         link_cell[link] = fabric_pending[index];
         link_busy[link] = 1'b1;
@@ -2568,6 +2687,57 @@ module rob_tb;
     flow_sweep();
     $display("grant order checked on %0d grants", order_checked);
     drain(3000);
+
+    // All requests through one port: deep flows, deep and shallow flows in
+    // shared counter rows, and flows spread over every queue
+    one_port_load(LOAD_DEEP, "one_port_deep");
+    one_port_load(LOAD_MIXED, "one_port_mixed");
+    one_port_load(LOAD_SPREAD, "one_port_spread");
+  endtask
+
+  // One-port rate load (R1). THROTTLE 16, 32 credits a queue and one more
+  // for each cell that leaves, egr_ready high, port 0 requesting in every
+  // cycle. Each cell is sent with a good CRC in the 8th cycle after its
+  // grant, or, where another cell of its slice is still on the links then,
+  // in the first cycle after that cell (and counted). The backlog builds
+  // for 800 cycles with SLOT_CAP 0, then SLOT_CAP is 32. The window is the
+  // steady load: 3,000 cycles from 300 cycles after the SLOT_CAP write has
+  // been carried out, so the start of the grants after the backlog and the
+  // drain are left out. It must hold a grant in every cycle.
+  //   LOAD_DEEP    flows of local queue 0 of each slice, each below 60
+  //   LOAD_MIXED   every other request to those deep flows, the others to
+  //                single-request flows of the other queues of their
+  //                counter rows
+  //   LOAD_SPREAD  flows of every queue, each below 8
+  task automatic one_port_load(int kind, string name);
+    longint grants_before;
+    write_setting(NODE_SCHEDULER, ADDRESS_THROTTLE, LOAD_THROTTLE);
+    write_setting(NODE_SCHEDULER, ADDRESS_SLOT_CAP, 0);
+    credits_to(LOAD_CREDITS);
+    fabric_delay_max  = 0;
+    crc_error_percent = 0;
+    load_kind         = kind;
+    load_shallow_turn = 1'b0;
+    load_missed       = 0;
+    load_deepest      = 0;
+    fabric_late       = 0;
+    grants_before     = grants_total;
+    wait_cycles(LOAD_BACKLOG);
+    expect_true(grants_total == grants_before, $sformatf("%s: grant while SLOT_CAP is zero", name));
+
+    ring_write(NODE_SCHEDULER, ADDRESS_SLOT_CAP, LOAD_SLOT_CAP);
+    ring_wait();
+    wait_cycles(LOAD_SETTLE);
+    open_window_now(LOAD_WINDOW);
+    start_measure();
+    wait_cycles(LOAD_WINDOW);
+    measuring = 1'b0;
+    load_kind = LOAD_NONE;
+    check_window(name);
+    figure($sformatf("%s_egress_beats_per_cycle", name), measured_rate(0, SLICES - 1), 1'b0);
+    $display("%s: deepest flow %0d requests, %0d cycles without an open flow to request, %0d cells sent after their 8th cycle",
+             name, load_deepest, load_missed, fabric_late);
+    drain(4000);
   endtask
 
   // Refill queue full, refills cancelled in flight (R2), and flows taken to
@@ -3101,6 +3271,11 @@ module rob_tb;
     chase_percent         = 0;
     chase_spill           = 1'b0;
     chase_queues          = '{-1, -1, -1, -1};
+    load_kind             = LOAD_NONE;
+    load_shallow_turn     = 1'b0;
+    load_missed           = 0;
+    load_deepest          = 0;
+    fabric_late           = 0;
     cap_hold_until        = 0;
     throttle_hold_until   = 0;
     cap_window            = 0;
@@ -3169,7 +3344,10 @@ module rob_tb;
     case (test_name)
       "workload":       run_limit = 9000;
       "refill":         run_limit = 12000;
-      "burst":          run_limit = 20000;
+      "burst":          run_limit = 45000;
+      "one_port_deep",
+      "one_port_mixed",
+      "one_port_spread": run_limit = 12000;
       "slot_rewrite":   run_limit = 12000;
       // credit_starve goes through every queue in turn
       "credit_starve":  run_limit = 11000 * QUEUES_PER_SLICE / 8;
@@ -3196,6 +3374,10 @@ module rob_tb;
       "burst":          run_burst();
       "refill":         run_refill();
       "slot_rewrite":   run_slot_rewrite();
+      // The one-port loads of burst, each alone
+      "one_port_deep":  one_port_load(LOAD_DEEP, test_name);
+      "one_port_mixed": one_port_load(LOAD_MIXED, test_name);
+      "one_port_spread": one_port_load(LOAD_SPREAD, test_name);
       "crc_burst":      run_crc_burst();
       "ingress_errors": run_ingress_errors();
       default:          fail($sformatf("unknown test %s", test_name));
