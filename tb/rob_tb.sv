@@ -294,8 +294,8 @@ module rob_tb;
 
   // Requests that spill (to a flow whose local count the estimate puts at
   // three) keep the read port busy so that refills queue up. Requests to a
-  // flow whose refill the estimate has in flight, else to the flow granted
-  // last, cancel refills that are in flight or waiting.
+  // flow whose refill the estimate has in flight, of any queue, else to the
+  // deep flow granted last, cancel refills that are in flight or waiting.
   function automatic void chase_request();
     int flow;
     chase_left--;
@@ -311,14 +311,12 @@ module rob_tb;
         end
       end
     end else if (chance(chase_percent)) begin
+      // The flow of the oldest refill in flight, whichever queue it is of
       if (estimate_flight[chase_port].size() > 0) begin
         int code;
         code = int'(estimate_flight[chase_port].at(0) % REFILL_CODE);
-        for (int index = 0; index < 4; index++) begin
-          if (code % QUEUES == chase_queues[index]) begin
-            flow = index * SOURCES_PER_PORT + (code / QUEUES) % SOURCES_PER_PORT;
-          end
-        end
+        push_request(chase_port, (code / QUEUES) % SOURCES_PER_PORT, code % QUEUES);
+        return;
       end else if (chase_flow >= 0) begin
         flow = chase_flow;
       end
@@ -738,9 +736,11 @@ module rob_tb;
   // ==========================================================================
   // The scheduler's flow counts as the specification describes them (local
   // count, excess in the macro with a flag per row of eight queues, refills
-  // queued per port), run on the grants and requests seen at the pins. It
-  // gives the refill queue depth that the R2 patterns reach; it checks
-  // nothing.
+  // queued per port), run on the grants and requests seen at the pins. A
+  // grant posts a refill only when it leaves the local count at 0, the
+  // flow's row flag is high and no refill of the flow waits or is in
+  // flight; the refill moves min(excess, 2) into the local count. It gives
+  // the refill queue depth that the R2 patterns reach; it checks nothing.
   int      estimate_local [SOURCES*QUEUES];
   int      estimate_excess [SOURCES*QUEUES];
   bit      estimate_high [SOURCES*SOURCE_ROWS];
@@ -790,7 +790,7 @@ module rob_tb;
     if (estimate_local[flow] > 0) begin
       estimate_local[flow]--;
     end
-    if (estimate_local[flow] <= 1 && estimate_high[estimate_row(flow)] && !estimate_posted[flow]) begin
+    if (estimate_local[flow] == 0 && estimate_high[estimate_row(flow)] && !estimate_posted[flow]) begin
       estimate_posted[flow] = 1'b1;
       estimate_waiting[source / SOURCES_PER_PORT].push(flow);
     end
@@ -2740,6 +2740,25 @@ module rob_tb;
     drain(4000);
   endtask
 
+  // One request to every flow of port that shares a counter row
+  // {source, queue[5:3]} with a deep flow (source, queues[n]). A refill is
+  // posted only at a grant that leaves a flow's local count at 0, and each
+  // grant of these single requests does so in a flagged row, so their grants
+  // post refills while the chased requests spill and take the read port.
+  function automatic void fill_row_neighbours(int port, int queues [4]);
+    for (int port_source = 0; port_source < SOURCES_PER_PORT; port_source++) begin
+      for (int index = 0; index < 4; index++) begin
+        for (int field = 0; field < ROW_FIELDS; field++) begin
+          int queue;
+          queue = (queues[index] / ROW_FIELDS) * ROW_FIELDS + field;
+          if (queue != queues[index] && queue < QUEUES) begin
+            push_request(port, port_source, queue);
+          end
+        end
+      end
+    end
+  endfunction
+
   // Refill queue full, refills cancelled in flight (R2), and flows taken to
   // and past their limit
   task automatic run_refill();
@@ -2766,13 +2785,15 @@ module rob_tb;
     race_queue   = 2 * QUEUES_PER_SLICE + 7;
     write_setting(NODE_SCHEDULER, ADDRESS_SLOT_CAP, 0);
 
-    // Port 0 fills 64 flows six deep. Port 1 takes one flow three past its
-    // limit and another exactly to it.
+    // Port 0 fills 64 flows six deep, and gives one request to every other
+    // flow of their counter rows. Port 1 takes one flow three past its limit
+    // and another exactly to it.
     for (int round = 0; round < 6; round++) begin
       for (int flow = 0; flow < 64; flow++) begin
         push_request(0, flow % SOURCES_PER_PORT, queues[flow / SOURCES_PER_PORT]);
       end
     end
+    fill_row_neighbours(0, queues);
     for (int index = 0; index < FLOW_LIMIT + 3; index++) begin
       push_request(1, over_source % SOURCES_PER_PORT, over_queue);
     end
@@ -2857,6 +2878,7 @@ module rob_tb;
         push_request(1, flow % SOURCES_PER_PORT, queues[flow / SOURCES_PER_PORT]);
       end
     end
+    fill_row_neighbours(1, queues);
     wait_requests_sent();
     wait_cycles(10);
     ring_write(NODE_SCHEDULER, ADDRESS_SLOT_CAP, 32);
