@@ -183,8 +183,9 @@ fail on b53844e without this change (reset timing). ``workload`` gave
 3.9980 beats per cycle (870.3 Gb/s). Wall times in Verilator: ``burst``
 4.7 s, ``ingress_errors`` 3.5 s, every other run under 1.6 s, 18.7 s for
 the twelve. Runs alone outside sign-off: the one-port loads 0.5 to 1.1 s,
-``burst`` 2.3 to 3.2 s at 8 and 4.5 to 5.6 s at 16 queues per slice, at
-most 34,910 of its 45,000 watchdog cycles.
+``burst`` 2.3 to 3.2 s at 8 and 4.5 to 5.5 s at 16 queues per slice
+(five runs at a time), at most 34,740 of its 45,000 watchdog cycles (on
+826754a at 16 queues per slice).
 
 The same run with ``coverage,mutants`` added stops with an error in both
 checks, because ``core_reset`` fails with no mutant. Both were therefore
