@@ -138,11 +138,11 @@ cycle over the five seeds.
      - 1.0000
      - 1.0000
 
-The egress rate of ``one_port_deep`` over its window was 3.9493 to 3.9720
-beats per cycle before and 4.0000 after at 8 queues per slice (3.9053 to
-3.9720 and 4.0000 at 16). ``one_port_mixed`` after: 3.8373 to 3.8617 at
-8, 3.8360 to 3.8747 at 16. ``one_port_spread`` after: 3.9920 to 4.0000 at
-8, 3.9800 to 3.9953 at 16. Every ``burst`` run failed, on
+The egress rate of ``one_port_deep`` alone over its window was 3.9493 to
+3.9720 beats per cycle before and 4.0000 after at 8 queues per slice
+(3.9053 to 3.9720 and 4.0000 at 16). After, alone: ``one_port_mixed``
+3.8373 to 3.8617 at 8 and 3.8360 to 3.8747 at 16, ``one_port_spread``
+3.9920 to 4.0000 at 8 and 3.9800 to 3.9953 at 16. Every ``burst`` run failed, on
 ``one_port_mixed`` after and also on ``one_port_deep`` before.
 
 The following table gives ``workload``'s egress rate over its window, in
@@ -207,25 +207,25 @@ survivors: ``request_counter.sv:161`` stuck at 0 in port 0,
   0.9857 over seeds 1 to 5 at 8 and 16 queues per slice, 0.9823 in the
   sign-off ``burst`` run (seed 1). A scratch copy of the bench printed,
   for each of the 73 cycles of the window without a grant
-  (``one_port_mixed`` alone, seed 1, 8 queues per slice), the queues with a
-  flow that the model held ungranted, unthrottled, under ``SLOT_CAP`` and
-  in a slice with a free slot: 16 to 32 in each.
-  This is the case that the Gerenuk-ROB scheduler RTL, section 6.4, leaves
-  open: each grant that empties a single-request flow in a flagged row
-  posts a refill that finds ``M`` = 0. The check stays and ``burst``
-  fails with it.
+  (``one_port_mixed`` alone, seed 1, 8 queues per slice), the queues with
+  a flow that the model held ungranted, unthrottled, under ``SLOT_CAP``
+  and in a slice with a free slot: 16 to 32 in each. This is the case
+  that the Gerenuk-ROB scheduler RTL, section 6.4, leaves open: each
+  grant that empties a single-request flow in a flagged row posts a
+  refill that finds ``M`` = 0. The check stays and ``burst`` fails with
+  it.
 * ``workload`` at 16 queues per slice, seed 3, on b53844e: 3.9950 beats
   per cycle with 2,000 grants in 2,000 cycles. A scratch copy of the bench
   counted the beats per slice: 2,000, 2,000, 1,998 and 1,992. The idle
   cycles of slices 2 and 3 were not traced to a cause.
 * Not every cell went in the 8th cycle after its grant. Of the about
   3,300 cells granted from the ``SLOT_CAP`` write to the end of the
-  window, 2,014 to 2,056 went later in ``one_port_mixed`` and 287 (8
-  queues per slice) to 1,837 (16) in ``one_port_spread`` (seed 1, alone
-  and in ``burst``). The queue round-robin skips queues with no eligible
-  flow, and so gives one slice two grants less than four cycles apart,
-  whose cells cannot both start on time. The cells of ``one_port_deep``
-  all went in the 8th cycle.
+  window, on b53844e with seed 1, 2,001 to 2,056 went later in
+  ``one_port_mixed``, and 0 and 287 (8 queues per slice, alone and in
+  ``burst``) and 1,837 and 1,026 (16) in ``one_port_spread``. The queue
+  round-robin skips queues with no eligible flow, and so gives one slice
+  two grants less than four cycles apart, whose cells cannot both start
+  on time. The cells of ``one_port_deep`` all went in the 8th cycle.
 * ``one_port_spread`` and the ``burst``, ``one_port`` and ``deep_backlog``
   windows do not tell the RTL of 826754a from that of b53844e.
 
