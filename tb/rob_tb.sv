@@ -107,6 +107,26 @@ module rob_tb;
   localparam int     STATUS_FULL        = 'hFFFF;
   localparam int     FLOOD_QUIET_TIME   = 11200;
   localparam int     FLOOD_LIMIT        = 40000;
+  localparam real    EGRESS_TARGET_GBPS = 870.0;
+
+  // One-port rate loads: port 0 requests in every cycle. Deep flows are
+  // local queue 0 of each slice from every source of port 0, each kept below
+  // 60 ungranted requests; shallow flows hold at most one. The backlog builds
+  // with SLOT_CAP 0, and the grants are counted over a window that starts
+  // after the first grants of the backlog.
+  localparam int     LOAD_NONE          = 0;
+  localparam int     LOAD_DEEP          = 1;
+  localparam int     LOAD_MIXED         = 2;
+  localparam int     LOAD_SPREAD        = 3;
+  localparam int     DEEP_FLOW_LIMIT    = 60;
+  localparam int     SPREAD_FLOW_LIMIT  = 8;
+  localparam int     LOAD_DRAWS         = 64;
+  localparam int     LOAD_CREDITS       = 32;
+  localparam int     LOAD_THROTTLE      = 16;
+  localparam int     LOAD_SLOT_CAP      = 32;
+  localparam int     LOAD_BACKLOG       = 800;
+  localparam int     LOAD_SETTLE        = 300;
+  localparam int     LOAD_WINDOW        = 3000;
 
   // Credit steps of credit_starve: nine cells a queue where the slice has the
   // slots for them. Each slice sends one beat a cycle, so the largest step
@@ -229,6 +249,12 @@ module rob_tb;
   int          chase_percent;
   bit          chase_spill;
 
+  // One-port rate loads
+  int          load_kind;
+  bit          load_shallow_turn;
+  int          load_missed;
+  int          load_deepest;
+
   // ==========================================================================
   // Sources
   // ==========================================================================
@@ -268,8 +294,8 @@ module rob_tb;
 
   // Requests that spill (to a flow whose local count the estimate puts at
   // three) keep the read port busy so that refills queue up. Requests to a
-  // flow whose refill the estimate has in flight, else to the flow granted
-  // last, cancel refills that are in flight or waiting.
+  // flow whose refill the estimate has in flight, of any queue, else to the
+  // deep flow granted last, cancel refills that are in flight or waiting.
   function automatic void chase_request();
     int flow;
     chase_left--;
@@ -285,19 +311,85 @@ module rob_tb;
         end
       end
     end else if (chance(chase_percent)) begin
+      // The flow of the oldest refill in flight, whichever queue it is of
       if (estimate_flight[chase_port].size() > 0) begin
         int code;
         code = int'(estimate_flight[chase_port].at(0) % REFILL_CODE);
-        for (int index = 0; index < 4; index++) begin
-          if (code % QUEUES == chase_queues[index]) begin
-            flow = index * SOURCES_PER_PORT + (code / QUEUES) % SOURCES_PER_PORT;
-          end
-        end
+        push_request(chase_port, (code / QUEUES) % SOURCES_PER_PORT, code % QUEUES);
+        return;
       end else if (chase_flow >= 0) begin
         flow = chase_flow;
       end
     end
     push_request(chase_port, flow % SOURCES_PER_PORT, chase_queues[flow / SOURCES_PER_PORT]);
+  endfunction
+
+  // Ungranted requests of a flow: presented and not yet granted at the pins,
+  // or still waiting at the source
+  function automatic int flow_ungranted(int source, int queue);
+    return model.flow_count[source][queue] + queued_flow[source][queue];
+  endfunction
+
+  // Flows of port 0 that the rate load in force draws from in this turn,
+  // numbered source first: deep flows are local queue 0 of each slice,
+  // shallow ones the other queues of a deep flow's counter row
+  // {source, queue[5:3]}, spread ones every queue.
+  function automatic bit load_shallow();
+    return load_kind == LOAD_MIXED && load_shallow_turn;
+  endfunction
+
+  function automatic int load_flows();
+    if (load_kind == LOAD_SPREAD) begin
+      return SOURCES_PER_PORT * QUEUES;
+    end
+    return SOURCES_PER_PORT * SLICES * (load_shallow() ? ROW_FIELDS - 1 : 1);
+  endfunction
+
+  function automatic int load_queue(int index);
+    int rest;
+    rest = index / SOURCES_PER_PORT;
+    if (load_kind == LOAD_SPREAD) begin
+      return rest;
+    end
+    if (load_shallow()) begin
+      return (rest / (ROW_FIELDS - 1)) * QUEUES_PER_SLICE + 1 + rest % (ROW_FIELDS - 1);
+    end
+    return rest * QUEUES_PER_SLICE;
+  endfunction
+
+  function automatic int load_limit();
+    if (load_kind == LOAD_SPREAD) begin
+      return SPREAD_FLOW_LIMIT;
+    end
+    return load_shallow() ? 1 : DEEP_FLOW_LIMIT;
+  endfunction
+
+  // One request of port 0 for the rate load in force. A drawn flow that
+  // already holds its limit is skipped and another is drawn. After
+  // LOAD_DRAWS draws the flows are searched in turn from a random one, and
+  // a cycle with no open flow at all carries no request and is counted.
+  function automatic void load_request();
+    int flows;
+    int start;
+    flows = load_flows();
+    start = random_below(flows);
+    for (int attempt = 0; attempt < LOAD_DRAWS + flows; attempt++) begin
+      int index;
+      int port_source;
+      int queue;
+      index       = attempt < LOAD_DRAWS ? random_below(flows) : (start + attempt - LOAD_DRAWS) % flows;
+      port_source = index % SOURCES_PER_PORT;
+      queue       = load_queue(index);
+      if (flow_ungranted(port_source, queue) < load_limit()) begin
+        push_request(0, port_source, queue);
+        if (flow_ungranted(port_source, queue) > load_deepest) begin
+          load_deepest = flow_ungranted(port_source, queue);
+        end
+        load_shallow_turn = load_kind == LOAD_MIXED && !load_shallow_turn;
+        return;
+      end
+    end
+    load_missed++;
   endfunction
 
   function automatic bit queue_open(int queue);
@@ -371,6 +463,7 @@ module rob_tb;
   bit           link_busy [LINK_GROUPS];
   int           link_beat [LINK_GROUPS];
   longint       slice_busy_until [SLICES];
+  int           fabric_late;
   script_beat_t script [$];
   int           slot_last_cell [SLICES*SLOTS];
   bit           slot_crc_last [SLICES*SLOTS];
@@ -503,6 +596,25 @@ module rob_tb;
     credit_withheld[queue] = 0;
   endfunction
 
+  // Returns credits until every queue holds amount, counting those still
+  // waiting at the receiver
+  function automatic void credits_to(int amount);
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      int held;
+      int slice;
+      slice = queue / QUEUES_PER_SLICE;
+      held  = model.spare_credits(queue);
+      for (int index = 0; index < credit_fifo[slice].size(); index++) begin
+        if (credit_fifo[slice].at(index) == queue % QUEUES_PER_SLICE) begin
+          held++;
+        end
+      end
+      for (int index = held; index < amount; index++) begin
+        credit_fifo[slice].push(queue % QUEUES_PER_SLICE);
+      end
+    end
+  endfunction
+
   function automatic int credits_queued();
     int result;
     result = 0;
@@ -537,9 +649,10 @@ module rob_tb;
   longint  measure_cycles;
   longint  measure_beats [SLICES];
   longint  measure_queue_cells [QUEUES];
-  longint  grant_count;
-  longint  grant_first_cycle;
-  longint  grant_last_cycle;
+  longint  window_from;
+  longint  window_length;
+  longint  window_grants;
+  bit      window_open;
   longint  grants_total;
   longint  cells_out;
   longint  beats_out;
@@ -567,10 +680,28 @@ module rob_tb;
     end
   endfunction
 
-  function automatic void reset_grant_rate();
-    grant_count       = 0;
-    grant_first_cycle = -1;
-    grant_last_cycle  = -1;
+  // Grant window: the grants on the pins in window_length cycles from
+  // window_from. One opened at the next grant takes that grant's cycle.
+  function automatic void open_window_now(longint length);
+    window_open   = 1'b1;
+    window_from   = cycle + 1;
+    window_length = length;
+    window_grants = 0;
+  endfunction
+
+  function automatic void open_window_at_grant(longint length);
+    window_open   = 1'b1;
+    window_from   = -1;
+    window_length = length;
+    window_grants = 0;
+  endfunction
+
+  function automatic bit window_closed();
+    return window_from >= 0 && cycle >= window_from + window_length - 1;
+  endfunction
+
+  function automatic real window_rate();
+    return real'(window_grants) / real'(window_length);
   endfunction
 
   function automatic void start_measure();
@@ -582,6 +713,13 @@ module rob_tb;
     for (int queue = 0; queue < QUEUES; queue++) begin
       measure_queue_cells[queue] = 0;
     end
+  endfunction
+
+  // The block's egress target is 870 Gb/s. The sign-off goal egress_gbps is
+  // the workload's beats per cycle x 256 / period_ns, so the bar in beats
+  // per cycle is 870 x period_ns / 256, 3.99656 at 1.176 ns.
+  function automatic real egress_target();
+    return EGRESS_TARGET_GBPS * period_ns / real'(BEAT_BITS);
   endfunction
 
   function automatic real measured_rate(int slice_first, int slice_last);
@@ -598,9 +736,11 @@ module rob_tb;
   // ==========================================================================
   // The scheduler's flow counts as the specification describes them (local
   // count, excess in the macro with a flag per row of eight queues, refills
-  // queued per port), run on the grants and requests seen at the pins. It
-  // gives the refill queue depth that the R2 patterns reach; it checks
-  // nothing.
+  // queued per port), run on the grants and requests seen at the pins. A
+  // grant posts a refill only when it leaves the local count at 0, the
+  // flow's row flag is high and no refill of the flow waits or is in
+  // flight; the refill moves min(excess, 2) into the local count. It gives
+  // the refill queue depth that the R2 patterns reach; it checks nothing.
   int      estimate_local [SOURCES*QUEUES];
   int      estimate_excess [SOURCES*QUEUES];
   bit      estimate_high [SOURCES*SOURCE_ROWS];
@@ -650,7 +790,7 @@ module rob_tb;
     if (estimate_local[flow] > 0) begin
       estimate_local[flow]--;
     end
-    if (estimate_local[flow] <= 1 && estimate_high[estimate_row(flow)] && !estimate_posted[flow]) begin
+    if (estimate_local[flow] == 0 && estimate_high[estimate_row(flow)] && !estimate_posted[flow]) begin
       estimate_posted[flow] = 1'b1;
       estimate_waiting[source / SOURCES_PER_PORT].push(flow);
     end
@@ -987,11 +1127,14 @@ module rob_tb;
     slice  = slot / SLOTS;
 
     grants_total++;
-    grant_count++;
-    if (grant_first_cycle < 0) begin
-      grant_first_cycle = cycle;
+    if (window_open) begin
+      if (window_from < 0) begin
+        window_from = cycle;
+      end
+      if (cycle < window_from + window_length) begin
+        window_grants++;
+      end
     end
-    grant_last_cycle = cycle;
     if (slice == slice_grant_run_slice && cycle == grant_previous_cycle + 1) begin
       slice_grant_run++;
     end else begin
@@ -1197,6 +1340,9 @@ module rob_tb;
       if (port == chase_port && chase_left > 0 && request_fifo[port].size() == 0) begin
         chase_request();
       end
+      if (port == 0 && load_kind != LOAD_NONE && request_fifo[port].size() == 0) begin
+        load_request();
+      end
       if (request_fifo[port].size() > 0 && chance(send_percent[port])) begin
         request_t entry;
         longint   code;
@@ -1310,6 +1456,9 @@ module rob_tb;
         end
         if (fabric_pending[index].held || slice_busy_until[fabric_pending[index].slice] >= cycle) begin
           continue;
+        end
+        if (fabric_pending[index].ready_cycle < cycle) begin
+          fabric_late++;
         end
         link_cell[link] = fabric_pending[index];
         link_busy[link] = 1'b1;
@@ -2166,16 +2315,23 @@ module rob_tb;
     if (whole) begin
       $display("FIGURE %s %0d", name, int'(value));
     end else begin
-      $display("FIGURE %s %.2f", name, value);
+      $display("FIGURE %s %.4f", name, value);
     end
   endfunction
 
-  function automatic real grant_rate();
-    if (grant_count == 0) begin
-      return 0.0;
+  // Waits for the grant window to end, prints its rate and requires a grant
+  // in every cycle of it
+  task automatic check_window(string name);
+    // The watchdog ends a run whose window never opens
+    while (!window_closed()) begin
+      @(cycle_done);
     end
-    return real'(grant_count) / real'(grant_last_cycle - grant_first_cycle + 1);
-  endfunction
+    window_open = 1'b0;
+    figure($sformatf("%s_grants_per_cycle", name), window_rate(), 1'b0);
+    expect_true(window_from >= 0 && window_grants == window_length,
+                $sformatf("%s: %0d grants in the %0d cycles from cycle %0d, one in every cycle required",
+                          name, window_grants, window_length, window_from));
+  endtask
 
   task automatic finish_run();
     figure("cycles", real'(cycle), 1'b1);
@@ -2209,16 +2365,22 @@ module rob_tb;
     expect_true(latency_checks >= QUEUES / 2,
                 $sformatf("only %0d isolated cells met the latency conditions", latency_checks));
 
+    // The window is the steady load: 2,000 cycles from 400 cycles after the
+    // sustained traffic starts, so the ramp-up and the drain are left out.
     crc_error_percent = 1;
     auto_traffic      = 1'b1;
     wait_cycles(400);
     start_measure();
+    open_window_now(2000);
     wait_cycles(2000);
-    measuring = 1'b0;
+    measuring   = 1'b0;
+    window_open = 1'b0;
+    $display("workload: %0d grants in the 2000-cycle window", window_grants);
     figure("egress_beats_per_cycle", measured_rate(0, SLICES - 1), 1'b0);
-    expect_true(measured_rate(0, SLICES - 1) >= 3.995,
-                $sformatf("egress rate %.3f beats per cycle, four are required",
-                          measured_rate(0, SLICES - 1)));
+    expect_true(measured_rate(0, SLICES - 1) >= egress_target(),
+                $sformatf("egress rate %.4f beats per cycle (%.2f Gb/s), %.5f (%.0f Gb/s) required",
+                          measured_rate(0, SLICES - 1), measured_rate(0, SLICES - 1) * real'(BEAT_BITS) / period_ns,
+                          egress_target(), EGRESS_TARGET_GBPS));
     drain(3000);
   endtask
 
@@ -2383,7 +2545,7 @@ module rob_tb;
     for (int slice = 0; slice < SLICES; slice++) begin
       if (slice != 1) begin
         expect_true(measured_rate(slice, slice) >= 0.95,
-                    $sformatf("slice %0d egress %.2f beats per cycle while slice 1 is full",
+                    $sformatf("slice %0d egress %.4f beats per cycle while slice 1 is full",
                               slice, measured_rate(slice, slice)));
       end
     end
@@ -2430,14 +2592,14 @@ module rob_tb;
     figure("other_queues_beats_per_cycle", measured_rate(0, SLICES - 1), 1'b0);
     figure("slice0_beats_per_cycle", measured_rate(0, 0), 1'b0);
     expect_true(measured_rate(0, SLICES - 1) >= 3.8,
-                $sformatf("other queues egress %.2f beats per cycle", measured_rate(0, SLICES - 1)));
+                $sformatf("other queues egress %.4f beats per cycle", measured_rate(0, SLICES - 1)));
 
     // At one grant per cycle the queue round-robin gives slice 0 the share of
     // its other queues among all queues but the starved one. The bar is 95%
     // of that share.
     slice_share = 0.95 * real'(BEATS_PER_CELL * (QUEUES_PER_SLICE - 1)) / real'(QUEUES - 1);
     expect_true(measured_rate(0, 0) >= slice_share,
-                $sformatf("slice 0 egress %.2f beats per cycle, %.2f required",
+                $sformatf("slice 0 egress %.4f beats per cycle, %.4f required",
                           measured_rate(0, 0), slice_share));
     for (int queue = 0; queue < QUEUES_PER_SLICE; queue++) begin
       expect_true(queue == 5 || measure_queue_cells[queue] > 0,
@@ -2472,30 +2634,33 @@ module rob_tb;
   endtask
 
   // Grant rate under bursts, one-port traffic and deep backlogs (R1)
+  // Each pattern must have a grant in every cycle of its window.
   task automatic run_burst();
-    longint window_grants;
-
-    // Two requests per cycle for 100 cycles, then idle
+    // Two requests per cycle for 100 cycles, then idle. The window is the
+    // 100 cycles from the first grant, while the backlog builds. The drain
+    // after it, when the last requests may sit in a few flows or sources,
+    // is not the load of the requirement.
     for (int index = 0; index < 100; index++) begin
       for (int port = 0; port < PORTS; port++) begin
         push_request(port, random_below(SOURCES_PER_PORT), random_below(QUEUES));
       end
     end
-    reset_grant_rate();
+    open_window_at_grant(100);
     drain(2000);
-    figure("burst_grants_per_cycle", grant_rate(), 1'b0);
-    expect_true(grant_rate() >= 0.95, $sformatf("burst grant rate %.2f", grant_rate()));
+    check_window("burst");
 
-    // Every request on port 0
+    // Every request on port 0, one in each of 300 cycles. The window is the
+    // 300 cycles from the first grant: the request stream, delayed by the
+    // request-to-grant latency.
     for (int index = 0; index < 300; index++) begin
       push_request(0, random_below(SOURCES_PER_PORT), random_below(QUEUES));
     end
-    reset_grant_rate();
+    open_window_at_grant(300);
     drain(2000);
-    figure("one_port_grants_per_cycle", grant_rate(), 1'b0);
-    expect_true(grant_rate() >= 0.95, $sformatf("one-port grant rate %.2f", grant_rate()));
+    check_window("one_port");
 
-    // Two requests per cycle to 16 deep flows
+    // Two requests per cycle to 16 deep flows for 400 cycles. The window is
+    // 350 cycles from the 50th, while both ports still present requests.
     for (int index = 0; index < 400; index++) begin
       for (int port = 0; port < PORTS; port++) begin
         int flow;
@@ -2504,14 +2669,9 @@ module rob_tb;
       end
     end
     wait_cycles(50);
-    window_grants = grants_total;
-    start_measure();
+    open_window_now(350);
     wait_cycles(350);
-    measuring     = 1'b0;
-    window_grants = grants_total - window_grants;
-    figure("deep_backlog_grants_per_cycle", real'(window_grants) / 350.0, 1'b0);
-    expect_true(window_grants >= 333,
-                $sformatf("deep backlog: %0d grants in 350 cycles", window_grants));
+    check_window("deep_backlog");
     drain(3000);
 
     // Grant order, then every flow alone
@@ -2527,7 +2687,77 @@ module rob_tb;
     flow_sweep();
     $display("grant order checked on %0d grants", order_checked);
     drain(3000);
+
+    // All requests through one port: deep flows, deep and shallow flows in
+    // shared counter rows, and flows spread over every queue
+    one_port_load(LOAD_DEEP, "one_port_deep");
+    one_port_load(LOAD_MIXED, "one_port_mixed");
+    one_port_load(LOAD_SPREAD, "one_port_spread");
   endtask
+
+  // One-port rate load (R1). THROTTLE 16, 32 credits a queue and one more
+  // for each cell that leaves, egr_ready high, port 0 requesting in every
+  // cycle. Each cell is sent with a good CRC in the 8th cycle after its
+  // grant, or, where another cell of its slice is still on the links then,
+  // in the first cycle after that cell (and counted). The backlog builds
+  // for 800 cycles with SLOT_CAP 0, then SLOT_CAP is 32. The window is the
+  // steady load: 3,000 cycles from 300 cycles after the SLOT_CAP write has
+  // been carried out, so the start of the grants after the backlog and the
+  // drain are left out. It must hold a grant in every cycle.
+  //   LOAD_DEEP    flows of local queue 0 of each slice, each below 60
+  //   LOAD_MIXED   every other request to those deep flows, the others to
+  //                single-request flows of the other queues of their
+  //                counter rows
+  //   LOAD_SPREAD  flows of every queue, each below 8
+  task automatic one_port_load(int kind, string name);
+    longint grants_before;
+    write_setting(NODE_SCHEDULER, ADDRESS_THROTTLE, LOAD_THROTTLE);
+    write_setting(NODE_SCHEDULER, ADDRESS_SLOT_CAP, 0);
+    credits_to(LOAD_CREDITS);
+    fabric_delay_max  = 0;
+    crc_error_percent = 0;
+    load_kind         = kind;
+    load_shallow_turn = 1'b0;
+    load_missed       = 0;
+    load_deepest      = 0;
+    fabric_late       = 0;
+    grants_before     = grants_total;
+    wait_cycles(LOAD_BACKLOG);
+    expect_true(grants_total == grants_before, $sformatf("%s: grant while SLOT_CAP is zero", name));
+
+    ring_write(NODE_SCHEDULER, ADDRESS_SLOT_CAP, LOAD_SLOT_CAP);
+    ring_wait();
+    wait_cycles(LOAD_SETTLE);
+    open_window_now(LOAD_WINDOW);
+    start_measure();
+    wait_cycles(LOAD_WINDOW);
+    measuring = 1'b0;
+    load_kind = LOAD_NONE;
+    check_window(name);
+    figure($sformatf("%s_egress_beats_per_cycle", name), measured_rate(0, SLICES - 1), 1'b0);
+    $display("%s: deepest flow %0d requests, %0d cycles without an open flow to request, %0d cells sent after their 8th cycle",
+             name, load_deepest, load_missed, fabric_late);
+    drain(4000);
+  endtask
+
+  // One request to every flow of port that shares a counter row
+  // {source, queue[5:3]} with a deep flow (source, queues[n]). A refill is
+  // posted only at a grant that leaves a flow's local count at 0, and each
+  // grant of these single requests does so in a flagged row, so their grants
+  // post refills while the chased requests spill and take the read port.
+  function automatic void fill_row_neighbours(int port, int queues [4]);
+    for (int port_source = 0; port_source < SOURCES_PER_PORT; port_source++) begin
+      for (int index = 0; index < 4; index++) begin
+        for (int field = 0; field < ROW_FIELDS; field++) begin
+          int queue;
+          queue = (queues[index] / ROW_FIELDS) * ROW_FIELDS + field;
+          if (queue != queues[index] && queue < QUEUES) begin
+            push_request(port, port_source, queue);
+          end
+        end
+      end
+    end
+  endfunction
 
   // Refill queue full, refills cancelled in flight (R2), and flows taken to
   // and past their limit
@@ -2555,13 +2785,15 @@ module rob_tb;
     race_queue   = 2 * QUEUES_PER_SLICE + 7;
     write_setting(NODE_SCHEDULER, ADDRESS_SLOT_CAP, 0);
 
-    // Port 0 fills 64 flows six deep. Port 1 takes one flow three past its
-    // limit and another exactly to it.
+    // Port 0 fills 64 flows six deep, and gives one request to every other
+    // flow of their counter rows. Port 1 takes one flow three past its limit
+    // and another exactly to it.
     for (int round = 0; round < 6; round++) begin
       for (int flow = 0; flow < 64; flow++) begin
         push_request(0, flow % SOURCES_PER_PORT, queues[flow / SOURCES_PER_PORT]);
       end
     end
+    fill_row_neighbours(0, queues);
     for (int index = 0; index < FLOW_LIMIT + 3; index++) begin
       push_request(1, over_source % SOURCES_PER_PORT, over_queue);
     end
@@ -2646,6 +2878,7 @@ module rob_tb;
         push_request(1, flow % SOURCES_PER_PORT, queues[flow / SOURCES_PER_PORT]);
       end
     end
+    fill_row_neighbours(1, queues);
     wait_requests_sent();
     wait_cycles(10);
     ring_write(NODE_SCHEDULER, ADDRESS_SLOT_CAP, 32);
@@ -3060,6 +3293,11 @@ module rob_tb;
     chase_percent         = 0;
     chase_spill           = 1'b0;
     chase_queues          = '{-1, -1, -1, -1};
+    load_kind             = LOAD_NONE;
+    load_shallow_turn     = 1'b0;
+    load_missed           = 0;
+    load_deepest          = 0;
+    fabric_late           = 0;
     cap_hold_until        = 0;
     throttle_hold_until   = 0;
     cap_window            = 0;
@@ -3067,6 +3305,10 @@ module rob_tb;
     latency_checks        = 0;
     latency_max           = 0;
     measuring             = 1'b0;
+    window_open           = 1'b0;
+    window_from           = -1;
+    window_length         = 0;
+    window_grants         = 0;
     grants_total          = 0;
     cells_out             = 0;
     beats_out             = 0;
@@ -3094,7 +3336,6 @@ module rob_tb;
       queued_queue[queue] = 0;
     end
     reset_peaks();
-    reset_grant_rate();
     traffic_defaults();
     estimate_reset();
     order_reset();
@@ -3125,7 +3366,10 @@ module rob_tb;
     case (test_name)
       "workload":       run_limit = 9000;
       "refill":         run_limit = 12000;
-      "burst":          run_limit = 20000;
+      "burst":          run_limit = 45000;
+      "one_port_deep",
+      "one_port_mixed",
+      "one_port_spread": run_limit = 12000;
       "slot_rewrite":   run_limit = 12000;
       // credit_starve goes through every queue in turn
       "credit_starve":  run_limit = 11000 * QUEUES_PER_SLICE / 8;
@@ -3152,6 +3396,10 @@ module rob_tb;
       "burst":          run_burst();
       "refill":         run_refill();
       "slot_rewrite":   run_slot_rewrite();
+      // The one-port loads of burst, each alone
+      "one_port_deep":  one_port_load(LOAD_DEEP, test_name);
+      "one_port_mixed": one_port_load(LOAD_MIXED, test_name);
+      "one_port_spread": one_port_load(LOAD_SPREAD, test_name);
       "crc_burst":      run_crc_burst();
       "ingress_errors": run_ingress_errors();
       default:          fail($sformatf("unknown test %s", test_name));
