@@ -237,3 +237,37 @@ mutants at 16 queues per slice, and coverage and mutants of the committed
 design files, which stop on the failing runs. The Gerenuk-ROB
 verification plan, sections 3 and 4, still gives the old bars and is not
 changed here. No row was added to the pending list.
+
+5. After the field maps
+=======================
+
+Commit fb59b4a gives each macro row a map of its nonzero fields in flops,
+and a grant posts a refill only when its own field's bit is high or a
+spill of the flow is in flight, so the single-request flows of a flagged
+row post no refill. The bench of this record was built as above on the
+RTL of fb59b4a, seeds 1 to 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load (run alone)
+     - Queues per slice
+     - Grants per cycle
+   * - ``one_port_deep``
+     - 8 and 16
+     - 1.0000, 10 of 10 pass
+   * - ``one_port_mixed``
+     - 8 and 16
+     - 1.0000, 10 of 10 pass
+   * - ``one_port_spread``
+     - 8 and 16
+     - 1.0000, 10 of 10 pass
+
+``workload`` gave 3.9980 to 3.9990 beats per cycle at 8 queues per slice
+(5 of 5 pass) and 3.9950 to 4.0000 at 16, where seed 3 still fails at
+3.9950 (869.66 Gb/s) with the same per-slice shortfall as on b53844e. At
+seed 1 and 8 queues per slice the other runs (``burst`` with its three
+one-port loads, ``refill``, ``full_slice``, ``credit_starve``,
+``egress_stall``, ``slot_rewrite``, ``crc_burst``, ``ingress_errors``)
+pass. The reset runs were not part of this build. Mutants were not run
+on fb59b4a here.

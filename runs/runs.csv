@@ -128,4 +128,4 @@ ci-17,all,CI dry run,,,,,,,,,,,,clean clone of 8e9719d with an empty HOME; .ci/r
 slice-b0-16,rob_slice,B0 ECO and sign-off (whole; on slice-19),-0.4,-0.4,-0.4,2.5,0,0,3166.8,,,,,"slice-b0-16.rst: last round at 85 ps (349 cells); SIGNOFF FAIL: 11 slew pins at up to 114.0 ps, setup -0.4 ps on core_rst_n to slot_reserved[108]; 737 of 20,538 touched (3.59%); default back to 90 ps"
 scheduler-b0-3,rob_scheduler,B0 ECO (on scheduler-15; not finished),-32.2,,-32.2,-1.9,0,0,,,,,,"scheduler-b0-3.rst: every route in the guides, clean in seven passes; first repair 919 slew misses, 1,318 cells; setup -55.2 ps after the first route, -32.2 ps after the touch-up route on the ECO's extraction; last round still routing at landing, no sign-off"
 ci-18,all,CI dry run,,,,,,,,,,,,clean clone of 7028002 with an empty HOME; .ci/run passed (exit 0) in 592 s beside the scheduler's B0; later commits change README and runs/ only
-bench-rates-1,rob_top,bench rate checks at 8 and 16 queues per slice,,,,,,,,,,,,"bench-rates-1.rst: one grant per cycle over steady windows, workload bar 870 Gb/s (3.99656 beats per cycle), three one-port loads in burst; one_port_deep 0.9777-0.9930 on 826754a, 1.0000 on b53844e; one_port_mixed 0.9753-0.9857 on b53844e (miss); workload at 16 seed 3 3.9950 (miss); refill estimate peak 8-9 after the posting-rule change"
+bench-rates-1,rob_top,bench rate checks at 8 and 16 queues per slice,,,,,,,,,,,,"bench-rates-1.rst: one grant per cycle over steady windows, workload bar 870 Gb/s (3.99656 beats per cycle), three one-port loads in burst; one_port_deep 0.9777-0.9930 on 826754a, 1.0000 on b53844e; one_port_mixed 0.9753-0.9857 on b53844e (miss), 1.0000 on fb59b4a (field maps, 8 and 16 queues, seeds 1-5); workload at 16 seed 3 3.9950 on b53844e and fb59b4a (miss); refill estimate peak 8-9 after the posting-rule change"
