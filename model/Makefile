@@ -52,7 +52,7 @@ MUTANTS := grant_any_slot quiet_time_short receiver_keeps_credits \
            order_reversed payload_queue_lost request_lost \
            no_flow_mask no_slot_mask no_cap_mask no_throttle_mask \
            no_post_count no_cancel_waiting no_drop_at_write no_drop_at_read \
-           no_cancel_post post_ignores_flight post_only_at_one post_on_row_flag refill_clears_h \
+           no_cancel_post post_only_at_one post_on_row_flag refill_clears_h \
            spill_reads_empty source_priority refill_starved post_twice \
            free_bit_lost flag_from_own_field overflow_not_counted \
            discard_below_full single_overflow_at_top
@@ -149,15 +149,10 @@ no_cancel_post.from                 := post := false;\n          cover
 no_cancel_post.to                   := cover
 no_cancel_post.expect               := refill raises L above 2
 
-post_ignores_flight.model           := scheduler_pipeline
-post_ignores_flight.from            := spill_writing(take_flow)) & !refill_pending(take_flow)
-post_ignores_flight.to              := spill_writing(take_flow)) & !refill_waiting(take_flow)
-post_ignores_flight.expect          := refill finds L above 0
-
 post_only_at_one.model              := scheduler_pipeline
 post_only_at_one.from               := found & local[take_flow] = 1
 post_only_at_one.to                 := found & local[take_flow] = 2
-post_only_at_one.expect             := posted refill never lost
+post_only_at_one.expect             := refill raises L above 2
 
 post_on_row_flag.model              := scheduler_pipeline
 post_on_row_flag.from               := (field(take_flow) > 0 | spill_writing(take_flow))

@@ -545,7 +545,7 @@ ruleset request : request_t; freed : slot_choice_t; arrived : source_choice_t do
       issue.flow := refill_queue.entry[0];
       issue.drop := cancel & request = issue.flow;
       issue.data := field(issue.flow);
-      cover "refill reads a row with H low" !high[flow_row(issue.flow)];
+      assert high[flow_row(issue.flow)] "refill reads a row with H low";
     end;
 
     assert !(issue.valid & wrote & write_flow = issue.flow) "read meets a write of its own flow";
