@@ -889,6 +889,109 @@ module rob_tb;
   int     ready_rises;
   int     ready_low_cycles;
 
+  // Edges of core_clk are counted from a transition of core_rst_n, edge 1
+  // being the first rising edge after it. rob_ready falls on edge 4 only
+  // where the synchronizer's first plain stage resolves late, which RTL
+  // does not show.
+  localparam int READY_FALL_EDGE = 3;
+  localparam int READY_FALL_LATE = 4;
+  localparam int LOGIC_RUN_EDGE  = 6;
+
+  longint core_edge    = 0;
+  longint pin_fall_edge;
+  bit     power_on;
+  bit     fall_watch;
+  bit     clear_due;
+  bit     ready_before_fall;
+
+  // Not-ready arrivals counted by the model, by the edge that samples them
+  typedef struct {
+    longint sampled;
+    int     count;
+  } discard_note_t;
+
+  discard_note_t discard_notes [$];
+
+  always @(posedge core_clk) begin
+    core_edge++;
+  end
+
+  function automatic void pin_fall();
+    core_rst_n        = 1'b0;
+    core_in_reset     = 1'b1;
+    core_assert_cycle = cycle;
+    pin_fall_edge     = core_edge;
+    ready_before_fall = rob_ready === 1'b1 && !power_on;
+    fall_watch        = ready_before_fall;
+    clear_due         = 1'b1;
+  endfunction
+
+  function automatic void pin_rise();
+    core_rst_n         = 1'b1;
+    core_in_reset      = 1'b0;
+    core_release_cycle = cycle;
+    power_on           = 1'b0;
+  endfunction
+
+  function automatic bit pin_low_at_next_edge();
+    return !core_rst_n;
+  endfunction
+
+  // Not-ready arrivals are counted from the first edge after core_rst_n
+  // rises, so the model's count is taken back for those sampled with the
+  // pin low
+  function automatic void note_discards(int counted);
+    discard_note_t note;
+    while (discard_notes.size() > 0 && discard_notes[0].sampled < core_edge - 8) begin
+      void'(discard_notes.pop_front());
+    end
+    if (model.status[STATUS_NOT_READY] == counted) begin
+      return;
+    end
+    if (pin_low_at_next_edge()) begin
+      model.status[STATUS_NOT_READY] = counted;
+      return;
+    end
+    note.sampled = core_edge + 1;
+    note.count   = model.status[STATUS_NOT_READY] - counted;
+    discard_notes.push_back(note);
+  endfunction
+
+  // rob_ready against the edges since core_rst_n fell, and the model's reset
+  // at the edge that clears the logic. The arrivals counted from the edges
+  // before it stay counted. Returns rob_ready as the bench takes it.
+  function automatic bit reset_edges(bit ready);
+    int edge_count;
+    edge_count = int'(core_edge - pin_fall_edge);
+    if (fall_watch) begin
+      if (!ready) begin
+        fall_watch = 1'b0;
+        $display("core reset: rob_ready low from edge %0d after core_rst_n fell", edge_count);
+        if (edge_count < READY_FALL_EDGE) begin
+          fail($sformatf("rob_ready fell on edge %0d after core_rst_n fell, edge %0d expected",
+                         edge_count, READY_FALL_EDGE));
+        end
+      end else if (edge_count >= READY_FALL_LATE) begin
+        fall_watch = 1'b0;
+        fail($sformatf("rob_ready still high on edge %0d after core_rst_n fell", edge_count));
+      end
+    end
+    if (clear_due && (edge_count >= READY_FALL_EDGE || (ready_before_fall && !ready))) begin
+      int kept;
+      kept = 0;
+      foreach (discard_notes[index]) begin
+        if (discard_notes[index].sampled > pin_fall_edge && discard_notes[index].sampled <= core_edge) begin
+          kept += discard_notes[index].count;
+        end
+      end
+      clear_due = 1'b0;
+      on_core_reset();
+      model.status[STATUS_NOT_READY] = kept;
+      discard_notes.delete();
+    end
+    return ready && (clear_due || !fall_watch);
+  endfunction
+
   function automatic void on_core_reset();
     // The ingress drops its grants and requests again for its backlog
     if (resend_backlog) begin
@@ -1410,6 +1513,7 @@ module rob_tb;
 
   function automatic void core_step();
     bit ready;
+    int not_ready_before;
     cycle++;
     ready = rob_ready;
     egress_valid_sampled = egr_valid;
@@ -1418,9 +1522,6 @@ module rob_tb;
     // power-on reset are not judged, because flops start at random values in
     // netlist simulation until the reset synchronizer has released.
     if (cycle > POWER_ON_CYCLES) begin
-      if (core_in_reset && cycle > core_assert_cycle && ready) begin
-        fail("rob_ready high during core reset");
-      end
       if (!ready && gnt_valid) begin
         fail("grant while rob_ready is low");
       end
@@ -1428,51 +1529,53 @@ module rob_tb;
         fail("egress beat offered while rob_ready is low");
       end
     end
-    if (!ready && ready_seen && !core_in_reset) begin
+    if (!ready && ready_seen && !fall_watch) begin
       fail("rob_ready fell without a core reset");
     end
+    ready = reset_edges(ready);
 
     // Core reset pin
-    if (core_in_reset) begin
+    if (core_in_reset && core_reset_left > 0) begin
       core_reset_left--;
       if (core_reset_left == 0) begin
-        core_rst_n         = 1'b1;
-        core_in_reset      = 1'b0;
-        core_release_cycle = cycle;
+        pin_rise();
       end
-    end else if (core_reset_request > 0) begin
-      core_rst_n         = 1'b0;
-      core_in_reset      = 1'b1;
+    end else if (!core_in_reset && core_reset_request > 0) begin
       core_reset_left    = core_reset_request;
       core_reset_request = 0;
-      core_assert_cycle  = cycle;
-      on_core_reset();
+      pin_fall();
     end
 
-    if (ready && !ready_seen && !core_in_reset) begin
-      on_ready_rise();
+    if (ready && !ready_seen && !power_on) begin
+      if (core_in_reset) begin
+        fail("rob_ready rose during a core reset");
+      end else begin
+        on_ready_rise();
+      end
     end
 
     // Outputs
-    if (ready && !core_in_reset) begin
+    if (ready) begin
       if (gnt_valid) begin
         process_grant();
       end
       check_offers();
     end
 
-    // Inputs
-    if (core_in_reset) begin
+    // Inputs, also while core_rst_n is low after power-on
+    if (power_on) begin
       req_valid  = '0;
       cell_valid = '0;
       crd_valid  = '0;
     end else begin
+      not_ready_before = model.status[STATUS_NOT_READY];
       drive_requests(ready);
       drive_beats(ready);
       drive_credits(ready);
       model.beats(cycle, ready, cell_valid, cell_first, cell_slot, cell_data, cell_crc);
+      note_discards(not_ready_before);
     end
-    if (ready && !core_in_reset) begin
+    if (ready) begin
       estimate_cycle();
     end
 
@@ -1480,7 +1583,7 @@ module rob_tb;
     for (int slice = 0; slice < SLICES; slice++) begin
       next_ready[slice] = !ready_low[slice] && chance(ready_percent[slice]);
     end
-    if (ready && !core_in_reset) begin
+    if (ready) begin
       take_arrivals();
       take_beats();
       age_latency_watches();
@@ -1495,7 +1598,7 @@ module rob_tb;
     if (measuring) begin
       measure_cycles++;
     end
-    ready_seen = ready && !core_in_reset;
+    ready_seen = ready && !power_on;
   endfunction
 
   logic [SLICES-1:0] next_ready;
@@ -1554,6 +1657,10 @@ module rob_tb;
   int          ring_reset_left;
   bit          ring_in_reset;
   int          ring_holdoff;
+
+  // The ring logic stays in reset through edge 5 of ring_clk after
+  // ring_rst_n rises, so the first frame is taken on edge 6
+  localparam int RING_RESET_EDGES = 5;
 
   function automatic void ring_check(logic [15:0] header, logic [15:0] data);
     frame_t frame;
@@ -1651,7 +1758,7 @@ module rob_tb;
       if (ring_reset_left == 0) begin
         ring_rst_n          = 1'b1;
         ring_in_reset       = 1'b0;
-        ring_holdoff        = 2;
+        ring_holdoff        = RING_RESET_EDGES;
         if (cap_hold_until == NEVER) begin
           cap_hold_until = cycle + SETTLE_CYCLES;
         end
@@ -1727,10 +1834,11 @@ module rob_tb;
   task automatic core_reset_pulse(int length);
     core_reset_request = length;
     @(cycle_done);
-    while (core_in_reset) begin
+    while (core_in_reset || clear_due) begin
       @(cycle_done);
     end
   endtask
+
 
   task automatic ring_reset_pulse(int length);
     ring_reset_request = length;
@@ -2222,6 +2330,42 @@ module rob_tb;
     drain(3000);
   endtask
 
+  // Steps from the rise of core_rst_n whose accesses are sampled on the last
+  // edge with the pin low and on edges 1, 5 and 6 after the rise
+  int reset_access_steps [4] = '{-1, 0, LOGIC_RUN_EDGE - 2, LOGIC_RUN_EDGE - 1};
+
+  // Accesses around a core reset whose pin falls in step fall and rises in
+  // step fall + length. Once rob_ready is low and while the pin is low, a
+  // request in every cycle, a granted cell sent again and credits to local
+  // queue 0 of every slice. A request and a beat on the last edge with the
+  // pin low, on the first edge after it rises and on the last and first
+  // edges of the logic's reset release. Only those after the rise are
+  // counted.
+  function automatic void reset_accesses(longint fall, int length);
+    longint rise;
+    rise = fall + length;
+    for (longint at = fall + READY_FALL_EDGE; at < rise - 1; at++) begin
+      push_raw_request(at, int'(at % PORTS), int'(at % SOURCES_PER_PORT), int'(at % QUEUES));
+      for (int slice = 0; slice < SLICES; slice++) begin
+        raw_credit_t credit;
+        credit.at          = at;
+        credit.slice       = slice;
+        credit.local_queue = 0;
+        raw_credits.push_back(credit);
+      end
+    end
+    if (fabric_pending.size() > 0 && fall + READY_FALL_EDGE + BEATS_PER_CELL < rise) begin
+      script_cell(fall + READY_FALL_EDGE, 2, fabric_pending[0].slot, fabric_pending[0].payload,
+                  fabric_pending[0].crc);
+    end
+    foreach (reset_access_steps[index]) begin
+      longint at;
+      at = rise + reset_access_steps[index];
+      push_raw_request(at, 1, 7, int'(at % QUEUES));
+      script_beat(at, 0, 1'b1, random_below(SLICES * SLOTS), random_beat(), random_word());
+    end
+  endfunction
+
   // Core reset alone in mid-traffic, with accesses while not ready and in
   // the first ready cycle
   task automatic run_core_reset();
@@ -2236,6 +2380,7 @@ module rob_tb;
     auto_traffic = 1'b1;
     wait_cycles(400 + random_below(40));
     first_access_armed = 1'b1;
+    reset_accesses(cycle + 1, 10);
     core_reset_pulse(10);
 
     // While not ready: requests, stale cells and credits, all to be ignored
@@ -2264,11 +2409,13 @@ module rob_tb;
                 "bench: settings lost in the model");
     wait_cycles(600);
     drain(3000);
-    expect_true(model.status[STATUS_NOT_READY] == 10,
-                $sformatf("bench: %0d not-ready discards modelled, 10 sent",
+    expect_true(model.status[STATUS_NOT_READY] == 16,
+                $sformatf("bench: %0d not-ready discards modelled, 16 sent after the pin rose",
                           model.status[STATUS_NOT_READY]));
     expect_true(model.status[STATUS_SLOT_DISCARDS + 1] == 4,
                 "bench: first-cycle cell not modelled as discarded");
+    wait_cycles(SETTLE_CYCLES);
+    read_registers(1'b1);
 
     // NOT_READY_DISCARDS stops at 0xFFFF: six accesses in every cycle of a
     // long quiet time
@@ -2309,6 +2456,7 @@ module rob_tb;
 
     first_access_armed = 1'b1;
     straddle_armed     = 1'b1;
+    reset_accesses(cycle + 1, 2);
     core_reset_pulse(2);
     straddle_from = cycle + model.quiet_time - 10;
     wait_ready();
@@ -3048,6 +3196,11 @@ module rob_tb;
     core_assert_cycle     = 0;
     core_release_cycle    = 0;
     ready_seen            = 1'b0;
+    power_on              = 1'b1;
+    fall_watch            = 1'b0;
+    clear_due             = 1'b0;
+    ready_before_fall     = 1'b0;
+    pin_fall_edge         = 0;
     ready_rises           = 0;
     first_access_armed    = 1'b0;
     straddle_armed        = 1'b0;
