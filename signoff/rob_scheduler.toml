@@ -77,3 +77,30 @@ load_ff = 5
 module = "reset_sync"
 text   = ["scan_en ? scan_rst_n : release_stage"]
 reason = "The scan arm passes the reset pin through only while scan_en is high. No functional run raises scan_en, because the flow swaps in scan flops after synthesis, so in shift the RTL and the netlist differ, and the interface document gives the block no function in shift."
+
+# ----------------------------------------------------------------------------
+# Runs beyond the design's twelve
+# ----------------------------------------------------------------------------
+# The sign-off bench holds twelve runs, so the reset runs below count for
+# coverage and mutants alone, which also need them to pass with no mutant.
+[[extra_bench]]
+top       = "rob_tb"
+files     = [
+  "rtl/slice/cell_writer.sv",
+  "rtl/slice/crc32_check.sv",
+  "rtl/slice/credit_counter.sv",
+  "rtl/slice/egress_port.sv",
+  "rtl/slice/grant_order.sv",
+  "rtl/slice/payload_buffer.sv",
+  "rtl/slice/release_arbiter.sv",
+  "rtl/slice/rob_slice.sv",
+  "rtl/slice/slot_table.sv",
+  "rtl/top/cell_crossbar.sv",
+  "rtl/top/ready_control.sv",
+  "rtl/top/ring_node.sv",
+  "rtl/top/rob_top.sv",
+  "tb/rob_ref_model.sv",
+  "tb/rob_tb.sv"
+]
+timescale = "1ns/1ps"
+plusargs  = ["+test=reset_counters"]

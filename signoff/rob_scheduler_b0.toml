@@ -89,3 +89,30 @@ reason = "The scan arm passes the reset pin through only while scan_en is high. 
 [frozen]
 start = "build/flow/rob_scheduler/results/asap7/rob_scheduler/base/6_final.odb"
 keep  = ["clock_tree", "pins", "pin_order", "outline", "logic", "placement"]
+
+# ----------------------------------------------------------------------------
+# Runs beyond the design's twelve
+# ----------------------------------------------------------------------------
+# The sign-off bench holds twelve runs, so the reset runs below count for
+# coverage and mutants alone, which also need them to pass with no mutant.
+[[extra_bench]]
+top       = "rob_tb"
+files     = [
+  "rtl/slice/cell_writer.sv",
+  "rtl/slice/crc32_check.sv",
+  "rtl/slice/credit_counter.sv",
+  "rtl/slice/egress_port.sv",
+  "rtl/slice/grant_order.sv",
+  "rtl/slice/payload_buffer.sv",
+  "rtl/slice/release_arbiter.sv",
+  "rtl/slice/rob_slice.sv",
+  "rtl/slice/slot_table.sv",
+  "rtl/top/cell_crossbar.sv",
+  "rtl/top/ready_control.sv",
+  "rtl/top/ring_node.sv",
+  "rtl/top/rob_top.sv",
+  "tb/rob_ref_model.sv",
+  "tb/rob_tb.sv"
+]
+timescale = "1ns/1ps"
+plusargs  = ["+test=reset_counters"]

@@ -104,3 +104,28 @@ reason = "The scan arm passes the reset pin through only while scan_en is high. 
 [frozen]
 start = "build/flow/rob_slice/results/asap7/rob_slice/base/6_final.odb"
 keep  = ["clock_tree", "pins", "pin_order", "outline", "logic", "placement"]
+
+# ----------------------------------------------------------------------------
+# Runs beyond the design's twelve
+# ----------------------------------------------------------------------------
+# The sign-off bench holds twelve runs, so the reset runs below count for
+# coverage and mutants alone, which also need them to pass with no mutant.
+[[extra_bench]]
+top       = "rob_tb"
+files     = [
+  "rtl/scheduler/grant_throttle.sv",
+  "rtl/scheduler/pending_map.sv",
+  "rtl/scheduler/queue_arbiter.sv",
+  "rtl/scheduler/request_counter.sv",
+  "rtl/scheduler/rob_scheduler.sv",
+  "rtl/scheduler/slot_allocator.sv",
+  "rtl/scheduler/source_arbiter.sv",
+  "rtl/top/cell_crossbar.sv",
+  "rtl/top/ready_control.sv",
+  "rtl/top/ring_node.sv",
+  "rtl/top/rob_top.sv",
+  "tb/rob_ref_model.sv",
+  "tb/rob_tb.sv"
+]
+timescale = "1ns/1ps"
+plusargs  = ["+test=reset_counters"]

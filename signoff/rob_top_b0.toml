@@ -118,3 +118,14 @@ scheme = "other"
 from   = ["u_node*.status_valid"]
 to     = ["u_node*.status_take"]
 reason = "status_valid rises once after a core reset and falls only in a core reset. It passes one ring flop (status_take), which is used a ring cycle later, so a metastable sample resolves before it loads ring_status."
+
+# ----------------------------------------------------------------------------
+# Runs beyond the design's twelve
+# ----------------------------------------------------------------------------
+# The sign-off bench holds twelve runs, so the reset runs below count for
+# coverage and mutants alone, which also need them to pass with no mutant.
+[[extra_bench]]
+top       = "rob_tb"
+files     = ["tb/rob_ref_model.sv", "tb/rob_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=reset_counters"]

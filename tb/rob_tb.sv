@@ -898,11 +898,18 @@ module rob_tb;
   localparam int LOGIC_RUN_EDGE  = 6;
 
   longint core_edge    = 0;
+  real    core_edge_ns = 0.0;
   longint pin_fall_edge;
   bit     power_on;
   bit     fall_watch;
   bit     clear_due;
   bit     ready_before_fall;
+
+  // Pulse placed within a cycle
+  bit     pulse_pending;
+  bit     pulse_active;
+  real    pulse_fall_ns;
+  real    pulse_rise_ns;
 
   // Not-ready arrivals counted by the model, by the edge that samples them
   typedef struct {
@@ -914,6 +921,7 @@ module rob_tb;
 
   always @(posedge core_clk) begin
     core_edge++;
+    core_edge_ns = $realtime;
   end
 
   function automatic void pin_fall();
@@ -933,7 +941,40 @@ module rob_tb;
     power_on           = 1'b0;
   endfunction
 
+  // Falls a fraction of a cycle after rising edge edge_index and lasts width
+  // cycles. Neither transition may meet a clock edge.
+  function automatic void schedule_pulse(longint edge_index, real fall, real width);
+    pulse_fall_ns = core_edge_ns + (real'(edge_index - core_edge) + fall) * period_ns;
+    pulse_rise_ns = pulse_fall_ns + width * period_ns;
+    if (pulse_fall_ns <= $realtime || pulse_pending || pulse_active || core_in_reset) begin
+      fail($sformatf("bench: pulse at %.3f ns cannot be placed", pulse_fall_ns));
+      return;
+    end
+    pulse_pending = 1'b1;
+  endfunction
+
+  initial begin : pulse_loop
+    forever begin
+      wait (pulse_pending);
+      #((pulse_fall_ns - $realtime) * 1ns);
+      pulse_pending = 1'b0;
+      pulse_active  = 1'b1;
+      pin_fall();
+      #((pulse_rise_ns - $realtime) * 1ns);
+      pin_rise();
+      pulse_active = 1'b0;
+    end
+  end
+
   function automatic bit pin_low_at_next_edge();
+    real next_edge_ns;
+    next_edge_ns = core_edge_ns + period_ns;
+    if (pulse_pending) begin
+      return pulse_fall_ns < next_edge_ns && pulse_rise_ns > next_edge_ns;
+    end
+    if (pulse_active) begin
+      return pulse_rise_ns > next_edge_ns;
+    end
     return !core_rst_n;
   endfunction
 
@@ -2509,6 +2550,149 @@ module rob_tb;
     drain(3000);
   endtask
 
+  // ==========================================================================
+  // Status counters across short resets
+  // ==========================================================================
+  localparam int  COUNTER_QUIET_TIME = 48;
+  localparam int  TRANSFER_WAIT      = 64;
+  localparam int  CRC_QUEUE          = 2 * QUEUES_PER_SLICE + 3;
+
+  // Edges from an event to a pulse between two edges, and to a pulse over
+  // one edge
+  int  between_leads [7]     = '{-1, 0, 1, 2, 3, 4, 6};
+  int  over_leads [5]        = '{-1, 0, 1, 2, 4};
+  int  crc_between_leads [8] = '{-4, -2, -1, 0, 1, 2, 4, 6};
+  int  crc_over_leads [4]    = '{-3, 0, 1, 3};
+
+  // Over no edge after rising edge edge_index, or over it and edges - 1 more
+  function automatic void place_pulse(longint edge_index, int edges);
+    if (edges == 0) begin
+      schedule_pulse(edge_index, 0.6, 0.3);
+    end else begin
+      schedule_pulse(edge_index - 1, 0.7, real'(edges - 1) + 0.6);
+    end
+  endfunction
+
+  task automatic wait_pulse_cleared();
+    @(cycle_done);
+    while (pulse_pending || pulse_active || clear_due) begin
+      @(cycle_done);
+    end
+  endtask
+
+  // After rob_ready rises and two ring transfers, every status register
+  // must read as modelled
+  task automatic read_after_reset();
+    wait_pulse_cleared();
+    wait_ready();
+    wait_cycles(TRANSFER_WAIT);
+    read_registers(1'b1);
+  endtask
+
+  // A collision of link groups 1 and 3 in slice 2, a beat that continues no
+  // cell in slice 1 and a bad queue number on each port, all on edge
+  // event_edge, and a pulse lead edges later
+  task automatic ready_events_reset(int lead, int edges);
+    longint event_edge;
+    event_edge = cycle + 3;
+    script_beat(event_edge - 1, 1, 1'b1, 2 * SLOTS + random_below(SLOTS), random_beat(), random_word());
+    script_beat(event_edge - 1, 3, 1'b1, 2 * SLOTS + random_below(SLOTS), random_beat(), random_word());
+    script_beat(event_edge - 1, 0, 1'b0, 1 * SLOTS + random_below(SLOTS), random_beat(), random_word());
+    if (BAD_QUEUE_FIRST <= BAD_QUEUE_LAST) begin
+      push_raw_request(event_edge - 1, 0, 1, BAD_QUEUE_FIRST);
+      push_raw_request(event_edge - 1, 1, 2, BAD_QUEUE_LAST);
+    end
+    $display("reset counters: events on edge %0d, pulse %0d edges later over %0d edges",
+             event_edge, lead, edges);
+    place_pulse(event_edge + lead, edges);
+    read_after_reset();
+  endtask
+
+  // A request and a beat while rob_ready is low on edge event_edge, a pulse
+  // lead edges later, and a beat on the first edge after the pulse
+  task automatic not_ready_events_reset(int lead, int edges);
+    longint event_edge;
+    core_reset_pulse(4);
+    wait_cycles(LOGIC_RUN_EDGE + 4);
+    event_edge = cycle + 3;
+    push_raw_request(event_edge - 1, 0, 4, 5);
+    script_beat(event_edge - 1, 0, 1'b1, random_below(SLICES * SLOTS), random_beat(), random_word());
+    script_beat(event_edge + lead, 2, 1'b1, random_below(SLICES * SLOTS), random_beat(), random_word());
+    $display("reset counters: not-ready arrivals on edge %0d, pulse %0d edges later over %0d edges",
+             event_edge, lead, edges);
+    place_pulse(event_edge + lead, edges);
+    read_after_reset();
+  endtask
+
+  // A cell with a bad CRC is released, with beat 3 taken on edge
+  // event_edge, and a pulse lead edges later
+  task automatic crc_event_reset(int lead, int edges);
+    longint start;
+    longint event_edge;
+    int     slice;
+    slice = CRC_QUEUE / QUEUES_PER_SLICE;
+
+    // The credits returned at the rise of rob_ready go first, then the cell
+    // waits in its slot for a credit
+    while (credits_queued() != 0) begin
+      @(cycle_done);
+    end
+    crc_error_percent = 100;
+    push_request(0, 3, CRC_QUEUE);
+    start = cycle;
+    while (!(model.order[CRC_QUEUE].size() > 0 && model.cells[model.order[CRC_QUEUE].at(0)].arrived) &&
+           cycle - start < 200) begin
+      @(cycle_done);
+    end
+    crc_error_percent = 0;
+    expect_true(model.order[CRC_QUEUE].size() > 0, "bench: the CRC cell was not granted");
+
+    // Released at once, egr_ready high
+    release_withheld(CRC_QUEUE);
+    start = cycle;
+    while (!(egr_valid[slice] && egr_first[slice] &&
+             int'(egr_queue[slice*QUEUE_BITS +: QUEUE_BITS]) == CRC_QUEUE) && cycle - start < 100) begin
+      @(cycle_done);
+    end
+    expect_true(cycle - start < 100, "bench: the CRC cell was not released");
+    event_edge = core_edge + BEATS_PER_CELL;
+    $display("reset counters: CRC error cell out on edge %0d, pulse %0d edges later over %0d edges",
+             event_edge, lead, edges);
+    place_pulse(event_edge + lead, edges);
+    credit_withhold[CRC_QUEUE] = 1'b1;
+    read_after_reset();
+  endtask
+
+  task automatic run_reset_counters();
+    write_setting(NODE_TOP, ADDRESS_QUIET_TIME, COUNTER_QUIET_TIME);
+
+    foreach (between_leads[index]) begin
+      ready_events_reset(between_leads[index], 0);
+    end
+    foreach (over_leads[index]) begin
+      ready_events_reset(over_leads[index], 1);
+    end
+    ready_events_reset(0, 3);
+
+    foreach (between_leads[index]) begin
+      not_ready_events_reset(between_leads[index], 0);
+    end
+    foreach (over_leads[index]) begin
+      not_ready_events_reset(over_leads[index], 1);
+    end
+
+    credit_withhold[CRC_QUEUE] = 1'b1;
+    core_reset_pulse(4);
+    wait_ready();
+    foreach (crc_between_leads[index]) begin
+      crc_event_reset(crc_between_leads[index], 0);
+    end
+    foreach (crc_over_leads[index]) begin
+      crc_event_reset(crc_over_leads[index], 1);
+    end
+    release_withheld(CRC_QUEUE);
+  endtask
+
   // Slice 1 holds all its 128 slots while the others keep moving
   task automatic run_full_slice();
     longint start;
@@ -3201,6 +3385,8 @@ module rob_tb;
     clear_due             = 1'b0;
     ready_before_fall     = 1'b0;
     pin_fall_edge         = 0;
+    pulse_pending         = 1'b0;
+    pulse_active          = 1'b0;
     ready_rises           = 0;
     first_access_armed    = 1'b0;
     straddle_armed        = 1'b0;
@@ -3285,6 +3471,7 @@ module rob_tb;
       "crc_burst":      run_limit = 9000;
       "core_reset":     run_limit = 20000;
       "ingress_errors": run_limit = 45000;
+      "reset_counters": run_limit = 30000;
       default:          run_limit = 7000;
     endcase
     model = new();
@@ -3307,6 +3494,7 @@ module rob_tb;
       "slot_rewrite":   run_slot_rewrite();
       "crc_burst":      run_crc_burst();
       "ingress_errors": run_ingress_errors();
+      "reset_counters": run_reset_counters();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 
