@@ -12,7 +12,8 @@ FLOW_OUT := build/flow
 help:
 	@echo "make test          CI: lock; design, bench, coverage and mutants of every level; rob_slice"
 	@echo "                   through global placement with its checks; the floorplan check; early"
-	@echo "                   sign-off; the four-state check on RTL"
+	@echo "                   sign-off; the four-state check on RTL; the core reset sweep with late"
+	@echo "                   partition resets (reset-skew)"
 	@echo "make model         Murphi models (outside CI)"
 	@echo "make place-LEVEL   ORFS through detailed placement of one level"
 	@echo "make signoff       every level built, routed and signed off, then the own checks"
@@ -24,7 +25,7 @@ help:
 # for the flow.
 test: lock check-b0-limits test-touched
 	$(MAKE) --no-print-directory -j 2 bench flow-ci
-	$(MAKE) --no-print-directory floorplan-check early xcheck
+	$(MAKE) --no-print-directory floorplan-check early xcheck reset-skew
 
 lock:
 	$(SIGNOFF) lock
@@ -216,6 +217,30 @@ xcheck-test:
 	  echo "TEST FAIL: xcheck passed on gates with req_valid[1] unknown"; exit 1; \
 	else \
 	  echo "TEST PASS: xcheck failed on gates with req_valid[1] unknown, as it must"; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Core reset sweep with the partitions' reset late
+# ----------------------------------------------------------------------------
+# The reset_sweep run with each partition's core_rst_n forced to a copy of
+# the top's distributed reset delayed by up to nearly a core period. It
+# cannot be a run of the sign-off bench, which may not reach inside the
+# design. RESET_SKEW_TREE names another tree's rtl/ and models/.
+RESET_SKEW_TREE ?= .
+
+.PHONY: reset-skew reset-skew-test
+
+reset-skew:
+	scripts/reset_skew.sh build/reset_skew $(RESET_SKEW_TREE)
+
+# The RTL of 826754a, whose reset was asserted between clock edges, must fail
+reset-skew-test:
+	rm -rf build/reset_skew_826754a && mkdir -p build/reset_skew_826754a/tree
+	git archive 826754a rtl models | tar -x -C build/reset_skew_826754a/tree
+	@if scripts/reset_skew.sh build/reset_skew_826754a build/reset_skew_826754a/tree; then \
+	  echo "TEST FAIL: reset-skew passed on the RTL of 826754a"; exit 1; \
+	else \
+	  echo "TEST PASS: reset-skew failed on the RTL of 826754a, as it must"; \
 	fi
 
 # ----------------------------------------------------------------------------

@@ -116,4 +116,4 @@ files     = [
   "tb/rob_tb.sv"
 ]
 timescale = "1ns/1ps"
-plusargs  = ["+test=reset_counters"]
+plusargs  = ["+test=reset_counters", "+test=reset_sweep"]

@@ -128,4 +128,4 @@ files     = [
   "tb/rob_tb.sv"
 ]
 timescale = "1ns/1ps"
-plusargs  = ["+test=reset_counters"]
+plusargs  = ["+test=reset_counters", "+test=reset_sweep"]

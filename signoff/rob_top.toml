@@ -112,4 +112,4 @@ reason = "status_valid rises once after a core reset and falls only in a core re
 top       = "rob_tb"
 files     = ["tb/rob_ref_model.sv", "tb/rob_tb.sv"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=reset_counters"]
+plusargs  = ["+test=reset_counters", "+test=reset_sweep"]

@@ -1880,6 +1880,14 @@ module rob_tb;
     end
   endtask
 
+  // A pulse placed by schedule_pulse, until the logic is cleared
+  task automatic core_reset_placed(longint edge_index, real fall, real width);
+    schedule_pulse(edge_index, fall, width);
+    @(cycle_done);
+    while (pulse_pending || pulse_active || clear_due) begin
+      @(cycle_done);
+    end
+  endtask
 
   task automatic ring_reset_pulse(int length);
     ring_reset_request = length;
@@ -2551,11 +2559,18 @@ module rob_tb;
   endtask
 
   // ==========================================================================
-  // Status counters across short resets
+  // Reset sweep and status counters across short resets
   // ==========================================================================
+  localparam int  SWEEP_QUIET_TIME   = 40;
+  localparam int  SWEEP_PULSES       = 16;
+  localparam int  SWEEP_LONG_PULSES  = 4;
+  localparam int  GRANT_AGAIN_LIMIT  = 800;
   localparam int  COUNTER_QUIET_TIME = 48;
   localparam int  TRANSFER_WAIT      = 64;
   localparam int  CRC_QUEUE          = 2 * QUEUES_PER_SLICE + 3;
+
+  // Fall of a short pulse, as a fraction of the cycle after a rising edge
+  real sweep_falls [8] = '{0.05, 0.17, 0.3, 0.42, 0.58, 0.7, 0.83, 0.95};
 
   // Edges from an event to a pulse between two edges, and to a pulse over
   // one edge
@@ -2578,6 +2593,72 @@ module rob_tb;
     while (pulse_pending || pulse_active || clear_due) begin
       @(cycle_done);
     end
+  endtask
+
+  // One request from every source and to every queue, each of which must be
+  // granted. A source or queue whose count the reset left wrong is never
+  // granted again.
+  task automatic grant_every_flow();
+    longint start;
+    int     offset;
+    auto_traffic = 1'b0;
+    wait_requests_sent();
+    order_clear();
+    offset = random_below(QUEUES);
+    for (int index = 0; index < (SOURCES > QUEUES ? SOURCES : QUEUES); index++) begin
+      order_request(index % SOURCES, (index + offset) % QUEUES);
+    end
+    start = cycle;
+    while (order_left > 0 && cycle - start < GRANT_AGAIN_LIMIT) begin
+      @(cycle_done);
+    end
+    for (int source = 0; source < SOURCES; source++) begin
+      for (int queue = 0; queue < QUEUES; queue++) begin
+        if (order_count[source][queue] > 0) begin
+          fail($sformatf("source %0d, queue %0d not granted again %0d cycles after the core reset",
+                         source, queue, GRANT_AGAIN_LIMIT));
+        end
+      end
+    end
+    order_clear();
+    auto_traffic = 1'b1;
+  endtask
+
+  // Core resets against traffic, with slot frees and arrival reports in
+  // flight: pulses within a cycle at falls across it, some over one edge,
+  // then resets of two to six cycles
+  task automatic run_reset_sweep();
+    write_setting(NODE_TOP, ADDRESS_QUIET_TIME, SWEEP_QUIET_TIME);
+    write_setting(NODE_SCHEDULER, ADDRESS_SLOT_CAP, 6);
+    write_setting(NODE_SCHEDULER, ADDRESS_THROTTLE, 3);
+    queue_backlog_limit = 6;
+    fabric_delay_max    = 4;
+    auto_traffic        = 1'b1;
+    for (int pulse = 0; pulse < SWEEP_PULSES; pulse++) begin
+      wait_cycles(40 + random_below(40));
+      if (pulse < SWEEP_PULSES - SWEEP_LONG_PULSES) begin
+        real fall;
+        real width;
+        fall  = sweep_falls[(pulse + seed) % 8];
+        width = 0.02 + 0.01 * real'(random_below(110));
+        // The rise meets neither clock edge
+        if ((fall + width) * 2.0 - $floor((fall + width) * 2.0) < 0.06 ||
+            (fall + width) * 2.0 - $floor((fall + width) * 2.0) > 0.94) begin
+          width = width + 0.08;
+        end
+        $display("reset sweep: pulse falls %.2f of a cycle after an edge, %.2f of a cycle long",
+                 fall, width);
+        core_reset_placed(core_edge + 1, fall, width);
+      end else begin
+        int length;
+        length = 2 + random_below(5);
+        $display("reset sweep: core reset of %0d cycles", length);
+        core_reset_pulse(length);
+      end
+      wait_ready();
+      grant_every_flow();
+    end
+    drain(3000);
   endtask
 
   // After rob_ready rises and two ring transfers, every status register
@@ -3471,6 +3552,7 @@ module rob_tb;
       "crc_burst":      run_limit = 9000;
       "core_reset":     run_limit = 20000;
       "ingress_errors": run_limit = 45000;
+      "reset_sweep":    run_limit = 12000;
       "reset_counters": run_limit = 30000;
       default:          run_limit = 7000;
     endcase
@@ -3494,6 +3576,7 @@ module rob_tb;
       "slot_rewrite":   run_slot_rewrite();
       "crc_burst":      run_crc_burst();
       "ingress_errors": run_ingress_errors();
+      "reset_sweep":    run_reset_sweep();
       "reset_counters": run_reset_counters();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
