@@ -2728,15 +2728,20 @@ module rob_tb;
     crc_error_percent = 0;
     expect_true(model.order[CRC_QUEUE].size() > 0, "bench: the CRC cell was not granted");
 
-    // Released at once, egr_ready high
+    // Released at once. egr_valid may not wait for egr_ready, so beat 0 is
+    // offered with egr_ready low, and is taken from the second edge after it
+    // shows.
+    ready_low[slice] = 1'b1;
     release_withheld(CRC_QUEUE);
     start = cycle;
     while (!(egr_valid[slice] && egr_first[slice] &&
              int'(egr_queue[slice*QUEUE_BITS +: QUEUE_BITS]) == CRC_QUEUE) && cycle - start < 100) begin
       @(cycle_done);
     end
-    expect_true(cycle - start < 100, "bench: the CRC cell was not released");
-    event_edge = core_edge + BEATS_PER_CELL;
+    ready_low[slice] = 1'b0;
+    expect_true(cycle - start < 100,
+                $sformatf("slice %0d offered no beat of a cell with a credit while egr_ready was low", slice));
+    event_edge = core_edge + BEATS_PER_CELL + 1;
     $display("reset counters: CRC error cell out on edge %0d, pulse %0d edges later over %0d edges",
              event_edge, lead, edges);
     place_pulse(event_edge + lead, edges);
