@@ -128,3 +128,4 @@ ci-17,all,CI dry run,,,,,,,,,,,,clean clone of 8e9719d with an empty HOME; .ci/r
 slice-b0-16,rob_slice,B0 ECO and sign-off (whole; on slice-19),-0.4,-0.4,-0.4,2.5,0,0,3166.8,,,,,"slice-b0-16.rst: last round at 85 ps (349 cells); SIGNOFF FAIL: 11 slew pins at up to 114.0 ps, setup -0.4 ps on core_rst_n to slot_reserved[108]; 737 of 20,538 touched (3.59%); default back to 90 ps"
 scheduler-b0-3,rob_scheduler,B0 ECO (on scheduler-15; not finished),-32.2,,-32.2,-1.9,0,0,,,,,,"scheduler-b0-3.rst: every route in the guides, clean in seven passes; first repair 919 slew misses, 1,318 cells; setup -55.2 ps after the first route, -32.2 ps after the touch-up route on the ECO's extraction; last round still routing at landing, no sign-off"
 ci-18,all,CI dry run,,,,,,,,,,,,clean clone of 7028002 with an empty HOME; .ci/run passed (exit 0) in 592 s beside the scheduler's B0; later commits change README and runs/ only
+bench-reset-1,rob_top,reset runs on the RTL of b53844e,,,,,,,,,,,,"bench-reset-1.rst: core_reset, short_reset and ring_reset pass on the edge-aligned reset (3 failed, ring frame sent on edge 3 inside the reset); reset_counters and reset_sweep as extra benches; make reset-skew 64 of 64 on b53844e, 0 of 64 on 826754a"
