@@ -2562,6 +2562,7 @@ module rob_tb;
   // Reset sweep and status counters across short resets
   // ==========================================================================
   localparam int  SWEEP_QUIET_TIME   = 40;
+  localparam int  SWEEP_SLOT_CAP     = 6;
   localparam int  SWEEP_PULSES       = 16;
   localparam int  SWEEP_LONG_PULSES  = 4;
   localparam int  GRANT_AGAIN_LIMIT  = 800;
@@ -2626,15 +2627,17 @@ module rob_tb;
 
   // Core resets against traffic, with slot frees and arrival reports in
   // flight: pulses within a cycle at falls across it, some over one edge,
-  // then resets of two to six cycles
+  // then resets of two to six cycles. After each, a round of grants in
+  // exact order from the pointers' reset positions, then one request from
+  // every source and to every queue.
   task automatic run_reset_sweep();
     write_setting(NODE_TOP, ADDRESS_QUIET_TIME, SWEEP_QUIET_TIME);
-    write_setting(NODE_SCHEDULER, ADDRESS_SLOT_CAP, 6);
-    write_setting(NODE_SCHEDULER, ADDRESS_THROTTLE, 3);
+    write_setting(NODE_SCHEDULER, ADDRESS_SLOT_CAP, SWEEP_SLOT_CAP);
     queue_backlog_limit = 6;
     fabric_delay_max    = 4;
-    auto_traffic        = 1'b1;
+    resend_backlog      = 1'b0;
     for (int pulse = 0; pulse < SWEEP_PULSES; pulse++) begin
+      auto_traffic = 1'b1;
       wait_cycles(40 + random_below(40));
       if (pulse < SWEEP_PULSES - SWEEP_LONG_PULSES) begin
         real fall;
@@ -2655,7 +2658,10 @@ module rob_tb;
         $display("reset sweep: core reset of %0d cycles", length);
         core_reset_pulse(length);
       end
+      auto_traffic = 1'b0;
       wait_ready();
+      order_round(QUEUES, 4, 2, 12, 1'b1);
+      write_setting(NODE_SCHEDULER, ADDRESS_SLOT_CAP, SWEEP_SLOT_CAP);
       grant_every_flow();
     end
     drain(3000);
@@ -3557,7 +3563,7 @@ module rob_tb;
       "crc_burst":      run_limit = 9000;
       "core_reset":     run_limit = 20000;
       "ingress_errors": run_limit = 45000;
-      "reset_sweep":    run_limit = 12000;
+      "reset_sweep":    run_limit = 40000;
       "reset_counters": run_limit = 30000;
       default:          run_limit = 7000;
     endcase
