@@ -51,8 +51,10 @@ over three) and reads every status register once ``rob_ready`` is high
 and two ring transfers have passed. Its cell with a bad CRC must be
 offered while ``egr_ready`` is low, because ``egr_valid`` may not wait
 for it. ``reset_sweep`` applies 12 pulses within a cycle and 4 resets of
-two to six cycles against traffic, and after each one every source and
-every queue must be granted again. The sign-off bench holds twelve runs
+two to six cycles against traffic. After each one a round of requests
+over all queues must be granted in the exact order of the grant order
+model, from the source pointers' reset positions, and then every source
+and every queue must be granted again. The sign-off bench holds twelve runs
 at most, so both are extra benches of every level's configuration, where
 coverage and mutants run them and need them to pass with no mutant.
 
@@ -74,8 +76,8 @@ measured on b53844e.
      - Measured
      - Source
    * - ``rob_ready`` low after ``core_rst_n`` falls
-     - Edge 3, in all 1,024 resets of the reset-skew runs and in every
-       reset of the twelve runs and ``reset_counters``
+     - Edge 3, in each of the 1,024 resets of the reset-skew runs and in
+       every reset of the twelve runs and ``reset_counters``
      - bench line ``core reset: rob_ready low from edge 3``
    * - Core logic in reset
      - Edge 3 after the fall to edge 5 after the rise, running from edge
@@ -91,7 +93,7 @@ measured on b53844e.
        edge with the pin low
      - ``core_reset`` and ``reset_counters`` exact reads
    * - ``rob_ready`` rise after the pin rises
-     - ``QUIET_TIME`` + 10 to + 35 cycles (``QUIET_TIME`` 40, 1,024 resets).
+     - ``QUIET_TIME`` + 10 to + 33 cycles (``QUIET_TIME`` 40, 1,024 resets).
        324 cycles at 300 (321 on 826754a), 158 cycles at 128 after a
        two-cycle reset (154)
      - bench lines ``rob_ready rose``. The check stays at more than
@@ -102,10 +104,9 @@ measured on b53844e.
 
 The twelve runs were run by ``signoff run signoff/rob_top.toml --only
 design,bench -j 6``, the added runs from the model that ``make
-reset-skew`` builds (commit fdf6484 for 16 seeds, 9749faf for
-``reset_counters`` and the default 8 seeds, 32 of 32 in 220 s). The
-826754a column comes from ``make reset-skew-test``, the RTL of 826754a
-with the new bench, on 9749faf.
+reset-skew`` builds, on commit e2c5325 (``reset_counters`` on 9749faf,
+whose run is the same). The 826754a column comes from ``make
+reset-skew-test``, the RTL of 826754a with the new bench.
 
 .. list-table::
    :header-rows: 1
@@ -157,7 +158,9 @@ before a pulse between two edges, on the edge after it, and on the edge
 that a pulse spans, and 0 after a pulse over three edges. On b53844e
 every status register read as modelled in every placement, so no counter
 still counts. The following table gives the seeds of 16 whose
-``reset_sweep`` on 826754a showed each fault, by delay.
+``reset_sweep`` on 826754a showed each fault, by delay. On commit fdf6484
+the sweep had no order rounds, and its runs reached further before the
+error limit.
 
 .. list-table::
    :header-rows: 1
@@ -166,51 +169,93 @@ still counts. The following table gives the seeds of 16 whose
      - 0.60 ns
      - 1.10 ns
      - 1.17 ns
+     - Same, fdf6484
    * - Grant and egress beat while ``rob_ready`` is low
      - 16
      - 16
      - 16
-   * - A source or queue never granted again
-     - 6
+     - 16 / 16 / 16
+   * - Grant order wrong after the reset
+     - 10
      - 12
      - 13
+     - not checked
    * - A slot granted again while reserved
-     - 6
-     - 11
-     - 13
+     - 4
+     - 7
+     - 7
+     - 6 / 11 / 13
+   * - A source or queue never granted again
+     - 2
+     - 2
+     - 0
+     - 6 / 12 / 13
 
-``make reset-skew`` took 344 s for 64 runs (the build about 300 s of it,
-each run 0.5 to 1.5 s).
+``make reset-skew`` with seeds 1 to 16 took 410 s for 64 runs (the build
+about 300 s of it, each run 1.3 to 2.3 s). With its default seeds 1 to 8,
+as ``make test`` runs it, 32 of 32 passed in 45 s on the model already
+built.
 
-``signoff run signoff/rob_top.toml --only design,bench,coverage,mutants
--j 6`` on commit 9749faf passed every check in 6 min 43 s. Coverage
-reached 100% of lines and branches. The mutants caught 29 of 30 drawn over
-all modules and 20 of 20 in control logic. On commit fdf6484 the same
-command had left mutant 102 alive (``egress_port.sv:132``, ``!egr_valid``
-stuck at 0 in ``u_slice2``'s ``output_load``), which made the slice wait
-for ``egr_ready`` before it offered a beat. ``reset_counters`` now catches
-it with the offer above.
+``signoff run signoff/LEVEL.toml --only design,bench,coverage,mutants -j
+6`` on commit e2c5325 passed every check at every level, with 100% of
+lines and branches covered. The following table gives the mutants caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules (bar 26 of 30)
+     - Control logic (bar 14 of 20)
+     - Time
+   * - ``rob_top``
+     - 29 of 30
+     - 20 of 20
+     - 8 min 43 s
+   * - ``rob_slice``
+     - 29 of 30
+     - 18 of 20
+     - 5 min 29 s
+   * - ``rob_scheduler``
+     - 29 of 30
+     - 19 of 20
+     - 4 min 57 s
+
+Two survivors were answered by the added runs. The top's mutant 102
+(``egress_port.sv:132``, ``!egr_valid`` stuck at 0 in ``u_slice2``'s
+``output_load``) made a slice wait for ``egr_ready`` before it offered a
+beat, and ``reset_counters`` catches it with the offer above. The
+scheduler's mutant 22 (``source_arbiter.sv:52``, ``!first[b] || mask[i]``
+stuck at 0 in queue 15) was caught by ``burst`` on 826754a but not on
+b53844e, whose grants differ, and the order rounds of ``reset_sweep``
+catch it.
 
 4. Misses and what was not run
 ==============================
 
-* Runs on 826754a stop at the bench's limit of 31 errors, in 29 of the 48
-  delayed runs and in every ``reset_counters`` run (one edge-1 failure a
-  reset), so the counts above are lower bounds and the CRC part of
-  ``reset_counters`` was not reached there.
+* Runs on 826754a stop at the bench's limit of 31 errors, in 41 of the 48
+  delayed runs (29 on fdf6484) and in every ``reset_counters`` run (one
+  edge-1 failure a reset), so the counts above are lower bounds and the
+  CRC part of ``reset_counters`` was not reached there.
 * The late cases of the synchronizer (``rob_ready`` falling on edge 4, an
   arrival on edge 1 after the rise not counted) cannot occur in RTL or in
   gate simulation without delays. The checks accept the first and no run
   produced either.
-* Mutant 2 of the draw over all modules survives
+* Survivors with no run written for them. The top's mutant 2
   (``request_counter.sv:161``, ``read_valid && read_refill`` stuck at 0 in
-  ``pending``). It lies in the refill bookkeeping that b53844e changed,
-  outside the reset runs, and no run was written for it. Whether any input
-  reaches it was not worked out.
+  ``pending``) and the scheduler's mutant 18 (``request_counter.sv:255``,
+  ``read_flag`` stuck at 1 in ``read_map``) lie in the request counter's
+  refill and macro bookkeeping. Neither was drawn on 826754a, and whether
+  any input reaches them was not worked out. The scheduler's mutant 91
+  (``pending_map.sv:251``, ``grant_queue == QUEUE_BITS'(q)`` stuck at 1)
+  was caught by ``slot_rewrite`` on 826754a. It masks the source just
+  granted in every queue, so a single source with requests in several
+  queues would be granted every other cycle. That is a grant-rate case
+  and was left to the rate runs. The slice's three survivors are those of
+  the verification plan, section 7.2.
 * ``REQUEST_OVERFLOWS`` was tested across a pulse only with bad queue
   numbers, not with a flow past 256 requests.
-* Delays of a core period or more, gate-level runs of the added runs, and
-  the mutant checks of ``rob_slice`` and ``rob_scheduler`` were not run.
+* Delays of a core period or more and gate-level runs of the added runs
+  were not run.
 * The integration notes (section 6.1) and the verification plan
   (sections 2, 3 and 5) still give the release on the second edge and
   ``rob_ready`` low from the first, and the plan does not list the added
