@@ -1029,6 +1029,150 @@ module rob_tb;
   int     ready_rises;
   int     ready_low_cycles;
 
+  // Edges of core_clk are counted from a transition of core_rst_n, edge 1
+  // being the first rising edge after it. rob_ready falls on edge 4 only
+  // where the synchronizer's first plain stage resolves late, which RTL
+  // does not show.
+  localparam int READY_FALL_EDGE = 3;
+  localparam int READY_FALL_LATE = 4;
+  localparam int LOGIC_RUN_EDGE  = 6;
+
+  longint core_edge    = 0;
+  real    core_edge_ns = 0.0;
+  longint pin_fall_edge;
+  bit     power_on;
+  bit     fall_watch;
+  bit     clear_due;
+  bit     ready_before_fall;
+
+  // Pulse placed within a cycle
+  bit     pulse_pending;
+  bit     pulse_active;
+  real    pulse_fall_ns;
+  real    pulse_rise_ns;
+
+  // Not-ready arrivals counted by the model, by the edge that samples them
+  typedef struct {
+    longint sampled;
+    int     count;
+  } discard_note_t;
+
+  discard_note_t discard_notes [$];
+
+  always @(posedge core_clk) begin
+    core_edge++;
+    core_edge_ns = $realtime;
+  end
+
+  function automatic void pin_fall();
+    core_rst_n        = 1'b0;
+    core_in_reset     = 1'b1;
+    core_assert_cycle = cycle;
+    pin_fall_edge     = core_edge;
+    ready_before_fall = rob_ready === 1'b1 && !power_on;
+    fall_watch        = ready_before_fall;
+    clear_due         = 1'b1;
+  endfunction
+
+  function automatic void pin_rise();
+    core_rst_n         = 1'b1;
+    core_in_reset      = 1'b0;
+    core_release_cycle = cycle;
+    power_on           = 1'b0;
+  endfunction
+
+  // Falls a fraction of a cycle after rising edge edge_index and lasts width
+  // cycles. Neither transition may meet a clock edge.
+  function automatic void schedule_pulse(longint edge_index, real fall, real width);
+    pulse_fall_ns = core_edge_ns + (real'(edge_index - core_edge) + fall) * period_ns;
+    pulse_rise_ns = pulse_fall_ns + width * period_ns;
+    if (pulse_fall_ns <= $realtime || pulse_pending || pulse_active || core_in_reset) begin
+      fail($sformatf("bench: pulse at %.3f ns cannot be placed", pulse_fall_ns));
+      return;
+    end
+    pulse_pending = 1'b1;
+  endfunction
+
+  initial begin : pulse_loop
+    forever begin
+      wait (pulse_pending);
+      #((pulse_fall_ns - $realtime) * 1ns);
+      pulse_pending = 1'b0;
+      pulse_active  = 1'b1;
+      pin_fall();
+      #((pulse_rise_ns - $realtime) * 1ns);
+      pin_rise();
+      pulse_active = 1'b0;
+    end
+  end
+
+  function automatic bit pin_low_at_next_edge();
+    real next_edge_ns;
+    next_edge_ns = core_edge_ns + period_ns;
+    if (pulse_pending) begin
+      return pulse_fall_ns < next_edge_ns && pulse_rise_ns > next_edge_ns;
+    end
+    if (pulse_active) begin
+      return pulse_rise_ns > next_edge_ns;
+    end
+    return !core_rst_n;
+  endfunction
+
+  // Not-ready arrivals are counted from the first edge after core_rst_n
+  // rises, so the model's count is taken back for those sampled with the
+  // pin low
+  function automatic void note_discards(int counted);
+    discard_note_t note;
+    while (discard_notes.size() > 0 && discard_notes[0].sampled < core_edge - 8) begin
+      void'(discard_notes.pop_front());
+    end
+    if (model.status[STATUS_NOT_READY] == counted) begin
+      return;
+    end
+    if (pin_low_at_next_edge()) begin
+      model.status[STATUS_NOT_READY] = counted;
+      return;
+    end
+    note.sampled = core_edge + 1;
+    note.count   = model.status[STATUS_NOT_READY] - counted;
+    discard_notes.push_back(note);
+  endfunction
+
+  // rob_ready against the edges since core_rst_n fell, and the model's reset
+  // at the edge that clears the logic. The arrivals counted from the edges
+  // before it stay counted. Returns rob_ready as the bench takes it.
+  function automatic bit reset_edges(bit ready);
+    int edge_count;
+    edge_count = int'(core_edge - pin_fall_edge);
+    if (fall_watch) begin
+      if (!ready) begin
+        fall_watch = 1'b0;
+        $display("core reset: rob_ready low from edge %0d after core_rst_n fell", edge_count);
+        if (edge_count < READY_FALL_EDGE) begin
+          fail($sformatf("rob_ready fell on edge %0d after core_rst_n fell, edge %0d expected",
+                         edge_count, READY_FALL_EDGE));
+        end
+      end else if (edge_count >= READY_FALL_LATE) begin
+        fall_watch = 1'b0;
+        fail($sformatf("rob_ready still high on edge %0d after core_rst_n fell", edge_count));
+      end
+    end
+    if (clear_due && (edge_count >= READY_FALL_EDGE || (ready_before_fall && !ready))) begin
+      int kept;
+      kept = 0;
+      foreach (discard_notes[index]) begin
+        if (discard_notes[index].sampled > pin_fall_edge && discard_notes[index].sampled <= core_edge) begin
+          kept += discard_notes[index].count;
+        end
+      end
+      clear_due = 1'b0;
+      on_core_reset();
+      model.status[STATUS_NOT_READY] = kept;
+      discard_notes.delete();
+    end
+    return ready && (clear_due || !fall_watch);
+  endfunction
+
   function automatic void on_core_reset();
     // The ingress drops its grants and requests again for its backlog
     if (resend_backlog) begin
@@ -1559,6 +1703,7 @@ module rob_tb;
 
   function automatic void core_step();
     bit ready;
+    int not_ready_before;
     cycle++;
     ready = rob_ready;
     egress_valid_sampled = egr_valid;
@@ -1567,9 +1712,6 @@ module rob_tb;
     // power-on reset are not judged, because flops start at random values in
     // netlist simulation until the reset synchronizer has released.
     if (cycle > POWER_ON_CYCLES) begin
-      if (core_in_reset && cycle > core_assert_cycle && ready) begin
-        fail("rob_ready high during core reset");
-      end
       if (!ready && gnt_valid) begin
         fail("grant while rob_ready is low");
       end
@@ -1577,51 +1719,53 @@ module rob_tb;
         fail("egress beat offered while rob_ready is low");
       end
     end
-    if (!ready && ready_seen && !core_in_reset) begin
+    if (!ready && ready_seen && !fall_watch) begin
       fail("rob_ready fell without a core reset");
     end
+    ready = reset_edges(ready);
 
     // Core reset pin
-    if (core_in_reset) begin
+    if (core_in_reset && core_reset_left > 0) begin
       core_reset_left--;
       if (core_reset_left == 0) begin
-        core_rst_n         = 1'b1;
-        core_in_reset      = 1'b0;
-        core_release_cycle = cycle;
+        pin_rise();
       end
-    end else if (core_reset_request > 0) begin
-      core_rst_n         = 1'b0;
-      core_in_reset      = 1'b1;
+    end else if (!core_in_reset && core_reset_request > 0) begin
       core_reset_left    = core_reset_request;
       core_reset_request = 0;
-      core_assert_cycle  = cycle;
-      on_core_reset();
+      pin_fall();
     end
 
-    if (ready && !ready_seen && !core_in_reset) begin
-      on_ready_rise();
+    if (ready && !ready_seen && !power_on) begin
+      if (core_in_reset) begin
+        fail("rob_ready rose during a core reset");
+      end else begin
+        on_ready_rise();
+      end
     end
 
     // Outputs
-    if (ready && !core_in_reset) begin
+    if (ready) begin
       if (gnt_valid) begin
         process_grant();
       end
       check_offers();
     end
 
-    // Inputs
-    if (core_in_reset) begin
+    // Inputs, also while core_rst_n is low after power-on
+    if (power_on) begin
       req_valid  = '0;
       cell_valid = '0;
       crd_valid  = '0;
     end else begin
+      not_ready_before = model.status[STATUS_NOT_READY];
       drive_requests(ready);
       drive_beats(ready);
       drive_credits(ready);
       model.beats(cycle, ready, cell_valid, cell_first, cell_slot, cell_data, cell_crc);
+      note_discards(not_ready_before);
     end
-    if (ready && !core_in_reset) begin
+    if (ready) begin
       estimate_cycle();
     end
 
@@ -1629,7 +1773,7 @@ module rob_tb;
     for (int slice = 0; slice < SLICES; slice++) begin
       next_ready[slice] = !ready_low[slice] && chance(ready_percent[slice]);
     end
-    if (ready && !core_in_reset) begin
+    if (ready) begin
       take_arrivals();
       take_beats();
       age_latency_watches();
@@ -1644,7 +1788,7 @@ module rob_tb;
     if (measuring) begin
       measure_cycles++;
     end
-    ready_seen = ready && !core_in_reset;
+    ready_seen = ready && !power_on;
   endfunction
 
   logic [SLICES-1:0] next_ready;
@@ -1703,6 +1847,10 @@ module rob_tb;
   int          ring_reset_left;
   bit          ring_in_reset;
   int          ring_holdoff;
+
+  // The ring logic stays in reset through edge 5 of ring_clk after
+  // ring_rst_n rises, so the first frame is taken on edge 6
+  localparam int RING_RESET_EDGES = 5;
 
   function automatic void ring_check(logic [15:0] header, logic [15:0] data);
     frame_t frame;
@@ -1800,7 +1948,7 @@ module rob_tb;
       if (ring_reset_left == 0) begin
         ring_rst_n          = 1'b1;
         ring_in_reset       = 1'b0;
-        ring_holdoff        = 2;
+        ring_holdoff        = RING_RESET_EDGES;
         if (cap_hold_until == NEVER) begin
           cap_hold_until = cycle + SETTLE_CYCLES;
         end
@@ -1876,7 +2024,16 @@ module rob_tb;
   task automatic core_reset_pulse(int length);
     core_reset_request = length;
     @(cycle_done);
-    while (core_in_reset) begin
+    while (core_in_reset || clear_due) begin
+      @(cycle_done);
+    end
+  endtask
+
+  // A pulse placed by schedule_pulse, until the logic is cleared
+  task automatic core_reset_placed(longint edge_index, real fall, real width);
+    schedule_pulse(edge_index, fall, width);
+    @(cycle_done);
+    while (pulse_pending || pulse_active || clear_due) begin
       @(cycle_done);
     end
   endtask
@@ -2384,6 +2541,42 @@ module rob_tb;
     drain(3000);
   endtask
 
+  // Steps from the rise of core_rst_n whose accesses are sampled on the last
+  // edge with the pin low and on edges 1, 5 and 6 after the rise
+  int reset_access_steps [4] = '{-1, 0, LOGIC_RUN_EDGE - 2, LOGIC_RUN_EDGE - 1};
+
+  // Accesses around a core reset whose pin falls in step fall and rises in
+  // step fall + length. Once rob_ready is low and while the pin is low, a
+  // request in every cycle, a granted cell sent again and credits to local
+  // queue 0 of every slice. A request and a beat on the last edge with the
+  // pin low, on the first edge after it rises and on the last and first
+  // edges of the logic's reset release. Only those after the rise are
+  // counted.
+  function automatic void reset_accesses(longint fall, int length);
+    longint rise;
+    rise = fall + length;
+    for (longint at = fall + READY_FALL_EDGE; at < rise - 1; at++) begin
+      push_raw_request(at, int'(at % PORTS), int'(at % SOURCES_PER_PORT), int'(at % QUEUES));
+      for (int slice = 0; slice < SLICES; slice++) begin
+        raw_credit_t credit;
+        credit.at          = at;
+        credit.slice       = slice;
+        credit.local_queue = 0;
+        raw_credits.push_back(credit);
+      end
+    end
+    if (fabric_pending.size() > 0 && fall + READY_FALL_EDGE + BEATS_PER_CELL < rise) begin
+      script_cell(fall + READY_FALL_EDGE, 2, fabric_pending[0].slot, fabric_pending[0].payload,
+                  fabric_pending[0].crc);
+    end
+    foreach (reset_access_steps[index]) begin
+      longint at;
+      at = rise + reset_access_steps[index];
+      push_raw_request(at, 1, 7, int'(at % QUEUES));
+      script_beat(at, 0, 1'b1, random_below(SLICES * SLOTS), random_beat(), random_word());
+    end
+  endfunction
+
   // Core reset alone in mid-traffic, with accesses while not ready and in
   // the first ready cycle
   task automatic run_core_reset();
@@ -2398,6 +2591,7 @@ module rob_tb;
     auto_traffic = 1'b1;
     wait_cycles(400 + random_below(40));
     first_access_armed = 1'b1;
+    reset_accesses(cycle + 1, 10);
     core_reset_pulse(10);
 
     // While not ready: requests, stale cells and credits, all to be ignored
@@ -2426,11 +2620,13 @@ module rob_tb;
                 "bench: settings lost in the model");
     wait_cycles(600);
     drain(3000);
-    expect_true(model.status[STATUS_NOT_READY] == 10,
-                $sformatf("bench: %0d not-ready discards modelled, 10 sent",
+    expect_true(model.status[STATUS_NOT_READY] == 16,
+                $sformatf("bench: %0d not-ready discards modelled, 16 sent after the pin rose",
                           model.status[STATUS_NOT_READY]));
     expect_true(model.status[STATUS_SLOT_DISCARDS + 1] == 4,
                 "bench: first-cycle cell not modelled as discarded");
+    wait_cycles(SETTLE_CYCLES);
+    read_registers(1'b1);
 
     // NOT_READY_DISCARDS stops at 0xFFFF: six accesses in every cycle of a
     // long quiet time
@@ -2471,6 +2667,7 @@ module rob_tb;
 
     first_access_armed = 1'b1;
     straddle_armed     = 1'b1;
+    reset_accesses(cycle + 1, 2);
     core_reset_pulse(2);
     straddle_from = cycle + model.quiet_time - 10;
     wait_ready();
@@ -2521,6 +2718,233 @@ module rob_tb;
     expect_true(ready_seen, "rob_ready fell with the ring reset");
     wait_cycles(400);
     drain(3000);
+  endtask
+
+  // ==========================================================================
+  // Reset sweep and status counters across short resets
+  // ==========================================================================
+  localparam int  SWEEP_QUIET_TIME   = 40;
+  localparam int  SWEEP_SLOT_CAP     = 6;
+  localparam int  SWEEP_PULSES       = 16;
+  localparam int  SWEEP_LONG_PULSES  = 4;
+  localparam int  GRANT_AGAIN_LIMIT  = 800;
+  localparam int  COUNTER_QUIET_TIME = 48;
+  localparam int  TRANSFER_WAIT      = 64;
+  localparam int  CRC_QUEUE          = 2 * QUEUES_PER_SLICE + 3;
+
+  // Fall of a short pulse, as a fraction of the cycle after a rising edge
+  real sweep_falls [8] = '{0.05, 0.17, 0.3, 0.42, 0.58, 0.7, 0.83, 0.95};
+
+  // Edges from an event to a pulse between two edges, and to a pulse over
+  // one edge
+  int  between_leads [7]     = '{-1, 0, 1, 2, 3, 4, 6};
+  int  over_leads [5]        = '{-1, 0, 1, 2, 4};
+  int  crc_between_leads [8] = '{-4, -2, -1, 0, 1, 2, 4, 6};
+  int  crc_over_leads [4]    = '{-3, 0, 1, 3};
+
+  // Over no edge after rising edge edge_index, or over it and edges - 1 more
+  function automatic void place_pulse(longint edge_index, int edges);
+    if (edges == 0) begin
+      schedule_pulse(edge_index, 0.6, 0.3);
+    end else begin
+      schedule_pulse(edge_index - 1, 0.7, real'(edges - 1) + 0.6);
+    end
+  endfunction
+
+  task automatic wait_pulse_cleared();
+    @(cycle_done);
+    while (pulse_pending || pulse_active || clear_due) begin
+      @(cycle_done);
+    end
+  endtask
+
+  // One request from every source and to every queue, each of which must be
+  // granted. A source or queue whose count the reset left wrong is never
+  // granted again.
+  task automatic grant_every_flow();
+    longint start;
+    int     offset;
+    auto_traffic = 1'b0;
+    wait_requests_sent();
+    order_clear();
+    offset = random_below(QUEUES);
+    for (int index = 0; index < (SOURCES > QUEUES ? SOURCES : QUEUES); index++) begin
+      order_request(index % SOURCES, (index + offset) % QUEUES);
+    end
+    start = cycle;
+    while (order_left > 0 && cycle - start < GRANT_AGAIN_LIMIT) begin
+      @(cycle_done);
+    end
+    for (int source = 0; source < SOURCES; source++) begin
+      for (int queue = 0; queue < QUEUES; queue++) begin
+        if (order_count[source][queue] > 0) begin
+          fail($sformatf("source %0d, queue %0d not granted again %0d cycles after the core reset",
+                         source, queue, GRANT_AGAIN_LIMIT));
+        end
+      end
+    end
+    order_clear();
+    auto_traffic = 1'b1;
+  endtask
+
+  // Core resets against traffic, with slot frees and arrival reports in
+  // flight: pulses within a cycle at falls across it, some over one edge,
+  // then resets of two to six cycles. After each, a round of grants in
+  // exact order from the pointers' reset positions, then one request from
+  // every source and to every queue.
+  task automatic run_reset_sweep();
+    write_setting(NODE_TOP, ADDRESS_QUIET_TIME, SWEEP_QUIET_TIME);
+    write_setting(NODE_SCHEDULER, ADDRESS_SLOT_CAP, SWEEP_SLOT_CAP);
+    queue_backlog_limit = 6;
+    fabric_delay_max    = 4;
+    resend_backlog      = 1'b0;
+    for (int pulse = 0; pulse < SWEEP_PULSES; pulse++) begin
+      auto_traffic = 1'b1;
+      wait_cycles(40 + random_below(40));
+      if (pulse < SWEEP_PULSES - SWEEP_LONG_PULSES) begin
+        real fall;
+        real width;
+        fall  = sweep_falls[(pulse + seed) % 8];
+        width = 0.02 + 0.01 * real'(random_below(110));
+        // The rise meets neither clock edge
+        if ((fall + width) * 2.0 - $floor((fall + width) * 2.0) < 0.06 ||
+            (fall + width) * 2.0 - $floor((fall + width) * 2.0) > 0.94) begin
+          width = width + 0.08;
+        end
+        $display("reset sweep: pulse falls %.2f of a cycle after an edge, %.2f of a cycle long",
+                 fall, width);
+        core_reset_placed(core_edge + 1, fall, width);
+      end else begin
+        int length;
+        length = 2 + random_below(5);
+        $display("reset sweep: core reset of %0d cycles", length);
+        core_reset_pulse(length);
+      end
+      auto_traffic = 1'b0;
+      wait_ready();
+      order_round(QUEUES, 4, 2, 12, 1'b1);
+      write_setting(NODE_SCHEDULER, ADDRESS_SLOT_CAP, SWEEP_SLOT_CAP);
+      grant_every_flow();
+    end
+    drain(3000);
+  endtask
+
+  // After rob_ready rises and two ring transfers, every status register
+  // must read as modelled
+  task automatic read_after_reset();
+    wait_pulse_cleared();
+    wait_ready();
+    wait_cycles(TRANSFER_WAIT);
+    read_registers(1'b1);
+  endtask
+
+  // A collision of link groups 1 and 3 in slice 2, a beat that continues no
+  // cell in slice 1 and a bad queue number on each port, all on edge
+  // event_edge, and a pulse lead edges later
+  task automatic ready_events_reset(int lead, int edges);
+    longint event_edge;
+    event_edge = cycle + 3;
+    script_beat(event_edge - 1, 1, 1'b1, 2 * SLOTS + random_below(SLOTS), random_beat(), random_word());
+    script_beat(event_edge - 1, 3, 1'b1, 2 * SLOTS + random_below(SLOTS), random_beat(), random_word());
+    script_beat(event_edge - 1, 0, 1'b0, 1 * SLOTS + random_below(SLOTS), random_beat(), random_word());
+    if (BAD_QUEUE_FIRST <= BAD_QUEUE_LAST) begin
+      push_raw_request(event_edge - 1, 0, 1, BAD_QUEUE_FIRST);
+      push_raw_request(event_edge - 1, 1, 2, BAD_QUEUE_LAST);
+    end
+    $display("reset counters: events on edge %0d, pulse %0d edges later over %0d edges",
+             event_edge, lead, edges);
+    place_pulse(event_edge + lead, edges);
+    read_after_reset();
+  endtask
+
+  // A request and a beat while rob_ready is low on edge event_edge, a pulse
+  // lead edges later, and a beat on the first edge after the pulse
+  task automatic not_ready_events_reset(int lead, int edges);
+    longint event_edge;
+    core_reset_pulse(4);
+    wait_cycles(LOGIC_RUN_EDGE + 4);
+    event_edge = cycle + 3;
+    push_raw_request(event_edge - 1, 0, 4, 5);
+    script_beat(event_edge - 1, 0, 1'b1, random_below(SLICES * SLOTS), random_beat(), random_word());
+    script_beat(event_edge + lead, 2, 1'b1, random_below(SLICES * SLOTS), random_beat(), random_word());
+    $display("reset counters: not-ready arrivals on edge %0d, pulse %0d edges later over %0d edges",
+             event_edge, lead, edges);
+    place_pulse(event_edge + lead, edges);
+    read_after_reset();
+  endtask
+
+  // A cell with a bad CRC is released, with beat 3 taken on edge
+  // event_edge, and a pulse lead edges later
+  task automatic crc_event_reset(int lead, int edges);
+    longint start;
+    longint event_edge;
+    int     slice;
+    slice = CRC_QUEUE / QUEUES_PER_SLICE;
+
+    // The credits returned at the rise of rob_ready go first, then the cell
+    // waits in its slot for a credit
+    while (credits_queued() != 0) begin
+      @(cycle_done);
+    end
+    crc_error_percent = 100;
+    push_request(0, 3, CRC_QUEUE);
+    start = cycle;
+    while (!(model.order[CRC_QUEUE].size() > 0 && model.cells[model.order[CRC_QUEUE].at(0)].arrived) &&
+           cycle - start < 200) begin
+      @(cycle_done);
+    end
+    crc_error_percent = 0;
+    expect_true(model.order[CRC_QUEUE].size() > 0, "bench: the CRC cell was not granted");
+
+    // Released at once. egr_valid may not wait for egr_ready, so beat 0 is
+    // offered with egr_ready low, and is taken from the second edge after it
+    // shows.
+    ready_low[slice] = 1'b1;
+    release_withheld(CRC_QUEUE);
+    start = cycle;
+    while (!(egr_valid[slice] && egr_first[slice] &&
+             int'(egr_queue[slice*QUEUE_BITS +: QUEUE_BITS]) == CRC_QUEUE) && cycle - start < 100) begin
+      @(cycle_done);
+    end
+    ready_low[slice] = 1'b0;
+    expect_true(cycle - start < 100,
+                $sformatf("slice %0d offered no beat of a cell with a credit while egr_ready was low", slice));
+    event_edge = core_edge + BEATS_PER_CELL + 1;
+    $display("reset counters: CRC error cell out on edge %0d, pulse %0d edges later over %0d edges",
+             event_edge, lead, edges);
+    place_pulse(event_edge + lead, edges);
+    credit_withhold[CRC_QUEUE] = 1'b1;
+    read_after_reset();
+  endtask
+
+  task automatic run_reset_counters();
+    write_setting(NODE_TOP, ADDRESS_QUIET_TIME, COUNTER_QUIET_TIME);
+
+    foreach (between_leads[index]) begin
+      ready_events_reset(between_leads[index], 0);
+    end
+    foreach (over_leads[index]) begin
+      ready_events_reset(over_leads[index], 1);
+    end
+    ready_events_reset(0, 3);
+
+    foreach (between_leads[index]) begin
+      not_ready_events_reset(between_leads[index], 0);
+    end
+    foreach (over_leads[index]) begin
+      not_ready_events_reset(over_leads[index], 1);
+    end
+
+    credit_withhold[CRC_QUEUE] = 1'b1;
+    core_reset_pulse(4);
+    wait_ready();
+    foreach (crc_between_leads[index]) begin
+      crc_event_reset(crc_between_leads[index], 0);
+    end
+    foreach (crc_over_leads[index]) begin
+      crc_event_reset(crc_over_leads[index], 1);
+    end
+    release_withheld(CRC_QUEUE);
   endtask
 
   // Slice 1 holds all its 128 slots while the others keep moving
@@ -3281,6 +3705,13 @@ module rob_tb;
     core_assert_cycle     = 0;
     core_release_cycle    = 0;
     ready_seen            = 1'b0;
+    power_on              = 1'b1;
+    fall_watch            = 1'b0;
+    clear_due             = 1'b0;
+    ready_before_fall     = 1'b0;
+    pin_fall_edge         = 0;
+    pulse_pending         = 1'b0;
+    pulse_active          = 1'b0;
     ready_rises           = 0;
     first_access_armed    = 1'b0;
     straddle_armed        = 1'b0;
@@ -3376,6 +3807,8 @@ module rob_tb;
       "crc_burst":      run_limit = 9000;
       "core_reset":     run_limit = 20000;
       "ingress_errors": run_limit = 45000;
+      "reset_sweep":    run_limit = 40000;
+      "reset_counters": run_limit = 30000;
       default:          run_limit = 7000;
     endcase
     model = new();
@@ -3402,6 +3835,8 @@ module rob_tb;
       "one_port_spread": one_port_load(LOAD_SPREAD, test_name);
       "crc_burst":      run_crc_burst();
       "ingress_errors": run_ingress_errors();
+      "reset_sweep":    run_reset_sweep();
+      "reset_counters": run_reset_counters();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 
