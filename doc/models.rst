@@ -390,13 +390,12 @@ change with it.
 5. Results
 ==========
 
-The following table gives the runs of ``make -C model`` and two runs of
-``make -C model extra`` on this machine, with four threads each, while other
-jobs shared it. Times are wall-clock seconds. The two extra runs that watch
-flows 1 and 2 were made before the assertion that a refill finds ``L`` at
-most 1 was added, and were not repeated. The runs ``margin1`` and
-``starve`` were made with the earlier model, in which the flag was kept per
-flow and the field wrapped, and have not been repeated with this one.
+The following table gives the runs of ``make -C model`` (run model-1,
+four threads, beside other jobs) and earlier runs of ``make -C model
+extra``. Times are wall-clock seconds. The extra runs were made with
+earlier versions of the model (refills posted at ``L`` of 1 or less; for
+``margin1`` and ``starve`` also a flag per flow and a wrapping field) and
+have not been repeated with this one.
 
 .. list-table::
    :header-rows: 1
@@ -409,11 +408,11 @@ flow and the field wrapped, and have not been repeated with this one.
    * - ``request_grant``
      - as in section 2.2
      - 4,066,288
-     - pass, 186
+     - pass, 147
    * - ``scheduler_pipeline``
      - as in section 3.2
-     - 4,822,650
-     - pass, 252
+     - 3,477,285
+     - pass, 200
    * - ``scheduler_pipeline_flow1``
      - flow 1 watched, limit 20
      - 5,904,777
@@ -432,10 +431,11 @@ flow and the field wrapped, and have not been repeated with this one.
      - fail, 423 (section 6.2, not repeated)
 
 Every cover point of section 3.3 is reached in the ``scheduler_pipeline``
-run. Spills find ``M`` at 253, 254 and 255, refills find ``M`` at 0 and 1,
-and reads are forwarded from a write of the other flow of their row, so
-the overflow rule, the per-row flag and the forwarding path are all
-exercised. No read meets a write of its own flow.
+run. Spills find ``M`` at 253, 254 and 255, refills find ``M`` at 1, and
+reads are forwarded from a write of the other flow of their row, so the
+overflow rule, the field maps and the forwarding path are all exercised.
+A refill never finds its field empty and never reads a row whose ``H`` is
+low; both are assertions. No read meets a write of its own flow.
 
 The bounds of section 3.3 (5 cycles without a grant, 6 cycles in which flow
 0 is passed over) hold in the ``scheduler_pipeline`` run. They were shown
@@ -588,22 +588,22 @@ following table gives the mutants.
      - posted refill finds the queue full
    * - ``no_cancel_waiting``
      - a request does not cancel a waiting refill
-     - refill raises L above 3
+     - refill raises L above 2
    * - ``no_drop_at_write``
      - a request does not drop a refill in its write stage
-     - refill raises L above 3
+     - refill raises L above 2
    * - ``no_drop_at_read``
      - a request does not drop a refill issued in its cycle
-     - refill raises L above 3
+     - refill raises L above 2
    * - ``no_cancel_post``
      - a request does not cancel G2's post of the same cycle
-     - refill raises L above 3
-   * - ``post_ignores_flight``
-     - a refill is posted while one is in flight
-     - refill finds L above 1
+     - refill raises L above 2
    * - ``post_only_at_one``
      - a refill is posted only when ``L`` falls to 1, not to 0
-     - posted refill never lost
+     - refill raises L above 2
+   * - ``post_on_row_flag``
+     - a refill is posted on the row's flag, not the flow's field
+     - refill finds its field empty
    * - ``refill_clears_h``
      - a refill always clears ``H``
      - count equals ungranted requests
@@ -635,16 +635,13 @@ following table gives the mutants.
      - a spill that finds ``M`` = 255 counts one overflow
      - M never wraps
 
-The following table gives the results of the scheduler mutant runs, with
-two threads each beside the model runs unless stated. Only
-``post_ignores_flight``, ``refill_starved`` and the four cancellation
-mutants (``no_cancel_waiting``, ``no_drop_at_write``, ``no_drop_at_read``
-and ``no_cancel_post``) were run after the assertion that a refill finds
-``L`` at most 1 was added. The others were run on the model without it.
-``refill_starved`` was run with four threads. The nine mutants of the
-message model were not repeated, because that model has not changed. In
-their last run each was stopped by the named check, the slowest
-(``receiver_keeps_credits_live``) in 235 seconds and 4,764,535 states.
+The following table gives the results of the scheduler mutant runs of
+``make -C model mutants`` with four threads, beside the partitions' layout
+runs on this machine (run model-1). Each was stopped by the named check.
+The nine mutants of the message model were run in the same call and each
+was stopped by its check, except ``receiver_keeps_credits_live``, which
+timed out at 300 seconds there and was stopped alone with six threads in
+249 seconds and 4,764,535 states.
 
 .. list-table::
    :header-rows: 1
@@ -656,96 +653,94 @@ their last run each was stopped by the named check, the slowest
      - Seconds
    * - ``no_flow_mask``
      - stopped
-     - 259
+     - 181
      - 0
    * - ``no_slot_mask``
      - stopped
-     - 7,489
+     - 5,166
      - 0
    * - ``no_cap_mask``
      - stopped
-     - 1,456
+     - 786
      - 0
    * - ``no_throttle_mask``
      - stopped
-     - 1,786
-     - 1
+     - 3,251
+     - 0
    * - ``no_post_count``
      - stopped
-     - 363,623
-     - 18
+     - 995,781
+     - 38
    * - ``no_cancel_waiting``
      - stopped
-     - 1,568,576
-     - 116
+     - 1,939,535
+     - 93
    * - ``no_drop_at_write``
      - stopped
-     - 118,862
-     - 5
+     - 220,540
+     - 8
    * - ``no_drop_at_read``
      - stopped
-     - 118,008
-     - 4
+     - 194,224
+     - 6
    * - ``no_cancel_post``
      - stopped
-     - 145,541
-     - 7
-   * - ``post_ignores_flight``
-     - stopped
-     - 858,243
-     - 54
+     - 189,799
+     - 6
    * - ``post_only_at_one``
      - stopped
-     - 33,399
+     - 56,582
      - 1
+   * - ``post_on_row_flag``
+     - stopped
+     - 175,013
+     - 6
    * - ``refill_clears_h``
      - stopped
-     - 212,761
-     - 9
+     - 541,937
+     - 22
    * - ``spill_reads_empty``
      - stopped
-     - 895
+     - 1,096
      - 0
    * - ``source_priority``
      - stopped
-     - 182,893
-     - 8
+     - 120,861
+     - 6
    * - ``refill_starved``
-     - stopped (no grant while a flow could be granted)
-     - 4,246,165
-     - 187
+     - stopped
+     - 2,138,320
+     - 102
    * - ``post_twice``
      - stopped
-     - 13,918
-     - 0
+     - 36,079
+     - 1
    * - ``free_bit_lost``
      - stopped
-     - 61
+     - 43
      - 0
    * - ``flag_from_own_field``
      - stopped
-     - 549,146
-     - 28
+     - 556,902
+     - 24
    * - ``overflow_not_counted``
      - stopped
-     - 14,688
+     - 12,559
      - 0
    * - ``discard_below_full``
      - stopped
-     - 115,642
-     - 5
+     - 94,355
+     - 3
    * - ``single_overflow_at_top``
      - stopped
-     - 303,461
-     - 14
+     - 221,581
+     - 6
 
-With the field cut to 0 to 3, ``post_ignores_flight`` cannot raise ``L``
-above 3, because the second refill then finds at most 1 in ``M``. The
-assertion that a refill finds ``L`` at most 1 was added to stop it. The
-mutant ``refill_starved`` timed out at 300 seconds with two threads, and
-with four threads it was stopped in 187 seconds by the check on cycles
-without a grant, not by the check on the watched flow. Either progress
-check is now accepted for it.
+A refill that is in flight and not dropped leaves its flow's ``L`` at 0,
+because it is posted only when a grant empties ``L`` and any request
+cancels it. No grant of that flow can then post, so a mutant that posts
+while a refill is in flight changes nothing and is not listed. The mutant
+``refill_starved`` is accepted when either progress check stops it.
 
 The following checks were not seen to fail on a bad input, because no
 mutant reaches them before another check stops it. In the message model they
@@ -755,7 +750,7 @@ without a credit, a grant without a request, a grant or cell dropped after
 the reset and a cell from before the reset leaving, and the invariants on
 queue lists, on grants and cells in flight, and on one holder per grant. In
 the pipeline model they are the assertions on a spill meeting a refill, a
-refill that takes from a row with ``H`` low, a free of a free slot and a
+refill that takes from or reads a row with ``H`` low, a free of a free slot and a
 read meeting a write of its own flow, and the invariant on the largest
 count.
 

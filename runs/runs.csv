@@ -130,3 +130,4 @@ scheduler-b0-3,rob_scheduler,B0 ECO (on scheduler-15; not finished),-32.2,,-32.2
 ci-18,all,CI dry run,,,,,,,,,,,,clean clone of 7028002 with an empty HOME; .ci/run passed (exit 0) in 592 s beside the scheduler's B0; later commits change README and runs/ only
 bench-rates-1,rob_top,bench rate checks at 8 and 16 queues per slice,,,,,,,,,,,,"bench-rates-1.rst: one grant per cycle over steady windows, workload bar 870 Gb/s (3.99656 beats per cycle), three one-port loads in burst; one_port_deep 0.9777-0.9930 on 826754a, 1.0000 on b53844e; one_port_mixed 0.9753-0.9857 on b53844e (miss), 1.0000 on fb59b4a (field maps, 8 and 16 queues, seeds 1-5); workload at 16 seed 3 3.9950 on b53844e and fb59b4a (miss); refill estimate peak 8-9 after the posting-rule change"
 bench-reset-1,rob_top,reset runs on the RTL of b53844e,,,,,,,,,,,,"bench-reset-1.rst: core_reset, short_reset and ring_reset pass on the edge-aligned reset (3 failed, ring frame sent on edge 3 inside the reset); reset_counters and reset_sweep as extra benches; make reset-skew 64 of 64 on b53844e, 0 of 64 on 826754a"
+model-1,model,Murphi runs and mutants on the field-map model,,,,,,,,,,,,"make -C model (4 threads, beside layout runs): request_grant pass 4,066,288 states 147 s; scheduler_pipeline pass 3,477,285 states 200 s; make mutants: every mutant stopped by its check (receiver_keeps_credits_live alone at 6 threads, 249 s); post_ignores_flight removed as equivalent; doc/models.rst sections 5 and 7"
