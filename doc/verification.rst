@@ -34,6 +34,13 @@ failure, and its last line is ``BENCH PASS`` only if no check failed. Each
 run has a watchdog of 7,000 to 45,000 core cycles and a time limit on every
 wait.
 
+The rising edges of a clock are numbered from each transition of its reset
+pin, edge 1 being the first rising edge after the transition, as in the
+Gerenuk-ROB interface document (section 6). The bench counts them for
+``core_rst_n`` and ``ring_rst_n`` and can place a ``core_rst_n`` pulse
+anywhere within a cycle, so that it falls and rises between two edges or
+spans one or more of them.
+
 1.1 Models around the block
 ---------------------------
 
@@ -47,10 +54,11 @@ The following table describes the models that drive the block.
      - Behaviour
    * - Sources
      - At most one request per request port per cycle, only while
-       ``rob_ready`` is high, and never more than 256 ungranted requests
-       for one flow except where a run tests the limit. After a core reset
-       the sources request again for every ungranted request and every
-       granted cell not yet sent.
+       ``rob_ready`` is high except where a run sends requests while it is
+       low, and never more than 256 ungranted requests for one flow except
+       where a run tests the limit. After a core reset the sources request
+       again for every ungranted request and every granted cell not yet
+       sent, except in ``short_reset`` and ``reset_sweep``.
    * - Fabric
      - Each granted cell is sent as four consecutive beats on a randomly
        chosen link group. Beat 0 follows the grant by 8 cycles plus a
@@ -81,7 +89,11 @@ each cell as the ingress rules accept it, the credit count of every queue
 and the ring registers. It counts every status event (collisions,
 discarded beats, CRC errors, requests discarded while not ready or for a
 bad queue number) as the interface document defines them, and it predicts
-the outcome of every ring frame.
+the outcome of every ring frame. The model is reset on edge 3 after
+``core_rst_n`` falls, so traffic taken on edges 1 and 2 is dropped as in
+the block. Requests and beats sampled while ``rob_ready`` is low are
+counted as not-ready discards from edge 1 after ``core_rst_n`` rises, and
+not those on the last edge with the pin low.
 
 The pins do not show which request of a flow past its limit was discarded,
 so the model holds two bounds on the count of each flow in the block. The
@@ -185,10 +197,12 @@ the Gerenuk-ROB interface document.
        ends the check without a verdict.
      - 5.1
    * - Block ready
-     - ``rob_ready`` is low from the cycle after ``core_rst_n`` falls, no
-       grant or egress beat is issued while it is low, it rises more than
-       ``QUIET_TIME`` and at most ``QUIET_TIME`` + 200 cycles after the
-       core reset ends, and it never falls without a core reset.
+     - ``rob_ready`` stays high on edges 1 and 2 after ``core_rst_n``
+       falls and is low from edge 3. Edge 4 is accepted as the late case
+       of the synchronizer, which simulation without delays cannot show.
+       No grant or egress beat is issued while it is low. It rises more
+       than ``QUIET_TIME`` and at most ``QUIET_TIME`` + 200 cycles after
+       ``core_rst_n`` rises, and it never falls without a core reset.
      - 6
    * - Register ring
      - Every frame returns after the same number of ``ring_clk`` cycles,
@@ -209,8 +223,19 @@ the Gerenuk-ROB interface document.
 3. Runs
 =======
 
-The following table lists the runs, what each drives and checks beyond
-section 2, and the findings of the design review table that each covers.
+The design file lists twelve runs, and the bench check of sign-off runs
+them with seed 1. Its design check allows at most twelve runs in that list,
+so ``reset_counters`` and ``reset_sweep`` are extra benches
+(``[[extra_bench]]``) in the sign-off configurations of all three levels
+(section 3.2). The coverage and mutant checks run them with the twelve and
+need them to pass with no mutant, and the bench check runs the twelve
+alone. Extra benches do not count at a release. CI runs the lock, design,
+bench, coverage and mutant checks of every level, and so every run of this
+section. The three one-port loads of section 3.1 run inside ``burst``.
+
+The following table lists the runs of the design file, what each drives
+and checks beyond section 2, and the findings of the design review table
+that each covers.
 
 .. list-table::
    :header-rows: 1
@@ -222,27 +247,31 @@ section 2, and the findings of the design review table that each covers.
    * - ``workload``
      - One isolated cell per queue, the slices in turn, for the release
        latency (at least half must meet its conditions). Then sustained
-       traffic on every queue from both ports with 1% CRC errors. The
-       egress rate over a steady window of 2,000 cycles must be 4.00 beats
-       per cycle.
+       traffic on every queue from both ports with 1% CRC errors. Over a
+       window of 2,000 cycles from 400 cycles after the sustained traffic
+       starts, the egress rate must reach 870 Gb/s, which is 870 x
+       ``period_ns`` / 256 beats per cycle (3.99656 at 1.176 ns). The
+       grants in the window are printed.
      - throughput
    * - ``core_reset``
      - ``QUIET_TIME`` 300, ``SLOT_CAP`` 20 and ``THROTTLE`` 10 are written,
-       then a 10-cycle core reset in mid-traffic. While ``rob_ready`` is
-       low, two requests, two stale cells and credits are sent (10
-       discards counted, credits ignored). In the first ready cycle a
-       request, a cell into an unreserved slot (4 slot discards) and the
-       first credits are sent. Local queue 0 of each slice has one place,
-       so a lost or extra credit stalls or overdraws it. The settings are
-       read back after the reset and the quiet time is measured. Then
-       ``QUIET_TIME`` 11,200 and a 4-cycle core reset, after which both
-       request ports and all four link groups (one per slice) present an
-       access in every cycle until ``rob_ready`` rises.
-       ``NOT_READY_DISCARDS`` must then read 0xFFFF.
+       then a 10-cycle core reset in mid-traffic with the reset accesses
+       described below. While ``rob_ready`` is low after the pin has
+       risen, two requests, two stale cells and credits are sent (credits
+       ignored). In the first ready cycle a request, a cell into an
+       unreserved slot (4 slot discards) and the first credits are sent.
+       Local queue 0 of each slice has one place, so a lost or extra
+       credit stalls or overdraws it. The settings are read back after the
+       reset and the quiet time is measured. After the first drain every
+       status register must read the model's count exactly, with 16
+       not-ready discards. Then ``QUIET_TIME`` 11,200 and a 4-cycle core
+       reset, after which both request ports and all four link groups (one
+       per slice) present an access in every cycle until ``rob_ready``
+       rises. ``NOT_READY_DISCARDS`` must then read 0xFFFF.
      - R6, C3, C4
    * - ``short_reset``
      - With ``SLOT_CAP`` 0, eight flows are filled 40 deep, then a 2-cycle
-       core reset. From ``QUIET_TIME`` - 10 cycles after the reset until
+       core reset with the reset accesses described below. From ``QUIET_TIME`` - 10 cycles after the reset until
        ``rob_ready`` rises, a request and beat 0 of a cell are sent in
        every cycle, so that both also fall in the last cycle before the
        rise. The cell's other three beats follow in the first ready
@@ -255,10 +284,11 @@ section 2, and the findings of the design review table that each covers.
    * - ``ring_reset``
      - ``SLOT_CAP`` 12, ``THROTTLE`` 5 and ``QUIET_TIME`` 90 are written
        and two stray beats counted. A 4-cycle ring reset in mid-traffic
-       must leave ``rob_ready`` high and the traffic checked. A frame in
-       the first ``ring_clk`` cycle after the ring reset has ended must
-       read the default ``SLOT_CAP``, every setting must read its default
-       and the status count must survive.
+       must leave ``rob_ready`` high and the traffic checked. A frame
+       whose header is taken on edge 6 of ``ring_clk`` after ``ring_rst_n``
+       rises, the first edge on which the ring logic runs, must read the
+       default ``SLOT_CAP``. Every setting must then read its default and
+       the status count must survive.
      - ring reset alone
    * - ``full_slice``
      - Slice 1 gets no credit, so it must come to hold all 128 slots while
@@ -287,32 +317,38 @@ section 2, and the findings of the design review table that each covers.
        then high. The cells waiting per slice are printed.
      - long ``egr_ready`` low
    * - ``burst``
-     - Two requests per cycle for 100 cycles to random flows, then idle.
-       300 requests on port 0 alone. Two requests per cycle for 400 cycles
-       to 16 deep flows. Each grant rate must be at least 0.95 per cycle
-       and is printed. Then eight directed rounds (section 1.3) with every
-       grant checked for its exact order: from all queues, 4 queues, 8
-       queues, 2 queues and one queue, with 2 to 32 sources a queue and 1
-       to 3 requests a flow. Four rounds place the pointer's own source
-       and the source just before it in each queue. Last, every one of the
-       1,024 flows gets one request on its own, which must be granted
-       exactly once before the next is sent.
+     - Three rate patterns follow one another. Two requests per cycle go
+       to random flows for 100 cycles, then 300 requests go to port 0
+       alone at one a cycle, and then two requests per cycle go to 16 deep
+       flows for 400 cycles. Each pattern must hold a grant in every cycle
+       of its window (section 4). Then eight directed rounds (section 1.3)
+       with every grant checked for its exact order: from all queues, 4
+       queues, 8 queues, 2 queues and one queue, with 2 to 32 sources a
+       queue and 1 to 3 requests a flow. Four rounds place the pointer's
+       own source and the source just before it in each queue. Then every
+       one of the 1,024 flows gets one request on its own, which must be
+       granted exactly once before the next is sent. Last, the three
+       one-port loads of section 3.1 run in turn.
      - R1, C2, L1
    * - ``refill``
      - With ``SLOT_CAP`` 0, 64 flows of port 0 (local queues 2 to 5 of
-       slices 0 to 3) are filled six deep. On port 1 one flow gets 259
-       requests, another flow of the same queue exactly 256, and two
-       requests go to bad queue numbers. Grants resume while port 0
-       requests flows that the specification's counter rules put at a
-       local count of three (so that each request spills), then flows
-       whose refill is in flight. Then one flow of port 1 gets 420
+       slices 0 to 3) are filled six deep, and every other flow of their
+       counter rows (``{source, queue[5:3]}``) gets one request, 448 in
+       all. On port 1 one flow gets 259 requests, another flow of the same
+       queue exactly 256, and two requests go to bad queue numbers. Grants
+       resume while port 0 requests flows that the estimate of section 4
+       puts at a local count of three, so that each request spills. Then
+       half of its requests go to the flow of the oldest refill that the
+       estimate has in flight, whatever its queue, and the others to the
+       deep flows. Then one flow of port 1 gets 420
        requests at one per cycle while its queue drains at one cell in
        four cycles, so it passes its limit while it is granted. The flow
        given 256 must be granted 256 times, the flow given 259 from 256
        to 258 times, and ``REQUEST_OVERFLOWS`` must equal the requests
        presented less the grants. The spill and cancel patterns are then
        repeated on port 1, with 64 flows of port 1 filled six deep in the
-       same queues. Last, twelve flows of port 1 are filled 20 deep with
+       same queues and the other flows of their rows given one request.
+       Last, twelve flows of port 1 are filled 20 deep with
        ``SLOT_CAP`` 0, and while they are granted port 1 requests another
        flow in each of 400 cycles. Those requests may cancel no other
        flow's refill, so the twelve flows must be granted in full before
@@ -364,11 +400,123 @@ section 2, and the findings of the design review table that each covers.
        each run).
      - R4
 
+The reset accesses of ``core_reset`` and ``short_reset`` are sent around
+their first core reset. While ``core_rst_n`` is low from edge 3 after its
+fall, a request is sent in every cycle, a granted cell is sent again and
+credits are returned to local queue 0 of every slice. A request and a beat
+are sent on the last edge with the pin low and on edges 1, 5 and 6 after
+the pin rises. Edge 5 is the last on which the logic is in reset and edge
+6 the first on which it runs. Only the accesses after the rise are counted
+in ``NOT_READY_DISCARDS``.
+
+3.1 One-port loads
+------------------
+
+The one-port loads load one request port with deep flows, where the
+scheduler's counter macro read port limits the grant rate. They are run by
+``burst`` after its other phases, and each also alone by ``+test=NAME``
+outside sign-off. Each load writes ``THROTTLE`` 16, gives every queue 32
+credits and one more for each cell that leaves, and holds ``egr_ready``
+high. Port 0 sends one request in every cycle. The backlog builds for 800
+cycles at ``SLOT_CAP`` 0, and ``SLOT_CAP`` is then written to 32. The
+window is the 3,000 cycles from 300 cycles after that write has been
+carried out, and it must hold a grant in every cycle. The egress rate over
+the window is printed too. Each cell is sent with a good CRC in the 8th
+cycle after its grant was on the grant pins. Where a cell of the same
+slice is still on the link groups then, it is sent in the first cycle
+after that cell, so that no two link groups address one slice, and the
+run prints how many cells went late. The following table gives the flows
+of each load, all of them flows of port 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Load
+     - Requests
+   * - ``one_port_deep``
+     - Sources 0 to 15 to local queue 0 of each slice. A flow that holds
+       60 ungranted requests is skipped.
+   * - ``one_port_mixed``
+     - Every other request to the flows of ``one_port_deep``. The others
+       are single requests to the other seven queues of those flows'
+       counter rows (``{source, queue[5:3]}``).
+   * - ``one_port_spread``
+     - Every queue. A flow that holds 8 ungranted requests is skipped.
+
+3.2 Extra benches
+-----------------
+
+``reset_counters`` and ``reset_sweep`` are the plusargs of the extra bench
+of each sign-off configuration, which builds the same ``rob_tb`` with
+``rob_top``. The following table lists them in the form of the table
+above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 62 22
+
+   * - Run
+     - Stimulus and specific checks
+     - Findings
+   * - ``reset_counters``
+     - ``QUIET_TIME`` 48 is written. A ``core_rst_n`` pulse is placed
+       after each status counter's event, at distances from four edges
+       before to six edges after it, falling and rising between two edges,
+       over one edge or over three. The events are a collision of two
+       link groups, a beat that continues no cell and a bad queue number
+       on each port, then a request and a beat while ``rob_ready`` is low,
+       then a released cell with a bad CRC. After each pulse, once
+       ``rob_ready`` is high and two ring transfers have passed, every
+       status register must read the model's count. The cell with a bad
+       CRC is offered while ``egr_ready`` is low, because ``egr_valid``
+       may not wait for ``egr_ready``.
+     - status counters across a core reset
+   * - ``reset_sweep``
+     - ``QUIET_TIME`` 40 and ``SLOT_CAP`` 6 are written. Against traffic,
+       12 pulses of ``core_rst_n`` within a cycle (falling at eight places
+       across the cycle, some over one edge) are followed by 4 core resets
+       of two to six cycles. After each, a directed round over all queues
+       (section 1.3) must be granted in the exact order from the source
+       pointers' reset positions, and then one request from every source
+       and to every queue must be granted within 800 cycles.
+     - R6, reset on clock edges
+
+3.3 Late partition resets
+-------------------------
+
+``make reset-skew`` builds its own Verilator model of the bench with a
+case from ``tests/cases`` that forces the ``core_rst_n`` pins of
+``u_scheduler`` and ``u_slice0`` to ``u_slice3`` to a transport-delayed
+copy of ``core_rst_sync_n``, while the top's own registers stay on the net.
+The sign-off bench may not reach inside the design, so this target is
+separate. It runs ``reset_sweep`` at each delay and seed, and fails if any
+run fails or if the force did not hold the partitions' pins back. The
+following table gives the two targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 22 26
+
+   * - Target
+     - RTL
+     - Delays and seeds
+     - Where and outcome
+   * - ``make reset-skew``
+     - this tree
+     - 0, 0.60, 1.10 and 1.17 ns, seeds 1 to 8
+     - CI (``make test``), must pass
+   * - ``make reset-skew-test``
+     - commit 826754a, whose reset was asserted between clock edges
+     - as ``make reset-skew``
+     - outside CI, must fail
+
 4. Figures
 ==========
 
 Every run prints ``FIGURE cycles`` and, where the release latency was
-checked, ``FIGURE release_latency_max``. The following table lists the
+checked, ``FIGURE release_latency_max``. Figures that are not whole
+numbers are printed with four decimals. The following table lists the
 other figures and their bars.
 
 .. list-table::
@@ -380,7 +528,7 @@ other figures and their bars.
      - Bar
    * - ``workload``
      - ``egress_beats_per_cycle``
-     - 4.00 (four slices at one beat per cycle)
+     - 870 x ``period_ns`` / 256 (3.99656 at 1.176 ns)
    * - ``full_slice``
      - ``slice_slots_peak``, ``other_slices_beats_per_cycle``
      - 128, and 0.95 for each other slice
@@ -394,7 +542,15 @@ other figures and their bars.
    * - ``burst``
      - ``burst_grants_per_cycle``, ``one_port_grants_per_cycle``,
        ``deep_backlog_grants_per_cycle``
-     - 0.95 each
+     - 1.0000 each (a grant in every cycle of the window)
+   * - ``burst``, and each one-port load alone
+     - ``one_port_deep_grants_per_cycle``,
+       ``one_port_mixed_grants_per_cycle``,
+       ``one_port_spread_grants_per_cycle``
+     - 1.0000 each
+   * - ``burst``, and each one-port load alone
+     - ``NAME_egress_beats_per_cycle`` for each load
+     - none
    * - ``refill``
      - ``refill_queue_peak_estimate``,
        ``refill_cancels_in_flight_estimate``
@@ -412,13 +568,38 @@ releases 4 x (``QUEUES_PER_SLICE`` - 1) / (``QUEUES`` - 1) beats per
 cycle. That share is 0.903 at 8 queues per slice and 0.936 at 12, and the
 bar is 95% of it (0.858 and 0.889).
 
+The following table gives the window of each grant rate of ``burst``. The
+windows leave out the start of the grants and the drain, in which the last
+requests may sit in a few flows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - Window
+   * - ``burst_grants_per_cycle``
+     - The 100 cycles from the first grant of the two-port burst
+   * - ``one_port_grants_per_cycle``
+     - The 300 cycles from the first grant of the 300 one-port requests
+   * - ``deep_backlog_grants_per_cycle``
+     - The 350 cycles from the 50th of the 400 cycles of deep backlog
+   * - One-port loads
+     - The 3,000 cycles from 300 cycles after ``SLOT_CAP`` is written to 32
+       (section 3.1)
+
 The two ``refill`` figures are estimates. They come from the counter rules
-of the design specification (section 3.1, with the flag kept per macro row
-of eight queues) run on the requests and grants at the pins, with a refill
-read taking the read port in a cycle without a spill and writing back two
-cycles later. With seed 1 they show that the pattern drives the refill
-queue of port 0 past its eight entries and cancels refills in flight, but
-they are not observed inside the RTL.
+of the design specification (section 3.1) run on the requests and grants
+at the pins, with a refill read taking the read port in a cycle without a
+spill and writing back two cycles later. In the estimate a grant posts a
+refill when it leaves the flow's local count at 0, the flow's row flag is
+high and no refill of the flow waits or is in flight. The estimate thus
+keeps one flag per row and not the map of nonzero fields by which the
+scheduler posts (Gerenuk-ROB scheduler RTL, section 2.4), so it also posts
+refills for the single-request flows that the ``refill`` run puts in the
+deep flows' rows, which the scheduler does not post. The figures show what
+the pattern would drive under the estimate's rule, and they are not
+observed inside the RTL.
 
 5. Readings of the specification
 ================================
@@ -442,20 +623,12 @@ these readings.
    * - Release of a slot
      - A cell releases its slot when the slice picks it, which the pins
        show at the latest when beat 0 is offered (section 1.2).
-   * - A frame after a ring reset
-     - The ring reset ends when its synchronizer has released, two
-       ``ring_clk`` edges after ``ring_rst_n`` rises. The frame is sent so
-       that its header is taken at the next edge, and it must be carried
-       out.
    * - Status counters and the ring reset
      - They count in the core domain and keep their counts through a ring
        reset alone.
    * - Data flit of a write
      - Returned unchanged. The data flit of a frame with ``error`` set is
        not checked.
-   * - Core reset and ``rob_ready``
-     - ``rob_ready`` is low from the first ``core_clk`` edge after
-       ``core_rst_n`` falls.
    * - Where the count's storage is full
      - At 258 requests, as in the counter rules of the design
        specification (section 3.1). A discard therefore never takes a
@@ -494,13 +667,21 @@ The following points are not checked by any run:
 * writes of more than eight bits to ``SLOT_CAP`` or ``THROTTLE``,
 * unknown values, because the bench runs in a two-state simulator,
 * scan, since ``scan_en`` is held low,
-* values of ``QUEUES_PER_SLICE`` other than 8, 12 and 16 (section 7),
+* values of ``QUEUES_PER_SLICE`` other than 8, 12 and 16 (section 7.3),
 * the exact cycle in which grants resume after a throttled source's cell
-  arrives, which the interface document does not give (section 5).
+  arrives, which the interface document does not give (section 5),
+* the late cases of the reset synchronizers (``rob_ready`` falling on edge
+  4, an arrival on edge 1 after the rise not counted), which cannot occur
+  in RTL or in gate simulation without delays,
+* ``REQUEST_OVERFLOWS`` across a core reset pulse with a flow past 256
+  requests (``reset_counters`` uses bad queue numbers only),
+* partition reset delays of a core period or more, and gate-level runs of
+  ``reset_counters`` and ``reset_sweep``.
 
 The refill queue and the cancellation of refills in flight are driven only
 through patterns at the ports, and the RTL's internal state is not
-observed. Outside the directed phases of ``credit_starve`` and
+observed. The estimate that steers the ``refill`` run posts by row flags
+rather than by the scheduler's field maps (section 4). Outside the directed phases of ``credit_starve`` and
 ``slot_rewrite`` the ``SLOT_CAP`` and ``THROTTLE`` checks are necessary
 conditions (section 1.2), so a block that stays a few cycles over a limit
 inside its own arrival delay is caught only there. The exact grant order
@@ -522,248 +703,301 @@ with no grant.
 7. Results
 ==========
 
-7.1 Runs
---------
+The rate checks and the reset checks were each run on the bench of their
+own commit, and the records of run bench-rates-1 (grant and egress rate
+checks at one grant per cycle) and run bench-reset-1 (reset runs on the
+edge-aligned reset synchronizer) give them in full. This section gives
+their results with the bench and the RTL of each. The scheduler RTL of
+commit 826754a sustained less than one grant per cycle with deep flows
+on one port, that
+of commit b53844e posts a refill when a grant leaves the flow's local
+count at 0 and asserts and releases the reset on clock edges, and that of
+commit fb59b4a, which this tree holds, posts a refill only when the flow's
+own field map bit is also high. Neither record runs the reset runs, the
+coverage check or the mutant check on the RTL of commit fb59b4a.
 
-The runs were made with ``signoff run signoff/rob_top.toml --only
-design,bench -j 4``, with seed 1, at 8 queues per slice in the working
-tree, whose scheduler RTL held uncommitted changes. The ``design`` check
-passed and the ``bench`` check failed on ``short_reset`` alone (section
-7.3). The following table gives the outcome of each run, its wall time in
-Verilator and the figures that it printed.
+7.1 Rate checks
+---------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 8 8 66
-
-   * - Run
-     - Result
-     - Time (s)
-     - Figures and counts
-   * - ``workload``
-     - pass
-     - 0.63
-     - ``egress_beats_per_cycle`` 4.00, ``cycles`` 4694,
-       ``release_latency_max`` 10
-   * - ``core_reset``
-     - pass
-     - 0.38
-     - ``rob_ready`` rose 321 cycles after the reset with ``QUIET_TIME``
-       300, ``cycles`` 3571
-   * - ``short_reset``
-     - fail
-     - 0.30
-     - ``NOT_READY_DISCARDS`` read 72, 74 expected (section 7.3),
-       ``cycles`` 2700
-   * - ``ring_reset``
-     - pass
-     - 0.31
-     - ``cycles`` 3269
-   * - ``full_slice``
-     - pass
-     - 0.39
-     - ``slice_slots_peak`` 128, ``other_slices_beats_per_cycle`` 1.00
-   * - ``credit_starve``
-     - pass
-     - 0.71
-     - ``starved_queue_slots_peak`` 32, ``other_queues_beats_per_cycle``
-       3.91, ``slice0_beats_per_cycle`` 0.91, ``cycles`` 6258
-   * - ``egress_stall``
-     - pass
-     - 0.41
-     - 129 cells waiting in every slice
-   * - ``burst``
-     - pass
-     - 1.24
-     - 1.00 grant per cycle in each of the three patterns, 2,149 grants
-       checked for their exact order, ``cycles`` 11866
-   * - ``refill``
-     - pass
-     - 0.97
-     - ``refill_queue_peak_estimate`` 10,
-       ``refill_cancels_in_flight_estimate`` 95, and 9 and 104 for the
-       same estimates on port 1, ``cycles`` 8214
-   * - ``slot_rewrite``
-     - pass
-     - 0.93
-     - ``slot_rewrites`` 23, ``throttle_peak`` 3, 111 grants checked for
-       their exact order, ``cycles`` 9592
-   * - ``crc_burst``
-     - pass
-     - 0.77
-     - ``slice2_grant_burst`` 158, ``crc_errors`` 89, 512 of 512 slots
-       carried a bad and a good cell, ``cycles`` 5472
-   * - ``ingress_errors``
-     - pass
-     - 0.21
-     - ``cycles`` 2007
-
-The twelve runs took 7.2 s together. The following table gives the flows
-that the ``refill`` run takes to and past their limit, as the same run
-printed them.
+The bench of commit 9b3dfb7 was built outside sign-off with the Verilator
+command that sign-off logs, in copies of the tree with each RTL and
+``QUEUES_PER_SLICE`` 8 or 16, and run with seeds 1 to 5 (run
+bench-rates-1, sections 3 and 5, the latter "After the field maps"). The
+following table gives the grants per cycle of each one-port load run
+alone, over the five seeds.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 19 11 26 26 18
 
-   * - Item
-     - Value
-   * - Flow given 259 requests with no grant, granted
-     - 258
-   * - Flow given 256 requests with no grant, granted
-     - 256
-   * - Flow given 420 requests while granted, granted
-     - 319
-   * - The same flow, most requests ungranted at the pins
-     - 359
-   * - Requests presented, all flows and bad queue numbers
-     - 3,345
-   * - Grants
-     - 3,136
-   * - ``REQUEST_OVERFLOWS``
-     - 209
+   * - Load
+     - Queues per slice
+     - 826754a
+     - b53844e
+     - fb59b4a
+   * - ``one_port_deep``
+     - 8
+     - 0.9873 to 0.9930, 5 of 5 fail
+     - 1.0000, 5 of 5 pass
+     - 1.0000, pass
+   * - ``one_port_deep``
+     - 16
+     - 0.9777 to 0.9930, 5 of 5 fail
+     - 1.0000, 5 of 5 pass
+     - 1.0000, pass
+   * - ``one_port_mixed``
+     - 8
+     - 0.8647 to 0.8950, 5 of 5 fail
+     - 0.9757 to 0.9793, 5 of 5 fail
+     - 1.0000, pass
+   * - ``one_port_mixed``
+     - 16
+     - 0.8740 to 0.8903, 5 of 5 fail
+     - 0.9753 to 0.9820, 5 of 5 fail
+     - 1.0000, pass
+   * - ``one_port_spread``
+     - 8 and 16
+     - 1.0000
+     - 1.0000
+     - 1.0000, pass
 
-The bench was also run outside sign-off at 12 and 16 queues per slice, in
-copies of the tree with ``QUEUES_PER_SLICE`` changed in ``rob_pkg`` (the
-bench and design groups of ``signoff run`` on the top's configuration,
-seed 1). At 12 queues per slice all twelve runs pass. At 16 the first try
-failed every run: the block issued no grant and ``REQUEST_OVERFLOWS``
-counted every request (805 in ``ingress_errors``, 1,536 in ``workload``).
-The scheduler compared the request's queue number with ``QUEUES`` cast to
-the queue field's width, and 64 does not fit in 6 bits, so no queue number
-was in range. The comparison is now one bit wider. At 8 queues per slice
-the flow's synthesis of ``rob_scheduler`` gives a netlist identical, byte
-for byte, to the one before the change, so the built design is unchanged.
+On the RTL of commit b53844e ``one_port_mixed`` misses because every grant
+that empties a single-request flow in a flagged row posts a refill that
+finds an empty field. The field maps of commit fb59b4a remove these
+refills. ``one_port_spread`` and the ``burst``, ``one_port`` and
+``deep_backlog`` windows gave 1.0000 on both earlier RTLs, so they do not
+tell them apart. A copy of the bench that writes ``THROTTLE`` 1 before
+those three windows (commit b53844e, 8 queues per slice, seed 1) failed
+all three, at 0.9000, 0.5100 and 0.5086 grants per cycle.
 
-The following table gives the runs with the corrected comparison.
+The following table gives ``workload``'s egress rate over its window in
+beats per cycle, over seeds 1 to 5, against the bar of 3.99656. The block
+granted in every cycle of the window in all twenty runs on the two earlier
+RTLs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 16 28 28 28
 
    * - Queues per slice
-     - 8
-     - 12
-     - 16
-   * - Runs passed (seed 1), corrected ``credit_starve``
-     - 12 of 12
-     - 12 of 12
-     - 12 of 12
-   * - ``workload`` grants
-     - all
-     - all
-     - 3,996 of 3,996
+     - 826754a
+     - b53844e
+     - fb59b4a
+   * - 8
+     - 3.9990 to 4.0000, 5 of 5 pass
+     - 3.9980 to 3.9990, 5 of 5 pass
+     - 3.9980 to 3.9990, 5 of 5 pass
+   * - 16
+     - 3.9930 to 3.9990, seeds 1 to 4 fail
+     - 3.9950 to 4.0000, seed 3 fails (3.9950)
+     - 3.9950 to 4.0000, seed 3 fails (3.9950, 869.66 Gb/s)
 
-The first runs at 16 also failed ``credit_starve``, a fault of the run
-rather than of the block. It gave every queue nine cells with no credit,
-144 cells for a slice of 128 slots, while the interface grants only while
-the slice has a free slot, and it allowed 200 cycles for the four-credit
-step, which at 16 queues needs 256. The run now fills each queue to its
-share of the slots, tops it up before the step that needs more, and
-scales its wait, drain time and watchdog with ``QUEUES_PER_SLICE``. At 8
-queues per slice its stimulus is unchanged: every port of ``rob_top`` was
-traced at every clock edge in all twelve runs before and after the
-change, and the traces match. With it, all twelve runs pass at 8, 12 and
-16 queues per slice, and ``credit_starve`` at 16 also with seeds 2 and 3.
+On the RTL of commit fb59b4a at seed 1 and 8 queues per slice, ``burst``
+with its three one-port loads, ``refill``, ``full_slice``,
+``credit_starve``, ``egress_stall``, ``slot_rewrite``, ``crc_burst`` and
+``ingress_errors`` passed. The reset runs were not part of that build.
 
-With seeds 2 and 3, which are not in the bench's list, ``workload`` at 16
-queues per slice measured 3.994 and 3.993 beats per cycle against its bar
-of 3.995, while the block granted in every cycle of the window. These two
-stay listed as misses. At 12 queues per slice, seeds 2 and 3 passed every
-run (before the change to ``credit_starve``). At 16 queues per slice
-``burst`` uses 17,649 and ``core_reset`` 15,263 of their 20,000-cycle
-watchdogs.
+The ``refill`` run on the RTL of commit b53844e, with the present estimate
+and traffic, gave ``refill_queue_peak_estimate`` 8 to 9 and
+``refill_cancels_in_flight_estimate`` 123 to 138 at 8 queues per slice
+(124 to 144 at 16), and a peak of 8 to 9 on port 1.
 
-The bench was also run against a behavioural stand-in of the block (kept
-out of the repository, with 12 queues per slice only) with 23 deliberate
-faults: cells released out of order, corrupted payload, wrong
-``egr_error``, a release without credit, ``SLOT_CAP`` and ``THROTTLE``
-exceeded by one, a slot granted twice, a late release, data changed while
-stalled, a miscounted status register, a missing ring ``error`` bit, an
-early ``rob_ready``, counts kept through a core reset, ``egr_valid``
-depending on ``egr_ready``, requests and credits taken while not ready,
-settings lost at a core reset or kept at a ring reset, a missing
-``egr_first``, a lost cell, a credit of queue 12 counted for queue 0, a
-request lost in the first ready cycle and a discarded request left out of
-``REQUEST_OVERFLOWS``. Every fault failed at least one run. The following
-table gives the stand-in's variants of the overflow rule and the outcome
-of the ``refill`` run on each. The other eleven runs passed on every
-variant.
+``signoff run signoff/rob_top.toml --only design,bench -j 6`` on commit
+9b3dfb7 (RTL of commit b53844e, 8 queues per slice, seed 1) passed the
+design check with 12 runs. The bench check failed on ``burst``
+(``one_port_mixed`` at 0.9823 grants per cycle) and on the three reset
+runs, which that bench still checked against the earlier reset timing.
+``workload`` gave 3.9980 beats per cycle (870.3 Gb/s). In Verilator
+``burst`` took 4.7 s, ``ingress_errors`` 3.5 s and every other run under
+1.6 s, 18.7 s for the twelve. Run alone outside sign-off, the one-port
+loads took 0.5 to 1.1 s, and ``burst`` 2.3 to 3.2 s at 8 and 4.5 to 5.5 s
+at 16 queues per slice (five runs at a time). ``burst`` used at most
+34,740 of its 45,000 watchdog cycles, on the RTL of commit 826754a at 16
+queues per slice.
+
+7.2 Reset checks
+----------------
+
+The twelve runs were run by ``signoff run signoff/rob_top.toml --only
+design,bench -j 6`` on commit e2c5325, whose RTL is that of commit
+b53844e, and the extra runs from the model that ``make reset-skew`` builds
+on the same commit (``reset_counters`` on commit 9749faf, whose run is the
+same). The RTL of commit 826754a was run with the same bench by ``make
+reset-skew-test`` (run bench-reset-1, section 3). The following table
+gives the outcomes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 26 12 22 40
 
-   * - Variant
-     - ``refill``
-   * - Discards from 255 requests
-     - fail (flow of 256 granted 255 times)
-   * - Holds 259 requests
-     - fail (flow of 259 granted 259 times)
-   * - Holds any number of requests
-     - fail (grant beyond 258 in the flow granted while flooded)
-   * - Discards from 256, and a counted request with it
-     - fail (a counted request never granted)
-   * - Discards while requests less grants reach 256
-     - fail (counted requests of the flooded flow never granted)
-   * - Holds 256 requests
-     - pass, as allowed
-   * - Holds 258 requests, and drops a counted one with a discard at 258
-     - pass, as allowed
+   * - Run
+     - Seeds
+     - b53844e
+     - 826754a
+   * - ``core_reset``
+     - 1
+     - pass
+     - fail, ``rob_ready`` fell on edge 1
+   * - ``short_reset``
+     - 1
+     - pass
+     - fail, ``rob_ready`` fell on edge 1
+   * - ``ring_reset``
+     - 1
+     - pass
+     - pass
+   * - the nine other runs
+     - 1
+     - pass
+     - not run
+   * - ``reset_counters``
+     - 1 to 4
+     - pass
+     - fail, ``INGRESS_COLLISIONS`` reads 1
+   * - ``reset_sweep``, no delay
+     - 1 to 16
+     - 16 of 16 pass
+     - 0 of 16, ``rob_ready`` fell on edge 1 only
+   * - ``reset_sweep``, 0.60, 1.10 and 1.17 ns
+     - 1 to 16
+     - 48 of 48 pass
+     - 0 of 48
 
-7.2 Mutants
+On the RTL of commit b53844e every status register read as modelled after
+every pulse of ``reset_counters``. On that of commit 826754a
+``INGRESS_COLLISIONS`` read 1 after a collision on the edge before a pulse
+between two edges, on the edge after it and on the edge that a pulse
+spans, and 0 after a pulse over three edges. The following table gives, by
+delay, the number of the 16 seeds whose ``reset_sweep`` showed each fault
+on the RTL of commit 826754a.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Fault
+     - 0.60 ns
+     - 1.10 ns
+     - 1.17 ns
+   * - Grant and egress beat while ``rob_ready`` is low
+     - 16
+     - 16
+     - 16
+   * - Grant order wrong after the reset
+     - 10
+     - 12
+     - 13
+   * - A slot granted again while reserved
+     - 4
+     - 7
+     - 7
+   * - A source or queue never granted again
+     - 2
+     - 2
+     - 0
+
+These counts are lower bounds, because 41 of the 48 delayed runs and
+every ``reset_counters`` run on that RTL stopped at the bench's limit of
+31 errors. The CRC part of ``reset_counters`` was not reached there.
+
+The following table gives the reset edges that the checks use, as
+measured on the RTL of commit b53844e. The logic's reset edges were read
+from ``core_rst_sync_n`` and ``ring_rst_sync_n`` in a scratch build with a
+probe.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Measured
+   * - ``rob_ready`` low after ``core_rst_n`` falls
+     - Edge 3, in each of the 1,024 resets of the reset-skew runs and in
+       every reset of the twelve runs and ``reset_counters``
+   * - Core logic in reset
+     - Edge 3 after the fall to edge 5 after the rise, running from edge
+       6. Edges 3, 4 and 5 for a pulse between two edges.
+   * - Ring logic in reset
+     - Edge 3 after the fall to edge 5 after the rise, first frame taken
+       on edge 6
+   * - ``NOT_READY_DISCARDS``
+     - Counts arrivals from edge 1 after the rise, and not those on the
+       last edge with the pin low
+   * - ``rob_ready`` rise after ``core_rst_n`` rises
+     - ``QUIET_TIME`` + 10 to + 33 cycles (``QUIET_TIME`` 40, 1,024
+       resets). 324 cycles at 300 (321 on the RTL of commit 826754a), and
+       158 cycles at 128 after a two-cycle reset.
+
+``make reset-skew`` with seeds 1 to 16 took 410 s for 64 runs, of which
+the build took about 300 s and each run 1.3 to 2.3 s. With its default
+seeds 1 to 8, as ``make test`` runs it, 32 of 32 passed in 45 s on the
+model already built.
+
+7.3 Other queue counts
+----------------------
+
+Run bench-q16-1 (the queue-number range check at 16 queues per slice) ran
+the twelve runs of the bench of its time, seed 1, at 8, 12 and 16 queues
+per slice, after the scheduler's queue-number range check was made one bit
+wider and ``credit_starve`` was sized from the queue count. All twelve
+passed at each count. Run bench-rates-1 did not run 12 queues per
+slice.
+
+7.4 Mutants
 -----------
 
-The mutant check was run with ``signoff run signoff/LEVEL.toml --only
-design,bench,mutants`` for ``rob_scheduler`` and ``rob_slice`` on the
-working tree's RTL. Because ``short_reset`` fails on that RTL (section
-7.3) and the check needs every run to pass with no mutant, the runs with
-the directed phases were made in a copy of the tree in the build folder
-whose bench differs only in that ``short_reset`` sends no accesses across
-the rise of ``rob_ready``. The following table gives the mutants caught.
+``signoff run signoff/LEVEL.toml --only design,bench,coverage,mutants -j
+6`` on commit e2c5325 (RTL of commit b53844e), with the extra benches,
+passed every check at every level (run bench-reset-1, section 3). The
+following table gives the mutants caught and the survivors.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 15 15 15 40 15
 
    * - Level
-     - Draw
-     - Bench without the directed phases
-     - Bench with them
-   * - ``rob_scheduler``
-     - 30 over all modules
-     - 26 (bar 26)
-     - 30
-   * - ``rob_scheduler``
-     - 20 in control logic
-     - 18 (bar 14)
-     - 20
+     - All modules (bar 26 of 30)
+     - Control logic (bar 14 of 20)
+     - Survivors
+     - Time
+   * - ``rob_top``
+     - 29 of 30
+     - 20 of 20
+     - ``request_counter`` line 161
+     - 8 min 43 s
    * - ``rob_slice``
-     - 30 over all modules
-     - not run
-     - 29
-   * - ``rob_slice``
-     - 20 in control logic
-     - not run
-     - 18, and 2 proved equivalent
+     - 29 of 30
+     - 18 of 20
+     - ``cell_writer`` line 93, ``crc32_check`` line 91,
+       ``release_arbiter`` line 127
+     - 5 min 29 s
+   * - ``rob_scheduler``
+     - 29 of 30
+     - 19 of 20
+     - ``request_counter`` line 255, ``pending_map`` line 251
+     - 4 min 57 s
 
-Of the scheduler mutants that the earlier bench left, the grant order
-rounds of ``burst`` caught two in the source round-robin tree and one in
-its pointer update, the throttle phases of ``slot_rewrite`` caught the
-mask of a source that reaches ``THROTTLE`` and one in the grant
-bookkeeping, and the port 1 phases of ``refill`` caught a refill cancelled by
-another flow's request. In the slice, the credit steps of
-``credit_starve`` caught a credit count of two read as zero and a release
-that took no credit, and the CRC pattern of ``crc_burst`` caught a lost
-CRC status in the slot table.
+The added runs answered two earlier survivors. The top's ``egress_port``
+line 132 (``!egr_valid`` stuck at 0 in the output load of slice 2) made a
+slice wait for ``egr_ready`` before it offered a beat, and
+``reset_counters`` catches it with its cell offered while ``egr_ready`` is
+low. The scheduler's ``source_arbiter`` line 52 (``!first[b] ||
+mask[i]`` stuck at 0 in queue 15) is caught by the order rounds of
+``reset_sweep``.
 
-Three slice mutants survive. Each is named by the line it changes:
+Each survivor is named by the line it changes:
 
+* ``request_counter`` line 161, ``read_valid && read_refill`` stuck at 0
+  in ``pending``, and line 255, ``read_flag`` stuck at 1 in ``read_map``.
+  Both lie in the request counter's refill and macro bookkeeping. Whether
+  any input reaches them has not been worked out.
+* ``pending_map`` line 251, ``grant_queue == QUEUE_BITS'(q)`` stuck at 1.
+  It masks the source just granted in every queue, so a single source
+  with requests in several queues would be granted every other cycle. It
+  is a grant-rate case and is left to the rate runs.
 * ``cell_writer`` line 93, ``beat_taken`` stuck at 1 where a cell starts.
   The accesses of ``short_reset`` across the rise of ``rob_ready`` were
-  aimed at it. In a trial outside sign-off, with this change made by hand
-  in every slice, that run gave the same counts as the unchanged RTL, so
-  no other class of input at the pins is known that shows it.
+  aimed at it, and no input at the pins that shows it is known.
 * ``crc32_check`` line 91, the CRC remainder updated in every cycle. A
   cell's four beats are consecutive on the slice, so only a beat that is
   discarded in the middle of a cell could reach the remainder, and such a
@@ -771,61 +1005,31 @@ Three slice mutants survive. Each is named by the line it changes:
 * ``release_arbiter`` line 127, ``read_last`` with ``pick_valid``
   inverted. No input that shows it has been found.
 
-7.3 Fault found
----------------
+7.5 Misses
+----------
 
-In ``short_reset`` a request and beat 0 of a cell are sent in every cycle
-from ``QUIET_TIME`` - 10 cycles after the core reset until ``rob_ready``
-rises. ``NOT_READY_DISCARDS`` then read 72 at cycle 2623, and the model
-expected 74. A trace of the discard flags showed that the two accesses not
-counted were not those of the last cycle before the rise, as first
-thought, but a request and a beat presented in the first cycle after
-``core_rst_n`` rose, while the block's synchronized reset still held the
-discard flags clear. The interface document (section 6) now states that
-accesses are counted from the first cycle after ``core_rst_n`` rises, and
-the flags no longer have a reset. With that change every run passes,
-``short_reset`` included, and the mutant check runs on the tree as it
-stands.
+The following misses stand:
 
-7.4 Mutants on the tree
------------------------
-
-After the fix of section 7.3 the mutant check was run on every level of
-the tree at commit 0b66bb2 (``signoff run signoff/LEVEL.toml --only
-lock,design,bench,mutants -j 6``). The following table gives the scores.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - All modules (bar 26 of 30)
-     - Control logic (bar 14 of 20)
-     - Survivors
-   * - ``rob_scheduler``
-     - 30 of 30
-     - 20 of 20
-     - none
-   * - ``rob_slice``
-     - 29 of 30 (1 set aside)
-     - 18 of 20 (2 proved equivalent)
-     - ``cell_writer`` line 93, ``release_arbiter`` line 127,
-       ``crc32_check`` line 91 (section 7.2)
-   * - ``rob_top``
-     - 30 of 30 (1 proved equivalent)
-     - 19 of 20
-     - ``egress_port`` line 128, ``!egr_valid`` stuck at 0 in the output
-       load of slice 2
+* ``workload`` at 16 queues per slice with seed 3, which is not in the
+  bench's regular seeds, measures 3.9950 beats per cycle on the RTL of
+  commit fb59b4a, with the same shortfall per slice as on that of commit
+  b53844e. There the block made 2,000 grants in the 2,000 cycles of the
+  window, and slices 0 to 3 sent 2,000, 2,000, 1,998 and 1,992 beats. The
+  idle cycles of slices 2 and 3 have not been traced to a cause.
+* the surviving mutants of section 7.4.
 
 8. Coverage
 ===========
 
 The coverage check of sign-off counts the RTL lines and branches of a
-level that the twelve runs reach together, with the instances of a module
+level that the twelve runs of the design file and the two extra benches
+(section 3.2) reach together, with the instances of a module
 counted as one. A level passes at 90% of its lines and 90% of its
 branches. The partitions are measured where they stand in ``rob_top``, as
-``dut.u_scheduler`` and the four slices. Every figure below comes from
-``signoff run signoff/LEVEL.toml --only design,bench,coverage -j 4 --out
-build/signoff/cov_LEVEL``, and the points not reached are listed in
+``dut.u_scheduler`` and the four slices. The figures of sections 8.1 and
+8.3 come from ``signoff run signoff/LEVEL.toml --only
+design,bench,coverage -j 4 --out build/signoff/cov_LEVEL`` unless a commit
+is named, and the points not reached are listed in
 ``coverage/uncovered.txt`` of that folder.
 
 8.1 Points added to the runs
@@ -917,33 +1121,12 @@ section 8.1 were added and with them.
 
 The first runs used the same command and folders on the bench without the
 phases of section 8.1, and the runs named in the table have since replaced
-them. The exclusion takes one line and two branches out of each count.
+them. Both came before the extra benches. With them, on commit e2c5325
+(RTL of commit b53844e), every level reached 100% of its lines and
+branches (section 7.4). The exclusion takes one line and two branches out
+of each count.
 Sign-off also leaves out 10 points in constant functions, or in code that
 constants switch off, in ``rob_slice`` and ``rob_top``.
-
-8.4 Mutants with the added phases
----------------------------------
-
-The mutant check was run again on the bench with the added phases
-(``signoff run signoff/LEVEL.toml --only design,bench,mutants -j 6 --out
-build/signoff/cov_LEVEL_mut``). The following table gives the scores,
-which equal those of section 7.4 with the same survivors.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - All modules (bar 26 of 30)
-     - Control logic (bar 14 of 20)
-   * - ``rob_scheduler``
-     - 30 of 30
-     - 20 of 20
-   * - ``rob_slice``
-     - 29 of 30 (1 set aside)
-     - 18 of 20 (2 proved equivalent)
-   * - ``rob_top``
-     - 30 of 30 (1 proved equivalent)
-     - 19 of 20
 
 9. Scan shift and four-state checks
 ===================================
