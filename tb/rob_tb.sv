@@ -1710,7 +1710,14 @@ module rob_tb;
 
     // Outputs while the block is not ready. The first cycles of the
     // power-on reset are not judged, because flops start at random values in
-    // netlist simulation until the reset synchronizer has released.
+    // netlist simulation until the reset synchronizer has asserted, and
+    // rob_ready is taken as low there.
+    if (power_on && cycle <= POWER_ON_CYCLES) begin
+      ready = 1'b0;
+    end
+    if (power_on && cycle > POWER_ON_CYCLES && ready) begin
+      fail("rob_ready high during the power-on reset");
+    end
     if (cycle > POWER_ON_CYCLES) begin
       if (!ready && gnt_valid) begin
         fail("grant while rob_ready is low");
