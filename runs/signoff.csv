@@ -33,24 +33,30 @@ rob_scheduler,synth_cells,39750
 rob_scheduler,timed_endpoints,16906
 rob_scheduler,wire_length_um,415123
 rob_slice,bench_burst_grants_per_cycle,1
-rob_slice,bench_crc_errors,89
-rob_slice,bench_cycles,4694
+rob_slice,bench_crc_errors,93
+rob_slice,bench_cycles,4706
 rob_slice,bench_deep_backlog_grants_per_cycle,1
-rob_slice,bench_egress_beats_per_cycle,4
+rob_slice,bench_egress_beats_per_cycle,3.998
+rob_slice,bench_one_port_deep_egress_beats_per_cycle,4
+rob_slice,bench_one_port_deep_grants_per_cycle,1
 rob_slice,bench_one_port_grants_per_cycle,1
-rob_slice,bench_other_queues_beats_per_cycle,3.91
+rob_slice,bench_one_port_mixed_egress_beats_per_cycle,3.9507
+rob_slice,bench_one_port_mixed_grants_per_cycle,1
+rob_slice,bench_one_port_spread_egress_beats_per_cycle,3.9987
+rob_slice,bench_one_port_spread_grants_per_cycle,1
+rob_slice,bench_other_queues_beats_per_cycle,3.914
 rob_slice,bench_other_slices_beats_per_cycle,1
-rob_slice,bench_refill_cancels_in_flight_estimate,95
-rob_slice,bench_refill_queue_peak_estimate,10
+rob_slice,bench_refill_cancels_in_flight_estimate,132
+rob_slice,bench_refill_queue_peak_estimate,61
 rob_slice,bench_release_latency_max,10
-rob_slice,bench_slice0_beats_per_cycle,0.91
-rob_slice,bench_slice2_grant_burst,158
+rob_slice,bench_slice0_beats_per_cycle,0.914
+rob_slice,bench_slice2_grant_burst,159
 rob_slice,bench_slice_slots_peak,128
 rob_slice,bench_slot_rewrites,23
 rob_slice,bench_stalled_slice0_cells,129
 rob_slice,bench_stalled_slice1_cells,129
-rob_slice,bench_stalled_slice2_cells,129
-rob_slice,bench_stalled_slice3_cells,129
+rob_slice,bench_stalled_slice2_cells,128
+rob_slice,bench_stalled_slice3_cells,128
 rob_slice,bench_starved_queue_slots_peak,32
 rob_slice,bench_throttle_peak,3
 rob_slice,cell_area_um2,3102.71
@@ -60,7 +66,7 @@ rob_slice,excepted_endpoints,0
 rob_slice,exceptions,2
 rob_slice,hold_slack_ns,0.00205
 rob_slice,period_ns,1.176
-rob_slice,power_mw,57.2392
+rob_slice,power_mw,57.0635
 rob_slice,setup_slack_ns,0.035838
 rob_slice,synth_cells,15197
 rob_slice,timed_endpoints,15574
