@@ -131,3 +131,7 @@ ci-18,all,CI dry run,,,,,,,,,,,,clean clone of 7028002 with an empty HOME; .ci/r
 bench-rates-1,rob_top,bench rate checks at 8 and 16 queues per slice,,,,,,,,,,,,"bench-rates-1.rst: one grant per cycle over steady windows, workload bar 870 Gb/s (3.99656 beats per cycle), three one-port loads in burst; one_port_deep 0.9777-0.9930 on 826754a, 1.0000 on b53844e; one_port_mixed 0.9753-0.9857 on b53844e (miss), 1.0000 on fb59b4a (field maps, 8 and 16 queues, seeds 1-5); workload at 16 seed 3 3.9950 on b53844e and fb59b4a (miss); refill estimate peak 8-9 after the posting-rule change"
 bench-reset-1,rob_top,reset runs on the RTL of b53844e,,,,,,,,,,,,"bench-reset-1.rst: core_reset, short_reset and ring_reset pass on the edge-aligned reset (3 failed, ring frame sent on edge 3 inside the reset); reset_counters and reset_sweep as extra benches; make reset-skew 64 of 64 on b53844e, 0 of 64 on 826754a"
 model-1,model,Murphi runs and mutants on the field-map model,,,,,,,,,,,,"make -C model (4 threads, beside layout runs): request_grant pass 4,066,288 states 147 s; scheduler_pipeline pass 3,477,285 states 200 s; make mutants: every mutant stopped by its check (receiver_keeps_credits_live alone at 6 threads, 249 s); post_ignores_flight removed as equivalent; doc/models.rst sections 5 and 7"
+slice-20,rob_slice,A0 from an empty build folder on b53844e (slice RTL unchanged); sign-off,35.8,,35.8,2.1,0,0,3102.7,20538,,,,"slice-20.rst: SIGNOFF PASS on the second whole sign-off (first failed gatesim on a bench fault at power-on, fixed in f35bdcc); every figure equals slice-19's; IR 0.995%, port skew 28.8 ps, 20,538 placed cells"
+scheduler-16,rob_scheduler,A0 on b53844e (stopped),,,,,,,,,,,,"scheduler-16_17.rst: stopped in detailed route when the one-port mixed-row load missed one grant per cycle on that RTL"
+scheduler-17,rob_scheduler,A0 on fb59b4a (not finished; global route),-8.2,,-8.2,,0,,6069.65,44012,,50,,"scheduler-16_17.rst: 44,012 synthesized cells, 50% utilization after placement, -8.2 ps at global route with no overflow; in detailed route at landing, no ECO stage or sign-off"
+reset-skew-1,rob_top,make reset-skew on 5d8c1db (field-map RTL),,,,,,,,,,,,"reset_sweep with the partitions' core reset 0 / 0.60 / 1.10 / 1.17 ns late, seeds 1 to 8: 32 of 32 pass, 418 s of runs after a 5-minute build"

@@ -9,7 +9,7 @@ It is built in ASAP7 at 850 MHz with OpenROAD-flow-scripts and the
 project's own Tcl hooks, as three hardened levels: `rob_scheduler`,
 `rob_slice` (placed four times) and `rob_top`, with 26 SRAM macros.
 
-![rob_top after detailed route and its ECO stage, run rob_top-19 (signed off)](runs/rob_top_routed.png)
+![rob_top after detailed route and its ECO stage, run rob_top-19, on the RTL before the mends of b53844e and fb59b4a](runs/rob_top_routed.png)
 
 The specification is in `doc/`: the design specification
 (`doc/specification.rst`), the interface with every port, register and
@@ -21,83 +21,72 @@ ordering rule (`doc/interface.rst`), the review table
 
 ## Status
 
-Every level is signed off at A0: `rob_slice` (run slice-19),
-`rob_scheduler` (run scheduler-15) and `rob_top` (run rob_top-19) give
-SIGNOFF PASS. They were not signed off from one `make signoff` on a clean
-checkout: the partitions in run signoff-2 (`make signoff` from 22:34 on
-commit 0717c41, stopped at 03:13), the top's ECO stage and sign-off by
-hand on commit e435fe5, on the routed database of run rob_top-17. No B0
-level is signed off. Each figure names its run, and each run the commit
-it ran on (table below, and its record in `runs/`); this text was last
-brought up to date at the commit that records run scheduler-b0-3.
+The RTL changed after the last sign-off of every level, to mend three
+faults: one request port with deep flows gave fewer than one grant per
+cycle (commits b53844e and fb59b4a: refills posted only when a grant
+empties the flow's local count, and only for a flow whose own field of
+the counter macro is nonzero, from a map of nonzero fields kept per macro
+row), a short core reset could reach the partitions an edge later than
+the top's own registers (commit b53844e: the reset synchronizers assert
+and release on clock edges, the band valids are reset), and
+`INGRESS_COLLISIONS` counted a collision from just before a short reset
+(the crossbar's flag and count stages are reset). Every level is
+therefore laid out again from an empty build folder on this machine.
+Figures below name their runs. This text was brought up to date at the
+commit that records runs slice-20 and scheduler-17.
 
-| Level | Verdict | Run | Commit |
+| Level | Verdict on the present RTL | Run | Commit |
 |---|---|---|---|
-| `rob_slice` | SIGNOFF PASS | slice-19 (49 minutes from its ECO stage, 6 threads) | 0717c41 |
-| `rob_scheduler` | SIGNOFF PASS | scheduler-15 (181 minutes from synthesis, 8 threads) | 0717c41 |
-| `rob_top` | SIGNOFF PASS | rob_top-19 (ECO stage 67 minutes, sign-off 48 minutes, 8 threads) | e435fe5 |
-| `rob_slice_b0` | SIGNOFF OPEN (electrical: 9 slew pins, up to 111.5 ps); slice-b0-16 at a tighter last round: FAIL (11 pins, setup -0.4 ps) | slice-b0-15 | c4b4743 |
-| `rob_scheduler_b0` | not finished | scheduler-b0-3 | d4d9f8c |
-| `rob_top_b0` | not run | | |
+| `rob_slice` | SIGNOFF PASS | slice-20 (RTL to GDS 2 hours 35 minutes at 6 threads beside other jobs; sign-off 17 minutes) | b53844e (flow); signed off on f35bdcc |
+| `rob_scheduler` | not signed off: in detailed route at landing | scheduler-17 (from synthesis at 23:24 on fb59b4a, 8 threads) | fb59b4a |
+| `rob_top` | not laid out on the present RTL | | |
+| B0 of every level | deferred, not run on the present RTL | | |
 
-- `rob_slice` (run slice-19): setup +35.8 ps at SS, hold +19.5 / +8.0 /
-  +2.1 ps at SS / TT / FF, port skew 28.8 ps against 58.8 ps, clock slew
-  33.2 ps at TT, IR drop 0.986% (VDD) and 0.995% (VSS), DRC and LVS
-  clean, 20,538 placed cells, 57.2 mW.
-- `rob_scheduler` (run scheduler-15): setup +7.1 ps, hold +8.9 / +6.1 /
-  +3.2 ps, port skew 36.2 ps, clock slew 19.9 ps at TT, IR drop 0.833%
-  and 0.874%, DRC and LVS clean, 48,865 placed cells, 23.2 mW.
-- `rob_top` (run rob_top-19, on the views of slice-19 and scheduler-15):
-  setup +16.8 ps at SS, hold +12.6 / +12.2 / +5.7 ps, port skew 54.6 ps
-  against 58.8 ps, clock pins 44.7 ps at TT against 60 ps, IR drop 0.68%
-  and 1.15% against 1.5%, DRC (258 rules), LVS and routing clean, 30,559
-  placed cells, 268.2 mW with the partitions. Its ECO lays every wire
-  anew in the guides of an incremental global route (review row P20) and
-  keeps the setup uncertainty at the partition pins (row P21); run
-  rob_top-18, before those fixes, failed on the reset path (-19.2 ps),
-  port skew (60.4 ps) and three clock pins (63.2 ps).
-- Flat timing and own measurements (run measure-5, on the three signed-off
-  layouts): flat setup +8.1 ps and hold +12.7 / +8.0 / +2.0 ps in func
-  mode, hold met in shift; SLVT, hold buffers, utilization, channels and
-  summed IR (1.667% VDD, 2.145% VSS) pass. Misses: flat shift/SS setup
-  -18.4 ps on two paths from the `core_rst_n` port into the scheduler's
-  synchronous-reset registers (the top's sign-off, through the scheduler's
-  view, passes it; see the open list), and the clock
-  window: skew 176.3 ps against 100 ps (top sinks 411.9 to 585.5 ps,
-  slices' own sinks 81 ps apart).
-- B0: `rob_slice` (run slice-b0-15) SIGNOFF OPEN on slew only, 9 pins at
-  up to 111.5 ps against 100 ps; setup +40.8 ps, hold +3.2 ps, 496 of
-  20,538 A0 instances touched (2.42%). A last round at 85 ps instead of
-  90 ps (run slice-b0-16) left 11 pins and setup -0.4 ps. The worst pins
-  of both are single-load drivers of SRAM inputs left at their A0 size.
-  The best stays run slice-b0-12's 7 pins at 105.7 ps. `rob_scheduler` (run scheduler-b0-3, routing in the
-  guides): its first route read setup -55.2 ps on the ECO's extraction,
-  the touch-up round repaired to +4.7 ps on estimates and its route read
-  -32.2 ps with 109 slew misses; the last round was still routing at
-  landing, no sign-off. `rob_top`'s B0 has not run.
-- Queue counts: the design is built and signed off at 8 queues per slice.
-  The bench passes all twelve runs at 8, 12 and 16 queues per slice (run
-  bench-q16-1) after two fixes: the scheduler's queue-number range check,
-  which at 16 queues per slice accepted no queue (every run failed, no
-  grant), and the `credit_starve` run, which asked a slice for more cells
-  than it has slots. Still missed: `workload` at 16 queues per slice with
-  seeds 2 and 3 (3.994 and 3.993 beats per cycle against 3.995; these
-  seeds are not in the bench's list). No layout was built at 12 or 16.
+- `rob_slice` (run slice-20): the slice's RTL did not change, and at the
+  same thread count the flow gave the same layout as run slice-19: setup
+  +35.8 ps at SS, hold +2.1 ps at FF, 15,197 synthesized cells, 57.1 mW,
+  DRC, LVS, IR drop and gate-level simulation passing (sign-off report
+  excerpts in `runs/slice-20.rst`).
+- `rob_scheduler` (run scheduler-17): synthesis gives 44,012 cells
+  (6,069.65 um2; the RTL at freeze gave 39,750) within
+  the size limit of 60,000. At landing the run was in detailed route, so
+  no timing, utilization or sign-off figure of the present RTL exists.
+  An earlier try on commit b53844e (run scheduler-16) was stopped in
+  detailed route when the mixed-row load showed that RTL short of one
+  grant per cycle.
+- `rob_top`: not rebuilt. Its last sign-off, run rob_top-19 (SIGNOFF PASS
+  at commit e435fe5), is of the RTL before these mends and no longer
+  describes the design. The picture above is of that layout.
+- Testbench on the present RTL: every run passes at 8 queues per slice
+  (sign-off bench of `rob_slice`, run slice-20), including the one-port
+  loads at a grant in every cycle of a 3,000-cycle window (runs
+  bench-rates-1 and bench-reset-1). Still missed outside the bench's
+  regular seeds: `workload` at 16 queues per slice with seed 3, 3.9950
+  beats per cycle (869.66 Gb/s) against 3.99656 (870 Gb/s), with a grant
+  in every cycle of the window; not traced.
+- Murphi models on the present scheduler rule (run model-1): both pass,
+  and every listed mutant is stopped by its check.
 
-No `make signoff` has run to its end, so its total duration is not known:
-partitions about 3 hours side by side, the top about 2 hours and its
-sign-off 45 minutes, then B0.
+The B0 revision is deferred. Its ECO scripts (`flow/eco/b0_route.tcl`,
+`flow/eco/b0_stage.sh`), sign-off configurations (`signoff/*_b0.toml`),
+limits check and touched-cell count stay in the tree, outside `make
+signoff` and CI. They last ran at commits c4b4743 to d4d9f8c on the A0
+layouts of the RTL before these mends (runs slice-b0-15, slice-b0-16 and
+scheduler-b0-3); `signoff/pending` keeps the slice B0's slew row from
+those runs.
 
 What fails stands in `signoff/pending`, a row each with its figure, cause
 and the attempts made.
 
 ### RTL freeze
 
-The RTL is frozen at commit 0d752ff. From here an RTL change needs a
-reason from a report, a review or a failing test, recorded in `runs/`. The
-outline of each level follows from the utilization targets and a die of
-about 2.7 to 1 (partition implementation, section 2, and top floorplan,
-section 2). The following table gives the outlines.
+The RTL was frozen at commit 0d752ff. An RTL change since then needs a
+reason from a report, a review or a failing test, recorded in `runs/`:
+the top's scan chains (review rows S1 and S2), and the three mends above
+(runs bench-rates-1 and bench-reset-1). The outline of each level
+follows from the utilization targets and a die of about 2.7 to 1
+(partition implementation, section 2, and top floorplan, section 2). The
+following table gives the outlines.
 
 | Level | Die (um) | Core (um) |
 |---|---|---|
@@ -107,120 +96,83 @@ section 2). The following table gives the outlines.
 
 ## Targets and measured results
 
-The following table gives each target against its measured figure. Sign-off
-figures are in `runs/signoff.csv`, each level's rows from its last whole
-sign-off: `rob_slice` slice-19, `rob_scheduler` scheduler-15 and
-`rob_top` rob_top-19 (signed off), `rob_slice_b0` slice-b0-16 (FAIL; run slice-b0-15, with the committed defaults, was OPEN).
+The following table gives each target against its measured figure on the
+present RTL. Where a level has not been signed off on it, the figure of
+its last sign-off on the earlier RTL is given and marked as such; those
+figures do not describe the present design. Sign-off figures are in
+`runs/signoff.csv`, each level's rows from its last whole sign-off
+(`rob_slice` slice-20; `rob_scheduler` scheduler-15 and `rob_top`
+rob_top-19, both on the earlier RTL).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 35 ps uncertainty | slack 0 or more | slice +35.8 ps; scheduler +7.1 ps; top +16.8 ps; flat +8.1 ps (func), -18.4 ps in shift mode on two reset paths (miss) | slice-19, scheduler-15, rob_top-19; measure-5 |
-| Hold at SS, TT and FF, 5 ps uncertainty | slack 0 or more | slice +19.5 / +8.0 / +2.1 ps; scheduler +8.9 / +6.1 / +3.2 ps; top +12.6 / +12.2 / +5.7 ps; flat +12.7 / +8.0 / +2.0 ps (func), +21.4 / +10.7 / +3.5 ps (shift) | slice-19, scheduler-15, rob_top-19; measure-5 |
-| Insertion delay, block clock pin to every sink | 600 ps at most | flat 411.9 / 537.1 / 588.2 ps (min / mean / max) | measure-5 |
-| Skew | 100 ps at most (plan: 90) | flat 176.3 ps (miss); port registers against sign-off's 58.8 ps: slice 28.8 ps, scheduler 36.2 ps, top 54.6 ps | measure-5; slice-19, scheduler-15, rob_top-19 |
-| Partition pins, top's tree | about 250 ps, within 15 ps | 272.2 to 287.2 ps, spread 15.0 ps | measure-5 |
-| Max transition, signal and clock | 150 ps and 80 ps | every level's sign-off slew checks pass; clock pins at TT: slice 33.2 ps, scheduler 19.9 ps, top 44.7 ps; flat slew passes in every copy | slice-19, scheduler-15, rob_top-19; measure-5 |
-| Static IR drop | 3% per rail, 1.5% each level | slice 0.986% / 0.995%; scheduler 0.833% / 0.874%; top 0.68% / 1.15%; summed top and slice 1.667% (VDD), 2.145% (VSS) | slice-19, scheduler-15, rob_top-19; measure-5 |
-| Egress throughput | 870 Gb/s | 4.00 beats per cycle, 870.7 Gb/s | bench run `test=workload` |
-| Grant rate, bursts and one port | one per cycle | 1.00 in all three patterns | bench run `test=burst` |
-| Cell latency, last beat in to first beat out | 14 cycles | 10 cycles at most | bench run `test=workload` |
-| SLVT share | 35% of cells | slice 23.91%, scheduler 20.95%, top 19.10% | measure-5 |
-| Hold buffers | under 10% of cell area | slice 9.04%, scheduler 2.60% (the top's not judged outside a partition) | measure-5 |
-| Utilization | 54% slice, 52% scheduler | slice 53.62%, scheduler 51.86% | measure-5 |
-| Channels between partitions | 12 um at most | 6.048 to 6.102 um | measure-5 |
+| `core_clk` and `ring_clk` | 850 MHz (1.176 ns) and 200 MHz (5.0 ns) | sign-off clocks of every level at these periods; slice met; top met on the earlier RTL only | slice-20; rob_top-19 (earlier RTL) |
+| Scan shift | 100 MHz on every clock | shift mode met at SS, TT and FF: slice; top on the earlier RTL only | slice-20; rob_top-19 (earlier RTL) |
+| Input delay of cells, requests, `egr_ready` and `crd_*` | 470 ps | top's ports met on the earlier RTL only; present RTL not laid out at the top | rob_top-19 (earlier RTL) |
+| Output delay of egress | 530 ps | as above | rob_top-19 (earlier RTL) |
+| Output delay of grants and `rob_ready` | 590 ps | as above | rob_top-19 (earlier RTL) |
+| Register ring | 2.0 ns each way | as above | rob_top-19 (earlier RTL) |
+| Setup at SS, 5% OCV, 35 ps uncertainty | slack 0 or more | slice +35.8 ps; scheduler and top not signed off on the present RTL | slice-20 |
+| Hold at SS, TT and FF, 5 ps uncertainty | slack 0 or more | slice +19.5 / +8.0 / +2.1 ps | slice-20 |
+| Insertion delay, skew, partition pins, flat timing | 600 ps; 100 ps; about 250 ps within 15 ps | not measured on the present RTL (flat skew 176.3 ps, a miss, on the earlier layouts) | measure-5 (earlier RTL) |
+| Max transition, signal and clock | 150 ps and 80 ps | slice passes | slice-20 |
+| Static IR drop | 3% per rail, 1.5% each level | slice 0.995% | slice-20 |
+| Egress throughput | 870 Gb/s (3.99656 beats per cycle) | 3.9980 beats per cycle, 870.3 Gb/s (8 queues per slice, seed 1); at 16 queues per slice seed 3 misses, 3.9950 | bench run `workload` in slice-20; bench-rates-1 |
+| Grant rate, bursts and one port | one per cycle | a grant in every cycle of each window: two-port burst, one-port requests, deep backlog, and the one-port deep, mixed-row and spread loads, at 8 and 16 queues per slice | bench run `burst` in slice-20; bench-rates-1 |
+| Cell latency, last beat in to first beat out | 14 cycles | 10 cycles at most | bench run `workload` in slice-20 |
+| Resets | any pulse resets the block; every register on the same edges | a grant in every cycle and no stuck source, queue or slot after short and long core resets with the partitions' reset 0 to 1.17 ns late, 32 of 32 runs | `make reset-skew` (run reset-skew-1) |
+| SLVT share, hold buffers, utilization, channels | 35%; under 10%; 54% slice, 52% scheduler; 12 um | not measured on the present RTL | |
 | Die aspect ratio | about 2.7:1 | 2.68:1 | rob_top-6 |
-| Routing, DRC, LVS | clean | clean on every level | slice-19, scheduler-15, rob_top-19 |
-| Coverage | 90% of lines and branches | 100% and 100% on every level | CI bench run |
-| Scan shift through every chain | every chain delivers | slice 8 x 428, scheduler 502 and 503, top chains 0 to 7 2,214 and 2,215 flops through the partitions, 8 to 12 386 to 409 of its own: all pass on the final databases, the top's on the rob_top-19 layout | `make scan-sim` (slice-19 and scheduler-15, scan-4; rob_top-19, scan-5) |
+| Routing, DRC, LVS | clean | slice clean | slice-20 |
+| Coverage | 90% of lines and branches | slice 100% and 100% | slice-20 |
+| Scan shift through every chain | every chain delivers | not run on the present layouts | |
 
 ## Closed and open
 
 Closed:
 
-- Specification, interface, integration notes and review table, with every
-  finding and its cover; the reference model and a twelve-run
-  self-checking testbench, written from the specification, that pass on
-  the RTL (about 11 s in Verilator).
-- Coverage and mutants in CI on every level: coverage 100% of lines and
-  branches with one exclusion; mutants scheduler 30 of 30 and 20 of 20,
-  slice 29 of 30 and 18 of 20, top 30 of 30 and 19 of 20.
-- The four-state check in Icarus on RTL (in CI) and on synthesized
-  netlists; the scan shift simulation of every chain of every level on
-  the final databases of runs slice-16, scheduler-12 and rob_top-12 (run
-  scan-2), and of the top's run rob_top-13 (run scan-3: 13 chains, 9,080
-  shift cycles, 416 s).
-- RTL frozen, outlines fixed at about 2.7 to 1. One change after the
-  freeze, with its reason from sign-off (review rows S1 and S2): the top's
-  scan chains. Chains 0 to 7 run through the partitions as the RTL wires
-  them, the top's own flops are on chains 8 to 12, and no chain changes
-  clock, so no lockup latch is needed.
-- `rob_slice` signed off (run slice-16, and again rebuilt from RTL on
-  the present machine, run slice-17) and `rob_scheduler` signed off (run
-  scheduler-12; rebuilt, run scheduler-13), with every clock net under
-  80 ps.
-- The top's grid: DRC passes all 258 rules with the via stacks' cut
-  pitch and the top's own IR drop is 0.68% on VDD and 1.15% on VSS
-  against 1.5% (runs rob_top-12 and rob_top-13); the top routes in 8
-  passes and about an hour on the narrow via pads.
-- The top's clock tree (run rob_top-13): port registers within sign-off's
-  window at every corner (53.4 ps against 58.8 ps), clock pins at 43.0 ps
-  at TT, flat hold met in both modes, latest sink at 594.8 ps; the
-  layout holds the final slice abstract (review rows P11 to P13).
-- The ECO stage: extraction, a clock split by groups of loads over 75 ps
-  (at the top, buffers halfway to their loads), setup, hold and slew
-  repair at SS, TT and FF, placement of new and resized cells only, a new
-  route, and a hold round on the final route with incremental routing.
-  An incremental mode keeps the routed wires and routes only the nets on
-  changed cells (the scheduler's A0 ECO); the guides mode lays every wire
-  anew in the incremental global route's guides (the top's A0 ECO, the
-  B0 of the scheduler and the top, and the B0 last rounds); the slice's
-  A0 ECO and its first B0 routes lay every wire from a new global route
-  (review rows P10 and P20).
-- The top's new scan chains pass equivalence and the RTL comparison at
-  sign-off, and the stale 'macros' rows are gone (run rob_top-9).
-- B0 sign-off configurations and limits files, the limits check and the
-  touched-cell count, each failing on its bad inputs in CI; the B0 ECO
-  stage, which keeps the registers, clock cells and macros, moves no A0
-  cell and touched 2.02% of the slice's A0 instances (run slice-b0-5:
-  setup, hold and frozen placement met).
-- `make signoff`, which builds and signs off every level side by side,
-  then B0, then runs the own checks.
-- Every level signed off at A0 (runs slice-19, scheduler-15, rob_top-19),
-  with flat hold met at SS, TT and FF in both modes and flat func setup
-  met (run measure-5).
-- The ECO's routing: an incremental detailed route on a routed database
-  stood still on markers between untouched clock nets and the rails;
-  laid anew in the incremental global route's guides, the top's ECO
-  routes in about 25 minutes (review row P20).
+- Specification, interface, integration notes, top level document and
+  review table, true of the present RTL (reset edges, shortest reset
+  pulse, `rob_ready` bounds from the pin, ring crossing bounds, queue
+  numbering for any queue count, refill posting and the read budget).
+- The testbench holds every rate check at its target (a grant in every
+  cycle of a steady window; 870 Gb/s) and prints four decimals; it runs
+  the one-port deep, mixed-row and spread loads inside `burst`, because
+  sign-off takes at most twelve runs, and each alone outside sign-off
+  (run bench-rates-1).
+- Reset runs on the synchronized reset's edges, `reset_counters` (every
+  status counter across short core resets) and `reset_sweep` (short and
+  long resets against arrivals and frees, grant order after each), the
+  last also with the partitions' reset delayed as the layout delays it
+  (`make reset-skew`, in CI); each fails on the RTL before the mend
+  (`make reset-skew-test`, run bench-reset-1).
+- The three faults mended in RTL (commits b53844e and fb59b4a), the
+  Murphi model following the refill rule (run model-1).
+- `rob_slice` signed off on the present RTL (run slice-20).
+- CI: `make test` leaves out the deferred B0 checks and adds
+  `reset-skew`.
 
-Open (`signoff/pending` and the run records give figures and causes):
+Open:
 
-- One `make signoff` from a clean checkout giving these verdicts: not run.
-  The ECO scripts changed after the partitions' ECO stages ran (the
-  changes are set for the top and B0 only), so a rebuild runs them again.
-- Flat shift-mode setup (run measure-5): -18.4 ps on two paths from the
-  `core_rst_n` port through the reset synchronizer's scan bypass into the
-  scheduler's synchronous-reset registers; the top's sign-off passes the
-  same path to the scheduler's pin. Reading of the figures (run
-  measure-5): the scheduler's view gives `core_rst_n` a setup arc that
-  counts from its clock pin and so credits about 230 ps of the
-  scheduler's clock latency, which the top's `-ignore_clock_latency`
-  budget on the reset ports leaves out in flat timing.
-- Clock window (review rows P4, P13; run measure-5): skew 176.3 ps
-  against 100 ps. The top's own sinks span 411.9 to 585.5 ps: the core
-  reset synchronizer's two flops at 411.9 ps (left off the tree step's
-  lift) and 13 crossbar flops at 585 ps below the ECO's clock split on
-  their leaf, the rest 457 to 555 ps; the slices' own sinks span 81 ps
-  and the scheduler's 66 ps. Three tree steps (runs rob_top-12,
-  rob_top-13, rob_top-16) missed it; the partitions' own trees and a
-  tree-aware clock split in the top's ECO are the next leads.
-- B0: `rob_slice` open on slew (best 7 pins at 105.7 ps, run
-  slice-b0-12; 9 at 111.5 ps in run slice-b0-15); `rob_scheduler` (run
-  scheduler-b0-3) not finished; `rob_top` not run; flat timing at B0
-  margins not run.
-- `rob_scheduler`: 181 minutes from synthesis to sign-off at 8 threads
-  (review row P1).
-- The hand-off views of B0 and the release.
+- `rob_scheduler` on the present RTL: layout, ECO stage and sign-off not
+  finished (run scheduler-17). It synthesizes to 44,012 cells against
+  39,750 at RTL freeze, mostly the field maps; whether it still meets
+  timing and its utilization target is not known.
+- `rob_top` on the present RTL: not laid out; then flat timing and the
+  clock window (a miss of 176.3 ps against 100 ps on the earlier
+  layouts), scan shift, the four-state check on netlists and the
+  hand-off.
+- Flat shift-mode setup on the earlier layouts (run measure-5): -18.4 ps
+  on two paths from the `core_rst_n` port into the scheduler's
+  synchronous-reset registers; not re-measured.
+- `workload` at 16 queues per slice, seed 3: 3.9950 beats per cycle.
+- Surviving mutants of the sign-off mutant check on the bench of run
+  bench-reset-1 (commit e2c5325, RTL of b53844e): one at the top and two
+  at the scheduler in the request counter and pending map, and the
+  slice's three known ones (verification plan, section 7.4). No test has
+  been added for them, and they have not been redrawn on the present RTL.
+- B0 of every level (deferred), and the release.
+- One `make signoff` from a clean checkout.
 
 ## Tools
 
@@ -236,14 +188,15 @@ The test command is `make test`, which `.ci/run` calls.
 
 | Command | What it does |
 |---|---|
-| `make test` | CI: lock; the B0 limits check and the touched-cell count on their bad inputs; design, bench, coverage and mutants of every level; the flow of `rob_slice` through global placement with its checks; the floorplan check; the early sign-off checks of every level; the four-state check on RTL |
+| `make test` | CI: lock; design, bench, coverage and mutants of every level; the flow of `rob_slice` through global placement with its checks; the floorplan check; the early sign-off checks of every level; the four-state check on RTL; the reset sweep with late partition resets (`reset-skew`) |
 | `make model` | the Murphi models (outside CI) |
 | `make place-LEVEL` | ORFS through detailed placement of one level |
 | `make final-LEVEL` | a partition from RTL to GDS (`rob_slice`, `rob_scheduler`), ending with the ECO stage and its hold round; stages rerun when their inputs' content changes |
 | `make -C flow eco-LEVEL` | the ECO stage alone on a routed partition; its results replace `6_final.*`, the route stage's are kept as `6_final_pre_eco.*` |
-| `make signoff` | every level built and signed off (partitions side by side, then the top), the own measurements, scan shift and four-state checks, then B0 of every level with its sign-off, touched-cell count and flat timing at B0 margins; verdicts in `build/signoff/verdicts.txt` |
-| `make b0-LEVEL` | the B0 ECO on a level's routed A0 database and its B0 sign-off (`make -C flow b0-LEVEL` for the ECO alone; the top needs `make -C flow views-b0` first) |
-| `make touched LEVEL=...` | cells touched by B0 against A0, from the two sign-off reports, at most 5% |
+| `make signoff` | every level built and signed off (partitions side by side, then the top), then the own measurements, scan shift and four-state checks; verdicts in `build/signoff/verdicts.txt` (B0 is deferred and left out) |
+| `make reset-skew`, `make reset-skew-test` | the reset sweep with the partitions' core reset delayed 0 to 1.17 ns, seeds 1 to 8 (in CI); the same on the RTL of commit 826754a, which must fail (outside CI) |
+| `make b0-LEVEL` | deferred, outside `make signoff` and CI: the B0 ECO on a level's routed A0 database and its B0 sign-off (`make -C flow b0-LEVEL` for the ECO alone; the top needs `make -C flow views-b0` first); last run at commits c4b4743 to d4d9f8c on the earlier A0 |
+| `make touched LEVEL=...`, `make check-b0-limits`, `make test-touched` | B0 (deferred): cells touched against A0, at most 5%; the B0 limits files; both checks on their bad inputs |
 | `make top` | the partitions' views, one corner a session, then `rob_top` from RTL to GDS, ending with the ECO stage |
 | `make signoff-LEVEL` | `signoff run` whole on one level, into `build/signoff/LEVEL.full` |
 | `make handoff` | for A0 and B0 (`HANDOFF_REVISIONS`), GDS, netlist, sign-off SPEF at SS, TT and FF and a stand-alone SDC of each mode of every level, LEF and Liberty of the partitions, into `build/handoff/a0` and `b0`; any missing file stops it (tried on the A0 partitions of runs slice-17 and scheduler-13) |
