@@ -135,3 +135,4 @@ slice-20,rob_slice,A0 from an empty build folder on b53844e (slice RTL unchanged
 scheduler-16,rob_scheduler,A0 on b53844e (stopped),,,,,,,,,,,,"scheduler-16_17.rst: stopped in detailed route when the one-port mixed-row load missed one grant per cycle on that RTL"
 scheduler-17,rob_scheduler,A0 on fb59b4a (not finished; global route),-8.2,,-8.2,,0,,6069.65,44012,,50,,"scheduler-16_17.rst: 44,012 synthesized cells, 50% utilization after placement, -8.2 ps at global route with no overflow; in detailed route at landing, no ECO stage or sign-off"
 reset-skew-1,rob_top,make reset-skew on 5d8c1db (field-map RTL),,,,,,,,,,,,"reset_sweep with the partitions' core reset 0 / 0.60 / 1.10 / 1.17 ns late, seeds 1 to 8: 32 of 32 pass, 418 s of runs after a 5-minute build"
+ci-19,all,CI dry run,,,,,,,,,,,,clean clone of c0be413 with an empty HOME; .ci/run passed (exit 0) in 1845 s beside the scheduler's detailed route at 8 threads; make test now includes reset-skew (32 runs); later commits change README and runs/ only

@@ -150,7 +150,8 @@ Closed:
   Murphi model following the refill rule (run model-1).
 - `rob_slice` signed off on the present RTL (run slice-20).
 - CI: `make test` leaves out the deferred B0 checks and adds
-  `reset-skew`.
+  `reset-skew`; the dry run ci-19 (clean clone of c0be413, empty HOME)
+  passed in 1,845 seconds beside the scheduler's detailed route.
 
 Open:
 
