@@ -99,7 +99,6 @@ module rob_tb;
   localparam int     BAD_QUEUE_LAST     = (1 << QUEUE_BITS) - 1;
   localparam int     BAD_LOCAL_LAST     = (1 << LOCAL_QUEUE_BITS) - 1;
   localparam int     ROW_FIELDS         = 8;
-  localparam int     SOURCE_ROWS        = (1 << QUEUE_BITS) / ROW_FIELDS;
   localparam int     SOURCE_FIELD_BITS  = PORTS * PORT_SOURCE_BITS;
   localparam int     QUEUE_FIELD_BITS   = PORTS * QUEUE_BITS;
   localparam int     SLOT_FIELD_BITS    = LINK_GROUPS * GLOBAL_SLOT_BITS;
@@ -735,15 +734,16 @@ module rob_tb;
   // Request counter estimate
   // ==========================================================================
   // The scheduler's flow counts as the specification describes them (local
-  // count, excess in the macro with a flag per row of eight queues, refills
-  // queued per port), run on the grants and requests seen at the pins. A
-  // grant posts a refill only when it leaves the local count at 0, the
-  // flow's row flag is high and no refill of the flow waits or is in
-  // flight; the refill moves min(excess, 2) into the local count. It gives
-  // the refill queue depth that the R2 patterns reach; it checks nothing.
+  // count, excess in the macro, refills queued per port), run on the grants
+  // and requests seen at the pins. A flow's excess is nonzero exactly while
+  // its field's map bit is high, counting a spill still in flight, and a row
+  // flag is the OR of its map, so neither is kept apart. A grant posts a
+  // refill only when it leaves the local count at 0, the flow's own map bit
+  // is high and no refill of the flow waits or is in flight; the refill
+  // moves min(excess, 2) into the local count. It gives the refill queue
+  // depth that the R2 patterns reach; it checks nothing.
   int      estimate_local [SOURCES*QUEUES];
   int      estimate_excess [SOURCES*QUEUES];
-  bit      estimate_high [SOURCES*SOURCE_ROWS];
   bit      estimate_posted [SOURCES*QUEUES];
   rob_fifo estimate_waiting [PORTS];
   rob_fifo estimate_flight [PORTS];
@@ -752,29 +752,11 @@ module rob_tb;
   int      estimate_peak [PORTS];
   int      estimate_cancels;
 
-  function automatic int estimate_row(int flow);
-    return (flow / QUEUES) * SOURCE_ROWS + (flow % QUEUES) / ROW_FIELDS;
-  endfunction
-
-  function automatic bit estimate_row_nonzero(int row);
-    for (int field = 0; field < ROW_FIELDS; field++) begin
-      int queue;
-      queue = (row % SOURCE_ROWS) * ROW_FIELDS + field;
-      if (queue < QUEUES && estimate_excess[(row / SOURCE_ROWS) * QUEUES + queue] != 0) begin
-        return 1'b1;
-      end
-    end
-    return 1'b0;
-  endfunction
-
   function automatic void estimate_reset();
     for (int flow = 0; flow < SOURCES * QUEUES; flow++) begin
       estimate_local[flow]  = 0;
       estimate_excess[flow] = 0;
       estimate_posted[flow] = 1'b0;
-    end
-    for (int row = 0; row < SOURCES * SOURCE_ROWS; row++) begin
-      estimate_high[row] = 1'b0;
     end
     for (int port = 0; port < PORTS; port++) begin
       estimate_waiting[port].clear();
@@ -790,7 +772,7 @@ module rob_tb;
     if (estimate_local[flow] > 0) begin
       estimate_local[flow]--;
     end
-    if (estimate_local[flow] == 0 && estimate_high[estimate_row(flow)] && !estimate_posted[flow]) begin
+    if (estimate_local[flow] == 0 && estimate_excess[flow] != 0 && !estimate_posted[flow]) begin
       estimate_posted[flow] = 1'b1;
       estimate_waiting[source / SOURCES_PER_PORT].push(flow);
     end
@@ -814,25 +796,16 @@ module rob_tb;
         void'(estimate_waiting[port].remove(flow));
       end
     end else begin
-      // A row with its flag low is written whole. Excess of 253 or more
-      // takes one request, or none at 255.
-      if (!estimate_high[estimate_row(flow)]) begin
-        for (int field = 0; field < ROW_FIELDS; field++) begin
-          int row_queue;
-          row_queue = (queue / ROW_FIELDS) * ROW_FIELDS + field;
-          if (row_queue < QUEUES) begin
-            estimate_excess[flow - queue + row_queue] = 0;
-          end
-        end
-        estimate_excess[flow] = 2;
-      end else if (estimate_excess[flow] <= 252) begin
+      // Spill. A row with its flag low holds no excess, so its whole-row
+      // write needs no case of its own. Excess of 253 or more takes one
+      // request, or none at 255.
+      if (estimate_excess[flow] <= 252) begin
         estimate_excess[flow] += 2;
       end else if (estimate_excess[flow] <= 254) begin
         estimate_excess[flow] += 1;
       end
-      estimate_local[flow]              = 2;
-      estimate_high[estimate_row(flow)] = 1'b1;
-      estimate_spill_next[port]         = 1'b1;
+      estimate_local[flow]      = 2;
+      estimate_spill_next[port] = 1'b1;
     end
   endfunction
 
@@ -848,7 +821,6 @@ module rob_tb;
           estimate_excess[flow] -= amount;
           estimate_local[flow]  += amount;
           estimate_posted[flow]  = 1'b0;
-          estimate_high[estimate_row(flow)] = estimate_row_nonzero(estimate_row(flow));
         end
       end
 
