@@ -592,14 +592,16 @@ The two ``refill`` figures are estimates. They come from the counter rules
 of the design specification (section 3.1) run on the requests and grants
 at the pins, with a refill read taking the read port in a cycle without a
 spill and writing back two cycles later. In the estimate a grant posts a
-refill when it leaves the flow's local count at 0, the flow's row flag is
-high and no refill of the flow waits or is in flight. The estimate thus
-keeps one flag per row and not the map of nonzero fields by which the
-scheduler posts (Gerenuk-ROB scheduler RTL, section 2.4), so it also posts
-refills for the single-request flows that the ``refill`` run puts in the
-deep flows' rows, which the scheduler does not post. The figures show what
-the pattern would drive under the estimate's rule, and they are not
-observed inside the RTL.
+refill when it leaves the flow's local count at 0, the flow's own excess is
+nonzero and no refill of the flow waits or is in flight. That is the rule
+by which the scheduler posts, on the map bit of the flow's own field
+(Gerenuk-ROB scheduler RTL, section 2.4), so the single-request flows that
+the ``refill`` run puts in the deep flows' rows post no refill. A spill
+raises the excess at its request, which stands for the scheduler's count
+of a spill still in flight. The estimate does not hold grants back while a
+port's refill queue is full, as the scheduler's G1 mask does. The figures
+show what the pattern would drive, and they are not observed inside the
+RTL.
 
 5. Readings of the specification
 ================================
@@ -680,11 +682,12 @@ The following points are not checked by any run:
 
 The refill queue and the cancellation of refills in flight are driven only
 through patterns at the ports, and the RTL's internal state is not
-observed. The estimate that steers the ``refill`` run posts by row flags
-rather than by the scheduler's field maps (section 4). Outside the directed phases of ``credit_starve`` and
-``slot_rewrite`` the ``SLOT_CAP`` and ``THROTTLE`` checks are necessary
-conditions (section 1.2), so a block that stays a few cycles over a limit
-inside its own arrival delay is caught only there. The exact grant order
+observed. Under the scheduler's posting rule the ``refill`` run's patterns
+no longer fill the refill queue or cancel a refill in flight, as far as
+the estimate shows (section 7.1). Outside the directed phases of
+``credit_starve`` and ``slot_rewrite`` the ``SLOT_CAP`` and ``THROTTLE``
+checks are necessary conditions (section 1.2), so a block that stays a few
+cycles over a limit inside its own arrival delay is caught only there. The exact grant order
 is checked only in the directed phases, because elsewhere the pins do not
 show when a request takes effect or when the block learns of an arrival.
 In random traffic only the legality of each grant is checked.
@@ -797,10 +800,52 @@ with its three one-port loads, ``refill``, ``full_slice``,
 ``credit_starve``, ``egress_stall``, ``slot_rewrite``, ``crc_burst`` and
 ``ingress_errors`` passed. The reset runs were not part of that build.
 
-The ``refill`` run on the RTL of commit b53844e, with the present estimate
-and traffic, gave ``refill_queue_peak_estimate`` 8 to 9 and
-``refill_cancels_in_flight_estimate`` 123 to 138 at 8 queues per slice
-(124 to 144 at 16), and a peak of 8 to 9 on port 1.
+The ``refill`` run on the RTL of commit b53844e gave
+``refill_queue_peak_estimate`` 8 to 9 with the estimate of that time,
+which posted by row flags. On the RTL of commit fb59b4a the same estimate
+gave 52 to 68, more than the eight entries of a port's refill queue,
+because it posted for the single-request flows of the deep flows' rows.
+The estimate now posts by the flow's own excess (section 4). The following
+table gives both estimates on the RTL of commit fb59b4a, seeds 1 to 3
+(run workload-q16-trace, section 5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - Figure
+     - Queues per slice
+     - Row flag
+     - Own excess
+   * - ``refill_queue_peak_estimate``
+     - 8
+     - 53 to 68
+     - 2
+   * - ``refill_queue_peak_estimate``
+     - 16
+     - 52 to 61
+     - 2
+   * - ``refill_cancels_in_flight_estimate``
+     - 8
+     - 116 to 148
+     - 0
+   * - ``refill_cancels_in_flight_estimate``
+     - 16
+     - 133 to 142
+     - 0
+   * - Port 1 peak after its spill and cancel patterns
+     - 8 and 16
+     - 60 to 65
+     - 2
+
+The ``refill`` run passed in all twelve runs of the table. A scratch copy
+of the bench that read the scheduler's refill queues (16 queues per slice,
+seeds 1 to 3) found port 0's queue at one entry at most and port 1's at
+five or six over the whole run, never full, and no refill read an empty
+field. The estimate put them at two and six. The run therefore no longer
+drives a full refill queue at 16 queues per slice, and at neither count
+does the estimate show a refill cancelled in flight. The RTL's queues were
+not read at 8 queues per slice.
 
 ``signoff run signoff/rob_top.toml --only design,bench -j 6`` on commit
 9b3dfb7 (RTL of commit b53844e, 8 queues per slice, seed 1) passed the
@@ -1014,8 +1059,20 @@ The following misses stand:
   bench's regular seeds, measures 3.9950 beats per cycle on the RTL of
   commit fb59b4a, with the same shortfall per slice as on that of commit
   b53844e. There the block made 2,000 grants in the 2,000 cycles of the
-  window, and slices 0 to 3 sent 2,000, 2,000, 1,998 and 1,992 beats. The
-  idle cycles of slices 2 and 3 have not been traced to a cause.
+  window, and slices 0 to 3 sent 2,000, 2,000, 1,998 and 1,992 beats.
+  Seed 7 misses too (3.9960). Run workload-q16-trace traced the idle
+  cycles to the bench's load. At one grant per cycle each slice's cell
+  pins and egress stream are both fully used, so a cycle in which the
+  fabric model has no cell due for a slice is lost for good. The random
+  fabric delay leaves such cycles while the fabric's backlog per slice
+  builds up, which at seed 3 lasts into the first 350 cycles of the
+  window. The release arbiter picks only in write-phase cycles, so a gap
+  of one cycle at the cell pins costs two egress beats. Credits and
+  ``egr_ready`` never held a slice back. A window opened 1,200 cycles
+  after the sustained traffic starts gave 4.0000 at seeds 1 to 8 except
+  seed 4 (3.9980, which passes). That change is proposed and not made.
+* the ``refill`` run no longer fills a refill queue or, by the estimate,
+  cancels a refill in flight (section 7.1).
 * the surviving mutants of section 7.4.
 
 8. Coverage
