@@ -63,7 +63,11 @@ commit that records runs slice-20 and scheduler-17.
   bench-rates-1 and bench-reset-1). Still missed outside the bench's
   regular seeds: `workload` at 16 queues per slice with seed 3, 3.9950
   beats per cycle (869.66 Gb/s) against 3.99656 (870 Gb/s), with a grant
-  in every cycle of the window; not traced.
+  in every cycle of the window, and seed 7 (3.9960). Run
+  workload-q16-trace traced the idle cycles to the bench's random fabric
+  delay at the window's start; a later window is proposed, not made.
+  The `refill` run no longer fills a refill queue under the present
+  posting rule (same run).
 - Murphi models on the present scheduler rule (run model-1): both pass,
   and every listed mutant is stopped by its check.
 
@@ -166,7 +170,10 @@ Open:
 - Flat shift-mode setup on the earlier layouts (run measure-5): -18.4 ps
   on two paths from the `core_rst_n` port into the scheduler's
   synchronous-reset registers; not re-measured.
-- `workload` at 16 queues per slice, seed 3: 3.9950 beats per cycle.
+- `workload` at 16 queues per slice, seeds 3 and 7: 3.9950 and 3.9960
+  beats per cycle (bench load at the window's start, run
+  workload-q16-trace), and a `refill` pattern that fills a refill queue
+  under the present posting rule.
 - Surviving mutants of the sign-off mutant check on the bench of run
   bench-reset-1 (commit e2c5325, RTL of b53844e): one at the top and two
   at the scheduler in the request counter and pending map, and the
