@@ -193,9 +193,10 @@ window's length. The following table gives ``egress_beats_per_cycle`` at
      - 3.9995
 
 The 8,000-cycle window at seed 3 lost about 10 beats (3.9987), as the
-2,000-cycle one did, so the loss lies in the start of the window alone. With a fixed delay,
-seed 6 lost 4 beats at the window's first cycles: slice 2 got no grant
-from cycle 2,283 to 2,290, because its queue 33 had no request at the pins.
+2,000-cycle one did, so the loss lies in the start of the window alone.
+With a fixed delay, seed 6 lost 4 beats at the window's first cycles:
+slice 2 got no grant from cycle 2,283 to 2,290, because its queue 33 had
+no request at the pins.
 In the window of seed 3, a queue that the queue arbiter could not pick had
 no request at the pins in 259 of 274 queue-cycles. In the other 15 it had
 no flow with a local count above 0 (requests still in the scheduler's
@@ -205,8 +206,9 @@ The cause lies in the bench's load and the window's start, at a rate that
 the interface leaves no margin for (four beats per cycle is the ceiling,
 and 870 Gb/s is 99.91% of it). The RTL adds the rounding to write-phase
 picks. The proposal, not made, is to open the window 1,200 cycles after
-the sustained traffic starts, which adds 800 cycles to the run (well
-within its 9,000-cycle watchdog). Until the bench is changed,
+the sustained traffic starts. That adds 800 cycles to the run (6,246 at
+seed 3, inside its watchdog of 9,000), and the watchdog itself was not
+tried with it, because the experiments ran with a larger one. Until the bench is changed,
 ``workload`` at 16 queues per slice stays a listed miss at seeds 3 and 7.
 
 5. Refill estimate
