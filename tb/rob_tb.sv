@@ -3546,6 +3546,12 @@ module rob_tb;
     script_beat(at + 31, 0, 1'b0, cell_d.slot, cell_d.payload[BEAT_BITS +: BEAT_BITS], random_word());
     script_beat(at + 32, 0, 1'b0, cell_c.slot, cell_d.payload[2*BEAT_BITS +: BEAT_BITS], random_word());
     script_beat(at + 33, 0, 1'b0, cell_d.slot, cell_d.payload[3*BEAT_BITS +: BEAT_BITS], cell_d.crc);
+
+    // A gap right after beat 0
+    script_beat(at + 35, 3, 1'b1, cell_c.slot, cell_c.payload[0 +: BEAT_BITS], random_word());
+    script_beat(at + 37, 3, 1'b0, cell_c.slot, cell_c.payload[BEAT_BITS +: BEAT_BITS], random_word());
+    script_beat(at + 38, 3, 1'b0, cell_c.slot, cell_c.payload[2*BEAT_BITS +: BEAT_BITS], random_word());
+    script_beat(at + 39, 3, 1'b0, cell_c.slot, cell_c.payload[3*BEAT_BITS +: BEAT_BITS], cell_c.crc);
     script_cell(at + 40, 1, cell_c.slot, cell_c.payload, cell_c.crc);
     script_cell(at + 50, 2, cell_d.slot, cell_d.payload, cell_d.crc);
 
@@ -3576,12 +3582,13 @@ module rob_tb;
     drain(3000);
     expect_true(model.status[STATUS_COLLISIONS] == 4 &&
                 model.status[STATUS_SLOT_DISCARDS + 1] == 4 &&
-                model.status[STATUS_SLOT_DISCARDS + 2] == 5 &&
+                model.status[STATUS_SLOT_DISCARDS + 2] == 8 &&
                 model.status[STATUS_SLOT_DISCARDS + 3] == 4 &&
                 model.status[STATUS_CRC_ERRORS + 3] == 1 &&
                 model.status[STATUS_OVERFLOWS] == (BAD_QUEUE_FIRST <= BAD_QUEUE_LAST ? 2 : 0) &&
                 model.status[STATUS_NOT_READY] == 7,
                 "bench: modelled status counts differ from the script");
+    read_registers(1'b1);
 
     // INGRESS_COLLISIONS and REQUEST_OVERFLOWS stop at 0xFFFF. Both are read
     // while the flood goes on past the top value.
