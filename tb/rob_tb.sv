@@ -2232,6 +2232,39 @@ module rob_tb;
     order_exact = 1'b0;
   endtask
 
+  // One request to every queue from one source, then from two. THROTTLE is
+  // raised out of the way, so the lone source must be granted in every
+  // cycle, and with two sources each queue's pointer decides which goes
+  // first, so one source is often granted in consecutive cycles.
+  task automatic source_rounds();
+    int first;
+    first = random_below(SOURCES);
+    write_setting(NODE_SCHEDULER, ADDRESS_THROTTLE, 255);
+    for (int count = 1; count <= 2; count++) begin
+      write_setting(NODE_SCHEDULER, ADDRESS_SLOT_CAP, 0);
+      order_clear();
+      for (int queue = 0; queue < QUEUES; queue++) begin
+        for (int index = 0; index < count; index++) begin
+          order_request((first + index) % SOURCES, queue);
+        end
+      end
+      wait_requests_sent();
+      wait_cycles(10);
+
+      order_exact = 1'b1;
+      if (count == 1) begin
+        open_window_at_grant(QUEUES);
+      end
+      write_setting(NODE_SCHEDULER, ADDRESS_SLOT_CAP, int'(SLOT_CAP_RESET));
+      if (count == 1) begin
+        check_window("single_source");
+      end
+      order_settle(0, 1000, $sformatf("order round of %0d sources over every queue", count));
+      order_exact = 1'b0;
+    end
+    write_setting(NODE_SCHEDULER, ADDRESS_THROTTLE, int'(THROTTLE_RESET));
+  endtask
+
   // One request to every flow in turn, each granted before the next is sent
   task automatic flow_sweep();
     order_clear();
@@ -3124,6 +3157,10 @@ module rob_tb;
     one_port_load(LOAD_DEEP, "one_port_deep");
     one_port_load(LOAD_MIXED, "one_port_mixed");
     one_port_load(LOAD_SPREAD, "one_port_spread");
+
+    // One and two sources over every queue
+    source_rounds();
+    $display("grant order checked on %0d grants in all", order_checked);
   endtask
 
   // One-port rate load (R1). THROTTLE 16, 32 credits a queue and one more
