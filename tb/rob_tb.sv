@@ -2735,6 +2735,58 @@ module rob_tb;
   endtask
 
   // Ring reset alone in mid-traffic
+  // Two deep flows of one counter row on each port when a core reset
+  // comes, so the macro keeps their counts while the row maps are cleared.
+  // The last read before the reset is of that row. After the reset one flow
+  // spills into the row, whose flag is now low, and the other gets a single
+  // request. Neither old count may come back as grants.
+  task automatic run_reset_rows();
+    int source [PORTS];
+    int group;
+    int field [2];
+    write_setting(NODE_SCHEDULER, ADDRESS_SLOT_CAP, 0);
+    resend_backlog = 1'b0;
+    group    = random_below(QUEUES / ROW_FIELDS);
+    field[0] = random_below(ROW_FIELDS);
+    field[1] = (field[0] + 1 + random_below(ROW_FIELDS - 1)) % ROW_FIELDS;
+    for (int port = 0; port < PORTS; port++) begin
+      source[port] = random_below(SOURCES_PER_PORT);
+    end
+    $display("reset_rows: row group %0d, fields %0d and %0d, sources %0d and %0d", group, field[0],
+             field[1], source[0], SOURCES_PER_PORT + source[1]);
+
+    // Both flows twelve deep, so each holds ten in the macro
+    for (int round = 0; round < 12; round++) begin
+      for (int index = 0; index < 2; index++) begin
+        for (int port = 0; port < PORTS; port++) begin
+          push_request(port, source[port], group * ROW_FIELDS + field[index]);
+        end
+      end
+    end
+    wait_requests_sent();
+    wait_cycles(10);
+    expect_true(grants_total == 0, "grant while SLOT_CAP is zero");
+    core_reset_pulse(4);
+    wait_ready();
+
+    // A spill of the first flow into the row, then one request of the other
+    for (int index = 0; index < 5; index++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        push_request(port, source[port], group * ROW_FIELDS + field[index < 4 ? 0 : 1]);
+      end
+    end
+    wait_requests_sent();
+    wait_cycles(40);
+    write_setting(NODE_SCHEDULER, ADDRESS_SLOT_CAP, int'(SLOT_CAP_RESET));
+    drain(2000);
+    expect_true(model.grants_made == 10, $sformatf("reset_rows: %0d grants after the reset, 10 expected",
+                                                   model.grants_made));
+
+    auto_traffic = 1'b1;
+    wait_cycles(400);
+    drain(3000);
+  endtask
+
   task automatic run_ring_reset();
     write_setting(NODE_SCHEDULER, ADDRESS_SLOT_CAP, 12);
     write_setting(NODE_SCHEDULER, ADDRESS_THROTTLE, 5);
@@ -3873,6 +3925,7 @@ module rob_tb;
       "workload":       run_workload();
       "core_reset":     run_core_reset();
       "short_reset":    run_short_reset();
+      "reset_rows":     run_reset_rows();
       "ring_reset":     run_ring_reset();
       "full_slice":     run_full_slice();
       "credit_starve":  run_credit_starve();
