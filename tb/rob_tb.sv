@@ -2232,10 +2232,12 @@ module rob_tb;
     order_exact = 1'b0;
   endtask
 
-  // One request to every queue from one source, then from two. THROTTLE is
-  // raised out of the way, so the lone source must be granted in every
-  // cycle, and with two sources each queue's pointer decides which goes
-  // first, so one source is often granted in consecutive cycles.
+  // Two requests to every queue from one source, then one from each of two
+  // sources. THROTTLE is raised out of the way, so the lone source must be
+  // granted in every cycle. Its second pass has one request left in every
+  // flow, and each grant follows a grant to the same source. With two
+  // sources each queue's pointer decides which goes first, so one source
+  // is often granted in consecutive cycles.
   task automatic source_rounds();
     int first;
     first = random_below(SOURCES);
@@ -2244,8 +2246,8 @@ module rob_tb;
       write_setting(NODE_SCHEDULER, ADDRESS_SLOT_CAP, 0);
       order_clear();
       for (int queue = 0; queue < QUEUES; queue++) begin
-        for (int index = 0; index < count; index++) begin
-          order_request((first + index) % SOURCES, queue);
+        for (int index = 0; index < 2; index++) begin
+          order_request((first + (count == 1 ? 0 : index)) % SOURCES, queue);
         end
       end
       wait_requests_sent();
@@ -2253,7 +2255,7 @@ module rob_tb;
 
       order_exact = 1'b1;
       if (count == 1) begin
-        open_window_at_grant(QUEUES);
+        open_window_at_grant(2 * QUEUES);
       end
       write_setting(NODE_SCHEDULER, ADDRESS_SLOT_CAP, int'(SLOT_CAP_RESET));
       if (count == 1) begin
