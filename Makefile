@@ -234,6 +234,27 @@ reset-skew-test:
 	fi
 
 # ----------------------------------------------------------------------------
+# Equivalence proofs of surviving mutants
+# ----------------------------------------------------------------------------
+# Each miter holds the real module and its mutated copy (tests/cases). The
+# prove task must pass, and the unguarded task, which compares the mutated
+# signal in every cycle, must fail.
+MUTANT_PROOFS := release_arbiter
+PROOF_OUT     ?= build/proofs
+
+.PHONY: mutant-proofs
+
+mutant-proofs:
+	@mkdir -p $(PROOF_OUT); status=0; for proof in $(MUTANT_PROOFS); do \
+	  (cd tests/cases && sby -f --prefix $(abspath $(PROOF_OUT))/$$proof proof_$$proof.sby prove) > /dev/null 2>&1; \
+	  (cd tests/cases && sby -f --prefix $(abspath $(PROOF_OUT))/$$proof proof_$$proof.sby unguarded) > /dev/null 2>&1; \
+	  prove=$$(cat $(PROOF_OUT)/$${proof}_prove/status 2>/dev/null | cut -d' ' -f1); \
+	  unguarded=$$(cat $(PROOF_OUT)/$${proof}_unguarded/status 2>/dev/null | cut -d' ' -f1); \
+	  echo "$$proof: prove $${prove:-none}, unguarded $${unguarded:-none}"; \
+	  [ "$$prove" = PASS ] && [ "$$unguarded" = FAIL ] || status=1; \
+	done; exit $$status
+
+# ----------------------------------------------------------------------------
 # Own measurements: flat timing, clock, cell shares, channels, IR sum
 # ----------------------------------------------------------------------------
 MEASURE_STAGE       ?= 6_final
