@@ -225,7 +225,7 @@ the Gerenuk-ROB interface document.
 
 The design file lists twelve runs, and the bench check of sign-off runs
 them with seed 1. Its design check allows at most twelve runs in that list,
-so ``reset_counters`` and ``reset_sweep`` are extra benches
+so ``reset_counters``, ``reset_sweep`` and ``reset_rows`` are extra benches
 (``[[extra_bench]]``) in the sign-off configurations of all three levels
 (section 3.2). The coverage and mutant checks run them with the twelve and
 need them to pass with no mutant, and the bench check runs the twelve
@@ -327,8 +327,13 @@ that each covers.
        queue and 1 to 3 requests a flow. Four rounds place the pointer's
        own source and the source just before it in each queue. Then every
        one of the 1,024 flows gets one request on its own, which must be
-       granted exactly once before the next is sent. Last, the three
-       one-port loads of section 3.1 run in turn.
+       granted exactly once before the next is sent. Then the three
+       one-port loads of section 3.1 run in turn. Last, with ``THROTTLE``
+       255, two directed rounds give every queue two requests from one
+       source and then one from each of two adjacent sources. The lone
+       source must be granted in every cycle of its round, and in the
+       second round the pointers often put one source first in consecutive
+       queues.
      - R1, C2, L1
    * - ``refill``
      - With ``SLOT_CAP`` 0, 64 flows of port 0 (local queues 2 to 5 of
@@ -384,8 +389,9 @@ that each covers.
        write with ``done`` set. Requests for the first bad queue number and
        for 63, credits for the first two bad local queues and for 15.
        Scripted beats: a collision of two cells on one slice (4
-       collisions), a stray beat, a cell with a gap and one with a beat of
-       another slot (5 slot discards in slice 2), a cell
+       collisions), a stray beat, a cell with a gap after beat 1, one with
+       a beat of another slot and one with a gap right after beat 0 (8 slot
+       discards in slice 2), a cell
        into a slot never granted (4 in slice 3), a cell sent again after it
        arrived (4 in slice 1) and a cell with a bad CRC. Every status
        register must then read the model's count. Last, both request ports
@@ -447,9 +453,9 @@ of each load, all of them flows of port 0.
 3.2 Extra benches
 -----------------
 
-``reset_counters`` and ``reset_sweep`` are the plusargs of the extra bench
-of each sign-off configuration, which builds the same ``rob_tb`` with
-``rob_top``. The following table lists them in the form of the table
+``reset_counters``, ``reset_sweep`` and ``reset_rows`` are the plusargs of
+the extra bench of each sign-off configuration, which builds the same
+``rob_tb`` with ``rob_top``. The following table lists them in the form of the table
 above.
 
 .. list-table::
@@ -481,6 +487,17 @@ above.
        pointers' reset positions, and then one request from every source
        and to every queue must be granted within 800 cycles.
      - R6, reset on clock edges
+   * - ``reset_rows``
+     - With ``SLOT_CAP`` 0, each request port gives two flows of one
+       source in one counter row (``{source, queue[5:3]}``, two random
+       fields) twelve requests each, so that each flow holds ten in the
+       counter macro and the last macro read of the port is of that row.
+       After a 4-cycle core reset, with no backlog sent again, the first
+       flow gets four requests, so that it spills into the row while the
+       row's flag is low, and the second flow gets one. With ``SLOT_CAP``
+       at 32 exactly these ten requests must be granted, then random
+       traffic follows.
+     - counter rows across a core reset
 
 3.3 Late partition resets
 -------------------------
@@ -543,6 +560,9 @@ other figures and their bars.
      - ``burst_grants_per_cycle``, ``one_port_grants_per_cycle``,
        ``deep_backlog_grants_per_cycle``
      - 1.0000 each (a grant in every cycle of the window)
+   * - ``burst``
+     - ``single_source_grants_per_cycle``
+     - 1.0000 (a grant in every cycle of the one-source round)
    * - ``burst``, and each one-port load alone
      - ``one_port_deep_grants_per_cycle``,
        ``one_port_mixed_grants_per_cycle``,
@@ -587,6 +607,9 @@ requests may sit in a few flows.
    * - One-port loads
      - The 3,000 cycles from 300 cycles after ``SLOT_CAP`` is written to 32
        (section 3.1)
+   * - ``single_source_grants_per_cycle``
+     - The 2 x ``QUEUES`` cycles from the first grant of the one-source
+       round, which has two grants for every queue
 
 The two ``refill`` figures are estimates. They come from the counter rules
 of the design specification (section 3.1) run on the requests and grants
@@ -985,25 +1008,143 @@ low. The scheduler's ``source_arbiter`` line 52 (``!first[b] ||
 mask[i]`` stuck at 0 in queue 15) is caught by the order rounds of
 ``reset_sweep``.
 
-Each survivor is named by the line it changes:
+The survivors of that check, and those of run slice-20 on the RTL of
+commit fb59b4a, are answered below. Each mutant was applied by hand to a
+copy of the RTL in a build folder, behind a plusarg of its own so that one
+Verilator build served every mutant, and the bench was built on the copy
+at 8 and at 16 queues per slice with ``verilator --binary --timing``.
+The ``pending_map`` mutant was selected for one queue at a time, as the
+mutant check draws it for one iteration of the generate loop. The line
+numbers are those of the RTL of commit fb59b4a (request counter lines 161
+and 255 at commit b53844e are now 172 and 267). The
+following table gives the answer to each and the outcome on the copy with
+seed 1. With no mutant selected every run in the table passed on the copy
+at both queue counts (``burst`` at 16 with the earlier one-source round).
 
-* ``request_counter`` line 161, ``read_valid && read_refill`` stuck at 0
-  in ``pending``, and line 255, ``read_flag`` stuck at 1 in ``read_map``.
-  Both lie in the request counter's refill and macro bookkeeping. Whether
-  any input reaches them has not been worked out.
-* ``pending_map`` line 251, ``grant_queue == QUEUE_BITS'(q)`` stuck at 1.
-  It masks the source just granted in every queue, so a single source
-  with requests in several queues would be granted every other cycle. It
-  is a grant-rate case and is left to the rate runs.
-* ``cell_writer`` line 93, ``beat_taken`` stuck at 1 where a cell starts.
-  The accesses of ``short_reset`` across the rise of ``rob_ready`` were
-  aimed at it, and no input at the pins that shows it is known.
-* ``crc32_check`` line 91, the CRC remainder updated in every cycle. A
-  cell's four beats are consecutive on the slice, so only a beat that is
-  discarded in the middle of a cell could reach the remainder, and such a
-  cell is not written. No run tells this change apart at the pins.
-* ``release_arbiter`` line 127, ``read_last`` with ``pick_valid``
-  inverted. No input that shows it has been found.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Survivor
+     - Answer
+     - Outcome with the mutant, 8 and 16 queues per slice
+   * - ``cell_writer`` line 93, ``beat_taken`` stuck at 1 in
+       ``cell_start``
+     - ``ingress_errors``, the cell with a gap right after beat 0
+     - Fails at both counts. ``SLOT_DISCARDS`` of slice 2 reads 9 after
+       the script where 8 are expected, and one more than modelled after
+       the flood.
+   * - ``pending_map`` line 251, ``grant_queue == QUEUE_BITS'(q)`` stuck
+       at 1
+     - ``burst``, the one-source and two-source rounds
+     - Fails for each of the 32 queues at 8 queues per slice, each mutant
+       alone. Ten first fail in the new rounds, by order or by the
+       one-source rate (63 grants in 64 cycles), and the others already in
+       the ``one_port`` window or the older order rounds. At 16 queues per
+       slice an earlier round with one request a flow caught 63 of 64, and
+       queue 24, the first queue of that round, passed. The present round
+       with two requests a flow was not run at 16.
+   * - ``request_counter`` line 267, ``read_flag`` stuck at 1 in
+       ``read_map``
+     - ``reset_rows``
+     - Fails at both counts, with grants to both second flows that have
+       no request (23 and 24 failures).
+   * - ``release_arbiter`` line 127, ``pick_valid`` inverted in the load
+       of ``read_last``
+     - Equivalence proof (section 7.4.1)
+     - Not simulated
+   * - ``crc32_check`` line 91, ``beat_valid`` stuck at 1 as the
+       condition of the remainder load
+     - Equivalence proof, undecided (section 7.4.1), open
+     - ``reset_rows`` and ``burst`` pass with it (8 queues per slice)
+   * - ``request_counter`` line 172, ``read_valid && read_refill`` stuck
+       at 0 in ``pending``
+     - None, open
+     - ``refill``, ``burst`` and ``reset_rows`` pass with it (8 queues
+       per slice)
+
+The ``cell_writer`` mutant starts a cell whenever the held input register
+shows a beat 0 for an open slot, also in cycles with no beat. After beat 0
+and a gap it restarts the cell in the gap and accepts the three beats
+that follow, which the interface document counts as discards of a broken
+cell. The earlier gap of ``ingress_errors`` followed beat 1, where the
+held beat is not a beat 0.
+
+The ``pending_map`` mutant is one comparison of the generate loop over
+queues, so it masks, in queue q alone, every flow holding one request of
+the source just granted in any queue. A grant to that source in q must
+therefore follow a grant to the same source in the cycle before. In the
+one-source round every grant of the second pass does, and the mutant
+either delays the grant of q by a cycle (a rate failure) or moves the
+round-robin past q (an order failure). The two-source round does the
+same where the queue pointers put one source first in consecutive queues.
+The mutant of every queue at once also fails the older ``one_port``
+window and order rounds of ``burst``.
+
+The ``read_flag`` mutant takes a row's map of nonzero fields from the
+counter macro's output register even when the row's flag is low and the
+macro was not read, so the map holds the fields of the last row read. A
+core reset clears the maps and leaves the macro's counts, so after a reset
+a spill into a row with a low flag takes the old fields as nonzero. The
+row is then written one field at a time instead of whole, the old count
+of the other flow stays, and a grant that empties that flow posts a refill
+that brings the old count back. Without a reset a map bit taken this way
+points at a zero field and is cleared at the row's next read, which costs
+a refill read and no count.
+
+The ``request_counter`` line 172 term makes ``pending`` cover a refill in
+the read stage S2. A refill reaches S2 only if no request of its flow was
+taken since the grant that posted it, because a request cancels the queue
+entry or the issue. That grant left the flow's local count at 0, so no
+grant of the flow with a count of one can meet the refill in S2, and the
+term looks redundant. This argument has not been proved, and the
+mutant stays a survivor.
+
+7.4.1 Equivalence proofs
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make mutant-proofs`` runs SymbiYosys (``smtbmc`` with Yices, k-induction)
+on a miter of each module and its mutated copy, both in ``tests/cases``.
+The miter starts from any state with the reset asserted in the first
+cycle. Inputs that the slice drives from other modules are left free,
+except those that the proof needs, which come from the real module. The
+``unguarded`` task of each compares the mutated signal in every cycle and
+must fail, to show that the miter sees the mutant. The following table
+gives the proofs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Mutant
+     - Miter and property
+     - Outcome
+   * - ``release_arbiter`` line 127
+     - Real ``payload_buffer`` for ``write_phase``, every other input
+       free. Every output equal in every cycle, ``read_last`` while
+       ``read_valid`` is high, which is the only time ``egress_port`` and
+       the arbiter read it.
+     - ``prove`` passes by k-induction at depth 8 in 2 s, with lemmas that
+       both copies hold the same state and that the mutant holds
+       ``read_last`` at 0 in a cycle with a pick. ``unguarded`` fails at
+       step 1 on ``read_last``.
+   * - ``crc32_check`` line 91
+     - Real ``cell_writer`` (with the clock gate as a latch and an AND,
+       ``multiclock on``) ahead of both copies, its slot inputs and pins
+       free and ``scan_en`` low. ``crc_error`` equal while
+       ``arrive_valid`` is high, the only time ``slot_table`` takes it.
+     - Undecided. ``prove`` (depth 24) had not finished after 30 minutes
+       and was stopped, so the mutant stays a survivor and the proof is
+       not in ``MUTANT_PROOFS``. ``unguarded`` was not run.
+
+Picks and second reads both need ``write_phase``, which alternates, so a
+pick always follows a cycle in which the mutated arbiter loads
+``read_last`` with 0. For the CRC check the argument is that a cell is
+written only after four valid beats in consecutive cycles, the first with
+``cell_first``, so the remainder at arrival does not depend on the cycles
+without a beat. The ``crc32_check`` miter states this as a lemma (equal
+remainders while a cell is open), but the solver did not decide it over
+the 256-bit parity trees.
 
 7.5 Misses
 ----------
@@ -1016,13 +1157,17 @@ The following misses stand:
   b53844e. There the block made 2,000 grants in the 2,000 cycles of the
   window, and slices 0 to 3 sent 2,000, 2,000, 1,998 and 1,992 beats. The
   idle cycles of slices 2 and 3 have not been traced to a cause.
-* the surviving mutants of section 7.4.
+* the ``request_counter`` line 172 and ``crc32_check`` line 91 mutants
+  of section 7.4, for which no run and no finished proof exists.
+* the two-request one-source round of ``burst`` and ``reset_rows`` have
+  not been run at 16 queues per slice on the mutated copies, and no
+  sign-off mutant check has been run on the present bench.
 
 8. Coverage
 ===========
 
 The coverage check of sign-off counts the RTL lines and branches of a
-level that the twelve runs of the design file and the two extra benches
+level that the twelve runs of the design file and the extra benches
 (section 3.2) reach together, with the instances of a module
 counted as one. A level passes at 90% of its lines and 90% of its
 branches. The partitions are measured where they stand in ``rob_top``, as
