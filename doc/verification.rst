@@ -1020,6 +1020,13 @@ and 255 at commit b53844e are now 172 and 267). The
 following table gives the answer to each and the outcome on the copy with
 seed 1. With no mutant selected every run in the table passed on the copy
 at both queue counts (``burst`` at 16 with the earlier one-source round).
+On the real RTL of commit fb59b4a at 8 queues per slice, ``signoff run
+signoff/rob_slice.toml --only lock,design,bench -j 2`` passed the twelve
+runs of this bench (``burst`` 30,042 cycles,
+``single_source_grants_per_cycle`` 1.0000, ``ingress_errors`` 35,391
+cycles), and ``reset_rows`` (2,266 cycles), ``reset_counters`` and
+``reset_sweep`` passed on the model that it built. The real RTL was not
+built at 16 queues per slice with this bench.
 
 .. list-table::
    :header-rows: 1
