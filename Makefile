@@ -13,7 +13,8 @@ help:
 	@echo "make test          CI: lock; design, bench, coverage and mutants of every level; rob_slice"
 	@echo "                   through global placement with its checks; the floorplan check; early"
 	@echo "                   sign-off; the four-state check on RTL; the core reset sweep with late"
-	@echo "                   partition resets (reset-skew)"
+	@echo "                   partition resets (reset-skew); the surviving mutants' equivalence"
+	@echo "                   proofs (mutant-proofs)"
 	@echo "make model         Murphi models (outside CI)"
 	@echo "make place-LEVEL   ORFS through detailed placement of one level"
 	@echo "make signoff       every level built, routed and signed off, then the own checks"
@@ -25,7 +26,7 @@ help:
 # for the flow.
 test: lock
 	$(MAKE) --no-print-directory -j 2 bench flow-ci
-	$(MAKE) --no-print-directory floorplan-check early xcheck reset-skew
+	$(MAKE) --no-print-directory floorplan-check early xcheck reset-skew mutant-proofs
 
 lock:
 	$(SIGNOFF) lock
@@ -232,6 +233,27 @@ reset-skew-test:
 	else \
 	  echo "TEST PASS: reset-skew failed on the RTL of 826754a, as it must"; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Equivalence proofs of surviving mutants
+# ----------------------------------------------------------------------------
+# Each miter holds the real module and its mutated copy (tests/cases). The
+# prove task must pass, and the unguarded task, which compares the mutated
+# signal in every cycle, must fail.
+MUTANT_PROOFS := release_arbiter
+PROOF_OUT     ?= build/proofs
+
+.PHONY: mutant-proofs
+
+mutant-proofs:
+	@mkdir -p $(PROOF_OUT); status=0; for proof in $(MUTANT_PROOFS); do \
+	  (cd tests/cases && sby -f --prefix $(abspath $(PROOF_OUT))/$$proof proof_$$proof.sby prove) > /dev/null 2>&1; \
+	  (cd tests/cases && sby -f --prefix $(abspath $(PROOF_OUT))/$$proof proof_$$proof.sby unguarded) > /dev/null 2>&1; \
+	  prove=$$(cat $(PROOF_OUT)/$${proof}_prove/status 2>/dev/null | cut -d' ' -f1); \
+	  unguarded=$$(cat $(PROOF_OUT)/$${proof}_unguarded/status 2>/dev/null | cut -d' ' -f1); \
+	  echo "$$proof: prove $${prove:-none}, unguarded $${unguarded:-none}"; \
+	  [ "$$prove" = PASS ] && [ "$$unguarded" = FAIL ] || status=1; \
+	done; exit $$status
 
 # ----------------------------------------------------------------------------
 # Own measurements: flat timing, clock, cell shares, channels, IR sum

@@ -2204,6 +2204,41 @@ module rob_tb;
     order_exact = 1'b0;
   endtask
 
+  // Two requests to every queue from one source, then one from each of two
+  // sources. THROTTLE is raised out of the way, so the lone source must be
+  // granted in every cycle. Its second pass has one request left in every
+  // flow, and each grant follows a grant to the same source. With two
+  // sources each queue's pointer decides which goes first, so one source
+  // is often granted in consecutive cycles.
+  task automatic source_rounds();
+    int first;
+    first = random_below(SOURCES);
+    write_setting(NODE_SCHEDULER, ADDRESS_THROTTLE, 255);
+    for (int count = 1; count <= 2; count++) begin
+      write_setting(NODE_SCHEDULER, ADDRESS_SLOT_CAP, 0);
+      order_clear();
+      for (int queue = 0; queue < QUEUES; queue++) begin
+        for (int index = 0; index < 2; index++) begin
+          order_request((first + (count == 1 ? 0 : index)) % SOURCES, queue);
+        end
+      end
+      wait_requests_sent();
+      wait_cycles(10);
+
+      order_exact = 1'b1;
+      if (count == 1) begin
+        open_window_at_grant(2 * QUEUES);
+      end
+      write_setting(NODE_SCHEDULER, ADDRESS_SLOT_CAP, int'(SLOT_CAP_RESET));
+      if (count == 1) begin
+        check_window("single_source");
+      end
+      order_settle(0, 1000, $sformatf("order round of %0d sources over every queue", count));
+      order_exact = 1'b0;
+    end
+    write_setting(NODE_SCHEDULER, ADDRESS_THROTTLE, int'(THROTTLE_RESET));
+  endtask
+
   // One request to every flow in turn, each granted before the next is sent
   task automatic flow_sweep();
     order_clear();
@@ -2674,6 +2709,58 @@ module rob_tb;
   endtask
 
   // Ring reset alone in mid-traffic
+  // Two deep flows of one counter row on each port when a core reset
+  // comes, so the macro keeps their counts while the row maps are cleared.
+  // The last read before the reset is of that row. After the reset one flow
+  // spills into the row, whose flag is now low, and the other gets a single
+  // request. Neither old count may come back as grants.
+  task automatic run_reset_rows();
+    int source [PORTS];
+    int group;
+    int field [2];
+    write_setting(NODE_SCHEDULER, ADDRESS_SLOT_CAP, 0);
+    resend_backlog = 1'b0;
+    group    = random_below(QUEUES / ROW_FIELDS);
+    field[0] = random_below(ROW_FIELDS);
+    field[1] = (field[0] + 1 + random_below(ROW_FIELDS - 1)) % ROW_FIELDS;
+    for (int port = 0; port < PORTS; port++) begin
+      source[port] = random_below(SOURCES_PER_PORT);
+    end
+    $display("reset_rows: row group %0d, fields %0d and %0d, sources %0d and %0d", group, field[0],
+             field[1], source[0], SOURCES_PER_PORT + source[1]);
+
+    // Both flows twelve deep, so each holds ten in the macro
+    for (int round = 0; round < 12; round++) begin
+      for (int index = 0; index < 2; index++) begin
+        for (int port = 0; port < PORTS; port++) begin
+          push_request(port, source[port], group * ROW_FIELDS + field[index]);
+        end
+      end
+    end
+    wait_requests_sent();
+    wait_cycles(10);
+    expect_true(grants_total == 0, "grant while SLOT_CAP is zero");
+    core_reset_pulse(4);
+    wait_ready();
+
+    // A spill of the first flow into the row, then one request of the other
+    for (int index = 0; index < 5; index++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        push_request(port, source[port], group * ROW_FIELDS + field[index < 4 ? 0 : 1]);
+      end
+    end
+    wait_requests_sent();
+    wait_cycles(40);
+    write_setting(NODE_SCHEDULER, ADDRESS_SLOT_CAP, int'(SLOT_CAP_RESET));
+    drain(2000);
+    expect_true(model.grants_made == 10, $sformatf("reset_rows: %0d grants after the reset, 10 expected",
+                                                   model.grants_made));
+
+    auto_traffic = 1'b1;
+    wait_cycles(400);
+    drain(3000);
+  endtask
+
   task automatic run_ring_reset();
     write_setting(NODE_SCHEDULER, ADDRESS_SLOT_CAP, 12);
     write_setting(NODE_SCHEDULER, ADDRESS_THROTTLE, 5);
@@ -3096,6 +3183,10 @@ module rob_tb;
     one_port_load(LOAD_DEEP, "one_port_deep");
     one_port_load(LOAD_MIXED, "one_port_mixed");
     one_port_load(LOAD_SPREAD, "one_port_spread");
+
+    // One and two sources over every queue
+    source_rounds();
+    $display("grant order checked on %0d grants in all", order_checked);
   endtask
 
   // One-port rate load (R1). THROTTLE 16, 32 credits a queue and one more
@@ -3518,6 +3609,12 @@ module rob_tb;
     script_beat(at + 31, 0, 1'b0, cell_d.slot, cell_d.payload[BEAT_BITS +: BEAT_BITS], random_word());
     script_beat(at + 32, 0, 1'b0, cell_c.slot, cell_d.payload[2*BEAT_BITS +: BEAT_BITS], random_word());
     script_beat(at + 33, 0, 1'b0, cell_d.slot, cell_d.payload[3*BEAT_BITS +: BEAT_BITS], cell_d.crc);
+
+    // A gap right after beat 0
+    script_beat(at + 35, 3, 1'b1, cell_c.slot, cell_c.payload[0 +: BEAT_BITS], random_word());
+    script_beat(at + 37, 3, 1'b0, cell_c.slot, cell_c.payload[BEAT_BITS +: BEAT_BITS], random_word());
+    script_beat(at + 38, 3, 1'b0, cell_c.slot, cell_c.payload[2*BEAT_BITS +: BEAT_BITS], random_word());
+    script_beat(at + 39, 3, 1'b0, cell_c.slot, cell_c.payload[3*BEAT_BITS +: BEAT_BITS], cell_c.crc);
     script_cell(at + 40, 1, cell_c.slot, cell_c.payload, cell_c.crc);
     script_cell(at + 50, 2, cell_d.slot, cell_d.payload, cell_d.crc);
 
@@ -3548,12 +3645,13 @@ module rob_tb;
     drain(3000);
     expect_true(model.status[STATUS_COLLISIONS] == 4 &&
                 model.status[STATUS_SLOT_DISCARDS + 1] == 4 &&
-                model.status[STATUS_SLOT_DISCARDS + 2] == 5 &&
+                model.status[STATUS_SLOT_DISCARDS + 2] == 8 &&
                 model.status[STATUS_SLOT_DISCARDS + 3] == 4 &&
                 model.status[STATUS_CRC_ERRORS + 3] == 1 &&
                 model.status[STATUS_OVERFLOWS] == (BAD_QUEUE_FIRST <= BAD_QUEUE_LAST ? 2 : 0) &&
                 model.status[STATUS_NOT_READY] == 7,
                 "bench: modelled status counts differ from the script");
+    read_registers(1'b1);
 
     // INGRESS_COLLISIONS and REQUEST_OVERFLOWS stop at 0xFFFF. Both are read
     // while the flood goes on past the top value.
@@ -3801,6 +3899,7 @@ module rob_tb;
       "workload":       run_workload();
       "core_reset":     run_core_reset();
       "short_reset":    run_short_reset();
+      "reset_rows":     run_reset_rows();
       "ring_reset":     run_ring_reset();
       "full_slice":     run_full_slice();
       "credit_starve":  run_credit_starve();

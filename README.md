@@ -174,11 +174,13 @@ Open:
   beats per cycle (bench load at the window's start, run
   workload-q16-trace), and a `refill` pattern that fills a refill queue
   under the present posting rule.
-- Surviving mutants of the sign-off mutant check on the bench of run
-  bench-reset-1 (commit e2c5325, RTL of b53844e): one at the top and two
-  at the scheduler in the request counter and pending map, and the
-  slice's three known ones (verification plan, section 7.4). No test has
-  been added for them, and they have not been redrawn on the present RTL.
+- Surviving mutants: the bench now catches the slice's `cell_writer`
+  line 93, the scheduler's `pending_map` line 251 and `request_counter`
+  `read_flag` mutants on hand-mutated copies, and the slice's
+  `release_arbiter` line 127 mutant is proved equivalent (`make
+  mutant-proofs`). Open: `request_counter` line 172 (no run, no proof)
+  and `crc32_check` line 91 (proof undecided) (verification plan,
+  section 7.4).
 - B0 of every level (deferred), and the release.
 - One `make signoff` from a clean checkout.
 
@@ -187,7 +189,8 @@ Open:
 The project needs, as installed on the build machine: the `signoff`
 command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts
 (`$FLOW_HOME`) with the ASAP7 platform, Yosys with `read_slang`,
-Verilator, Icarus Verilog and KLayout. `make model` needs `rumur` from
+Verilator, Icarus Verilog, KLayout and SymbiYosys with Yices (`make
+mutant-proofs`). `make model` needs `rumur` from
 Debian's packages.
 
 ## Use
@@ -196,7 +199,7 @@ The test command is `make test`, which `.ci/run` calls.
 
 | Command | What it does |
 |---|---|
-| `make test` | CI: lock; design, bench, coverage and mutants of every level; the flow of `rob_slice` through global placement with its checks; the floorplan check; the early sign-off checks of every level; the four-state check on RTL; the reset sweep with late partition resets (`reset-skew`) |
+| `make test` | CI: lock; design, bench, coverage and mutants of every level; the flow of `rob_slice` through global placement with its checks; the floorplan check; the early sign-off checks of every level; the four-state check on RTL; the reset sweep with late partition resets (`reset-skew`); the equivalence proofs of surviving mutants (`mutant-proofs`) |
 | `make model` | the Murphi models (outside CI) |
 | `make place-LEVEL` | ORFS through detailed placement of one level |
 | `make final-LEVEL` | a partition from RTL to GDS (`rob_slice`, `rob_scheduler`), ending with the ECO stage and its hold round; stages rerun when their inputs' content changes |
