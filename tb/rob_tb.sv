@@ -99,6 +99,7 @@ module rob_tb;
   localparam int     BAD_QUEUE_LAST     = (1 << QUEUE_BITS) - 1;
   localparam int     BAD_LOCAL_LAST     = (1 << LOCAL_QUEUE_BITS) - 1;
   localparam int     ROW_FIELDS         = 8;
+  localparam int     REFILL_ENTRIES     = 8;
   localparam int     SOURCE_FIELD_BITS  = PORTS * PORT_SOURCE_BITS;
   localparam int     QUEUE_FIELD_BITS   = PORTS * QUEUE_BITS;
   localparam int     SLOT_FIELD_BITS    = LINK_GROUPS * GLOBAL_SLOT_BITS;
@@ -244,6 +245,7 @@ module rob_tb;
   int          chase_port;
   int          chase_left;
   int          chase_queues [4];
+  int          chase_spill_queue;
   int          chase_flow;
   int          chase_percent;
   bit          chase_spill;
@@ -291,24 +293,34 @@ module rob_tb;
     raw_requests.push_back(entry);
   endfunction
 
-  // Requests that spill (to a flow whose local count the estimate puts at
-  // three) keep the read port busy so that refills queue up. Requests to a
-  // flow whose refill the estimate has in flight, of any queue, else to the
-  // deep flow granted last, cancel refills that are in flight or waiting.
+  // Requests that spill keep the read port busy so that refills queue up.
+  // They go to the flows of the spill queue, one at a local count of three
+  // (by the estimate) while refills wait, else one below three, and none
+  // while nothing waits and all sixteen are at three. Requests to a flow
+  // whose refill the estimate has in flight, of any queue, else to the deep
+  // flow granted last, cancel refills that are in flight or waiting.
   function automatic void chase_request();
     int flow;
     chase_left--;
     flow = random_below(64);
     if (chase_spill) begin
-      for (int attempt = 0; attempt < 64; attempt++) begin
-        int candidate;
-        candidate = (flow + attempt) % 64;
-        if (estimate_local[(chase_port * SOURCES_PER_PORT + candidate % SOURCES_PER_PORT) * QUEUES +
-                           chase_queues[candidate / SOURCES_PER_PORT]] == 3) begin
-          flow = candidate;
-          break;
+      bit spill;
+      int start;
+      spill = estimate_waiting[chase_port].size() > 0;
+      start = random_below(SOURCES_PER_PORT);
+      for (int attempt = 0; attempt < SOURCES_PER_PORT; attempt++) begin
+        int port_source;
+        port_source = (start + attempt) % SOURCES_PER_PORT;
+        if ((estimate_local[(chase_port * SOURCES_PER_PORT + port_source) * QUEUES + chase_spill_queue] == 3) == spill) begin
+          push_request(chase_port, port_source, chase_spill_queue);
+          return;
         end
       end
+      if (!spill) begin
+        return;
+      end
+      push_request(chase_port, start, chase_spill_queue);
+      return;
     end else if (chance(chase_percent)) begin
       // The flow of the oldest refill in flight, whichever queue it is of
       if (estimate_flight[chase_port].size() > 0) begin
@@ -750,6 +762,7 @@ module rob_tb;
   bit      estimate_spill [PORTS];
   bit      estimate_spill_next [PORTS];
   int      estimate_peak [PORTS];
+  int      estimate_full [PORTS];
   int      estimate_cancels;
 
   function automatic void estimate_reset();
@@ -833,6 +846,9 @@ module rob_tb;
 
       if (estimate_waiting[port].size() + estimate_flight[port].size() > estimate_peak[port]) begin
         estimate_peak[port] = estimate_waiting[port].size() + estimate_flight[port].size();
+      end
+      if (estimate_waiting[port].size() >= REFILL_ENTRIES) begin
+        estimate_full[port]++;
       end
     end
   endfunction
@@ -3143,21 +3159,18 @@ module rob_tb;
     drain(4000);
   endtask
 
-  // One request to every flow of port that shares a counter row
-  // {source, queue[5:3]} with a deep flow (source, queues[n]). A refill is
-  // posted only at a grant that leaves a flow's local count at 0, and each
-  // grant of these single requests does so in a flagged row, so their grants
-  // post refills while the chased requests spill and take the read port.
-  function automatic void fill_row_neighbours(int port, int queues [4]);
-    for (int port_source = 0; port_source < SOURCES_PER_PORT; port_source++) begin
-      for (int index = 0; index < 4; index++) begin
-        for (int field = 0; field < ROW_FIELDS; field++) begin
-          int queue;
-          queue = (queues[index] / ROW_FIELDS) * ROW_FIELDS + field;
-          if (queue != queues[index] && queue < QUEUES) begin
-            push_request(port, port_source, queue);
-          end
-        end
+  // The deep flows of port: 16 sources in each of queues, six requests
+  // each, which leaves a local count of two and four in the macro. The
+  // flows of the spill queue get three each, so their next requests spill.
+  function automatic void fill_refill_flows(int port, int queues [4], int spill_queue);
+    for (int round = 0; round < 6; round++) begin
+      for (int flow = 0; flow < 64; flow++) begin
+        push_request(port, flow % SOURCES_PER_PORT, queues[flow / SOURCES_PER_PORT]);
+      end
+    end
+    for (int round = 0; round < 3; round++) begin
+      for (int port_source = 0; port_source < SOURCES_PER_PORT; port_source++) begin
+        push_request(port, port_source, spill_queue);
       end
     end
   endfunction
@@ -3179,7 +3192,8 @@ module rob_tb;
     for (int slice = 0; slice < SLICES; slice++) begin
       queues[slice] = slice * QUEUES_PER_SLICE + 2 + slice;
     end
-    chase_queues = queues;
+    chase_queues      = queues;
+    chase_spill_queue = 6;
     over_source  = SOURCES_PER_PORT + 7;
     over_queue   = 7;
     edge_source  = SOURCES_PER_PORT + 6;
@@ -3188,15 +3202,10 @@ module rob_tb;
     race_queue   = 2 * QUEUES_PER_SLICE + 7;
     write_setting(NODE_SCHEDULER, ADDRESS_SLOT_CAP, 0);
 
-    // Port 0 fills 64 flows six deep, and gives one request to every other
-    // flow of their counter rows. Port 1 takes one flow three past its limit
-    // and another exactly to it.
-    for (int round = 0; round < 6; round++) begin
-      for (int flow = 0; flow < 64; flow++) begin
-        push_request(0, flow % SOURCES_PER_PORT, queues[flow / SOURCES_PER_PORT]);
-      end
-    end
-    fill_row_neighbours(0, queues);
+    // Port 0 fills 64 flows six deep and the spill queue's flows three
+    // deep. Port 1 takes one flow three past its limit and another exactly
+    // to it.
+    fill_refill_flows(0, queues, chase_spill_queue);
     for (int index = 0; index < FLOW_LIMIT + 3; index++) begin
       push_request(1, over_source % SOURCES_PER_PORT, over_queue);
     end
@@ -3215,7 +3224,9 @@ module rob_tb;
     wait_cycles(10);
     expect_true(grants_total == 0, "grant while SLOT_CAP is zero");
 
-    // Grants resume while port 0 keeps requesting the same flows
+    // Grants resume. The source round-robin takes the deep flows in turn,
+    // so every second pass over them empties local counts at almost a grant
+    // a cycle and posts as many refills, while spills hold the read port.
     ring_write(NODE_SCHEDULER, ADDRESS_SLOT_CAP, 32);
     chase_spill   = 1'b1;
     chase_left    = 200;
@@ -3247,6 +3258,7 @@ module rob_tb;
     drain(4000);
 
     figure("refill_queue_peak_estimate", real'(estimate_peak[0]), 1'b1);
+    figure("refill_queue_full_cycles_estimate", real'(estimate_full[0]), 1'b1);
     figure("refill_cancels_in_flight_estimate", real'(estimate_cancels), 1'b1);
     $display("flow (%0d, %0d): %0d requests, %0d granted", over_source, over_queue,
              model.flow_requests[over_source][over_queue], model.flow_grants(over_source, over_queue));
@@ -3276,12 +3288,7 @@ module rob_tb;
     chase_port = 1;
     chase_flow = -1;
     estimate_cancels = 0;
-    for (int round = 0; round < 6; round++) begin
-      for (int flow = 0; flow < 64; flow++) begin
-        push_request(1, flow % SOURCES_PER_PORT, queues[flow / SOURCES_PER_PORT]);
-      end
-    end
-    fill_row_neighbours(1, queues);
+    fill_refill_flows(1, queues, chase_spill_queue);
     wait_requests_sent();
     wait_cycles(10);
     ring_write(NODE_SCHEDULER, ADDRESS_SLOT_CAP, 32);
@@ -3298,8 +3305,8 @@ module rob_tb;
       @(cycle_done);
     end
     drain(4000);
-    $display("port 1: refill queue peak estimate %0d, refills cancelled in flight (estimate) %0d",
-             estimate_peak[1], estimate_cancels);
+    $display("port 1: refill queue peak estimate %0d, full %0d cycles, refills cancelled in flight (estimate) %0d",
+             estimate_peak[1], estimate_full[1], estimate_cancels);
 
     // Twelve deep flows of port 1 live on refills while port 1 requests
     // another flow in every cycle. None of those requests may cancel the
@@ -3703,6 +3710,7 @@ module rob_tb;
     chase_percent         = 0;
     chase_spill           = 1'b0;
     chase_queues          = '{-1, -1, -1, -1};
+    chase_spill_queue     = 0;
     load_kind             = LOAD_NONE;
     load_shallow_turn     = 1'b0;
     load_missed           = 0;
@@ -3733,6 +3741,7 @@ module rob_tb;
     probe_valid           = '0;
     for (int port = 0; port < PORTS; port++) begin
       estimate_peak[port] = 0;
+      estimate_full[port] = 0;
     end
     for (int slot = 0; slot < SLICES * SLOTS; slot++) begin
       slot_last_cell[slot] = -1;
