@@ -331,23 +331,29 @@ that each covers.
        one-port loads of section 3.1 run in turn.
      - R1, C2, L1
    * - ``refill``
-     - With ``SLOT_CAP`` 0, 64 flows of port 0 (local queues 2 to 5 of
-       slices 0 to 3) are filled six deep, and every other flow of their
-       counter rows (``{source, queue[5:3]}``) gets one request, 448 in
-       all. On port 1 one flow gets 259 requests, another flow of the same
-       queue exactly 256, and two requests go to bad queue numbers. Grants
-       resume while port 0 requests flows that the estimate of section 4
-       puts at a local count of three, so that each request spills. Then
-       half of its requests go to the flow of the oldest refill that the
-       estimate has in flight, whatever its queue, and the others to the
-       deep flows. Then one flow of port 1 gets 420
+     - With ``SLOT_CAP`` 0, 64 flows of port 0 (every source in local
+       queues 2 to 5 of slices 0 to 3) are filled six deep, which leaves
+       each at a local count of two with four requests in the macro, and
+       the 16 flows of port 0 in queue 6 (the spill queue) three deep. On
+       port 1 one flow gets 259 requests, another flow of the same queue
+       exactly 256, and two requests go to bad queue numbers. Grants then
+       resume, and for 200 cycles port 0 requests only the spill queue.
+       While the estimate of section 4 has a refill of port 0 waiting, the
+       request goes to a flow that it puts at a local count of three, so
+       that it spills and takes the read port. Otherwise it raises a flow
+       below three, and none is sent once all 16 are at three. The source
+       round-robin takes the deep flows in turn, so every second pass over
+       them empties their local counts at almost one grant per cycle, and
+       refills are posted faster than the read port serves them. Then
+       half of port 0's requests go to the flow of the oldest refill that
+       the estimate has in flight, whatever its queue, and the others to
+       the deep flows. Then one flow of port 1 gets 420
        requests at one per cycle while its queue drains at one cell in
        four cycles, so it passes its limit while it is granted. The flow
        given 256 must be granted 256 times, the flow given 259 from 256
        to 258 times, and ``REQUEST_OVERFLOWS`` must equal the requests
        presented less the grants. The spill and cancel patterns are then
-       repeated on port 1, with 64 flows of port 1 filled six deep in the
-       same queues and the other flows of their rows given one request.
+       repeated on port 1, with the same flows of port 1.
        Last, twelve flows of port 1 are filled 20 deep with
        ``SLOT_CAP`` 0, and while they are granted port 1 requests another
        flow in each of 400 cycles. Those requests may cancel no other
@@ -553,6 +559,7 @@ other figures and their bars.
      - none
    * - ``refill``
      - ``refill_queue_peak_estimate``,
+       ``refill_queue_full_cycles_estimate``,
        ``refill_cancels_in_flight_estimate``
      - none (see below)
    * - ``slot_rewrite``
@@ -588,7 +595,7 @@ requests may sit in a few flows.
      - The 3,000 cycles from 300 cycles after ``SLOT_CAP`` is written to 32
        (section 3.1)
 
-The two ``refill`` figures are estimates. They come from the counter rules
+The three ``refill`` figures are estimates. They come from the counter rules
 of the design specification (section 3.1) run on the requests and grants
 at the pins, with a refill read taking the read port in a cycle without a
 spill and writing back two cycles later. In the estimate a grant posts a
@@ -598,10 +605,13 @@ by which the scheduler posts, on the map bit of the flow's own field
 (Gerenuk-ROB scheduler RTL, section 2.4), so the single-request flows that
 the ``refill`` run puts in the deep flows' rows post no refill. A spill
 raises the excess at its request, which stands for the scheduler's count
-of a spill still in flight. The estimate does not hold grants back while a
-port's refill queue is full, as the scheduler's G1 mask does. The figures
-show what the pattern would drive, and they are not observed inside the
-RTL.
+of a spill still in flight. ``refill_queue_peak_estimate`` counts the
+refills of port 0 that wait or are in flight, and
+``refill_queue_full_cycles_estimate`` the cycles in which eight of them
+wait, which is a full refill queue. The estimate runs on the grants at the
+pins, so it sees only the grants that the scheduler's G1 mask let through,
+but it does not model the mask. The figures show what the pattern drives,
+and they are not observed inside the RTL.
 
 5. Readings of the specification
 ================================
@@ -680,11 +690,13 @@ The following points are not checked by any run:
 * partition reset delays of a core period or more, and gate-level runs of
   ``reset_counters`` and ``reset_sweep``.
 
-The refill queue and the cancellation of refills in flight are driven only
-through patterns at the ports, and the RTL's internal state is not
-observed. Under the scheduler's posting rule the ``refill`` run's patterns
-no longer fill the refill queue or cancel a refill in flight, as far as
-the estimate shows (section 7.1). Outside the directed phases of
+The refill queue, the G1 mask of a port whose refill queue is full and
+the cancellation of refills in flight are driven only through patterns at
+the ports. The pins show neither the queue's depth nor the mask, so the
+sign-off bench prints estimates, and the RTL's queues and masks were read
+only in scratch copies of the bench (section 7.1). A mask that never
+closes is caught only through the refills that the full queue then loses,
+whose flows the drain of ``refill`` finds ungranted. Outside the directed phases of
 ``credit_starve`` and ``slot_rewrite`` the ``SLOT_CAP`` and ``THROTTLE``
 checks are necessary conditions (section 1.2), so a block that stays a few
 cycles over a limit inside its own arrival delay is caught only there. The exact grant order
@@ -842,10 +854,83 @@ The ``refill`` run passed in all twelve runs of the table. A scratch copy
 of the bench that read the scheduler's refill queues (16 queues per slice,
 seeds 1 to 3) found port 0's queue at one entry at most and port 1's at
 five or six over the whole run, never full, and no refill read an empty
-field. The estimate put them at two and six. The run therefore no longer
-drives a full refill queue at 16 queues per slice, and at neither count
-does the estimate show a refill cancelled in flight. The RTL's queues were
-not read at 8 queues per slice.
+field. The estimate put them at two and six. That pattern therefore no
+longer drove a full refill queue, and at neither count did the estimate
+show a refill cancelled in flight.
+
+Run refill-queue-1 replaced the pattern with the one of section 3. Scratch
+copies of the bench read, in every cycle, each port's refill queue count
+(``used`` of ``request_counter``), ``port_open`` of ``rob_scheduler`` and
+the refills dropped at write-back by a request of their flow, on the RTL of
+commit fb59b4a. The following table gives them over seeds 1 to 3, before
+and after the change. Before, at 8 queues per slice only seed 1 was run,
+and the values at 16 are those of run workload-q16-trace, which did not
+read ``port_open`` or the drops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 20 26
+
+   * - Item
+     - Queues per slice
+     - Before
+     - After
+   * - Refill queue peak, port 0 and port 1
+     - 8
+     - 1 and 5
+     - 8 and 8
+   * - Refill queue peak, port 0 and port 1
+     - 16
+     - 1 and 5 to 6
+     - 8 and 8
+   * - Cycles with the queue full, port 0
+     - 8
+     - 0
+     - 4 to 5
+   * - Cycles with the queue full, port 0
+     - 16
+     - 0
+     - 4 to 6
+   * - Cycles with ``port_open`` low, port 0 and port 1
+     - 8
+     - 0 and 0
+     - 23 to 24 and 23 to 28
+   * - Cycles with ``port_open`` low, port 0 and port 1
+     - 16
+     - not read
+     - 23 to 25 and 24 to 25
+   * - Refills dropped in flight by a request, port 0
+     - 8 and 16
+     - not read
+     - 36 to 45 and 39 to 49
+   * - ``refill_queue_peak_estimate``
+     - 8 and 16
+     - 2 and 2
+     - 9 and 10
+   * - ``refill_queue_full_cycles_estimate``
+     - 8 and 16
+     - no figure
+     - 5 to 6 and 12 to 41
+   * - ``refill_cancels_in_flight_estimate``
+     - 8 and 16
+     - 0 and 0
+     - 38 to 67 and 42 to 65
+
+In every cycle with ``port_open`` low, a flow of that port had a local
+count above 0, so the mask held back a flow that G1 could otherwise have
+picked. Port 0's queue first filled in cycle 1,202 at 8 and 1,203 at 16
+queues per slice at every seed, and no refill read an empty field. At 16
+queues per slice the estimate counts more full cycles than the RTL shows,
+so that figure is not a measurement. ``refill`` passed at every seed and
+count, in 8,728 to 8,882 cycles (9,949 before, at 8 queues and seed 1).
+
+A scratch copy of the RTL with ``room_one`` and ``room_two`` of
+``request_counter`` held high, so that a full refill queue never closes
+its port, failed ``refill`` at 8 queues per slice with seeds 1 to 3. Its
+queue count passed eight (15 at most) and wrote over waiting refills. The
+drain after port 0's patterns found 2 to 12 requests never granted, the
+drain after port 1's found 6 to 24, and the watchdog ended each run at
+12,000 cycles.
 
 ``signoff run signoff/rob_top.toml --only design,bench -j 6`` on commit
 9b3dfb7 (RTL of commit b53844e, 8 queues per slice, seed 1) passed the
@@ -1071,8 +1156,6 @@ The following misses stand:
   ``egr_ready`` never held a slice back. A window opened 1,200 cycles
   after the sustained traffic starts gave 4.0000 at seeds 1 to 8 except
   seed 4 (3.9980, which passes). That change is proposed and not made.
-* the ``refill`` run no longer fills a refill queue or, by the estimate,
-  cancels a refill in flight (section 7.1).
 * the surviving mutants of section 7.4.
 
 8. Coverage
