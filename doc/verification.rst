@@ -863,9 +863,8 @@ copies of the bench read, in every cycle, each port's refill queue count
 (``used`` of ``request_counter``), ``port_open`` of ``rob_scheduler`` and
 the refills dropped at write-back by a request of their flow, on the RTL of
 commit fb59b4a. The following table gives them over seeds 1 to 3, before
-and after the change. Before, at 8 queues per slice only seed 1 was run,
-and the values at 16 are those of run workload-q16-trace, which did not
-read ``port_open`` or the drops.
+and after the change. The values before at 16 queues per slice are those
+of run workload-q16-trace, which did not read ``port_open`` or the drops.
 
 .. list-table::
    :header-rows: 1
@@ -877,7 +876,7 @@ read ``port_open`` or the drops.
      - After
    * - Refill queue peak, port 0 and port 1
      - 8
-     - 1 and 5
+     - 1 and 5 to 6
      - 8 and 8
    * - Refill queue peak, port 0 and port 1
      - 16
@@ -922,7 +921,8 @@ picked. Port 0's queue first filled in cycle 1,202 at 8 and 1,203 at 16
 queues per slice at every seed, and no refill read an empty field. At 16
 queues per slice the estimate counts more full cycles than the RTL shows,
 so that figure is not a measurement. ``refill`` passed at every seed and
-count, in 8,728 to 8,882 cycles (9,949 before, at 8 queues and seed 1).
+count, in 8,728 to 8,882 cycles (9,859 to 9,949 before, at 8 queues per
+slice).
 
 A scratch copy of the RTL with ``room_one`` and ``room_two`` of
 ``request_counter`` held high, so that a full refill queue never closes

@@ -137,3 +137,4 @@ scheduler-17,rob_scheduler,A0 on fb59b4a (not finished; global route),-8.2,,-8.2
 reset-skew-1,rob_top,make reset-skew on 5d8c1db (field-map RTL),,,,,,,,,,,,"reset_sweep with the partitions' core reset 0 / 0.60 / 1.10 / 1.17 ns late, seeds 1 to 8: 32 of 32 pass, 418 s of runs after a 5-minute build"
 ci-19,all,CI dry run,,,,,,,,,,,,clean clone of c0be413 with an empty HOME; .ci/run passed (exit 0) in 1845 s beside the scheduler's detailed route at 8 threads; make test now includes reset-skew (32 runs); later commits change README and runs/ only
 workload-q16-trace,rob_top,workload idle cycles at 16 queues per slice; refill estimate on the field-map rule,,,,,,,,,,,,"workload-q16-trace.rst: idle egress cycles of seed 3 (3.9950) follow gaps at the slices' cell pins from the random fabric delay at the window's start, doubled by write-phase picks; window from 1,200 cycles gives 4.0000 at 7 of 8 seeds (proposed, not made); seed 7 misses too (3.9960); refill estimate peak 52-68 to 2 (8 and 16, seeds 1-3), RTL refill queue never full in refill"
+refill-queue-1,rob_top,refill run fills a refill queue (8 and 16 queues per slice),,,,,,,,,,,,"refill-queue-1.rst: spill queue of 16 flows holds the read port while deep flows granted in turn post refills; RTL refill queue peak 1 and 5-6 to 8 on both ports, full 4-8 cycles, port_open low 23-28 cycles, 34-49 refills dropped in flight per port (scratch probe, seeds 1-3); room_one/room_two held high fails refill (drain finds 2-24 requests ungranted); sign-off bench of rob_scheduler 15 of 15"

@@ -66,8 +66,9 @@ commit that records runs slice-20 and scheduler-17.
   in every cycle of the window, and seed 7 (3.9960). Run
   workload-q16-trace traced the idle cycles to the bench's random fabric
   delay at the window's start; a later window is proposed, not made.
-  The `refill` run no longer fills a refill queue under the present
-  posting rule (same run).
+  The `refill` run fills each port's refill queue and closes the port's
+  G1 mask at 8 and 16 queues per slice, as read inside the block in
+  scratch copies of the bench (run refill-queue-1).
 - Murphi models on the present scheduler rule (run model-1): both pass,
   and every listed mutant is stopped by its check.
 
@@ -172,8 +173,7 @@ Open:
   synchronous-reset registers; not re-measured.
 - `workload` at 16 queues per slice, seeds 3 and 7: 3.9950 and 3.9960
   beats per cycle (bench load at the window's start, run
-  workload-q16-trace), and a `refill` pattern that fills a refill queue
-  under the present posting rule.
+  workload-q16-trace).
 - Surviving mutants of the sign-off mutant check on the bench of run
   bench-reset-1 (commit e2c5325, RTL of b53844e): one at the top and two
   at the scheduler in the request counter and pending map, and the
