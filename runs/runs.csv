@@ -138,3 +138,4 @@ reset-skew-1,rob_top,make reset-skew on 5d8c1db (field-map RTL),,,,,,,,,,,,"rese
 ci-19,all,CI dry run,,,,,,,,,,,,clean clone of c0be413 with an empty HOME; .ci/run passed (exit 0) in 1845 s beside the scheduler's detailed route at 8 threads; make test now includes reset-skew (32 runs); later commits change README and runs/ only
 workload-q16-trace,rob_top,workload idle cycles at 16 queues per slice; refill estimate on the field-map rule,,,,,,,,,,,,"workload-q16-trace.rst: idle egress cycles of seed 3 (3.9950) follow gaps at the slices' cell pins from the random fabric delay at the window's start, doubled by write-phase picks; window from 1,200 cycles gives 4.0000 at 7 of 8 seeds (proposed, not made); seed 7 misses too (3.9960); refill estimate peak 52-68 to 2 (8 and 16, seeds 1-3), RTL refill queue never full in refill"
 refill-queue-1,rob_top,refill run fills a refill queue (8 and 16 queues per slice),,,,,,,,,,,,"refill-queue-1.rst: spill queue of 16 flows holds the read port while deep flows granted in turn post refills; RTL refill queue peak 1 and 5-6 to 8 on both ports, full 4-8 cycles, port_open low 23-28 cycles, 34-49 refills dropped in flight per port (scratch probe, seeds 1-3); room_one/room_two held high fails refill (drain finds 2-24 requests ungranted); sign-off bench of rob_scheduler 15 of 15"
+slice-21,rob_slice,sign-off of the slice-20 layout on the bench of 9492597,35.8,,35.8,2.1,0,0,3102.7,20538,,,,"make signoff-rob_slice JOBS=6 on 9492597 (extra run reset_rows, one- and two-source rounds, refill pattern that fills a refill queue): SIGNOFF PASS, 28 checks; mutants 30 of 30 and 18 of 20 (survivors release_arbiter line 127, proved equivalent, and crc32_check line 91); layout figures as slice-20"

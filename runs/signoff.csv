@@ -46,9 +46,11 @@ rob_slice,bench_one_port_spread_egress_beats_per_cycle,3.9987
 rob_slice,bench_one_port_spread_grants_per_cycle,1
 rob_slice,bench_other_queues_beats_per_cycle,3.914
 rob_slice,bench_other_slices_beats_per_cycle,1
-rob_slice,bench_refill_cancels_in_flight_estimate,132
-rob_slice,bench_refill_queue_peak_estimate,61
+rob_slice,bench_refill_cancels_in_flight_estimate,38
+rob_slice,bench_refill_queue_full_cycles_estimate,5
+rob_slice,bench_refill_queue_peak_estimate,9
 rob_slice,bench_release_latency_max,10
+rob_slice,bench_single_source_grants_per_cycle,1
 rob_slice,bench_slice0_beats_per_cycle,0.914
 rob_slice,bench_slice2_grant_burst,159
 rob_slice,bench_slice_slots_peak,128
