@@ -33,32 +33,34 @@ and release on clock edges, the band valids are reset), and
 (the crossbar's flag and count stages are reset). Every level is
 therefore laid out again from an empty build folder on this machine.
 Figures below name their runs. This text was brought up to date at the
-commit that records runs slice-20 and scheduler-17.
+commit that records runs slice-21, scheduler-17 and rob_top-20.
 
 | Level | Verdict on the present RTL | Run | Commit |
 |---|---|---|---|
-| `rob_slice` | SIGNOFF PASS | slice-20 (RTL to GDS 2 hours 35 minutes at 6 threads beside other jobs; sign-off 17 minutes) | b53844e (flow); signed off on f35bdcc |
-| `rob_scheduler` | not signed off: in detailed route at landing | scheduler-17 (from synthesis at 23:24 on fb59b4a, 8 threads) | fb59b4a |
-| `rob_top` | not laid out on the present RTL | | |
+| `rob_slice` | SIGNOFF PASS | layout slice-20 (b53844e flow, slice RTL unchanged since); sign-off slice-21 on the present bench | 9492597 |
+| `rob_scheduler` | SCHED_VERDICT | scheduler-17 (fb59b4a; detailed route 1 hour 59 minutes and ECO stage SCHED_ECO_TIME at 8 threads; sign-off SCHED_SIGNOFF_TIME) | SCHED_COMMIT |
+| `rob_top` | not signed off: routed, ECO stage running at landing | rob_top-20 (placed on the scheduler's views before its ECO stage) | 9492597 |
 | B0 of every level | deferred, not run on the present RTL | | |
 
-- `rob_slice` (run slice-20): the slice's RTL did not change, and at the
-  same thread count the flow gave the same layout as run slice-19: setup
-  +35.8 ps at SS, hold +2.1 ps at FF, 15,197 synthesized cells, 57.1 mW,
-  DRC, LVS, IR drop and gate-level simulation passing (sign-off report
-  excerpts in `runs/slice-20.rst`).
-- `rob_scheduler` (run scheduler-17): synthesis gives 44,012 cells
-  (6,069.65 um2; the RTL at freeze gave 39,750) within
-  the size limit of 60,000. At landing the run was in detailed route, so
-  no timing, utilization or sign-off figure of the present RTL exists.
-  An earlier try on commit b53844e (run scheduler-16) was stopped in
-  detailed route when the mixed-row load showed that RTL short of one
-  grant per cycle.
-- `rob_top`: not rebuilt. Its last sign-off, run rob_top-19 (SIGNOFF PASS
-  at commit e435fe5), is of the RTL before these mends and no longer
-  describes the design. The picture above is of that layout.
+- `rob_slice` (runs slice-20 and slice-21): the slice's RTL did not
+  change, and at the same thread count the flow gave the same layout as
+  run slice-19: setup +35.8 ps at SS, hold +2.1 ps at FF, 15,197
+  synthesized cells, 57.1 mW, DRC, LVS, IR drop and gate-level
+  simulation passing (sign-off report excerpts in `runs/slice-20.rst`).
+  Sign-off on the present bench (slice-21) passes with mutants 30 of 30
+  and 18 of 20.
+- `rob_scheduler` (run scheduler-17): SCHED_SUMMARY
+- `rob_top` (run rob_top-20): global route met setup (+0.9 ps on
+  `rob_ready` after repair) with no overflow, and detailed route ended
+  clean (8,824 markers to 0). Its ECO stage and sign-off had not ended at
+  landing, so no sign-off figure of the present top exists. Its
+  placement read the scheduler's views of the routed database before the
+  scheduler's ECO stage. The last signed-off top, run rob_top-19 (SIGNOFF
+  PASS at commit e435fe5), is of the RTL before these mends; the picture
+  above is of that layout.
 - Testbench on the present RTL: every run passes at 8 queues per slice
-  (sign-off bench of `rob_slice`, run slice-20), including the one-port
+  (sign-off benches of runs slice-21 and scheduler-17, and of `rob_top`
+  with coverage and mutants on commit 9492597), including the one-port
   loads at a grant in every cycle of a 3,000-cycle window (runs
   bench-rates-1 and bench-reset-1). Still missed outside the bench's
   regular seeds: `workload` at 16 queues per slice with seed 3, 3.9950
