@@ -133,9 +133,12 @@ bench-reset-1,rob_top,reset runs on the RTL of b53844e,,,,,,,,,,,,"bench-reset-1
 model-1,model,Murphi runs and mutants on the field-map model,,,,,,,,,,,,"make -C model (4 threads, beside layout runs): request_grant pass 4,066,288 states 147 s; scheduler_pipeline pass 3,477,285 states 200 s; make mutants: every mutant stopped by its check (receiver_keeps_credits_live alone at 6 threads, 249 s); post_ignores_flight removed as equivalent; doc/models.rst sections 5 and 7"
 slice-20,rob_slice,A0 from an empty build folder on b53844e (slice RTL unchanged); sign-off,35.8,,35.8,2.1,0,0,3102.7,20538,,,,"slice-20.rst: SIGNOFF PASS on the second whole sign-off (first failed gatesim on a bench fault at power-on, fixed in f35bdcc); every figure equals slice-19's; IR 0.995%, port skew 28.8 ps, 20,538 placed cells"
 scheduler-16,rob_scheduler,A0 on b53844e (stopped),,,,,,,,,,,,"scheduler-16_17.rst: stopped in detailed route when the one-port mixed-row load missed one grant per cycle on that RTL"
-scheduler-17,rob_scheduler,A0 on fb59b4a (not finished; global route),-8.2,,-8.2,,0,,6069.65,44012,,50,,"scheduler-16_17.rst: 44,012 synthesized cells, 50% utilization after placement, -8.2 ps at global route with no overflow; in detailed route at landing, no ECO stage or sign-off"
+scheduler-17,rob_scheduler,A0 on fb59b4a; ECO stage and sign-off,5.5,,5.5,3.0,0,0,7030.97,52875,,,,"scheduler-16_17.rst: SIGNOFF PASS (make signoff-rob_scheduler JOBS=8 on 0104fa1, 21 min); global route -8.2 ps no overflow; detailed route 8 passes 18,453 to 0 in 1 h 59 min; ECO stage 2 h 58 min (hold round route 269/225/224/2/0); hold SS/TT/FF +17.9/+10.1/+3.0 ps, skew 44.8 ps, port skew 22.7 ps, IR 0.874%, 25.1 mW, 44,010 synthesized cells"
 reset-skew-1,rob_top,make reset-skew on 5d8c1db (field-map RTL),,,,,,,,,,,,"reset_sweep with the partitions' core reset 0 / 0.60 / 1.10 / 1.17 ns late, seeds 1 to 8: 32 of 32 pass, 418 s of runs after a 5-minute build"
 ci-19,all,CI dry run,,,,,,,,,,,,clean clone of c0be413 with an empty HOME; .ci/run passed (exit 0) in 1845 s beside the scheduler's detailed route at 8 threads; make test now includes reset-skew (32 runs); later commits change README and runs/ only
 workload-q16-trace,rob_top,workload idle cycles at 16 queues per slice; refill estimate on the field-map rule,,,,,,,,,,,,"workload-q16-trace.rst: idle egress cycles of seed 3 (3.9950) follow gaps at the slices' cell pins from the random fabric delay at the window's start, doubled by write-phase picks; window from 1,200 cycles gives 4.0000 at 7 of 8 seeds (proposed, not made); seed 7 misses too (3.9960); refill estimate peak 52-68 to 2 (8 and 16, seeds 1-3), RTL refill queue never full in refill"
 refill-queue-1,rob_top,refill run fills a refill queue (8 and 16 queues per slice),,,,,,,,,,,,"refill-queue-1.rst: spill queue of 16 flows holds the read port while deep flows granted in turn post refills; RTL refill queue peak 1 and 5-6 to 8 on both ports, full 4-8 cycles, port_open low 23-28 cycles, 34-49 refills dropped in flight per port (scratch probe, seeds 1-3); room_one/room_two held high fails refill (drain finds 2-24 requests ungranted); sign-off bench of rob_scheduler 15 of 15"
 slice-21,rob_slice,sign-off of the slice-20 layout on the bench of 9492597,35.8,,35.8,2.1,0,0,3102.7,20538,,,,"make signoff-rob_slice JOBS=6 on 9492597 (extra run reset_rows, one- and two-source rounds, refill pattern that fills a refill queue): SIGNOFF PASS, 28 checks; mutants 30 of 30 and 18 of 20 (survivors release_arbiter line 127, proved equivalent, and crc32_check line 91); layout figures as slice-20"
+rob_top-trial-1,rob_top,trial to global route on the scheduler views of its 4_cts database,0.9,,,,0,,,,,,,"variant trial (build only): setup met at global route after repair (+1.5 ps on rob_ready), hold repaired, no overflow; the new reset structure closes at the top; views from 4_cts give other obstructions than the routed abstract, so not usable for sign-off"
+rob_top-20,rob_top,A0 on 9492597 (ECO stage not finished at landing),0.9,,,,0,0,,,,,,"make top JOBS=8 from 05:08: placed on the scheduler views before its ECO stage (abstract unchanged by that stage); global route +0.9 ps on rob_ready after repair, no overflow; detailed route 8,824 to 0 markers; ECO stage restarted on the final views at 08:09; sign-off not run"
+ci-20,all,CI dry run,,,,,,,,,,,,"clean clone of 0104fa1 with an empty HOME; .ci/run passed (exit 0) in 1736 s beside the scheduler ECO stage and sign-off; make test now includes mutant-proofs"

@@ -1,37 +1,45 @@
 name,figure,value
 rob_scheduler,bench_burst_grants_per_cycle,1
-rob_scheduler,bench_crc_errors,89
-rob_scheduler,bench_cycles,4694
+rob_scheduler,bench_crc_errors,93
+rob_scheduler,bench_cycles,4706
 rob_scheduler,bench_deep_backlog_grants_per_cycle,1
-rob_scheduler,bench_egress_beats_per_cycle,4
+rob_scheduler,bench_egress_beats_per_cycle,3.998
+rob_scheduler,bench_one_port_deep_egress_beats_per_cycle,4
+rob_scheduler,bench_one_port_deep_grants_per_cycle,1
 rob_scheduler,bench_one_port_grants_per_cycle,1
-rob_scheduler,bench_other_queues_beats_per_cycle,3.91
+rob_scheduler,bench_one_port_mixed_egress_beats_per_cycle,3.9507
+rob_scheduler,bench_one_port_mixed_grants_per_cycle,1
+rob_scheduler,bench_one_port_spread_egress_beats_per_cycle,3.9987
+rob_scheduler,bench_one_port_spread_grants_per_cycle,1
+rob_scheduler,bench_other_queues_beats_per_cycle,3.914
 rob_scheduler,bench_other_slices_beats_per_cycle,1
-rob_scheduler,bench_refill_cancels_in_flight_estimate,95
-rob_scheduler,bench_refill_queue_peak_estimate,10
+rob_scheduler,bench_refill_cancels_in_flight_estimate,38
+rob_scheduler,bench_refill_queue_full_cycles_estimate,5
+rob_scheduler,bench_refill_queue_peak_estimate,9
 rob_scheduler,bench_release_latency_max,10
-rob_scheduler,bench_slice0_beats_per_cycle,0.91
-rob_scheduler,bench_slice2_grant_burst,158
+rob_scheduler,bench_single_source_grants_per_cycle,1
+rob_scheduler,bench_slice0_beats_per_cycle,0.914
+rob_scheduler,bench_slice2_grant_burst,159
 rob_scheduler,bench_slice_slots_peak,128
 rob_scheduler,bench_slot_rewrites,23
 rob_scheduler,bench_stalled_slice0_cells,129
 rob_scheduler,bench_stalled_slice1_cells,129
-rob_scheduler,bench_stalled_slice2_cells,129
-rob_scheduler,bench_stalled_slice3_cells,129
+rob_scheduler,bench_stalled_slice2_cells,128
+rob_scheduler,bench_stalled_slice3_cells,128
 rob_scheduler,bench_starved_queue_slots_peak,32
 rob_scheduler,bench_throttle_peak,3
-rob_scheduler,cell_area_um2,6457.19
+rob_scheduler,cell_area_um2,7030.97
 rob_scheduler,core_area_um2,13122
 rob_scheduler,die_area_um2,13622.4
 rob_scheduler,excepted_endpoints,0
 rob_scheduler,exceptions,2
-rob_scheduler,hold_slack_ns,0.003158
+rob_scheduler,hold_slack_ns,0.002975
 rob_scheduler,period_ns,1.176
-rob_scheduler,power_mw,23.1681
-rob_scheduler,setup_slack_ns,0.007076
-rob_scheduler,synth_cells,39750
-rob_scheduler,timed_endpoints,16906
-rob_scheduler,wire_length_um,415123
+rob_scheduler,power_mw,25.0756
+rob_scheduler,setup_slack_ns,0.005501
+rob_scheduler,synth_cells,44010
+rob_scheduler,timed_endpoints,20410
+rob_scheduler,wire_length_um,434588
 rob_slice,bench_burst_grants_per_cycle,1
 rob_slice,bench_crc_errors,93
 rob_slice,bench_cycles,4706

@@ -38,7 +38,7 @@ commit that records runs slice-21, scheduler-17 and rob_top-20.
 | Level | Verdict on the present RTL | Run | Commit |
 |---|---|---|---|
 | `rob_slice` | SIGNOFF PASS | layout slice-20 (b53844e flow, slice RTL unchanged since); sign-off slice-21 on the present bench | 9492597 |
-| `rob_scheduler` | SCHED_VERDICT | scheduler-17 (fb59b4a; detailed route 1 hour 59 minutes and ECO stage SCHED_ECO_TIME at 8 threads; sign-off SCHED_SIGNOFF_TIME) | SCHED_COMMIT |
+| `rob_scheduler` | SIGNOFF PASS | scheduler-17 (detailed route 1 hour 59 minutes and ECO stage 2 hours 58 minutes at 8 threads beside other jobs; sign-off 21 minutes) | fb59b4a (RTL and flow); signed off on 0104fa1 |
 | `rob_top` | not signed off: routed, ECO stage running at landing | rob_top-20 (placed on the scheduler's views before its ECO stage) | 9492597 |
 | B0 of every level | deferred, not run on the present RTL | | |
 
@@ -49,18 +49,27 @@ commit that records runs slice-21, scheduler-17 and rob_top-20.
   simulation passing (sign-off report excerpts in `runs/slice-20.rst`).
   Sign-off on the present bench (slice-21) passes with mutants 30 of 30
   and 18 of 20.
-- `rob_scheduler` (run scheduler-17): SCHED_SUMMARY
+- `rob_scheduler` (run scheduler-17): the field maps close timing.
+  Setup +5.5 ps at SS, hold +17.9 / +10.1 / +3.0 ps at SS / TT / FF,
+  clock skew 44.8 ps, port skew 22.7 ps, IR drop 0.874%, 25.1 mW, 44,010
+  synthesized and 52,875 placed cells, DRC, LVS and gate-level
+  simulation passing, coverage and mutants 100% (`runs/scheduler-16_17.rst`).
+  Its cell area is 8.9% above the last sign-off on the earlier RTL, so
+  the plan's 52% utilization is likely missed; `make measure` has not
+  run on it.
 - `rob_top` (run rob_top-20): global route met setup (+0.9 ps on
   `rob_ready` after repair) with no overflow, and detailed route ended
   clean (8,824 markers to 0). Its ECO stage and sign-off had not ended at
   landing, so no sign-off figure of the present top exists. Its
   placement read the scheduler's views of the routed database before the
-  scheduler's ECO stage. The last signed-off top, run rob_top-19 (SIGNOFF
+  scheduler's ECO stage; that stage left the scheduler's abstract
+  unchanged (same obstructions and pins), so the top's stages stand and
+  only its ECO stage runs again, on the final views. The last signed-off top, run rob_top-19 (SIGNOFF
   PASS at commit e435fe5), is of the RTL before these mends; the picture
   above is of that layout.
 - Testbench on the present RTL: every run passes at 8 queues per slice
   (sign-off benches of runs slice-21 and scheduler-17, and of `rob_top`
-  with coverage and mutants on commit 9492597), including the one-port
+  with coverage and mutants on commit 9492597, and CI dry run ci-20), including the one-port
   loads at a grant in every cycle of a 3,000-cycle window (runs
   bench-rates-1 and bench-reset-1). Still missed outside the bench's
   regular seeds: `workload` at 16 queues per slice with seed 3, 3.9950
@@ -108,30 +117,30 @@ present RTL. Where a level has not been signed off on it, the figure of
 its last sign-off on the earlier RTL is given and marked as such; those
 figures do not describe the present design. Sign-off figures are in
 `runs/signoff.csv`, each level's rows from its last whole sign-off
-(`rob_slice` slice-20; `rob_scheduler` scheduler-15 and `rob_top`
-rob_top-19, both on the earlier RTL).
+(`rob_slice` slice-21; `rob_scheduler` scheduler-17; `rob_top`
+rob_top-19, on the earlier RTL).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `core_clk` and `ring_clk` | 850 MHz (1.176 ns) and 200 MHz (5.0 ns) | sign-off clocks of every level at these periods; slice met; top met on the earlier RTL only | slice-20; rob_top-19 (earlier RTL) |
-| Scan shift | 100 MHz on every clock | shift mode met at SS, TT and FF: slice; top on the earlier RTL only | slice-20; rob_top-19 (earlier RTL) |
+| `core_clk` and `ring_clk` | 850 MHz (1.176 ns) and 200 MHz (5.0 ns) | sign-off clocks of every level at these periods; slice and scheduler met; top met on the earlier RTL only | slice-21; scheduler-17; rob_top-19 (earlier RTL) |
+| Scan shift | 100 MHz on every clock | shift mode met at SS, TT and FF: slice and scheduler; top on the earlier RTL only | slice-21; scheduler-17; rob_top-19 (earlier RTL) |
 | Input delay of cells, requests, `egr_ready` and `crd_*` | 470 ps | top's ports met on the earlier RTL only; present RTL not laid out at the top | rob_top-19 (earlier RTL) |
 | Output delay of egress | 530 ps | as above | rob_top-19 (earlier RTL) |
 | Output delay of grants and `rob_ready` | 590 ps | as above | rob_top-19 (earlier RTL) |
 | Register ring | 2.0 ns each way | as above | rob_top-19 (earlier RTL) |
-| Setup at SS, 5% OCV, 35 ps uncertainty | slack 0 or more | slice +35.8 ps; scheduler and top not signed off on the present RTL | slice-20 |
-| Hold at SS, TT and FF, 5 ps uncertainty | slack 0 or more | slice +19.5 / +8.0 / +2.1 ps | slice-20 |
+| Setup at SS, 5% OCV, 35 ps uncertainty | slack 0 or more | slice +35.8 ps; scheduler +5.5 ps; top not signed off on the present RTL | slice-21; scheduler-17 |
+| Hold at SS, TT and FF, 5 ps uncertainty | slack 0 or more | slice +19.5 / +8.0 / +2.1 ps; scheduler +17.9 / +10.1 / +3.0 ps | slice-21; scheduler-17 |
 | Insertion delay, skew, partition pins, flat timing | 600 ps; 100 ps; about 250 ps within 15 ps | not measured on the present RTL (flat skew 176.3 ps, a miss, on the earlier layouts) | measure-5 (earlier RTL) |
-| Max transition, signal and clock | 150 ps and 80 ps | slice passes | slice-20 |
-| Static IR drop | 3% per rail, 1.5% each level | slice 0.995% | slice-20 |
+| Max transition, signal and clock | 150 ps and 80 ps | slice and scheduler pass | slice-21; scheduler-17 |
+| Static IR drop | 3% per rail, 1.5% each level | slice 0.995%; scheduler 0.874% | slice-21; scheduler-17 |
 | Egress throughput | 870 Gb/s (3.99656 beats per cycle) | 3.9980 beats per cycle, 870.3 Gb/s (8 queues per slice, seed 1); at 16 queues per slice seed 3 misses, 3.9950 | bench run `workload` in slice-20; bench-rates-1 |
 | Grant rate, bursts and one port | one per cycle | a grant in every cycle of each window: two-port burst, one-port requests, deep backlog, and the one-port deep, mixed-row and spread loads, at 8 and 16 queues per slice | bench run `burst` in slice-20; bench-rates-1 |
 | Cell latency, last beat in to first beat out | 14 cycles | 10 cycles at most | bench run `workload` in slice-20 |
 | Resets | any pulse resets the block; every register on the same edges | a grant in every cycle and no stuck source, queue or slot after short and long core resets with the partitions' reset 0 to 1.17 ns late, 32 of 32 runs | `make reset-skew` (run reset-skew-1) |
-| SLVT share, hold buffers, utilization, channels | 35%; under 10%; 54% slice, 52% scheduler; 12 um | not measured on the present RTL | |
+| SLVT share, hold buffers, utilization, channels | 35%; under 10%; 54% slice, 52% scheduler; 12 um | not measured on the present RTL; the scheduler's cell area rose 8.9%, so its 52% is likely missed | scheduler-17 |
 | Die aspect ratio | about 2.7:1 | 2.68:1 | rob_top-6 |
-| Routing, DRC, LVS | clean | slice clean | slice-20 |
-| Coverage | 90% of lines and branches | slice 100% and 100% | slice-20 |
+| Routing, DRC, LVS | clean | slice and scheduler clean | slice-21; scheduler-17 |
+| Coverage | 90% of lines and branches | slice and scheduler 100% and 100% | slice-21; scheduler-17 |
 | Scan shift through every chain | every chain delivers | not run on the present layouts | |
 
 ## Closed and open
@@ -155,18 +164,26 @@ Closed:
   (`make reset-skew-test`, run bench-reset-1).
 - The three faults mended in RTL (commits b53844e and fb59b4a), the
   Murphi model following the refill rule (run model-1).
-- `rob_slice` signed off on the present RTL (run slice-20).
+- `rob_slice` signed off on the present RTL and bench (runs slice-20
+  and slice-21), `rob_scheduler` on the present RTL (run scheduler-17).
+- Tests for surviving mutants: the gap after beat 0 in `ingress_errors`,
+  the one- and two-source rounds of `burst`, the `reset_rows` run, and
+  an equivalence proof of the slice's `release_arbiter` mutant (`make
+  mutant-proofs`, in CI); the `refill` run fills each port's refill
+  queue under the present rule (run refill-queue-1).
 - CI: `make test` leaves out the deferred B0 checks and adds
-  `reset-skew`; the dry run ci-19 (clean clone of c0be413, empty HOME)
-  passed in 1,845 seconds beside the scheduler's detailed route.
+  `reset-skew` and `mutant-proofs`; the dry run ci-20 (clean clone of
+  0104fa1, empty HOME) passed in 1,736 seconds beside the scheduler's
+  ECO stage and sign-off.
 
 Open:
 
-- `rob_scheduler` on the present RTL: layout, ECO stage and sign-off not
-  finished (run scheduler-17). It synthesizes to 44,012 cells against
-  39,750 at RTL freeze, mostly the field maps; whether it still meets
-  timing and its utilization target is not known.
-- `rob_top` on the present RTL: not laid out; then flat timing and the
+- `rob_scheduler`: utilization, SLVT and hold-buffer shares (`make
+  measure`) not measured; the plan's 52% utilization is likely missed.
+  Its ECO stage caps no hold-round route passes: run scheduler-17's stood
+  at 224 markers for two passes before it cleared.
+- `rob_top` on the present RTL (run rob_top-20): routed; its ECO stage
+  on the final views and its sign-off had not ended at landing. Then flat timing and the
   clock window (a miss of 176.3 ps against 100 ps on the earlier
   layouts), scan shift, the four-state check on netlists and the
   hand-off.
