@@ -123,3 +123,6 @@ needs the top. Sign-off's own utilization figure is 58.3% of the core
 with the macros, and its cell area is 8.9% above that of run
 scheduler-15 (6,457.19 um2, the last sign-off on the earlier RTL), so the plan's
 52% is likely missed; ``make measure`` gives the figure that counts.
+
+The picture ``runs/rob_scheduler_routed.png`` is the flow's final image of
+the ECO stage's database (``final_all``), scaled down.
