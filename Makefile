@@ -237,15 +237,25 @@ reset-skew-test:
 # ----------------------------------------------------------------------------
 # Equivalence proofs of surviving mutants
 # ----------------------------------------------------------------------------
-# Each miter holds the real module and its mutated copy (tests/cases). The
-# prove task must pass, and the unguarded task, which compares the mutated
-# signal in every cycle, must fail.
+# Each miter holds the real module and a mutated copy that
+# scripts/mutant_copy.sh makes from the RTL into build/proofs/generated
+# (the .sby files name that folder). The prove task must pass, and the
+# unguarded task, which compares the mutated signal in every cycle, must
+# fail. The crc32_check proof is left out: its prove task ran 30 minutes
+# without a verdict.
 MUTANT_PROOFS := release_arbiter
 PROOF_OUT     ?= build/proofs
+MUTANT_DIR    := build/proofs/generated
 
-.PHONY: mutant-proofs
+.PHONY: mutant-proofs mutant-copies
 
-mutant-proofs:
+mutant-copies:
+	scripts/mutant_copy.sh rtl/slice/release_arbiter.sv $(MUTANT_DIR)/mutant_release_arbiter.sv 127 \
+	  'if (pick_valid || issue_second)' 'if (!pick_valid || issue_second)'
+	scripts/mutant_copy.sh rtl/slice/crc32_check.sv $(MUTANT_DIR)/mutant_crc32_check.sv 91 \
+	  'if (beat_valid) begin' "if (1'b1) begin"
+
+mutant-proofs: mutant-copies
 	@mkdir -p $(PROOF_OUT); status=0; for proof in $(MUTANT_PROOFS); do \
 	  (cd tests/cases && sby -f --prefix $(abspath $(PROOF_OUT))/$$proof proof_$$proof.sby prove) > /dev/null 2>&1; \
 	  (cd tests/cases && sby -f --prefix $(abspath $(PROOF_OUT))/$$proof proof_$$proof.sby unguarded) > /dev/null 2>&1; \
