@@ -1241,8 +1241,10 @@ mutant stays a survivor.
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
 ``make mutant-proofs`` runs SymbiYosys (``smtbmc`` with Yices, k-induction)
-on a miter of each module and its mutated copy, both in ``tests/cases``.
-The miter starts from any state with the reset asserted in the first
+on a miter of each module and its mutated copy. The miter is in
+``tests/cases``, and ``scripts/mutant_copy.sh`` makes the copy from the
+RTL at each run, so that the proof follows the RTL; the copy stops the
+run when the mutated line no longer matches. The miter starts from any state with the reset asserted in the first
 cycle. Inputs that the slice drives from other modules are left free,
 except those that the proof needs, which come from the real module. The
 ``unguarded`` task of each compares the mutated signal in every cycle and
