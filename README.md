@@ -33,7 +33,7 @@ and release on clock edges, the band valids are reset), and
 (the crossbar's flag and count stages are reset). Every level is
 therefore laid out again from an empty build folder on this machine.
 Figures below name their runs. This text was brought up to date at the
-commit that records runs slice-21, scheduler-17 and rob_top-20.
+commit that records runs slice-21, scheduler-17, rob_top-20 and ci-20.
 
 | Level | Verdict on the present RTL | Run | Commit |
 |---|---|---|---|
@@ -174,7 +174,10 @@ Closed:
 - CI: `make test` leaves out the deferred B0 checks and adds
   `reset-skew` and `mutant-proofs`; the dry run ci-20 (clean clone of
   0104fa1, empty HOME) passed in 1,736 seconds beside the scheduler's
-  ECO stage and sign-off.
+  ECO stage and sign-off. Later commits make the proofs' mutated copies
+  from the RTL at run time (`make mutant-proofs` alone passed on a clean
+  clone of ad1435b with an empty HOME, and stopped on a copy whose
+  mutated line was changed) and change documents and records only.
 
 Open:
 
