@@ -193,13 +193,27 @@ without a read.
 2.4 Refill posting
 ------------------
 
-A grant in G2 posts a refill when it leaves ``L`` at 0, the map bit of
-the granted flow's field is high, and no refill of the flow waits or is in
-flight. Posting by the flow's own bit rather than its row's flag keeps the
+A grant in G2 posts a refill when the map bit of the granted flow's field
+is high, no refill of the flow waits or is in flight, and the grant leaves
+``L`` at 0, or at 1 while the port's refill queue holds fewer than four
+entries (``room_early``, registered with the queue's other counts).
+Posting by the flow's own bit rather than its row's flag keeps the
 shallow flows of a row that a deep flow keeps flagged from posting
-refills that would read an empty field. The refill takes ``k = min(M, 2)``, so ``L + k`` never exceeds 2
-after it. Waiting for ``L`` to empty lets requests land in ``L`` rather
-than spill, and each refill read then brings two requests.
+refills that would read an empty field.
+
+A refill posted at ``L`` = 0 brings two requests into an empty ``L``, but
+the flow has no eligible request for the five cycles until it writes. The
+early refill at ``L`` = 1 covers a flow granted more often than that, as
+when a few deep flows take the grants in turn. The queue entry keeps a
+level bit, set when the post leaves ``L`` at 1 and cleared by any grant of
+the flow while the refill waits or is in flight (``entry_level``,
+``read_level``, ``update_level``), and the refill writes ``L`` = level +
+``k`` with ``k = min(M, 2)``, so ``L`` never exceeds 3. The pending map
+takes that value as it stands, because a grant of the flow in the write
+cycle is already counted out of the level. Early refills stop while four
+or more entries wait, because a refill that leaves ``L`` at 3 brings the
+flow's next spill forward, and the read port is then kept for spills and
+the refills that empty flows need.
 
 The map bit is taken from its flop, or as high when a spill of the granted
 flow is in S1, S2 or S3. A spill raises the bit only at its write in S3,
@@ -376,8 +390,9 @@ the interface was unclear or incomplete, and the choice made in the RTL.
        keeps its excess with no refill until its next request.
    * - A refill that finds ``M`` = 0 "changes nothing".
      - No macro write, no pending map write, and the flag keeps its value.
-       Such refills come from shallow flows whose row holds another
-       flow's excess, and each costs one read.
+       Because refills are posted by the flow's own map bit, the pipeline
+       model checks that no refill finds its field empty (Gerenuk-ROB
+       Murphi models, section 3).
    * - The design specification, section 3.2, asks for reads to be
        forwarded "whole".
      - Forwarding carries the written field and the row's map of nonzero
@@ -572,6 +587,10 @@ check the grant rate and the counter pipeline.
    * - Grant rate with deep and shallow flows mixed in the rows of one
        port
      - the testbench's mixed-row run
+   * - Grant rate with four deep flows, one queue in each slice, taking
+       the grants in turn, while the backlog drains and with requests on
+       half the cycles
+     - the testbench's few-deep-flow runs
    * - Spills, refills, cancellation in flight, a full refill queue and
        flows taken to and past their limit
      - ``refill``
@@ -585,8 +604,7 @@ partition is given in section 7.4 of that plan.
 6.4 Open points
 ---------------
 
-One port alone with deep and shallow flows mixed in rows can need more
-than one read per cycle, because every grant that empties a shallow flow
-in a flagged row posts a refill that finds ``M`` = 0. The design
-specification bounds only the deep-flow case. The testbench's mixed-row
-run checks the grant rate there.
+The read budget of the design specification (section 3.1) bounds the
+spills and the refills that write into an empty ``L``. Early refills are
+bounded only by the queue fill at which they stop, and the grant rate with
+them is checked by the testbench's rate runs, not by a proof.

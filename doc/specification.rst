@@ -196,9 +196,10 @@ order grant, then request.
      - read, write
    * - Grant
      - ``L`` >= 1
-     - ``L - 1``; if ``L`` is then 0, the flow's map bit is high or a
-       spill of the flow is in flight, and no refill of the flow is
-       waiting or in flight, a refill is posted
+     - ``L - 1``; a refill is posted if the flow's map bit is high or a
+       spill of the flow is in flight, no refill of the flow is waiting or
+       in flight, and ``L`` is then 0, or ``L`` is then 1 and the port's
+       refill queue held fewer than four entries at the start of the cycle
      - none
    * - Refill
      - ``H`` high
@@ -212,25 +213,35 @@ so no request within the ingress contract is discarded. A flow can hold up
 to 258 counted requests after a violation, ``M`` never wraps, and grants
 plus overflows always equal the requests presented.
 
-A refill is posted only when a grant leaves ``L`` at 0 and is cancelled by
-any request to its flow, so ``L`` is 0 when the refill writes and ``L + k``
-never exceeds 2 after it. A spill needs ``L`` = 3 and so never meets a
-refill that will write. Because ``L`` is not kept full, the requests of a
-deep flow land in ``L`` until it holds three, and a refill read brings two
-requests while ``M`` holds two.
+A refill is posted only when a grant leaves ``L`` at 1 or 0 and is
+cancelled by any request to its flow, so ``L`` is 0 or 1 when the refill
+writes and ``L + k`` never exceeds 3. A spill needs ``L`` = 3 and so never
+meets a refill that will write.
 
-A flow spills at most once every two requests, because a spill leaves
-``L`` at 2, and a deep flow refills at most once every two grants. A port's
-read port therefore carries at most half a read per request and half a
-read per grant. At the required peak of one request per port per cycle and
-one grant per cycle, a port uses at most 0.5 + 0.5 = 1.0 read per cycle
-when every request and grant falls on that port, and 0.75 when grants are
-spread evenly over both. These are worst cases. A deep flow reads the macro
-only when a request finds ``L`` at 3 or a grant empties it, so a load that
-keeps a port's flows deep does not by itself hold the read port near that
-bound. Flows of up to three requests never use the macro, and their grants
-post no refill even where their row holds a deeper flow's excess, because
-posting follows the flow's own map bit.
+A refill posted when ``L`` reaches 0 leaves the flow without an eligible
+request until it writes, five cycles after the grant at the earliest. A
+flow granted more often than that, as when a few deep flows share the
+grants, is therefore refilled while ``L`` is still 1. Such an early refill
+is posted only while the port's refill queue holds fewer than four entries,
+because it can raise ``L`` to 3, after which the flow's next request
+spills. It costs at most two reads, its own and the spill that it can
+bring forward.
+
+A refill that writes into ``L`` = 0 brings two requests while ``M`` holds
+two, so a deep flow refilled this way refills at most once every two
+grants, and spills at most once every two requests because a spill leaves
+``L`` at 2. Reads of these kinds come to at most half a read per request
+and half a read per grant. At the required peak of one request per port
+per cycle and one grant per cycle, a port uses at most 0.5 + 0.5 = 1.0
+read per cycle when every request and grant falls on that port, and 0.75
+when grants are spread evenly over both. Early refills stop while four or
+more entries wait, so on their own they never fill the queue. These are
+worst cases. A deep flow reads the macro only when a request finds ``L``
+at 3 or a grant takes ``L`` to 1 or 0, so a load that keeps a port's
+flows deep does not by itself hold the read port near that bound. Flows
+of up to three requests never use the macro, and their grants post no
+refill even where their row holds a deeper flow's excess, because posting
+follows the flow's own map bit.
 
 The field maps take 512 flops a port. A flag per row alone would post a
 refill at every grant of a shallow flow in a row that a deep flow keeps

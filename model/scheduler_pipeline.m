@@ -324,10 +324,14 @@ end;
 -- with a grant outstanding, because the scheduler does not tie the two
 -- together. A free and an arrival in one cycle touch disjoint counts, so they
 -- are taken in separate cycles to halve the rules.
-ruleset request : request_t; freed : slot_choice_t; arrived : source_choice_t do
+-- A grant that leaves L at 1 may post a refill while the refill queue is
+-- less than half full. The block posts it below a fixed fill, so early is a
+-- free choice here and every such rule is covered.
+ruleset request : request_t; freed : slot_choice_t; arrived : source_choice_t; early : boolean do
 
   rule "cycle"
     (request = FLOWS | request_allowed(request))
+    & (!early | refill_queue.length = 0 | 2 * refill_queue.length < REFILL_DEPTH)
     & (freed = SLOTS | slots[freed].state = SLOT_RESERVED)
     & (arrived = SOURCES | throttle[arrived] > 0)
     & (freed = SLOTS | arrived = SOURCES)
@@ -377,7 +381,11 @@ ruleset request : request_t; freed : slot_choice_t; arrived : source_choice_t do
         end;
       end;
       assert found "G2 finds no free slot";
-      post := found & local[take_flow] = 1 & (field(take_flow) > 0 | spill_writing(take_flow)) & !refill_pending(take_flow);
+      post := found
+              & (local[take_flow] = 1 | (local[take_flow] = 2 & early))
+              & (field(take_flow) > 0 | spill_writing(take_flow))
+              & !refill_pending(take_flow);
+      cover "grant posts an early refill" post & local[take_flow] = 2;
     end;
     grant := take & found;
 
@@ -504,8 +512,9 @@ ruleset request : request_t; freed : slot_choice_t; arrived : source_choice_t do
           cover "refill finds M = 1" refill_amount = 1;
           if refill_amount > 0 then
             assert high[write_row] "refill of a row with H low";
-            assert local[write_flow] + refill_amount <= 2 "refill raises L above 2";
-            assert local[write_flow] = 0 "refill finds L above 0";
+            assert local[write_flow] + refill_amount <= 3 "refill raises L above 3";
+            assert local[write_flow] <= 1 "refill finds L above 1";
+            cover "early refill writes into L = 1" local[write_flow] = 1;
             local[write_flow] := local[write_flow] + refill_amount;
             macro[write_flow] := write_stage.data - refill_amount;
             high[write_row] := row_nonzero(write_row);

@@ -56,10 +56,12 @@ module request_counter
   // Refill queue
   // --------------------------------------------------------------------------
   logic [ENTRIES-1:0]    entry_valid;
+  logic [ENTRIES-1:0]    entry_level;
   logic [FLOW_BITS-1:0]  entry_flow [ENTRIES];
   logic [ENTRY_BITS-1:0] head;
   logic [ENTRY_BITS-1:0] tail;
   logic [ENTRY_BITS:0]   used;
+  logic                  room_early;
   logic [ENTRIES-1:0]    entry_cancel;
   logic [ENTRIES-1:0]    entry_granted;
 
@@ -85,11 +87,13 @@ module request_counter
   logic                 read_valid;
   logic                 read_refill;
   logic                 read_flag;
+  logic                 read_level;
   logic [FLOW_BITS-1:0] read_flow;
 
   logic                  update_valid;
   logic                  update_refill;
   logic                  update_cancelled;
+  logic                  update_level;
   logic [FLOW_BITS-1:0]  update_flow;
   logic [COUNT_BITS-1:0] update_field;
   logic [FIELDS-1:0]     update_map;
@@ -173,11 +177,14 @@ module request_counter
     pending = pending || (update_valid && update_refill && !update_cancelled && (update_flow == grant_flow));
   end
 
-  // A refill is posted only once the grant empties L and only for a flow
-  // with excess in the macro, so that requests land in L rather than spill,
-  // each refill read brings two and no read finds its field empty. G1 keeps
-  // a free entry.
-  assign post = grant_valid && grant_excess && (grant_count == 2'd1) && !pending;
+  // A refill is posted only for a flow with excess in the macro, so that
+  // no read finds its field empty: when the grant empties L, and when it
+  // leaves L at 1 while the queue holds fewer than half its entries, so
+  // that a flow granted in quick turns is refilled before L runs dry, from
+  // read cycles that spills and emptying refills leave free. G1 keeps a
+  // free entry.
+  assign post = grant_valid && grant_excess && !pending
+                && ((grant_count == 2'd1) || ((grant_count == 2'd2) && room_early));
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -187,6 +194,7 @@ module request_counter
       used        <= '0;
       room_one    <= 1'b1;
       room_two    <= 1'b1;
+      room_early  <= 1'b1;
     end else begin
       logic [ENTRY_BITS:0] used_kept;
 
@@ -209,6 +217,20 @@ module request_counter
       used     <= post ? used_kept + (ENTRY_BITS+1)'(1) : used_kept;
       room_one <= post ? (used_kept < (ENTRY_BITS+1)'(ENTRIES - 1)) : (used_kept < (ENTRY_BITS+1)'(ENTRIES));
       room_two <= post ? (used_kept < (ENTRY_BITS+1)'(ENTRIES - 2)) : (used_kept < (ENTRY_BITS+1)'(ENTRIES - 1));
+      room_early <= post ? (used_kept < (ENTRY_BITS+1)'(ENTRIES / 2 - 1)) : (used_kept < (ENTRY_BITS+1)'(ENTRIES / 2));
+    end
+  end
+
+  // An entry posted with L left at 1 refills on top of it, unless a grant
+  // of the flow empties L first
+  always_ff @(posedge core_clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (entry_granted[i]) begin
+        entry_level[i] <= 1'b0;
+      end
+    end
+    if (post) begin
+      entry_level[tail] <= grant_count[1];
     end
   end
 
@@ -295,10 +317,12 @@ module request_counter
 
     read_refill      <= !spill_valid;
     read_flag        <= issue_flag;
+    read_level       <= entry_level[head] && !entry_granted[head];
     read_flow        <= issue_flow;
 
     update_refill    <= read_refill;
     update_cancelled <= request_valid && (read_flow == request_flow);
+    update_level     <= read_level && !(grant_valid && (read_flow == grant_flow));
     update_flow      <= read_flow;
     update_field     <= read_field;
     update_map       <= read_map;
@@ -315,6 +339,7 @@ module request_counter
   logic [COUNT_BITS-1:0] excess_old;
   logic [COUNT_BITS-1:0] excess_next;
   logic                  update_drop;
+  logic                  update_granted;
   logic [1:0]            refill_amount;
 
   assign update_index   = update_flow[FIELD_BITS-1:0];
@@ -326,6 +351,7 @@ module request_counter
 
   // A request to the flow in this cycle drops a refill at write-back
   assign update_drop    = update_refill && (update_cancelled || (request_valid && (update_flow == request_flow)));
+  assign update_granted = grant_valid && (update_flow == grant_flow);
   assign refill_amount  = (excess_old >= 8'd2) ? 2'd2 : excess_old[1:0];
 
   always_comb begin
@@ -367,7 +393,8 @@ module request_counter
   assign refill_valid  = update_valid && update_refill && !update_drop && (excess_old != '0);
   assign refill_source = update_flow[FLOW_BITS-1:QUEUE_BITS];
   assign refill_queue  = update_flow[QUEUE_BITS-1:0];
-  assign refill_count  = refill_amount;
+  // L after the refill, with a grant of the flow in this cycle counted
+  assign refill_count  = 2'(update_level && !update_granted) + refill_amount;
 
   // --------------------------------------------------------------------------
   // Forwarding stage S4
