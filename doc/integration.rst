@@ -407,6 +407,12 @@ The clock of each domain must therefore run while its reset is asserted
 and while it is released. During shift the synchronized resets follow the
 pins.
 
+At power-up, with ``core_rst_n`` low and ``core_clk`` running, every output
+is undefined until the first reset edge, edge 3 at the latest, because the
+synchronizer's plain stages start at unknown values. The chip's side must
+ignore the outputs until then. The same holds for the ring outputs with
+``ring_rst_n`` and ``ring_clk``.
+
 Any pulse on ``core_rst_n`` or ``ring_rst_n`` that clears the capture
 flops resets the block. The shortest such pulse is the minimum pulse width
 of their asynchronous clear at their pins: 30.2 ps at the slow corner with

@@ -380,6 +380,11 @@ A stage can resolve late when the pin changes close to an edge.
    * - Falls and rises between two edges
      - Reset on edges 3, 4 and 5. A stage that resolves late removes
        edge 3 or adds edge 6.
+   * - Low from power-up
+     - The two plain stages start at unknown values, so every output is
+       undefined until the first reset edge, edge 3 at the latest, and the
+       chip's side must ignore the outputs until then. The same holds for
+       the ring outputs with ``ring_rst_n`` and ``ring_clk``.
 
 A pulse therefore resets the domain on at least two edges in every case,
 and any pulse that clears the synchronizer's capture flops resets the
