@@ -43,6 +43,10 @@ export ECO_CLOCK_SLEW=${ECO_CLOCK_SLEW:-75}
 export ECO_ROUTE=${ECO_ROUTE:-full}
 if [[ $level == rob_scheduler ]]; then
   export ECO_ROUTE=incremental
+  # Its hold round stops after 20 passes too, and a failed round is then
+  # routed anew. Run scheduler-17's stood at 224 markers for two passes
+  # before it cleared, and nothing else bounded it.
+  export ECO_DROUTE_END_ITER=${ECO_DROUTE_END_ITER:-20}
 elif [[ $level == rob_top ]]; then
   export ECO_ROUTE=guides
 fi
