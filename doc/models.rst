@@ -193,7 +193,10 @@ the values registered at the start of the cycle:
 #. G2 takes the flow picked by G1 in the previous cycle, finds the first
    free slot, marks it, raises the queue's slot count and the source's
    throttle count, lowers ``L`` and posts a refill where the specification
-   says so.
+   says so. A grant that leaves ``L`` at 1 posts one only when the rule's
+   input ``early`` is set, which the model allows while the refill queue
+   is empty or less than half full. The block's own fill limit (four of
+   eight entries) is one choice of that input.
 #. The request is applied after the grant. With ``L`` below 3 it raises
    ``L`` and cancels the flow's refill wherever it is, in the queue, in
    the read stage, in the write stage or just posted by G2. With ``L`` at
@@ -202,7 +205,9 @@ the values registered at the start of the cycle:
    first spill writes the whole row, with 2 in its own field and zero in
    the others. Any other spill writes its own field by the overflow rule of
    the specification, section 3.1. A refill that is not dropped and finds
-   ``M`` above 0 adds ``min(M, 2)`` to ``L``. After every write the row's
+   ``M`` above 0 adds ``min(M, 2)`` to ``L`` as it stands, so a grant of
+   the flow since the post is counted. The block's level bit, which gives
+   the same sum, is not modelled. After every write the row's
    ``H`` is set when the row as written is nonzero.
 #. A spill takes the read port, or else the oldest refill. The write of the
    cycle lands before the read, which gives the whole-row forwarding of the
@@ -291,8 +296,8 @@ The following table lists the checks.
      - G2 never raises a slot count above ``SLOT_CAP`` or a throttle count
        above ``THROTTLE``.
    * - ``L`` after a refill
-     - A refill that takes from ``M`` finds ``L`` at 0, and never raises
-       ``L`` above 2.
+     - A refill that takes from ``M`` finds ``L`` at 0 or 1, and never
+       raises ``L`` above 3.
    * - No refill lost
      - A flow with ``L`` = 0 and a nonzero ``M`` in a row whose ``H`` is
        high always has a refill waiting or in flight. A posted refill
@@ -309,13 +314,13 @@ The following table lists the checks.
        without a grant while some flow can take one. Flow 0 is passed over
        for no more than 6 cycles in a row while it can take one.
 
-The following cover points must each be reached: a request cancels a
+The following cover points must each be reached: a grant posts an early
+refill, and an early refill writes into ``L`` = 1. A request cancels a
 waiting refill, drops a refill in its write stage, drops a refill at its
 read, and cancels the refill that G2 posts in the same cycle. The refill
-queue is full. A refill finds ``M`` = 0, finds ``M`` = 1, reads a row whose
-``H`` is low, clears ``H``, and leaves ``H`` high for the other flow of its
-row. A spill finds ``M`` at 253, 254 and 255. A read meets the write of the
-other flow of its row.
+queue is full. A refill finds ``M`` = 1, clears ``H``, and leaves ``H``
+high for the other flow of its row. A spill finds ``M`` at 253, 254 and
+255. A read meets the write of the other flow of its row.
 
 3.4 Left out
 ------------
@@ -390,12 +395,13 @@ change with it.
 5. Results
 ==========
 
-The following table gives the runs of ``make -C model`` (run model-1,
-four threads, beside other jobs) and earlier runs of ``make -C model
-extra``. Times are wall-clock seconds. The extra runs were made with
-earlier versions of the model (refills posted at ``L`` of 1 or less; for
-``margin1`` and ``starve`` also a flag per flow and a wrapping field) and
-have not been repeated with this one.
+The following table gives the runs of ``make -C model`` (run model-2,
+four threads, beside the partitions' layout runs) and earlier runs of
+``make -C model extra``. Times are wall-clock seconds. The extra runs were
+made with earlier versions of the model (for ``flow1`` and ``flow2``
+refills posted only when a grant empties ``L``; for ``margin1`` and
+``starve`` refills posted at ``L`` of 1 or less, a flag per flow and a
+wrapping field) and have not been repeated with this one.
 
 .. list-table::
    :header-rows: 1
@@ -408,17 +414,17 @@ have not been repeated with this one.
    * - ``request_grant``
      - as in section 2.2
      - 4,066,288
-     - pass, 147
+     - pass, 141
    * - ``scheduler_pipeline``
      - as in section 3.2
-     - 3,477,285
-     - pass, 200
+     - 4,183,662
+     - pass, 414
    * - ``scheduler_pipeline_flow1``
-     - flow 1 watched, limit 20
+     - flow 1 watched, limit 20, earlier model
      - 5,904,777
      - pass, 373
    * - ``scheduler_pipeline_flow2``
-     - flow 2 watched, limit 20
+     - flow 2 watched, limit 20, earlier model
      - 4,380,255
      - pass, 295
    * - ``scheduler_pipeline_margin1``
@@ -587,23 +593,26 @@ following table gives the mutants.
      - the refill-entry mask ignores G2's post (one entry)
      - posted refill finds the queue full
    * - ``no_cancel_waiting``
-     - a request does not cancel a waiting refill
-     - refill raises L above 2
+     - a request does not cancel a waiting refill (three entries)
+     - refill raises L above 3
    * - ``no_drop_at_write``
      - a request does not drop a refill in its write stage
-     - refill raises L above 2
+     - refill raises L above 3
    * - ``no_drop_at_read``
      - a request does not drop a refill issued in its cycle
-     - refill raises L above 2
+     - refill raises L above 3
    * - ``no_cancel_post``
      - a request does not cancel G2's post of the same cycle
-     - refill raises L above 2
-   * - ``post_only_at_one``
-     - a refill is posted only when ``L`` falls to 1, not to 0
-     - refill raises L above 2
+     - refill raises L above 3
+   * - ``post_at_two``
+     - an early refill is posted when ``L`` falls to 2, not to 1
+     - refill raises L above 3
+   * - ``post_while_pending``
+     - a refill is posted while one of the flow waits or is in flight
+     - refill reads a row with H low
    * - ``post_on_row_flag``
      - a refill is posted on the row's flag, not the flow's field
-     - refill finds its field empty
+     - refill reads a row with H low
    * - ``refill_clears_h``
      - a refill always clears ``H``
      - count equals ungranted requests
@@ -636,12 +645,17 @@ following table gives the mutants.
      - M never wraps
 
 The following table gives the results of the scheduler mutant runs of
-``make -C model mutants`` with four threads, beside the partitions' layout
-runs on this machine (run model-1). Each was stopped by the named check.
+``make -C model mutants`` beside the partitions' layout runs on this
+machine (run model-2), with two threads and a limit of 600 seconds, and
+with four threads for the seven mutants whose check or expected message
+changed with the early refill. Each was stopped by the named check. With
+two refill entries, ``no_cancel_waiting`` survived (4,192,340 states, 409
+seconds, no error): an early refill is posted there only into an empty
+queue and issues in the next cycle, so no request can find it waiting. It
+runs with three entries, where an early refill can wait behind another.
 The nine mutants of the message model were run in the same call and each
-was stopped by its check, except ``receiver_keeps_credits_live``, which
-timed out at 300 seconds there and was stopped alone with six threads in
-249 seconds and 4,764,535 states.
+was stopped by its check, ``receiver_keeps_credits_live`` after 300
+seconds and 4,764,535 states.
 
 .. list-table::
    :header-rows: 1
@@ -653,94 +667,98 @@ timed out at 300 seconds there and was stopped alone with six threads in
      - Seconds
    * - ``no_flow_mask``
      - stopped
-     - 181
+     - 329
      - 0
    * - ``no_slot_mask``
      - stopped
-     - 5,166
+     - 9,098
      - 0
    * - ``no_cap_mask``
      - stopped
-     - 786
+     - 311
      - 0
    * - ``no_throttle_mask``
      - stopped
-     - 3,251
+     - 540
      - 0
    * - ``no_post_count``
      - stopped
-     - 995,781
-     - 38
+     - 1,286,696
+     - 170
    * - ``no_cancel_waiting``
      - stopped
-     - 1,939,535
-     - 93
+     - 2,669,712
+     - 232
    * - ``no_drop_at_write``
      - stopped
-     - 220,540
-     - 8
+     - 54,074
+     - 2
    * - ``no_drop_at_read``
      - stopped
-     - 194,224
-     - 6
+     - 49,264
+     - 2
    * - ``no_cancel_post``
      - stopped
-     - 189,799
-     - 6
-   * - ``post_only_at_one``
+     - 56,268
+     - 2
+   * - ``post_at_two``
      - stopped
-     - 56,582
-     - 1
+     - 103,412
+     - 11
+   * - ``post_while_pending``
+     - stopped
+     - 111,346
+     - 5
    * - ``post_on_row_flag``
      - stopped
-     - 175,013
-     - 6
+     - 114,659
+     - 5
    * - ``refill_clears_h``
      - stopped
-     - 541,937
-     - 22
+     - 278,676
+     - 30
    * - ``spill_reads_empty``
      - stopped
-     - 1,096
+     - 2,409
      - 0
    * - ``source_priority``
      - stopped
-     - 120,861
-     - 6
+     - 192,235
+     - 17
    * - ``refill_starved``
      - stopped
-     - 2,138,320
-     - 102
+     - 3,235,455
+     - 459
    * - ``post_twice``
      - stopped
-     - 36,079
-     - 1
+     - 3,375
+     - 0
    * - ``free_bit_lost``
      - stopped
      - 43
      - 0
    * - ``flag_from_own_field``
      - stopped
-     - 556,902
-     - 24
+     - 430,465
+     - 51
    * - ``overflow_not_counted``
      - stopped
-     - 12,559
-     - 0
+     - 15,797
+     - 1
    * - ``discard_below_full``
      - stopped
-     - 94,355
-     - 3
+     - 102,402
+     - 8
    * - ``single_overflow_at_top``
      - stopped
-     - 221,581
-     - 6
+     - 284,908
+     - 27
 
-A refill that is in flight and not dropped leaves its flow's ``L`` at 0,
-because it is posted only when a grant empties ``L`` and any request
-cancels it. No grant of that flow can then post, so a mutant that posts
-while a refill is in flight changes nothing and is not listed. The mutant
-``refill_starved`` is accepted when either progress check stops it.
+A refill in flight is posted by a grant that left ``L`` at 0 or 1, and
+any request cancels it. A grant of the flow can then only take ``L`` to
+0, which posts nothing while the refill is pending, as ``post_while_pending``
+shows. The mutant ``refill_starved`` is accepted when either progress
+check stops it.
 
 The following checks were not seen to fail on a bad input, because no
 mutant reaches them before another check stops it. In the message model they
@@ -750,9 +768,9 @@ without a credit, a grant without a request, a grant or cell dropped after
 the reset and a cell from before the reset leaving, and the invariants on
 queue lists, on grants and cells in flight, and on one holder per grant. In
 the pipeline model they are the assertions on a spill meeting a refill, a
-refill that takes from or reads a row with ``H`` low, a free of a free slot and a
-read meeting a write of its own flow, and the invariant on the largest
-count.
+refill that finds its field empty or takes from a row with ``H`` low, a
+refill that finds ``L`` above 1, a free of a free slot and a read meeting
+a write of its own flow, and the invariant on the largest count.
 
 The forwarding of section 3.2 of the specification is modelled by applying
 the write before the read in the same cycle. There is no separate path to
@@ -772,8 +790,9 @@ crashes or leaves no summary in its log counts as a failure.
    * - Command
      - Action
    * - ``make -C model``
-     - the two runs of ``make model``, each limited to 300 seconds. The
-       pipeline run takes over 250 seconds of them on a shared machine.
+     - the two runs of ``make model``, the message model limited to 300
+       seconds and the pipeline model to 900. The pipeline run took 414
+       seconds with four threads on a shared machine (run model-2).
    * - ``make -C model extra``
      - the runs that watch flows 1 and 2, and the two runs with one grant
        left below the threshold

@@ -20,13 +20,15 @@ CFLAGS   := -std=c11 -O2 -mcx16
 
 # Each run checks a copy of one model with some constants changed. SETTINGS
 # on the command line (NAME=VALUE ...) changes them in every run. The extra
-# runs take longer than the five minutes allowed to a model run.
+# runs take longer than the five minutes allowed to a model run, and the
+# pipeline run gets fifteen.
 RUNS     := request_grant scheduler_pipeline
 EXTRA    := scheduler_pipeline_flow1 scheduler_pipeline_flow2 scheduler_pipeline_margin1 \
             scheduler_pipeline_starve
 
 request_grant.model                 := request_grant
 scheduler_pipeline.model            := scheduler_pipeline
+scheduler_pipeline.timeout          := 900
 scheduler_pipeline_flow1.model      := scheduler_pipeline
 scheduler_pipeline_flow1.settings   := WATCHED_FLOW=1 WAIT_LIMIT=20
 scheduler_pipeline_flow1.timeout    := 900
@@ -52,7 +54,7 @@ MUTANTS := grant_any_slot quiet_time_short receiver_keeps_credits \
            order_reversed payload_queue_lost request_lost \
            no_flow_mask no_slot_mask no_cap_mask no_throttle_mask \
            no_post_count no_cancel_waiting no_drop_at_write no_drop_at_read \
-           no_cancel_post post_only_at_one post_on_row_flag refill_clears_h \
+           no_cancel_post post_at_two post_while_pending post_on_row_flag refill_clears_h \
            spill_reads_empty source_priority refill_starved post_twice \
            free_bit_lost flag_from_own_field overflow_not_counted \
            discard_below_full single_overflow_at_top
@@ -132,32 +134,39 @@ no_post_count.expect                := posted refill finds the queue full
 no_cancel_waiting.model             := scheduler_pipeline
 no_cancel_waiting.from              := & !(cancel & refill_queue.entry[i] = request)
 no_cancel_waiting.to                :=
-no_cancel_waiting.expect            := refill raises L above 2
+no_cancel_waiting.expect            := refill raises L above 3
+no_cancel_waiting.settings          := REFILL_DEPTH=3
+no_cancel_waiting.timeout           := 1800
 
 no_drop_at_write.model              := scheduler_pipeline
 no_drop_at_write.from               := write_stage.drop := true;
 no_drop_at_write.to                 :=
-no_drop_at_write.expect             := refill raises L above 2
+no_drop_at_write.expect             := refill raises L above 3
 
 no_drop_at_read.model               := scheduler_pipeline
 no_drop_at_read.from                := issue.drop := cancel & request = issue.flow;
 no_drop_at_read.to                  := issue.drop := false;
-no_drop_at_read.expect              := refill raises L above 2
+no_drop_at_read.expect              := refill raises L above 3
 
 no_cancel_post.model                := scheduler_pipeline
 no_cancel_post.from                 := post := false;\n          cover
 no_cancel_post.to                   := cover
-no_cancel_post.expect               := refill raises L above 2
+no_cancel_post.expect               := refill raises L above 3
 
-post_only_at_one.model              := scheduler_pipeline
-post_only_at_one.from               := found & local[take_flow] = 1
-post_only_at_one.to                 := found & local[take_flow] = 2
-post_only_at_one.expect             := refill raises L above 2
+post_at_two.model                   := scheduler_pipeline
+post_at_two.from                    := (local[take_flow] = 1 | (local[take_flow] = 2 & early))
+post_at_two.to                      := (local[take_flow] = 1 | (local[take_flow] = 3 & early))
+post_at_two.expect                  := refill raises L above 3
+
+post_while_pending.model            := scheduler_pipeline
+post_while_pending.from             := & !refill_pending(take_flow);
+post_while_pending.to               := ;
+post_while_pending.expect           := refill reads a row with H low
 
 post_on_row_flag.model              := scheduler_pipeline
 post_on_row_flag.from               := (field(take_flow) > 0 | spill_writing(take_flow))
 post_on_row_flag.to                 := high[flow_row(take_flow)]
-post_on_row_flag.expect             := refill finds its field empty
+post_on_row_flag.expect             := refill reads a row with H low
 
 refill_clears_h.model               := scheduler_pipeline
 refill_clears_h.from                := high[write_row] := row_nonzero(write_row);\n            cover "refill clears
