@@ -128,6 +128,19 @@ module rob_tb;
   localparam int     LOAD_SETTLE        = 300;
   localparam int     LOAD_WINDOW        = 3000;
 
+  // Few-deep loads: four flows, one queue in each slice at local queues 0,
+  // QUEUES_PER_SLICE - 1, QUEUES_PER_SLICE / 2 and 1, granted in turn by the
+  // queue round-robin. Each holds FEW_DEPTH requests before SLOT_CAP opens.
+  localparam int     FEW_ONE_SOURCE     = 0;
+  localparam int     FEW_FOUR_SOURCES   = 1;
+  localparam int     FEW_TWO_PORTS      = 2;
+  localparam int     FEW_FLOWS          = 4;
+  localparam int     FEW_SOURCE         = 5;
+  localparam int     FEW_DEPTH          = 150;
+  localparam int     FEW_THROTTLE       = 255;
+  localparam int     FEW_LEAD           = 40;
+  localparam int     FEW_WINDOW         = 400;
+
   // Credit steps of credit_starve: nine cells a queue where the slice has the
   // slots for them. Each slice sends one beat a cycle, so the largest step
   // needs four cells of four beats from each of its queues, and the wait
@@ -255,6 +268,11 @@ module rob_tb;
   bit          load_shallow_turn;
   int          load_missed;
   int          load_deepest;
+
+  // Few-deep loads
+  int          few_kind;
+  bit          few_feeding;
+  int          few_turn [PORTS];
 
   // ==========================================================================
   // Sources
@@ -401,6 +419,39 @@ module rob_tb;
       end
     end
     load_missed++;
+  endfunction
+
+  // Flows of the few-deep loads, numbered by slice. Port 0 source 5 takes
+  // every flow, or sources 5 to 8 one each, or port 0 the even flows and
+  // port 1 the odd ones.
+  function automatic int few_queue(int index);
+    case (index)
+      0:       return 0;
+      1:       return QUEUES_PER_SLICE + QUEUES_PER_SLICE - 1;
+      2:       return 2 * QUEUES_PER_SLICE + QUEUES_PER_SLICE / 2;
+      default: return 3 * QUEUES_PER_SLICE + 1;
+    endcase
+  endfunction
+
+  function automatic int few_port(int index);
+    return few_kind == FEW_TWO_PORTS ? index % PORTS : 0;
+  endfunction
+
+  function automatic int few_source(int index);
+    return few_kind == FEW_FOUR_SOURCES ? FEW_SOURCE + index : FEW_SOURCE;
+  endfunction
+
+  // Next request of port to its few-deep flows, in turn
+  function automatic void few_request(int port);
+    for (int step = 0; step < FEW_FLOWS; step++) begin
+      int index;
+      index = (few_turn[port] + step) % FEW_FLOWS;
+      if (few_port(index) == port) begin
+        push_request(port, few_source(index), few_queue(index));
+        few_turn[port] = index + 1;
+        return;
+      end
+    end
   endfunction
 
   function automatic bit queue_open(int queue);
@@ -1474,6 +1525,9 @@ module rob_tb;
       end
       if (port == 0 && load_kind != LOAD_NONE && request_fifo[port].size() == 0) begin
         load_request();
+      end
+      if (few_feeding && request_fifo[port].size() == 0) begin
+        few_request(port);
       end
       if (request_fifo[port].size() > 0 && chance(send_percent[port])) begin
         request_t entry;
@@ -3200,6 +3254,11 @@ module rob_tb;
     one_port_load(LOAD_MIXED, "one_port_mixed");
     one_port_load(LOAD_SPREAD, "one_port_spread");
 
+    // Four deep flows, one in each slice: a backlog granted with no new
+    // request, then one with requests on half the cycles
+    few_deep_loads(0, "few_deep");
+    few_deep_loads(50, "few_deep_half");
+
     // One and two sources over every queue
     source_rounds();
     $display("grant order checked on %0d grants in all", order_checked);
@@ -3248,6 +3307,77 @@ module rob_tb;
     $display("%s: deepest flow %0d requests, %0d cycles without an open flow to request, %0d cells sent after their 8th cycle",
              name, load_deepest, load_missed, fabric_late);
     drain(4000);
+  endtask
+
+  // Few-deep rate load (R1). THROTTLE 255, 32 credits a queue and one more
+  // for each cell that leaves, egr_ready high, every cell sent in the 8th
+  // cycle after its grant where its slice is free. The four flows get
+  // FEW_DEPTH requests each, in turn, at SLOT_CAP 0, then SLOT_CAP is 32.
+  // With percent 0 no request follows, so the flows live on refills alone.
+  // Otherwise the same flows are requested in turn on percent of the
+  // cycles until the backlog's grants are made. The window is FEW_WINDOW
+  // cycles from FEW_LEAD after the first grant and must hold a grant in
+  // every cycle.
+  task automatic few_deep_load(int kind, int percent, string name);
+    longint grants_before;
+    write_setting(NODE_SCHEDULER, ADDRESS_THROTTLE, FEW_THROTTLE);
+    write_setting(NODE_SCHEDULER, ADDRESS_SLOT_CAP, 0);
+    credits_to(LOAD_CREDITS);
+    fabric_delay_max  = 0;
+    crc_error_percent = 0;
+    fabric_late       = 0;
+    few_kind          = kind;
+    grants_before     = grants_total;
+
+    // Backlog
+    for (int round = 0; round < FEW_DEPTH; round++) begin
+      for (int index = 0; index < FEW_FLOWS; index++) begin
+        push_request(few_port(index), few_source(index), few_queue(index));
+      end
+    end
+    wait_requests_sent();
+    wait_cycles(10);
+    expect_true(grants_total == grants_before, $sformatf("%s: grant while SLOT_CAP is zero", name));
+
+    // Grants, with requests on part of the cycles where asked
+    for (int port = 0; port < PORTS; port++) begin
+      send_percent[port] = percent;
+      few_turn[port]     = 0;
+    end
+    few_feeding = percent > 0;
+    ring_write(NODE_SCHEDULER, ADDRESS_SLOT_CAP, LOAD_SLOT_CAP);
+    while (grants_total == grants_before) begin
+      @(cycle_done);
+    end
+
+    // Window
+    wait_cycles(FEW_LEAD - 1);
+    open_window_now(FEW_WINDOW);
+    start_measure();
+    wait_cycles(FEW_WINDOW);
+    measuring = 1'b0;
+    check_window(name);
+    figure($sformatf("%s_egress_beats_per_cycle", name), measured_rate(0, SLICES - 1), 1'b0);
+
+    while (few_feeding && grants_total - grants_before < FEW_FLOWS * FEW_DEPTH) begin
+      @(cycle_done);
+    end
+    few_feeding = 1'b0;
+    for (int port = 0; port < PORTS; port++) begin
+      send_percent[port] = 100;
+    end
+    ring_wait();
+    $display("%s: first grant in cycle %0d, %0d cells sent after their 8th cycle",
+             name, window_from - FEW_LEAD, fabric_late);
+    drain(4000);
+    write_setting(NODE_SCHEDULER, ADDRESS_THROTTLE, int'(THROTTLE_RESET));
+  endtask
+
+  // One source, four sources, then two ports
+  task automatic few_deep_loads(int percent, string name);
+    few_deep_load(FEW_ONE_SOURCE, percent, name);
+    few_deep_load(FEW_FOUR_SOURCES, percent, {name, "_sources"});
+    few_deep_load(FEW_TWO_PORTS, percent, {name, "_ports"});
   endtask
 
   // The deep flows of port: 16 sources in each of queues, six requests
@@ -3813,6 +3943,8 @@ module rob_tb;
     load_shallow_turn     = 1'b0;
     load_missed           = 0;
     load_deepest          = 0;
+    few_kind              = FEW_ONE_SOURCE;
+    few_feeding           = 1'b0;
     fabric_late           = 0;
     cap_hold_until        = 0;
     throttle_hold_until   = 0;
@@ -3840,6 +3972,7 @@ module rob_tb;
     for (int port = 0; port < PORTS; port++) begin
       estimate_peak[port] = 0;
       estimate_full[port] = 0;
+      few_turn[port]      = 0;
     end
     for (int slot = 0; slot < SLICES * SLOTS; slot++) begin
       slot_last_cell[slot] = -1;
@@ -3883,10 +4016,12 @@ module rob_tb;
     case (test_name)
       "workload":       run_limit = 9000;
       "refill":         run_limit = 12000;
-      "burst":          run_limit = 45000;
+      "burst":          run_limit = 60000;
       "one_port_deep",
       "one_port_mixed",
       "one_port_spread": run_limit = 12000;
+      "few_deep",
+      "few_deep_half":  run_limit = 12000;
       "slot_rewrite":   run_limit = 12000;
       // credit_starve goes through every queue in turn
       "credit_starve":  run_limit = 11000 * QUEUES_PER_SLICE / 8;
@@ -3920,6 +4055,8 @@ module rob_tb;
       "one_port_deep":  one_port_load(LOAD_DEEP, test_name);
       "one_port_mixed": one_port_load(LOAD_MIXED, test_name);
       "one_port_spread": one_port_load(LOAD_SPREAD, test_name);
+      "few_deep":       few_deep_loads(0, test_name);
+      "few_deep_half":  few_deep_loads(50, test_name);
       "crc_burst":      run_crc_burst();
       "ingress_errors": run_ingress_errors();
       "reset_sweep":    run_reset_sweep();
