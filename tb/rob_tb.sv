@@ -801,10 +801,11 @@ module rob_tb;
   // and requests seen at the pins. A flow's excess is nonzero exactly while
   // its field's map bit is high, counting a spill still in flight, and a row
   // flag is the OR of its map, so neither is kept apart. A grant posts a
-  // refill only when it leaves the local count at 0, the flow's own map bit
-  // is high and no refill of the flow waits or is in flight; the refill
-  // moves min(excess, 2) into the local count. It gives the refill queue
-  // depth that the R2 patterns reach; it checks nothing.
+  // refill when the flow's own map bit is high, no refill of the flow waits
+  // or is in flight, and it leaves the local count at 0, or at 1 while fewer
+  // than half the port's refill entries wait. The refill adds min(excess, 2)
+  // to the local count as it then stands. It gives the refill queue depth
+  // that the R2 patterns reach; it checks nothing.
   int      estimate_local [SOURCES*QUEUES];
   int      estimate_excess [SOURCES*QUEUES];
   bit      estimate_posted [SOURCES*QUEUES];
@@ -830,15 +831,21 @@ module rob_tb;
     end
   endfunction
 
+  // Grants come before this cycle's reads, so the waiting count is the one
+  // at the start of the cycle
   function automatic void estimate_grant(int source, int queue);
     int flow;
+    int port;
+    bit early;
     flow = source * QUEUES + queue;
+    port = source / SOURCES_PER_PORT;
     if (estimate_local[flow] > 0) begin
       estimate_local[flow]--;
     end
-    if (estimate_local[flow] == 0 && estimate_excess[flow] != 0 && !estimate_posted[flow]) begin
+    early = estimate_local[flow] == 1 && estimate_waiting[port].size() < REFILL_ENTRIES / 2;
+    if ((estimate_local[flow] == 0 || early) && estimate_excess[flow] != 0 && !estimate_posted[flow]) begin
       estimate_posted[flow] = 1'b1;
-      estimate_waiting[source / SOURCES_PER_PORT].push(flow);
+      estimate_waiting[port].push(flow);
     end
   endfunction
 
