@@ -31,7 +31,7 @@ the falling edge belongs to the cycle that it ends. A run is chosen by
 ``+test=NAME``, and ``+seed=N`` selects another random sequence (1 by
 default). A run prints ``BENCH FAIL`` with the cycle and the cause of each
 failure, and its last line is ``BENCH PASS`` only if no check failed. Each
-run has a watchdog of 7,000 to 45,000 core cycles and a time limit on every
+run has a watchdog of 7,000 to 60,000 core cycles and a time limit on every
 wait.
 
 The rising edges of a clock are numbered from each transition of its reset
@@ -227,11 +227,12 @@ The design file lists twelve runs, and the bench check of sign-off runs
 them with seed 1. Its design check allows at most twelve runs in that list,
 so ``reset_counters``, ``reset_sweep`` and ``reset_rows`` are extra benches
 (``[[extra_bench]]``) in the sign-off configurations of all three levels
-(section 3.2). The coverage and mutant checks run them with the twelve and
+(section 3.3). The coverage and mutant checks run them with the twelve and
 need them to pass with no mutant, and the bench check runs the twelve
 alone. Extra benches do not count at a release. CI runs the lock, design,
 bench, coverage and mutant checks of every level, and so every run of this
-section. The three one-port loads of section 3.1 run inside ``burst``.
+section. The one-port loads of section 3.1 and the few-deep loads of
+section 3.2 run inside ``burst``.
 
 The following table lists the runs of the design file, what each drives
 and checks beyond section 2, and the findings of the design review table
@@ -328,7 +329,8 @@ that each covers.
        own source and the source just before it in each queue. Then every
        one of the 1,024 flows gets one request on its own, which must be
        granted exactly once before the next is sent. Then the three
-       one-port loads of section 3.1 run in turn. Last, with ``THROTTLE``
+       one-port loads of section 3.1 and the six few-deep loads of
+       section 3.2 run in turn. Last, with ``THROTTLE``
        255, two directed rounds give every queue two requests from one
        source and then one from each of two adjacent sources. The lone
        source must be granted in every cycle of its round, and in the
@@ -456,7 +458,61 @@ of each load, all of them flows of port 0.
    * - ``one_port_spread``
      - Every queue. A flow that holds 8 ungranted requests is skipped.
 
-3.2 Extra benches
+3.2 Few-deep loads
+------------------
+
+In the few-deep loads four deep flows, one queue in each slice, share the
+grants in turn. Each flow is granted every fourth cycle, sooner than a
+refill posted when its local count reaches 0 can write, so the grant rate
+rests on the early refill of the design specification (section 3.1). The
+loads are run by ``burst`` after the one-port loads, and outside sign-off
+``+test=few_deep`` runs the first three loads of the table below and
+``+test=few_deep_half`` the other three.
+
+Each load writes ``THROTTLE`` 255 and ``SLOT_CAP`` 0, gives every queue 32
+credits and one more for each cell that leaves, and holds ``egr_ready``
+high. Its four flows get 150 requests each, in turn at one request per
+port and cycle, and ``SLOT_CAP`` is then written to 32. The window is the
+400 cycles from 40 cycles after the first grant, and it must hold a grant
+in every cycle. Cells are sent as in the one-port loads, and the egress
+rate over the window and the cells sent late are printed.
+
+The flows are of local queues 0, ``QUEUES_PER_SLICE`` - 1,
+``QUEUES_PER_SLICE`` / 2 and 1 of slices 0 to 3 (queues 0, 15, 20 and 25
+at 8 queues per slice, 0, 31, 40 and 49 at 16). Each therefore lies in
+its own counter row, and the queue round-robin takes the four slices in
+turn. The following table gives the sources of each load and the
+requests sent while the backlog is granted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Load
+     - Sources
+     - Requests during the grants
+   * - ``few_deep``
+     - Source 5 for every flow
+     - none
+   * - ``few_deep_sources``
+     - Sources 5 to 8, one flow each
+     - none
+   * - ``few_deep_ports``
+     - Source 5 for the flows of slices 0 and 2, source 21 (source 5 of
+       port 1) for those of slices 1 and 3
+     - none
+   * - ``few_deep_half``
+     - as ``few_deep``
+     - The same flows in turn, on a random half of the cycles of each
+       port, until the backlog's 600 grants are made
+   * - ``few_deep_half_sources``
+     - as ``few_deep_sources``
+     - as ``few_deep_half``
+   * - ``few_deep_half_ports``
+     - as ``few_deep_ports``
+     - as ``few_deep_half``
+
+3.3 Extra benches
 -----------------
 
 ``reset_counters``, ``reset_sweep`` and ``reset_rows`` are the plusargs of
@@ -505,7 +561,7 @@ above.
        traffic follows.
      - counter rows across a core reset
 
-3.3 Late partition resets
+3.4 Late partition resets
 -------------------------
 
 ``make reset-skew`` builds its own Verilator model of the bench with a
@@ -577,6 +633,12 @@ other figures and their bars.
    * - ``burst``, and each one-port load alone
      - ``NAME_egress_beats_per_cycle`` for each load
      - none
+   * - ``burst``, ``few_deep`` and ``few_deep_half``
+     - ``NAME_grants_per_cycle`` for each few-deep load
+     - 1.0000 each
+   * - ``burst``, ``few_deep`` and ``few_deep_half``
+     - ``NAME_egress_beats_per_cycle`` for each few-deep load
+     - none
    * - ``refill``
      - ``refill_queue_peak_estimate``,
        ``refill_queue_full_cycles_estimate``,
@@ -614,6 +676,9 @@ requests may sit in a few flows.
    * - One-port loads
      - The 3,000 cycles from 300 cycles after ``SLOT_CAP`` is written to 32
        (section 3.1)
+   * - Few-deep loads
+     - The 400 cycles from 40 cycles after the load's first grant (section
+       3.2)
    * - ``single_source_grants_per_cycle``
      - The 2 x ``QUEUES`` cycles from the first grant of the one-source
        round, which has two grants for every queue
@@ -622,13 +687,16 @@ The three ``refill`` figures are estimates. They come from the counter rules
 of the design specification (section 3.1) run on the requests and grants
 at the pins, with a refill read taking the read port in a cycle without a
 spill and writing back two cycles later. In the estimate a grant posts a
-refill when it leaves the flow's local count at 0, the flow's own excess is
-nonzero and no refill of the flow waits or is in flight. That is the rule
-by which the scheduler posts, on the map bit of the flow's own field
-(Gerenuk-ROB scheduler RTL, section 2.4), so the single-request flows that
-the ``refill`` run puts in the deep flows' rows post no refill. A spill
-raises the excess at its request, which stands for the scheduler's count
-of a spill still in flight. ``refill_queue_peak_estimate`` counts the
+refill when the flow's own excess is nonzero, no refill of the flow waits
+or is in flight, and the grant leaves the local count at 0, or at 1 while
+fewer than four refills of the port wait at the start of the cycle. The
+refill adds its amount to the local count as it stands when it writes.
+That is the rule by which the scheduler posts, on the map bit of the
+flow's own field (Gerenuk-ROB scheduler RTL, section 2.4). A spill raises
+the excess at its request, which stands for the scheduler's count of a
+spill still in flight. The estimate counts a cancelled refill out of the
+queue at once, while the scheduler's queue keeps its entry until the
+head passes it. ``refill_queue_peak_estimate`` counts the
 refills of port 0 that wait or are in flight, and
 ``refill_queue_full_cycles_estimate`` the cycles in which eight of them
 wait, which is a full refill queue. The estimate runs on the grants at the
@@ -718,8 +786,11 @@ the cancellation of refills in flight are driven only through patterns at
 the ports. The pins show neither the queue's depth nor the mask, so the
 sign-off bench prints estimates, and the RTL's queues and masks were read
 only in scratch copies of the bench (section 7.1). A mask that never
-closes is caught only through the refills that the full queue then loses,
-whose flows the drain of ``refill`` finds ungranted. Outside the directed phases of
+closes is caught only through the refills that a full queue then loses,
+whose flows the drain of ``refill`` finds ungranted, and since the early
+refill no run fills the queue (section 7.5). The few-deep windows count
+grants only. A flow that misses its turn while another flow takes the
+cycle passes, and is seen only in the cells sent late. Outside the directed phases of
 ``credit_starve`` and ``slot_rewrite`` the ``SLOT_CAP`` and ``THROTTLE``
 checks are necessary conditions (section 1.2), so a block that stays a few
 cycles over a limit inside its own arrival delay is caught only there. The exact grant order
@@ -750,9 +821,12 @@ commit 826754a sustained less than one grant per cycle with deep flows
 on one port, that
 of commit b53844e posts a refill when a grant leaves the flow's local
 count at 0 and asserts and releases the reset on clock edges, and that of
-commit fb59b4a, which this tree holds, posts a refill only when the flow's
-own field map bit is also high. Neither record runs the reset runs, the
-coverage check or the mutant check on the RTL of commit fb59b4a.
+commit fb59b4a posts a refill only when the flow's own field map bit is
+also high. The RTL of commit 9df723d, which this tree holds, also posts a
+refill when a grant leaves the local count at 1 while fewer than four
+refills of the port wait (section 7.1.1). Neither record runs the reset
+runs, the coverage check or the mutant check on the RTL of commit
+fb59b4a.
 
 7.1 Rate checks
 ---------------
@@ -967,6 +1041,143 @@ loads took 0.5 to 1.1 s, and ``burst`` 2.3 to 3.2 s at 8 and 4.5 to 5.5 s
 at 16 queues per slice (five runs at a time). ``burst`` used at most
 34,740 of its 45,000 watchdog cycles, on the RTL of commit 826754a at 16
 queues per slice.
+
+7.1.1 Few-deep loads and the early refill
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The few-deep loads of section 3.2 (commit af30653) and the early refill
+in the estimate of section 4 (commit 09a9cf5) follow the early refill of
+commit 9df723d. The bench of commit 09a9cf5 was built outside sign-off
+with the Verilator command of ``make reset-skew`` at two jobs, in copies
+of the tree with ``QUEUES_PER_SLICE`` 8 or 16. Each copy held either the
+RTL of commit 9df723d or the same RTL with the ``request_counter`` of
+commit be57008, which refills only at a local count of 0. The following
+table gives the grants per cycle of each few-deep load over seeds 1 to 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 30 22
+
+   * - Load
+     - Queues per slice
+     - be57008
+     - 9df723d
+   * - ``few_deep``, ``few_deep_sources``, ``few_deep_ports``
+     - 8 and 16
+     - 0.8900 each, 3 of 3 fail
+     - 1.0000, 3 of 3 pass
+   * - ``few_deep_half``
+     - 8
+     - 0.9850 to 0.9900, 3 of 3 fail
+     - 1.0000, 3 of 3 pass
+   * - ``few_deep_half``
+     - 16
+     - 0.9875 to 0.9950, 3 of 3 fail
+     - 1.0000, 3 of 3 pass
+   * - ``few_deep_half_sources``
+     - 8
+     - 0.9875 to 0.9975, 3 of 3 fail
+     - 1.0000, 3 of 3 pass
+   * - ``few_deep_half_sources``
+     - 16
+     - 0.9825 to 0.9925, 3 of 3 fail
+     - 1.0000, 3 of 3 pass
+   * - ``few_deep_half_ports``
+     - 8
+     - 1.0000 at seeds 1 and 2, 0.9975 at seed 3
+     - 1.0000, 3 of 3 pass
+   * - ``few_deep_half_ports``
+     - 16
+     - 0.9950 to 0.9975, 3 of 3 fail
+     - 1.0000, 3 of 3 pass
+
+Every ``few_deep`` and ``few_deep_half`` run failed on the RTL of commit
+be57008 and passed on that of commit 9df723d. ``few_deep`` made 356
+grants in its 400 cycles there at every seed and in each of its three
+loads, because the load draws nothing at random but the payloads. Its
+egress rate over the window was 3.5550 to 3.5575 beats per cycle, against
+4.0000 on the RTL of commit 9df723d. In the half loads the new requests
+keep the local counts up, so the miss is smaller. 420 to 519 cells of
+each half load were sent after their 8th cycle there, because a slice was
+granted twice within four cycles. On the RTL of commit 9df723d no
+cell was late, except 262 in ``few_deep_half_ports`` at 8 queues per
+slice and seed 3, where the window still held a grant in every cycle and
+the egress rate was 3.9900. ``burst`` with seed 1 failed on the RTL of
+commit be57008 on six of the few-deep windows at 8 queues per slice and
+five at 16.
+
+On the RTL of commit 9df723d with seed 1, the twelve runs of the design
+file and the three extra benches passed at 8 and at 16 queues per slice.
+``workload`` gave 3.9980 and 4.0000 beats per cycle. ``burst`` took
+42,219 and 48,129 of its 60,000 watchdog cycles (5.5 and 8.8 s beside
+other jobs), ``few_deep`` alone 6,088 and ``few_deep_half`` alone 7,381 to
+7,466.
+
+The early refill also changes what the ``refill`` run drives, and the run
+no longer fills a refill queue. The probe of run refill-queue-1 (each
+port's ``used`` and ``port_open`` read inside ``dut`` in every cycle) was
+added to scratch copies of the bench on the RTL of commit 9df723d. The
+following table gives the probe's counts and the estimate's figures over
+seeds 1 to 3, with the estimate before and after commit 09a9cf5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 22 24
+
+   * - Item
+     - Queues per slice
+     - Estimate of commit 1790a23
+     - Estimate of commit 09a9cf5
+   * - Refill queue peak, port 0 and port 1
+     - 8
+     - 3 to 4 and 4
+     - 4 to 5 and 6 to 7
+   * - Refill queue peak, port 0 and port 1
+     - 16
+     - not run
+     - 4 and 4 to 7
+   * - Cycles with the queue full, port 0 and port 1
+     - 8 and 16
+     - 0 and 0 (8 only)
+     - 0 and 0
+   * - Cycles with ``port_open`` low, port 0 and port 1
+     - 8
+     - 0 and 0
+     - 0 and 0 to 3
+   * - Cycles with ``port_open`` low, port 0 and port 1
+     - 16
+     - not run
+     - 0 and 0 to 1
+   * - Early posts of all posts, port 0
+     - 8
+     - all but one of 283 to 310
+     - 338 to 351 of 361 to 380
+   * - ``refill_queue_peak_estimate``
+     - 8 and 16
+     - 16 to 17 (8 only)
+     - 5 to 7 and 5 to 6
+   * - ``refill_queue_full_cycles_estimate``
+     - 8 and 16
+     - 64 to 65 (8 only)
+     - 0 and 0
+   * - ``refill_cancels_in_flight_estimate``
+     - 8 and 16
+     - 43 to 62 (8 only)
+     - 68 to 88 and 74 to 90
+   * - Run length (cycles)
+     - 8 and 16
+     - 8,763 to 8,848 (8 only)
+     - 9,371 to 9,405 and 9,426 to 9,481
+
+The estimate of commit 1790a23 does not know the early refill. On this
+RTL it counted up to 17 refills waiting or in flight and 64 to 65 cycles
+with eight waiting, while the probe found at most 4 entries. The estimate
+of commit 09a9cf5 gave peaks 0 to 3 above the probe's, which counts only
+the waiting entries. In the RTL most posts of the pattern are early, and
+early posts stop at four waiting refills. Port 0's queue reached 5 at
+most and never filled, and port 1's reached 7, at which its mask closed
+for up to 3 cycles. ``refill`` passed in every run of the table. The
+pattern was not changed, and this stands as a miss (section 7.5).
 
 7.2 Reset checks
 ----------------
@@ -1308,6 +1519,11 @@ The following misses stand:
   seed 4 (3.9980, which passes). That change is proposed and not made.
 * the ``request_counter`` line 172 and ``crc32_check`` line 91 mutants
   of section 7.4, for which no run and no finished proof exists.
+* ``refill`` no longer fills a refill queue on the RTL of commit 9df723d
+  (section 7.1.1). At seeds 1 to 3 port 0's queue reached 5 entries and
+  port 1's 7, and the estimate counted no full cycle, so no run closes a
+  port's G1 mask on a full queue. The bad input of run refill-queue-1
+  (``room_one`` and ``room_two`` held high) was not run on this RTL.
 * the two-request one-source round of ``burst`` and ``reset_rows`` have
   not been run at 16 queues per slice on the mutated copies, and no
   sign-off mutant check has been run on the present bench.
@@ -1317,7 +1533,7 @@ The following misses stand:
 
 The coverage check of sign-off counts the RTL lines and branches of a
 level that the twelve runs of the design file and the extra benches
-(section 3.2) reach together, with the instances of a module
+(section 3.3) reach together, with the instances of a module
 counted as one. A level passes at 90% of its lines and 90% of its
 branches. The partitions are measured where they stand in ``rob_top``, as
 ``dut.u_scheduler`` and the four slices. The figures of sections 8.1 and
