@@ -1405,11 +1405,12 @@ built at 16 queues per slice with this bench.
        condition of the remainder load
      - Equivalence proof, undecided (section 7.4.1), open
      - ``reset_rows`` and ``burst`` pass with it (8 queues per slice)
-   * - ``request_counter`` line 172, ``read_valid && read_refill`` stuck
-       at 0 in ``pending``
-     - None, open
-     - ``refill``, ``burst`` and ``reset_rows`` pass with it (8 queues
-       per slice)
+   * - ``request_counter`` line 176 (line 172 at commit be57008),
+       ``read_valid && read_refill`` stuck at 0 in ``pending``
+     - ``few_deep_half`` alone, on a hand-mutated copy of commit b6c8dc1
+     - ``few_deep_half`` fails (the drain finds 2 requests ungranted);
+       ``burst``, ``few_deep`` and ``refill`` pass with it (8 queues per
+       slice, seed 1). Not yet run in a sign-off mutant check
 
 The ``cell_writer`` mutant starts a cell whenever the held input register
 shows a beat 0 for an open slot, also in cycles with no beat. After beat 0
@@ -1440,13 +1441,13 @@ that brings the old count back. Without a reset a map bit taken this way
 points at a zero field and is cleared at the row's next read, which costs
 a refill read and no count.
 
-The ``request_counter`` line 172 term makes ``pending`` cover a refill in
-the read stage S2. A refill reaches S2 only if no request of its flow was
-taken since the grant that posted it, because a request cancels the queue
-entry or the issue. That grant left the flow's local count at 0, so no
-grant of the flow with a count of one can meet the refill in S2, and the
-term looks redundant. This argument has not been proved, and the
-mutant stays a survivor.
+The ``request_counter`` line 176 term makes ``pending`` cover a refill in
+the read stage S2. An early refill leaves its flow's local count at 1, so
+a grant of the flow that empties it can meet the refill in S2. Without the
+term that grant posts a second refill of the flow, and the counts go
+wrong. The ``few_deep_half`` run alone fails on the mutated copy, and the
+same load inside ``burst`` passes, so whether sign-off's mutant check
+stops it is not known until the scheduler's next sign-off.
 
 7.4.1 Equivalence proofs
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1517,8 +1518,9 @@ The following misses stand:
   ``egr_ready`` never held a slice back. A window opened 1,200 cycles
   after the sustained traffic starts gave 4.0000 at seeds 1 to 8 except
   seed 4 (3.9980, which passes). That change is proposed and not made.
-* the ``request_counter`` line 172 and ``crc32_check`` line 91 mutants
-  of section 7.4, for which no run and no finished proof exists.
+* the ``crc32_check`` line 91 mutant of section 7.4, for which no run
+  and no finished proof exists, and the ``request_counter`` line 176
+  mutant, which only ``few_deep_half`` run alone stops so far.
 * ``refill`` no longer fills a refill queue on the RTL of commit 9df723d
   (section 7.1.1). At seeds 1 to 3 port 0's queue reached 5 entries and
   port 1's 7, and the estimate counted no full cycle, so no run closes a
