@@ -100,6 +100,10 @@ module rob_tb;
   localparam int     BAD_LOCAL_LAST     = (1 << LOCAL_QUEUE_BITS) - 1;
   localparam int     ROW_FIELDS         = 8;
   localparam int     REFILL_ENTRIES     = 8;
+  localparam int     REFILL_DEPTH       = 7;
+  localparam int     REFILL_PASS        = 45;
+  localparam int     REFILL_PAUSE       = 100;
+  localparam int     REFILL_SPILL_TIME  = 200;
   localparam int     SOURCE_FIELD_BITS  = PORTS * PORT_SOURCE_BITS;
   localparam int     QUEUE_FIELD_BITS   = PORTS * QUEUE_BITS;
   localparam int     SLOT_FIELD_BITS    = LINK_GROUPS * GLOBAL_SLOT_BITS;
@@ -262,6 +266,7 @@ module rob_tb;
   int          chase_flow;
   int          chase_percent;
   bit          chase_spill;
+  bit          chase_raise;
 
   // One-port rate loads
   int          load_kind;
@@ -311,33 +316,63 @@ module rob_tb;
     raw_requests.push_back(entry);
   endfunction
 
-  // Requests that spill keep the read port busy so that refills queue up.
-  // They go to the flows of the spill queue, one at a local count of three
-  // (by the estimate) while refills wait, else one below three, and none
-  // while nothing waits and all sixteen are at three. Requests to a flow
-  // whose refill the estimate has in flight, of any queue, else to the deep
-  // flow granted last, cancel refills that are in flight or waiting.
+  // Requests of the spill phase keep the read port busy so that refills
+  // queue up. A flow at a local count of three (by the estimate) spills,
+  // the deep flow that its queue's source pointer reaches next going first,
+  // so that its next grants take it down to 0. With no flow at three, or
+  // while chase_raise is set, a flow of the spill queue below three is
+  // raised, else a deep flow at two. Deep flows at one are left for their
+  // grants to empty, and a flow with a refill waiting or in flight is left
+  // alone, because a request would cancel the refill. After the spill
+  // phase, requests to a flow whose refill the estimate has in flight, of
+  // any queue, else to the deep flow granted last, cancel refills that are
+  // in flight or waiting.
+  function automatic int chase_queue(int index);
+    return index < 4 * SOURCES_PER_PORT ? chase_queues[index / SOURCES_PER_PORT] : chase_spill_queue;
+  endfunction
+
   function automatic void chase_request();
     int flow;
     chase_left--;
     flow = random_below(64);
     if (chase_spill) begin
-      bit spill;
+      int spill;
+      int spill_distance;
+      int raise;
       int start;
-      spill = estimate_waiting[chase_port].size() > 0;
-      start = random_below(SOURCES_PER_PORT);
-      for (int attempt = 0; attempt < SOURCES_PER_PORT; attempt++) begin
-        int port_source;
-        port_source = (start + attempt) % SOURCES_PER_PORT;
-        if ((estimate_local[(chase_port * SOURCES_PER_PORT + port_source) * QUEUES + chase_spill_queue] == 3) == spill) begin
-          push_request(chase_port, port_source, chase_spill_queue);
-          return;
+      spill          = -1;
+      spill_distance = SOURCES + 1;
+      raise          = -1;
+      start          = random_below(SOURCES_PER_PORT);
+      for (int step = 0; step < 5 * SOURCES_PER_PORT; step++) begin
+        bit deep;
+        int index;
+        int source;
+        int queue;
+        int code;
+        int distance;
+        deep   = step < 4 * SOURCES_PER_PORT;
+        index  = deep ? step : 4 * SOURCES_PER_PORT + (start + step) % SOURCES_PER_PORT;
+        source = chase_port * SOURCES_PER_PORT + index % SOURCES_PER_PORT;
+        queue  = chase_queue(index);
+        code   = source * QUEUES + queue;
+        if (estimate_posted[code]) begin
+          continue;
+        end
+        distance = deep ? (source - source_pointer[queue] + SOURCES) % SOURCES : SOURCES;
+        if (estimate_local[code] == 3 && distance < spill_distance) begin
+          spill          = index;
+          spill_distance = distance;
+        end
+        if (deep ? estimate_local[code] == 2 && raise < 0 : estimate_local[code] < 3) begin
+          raise = index;
         end
       end
-      if (!spill) begin
-        return;
+      if (spill >= 0 && !chase_raise) begin
+        push_request(chase_port, spill % SOURCES_PER_PORT, chase_queue(spill));
+      end else if (raise >= 0) begin
+        push_request(chase_port, raise % SOURCES_PER_PORT, chase_queue(raise));
       end
-      push_request(chase_port, start, chase_spill_queue);
       return;
     end else if (chance(chase_percent)) begin
       // The flow of the oldest refill in flight, whichever queue it is of
@@ -3387,11 +3422,12 @@ module rob_tb;
     few_deep_load(FEW_TWO_PORTS, percent, {name, "_ports"});
   endtask
 
-  // The deep flows of port: 16 sources in each of queues, six requests
-  // each, which leaves a local count of two and four in the macro. The
+  // The deep flows of port: 16 sources in each of queues, REFILL_DEPTH
+  // requests each. Seven leave a local count of three with four in the
+  // macro, so every deep flow can spill once before it is granted. The
   // flows of the spill queue get three each, so their next requests spill.
   function automatic void fill_refill_flows(int port, int queues [4], int spill_queue);
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < REFILL_DEPTH; round++) begin
       for (int flow = 0; flow < 64; flow++) begin
         push_request(port, flow % SOURCES_PER_PORT, queues[flow / SOURCES_PER_PORT]);
       end
@@ -3402,6 +3438,59 @@ module rob_tb;
       end
     end
   endfunction
+
+  // Spill phase, then cancels, on the chase port. The source round-robin
+  // takes the deep flows in turn. Spills hold the read port from the first
+  // grant, so four refills wait and the deep flows granted after them are
+  // left at a local count of 1 with no refill. One pass uses up every flow
+  // at three, so grants then stop for REFILL_PAUSE cycles while requests
+  // raise the spill queue's flows back to three. When grants resume, the
+  // deep flows at 1 are emptied and post at almost a grant a cycle while
+  // spills hold the read port again, so the queue fills and G1 masks the
+  // port until the flows at three run out.
+  task automatic spill_and_cancel();
+    longint grants_before;
+
+    // First pass
+    grants_before = grants_total;
+    ring_write(NODE_SCHEDULER, ADDRESS_SLOT_CAP, 32);
+    while (grants_total == grants_before) begin
+      @(cycle_done);
+    end
+    chase_spill = 1'b1;
+    chase_left  = 1 << 30;
+    while (grants_total - grants_before < REFILL_PASS) begin
+      @(cycle_done);
+    end
+
+    // Pause
+    ring_write(NODE_SCHEDULER, ADDRESS_SLOT_CAP, 0);
+    chase_raise = 1'b1;
+    ring_wait();
+    wait_cycles(REFILL_PAUSE);
+    chase_raise   = 1'b0;
+    chase_left    = 0;
+
+    // Queue fills
+    grants_before = grants_total;
+    ring_write(NODE_SCHEDULER, ADDRESS_SLOT_CAP, 32);
+    while (grants_total == grants_before) begin
+      @(cycle_done);
+    end
+    chase_left = REFILL_SPILL_TIME;
+    ring_wait();
+    while (chase_left > 0) begin
+      @(cycle_done);
+    end
+
+    // Cancels
+    chase_spill   = 1'b0;
+    chase_percent = 50;
+    chase_left    = 300;
+    while (chase_left > 0) begin
+      @(cycle_done);
+    end
+  endtask
 
   // Refill queue full, refills cancelled in flight (R2), and flows taken to
   // and past their limit
@@ -3416,6 +3505,7 @@ module rob_tb;
     int race_peak;
     int bad_requests;
     int granted;
+    longint grants_before;
 
     for (int slice = 0; slice < SLICES; slice++) begin
       queues[slice] = slice * QUEUES_PER_SLICE + 2 + slice;
@@ -3430,10 +3520,20 @@ module rob_tb;
     race_queue   = 2 * QUEUES_PER_SLICE + 7;
     write_setting(NODE_SCHEDULER, ADDRESS_SLOT_CAP, 0);
 
-    // Port 0 fills 64 flows six deep and the spill queue's flows three
-    // deep. Port 1 takes one flow three past its limit and another exactly
-    // to it.
+    // Port 0 fills 64 flows REFILL_DEPTH deep and the spill queue's flows
+    // three deep
     fill_refill_flows(0, queues, chase_spill_queue);
+    wait_requests_sent();
+    wait_cycles(10);
+    expect_true(grants_total == 0, "grant while SLOT_CAP is zero");
+
+    spill_and_cancel();
+
+    // Port 1 takes one flow three past its limit and another exactly to
+    // it. They are filled after the spill phase, so that their queue takes
+    // no grants from the deep flows.
+    write_setting(NODE_SCHEDULER, ADDRESS_SLOT_CAP, 0);
+    grants_before = grants_total;
     for (int index = 0; index < FLOW_LIMIT + 3; index++) begin
       push_request(1, over_source % SOURCES_PER_PORT, over_queue);
     end
@@ -3446,28 +3546,11 @@ module rob_tb;
     for (int index = 0; index < FLOW_LIMIT; index++) begin
       push_request(1, edge_source % SOURCES_PER_PORT, edge_queue);
     end
-    while (request_fifo[0].size() != 0 || request_fifo[1].size() != 0) begin
-      @(cycle_done);
-    end
+    wait_requests_sent();
     wait_cycles(10);
-    expect_true(grants_total == 0, "grant while SLOT_CAP is zero");
-
-    // Grants resume. The source round-robin takes the deep flows in turn,
-    // so every second pass over them empties local counts at almost a grant
-    // a cycle and posts as many refills, while spills hold the read port.
+    expect_true(grants_total == grants_before, "grant while SLOT_CAP is zero");
     ring_write(NODE_SCHEDULER, ADDRESS_SLOT_CAP, 32);
-    chase_spill   = 1'b1;
-    chase_left    = 200;
     ring_wait();
-    while (chase_left > 0) begin
-      @(cycle_done);
-    end
-    chase_spill   = 1'b0;
-    chase_percent = 50;
-    chase_left    = 300;
-    while (chase_left > 0) begin
-      @(cycle_done);
-    end
 
     // One request per cycle to a flow that its queue's egress drains at one
     // grant in four cycles, so it passes its limit while it is granted
@@ -3519,19 +3602,7 @@ module rob_tb;
     fill_refill_flows(1, queues, chase_spill_queue);
     wait_requests_sent();
     wait_cycles(10);
-    ring_write(NODE_SCHEDULER, ADDRESS_SLOT_CAP, 32);
-    chase_spill = 1'b1;
-    chase_left  = 200;
-    ring_wait();
-    while (chase_left > 0) begin
-      @(cycle_done);
-    end
-    chase_spill   = 1'b0;
-    chase_percent = 50;
-    chase_left    = 300;
-    while (chase_left > 0) begin
-      @(cycle_done);
-    end
+    spill_and_cancel();
     drain(4000);
     $display("port 1: refill queue peak estimate %0d, full %0d cycles, refills cancelled in flight (estimate) %0d",
              estimate_peak[1], estimate_full[1], estimate_cancels);
@@ -3944,6 +4015,7 @@ module rob_tb;
     chase_flow            = -1;
     chase_percent         = 0;
     chase_spill           = 1'b0;
+    chase_raise           = 1'b0;
     chase_queues          = '{-1, -1, -1, -1};
     chase_spill_queue     = 0;
     load_kind             = LOAD_NONE;
@@ -4022,7 +4094,7 @@ module rob_tb;
 
     case (test_name)
       "workload":       run_limit = 9000;
-      "refill":         run_limit = 12000;
+      "refill":         run_limit = 16000;
       "burst":          run_limit = 60000;
       "one_port_deep",
       "one_port_mixed",
