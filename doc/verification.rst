@@ -339,29 +339,34 @@ that each covers.
      - R1, C2, L1
    * - ``refill``
      - With ``SLOT_CAP`` 0, 64 flows of port 0 (every source in local
-       queues 2 to 5 of slices 0 to 3) are filled six deep, which leaves
-       each at a local count of two with four requests in the macro, and
-       the 16 flows of port 0 in queue 6 (the spill queue) three deep. On
-       port 1 one flow gets 259 requests, another flow of the same queue
-       exactly 256, and two requests go to bad queue numbers. Grants then
-       resume, and for 200 cycles port 0 requests only the spill queue.
-       While the estimate of section 4 has a refill of port 0 waiting, the
-       request goes to a flow that it puts at a local count of three, so
-       that it spills and takes the read port. Otherwise it raises a flow
-       below three, and none is sent once all 16 are at three. The source
-       round-robin takes the deep flows in turn, so every second pass over
-       them empties their local counts at almost one grant per cycle, and
-       refills are posted faster than the read port serves them. Then
-       half of port 0's requests go to the flow of the oldest refill that
-       the estimate has in flight, whatever its queue, and the others to
-       the deep flows. Then one flow of port 1 gets 420
-       requests at one per cycle while its queue drains at one cell in
-       four cycles, so it passes its limit while it is granted. The flow
-       given 256 must be granted 256 times, the flow given 259 from 256
-       to 258 times, and ``REQUEST_OVERFLOWS`` must equal the requests
-       presented less the grants. The spill and cancel patterns are then
-       repeated on port 1, with the same flows of port 1.
-       Last, twelve flows of port 1 are filled 20 deep with
+       queues 2 to 5 of slices 0 to 3) are filled seven deep, which leaves
+       each deep flow at a local count of three with four requests in the
+       macro, and the 16 flows of port 0 in queue 6 (the spill queue) three
+       deep. Grants then resume, and from the first grant port 0 sends one
+       request a cycle to a flow at a local count of three by the estimate
+       of section 4, so that it spills and takes the read port. The deep
+       flow that its queue's source pointer reaches next goes first, then
+       the spill queue. Four refills wait, and the deep flows granted after
+       them are left at a local count of one with no refill. After 45
+       grants ``SLOT_CAP`` is 0 for 100 cycles, in which the requests raise
+       the spill queue's flows back to three. When grants resume, the deep
+       flows at one are emptied and post a refill at almost every grant
+       while spills hold the read port again, so port 0's refill queue
+       fills and its G1 mask closes until no flow is left at three. No
+       request goes to a deep flow at one or to a flow with a refill
+       waiting or in flight. After 200 cycles of this, half of port 0's
+       requests go to the flow of the oldest refill that the estimate has
+       in flight, whatever its queue, and the others to the deep flows, for
+       300 cycles. Then, with ``SLOT_CAP`` 0, one flow of port 1 gets 259
+       requests, another flow of the same queue exactly 256, and two
+       requests go to bad queue numbers. Grants resume, and one flow of
+       port 1 gets 420 requests at one per cycle while its queue drains at
+       one cell in four cycles, so it passes its limit while it is
+       granted. The flow given 256 must be granted 256 times, the flow
+       given 259 from 256 to 258 times, and ``REQUEST_OVERFLOWS`` must
+       equal the requests presented less the grants. The spill and cancel
+       patterns are then repeated on port 1, with the same flows of port
+       1. Last, twelve flows of port 1 are filled 20 deep with
        ``SLOT_CAP`` 0, and while they are granted port 1 requests another
        flow in each of 400 cycles. Those requests may cancel no other
        flow's refill, so the twelve flows must be granted in full before
@@ -787,8 +792,8 @@ the ports. The pins show neither the queue's depth nor the mask, so the
 sign-off bench prints estimates, and the RTL's queues and masks were read
 only in scratch copies of the bench (section 7.1). A mask that never
 closes is caught only through the refills that a full queue then loses,
-whose flows the drain of ``refill`` finds ungranted, and since the early
-refill no run fills the queue (section 7.5). The few-deep windows count
+whose flows the drain of ``refill`` finds ungranted (section 7.1.2). The
+few-deep windows count
 grants only. A flow that misses its turn while another flow takes the
 cycle passes, and is seen only in the cells sent late. Outside the directed phases of
 ``credit_starve`` and ``slot_rewrite`` the ``SLOT_CAP`` and ``THROTTLE``
@@ -1113,8 +1118,8 @@ file and the three extra benches passed at 8 and at 16 queues per slice.
 other jobs), ``few_deep`` alone 6,088 and ``few_deep_half`` alone 7,381 to
 7,466.
 
-The early refill also changes what the ``refill`` run drives, and the run
-no longer fills a refill queue. The probe of run refill-queue-1 (each
+The early refill also changed what the ``refill`` run drove, and the run
+no longer filled a refill queue. The probe of run refill-queue-1 (each
 port's ``used`` and ``port_open`` read inside ``dut`` in every cycle) was
 added to scratch copies of the bench on the RTL of commit 9df723d. The
 following table gives the probe's counts and the estimate's figures over
@@ -1177,7 +1182,143 @@ the waiting entries. In the RTL most posts of the pattern are early, and
 early posts stop at four waiting refills. Port 0's queue reached 5 at
 most and never filled, and port 1's reached 7, at which its mask closed
 for up to 3 cycles. ``refill`` passed in every run of the table. The
-pattern was not changed, and this stands as a miss (section 7.5).
+pattern was then changed (section 7.1.2).
+
+7.1.2 Refill queue fill on the early refill
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Under the early refill a grant that leaves the local count at 1 posts
+only while fewer than four refills of the port wait, and beyond four
+only a grant that empties the local count posts. The ``refill`` pattern
+of commit b6c8dc1 filled its deep flows to a local count of two, so
+their first grant left one. The spill queue's 16 flows at three gave 16
+spills in a row, after which each spill needed a raise first, and the
+read port then served a refill in about every second cycle. The queue
+fell below four, the first grants posted early, and those refills raised
+the flows to three, so their next grant emptied nothing. Port 1's two
+flows at the limit also took a share of the grants in queue 7. The
+queue therefore stopped at 4 to 7 entries.
+
+Commit 1cacf50 changed the pattern as section 3 describes. The deep
+flows are filled seven deep, so each is at three and can spill before
+its first grant, which gives 80 flows to spill with the spill queue. The
+spills start at the first grant, with the deep flow next at its queue's
+source pointer first, so most deep flows reach their first grant at two
+and are left at one behind four waiting refills. One pass over the deep
+flows uses up every flow at three, so ``SLOT_CAP`` is 0 after 45 grants,
+and for 100 cycles the requests raise the spill queue's flows. When the
+grants resume, the deep flows at one post at almost every grant, the
+queue reaches eight within about ten cycles, and G1 holds the port while
+the raised flows spill one per cycle. Port 1's flows at the limit are
+filled after port 0's spill and cancel patterns. Every check of the run
+is kept, and its watchdog is 16,000 cycles (12,000 before).
+
+The bench was built as in section 7.1.1, but with the C++ compiled at
+``-O0`` to shorten the builds, and with the probe of section 7.1.1 bound
+into it. The RTL is that of commit 9df723d, which this tree holds. The
+following table gives the probe's counts and the estimate's figures over
+seeds 1 to 3, before and after the change. Port 1's estimate is the
+line that the run prints after port 1's patterns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 22 24
+
+   * - Item
+     - Queues per slice
+     - Bench of commit b6c8dc1
+     - Bench of commit 1cacf50
+   * - Refill queue peak, port 0 and port 1
+     - 8
+     - 4 to 5 and 6 to 7
+     - 8 and 8
+   * - Refill queue peak, port 0 and port 1
+     - 16
+     - 4 and 4 to 7
+     - 8 and 8
+   * - Cycles with the queue full, port 0 and port 1
+     - 8 and 16
+     - 0 and 0
+     - 47 and 47
+   * - Cycles with ``port_open`` low, port 0 and port 1
+     - 8
+     - 0 and 0 to 3
+     - 54 to 55 and 54 to 55
+   * - Cycles with ``port_open`` low, port 0 and port 1
+     - 16
+     - 0 and 0 to 1
+     - 54 to 55 and 53 to 54
+   * - ``refill_queue_peak_estimate``
+     - 8 and 16
+     - 5 to 7 and 5 to 6
+     - 9 and 10
+   * - ``refill_queue_full_cycles_estimate``
+     - 8 and 16
+     - 0 and 0
+     - 48 to 50 and 60 to 75
+   * - ``refill_cancels_in_flight_estimate``
+     - 8 and 16
+     - 68 to 88 and 74 to 90
+     - 112 to 120 and 108 to 117
+   * - Port 1 estimate: peak, full cycles, cancels in flight
+     - 8
+     - 7 to 8, 0, 98 to 107
+     - 10, 60 to 63, 109 to 115
+   * - Port 1 estimate: peak, full cycles, cancels in flight
+     - 16
+     - 6 to 8, 0, 79 to 103
+     - 10, 60 to 73, 100 to 113
+   * - Run length (cycles)
+     - 8 and 16
+     - 9,371 to 9,405 and 9,426 to 9,481
+     - 10,603 to 10,680 and 10,633 to 10,680
+
+Port 0's queue first filled in cycle 1,311 at every seed and count,
+because the pattern draws nothing at random before then, and port 1's in
+cycles 6,566 to 6,642. Each port's queue stayed full for 47 cycles, and
+``port_open`` was low in those cycles and in the cycles at seven entries
+in which G2 granted a flow of the port. At seed 1 and 8 queues per slice
+the probe printed these lines:
+
+.. code-block:: text
+
+   PROBE port 0: refill queue peak 8, 47 cycles full (first at cycle 1311), port_open low 55 cycles, 462 posts (397 early)
+   PROBE port 1: refill queue peak 8, 47 cycles full (first at cycle 6591), port_open low 54 cycles, 1074 posts (984 early)
+
+The estimate counts more full cycles than the probe, because it does not
+model the mask and counts a cancelled refill out at once. ``refill``
+passed at every seed and count, and ``burst`` with seed 1 passed at 8
+and 16 queues per slice in 42,219 and 48,129 cycles, as before.
+
+The bad input of run refill-queue-1 was built from the same tree with
+``room_one`` and ``room_two`` of ``request_counter`` held high, so that
+the mask never closes, at 8 queues per slice. The following table gives
+``refill`` on it with seeds 1 to 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Bench of commit b6c8dc1
+     - Bench of commit 1cacf50
+   * - Outcome
+     - passes at every seed
+     - fails at every seed (3 errors)
+   * - Refill queue peak, port 0 and port 1
+     - 4 to 5 and 6 to 8
+     - 15 and 15
+   * - Requests left by the drain after port 0's and port 1's patterns
+     - none
+     - 6 to 12 and 12 to 18
+
+The bench of commit b6c8dc1 never took a queue past eight there, so it
+lost no refill and passed. With the new bench the queue count passed
+eight and ``port_open`` never fell. The drain after each port's patterns found requests that were
+never granted, and the watchdog ended each run at 16,000 cycles. The bad
+input was not run at 16 queues per slice. The probes and the bad input
+were run only in scratch copies, and no sign-off check was run on the
+bench of commit 1cacf50.
 
 7.2 Reset checks
 ----------------
@@ -1519,11 +1660,6 @@ The following misses stand:
   seed 4 (3.9980, which passes). That change is proposed and not made.
 * the ``request_counter`` line 172 and ``crc32_check`` line 91 mutants
   of section 7.4, for which no run and no finished proof exists.
-* ``refill`` no longer fills a refill queue on the RTL of commit 9df723d
-  (section 7.1.1). At seeds 1 to 3 port 0's queue reached 5 entries and
-  port 1's 7, and the estimate counted no full cycle, so no run closes a
-  port's G1 mask on a full queue. The bad input of run refill-queue-1
-  (``room_one`` and ``room_two`` held high) was not run on this RTL.
 * the two-request one-source round of ``burst`` and ``reset_rows`` have
   not been run at 16 queues per slice on the mutated copies, and no
   sign-off mutant check has been run on the present bench.
