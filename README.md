@@ -78,8 +78,9 @@ commit that records runs slice-21, scheduler-17, rob_top-20 and ci-20.
   workload-q16-trace traced the idle cycles to the bench's random fabric
   delay at the window's start; a later window is proposed, not made.
   The `refill` run fills each port's refill queue and closes the port's
-  G1 mask at 8 and 16 queues per slice, as read inside the block in
-  scratch copies of the bench (run refill-queue-1).
+  G1 mask at 8 and 16 queues per slice on the early-refill RTL, as read
+  inside the block in scratch copies of the bench (verification plan,
+  section 7.1.2).
 - Murphi models on the present scheduler rule (run model-1): both pass,
   and every listed mutant is stopped by its check.
 
@@ -170,7 +171,7 @@ Closed:
   the one- and two-source rounds of `burst`, the `reset_rows` run, and
   an equivalence proof of the slice's `release_arbiter` mutant (`make
   mutant-proofs`, in CI); the `refill` run fills each port's refill
-  queue under the present rule (run refill-queue-1).
+  queue under the present rule (verification plan, section 7.1.2).
 - CI: `make test` leaves out the deferred B0 checks and adds
   `reset-skew` and `mutant-proofs`; the dry run ci-20 (clean clone of
   0104fa1, empty HOME) passed in 1,736 seconds beside the scheduler's
