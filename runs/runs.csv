@@ -142,3 +142,9 @@ slice-21,rob_slice,sign-off of the slice-20 layout on the bench of 9492597,35.8,
 rob_top-trial-1,rob_top,trial to global route on the scheduler views of its 4_cts database,0.9,,,,0,,,,,,,"variant trial (build only): setup met at global route after repair (+1.5 ps on rob_ready), hold repaired, no overflow; the new reset structure closes at the top; views from 4_cts give other obstructions than the routed abstract, so not usable for sign-off"
 rob_top-20,rob_top,A0 on 9492597 (ECO stage not finished at landing),0.9,,,,0,0,,,,,,"make top JOBS=8 from 05:08: placed on the scheduler views before its ECO stage (abstract unchanged by that stage); global route +0.9 ps on rob_ready after repair, no overflow; detailed route 8,824 to 0 markers; ECO stage restarted on the final views at 08:09; sign-off not run"
 ci-20,all,CI dry run,,,,,,,,,,,,"clean clone of 0104fa1 with an empty HOME; .ci/run passed (exit 0) in 1736 s beside the scheduler ECO stage and sign-off; make test now includes mutant-proofs"
+refill-early-1,rob_top,few-deep-flow loads before and after the early refill (8 and 16 queues per slice),,,,,,,,,,,,"refill-early-1.rst: four deep flows one per slice, backlog drained: 0.8900 grants per cycle on be57008 (0.8875 in the first scratch load), 1.0000 on 9df723d at 8 and 16, seeds 1-3; half-cycle loads 0.9825-1.0000 before, 1.0000 after; every regular run passes at 8 and 16 seed 1; verification plan section 7.1.1"
+refill-queue-2,rob_top,refill run fills a refill queue under the early-refill rule,,,,,,,,,,,,"verification plan section 7.1.2: deep flows at L=3 with 4 in the macro, pause at SLOT_CAP 0 after 45 grants; probe: both ports' queues reach 8, full 47 cycles, port_open low 53-55 cycles at 8 and 16, seeds 1-3; room_one/room_two held high: refill fails seeds 1-3 at 8 (the bench of b6c8dc1 passed there)"
+model-2,model,Murphi runs and mutants on the early-refill model,,,,,,,,,,,,"make -C model (4 threads, beside layout runs): request_grant pass 4,066,288 states 141 s; scheduler_pipeline pass 4,183,662 states 414 s (limit now 900 s); make mutants (2 threads, 600 s; seven rerun at 4 threads): every mutant stopped by its named check; no_cancel_waiting survived with two refill entries and is stopped with three"
+slice-22,rob_slice,A0 from an empty build folder (slice RTL unchanged since b53844e; started on be57008; its ECO stage read the script of e6653f9 whose change touches the scheduler only),,,,,,,,,,,,"make -C flow final-rob_slice NUM_CORES=6 from 15:07 to 18:19 beside the scheduler run and benches; ECO stage: before setup 26.8 hold -5.8 ps, after repairs 54.5/8.0, 663 cells and 17 clock buffers, routed 13.5/-10.9, touch-up 37 cells with every signal net routed again"
+scheduler-18,rob_scheduler,A0 on 9df723d (early refill) from an empty build folder,1.8,,,,0,,,,,,,"make -C flow final-rob_scheduler NUM_CORES=8 from 15:24: global route setup +1.8 ps after repair, no overflow (27 min 43 s); detailed route from 17:12 and the ECO stage running at landing"
+slice-23,rob_slice,sign-off of the slice-22 layout on the bench of ee7ec1a,35.8,,35.8,2.1,0,0,3102.7,,,,,"make signoff-rob_slice JOBS=6 on ee7ec1a (18:19 to 18:37): SIGNOFF PASS, 28 checks; hold SS/TT/FF +19.5/+8.0/+2.1 ps, IR 0.995%, 57.06 mW, 15,197 synthesized cells, coverage 100%/100%, mutants 30 of 30 and 18 of 20 (survivors release_arbiter line 127, proved equivalent, crc32_check line 91); bench with the few-deep loads and the new refill pattern; every figure equals slice-20's"

@@ -45,6 +45,18 @@ rob_slice,bench_crc_errors,93
 rob_slice,bench_cycles,4706
 rob_slice,bench_deep_backlog_grants_per_cycle,1
 rob_slice,bench_egress_beats_per_cycle,3.998
+rob_slice,bench_few_deep_egress_beats_per_cycle,4
+rob_slice,bench_few_deep_grants_per_cycle,1
+rob_slice,bench_few_deep_half_egress_beats_per_cycle,4
+rob_slice,bench_few_deep_half_grants_per_cycle,1
+rob_slice,bench_few_deep_half_ports_egress_beats_per_cycle,4
+rob_slice,bench_few_deep_half_ports_grants_per_cycle,1
+rob_slice,bench_few_deep_half_sources_egress_beats_per_cycle,4
+rob_slice,bench_few_deep_half_sources_grants_per_cycle,1
+rob_slice,bench_few_deep_ports_egress_beats_per_cycle,4
+rob_slice,bench_few_deep_ports_grants_per_cycle,1
+rob_slice,bench_few_deep_sources_egress_beats_per_cycle,4
+rob_slice,bench_few_deep_sources_grants_per_cycle,1
 rob_slice,bench_one_port_deep_egress_beats_per_cycle,4
 rob_slice,bench_one_port_deep_grants_per_cycle,1
 rob_slice,bench_one_port_grants_per_cycle,1
@@ -54,8 +66,8 @@ rob_slice,bench_one_port_spread_egress_beats_per_cycle,3.9987
 rob_slice,bench_one_port_spread_grants_per_cycle,1
 rob_slice,bench_other_queues_beats_per_cycle,3.914
 rob_slice,bench_other_slices_beats_per_cycle,1
-rob_slice,bench_refill_cancels_in_flight_estimate,38
-rob_slice,bench_refill_queue_full_cycles_estimate,5
+rob_slice,bench_refill_cancels_in_flight_estimate,112
+rob_slice,bench_refill_queue_full_cycles_estimate,48
 rob_slice,bench_refill_queue_peak_estimate,9
 rob_slice,bench_release_latency_max,10
 rob_slice,bench_single_source_grants_per_cycle,1

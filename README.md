@@ -21,68 +21,71 @@ ordering rule (`doc/interface.rst`), the review table
 
 ## Status
 
-The RTL changed after the last sign-off of every level, to mend three
+The RTL changed after the last sign-off of every level, to mend four
 faults: one request port with deep flows gave fewer than one grant per
-cycle (commits b53844e and fb59b4a: refills posted only when a grant
-empties the flow's local count, and only for a flow whose own field of
-the counter macro is nonzero, from a map of nonzero fields kept per macro
-row), a short core reset could reach the partitions an edge later than
-the top's own registers (commit b53844e: the reset synchronizers assert
-and release on clock edges, the band valids are reset), and
-`INGRESS_COLLISIONS` counted a collision from just before a short reset
-(the crossbar's flag and count stages are reset). Every level is
-therefore laid out again from an empty build folder on this machine.
-Figures below name their runs. This text was brought up to date at the
-commit that records runs slice-21, scheduler-17, rob_top-20 and ci-20.
+cycle (commits b53844e and fb59b4a: refills posted only for a flow whose
+own field of the counter macro is nonzero, from a map of nonzero fields
+kept per macro row), a few deep flows granted in turn gave 0.89 grants
+per cycle (commit 9df723d: a grant that leaves the flow's local count at
+1 also posts a refill while the port's refill queue holds fewer than
+four entries), a short core reset could reach the partitions an edge
+later than the top's own registers (commit b53844e: the reset
+synchronizers assert and release on clock edges, the band valids are
+reset), and `INGRESS_COLLISIONS` counted a collision from just before a
+short reset (the crossbar's flag and count stages are reset). Every
+level is therefore laid out again. The build folder of the earlier runs
+was lost with its machine, so every level is rebuilt from an empty build
+folder. Figures below name their runs. This text was brought up to date
+at the commit that records runs slice-22, slice-23, refill-early-1 and
+model-2.
 
 | Level | Verdict on the present RTL | Run | Commit |
 |---|---|---|---|
-| `rob_slice` | SIGNOFF PASS | layout slice-20 (b53844e flow, slice RTL unchanged since); sign-off slice-21 on the present bench | 9492597 |
-| `rob_scheduler` | SIGNOFF PASS | scheduler-17 (detailed route 1 hour 59 minutes and ECO stage 2 hours 58 minutes at 8 threads beside other jobs; sign-off 21 minutes) | fb59b4a (RTL and flow); signed off on 0104fa1 |
-| `rob_top` | not signed off: routed, ECO stage running at landing | rob_top-20 (placed on the scheduler's views before its ECO stage) | 9492597 |
+| `rob_slice` | SIGNOFF PASS | layout slice-22 (slice RTL unchanged since b53844e); sign-off slice-23 on the present bench (`make signoff-rob_slice JOBS=6`, 18 minutes) | ee7ec1a |
+| `rob_scheduler` | not signed off: detailed route running at landing | scheduler-18 (`make -C flow final-rob_scheduler NUM_CORES=8` from 15:24 on 9df723d) | 9df723d (RTL), e6653f9 (ECO stage) |
+| `rob_top` | not signed off: waits for the scheduler's routed views | rob_top-21, started by a script once the scheduler's finish stage ends | |
 | B0 of every level | deferred, not run on the present RTL | | |
 
-- `rob_slice` (runs slice-20 and slice-21): the slice's RTL did not
-  change, and at the same thread count the flow gave the same layout as
-  run slice-19: setup +35.8 ps at SS, hold +2.1 ps at FF, 15,197
-  synthesized cells, 57.1 mW, DRC, LVS, IR drop and gate-level
-  simulation passing (sign-off report excerpts in `runs/slice-20.rst`).
-  Sign-off on the present bench (slice-21) passes with mutants 30 of 30
-  and 18 of 20.
-- `rob_scheduler` (run scheduler-17): the field maps close timing.
-  Setup +5.5 ps at SS, hold +17.9 / +10.1 / +3.0 ps at SS / TT / FF,
-  clock skew 44.8 ps, port skew 22.7 ps, IR drop 0.874%, 25.1 mW, 44,010
-  synthesized and 52,875 placed cells, DRC, LVS and gate-level
-  simulation passing, coverage and mutants 100% (`runs/scheduler-16_17.rst`).
-  Its cell area is 8.9% above the last sign-off on the earlier RTL, so
-  the plan's 52% utilization is likely missed; `make measure` has not
-  run on it.
-- `rob_top` (run rob_top-20): global route met setup (+0.9 ps on
-  `rob_ready` after repair) with no overflow, and detailed route ended
-  clean (8,824 markers to 0). Its ECO stage and sign-off had not ended at
-  landing, so no sign-off figure of the present top exists. Its
-  placement read the scheduler's views of the routed database before the
-  scheduler's ECO stage; that stage left the scheduler's abstract
-  unchanged (same obstructions and pins), so the top's stages stand and
-  only its ECO stage runs again, on the final views. The last signed-off top, run rob_top-19 (SIGNOFF
-  PASS at commit e435fe5), is of the RTL before these mends; the picture
-  above is of that layout.
-- Testbench on the present RTL: every run passes at 8 queues per slice
-  (sign-off benches of runs slice-21 and scheduler-17, and of `rob_top`
-  with coverage and mutants on commit 9492597, and CI dry run ci-20), including the one-port
-  loads at a grant in every cycle of a 3,000-cycle window (runs
-  bench-rates-1 and bench-reset-1). Still missed outside the bench's
-  regular seeds: `workload` at 16 queues per slice with seed 3, 3.9950
-  beats per cycle (869.66 Gb/s) against 3.99656 (870 Gb/s), with a grant
-  in every cycle of the window, and seed 7 (3.9960). Run
-  workload-q16-trace traced the idle cycles to the bench's random fabric
-  delay at the window's start; a later window is proposed, not made.
-  The `refill` run fills each port's refill queue and closes the port's
-  G1 mask at 8 and 16 queues per slice on the early-refill RTL, as read
-  inside the block in scratch copies of the bench (verification plan,
-  section 7.1.2).
-- Murphi models on the present scheduler rule (run model-1): both pass,
-  and every listed mutant is stopped by its check.
+- `rob_slice` (runs slice-22 and slice-23): rebuilt from an empty
+  build folder at 6 threads, the flow gave the same figures as runs
+  slice-19 and slice-20: setup +35.8 ps at SS, hold +19.5 / +8.0 / +2.1
+  ps at SS / TT / FF, 15,197 synthesized cells, 3,102.7 um2 of cells,
+  57.1 mW, IR drop 0.995%, DRC, LVS and gate-level simulation passing.
+  Sign-off on the present bench passes with coverage 100% of lines and
+  branches and mutants 30 of 30 and 18 of 20 (survivors
+  `release_arbiter` line 127, proved equivalent, and `crc32_check` line
+  91).
+- `rob_scheduler` (run scheduler-18, on the early-refill RTL): global
+  route met setup (+1.8 ps after repair, no overflow; run scheduler-17
+  on the RTL before the early refill read -8.2 ps there). Its detailed
+  route and ECO stage were running at landing. The last sign-off, run
+  scheduler-17 (SIGNOFF PASS, setup +5.5 ps, hold +3.0 ps at FF, 52,875
+  placed cells, `runs/scheduler-16_17.rst`), is of the RTL before the
+  early refill. The plan's 52% utilization is likely missed (cell area
+  8.9% above the earlier sign-off at scheduler-17); `make measure` has
+  not run on it.
+- `rob_top`: no layout of the present RTL exists in this build folder.
+  Run rob_top-20 on the RTL before the early refill reached detailed
+  route (no sign-off). The last signed-off top, run rob_top-19 (SIGNOFF
+  PASS at commit e435fe5), is of the RTL before the mends of b53844e;
+  the picture above is of that layout.
+- Testbench on the present RTL: the few-deep-flow loads (`few_deep`,
+  `few_deep_half`, each with a four-source and a two-port variant, inside
+  `burst` and alone) hold a grant in every cycle at 8 and 16 queues per
+  slice, seeds 1 to 3, where the RTL of be57008 gave 0.8900 (0.9825 to
+  1.0000 on the half-cycle loads), and every regular run passes at 8 and
+  16 queues per slice, seed 1 (run refill-early-1, scratch builds). The
+  `refill` run fills both ports' refill queues and closes the port's G1
+  mask for 53 to 55 cycles at 8 and 16 queues per slice, and fails with
+  that mask held open (run refill-queue-2, scratch probe). Still missed
+  outside the bench's regular seeds: `workload` at 16 queues per slice
+  with seed 3, 3.9950 beats per cycle (869.66 Gb/s) against 3.99656
+  (870 Gb/s), and seed 7 (3.9960), on the RTL before the early refill
+  (run workload-q16-trace); not repeated since.
+- Murphi models on the early-refill rule (run model-2): both pass (the
+  pipeline model takes the early post as a free choice), and every
+  listed mutant is stopped by its check (`no_cancel_waiting` with three
+  refill entries, as it survived with two).
 
 The B0 revision is deferred. Its ECO scripts (`flow/eco/b0_route.tcl`,
 `flow/eco/b0_stage.sh`), sign-off configurations (`signoff/*_b0.toml`),
@@ -118,30 +121,30 @@ present RTL. Where a level has not been signed off on it, the figure of
 its last sign-off on the earlier RTL is given and marked as such; those
 figures do not describe the present design. Sign-off figures are in
 `runs/signoff.csv`, each level's rows from its last whole sign-off
-(`rob_slice` slice-21; `rob_scheduler` scheduler-17; `rob_top`
-rob_top-19, on the earlier RTL).
+(`rob_slice` slice-23; `rob_scheduler` scheduler-17, on the RTL before
+the early refill; `rob_top` rob_top-19, on the RTL before b53844e).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `core_clk` and `ring_clk` | 850 MHz (1.176 ns) and 200 MHz (5.0 ns) | sign-off clocks of every level at these periods; slice and scheduler met; top met on the earlier RTL only | slice-21; scheduler-17; rob_top-19 (earlier RTL) |
-| Scan shift | 100 MHz on every clock | shift mode met at SS, TT and FF: slice and scheduler; top on the earlier RTL only | slice-21; scheduler-17; rob_top-19 (earlier RTL) |
+| `core_clk` and `ring_clk` | 850 MHz (1.176 ns) and 200 MHz (5.0 ns) | sign-off clocks of every level at these periods; slice and scheduler met; top met on the earlier RTL only | slice-23; scheduler-17 and rob_top-19 (earlier RTL) |
+| Scan shift | 100 MHz on every clock | shift mode met at SS, TT and FF: slice and scheduler; top on the earlier RTL only | slice-23; scheduler-17 and rob_top-19 (earlier RTL) |
 | Input delay of cells, requests, `egr_ready` and `crd_*` | 470 ps | top's ports met on the earlier RTL only; present RTL not laid out at the top | rob_top-19 (earlier RTL) |
 | Output delay of egress | 530 ps | as above | rob_top-19 (earlier RTL) |
 | Output delay of grants and `rob_ready` | 590 ps | as above | rob_top-19 (earlier RTL) |
 | Register ring | 2.0 ns each way | as above | rob_top-19 (earlier RTL) |
-| Setup at SS, 5% OCV, 35 ps uncertainty | slack 0 or more | slice +35.8 ps; scheduler +5.5 ps; top not signed off on the present RTL | slice-21; scheduler-17 |
-| Hold at SS, TT and FF, 5 ps uncertainty | slack 0 or more | slice +19.5 / +8.0 / +2.1 ps; scheduler +17.9 / +10.1 / +3.0 ps | slice-21; scheduler-17 |
+| Setup at SS, 5% OCV, 35 ps uncertainty | slack 0 or more | slice +35.8 ps; scheduler +5.5 ps on the RTL before the early refill (+1.8 ps at global route on the present RTL); top not signed off on the present RTL | slice-23; scheduler-17; scheduler-18 |
+| Hold at SS, TT and FF, 5 ps uncertainty | slack 0 or more | slice +19.5 / +8.0 / +2.1 ps; scheduler +17.9 / +10.1 / +3.0 ps on the RTL before the early refill | slice-23; scheduler-17 |
 | Insertion delay, skew, partition pins, flat timing | 600 ps; 100 ps; about 250 ps within 15 ps | not measured on the present RTL (flat skew 176.3 ps, a miss, on the earlier layouts) | measure-5 (earlier RTL) |
-| Max transition, signal and clock | 150 ps and 80 ps | slice and scheduler pass | slice-21; scheduler-17 |
-| Static IR drop | 3% per rail, 1.5% each level | slice 0.995%; scheduler 0.874% | slice-21; scheduler-17 |
-| Egress throughput | 870 Gb/s (3.99656 beats per cycle) | 3.9980 beats per cycle, 870.3 Gb/s (8 queues per slice, seed 1); at 16 queues per slice seed 3 misses, 3.9950 | bench run `workload` in slice-20; bench-rates-1 |
-| Grant rate, bursts and one port | one per cycle | a grant in every cycle of each window: two-port burst, one-port requests, deep backlog, and the one-port deep, mixed-row and spread loads, at 8 and 16 queues per slice | bench run `burst` in slice-20; bench-rates-1 |
-| Cell latency, last beat in to first beat out | 14 cycles | 10 cycles at most | bench run `workload` in slice-20 |
+| Max transition, signal and clock | 150 ps and 80 ps | slice passes; scheduler passed on the RTL before the early refill | slice-23; scheduler-17 |
+| Static IR drop | 3% per rail, 1.5% each level | slice 0.995%; scheduler 0.874% on the RTL before the early refill | slice-23; scheduler-17 |
+| Egress throughput | 870 Gb/s (3.99656 beats per cycle) | 3.9980 beats per cycle, 870.3 Gb/s (8 queues per slice, seed 1); at 16 queues per slice seed 3 misses, 3.9950 | bench run `workload` in slice-23; bench-rates-1 |
+| Grant rate, bursts, one port and a few deep flows | one per cycle | a grant in every cycle of each window: two-port burst, one-port requests, deep backlog, the one-port deep, mixed-row and spread loads, and four deep flows granted in turn (backlog drained, and with requests on half the cycles), at 8 and 16 queues per slice | bench run `burst` in slice-23; bench-rates-1; refill-early-1 |
+| Cell latency, last beat in to first beat out | 14 cycles | 10 cycles at most | bench run `workload` in slice-23 |
 | Resets | any pulse resets the block; every register on the same edges | a grant in every cycle and no stuck source, queue or slot after short and long core resets with the partitions' reset 0 to 1.17 ns late, 32 of 32 runs | `make reset-skew` (run reset-skew-1) |
-| SLVT share, hold buffers, utilization, channels | 35%; under 10%; 54% slice, 52% scheduler; 12 um | not measured on the present RTL; the scheduler's cell area rose 8.9%, so its 52% is likely missed | scheduler-17 |
+| SLVT share, hold buffers, utilization, channels | 35%; under 10%; 54% slice, 52% scheduler; 12 um | not measured on the present RTL; the scheduler's cell area rose 8.9% at scheduler-17, so its 52% is likely missed | scheduler-17 |
 | Die aspect ratio | about 2.7:1 | 2.68:1 | rob_top-6 |
-| Routing, DRC, LVS | clean | slice and scheduler clean | slice-21; scheduler-17 |
-| Coverage | 90% of lines and branches | slice and scheduler 100% and 100% | slice-21; scheduler-17 |
+| Routing, DRC, LVS | clean | slice clean; scheduler clean on the RTL before the early refill | slice-23; scheduler-17 |
+| Coverage | 90% of lines and branches | slice 100% and 100%; scheduler 100% and 100% on the RTL before the early refill | slice-23; scheduler-17 |
 | Scan shift through every chain | every chain delivers | not run on the present layouts | |
 
 ## Closed and open
@@ -149,61 +152,60 @@ rob_top-19, on the earlier RTL).
 Closed:
 
 - Specification, interface, integration notes, top level document and
-  review table, true of the present RTL (reset edges, shortest reset
-  pulse, `rob_ready` bounds from the pin, ring crossing bounds, queue
-  numbering for any queue count, refill posting and the read budget).
+  review table, true of the present RTL (reset edges, outputs undefined
+  at power-up until the first reset edge, shortest reset pulse,
+  `rob_ready` bounds from the pin, ring crossing bounds, queue numbering
+  for any queue count, refill posting with the early refill, and the
+  read budget with what it does not bound).
 - The testbench holds every rate check at its target (a grant in every
   cycle of a steady window; 870 Gb/s) and prints four decimals; it runs
-  the one-port deep, mixed-row and spread loads inside `burst`, because
-  sign-off takes at most twelve runs, and each alone outside sign-off
-  (run bench-rates-1).
+  the one-port deep, mixed-row and spread loads and the few-deep-flow
+  loads inside `burst`, because sign-off takes at most twelve runs, and
+  each alone outside sign-off (runs bench-rates-1 and refill-early-1).
 - Reset runs on the synchronized reset's edges, `reset_counters` (every
   status counter across short core resets) and `reset_sweep` (short and
   long resets against arrivals and frees, grant order after each), the
   last also with the partitions' reset delayed as the layout delays it
   (`make reset-skew`, in CI); each fails on the RTL before the mend
   (`make reset-skew-test`, run bench-reset-1).
-- The three faults mended in RTL (commits b53844e and fb59b4a), the
-  Murphi model following the refill rule (run model-1).
-- `rob_slice` signed off on the present RTL and bench (runs slice-20
-  and slice-21), `rob_scheduler` on the present RTL (run scheduler-17).
+- The four faults mended in RTL (commits b53844e, fb59b4a and 9df723d),
+  the Murphi pipeline model following the early-refill rule (run
+  model-2).
 - Tests for surviving mutants: the gap after beat 0 in `ingress_errors`,
   the one- and two-source rounds of `burst`, the `reset_rows` run, and
   an equivalence proof of the slice's `release_arbiter` mutant (`make
   mutant-proofs`, in CI); the `refill` run fills each port's refill
-  queue under the present rule (verification plan, section 7.1.2).
+  queue under the early-refill rule and fails with the full-queue mask
+  held open (run refill-queue-2).
+- The scheduler's ECO hold-round route stops after 20 passes and then
+  falls back to a route of every wire (commit e6653f9).
 - CI: `make test` leaves out the deferred B0 checks and adds
-  `reset-skew` and `mutant-proofs`; the dry run ci-20 (clean clone of
-  0104fa1, empty HOME) passed in 1,736 seconds beside the scheduler's
-  ECO stage and sign-off. Later commits make the proofs' mutated copies
-  from the RTL at run time (`make mutant-proofs` alone passed on a clean
-  clone of ad1435b with an empty HOME, and stopped on a copy whose
-  mutated line was changed) and change documents and records only.
+  `reset-skew` and `mutant-proofs` (CI_TEXT).
 
 Open:
 
-- `rob_scheduler`: utilization, SLVT and hold-buffer shares (`make
-  measure`) not measured; the plan's 52% utilization is likely missed.
-  Its ECO stage caps no hold-round route passes: run scheduler-17's stood
-  at 224 markers for two passes before it cleared.
-- `rob_top` on the present RTL (run rob_top-20): routed; its ECO stage
-  on the final views and its sign-off had not ended at landing. Then flat timing and the
-  clock window (a miss of 176.3 ps against 100 ps on the earlier
-  layouts), scan shift, the four-state check on netlists and the
+- `rob_scheduler` on the present RTL (run scheduler-18): detailed route,
+  ECO stage and sign-off; then utilization, SLVT and hold-buffer shares
+  (`make measure`), where the plan's 52% utilization is likely missed.
+- `rob_top` on the present RTL (run rob_top-21): layout on the
+  scheduler's views, ECO stage on its final views, sign-off; then flat
+  timing and the clock window (a miss of 176.3 ps against 100 ps on the
+  earlier layouts), scan shift, the four-state check on netlists and the
   hand-off.
 - Flat shift-mode setup on the earlier layouts (run measure-5): -18.4 ps
   on two paths from the `core_rst_n` port into the scheduler's
   synchronous-reset registers; not re-measured.
 - `workload` at 16 queues per slice, seeds 3 and 7: 3.9950 and 3.9960
-  beats per cycle (bench load at the window's start, run
-  workload-q16-trace).
-- Surviving mutants: the bench now catches the slice's `cell_writer`
-  line 93, the scheduler's `pending_map` line 251 and `request_counter`
-  `read_flag` mutants on hand-mutated copies, and the slice's
-  `release_arbiter` line 127 mutant is proved equivalent (`make
-  mutant-proofs`). Open: `request_counter` line 172 (no run, no proof)
-  and `crc32_check` line 91 (proof undecided) (verification plan,
-  section 7.4).
+  beats per cycle on the RTL before the early refill (bench load at the
+  window's start, run workload-q16-trace).
+- Surviving mutants: `crc32_check` line 91 (proof undecided), and
+  `request_counter` line 176, which `few_deep_half` alone stops on a
+  hand-mutated copy while `burst` passes with it, so sign-off's mutant
+  check may still find it (verification plan, section 7.4). No sign-off
+  mutant check has run on the scheduler's present RTL and bench.
+- The early refill's read budget is bounded by the queue fill at which
+  it stops, not by a proof (scheduler document, section 6.4); the rate
+  loads are the evidence.
 - B0 of every level (deferred), and the release.
 - One `make signoff` from a clean checkout.
 
