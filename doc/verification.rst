@@ -1548,10 +1548,12 @@ built at 16 queues per slice with this bench.
      - ``reset_rows`` and ``burst`` pass with it (8 queues per slice)
    * - ``request_counter`` line 176 (line 172 at commit be57008),
        ``read_valid && read_refill`` stuck at 0 in ``pending``
-     - ``few_deep_half`` alone, on a hand-mutated copy of commit b6c8dc1
-     - ``few_deep_half`` fails (the drain finds 2 requests ungranted);
-       ``burst``, ``few_deep`` and ``refill`` pass with it (8 queues per
-       slice, seed 1). Not yet run in a sign-off mutant check
+     - None, open
+     - Sign-off's mutant of ``g_port[0]`` alone survives the bench of
+       commit db09105 (CI dry run ci-21) and also with ``few_deep_half``
+       added as an extra run (scratch sign-off configuration). A copy
+       with the term removed in both ports fails ``few_deep_half`` alone
+       (8 queues per slice, seed 1)
 
 The ``cell_writer`` mutant starts a cell whenever the held input register
 shows a beat 0 for an open slot, also in cycles with no beat. After beat 0
@@ -1586,9 +1588,11 @@ The ``request_counter`` line 176 term makes ``pending`` cover a refill in
 the read stage S2. An early refill leaves its flow's local count at 1, so
 a grant of the flow that empties it can meet the refill in S2. Without the
 term that grant posts a second refill of the flow, and the counts go
-wrong. The ``few_deep_half`` run alone fails on the mutated copy, and the
-same load inside ``burst`` passes, so whether sign-off's mutant check
-stops it is not known until the scheduler's next sign-off.
+wrong. A copy of the RTL with the term removed in both ports fails the
+``few_deep_half`` run alone, while ``burst`` passes. Sign-off mutates one
+port's instance at a time, and its mutant of port 0 passed every run,
+``few_deep_half`` alone included, so the load that stops it in port 0
+alone is still to be found.
 
 7.4.1 Equivalence proofs
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1661,7 +1665,7 @@ The following misses stand:
   seed 4 (3.9980, which passes). That change is proposed and not made.
 * the ``crc32_check`` line 91 mutant of section 7.4, for which no run
   and no finished proof exists, and the ``request_counter`` line 176
-  mutant, which only ``few_deep_half`` run alone stops so far.
+  mutant of port 0, which no run stops in sign-off's mutant check.
 * the two-request one-source round of ``burst`` and ``reset_rows`` have
   not been run at 16 queues per slice on the mutated copies, and no
   sign-off mutant check has been run on the present bench.

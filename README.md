@@ -180,7 +180,9 @@ Closed:
 - The scheduler's ECO hold-round route stops after 20 passes and then
   falls back to a route of every wire (commit e6653f9).
 - CI: `make test` leaves out the deferred B0 checks and adds
-  `reset-skew` and `mutant-proofs` (CI_TEXT).
+  `reset-skew` and `mutant-proofs`; the dry run ci-21 (clean clone of
+  db09105, empty HOME) passed in 2,083 seconds beside the scheduler's
+  detailed route. Later commits change documents and records only.
 
 Open:
 
@@ -199,10 +201,12 @@ Open:
   beats per cycle on the RTL before the early refill (bench load at the
   window's start, run workload-q16-trace).
 - Surviving mutants: `crc32_check` line 91 (proof undecided), and
-  `request_counter` line 176, which `few_deep_half` alone stops on a
-  hand-mutated copy while `burst` passes with it, so sign-off's mutant
-  check may still find it (verification plan, section 7.4). No sign-off
-  mutant check has run on the scheduler's present RTL and bench.
+  `request_counter` line 176 (the pending term for a refill in the read
+  stage), whose sign-off mutant in port 0 survives every bench run of
+  `rob_top` (29 of 30 caught, CI dry run ci-21), `few_deep_half` alone
+  included; a copy with the term removed in both ports fails
+  `few_deep_half` (verification plan, section 7.4). The scheduler's own
+  mutant check passed 30 of 30 and 20 of 20 in ci-21.
 - The early refill's read budget is bounded by the queue fill at which
   it stops, not by a proof (scheduler document, section 6.4); the rate
   loads are the evidence.
