@@ -36,8 +36,8 @@ short reset (the crossbar's flag and count stages are reset). Every
 level is therefore laid out again. The build folder of the earlier runs
 was lost with its machine, so every level is rebuilt from an empty build
 folder. Figures below name their runs. This text was brought up to date
-at the commit that records runs slice-22, slice-23, refill-early-1 and
-model-2.
+at the commit that records runs slice-22, slice-23, refill-early-1,
+model-2 and ci-21.
 
 | Level | Verdict on the present RTL | Run | Commit |
 |---|---|---|---|
@@ -58,7 +58,8 @@ model-2.
 - `rob_scheduler` (run scheduler-18, on the early-refill RTL): global
   route met setup (+1.8 ps after repair, no overflow; run scheduler-17
   on the RTL before the early refill read -8.2 ps there). Its detailed
-  route and ECO stage were running at landing. The last sign-off, run
+  route (18,967, 3,323, 2,710 and 92 markers after its first four
+  passes) and then its ECO stage were running at landing. The last sign-off, run
   scheduler-17 (SIGNOFF PASS, setup +5.5 ps, hold +3.0 ps at FF, 52,875
   placed cells, `runs/scheduler-16_17.rst`), is of the RTL before the
   early refill. The plan's 52% utilization is likely missed (cell area
