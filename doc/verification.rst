@@ -471,8 +471,8 @@ grants in turn. Each flow is granted every fourth cycle, sooner than a
 refill posted when its local count reaches 0 can write, so the grant rate
 rests on the early refill of the design specification (section 3.1). The
 loads are run by ``burst`` after the one-port loads, and outside sign-off
-``+test=few_deep`` runs the first three loads of the table below and
-``+test=few_deep_half`` the other three.
+``+test=few_deep`` runs the first three loads of the table below and the
+pair load, and ``+test=few_deep_half`` the other three.
 
 Each load writes ``THROTTLE`` 255 and ``SLOT_CAP`` 0, gives every queue 32
 credits and one more for each cell that leaves, and holds ``egr_ready``
@@ -516,6 +516,15 @@ requests sent while the backlog is granted.
    * - ``few_deep_half_ports``
      - as ``few_deep_ports``
      - as ``few_deep_half``
+
+The pair load follows ``few_deep_ports`` and has no window. Source 5 of
+port 0 gets 150 requests for each of the first two flows (queues 0 and
+``QUEUES_PER_SLICE`` + ``QUEUES_PER_SLICE`` - 1), so the two are granted in
+alternate cycles until their queues reach ``SLOT_CAP``. A grant that
+empties a flow's local count then meets the early refill posted by the
+flow's previous grant in the macro's read stage, and the drain checks
+that every request is granted. Two slices cannot release a cell per
+cycle, so the pair load has no rate check.
 
 3.3 Extra benches
 -----------------
@@ -1548,12 +1557,10 @@ built at 16 queues per slice with this bench.
      - ``reset_rows`` and ``burst`` pass with it (8 queues per slice)
    * - ``request_counter`` line 176 (line 172 at commit be57008),
        ``read_valid && read_refill`` stuck at 0 in ``pending``
-     - None, open
-     - Sign-off's mutant of ``g_port[0]`` alone survives the bench of
-       commit db09105 (CI dry run ci-21) and also with ``few_deep_half``
-       added as an extra run (scratch sign-off configuration). A copy
-       with the term removed in both ports fails ``few_deep_half`` alone
-       (8 queues per slice, seed 1)
+     - ``burst`` (the pair load of section 3.2)
+     - Survived every run of the bench of commit db09105 in port 0
+       (CI dry run ci-21), ``few_deep_half`` alone included; stopped by
+       ``burst`` once the pair load was added (run mutant-pair-1)
 
 The ``cell_writer`` mutant starts a cell whenever the held input register
 shows a beat 0 for an open slot, also in cycles with no beat. After beat 0
@@ -1586,13 +1593,16 @@ a refill read and no count.
 
 The ``request_counter`` line 176 term makes ``pending`` cover a refill in
 the read stage S2. An early refill leaves its flow's local count at 1, so
-a grant of the flow that empties it can meet the refill in S2. Without the
-term that grant posts a second refill of the flow, and the counts go
-wrong. A copy of the RTL with the term removed in both ports fails the
-``few_deep_half`` run alone, while ``burst`` passes. Sign-off mutates one
-port's instance at a time, and its mutant of port 0 passed every run,
-``few_deep_half`` alone included, so the load that stops it in port 0
-alone is still to be found.
+a grant of the flow that empties it can meet the refill in S2 when the
+flow is granted again two cycles after the grant that posted it. Without
+the term that grant posts a second refill of the flow, and the counts go
+wrong. The four-flow
+loads grant each flow every fourth cycle, so they never meet that case,
+and sign-off's mutant of port 0 passed them all. The pair load grants two
+flows in alternate cycles; on a copy with the term removed in port 0
+alone, ``few_deep`` and ``burst`` leave 44 requests ungranted at the
+drain (8 queues per slice, seed 1), and sign-off's bench mutant check of
+``rob_top`` stops the mutant with ``burst``.
 
 7.4.1 Equivalence proofs
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1664,8 +1674,7 @@ The following misses stand:
   after the sustained traffic starts gave 4.0000 at seeds 1 to 8 except
   seed 4 (3.9980, which passes). That change is proposed and not made.
 * the ``crc32_check`` line 91 mutant of section 7.4, for which no run
-  and no finished proof exists, and the ``request_counter`` line 176
-  mutant of port 0, which no run stops in sign-off's mutant check.
+  and no finished proof exists.
 * the two-request one-source round of ``burst`` and ``reset_rows`` have
   not been run at 16 queues per slice on the mutated copies, and no
   sign-off mutant check has been run on the present bench.

@@ -138,6 +138,7 @@ module rob_tb;
   localparam int     FEW_ONE_SOURCE     = 0;
   localparam int     FEW_FOUR_SOURCES   = 1;
   localparam int     FEW_TWO_PORTS      = 2;
+  localparam int     FEW_PAIR           = 3;
   localparam int     FEW_FLOWS          = 4;
   localparam int     FEW_SOURCE         = 5;
   localparam int     FEW_DEPTH          = 150;
@@ -459,7 +460,14 @@ module rob_tb;
   // Flows of the few-deep loads, numbered by slice. Port 0 source 5 takes
   // every flow, or sources 5 to 8 one each, or port 0 the even flows and
   // port 1 the odd ones.
+  // The pair load puts the four indices on the first two queues, so its
+  // two flows are granted in alternate cycles while their queues are open.
+  // A grant then empties L while the refill it posted one grant earlier
+  // is in the macro's read stage.
   function automatic int few_queue(int index);
+    if (few_kind == FEW_PAIR) begin
+      index = index % 2;
+    end
     case (index)
       0:       return 0;
       1:       return QUEUES_PER_SLICE + QUEUES_PER_SLICE - 1;
@@ -3372,7 +3380,7 @@ module rob_tb;
     grants_before     = grants_total;
 
     // Backlog
-    for (int round = 0; round < FEW_DEPTH; round++) begin
+    for (int round = 0; round < (kind == FEW_PAIR ? FEW_DEPTH / 2 : FEW_DEPTH); round++) begin
       for (int index = 0; index < FEW_FLOWS; index++) begin
         push_request(few_port(index), few_source(index), few_queue(index));
       end
@@ -3392,14 +3400,17 @@ module rob_tb;
       @(cycle_done);
     end
 
-    // Window
-    wait_cycles(FEW_LEAD - 1);
-    open_window_now(FEW_WINDOW);
-    start_measure();
-    wait_cycles(FEW_WINDOW);
-    measuring = 1'b0;
-    check_window(name);
-    figure($sformatf("%s_egress_beats_per_cycle", name), measured_rate(0, SLICES - 1), 1'b0);
+    // Window. Two slices cannot release a cell per cycle, so the pair
+    // load has none and checks its counts in the drain alone.
+    if (kind != FEW_PAIR) begin
+      wait_cycles(FEW_LEAD - 1);
+      open_window_now(FEW_WINDOW);
+      start_measure();
+      wait_cycles(FEW_WINDOW);
+      measuring = 1'b0;
+      check_window(name);
+      figure($sformatf("%s_egress_beats_per_cycle", name), measured_rate(0, SLICES - 1), 1'b0);
+    end
 
     while (few_feeding && grants_total - grants_before < FEW_FLOWS * FEW_DEPTH) begin
       @(cycle_done);
@@ -3409,17 +3420,22 @@ module rob_tb;
       send_percent[port] = 100;
     end
     ring_wait();
-    $display("%s: first grant in cycle %0d, %0d cells sent after their 8th cycle",
-             name, window_from - FEW_LEAD, fabric_late);
+    if (kind != FEW_PAIR) begin
+      $display("%s: first grant in cycle %0d, %0d cells sent after their 8th cycle",
+               name, window_from - FEW_LEAD, fabric_late);
+    end
     drain(4000);
     write_setting(NODE_SCHEDULER, ADDRESS_THROTTLE, int'(THROTTLE_RESET));
   endtask
 
-  // One source, four sources, then two ports
+  // One source, four sources, two ports, then the pair
   task automatic few_deep_loads(int percent, string name);
     few_deep_load(FEW_ONE_SOURCE, percent, name);
     few_deep_load(FEW_FOUR_SOURCES, percent, {name, "_sources"});
     few_deep_load(FEW_TWO_PORTS, percent, {name, "_ports"});
+    if (percent == 0) begin
+      few_deep_load(FEW_PAIR, percent, {name, "_pair"});
+    end
   endtask
 
   // The deep flows of port: 16 sources in each of queues, REFILL_DEPTH

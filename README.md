@@ -37,11 +37,11 @@ level is therefore laid out again. The build folder of the earlier runs
 was lost with its machine, so every level is rebuilt from an empty build
 folder. Figures below name their runs. This text was brought up to date
 at the commit that records runs slice-22, slice-23, refill-early-1,
-model-2 and ci-21.
+model-2, ci-21 and mutant-pair-1.
 
 | Level | Verdict on the present RTL | Run | Commit |
 |---|---|---|---|
-| `rob_slice` | SIGNOFF PASS | layout slice-22 (slice RTL unchanged since b53844e); sign-off slice-23 on the present bench (`make signoff-rob_slice JOBS=6`, 18 minutes) | ee7ec1a |
+| `rob_slice` | SIGNOFF PASS | layout slice-22 (slice RTL unchanged since b53844e); sign-off slice-23 (`make signoff-rob_slice JOBS=6`, 18 minutes) on the bench of ee7ec1a, before the pair load was added | ee7ec1a |
 | `rob_scheduler` | not signed off: detailed route running at landing | scheduler-18 (`make -C flow final-rob_scheduler NUM_CORES=8` from 15:24 on 9df723d) | 9df723d (RTL), e6653f9 (ECO stage) |
 | `rob_top` | not signed off: waits for the scheduler's routed views | rob_top-21, started by a script once the scheduler's finish stage ends | |
 | B0 of every level | deferred, not run on the present RTL | | |
@@ -51,7 +51,7 @@ model-2 and ci-21.
   slice-19 and slice-20: setup +35.8 ps at SS, hold +19.5 / +8.0 / +2.1
   ps at SS / TT / FF, 15,197 synthesized cells, 3,102.7 um2 of cells,
   57.1 mW, IR drop 0.995%, DRC, LVS and gate-level simulation passing.
-  Sign-off on the present bench passes with coverage 100% of lines and
+  Sign-off on the bench of ee7ec1a passes with coverage 100% of lines and
   branches and mutants 30 of 30 and 18 of 20 (survivors
   `release_arbiter` line 127, proved equivalent, and `crc32_check` line
   91).
@@ -72,7 +72,7 @@ model-2 and ci-21.
   the picture above is of that layout.
 - Testbench on the present RTL: the few-deep-flow loads (`few_deep`,
   `few_deep_half`, each with a four-source and a two-port variant, inside
-  `burst` and alone) hold a grant in every cycle at 8 and 16 queues per
+  `burst` and alone, and a pair load without a rate check) hold a grant in every cycle at 8 and 16 queues per
   slice, seeds 1 to 3, where the RTL of be57008 gave 0.8900 (0.9825 to
   1.0000 on the half-cycle loads), and every regular run passes at 8 and
   16 queues per slice, seed 1 (run refill-early-1, scratch builds). The
@@ -175,7 +175,10 @@ Closed:
 - Tests for surviving mutants: the gap after beat 0 in `ingress_errors`,
   the one- and two-source rounds of `burst`, the `reset_rows` run, and
   an equivalence proof of the slice's `release_arbiter` mutant (`make
-  mutant-proofs`, in CI); the `refill` run fills each port's refill
+  mutant-proofs`, in CI); the pair load of `few_deep`, whose two deep
+  flows granted in alternate cycles stop the `request_counter` line 176
+  mutant (the top's bench mutant check 30 of 30 and 20 of 20, run
+  mutant-pair-1); the `refill` run fills each port's refill
   queue under the early-refill rule and fails with the full-queue mask
   held open (run refill-queue-2).
 - The scheduler's ECO hold-round route stops after 20 passes and then
@@ -183,7 +186,9 @@ Closed:
 - CI: `make test` leaves out the deferred B0 checks and adds
   `reset-skew` and `mutant-proofs`; the dry run ci-21 (clean clone of
   db09105, empty HOME) passed in 2,083 seconds beside the scheduler's
-  detailed route. Later commits change documents and records only.
+  detailed route. Later commits add the pair load to the bench (its
+  design, bench, coverage and mutant checks of `rob_top` passed, run
+  mutant-pair-1) and change documents and records.
 
 Open:
 
@@ -201,13 +206,8 @@ Open:
 - `workload` at 16 queues per slice, seeds 3 and 7: 3.9950 and 3.9960
   beats per cycle on the RTL before the early refill (bench load at the
   window's start, run workload-q16-trace).
-- Surviving mutants: `crc32_check` line 91 (proof undecided), and
-  `request_counter` line 176 (the pending term for a refill in the read
-  stage), whose sign-off mutant in port 0 survives every bench run of
-  `rob_top` (29 of 30 caught, CI dry run ci-21), `few_deep_half` alone
-  included; a copy with the term removed in both ports fails
-  `few_deep_half` (verification plan, section 7.4). The scheduler's own
-  mutant check passed 30 of 30 and 20 of 20 in ci-21.
+- Surviving mutant: `crc32_check` line 91 (proof undecided)
+  (verification plan, section 7.4).
 - The early refill's read budget is bounded by the queue fill at which
   it stops, not by a proof (scheduler document, section 6.4); the rate
   loads are the evidence.
