@@ -146,7 +146,7 @@ refill-early-1,rob_top,few-deep-flow loads before and after the early refill (8 
 refill-queue-2,rob_top,refill run fills a refill queue under the early-refill rule,,,,,,,,,,,,"verification plan section 7.1.2: deep flows at L=3 with 4 in the macro, pause at SLOT_CAP 0 after 45 grants; probe: both ports' queues reach 8, full 47 cycles, port_open low 53-55 cycles at 8 and 16, seeds 1-3; room_one/room_two held high: refill fails seeds 1-3 at 8 (the bench of b6c8dc1 passed there)"
 model-2,model,Murphi runs and mutants on the early-refill model,,,,,,,,,,,,"make -C model (4 threads, beside layout runs): request_grant pass 4,066,288 states 141 s; scheduler_pipeline pass 4,183,662 states 414 s (limit now 900 s); make mutants (2 threads, 600 s; seven rerun at 4 threads): every mutant stopped by its named check; no_cancel_waiting survived with two refill entries and is stopped with three"
 slice-22,rob_slice,A0 from an empty build folder (slice RTL unchanged since b53844e; started on be57008; its ECO stage read the script of e6653f9 whose change touches the scheduler only),,,,,,,,,,,,"make -C flow final-rob_slice NUM_CORES=6 from 15:07 to 18:19 beside the scheduler run and benches; ECO stage: before setup 26.8 hold -5.8 ps, after repairs 54.5/8.0, 663 cells and 17 clock buffers, routed 13.5/-10.9, touch-up 37 cells with every signal net routed again"
-scheduler-18,rob_scheduler,A0 on 9df723d (early refill) from an empty build folder,1.8,,,,0,,,,,,,"make -C flow final-rob_scheduler NUM_CORES=8 from 15:24: global route setup +1.8 ps after repair, no overflow (27 min 43 s); detailed route from 17:12 and the ECO stage running at landing"
+scheduler-18,rob_scheduler,A0 on 9df723d (early refill) from an empty build folder,1.8,,,,0,,,,,,,"make -C flow final-rob_scheduler NUM_CORES=8 from 15:24: global route setup +1.8 ps after repair, no overflow (27 min 43 s); detailed route from 17:12, 8 passes 18,967/3,323/2,710/92/8/5/5/0 markers in 2 h 55 min (20.5 GB); ECO stage from 20:14 running at landing"
 slice-23,rob_slice,sign-off of the slice-22 layout on the bench of ee7ec1a,35.8,,35.8,2.1,0,0,3102.7,,,,,"make signoff-rob_slice JOBS=6 on ee7ec1a (18:19 to 18:37): SIGNOFF PASS, 28 checks; hold SS/TT/FF +19.5/+8.0/+2.1 ps, IR 0.995%, 57.06 mW, 15,197 synthesized cells, coverage 100%/100%, mutants 30 of 30 and 18 of 20 (survivors release_arbiter line 127, proved equivalent, crc32_check line 91); bench with the few-deep loads and the new refill pattern; every figure equals slice-20's"
 ci-21,all,CI dry run,,,,,,,,,,,,"clean clone of db09105 with an empty HOME; .ci/run passed (exit 0) in 2083 s beside the scheduler's detailed route; bench mutants: rob_scheduler 30 of 30 and 20 of 20, rob_top 29 of 30 (survivor request_counter line 176 in port 0) and 20 of 20; coverage 100%/100% on every level; reset-skew 32 of 32; mutant-proofs release_arbiter prove PASS, unguarded FAIL. The same bench with few_deep_half as an extra run (scratch configuration, not committed) left the same survivor"
-mutant-pair-1,rob_top,pair load for the request_counter line 176 mutant,,,,,,,,,,,,"few_deep pair load (two deep flows of source 5, port 0, granted in alternate cycles): scratch copy with the term stuck at 0 in port 0 only fails few_deep and burst (44 requests ungranted at the drain, 8 queues per slice, seed 1); unmutated passes few_deep and burst at 8 and 16 (burst 43,890 and 49,711 cycles of its 60,000 watchdog); signoff run signoff/rob_top.toml --only lock,design,bench,coverage,mutants: pass, mutants 30 of 30 (line 176 caught by burst) and 20 of 20, coverage 100%/100%; before it (ci-21) 29 of 30"
+mutant-pair-1,rob_top,pair load for the request_counter line 176 mutant,,,,,,,,,,,,"few_deep pair load (two deep flows of source 5, port 0, granted in alternate cycles): scratch copy with the term stuck at 0 in port 0 only fails few_deep and burst (44 requests ungranted at the drain, 8 queues per slice, seed 1); unmutated passes few_deep and burst at 8 and 16 (burst 43,890 and 49,711 cycles of its 60,000 watchdog); signoff run signoff/rob_top.toml --only lock,design,bench,coverage,mutants: pass, mutants 30 of 30 (line 176 caught by burst) and 20 of 20, coverage 100%/100%; before it (ci-21) 29 of 30; the same checks of rob_scheduler and rob_slice on ba3a449 pass"

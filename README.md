@@ -42,8 +42,8 @@ model-2, ci-21 and mutant-pair-1.
 | Level | Verdict on the present RTL | Run | Commit |
 |---|---|---|---|
 | `rob_slice` | SIGNOFF PASS | layout slice-22 (slice RTL unchanged since b53844e); sign-off slice-23 (`make signoff-rob_slice JOBS=6`, 18 minutes) on the bench of ee7ec1a, before the pair load was added | ee7ec1a |
-| `rob_scheduler` | not signed off: detailed route running at landing | scheduler-18 (`make -C flow final-rob_scheduler NUM_CORES=8` from 15:24 on 9df723d) | 9df723d (RTL), e6653f9 (ECO stage) |
-| `rob_top` | not signed off: waits for the scheduler's routed views | rob_top-21, started by a script once the scheduler's finish stage ends | |
+| `rob_scheduler` | not signed off: routed, ECO stage running at landing | scheduler-18 (`make -C flow final-rob_scheduler NUM_CORES=8` from 15:24 on 9df723d) | 9df723d (RTL), e6653f9 (ECO stage) |
+| `rob_top` | not signed off: layout running at landing | rob_top-21 (`make top JOBS=8` from 20:15, on the scheduler's views of its routed database before the ECO stage) | ba3a449 |
 | B0 of every level | deferred, not run on the present RTL | | |
 
 - `rob_slice` (runs slice-22 and slice-23): rebuilt from an empty
@@ -57,9 +57,10 @@ model-2, ci-21 and mutant-pair-1.
   91).
 - `rob_scheduler` (run scheduler-18, on the early-refill RTL): global
   route met setup (+1.8 ps after repair, no overflow; run scheduler-17
-  on the RTL before the early refill read -8.2 ps there). Its detailed
-  route (18,967, 3,323, 2,710 and 92 markers after its first four
-  passes) and then its ECO stage were running at landing. The last sign-off, run
+  on the RTL before the early refill read -8.2 ps there). Detailed
+  route ended clean in 8 passes (18,967, 3,323, 2,710, 92, 8, 5, 5 and 0
+  markers, 2 hours 55 minutes at 8 threads beside other jobs, 20.5 GB),
+  and its ECO stage was running at landing. The last sign-off, run
   scheduler-17 (SIGNOFF PASS, setup +5.5 ps, hold +3.0 ps at FF, 52,875
   placed cells, `runs/scheduler-16_17.rst`), is of the RTL before the
   early refill. The plan's 52% utilization is likely missed (cell area
