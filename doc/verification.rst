@@ -1676,8 +1676,9 @@ The following misses stand:
 * the ``crc32_check`` line 91 mutant of section 7.4, for which no run
   and no finished proof exists.
 * the two-request one-source round of ``burst`` and ``reset_rows`` have
-  not been run at 16 queues per slice on the mutated copies, and no
-  sign-off mutant check has been run on the present bench.
+  not been run at 16 queues per slice on the mutated copies. Sign-off's
+  bench mutant checks of every level ran on the bench of commit ba3a449
+  (run mutant-pair-1), at 8 queues per slice only.
 
 8. Coverage
 ===========
