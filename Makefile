@@ -241,9 +241,8 @@ reset-skew-test:
 # scripts/mutant_copy.sh makes from the RTL into build/proofs/generated
 # (the .sby files name that folder). The prove task must pass, and the
 # unguarded task, which compares the mutated signal in every cycle, must
-# fail. The crc32_check proof is left out: its prove task ran 30 minutes
-# without a verdict.
-MUTANT_PROOFS := release_arbiter
+# fail.
+MUTANT_PROOFS := release_arbiter crc32_check
 PROOF_OUT     ?= build/proofs
 MUTANT_DIR    := build/proofs/generated
 

@@ -1553,7 +1553,7 @@ built at 16 queues per slice with this bench.
      - Not simulated
    * - ``crc32_check`` line 91, ``beat_valid`` stuck at 1 as the
        condition of the remainder load
-     - Equivalence proof, undecided (section 7.4.1), open
+     - Equivalence proof (section 7.4.1)
      - ``reset_rows`` and ``burst`` pass with it (8 queues per slice)
    * - ``request_counter`` line 176 (line 172 at commit be57008),
        ``read_valid && read_refill`` stuck at 0 in ``pending``
@@ -1607,8 +1607,9 @@ drain (8 queues per slice, seed 1), and sign-off's bench mutant check of
 7.4.1 Equivalence proofs
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-``make mutant-proofs`` runs SymbiYosys (``smtbmc`` with Yices, k-induction)
-on a miter of each module and its mutated copy. The miter is in
+``make mutant-proofs`` runs SymbiYosys on a miter of each module and its
+mutated copy: ``smtbmc`` with Yices (k-induction) for the release arbiter,
+and ABC's property-directed reachability (``abc pdr``) for the CRC check. The miter is in
 ``tests/cases``, and ``scripts/mutant_copy.sh`` makes the copy from the
 RTL at each run, so that the proof follows the RTL; the copy stops the
 run when the mutated line no longer matches. The miter starts from any state with the reset asserted in the first
@@ -1639,9 +1640,13 @@ gives the proofs.
        ``multiclock on``) ahead of both copies, its slot inputs and pins
        free and ``scan_en`` low. ``crc_error`` equal while
        ``arrive_valid`` is high, the only time ``slot_table`` takes it.
-     - Undecided. ``prove`` (depth 24) had not finished after 30 minutes
-       and was stopped, so the mutant stays a survivor and the proof is
-       not in ``MUTANT_PROOFS``. ``unguarded`` was not run.
+     - ``prove`` passes with ``abc pdr`` in 8 s, ``unguarded`` fails at
+       step 1 on ``crc_error`` (run crc-proof-1). With ``smtbmc`` and
+       Yices, ``prove`` had not finished after 30 minutes at depth 24,
+       nor its induction step after 2 minutes at depth 2. A copy that
+       loads the remainder only on beats with ``beat_data[5]`` high fails
+       ``prove`` at step 5 on the remainder lemma (scratch copy, not
+       kept).
 
 Picks and second reads both need ``write_phase``, which alternates, so a
 pick always follows a cycle in which the mutated arbiter loads
@@ -1649,8 +1654,9 @@ pick always follows a cycle in which the mutated arbiter loads
 written only after four valid beats in consecutive cycles, the first with
 ``cell_first``, so the remainder at arrival does not depend on the cycles
 without a beat. The ``crc32_check`` miter states this as a lemma (equal
-remainders while a cell is open), but the solver did not decide it over
-the 256-bit parity trees.
+remainders while a cell is open). The SMT solver did not decide it over
+the two copies' 256-bit parity trees; ABC works on the bit-level netlist,
+where the two copies' trees over the same beat are one.
 
 7.5 Misses
 ----------
@@ -1673,8 +1679,6 @@ The following misses stand:
   ``egr_ready`` never held a slice back. A window opened 1,200 cycles
   after the sustained traffic starts gave 4.0000 at seeds 1 to 8 except
   seed 4 (3.9980, which passes). That change is proposed and not made.
-* the ``crc32_check`` line 91 mutant of section 7.4, for which no run
-  and no finished proof exists.
 * the two-request one-source round of ``burst`` and ``reset_rows`` have
   not been run at 16 queues per slice on the mutated copies. Sign-off's
   bench mutant checks of every level ran on the bench of commit ba3a449

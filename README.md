@@ -53,8 +53,8 @@ model-2, ci-21 and mutant-pair-1.
   57.1 mW, IR drop 0.995%, DRC, LVS and gate-level simulation passing.
   Sign-off on the bench of ee7ec1a passes with coverage 100% of lines and
   branches and mutants 30 of 30 and 18 of 20 (survivors
-  `release_arbiter` line 127, proved equivalent, and `crc32_check` line
-  91).
+  `release_arbiter` line 127 and `crc32_check` line 91, both proved
+  equivalent by `make mutant-proofs`, run crc-proof-1).
 - `rob_scheduler` (run scheduler-18, on the early-refill RTL): global
   route met setup (+1.8 ps after repair, no overflow; run scheduler-17
   on the RTL before the early refill read -8.2 ps there). Detailed
@@ -175,8 +175,9 @@ Closed:
   model-2).
 - Tests for surviving mutants: the gap after beat 0 in `ingress_errors`,
   the one- and two-source rounds of `burst`, the `reset_rows` run, and
-  an equivalence proof of the slice's `release_arbiter` mutant (`make
-  mutant-proofs`, in CI); the pair load of `few_deep`, whose two deep
+  equivalence proofs of the slice's `release_arbiter` and `crc32_check`
+  mutants (`make mutant-proofs`, in CI; the CRC proof by ABC's
+  property-directed reachability in 8 s, run crc-proof-1); the pair load of `few_deep`, whose two deep
   flows granted in alternate cycles stop the `request_counter` line 176
   mutant (the top's bench mutant check 30 of 30 and 20 of 20, run
   mutant-pair-1); the `refill` run fills each port's refill
@@ -207,8 +208,6 @@ Open:
 - `workload` at 16 queues per slice, seeds 3 and 7: 3.9950 and 3.9960
   beats per cycle on the RTL before the early refill (bench load at the
   window's start, run workload-q16-trace).
-- Surviving mutant: `crc32_check` line 91 (proof undecided)
-  (verification plan, section 7.4).
 - The early refill's read budget is bounded by the queue fill at which
   it stops, not by a proof (scheduler document, section 6.4); the rate
   loads are the evidence.
