@@ -1679,6 +1679,9 @@ The following misses stand:
   ``egr_ready`` never held a slice back. A window opened 1,200 cycles
   after the sustained traffic starts gave 4.0000 at seeds 1 to 8 except
   seed 4 (3.9980, which passes). That change is proposed and not made.
+  On the RTL of commit 3b9f8dc (early refill) the figures of seeds 1 to
+  8 are 4.0000, 3.9970, 3.9950, 3.9980, 4.0000, 3.9970, 3.9960 and
+  3.9980, seeds 3 and 7 failing as before (run workload-q16-2).
 * the two-request one-source round of ``burst`` and ``reset_rows`` have
   not been run at 16 queues per slice on the mutated copies. Sign-off's
   bench mutant checks of every level ran on the bench of commit ba3a449

@@ -151,3 +151,4 @@ slice-23,rob_slice,sign-off of the slice-22 layout on the bench of ee7ec1a,35.8,
 ci-21,all,CI dry run,,,,,,,,,,,,"clean clone of db09105 with an empty HOME; .ci/run passed (exit 0) in 2083 s beside the scheduler's detailed route; bench mutants: rob_scheduler 30 of 30 and 20 of 20, rob_top 29 of 30 (survivor request_counter line 176 in port 0) and 20 of 20; coverage 100%/100% on every level; reset-skew 32 of 32; mutant-proofs release_arbiter prove PASS, unguarded FAIL. The same bench with few_deep_half as an extra run (scratch configuration, not committed) left the same survivor"
 mutant-pair-1,rob_top,pair load for the request_counter line 176 mutant,,,,,,,,,,,,"few_deep pair load (two deep flows of source 5, port 0, granted in alternate cycles): scratch copy with the term stuck at 0 in port 0 only fails few_deep and burst (44 requests ungranted at the drain, 8 queues per slice, seed 1); unmutated passes few_deep and burst at 8 and 16 (burst 43,890 and 49,711 cycles of its 60,000 watchdog); signoff run signoff/rob_top.toml --only lock,design,bench,coverage,mutants: pass, mutants 30 of 30 (line 176 caught by burst) and 20 of 20, coverage 100%/100%; before it (ci-21) 29 of 30; the same checks of rob_scheduler and rob_slice on ba3a449 pass"
 crc-proof-1,rob_slice,mutant equivalence proof,,,,,,,,,,,,"make mutant-proofs: crc32_check line 91 mutant prove PASS with abc pdr in 8 s, unguarded FAIL at step 1; release_arbiter prove PASS, unguarded FAIL; a copy loading the remainder only with beat_data[5] fails prove at step 5 (scratch); smtbmc yices induction at depth 2 undecided after 2 min"
+workload-q16-2,rob_top,workload at 16 queues per slice seeds 1-8 (early-refill RTL of 3b9f8dc),,,,,,,,,,,,"scratch build with QUEUES_PER_SLICE 16: egress beats per cycle seed 1..8 = 4.0000, 3.9970, 3.9950 (FAIL), 3.9980, 4.0000, 3.9970, 3.9960 (FAIL), 3.9980; seeds 3 and 7 the same as on fb59b4a (run workload-q16-trace)"

@@ -82,8 +82,10 @@ model-2, ci-21 and mutant-pair-1.
   that mask held open (run refill-queue-2, scratch probe). Still missed
   outside the bench's regular seeds: `workload` at 16 queues per slice
   with seed 3, 3.9950 beats per cycle (869.66 Gb/s) against 3.99656
-  (870 Gb/s), and seed 7 (3.9960), on the RTL before the early refill
-  (run workload-q16-trace); not repeated since.
+  (870 Gb/s), and seed 7 (3.9960), the same figures on the present RTL
+  (run workload-q16-2, seeds 1 to 8, the other six passing at 3.9970 to
+  4.0000) as before the early refill, where run workload-q16-trace
+  traced them to the bench's fabric delay at the window's start.
 - Murphi models on the early-refill rule (run model-2): both pass (the
   pipeline model takes the early post as a free choice), and every
   listed mutant is stopped by its check (`no_cancel_waiting` with three
@@ -206,8 +208,9 @@ Open:
   on two paths from the `core_rst_n` port into the scheduler's
   synchronous-reset registers; not re-measured.
 - `workload` at 16 queues per slice, seeds 3 and 7: 3.9950 and 3.9960
-  beats per cycle on the RTL before the early refill (bench load at the
-  window's start, run workload-q16-trace).
+  beats per cycle on the present RTL (run workload-q16-2), as before the
+  early refill (bench load at the window's start, run
+  workload-q16-trace).
 - The early refill's read budget is bounded by the queue fill at which
   it stops, not by a proof (scheduler document, section 6.4); the rate
   loads are the evidence.
