@@ -1540,13 +1540,21 @@ built at 16 queues per slice with this bench.
        one-source rate (63 grants in 64 cycles), and the others already in
        the ``one_port`` window or the older order rounds. At 16 queues per
        slice an earlier round with one request a flow caught 63 of 64, and
-       queue 24, the first queue of that round, passed. The present round
-       with two requests a flow was not run at 16.
-   * - ``request_counter`` line 267, ``read_flag`` stuck at 1 in
-       ``read_map``
+       queue 24, the first queue of that round, passed. On the RTL and
+       bench of commit 2c07494 at 16 queues per slice, seed 1, ``burst``
+       fails for each of the 64 queues, each mutant alone: 50 first by
+       grant order, 12 in the ``one_port`` window (299 of 300), queue 0
+       in ``few_deep_half`` and queue 49 by the one-source rate (run
+       mutant-q16-1).
+   * - ``request_counter`` line 267 (line 289 at commit 2c07494),
+       ``read_flag`` stuck at 1 in ``read_map``
      - ``reset_rows``
      - Fails at both counts, with grants to both second flows that have
-       no request (23 and 24 failures).
+       no request (23 and 24 failures). On the RTL and bench of commit
+       2c07494 at 16 queues per slice, seed 1, ``reset_rows`` fails with
+       the mutant in both ports (22 failures) and in either port alone
+       (12), and ``burst`` passes in all three cases (run
+       mutant-q16-1).
    * - ``release_arbiter`` line 127, ``pick_valid`` inverted in the load
        of ``read_last``
      - Equivalence proof (section 7.4.1)
@@ -1682,10 +1690,11 @@ The following misses stand:
   On the RTL of commit 3b9f8dc (early refill) the figures of seeds 1 to
   8 are 4.0000, 3.9970, 3.9950, 3.9980, 4.0000, 3.9970, 3.9960 and
   3.9980, seeds 3 and 7 failing as before (run workload-q16-2).
-* the two-request one-source round of ``burst`` and ``reset_rows`` have
-  not been run at 16 queues per slice on the mutated copies. Sign-off's
-  bench mutant checks of every level ran on the bench of commit ba3a449
-  (run mutant-pair-1), at 8 queues per slice only.
+* sign-off's bench mutant checks of every level ran on the bench of
+  commit ba3a449 (run mutant-pair-1), at 8 queues per slice only. At 16
+  queues per slice only the ``pending_map`` line 251 and
+  ``request_counter`` line 289 mutants were run, on scratch copies (run
+  mutant-q16-1).
 
 8. Coverage
 ===========

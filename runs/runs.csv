@@ -152,3 +152,4 @@ ci-21,all,CI dry run,,,,,,,,,,,,"clean clone of db09105 with an empty HOME; .ci/
 mutant-pair-1,rob_top,pair load for the request_counter line 176 mutant,,,,,,,,,,,,"few_deep pair load (two deep flows of source 5, port 0, granted in alternate cycles): scratch copy with the term stuck at 0 in port 0 only fails few_deep and burst (44 requests ungranted at the drain, 8 queues per slice, seed 1); unmutated passes few_deep and burst at 8 and 16 (burst 43,890 and 49,711 cycles of its 60,000 watchdog); signoff run signoff/rob_top.toml --only lock,design,bench,coverage,mutants: pass, mutants 30 of 30 (line 176 caught by burst) and 20 of 20, coverage 100%/100%; before it (ci-21) 29 of 30; the same checks of rob_scheduler and rob_slice on ba3a449 pass"
 crc-proof-1,rob_slice,mutant equivalence proof,,,,,,,,,,,,"make mutant-proofs: crc32_check line 91 mutant prove PASS with abc pdr in 8 s, unguarded FAIL at step 1; release_arbiter prove PASS, unguarded FAIL; a copy loading the remainder only with beat_data[5] fails prove at step 5 (scratch); smtbmc yices induction at depth 2 undecided after 2 min"
 workload-q16-2,rob_top,workload at 16 queues per slice seeds 1-8 (early-refill RTL of 3b9f8dc),,,,,,,,,,,,"scratch build with QUEUES_PER_SLICE 16: egress beats per cycle seed 1..8 = 4.0000, 3.9970, 3.9950 (FAIL), 3.9980, 4.0000, 3.9970, 3.9960 (FAIL), 3.9980; seeds 3 and 7 the same as on fb59b4a (run workload-q16-trace)"
+mutant-q16-1,rob_top,survivor mutants at 16 queues per slice (scratch copy of 2c07494),,,,,,,,,,,,"Verilator build of the bench at QUEUES_PER_SLICE 16 with plusarg-selected mutants, seed 1: no mutant burst PASS 49,711 cycles, reset_rows PASS; pending_map line 251 one queue at a time: burst fails for 64 of 64 queues (50 grant order, 12 one_port 299/300, 1 few_deep_half, 1 single_source); request_counter line 289 read_flag stuck at 1: reset_rows FAIL both ports (22) and each port alone (12), burst PASS in all three"

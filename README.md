@@ -182,7 +182,10 @@ Closed:
   property-directed reachability in 8 s, run crc-proof-1); the pair load of `few_deep`, whose two deep
   flows granted in alternate cycles stop the `request_counter` line 176
   mutant (the top's bench mutant check 30 of 30 and 20 of 20, run
-  mutant-pair-1); the `refill` run fills each port's refill
+  mutant-pair-1); at 16 queues per slice the `pending_map` line 251
+  mutant fails `burst` in each of the 64 queues and the `request_counter`
+  line 289 mutant fails `reset_rows` (scratch copies, run mutant-q16-1);
+  the `refill` run fills each port's refill
   queue under the early-refill rule and fails with the full-queue mask
   held open (run refill-queue-2).
 - The scheduler's ECO hold-round route stops after 20 passes and then
