@@ -71,6 +71,21 @@ table gives the settings by stage.
        next after the clock tree. Setup is repaired once more here, on the
        placement estimate, for the worst 10% of failing endpoints, before
        legalization. Supplies are joined again after it.
+   * - ECO stage
+     - ``scripts/eco_stage.sh`` on the filled, routed database:
+       ``flow/eco/eco_partition.tcl`` and its hold round
+       ``flow/eco/eco_hold.tcl``
+     - Setup, hold and slew repaired on the extracted wires, clock loads
+       over 75 ps split, only the changed nets routed again in the
+       scheduler.
+   * - Gate swap
+     - ``scripts/gate_swap_stage.sh`` on the ECO stage's final database:
+       ``flow/eco/gate_swap.tcl``, 5 ps of setup at each clock-gate
+       enable, 3 ps of hold at each swapped cell's pins
+     - ``repair_timing`` leaves clock-gate enables out of its endpoints.
+       The LVT and RVT data cells on the worst path to each enable below
+       the margin get the SLVT master of the same footprint, so no cell
+       or wire moves.
 
 2. Outline
 ==========

@@ -54,14 +54,17 @@ place-%:
 grt-%:
 	$(call flow,$*,synth floorplan place cts grt)
 
-# Detailed route, fill, GDS and the final reports, then the ECO stage
+# Detailed route, fill, GDS and the final reports, then the ECO stage and
+# the clock-gate enable swap
 final-%:
 	$(call flow,$*,synth floorplan place cts grt route finish)
 	cd $(ROOT) && $(TOP_STACK) && NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" scripts/eco_stage.sh $*
+	cd $(ROOT) && $(TOP_STACK) && NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" scripts/gate_swap_stage.sh $*
 
-# The ECO stage alone, on a partition routed and filled
+# The ECO stage and the swap alone, on a partition routed and filled
 eco-%:
 	cd $(ROOT) && $(TOP_STACK) && NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" scripts/eco_stage.sh $*
+	cd $(ROOT) && $(TOP_STACK) && NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" scripts/gate_swap_stage.sh $*
 
 # B0 revision of a finished partition, by ECO on its routed database
 b0-%:

@@ -1,0 +1,118 @@
+# ============================================================================
+# gate_swap.tcl : setup of clock-gating checks by threshold swap
+# ============================================================================
+# repair_timing repairs register and port endpoints only: the enable pins
+# of clock gates (their clock-gating setup checks) are left as they are.
+# In run scheduler-18 the ECO's setup repair ended at +5.1 ps on its
+# register endpoints while sixteen refill-entry gate enables of the
+# request counters read -12.8 to -17.1 ps at SS after routing.
+#
+# gate_swap MARGIN_PS HOLD_MARGIN_PS takes the worst path to each clock
+# gate enable whose setup slack is below MARGIN_PS and gives each of its
+# data cells in LVT or RVT the SLVT master of the same size and pins, so
+# that no wire or placement changes. A swap that leaves hold below
+# HOLD_MARGIN_PS at any corner on the cell's pins is taken back. Clock
+# cells, registers and macros are never swapped. Rounds repeat while
+# some enable is below the margin and a swap was made.
+# Returns the number of cells swapped.
+
+proc gate_enable_pin {pin} {
+  if {[get_property $pin is_port]} {
+    return 0
+  }
+  set ref [get_property [get_cells -of_objects $pin] ref_name]
+  return [expr {[string match {ICG*} $ref] && [get_property $pin lib_pin_name] in {ENA SE}}]
+}
+
+proc gate_swap_master {master} {
+  set name [$master getName]
+  if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem vt]} {
+    return ""
+  }
+  if {[regexp {^(DFF|SDF|ICG|DHL|DLL|HB)} $name] || [$master isBlock]} {
+    return ""
+  }
+  set faster [[ord::get_db] findMaster ${stem}SL]
+  if {$faster eq "NULL"} {
+    return ""
+  }
+  return $faster
+}
+
+# Worst hold slack over the corners at the instance's signal pins
+proc gate_inst_hold {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [get_pins -quiet [$iterm getName]]
+    if {$pin eq ""} {
+      continue
+    }
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc gate_swap {margin hold_margin} {
+  set block [ord::get_db_block]
+  set swapped 0
+  set kept_back {}
+  for {set round 1} {$round <= 20} {incr round} {
+    set ends {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                        -slack_max $margin] {
+      if {[gate_enable_pin [get_property $path_end endpoint]]} {
+        lappend ends $path_end
+      }
+    }
+    if {![llength $ends]} {
+      break
+    }
+    set worst [get_property [lindex $ends 0] slack]
+    set count [llength $ends]
+    # Names first: a swap makes the timer's paths stale
+    set names {}
+    foreach path_end $ends {
+      foreach point [get_property $path_end points] {
+        set inst_name [string map {\\ ""} [file dirname [get_full_name [get_property $point pin]]]]
+        # A top-level port has no instance
+        if {$inst_name ne "." && ![dict exists $kept_back $inst_name]} {
+          dict set names $inst_name 1
+        }
+      }
+    }
+    set ends {}
+    set made 0
+    foreach inst_name [dict keys $names] {
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set old [$inst getMaster]
+      set new [gate_swap_master $old]
+      if {$new eq ""} {
+        continue
+      }
+      $inst swapMaster $new
+      if {[gate_inst_hold $inst] < $hold_margin} {
+        $inst swapMaster $old
+        dict set kept_back $inst_name 1
+        utl::info FLW 971 "gate_swap: $inst_name kept at [$old getName], hold below $hold_margin ps as [$new getName]"
+        continue
+      }
+      incr made
+    }
+    incr swapped $made
+    utl::info FLW 972 [format "gate_swap round %d: %d enables below %.1f ps, worst %.1f ps; %d cells to SLVT" \
+      $round $count $margin $worst $made]
+    if {$made == 0} {
+      break
+    }
+  }
+  return $swapped
+}
