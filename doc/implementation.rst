@@ -78,14 +78,18 @@ table gives the settings by stage.
      - Setup, hold and slew repaired on the extracted wires, clock loads
        over 75 ps split, only the changed nets routed again in the
        scheduler.
-   * - Gate swap
+   * - Gate swap and slew
      - ``scripts/gate_swap_stage.sh`` on the ECO stage's final database:
        ``flow/eco/gate_swap.tcl``, 5 ps of setup at each clock-gate
        enable, 3 ps of hold at each swapped cell's pins
      - ``repair_timing`` leaves clock-gate enables out of its endpoints.
        The LVT and RVT data cells on the worst path to each enable below
        the margin get the SLVT master of the same footprint, so no cell
-       or wire moves.
+       or wire moves. The same stage takes slew misses that the ECO's
+       repairs left on the extracted wires (``repair_design`` estimates
+       the nets that it visits from placement): the driver gets its SLVT
+       master, or else a ``BUFx4`` at the driver takes the net's loads,
+       and only the changed cells' nets are routed again.
 
 2. Outline
 ==========

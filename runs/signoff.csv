@@ -4,6 +4,18 @@ rob_scheduler,bench_crc_errors,93
 rob_scheduler,bench_cycles,4706
 rob_scheduler,bench_deep_backlog_grants_per_cycle,1
 rob_scheduler,bench_egress_beats_per_cycle,3.998
+rob_scheduler,bench_few_deep_egress_beats_per_cycle,4
+rob_scheduler,bench_few_deep_grants_per_cycle,1
+rob_scheduler,bench_few_deep_half_egress_beats_per_cycle,4
+rob_scheduler,bench_few_deep_half_grants_per_cycle,1
+rob_scheduler,bench_few_deep_half_ports_egress_beats_per_cycle,4
+rob_scheduler,bench_few_deep_half_ports_grants_per_cycle,1
+rob_scheduler,bench_few_deep_half_sources_egress_beats_per_cycle,4
+rob_scheduler,bench_few_deep_half_sources_grants_per_cycle,1
+rob_scheduler,bench_few_deep_ports_egress_beats_per_cycle,4
+rob_scheduler,bench_few_deep_ports_grants_per_cycle,1
+rob_scheduler,bench_few_deep_sources_egress_beats_per_cycle,4
+rob_scheduler,bench_few_deep_sources_grants_per_cycle,1
 rob_scheduler,bench_one_port_deep_egress_beats_per_cycle,4
 rob_scheduler,bench_one_port_deep_grants_per_cycle,1
 rob_scheduler,bench_one_port_grants_per_cycle,1
@@ -13,8 +25,8 @@ rob_scheduler,bench_one_port_spread_egress_beats_per_cycle,3.9987
 rob_scheduler,bench_one_port_spread_grants_per_cycle,1
 rob_scheduler,bench_other_queues_beats_per_cycle,3.914
 rob_scheduler,bench_other_slices_beats_per_cycle,1
-rob_scheduler,bench_refill_cancels_in_flight_estimate,38
-rob_scheduler,bench_refill_queue_full_cycles_estimate,5
+rob_scheduler,bench_refill_cancels_in_flight_estimate,112
+rob_scheduler,bench_refill_queue_full_cycles_estimate,48
 rob_scheduler,bench_refill_queue_peak_estimate,9
 rob_scheduler,bench_release_latency_max,10
 rob_scheduler,bench_single_source_grants_per_cycle,1
@@ -28,18 +40,18 @@ rob_scheduler,bench_stalled_slice2_cells,128
 rob_scheduler,bench_stalled_slice3_cells,128
 rob_scheduler,bench_starved_queue_slots_peak,32
 rob_scheduler,bench_throttle_peak,3
-rob_scheduler,cell_area_um2,7030.97
+rob_scheduler,cell_area_um2,7111.74
 rob_scheduler,core_area_um2,13122
 rob_scheduler,die_area_um2,13622.4
 rob_scheduler,excepted_endpoints,0
 rob_scheduler,exceptions,2
-rob_scheduler,hold_slack_ns,0.002975
+rob_scheduler,hold_slack_ns,0.00377
 rob_scheduler,period_ns,1.176
-rob_scheduler,power_mw,25.0756
-rob_scheduler,setup_slack_ns,0.005501
-rob_scheduler,synth_cells,44010
-rob_scheduler,timed_endpoints,20410
-rob_scheduler,wire_length_um,434588
+rob_scheduler,power_mw,25.1852
+rob_scheduler,setup_slack_ns,0.005573
+rob_scheduler,synth_cells,44676
+rob_scheduler,timed_endpoints,20498
+rob_scheduler,wire_length_um,423644
 rob_slice,bench_burst_grants_per_cycle,1
 rob_slice,bench_crc_errors,93
 rob_slice,bench_cycles,4706

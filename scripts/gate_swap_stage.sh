@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# gate_swap_stage.sh : clock-gate enable setup by threshold swap, after the ECO
+# gate_swap_stage.sh : clock-gate enables and slew misses, after the ECO
 # ============================================================================
 # Usage: scripts/gate_swap_stage.sh LEVEL   (from the project root)
 #
@@ -9,11 +9,14 @@
 # reads the ECO stage's final database and its extraction, gives the LVT
 # and RVT data cells on the worst paths to gate enables below
 # GATE_SWAP_MARGIN ps the SLVT master of the same footprint
-# (flow/eco/gate_swap.tcl), and writes the final report and GDS through
-# ORFS in the flow variant 'swap'. A swap moves no cell and no wire. The
+# (flow/eco/gate_swap.tcl). A swap moves no cell and no wire. Slew misses
+# that the ECO's repairs left on the extracted wires then get an SLVT
+# driver, or else a buffer at the driver with only the changed cells' nets
+# routed again (slew_fix in the same file). The final report and GDS are
+# written through ORFS in the flow variant 'swap'. The
 # results replace base's 6_final.*; the ECO stage's own are kept as
-# 6_final_eco.*. With no enable below the margin, the ECO's results stand
-# unchanged.
+# 6_final_eco.*. With no enable below the margin and no slew miss, the
+# ECO's results stand unchanged.
 #
 # The ECO stage's stamp (.eco_stamp) holds the digest of the 6_final.odb
 # that the ECO wrote, by which it tells an ECO's results from a route
@@ -40,6 +43,11 @@ logs=$work/logs/asap7/$level/swap
 # must keep, as the ECO's hold round keeps (ECO_TOUCHUP_MARGIN)
 export GATE_SWAP_MARGIN=${GATE_SWAP_MARGIN:-5}
 export GATE_SWAP_HOLD_MARGIN=${GATE_SWAP_HOLD_MARGIN:-3}
+# Slew misses that the ECO's repairs left (flow/eco/gate_swap.tcl,
+# slew_fix) get this buffer at their driver; their route stops after 20
+# passes, as the ECO's hold round does
+export GATE_SWAP_SLEW_BUFFER=${GATE_SWAP_SLEW_BUFFER:-BUFx4_ASAP7_75t_SL}
+export GATE_SWAP_DROUTE_END_ITER=${GATE_SWAP_DROUTE_END_ITER:-20}
 
 sum() { sha256sum "$1" | cut -d' ' -f1; }
 
@@ -51,8 +59,8 @@ for file in "$base/.eco_stamp" "$base/6_final.odb"; do
 done
 { read -r _; read -r eco_out; } < "$base/.eco_stamp"
 
-key=$( { sha256sum flow/eco/gate_swap.tcl flow/eco/eco_setup.tcl scripts/gate_swap_stage.sh | cut -d' ' -f1
-         echo "$GATE_SWAP_MARGIN $GATE_SWAP_HOLD_MARGIN $cores"; } | sha256sum | cut -d' ' -f1)
+key=$( { sha256sum flow/eco/gate_swap.tcl flow/eco/eco_setup.tcl flow/eco/b0_route.tcl scripts/gate_swap_stage.sh | cut -d' ' -f1
+         echo "$GATE_SWAP_MARGIN $GATE_SWAP_HOLD_MARGIN $GATE_SWAP_SLEW_BUFFER $GATE_SWAP_DROUTE_END_ITER $cores"; } | sha256sum | cut -d' ' -f1)
 stamp_in=""; stamp_key=""; stamp_out=""
 if [[ -f $base/.swap_stamp ]]; then
   { read -r stamp_in; read -r stamp_key; read -r stamp_out; } < "$base/.swap_stamp" || true
@@ -84,8 +92,9 @@ eco_in=$(sum "$base/6_final_eco.odb")
 
 rm -rf "$swap" "$reports" "$logs"
 mkdir -p "$swap" "$reports" "$logs"
-cp flow/eco/eco_setup.tcl flow/eco/gate_swap.tcl "$reports/"
+cp flow/eco/eco_setup.tcl flow/eco/gate_swap.tcl flow/eco/b0_route.tcl "$reports/"
 cat > "$reports/run_gate_swap.tcl" <<'TCL'
+source [file join [file dirname [info script]] b0_route.tcl]
 source [file join [file dirname [info script]] eco_setup.tcl]
 source [file join [file dirname [info script]] gate_swap.tcl]
 foreach corner {slow fast typical} {
@@ -95,17 +104,45 @@ port_delays_as_signoff
 report_state "Before the swap"
 set swapped [gate_swap $::env(GATE_SWAP_MARGIN) $::env(GATE_SWAP_HOLD_MARGIN)]
 report_state "After the swap"
-utl::info FLW 973 "gate_swap: $swapped cells to SLVT"
-if {$swapped > 0} {
+utl::info FLW 905 "gate_swap: $swapped cells to SLVT"
+
+# Slew misses on the extracted wires: driver swaps, else a buffer at the
+# driver, placed among cells that stay where they are, with only the
+# changed cells' nets routed again (as in eco_hold.tcl)
+set fixed 0
+if {[llength [slew_violator_nets]] > 0} {
+  remove_fillers
+  set before [cell_places]
+  global_route -start_incremental
+  slew_fix $::env(GATE_SWAP_SLEW_BUFFER)
+  legalize $before
+  set changed [changed_since $before]
+  set fixed [llength $changed]
+  set nets [nets_of_cells $changed]
+  utl::info FLW 917 "slew_fix: [llength $changed] cells new or changed, [dict size $nets] nets routed again"
+  global_route -end_incremental
+  set passes {}
+  if {$::env(GATE_SWAP_DROUTE_END_ITER) ne ""} {
+    set passes [list -droute_end_iter $::env(GATE_SWAP_DROUTE_END_ITER)]
+  }
+  detailed_route -output_drc $::env(ECO_REPORT_DIR)/swap_route_drc.rpt -verbose 1 {*}$passes
+  route_clean_up $::env(ECO_REPORT_DIR)/swap_route_drc.rpt 918
+  place_fill
+  global_connect
+  check_wired 919
+}
+if {$swapped > 0 || $fixed > 0} {
   write_db $::env(ECO_OUTPUT)
 }
 TCL
+touch "$logs/6_gate_swap.log"
+B0_ROUTE_LOG=$logs/6_gate_swap.log \
 ECO_INPUT=$base/6_final_eco.odb ECO_SDC=$base/6_final_eco.sdc ECO_DESIGN_DIR=flow/$level \
 ECO_SPEF=$base/6_final_eco.spef ECO_OUTPUT=$swap/6_1_fill.odb ECO_REPORT_DIR=$reports \
   openroad -exit -no_init -no_splash -threads "$cores" "$reports/run_gate_swap.tcl" \
   > "$logs/6_gate_swap.log" 2>&1 || { tail -n 20 "$logs/6_gate_swap.log" >&2; exit 1; }
-grep -E "FLW-097[1-3]|FLW-0980" "$logs/6_gate_swap.log"
-if ! grep -q "FLW-0973" "$logs/6_gate_swap.log"; then
+grep -E "FLW-090[3-9]|FLW-091[0-9]|FLW-0980" "$logs/6_gate_swap.log"
+if ! grep -q "FLW-0905" "$logs/6_gate_swap.log"; then
   echo "gate_swap_stage: the swap session did not report its count" >&2
   exit 1
 fi

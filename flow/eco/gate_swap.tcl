@@ -102,17 +102,96 @@ proc gate_swap {margin hold_margin} {
       if {[gate_inst_hold $inst] < $hold_margin} {
         $inst swapMaster $old
         dict set kept_back $inst_name 1
-        utl::info FLW 971 "gate_swap: $inst_name kept at [$old getName], hold below $hold_margin ps as [$new getName]"
+        utl::info FLW 903 "gate_swap: $inst_name kept at [$old getName], hold below $hold_margin ps as [$new getName]"
         continue
       }
       incr made
     }
     incr swapped $made
-    utl::info FLW 972 [format "gate_swap round %d: %d enables below %.1f ps, worst %.1f ps; %d cells to SLVT" \
+    utl::info FLW 904 [format "gate_swap round %d: %d enables below %.1f ps, worst %.1f ps; %d cells to SLVT" \
       $round $count $margin $worst $made]
     if {$made == 0} {
       break
     }
   }
   return $swapped
+}
+
+# ----------------------------------------------------------------------------
+# Slew misses on the extracted wires
+# ----------------------------------------------------------------------------
+# repair_design estimates the nets that it visits from placement, so a
+# routed net that reads slow only on its extracted wire is left as it is:
+# in run scheduler-19's sign-off, a half adder's output (HAxp5, LVT) read
+# 179.5 ps at SS into a single inverter 24 um away, against 150 ps, after
+# the ECO's repairs. Its SLVT master read 155.9 ps there (scratch trial).
+#
+# slew_fix BUFFER_CELL takes each net with a pin over its slew limit at
+# any corner on the extracted wires, gives its driver the SLVT master of
+# its footprint where that brings every pin of the net within the limit,
+# and else puts BUFFER_CELL at the driver to drive all of the net's loads.
+# Returns the list of new or changed instances.
+proc slew_violator_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        utl::error FLW 906 "slew_fix: pin $name of the slew report not found"
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne ""} {
+        dict set nets [get_full_name $net] 1
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
+proc net_slew_over {net_name} {
+  return [expr {$net_name in [slew_violator_nets]}]
+}
+
+proc slew_fix {buffer_cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set changed {}
+  set names [slew_violator_nets]
+  utl::info FLW 907 "slew_fix: [llength $names] nets over their slew limit: [lrange $names 0 9]"
+  foreach net_name $names {
+    set net [$block findNet [string map {\\ ""} $net_name]]
+    if {$net eq "NULL"} {
+      utl::error FLW 908 "slew_fix: net $net_name not in the database"
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      utl::warn FLW 909 "slew_fix: net $net_name has no driving cell, left as it is"
+      continue
+    }
+    set old [$driver getMaster]
+    set new [gate_swap_master $old]
+    if {$new ne ""} {
+      $driver swapMaster $new
+      if {![net_slew_over $net_name]} {
+        utl::info FLW 910 "slew_fix: $net_name within its limit with [$driver getName] as [$new getName]"
+        lappend changed $driver
+        continue
+      }
+      $driver swapMaster $old
+    }
+    lassign [$driver getLocation] x y
+    insert_buffer -buffer_cell $buffer_cell -net [get_nets $net_name] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    utl::info FLW 916 "slew_fix: $buffer_cell at [$driver getName] drives the loads of $net_name"
+    lappend changed $driver
+  }
+  return $changed
 }
