@@ -157,7 +157,6 @@ proc net_slew_over {net_name} {
 
 proc slew_fix {buffer_cell} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set changed {}
   set names [slew_violator_nets]
   utl::info FLW 907 "slew_fix: [llength $names] nets over their slew limit: [lrange $names 0 9]"
@@ -187,11 +186,25 @@ proc slew_fix {buffer_cell} {
       }
       $driver swapMaster $old
     }
+    # Built in the database, as the ECO's clock splits are: the resizer's
+    # insert_buffer stopped on this net (RSZ-3003, driver inside a
+    # hierarchical module, run scheduler-20 first try)
+    set count [llength $changed]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] slew_fix_$count]
+    set branch [odb::dbNet_create $block slew_fix_net_$count]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $branch
+      }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
     lassign [$driver getLocation] x y
-    insert_buffer -buffer_cell $buffer_cell -net [get_nets $net_name] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
     utl::info FLW 916 "slew_fix: $buffer_cell at [$driver getName] drives the loads of $net_name"
-    lappend changed $driver
+    lappend changed $driver $buffer
   }
   return $changed
 }
