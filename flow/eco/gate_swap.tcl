@@ -120,9 +120,10 @@ proc gate_swap {margin hold_margin} {
 # ----------------------------------------------------------------------------
 # Slew misses on the extracted wires
 # ----------------------------------------------------------------------------
-# repair_design estimates the nets that it visits from placement, so a
-# routed net that reads slow only on its extracted wire is left as it is:
-# in run scheduler-19's sign-off, a half adder's output (HAxp5, LVT) read
+# Adder carry nets are kept from repair (dont_touch, flow/scripts/
+# cts_post.tcl), and repair_design estimates the nets that it visits from
+# placement, so such nets can leave the repairs over their limit: in run
+# scheduler-19's sign-off, a half adder's carry output (HAxp5, LVT) read
 # 179.5 ps at SS into a single inverter 24 um away, against 150 ps, after
 # the ECO's repairs. Its SLVT master read 155.9 ps there (scratch trial).
 #
@@ -192,6 +193,10 @@ proc slew_fix {buffer_cell} {
     set count [llength $changed]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] slew_fix_$count]
     set branch [odb::dbNet_create $block slew_fix_net_$count]
+    # An adder's carry net is kept from repair (dont_touch, cts_post.tcl),
+    # which is why the repairs left it; it stays so, now to the buffer
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
         $iterm disconnect
@@ -200,6 +205,7 @@ proc slew_fix {buffer_cell} {
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $branch
+    $net setDoNotTouch $kept
     lassign [$driver getLocation] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
