@@ -146,10 +146,13 @@ refill-early-1,rob_top,few-deep-flow loads before and after the early refill (8 
 refill-queue-2,rob_top,refill run fills a refill queue under the early-refill rule,,,,,,,,,,,,"verification plan section 7.1.2: deep flows at L=3 with 4 in the macro, pause at SLOT_CAP 0 after 45 grants; probe: both ports' queues reach 8, full 47 cycles, port_open low 53-55 cycles at 8 and 16, seeds 1-3; room_one/room_two held high: refill fails seeds 1-3 at 8 (the bench of b6c8dc1 passed there)"
 model-2,model,Murphi runs and mutants on the early-refill model,,,,,,,,,,,,"make -C model (4 threads, beside layout runs): request_grant pass 4,066,288 states 141 s; scheduler_pipeline pass 4,183,662 states 414 s (limit now 900 s); make mutants (2 threads, 600 s; seven rerun at 4 threads): every mutant stopped by its named check; no_cancel_waiting survived with two refill entries and is stopped with three"
 slice-22,rob_slice,A0 from an empty build folder (slice RTL unchanged since b53844e; started on be57008; its ECO stage read the script of e6653f9 whose change touches the scheduler only),,,,,,,,,,,,"make -C flow final-rob_slice NUM_CORES=6 from 15:07 to 18:19 beside the scheduler run and benches; ECO stage: before setup 26.8 hold -5.8 ps, after repairs 54.5/8.0, 663 cells and 17 clock buffers, routed 13.5/-10.9, touch-up 37 cells with every signal net routed again"
-scheduler-18,rob_scheduler,A0 on 9df723d (early refill) from an empty build folder,1.8,,,,0,,,,,,,"make -C flow final-rob_scheduler NUM_CORES=8 from 15:24: global route setup +1.8 ps after repair, no overflow (27 min 43 s); detailed route from 17:12, 8 passes 18,967/3,323/2,710/92/8/5/5/0 markers in 2 h 55 min (20.5 GB); ECO stage from 20:14 running at landing"
+scheduler-18,rob_scheduler,A0 on 9df723d (early refill) from an empty build folder; ECO stage and gate swap,5.6,,5.6,3.8,0,0,7111.7,,,57.1,21.1,"scheduler-18_20.rst: global route +1.8 ps after repair, no overflow; detailed route 8 passes 18,967 to 0 markers in 2 h 55 min (20.5 GB); ECO stage restarted 21:01 on 189ca47, first round -20.5 to -17.1 ps (16 clock-gate enables, which repair_timing leaves out), hold round 249/231/231/0 markers; gate swap on 7bb25a5: 29 cells to SLVT, setup +1.4 to +5.6 ps, hold +3.8 ps; cell_shares: utilization 57.07% (target 52 +/- 1, FAIL), SLVT 21.07%, hold buffers 2.32%"
 slice-23,rob_slice,sign-off of the slice-22 layout on the bench of ee7ec1a,35.8,,35.8,2.1,0,0,3102.7,,,,,"make signoff-rob_slice JOBS=6 on ee7ec1a (18:19 to 18:37): SIGNOFF PASS, 28 checks; hold SS/TT/FF +19.5/+8.0/+2.1 ps, IR 0.995%, 57.06 mW, 15,197 synthesized cells, coverage 100%/100%, mutants 30 of 30 and 18 of 20 (survivors release_arbiter line 127, proved equivalent, crc32_check line 91); bench with the few-deep loads and the new refill pattern; every figure equals slice-20's"
 ci-21,all,CI dry run,,,,,,,,,,,,"clean clone of db09105 with an empty HOME; .ci/run passed (exit 0) in 2083 s beside the scheduler's detailed route; bench mutants: rob_scheduler 30 of 30 and 20 of 20, rob_top 29 of 30 (survivor request_counter line 176 in port 0) and 20 of 20; coverage 100%/100% on every level; reset-skew 32 of 32; mutant-proofs release_arbiter prove PASS, unguarded FAIL. The same bench with few_deep_half as an extra run (scratch configuration, not committed) left the same survivor"
 mutant-pair-1,rob_top,pair load for the request_counter line 176 mutant,,,,,,,,,,,,"few_deep pair load (two deep flows of source 5, port 0, granted in alternate cycles): scratch copy with the term stuck at 0 in port 0 only fails few_deep and burst (44 requests ungranted at the drain, 8 queues per slice, seed 1); unmutated passes few_deep and burst at 8 and 16 (burst 43,890 and 49,711 cycles of its 60,000 watchdog); signoff run signoff/rob_top.toml --only lock,design,bench,coverage,mutants: pass, mutants 30 of 30 (line 176 caught by burst) and 20 of 20, coverage 100%/100%; before it (ci-21) 29 of 30; the same checks of rob_scheduler and rob_slice on ba3a449 pass"
 crc-proof-1,rob_slice,mutant equivalence proof,,,,,,,,,,,,"make mutant-proofs: crc32_check line 91 mutant prove PASS with abc pdr in 8 s, unguarded FAIL at step 1; release_arbiter prove PASS, unguarded FAIL; a copy loading the remainder only with beat_data[5] fails prove at step 5 (scratch); smtbmc yices induction at depth 2 undecided after 2 min"
 workload-q16-2,rob_top,workload at 16 queues per slice seeds 1-8 (early-refill RTL of 3b9f8dc),,,,,,,,,,,,"scratch build with QUEUES_PER_SLICE 16: egress beats per cycle seed 1..8 = 4.0000, 3.9970, 3.9950 (FAIL), 3.9980, 4.0000, 3.9970, 3.9960 (FAIL), 3.9980; seeds 3 and 7 the same as on fb59b4a (run workload-q16-trace)"
 mutant-q16-1,rob_top,survivor mutants at 16 queues per slice (scratch copy of 2c07494),,,,,,,,,,,,"Verilator build of the bench at QUEUES_PER_SLICE 16 with plusarg-selected mutants, seed 1: no mutant burst PASS 49,711 cycles, reset_rows PASS; pending_map line 251 one queue at a time: burst fails for 64 of 64 queues (50 grant order, 12 one_port 299/300, 1 few_deep_half, 1 single_source); request_counter line 289 read_flag stuck at 1: reset_rows FAIL both ports (22) and each port alone (12), burst PASS in all three"
+scheduler-19,rob_scheduler,sign-off of scheduler-18 (make signoff-rob_scheduler JOBS=7 on 7bb25a5),5.6,,5.6,3.8,0,0,7111.7,,,,,"scheduler-18_20.rst: SIGNOFF FAIL, 27 passed, electrical failed: slew/func/SS and slew/shift/SS 2 pins over 150 ps (u_pending_map/_17881_/A 180.1 ps, u_pending_map/_27315_/CON 179.5 ps, a HAxp5 carry net kept dont_touch from repair); slack, routing, drc, lvs, bench, coverage, gatesim, mutants, ir pass; 44,676 synthesized cells, 25.2 mW"
+scheduler-20,rob_scheduler,gate swap stage with slew fix (make -C flow final-rob_scheduler NUM_CORES=8 on 3263dda),,,,,,,,,,,,"scheduler-18_20.rst: first two tries stopped (RSZ-3003 from insert_buffer; ODB-0372 on the carry net's dont_touch); third from 01:35: 29 cells to SLVT, BUFx4_ASAP7_75t_SL at u_pending_map/_27315_ drives the net's load, 2 nets routed again; route running at landing"
+rob_top-22,rob_top,A0 layout of the present RTL on the scheduler's views (make top JOBS=8),1.96,,,,0,0,,,,,,"make top JOBS=8 from 21:02 on 189ca47, placed and routed on the scheduler's views before its ECO stage (interface unchanged): global route setup -12.4 ps before and +2.0 ps after repair on rob_ready, no overflow; detailed route 8,754/1,899/1,613/71/5/5/0 markers in 1 h 08 min, 17.5 GB; ECO stage on those views stopped at 00:02 (memory beside the scheduler's hold round); again from 00:38 on the gate swap's views, running at landing; sign-off not run"

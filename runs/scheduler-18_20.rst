@@ -24,7 +24,7 @@ Run scheduler-19 is ``make signoff-rob_scheduler JOBS=7`` on commit
 7bb25a5 (00:37 to 01:02, beside the top's views and ECO stage): SIGNOFF
 FAIL on two slew pins (section 4).
 
-Run scheduler-20 is the same flow command on commit e034f9e, whose swap
+Run scheduler-20 is the same flow command on commits e034f9e to 3263dda, whose swap
 stage also mends slew misses left on the extracted wires.
 
 2. Layout
@@ -99,8 +99,11 @@ threads); in the stage, on the final database, 29 cells.
    PASS  ir           2 of 2 items passed, 1465 s
    SIGNOFF FAIL rob_scheduler (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Its figures: setup +5.6 ps, hold +3.8 ps, 20,498 timed endpoints,
-7,111.7 um2 of cells, 25.2 mW.
+Its figures: setup +5.6 ps at SS; hold +23.7 / +12.5 / +3.8 ps at SS /
+TT / FF in both modes; clock skew 71.7 ps, port skew 37.1 ps, clock slew
+23.0 ps; IR drop 0.874%; 7,111.7 um2 of cells, 25.2 mW, 20,498 timed
+endpoints; coverage 100% of 390 lines and 111 branches; mutants 30 of 30
+and 20 of 20.
 
 The slow net is ``u_pending_map/_04200_``: a half adder's carry output
 (``HAxp5``, LVT, the only size of the cell) into one inverter 24 um away.

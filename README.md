@@ -9,7 +9,7 @@ It is built in ASAP7 at 850 MHz with OpenROAD-flow-scripts and the
 project's own Tcl hooks, as three hardened levels: `rob_scheduler`,
 `rob_slice` (placed four times) and `rob_top`, with 26 SRAM macros.
 
-![rob_top after detailed route and its ECO stage, run rob_top-19, on the RTL before the mends of b53844e and fb59b4a](runs/rob_top_routed.png)
+![rob_top after detailed route, before its ECO stage, run rob_top-22 on the present RTL](runs/rob_top_routed.png)
 
 The specification is in `doc/`: the design specification
 (`doc/specification.rst`), the interface with every port, register and
@@ -36,14 +36,14 @@ short reset (the crossbar's flag and count stages are reset). Every
 level is therefore laid out again. The build folder of the earlier runs
 was lost with its machine, so every level is rebuilt from an empty build
 folder. Figures below name their runs. This text was brought up to date
-at the commit that records runs slice-22, slice-23, refill-early-1,
-model-2, ci-21 and mutant-pair-1.
+at the commit that records runs scheduler-18 to scheduler-20,
+rob_top-22, crc-proof-1, workload-q16-2 and mutant-q16-1.
 
 | Level | Verdict on the present RTL | Run | Commit |
 |---|---|---|---|
 | `rob_slice` | SIGNOFF PASS | layout slice-22 (slice RTL unchanged since b53844e); sign-off slice-23 (`make signoff-rob_slice JOBS=6`, 18 minutes) on the bench of ee7ec1a, before the pair load was added | ee7ec1a |
-| `rob_scheduler` | not signed off: routed, ECO stage running at landing | scheduler-18 (`make -C flow final-rob_scheduler NUM_CORES=8` from 15:24 on 9df723d) | 9df723d (RTL), e6653f9 (ECO stage) |
-| `rob_top` | not signed off: layout running at landing | rob_top-21 (`make top JOBS=8` from 20:15, on the scheduler's views of its routed database before the ECO stage) | ba3a449 |
+| `rob_scheduler` | SIGNOFF FAIL on two slew pins (180.1 and 179.5 ps against 150 ps); every other check passes; the mend runs at landing | layout scheduler-18 with its gate swap; sign-off scheduler-19 (`make signoff-rob_scheduler JOBS=7`, 25 minutes); slew mend scheduler-20 | 9df723d (RTL), 7bb25a5 (sign-off), 3263dda (mend) |
+| `rob_top` | not signed off: routed; its ECO stage on the scheduler's views was running at landing | rob_top-22 (`make top JOBS=8`) | 189ca47 (layout), 7bb25a5 (ECO stage) |
 | B0 of every level | deferred, not run on the present RTL | | |
 
 - `rob_slice` (runs slice-22 and slice-23): rebuilt from an empty
@@ -55,22 +55,36 @@ model-2, ci-21 and mutant-pair-1.
   branches and mutants 30 of 30 and 18 of 20 (survivors
   `release_arbiter` line 127 and `crc32_check` line 91, both proved
   equivalent by `make mutant-proofs`, run crc-proof-1).
-- `rob_scheduler` (run scheduler-18, on the early-refill RTL): global
-  route met setup (+1.8 ps after repair, no overflow; run scheduler-17
-  on the RTL before the early refill read -8.2 ps there). Detailed
-  route ended clean in 8 passes (18,967, 3,323, 2,710, 92, 8, 5, 5 and 0
-  markers, 2 hours 55 minutes at 8 threads beside other jobs, 20.5 GB),
-  and its ECO stage was running at landing. The last sign-off, run
-  scheduler-17 (SIGNOFF PASS, setup +5.5 ps, hold +3.0 ps at FF, 52,875
-  placed cells, `runs/scheduler-16_17.rst`), is of the RTL before the
-  early refill. The plan's 52% utilization is likely missed (cell area
-  8.9% above the earlier sign-off at scheduler-17); `make measure` has
-  not run on it.
-- `rob_top`: no layout of the present RTL exists in this build folder.
-  Run rob_top-20 on the RTL before the early refill reached detailed
-  route (no sign-off). The last signed-off top, run rob_top-19 (SIGNOFF
-  PASS at commit e435fe5), is of the RTL before the mends of b53844e;
-  the picture above is of that layout.
+- `rob_scheduler` (runs scheduler-18 to scheduler-20,
+  `runs/scheduler-18_20.rst`): global route +1.8 ps after repair, no
+  overflow; detailed route clean in 8 passes (2 hours 55 minutes, 20.5
+  GB); the ECO stage's first round left 16 refill-entry clock-gate
+  enables at -12.8 to -17.1 ps, since `repair_timing` leaves clock-gate
+  checks out of its endpoints. A new stage after the ECO stage
+  (`scripts/gate_swap_stage.sh`) gives the LVT and RVT cells on those
+  paths their SLVT masters (29 cells, no cell or wire moved): setup +5.6
+  ps. Sign-off scheduler-19 on that database: SIGNOFF FAIL on one check,
+  electrical (slew at SS in both modes: a half adder's carry net, kept
+  from repair as every adder carry net is, reads 180.1 ps at its load
+  and 179.5 ps at its driver against 150 ps); slack, routing, DRC, LVS,
+  IR (0.874%), bench, coverage (100% of lines and branches), mutants (30
+  of 30, 20 of 20) and gate-level simulation pass; hold +23.7 / +12.5 /
+  +3.8 ps at SS / TT / FF; 44,676 synthesized cells, 7,111.7 um2. The
+  stage now also mends such nets with a buffer at the driver (run
+  scheduler-20): at landing its route of the two changed nets was
+  running, and sign-off has not run on it. Own measurement on
+  scheduler-18's database: utilization 57.07% against the plan's 52 +/-
+  1% (a miss: the outline was sized for the RTL before the mends), SLVT
+  21.07% of cells (limit 35%), hold buffers 2.32% of cell area (limit
+  under 10%).
+- `rob_top` (run rob_top-22): placed and routed on the present RTL on the
+  scheduler's views before its ECO stage (interface unchanged): global
+  route +2.0 ps after repair on `rob_ready`, no overflow; detailed route
+  8,754 to 0 markers in 7 passes (1 hour 8 minutes, 17.5 GB). Its ECO
+  stage on the gate swap's views was running at landing; the views
+  change again with run scheduler-20, so the top's ECO stage and
+  sign-off follow that. The last signed-off top, run rob_top-19 (SIGNOFF
+  PASS at commit e435fe5), is of the RTL before the mends of b53844e.
 - Testbench on the present RTL: the few-deep-flow loads (`few_deep`,
   `few_deep_half`, each with a four-source and a two-port variant, inside
   `burst` and alone, and a pair load without a rate check) hold a grant in every cycle at 8 and 16 queues per
@@ -125,30 +139,30 @@ present RTL. Where a level has not been signed off on it, the figure of
 its last sign-off on the earlier RTL is given and marked as such; those
 figures do not describe the present design. Sign-off figures are in
 `runs/signoff.csv`, each level's rows from its last whole sign-off
-(`rob_slice` slice-23; `rob_scheduler` scheduler-17, on the RTL before
-the early refill; `rob_top` rob_top-19, on the RTL before b53844e).
+(`rob_slice` slice-23; `rob_scheduler` scheduler-19, SIGNOFF FAIL on
+two slew pins; `rob_top` rob_top-19, on the RTL before b53844e).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `core_clk` and `ring_clk` | 850 MHz (1.176 ns) and 200 MHz (5.0 ns) | sign-off clocks of every level at these periods; slice and scheduler met; top met on the earlier RTL only | slice-23; scheduler-17 and rob_top-19 (earlier RTL) |
-| Scan shift | 100 MHz on every clock | shift mode met at SS, TT and FF: slice and scheduler; top on the earlier RTL only | slice-23; scheduler-17 and rob_top-19 (earlier RTL) |
+| `core_clk` and `ring_clk` | 850 MHz (1.176 ns) and 200 MHz (5.0 ns) | sign-off clocks of every level at these periods; slice and scheduler met; top met on the earlier RTL only | slice-23; scheduler-19; rob_top-19 (earlier RTL) |
+| Scan shift | 100 MHz on every clock | shift mode met at SS, TT and FF: slice and scheduler; top on the earlier RTL only | slice-23; scheduler-19; rob_top-19 (earlier RTL) |
 | Input delay of cells, requests, `egr_ready` and `crd_*` | 470 ps | top's ports met on the earlier RTL only; present RTL not laid out at the top | rob_top-19 (earlier RTL) |
 | Output delay of egress | 530 ps | as above | rob_top-19 (earlier RTL) |
 | Output delay of grants and `rob_ready` | 590 ps | as above | rob_top-19 (earlier RTL) |
 | Register ring | 2.0 ns each way | as above | rob_top-19 (earlier RTL) |
-| Setup at SS, 5% OCV, 35 ps uncertainty | slack 0 or more | slice +35.8 ps; scheduler +5.5 ps on the RTL before the early refill (+1.8 ps at global route on the present RTL); top not signed off on the present RTL | slice-23; scheduler-17; scheduler-18 |
-| Hold at SS, TT and FF, 5 ps uncertainty | slack 0 or more | slice +19.5 / +8.0 / +2.1 ps; scheduler +17.9 / +10.1 / +3.0 ps on the RTL before the early refill | slice-23; scheduler-17 |
+| Setup at SS, 5% OCV, 35 ps uncertainty | slack 0 or more | slice +35.8 ps; scheduler +5.6 ps; top not signed off on the present RTL | slice-23; scheduler-19 |
+| Hold at SS, TT and FF, 5 ps uncertainty | slack 0 or more | slice +19.5 / +8.0 / +2.1 ps; scheduler +23.7 / +12.5 / +3.8 ps | slice-23; scheduler-19 |
 | Insertion delay, skew, partition pins, flat timing | 600 ps; 100 ps; about 250 ps within 15 ps | not measured on the present RTL (flat skew 176.3 ps, a miss, on the earlier layouts) | measure-5 (earlier RTL) |
-| Max transition, signal and clock | 150 ps and 80 ps | slice passes; scheduler passed on the RTL before the early refill | slice-23; scheduler-17 |
-| Static IR drop | 3% per rail, 1.5% each level | slice 0.995%; scheduler 0.874% on the RTL before the early refill | slice-23; scheduler-17 |
+| Max transition, signal and clock | 150 ps and 80 ps | slice passes; scheduler misses on two pins of one net, 180.1 and 179.5 ps at SS (clock slew 23.0 ps passes); mend in run scheduler-20, not signed off | slice-23; scheduler-19 |
+| Static IR drop | 3% per rail, 1.5% each level | slice 0.995%; scheduler 0.874% | slice-23; scheduler-19 |
 | Egress throughput | 870 Gb/s (3.99656 beats per cycle) | 3.9980 beats per cycle, 870.3 Gb/s (8 queues per slice, seed 1); at 16 queues per slice seed 3 misses, 3.9950 | bench run `workload` in slice-23; bench-rates-1 |
 | Grant rate, bursts, one port and a few deep flows | one per cycle | a grant in every cycle of each window: two-port burst, one-port requests, deep backlog, the one-port deep, mixed-row and spread loads, and four deep flows granted in turn (backlog drained, and with requests on half the cycles), at 8 and 16 queues per slice | bench run `burst` in slice-23; bench-rates-1; refill-early-1 |
 | Cell latency, last beat in to first beat out | 14 cycles | 10 cycles at most | bench run `workload` in slice-23 |
 | Resets | any pulse resets the block; every register on the same edges | a grant in every cycle and no stuck source, queue or slot after short and long core resets with the partitions' reset 0 to 1.17 ns late, 32 of 32 runs | `make reset-skew` (run reset-skew-1) |
-| SLVT share, hold buffers, utilization, channels | 35%; under 10%; 54% slice, 52% scheduler; 12 um | not measured on the present RTL; the scheduler's cell area rose 8.9% at scheduler-17, so its 52% is likely missed | scheduler-17 |
+| SLVT share, hold buffers, utilization, channels | 35%; under 10%; 54% slice, 52% scheduler; 12 um | scheduler: SLVT 21.07% of cells, hold buffers 2.32% of cell area, utilization 57.07%, a miss of the 52% target; slice and top not measured on the present RTL | scheduler-18 (`scripts/measure/cell_shares.tcl`) |
 | Die aspect ratio | about 2.7:1 | 2.68:1 | rob_top-6 |
-| Routing, DRC, LVS | clean | slice clean; scheduler clean on the RTL before the early refill | slice-23; scheduler-17 |
-| Coverage | 90% of lines and branches | slice 100% and 100%; scheduler 100% and 100% on the RTL before the early refill | slice-23; scheduler-17 |
+| Routing, DRC, LVS | clean | slice and scheduler clean | slice-23; scheduler-19 |
+| Coverage | 90% of lines and branches | slice 100% and 100%; scheduler 100% and 100% | slice-23; scheduler-19 |
 | Scan shift through every chain | every chain delivers | not run on the present layouts | |
 
 ## Closed and open
@@ -190,20 +204,30 @@ Closed:
   held open (run refill-queue-2).
 - The scheduler's ECO hold-round route stops after 20 passes and then
   falls back to a route of every wire (commit e6653f9).
+- The gate swap stage after the ECO stage (`scripts/gate_swap_stage.sh`,
+  `flow/eco/gate_swap.tcl`): clock-gate enables below 5 ps get SLVT
+  cells on their worst paths (run scheduler-18: 16 enables from -17.1 ps
+  on the ECO's first round to +5.6 ps at sign-off); its slew mend is
+  open (run scheduler-20).
 - CI: `make test` leaves out the deferred B0 checks and adds
   `reset-skew` and `mutant-proofs`; the dry run ci-21 (clean clone of
   db09105, empty HOME) passed in 2,083 seconds beside the scheduler's
   detailed route. Later commits add the pair load to the bench (its
   design, bench, coverage and mutant checks of `rob_top` passed, run
-  mutant-pair-1) and change documents and records.
+  mutant-pair-1), the CRC mutant's proof to `make mutant-proofs` (run
+  crc-proof-1, 14 s for both proofs) and the gate swap stage, which CI
+  does not run.
 
 Open:
 
-- `rob_scheduler` on the present RTL (run scheduler-18): detailed route,
-  ECO stage and sign-off; then utilization, SLVT and hold-buffer shares
-  (`make measure`), where the plan's 52% utilization is likely missed.
-- `rob_top` on the present RTL (run rob_top-21): layout on the
-  scheduler's views, ECO stage on its final views, sign-off; then flat
+- `rob_scheduler`: sign-off scheduler-19 fails on two slew pins (180.1
+  and 179.5 ps against 150 ps at SS, listed in `signoff/pending`); the
+  gate swap stage's slew mend (run scheduler-20) was routing at landing,
+  and sign-off has not run on it. Utilization 57.07% against the plan's
+  52 +/- 1% (scheduler-18), a miss that needs a larger outline and a new
+  layout of the scheduler and the top.
+- `rob_top` on the present RTL (run rob_top-22): routed; ECO stage on the
+  scheduler's final views (after scheduler-20), sign-off; then flat
   timing and the clock window (a miss of 176.3 ps against 100 ps on the
   earlier layouts), scan shift, the four-state check on netlists and the
   hand-off.
@@ -225,8 +249,8 @@ Open:
 The project needs, as installed on the build machine: the `signoff`
 command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts
 (`$FLOW_HOME`) with the ASAP7 platform, Yosys with `read_slang`,
-Verilator, Icarus Verilog, KLayout and SymbiYosys with Yices (`make
-mutant-proofs`). `make model` needs `rumur` from
+Verilator, Icarus Verilog, KLayout and SymbiYosys with Yices and ABC
+(`make mutant-proofs`). `make model` needs `rumur` from
 Debian's packages.
 
 ## Use
@@ -238,8 +262,8 @@ The test command is `make test`, which `.ci/run` calls.
 | `make test` | CI: lock; design, bench, coverage and mutants of every level; the flow of `rob_slice` through global placement with its checks; the floorplan check; the early sign-off checks of every level; the four-state check on RTL; the reset sweep with late partition resets (`reset-skew`); the equivalence proofs of surviving mutants (`mutant-proofs`) |
 | `make model` | the Murphi models (outside CI) |
 | `make place-LEVEL` | ORFS through detailed placement of one level |
-| `make final-LEVEL` | a partition from RTL to GDS (`rob_slice`, `rob_scheduler`), ending with the ECO stage and its hold round; stages rerun when their inputs' content changes |
-| `make -C flow eco-LEVEL` | the ECO stage alone on a routed partition; its results replace `6_final.*`, the route stage's are kept as `6_final_pre_eco.*` |
+| `make final-LEVEL` | a partition from RTL to GDS (`rob_slice`, `rob_scheduler`), ending with the ECO stage and its hold round, then the gate swap stage (clock-gate enables and slew misses on extracted wires); stages rerun when their inputs' content changes |
+| `make -C flow eco-LEVEL` | the ECO stage and the gate swap stage on a routed partition; their results replace `6_final.*`, the route stage's are kept as `6_final_pre_eco.*` and the ECO stage's as `6_final_eco.*` |
 | `make signoff` | every level built and signed off (partitions side by side, then the top), then the own measurements, scan shift and four-state checks; verdicts in `build/signoff/verdicts.txt` (B0 is deferred and left out) |
 | `make reset-skew`, `make reset-skew-test` | the reset sweep with the partitions' core reset delayed 0 to 1.17 ns, seeds 1 to 8 (in CI); the same on the RTL of commit 826754a, which must fail (outside CI) |
 | `make b0-LEVEL` | deferred, outside `make signoff` and CI: the B0 ECO on a level's routed A0 database and its B0 sign-off (`make -C flow b0-LEVEL` for the ECO alone; the top needs `make -C flow views-b0` first); last run at commits c4b4743 to d4d9f8c on the earlier A0 |
