@@ -154,5 +154,5 @@ crc-proof-1,rob_slice,mutant equivalence proof,,,,,,,,,,,,"make mutant-proofs: c
 workload-q16-2,rob_top,workload at 16 queues per slice seeds 1-8 (early-refill RTL of 3b9f8dc),,,,,,,,,,,,"scratch build with QUEUES_PER_SLICE 16: egress beats per cycle seed 1..8 = 4.0000, 3.9970, 3.9950 (FAIL), 3.9980, 4.0000, 3.9970, 3.9960 (FAIL), 3.9980; seeds 3 and 7 the same as on fb59b4a (run workload-q16-trace)"
 mutant-q16-1,rob_top,survivor mutants at 16 queues per slice (scratch copy of 2c07494),,,,,,,,,,,,"Verilator build of the bench at QUEUES_PER_SLICE 16 with plusarg-selected mutants, seed 1: no mutant burst PASS 49,711 cycles, reset_rows PASS; pending_map line 251 one queue at a time: burst fails for 64 of 64 queues (50 grant order, 12 one_port 299/300, 1 few_deep_half, 1 single_source); request_counter line 289 read_flag stuck at 1: reset_rows FAIL both ports (22) and each port alone (12), burst PASS in all three"
 scheduler-19,rob_scheduler,sign-off of scheduler-18 (make signoff-rob_scheduler JOBS=7 on 7bb25a5),5.6,,5.6,3.8,0,0,7111.7,,,,,"scheduler-18_20.rst: SIGNOFF FAIL, 27 passed, electrical failed: slew/func/SS and slew/shift/SS 2 pins over 150 ps (u_pending_map/_17881_/A 180.1 ps, u_pending_map/_27315_/CON 179.5 ps, a HAxp5 carry net kept dont_touch from repair); slack, routing, drc, lvs, bench, coverage, gatesim, mutants, ir pass; 44,676 synthesized cells, 25.2 mW"
-scheduler-20,rob_scheduler,gate swap stage with slew fix (make -C flow final-rob_scheduler NUM_CORES=8 on 3263dda),,,,,,,,,,,,"scheduler-18_20.rst: first two tries stopped (RSZ-3003 from insert_buffer; ODB-0372 on the carry net's dont_touch); third from 01:35: 29 cells to SLVT, BUFx4_ASAP7_75t_SL at u_pending_map/_27315_ drives the net's load, 2 nets routed again; route running at landing"
-rob_top-22,rob_top,A0 layout of the present RTL on the scheduler's views (make top JOBS=8),1.96,,,,0,0,,,,,,"make top JOBS=8 from 21:02 on 189ca47, placed and routed on the scheduler's views before its ECO stage (interface unchanged): global route setup -12.4 ps before and +2.0 ps after repair on rob_ready, no overflow; detailed route 8,754/1,899/1,613/71/5/5/0 markers in 1 h 08 min, 17.5 GB; ECO stage on those views stopped at 00:02 (memory beside the scheduler's hold round); again from 00:38 on the gate swap's views, running at landing; sign-off not run"
+scheduler-20,rob_scheduler,gate swap stage with slew fix (make -C flow final-rob_scheduler NUM_CORES=8 on 3263dda),,,,,,,,,,,,"scheduler-18_20.rst: first two tries stopped (RSZ-3003 from insert_buffer; ODB-0372 on the carry net's dont_touch); third from 01:35: 29 cells to SLVT, BUFx4_ASAP7_75t_SL at u_pending_map/_27315_ drives the net's load, 2 nets routed again; route at 210 markers after its first pass at landing"
+rob_top-22,rob_top,A0 layout of the present RTL on the scheduler's views (make top JOBS=8),1.96,,,,0,0,,,,,,"make top JOBS=8 from 21:02 on 189ca47, placed and routed on the scheduler's views before its ECO stage (interface unchanged): global route setup -12.4 ps before and +2.0 ps after repair on rob_ready, no overflow; detailed route 8,754/1,899/1,613/71/5/5/0 markers in 1 h 08 min, 17.5 GB; ECO stage on those views stopped at 00:02 (memory beside the scheduler's hold round); again from 00:38 on the gate swap's views: first round routed setup +1.2 ps, hold -2.8 ps, hold round (16 cells, 32 nets) running at landing; sign-off not run"

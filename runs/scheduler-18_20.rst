@@ -24,8 +24,15 @@ Run scheduler-19 is ``make signoff-rob_scheduler JOBS=7`` on commit
 7bb25a5 (00:37 to 01:02, beside the top's views and ECO stage): SIGNOFF
 FAIL on two slew pins (section 4).
 
-Run scheduler-20 is the same flow command on commits e034f9e to 3263dda, whose swap
-stage also mends slew misses left on the extracted wires.
+Run scheduler-20 is the same flow command on commits e034f9e to 3263dda,
+whose swap stage also mends slew misses left on the extracted wires. Its
+first try stopped on RSZ-3003 (the resizer's ``insert_buffer`` on a
+driver inside a hierarchical module), its second on ODB-0372 (the carry
+net's dont_touch). The third, from 01:35, gave the same 29 swaps, put a
+``BUFx4_ASAP7_75t_SL`` at the half adder to drive the net's one load and
+routed the two changed nets again; its route stood at 210 markers after
+the first pass at 02:25, when this record was written. Its sign-off has
+not run.
 
 2. Layout
 =========

@@ -71,8 +71,9 @@ rob_top-22, crc-proof-1, workload-q16-2 and mutant-q16-1.
   of 30, 20 of 20) and gate-level simulation pass; hold +23.7 / +12.5 /
   +3.8 ps at SS / TT / FF; 44,676 synthesized cells, 7,111.7 um2. The
   stage now also mends such nets with a buffer at the driver (run
-  scheduler-20): at landing its route of the two changed nets was
-  running, and sign-off has not run on it. Own measurement on
+  scheduler-20: 29 cells to SLVT again, a `BUFx4_ASAP7_75t_SL` at the
+  half adder, two nets routed again); at landing its route stood at 210
+  markers after the first pass, and sign-off has not run on it. Own measurement on
   scheduler-18's database: utilization 57.07% against the plan's 52 +/-
   1% (a miss: the outline was sized for the RTL before the mends), SLVT
   21.07% of cells (limit 35%), hold buffers 2.32% of cell area (limit
@@ -81,7 +82,8 @@ rob_top-22, crc-proof-1, workload-q16-2 and mutant-q16-1.
   scheduler's views before its ECO stage (interface unchanged): global
   route +2.0 ps after repair on `rob_ready`, no overflow; detailed route
   8,754 to 0 markers in 7 passes (1 hour 8 minutes, 17.5 GB). Its ECO
-  stage on the gate swap's views was running at landing; the views
+  stage on the gate swap's views (first round: setup +1.2 ps, hold -2.8
+  ps on the new route) was in its hold round at landing; the views
   change again with run scheduler-20, so the top's ECO stage and
   sign-off follow that. The last signed-off top, run rob_top-19 (SIGNOFF
   PASS at commit e435fe5), is of the RTL before the mends of b53844e.
