@@ -40,18 +40,18 @@ rob_scheduler,bench_stalled_slice2_cells,128
 rob_scheduler,bench_stalled_slice3_cells,128
 rob_scheduler,bench_starved_queue_slots_peak,32
 rob_scheduler,bench_throttle_peak,3
-rob_scheduler,cell_area_um2,7111.74
+rob_scheduler,cell_area_um2,7111.85
 rob_scheduler,core_area_um2,13122
 rob_scheduler,die_area_um2,13622.4
 rob_scheduler,excepted_endpoints,0
 rob_scheduler,exceptions,2
 rob_scheduler,hold_slack_ns,0.00377
 rob_scheduler,period_ns,1.176
-rob_scheduler,power_mw,25.1852
-rob_scheduler,setup_slack_ns,0.005573
+rob_scheduler,power_mw,25.1853
+rob_scheduler,setup_slack_ns,0.005559
 rob_scheduler,synth_cells,44676
 rob_scheduler,timed_endpoints,20498
-rob_scheduler,wire_length_um,423644
+rob_scheduler,wire_length_um,423638
 rob_slice,bench_burst_grants_per_cycle,1
 rob_slice,bench_crc_errors,93
 rob_slice,bench_cycles,4706
