@@ -146,6 +146,23 @@ module rob_tb;
   localparam int     FEW_LEAD           = 40;
   localparam int     FEW_WINDOW         = 400;
 
+  // Held-queue loads: port 0 source 13 holds one deep flow in each slice, at
+  // local queues 5, QUEUES_PER_SLICE - 1, 2 and 2. The held queue is local
+  // queue 3 of slice 3, so it shares a counter row with the deep queue of
+  // its slice. Its eight flows are fed from HELD_SOURCES.
+  localparam int     HELD_FLOWS         = 8;
+  localparam int     HELD_SOURCES [HELD_FLOWS] = '{11, 9, 3, 1, 13, 8, 12, 5};
+  localparam int     HELD_QUEUE         = 3 * QUEUES_PER_SLICE + 3;
+  localparam int     HELD_DEEP_SOURCE   = 13;
+  localparam int     HELD_DEPTH         = 250;
+  localparam int     HELD_BACKLOG       = 60;
+  localparam int     HELD_FLOW_LIMIT    = 220;
+  localparam int     HELD_DEEP_LEFT     = 40;
+  localparam int     HELD_CREDITS       = 8;
+  localparam int     HELD_LEAD          = 40;
+  localparam int     HELD_WINDOW        = 400;
+  localparam int     HELD_DRAIN         = 6000;
+
   // Credit steps of credit_starve: nine cells a queue where the slice has the
   // slots for them. Each slice sends one beat a cycle, so the largest step
   // needs four cells of four beats from each of its queues, and the wait
@@ -279,6 +296,12 @@ module rob_tb;
   int          few_kind;
   bit          few_feeding;
   int          few_turn [PORTS];
+
+  // Held-queue loads
+  bit          held_feeding;
+  bit          held_random;
+  int          held_turn;
+  int          held_missed;
 
   // ==========================================================================
   // Sources
@@ -497,6 +520,32 @@ module rob_tb;
     end
   endfunction
 
+  function automatic int held_deep_queue(int slice);
+    case (slice)
+      0:       return 5;
+      1:       return QUEUES_PER_SLICE + QUEUES_PER_SLICE - 1;
+      2:       return 2 * QUEUES_PER_SLICE + 2;
+      default: return 3 * QUEUES_PER_SLICE + 2;
+    endcase
+  endfunction
+
+  // Next request of port 0 to a flow of the held queue, in turn or drawn.
+  // A flow past HELD_FLOW_LIMIT is passed over for the next one in turn.
+  function automatic void held_request();
+    int start;
+    start = held_random ? random_below(HELD_FLOWS) : held_turn;
+    for (int step = 0; step < HELD_FLOWS; step++) begin
+      int index;
+      index = (start + step) % HELD_FLOWS;
+      if (flow_ungranted(HELD_SOURCES[index], HELD_QUEUE) <= HELD_FLOW_LIMIT) begin
+        push_request(0, HELD_SOURCES[index], HELD_QUEUE);
+        held_turn = (index + 1) % HELD_FLOWS;
+        return;
+      end
+    end
+    held_missed++;
+  endfunction
+
   function automatic bit queue_open(int queue);
     return queue_weight[queue] > 0 &&
            model.queue_count[queue] + queued_queue[queue] < queue_backlog_limit;
@@ -702,11 +751,14 @@ module rob_tb;
   endfunction
 
   // Returns credits until every queue holds amount, counting those still
-  // waiting at the receiver
+  // waiting at the receiver. A queue whose credits are withheld gets none.
   function automatic void credits_to(int amount);
     for (int queue = 0; queue < QUEUES; queue++) begin
       int held;
       int slice;
+      if (credit_withhold[queue]) begin
+        continue;
+      end
       slice = queue / QUEUES_PER_SLICE;
       held  = model.spare_credits(queue);
       for (int index = 0; index < credit_fifo[slice].size(); index++) begin
@@ -1578,6 +1630,9 @@ module rob_tb;
       end
       if (few_feeding && request_fifo[port].size() == 0) begin
         few_request(port);
+      end
+      if (port == 0 && held_feeding && request_fifo[port].size() == 0) begin
+        held_request();
       end
       if (request_fifo[port].size() > 0 && chance(send_percent[port])) begin
         request_t entry;
@@ -3309,6 +3364,11 @@ module rob_tb;
     few_deep_loads(0, "few_deep");
     few_deep_loads(50, "few_deep_half");
 
+    // Four deep flows beside a queue held at its cap, with the held queue's
+    // flows requested in turn, then at random
+    held_queue_load(1'b0, "held_queue");
+    held_queue_load(1'b1, "held_queue_random");
+
     // One and two sources over every queue
     source_rounds();
     $display("grant order checked on %0d grants in all", order_checked);
@@ -3436,6 +3496,104 @@ module rob_tb;
     if (percent == 0) begin
       few_deep_load(FEW_PAIR, percent, {name, "_pair"});
     end
+  endtask
+
+  // Held-queue rate load (R1). THROTTLE 255, HELD_CREDITS credits a queue
+  // and one more for each cell that leaves, egr_ready high. The held queue
+  // gets no credit, so its cells arrive and never leave. Port 0 builds the
+  // backlog at SLOT_CAP 0, one request a cycle: HELD_DEPTH rounds of one
+  // request to each deep flow, the first HELD_BACKLOG rounds followed by
+  // one request to each held flow. SLOT_CAP is then 32, and once the held
+  // queue holds 32 slots port 0 requests its flows in every cycle, never
+  // the deep ones. Each cell is sent with a good CRC in the 8th cycle after
+  // its grant, or, where another cell of its slice is still on the links
+  // then, in the first cycle after that cell (and counted). The window is
+  // HELD_WINDOW cycles from HELD_LEAD after the held queue reached its cap
+  // and must hold a grant in every cycle. At 8 queues per slice the deep
+  // queues are 5, 15, 18 and 26 and the held queue is 27, at 16 they are
+  // 5, 31, 34, 50 and 51.
+  task automatic held_queue_load(bit random_order, string name);
+    longint grants_before;
+    int     spare;
+    int     late_before;
+
+    // Receiver
+    credit_withhold[HELD_QUEUE] = 1'b1;
+    credits_to(HELD_CREDITS);
+    while (credits_queued() > 0) begin
+      @(cycle_done);
+    end
+
+    // Credits that the held queue already holds from an earlier load are
+    // used up by cells of its own, because they cannot be taken back.
+    spare = model.spare_credits(HELD_QUEUE);
+    for (int index = 0; index < spare; index++) begin
+      push_request(0, HELD_SOURCES[index % HELD_FLOWS], HELD_QUEUE);
+    end
+    while (model.spare_credits(HELD_QUEUE) > 0 || model.order[HELD_QUEUE].size() > 0) begin
+      @(cycle_done);
+    end
+
+    // Settings
+    write_setting(NODE_SCHEDULER, ADDRESS_THROTTLE, FEW_THROTTLE);
+    write_setting(NODE_SCHEDULER, ADDRESS_SLOT_CAP, 0);
+    fabric_delay_max  = 0;
+    crc_error_percent = 0;
+    fabric_late       = 0;
+    held_random       = random_order;
+    held_turn         = 0;
+    held_missed       = 0;
+    grants_before     = grants_total;
+
+    // Backlog
+    for (int round = 0; round < HELD_DEPTH; round++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        push_request(0, HELD_DEEP_SOURCE, held_deep_queue(slice));
+      end
+      if (round < HELD_BACKLOG) begin
+        for (int index = 0; index < HELD_FLOWS; index++) begin
+          push_request(0, HELD_SOURCES[index], HELD_QUEUE);
+        end
+      end
+    end
+    wait_requests_sent();
+    wait_cycles(10);
+    expect_true(grants_total == grants_before, $sformatf("%s: grant while SLOT_CAP is zero", name));
+
+    // Held queue to its cap
+    ring_write(NODE_SCHEDULER, ADDRESS_SLOT_CAP, LOAD_SLOT_CAP);
+    while (model.held_slots(HELD_QUEUE) < LOAD_SLOT_CAP) begin
+      @(cycle_done);
+    end
+    held_feeding = 1'b1;
+
+    // Window
+    wait_cycles(HELD_LEAD - 1);
+    open_window_now(HELD_WINDOW);
+    start_measure();
+    late_before = fabric_late;
+    wait_cycles(HELD_WINDOW);
+    measuring    = 1'b0;
+    held_feeding = 1'b0;
+    check_window(name);
+    figure($sformatf("%s_egress_beats_per_cycle", name), measured_rate(0, SLICES - 1), 1'b0);
+
+    // The deep flows must not have run dry inside the window, else the
+    // load is not the one asked for.
+    for (int slice = 0; slice < SLICES; slice++) begin
+      expect_true(flow_ungranted(HELD_DEEP_SOURCE, held_deep_queue(slice)) > HELD_DEEP_LEFT,
+                  $sformatf("%s: deep flow of queue %0d holds %0d requests after the window",
+                            name, held_deep_queue(slice),
+                            flow_ungranted(HELD_DEEP_SOURCE, held_deep_queue(slice))));
+    end
+    expect_true(held_missed == 0, $sformatf("%s: %0d cycles without an open held flow", name, held_missed));
+    $display("%s: held queue %0d at its cap in cycle %0d, %0d cells sent after their 8th cycle (%0d in the window)",
+             name, HELD_QUEUE, window_from - HELD_LEAD, fabric_late, fabric_late - late_before);
+
+    // The held queue's cells leave once the drain returns its credits.
+    ring_wait();
+    drain(HELD_DRAIN);
+    write_setting(NODE_SCHEDULER, ADDRESS_THROTTLE, int'(THROTTLE_RESET));
   endtask
 
   // The deep flows of port: 16 sources in each of queues, REFILL_DEPTH
@@ -3950,6 +4108,13 @@ module rob_tb;
         credit_places[1 * QUEUES_PER_SLICE] = 0;
         not_ready_accesses();
       end
+      "held_queue",
+      "held_queue_random": begin
+        for (int queue = 0; queue < QUEUES; queue++) begin
+          credit_places[queue] = HELD_CREDITS;
+        end
+        credit_withhold[HELD_QUEUE] = 1'b1;
+      end
       default: begin
       end
     endcase
@@ -4040,6 +4205,10 @@ module rob_tb;
     load_deepest          = 0;
     few_kind              = FEW_ONE_SOURCE;
     few_feeding           = 1'b0;
+    held_feeding          = 1'b0;
+    held_random           = 1'b0;
+    held_turn             = 0;
+    held_missed           = 0;
     fabric_late           = 0;
     cap_hold_until        = 0;
     throttle_hold_until   = 0;
@@ -4111,12 +4280,14 @@ module rob_tb;
     case (test_name)
       "workload":       run_limit = 9000;
       "refill":         run_limit = 16000;
-      "burst":          run_limit = 60000;
+      "burst":          run_limit = 90000;
       "one_port_deep",
       "one_port_mixed",
       "one_port_spread": run_limit = 12000;
       "few_deep",
-      "few_deep_half":  run_limit = 12000;
+      "few_deep_half",
+      "held_queue",
+      "held_queue_random": run_limit = 12000;
       "slot_rewrite":   run_limit = 12000;
       // credit_starve goes through every queue in turn
       "credit_starve":  run_limit = 11000 * QUEUES_PER_SLICE / 8;
@@ -4152,6 +4323,8 @@ module rob_tb;
       "one_port_spread": one_port_load(LOAD_SPREAD, test_name);
       "few_deep":       few_deep_loads(0, test_name);
       "few_deep_half":  few_deep_loads(50, test_name);
+      "held_queue":     held_queue_load(1'b0, test_name);
+      "held_queue_random": held_queue_load(1'b1, test_name);
       "crc_burst":      run_crc_burst();
       "ingress_errors": run_ingress_errors();
       "reset_sweep":    run_reset_sweep();
