@@ -43,8 +43,8 @@ under ``rtl/scheduler``.
        G1 and the lookups of the request and grant flows.
    * - ``request_counter``
      - 2
-     - Counter macro pipeline of one port: row flags, spill, refill, the
-       eight-entry refill queue with cancel compare, refill posting and
+     - Counter macro pipeline of one port: row flags, the eight-entry
+       spill and refill queues, cancel compare, refill posting and
        forwarding.
    * - ``source_arbiter``
      - 32
@@ -84,12 +84,12 @@ cycle in which the request is on ``req_valid``.
      - C0
      - A queue of 32 or more is discarded and counted. Otherwise the row of
        the flow is read, ``L`` is updated at the end of the cycle, and a
-       spill is registered for S1 when ``L`` was 3. The request cancels
-       every refill of its flow that waits or is in flight.
+       spill joins or enters the spill queue when ``L`` was 3. The request
+       cancels every refill of its flow that waits or is in flight.
    * - 2
      - S1
-     - The spill takes the macro read port. In a cycle with no spill, the
-       head of the refill queue is issued instead. The macro row is read
+     - The head of the refill queue takes the macro read port, or the
+       oldest spill entry where section 2.3 says so. The macro row is read
        only if its flag is high.
    * - 3
      - S2
@@ -161,15 +161,17 @@ pass S1 to S3.
    * - Operation
      - Read
      - Write in S3
-   * - Spill, flag low
+   * - Spill of ``n`` pairs, flag low
      - no
-     - Whole row, ``M`` = 2 in the flow's field and zero in the others.
+     - Whole row, ``M = 2n`` in the flow's field and zero in the others.
        The flag is raised.
-   * - Spill, flag high
+   * - Spill of ``n`` pairs, flag high
      - yes
-     - Field only, through the bit mask. ``M + 2`` up to ``M`` = 252. At
-       253 and 254, ``M + 1`` and one overflow. At 255, ``M`` unchanged
-       and two overflows.
+     - Field only, through the bit mask. Each pair in turn: ``M + 2`` up to
+       ``M`` = 252, at 253 and 254 ``M + 1`` and one overflow, at 255
+       ``M`` unchanged and two overflows. For the sum ``S = M + 2n`` that
+       gives ``S`` up to 254, 254 for 255 and 255 above, with the rest of
+       ``S`` as overflows (up to six).
    * - Refill, flag high
      - yes
      - Field only, ``M - k`` with ``k = min(M, 2)``. The field's map bit
@@ -182,8 +184,24 @@ Forwarding carries each write as the written field, its value and the map
 of the row's nonzero fields. That is the whole row as far as any later
 access is concerned, because a write to a flagged row changes one field
 only and a whole-row write leaves the other fields zero. A whole-row write
-is always a spill into a zero row, which writes 2, so only bit 1 of the
-other fields is driven low.
+is always a spill into a zero row, which writes 2, 4 or 6, so only bits 1
+and 2 of the other fields are driven low.
+
+Each row map has its own clock gate, enabled whenever S3 holds an access
+to the row. S3 stores the new map, or the old one where it writes nothing,
+so the maps need no hold multiplexers.
+
+Spills wait in an eight-entry spill queue. An entry holds a flow and the
+number of pairs spilled (1 to 3). A spill joins the entry of its own flow
+where one waits with fewer than three pairs and is not being read in that
+cycle, and otherwise takes the entry at the tail. The refill at the head of
+the refill queue takes the read port, unless seven spill entries wait or
+an entry of its own flow waits, and the oldest spill entry takes it
+otherwise. So the spill queue never fills, the tail entry is always free,
+and it takes the flow of every request on its own clock gate. With the
+read budget of the design specification (section 3.1) used up by spills
+and refills together, refills first keeps the flows being granted from
+running dry, and joined spills need fewer reads than they carry pairs.
 
 The refill queue holds eight entries in order of posting, and each entry
 keeps its flow. A request compares its flow with every entry and with the
@@ -216,7 +234,7 @@ flow's next spill forward, and the read port is then kept for spills and
 the refills that empty flows need.
 
 The map bit is taken from its flop, or as high when a spill of the granted
-flow is in S1, S2 or S3. A spill raises the bit only at its write in S3,
+flow waits in the spill queue or is in S2 or S3. A spill raises the bit only at its write in S3,
 and a flow spilled at ``L`` = 3 can be granted twice before then. Without
 that term, those two grants would leave ``L`` at 0 with the spilled
 requests in the macro, and the flow would get no grant until its next
@@ -385,8 +403,8 @@ the interface was unclear or incomplete, and the choice made in the RTL.
        row flag and that a grant posts a refill when the flag is high, but
        not from which cycle a spill counts.
      - The flag flop changes at the write in S3. Refill posting also counts
-       a spill of the granted flow in S1 to S3 as a raised flag (section
-       2.4), because without it a flow granted twice right after its spill
+       a spill of the granted flow in the spill queue, S2 or S3 as a raised
+       flag (section 2.4), because without it a flow granted twice right after its spill
        keeps its excess with no refill until its next request.
    * - A refill that finds ``M`` = 0 "changes nothing".
      - No macro write, no pending map write, and the flag keeps its value.

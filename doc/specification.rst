@@ -162,9 +162,10 @@ flows to a macro row. Each macro row has a field map in flops, a bit for
 each field that is nonzero in the row as last written, and a flag ``H``,
 the OR of the map, which is high while the row has been written since
 reset and holds a nonzero field. A row whose flag is low reads as all zero,
-whatever the macro holds. So ``C = L + (H ? M : 0)``, with ``H`` the flag
-of the flow's row. A flow is eligible for a grant when ``L`` is at least
-1.
+whatever the macro holds. So ``C = L + (H ? M : 0) + S``, with ``H`` the
+flag of the flow's row and ``S`` the spilled requests of the flow that have
+not yet been written (section 3.2). A flow is eligible for a grant when
+``L`` is at least 1.
 
 Requests and grants change ``L`` alone, and the macro is used only to
 spill two requests from ``L`` or to refill ``L`` with up to two. The
@@ -183,13 +184,17 @@ order grant, then request.
      - ``L + 1``; a waiting or in-flight refill of the flow is cancelled
      - none
    * - Request
-     - ``L`` = 3, ``H`` low
-     - ``L`` = 2; the whole row is written, ``M`` = 2 in the flow's field
-       and zero in the others; ``H`` set (spill)
+     - ``L`` = 3
+     - ``L`` = 2; two requests are spilled into the port's spill queue
+     - none
+   * - Spill of ``n`` (1 to 3) spilled pairs
+     - ``H`` low
+     - The whole row is written, ``M = 2n`` in the flow's field and zero
+       in the others; ``H`` set
      - write
-   * - Request
-     - ``L`` = 3, ``H`` high
-     - ``L`` = 2 and, by ``M`` as read: ``M`` <= 252, ``M + 2`` (spill);
+   * - Spill of ``n`` spilled pairs
+     - ``H`` high
+     - Each pair in turn, by ``M`` as it stands: ``M`` <= 252, ``M + 2``;
        ``M`` = 253 or 254, ``M + 1`` and one overflow (the request is
        discarded); ``M`` = 255, ``M`` unchanged and two overflows (the
        request and one counted request are discarded)
@@ -197,7 +202,7 @@ order grant, then request.
    * - Grant
      - ``L`` >= 1
      - ``L - 1``; a refill is posted if the flow's map bit is high or a
-       spill of the flow is in flight, no refill of the flow is waiting or
+       spill of the flow is queued or in flight, no refill of the flow is waiting or
        in flight, and ``L`` is then 0, or ``L`` is then 1 and the port's
        refill queue held fewer than four entries at the start of the cycle
      - none
@@ -236,7 +241,18 @@ per cycle and one grant per cycle, a port uses at most 0.5 + 0.5 = 1.0
 read per cycle when every request and grant falls on that port, and 0.75
 when grants are spread evenly over both. Early refills stop while four or
 more entries wait, so on their own they never fill the queue. These are
-worst cases. A deep flow reads the macro only when a request finds ``L``
+worst cases.
+
+At the peak the port has no read to spare, so the order of its reads
+decides whether granted flows run dry. Refills therefore take the read
+port ahead of spills, and a refill waits only for the refills ahead of it
+while the spill queue has room. Spills wait in the spill queue, where a
+spill joins the waiting entry of its own flow, so that spills to a few
+flows need fewer reads than they bring pairs. The budget bounds the reads
+that a load needs, and the order decides when they are made. Neither is
+proved to give a grant in every cycle. The testbench's rate runs check it
+at the peak, with the read port shared by refills of deep flows and spills
+to a queue held at its cap (section 3.2). A deep flow reads the macro only when a request finds ``L``
 at 3 or a grant takes ``L`` to 1 or 0, so a load that keeps a port's
 flows deep does not by itself hold the read port near that bound. Flows
 of up to three requests never use the macro, and their grants post no
@@ -263,12 +279,16 @@ Row ``{source[3:0] within the port, queue[5:3]}`` holds the eight ``M``
 fields of queues ``queue[5:3] x 8`` to ``queue[5:3] x 8 + 7``, field
 ``queue[2:0]`` in bits ``8 x queue[2:0] + 7`` to ``8 x queue[2:0]``. A
 write to a row whose flag is high uses the macro's bit mask, so it changes
-one field only. A spill takes the read port in the cycle after its request
-is registered, because a request can never wait. A refill waits in an
-eight-entry queue per port and takes the read port in a cycle that no
-spill needs. Each queue entry compares its flow with the incoming requests
-for cancellation, and a refill whose entry is cancelled while its read is
-in flight is dropped at write-back. A read of a row whose write is still in
+one field only. A spill waits in an eight-entry spill queue per port, and
+joins the entry of its own flow where one waits with fewer than three
+pairs and is not being read. A refill waits in an eight-entry refill queue
+per port. The refill at the head of its queue takes the read port unless
+seven spill entries wait, or a spill of its own flow waits, whose pairs
+its read would miss. The oldest spill entry takes the read port
+otherwise. So the spill queue never holds more than seven entries, and a
+request never waits. Each refill queue entry compares its flow with the
+incoming requests for cancellation, and a refill whose entry is cancelled
+while its read is in flight is dropped at write-back. A read of a row whose write is still in
 the pipeline is forwarded from the write stage, whole, so that the row's
 flag is computed from the row as written.
 

@@ -23,7 +23,7 @@ module request_counter
   output logic [QUEUE_BITS-1:0]       refill_queue,
   output logic [1:0]                  refill_count,
 
-  output logic [1:0]                  overflow_count,
+  output logic [2:0]                  overflow_count,
   output logic                        room_one,
   output logic                        room_two
 );
@@ -31,6 +31,8 @@ module request_counter
   localparam int                    FLOW_BITS        = PORT_SOURCE_BITS + QUEUE_BITS;
   localparam int                    ENTRIES          = 8;
   localparam int                    ENTRY_BITS       = 3;
+  localparam int                    SPILLS           = 8;
+  localparam int                    SPILL_BITS       = 3;
   localparam int                    COUNTER_ROW_BITS = 7;
   localparam int                    COUNTER_BITS     = 64;
   localparam int                    FIELD_BITS       = 3;
@@ -75,23 +77,22 @@ module request_counter
   // --------------------------------------------------------------------------
   // Pipeline registers
   // --------------------------------------------------------------------------
-  // S1 holds a spill from the request stage. S2 waits for the macro read
-  // data, S3 computes and writes, and S4 keeps the last write for
-  // forwarding. The macro returns old data for a row written on the same
-  // edge as the read, so S2 takes that write from S4 and S3 takes the next.
-  // Forwarding carries the written field and the row's map of nonzero
-  // fields, which is all of the row that a later access uses.
-  logic                 spill_valid;
-  logic [FLOW_BITS-1:0] spill_flow;
-
+  // S1 issues a spill or a refill. S2 waits for the macro read data, S3
+  // computes and writes, and S4 keeps the last write for forwarding. The
+  // macro returns old data for a row written on the same edge as the read,
+  // so S2 takes that write from S4 and S3 takes the next. Forwarding
+  // carries the written field and the row's map of nonzero fields, which is
+  // all of the row that a later access uses.
   logic                 read_valid;
   logic                 read_refill;
+  logic [1:0]           read_repeat;
   logic                 read_flag;
   logic                 read_level;
   logic [FLOW_BITS-1:0] read_flow;
 
   logic                  update_valid;
   logic                  update_refill;
+  logic [1:0]            update_repeat;
   logic                  update_cancelled;
   logic                  update_level;
   logic [FLOW_BITS-1:0]  update_flow;
@@ -109,30 +110,128 @@ module request_counter
   // A row's map holds a bit for each nonzero field, as the row was last
   // written, and its flag is high while any bit is. A row whose flag is low
   // reads as zero, whatever the macro holds.
-  logic [FIELDS-1:0] field_map [FLAGS];
-  logic [FLAGS-1:0]  flag;
-  logic              write_enable;
-  logic [FIELDS-1:0] map_next;
+  logic [FIELDS-1:0]     field_map [FLAGS];
+  logic [FLAGS-1:0]      flag;
+  logic                  write_enable;
+  logic [FIELDS-1:0]     map_old;
+  logic [FIELDS-1:0]     map_next;
+  logic [FIELDS-1:0]     map_kept;
+  logic [$clog2(FLAGS)-1:0] update_row;
 
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      for (int r = 0; r < FLAGS; r++) begin
-        field_map[r] <= '0;
+  // A row's clock runs whenever S3 holds an access to it. An access that
+  // writes nothing stores map_old, which is the row's map as it stands.
+  assign update_row = ($clog2(FLAGS))'(flag_index(update_flow[FLOW_BITS-1:FIELD_BITS]));
+  assign map_kept   = write_enable ? map_next : map_old;
+
+  for (genvar r = 0; r < FLAGS; r++) begin : g_row
+    logic [FIELDS-1:0] map;
+    logic              row_clock;
+
+    clock_gate u_row_gate (
+      .clk         (core_clk),
+      .enable      ((update_valid && (update_row == ($clog2(FLAGS))'(r))) || !core_rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (row_clock)
+    );
+
+    always_ff @(posedge row_clock) begin
+      if (!core_rst_n) begin
+        map <= '0;
+      end else begin
+        map <= map_kept;
       end
-    end else if (write_enable) begin
-      field_map[flag_index(update_flow[FLOW_BITS-1:FIELD_BITS])] <= map_next;
+    end
+
+    assign field_map[r] = map;
+    assign flag[r]      = (map != '0);
+  end
+
+  // --------------------------------------------------------------------------
+  // Spill queue
+  // --------------------------------------------------------------------------
+  // Spills wait here, and a refill takes the read port ahead of them while
+  // the queue has two free entries, so that flows being granted are
+  // refilled before L runs dry. A spill of a flow that already waits joins
+  // its entry, up to three spills an entry, which saves the read. Since
+  // the queue never fills, the entry at the tail is always free and takes
+  // the request's flow in every cycle.
+  logic [SPILLS-1:0]     spill_valid;
+  logic [FLOW_BITS-1:0]  spill_flow   [SPILLS];
+  logic [1:0]            spill_repeat [SPILLS];
+  logic [SPILL_BITS-1:0] spill_head;
+  logic [SPILL_BITS-1:0] spill_tail;
+  logic [SPILL_BITS:0]   spill_used;
+  logic                  spill_crowded;
+  logic [SPILLS-1:0]     spill_join;
+  logic [SPILLS-1:0]     spill_block;
+  logic [SPILLS-1:0]     spill_granted;
+  logic                  spill_append;
+  logic                  issue_spill;
+
+  always_comb begin
+    for (int i = 0; i < SPILLS; i++) begin
+      spill_join[i]    = spill_valid[i] && (spill_flow[i] == request_flow) && (spill_repeat[i] != 2'd2)
+                         && !(issue_spill && (spill_head == SPILL_BITS'(i)));
+      spill_block[i]   = spill_valid[i] && (spill_flow[i] == entry_flow[head]);
+      spill_granted[i] = spill_valid[i] && (spill_flow[i] == grant_flow);
     end
   end
 
-  always_comb begin
-    for (int r = 0; r < FLAGS; r++) begin
-      flag[r] = (field_map[r] != '0);
+  assign spill_crowded = (spill_used >= (SPILL_BITS+1)'(SPILLS - 1));
+  assign spill_append  = request_spill && (spill_join == '0);
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      spill_valid <= '0;
+      spill_head  <= '0;
+      spill_tail  <= '0;
+      spill_used  <= '0;
+    end else begin
+      if (issue_spill) begin
+        spill_valid[spill_head] <= 1'b0;
+        spill_head              <= spill_head + SPILL_BITS'(1);
+      end
+      if (spill_append) begin
+        spill_valid[spill_tail] <= 1'b1;
+        spill_tail              <= spill_tail + SPILL_BITS'(1);
+      end
+      spill_used <= spill_used - (SPILL_BITS+1)'(issue_spill) + (SPILL_BITS+1)'(spill_append);
     end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int i = 0; i < SPILLS; i++) begin
+      if (spill_append && (spill_tail == SPILL_BITS'(i))) begin
+        spill_repeat[i] <= 2'd0;
+      end else if (request_spill && spill_join[i]) begin
+        spill_repeat[i] <= spill_repeat[i] + 2'd1;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < SPILLS; i++) begin : g_spill
+    logic [FLOW_BITS-1:0] flow;
+    logic                 spill_clock;
+
+    clock_gate u_spill_gate (
+      .clk         (core_clk),
+      .enable      (spill_tail == SPILL_BITS'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (spill_clock)
+    );
+
+    always_ff @(posedge spill_clock) begin
+      flow <= request_flow;
+    end
+
+    assign spill_flow[i] = flow;
   end
 
   // --------------------------------------------------------------------------
   // Issue stage S1
   // --------------------------------------------------------------------------
+  // A cancelled head is skipped without a read. A refill waits while a
+  // spill of its flow is queued, because its read would miss that spill.
   logic                 head_live;
   logic                 issue_refill;
   logic                 head_advance;
@@ -140,20 +239,21 @@ module request_counter
   logic                 issue_flag;
   logic [FLOW_BITS-1:0] issue_flow;
 
-  // A cancelled head is skipped without a read
   assign head_live    = entry_valid[head] && !entry_cancel[head];
-  assign issue_refill = !spill_valid && head_live;
+  assign issue_spill  = (spill_used != '0) && (spill_crowded || !head_live || (spill_block != '0));
+  assign issue_refill = head_live && !issue_spill;
   assign head_advance = (used != '0) && (issue_refill || !head_live);
 
-  assign issue_valid  = spill_valid || issue_refill;
-  assign issue_flow   = spill_valid ? spill_flow : entry_flow[head];
+  assign issue_valid  = issue_spill || issue_refill;
+  assign issue_flow   = issue_spill ? spill_flow[spill_head] : entry_flow[head];
   assign issue_flag   = flag[flag_index(issue_flow[FLOW_BITS-1:FIELD_BITS])];
 
   // --------------------------------------------------------------------------
   // Refill posting
   // --------------------------------------------------------------------------
   // A field's map bit is raised only when a spill writes it, so a spill of
-  // the granted flow that is still in S1 to S3 counts as a raised bit.
+  // the granted flow that is still queued or in S2 and S3 counts as a
+  // raised bit.
   // Without it, grants that follow a spill closely would leave L at 0 and
   // the excess without a refill.
   logic grant_spilling;
@@ -161,7 +261,7 @@ module request_counter
   logic pending;
   logic post;
 
-  assign grant_spilling = (spill_valid && (spill_flow == grant_flow))
+  assign grant_spilling = (spill_granted != '0)
                           || (read_valid && !read_refill && (read_flow == grant_flow))
                           || (update_valid && !update_refill && (update_flow == grant_flow));
   assign grant_excess   = field_map[flag_index(grant_flow[FLOW_BITS-1:FIELD_BITS])][grant_flow[FIELD_BITS-1:0]]
@@ -302,25 +402,23 @@ module request_counter
   // --------------------------------------------------------------------------
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      spill_valid  <= 1'b0;
       read_valid   <= 1'b0;
       update_valid <= 1'b0;
     end else begin
-      spill_valid  <= request_spill;
       read_valid   <= issue_valid;
       update_valid <= read_valid;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    spill_flow       <= request_flow;
-
-    read_refill      <= !spill_valid;
+    read_refill      <= !issue_spill;
+    read_repeat      <= spill_repeat[spill_head];
     read_flag        <= issue_flag;
     read_level       <= entry_level[head] && !entry_granted[head];
     read_flow        <= issue_flow;
 
     update_refill    <= read_refill;
+    update_repeat    <= read_repeat;
     update_cancelled <= request_valid && (read_flow == request_flow);
     update_level     <= read_level && !(grant_valid && (read_flow == grant_flow));
     update_flow      <= read_flow;
@@ -333,7 +431,6 @@ module request_counter
   // --------------------------------------------------------------------------
   logic [FIELD_BITS-1:0] update_index;
   logic                  update_forward;
-  logic [FIELDS-1:0]     map_old;
   logic [FIELDS-1:0]     field_select;
   logic                  flag_old;
   logic [COUNT_BITS-1:0] excess_old;
@@ -341,6 +438,7 @@ module request_counter
   logic                  update_drop;
   logic                  update_granted;
   logic [1:0]            refill_amount;
+  logic [COUNT_BITS:0]   spill_sum;
 
   assign update_index   = update_flow[FIELD_BITS-1:0];
   assign update_forward = written_valid && (written_flow[FLOW_BITS-1:FIELD_BITS] == update_flow[FLOW_BITS-1:FIELD_BITS]);
@@ -353,29 +451,30 @@ module request_counter
   assign update_drop    = update_refill && (update_cancelled || (request_valid && (update_flow == request_flow)));
   assign update_granted = grant_valid && (update_flow == grant_flow);
   assign refill_amount  = (excess_old >= 8'd2) ? 2'd2 : excess_old[1:0];
+  assign spill_sum      = {1'b0, excess_old} + {(COUNT_BITS-2)'(0), 2'(update_repeat + 2'd1), 1'b0};
 
+  // Each spill of the entry follows the single-spill rule in turn: M + 2
+  // up to 254, M + 1 from 253 and 254 with one overflow, nothing at 255
+  // with two. That leaves 254 for a sum of 255 and 255 above it.
   always_comb begin
-    overflow_count = 2'd0;
+    overflow_count = 3'd0;
     if (update_refill) begin
       excess_next = excess_old - COUNT_BITS'(refill_amount);
-    end else if (excess_old == EXCESS_FULL) begin
-      // The field is full, so a counted request is discarded with this one
-      excess_next    = excess_old;
-      overflow_count = 2'd2;
-    end else if (excess_old >= EXCESS_FULL - 8'd2) begin
-      excess_next    = excess_old + 8'd1;
-      overflow_count = 2'd1;
+    end else if (spill_sum <= (COUNT_BITS+1)'(EXCESS_FULL - 8'd1)) begin
+      excess_next = spill_sum[COUNT_BITS-1:0];
     end else begin
-      excess_next = excess_old + 8'd2;
+      excess_next    = (spill_sum == (COUNT_BITS+1)'(EXCESS_FULL)) ? EXCESS_FULL - 8'd1 : EXCESS_FULL;
+      overflow_count = 3'(spill_sum - {1'b0, excess_next});
     end
     if (!update_valid) begin
-      overflow_count = 2'd0;
+      overflow_count = 3'd0;
     end
   end
 
   // A row with its flag low is written whole, and a refill that finds M at
   // 0 writes nothing. So a whole-row write is a spill into a zero row, which
-  // writes 2, and bit 1 is the only bit of the other fields to clear.
+  // writes 2, 4 or 6, and bits 1 and 2 are the only bits of the other
+  // fields to clear.
   assign write_enable  = update_valid && !update_drop && !(update_refill && (excess_old == '0));
   assign write_address = update_flow[FLOW_BITS-1:FIELD_BITS];
 
@@ -383,6 +482,7 @@ module request_counter
     for (int f = 0; f < FIELDS; f++) begin
       write_data[COUNT_BITS*f +: COUNT_BITS] = excess_next;
       write_data[COUNT_BITS*f + 1]           = excess_next[1] && (flag_old || field_select[f]);
+      write_data[COUNT_BITS*f + 2]           = excess_next[2] && (flag_old || field_select[f]);
       write_mask[COUNT_BITS*f +: COUNT_BITS] = {COUNT_BITS{!flag_old || field_select[f]}};
     end
   end

@@ -173,7 +173,7 @@ module rob_scheduler
   // --------------------------------------------------------------------------
   // Request counters
   // --------------------------------------------------------------------------
-  logic [PORTS*2-1:0] spill_overflows;
+  logic [PORTS*3-1:0] spill_overflows;
   logic [PORTS-1:0]   room_one;
   logic [PORTS-1:0]   room_two;
 
@@ -194,7 +194,7 @@ module rob_scheduler
       .refill_source  (refill_source[p*PORT_SOURCE_BITS +: PORT_SOURCE_BITS]),
       .refill_queue   (refill_queue[p*QUEUE_BITS +: QUEUE_BITS]),
       .refill_count   (refill_count[p*2 +: 2]),
-      .overflow_count (spill_overflows[p*2 +: 2]),
+      .overflow_count (spill_overflows[p*3 +: 3]),
       .room_one       (room_one[p]),
       .room_two       (room_two[p])
     );
@@ -364,7 +364,7 @@ module rob_scheduler
   // --------------------------------------------------------------------------
   // Events are registered first and counted a cycle later
   logic [PORTS-1:0]   bad_queue_seen;
-  logic [PORTS*2-1:0] spill_overflows_seen;
+  logic [PORTS*3-1:0] spill_overflows_seen;
   logic [3:0]         overflow_events;
   logic               overflow_clock;
 
@@ -381,7 +381,7 @@ module rob_scheduler
   always_comb begin
     overflow_events = '0;
     for (int p = 0; p < PORTS; p++) begin
-      overflow_events = overflow_events + 4'(bad_queue_seen[p]) + 4'(spill_overflows_seen[p*2 +: 2]);
+      overflow_events = overflow_events + 4'(bad_queue_seen[p]) + 4'(spill_overflows_seen[p*3 +: 3]);
     end
   end
 
