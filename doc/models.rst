@@ -193,27 +193,39 @@ the values registered at the start of the cycle:
 #. G2 takes the flow picked by G1 in the previous cycle, finds the first
    free slot, marks it, raises the queue's slot count and the source's
    throttle count, lowers ``L`` and posts a refill where the specification
-   says so. A grant that leaves ``L`` at 1 posts one only when the rule's
-   input ``early`` is set, which the model allows while the refill queue
-   is empty or less than half full. The block's own fill limit (four of
+   says so. A spill of the flow in the spill queue counts as a spill in
+   flight for the post. A grant that leaves ``L`` at 1 posts one only
+   when the rule's input ``early`` is set, which the model allows while
+   the refill queue is empty or less than half full. The block's own fill limit (four of
    eight entries) is one choice of that input.
 #. The request is applied after the grant. With ``L`` below 3 it raises
    ``L`` and cancels the flow's refill wherever it is, in the queue, in
    the read stage, in the write stage or just posted by G2. With ``L`` at
-   3 it spills.
-#. The macro write stage writes the access read in the previous cycle. A
-   first spill writes the whole row, with 2 in its own field and zero in
-   the others. Any other spill writes its own field by the overflow rule of
-   the specification, section 3.1. A refill that is not dropped and finds
-   ``M`` above 0 adds ``min(M, 2)`` to ``L`` as it stands, so a grant of
+   3 it spills and ``L`` becomes 2. The spill joins the waiting entry of
+   its flow in the spill queue when that entry holds fewer than three
+   spills and is not issued in this cycle. Otherwise it takes a new entry
+   at the tail.
+#. The macro write stage writes the access read in the previous cycle. An
+   entry of ``n`` spills adds them to its field by the overflow rule of the
+   specification, section 3.1, applied ``n`` times. A first spill (``H``
+   low) writes the whole row, with the sum from zero in its own field and
+   zero in the others. In the scaled field an entry of two or three spills
+   can overflow from zero, which the 8-bit field never does. A refill that
+   is not dropped and finds ``M`` above 0 adds ``min(M, 2)`` to ``L`` as it stands, so a grant of
    the flow since the post is counted. The block's level bit, which gives
    the same sum, is not modelled. After every write the row's
    ``H`` is set when the row as written is nonzero.
-#. A spill takes the read port, or else the oldest refill. The write of the
-   cycle lands before the read, which gives the whole-row forwarding of the
-   specification, section 3.2. A row whose ``H`` is low reads as zero.
+#. The head of the spill queue takes the read port when the queue holds
+   ``SPILLS - 1`` entries or more, when the refill queue is empty, or when
+   the refill head's flow has an entry in the spill queue. Otherwise the
+   oldest refill takes it. The choice is made on the queues as registered
+   at the start of the cycle, so a spill waits at least one cycle. The
+   write of the cycle lands before the read, which gives the whole-row
+   forwarding of the specification, section 3.2. A row whose ``H`` is low
+   reads as zero.
 #. The refill queue removes cancelled entries and the issued entry, and
-   appends G2's post.
+   appends G2's post. The spill queue removes the issued entry and takes
+   the cycle's spill. Spill entries are never cancelled.
 #. The free sets the slot's bit and lowers its queue's slot count. The
    arrival lowers the source's throttle count.
 #. G1 picks a queue by round-robin and a source of it by the queue's own
@@ -223,7 +235,8 @@ the values registered at the start of the cycle:
 
 A reference count per flow is kept beside the pipeline. It rises with
 every request and falls with every grant and every overflow that a spill
-reports, so it holds the requests presented less grants and overflows.
+entry reports at its read, so it holds the requests presented less grants
+and overflows.
 
 3.2 Size
 --------
@@ -234,6 +247,16 @@ count of 4 stands for the full count of 256 and 6 for 258. A spill adds 2
 only when it finds ``M`` = 0. A trial run with a field of 0 to 5 had
 explored 6,050,000 states without finishing when it reached the 300-second
 limit, so the field was cut to 0 to 3.
+
+The spill queue made the state space too large for the 900-second limit
+(section 5.1). A run with flow 0 unbounded reached the limit after about
+6,400,000 states. Flow 0 is therefore held at 7 requests, the least count
+at which a spill finds ``M`` at 255, so an entry of three spills (which
+needs 8) is not reached. Even so the run still grows past the limit. A run
+with flow 1 held at three requests fitted (2,033,393 states, 274 seconds)
+but no longer filled either queue and never joined a spill to an entry,
+because a spill entry waits only behind refills of other flows. That cut
+was not kept.
 
 .. list-table::
    :header-rows: 1
@@ -251,15 +274,22 @@ limit, so the field was cut to 0 to 3.
    * - Macro rows
      - 2
      - flows (0, 0) and (0, 1) share row 0, flow (1, 0) has row 1
-   * - Requests of flow 0
-     - any count
-     - the count passes the full count, and every overflow case is met
+   * - Largest count of flow 0
+     - 7
+     - the count passes the full count and every overflow case is met
    * - Largest count of flows 1 and 2 (``M`` at most 2)
      - 4
      - both spill and refill
    * - Refill queue entries
      - 2
      - three flows can fill it
+   * - Spill queue entries (``SPILLS``)
+     - 3
+     - the spill head takes the read port at two entries, and a refill can
+       issue while one entry waits
+   * - Spills per entry
+     - 3
+     - as in the block
    * - Slots, ``SLOT_CAP``
      - 3, 2
      - the cap and the last free slot mask apart
@@ -281,12 +311,15 @@ The following table lists the checks.
    * - Exact count
      - For every flow, ``L + (H ? M : 0)`` equals the reference count, with
        ``H`` the flag of the flow's row. A spill still in the write stage
-       counts with the row it will write. So grants plus overflows equal
-       the requests presented.
+       counts with the row it will write, and each spill in the spill queue
+       counts as two requests. So grants plus overflows equal the requests
+       presented.
    * - Overflow
-     - A spill discards a request only when the reference count before the
-       request is at least the full count. A spill never writes ``M`` above
-       the field's top, and no count exceeds the full count plus 2.
+     - A spill entry discards requests only when one of its spills found a
+       reference count of at least the full count before its request. A
+       spill never writes ``M`` above the field's top. No count exceeds the
+       full count plus 2 once the overflows of the queued spills are taken
+       off.
    * - No grant without a request
      - G2 finds ``L`` at least 1 and a reference count at least 1.
    * - No slot granted twice
@@ -299,14 +332,17 @@ The following table lists the checks.
      - A refill that takes from ``M`` finds ``L`` at 0 or 1, and never
        raises ``L`` above 3.
    * - No refill lost
-     - A flow with ``L`` = 0 and a nonzero ``M`` in a row whose ``H`` is
-       high always has a refill waiting or in flight. A posted refill
-       always finds a free entry. The queue holds one entry per flow at
+     - A flow with ``L`` = 0 and either a nonzero ``M`` in a row whose
+       ``H`` is high or a spill in the spill queue or the write stage
+       always has a refill waiting or in flight. A posted refill always
+       finds a free entry. The refill queue holds one entry per flow at
        most.
    * - Macro use
      - The macro is undefined after reset, and a read of an undefined field
-       stops the run. A refill that takes from ``M`` finds its row's ``H``
-       high. A spill never meets a refill of its flow.
+       stops the run. A refill that takes from ``M`` finds its field
+       nonzero and its row's ``H`` high. A spill never meets a refill of
+       its flow, and no read follows a refill write of its own flow. The
+       spill queue never needs more than ``SPILLS - 1`` entries.
    * - Grants keep flowing
      - A flow can take a grant when it has a request, its source has at
        least two grants left below ``THROTTLE``, its queue is under the cap
@@ -320,7 +356,11 @@ waiting refill, drops a refill in its write stage, drops a refill at its
 read, and cancels the refill that G2 posts in the same cycle. The refill
 queue is full. A refill finds ``M`` = 1, clears ``H``, and leaves ``H``
 high for the other flow of its row. A spill finds ``M`` at 253, 254 and
-255. A read meets the write of the other flow of its row.
+255. A read meets the write of the other flow of its row, and a read
+meets a spill write of its own flow. A spill joins an entry of its flow,
+the spill queue reaches ``SPILLS - 1`` entries, a refill issues while a
+spill waits, and a refill head waits for a queued spill of its flow.
+An entry of two spills is written.
 
 3.4 Left out
 ------------
@@ -335,7 +375,12 @@ cycles. It also leaves out a core reset after the first, changes of
 ``SLOT_CAP`` and ``THROTTLE`` during traffic, queue numbers of 48 or more,
 and the ``REQUEST_OVERFLOWS`` register, which is only checked through the
 overflows each spill reports. Rows hold at most two flows, and flows 1 and
-2 never pass the full count.
+2 never pass the full count, so only flow 0 joins a spill to an entry, and
+an entry of three spills is not reached. A first spill of two spills is not
+a cover point. It needs an entry of flow 0 to wait behind refills of flow 1
+while row 0 holds nothing, which was not shown to occur. The
+spill queue has three entries where the block has eight, and it takes the
+read port ahead of refills at two entries where the block does at seven.
 
 4. Decisions
 ============
@@ -397,7 +442,8 @@ change with it.
 
 The following table gives the runs of ``make -C model`` (run model-2,
 four threads, beside the partitions' layout runs) and earlier runs of
-``make -C model extra``. Times are wall-clock seconds. The extra runs were
+``make -C model extra``. Times are wall-clock seconds. The pipeline runs in
+this table were made before the spill queue. The extra runs were
 made with earlier versions of the model (for ``flow1`` and ``flow2``
 refills posted only when a grant empties ``L``; for ``margin1`` and
 ``starve`` refills posted at ``L`` of 1 or less, a flag per flow and a
@@ -416,7 +462,7 @@ wrapping field) and have not been repeated with this one.
      - 4,066,288
      - pass, 141
    * - ``scheduler_pipeline``
-     - as in section 3.2
+     - before the spill queue
      - 4,183,662
      - pass, 414
    * - ``scheduler_pipeline_flow1``
@@ -436,20 +482,83 @@ wrapping field) and have not been repeated with this one.
      - 9,732,910
      - fail, 423 (section 6.2, not repeated)
 
-Every cover point of section 3.3 is reached in the ``scheduler_pipeline``
-run. Spills find ``M`` at 253, 254 and 255, refills find ``M`` at 1, and
+In this ``scheduler_pipeline`` run every cover point that the model then
+had is reached. Spills find ``M`` at 253, 254 and 255, refills find ``M`` at 1, and
 reads are forwarded from a write of the other flow of their row, so the
 overflow rule, the field maps and the forwarding path are all exercised.
 A refill never finds its field empty and never reads a row whose ``H`` is
-low; both are assertions. No read meets a write of its own flow.
+low; both are assertions. No read meets a write of its own flow, which the
+spill queue now allows behind a spill.
 
 The bounds of section 3.3 (5 cycles without a grant, 6 cycles in which flow
-0 is passed over) hold in the ``scheduler_pipeline`` run. They were shown
+0 is passed over) hold in that ``scheduler_pipeline`` run and are kept
+unchanged with the spill queue. They were shown
 to be tight with the earlier model only (runs with ``STALL_LIMIT=5`` and
 ``WAIT_LIMIT=6`` failed), and that has not been repeated. In an earlier run
 with one refill entry, three mutants of the cancellation and posting rules
 survived, because the full-queue mask stops every grant of the port while a
 refill waits. The model therefore runs with two entries.
+
+5.1 Spill queue
+---------------
+
+The following table gives the pipeline runs made for the spill queue of
+the specification, sections 3.1 and 3.2, with four threads on a machine
+shared with other jobs (load average near 19 on 15 cores). The first row is
+the model before the spill queue, run again on the same machine for
+comparison. A run that was stopped by hand has no verdict.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 18 38
+
+   * - Model
+     - States
+     - Result, seconds
+   * - before the spill queue
+     - 4,183,662
+     - pass, 426
+   * - spill queue, flow 0 unbounded
+     - 6,410,000 or more
+     - time-out, 900
+   * - spill queue, flow 0 at most 8
+     - 6,010,000 or more
+     - stopped at 746, 240,000 states queued
+   * - spill queue, flow 0 at most 8, flow 1 at most 3
+     - 2,033,393
+     - fail, 274 (six cover points not reached)
+   * - spill queue, flow 0 at most 7 (section 3.2)
+     - 4,420,000 or more
+     - stopped at 495, 235,000 states queued
+
+No assertion or invariant failed in any of these runs, as far as each got.
+The run with flow 1 at three requests reached every cover point except
+five of the spill queue (a spill joins an entry, the spill queue reaches
+its limit, a refill head waits for a queued spill of its flow, entries of
+two and three spills are written) and the full refill queue. The model of
+section 3.2 therefore does not complete within the 900-second limit of the
+pipeline run, and ``make -C model`` reports a time-out for it.
+
+Two mutants of the new rule were run from the command line (section 8),
+each with the 300-second limit of a mutant. Neither was stopped within it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Mutant
+     - Change
+     - Result
+   * - ``refill_ignores_spill_queue``
+     - a refill head does not wait for a queued spill of its flow
+     - time-out, 300
+   * - ``post_ignores_spill_queue``
+     - a queued spill does not count for a refill post
+     - time-out, 300
+
+Both faults need a spill entry to wait behind refills of the two other
+flows for several cycles, which lies deep in the search. They are not shown
+to be caught.
 
 6. Counterexamples
 ==================
@@ -791,8 +900,8 @@ crashes or leaves no summary in its log counts as a failure.
      - Action
    * - ``make -C model``
      - the two runs of ``make model``, the message model limited to 300
-       seconds and the pipeline model to 900. The pipeline run took 414
-       seconds with four threads on a shared machine (run model-2).
+       seconds and the pipeline model to 900. With the spill queue the
+       pipeline run does not finish within its limit (section 5.1).
    * - ``make -C model extra``
      - the runs that watch flows 1 and 2, and the two runs with one grant
        left below the threshold
@@ -802,3 +911,14 @@ crashes or leaves no summary in its log counts as a failure.
        SETTINGS="STALL_LIMIT=5"``
      - one run with model constants changed. A name that the model does
        not define fails the run.
+   * - ``make -C model ../build/model/scheduler_pipeline.result
+       scheduler_pipeline.timeout=1800``
+     - the pipeline run with a longer limit
+   * - ``make -C model ../build/model/mutant_NAME.result
+       NAME.model=scheduler_pipeline 'NAME.from=TEXT' 'NAME.to=TEXT'
+       'NAME.expect=MESSAGE'``
+     - one mutant given on the command line. For
+       ``refill_ignores_spill_queue`` the text
+       ``| spill_queued(refill_queue.entry[0]));`` becomes ``);``, and for
+       ``post_ignores_spill_queue`` the text ``| spill_writing(take_flow) |
+       spill_queued(take_flow))`` becomes ``| spill_writing(take_flow))``.

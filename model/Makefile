@@ -164,7 +164,7 @@ post_while_pending.to               := ;
 post_while_pending.expect           := refill reads a row with H low
 
 post_on_row_flag.model              := scheduler_pipeline
-post_on_row_flag.from               := (field(take_flow) > 0 | spill_writing(take_flow))
+post_on_row_flag.from               := field(take_flow) > 0 | spill_writing(take_flow)
 post_on_row_flag.to                 := high[flow_row(take_flow)]
 post_on_row_flag.expect             := refill reads a row with H low
 
@@ -174,7 +174,7 @@ refill_clears_h.to                  := high[write_row] := false;\n            co
 refill_clears_h.expect              := count equals ungranted requests
 
 spill_reads_empty.model             := scheduler_pipeline
-spill_reads_empty.from              := if high[flow_row(request)] then
+spill_reads_empty.from              := if high[flow_row(head.flow)] then
 spill_reads_empty.to                := if true then
 spill_reads_empty.expect            := read of undefined value
 
@@ -204,7 +204,7 @@ flag_from_own_field.to              := high[write_row] := macro[write_flow] > 0;
 flag_from_own_field.expect          := count equals ungranted requests
 
 overflow_not_counted.model          := scheduler_pipeline
-overflow_not_counted.from           := requests[request] := requests[request] - overflows;
+overflow_not_counted.from           := requests[head.flow] := requests[head.flow] - overflows;
 overflow_not_counted.to             :=
 overflow_not_counted.expect         := count equals ungranted requests
 

@@ -9,9 +9,12 @@
 -- One request port carries three flows. Sources 0 and 1 send to queue 0,
 -- source 0 also sends to queue 1, and both queues belong to one slice.
 -- Flows 0 and 2 share macro row 0 and flow 1 has row 1. The field is scaled
--- so that M_TOP stands for 255 and FULL for a count of 256. Flow 0 may reach
--- and pass the full count, outside the ingress contract, and the other two
--- stop at OTHER_MAX, where M is 2.
+-- so that M_TOP stands for 255 and FULL for a count of 256. Flow 0 may pass
+-- the full count, outside the ingress contract, up to FLOW0_MAX, the least
+-- count at which a spill finds M_TOP. The other two stop at OTHER_MAX, where
+-- M is 2. The spill queue has three entries, so that it takes the read port
+-- ahead of refills at two, and an entry holds up to three spills of its flow
+-- as in the block.
 const
   SOURCES         : 2;
   QUEUES          : 2;
@@ -21,9 +24,13 @@ const
   SLOT_CAP        : 2;
   THROTTLE        : 2;
   REFILL_DEPTH    : 2;
+  SPILLS          : 3;
+  JOIN_MAX        : 3;
   M_TOP           : 3;
   FULL            : M_TOP + 1;
   COUNT_MAX       : FULL + 2;
+  QUEUED_MAX      : 2 * JOIN_MAX * (SPILLS - 1);
+  FLOW0_MAX       : 7;
   OTHER_MAX       : 4;
 
   -- Progress checks: the longest run of cycles without a grant while some
@@ -50,10 +57,13 @@ type
   local_t         : 0..3;
   m_t             : 0..M_TOP;
   overflow_t      : 0..2;
-  count_t         : 0..COUNT_MAX+1;
+  count_t         : 0..COUNT_MAX+QUEUED_MAX+1;
   cap_t           : 0..SLOT_CAP;
   throttle_t      : 0..THROTTLE;
   depth_t         : 0..REFILL_DEPTH;
+  spill_depth_t   : 0..SPILLS-1;
+  spill_count_t   : 1..JOIN_MAX;
+  sum_t           : 0..M_TOP+2;
   stall_t         : 0..STALL_LIMIT;
   wait_t          : 0..WAIT_LIMIT;
 
@@ -61,11 +71,25 @@ type
 
   -- Macro access in its write stage, with the data read a cycle earlier
   op_t : record
-    valid : boolean;
-    kind  : op_kind_t;
-    flow  : flow_t;
-    drop  : boolean;
-    data  : m_t;
+    valid  : boolean;
+    kind   : op_kind_t;
+    flow   : flow_t;
+    spills : spill_count_t;
+    drop   : boolean;
+    data   : m_t;
+  end;
+
+  -- Spills of one flow that share a read. The flag records that one of
+  -- them met a reference count at or above the full count.
+  spill_entry_t : record
+    flow   : flow_t;
+    spills : spill_count_t;
+    full   : boolean;
+  end;
+
+  spill_queue_t : record
+    length : spill_depth_t;
+    entry  : array [0..SPILLS-2] of spill_entry_t;
   end;
 
   refill_queue_t : record
@@ -97,6 +121,7 @@ var
   macro        : array [flow_t] of m_t;
   write_stage  : op_t;
   refill_queue : refill_queue_t;
+  spill_queue  : spill_queue_t;
 
   -- Grant pipeline
   g1           : pick_t;
@@ -135,7 +160,7 @@ end;
 function request_allowed(flow : flow_t) : boolean;
 begin
   if flow = 0 then
-    return true;
+    return requests[flow] < FLOW0_MAX;
   end;
   return requests[flow] < OTHER_MAX;
 end;
@@ -193,6 +218,25 @@ begin
          & write_stage.flow = flow;
 end;
 
+function spill_queued(flow : flow_t) : boolean;
+begin
+  return exists i : 0..SPILLS-2 do
+    i < spill_queue.length & spill_queue.entry[i].flow = flow
+  end;
+end;
+
+function queued_spills(flow : flow_t) : 0..JOIN_MAX*(SPILLS-1);
+var total : 0..JOIN_MAX*(SPILLS-1);
+begin
+  total := 0;
+  for i : 0..SPILLS-2 do
+    if i < spill_queue.length & spill_queue.entry[i].flow = flow then
+      total := total + spill_queue.entry[i].spills;
+    end;
+  end;
+  return total;
+end;
+
 -- A row whose flag is low reads as all zero
 function field(flow : flow_t) : m_t;
 begin
@@ -226,31 +270,81 @@ begin
   return 2;
 end;
 
-function spill_sum(data : m_t) : 0..M_TOP+2;
+function spill_sum(data : m_t) : sum_t;
 begin
   return data + 2 - spill_overflows(data);
 end;
 
--- M as the flow will see it once a spill in the write stage has landed
-function settled_m(flow : flow_t) : 0..M_TOP+2;
+-- Entry of several spills, by the single-spill rule once per spill. A sum
+-- above M_TOP is returned as it stands so that the write asserts on it.
+function entry_sum(data : m_t; spills : spill_count_t) : sum_t;
+var sum : sum_t;
+begin
+  sum := data;
+  for i : spill_count_t do
+    if i <= spills & sum <= M_TOP then
+      sum := spill_sum(sum);
+    end;
+  end;
+  return sum;
+end;
+
+function entry_overflows(data : m_t; spills : spill_count_t) : 0..2*JOIN_MAX;
+var
+  sum   : sum_t;
+  total : 0..2*JOIN_MAX;
+begin
+  sum := data;
+  total := 0;
+  for i : spill_count_t do
+    if i <= spills & sum <= M_TOP then
+      total := total + spill_overflows(sum);
+      sum := spill_sum(sum);
+    end;
+  end;
+  return total;
+end;
+
+-- M as the flow will see it once a spill in the write stage has landed.
+-- The scaled field applies the overflow rule to a first spill too, which
+-- the 8-bit field never needs.
+function settled_m(flow : flow_t) : sum_t;
 begin
   if write_stage.valid & flow_row(write_stage.flow) = flow_row(flow) then
     if write_stage.kind = OP_SPILL_FIRST then
       if write_stage.flow = flow then
-        return 2;
+        return entry_sum(0, write_stage.spills);
       end;
       return 0;
     end;
     if write_stage.kind = OP_SPILL & write_stage.flow = flow then
-      return spill_sum(write_stage.data);
+      return entry_sum(write_stage.data, write_stage.spills);
     end;
   end;
   return field(flow);
 end;
 
-function flow_count(flow : flow_t) : 0..5+M_TOP;
+-- Queued spills count two requests each until their read
+function flow_count(flow : flow_t) : 0..5+M_TOP+QUEUED_MAX;
 begin
-  return local[flow] + settled_m(flow);
+  return local[flow] + settled_m(flow) + 2 * queued_spills(flow);
+end;
+
+-- Overflows that the flow's queued entries will report, oldest first
+function queued_overflows(flow : flow_t) : 0..2*JOIN_MAX*(SPILLS-1);
+var
+  m     : sum_t;
+  total : 0..2*JOIN_MAX*(SPILLS-1);
+begin
+  m := settled_m(flow);
+  total := 0;
+  for i : 0..SPILLS-2 do
+    if i < spill_queue.length & spill_queue.entry[i].flow = flow & m <= M_TOP then
+      total := total + entry_overflows(m, spill_queue.entry[i].spills);
+      m := entry_sum(m, spill_queue.entry[i].spills);
+    end;
+  end;
+  return total;
 end;
 
 -- ============================================================================
@@ -295,6 +389,8 @@ begin
   write_stage.valid := false;
   undefine refill_queue;
   refill_queue.length := 0;
+  undefine spill_queue;
+  spill_queue.length := 0;
 
   undefine g1;
   g1.valid := false;
@@ -355,16 +451,22 @@ ruleset request : request_t; freed : slot_choice_t; arrived : source_choice_t; e
     waiting       : array [flow_t] of boolean;
     cancel        : boolean;
     spill         : boolean;
+    spill_full    : boolean;
     after_grant   : local_t;
     wrote         : boolean;
     write_flow    : flow_t;
     write_row     : row_t;
-    sum           : 0..M_TOP+2;
-    overflows     : overflow_t;
+    sum           : sum_t;
+    overflows     : 0..2*JOIN_MAX;
+    write_refill  : boolean;
     refill_amount : local_t;
     issue         : op_t;
+    head          : spill_entry_t;
+    spill_first   : boolean;
     next_queue    : refill_queue_t;
     keep          : 0..REFILL_DEPTH;
+    next_spills   : spill_queue_t;
+    joined        : boolean;
   begin
 
     -- G2 inputs
@@ -383,7 +485,7 @@ ruleset request : request_t; freed : slot_choice_t; arrived : source_choice_t; e
       assert found "G2 finds no free slot";
       post := found
               & (local[take_flow] = 1 | (local[take_flow] = 2 & early))
-              & (field(take_flow) > 0 | spill_writing(take_flow))
+              & (field(take_flow) > 0 | spill_writing(take_flow) | spill_queued(take_flow))
               & !refill_pending(take_flow);
       cover "grant posts an early refill" post & local[take_flow] = 2;
     end;
@@ -455,6 +557,7 @@ ruleset request : request_t; freed : slot_choice_t; arrived : source_choice_t; e
 
     cancel := false;
     spill := false;
+    spill_full := false;
     if request != FLOWS then
       requests[request] := requests[request] + 1;
       after_grant := local[request];
@@ -473,6 +576,7 @@ ruleset request : request_t; freed : slot_choice_t; arrived : source_choice_t; e
       else
         assert !refill_pending(request) "spill meets a refill of its flow";
         spill := true;
+        spill_full := requests[request] - 1 >= FULL;
         local[request] := 2;
       end;
     end;
@@ -483,20 +587,24 @@ ruleset request : request_t; freed : slot_choice_t; arrived : source_choice_t; e
     -- whole-row forwarding from the write stage, so a read sees the row and
     -- its flag as written.
     wrote := false;
+    write_refill := false;
     if write_stage.valid then
       write_flow := write_stage.flow;
       write_row := flow_row(write_flow);
       switch write_stage.kind
       case OP_SPILL:
-        sum := spill_sum(write_stage.data);
+        sum := entry_sum(write_stage.data, write_stage.spills);
         assert sum <= M_TOP "M never wraps";
         macro[write_flow] := sum;
         high[write_row] := row_nonzero(write_row);
         wrote := true;
+        cover "entry of two spills written" write_stage.spills = 2;
       case OP_SPILL_FIRST:
+        sum := entry_sum(0, write_stage.spills);
+        assert sum <= M_TOP "M never wraps";
         for f : flow_t do
           if flow_row(f) = write_row then
-            macro[f] := (f = write_flow) ? 2 : 0;
+            macro[f] := (f = write_flow) ? sum : 0;
           end;
         end;
         high[write_row] := row_nonzero(write_row);
@@ -521,32 +629,46 @@ ruleset request : request_t; freed : slot_choice_t; arrived : source_choice_t; e
             cover "refill clears the flag" !high[write_row];
             cover "refill leaves the flag high for the other flow" high[write_row] & macro[write_flow] = 0;
             wrote := true;
+            write_refill := true;
           end;
         end;
       end;
     end;
 
-    -- Macro read, spill first
+    -- Macro read
+
+    -- The spill head yields to a live refill head unless the spill queue is
+    -- at its limit or holds a spill of the refill's flow, which the refill
+    -- would otherwise miss.
+    spill_first := spill_queue.length > 0
+                   & (spill_queue.length >= SPILLS - 1
+                      | refill_queue.length = 0
+                      | spill_queued(refill_queue.entry[0]));
+    cover "refill head waits for a queued spill of its flow"
+      refill_queue.length > 0 & spill_queued(refill_queue.entry[0]);
 
     undefine issue;
     issue.valid := false;
-    if spill then
+    if spill_first then
+      head := spill_queue.entry[0];
       issue.valid := true;
-      issue.flow := request;
+      issue.flow := head.flow;
+      issue.spills := head.spills;
       issue.drop := false;
-      if high[flow_row(request)] then
+      if high[flow_row(head.flow)] then
         issue.kind := OP_SPILL;
-        issue.data := macro[request];
-        overflows := spill_overflows(issue.data);
-        if overflows > 0 then
-          assert requests[request] - 1 >= FULL "request discarded below the full count";
-          requests[request] := requests[request] - overflows;
-        end;
+        issue.data := macro[head.flow];
+        overflows := entry_overflows(issue.data, head.spills);
         cover "spill finds M at 253" issue.data = M_TOP - 2;
         cover "spill finds M at 254" issue.data = M_TOP - 1;
         cover "spill finds M at 255" issue.data = M_TOP;
       else
         issue.kind := OP_SPILL_FIRST;
+        overflows := entry_overflows(0, head.spills);
+      end;
+      if overflows > 0 then
+        assert head.full "request discarded below the full count";
+        requests[head.flow] := requests[head.flow] - overflows;
       end;
     elsif refill_queue.length > 0 then
       issue.valid := true;
@@ -555,13 +677,50 @@ ruleset request : request_t; freed : slot_choice_t; arrived : source_choice_t; e
       issue.drop := cancel & request = issue.flow;
       issue.data := field(issue.flow);
       assert high[flow_row(issue.flow)] "refill reads a row with H low";
+      cover "refill issues while a spill waits" spill_queue.length > 0;
     end;
 
-    assert !(issue.valid & wrote & write_flow = issue.flow) "read meets a write of its own flow";
+    -- Forwarding serves a read right behind a spill of its own flow. One
+    -- right behind a refill of its own flow would have passed a queued spill.
+    assert !(issue.valid & write_refill & write_flow = issue.flow) "read meets a refill write of its own flow";
+    cover "read meets a spill write of its own flow"
+      issue.valid & wrote & !write_refill & write_flow = issue.flow;
     cover "read meets a write of the other flow of its row"
       issue.valid & wrote & write_flow != issue.flow & write_row = flow_row(issue.flow);
     cover "request drops a refill at its read" issue.valid & issue.drop;
     write_stage := issue;
+
+    -- Spill queue update
+
+    undefine next_spills;
+    next_spills.length := 0;
+    for i : 0..SPILLS-2 do
+      if i < spill_queue.length & !(i = 0 & spill_first) then
+        next_spills.entry[next_spills.length] := spill_queue.entry[i];
+        next_spills.length := next_spills.length + 1;
+      end;
+    end;
+    if spill then
+      joined := false;
+      for i : 0..SPILLS-2 do
+        if !joined & i < next_spills.length
+           & next_spills.entry[i].flow = request & next_spills.entry[i].spills < JOIN_MAX then
+          joined := true;
+          next_spills.entry[i].spills := next_spills.entry[i].spills + 1;
+          next_spills.entry[i].full := next_spills.entry[i].full | spill_full;
+        end;
+      end;
+      cover "spill joins an entry of its flow" joined;
+      if !joined then
+        assert next_spills.length < SPILLS - 1 "spill queue above its limit";
+        next_spills.entry[next_spills.length].flow := request;
+        next_spills.entry[next_spills.length].spills := 1;
+        next_spills.entry[next_spills.length].full := spill_full;
+        next_spills.length := next_spills.length + 1;
+      end;
+    end;
+    cover "spill queue at its limit" next_spills.length = SPILLS - 1;
+    spill_queue := next_spills;
 
     -- Refill queue update
 
@@ -632,10 +791,12 @@ invariant "count equals ungranted requests"
   forall f : flow_t do flow_count(f) = requests[f] end;
 
 invariant "count within the largest after a violation"
-  forall f : flow_t do requests[f] <= COUNT_MAX end;
+  forall f : flow_t do requests[f] - queued_overflows(f) <= COUNT_MAX end;
 
 invariant "posted refill never lost"
-  forall f : flow_t do (local[f] = 0 & field(f) > 0) -> refill_pending(f) end;
+  forall f : flow_t do
+    (local[f] = 0 & (field(f) > 0 | spill_writing(f) | spill_queued(f))) -> refill_pending(f)
+  end;
 
 invariant "refill queue holds one entry per flow"
   forall i : 0..REFILL_DEPTH-1 do
