@@ -252,7 +252,8 @@ The spill queue made the state space too large for the 900-second limit
 (section 5.1). A run with flow 0 unbounded reached the limit after about
 6,400,000 states. Flow 0 is therefore held at 7 requests, the least count
 at which a spill finds ``M`` at 255, so an entry of three spills (which
-needs 8) is not reached. Even so the run still grows past the limit. A run
+needs 8) is not reached. Even so the run takes slightly more than the
+limit on a shared machine (921 seconds). A run
 with flow 1 held at three requests fitted (2,033,393 states, 274 seconds)
 but no longer filled either queue and never joined a spill to an entry,
 because a spill entry waits only behind refills of other flows. That cut
@@ -530,17 +531,26 @@ comparison. A run that was stopped by hand has no verdict.
    * - spill queue, flow 0 at most 7 (section 3.2)
      - 4,420,000 or more
      - stopped at 495, 235,000 states queued
+   * - the same, limit raised to 1,800 seconds
+     - 7,028,537
+     - pass, 921
 
 No assertion or invariant failed in any of these runs, as far as each got.
 The run with flow 1 at three requests reached every cover point except
 five of the spill queue (a spill joins an entry, the spill queue reaches
 its limit, a refill head waits for a queued spill of its flow, entries of
-two and three spills are written) and the full refill queue. The model of
-section 3.2 therefore does not complete within the 900-second limit of the
-pipeline run, and ``make -C model`` reports a time-out for it.
+two and three spills are written) and the full refill queue.
+
+The model of section 3.2 passes with every check and every cover point of
+section 3.3 in 921 seconds, 21 seconds over the limit of the pipeline run,
+so ``make -C model`` reports a time-out for it at the present limit. The
+progress bounds of section 3.3 hold unchanged. No run with smaller bounds
+was made to show that they are still tight. A spill joined an entry in 14,808 rule firings, the
+spill queue reached its limit in 231,730 and the refill queue was full in
+1,146. The message model was not run again, because its file is unchanged.
 
 Two mutants of the new rule were run from the command line (section 8),
-each with the 300-second limit of a mutant. Neither was stopped within it.
+first with the 300-second limit of a mutant and then with a longer one.
 
 .. list-table::
    :header-rows: 1
@@ -551,14 +561,16 @@ each with the 300-second limit of a mutant. Neither was stopped within it.
      - Result
    * - ``refill_ignores_spill_queue``
      - a refill head does not wait for a queued spill of its flow
-     - time-out, 300
+     - time-out at 300. With 840 seconds, stopped after 338 seconds and
+       3,530,441 states by "refill reads a row with H low".
    * - ``post_ignores_spill_queue``
      - a queued spill does not count for a refill post
-     - time-out, 300
+     - time-out at 300. Not yet stopped by a check.
 
 Both faults need a spill entry to wait behind refills of the two other
-flows for several cycles, which lies deep in the search. They are not shown
-to be caught.
+flows for several cycles, which lies deep in the search, so neither is
+stopped within the 300-second limit of a mutant. They are not in the
+mutant list of section 7.
 
 6. Counterexamples
 ==================
