@@ -565,7 +565,8 @@ first with the 300-second limit of a mutant and then with a longer one.
        3,530,441 states by "refill reads a row with H low".
    * - ``post_ignores_spill_queue``
      - a queued spill does not count for a refill post
-     - time-out at 300. Not yet stopped by a check.
+     - time-out at 300, and time-out at 600 after 5,220,000 states or
+       more. Not shown to be stopped by a check.
 
 Both faults need a spill entry to wait behind refills of the two other
 flows for several cycles, which lies deep in the search, so neither is
