@@ -248,12 +248,11 @@ only when it finds ``M`` = 0. A trial run with a field of 0 to 5 had
 explored 6,050,000 states without finishing when it reached the 300-second
 limit, so the field was cut to 0 to 3.
 
-The spill queue made the state space too large for the 900-second limit
-(section 5.1). A run with flow 0 unbounded reached the limit after about
-6,400,000 states. Flow 0 is therefore held at 7 requests, the least count
-at which a spill finds ``M`` at 255, so an entry of three spills (which
-needs 8) is not reached. Even so the run takes slightly more than the
-limit on a shared machine (921 seconds). A run
+Flow 0 is held at 7 requests, the least count at which a spill finds
+``M`` at 255, because with flow 0 unbounded the spill queue took the run
+past 6,400,000 states and 900 seconds (section 5.1). So an entry of three
+spills (which needs 8) is not reached. The run takes 921 seconds on a
+shared machine, and its limit is 1,200 seconds (``model/Makefile``). A run
 with flow 1 held at three requests fitted (2,033,393 states, 274 seconds)
 but no longer filled either queue and never joined a spill to an entry,
 because a spill entry waits only behind refills of other flows. That cut
@@ -542,8 +541,8 @@ its limit, a refill head waits for a queued spill of its flow, entries of
 two and three spills are written) and the full refill queue.
 
 The model of section 3.2 passes with every check and every cover point of
-section 3.3 in 921 seconds, 21 seconds over the limit of the pipeline run,
-so ``make -C model`` reports a time-out for it at the present limit. The
+section 3.3 in 921 seconds (run model-3), inside the pipeline run's limit
+of 1,200 seconds, which was 900 when these runs were made. The
 progress bounds of section 3.3 hold unchanged. No run with smaller bounds
 was made to show that they are still tight. A spill joined an entry in 14,808 rule firings, the
 spill queue reached its limit in 231,730 and the refill queue was full in

@@ -227,12 +227,12 @@ The design file lists twelve runs, and the bench check of sign-off runs
 them with seed 1. Its design check allows at most twelve runs in that list,
 so ``reset_counters``, ``reset_sweep`` and ``reset_rows`` are extra benches
 (``[[extra_bench]]``) in the sign-off configurations of all three levels
-(section 3.3). The coverage and mutant checks run them with the twelve and
+(section 3.4). The coverage and mutant checks run them with the twelve and
 need them to pass with no mutant, and the bench check runs the twelve
 alone. Extra benches do not count at a release. CI runs the lock, design,
 bench, coverage and mutant checks of every level, and so every run of this
-section. The one-port loads of section 3.1 and the few-deep loads of
-section 3.2 run inside ``burst``.
+section. The one-port loads of section 3.1, the few-deep loads of section
+3.2 and the held-queue loads of section 3.3 run inside ``burst``.
 
 The following table lists the runs of the design file, what each drives
 and checks beyond section 2, and the findings of the design review table
@@ -329,8 +329,9 @@ that each covers.
        own source and the source just before it in each queue. Then every
        one of the 1,024 flows gets one request on its own, which must be
        granted exactly once before the next is sent. Then the three
-       one-port loads of section 3.1 and the six few-deep loads of
-       section 3.2 run in turn. Last, with ``THROTTLE``
+       one-port loads of section 3.1, the six few-deep loads of
+       section 3.2 and the two held-queue loads of section 3.3 run in
+       turn. Last, with ``THROTTLE``
        255, two directed rounds give every queue two requests from one
        source and then one from each of two adjacent sources. The lone
        source must be granted in every cycle of its round, and in the
@@ -344,15 +345,19 @@ that each covers.
        macro, and the 16 flows of port 0 in queue 6 (the spill queue) three
        deep. Grants then resume, and from the first grant port 0 sends one
        request a cycle to a flow at a local count of three by the estimate
-       of section 4, so that it spills and takes the read port. The deep
+       of section 4, so that it spills. The deep
        flow that its queue's source pointer reaches next goes first, then
        the spill queue. Four refills wait, and the deep flows granted after
        them are left at a local count of one with no refill. After 45
        grants ``SLOT_CAP`` is 0 for 100 cycles, in which the requests raise
        the spill queue's flows back to three. When grants resume, the deep
        flows at one are emptied and post a refill at almost every grant
-       while spills hold the read port again, so port 0's refill queue
-       fills and its G1 mask closes until no flow is left at three. No
+       while the raised flows spill again. With spills ahead of refills,
+       as before the spill queue, port 0's refill queue filled and its G1
+       mask closed until no flow was left at three. With refills ahead,
+       whether the scheduler's refill queue still fills in this run has
+       not been observed (the figures of section 4 are estimates on the
+       old order). No
        request goes to a deep flow at one or to a flow with a refill
        waiting or in flight. After 200 cycles of this, half of port 0's
        requests go to the flow of the oldest refill that the estimate has
@@ -526,7 +531,37 @@ flow's previous grant in the macro's read stage, and the drain checks
 that every request is granted. Two slices cannot release a cell per
 cycle, so the pair load has no rate check.
 
-3.3 Extra benches
+3.3 Held-queue loads
+--------------------
+
+In the held-queue loads the read port of port 0's counter macro is shared,
+at the one-port peak of the design specification (section 3.1), by the
+refills of four deep flows that take the grants in turn and by spills to
+the flows of a queue that cannot be granted. They are run by ``burst``
+after the few-deep loads, and outside sign-off as ``+test=held_queue``
+(requests in turn) and ``+test=held_queue_random`` (requests drawn at
+random).
+
+Each load writes ``THROTTLE`` 255 and ``SLOT_CAP`` 0, gives every queue 8
+credits and one more for each cell that leaves, and holds ``egr_ready``
+high. The held queue, local queue 3 of slice 3 (queue 27 at 8 queues per
+slice, 51 at 16), gets no credit. Port 0 builds the backlog at one request
+a cycle: 250 rounds of one request to each of source 13's four deep flows,
+of local queues 5, ``QUEUES_PER_SLICE`` - 1, 2 and 2 of slices 0 to 3
+(queues 5, 15, 18 and 26 at 8 queues per slice, 5, 31, 34 and 50 at 16),
+the first 60 rounds each followed by one request to each of the eight
+held flows (sources 11, 9, 3, 1, 13, 8, 12 and 5 of the held queue).
+``SLOT_CAP`` is then written to 32. The held queue is granted until it
+holds 32 slots, and its cells arrive and never leave. From then on port 0
+requests the eight held flows in every cycle, in turn or drawn at random,
+passing over a flow that holds more than 220 ungranted requests, and never
+the deep flows. The window is the 400 cycles from 40 cycles after the held
+queue reached 32 slots, and it must hold a grant in every cycle. After it
+each deep flow must still hold more than 40 requests. Cells are sent as in
+the one-port loads, and the egress rate over the window and the cells sent
+late are printed.
+
+3.4 Extra benches
 -----------------
 
 ``reset_counters``, ``reset_sweep`` and ``reset_rows`` are the plusargs of
@@ -653,6 +688,12 @@ other figures and their bars.
    * - ``burst``, ``few_deep`` and ``few_deep_half``
      - ``NAME_egress_beats_per_cycle`` for each few-deep load
      - none
+   * - ``burst``, ``held_queue`` and ``held_queue_random``
+     - ``NAME_grants_per_cycle`` for each held-queue load
+     - 1.0000 each
+   * - ``burst``, ``held_queue`` and ``held_queue_random``
+     - ``NAME_egress_beats_per_cycle`` for each held-queue load
+     - none
    * - ``refill``
      - ``refill_queue_peak_estimate``,
        ``refill_queue_full_cycles_estimate``,
@@ -693,6 +734,9 @@ requests may sit in a few flows.
    * - Few-deep loads
      - The 400 cycles from 40 cycles after the load's first grant (section
        3.2)
+   * - Held-queue loads
+     - The 400 cycles from 40 cycles after the held queue reached 32 slots
+       (section 3.3)
    * - ``single_source_grants_per_cycle``
      - The 2 x ``QUEUES`` cycles from the first grant of the one-source
        round, which has two grants for every queue
@@ -700,7 +744,10 @@ requests may sit in a few flows.
 The three ``refill`` figures are estimates. They come from the counter rules
 of the design specification (section 3.1) run on the requests and grants
 at the pins, with a refill read taking the read port in a cycle without a
-spill and writing back two cycles later. In the estimate a grant posts a
+spill and writing back two cycles later. That order of reads is the one
+the scheduler had before its spill queue, which now lets a refill read
+ahead of waiting spills, so the estimate gives more waiting refills than
+the scheduler holds. In the estimate a grant posts a
 refill when the flow's own excess is nonzero, no refill of the flow waits
 or is in flight, and the grant leaves the local count at 0, or at 1 while
 fewer than four refills of the port wait at the start of the cycle. The
@@ -1701,7 +1748,7 @@ The following misses stand:
 
 The coverage check of sign-off counts the RTL lines and branches of a
 level that the twelve runs of the design file and the extra benches
-(section 3.3) reach together, with the instances of a module
+(section 3.4) reach together, with the instances of a module
 counted as one. A level passes at 90% of its lines and 90% of its
 branches. The partitions are measured where they stand in ``rob_top``, as
 ``dut.u_scheduler`` and the four slices. The figures of sections 8.1 and

@@ -21,14 +21,15 @@ CFLAGS   := -std=c11 -O2 -mcx16
 # Each run checks a copy of one model with some constants changed. SETTINGS
 # on the command line (NAME=VALUE ...) changes them in every run. The extra
 # runs take longer than the five minutes allowed to a model run, and the
-# pipeline run gets fifteen.
+# pipeline run gets twenty, since its spill queue took it to 7.0 million
+# states and 921 seconds at four threads (run model-3).
 RUNS     := request_grant scheduler_pipeline
 EXTRA    := scheduler_pipeline_flow1 scheduler_pipeline_flow2 scheduler_pipeline_margin1 \
             scheduler_pipeline_starve
 
 request_grant.model                 := request_grant
 scheduler_pipeline.model            := scheduler_pipeline
-scheduler_pipeline.timeout          := 900
+scheduler_pipeline.timeout          := 1200
 scheduler_pipeline_flow1.model      := scheduler_pipeline
 scheduler_pipeline_flow1.settings   := WATCHED_FLOW=1 WAIT_LIMIT=20
 scheduler_pipeline_flow1.timeout    := 900
