@@ -104,6 +104,8 @@ module rob_tb;
   localparam int     REFILL_PASS        = 45;
   localparam int     REFILL_PAUSE       = 100;
   localparam int     REFILL_SPILL_TIME  = 200;
+  localparam int     LIMIT_FIRST        = FLOW_LIMIT - 1;
+  localparam int     LIMIT_FLOWS        = 6;
   localparam int     SOURCE_FIELD_BITS  = PORTS * PORT_SOURCE_BITS;
   localparam int     QUEUE_FIELD_BITS   = PORTS * QUEUE_BITS;
   localparam int     SLOT_FIELD_BITS    = LINK_GROUPS * GLOBAL_SLOT_BITS;
@@ -2001,6 +2003,7 @@ module rob_tb;
   int          ring_reset_left;
   bit          ring_in_reset;
   int          ring_holdoff;
+  int          status_returned;
 
   // The ring logic stays in reset through edge 5 of ring_clk after
   // ring_rst_n rises, so the first frame is taken on edge 6
@@ -2032,6 +2035,7 @@ module rob_tb;
     end
     if (frame.status_index >= 0) begin
       int value;
+      status_returned = int'(data);
       value = model.status_value(frame.status_index);
       if (frame.exact && int'(data) != value) begin
         fail($sformatf("status register %h reads %0d, expected %0d", frame.header, data, value));
@@ -3808,6 +3812,235 @@ module rob_tb;
                             source, queue, model.flow_count[source][queue]));
     end
     drain(4000);
+
+    limit_counts();
+  endtask
+
+  // One request to a flow with no grant in flight, by the spill and
+  // overflow rules for a single spilled pair
+  function automatic void limit_request(inout int local_count, inout int excess, inout int discarded);
+    if (local_count < 3) begin
+      local_count++;
+    end else begin
+      local_count = 2;
+      if (excess <= 252) begin
+        excess += 2;
+      end else if (excess <= 254) begin
+        excess++;
+        discarded++;
+      end else begin
+        discarded += 2;
+      end
+    end
+  endfunction
+
+  function automatic void limit_outcome(int requests, output int granted, output int discarded);
+    int local_count;
+    int excess;
+    local_count = 0;
+    excess      = 0;
+    discarded   = 0;
+    for (int index = 0; index < requests; index++) begin
+      limit_request(local_count, excess, discarded);
+    end
+    granted = local_count + excess;
+  endfunction
+
+  function automatic int limit_source(int port);
+    return port * SOURCES_PER_PORT + 12;
+  endfunction
+
+  // Port 1 flows start in slice 0 and port 0 flows in slice 2, so every
+  // slice drains three of them
+  function automatic int limit_queue(int port, int index);
+    int slice;
+    slice = (index + (port == 0 ? 2 : 0)) % SLICES;
+    return slice * QUEUES_PER_SLICE + index / SLICES;
+  endfunction
+
+  // Exact counts at the limit. With grants stopped, flows of port 1 and
+  // then port 0 take LIMIT_FIRST to LIMIT_FIRST + LIMIT_FLOWS - 1 requests,
+  // which carries the excess through 252, 254 and 255 and on to one and two
+  // more spills at 255. The flows are filled one after another, so every
+  // REQUEST_OVERFLOWS step belongs to one flow. Requests to a flow are at
+  // least a cycle apart and a spill issues at once with no refill waiting,
+  // so no spill joins another and the rule for a single pair applies.
+  // The ring side's copy of the status is refreshed by a handshake some
+  // tens of cycles behind the core, so each read waits SETTLE_CYCLES after
+  // the flow's last request.
+  task automatic limit_counts();
+    int grants_before [PORTS][LIMIT_FLOWS];
+    int overflows_due [PORTS][LIMIT_FLOWS];
+    int overflows_seen [PORTS][LIMIT_FLOWS];
+    int overflows_before;
+    longint grants_before_fill;
+
+    write_setting(NODE_SCHEDULER, ADDRESS_SLOT_CAP, 0);
+    grants_before_fill = grants_total;
+    ring_read(NODE_SCHEDULER, ADDRESS_STATUS_0, 1'b0);
+    ring_wait();
+    overflows_before = status_returned;
+
+    // Fill
+    for (int port = PORTS - 1; port >= 0; port--) begin
+      for (int index = 0; index < LIMIT_FLOWS; index++) begin
+        int source;
+        int queue;
+        source = limit_source(port);
+        queue  = limit_queue(port, index);
+        expect_true(model.flow_count[source][queue] == 0,
+                    $sformatf("bench: limit flow (%0d, %0d) already holds %0d requests",
+                              source, queue, model.flow_count[source][queue]));
+        grants_before[port][index] = model.flow_grants(source, queue);
+        for (int request = 0; request < LIMIT_FIRST + index; request++) begin
+          push_request(port, source % SOURCES_PER_PORT, queue);
+        end
+        wait_requests_sent();
+        wait_cycles(SETTLE_CYCLES);
+        ring_read(NODE_SCHEDULER, ADDRESS_STATUS_0, 1'b0);
+        ring_wait();
+        overflows_seen[port][index] = status_returned - overflows_before;
+        overflows_before            = status_returned;
+      end
+    end
+    expect_true(grants_total == grants_before_fill, "grant while SLOT_CAP is zero");
+
+    write_setting(NODE_SCHEDULER, ADDRESS_SLOT_CAP, 32);
+    drain(8000);
+
+    // Compare
+    for (int port = PORTS - 1; port >= 0; port--) begin
+      for (int index = 0; index < LIMIT_FLOWS; index++) begin
+        int source;
+        int queue;
+        int requests;
+        int granted;
+        int granted_due;
+        source   = limit_source(port);
+        queue    = limit_queue(port, index);
+        requests = LIMIT_FIRST + index;
+        granted  = model.flow_grants(source, queue) - grants_before[port][index];
+        limit_outcome(requests, granted_due, overflows_due[port][index]);
+        $display("limit flow (%0d, %0d), port %0d: %0d requests, %0d granted (%0d due), %0d overflows (%0d due)",
+                 source, queue, port, requests, granted, granted_due,
+                 overflows_seen[port][index], overflows_due[port][index]);
+        expect_true(granted == granted_due,
+                    $sformatf("flow (%0d, %0d) of port %0d given %0d requests was granted %0d times, %0d due",
+                              source, queue, port, requests, granted, granted_due));
+        expect_true(overflows_seen[port][index] == overflows_due[port][index],
+                    $sformatf("flow (%0d, %0d) of port %0d given %0d requests raised REQUEST_OVERFLOWS by %0d, %0d due",
+                              source, queue, port, requests, overflows_seen[port][index],
+                              overflows_due[port][index]));
+      end
+    end
+
+    limit_odd_excess();
+  endtask
+
+  function automatic int odd_queue(int port);
+    return (port == 0 ? 0 : 2) * QUEUES_PER_SLICE + 1;
+  endfunction
+
+  // An excess of 253 is reached only by a refill from 255, so each port
+  // fills a flow to 255, takes one grant and its refill, and spills one
+  // pair onto 253. Cells are held in the fabric and SLOT_CAP is 1, so
+  // each flow's queue holds its one slot and takes no second grant.
+  task automatic limit_odd_excess();
+    int local_count [PORTS];
+    int excess [PORTS];
+    int fill_due [PORTS];
+    int spill_due [PORTS];
+    int fill_seen [PORTS];
+    int spill_seen [PORTS];
+    int grants_before [PORTS];
+    int overflows_before;
+    longint grants_before_fill;
+
+    write_setting(NODE_SCHEDULER, ADDRESS_SLOT_CAP, 0);
+    grants_before_fill = grants_total;
+    ring_read(NODE_SCHEDULER, ADDRESS_STATUS_0, 1'b0);
+    ring_wait();
+    overflows_before = status_returned;
+
+    // Fill to 255
+    for (int port = PORTS - 1; port >= 0; port--) begin
+      int source;
+      source = limit_source(port);
+      expect_true(model.flow_count[source][odd_queue(port)] == 0,
+                  $sformatf("bench: limit flow (%0d, %0d) already holds %0d requests",
+                            source, odd_queue(port), model.flow_count[source][odd_queue(port)]));
+      grants_before[port] = model.flow_grants(source, odd_queue(port));
+      local_count[port]   = 0;
+      excess[port]        = 0;
+      fill_due[port]      = 0;
+      for (int request = 0; request < FLOW_LIMIT + 2; request++) begin
+        push_request(port, source % SOURCES_PER_PORT, odd_queue(port));
+        limit_request(local_count[port], excess[port], fill_due[port]);
+      end
+      wait_requests_sent();
+      wait_cycles(SETTLE_CYCLES);
+      ring_read(NODE_SCHEDULER, ADDRESS_STATUS_0, 1'b0);
+      ring_wait();
+      fill_seen[port]  = status_returned - overflows_before;
+      overflows_before = status_returned;
+    end
+    expect_true(grants_total == grants_before_fill, "grant while SLOT_CAP is zero");
+
+    // One grant and refill
+    fabric_hold = 1'b1;
+    write_setting(NODE_SCHEDULER, ADDRESS_SLOT_CAP, 1);
+    wait_cycles(20);
+    write_setting(NODE_SCHEDULER, ADDRESS_SLOT_CAP, 0);
+    for (int port = PORTS - 1; port >= 0; port--) begin
+      int source;
+      int refill;
+      source = limit_source(port);
+      expect_true(model.flow_grants(source, odd_queue(port)) - grants_before[port] == 1,
+                  $sformatf("bench: flow (%0d, %0d) took %0d grants with SLOT_CAP 1, 1 planned",
+                            source, odd_queue(port),
+                            model.flow_grants(source, odd_queue(port)) - grants_before[port]));
+      refill             = excess[port] >= 2 ? 2 : excess[port];
+      local_count[port] += refill - 1;
+      excess[port]      -= refill;
+    end
+
+    // Spill onto 253
+    for (int port = PORTS - 1; port >= 0; port--) begin
+      spill_due[port] = 0;
+      push_request(port, limit_source(port) % SOURCES_PER_PORT, odd_queue(port));
+      limit_request(local_count[port], excess[port], spill_due[port]);
+      wait_requests_sent();
+      wait_cycles(SETTLE_CYCLES);
+      ring_read(NODE_SCHEDULER, ADDRESS_STATUS_0, 1'b0);
+      ring_wait();
+      spill_seen[port] = status_returned - overflows_before;
+      overflows_before = status_returned;
+    end
+
+    write_setting(NODE_SCHEDULER, ADDRESS_SLOT_CAP, 32);
+    drain(4000);
+
+    // Compare
+    for (int port = PORTS - 1; port >= 0; port--) begin
+      int source;
+      int granted;
+      int granted_due;
+      source      = limit_source(port);
+      granted     = model.flow_grants(source, odd_queue(port)) - grants_before[port];
+      granted_due = 1 + local_count[port] + excess[port];
+      $display("limit flow (%0d, %0d), port %0d: %0d requests, refill from 255, %0d granted (%0d due), %0d and %0d overflows (%0d and %0d due)",
+               source, odd_queue(port), port, FLOW_LIMIT + 3, granted, granted_due,
+               fill_seen[port], spill_seen[port], fill_due[port], spill_due[port]);
+      expect_true(granted == granted_due,
+                  $sformatf("flow (%0d, %0d) of port %0d refilled from 255 was granted %0d times, %0d due",
+                            source, odd_queue(port), port, granted, granted_due));
+      expect_true(fill_seen[port] == fill_due[port],
+                  $sformatf("flow (%0d, %0d) of port %0d given %0d requests raised REQUEST_OVERFLOWS by %0d, %0d due",
+                            source, odd_queue(port), port, FLOW_LIMIT + 2, fill_seen[port], fill_due[port]));
+      expect_true(spill_seen[port] == spill_due[port],
+                  $sformatf("flow (%0d, %0d) of port %0d spilling onto 253 raised REQUEST_OVERFLOWS by %0d, %0d due",
+                            source, odd_queue(port), port, spill_seen[port], spill_due[port]));
+    end
   endtask
 
   // Slots rewritten with complementary data (R4), then throttled sources
@@ -4279,7 +4512,7 @@ module rob_tb;
 
     case (test_name)
       "workload":       run_limit = 9000;
-      "refill":         run_limit = 16000;
+      "refill":         run_limit = 26000;
       "burst":          run_limit = 90000;
       "one_port_deep",
       "one_port_mixed",
