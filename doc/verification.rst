@@ -375,7 +375,13 @@ that each covers.
        ``SLOT_CAP`` 0, and while they are granted port 1 requests another
        flow in each of 400 cycles. Those requests may cancel no other
        flow's refill, so the twelve flows must be granted in full before
-       the 400 requests have been sent.
+       the 400 requests have been sent. Then, with ``SLOT_CAP`` 0, six
+       flows of port 1 and six of port 0 get 255 to 260 requests each,
+       one flow at a time, and one flow of each port is taken to ``M`` =
+       255, granted once and refilled, and spilled onto ``M`` = 253. Each
+       flow's grants and its step of ``REQUEST_OVERFLOWS`` must equal
+       exactly what the rule of the design specification (section 3.1)
+       gives, where the reference model allows a range.
      - R2, L1, L2
    * - ``slot_rewrite``
      - 24 single cells to queue 3, each after the previous one left, with
