@@ -21,14 +21,15 @@ CFLAGS   := -std=c11 -O2 -mcx16
 # Each run checks a copy of one model with some constants changed. SETTINGS
 # on the command line (NAME=VALUE ...) changes them in every run. The extra
 # runs take longer than the five minutes allowed to a model run, and the
-# pipeline run gets fifteen.
+# pipeline run gets twenty, since its spill queue took it to 7.0 million
+# states and 921 seconds at four threads (run model-3).
 RUNS     := request_grant scheduler_pipeline
 EXTRA    := scheduler_pipeline_flow1 scheduler_pipeline_flow2 scheduler_pipeline_margin1 \
             scheduler_pipeline_starve
 
 request_grant.model                 := request_grant
 scheduler_pipeline.model            := scheduler_pipeline
-scheduler_pipeline.timeout          := 900
+scheduler_pipeline.timeout          := 1200
 scheduler_pipeline_flow1.model      := scheduler_pipeline
 scheduler_pipeline_flow1.settings   := WATCHED_FLOW=1 WAIT_LIMIT=20
 scheduler_pipeline_flow1.timeout    := 900
@@ -164,7 +165,7 @@ post_while_pending.to               := ;
 post_while_pending.expect           := refill reads a row with H low
 
 post_on_row_flag.model              := scheduler_pipeline
-post_on_row_flag.from               := (field(take_flow) > 0 | spill_writing(take_flow))
+post_on_row_flag.from               := field(take_flow) > 0 | spill_writing(take_flow)
 post_on_row_flag.to                 := high[flow_row(take_flow)]
 post_on_row_flag.expect             := refill reads a row with H low
 
@@ -174,7 +175,7 @@ refill_clears_h.to                  := high[write_row] := false;\n            co
 refill_clears_h.expect              := count equals ungranted requests
 
 spill_reads_empty.model             := scheduler_pipeline
-spill_reads_empty.from              := if high[flow_row(request)] then
+spill_reads_empty.from              := if high[flow_row(head.flow)] then
 spill_reads_empty.to                := if true then
 spill_reads_empty.expect            := read of undefined value
 
@@ -204,7 +205,7 @@ flag_from_own_field.to              := high[write_row] := macro[write_flow] > 0;
 flag_from_own_field.expect          := count equals ungranted requests
 
 overflow_not_counted.model          := scheduler_pipeline
-overflow_not_counted.from           := requests[request] := requests[request] - overflows;
+overflow_not_counted.from           := requests[head.flow] := requests[head.flow] - overflows;
 overflow_not_counted.to             :=
 overflow_not_counted.expect         := count equals ungranted requests
 

@@ -104,6 +104,8 @@ module rob_tb;
   localparam int     REFILL_PASS        = 45;
   localparam int     REFILL_PAUSE       = 100;
   localparam int     REFILL_SPILL_TIME  = 200;
+  localparam int     LIMIT_FIRST        = FLOW_LIMIT - 1;
+  localparam int     LIMIT_FLOWS        = 6;
   localparam int     SOURCE_FIELD_BITS  = PORTS * PORT_SOURCE_BITS;
   localparam int     QUEUE_FIELD_BITS   = PORTS * QUEUE_BITS;
   localparam int     SLOT_FIELD_BITS    = LINK_GROUPS * GLOBAL_SLOT_BITS;
@@ -145,6 +147,23 @@ module rob_tb;
   localparam int     FEW_THROTTLE       = 255;
   localparam int     FEW_LEAD           = 40;
   localparam int     FEW_WINDOW         = 400;
+
+  // Held-queue loads: port 0 source 13 holds one deep flow in each slice, at
+  // local queues 5, QUEUES_PER_SLICE - 1, 2 and 2. The held queue is local
+  // queue 3 of slice 3, so it shares a counter row with the deep queue of
+  // its slice. Its eight flows are fed from HELD_SOURCES.
+  localparam int     HELD_FLOWS         = 8;
+  localparam int     HELD_SOURCES [HELD_FLOWS] = '{11, 9, 3, 1, 13, 8, 12, 5};
+  localparam int     HELD_QUEUE         = 3 * QUEUES_PER_SLICE + 3;
+  localparam int     HELD_DEEP_SOURCE   = 13;
+  localparam int     HELD_DEPTH         = 250;
+  localparam int     HELD_BACKLOG       = 60;
+  localparam int     HELD_FLOW_LIMIT    = 220;
+  localparam int     HELD_DEEP_LEFT     = 40;
+  localparam int     HELD_CREDITS       = 8;
+  localparam int     HELD_LEAD          = 40;
+  localparam int     HELD_WINDOW        = 400;
+  localparam int     HELD_DRAIN         = 6000;
 
   // Credit steps of credit_starve: nine cells a queue where the slice has the
   // slots for them. Each slice sends one beat a cycle, so the largest step
@@ -279,6 +298,12 @@ module rob_tb;
   int          few_kind;
   bit          few_feeding;
   int          few_turn [PORTS];
+
+  // Held-queue loads
+  bit          held_feeding;
+  bit          held_random;
+  int          held_turn;
+  int          held_missed;
 
   // ==========================================================================
   // Sources
@@ -497,6 +522,32 @@ module rob_tb;
     end
   endfunction
 
+  function automatic int held_deep_queue(int slice);
+    case (slice)
+      0:       return 5;
+      1:       return QUEUES_PER_SLICE + QUEUES_PER_SLICE - 1;
+      2:       return 2 * QUEUES_PER_SLICE + 2;
+      default: return 3 * QUEUES_PER_SLICE + 2;
+    endcase
+  endfunction
+
+  // Next request of port 0 to a flow of the held queue, in turn or drawn.
+  // A flow past HELD_FLOW_LIMIT is passed over for the next one in turn.
+  function automatic void held_request();
+    int start;
+    start = held_random ? random_below(HELD_FLOWS) : held_turn;
+    for (int step = 0; step < HELD_FLOWS; step++) begin
+      int index;
+      index = (start + step) % HELD_FLOWS;
+      if (flow_ungranted(HELD_SOURCES[index], HELD_QUEUE) <= HELD_FLOW_LIMIT) begin
+        push_request(0, HELD_SOURCES[index], HELD_QUEUE);
+        held_turn = (index + 1) % HELD_FLOWS;
+        return;
+      end
+    end
+    held_missed++;
+  endfunction
+
   function automatic bit queue_open(int queue);
     return queue_weight[queue] > 0 &&
            model.queue_count[queue] + queued_queue[queue] < queue_backlog_limit;
@@ -702,11 +753,14 @@ module rob_tb;
   endfunction
 
   // Returns credits until every queue holds amount, counting those still
-  // waiting at the receiver
+  // waiting at the receiver. A queue whose credits are withheld gets none.
   function automatic void credits_to(int amount);
     for (int queue = 0; queue < QUEUES; queue++) begin
       int held;
       int slice;
+      if (credit_withhold[queue]) begin
+        continue;
+      end
       slice = queue / QUEUES_PER_SLICE;
       held  = model.spare_credits(queue);
       for (int index = 0; index < credit_fifo[slice].size(); index++) begin
@@ -1579,6 +1633,9 @@ module rob_tb;
       if (few_feeding && request_fifo[port].size() == 0) begin
         few_request(port);
       end
+      if (port == 0 && held_feeding && request_fifo[port].size() == 0) begin
+        held_request();
+      end
       if (request_fifo[port].size() > 0 && chance(send_percent[port])) begin
         request_t entry;
         longint   code;
@@ -1946,6 +2003,7 @@ module rob_tb;
   int          ring_reset_left;
   bit          ring_in_reset;
   int          ring_holdoff;
+  int          status_returned;
 
   // The ring logic stays in reset through edge 5 of ring_clk after
   // ring_rst_n rises, so the first frame is taken on edge 6
@@ -1977,6 +2035,7 @@ module rob_tb;
     end
     if (frame.status_index >= 0) begin
       int value;
+      status_returned = int'(data);
       value = model.status_value(frame.status_index);
       if (frame.exact && int'(data) != value) begin
         fail($sformatf("status register %h reads %0d, expected %0d", frame.header, data, value));
@@ -3309,6 +3368,11 @@ module rob_tb;
     few_deep_loads(0, "few_deep");
     few_deep_loads(50, "few_deep_half");
 
+    // Four deep flows beside a queue held at its cap, with the held queue's
+    // flows requested in turn, then at random
+    held_queue_load(1'b0, "held_queue");
+    held_queue_load(1'b1, "held_queue_random");
+
     // One and two sources over every queue
     source_rounds();
     $display("grant order checked on %0d grants in all", order_checked);
@@ -3436,6 +3500,104 @@ module rob_tb;
     if (percent == 0) begin
       few_deep_load(FEW_PAIR, percent, {name, "_pair"});
     end
+  endtask
+
+  // Held-queue rate load (R1). THROTTLE 255, HELD_CREDITS credits a queue
+  // and one more for each cell that leaves, egr_ready high. The held queue
+  // gets no credit, so its cells arrive and never leave. Port 0 builds the
+  // backlog at SLOT_CAP 0, one request a cycle: HELD_DEPTH rounds of one
+  // request to each deep flow, the first HELD_BACKLOG rounds followed by
+  // one request to each held flow. SLOT_CAP is then 32, and once the held
+  // queue holds 32 slots port 0 requests its flows in every cycle, never
+  // the deep ones. Each cell is sent with a good CRC in the 8th cycle after
+  // its grant, or, where another cell of its slice is still on the links
+  // then, in the first cycle after that cell (and counted). The window is
+  // HELD_WINDOW cycles from HELD_LEAD after the held queue reached its cap
+  // and must hold a grant in every cycle. At 8 queues per slice the deep
+  // queues are 5, 15, 18 and 26 and the held queue is 27, at 16 they are
+  // 5, 31, 34, 50 and 51.
+  task automatic held_queue_load(bit random_order, string name);
+    longint grants_before;
+    int     spare;
+    int     late_before;
+
+    // Receiver
+    credit_withhold[HELD_QUEUE] = 1'b1;
+    credits_to(HELD_CREDITS);
+    while (credits_queued() > 0) begin
+      @(cycle_done);
+    end
+
+    // Credits that the held queue already holds from an earlier load are
+    // used up by cells of its own, because they cannot be taken back.
+    spare = model.spare_credits(HELD_QUEUE);
+    for (int index = 0; index < spare; index++) begin
+      push_request(0, HELD_SOURCES[index % HELD_FLOWS], HELD_QUEUE);
+    end
+    while (model.spare_credits(HELD_QUEUE) > 0 || model.order[HELD_QUEUE].size() > 0) begin
+      @(cycle_done);
+    end
+
+    // Settings
+    write_setting(NODE_SCHEDULER, ADDRESS_THROTTLE, FEW_THROTTLE);
+    write_setting(NODE_SCHEDULER, ADDRESS_SLOT_CAP, 0);
+    fabric_delay_max  = 0;
+    crc_error_percent = 0;
+    fabric_late       = 0;
+    held_random       = random_order;
+    held_turn         = 0;
+    held_missed       = 0;
+    grants_before     = grants_total;
+
+    // Backlog
+    for (int round = 0; round < HELD_DEPTH; round++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        push_request(0, HELD_DEEP_SOURCE, held_deep_queue(slice));
+      end
+      if (round < HELD_BACKLOG) begin
+        for (int index = 0; index < HELD_FLOWS; index++) begin
+          push_request(0, HELD_SOURCES[index], HELD_QUEUE);
+        end
+      end
+    end
+    wait_requests_sent();
+    wait_cycles(10);
+    expect_true(grants_total == grants_before, $sformatf("%s: grant while SLOT_CAP is zero", name));
+
+    // Held queue to its cap
+    ring_write(NODE_SCHEDULER, ADDRESS_SLOT_CAP, LOAD_SLOT_CAP);
+    while (model.held_slots(HELD_QUEUE) < LOAD_SLOT_CAP) begin
+      @(cycle_done);
+    end
+    held_feeding = 1'b1;
+
+    // Window
+    wait_cycles(HELD_LEAD - 1);
+    open_window_now(HELD_WINDOW);
+    start_measure();
+    late_before = fabric_late;
+    wait_cycles(HELD_WINDOW);
+    measuring    = 1'b0;
+    held_feeding = 1'b0;
+    check_window(name);
+    figure($sformatf("%s_egress_beats_per_cycle", name), measured_rate(0, SLICES - 1), 1'b0);
+
+    // The deep flows must not have run dry inside the window, else the
+    // load is not the one asked for.
+    for (int slice = 0; slice < SLICES; slice++) begin
+      expect_true(flow_ungranted(HELD_DEEP_SOURCE, held_deep_queue(slice)) > HELD_DEEP_LEFT,
+                  $sformatf("%s: deep flow of queue %0d holds %0d requests after the window",
+                            name, held_deep_queue(slice),
+                            flow_ungranted(HELD_DEEP_SOURCE, held_deep_queue(slice))));
+    end
+    expect_true(held_missed == 0, $sformatf("%s: %0d cycles without an open held flow", name, held_missed));
+    $display("%s: held queue %0d at its cap in cycle %0d, %0d cells sent after their 8th cycle (%0d in the window)",
+             name, HELD_QUEUE, window_from - HELD_LEAD, fabric_late, fabric_late - late_before);
+
+    // The held queue's cells leave once the drain returns its credits.
+    ring_wait();
+    drain(HELD_DRAIN);
+    write_setting(NODE_SCHEDULER, ADDRESS_THROTTLE, int'(THROTTLE_RESET));
   endtask
 
   // The deep flows of port: 16 sources in each of queues, REFILL_DEPTH
@@ -3650,6 +3812,235 @@ module rob_tb;
                             source, queue, model.flow_count[source][queue]));
     end
     drain(4000);
+
+    limit_counts();
+  endtask
+
+  // One request to a flow with no grant in flight, by the spill and
+  // overflow rules for a single spilled pair
+  function automatic void limit_request(inout int local_count, inout int excess, inout int discarded);
+    if (local_count < 3) begin
+      local_count++;
+    end else begin
+      local_count = 2;
+      if (excess <= 252) begin
+        excess += 2;
+      end else if (excess <= 254) begin
+        excess++;
+        discarded++;
+      end else begin
+        discarded += 2;
+      end
+    end
+  endfunction
+
+  function automatic void limit_outcome(int requests, output int granted, output int discarded);
+    int local_count;
+    int excess;
+    local_count = 0;
+    excess      = 0;
+    discarded   = 0;
+    for (int index = 0; index < requests; index++) begin
+      limit_request(local_count, excess, discarded);
+    end
+    granted = local_count + excess;
+  endfunction
+
+  function automatic int limit_source(int port);
+    return port * SOURCES_PER_PORT + 12;
+  endfunction
+
+  // Port 1 flows start in slice 0 and port 0 flows in slice 2, so every
+  // slice drains three of them
+  function automatic int limit_queue(int port, int index);
+    int slice;
+    slice = (index + (port == 0 ? 2 : 0)) % SLICES;
+    return slice * QUEUES_PER_SLICE + index / SLICES;
+  endfunction
+
+  // Exact counts at the limit. With grants stopped, flows of port 1 and
+  // then port 0 take LIMIT_FIRST to LIMIT_FIRST + LIMIT_FLOWS - 1 requests,
+  // which carries the excess through 252, 254 and 255 and on to one and two
+  // more spills at 255. The flows are filled one after another, so every
+  // REQUEST_OVERFLOWS step belongs to one flow. Requests to a flow are at
+  // least a cycle apart and a spill issues at once with no refill waiting,
+  // so no spill joins another and the rule for a single pair applies.
+  // The ring side's copy of the status is refreshed by a handshake some
+  // tens of cycles behind the core, so each read waits SETTLE_CYCLES after
+  // the flow's last request.
+  task automatic limit_counts();
+    int grants_before [PORTS][LIMIT_FLOWS];
+    int overflows_due [PORTS][LIMIT_FLOWS];
+    int overflows_seen [PORTS][LIMIT_FLOWS];
+    int overflows_before;
+    longint grants_before_fill;
+
+    write_setting(NODE_SCHEDULER, ADDRESS_SLOT_CAP, 0);
+    grants_before_fill = grants_total;
+    ring_read(NODE_SCHEDULER, ADDRESS_STATUS_0, 1'b0);
+    ring_wait();
+    overflows_before = status_returned;
+
+    // Fill
+    for (int port = PORTS - 1; port >= 0; port--) begin
+      for (int index = 0; index < LIMIT_FLOWS; index++) begin
+        int source;
+        int queue;
+        source = limit_source(port);
+        queue  = limit_queue(port, index);
+        expect_true(model.flow_count[source][queue] == 0,
+                    $sformatf("bench: limit flow (%0d, %0d) already holds %0d requests",
+                              source, queue, model.flow_count[source][queue]));
+        grants_before[port][index] = model.flow_grants(source, queue);
+        for (int request = 0; request < LIMIT_FIRST + index; request++) begin
+          push_request(port, source % SOURCES_PER_PORT, queue);
+        end
+        wait_requests_sent();
+        wait_cycles(SETTLE_CYCLES);
+        ring_read(NODE_SCHEDULER, ADDRESS_STATUS_0, 1'b0);
+        ring_wait();
+        overflows_seen[port][index] = status_returned - overflows_before;
+        overflows_before            = status_returned;
+      end
+    end
+    expect_true(grants_total == grants_before_fill, "grant while SLOT_CAP is zero");
+
+    write_setting(NODE_SCHEDULER, ADDRESS_SLOT_CAP, 32);
+    drain(8000);
+
+    // Compare
+    for (int port = PORTS - 1; port >= 0; port--) begin
+      for (int index = 0; index < LIMIT_FLOWS; index++) begin
+        int source;
+        int queue;
+        int requests;
+        int granted;
+        int granted_due;
+        source   = limit_source(port);
+        queue    = limit_queue(port, index);
+        requests = LIMIT_FIRST + index;
+        granted  = model.flow_grants(source, queue) - grants_before[port][index];
+        limit_outcome(requests, granted_due, overflows_due[port][index]);
+        $display("limit flow (%0d, %0d), port %0d: %0d requests, %0d granted (%0d due), %0d overflows (%0d due)",
+                 source, queue, port, requests, granted, granted_due,
+                 overflows_seen[port][index], overflows_due[port][index]);
+        expect_true(granted == granted_due,
+                    $sformatf("flow (%0d, %0d) of port %0d given %0d requests was granted %0d times, %0d due",
+                              source, queue, port, requests, granted, granted_due));
+        expect_true(overflows_seen[port][index] == overflows_due[port][index],
+                    $sformatf("flow (%0d, %0d) of port %0d given %0d requests raised REQUEST_OVERFLOWS by %0d, %0d due",
+                              source, queue, port, requests, overflows_seen[port][index],
+                              overflows_due[port][index]));
+      end
+    end
+
+    limit_odd_excess();
+  endtask
+
+  function automatic int odd_queue(int port);
+    return (port == 0 ? 0 : 2) * QUEUES_PER_SLICE + 1;
+  endfunction
+
+  // An excess of 253 is reached only by a refill from 255, so each port
+  // fills a flow to 255, takes one grant and its refill, and spills one
+  // pair onto 253. Cells are held in the fabric and SLOT_CAP is 1, so
+  // each flow's queue holds its one slot and takes no second grant.
+  task automatic limit_odd_excess();
+    int local_count [PORTS];
+    int excess [PORTS];
+    int fill_due [PORTS];
+    int spill_due [PORTS];
+    int fill_seen [PORTS];
+    int spill_seen [PORTS];
+    int grants_before [PORTS];
+    int overflows_before;
+    longint grants_before_fill;
+
+    write_setting(NODE_SCHEDULER, ADDRESS_SLOT_CAP, 0);
+    grants_before_fill = grants_total;
+    ring_read(NODE_SCHEDULER, ADDRESS_STATUS_0, 1'b0);
+    ring_wait();
+    overflows_before = status_returned;
+
+    // Fill to 255
+    for (int port = PORTS - 1; port >= 0; port--) begin
+      int source;
+      source = limit_source(port);
+      expect_true(model.flow_count[source][odd_queue(port)] == 0,
+                  $sformatf("bench: limit flow (%0d, %0d) already holds %0d requests",
+                            source, odd_queue(port), model.flow_count[source][odd_queue(port)]));
+      grants_before[port] = model.flow_grants(source, odd_queue(port));
+      local_count[port]   = 0;
+      excess[port]        = 0;
+      fill_due[port]      = 0;
+      for (int request = 0; request < FLOW_LIMIT + 2; request++) begin
+        push_request(port, source % SOURCES_PER_PORT, odd_queue(port));
+        limit_request(local_count[port], excess[port], fill_due[port]);
+      end
+      wait_requests_sent();
+      wait_cycles(SETTLE_CYCLES);
+      ring_read(NODE_SCHEDULER, ADDRESS_STATUS_0, 1'b0);
+      ring_wait();
+      fill_seen[port]  = status_returned - overflows_before;
+      overflows_before = status_returned;
+    end
+    expect_true(grants_total == grants_before_fill, "grant while SLOT_CAP is zero");
+
+    // One grant and refill
+    fabric_hold = 1'b1;
+    write_setting(NODE_SCHEDULER, ADDRESS_SLOT_CAP, 1);
+    wait_cycles(20);
+    write_setting(NODE_SCHEDULER, ADDRESS_SLOT_CAP, 0);
+    for (int port = PORTS - 1; port >= 0; port--) begin
+      int source;
+      int refill;
+      source = limit_source(port);
+      expect_true(model.flow_grants(source, odd_queue(port)) - grants_before[port] == 1,
+                  $sformatf("bench: flow (%0d, %0d) took %0d grants with SLOT_CAP 1, 1 planned",
+                            source, odd_queue(port),
+                            model.flow_grants(source, odd_queue(port)) - grants_before[port]));
+      refill             = excess[port] >= 2 ? 2 : excess[port];
+      local_count[port] += refill - 1;
+      excess[port]      -= refill;
+    end
+
+    // Spill onto 253
+    for (int port = PORTS - 1; port >= 0; port--) begin
+      spill_due[port] = 0;
+      push_request(port, limit_source(port) % SOURCES_PER_PORT, odd_queue(port));
+      limit_request(local_count[port], excess[port], spill_due[port]);
+      wait_requests_sent();
+      wait_cycles(SETTLE_CYCLES);
+      ring_read(NODE_SCHEDULER, ADDRESS_STATUS_0, 1'b0);
+      ring_wait();
+      spill_seen[port] = status_returned - overflows_before;
+      overflows_before = status_returned;
+    end
+
+    write_setting(NODE_SCHEDULER, ADDRESS_SLOT_CAP, 32);
+    drain(4000);
+
+    // Compare
+    for (int port = PORTS - 1; port >= 0; port--) begin
+      int source;
+      int granted;
+      int granted_due;
+      source      = limit_source(port);
+      granted     = model.flow_grants(source, odd_queue(port)) - grants_before[port];
+      granted_due = 1 + local_count[port] + excess[port];
+      $display("limit flow (%0d, %0d), port %0d: %0d requests, refill from 255, %0d granted (%0d due), %0d and %0d overflows (%0d and %0d due)",
+               source, odd_queue(port), port, FLOW_LIMIT + 3, granted, granted_due,
+               fill_seen[port], spill_seen[port], fill_due[port], spill_due[port]);
+      expect_true(granted == granted_due,
+                  $sformatf("flow (%0d, %0d) of port %0d refilled from 255 was granted %0d times, %0d due",
+                            source, odd_queue(port), port, granted, granted_due));
+      expect_true(fill_seen[port] == fill_due[port],
+                  $sformatf("flow (%0d, %0d) of port %0d given %0d requests raised REQUEST_OVERFLOWS by %0d, %0d due",
+                            source, odd_queue(port), port, FLOW_LIMIT + 2, fill_seen[port], fill_due[port]));
+      expect_true(spill_seen[port] == spill_due[port],
+                  $sformatf("flow (%0d, %0d) of port %0d spilling onto 253 raised REQUEST_OVERFLOWS by %0d, %0d due",
+                            source, odd_queue(port), port, spill_seen[port], spill_due[port]));
+    end
   endtask
 
   // Slots rewritten with complementary data (R4), then throttled sources
@@ -3950,6 +4341,13 @@ module rob_tb;
         credit_places[1 * QUEUES_PER_SLICE] = 0;
         not_ready_accesses();
       end
+      "held_queue",
+      "held_queue_random": begin
+        for (int queue = 0; queue < QUEUES; queue++) begin
+          credit_places[queue] = HELD_CREDITS;
+        end
+        credit_withhold[HELD_QUEUE] = 1'b1;
+      end
       default: begin
       end
     endcase
@@ -4040,6 +4438,10 @@ module rob_tb;
     load_deepest          = 0;
     few_kind              = FEW_ONE_SOURCE;
     few_feeding           = 1'b0;
+    held_feeding          = 1'b0;
+    held_random           = 1'b0;
+    held_turn             = 0;
+    held_missed           = 0;
     fabric_late           = 0;
     cap_hold_until        = 0;
     throttle_hold_until   = 0;
@@ -4110,13 +4512,15 @@ module rob_tb;
 
     case (test_name)
       "workload":       run_limit = 9000;
-      "refill":         run_limit = 16000;
-      "burst":          run_limit = 60000;
+      "refill":         run_limit = 26000;
+      "burst":          run_limit = 90000;
       "one_port_deep",
       "one_port_mixed",
       "one_port_spread": run_limit = 12000;
       "few_deep",
-      "few_deep_half":  run_limit = 12000;
+      "few_deep_half",
+      "held_queue",
+      "held_queue_random": run_limit = 12000;
       "slot_rewrite":   run_limit = 12000;
       // credit_starve goes through every queue in turn
       "credit_starve":  run_limit = 11000 * QUEUES_PER_SLICE / 8;
@@ -4152,6 +4556,8 @@ module rob_tb;
       "one_port_spread": one_port_load(LOAD_SPREAD, test_name);
       "few_deep":       few_deep_loads(0, test_name);
       "few_deep_half":  few_deep_loads(50, test_name);
+      "held_queue":     held_queue_load(1'b0, test_name);
+      "held_queue_random": held_queue_load(1'b1, test_name);
       "crc_burst":      run_crc_burst();
       "ingress_errors": run_ingress_errors();
       "reset_sweep":    run_reset_sweep();
