@@ -156,3 +156,8 @@ mutant-q16-1,rob_top,survivor mutants at 16 queues per slice (scratch copy of 2c
 scheduler-19,rob_scheduler,sign-off of scheduler-18 (make signoff-rob_scheduler JOBS=7 on 7bb25a5),5.6,,5.6,3.8,0,0,7111.7,,,,,"scheduler-18_20.rst: SIGNOFF FAIL, 27 passed, electrical failed: slew/func/SS and slew/shift/SS 2 pins over 150 ps (u_pending_map/_17881_/A 180.1 ps, u_pending_map/_27315_/CON 179.5 ps, a HAxp5 carry net kept dont_touch from repair); slack, routing, drc, lvs, bench, coverage, gatesim, mutants, ir pass; 44,676 synthesized cells, 25.2 mW"
 scheduler-20,rob_scheduler,gate swap stage with slew fix (make -C flow final-rob_scheduler NUM_CORES=8 on 3263dda),,,,,,,,,,,,"scheduler-18_20.rst: first two tries stopped (RSZ-3003 from insert_buffer; ODB-0372 on the carry net's dont_touch); third from 01:35: 29 cells to SLVT, BUFx4_ASAP7_75t_SL at u_pending_map/_27315_ drives the net's load, 2 nets routed again; route at 210 markers after its first pass at landing"
 rob_top-22,rob_top,A0 layout of the present RTL on the scheduler's views (make top JOBS=8),1.96,,,,0,0,,,,,,"make top JOBS=8 from 21:02 on 189ca47, placed and routed on the scheduler's views before its ECO stage (interface unchanged): global route setup -12.4 ps before and +2.0 ps after repair on rob_ready, no overflow; detailed route 8,754/1,899/1,613/71/5/5/0 markers in 1 h 08 min, 17.5 GB; ECO stage on those views stopped at 00:02 (memory beside the scheduler's hold round); again from 00:38 on the gate swap's views: first round routed setup +1.2 ps, hold -2.8 ps, hold round (16 cells, 32 nets) running at landing; sign-off not run"
+held-queue-1,rob_top,held-queue loads before and after the spill queue (8 and 16 queues per slice; scratch builds and the scheduler's bench checks on c76b2f6),,,,,,,6131.5,43647,,,,"held-queue-1.rst: in turn 0.8750 on eec63f0, 1.0000 on c76b2f6 (seeds 1-3 at 8, 1-2 at 16); at random 0.9500-0.9725 (8) and 0.9600-0.9675 (16) before, 1.0000 after (seeds 1-8 at 8, 1-3 at 16); burst passes at 8 and 16; signoff --only lock,design,bench,coverage,mutants on rob_scheduler: pass, lines 100%, branches 99.2%, one survivor (request_counter.sv:466), stopped in a scratch bench by the exact counts at a flow's limit added to refill (0d35416); synthesis area is that of c76b2f6"
+place-area-1,rob_scheduler,utilization from placement to final; placement variants on c76b2f6,21,,21,,,,6691.6,51865,,53.28,,"place-area-1.rst: scheduler-18 53.04% at 3_place and 57.07% final; variants p0 (as committed) 53.28%, PLACE_DENSITY 0.60 53.28%, SLEW_MARGIN 10 53.25%, GPL_KEEP_OVERFLOW 0.3 54.81%; smaller clock buffers spread latency to 235.6-335.3 ps (stopped); area figures of p0 with taps"
+model-3,model,Murphi pipeline model on the spill-queue rule,,,,,,,,,,,,"doc/models.rst section 5.1: scheduler_pipeline pass 7,028,537 states 921 s (4 threads, flow 0 at most 7 requests); refill_ignores_spill_queue stopped after 338 s; post_ignores_spill_queue not stopped within 600 s; earlier model 4,183,662 states 426 s on the same machine"
+scheduler-21,rob_scheduler,gate swap stage with slew mend on scheduler-18 (make -C flow final-rob_scheduler NUM_CORES=8 on eec63f0) and sign-off (make signoff-rob_scheduler JOBS=7 on 390ab27),5.6,,5.6,3.8,0,0,7111.8,53586,,58.9,,"scheduler-18_20.rst: 29 cells to SLVT, BUFx4_ASAP7_75t_SL at the half adder's carry net, route 210/187/187/2/0 markers in 1 h 29 min; SIGNOFF PASS (28 checks) after the two slew rows of signoff/pending were removed (first sign-off: electrical failed only on those rows, nothing under them); hold +23.8/+12.5/+3.8 ps, skew 71.6 ps, port skew 37.0 ps, clock slew 23.0 ps, IR 0.874%, 25.2 mW; utilization 58.9% is sign-off's own figure"
+scheduler-22,rob_scheduler,A0 on c76b2f6 (spill queue) from place-area-1's placement (make -C flow final-rob_scheduler NUM_CORES=7),5.5,,5.5,6.0,,,,,,,,"tree 257.7/290.3/308.6 ps at SS; tree step repair +5.46 ps setup, +6.0 ps hold; global route in repair at landing"

@@ -133,8 +133,61 @@ reads 155.9 ps there (scratch trial), still over.
 
 The utilization misses the plan's 52% by 5 points, since the outline was
 sized for the RTL before the mends (cell area 7,111.7 um2 against
-6,457.19 um2 at scheduler-15). Meeting it needs a larger outline and a
-new layout of the scheduler and the top.
+6,457.19 um2 at scheduler-15). The outline may not grow, and run
+place-area-1 looks for the area.
 
 The picture ``runs/rob_scheduler_routed.png`` is the flow's final image of
 the gate swap's database (``final_all``), scaled down.
+
+6. Run scheduler-21: the slew mend routed and signed off
+========================================================
+
+Run scheduler-20 stopped with its session in the incremental route.
+``make -C flow final-rob_scheduler NUM_CORES=8`` on eec63f0 (03:34 to
+05:18) ran the gate swap stage again from the ECO stage's database: the
+same 29 cells to SLVT, the same ``BUFx4_ASAP7_75t_SL`` at
+``u_pending_map/_27315_``, and a route of 210, 187, 187, 2 and 0 markers
+in 1 hour 29 minutes (23.3 GB at its peak), beside placement trials and
+simulations.
+
+``make signoff-rob_scheduler JOBS=7`` on eec63f0 failed electrical only,
+and only on the two pending rows:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 15 items passed, 218 s
+           fail pending/slew/func/SS: nothing fails under the pending row rob_scheduler:electrical:slew/func/SS: remove the row
+           fail pending/slew/shift/SS: nothing fails under the pending row rob_scheduler:electrical:slew/shift/SS: remove the row
+
+With the rows removed (commit 390ab27) the same command gave **SIGNOFF
+PASS**, 28 checks passed, in 19 minutes. The following table gives its
+figures beside scheduler-19's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - scheduler-19
+     - scheduler-21
+   * - Slew at SS
+     - 2 pins over 150 ps (180.1 ps)
+     - none over
+   * - Setup at SS
+     - +5.6 ps
+     - +5.6 ps
+   * - Hold at SS / TT / FF
+     - +23.7 / +12.5 / +3.8 ps
+     - +23.8 / +12.5 / +3.8 ps
+   * - Clock skew, port skew, clock slew
+     - 71.7, 37.1, 23.0 ps
+     - 71.6, 37.0, 23.0 ps
+   * - IR drop, power
+     - 0.874%, 25.2 mW
+     - 0.874%, 25.2 mW
+   * - Cells, cell area
+     - 7,111.7 um2
+     - 53,586 placed, 7,111.8 um2
+
+This layout is of the RTL before the spill queue (9df723d). The present
+RTL is laid out in run scheduler-22.

@@ -9,7 +9,7 @@ It is built in ASAP7 at 850 MHz with OpenROAD-flow-scripts and the
 project's own Tcl hooks, as three hardened levels: `rob_scheduler`,
 `rob_slice` (placed four times) and `rob_top`, with 26 SRAM macros.
 
-![rob_top after detailed route, before its ECO stage, run rob_top-22 on the present RTL](runs/rob_top_routed.png)
+![rob_top after detailed route, before its ECO stage, run rob_top-22 on the RTL before the spill queue](runs/rob_top_routed.png)
 
 The specification is in `doc/`: the design specification
 (`doc/specification.rst`), the interface with every port, register and
@@ -21,7 +21,7 @@ ordering rule (`doc/interface.rst`), the review table
 
 ## Status
 
-The RTL changed after the last sign-off of every level, to mend four
+The RTL changed after the last sign-off of every level, to mend five
 faults: one request port with deep flows gave fewer than one grant per
 cycle (commits b53844e and fb59b4a: refills posted only for a flow whose
 own field of the counter macro is nonzero, from a map of nonzero fields
@@ -32,18 +32,21 @@ four entries), a short core reset could reach the partitions an edge
 later than the top's own registers (commit b53844e: the reset
 synchronizers assert and release on clock edges, the band valids are
 reset), and `INGRESS_COLLISIONS` counted a collision from just before a
-short reset (the crossbar's flag and count stages are reset). Every
-level is therefore laid out again. The build folder of the earlier runs
-was lost with its machine, so every level is rebuilt from an empty build
-folder. Figures below name their runs. This text was brought up to date
-at the commit that records runs scheduler-18 to scheduler-20,
-rob_top-22, crc-proof-1, workload-q16-2 and mutant-q16-1.
+short reset (the crossbar's flag and count stages are reset), and runs
+of spills on one port held back the refills of deep flows being granted
+until they ran dry, 0.8750 grants per cycle (commit c76b2f6: spills wait
+in a queue per port behind refills, and a spill joins its flow's waiting
+entry). Every level is therefore laid out again. The slice's RTL is
+unchanged since b53844e; the scheduler of c76b2f6 is being laid out (run
+scheduler-22), and the top follows on its views. Figures below name their
+runs. This text was brought up to date at the commit that records runs
+held-queue-1, place-area-1, model-3, scheduler-21 and scheduler-22.
 
 | Level | Verdict on the present RTL | Run | Commit |
 |---|---|---|---|
 | `rob_slice` | SIGNOFF PASS | layout slice-22 (slice RTL unchanged since b53844e); sign-off slice-23 (`make signoff-rob_slice JOBS=6`, 18 minutes) on the bench of ee7ec1a, before the pair load was added | ee7ec1a |
-| `rob_scheduler` | SIGNOFF FAIL on two slew pins (180.1 and 179.5 ps against 150 ps); every other check passes; the mend runs at landing | layout scheduler-18 with its gate swap; sign-off scheduler-19 (`make signoff-rob_scheduler JOBS=7`, 25 minutes); slew mend scheduler-20 | 9df723d (RTL), 7bb25a5 (sign-off), 3263dda (mend) |
-| `rob_top` | not signed off: routed; its ECO stage on the scheduler's views was running at landing | rob_top-22 (`make top JOBS=8`) | 189ca47 (layout), 7bb25a5 (ECO stage) |
+| `rob_scheduler` | not signed off on the present RTL (c76b2f6): layout scheduler-22 past the tree step at landing. The RTL before the spill queue (9df723d): SIGNOFF PASS | scheduler-22 (`make -C flow final-rob_scheduler NUM_CORES=7`); layout scheduler-18 with the gate swap stage's slew mend (scheduler-21), sign-off scheduler-21 (`make signoff-rob_scheduler JOBS=7`, 19 minutes) | c76b2f6 (scheduler-22); 9df723d (RTL), 3263dda (layout), 390ab27 (sign-off) |
+| `rob_top` | not signed off: routed on the RTL before the spill queue, on the scheduler's views before its ECO stage; follows scheduler-22 | rob_top-22 (`make top JOBS=8`) | 189ca47 (layout) |
 | B0 of every level | deferred, not run on the present RTL | | |
 
 - `rob_slice` (runs slice-22 and slice-23): rebuilt from an empty
@@ -55,8 +58,21 @@ rob_top-22, crc-proof-1, workload-q16-2 and mutant-q16-1.
   branches and mutants 30 of 30 and 18 of 20 (survivors
   `release_arbiter` line 127 and `crc32_check` line 91, both proved
   equivalent by `make mutant-proofs`, run crc-proof-1).
-- `rob_scheduler` (runs scheduler-18 to scheduler-20,
-  `runs/scheduler-18_20.rst`): global route +1.8 ps after repair, no
+- `rob_scheduler`, present RTL (runs held-queue-1, place-area-1 and
+  scheduler-22): the held-queue loads give a grant in every cycle at 8
+  and 16 queues per slice (0.8750 in turn and 0.9500 to 0.9725 at random
+  before), every other run passes, and the scheduler's bench, coverage
+  (100% of lines, 99.2% of branches) and mutant checks pass with one
+  survivor, which the exact counts at a flow's limit added to `refill`
+  kill in a scratch bench (sign-off's mutant check not rerun on them).
+  Synthesis 6,131.5 um2 against 6,134.1 before the change: the row maps'
+  clock gates pay for the spill queue. Run scheduler-22 took run
+  place-area-1's placement (53.28%, setup +21 ps); its tree step ended at
+  +5.5 ps after repair, with the registers' latency at SS 257.7 / 290.3
+  / 308.6 ps (least / mean / most), and its global route was in repair
+  at landing.
+- `rob_scheduler`, RTL before the spill queue (runs scheduler-18 to
+  scheduler-21, `runs/scheduler-18_20.rst`): global route +1.8 ps after repair, no
   overflow; detailed route clean in 8 passes (2 hours 55 minutes, 20.5
   GB); the ECO stage's first round left 16 refill-entry clock-gate
   enables at -12.8 to -17.1 ps, since `repair_timing` leaves clock-gate
@@ -72,8 +88,12 @@ rob_top-22, crc-proof-1, workload-q16-2 and mutant-q16-1.
   +3.8 ps at SS / TT / FF; 44,676 synthesized cells, 7,111.7 um2. The
   stage now also mends such nets with a buffer at the driver (run
   scheduler-20: 29 cells to SLVT again, a `BUFx4_ASAP7_75t_SL` at the
-  half adder, two nets routed again); at landing its route stood at 210
-  markers after the first pass, and sign-off has not run on it. Own measurement on
+  half adder, two nets routed again; run scheduler-21, route 210, 187,
+  187, 2 and 0 markers in 1 hour 29 minutes). Sign-off scheduler-21 on
+  it: SIGNOFF PASS, 28 checks (setup +5.6 ps, hold +23.8 / +12.5 / +3.8
+  ps, skew 71.6 ps, port skew 37.0 ps, clock slew 23.0 ps, IR 0.874%,
+  25.2 mW), after the two slew rows were taken out of `signoff/pending`,
+  where nothing failed under them. Own measurement on
   scheduler-18's database: utilization 57.07% against the plan's 52 +/-
   1% (a miss: the outline was sized for the RTL before the mends), SLVT
   21.07% of cells (limit 35%), hold buffers 2.32% of cell area (limit
@@ -122,8 +142,8 @@ and the attempts made.
 
 The RTL was frozen at commit 0d752ff. An RTL change since then needs a
 reason from a report, a review or a failing test, recorded in `runs/`:
-the top's scan chains (review rows S1 and S2), and the three mends above
-(runs bench-rates-1 and bench-reset-1). The outline of each level
+the top's scan chains (review rows S1 and S2), and the five mends above
+(runs bench-rates-1, bench-reset-1, refill-early-1 and held-queue-1). The outline of each level
 follows from the utilization targets and a die of about 2.7 to 1
 (partition implementation, section 2, and top floorplan, section 2). The
 following table gives the outlines.
@@ -139,32 +159,33 @@ following table gives the outlines.
 The following table gives each target against its measured figure on the
 present RTL. Where a level has not been signed off on it, the figure of
 its last sign-off on the earlier RTL is given and marked as such; those
-figures do not describe the present design. Sign-off figures are in
-`runs/signoff.csv`, each level's rows from its last whole sign-off
-(`rob_slice` slice-23; `rob_scheduler` scheduler-19, SIGNOFF FAIL on
-two slew pins; `rob_top` rob_top-19, on the RTL before b53844e).
+figures do not describe the present design. The scheduler's figures are
+of the RTL before the spill queue (9df723d), whose layout is signed off.
+Sign-off figures are in `runs/signoff.csv`, each level's rows from its
+last whole sign-off (`rob_slice` slice-23; `rob_scheduler` scheduler-21;
+`rob_top` rob_top-19, on the RTL before b53844e).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `core_clk` and `ring_clk` | 850 MHz (1.176 ns) and 200 MHz (5.0 ns) | sign-off clocks of every level at these periods; slice and scheduler met; top met on the earlier RTL only | slice-23; scheduler-19; rob_top-19 (earlier RTL) |
-| Scan shift | 100 MHz on every clock | shift mode met at SS, TT and FF: slice and scheduler; top on the earlier RTL only | slice-23; scheduler-19; rob_top-19 (earlier RTL) |
+| `core_clk` and `ring_clk` | 850 MHz (1.176 ns) and 200 MHz (5.0 ns) | sign-off clocks of every level at these periods; slice and scheduler met; top met on the earlier RTL only | slice-23; scheduler-21; rob_top-19 (earlier RTL) |
+| Scan shift | 100 MHz on every clock | shift mode met at SS, TT and FF: slice and scheduler; top on the earlier RTL only | slice-23; scheduler-21; rob_top-19 (earlier RTL) |
 | Input delay of cells, requests, `egr_ready` and `crd_*` | 470 ps | top's ports met on the earlier RTL only; present RTL not laid out at the top | rob_top-19 (earlier RTL) |
 | Output delay of egress | 530 ps | as above | rob_top-19 (earlier RTL) |
 | Output delay of grants and `rob_ready` | 590 ps | as above | rob_top-19 (earlier RTL) |
 | Register ring | 2.0 ns each way | as above | rob_top-19 (earlier RTL) |
-| Setup at SS, 5% OCV, 35 ps uncertainty | slack 0 or more | slice +35.8 ps; scheduler +5.6 ps; top not signed off on the present RTL | slice-23; scheduler-19 |
-| Hold at SS, TT and FF, 5 ps uncertainty | slack 0 or more | slice +19.5 / +8.0 / +2.1 ps; scheduler +23.7 / +12.5 / +3.8 ps | slice-23; scheduler-19 |
+| Setup at SS, 5% OCV, 35 ps uncertainty | slack 0 or more | slice +35.8 ps; scheduler +5.6 ps (RTL before the spill queue); top not signed off on the present RTL | slice-23; scheduler-21 |
+| Hold at SS, TT and FF, 5 ps uncertainty | slack 0 or more | slice +19.5 / +8.0 / +2.1 ps; scheduler +23.8 / +12.5 / +3.8 ps (RTL before the spill queue) | slice-23; scheduler-21 |
 | Insertion delay, skew, partition pins, flat timing | 600 ps; 100 ps; about 250 ps within 15 ps | not measured on the present RTL (flat skew 176.3 ps, a miss, on the earlier layouts) | measure-5 (earlier RTL) |
-| Max transition, signal and clock | 150 ps and 80 ps | slice passes; scheduler misses on two pins of one net, 180.1 and 179.5 ps at SS (clock slew 23.0 ps passes); mend in run scheduler-20, not signed off | slice-23; scheduler-19 |
-| Static IR drop | 3% per rail, 1.5% each level | slice 0.995%; scheduler 0.874% | slice-23; scheduler-19 |
+| Max transition, signal and clock | 150 ps and 80 ps | slice and scheduler pass (scheduler clock slew 23.0 ps; its two pins at 180 ps in scheduler-19 mended by the gate swap stage's buffer) | slice-23; scheduler-21 |
+| Static IR drop | 3% per rail, 1.5% each level | slice 0.995%; scheduler 0.874% | slice-23; scheduler-21 |
 | Egress throughput | 870 Gb/s (3.99656 beats per cycle) | 3.9980 beats per cycle, 870.3 Gb/s (8 queues per slice, seed 1); at 16 queues per slice seed 3 misses, 3.9950 | bench run `workload` in slice-23; bench-rates-1 |
-| Grant rate, bursts, one port and a few deep flows | one per cycle | a grant in every cycle of each window: two-port burst, one-port requests, deep backlog, the one-port deep, mixed-row and spread loads, and four deep flows granted in turn (backlog drained, and with requests on half the cycles), at 8 and 16 queues per slice | bench run `burst` in slice-23; bench-rates-1; refill-early-1 |
+| Grant rate, bursts, one port and a few deep flows | one per cycle | a grant in every cycle of each window: two-port burst, one-port requests, deep backlog, the one-port deep, mixed-row and spread loads, four deep flows granted in turn (backlog drained, and with requests on half the cycles), and four deep flows beside spills to a queue held at its cap (requests in turn and at random), at 8 and 16 queues per slice | bench run `burst` (scheduler bench on c76b2f6, held-queue-1); bench-rates-1; refill-early-1 |
 | Cell latency, last beat in to first beat out | 14 cycles | 10 cycles at most | bench run `workload` in slice-23 |
 | Resets | any pulse resets the block; every register on the same edges | a grant in every cycle and no stuck source, queue or slot after short and long core resets with the partitions' reset 0 to 1.17 ns late, 32 of 32 runs | `make reset-skew` (run reset-skew-1) |
-| SLVT share, hold buffers, utilization, channels | 35%; under 10%; 54% slice, 52% scheduler; 12 um | scheduler: SLVT 21.07% of cells, hold buffers 2.32% of cell area, utilization 57.07%, a miss of the 52% target; slice and top not measured on the present RTL | scheduler-18 (`scripts/measure/cell_shares.tcl`) |
+| SLVT share, hold buffers, utilization, channels | 35%; under 10%; 54% slice, 52% scheduler; 12 um | scheduler before the spill queue: SLVT 21.07% of cells, hold buffers 2.32% of cell area, utilization 57.07%, a miss of the 52% target; present RTL 53.28% at placement, about 57.3% expected at the end, a miss; slice and top not measured on the present RTL | scheduler-18 (`scripts/measure/cell_shares.tcl`); place-area-1 |
 | Die aspect ratio | about 2.7:1 | 2.68:1 | rob_top-6 |
-| Routing, DRC, LVS | clean | slice and scheduler clean | slice-23; scheduler-19 |
-| Coverage | 90% of lines and branches | slice 100% and 100%; scheduler 100% and 100% | slice-23; scheduler-19 |
+| Routing, DRC, LVS | clean | slice and scheduler clean | slice-23; scheduler-21 |
+| Coverage | 90% of lines and branches | slice 100% and 100%; scheduler 100% and 99.2% on the present RTL | slice-23; held-queue-1 |
 | Scan shift through every chain | every chain delivers | not run on the present layouts | |
 
 ## Closed and open
@@ -188,9 +209,11 @@ Closed:
   last also with the partitions' reset delayed as the layout delays it
   (`make reset-skew`, in CI); each fails on the RTL before the mend
   (`make reset-skew-test`, run bench-reset-1).
-- The four faults mended in RTL (commits b53844e, fb59b4a and 9df723d),
-  the Murphi pipeline model following the early-refill rule (run
-  model-2).
+- The five faults mended in RTL (commits b53844e, fb59b4a, 9df723d and
+  c76b2f6), the held-queue loads in `burst` and alone (`held_queue`,
+  `held_queue_random`), which fail on the RTL before c76b2f6 and pass on
+  it at 8 and 16 queues per slice (run held-queue-1), and the Murphi
+  pipeline model following the spill-queue rule (run model-3).
 - Tests for surviving mutants: the gap after beat 0 in `ingress_errors`,
   the one- and two-source rounds of `burst`, the `reset_rows` run, and
   equivalence proofs of the slice's `release_arbiter` and `crc32_check`
@@ -203,14 +226,18 @@ Closed:
   line 289 mutant fails `reset_rows` (scratch copies, run mutant-q16-1);
   the `refill` run fills each port's refill
   queue under the early-refill rule and fails with the full-queue mask
-  held open (run refill-queue-2).
+  held open (run refill-queue-2, on the RTL before the spill queue); the
+  exact grant and overflow counts at a flow's limit in `refill`, which
+  stop the survivor of the spill sum's rounding on port 1 in a scratch
+  bench (held-queue-1).
 - The scheduler's ECO hold-round route stops after 20 passes and then
   falls back to a route of every wire (commit e6653f9).
 - The gate swap stage after the ECO stage (`scripts/gate_swap_stage.sh`,
   `flow/eco/gate_swap.tcl`): clock-gate enables below 5 ps get SLVT
   cells on their worst paths (run scheduler-18: 16 enables from -17.1 ps
-  on the ECO's first round to +5.6 ps at sign-off); its slew mend is
-  open (run scheduler-20).
+  on the ECO's first round to +5.6 ps at sign-off); its slew mend, a
+  buffer at the driver of a dont_touch adder carry net, passes sign-off
+  (run scheduler-21).
 - CI: `make test` leaves out the deferred B0 checks and adds
   `reset-skew` and `mutant-proofs`; the dry run ci-21 (clean clone of
   db09105, empty HOME) passed in 2,083 seconds beside the scheduler's
@@ -222,14 +249,23 @@ Closed:
 
 Open:
 
-- `rob_scheduler`: sign-off scheduler-19 fails on two slew pins (180.1
-  and 179.5 ps against 150 ps at SS, listed in `signoff/pending`); the
-  gate swap stage's slew mend (run scheduler-20) was routing at landing,
-  and sign-off has not run on it. Utilization 57.07% against the plan's
-  52 +/- 1% (scheduler-18), a miss that needs a larger outline and a new
-  layout of the scheduler and the top.
-- `rob_top` on the present RTL (run rob_top-22): routed; ECO stage on the
-  scheduler's final views (after scheduler-20), sign-off; then flat
+- `rob_scheduler` on the present RTL: layout scheduler-22 (global
+  route, detailed route, the ECO and gate swap stages), then sign-off.
+- Scheduler utilization: 57.07% at the end of scheduler-18 and 53.28%
+  at placement on the present RTL against the requirement of 52%, with
+  the outline fixed. Run place-area-1 finds the counter's field maps
+  (1,024 flops) behind most of the rise and no placement or tree setting
+  that recovers it; the miss stands until the scheduler's logic shrinks
+  by some 650 um2.
+- Whether the `refill` run still fills the scheduler's refill queue and
+  closes its G1 mask with refills ahead of spills is not observed (the
+  run's queue figures are estimates on the earlier order of reads).
+- Pipeline model: passes on the spill-queue rule in 921 s with flow 0
+  held at seven requests (run model-3); the mutant that leaves queued
+  spills out of refill posting is not stopped within 600 s.
+- `rob_top` on the present RTL: placed and routed on the RTL before the
+  spill queue (run rob_top-22, interface unchanged); ECO stage on
+  scheduler-22's views, sign-off; then flat
   timing and the clock window (a miss of 176.3 ps against 100 ps on the
   earlier layouts), scan shift, the four-state check on netlists and the
   hand-off.
