@@ -609,6 +609,14 @@ check the grant rate and the counter pipeline.
        the grants in turn, while the backlog drains and with requests on
        half the cycles
      - the testbench's few-deep-flow runs
+   * - Grant rate with four deep flows granted in turn while every
+       request of their port spills into the flows of a queue held at its
+       cap, in turn and at random (refills and spills share the read port
+       at its budget)
+     - the testbench's held-queue runs
+   * - Exact grants and overflows of flows given 255 to 260 requests on
+       each port, and of a spill onto ``M`` = 253
+     - ``refill``
    * - Spills, refills, cancellation in flight, a full refill queue and
        flows taken to and past their limit
      - ``refill``
@@ -624,5 +632,11 @@ partition is given in section 7.4 of that plan.
 
 The read budget of the design specification (section 3.1) bounds the
 spills and the refills that write into an empty ``L``. Early refills are
-bounded only by the queue fill at which they stop, and the grant rate with
-them is checked by the testbench's rate runs, not by a proof.
+bounded only by the queue fill at which they stop. Refills read ahead of
+spills while fewer than seven spill entries wait, and spills of a flow
+join one entry, but no bound is derived on how long the spill queue stays
+below seven under every load, nor on a refill's wait once it does. The
+grant rate is checked by the testbench's rate runs at 8 and 16 queues per
+slice, not by a proof. The pipeline model (Gerenuk-ROB Murphi models,
+section 3) checks the counts and the spill queue's order of reads at a
+reduced size, with flow 0 held at seven requests.
