@@ -511,6 +511,12 @@ the masks of section 3.2 use an equality with the limit less one in place
 of an incrementer and a comparison. Those changes are the whole of the difference in
 ``grant_throttle`` and ``slot_allocator``.
 
+The table is of the RTL with a flag per row. The present RTL keeps a map
+bit per flow (section 2.3), posts early refills and queues spills, and the
+same synthesis gives 43,647 cells and 6,131.5 um2 with the two macros,
+of which each ``request_counter`` takes 617.5 or 594.6 um2 with 810
+registers (run held-queue-1).
+
 6.2 Timing
 ----------
 
