@@ -117,5 +117,16 @@ ORFS synthesis of ``flow/rob_scheduler/config.mk`` at 2 threads:
 
 The Verilator builds take the RTL only, so no gate-level simulation has
 run on this RTL. The ``refill`` run's queue figures are estimates on the
-previous order of reads (verification plan, section 4), and whether the
-scheduler's refill queue still fills in that run was not observed.
+previous order of reads (verification plan, section 4). A scratch copy of
+``request_counter`` with counters added (run refill-probe-1, ``refill``
+seed 1 at 8 queues per slice) showed both refill queues full, for 39 and
+35 cycles on ports 0 and 1, the G1 mask closed for 42 and 39 cycles, and
+seven spill entries waiting for 146 and 138 cycles.
+
+The survivor at line 466 was stopped afterwards by exact counts at a
+flow's limit added to ``refill`` (commit 0d35416): in a scratch bench the
+mutant fails ``refill`` with 16 errors, and with 8 errors, all on port 1,
+when it is applied to port 1 alone; the unmutated RTL passes ``refill``,
+``burst``, the other runs and the extra benches. The CI dry run ci-22 ran
+the mutant check again with the new ``refill``; its draw of mutants did
+not hold line 466, and every drawn mutant was caught.

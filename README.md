@@ -226,7 +226,9 @@ Closed:
   line 289 mutant fails `reset_rows` (scratch copies, run mutant-q16-1);
   the `refill` run fills each port's refill
   queue under the early-refill rule and fails with the full-queue mask
-  held open (run refill-queue-2, on the RTL before the spill queue); the
+  held open (run refill-queue-2, on the RTL before the spill queue; with
+  the spill queue it still fills both, 39 and 35 cycles, run
+  refill-probe-1); the
   exact grant and overflow counts at a flow's limit in `refill`, which
   stop the survivor of the spill sum's rounding on port 1 in a scratch
   bench (held-queue-1).
@@ -257,9 +259,6 @@ Open:
   (1,024 flops) behind most of the rise and no placement or tree setting
   that recovers it; the miss stands until the scheduler's logic shrinks
   by some 650 um2.
-- Whether the `refill` run still fills the scheduler's refill queue and
-  closes its G1 mask with refills ahead of spills is not observed (the
-  run's queue figures are estimates on the earlier order of reads).
 - Pipeline model: passes on the spill-queue rule in 921 s with flow 0
   held at seven requests (run model-3); the mutant that leaves queued
   spills out of refill posting is not stopped within 600 s.
