@@ -128,5 +128,6 @@ flow's limit added to ``refill`` (commit 0d35416): in a scratch bench the
 mutant fails ``refill`` with 16 errors, and with 8 errors, all on port 1,
 when it is applied to port 1 alone; the unmutated RTL passes ``refill``,
 ``burst``, the other runs and the extra benches. The CI dry run ci-22 ran
-the mutant check again with the new ``refill``; its draw of mutants did
-not hold line 466, and every drawn mutant was caught.
+the mutant check again with the new ``refill``. Its draw of 30 mutants of
+the scheduler did not hold line 466; one was set aside by the tool's rule
+(scan mode) and redrawn, and the rest were caught.

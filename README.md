@@ -241,13 +241,13 @@ Closed:
   buffer at the driver of a dont_touch adder carry net, passes sign-off
   (run scheduler-21).
 - CI: `make test` leaves out the deferred B0 checks and adds
-  `reset-skew` and `mutant-proofs`; the dry run ci-21 (clean clone of
-  db09105, empty HOME) passed in 2,083 seconds beside the scheduler's
-  detailed route. Later commits add the pair load to the bench (its
-  design, bench, coverage and mutant checks of `rob_top` passed, run
-  mutant-pair-1), the CRC mutant's proof to `make mutant-proofs` (run
-  crc-proof-1, 14 s for both proofs) and the gate swap stage, which CI
-  does not run.
+  `reset-skew` and `mutant-proofs`; the dry run ci-22 (clean clone of
+  b36839b, empty HOME, the spill-queue RTL and the new loads and limit
+  checks) passed in 2,240 seconds beside the scheduler's detailed route:
+  bench, coverage and mutant checks of all three levels, the slice's
+  flow to global placement, the floorplan check, the early checks, the
+  four-state check, `reset-skew` (32 of 32) and both mutant proofs. The
+  gate swap stage is outside CI.
 
 Open:
 
