@@ -565,12 +565,19 @@ first with the 300-second limit of a mutant and then with a longer one.
    * - ``post_ignores_spill_queue``
      - a queued spill does not count for a refill post
      - time-out at 300, and time-out at 600 after 5,220,000 states or
-       more. Not shown to be stopped by a check.
+       more. With 3,000 seconds and six threads (run model-4) the search
+       ended after 6,647,597 states and 570 seconds with no check failed,
+       only the cover point "refill queue full" missed. It survives.
 
 Both faults need a spill entry to wait behind refills of the two other
 flows for several cycles, which lies deep in the search, so neither is
 stopped within the 300-second limit of a mutant. They are not in the
-mutant list of section 7.
+mutant list of section 7. The second survives the whole search: at this
+size no grant leaves ``L`` at 0 while the flow's only excess waits in the
+spill queue, since a spill leaves ``L`` at 2 and the entry issues before
+two grants of its flow. In the block, where eight refills and seven spill
+entries can wait, that case is not excluded, and the model does not
+check it.
 
 6. Counterexamples
 ==================

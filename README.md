@@ -261,7 +261,9 @@ Open:
   by some 650 um2.
 - Pipeline model: passes on the spill-queue rule in 921 s with flow 0
   held at seven requests (run model-3); the mutant that leaves queued
-  spills out of refill posting is not stopped within 600 s.
+  spills out of refill posting survives the whole search (run model-4),
+  because at the model's size no grant empties a flow whose only excess
+  is queued.
 - `rob_top` on the present RTL: placed and routed on the RTL before the
   spill queue (run rob_top-22, interface unchanged); ECO stage on
   scheduler-22's views, sign-off; then flat
