@@ -98,14 +98,13 @@ held-queue-1, place-area-1, model-3, scheduler-21 and scheduler-22.
   1% (a miss: the outline was sized for the RTL before the mends), SLVT
   21.07% of cells (limit 35%), hold buffers 2.32% of cell area (limit
   under 10%).
-- `rob_top` (run rob_top-22): placed and routed on the present RTL on the
-  scheduler's views before its ECO stage (interface unchanged): global
-  route +2.0 ps after repair on `rob_ready`, no overflow; detailed route
-  8,754 to 0 markers in 7 passes (1 hour 8 minutes, 17.5 GB). Its ECO
-  stage on the gate swap's views (first round: setup +1.2 ps, hold -2.8
-  ps on the new route) was in its hold round at landing; the views
-  change again with run scheduler-20, so the top's ECO stage and
-  sign-off follow that. The last signed-off top, run rob_top-19 (SIGNOFF
+- `rob_top` (run rob_top-22): placed and routed on the RTL before the
+  spill queue, on the scheduler's views before its ECO stage (the
+  scheduler's interface has not changed since): global route +2.0 ps
+  after repair on `rob_ready`, no overflow; detailed route 8,754 to 0
+  markers in 7 passes (1 hour 8 minutes, 17.5 GB). Its ECO stage was
+  stopped in its hold round and runs again
+  on the views of run scheduler-22, followed by sign-off. The last signed-off top, run rob_top-19 (SIGNOFF
   PASS at commit e435fe5), is of the RTL before the mends of b53844e.
 - Testbench on the present RTL: the few-deep-flow loads (`few_deep`,
   `few_deep_half`, each with a four-source and a two-port variant, inside
