@@ -164,3 +164,4 @@ scheduler-22,rob_scheduler,A0 on c76b2f6 (spill queue) from place-area-1's place
 refill-probe-1,rob_top,refill queue occupancy in refill with the spill queue (scratch probe in request_counter on ea19ca0),,,,,,,,,,,,"held-queue-1.rst: refill seed 1 at 8 queues per slice: refill queue peak 8 on both ports, full 39 and 35 cycles, room_two low 42 and 39 cycles, spill queue at seven entries 146 and 138 cycles; BENCH PASS"
 ci-22,all,CI dry run,,,,,,,,,,,,"clean clone of b36839b with an empty HOME; .ci/run passed in 2240 s beside scheduler-22's detailed route; bench/coverage/mutants of rob_scheduler, rob_slice and rob_top pass (scheduler: one mutant set aside and redrawn, no survivor; slice: survivors release_arbiter 127 and crc32_check 91, both proved by make mutant-proofs; top: one mutant found equivalent by the tool); reset-skew 32 of 32"
 model-4,model,pipeline model mutant post_ignores_spill_queue with a long limit,,,,,,,,,,,,"doc/models.rst section 5.1: make -C model mutant_post_ignores_spill_queue.result (6 threads, 3000 s limit): 6,647,597 states in 570 s, no check failed, cover 'refill queue full' not hit; the mutant survives"
+model-5,model,make -C model on the committed models (6 threads),,,,,,,,,,,,"make -C model BUILD=... THREADS=6 on 0cf76f3: request_grant PASS 4,066,288 states 105 s; scheduler_pipeline PASS 7,028,537 states 575 s (limit 1,200 s); mutants not rerun"

@@ -258,8 +258,10 @@ Open:
   (1,024 flops) behind most of the rise and no placement or tree setting
   that recovers it; the miss stands until the scheduler's logic shrinks
   by some 650 um2.
-- Pipeline model: passes on the spill-queue rule in 921 s with flow 0
-  held at seven requests (run model-3); the mutant that leaves queued
+- Pipeline model: passes on the spill-queue rule with flow 0 held at
+  seven requests (921 s at four threads, run model-3; `make -C model`
+  575 s at six, run model-5); the model's 31 listed mutants were not run
+  again; the mutant that leaves queued
   spills out of refill posting survives the whole search (run model-4),
   because at the model's size no grant empties a flow whose only excess
   is queued.
