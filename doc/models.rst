@@ -905,6 +905,16 @@ the write before the read in the same cycle. There is no separate path to
 remove, so no mutant of it is listed. The cover point on a read that meets
 the write of the other flow of its row shows that the case occurs.
 
+On the pipeline model with the spill queue (run model-6, ``make -C model
+-j 3 mutants`` at two threads and 300 seconds, the three that ran out of
+time again at three threads and 1,200 seconds), 30 of the 31 mutants are
+stopped by their checks. ``no_post_count`` survives: its search ends
+after 7,005,455 states and 1,190 seconds with no check failed, only the
+cover point "refill head waits for a queued spill of its flow" missed.
+With one refill entry and flow 0 held at seven requests, no post meets a
+full queue while G1 leaves the port open. The model no longer checks the
+mask that counts G2's post, and that survivor has no better test yet.
+
 8. Commands
 ===========
 

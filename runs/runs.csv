@@ -165,3 +165,4 @@ refill-probe-1,rob_top,refill queue occupancy in refill with the spill queue (sc
 ci-22,all,CI dry run,,,,,,,,,,,,"clean clone of b36839b with an empty HOME; .ci/run passed in 2240 s beside scheduler-22's detailed route; bench/coverage/mutants of rob_scheduler, rob_slice and rob_top pass (scheduler: one mutant set aside and redrawn, no survivor; slice: survivors release_arbiter 127 and crc32_check 91, both proved by make mutant-proofs; top: one mutant found equivalent by the tool); reset-skew 32 of 32"
 model-4,model,pipeline model mutant post_ignores_spill_queue with a long limit,,,,,,,,,,,,"doc/models.rst section 5.1: make -C model mutant_post_ignores_spill_queue.result (6 threads, 3000 s limit): 6,647,597 states in 570 s, no check failed, cover 'refill queue full' not hit; the mutant survives"
 model-5,model,make -C model on the committed models (6 threads),,,,,,,,,,,,"make -C model BUILD=... THREADS=6 on 0cf76f3: request_grant PASS 4,066,288 states 105 s; scheduler_pipeline PASS 7,028,537 states 575 s (limit 1,200 s); mutants not rerun"
+model-6,model,pipeline model mutants on the spill-queue model,,,,,,,,,,,,"doc/models.rst section 7: make -C model -j 3 mutants (2 threads, 300 s; no_post_count, refill_starved and receiver_keeps_credits_live again at 3 threads, 1200 s): 30 of 31 stopped by their checks; no_post_count survives (7,005,455 states, 1,190 s, no check failed, one cover missed)"

@@ -260,8 +260,9 @@ Open:
   by some 650 um2.
 - Pipeline model: passes on the spill-queue rule with flow 0 held at
   seven requests (921 s at four threads, run model-3; `make -C model`
-  575 s at six, run model-5); the model's 31 listed mutants were not run
-  again; the mutant that leaves queued
+  575 s at six, run model-5); 30 of its 31 listed mutants are stopped
+  and `no_post_count` (the refill-entry mask ignoring G2's post) survives
+  the whole search (run model-6); the mutant that leaves queued
   spills out of refill posting survives the whole search (run model-4),
   because at the model's size no grant empties a flow whose only excess
   is queued.
