@@ -160,7 +160,7 @@ held-queue-1,rob_top,held-queue loads before and after the spill queue (8 and 16
 place-area-1,rob_scheduler,utilization from placement to final; placement variants on c76b2f6,21,,21,,,,6691.6,51865,,53.28,,"place-area-1.rst: scheduler-18 53.04% at 3_place and 57.07% final; variants p0 (as committed) 53.28%, PLACE_DENSITY 0.60 53.28%, SLEW_MARGIN 10 53.25%, GPL_KEEP_OVERFLOW 0.3 54.81%; smaller clock buffers spread latency to 235.6-335.3 ps (stopped); area figures of p0 with taps"
 model-3,model,Murphi pipeline model on the spill-queue rule,,,,,,,,,,,,"doc/models.rst section 5.1: scheduler_pipeline pass 7,028,537 states 921 s (4 threads, flow 0 at most 7 requests); refill_ignores_spill_queue stopped after 338 s; post_ignores_spill_queue not stopped within 600 s; earlier model 4,183,662 states 426 s on the same machine"
 scheduler-21,rob_scheduler,gate swap stage with slew mend on scheduler-18 (make -C flow final-rob_scheduler NUM_CORES=8 on eec63f0) and sign-off (make signoff-rob_scheduler JOBS=7 on 390ab27),5.6,,5.6,3.8,0,0,7111.8,53586,,58.9,,"scheduler-18_20.rst: 29 cells to SLVT, BUFx4_ASAP7_75t_SL at the half adder's carry net, route 210/187/187/2/0 markers in 1 h 29 min; SIGNOFF PASS (28 checks) after the two slew rows of signoff/pending were removed (first sign-off: electrical failed only on those rows, nothing under them); hold +23.8/+12.5/+3.8 ps, skew 71.6 ps, port skew 37.0 ps, clock slew 23.0 ps, IR 0.874%, 25.2 mW; utilization 58.9% is sign-off's own figure"
-scheduler-22,rob_scheduler,A0 on c76b2f6 (spill queue) from place-area-1's placement (make -C flow final-rob_scheduler NUM_CORES=7),5.5,,5.5,6.0,,,,,,,,"tree 257.7/290.3/308.6 ps at SS; tree step repair +5.46 ps setup, +6.0 ps hold; global route in repair at landing"
+scheduler-22,rob_scheduler,A0 on c76b2f6 (spill queue) from place-area-1's placement (make -C flow final-rob_scheduler NUM_CORES=7),5.5,,5.5,6.0,,,,,,,,"tree 257.7/290.3/308.6 ps at SS; tree step repair +5.46 ps setup, +6.0 ps hold; global route no overflow (M2 70.9%, M3 69.0%), repair to -5.0 ps, closing report -23.0 ps on the G1 loop (stage_source[0]); detailed route 18,558 / 3,314 / 2,698 markers after three passes, not ended at landing"
 refill-probe-1,rob_top,refill queue occupancy in refill with the spill queue (scratch probe in request_counter on ea19ca0),,,,,,,,,,,,"held-queue-1.rst: refill seed 1 at 8 queues per slice: refill queue peak 8 on both ports, full 39 and 35 cycles, room_two low 42 and 39 cycles, spill queue at seven entries 146 and 138 cycles; BENCH PASS"
 ci-22,all,CI dry run,,,,,,,,,,,,"clean clone of b36839b with an empty HOME; .ci/run passed in 2240 s beside scheduler-22's detailed route; bench/coverage/mutants of rob_scheduler, rob_slice and rob_top pass (scheduler: one mutant set aside and redrawn, no survivor; slice: survivors release_arbiter 127 and crc32_check 91, both proved by make mutant-proofs; top: one mutant found equivalent by the tool); reset-skew 32 of 32"
 model-4,model,pipeline model mutant post_ignores_spill_queue with a long limit,,,,,,,,,,,,"doc/models.rst section 5.1: make -C model mutant_post_ignores_spill_queue.result (6 threads, 3000 s limit): 6,647,597 states in 570 s, no check failed, cover 'refill queue full' not hit; the mutant survives"

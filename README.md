@@ -45,7 +45,7 @@ held-queue-1, place-area-1, model-3, scheduler-21 and scheduler-22.
 | Level | Verdict on the present RTL | Run | Commit |
 |---|---|---|---|
 | `rob_slice` | SIGNOFF PASS | layout slice-22 (slice RTL unchanged since b53844e); sign-off slice-23 (`make signoff-rob_slice JOBS=6`, 18 minutes) on the bench of ee7ec1a, before the pair load was added | ee7ec1a |
-| `rob_scheduler` | not signed off on the present RTL (c76b2f6): layout scheduler-22 past the tree step at landing. The RTL before the spill queue (9df723d): SIGNOFF PASS | scheduler-22 (`make -C flow final-rob_scheduler NUM_CORES=7`); layout scheduler-18 with the gate swap stage's slew mend (scheduler-21), sign-off scheduler-21 (`make signoff-rob_scheduler JOBS=7`, 19 minutes) | c76b2f6 (scheduler-22); 9df723d (RTL), 3263dda (layout), 390ab27 (sign-off) |
+| `rob_scheduler` | not signed off on the present RTL (c76b2f6): layout scheduler-22 through global route; its detailed route (18,558, 3,314, 2,698 markers after three passes) had not ended at landing. The RTL before the spill queue (9df723d): SIGNOFF PASS | scheduler-22 (`make -C flow final-rob_scheduler NUM_CORES=7`); layout scheduler-18 with the gate swap stage's slew mend (scheduler-21), sign-off scheduler-21 (`make signoff-rob_scheduler JOBS=7`, 19 minutes) | c76b2f6 (scheduler-22); 9df723d (RTL), 3263dda (layout), 390ab27 (sign-off) |
 | `rob_top` | not signed off: routed on the RTL before the spill queue, on the scheduler's views before its ECO stage; follows scheduler-22 | rob_top-22 (`make top JOBS=8`) | 189ca47 (layout) |
 | B0 of every level | deferred, not run on the present RTL | | |
 
@@ -69,8 +69,14 @@ held-queue-1, place-area-1, model-3, scheduler-21 and scheduler-22.
   clock gates pay for the spill queue. Run scheduler-22 took run
   place-area-1's placement (53.28%, setup +21 ps); its tree step ended at
   +5.5 ps after repair, with the registers' latency at SS 257.7 / 290.3
-  / 308.6 ps (least / mean / most), and its global route was in repair
-  at landing.
+  / 308.6 ps (least / mean / most). Global route: no overflow (M2
+  70.9%, M3 69.0%), repair to -5.0 ps, and -23.0 ps in the stage's
+  closing report on the G1 loop (`stage_valid` to `stage_source[0]`),
+  against +1.8 ps in scheduler-18; the ECO stage repairs such data
+  paths after the route. Its detailed route reached 2,698 markers after
+  three passes and had not ended at landing; the build keeps the
+  database through global route, so `make -C flow
+  final-rob_scheduler` starts again at the detailed route.
 - `rob_scheduler`, RTL before the spill queue (runs scheduler-18 to
   scheduler-21, `runs/scheduler-18_20.rst`): global route +1.8 ps after repair, no
   overflow; detailed route clean in 8 passes (2 hours 55 minutes, 20.5
