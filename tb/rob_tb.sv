@@ -1180,9 +1180,22 @@ module rob_tb;
   localparam int READY_FALL_LATE = 4;
   localparam int LOGIC_RUN_EDGE  = 6;
 
+  // Window of the rob_ready rise after the last reset edge (Gerenuk-ROB
+  // interface, section 6). RTL shows no synchronizer resolving late, so
+  // the window is taken with no extra cycle.
+  localparam int READY_LAST_RESET_EDGE = 5;
+  localparam int READY_EARLY_EDGES     = 5;
+  localparam int READY_LATE_EDGES      = 4;
+  localparam int READY_LATE_SLOW_EDGES = 7;
+  localparam int READY_LATE_RING       = 6;
+
   longint core_edge    = 0;
   real    core_edge_ns = 0.0;
   longint pin_fall_edge;
+  longint pin_rise_edge;
+  bit     ring_logic_running;
+  bit     ring_reset_in_wait;
+  longint quiet_write_cycle;
   bit     power_on;
   bit     fall_watch;
   bit     clear_due;
@@ -1221,6 +1234,8 @@ module rob_tb;
     core_rst_n         = 1'b1;
     core_in_reset      = 1'b0;
     core_release_cycle = cycle;
+    pin_rise_edge      = core_edge;
+    ring_reset_in_wait = !ring_logic_running;
     power_on           = 1'b0;
   endfunction
 
@@ -1352,6 +1367,48 @@ module rob_tb;
     latency_watches.delete();
   endfunction
 
+  // The window applies with the ring out of reset and QUIET_TIME steady
+  // from before the pin fell, so other rises are held to the wide bounds
+  // alone and the run says so. A ring reset holds the transfer and sets
+  // QUIET_TIME back, and the bench cannot see when a write reaches the
+  // core copy. The power-on reset is one such case, because ring_rst_n
+  // rises after core_rst_n.
+  function automatic void check_ready_window();
+    longint period_ps;
+    longint ring_period_ps;
+    longint late_ps;
+    int     late_core;
+    int     edges;
+    int     early;
+    int     late;
+    if (ring_reset_in_wait) begin
+      $display("rob_ready window not checked: the ring was in reset after core_rst_n rose");
+      return;
+    end
+    if (quiet_write_cycle + SETTLE_CYCLES > core_assert_cycle) begin
+      $display("rob_ready window not checked: QUIET_TIME written around the core reset");
+      return;
+    end
+
+    // Edges since the last reset edge, against a later bound in picoseconds
+    period_ps      = longint'($rtoi(period_ns * 1000.0 + 0.5));
+    ring_period_ps = longint'($rtoi(RING_PERIOD_NS * 1000.0 + 0.5));
+    late_core      = 4 * period_ps <= ring_period_ps ? READY_LATE_EDGES : READY_LATE_SLOW_EDGES;
+    late_ps        = longint'(model.quiet_time + late_core) * period_ps +
+                     READY_LATE_RING * ring_period_ps;
+    edges          = int'(core_edge - pin_rise_edge - READY_LAST_RESET_EDGE);
+    early          = model.quiet_time + READY_EARLY_EDGES;
+    late           = int'(late_ps / period_ps);
+    $display("rob_ready rose on edge %0d after the last reset edge, window %0d to %0d",
+             edges, early, late);
+    expect_true(edges >= early,
+                $sformatf("rob_ready rose on edge %0d after the last reset edge, before edge %0d",
+                          edges, early));
+    expect_true(edges <= late,
+                $sformatf("rob_ready rose on edge %0d after the last reset edge, after edge %0d",
+                          edges, late));
+  endfunction
+
   function automatic void on_ready_rise();
     int unreserved_slot;
     ready_rises++;
@@ -1364,6 +1421,7 @@ module rob_tb;
     expect_true(ready_low_cycles <= model.quiet_time + READY_MARGIN,
                 $sformatf("rob_ready rose %0d cycles after reset, more than QUIET_TIME %0d + %0d",
                           ready_low_cycles, model.quiet_time, READY_MARGIN));
+    check_ready_window();
 
     // Every free place of every queue is returned as a credit
     for (int place = 0; place < 256; place++) begin
@@ -2002,6 +2060,7 @@ module rob_tb;
   int          ring_reset_request;
   int          ring_reset_left;
   bit          ring_in_reset;
+  longint      ring_release_cycle;
   int          ring_holdoff;
   int          status_returned;
 
@@ -2060,11 +2119,16 @@ module rob_tb;
     frame_t frame;
     int     old_cap;
     int     old_throttle;
+    int     old_quiet;
     frame        = ring_queue.pop_front();
     old_cap      = model.slot_cap;
     old_throttle = model.throttle;
+    old_quiet    = model.quiet_time;
     model.ring_frame(frame.header, frame.data, frame.expect_header, frame.expect_data,
                      frame.data_known, frame.status_index);
+    if (model.quiet_time != old_quiet) begin
+      quiet_write_cycle = cycle;
+    end
     frame.setting = model.slot_cap != old_cap || model.throttle != old_throttle;
     if (model.slot_cap != old_cap) begin
       open_cap_window(old_cap, model.slot_cap);
@@ -2106,6 +2170,7 @@ module rob_tb;
       if (ring_reset_left == 0) begin
         ring_rst_n          = 1'b1;
         ring_in_reset       = 1'b0;
+        ring_release_cycle  = ring_cycle;
         ring_holdoff        = RING_RESET_EDGES;
         if (cap_hold_until == NEVER) begin
           cap_hold_until = cycle + SETTLE_CYCLES;
@@ -2123,9 +2188,11 @@ module rob_tb;
       model.ring_reset();
       ring_rst_n         = 1'b0;
       ring_in_reset      = 1'b1;
+      ring_reset_in_wait = 1'b1;
       ring_reset_left    = ring_reset_request;
       ring_reset_request = 0;
     end
+    ring_logic_running = !ring_in_reset && ring_cycle - ring_release_cycle >= RING_RESET_EDGES;
 
     // Flits in
     ring_in_valid = 1'b0;
@@ -4416,6 +4483,11 @@ module rob_tb;
     clear_due             = 1'b0;
     ready_before_fall     = 1'b0;
     pin_fall_edge         = 0;
+    pin_rise_edge         = 0;
+    ring_logic_running    = 1'b0;
+    ring_reset_in_wait    = 1'b1;
+    ring_release_cycle    = 0;
+    quiet_write_cycle     = -NEVER;
     pulse_pending         = 1'b0;
     pulse_active          = 1'b0;
     ready_rises           = 0;
