@@ -14,7 +14,8 @@ help:
 	@echo "                   through global placement with its checks; the floorplan check; early"
 	@echo "                   sign-off; the four-state check on RTL; the core reset sweep with late"
 	@echo "                   partition resets (reset-skew); the surviving mutants' equivalence"
-	@echo "                   proofs (mutant-proofs)"
+	@echo "                   proofs (mutant-proofs); the clock-path slew check on bad inputs"
+	@echo "                   (clock-slew-test)"
 	@echo "make model         Murphi models (outside CI)"
 	@echo "make place-LEVEL   ORFS through detailed placement of one level"
 	@echo "make signoff       every level built, routed and signed off, then the own checks"
@@ -26,7 +27,7 @@ help:
 # for the flow.
 test: lock
 	$(MAKE) --no-print-directory -j 2 bench flow-ci
-	$(MAKE) --no-print-directory floorplan-check early xcheck reset-skew mutant-proofs
+	$(MAKE) --no-print-directory floorplan-check early xcheck reset-skew mutant-proofs clock-slew-test
 
 lock:
 	$(SIGNOFF) lock
@@ -296,15 +297,15 @@ MEASURE_NETLISTS  = TOP_NETLIST=$(MEASURE_TOP_V) SLICE_NETLIST=$(MEASURE_SLICE_V
 MEASURE_SPEFS     = TOP_SPEF=$(MEASURE_TOP_SPEF) SLICE_SPEF=$(MEASURE_SLICE_SPEF) \
                     SCHEDULER_SPEF=$(MEASURE_SCHEDULER_SPEF)
 
-.PHONY: measure measure-timing measure-cells measure-channels measure-ir
+.PHONY: measure measure-timing measure-cells measure-channels measure-ir measure-clock-slew clock-slew-test
 .PHONY: measure-dev measure-dev-inputs test-measure
 
 measure:
-	@status=0; for part in timing cells channels ir; do \
+	@status=0; for part in timing cells channels ir clock-slew; do \
 	  $(MAKE) --no-print-directory measure-$$part || status=1; \
 	done; \
 	cd $(MEASURE_OUT) && grep -h '^\(PASS\|FAIL\)' timing_*_*.txt cells_rob_slice.txt \
-	  cells_rob_scheduler.txt cells_rob_top.txt channels.txt ir.txt > verdicts.txt; \
+	  cells_rob_scheduler.txt cells_rob_top.txt channels.txt ir.txt clock_slew_*.txt > verdicts.txt; \
 	echo "measure: $$(grep -c '^FAIL' verdicts.txt) of $$(wc -l < verdicts.txt) figures fail"; exit $$status
 
 # One sta session per mode and corner. MEASURE_MARGINS=b0 adds B0's hold
@@ -334,6 +335,40 @@ measure-cells:
 measure-channels:
 	@$(MEASURE_RUN) $(MEASURE_OUT)/channels.txt env ODB_FILE=$(MEASURE_TOP_ODB) \
 	  $(MEASURE_OPENROAD) scripts/measure/channels.tcl
+
+# The SDC's clock-path slew limit, which the timer leaves out of its own
+# slew checks, at every clock network pin of each level and mode
+MEASURE_LIMIT_FILE ?= constraints/rob_common.tcl
+measure_clock_slew  = env FLOW_HOME=$${FLOW_HOME:-/opt/orfs/flow} DESIGN=$(1) MODE=$(2) ECO_INPUT=$(3) \
+                      ECO_SPEF=$(4) ECO_SDC=constraints/$(1)_$(2).sdc \
+                      LIMIT_FILE=$(if $(5),$(5),$(MEASURE_LIMIT_FILE)) \
+                      $(if $(filter rob_top,$(1)),ECO_VIEWS_DIR=build/flow/views) \
+                      $(MEASURE_OPENROAD) scripts/measure/clock_path_slew.tcl
+
+measure-clock-slew:
+	@status=0; for mode in func shift; do \
+	  $(MEASURE_RUN) $(MEASURE_OUT)/clock_slew_rob_slice_$$mode.txt \
+	    $(call measure_clock_slew,rob_slice,$$mode,$(MEASURE_SLICE_ODB),$(MEASURE_SLICE_SPEF)) || status=1; \
+	  $(MEASURE_RUN) $(MEASURE_OUT)/clock_slew_rob_scheduler_$$mode.txt \
+	    $(call measure_clock_slew,rob_scheduler,$$mode,$(MEASURE_SCHEDULER_ODB),$(MEASURE_SCHEDULER_SPEF)) || status=1; \
+	  $(MEASURE_RUN) $(MEASURE_OUT)/clock_slew_rob_top_$$mode.txt \
+	    $(call measure_clock_slew,rob_top,$$mode,$(MEASURE_TOP_ODB),$(MEASURE_TOP_SPEF)) || status=1; \
+	done; exit $$status
+
+# The clock-path check on bad inputs: a placed slice without its clock
+# tree, and a limits file without the clock-path limit. CI gives it the
+# slice's early database.
+CLOCK_SLEW_TEST_ODB ?= $(shell cat $(FLOW_OUT)/rob_slice.early 2>/dev/null)
+
+clock-slew-test:
+	@test -n "$(CLOCK_SLEW_TEST_ODB)" || { echo "clock-slew-test: no placed slice database"; exit 1; }; \
+	status=0; \
+	$(MEASURE_EXPECT) $(MEASURE_TEST)/clock_slew.txt 'clock_path_slew rob_slice func DEVELOPMENT SS' -- \
+	  $(call measure_clock_slew,rob_slice,func,$(CLOCK_SLEW_TEST_ODB),) || status=1; \
+	$(MEASURE_EXPECT) $(MEASURE_TEST)/clock_slew_no_limit.txt '0 set_max_transition -clock_path lines' -- \
+	  $(call measure_clock_slew,rob_slice,func,$(CLOCK_SLEW_TEST_ODB),,tests/cases/measure_no_clock_limit.tcl) \
+	  || status=1; \
+	exit $$status
 
 measure-ir:
 	@$(MEASURE_RUN) $(MEASURE_OUT)/ir.txt python3 scripts/measure/ir_sum.py \
@@ -395,6 +430,7 @@ test-measure: measure-dev-inputs
 	  TOP_NETLIST=$(MEASURE_TEST)/late_clock.v SLICE_NETLIST=$(MEASURE_DEV)/rob_slice.3_place.v \
 	  SCHEDULER_NETLIST=$(MEASURE_DEV)/rob_scheduler.3_place.v DEVELOPMENT=1 \
 	  $(MEASURE_STA) scripts/measure/flat_timing.tcl || status=1; \
+	$(MAKE) --no-print-directory clock-slew-test CLOCK_SLEW_TEST_ODB=$(MEASURE_DEV)/rob_slice.3_place.odb || status=1; \
 	$(MEASURE_EXPECT) $(MEASURE_TEST)/timing_no_spef.txt 'TOP_SPEF' -- \
 	  env CORNER=SS TOP_NETLIST=$(MEASURE_DEV)/rob_top.3_place.v SLICE_NETLIST=$(MEASURE_DEV)/rob_slice.3_place.v \
 	  SCHEDULER_NETLIST=$(MEASURE_DEV)/rob_scheduler.3_place.v TOP_SPEF= \

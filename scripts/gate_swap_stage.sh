@@ -48,6 +48,12 @@ export GATE_SWAP_HOLD_MARGIN=${GATE_SWAP_HOLD_MARGIN:-3}
 # passes, as the ECO's hold round does
 export GATE_SWAP_SLEW_BUFFER=${GATE_SWAP_SLEW_BUFFER:-BUFx4_ASAP7_75t_SL}
 export GATE_SWAP_DROUTE_END_ITER=${GATE_SWAP_DROUTE_END_ITER:-20}
+# Clock-path pins above 76 ps, 4 ps under the SDC's 80 ps clock limit,
+# which the timer does not check (flow/eco/gate_swap.tcl,
+# clock_slew_fix): the driver goes to SLVT, or else a buffer goes halfway
+# from the driver to the slow loads
+export GATE_SWAP_CLOCK_SLEW=${GATE_SWAP_CLOCK_SLEW:-76}
+export GATE_SWAP_CLOCK_SPLIT_AT=${GATE_SWAP_CLOCK_SPLIT_AT:-0.5}
 
 sum() { sha256sum "$1" | cut -d' ' -f1; }
 
@@ -60,7 +66,7 @@ done
 { read -r _; read -r eco_out; } < "$base/.eco_stamp"
 
 key=$( { sha256sum flow/eco/gate_swap.tcl flow/eco/eco_setup.tcl flow/eco/b0_route.tcl scripts/gate_swap_stage.sh | cut -d' ' -f1
-         echo "$GATE_SWAP_MARGIN $GATE_SWAP_HOLD_MARGIN $GATE_SWAP_SLEW_BUFFER $GATE_SWAP_DROUTE_END_ITER $cores"; } | sha256sum | cut -d' ' -f1)
+         echo "$GATE_SWAP_MARGIN $GATE_SWAP_HOLD_MARGIN $GATE_SWAP_SLEW_BUFFER $GATE_SWAP_DROUTE_END_ITER $cores $GATE_SWAP_CLOCK_SLEW $GATE_SWAP_CLOCK_SPLIT_AT"; } | sha256sum | cut -d' ' -f1)
 stamp_in=""; stamp_key=""; stamp_out=""
 if [[ -f $base/.swap_stamp ]]; then
   { read -r stamp_in; read -r stamp_key; read -r stamp_out; } < "$base/.swap_stamp" || true
@@ -105,16 +111,27 @@ report_state "Before the swap"
 set swapped [gate_swap $::env(GATE_SWAP_MARGIN) $::env(GATE_SWAP_HOLD_MARGIN)]
 report_state "After the swap"
 utl::info FLW 905 "gate_swap: $swapped cells to SLVT"
+set before_clock [cell_places]
+
+# Clock-path slew: driver swaps, which move no wire
+set clock_left [clock_slew_fix $::env(GATE_SWAP_CLOCK_SLEW) $::env(GATE_SWAP_HOLD_MARGIN)]
+set clock_drivers [llength [changed_since $before_clock]]
+report_state "After the clock drivers' swap"
+utl::info FLW 924 "clock_slew_fix: $clock_drivers clock drivers to SLVT, [llength $clock_left] clock nets still above $::env(GATE_SWAP_CLOCK_SLEW) ps"
 
 # Slew misses on the extracted wires: driver swaps, else a buffer at the
-# driver, placed among cells that stay where they are, with only the
-# changed cells' nets routed again (as in eco_hold.tcl)
+# driver, and clock nets that their driver's swap left slow: a buffer
+# ahead of the slow loads. The buffers are placed among cells that stay
+# where they are, with only the changed cells' nets routed again (as in
+# eco_hold.tcl).
 set fixed 0
-if {[llength [slew_violator_nets]] > 0} {
+if {[llength [slew_violator_nets]] > 0 || [llength $clock_left] > 0} {
   remove_fillers
   set before [cell_places]
   global_route -start_incremental
   slew_fix $::env(GATE_SWAP_SLEW_BUFFER)
+  set split [clock_slew_split $clock_left $::env(GATE_SWAP_CLOCK_SLEW) $::env(GATE_SWAP_CLOCK_SPLIT_AT)]
+  utl::info FLW 925 "clock_slew_split: $split clock buffers added"
   legalize $before
   set changed [changed_since $before]
   set fixed [llength $changed]
@@ -131,7 +148,7 @@ if {[llength [slew_violator_nets]] > 0} {
   global_connect
   check_wired 919
 }
-if {$swapped > 0 || $fixed > 0} {
+if {$swapped > 0 || $clock_drivers > 0 || $fixed > 0} {
   write_db $::env(ECO_OUTPUT)
 }
 TCL
@@ -141,7 +158,7 @@ ECO_INPUT=$base/6_final_eco.odb ECO_SDC=$base/6_final_eco.sdc ECO_DESIGN_DIR=flo
 ECO_SPEF=$base/6_final_eco.spef ECO_OUTPUT=$swap/6_1_fill.odb ECO_REPORT_DIR=$reports \
   openroad -exit -no_init -no_splash -threads "$cores" "$reports/run_gate_swap.tcl" \
   > "$logs/6_gate_swap.log" 2>&1 || { tail -n 20 "$logs/6_gate_swap.log" >&2; exit 1; }
-grep -E "FLW-090[3-9]|FLW-091[0-9]|FLW-0980" "$logs/6_gate_swap.log"
+grep -E "FLW-090[3-9]|FLW-09[12][0-9]|FLW-0980" "$logs/6_gate_swap.log"
 if ! grep -q "FLW-0905" "$logs/6_gate_swap.log"; then
   echo "gate_swap_stage: the swap session did not report its count" >&2
   exit 1

@@ -214,3 +214,96 @@ proc slew_fix {buffer_cell} {
   }
   return $changed
 }
+
+# ----------------------------------------------------------------------------
+# Clock-path slew on the extracted wires
+# ----------------------------------------------------------------------------
+# The timer leaves the SDC's -clock_path transition limit out of its slew
+# checks (the tree's pins are judged against the design's 150 ps), so
+# neither repair nor slew_fix above sees it, and the ECO's clock split
+# judges placement estimates before its route. After the route, a split
+# buffer's input read 80.16 ps at SS in the scheduler and a slice
+# leaf buffer's input 81.87 ps, against 80 ps.
+#
+# clock_slew_fix AIM_PS HOLD_MARGIN_PS takes each clock network net with a
+# pin above AIM_PS at any corner and gives its driver the SLVT master of
+# its footprint, which moves no wire. A swap that leaves the net above the
+# aim, or the block's hold below HOLD_MARGIN_PS where it stood above it,
+# is taken back. Returns the nets that stay above the aim, for
+# clock_slew_split.
+proc clock_net_worst_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet [$iterm getName]]
+    if {$pin eq ""} {
+      continue
+    }
+    foreach corner {slow fast typical} {
+      set slew [pin_slew_at $pin $corner]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
+proc clock_swap_master {master} {
+  set name [$master getName]
+  if {![regexp {^((BUF|INV|ICG)\S*_ASAP7_75t_)(L|R)$} $name -> stem]} {
+    return ""
+  }
+  set faster [[ord::get_db] findMaster ${stem}SL]
+  return [expr {$faster eq "NULL" ? "" : $faster}]
+}
+
+proc clock_slew_fix {aim hold_margin} {
+  set left {}
+  foreach net [sta::find_all_clk_nets] {
+    set worst [clock_net_worst_slew $net]
+    if {$worst <= $aim} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set new [expr {$driver eq "" ? "" : [clock_swap_master [$driver getMaster]]}]
+    if {$new eq ""} {
+      utl::warn FLW 921 [format "clock_slew_fix: %s at %.2f ps has no driver with an SLVT twin" [$net getName] $worst]
+      lappend left [$net getName]
+      continue
+    }
+    set old [$driver getMaster]
+    set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    $driver swapMaster $new
+    set after [clock_net_worst_slew $net]
+    set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    if {$after > $aim || ($hold_after < $hold_margin && $hold_after < $hold_before)} {
+      $driver swapMaster $old
+      utl::warn FLW 922 [format "clock_slew_fix: %s %.2f ps, %.2f ps with %s as %s (hold %.1f ps), taken back" \
+        [$net getName] $worst $after [$driver getName] [$new getName] $hold_after]
+      lappend left [$net getName]
+      continue
+    }
+    utl::info FLW 923 [format "clock_slew_fix: %s from %.2f to %.2f ps with %s as %s, hold %.1f ps" \
+      [$net getName] $worst $after [$driver getName] [$new getName] $hold_after]
+  }
+  return $left
+}
+
+# clock_slew_split NETS AIM_PS SPLIT_AT puts a buffer in each of NETS ahead
+# of its loads above AIM_PS (split_clock_clusters in eco_setup.tcl), at
+# SPLIT_AT of the way from the driver to the loads, so that a wire-bound
+# load's wire is shortened as well as its net's load. Returns the count of
+# buffers.
+proc clock_slew_split {nets aim toward} {
+  if {![llength $nets]} {
+    return 0
+  }
+  set names [lmap name $nets {regsub -all {[][{}()*+?.\\^$|]} $name {\\&}}]
+  set skip "^(?!([join $names |])\$)"
+  return [split_clock_clusters $aim BUFx12f_ASAP7_75t_L gate_swap_clock_split $skip 30 $toward]
+}
