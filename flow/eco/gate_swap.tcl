@@ -297,13 +297,54 @@ proc clock_slew_fix {aim hold_margin} {
 # clock_slew_split NETS AIM_PS SPLIT_AT puts a buffer in each of NETS ahead
 # of its loads above AIM_PS (split_clock_clusters in eco_setup.tcl), at
 # SPLIT_AT of the way from the driver to the loads, so that a wire-bound
-# load's wire is shortened as well as its net's load. Returns the count of
-# buffers.
+# load's wire is shortened as well as its net's load. A net that a port
+# drives gets its buffer at the port instead (clock_port_buffer).
+# Returns the count of buffers.
 proc clock_slew_split {nets aim toward} {
-  if {![llength $nets]} {
-    return 0
+  set block [ord::get_db_block]
+  set count 0
+  set cell_driven {}
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {[llength [$net getBTerms]] > 0} {
+      clock_port_buffer $net BUFx12f_ASAP7_75t_L gate_swap_clock_port
+      incr count
+    } else {
+      lappend cell_driven $name
+    }
   }
-  set names [lmap name $nets {regsub -all {[][{}()*+?.\\^$|]} $name {\\&}}]
+  if {![llength $cell_driven]} {
+    return $count
+  }
+  set names [lmap name $cell_driven {regsub -all {[][{}()*+?.\\^$|]} $name {\\&}}]
   set skip "^(?!([join $names |])\$)"
-  return [split_clock_clusters $aim BUFx12f_ASAP7_75t_L gate_swap_clock_split $skip 30 $toward]
+  return [expr {$count + [split_clock_clusters $aim BUFx12f_ASAP7_75t_L gate_swap_clock_split $skip 30 $toward]}]
+}
+
+# The SDC drives every input through a BUFx4, so a clock port whose net
+# runs to the middle of the block is slow at its far end however that end
+# is split: the ECO's split buffer at the scheduler's tree root read
+# 80.15 ps at SS on such a net (run scheduler-23). clock_port_buffer puts
+# a buffer just inside the port's pin to drive all of the net's loads.
+proc clock_port_buffer {net buffer_cell prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  set buffer [odb::dbInst_create $block $master ${prefix}_[$net getName]]
+  set branch [odb::dbNet_create $block ${prefix}_net_[$net getName]]
+  $branch setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 926 [format "clock_port_buffer: %s at (%.1f, %.1f) um drives the %d loads of %s" \
+    $buffer_cell [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength [$branch getITerms]] [$net getName]]
 }
