@@ -89,7 +89,9 @@ table gives the settings by stage.
        repairs left on the extracted wires (``repair_design`` estimates
        the nets that it visits from placement): the driver gets its SLVT
        master, or else a ``BUFx4`` at the driver takes the net's loads,
-       and only the changed cells' nets are routed again.
+       and only the changed cells' nets are routed again. Clock network
+       nets with a pin above 76 ps get an SLVT driver, or else a buffer
+       halfway from the driver to the slow loads.
 
 2. Outline
 ==========
@@ -376,15 +378,25 @@ The slice's egress rows have one clock gate for each quarter row (128
 bits, one pair of facing banks). With one gate for all 512 bits of a row,
 each gated tree spanned the slice and reached 369.4 ps (run slice-7).
 
-The tree step works on placement estimates; the specification's 80 ps
-for clock nets is met on the extracted wires by the ECO stage
+The tree step works on placement estimates, and the timer leaves the
+SDC's ``-clock_path`` limit of 80 ps out of its slew checks, so repair
+and sign-off judge the tree's pins against the 150 ps of every other
+pin. The limit is met on the extracted wires by the ECO stage
 (``split_clock_clusters`` in ``flow/eco/eco_setup.tcl``). Every clock net
 whose load pins read over 75 ps at any corner has those loads cut into
 groups at most 30 um across (at the widest gap along the longer side of
 their box), and each group gets a buffer of the net driver's master at its
-centre. Sign-off checks clock slew only at the registers' clock pins, so
-``scripts/measure/clock_net_slew.tcl`` reads every clock-net load pin on
-the final layout. The following table gives the figures.
+centre. The ECO stage's own route can leave a pin above the limit again:
+four pins of one slice net read 80.64 to 81.89 ps at SS (run slice-24).
+The gate swap stage therefore takes every clock network net with a pin
+above 76 ps on the final extraction, gives its driver the SLVT master of
+its footprint, and where that is not enough (81.19 ps on that wire-bound
+net) puts a buffer halfway from the driver to the slow loads. Sign-off
+checks clock slew only at the registers' clock pins, so
+``scripts/measure/clock_path_slew.tcl`` (``make measure-clock-slew``, part
+of ``make measure``) holds every pin of every clock network net against
+the SDC's clock-path limit at SS, FF and TT in both modes and fails on
+any pin over it. The following table gives the figures.
 
 .. list-table::
    :header-rows: 1
@@ -402,6 +414,11 @@ the final layout. The following table gives the figures.
      - 17 on 7 nets
      - 67.7 ps, 0 of 4,960 over 80 ps
      - 54.0 ps, 268.4 ps
+   * - slice-24
+     - 17 on 7 nets, 1 more in the gate swap stage
+     - 73.36 ps, 0 of 4,447 over 80 ps (81.89 ps, 4 over, before the
+       gate swap stage)
+     - 77.5 ps at sign-off, mean not measured
 
 8. Constraints
 ==============

@@ -203,6 +203,16 @@ the Gerenuk-ROB interface document.
        No grant or egress beat is issued while it is low. It rises more
        than ``QUIET_TIME`` and at most ``QUIET_TIME`` + 200 cycles after
        ``core_rst_n`` rises, and it never falls without a core reset.
+       Counted in edges from the last reset edge (edge 5 after the pin
+       rises, whether the pin rises in a bench cycle or within one), it
+       rises no sooner than ``QUIET_TIME`` + 5 and no later than the last
+       edge within ``QUIET_TIME`` + 4 ``core_clk`` cycles plus 6
+       ``ring_clk`` cycles (``QUIET_TIME`` + 7 where ``core_clk`` is less
+       than four times as fast as ``ring_clk``). A rise after a reset
+       that a ring reset overlaps, or around which ``QUIET_TIME`` was
+       written, is held to the wide bounds alone and the run prints that
+       the window was not checked. The power-on reset is always such a
+       case, because ``ring_rst_n`` rises after ``core_rst_n``.
      - 6
    * - Register ring
      - Every frame returns after the same number of ``ring_clk`` cycles,
@@ -846,7 +856,19 @@ The following points are not checked by any run:
 * ``REQUEST_OVERFLOWS`` across a core reset pulse with a flow past 256
   requests (``reset_counters`` uses bad queue numbers only),
 * partition reset delays of a core period or more, and gate-level runs of
-  ``reset_counters`` and ``reset_sweep``.
+  ``reset_counters`` and ``reset_sweep``,
+* the ``rob_ready`` window after the power-on reset, after a reset that a
+  ring reset overlaps and around a ``QUIET_TIME`` write (section 2), and a
+  core reset with ``ring_rst_n`` held low or ``ring_clk`` stopped, after
+  which the block must stay not ready,
+* the late bound of the ``rob_ready`` window at seed 1: a scratch copy
+  whose ``rob_ready`` rises one cycle late passes every reset run at seed
+  1 and fails ``reset_counters`` at seeds 3 to 6 and ``reset_sweep`` at
+  seed 3, because whether a rise falls on the last edge depends on the
+  clock phases (run ready-window-1),
+* status reads in the first two transfers after a core reset, which the
+  integration notes let show values from before the reset; the bench
+  reads status exactly only once traffic has stopped.
 
 The refill queue, the G1 mask of a port whose refill queue is full and
 the cancellation of refills in flight are driven only through patterns at
@@ -1494,6 +1516,17 @@ probe.
      - ``QUIET_TIME`` + 10 to + 33 cycles (``QUIET_TIME`` 40, 1,024
        resets). 324 cycles at 300 (321 on the RTL of commit 826754a), and
        158 cycles at 128 after a two-cycle reset.
+   * - ``rob_ready`` rise against the window from the last reset edge
+     - 522 windows checked in the twelve runs, the three reset runs and
+       seeds 1 to 8 of the six reset runs, and 512 more in
+       ``make reset-skew``, every rise from ``QUIET_TIME`` + 5 to + 29
+       edges (13 on the earliest edge, 6 on the latest). A scratch copy
+       of the RTL whose ring nodes flag their settings loaded before the
+       first transfer (``ring_node`` line 155, ``complete`` inverted)
+       rose on ``QUIET_TIME`` + 4 and failed ``core_reset``,
+       ``short_reset``, ``reset_counters``, ``reset_sweep`` and
+       ``reset_rows``, and ``make reset-skew`` 32 of 32; the bench
+       before the window passed all 15 runs on it (run ready-window-1).
 
 ``make reset-skew`` with seeds 1 to 16 took 410 s for 64 runs, of which
 the build took about 300 s and each run 1.3 to 2.3 s. With its default

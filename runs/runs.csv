@@ -166,3 +166,7 @@ ci-22,all,CI dry run,,,,,,,,,,,,"clean clone of b36839b with an empty HOME; .ci/
 model-4,model,pipeline model mutant post_ignores_spill_queue with a long limit,,,,,,,,,,,,"doc/models.rst section 5.1: make -C model mutant_post_ignores_spill_queue.result (6 threads, 3000 s limit): 6,647,597 states in 570 s, no check failed, cover 'refill queue full' not hit; the mutant survives"
 model-5,model,make -C model on the committed models (6 threads),,,,,,,,,,,,"make -C model BUILD=... THREADS=6 on 0cf76f3: request_grant PASS 4,066,288 states 105 s; scheduler_pipeline PASS 7,028,537 states 575 s (limit 1,200 s); mutants not rerun"
 model-6,model,pipeline model mutants on the spill-queue model,,,,,,,,,,,,"doc/models.rst section 7: make -C model -j 3 mutants (2 threads, 300 s; no_post_count, refill_starved and receiver_keeps_credits_live again at 3 threads, 1200 s): 30 of 31 stopped by their checks; no_post_count survives (7,005,455 states, 1,190 s, no check failed, one cover missed)"
+slice-24,rob_slice,A0 from an empty build folder with the gate swap stage's clock-path mend (commit 873ded9) and sign-off,37.5,,37.5,1.8,0,0,3103.1,,,,,"slice-24.rst: make -C flow final-rob_slice NUM_CORES=6 (route stage 1880 s, ECO stage 47 min with the same figures as slice-22, gate swap stage 16 min), make signoff-rob_slice JOBS=5 (700 s): SIGNOFF PASS, 28 checks; hold SS/TT/FF +19.4/+7.7/+1.8 ps, skew 77.5 ps; clock_path_slew on the ECO stage's result FAIL 4 pins at SS and FF (81.89 ps at eco_clock_split_0/A), after the gate swap stage PASS (73.36 ps at SS); one split buffer, two nets routed again (147, 122, 119, 0)"
+ready-window-1,rob_top,rob_ready rise window after core resets (bench of eb0f993),,,,,,,,,,,,"doc/verification.rst section 7.2: scratch Verilator builds of rob_tb; unchanged RTL: 12 design runs and 3 extra runs pass, seeds 1-8 of the 6 reset runs pass (522 windows, QUIET_TIME + 5 to + 29 edges), reset-skew 32 of 32; ring_node line 155 inverted (scratch copy): 5 of 15 runs fail (core_reset, short_reset, reset_counters, reset_sweep, reset_rows), reset-skew 0 of 32, old bench passes all 15; rob_ready one cycle late (ready_control, scratch copy): passes at seed 1, reset_counters fails at seeds 3-6; signoff run rob_top --only lock,design,bench on eb0f993: 16 of 16"
+ci-38,all,CI dry run,,,,,,,,,,,,"clean clone of 873ded9 with an empty HOME; .ci/run passed in 1879 s beside scheduler-23's ECO stage; bench/coverage/mutants of rob_scheduler, rob_slice and rob_top pass (top bench 16 of 16 with the rob_ready window), reset-skew 32 of 32, mutant proofs, clock-slew-test (both bad inputs fail as they must)"
+scheduler-23,rob_scheduler,A0 on c76b2f6 from an empty build folder (8 threads) with the gate swap stage's clock port buffer (3b3c2d1) and sign-off,0.07,,0.07,2.8,0,0,7326.8,,,,,"scheduler-23.rst: route stage 7765 s (detailed route 18558/3314/2698/74/6/6/0), ECO stage 2 h 4 min (routed -4.6/-5.6 ps, hold round 781/659/655/6/0), gate swap stage 51 min (port buffer and one slew_fix buffer, 570/508/507/0); clock_path_slew on the ECO stage's result FAIL 1 pin at SS (80.15 ps, eco_clock_split_0/A), after the gate swap stage PASS (74.56 ps); make signoff-rob_scheduler JOBS=10: SIGNOFF PASS, 28 checks, hold +19.0/+12.0/+2.8 ps, skew 70.0 ps, IR 0.874%, 24.1 mW, coverage 100%/100%, mutants 30 of 30 and 20 of 20"

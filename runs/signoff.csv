@@ -16,6 +16,10 @@ rob_scheduler,bench_few_deep_ports_egress_beats_per_cycle,4
 rob_scheduler,bench_few_deep_ports_grants_per_cycle,1
 rob_scheduler,bench_few_deep_sources_egress_beats_per_cycle,4
 rob_scheduler,bench_few_deep_sources_grants_per_cycle,1
+rob_scheduler,bench_held_queue_egress_beats_per_cycle,3.9
+rob_scheduler,bench_held_queue_grants_per_cycle,1
+rob_scheduler,bench_held_queue_random_egress_beats_per_cycle,3.8975
+rob_scheduler,bench_held_queue_random_grants_per_cycle,1
 rob_scheduler,bench_one_port_deep_egress_beats_per_cycle,4
 rob_scheduler,bench_one_port_deep_grants_per_cycle,1
 rob_scheduler,bench_one_port_grants_per_cycle,1
@@ -26,8 +30,8 @@ rob_scheduler,bench_one_port_spread_grants_per_cycle,1
 rob_scheduler,bench_other_queues_beats_per_cycle,3.914
 rob_scheduler,bench_other_slices_beats_per_cycle,1
 rob_scheduler,bench_refill_cancels_in_flight_estimate,112
-rob_scheduler,bench_refill_queue_full_cycles_estimate,48
-rob_scheduler,bench_refill_queue_peak_estimate,9
+rob_scheduler,bench_refill_queue_full_cycles_estimate,95
+rob_scheduler,bench_refill_queue_peak_estimate,15
 rob_scheduler,bench_release_latency_max,10
 rob_scheduler,bench_single_source_grants_per_cycle,1
 rob_scheduler,bench_slice0_beats_per_cycle,0.914
@@ -40,18 +44,18 @@ rob_scheduler,bench_stalled_slice2_cells,128
 rob_scheduler,bench_stalled_slice3_cells,128
 rob_scheduler,bench_starved_queue_slots_peak,32
 rob_scheduler,bench_throttle_peak,3
-rob_scheduler,cell_area_um2,7111.85
+rob_scheduler,cell_area_um2,7326.77
 rob_scheduler,core_area_um2,13122
 rob_scheduler,die_area_um2,13622.4
 rob_scheduler,excepted_endpoints,0
 rob_scheduler,exceptions,2
-rob_scheduler,hold_slack_ns,0.00377
+rob_scheduler,hold_slack_ns,0.002752
 rob_scheduler,period_ns,1.176
-rob_scheduler,power_mw,25.1853
-rob_scheduler,setup_slack_ns,0.005559
-rob_scheduler,synth_cells,44676
-rob_scheduler,timed_endpoints,20498
-rob_scheduler,wire_length_um,423638
+rob_scheduler,power_mw,24.0813
+rob_scheduler,setup_slack_ns,7.1e-05
+rob_scheduler,synth_cells,43645
+rob_scheduler,timed_endpoints,21650
+rob_scheduler,wire_length_um,421460
 rob_slice,bench_burst_grants_per_cycle,1
 rob_slice,bench_crc_errors,93
 rob_slice,bench_cycles,4706
@@ -69,6 +73,10 @@ rob_slice,bench_few_deep_ports_egress_beats_per_cycle,4
 rob_slice,bench_few_deep_ports_grants_per_cycle,1
 rob_slice,bench_few_deep_sources_egress_beats_per_cycle,4
 rob_slice,bench_few_deep_sources_grants_per_cycle,1
+rob_slice,bench_held_queue_egress_beats_per_cycle,3.9
+rob_slice,bench_held_queue_grants_per_cycle,1
+rob_slice,bench_held_queue_random_egress_beats_per_cycle,3.8975
+rob_slice,bench_held_queue_random_grants_per_cycle,1
 rob_slice,bench_one_port_deep_egress_beats_per_cycle,4
 rob_slice,bench_one_port_deep_grants_per_cycle,1
 rob_slice,bench_one_port_grants_per_cycle,1
@@ -79,8 +87,8 @@ rob_slice,bench_one_port_spread_grants_per_cycle,1
 rob_slice,bench_other_queues_beats_per_cycle,3.914
 rob_slice,bench_other_slices_beats_per_cycle,1
 rob_slice,bench_refill_cancels_in_flight_estimate,112
-rob_slice,bench_refill_queue_full_cycles_estimate,48
-rob_slice,bench_refill_queue_peak_estimate,9
+rob_slice,bench_refill_queue_full_cycles_estimate,95
+rob_slice,bench_refill_queue_peak_estimate,15
 rob_slice,bench_release_latency_max,10
 rob_slice,bench_single_source_grants_per_cycle,1
 rob_slice,bench_slice0_beats_per_cycle,0.914
@@ -93,18 +101,18 @@ rob_slice,bench_stalled_slice2_cells,128
 rob_slice,bench_stalled_slice3_cells,128
 rob_slice,bench_starved_queue_slots_peak,32
 rob_slice,bench_throttle_peak,3
-rob_slice,cell_area_um2,3102.71
+rob_slice,cell_area_um2,3103.15
 rob_slice,core_area_um2,12065.7
 rob_slice,die_area_um2,12547.3
 rob_slice,excepted_endpoints,0
 rob_slice,exceptions,2
-rob_slice,hold_slack_ns,0.00205
+rob_slice,hold_slack_ns,0.001758
 rob_slice,period_ns,1.176
-rob_slice,power_mw,57.0635
-rob_slice,setup_slack_ns,0.035838
+rob_slice,power_mw,57.0644
+rob_slice,setup_slack_ns,0.037506
 rob_slice,synth_cells,15197
 rob_slice,timed_endpoints,15574
-rob_slice,wire_length_um,159028
+rob_slice,wire_length_um,159048
 rob_slice_b0,bench_burst_grants_per_cycle,1
 rob_slice_b0,bench_crc_errors,89
 rob_slice_b0,bench_cycles,4694

@@ -37,34 +37,45 @@ of spills on one port held back the refills of deep flows being granted
 until they ran dry, 0.8750 grants per cycle (commit c76b2f6: spills wait
 in a queue per port behind refills, and a spill joins its flow's waiting
 entry). Every level is therefore laid out again. The slice's RTL is
-unchanged since b53844e; the scheduler of c76b2f6 is being laid out (run
-scheduler-22), and the top follows on its views. Figures below name their
-runs. This text was brought up to date at the commit that records runs
-held-queue-1, place-area-1, model-3, scheduler-21 and scheduler-22.
+unchanged since b53844e. Both partitions were rebuilt from an empty build
+folder (runs slice-24 and scheduler-23), with a new mend in the gate swap
+stage for clock-path slew, which sign-off does not judge (known issues
+below). The top has not been laid out on the present partitions. Figures
+below name their runs. This text was brought up to date at the commit
+that records runs slice-24, scheduler-23, ready-window-1 and ci-38.
 
 | Level | Verdict on the present RTL | Run | Commit |
 |---|---|---|---|
-| `rob_slice` | SIGNOFF PASS | layout slice-22 (slice RTL unchanged since b53844e); sign-off slice-23 (`make signoff-rob_slice JOBS=6`, 18 minutes) on the bench of ee7ec1a, before the pair load was added | ee7ec1a |
-| `rob_scheduler` | not signed off on the present RTL (c76b2f6): layout scheduler-22 through global route; its detailed route (18,558, 3,314, 2,698 markers after three passes) had not ended at landing. The RTL before the spill queue (9df723d): SIGNOFF PASS | scheduler-22 (`make -C flow final-rob_scheduler NUM_CORES=7`); layout scheduler-18 with the gate swap stage's slew mend (scheduler-21), sign-off scheduler-21 (`make signoff-rob_scheduler JOBS=7`, 19 minutes) | c76b2f6 (scheduler-22); 9df723d (RTL), 3263dda (layout), 390ab27 (sign-off) |
-| `rob_top` | not signed off: routed on the RTL before the spill queue, on the scheduler's views before its ECO stage; follows scheduler-22 | rob_top-22 (`make top JOBS=8`) | 189ca47 (layout) |
+| `rob_slice` | SIGNOFF PASS, and the own clock-path slew check passes | slice-24: layout from an empty build folder (`make -C flow final-rob_slice NUM_CORES=6`, slice RTL unchanged since b53844e), gate swap stage with the clock-path mend, sign-off (`make signoff-rob_slice JOBS=5`, 12 minutes); the gate swap stage of 3b3c2d1 gives the same database | 873ded9, 3b3c2d1 |
+| `rob_scheduler` | SIGNOFF PASS (setup +0.07 ps at SS), and the own clock-path slew check passes | scheduler-23: layout from an empty build folder (`make -C flow final-rob_scheduler NUM_CORES=8`), gate swap stage with the clock port buffer, sign-off (`make signoff-rob_scheduler JOBS=10`, 10 minutes) | c76b2f6 (RTL), 3b3c2d1 (flow) |
+| `rob_top` | not signed off: routed on the RTL before the spill queue, on the scheduler's views before its ECO stage; not laid out on the partitions of runs slice-24 and scheduler-23 | rob_top-22 (`make top JOBS=8`) | 189ca47 (layout) |
 | B0 of every level | deferred, not run on the present RTL | | |
 
-- `rob_slice` (runs slice-22 and slice-23): rebuilt from an empty
-  build folder at 6 threads, the flow gave the same figures as runs
-  slice-19 and slice-20: setup +35.8 ps at SS, hold +19.5 / +8.0 / +2.1
-  ps at SS / TT / FF, 15,197 synthesized cells, 3,102.7 um2 of cells,
-  57.1 mW, IR drop 0.995%, DRC, LVS and gate-level simulation passing.
-  Sign-off on the bench of ee7ec1a passes with coverage 100% of lines and
-  branches and mutants 30 of 30 and 18 of 20 (survivors
-  `release_arbiter` line 127 and `crc32_check` line 91, both proved
-  equivalent by `make mutant-proofs`, run crc-proof-1).
-- `rob_scheduler`, present RTL (runs held-queue-1, place-area-1 and
-  scheduler-22): the held-queue loads give a grant in every cycle at 8
+- `rob_slice` (run slice-24, `runs/slice-24.rst`): rebuilt from an
+  empty build folder at 6 threads, the route and ECO stages gave the
+  figures of run slice-22. The SDC limits clock paths to 80 ps, which the
+  timer leaves out of its slew checks, so sign-off passed four pins of
+  one gated tree's root net at up to 81.89 ps at SS (81.81 ps at FF).
+  The gate swap stage now splits such a net: one buffer halfway to its
+  four slow loads, two nets routed again. After it the worst clock-path
+  pin reads 73.36 / 72.34 / 70.06 ps at SS / FF / TT
+  (`scripts/measure/clock_path_slew.tcl`). Sign-off: SIGNOFF PASS, setup
+  +37.5 ps at SS, hold +19.4 / +7.7 / +1.8 ps at SS / TT / FF (+2.1 ps at
+  FF before the split), skew 77.5 ps, 15,197 synthesized cells, 3,103.1
+  um2 of cells, 57.1 mW, IR drop 0.994%, DRC, LVS and gate-level
+  simulation passing, coverage 100% of lines and branches, mutants 30 of
+  30 and 18 of 20 (survivors `release_arbiter` line 127 and
+  `crc32_check` line 91, both proved equivalent by `make mutant-proofs`,
+  run crc-proof-1).
+- `rob_scheduler`, present RTL (runs held-queue-1, place-area-1,
+  scheduler-22 and scheduler-23): the held-queue loads give a grant in every cycle at 8
   and 16 queues per slice (0.8750 in turn and 0.9500 to 0.9725 at random
   before), every other run passes, and the scheduler's bench, coverage
   (100% of lines, 99.2% of branches) and mutant checks pass with one
   survivor, which the exact counts at a flow's limit added to `refill`
-  kill in a scratch bench (sign-off's mutant check not rerun on them).
+  kill in a scratch bench. Sign-off scheduler-23 reran the mutant check
+  on the bench with them: 30 of 30 (one set aside) and 20 of 20, no
+  survivor.
   Synthesis 6,131.5 um2 against 6,134.1 before the change: the row maps'
   clock gates pay for the spill queue. Run scheduler-22 took run
   place-area-1's placement (53.28%, setup +21 ps); its tree step ended at
@@ -72,11 +83,18 @@ held-queue-1, place-area-1, model-3, scheduler-21 and scheduler-22.
   / 308.6 ps (least / mean / most). Global route: no overflow (M2
   70.9%, M3 69.0%), repair to -5.0 ps, and -23.0 ps in the stage's
   closing report on the G1 loop (`stage_valid` to `stage_source[0]`),
-  against +1.8 ps in scheduler-18; the ECO stage repairs such data
-  paths after the route. Its detailed route reached 2,698 markers after
-  three passes and had not ended at landing; the build keeps the
-  database through global route, so `make -C flow
-  final-rob_scheduler` starts again at the detailed route.
+  against +1.8 ps in scheduler-18. Run scheduler-23
+  (`runs/scheduler-23.rst`) rebuilt it from an empty build folder at 8
+  threads: detailed route clean after seven passes (79 minutes), ECO
+  stage 2 hours 4 minutes (routed -4.6 ps setup and -5.6 ps hold before
+  its hold round). On the ECO stage's result one clock-path pin reads
+  80.15 ps at SS, the input of the ECO's split buffer at the end of the
+  `core_clk` port's wire. The gate swap stage now puts a buffer at such
+  a port (74.56 ps after it). Sign-off: SIGNOFF PASS, setup +0.07 ps at
+  SS (no margin left), hold +19.0 / +12.0 / +2.8 ps at SS / TT / FF,
+  skew 70.0 ps, port skew 35.1 ps, clock slew 25.3 ps, IR drop 0.874%,
+  24.1 mW, 43,645 synthesized cells, 7,326.8 um2 of cells, coverage 100%
+  of lines and branches, mutants 30 of 30 and 20 of 20.
 - `rob_scheduler`, RTL before the spill queue (runs scheduler-18 to
   scheduler-21, `runs/scheduler-18_20.rst`): global route +1.8 ps after repair, no
   overflow; detailed route clean in 8 passes (2 hours 55 minutes, 20.5
@@ -109,8 +127,8 @@ held-queue-1, place-area-1, model-3, scheduler-21 and scheduler-22.
   scheduler's interface has not changed since): global route +2.0 ps
   after repair on `rob_ready`, no overflow; detailed route 8,754 to 0
   markers in 7 passes (1 hour 8 minutes, 17.5 GB). Its ECO stage was
-  stopped in its hold round and runs again
-  on the views of run scheduler-22, followed by sign-off. The last signed-off top, run rob_top-19 (SIGNOFF
+  stopped in its hold round; it is to run again on the views of runs
+  slice-24 and scheduler-23, followed by sign-off. The last signed-off top, run rob_top-19 (SIGNOFF
   PASS at commit e435fe5), is of the RTL before the mends of b53844e.
 - Testbench on the present RTL: the few-deep-flow loads (`few_deep`,
   `few_deep_half`, each with a four-source and a two-port variant, inside
@@ -164,33 +182,32 @@ following table gives the outlines.
 The following table gives each target against its measured figure on the
 present RTL. Where a level has not been signed off on it, the figure of
 its last sign-off on the earlier RTL is given and marked as such; those
-figures do not describe the present design. The scheduler's figures are
-of the RTL before the spill queue (9df723d), whose layout is signed off.
-Sign-off figures are in `runs/signoff.csv`, each level's rows from its
-last whole sign-off (`rob_slice` slice-23; `rob_scheduler` scheduler-21;
-`rob_top` rob_top-19, on the RTL before b53844e).
+figures do not describe the present design. Sign-off figures are in
+`runs/signoff.csv`, each level's rows from its last whole sign-off
+(`rob_slice` slice-24; `rob_scheduler` scheduler-23; `rob_top` rob_top-19,
+on the RTL before b53844e).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `core_clk` and `ring_clk` | 850 MHz (1.176 ns) and 200 MHz (5.0 ns) | sign-off clocks of every level at these periods; slice and scheduler met; top met on the earlier RTL only | slice-23; scheduler-21; rob_top-19 (earlier RTL) |
-| Scan shift | 100 MHz on every clock | shift mode met at SS, TT and FF: slice and scheduler; top on the earlier RTL only | slice-23; scheduler-21; rob_top-19 (earlier RTL) |
+| `core_clk` and `ring_clk` | 850 MHz (1.176 ns) and 200 MHz (5.0 ns) | sign-off clocks of every level at these periods; slice and scheduler met; top met on the earlier RTL only | slice-24; scheduler-23; rob_top-19 (earlier RTL) |
+| Scan shift | 100 MHz on every clock | shift mode met at SS, TT and FF: slice and scheduler; top on the earlier RTL only | slice-24; scheduler-23; rob_top-19 (earlier RTL) |
 | Input delay of cells, requests, `egr_ready` and `crd_*` | 470 ps | top's ports met on the earlier RTL only; present RTL not laid out at the top | rob_top-19 (earlier RTL) |
 | Output delay of egress | 530 ps | as above | rob_top-19 (earlier RTL) |
 | Output delay of grants and `rob_ready` | 590 ps | as above | rob_top-19 (earlier RTL) |
 | Register ring | 2.0 ns each way | as above | rob_top-19 (earlier RTL) |
-| Setup at SS, 5% OCV, 35 ps uncertainty | slack 0 or more | slice +35.8 ps; scheduler +5.6 ps (RTL before the spill queue); top not signed off on the present RTL | slice-23; scheduler-21 |
-| Hold at SS, TT and FF, 5 ps uncertainty | slack 0 or more | slice +19.5 / +8.0 / +2.1 ps; scheduler +23.8 / +12.5 / +3.8 ps (RTL before the spill queue) | slice-23; scheduler-21 |
+| Setup at SS, 5% OCV, 35 ps uncertainty | slack 0 or more | slice +37.5 ps; scheduler +0.07 ps; top not signed off on the present RTL | slice-24; scheduler-23 |
+| Hold at SS, TT and FF, 5 ps uncertainty | slack 0 or more | slice +19.4 / +7.7 / +1.8 ps; scheduler +19.0 / +12.0 / +2.8 ps | slice-24; scheduler-23 |
 | Insertion delay, skew, partition pins, flat timing | 600 ps; 100 ps; about 250 ps within 15 ps | not measured on the present RTL (flat skew 176.3 ps, a miss, on the earlier layouts) | measure-5 (earlier RTL) |
-| Max transition, signal and clock | 150 ps and 80 ps | slice and scheduler pass (scheduler clock slew 23.0 ps; its two pins at 180 ps in scheduler-19 mended by the gate swap stage's buffer) | slice-23; scheduler-21 |
-| Static IR drop | 3% per rail, 1.5% each level | slice 0.995%; scheduler 0.874% | slice-23; scheduler-21 |
-| Egress throughput | 870 Gb/s (3.99656 beats per cycle) | 3.9980 beats per cycle, 870.3 Gb/s (8 queues per slice, seed 1); at 16 queues per slice seed 3 misses, 3.9950 | bench run `workload` in slice-23; bench-rates-1 |
+| Max transition, signal and clock | 150 ps and 80 ps | signal: slice and scheduler pass at sign-off. Clock paths, which sign-off judges against 150 ps (known issues below): slice worst 73.36 ps at SS after the gate swap stage's clock mend, 81.89 ps before it; scheduler worst 74.56 ps after the gate swap stage's port buffer, 80.15 ps before it | slice-24; scheduler-23 |
+| Static IR drop | 3% per rail, 1.5% each level | slice 0.994%; scheduler 0.874% | slice-24; scheduler-23 |
+| Egress throughput | 870 Gb/s (3.99656 beats per cycle) | 3.9980 beats per cycle, 870.3 Gb/s (8 queues per slice, seed 1); at 16 queues per slice seed 3 misses, 3.9950 | bench run `workload` in slice-24; bench-rates-1 |
 | Grant rate, bursts, one port and a few deep flows | one per cycle | a grant in every cycle of each window: two-port burst, one-port requests, deep backlog, the one-port deep, mixed-row and spread loads, four deep flows granted in turn (backlog drained, and with requests on half the cycles), and four deep flows beside spills to a queue held at its cap (requests in turn and at random), at 8 and 16 queues per slice | bench run `burst` (scheduler bench on c76b2f6, held-queue-1); bench-rates-1; refill-early-1 |
-| Cell latency, last beat in to first beat out | 14 cycles | 10 cycles at most | bench run `workload` in slice-23 |
+| Cell latency, last beat in to first beat out | 14 cycles | 10 cycles at most | bench run `workload` in slice-24 |
 | Resets | any pulse resets the block; every register on the same edges | a grant in every cycle and no stuck source, queue or slot after short and long core resets with the partitions' reset 0 to 1.17 ns late, 32 of 32 runs | `make reset-skew` (run reset-skew-1) |
 | SLVT share, hold buffers, utilization, channels | 35%; under 10%; 54% slice, 52% scheduler; 12 um | scheduler before the spill queue: SLVT 21.07% of cells, hold buffers 2.32% of cell area, utilization 57.07%, a miss of the 52% target; present RTL 53.28% at placement, about 57.3% expected at the end, a miss; slice and top not measured on the present RTL | scheduler-18 (`scripts/measure/cell_shares.tcl`); place-area-1 |
 | Die aspect ratio | about 2.7:1 | 2.68:1 | rob_top-6 |
-| Routing, DRC, LVS | clean | slice and scheduler clean | slice-23; scheduler-21 |
-| Coverage | 90% of lines and branches | slice 100% and 100%; scheduler 100% and 99.2% on the present RTL | slice-23; held-queue-1 |
+| Routing, DRC, LVS | clean | slice and scheduler clean | slice-24; scheduler-23 |
+| Coverage | 90% of lines and branches | slice 100% and 100%; scheduler 100% and 100% | slice-24; scheduler-23 |
 | Scan shift through every chain | every chain delivers | not run on the present layouts | |
 
 ## Closed and open
@@ -245,6 +262,23 @@ Closed:
   on the ECO's first round to +5.6 ps at sign-off); its slew mend, a
   buffer at the driver of a dont_touch adder carry net, passes sign-off
   (run scheduler-21).
+- The `rob_ready` window after a core reset (`QUIET_TIME` + 5 to
+  `QUIET_TIME` + 4 core cycles plus 6 ring cycles after the last reset
+  edge, interface document section 6) is checked in every run after each
+  core reset that no ring reset overlaps. A ring node that flags its
+  settings loaded before the first transfer (`ring_node` line 155 with
+  `complete` inverted, a scratch copy) passed every CI run before it and
+  now fails `core_reset`, `short_reset`, `reset_counters`, `reset_sweep`,
+  `reset_rows` and `make reset-skew` (run ready-window-1).
+- Clock-path slew: `scripts/measure/clock_path_slew.tcl` (`make
+  measure-clock-slew`, part of `make measure`) holds every pin of every
+  clock network net against the SDC's 80 ps clock-path limit at SS, FF
+  and TT in both modes, where sign-off judges them against 150 ps. It
+  fails on the slice's ECO stage result (four pins, 81.89 ps) and on two
+  bad inputs in CI (`make clock-slew-test`). The gate swap stage mends
+  clock nets above 76 ps on the final extraction, by an SLVT driver or a
+  buffer halfway to the slow loads (run slice-24: 73.36 ps, sign-off
+  passes).
 - CI: `make test` leaves out the deferred B0 checks and adds
   `reset-skew` and `mutant-proofs`; the dry run ci-22 (clean clone of
   b36839b, empty HOME, the spill-queue RTL and the new loads and limit
@@ -256,8 +290,8 @@ Closed:
 
 Open:
 
-- `rob_scheduler` on the present RTL: layout scheduler-22 (global
-  route, detailed route, the ECO and gate swap stages), then sign-off.
+- Scheduler setup at SS stands at +0.07 ps (scheduler-23): a later
+  change to its layout has no margin.
 - Scheduler utilization: 57.07% at the end of scheduler-18 and 53.28%
   at placement on the present RTL against the requirement of 52%, with
   the outline fixed. Run place-area-1 finds the counter's field maps
@@ -273,8 +307,9 @@ Open:
   because at the model's size no grant empties a flow whose only excess
   is queued.
 - `rob_top` on the present RTL: placed and routed on the RTL before the
-  spill queue (run rob_top-22, interface unchanged); ECO stage on
-  scheduler-22's views, sign-off; then flat
+  spill queue (run rob_top-22, interface unchanged); ECO stage on the
+  views of runs slice-24 and scheduler-23, sign-off, its clock-path
+  slew; then flat
   timing and the clock window (a miss of 176.3 ps against 100 ps on the
   earlier layouts), scan shift, the four-state check on netlists and the
   hand-off.
@@ -288,8 +323,32 @@ Open:
 - The early refill's read budget is bounded by the queue fill at which
   it stops, not by a proof (scheduler document, section 6.4); the rate
   loads are the evidence.
+- The `rob_ready` window is not checked after the power-on reset, after
+  a reset that a ring reset overlaps or around a `QUIET_TIME` write, and
+  no run holds `ring_rst_n` low or stops `ring_clk` through a core
+  reset. The late bound fails a one-cycle-late scratch mutant only at
+  seeds 3 to 6, not at the sign-off seed (run ready-window-1).
 - B0 of every level (deferred), and the release.
 - One `make signoff` from a clean checkout.
+
+### Known issues
+
+Sign-off's electrical check does not show the items below: the timer
+leaves the SDC's `-clock_path` transition limit (80 ps) out of its slew
+checks and judges clock pins against the design's 150 ps. The own check
+`make measure-clock-slew` stands in for it. Each item has the name that a
+sign-off report would give it.
+
+| Item | Figure before the mend | State |
+|---|---|---|
+| `rob_slice:electrical:slew/func/SS` and `slew/shift/SS` | 4 pins over 80 ps, worst `eco_clock_split_0/A` 81.89 ps, `clkbuf_4_8__f_u_egress_port/g_entry[1].g_quarter[2].quarter_clk/A` 81.87 ps (ECO stage's result, run slice-24) | met: worst 73.36 ps (slice-24) |
+| `rob_slice:electrical:slew/func/FF` and `slew/shift/FF` | 4 pins over, worst 81.81 ps at `eco_clock_split_0/A` | met: worst 72.34 ps (slice-24) |
+| `rob_scheduler:electrical:slew/func/SS` and `slew/shift/SS` | 1 pin over, `eco_clock_split_0/A` 80.15 ps (ECO stage's result, run scheduler-23) | met: worst 74.56 ps (scheduler-23) |
+| `rob_top` clock paths | not measured: the top has not been laid out on these partitions | open |
+
+No item is a miss on the present partitions. The check covers only
+`make measure`'s final databases; CI runs it on two bad inputs alone
+(`make clock-slew-test`), since CI builds no clock tree.
 
 ## Tools
 
