@@ -17,6 +17,7 @@ help:
 	@echo "                   proofs (mutant-proofs); the clock-path slew check on bad inputs"
 	@echo "                   (clock-slew-test)"
 	@echo "make model         Murphi models (outside CI)"
+	@echo "make held-rows     held-row rate loads at 8 and 16 queues per slice (outside CI; fails on this RTL)"
 	@echo "make place-LEVEL   ORFS through detailed placement of one level"
 	@echo "make signoff       every level built, routed and signed off, then the own checks"
 
@@ -234,6 +235,35 @@ reset-skew-test:
 	else \
 	  echo "TEST PASS: reset-skew failed on the RTL of 826754a, as it must"; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Held-row rate loads (outside CI: a listed miss)
+# ----------------------------------------------------------------------------
+# Four deep flows of port 0 granted in turn while every request of the port
+# goes to 32 flows of two queues held at their cap, in turn (held_rows) and
+# at random (held_rows_random), at 8 and 16 queues per slice, each run on a
+# scratch bench build (scripts/held_rows.sh). The in-turn runs give fewer
+# than one grant per cycle on this RTL (README, known issues), so the target
+# fails and stays out of make test.
+HELD_ROWS_OUT  ?= build/held_rows
+HELD_ROWS_RUNS := 8:held_rows:1 8:held_rows:2 8:held_rows:3 \
+                  8:held_rows_random:1 8:held_rows_random:2 8:held_rows_random:3 8:held_rows_random:4 \
+                  16:held_rows:1 16:held_rows:2 16:held_rows_random:1 16:held_rows_random:2
+
+.PHONY: held-rows
+
+held-rows:
+	@mkdir -p $(HELD_ROWS_OUT); : > $(HELD_ROWS_OUT)/verdicts.txt; status=0; \
+	for run in $(HELD_ROWS_RUNS); do \
+	  queues=$${run%%:*}; rest=$${run#*:}; test=$${rest%%:*}; seed=$${rest#*:}; \
+	  if scripts/held_rows.sh $$queues $(HELD_ROWS_OUT)/q$$queues $$test $$seed \
+	       > $(HELD_ROWS_OUT)/$${test}_q$${queues}_seed_$$seed.txt 2>&1; then verdict=PASS; \
+	  else verdict=FAIL; status=1; fi; \
+	  figure=$$(grep -E "^FIGURE $${test}_grants_per_cycle " $(HELD_ROWS_OUT)/$${test}_q$${queues}_seed_$$seed.txt \
+	    | awk '{print $$3}'); \
+	  echo "$$verdict $$test seed $$seed, $$queues queues per slice: $${figure:-no figure} grants per cycle" \
+	    | tee -a $(HELD_ROWS_OUT)/verdicts.txt; \
+	done; exit $$status
 
 # ----------------------------------------------------------------------------
 # Equivalence proofs of surviving mutants

@@ -165,6 +165,20 @@ module rob_tb;
   localparam int     HELD_WINDOW        = 400;
   localparam int     HELD_DRAIN         = 6000;
 
+  // Held-row loads: port 0 source 7 holds one deep flow in each slice, at
+  // local queues 7, 4, 3 and 4. The held queues are local queue 7 of slice 2
+  // and local queue 1 of slice 1, and each of HELD_ROW_SOURCES has a flow to
+  // both. Source 7's held flows share counter rows with its deep flows of
+  // slices 1 and 2. Depth, flow limit, lead and window are the held-queue
+  // loads' own.
+  localparam int     HELD_ROW_FLOWS     = 32;
+  localparam int     HELD_ROW_SOURCES [HELD_ROW_FLOWS / 2] = '{12, 13, 5, 9, 3, 11, 0, 2,
+                                                               10, 7, 4, 8, 15, 6, 1, 14};
+  localparam int     HELD_ROW_QUEUES [2] = '{2 * QUEUES_PER_SLICE + 7, 1 * QUEUES_PER_SLICE + 1};
+  localparam int     HELD_ROW_DEEP_SOURCE = 7;
+  localparam int     HELD_ROW_DEEP_LOCAL [SLICES] = '{7, 4, 3, 4};
+  localparam int     HELD_ROW_BACKLOG   = 30;
+
   // Credit steps of credit_starve: nine cells a queue where the slice has the
   // slots for them. Each slice sends one beat a cycle, so the largest step
   // needs four cells of four beats from each of its queues, and the wait
@@ -304,6 +318,13 @@ module rob_tb;
   bit          held_random;
   int          held_turn;
   int          held_missed;
+
+  // Held-row loads
+  bit          held_row_feeding;
+  bit          held_row_random;
+  int          held_row_turn;
+  int          held_row_missed;
+  int          held_row_count;      // held flows in use, the first ones of the list
 
   // ==========================================================================
   // Sources
@@ -546,6 +567,37 @@ module rob_tb;
       end
     end
     held_missed++;
+  endfunction
+
+  // Held-row flows, numbered source first: queue 23 then queue 9 of each
+  // source in turn at 8 queues per slice
+  function automatic int held_row_source(int index);
+    return HELD_ROW_SOURCES[index / 2];
+  endfunction
+
+  function automatic int held_row_queue(int index);
+    return HELD_ROW_QUEUES[index % 2];
+  endfunction
+
+  function automatic int held_row_deep_queue(int slice);
+    return slice * QUEUES_PER_SLICE + HELD_ROW_DEEP_LOCAL[slice];
+  endfunction
+
+  // Next request of port 0 to a held-row flow, in turn or drawn. A flow
+  // past HELD_FLOW_LIMIT is passed over for the next one in turn.
+  function automatic void held_row_request();
+    int start;
+    start = held_row_random ? random_below(held_row_count) : held_row_turn;
+    for (int step = 0; step < held_row_count; step++) begin
+      int index;
+      index = (start + step) % held_row_count;
+      if (flow_ungranted(held_row_source(index), held_row_queue(index)) <= HELD_FLOW_LIMIT) begin
+        push_request(0, held_row_source(index), held_row_queue(index));
+        held_row_turn = (index + 1) % held_row_count;
+        return;
+      end
+    end
+    held_row_missed++;
   endfunction
 
   function automatic bit queue_open(int queue);
@@ -1693,6 +1745,9 @@ module rob_tb;
       end
       if (port == 0 && held_feeding && request_fifo[port].size() == 0) begin
         held_request();
+      end
+      if (port == 0 && held_row_feeding && request_fifo[port].size() == 0) begin
+        held_row_request();
       end
       if (request_fifo[port].size() > 0 && chance(send_percent[port])) begin
         request_t entry;
@@ -3583,10 +3638,35 @@ module rob_tb;
   // and must hold a grant in every cycle. At 8 queues per slice the deep
   // queues are 5, 15, 18 and 26 and the held queue is 27, at 16 they are
   // 5, 31, 34, 50 and 51.
+  // Window of the held-queue and held-row loads, once the held queues are
+  // at their cap and port 0 feeds the held flows: the grant rate over
+  // HELD_WINDOW cycles from HELD_LEAD cycles on, the egress rate, and each
+  // deep flow still deep after it, else the load is not the one asked for.
+  // late_before returns the late cells counted before the window.
+  task automatic held_window(string name, int deep_source, int deep_queues [SLICES],
+                             output int late_before);
+    wait_cycles(HELD_LEAD - 1);
+    open_window_now(HELD_WINDOW);
+    start_measure();
+    late_before = fabric_late;
+    wait_cycles(HELD_WINDOW);
+    measuring        = 1'b0;
+    held_feeding     = 1'b0;
+    held_row_feeding = 1'b0;
+    check_window(name);
+    figure($sformatf("%s_egress_beats_per_cycle", name), measured_rate(0, SLICES - 1), 1'b0);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      expect_true(flow_ungranted(deep_source, deep_queues[slice]) > HELD_DEEP_LEFT,
+                  $sformatf("%s: deep flow of queue %0d holds %0d requests after the window",
+                            name, deep_queues[slice], flow_ungranted(deep_source, deep_queues[slice])));
+    end
+  endtask
+
   task automatic held_queue_load(bit random_order, string name);
     longint grants_before;
     int     spare;
     int     late_before;
+    int     deep_queues [SLICES];
 
     // Receiver
     credit_withhold[HELD_QUEUE] = 1'b1;
@@ -3636,32 +3716,95 @@ module rob_tb;
     while (model.held_slots(HELD_QUEUE) < LOAD_SLOT_CAP) begin
       @(cycle_done);
     end
-    held_feeding = 1'b1;
-
-    // Window
-    wait_cycles(HELD_LEAD - 1);
-    open_window_now(HELD_WINDOW);
-    start_measure();
-    late_before = fabric_late;
-    wait_cycles(HELD_WINDOW);
-    measuring    = 1'b0;
-    held_feeding = 1'b0;
-    check_window(name);
-    figure($sformatf("%s_egress_beats_per_cycle", name), measured_rate(0, SLICES - 1), 1'b0);
-
-    // The deep flows must not have run dry inside the window, else the
-    // load is not the one asked for.
     for (int slice = 0; slice < SLICES; slice++) begin
-      expect_true(flow_ungranted(HELD_DEEP_SOURCE, held_deep_queue(slice)) > HELD_DEEP_LEFT,
-                  $sformatf("%s: deep flow of queue %0d holds %0d requests after the window",
-                            name, held_deep_queue(slice),
-                            flow_ungranted(HELD_DEEP_SOURCE, held_deep_queue(slice))));
+      deep_queues[slice] = held_deep_queue(slice);
     end
+    held_feeding = 1'b1;
+    held_window(name, HELD_DEEP_SOURCE, deep_queues, late_before);
     expect_true(held_missed == 0, $sformatf("%s: %0d cycles without an open held flow", name, held_missed));
     $display("%s: held queue %0d at its cap in cycle %0d, %0d cells sent after their 8th cycle (%0d in the window)",
              name, HELD_QUEUE, window_from - HELD_LEAD, fabric_late, fabric_late - late_before);
 
     // The held queue's cells leave once the drain returns its credits.
+    ring_wait();
+    drain(HELD_DRAIN);
+    write_setting(NODE_SCHEDULER, ADDRESS_THROTTLE, int'(THROTTLE_RESET));
+  endtask
+
+  // Held-row rate load (R1): the held-queue load with two held queues in
+  // other slices and 32 held flows. THROTTLE 255, HELD_CREDITS credits a
+  // queue and one more for each cell that leaves, none for the held queues,
+  // egr_ready high. Port 0 builds the backlog at SLOT_CAP 0, one request a
+  // cycle: HELD_DEPTH rounds of one request to each deep flow, the first
+  // HELD_ROW_BACKLOG rounds followed by one request to each held flow.
+  // SLOT_CAP is then 32, and once both held queues hold 32 slots port 0
+  // requests the held flows in every cycle, never the deep ones. Cells, the
+  // window and the drain are those of the held-queue load. At 8 queues per
+  // slice the deep queues are 7, 12, 19 and 28 and the held queues 23 and
+  // 9, at 16 they are 7, 20, 35 and 52, and 39 and 17.
+  task automatic held_row_load(bit random_order, string name);
+    longint grants_before;
+    int     late_before;
+    int     deep_queues [SLICES];
+
+    // Receiver
+    foreach (HELD_ROW_QUEUES[index]) begin
+      credit_withhold[HELD_ROW_QUEUES[index]] = 1'b1;
+    end
+    credits_to(HELD_CREDITS);
+    while (credits_queued() > 0) begin
+      @(cycle_done);
+    end
+    foreach (HELD_ROW_QUEUES[index]) begin
+      expect_true(model.spare_credits(HELD_ROW_QUEUES[index]) == 0,
+                  $sformatf("%s: held queue %0d holds %0d credits", name, HELD_ROW_QUEUES[index],
+                            model.spare_credits(HELD_ROW_QUEUES[index])));
+    end
+
+    // Settings
+    write_setting(NODE_SCHEDULER, ADDRESS_THROTTLE, FEW_THROTTLE);
+    write_setting(NODE_SCHEDULER, ADDRESS_SLOT_CAP, 0);
+    fabric_delay_max  = 0;
+    crc_error_percent = 0;
+    fabric_late       = 0;
+    held_row_random   = random_order;
+    held_row_turn     = 0;
+    held_row_missed   = 0;
+    grants_before     = grants_total;
+
+    // Backlog
+    for (int round = 0; round < HELD_DEPTH; round++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        push_request(0, HELD_ROW_DEEP_SOURCE, held_row_deep_queue(slice));
+      end
+      if (round < HELD_ROW_BACKLOG) begin
+        for (int index = 0; index < held_row_count; index++) begin
+          push_request(0, held_row_source(index), held_row_queue(index));
+        end
+      end
+    end
+    wait_requests_sent();
+    wait_cycles(10);
+    expect_true(grants_total == grants_before, $sformatf("%s: grant while SLOT_CAP is zero", name));
+
+    // Held queues to their cap
+    ring_write(NODE_SCHEDULER, ADDRESS_SLOT_CAP, LOAD_SLOT_CAP);
+    while (model.held_slots(HELD_ROW_QUEUES[0]) < LOAD_SLOT_CAP ||
+           model.held_slots(HELD_ROW_QUEUES[1]) < LOAD_SLOT_CAP) begin
+      @(cycle_done);
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      deep_queues[slice] = held_row_deep_queue(slice);
+    end
+    held_row_feeding = 1'b1;
+    held_window(name, HELD_ROW_DEEP_SOURCE, deep_queues, late_before);
+    expect_true(held_row_missed == 0,
+                $sformatf("%s: %0d cycles without an open held flow", name, held_row_missed));
+    $display("%s: held queues %0d and %0d at their cap in cycle %0d, %0d cells sent after their 8th cycle (%0d in the window)",
+             name, HELD_ROW_QUEUES[0], HELD_ROW_QUEUES[1], window_from - HELD_LEAD, fabric_late,
+             fabric_late - late_before);
+
+    // The held queues' cells leave once the drain returns their credits.
     ring_wait();
     drain(HELD_DRAIN);
     write_setting(NODE_SCHEDULER, ADDRESS_THROTTLE, int'(THROTTLE_RESET));
@@ -4415,6 +4558,15 @@ module rob_tb;
         end
         credit_withhold[HELD_QUEUE] = 1'b1;
       end
+      "held_rows",
+      "held_rows_random": begin
+        for (int queue = 0; queue < QUEUES; queue++) begin
+          credit_places[queue] = HELD_CREDITS;
+        end
+        foreach (HELD_ROW_QUEUES[index]) begin
+          credit_withhold[HELD_ROW_QUEUES[index]] = 1'b1;
+        end
+      end
       default: begin
       end
     endcase
@@ -4434,6 +4586,16 @@ module rob_tb;
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
+    end
+    // Held-row loads with fewer held flows: an even number from 4 to 32, so
+    // that each held queue gets its 32 slots from the backlog
+    if (!$value$plusargs("held_row_flows=%d", held_row_count)) begin
+      held_row_count = HELD_ROW_FLOWS;
+    end
+    if (held_row_count < 4 || held_row_count > HELD_ROW_FLOWS || held_row_count % 2 != 0) begin
+      $display("BENCH FAIL cycle 0: +held_row_flows=%0d is not an even number from 4 to %0d",
+               held_row_count, HELD_ROW_FLOWS);
+      $finish;
     end
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ longint'(seed);
     for (int index = 0; index < test_name.len(); index++) begin
@@ -4514,6 +4676,10 @@ module rob_tb;
     held_random           = 1'b0;
     held_turn             = 0;
     held_missed           = 0;
+    held_row_feeding      = 1'b0;
+    held_row_random       = 1'b0;
+    held_row_turn         = 0;
+    held_row_missed       = 0;
     fabric_late           = 0;
     cap_hold_until        = 0;
     throttle_hold_until   = 0;
@@ -4592,7 +4758,9 @@ module rob_tb;
       "few_deep",
       "few_deep_half",
       "held_queue",
-      "held_queue_random": run_limit = 12000;
+      "held_queue_random",
+      "held_rows",
+      "held_rows_random": run_limit = 12000;
       "slot_rewrite":   run_limit = 12000;
       // credit_starve goes through every queue in turn
       "credit_starve":  run_limit = 11000 * QUEUES_PER_SLICE / 8;
@@ -4630,6 +4798,8 @@ module rob_tb;
       "few_deep_half":  few_deep_loads(50, test_name);
       "held_queue":     held_queue_load(1'b0, test_name);
       "held_queue_random": held_queue_load(1'b1, test_name);
+      "held_rows":      held_row_load(1'b0, test_name);
+      "held_rows_random": held_row_load(1'b1, test_name);
       "crc_burst":      run_crc_burst();
       "ingress_errors": run_ingress_errors();
       "reset_sweep":    run_reset_sweep();
