@@ -255,6 +255,11 @@ throttled does not move the pointer.
 The scheduler sustains one grant per cycle with requests spread over both
 ports, while both ports present a request in every cycle, and while all
 requests come through one port, also when the flows are deep.
+With all requests on one port and a grant in every cycle, this holds
+while the port's requests do not go in turn to more flows that cannot be
+granted than its spill queue covers: 32 such flows in turn beside four
+deep flows give 0.7875 grants per cycle (design specification, section
+3.1).
 
 4. Cells
 ========

@@ -201,7 +201,11 @@ otherwise. So the spill queue never fills, the tail entry is always free,
 and it takes the flow of every request on its own clock gate. With the
 read budget of the design specification (section 3.1) used up by spills
 and refills together, refills first keeps the flows being granted from
-running dry, and joined spills need fewer reads than they carry pairs.
+running dry while the spills that refills push aside fit the queue, and
+joined spills need fewer reads than they carry pairs. A run of spills to
+more flows than that, each taking requests in turn without being granted,
+outlasts the queue, and the refills then wait until the run ends (section
+6.4).
 
 The refill queue holds eight entries in order of posting, and each entry
 keeps its flow. A request compares its flow with every entry and with the
@@ -620,6 +624,12 @@ check the grant rate and the counter pipeline.
        cap, in turn and at random (refills and spills share the read port
        at its budget)
      - the testbench's held-queue runs
+   * - Grant rate with four deep flows granted in turn while every
+       request of their port goes to 4 to 32 flows of two held queues, in
+       turn and at random
+     - the testbench's held-row runs, ``make held-rows`` (outside the
+       regular runs: the in-turn runs with 22, 30 and 32 flows fail,
+       section 6.4)
    * - Exact grants and overflows of flows given 255 to 260 requests on
        each port, and of a spill onto ``M`` = 253
      - ``refill``
@@ -640,9 +650,31 @@ The read budget of the design specification (section 3.1) bounds the
 spills and the refills that write into an empty ``L``. Early refills are
 bounded only by the queue fill at which they stop. Refills read ahead of
 spills while fewer than seven spill entries wait, and spills of a flow
-join one entry, but no bound is derived on how long the spill queue stays
-below seven under every load, nor on a refill's wait once it does. The
-grant rate is checked by the testbench's rate runs at 8 and 16 queues per
-slice, not by a proof. The pipeline model (Gerenuk-ROB Murphi models,
-section 3) checks the counts and the spill queue's order of reads at a
-reduced size, with flow 0 held at seven requests.
+join one entry.
+
+Runs of spills longer than the spill queue hold back refills. ``N`` flows
+that take a port's requests in turn and are never granted reach ``L`` = 3
+in the same round, and in every other round each of them spills once, one
+spill a cycle, so no spill joins another. At the one-port peak the refills
+of the flows being granted need every other read, so about ``N`` / 2 of a
+run's spills wait at its end, each of a different flow, less what the
+granted flows' ``L`` covers. The queue keeps seven before spills take
+every read. The in-turn held-row loads at 8 queues per slice give 0.9525,
+0.8925 and 0.7875 grants per cycle with 22, 30 and 32 flows, and a grant
+in every cycle with 4 to 20 and 24 to 28 (run held-rows-1). ``N`` is
+bounded only by the port's 512 flows (1,024 at 16 queues per slice), so
+no queue of fixed depth covers every load, and a deeper queue only moves
+the count at which refills wait. Keeping a waiting pair for any number of flows takes a bit
+beside each flow's ``L`` and the logic to find a marked flow again: the
+two ports' 1,024 bits at 8 queues per slice, as scan flops of 0.3645 um2,
+are 373 um2, about 3 points of the scheduler's utilization, which stands
+at 58.79% against the required 52% in a fixed outline (run measure-6). At
+16 queues per slice every row of both macros is in use, so the pairs
+cannot wait in the macros either. This mend is not made, and the in-turn
+held-row loads stay a listed miss.
+
+No bound is derived on a refill's wait under other loads. The grant rate
+is checked by the testbench's rate runs at 8 and 16 queues per slice, not
+by a proof. The pipeline model (Gerenuk-ROB Murphi models, section 3)
+checks the counts and the spill queue's order of reads at a reduced size,
+with flow 0 held at seven requests.

@@ -252,7 +252,27 @@ flows need fewer reads than they bring pairs. The budget bounds the reads
 that a load needs, and the order decides when they are made. Neither is
 proved to give a grant in every cycle. The testbench's rate runs check it
 at the peak, with the read port shared by refills of deep flows and spills
-to a queue held at its cap (section 3.2). A deep flow reads the macro only when a request finds ``L``
+to a queue held at its cap (section 3.2).
+
+The order covers a run of spills only as far as the spill queue holds the
+spills that refills push aside. Flows that take a port's requests in turn
+without being granted all reach ``L`` = 3 in the same round and then spill
+in a run of one spill a cycle, one to each flow, so no spill joins
+another's entry. While the refills of the flows being granted take every
+other read, about half of the run's spills must wait, and once seven
+entries wait the spills take every read until the run ends. With four
+deep flows granted in turn beside such flows (the testbench's held-row
+loads, 8 queues per slice, run held-rows-1), 4 to 20 flows in turn give a
+grant in every cycle, 22 give 0.9525 grants per cycle, 24 to 28 give one,
+30 give 0.8925 and 32 give 0.7875; drawn at random, 4 to 32 give a grant
+in every cycle. The number of such flows is bounded only by the port's
+512 flows (1,024 at 16 queues per slice), and keeping a waiting spill for
+each of them takes storage of about a bit per flow beside ``L``, which the
+scheduler's area does not allow (scheduler document, section 6.4). One
+grant per cycle at the one-port peak is therefore not held for every
+number of flows that take requests in turn without being granted.
+
+A deep flow reads the macro only when a request finds ``L``
 at 3 or a grant takes ``L`` to 1 or 0, so a load that keeps a port's
 flows deep does not by itself hold the read port near that bound. Flows
 of up to three requests never use the macro, and their grants post no

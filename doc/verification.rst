@@ -577,6 +577,24 @@ each deep flow must still hold more than 40 requests. Cells are sent as in
 the one-port loads, and the egress rate over the window and the cells sent
 late are printed.
 
+The held-row loads, ``+test=held_rows`` (requests in turn) and
+``+test=held_rows_random`` (drawn at random), are the held-queue load with
+32 held flows in two held queues, local queue 7 of slice 2 and local queue
+1 of slice 1 (queues 23 and 9 at 8 queues per slice, 39 and 17 at 16).
+Sources 12, 13, 5, 9, 3, 11, 0, 2, 10, 7, 4, 8, 15, 6, 1 and 14 each have
+a flow to both, taken in that order, the first held queue before the
+second. The deep flows are source 7's, of local queues 7, 4, 3 and 4 of
+slices 0 to 3 (queues 7, 12, 19 and 28 at 8 queues per slice, 7, 20, 35
+and 52 at 16), so source 7's held flows share counter rows with its deep
+flows of slices 1 and 2. The backlog is 250 rounds to the deep flows, the
+first 30 each followed by one request to each held flow. Both held queues
+get no credit, and the window opens 40 cycles after both reached 32
+slots. ``+held_row_flows=N`` (an even number from 4 to 32) keeps the
+first N held flows of that order. They run outside sign-off and CI, by
+``make held-rows`` on scratch builds (``scripts/held_rows.sh``) at 8 and
+16 queues per slice, because the in-turn load fails on this RTL (section
+7.5).
+
 3.4 Extra benches
 -----------------
 
@@ -710,6 +728,12 @@ other figures and their bars.
    * - ``burst``, ``held_queue`` and ``held_queue_random``
      - ``NAME_egress_beats_per_cycle`` for each held-queue load
      - none
+   * - ``held_rows`` and ``held_rows_random``
+     - ``NAME_grants_per_cycle``
+     - 1.0000
+   * - ``held_rows`` and ``held_rows_random``
+     - ``NAME_egress_beats_per_cycle``
+     - none
    * - ``refill``
      - ``refill_queue_peak_estimate``,
        ``refill_queue_full_cycles_estimate``,
@@ -750,9 +774,9 @@ requests may sit in a few flows.
    * - Few-deep loads
      - The 400 cycles from 40 cycles after the load's first grant (section
        3.2)
-   * - Held-queue loads
-     - The 400 cycles from 40 cycles after the held queue reached 32 slots
-       (section 3.3)
+   * - Held-queue and held-row loads
+     - The 400 cycles from 40 cycles after the held queue, or both held
+       queues, reached 32 slots (section 3.3)
    * - ``single_source_grants_per_cycle``
      - The 2 x ``QUEUES`` cycles from the first grant of the one-source
        round, which has two grants for every queue
@@ -1757,6 +1781,13 @@ where the two copies' trees over the same beat are one.
 
 The following misses stand:
 
+* ``held_rows`` (in turn, section 3.3) gives 0.7875 grants per cycle with
+  32 held flows at 8 and at 16 queues per slice, seeds 1 to 3 and 1 to 2,
+  and at 8 queues per slice 0.9525 with 22 flows and 0.8925 with 30 (run
+  held-rows-1). ``held_rows_random`` passes at 8 and 16 queues per slice.
+  Runs of spills to flows taken in turn outlast the scheduler's spill
+  queue (scheduler document, section 6.4). ``make held-rows`` fails for
+  this reason and is left out of CI.
 * ``workload`` at 16 queues per slice with seed 3, which is not in the
   bench's regular seeds, measures 3.9950 beats per cycle on the RTL of
   commit fb59b4a, with the same shortfall per slice as on that of commit

@@ -170,3 +170,4 @@ slice-24,rob_slice,A0 from an empty build folder with the gate swap stage's cloc
 ready-window-1,rob_top,rob_ready rise window after core resets (bench of eb0f993),,,,,,,,,,,,"doc/verification.rst section 7.2: scratch Verilator builds of rob_tb; unchanged RTL: 12 design runs and 3 extra runs pass, seeds 1-8 of the 6 reset runs pass (522 windows, QUIET_TIME + 5 to + 29 edges), reset-skew 32 of 32; ring_node line 155 inverted (scratch copy): 5 of 15 runs fail (core_reset, short_reset, reset_counters, reset_sweep, reset_rows), reset-skew 0 of 32, old bench passes all 15; rob_ready one cycle late (ready_control, scratch copy): passes at seed 1, reset_counters fails at seeds 3-6; signoff run rob_top --only lock,design,bench on eb0f993: 16 of 16"
 ci-38,all,CI dry run,,,,,,,,,,,,"clean clone of 873ded9 with an empty HOME; .ci/run passed in 1879 s beside scheduler-23's ECO stage; bench/coverage/mutants of rob_scheduler, rob_slice and rob_top pass (top bench 16 of 16 with the rob_ready window), reset-skew 32 of 32, mutant proofs, clock-slew-test (both bad inputs fail as they must)"
 scheduler-23,rob_scheduler,A0 on c76b2f6 from an empty build folder (8 threads) with the gate swap stage's clock port buffer (3b3c2d1) and sign-off,0.07,,0.07,2.8,0,0,7326.8,,,,,"scheduler-23.rst: route stage 7765 s (detailed route 18558/3314/2698/74/6/6/0), ECO stage 2 h 4 min (routed -4.6/-5.6 ps, hold round 781/659/655/6/0), gate swap stage 51 min (port buffer and one slew_fix buffer, 570/508/507/0); clock_path_slew on the ECO stage's result FAIL 1 pin at SS (80.15 ps, eco_clock_split_0/A), after the gate swap stage PASS (74.56 ps); make signoff-rob_scheduler JOBS=10: SIGNOFF PASS, 28 checks, hold +19.0/+12.0/+2.8 ps, skew 70.0 ps, IR 0.874%, 24.1 mW, coverage 100%/100%, mutants 30 of 30 and 20 of 20"
+held-rows-1,rob_top,held-row rate loads on the spill-queue RTL (make held-rows on 2380a12; scratch Verilator builds at 8 and 16 queues per slice),,,,,,,,,,,,"held-rows-1.rst: held_rows (32 flows in turn) 0.7875 at 8 (seeds 1-3) and 16 (seeds 1-2) queues per slice, FAIL; held_rows_random 1.0000 at 8 (seeds 1-4) and 16 (seeds 1-2); +held_row_flows at 8: 4-20 and 24-28 pass, 22 0.9525, 30 0.8925, 32 0.7875; held_queue, held_queue_random and burst pass at seed 1"
