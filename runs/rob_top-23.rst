@@ -1,0 +1,68 @@
+.. ===========================================================================
+.. rob_top-23.rst : the top on the present partitions, to detailed route
+.. ===========================================================================
+
+=====================================================================
+Run rob_top-23: rob_top placed and routed on the present partitions
+=====================================================================
+
+1. What was run
+===============
+
+``make top JOBS=8`` from an empty top build folder: the partitions' views
+(``scripts/top_views.sh``, one corner a session) from the latest database
+of each, then ``make -C flow top-final``. The slice's views came from its
+route stage's ``6_final`` (run slice-25, before its ECO stage), the
+scheduler's from its clock-tree database ``4_cts`` (run scheduler-24). The
+top's stages before its ECO stage read only the views' interface (cells,
+pins, arcs), which the later stages of a partition do not change
+(``scripts/flow_stamp.py``); its ECO stage times on the views' content and
+reruns when they change.
+
+2. Figures
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - Global placement
+     - 13 min 49 s at 8 threads
+   * - Global route
+     - no overflow (M2 27.3%, M3 10.6%), 512,872 um of wire, 34,849 nets;
+       repair: setup -15.6 ps on ``rob_ready`` before, +3.4 ps after (1
+       buffer); 109 hold buffers, hold +12.0 ps with the 12 ps margin
+   * - Detailed route
+     - 8,902 / 1,953 / 1,495 / 66 / 9 / 1 / 0 markers, 50 min 17 s, 17.8
+       GB
+   * - Clock window (tree stage, SS)
+     - 1,653 top registers at 462.2 to 526.9 ps (mean 489.7 ps);
+       partition clock pins 265.7 to 273.4 ps
+
+The finish stage wrote ``6_final.odb``, its netlist and SPEF, and stopped
+at the GDS merge, which needs the scheduler's final GDS. The ECO stage and
+sign-off were not run.
+
+3. Clock-path slew before the ECO stage
+=======================================
+
+``scripts/measure/clock_path_slew.tcl`` on the route stage's
+``6_final.odb`` and SPEF, mode func, with the views above:
+
+.. code-block:: text
+
+     SS 185.07 ps  clkbuf_leaf_17_ring_clk/A
+     SS 183.89 ps  clkbuf_leaf_2_ring_clk/A
+   FAIL clock_path_slew rob_top func SS: 9 of 2577 clock-path pins over 80 ps, worst 185.07 ps at clkbuf_leaf_17_ring_clk/A
+   FAIL clock_path_slew rob_top func FF: 9 of 2577 clock-path pins over 80 ps, worst 195.69 ps at clkbuf_leaf_17_ring_clk/A
+   FAIL clock_path_slew rob_top func TT: 9 of 2577 clock-path pins over 80 ps, worst 187.62 ps at clkbuf_leaf_17_ring_clk/A
+
+All nine are inputs of ``ring_clk`` leaf buffers. The ECO stage's clock
+split (loads above 75 ps at SS and 57 ps at TT get a buffer of their own)
+is the stage that takes such pins; in run rob_top-19 it split a
+``ring_clk`` leaf net the same way. Whether it brings these under 80 ps
+is open until the ECO stage runs.
+
+The routed picture is ``runs/rob_top_routed.png``
+(``flow/rob_top/save_routed_image.tcl``, supply nets hidden).
