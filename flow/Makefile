@@ -22,9 +22,12 @@ results = $(if $(2),$(2),$(BUILD))/$(1)/results/asap7/$(1)/base
 
 # A stage reruns when the content of its inputs changes, whatever their
 # dates (scripts/flow_stamp.py). $(1) level, $(2) ORFS targets, $(3) work.
+# The inputs are recorded also when ORFS stops, since the stages it ended
+# were run on them: without a record the next run goes by dates, and views
+# written again after a stop reran the top from synthesis (run rob_top-24).
 flow    = cd $(ROOT) && python3 scripts/flow_stamp.py check $(1) $(call results,$(1),$(3)) && \
-          $(call orfs,$(1),$(3)) $(2) && \
-          python3 scripts/flow_stamp.py record $(1) $(call results,$(1),$(3))
+          { $(call orfs,$(1),$(3)) $(2); status=$$?; \
+            python3 scripts/flow_stamp.py record $(1) $(call results,$(1),$(3)); exit $$status; }
 summary = $(BUILD)/$(1)/summary
 configs = flow/common.mk flow/$(1)/config.mk
 
@@ -162,8 +165,8 @@ TOP_REPORTS   := $(BUILD)/rob_top/reports/asap7/rob_top/$(TOP_VARIANT)
 TOP_STACK := ulimit -s 262144
 top_orfs = $(call orfs,rob_top) TOP_VIEWS_DIR=$(TOP_VIEWS_DIR) FLOW_VARIANT=$(TOP_VARIANT)
 top_flow = cd $(ROOT) && $(TOP_STACK) && python3 scripts/flow_stamp.py check rob_top $(TOP_RESULTS) && \
-           $(top_orfs) $(1) && \
-           python3 scripts/flow_stamp.py record rob_top $(TOP_RESULTS)
+           { $(top_orfs) $(1); status=$$?; \
+             python3 scripts/flow_stamp.py record rob_top $(TOP_RESULTS); exit $$status; }
 
 .PHONY: views views-scheduler views-slice synth-top top top-grt top-final report-top
 

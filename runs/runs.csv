@@ -174,3 +174,4 @@ held-rows-1,rob_top,held-row rate loads on the spill-queue RTL (make held-rows o
 slice-25,rob_slice,A0 rebuilt from an empty build folder on a new build machine (make -C flow final-rob_slice NUM_CORES=6 on a5320a7; flow of 3b3c2d1),,,,,0,,,,,53.63,23.91,"the figures of slice-24 at every stage: ECO stage before/after extracted setup 9.5 ps hold -10.9 ps then the touch-up round (37 cells); gate swap stage clock_slew_fix 81.89 ps taken back, one split buffer, slew_fix 2 nets routed again; cell shares (measure-6) utilization 53.63%, SLVT 23.91%, hold buffers 9.04%; sign-off not rerun"
 rob_top-23,rob_top,A0 of the present RTL on the present partitions' views to detailed route (make top JOBS=8 on a5320a7),3.4,0,3.4,12.0,0,0,,,,,,"rob_top-23.rst: views of slice-25 (route stage) and scheduler-24 (4_cts); global route no overflow, setup -15.6 -> +3.4 ps on rob_ready, 109 hold buffers; detailed route 8902/1953/1495/66/9/1/0 in 50 min, 17.8 GB; finish stopped at the GDS merge (scheduler's final GDS missing); clock_path_slew at route stage FAIL 9 ring_clk leaf inputs, 185.07 ps at SS; ECO stage and sign-off not run"
 measure-6,all,cell shares and utilization (make measure-cells MEASURE_THREADS=2),,,,,,,,,,,,"slice-25: utilization 53.63% (3156.7 um2 cells and taps over 12065.7 - 6179.7 um2), SLVT 23.91% of cells, hold buffers 9.04% of cell area, PASS; scheduler-23 (same measurement on the previous build machine): utilization 58.79% (7383.6 um2 over 13122.0 - 561.8 um2) FAIL against 52 +/- 1%, SLVT 19.26% (10,239 of 53,156), hold buffers 2.09% (1,552, 153.0 um2) PASS; top not measured on a final database"
+ci-41,all,CI dry run,,,,,,,,,,,,"clean clone of 90ec8b4 with an empty HOME; .ci/run passed in 2003 s beside the scheduler's detailed route (8 threads): design, bench, coverage (100% of lines and branches at every level) and mutants of rob_scheduler, rob_slice and rob_top pass; the slice to global placement, floorplan check, early checks, four-state check on RTL, reset-skew 32 of 32, mutant proofs and clock-slew-test pass"

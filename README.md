@@ -67,7 +67,7 @@ last whole sign-off (`rob_slice` slice-24, `rob_scheduler` scheduler-23,
 | Channels between partitions | 12 um | passed on the earlier layouts; the outlines are unchanged | measure-5 (earlier RTL) |
 | Die aspect ratio | about 2.7:1 | 2.68:1 | rob_top-6 |
 | Routing, DRC, LVS | clean | slice and scheduler clean; top not signed off on the present RTL | slice-24; scheduler-23; rob_top-19 (earlier RTL) |
-| Coverage | 90% of lines and branches | slice 100% and 100%; scheduler 100% and 100%; top bench in CI | slice-24; scheduler-23; rob_top-19 (earlier RTL) |
+| Coverage | 90% of lines and branches | 100% of lines and branches at every level, from the design bench alone | slice-24; scheduler-23; ci-41 (top, bench and coverage checks only) |
 | Scan shift through every chain | every chain delivers | not run on the present layouts (13 chains passed on rob_top-19) | scan-5 (earlier RTL) |
 
 ## Known issues
