@@ -171,7 +171,10 @@ ready-window-1,rob_top,rob_ready rise window after core resets (bench of eb0f993
 ci-38,all,CI dry run,,,,,,,,,,,,"clean clone of 873ded9 with an empty HOME; .ci/run passed in 1879 s beside scheduler-23's ECO stage; bench/coverage/mutants of rob_scheduler, rob_slice and rob_top pass (top bench 16 of 16 with the rob_ready window), reset-skew 32 of 32, mutant proofs, clock-slew-test (both bad inputs fail as they must)"
 scheduler-23,rob_scheduler,A0 on c76b2f6 from an empty build folder (8 threads) with the gate swap stage's clock port buffer (3b3c2d1) and sign-off,0.07,,0.07,2.8,0,0,7326.8,,,,,"scheduler-23.rst: route stage 7765 s (detailed route 18558/3314/2698/74/6/6/0), ECO stage 2 h 4 min (routed -4.6/-5.6 ps, hold round 781/659/655/6/0), gate swap stage 51 min (port buffer and one slew_fix buffer, 570/508/507/0); clock_path_slew on the ECO stage's result FAIL 1 pin at SS (80.15 ps, eco_clock_split_0/A), after the gate swap stage PASS (74.56 ps); make signoff-rob_scheduler JOBS=10: SIGNOFF PASS, 28 checks, hold +19.0/+12.0/+2.8 ps, skew 70.0 ps, IR 0.874%, 24.1 mW, coverage 100%/100%, mutants 30 of 30 and 20 of 20"
 held-rows-1,rob_top,held-row rate loads on the spill-queue RTL (make held-rows on 2380a12; scratch Verilator builds at 8 and 16 queues per slice),,,,,,,,,,,,"held-rows-1.rst: held_rows (32 flows in turn) 0.7875 at 8 (seeds 1-3) and 16 (seeds 1-2) queues per slice, FAIL; held_rows_random 1.0000 at 8 (seeds 1-4) and 16 (seeds 1-2); +held_row_flows at 8: 4-20 and 24-28 pass, 22 0.9525, 30 0.8925, 32 0.7875; held_queue, held_queue_random and burst pass at seed 1"
-slice-25,rob_slice,A0 rebuilt from an empty build folder on a new build machine (make -C flow final-rob_slice NUM_CORES=6 on a5320a7; flow of 3b3c2d1),,,,,0,,,,,53.63,23.91,"the figures of slice-24 at every stage: ECO stage before/after extracted setup 9.5 ps hold -10.9 ps then the touch-up round (37 cells); gate swap stage clock_slew_fix 81.89 ps taken back, one split buffer, slew_fix 2 nets routed again; cell shares (measure-6) utilization 53.63%, SLVT 23.91%, hold buffers 9.04%; sign-off not rerun"
-rob_top-23,rob_top,A0 of the present RTL on the present partitions' views to detailed route (make top JOBS=8 on a5320a7),3.4,0,3.4,12.0,0,0,,,,,,"rob_top-23.rst: views of slice-25 (route stage) and scheduler-24 (4_cts); global route no overflow, setup -15.6 -> +3.4 ps on rob_ready, 109 hold buffers; detailed route 8902/1953/1495/66/9/1/0 in 50 min, 17.8 GB; finish stopped at the GDS merge (scheduler's final GDS missing); clock_path_slew at route stage FAIL 9 ring_clk leaf inputs, 185.07 ps at SS; ECO stage and sign-off not run"
+slice-25,rob_slice,A0 rebuilt from an empty build folder on a new build machine (make -C flow final-rob_slice NUM_CORES=6 on a5320a7; flow of 3b3c2d1),,,,,0,,,,,53.63,23.91,"the figures of slice-24 at every stage: ECO stage before/after extracted setup 9.5 ps hold -10.9 ps then the touch-up round (37 cells); gate swap stage clock_slew_fix 81.89 ps taken back, one split buffer, slew_fix 2 nets routed again; cell shares (measure-6) utilization 53.63%, SLVT 23.91%, hold buffers 9.04%; make signoff-rob_slice JOBS=5 (06:59-07:15): SIGNOFF PASS, 28 checks, runs/signoff.csv unchanged (every figure that of slice-24)"
+rob_top-23,rob_top,A0 of the present RTL on the present partitions' views to detailed route (make top JOBS=8 on a5320a7),3.4,0,3.4,12.0,0,0,,,,,,"rob_top-23_24.rst: views of slice-25 (route stage) and scheduler-24 (4_cts); global route no overflow, setup -15.6 -> +3.4 ps on rob_ready, 109 hold buffers; detailed route 8902/1953/1495/66/9/1/0 in 50 min, 17.8 GB; finish stopped at the GDS merge (scheduler's final GDS missing); clock_path_slew at route stage FAIL 9 ring_clk leaf inputs, 185.07 ps at SS; ECO stage and sign-off not run"
 measure-6,all,cell shares and utilization (make measure-cells MEASURE_THREADS=2),,,,,,,,,,,,"slice-25: utilization 53.63% (3156.7 um2 cells and taps over 12065.7 - 6179.7 um2), SLVT 23.91% of cells, hold buffers 9.04% of cell area, PASS; scheduler-23 (same measurement on the previous build machine): utilization 58.79% (7383.6 um2 over 13122.0 - 561.8 um2) FAIL against 52 +/- 1%, SLVT 19.26% (10,239 of 53,156), hold buffers 2.09% (1,552, 153.0 um2) PASS; top not measured on a final database"
 ci-41,all,CI dry run,,,,,,,,,,,,"clean clone of 90ec8b4 with an empty HOME; .ci/run passed in 2003 s beside the scheduler's detailed route (8 threads): design, bench, coverage (100% of lines and branches at every level) and mutants of rob_scheduler, rob_slice and rob_top pass; the slice to global placement, floorplan check, early checks, four-state check on RTL, reset-skew 32 of 32, mutant proofs and clock-slew-test pass"
+ci-42,all,CI dry run,,,,,,,,,,,,"clean clone of 3825e0c (flow stamp recorded also when ORFS stops) with an empty HOME, at nice 15 beside the scheduler's ECO stage and the top's route (16 threads): .ci/run passed in 3629 s; bench, coverage and mutants of every level, early checks, reset-skew 32 of 32, mutant proofs and clock-slew-test pass"
+rob_top-24,rob_top,A0 of the present RTL from synthesis again on the views of slice-25 (final) and scheduler-24 (route stage) and its ECO stage (make -C flow top-final NUM_CORES=8 on 3825e0c),17.4,,17.4,1.2,0,,,,,,,"rob_top-23_24.rst: rerun from synthesis by dates (no input record after rob_top-23 stopped); global route repair -33.5 -> +4.0 ps; detailed route 8837/2041/1522/58/4/4/0 in 40 min, 17.5 GB; ECO stage: 6 ring_clk split buffers, 10 arcless output buffers, full route in guides, setup +18.3 hold +1.2 ps; hold round setup +17.4 hold +1.2 ps, touch-up for 1 slew miss still routing at landing; sign-off not run"
+scheduler-24,rob_scheduler,A0 rebuilt from an empty build folder on a new build machine (make -C flow final-rob_scheduler NUM_CORES=8 on a5320a7; RTL c76b2f6; flow of 3b3c2d1),,,,,0,,,,,,,"the figures of scheduler-23 where compared: detailed route 18558/3314/2698/74/6/6/0; ECO stage before setup -9.3 hold +0.3 ps, repairs to +6.0/+8.0, 10 clock buffers, routed -4.6/-5.6 ps, touch-up round 18 cells 36 nets; gate swap stage running at landing; sign-off not rerun"

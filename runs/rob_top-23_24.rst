@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. rob_top-23.rst : the top on the present partitions, to detailed route
+.. rob_top-23_24.rst : the top on the present partitions
 .. ===========================================================================
 
 =====================================================================
-Run rob_top-23: rob_top placed and routed on the present partitions
+Runs rob_top-23 and rob_top-24: rob_top on the present partitions
 =====================================================================
 
 1. What was run
@@ -66,3 +66,41 @@ is open until the ECO stage runs.
 
 The routed picture is ``runs/rob_top_routed.png``
 (``flow/rob_top/save_routed_image.tcl``, supply nets hidden).
+
+4. Run rob_top-24: from synthesis again, then the ECO stage
+==========================================================
+
+Once the scheduler's route stage had ended, its views were written again
+from its ``6_final`` (before its ECO stage) and ``make -C flow top-final
+NUM_CORES=8`` was started, to let the finish stage merge the GDS and the
+ECO stage run. rob_top-23's finish stage had stopped before
+``scripts/flow_stamp.py`` recorded the top's inputs, so the flow went by
+dates, and the new view files reran the top from synthesis. The flow now
+records the inputs also when ORFS stops (``flow/Makefile``, ``flow`` and
+``top_flow``), since the stages that ended ran on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - Global route repair
+     - setup -33.5 ps on ``rob_ready`` before, +4.0 ps after
+   * - Detailed route
+     - 8,837 / 2,041 / 1,522 / 58 / 4 / 4 / 0 markers, 39 min 42 s, 17.5 GB
+   * - ECO stage, first round (views of slice-25 final and scheduler-24's
+       route stage)
+     - before: setup +25.9 ps, hold -6.7 ps; repairs to +25.9 / +8.1 ps;
+       6 clock split buffers (``ring_clk`` nets ``clknet_1_0_0_ring_clk``
+       and ``clknet_1_1_0_ring_clk`` and two nets below them), 10 buffers
+       on partition outputs without a timing arc; every signal net routed
+       again in its guides; after: setup +18.3 ps, hold +1.2 ps
+   * - ECO hold round
+     - routed, extracted: setup +17.4 ps, hold +1.2 ps; touch-up round
+       for 1 slew miss (2 cells, 4 nets routed again), in its incremental
+       route at about 100 markers when the session ended
+
+The routed picture ``runs/rob_top_routed.png`` is of rob_top-24 before its
+ECO stage. Sign-off was not run. The ECO stage runs again on the views of
+the scheduler's final database (``make top``; the stage reruns on the
+views' content), then ``make signoff-rob_top JOBS=8``.

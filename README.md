@@ -9,7 +9,7 @@ It is built in ASAP7 at 850 MHz with OpenROAD-flow-scripts and the
 project's own Tcl hooks, as three hardened levels: `rob_scheduler`,
 `rob_slice` (placed four times) and `rob_top`, with 26 SRAM macros.
 
-![rob_top after detailed route, before its ECO stage, run rob_top-23 on the present partitions](runs/rob_top_routed.png)
+![rob_top after detailed route, before its ECO stage, run rob_top-24 on the present partitions](runs/rob_top_routed.png)
 
 The specification is in `doc/`: the design specification
 (`doc/specification.rst`), the interface with every port, register and
@@ -23,24 +23,26 @@ run named below has a row in `runs/runs.csv`, and most a record in
 
 ## Status
 
-This text is true of the commit that records runs slice-25, rob_top-23,
-measure-6 and held-rows-1, and gives the figures of the runs it names. The RTL is that of commit c76b2f6 (the slice's unchanged since
+This text is true of the commit that records runs slice-25, scheduler-24,
+rob_top-24, measure-6, held-rows-1 and ci-42, and gives the figures of the
+runs it names. The RTL is that of commit c76b2f6 (the slice's unchanged since
 b53844e); the flow's last change to the partitions is commit 3b3c2d1.
 
 | Level | Verdict | Run |
 |---|---|---|
-| `rob_slice` | SIGNOFF PASS; own clock-path slew check passes | slice-24 (`make -C flow final-rob_slice NUM_CORES=6`, `make signoff-rob_slice JOBS=5`) |
+| `rob_slice` | SIGNOFF PASS; own clock-path slew check passes | slice-24 (`make -C flow final-rob_slice NUM_CORES=6`, `make signoff-rob_slice JOBS=5`); slice-25, the same commands on a new build machine, gave every figure again |
 | `rob_scheduler` | SIGNOFF PASS, setup +0.07 ps at SS; own clock-path slew check passes; utilization 58.79%, a miss of 52% | scheduler-23 (`make -C flow final-rob_scheduler NUM_CORES=8`, `make signoff-rob_scheduler JOBS=10`); measure-6 |
-| `rob_top` | not signed off on the present RTL: placed and routed (detailed route clean) on the views of the present partitions, the slice's final and the scheduler's clock-tree database; its finish stage needs the scheduler's final GDS, then the ECO stage on the final views and sign-off. Last SIGNOFF PASS: rob_top-19, on the RTL before b53844e | rob_top-23 (`make top JOBS=8`) |
+| `rob_top` | not signed off on the present RTL: placed, routed (detailed route clean) and through the first round of its ECO stage (setup +18.3 ps, hold +1.2 ps) on the views of the slice's final and the scheduler's route-stage database; the ECO stage on the scheduler's final views and sign-off are not run. Last SIGNOFF PASS: rob_top-19, on the RTL before b53844e | rob_top-23, rob_top-24 (`make top JOBS=8`, `make -C flow top-final NUM_CORES=8`) |
 | B0 of every level | deferred, not run on this RTL | |
 
 The build machine was replaced, and both partitions were built again from
-an empty build folder at the same commits and thread counts: the slice
-(run slice-25) gave the figures of slice-24 at every stage (the ECO
-stage's clock split and the gate swap stage's split of the same 81.89 ps
-net, utilization 53.63%), and the scheduler (run scheduler-24) the same
-first detailed-route pass as scheduler-23 (18,558 markers); its route,
-ECO and gate swap stages were running at this commit.
+an empty build folder at the same commits and thread counts. The slice
+(run slice-25) gave the figures of slice-24 at every stage and at
+sign-off (SIGNOFF PASS, `runs/signoff.csv` unchanged). The scheduler (run
+scheduler-24) gave those of scheduler-23 through its route and ECO stages
+(detailed route 18,558 to 0 markers, ECO stage routed at -4.6 / -5.6 ps
+before its touch-up round); its gate swap stage was running when this
+text was written, and it has not been signed off again.
 
 ## Targets and measured results
 
@@ -53,10 +55,10 @@ last whole sign-off (`rob_slice` slice-24, `rob_scheduler` scheduler-23,
 | `core_clk` and `ring_clk` | 850 MHz (1.176 ns) and 200 MHz (5.0 ns) | sign-off clocks of every level at these periods; slice and scheduler met; top on the RTL before b53844e only | slice-24; scheduler-23; rob_top-19 (earlier RTL) |
 | Scan shift | 100 MHz on every clock | shift mode met at SS, TT and FF: slice and scheduler; top on the RTL before b53844e only | slice-24; scheduler-23; rob_top-19 (earlier RTL) |
 | Input delay of cells, requests, `egr_ready` and `crd_*`; output delay of egress; of grants and `rob_ready`; register ring | 470 ps; 530 ps; 590 ps; 2.0 ns each way | top ports met on the RTL before b53844e only | rob_top-19 (earlier RTL) |
-| Setup at SS, 5% OCV, 35 ps uncertainty | slack 0 or more | slice +37.5 ps; scheduler +0.07 ps; top +3.4 ps after global route repair, not signed off | slice-24; scheduler-23; rob_top-23 |
-| Hold at SS, TT and FF, 5 ps uncertainty | slack 0 or more | slice +19.4 / +7.7 / +1.8 ps; scheduler +19.0 / +12.0 / +2.8 ps; top not signed off on the present RTL | slice-24; scheduler-23; rob_top-19 (earlier RTL) |
+| Setup at SS, 5% OCV, 35 ps uncertainty | slack 0 or more | slice +37.5 ps; scheduler +0.07 ps; top +17.4 ps in its ECO stage's hold round on the views named above, not signed off | slice-24; scheduler-23; rob_top-24 |
+| Hold at SS, TT and FF, 5 ps uncertainty | slack 0 or more | slice +19.4 / +7.7 / +1.8 ps; scheduler +19.0 / +12.0 / +2.8 ps; top +1.2 ps at the ECO stage's own check, not signed off | slice-24; scheduler-23; rob_top-24 |
 | Insertion delay, skew, partition pins, flat timing | 600 ps; 100 ps; about 250 ps within 15 ps | not measured on the present partitions (flat skew 176.3 ps, a miss, on the earlier layouts) | measure-5 (earlier RTL) |
-| Max transition, signal and clock | 150 ps and 80 ps | signal: slice and scheduler pass at sign-off; clock paths (own check): slice 73.36 ps, scheduler 74.56 ps at SS; top 185.07 ps at SS before its ECO stage (known issues) | slice-24; scheduler-23; rob_top-23 |
+| Max transition, signal and clock | 150 ps and 80 ps | signal: slice and scheduler pass at sign-off; clock paths (own check): slice 73.36 ps, scheduler 74.56 ps at SS; top 185.07 ps at SS before its ECO stage, not measured after it (known issues) | slice-24; scheduler-23; rob_top-23 |
 | Static IR drop | 3% per rail, 1.5% each level | slice 0.994%; scheduler 0.874%; top not signed off on the present RTL | slice-24; scheduler-23; rob_top-19 (earlier RTL) |
 | Egress throughput | 870 Gb/s (3.99656 beats per cycle) | 3.9980 beats per cycle, 870.3 Gb/s (8 queues per slice, seed 1); at 16 queues per slice seeds 3 and 7 miss, 3.9950 and 3.9960 | bench run `workload` in slice-24; workload-q16-2 |
 | Grant rate | one per cycle | a grant in every cycle of each window of the two-port burst, one-port, deep backlog, one-port deep, mixed-row, spread, few-deep and held-queue loads at 8 and 16 queues per slice; **miss** in the in-turn held-row loads: 0.7875 with 32 held flows (8 and 16 queues per slice), 0.9525 with 22 and 0.8925 with 30 (8 queues per slice) | bench run `burst` in scheduler-23; refill-early-1; held-queue-1; held-rows-1 |
@@ -107,7 +109,7 @@ last whole sign-off (`rob_slice` slice-24, `rob_scheduler` scheduler-23,
 |---|---|---|
 | `rob_slice:electrical:slew/*/SS`, `/FF` | 4 pins, worst `eco_clock_split_0/A` 81.89 ps at SS, 81.81 ps at FF | 73.36 / 72.34 / 70.06 ps at SS / FF / TT (slice-24) |
 | `rob_scheduler:electrical:slew/*/SS` | 1 pin, `eco_clock_split_0/A` 80.15 ps | 74.56 ps at SS (scheduler-23) |
-| `rob_top` clock paths | | before its ECO stage 185.07 ps at SS on 9 `ring_clk` leaf-buffer inputs (rob_top-23, route stage; the ECO stage's clock split is to take them); not measured after an ECO stage |
+| `rob_top` clock paths | 9 `ring_clk` leaf-buffer inputs, worst 185.07 ps at SS (rob_top-23, route stage) | open: the ECO stage split those nets with 6 buffers (rob_top-24); not measured after it |
 
 - **Flat timing and the clock window** were last measured on the layouts
   of the RTL before b53844e (run measure-5): flat skew 176.3 ps against
