@@ -98,7 +98,7 @@ records the inputs also when ORFS stops (``flow/Makefile``, ``flow`` and
    * - ECO hold round
      - routed, extracted: setup +17.4 ps, hold +1.2 ps; touch-up round
        for 1 slew miss (2 cells, 4 nets routed again), in its incremental
-       route at about 100 markers when the session ended
+       route at about 100 markers when this record was written
 
 The routed picture ``runs/rob_top_routed.png`` is of rob_top-24 before its
 ECO stage. Sign-off was not run. The ECO stage runs again on the views of
