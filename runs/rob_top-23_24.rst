@@ -97,8 +97,12 @@ records the inputs also when ORFS stops (``flow/Makefile``, ``flow`` and
        again in its guides; after: setup +18.3 ps, hold +1.2 ps
    * - ECO hold round
      - routed, extracted: setup +17.4 ps, hold +1.2 ps; touch-up round
-       for 1 slew miss (2 cells, 4 nets routed again), in its incremental
-       route at about 100 markers when this record was written
+       for 1 slew miss (2 cells, 4 nets routed again); stage ended with
+       every net wired
+   * - Clock-path slew after the ECO stage (func mode, same views)
+     - PASS at SS / FF / TT: 0 of 2,591 pins over 80 ps, worst 68.60 ps
+       (``clkbuf_leaf_22_core_clk_regs/A``) / 68.47 / 65.88 ps; shift
+       mode not run
 
 The routed picture ``runs/rob_top_routed.png`` is of rob_top-24 before its
 ECO stage. Sign-off was not run. The ECO stage runs again on the views of

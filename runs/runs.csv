@@ -176,5 +176,5 @@ rob_top-23,rob_top,A0 of the present RTL on the present partitions' views to det
 measure-6,all,cell shares and utilization (make measure-cells MEASURE_THREADS=2),,,,,,,,,,,,"slice-25: utilization 53.63% (3156.7 um2 cells and taps over 12065.7 - 6179.7 um2), SLVT 23.91% of cells, hold buffers 9.04% of cell area, PASS; scheduler-23 (same measurement on the previous build machine): utilization 58.79% (7383.6 um2 over 13122.0 - 561.8 um2) FAIL against 52 +/- 1%, SLVT 19.26% (10,239 of 53,156), hold buffers 2.09% (1,552, 153.0 um2) PASS; top not measured on a final database"
 ci-41,all,CI dry run,,,,,,,,,,,,"clean clone of 90ec8b4 with an empty HOME; .ci/run passed in 2003 s beside the scheduler's detailed route (8 threads): design, bench, coverage (100% of lines and branches at every level) and mutants of rob_scheduler, rob_slice and rob_top pass; the slice to global placement, floorplan check, early checks, four-state check on RTL, reset-skew 32 of 32, mutant proofs and clock-slew-test pass"
 ci-42,all,CI dry run,,,,,,,,,,,,"clean clone of 3825e0c (flow stamp recorded also when ORFS stops) with an empty HOME, at nice 15 beside the scheduler's ECO stage and the top's route (16 threads): .ci/run passed in 3629 s; bench, coverage and mutants of every level, early checks, reset-skew 32 of 32, mutant proofs and clock-slew-test pass"
-rob_top-24,rob_top,A0 of the present RTL from synthesis again on the views of slice-25 (final) and scheduler-24 (route stage) and its ECO stage (make -C flow top-final NUM_CORES=8 on 3825e0c),17.4,,17.4,1.2,0,,,,,,,"rob_top-23_24.rst: rerun from synthesis by dates (no input record after rob_top-23 stopped); global route repair -33.5 -> +4.0 ps; detailed route 8837/2041/1522/58/4/4/0 in 40 min, 17.5 GB; ECO stage: 6 ring_clk split buffers, 10 arcless output buffers, full route in guides, setup +18.3 hold +1.2 ps; hold round setup +17.4 hold +1.2 ps, touch-up for 1 slew miss still routing at landing; sign-off not run"
+rob_top-24,rob_top,A0 of the present RTL from synthesis again on the views of slice-25 (final) and scheduler-24 (route stage) and its ECO stage (make -C flow top-final NUM_CORES=8 on 3825e0c),17.4,,17.4,1.2,0,,,,,,,"rob_top-23_24.rst: rerun from synthesis by dates (no input record after rob_top-23 stopped); global route repair -33.5 -> +4.0 ps; detailed route 8837/2041/1522/58/4/4/0 in 40 min, 17.5 GB; ECO stage: 6 ring_clk split buffers, 10 arcless output buffers, full route in guides, setup +18.3 hold +1.2 ps; hold round setup +17.4 hold +1.2 ps, touch-up for 1 slew miss (2 cells, 4 nets), stage ended; clock_path_slew func PASS, worst 68.60 ps at SS; sign-off not run"
 scheduler-24,rob_scheduler,A0 rebuilt from an empty build folder on a new build machine (make -C flow final-rob_scheduler NUM_CORES=8 on a5320a7; RTL c76b2f6; flow of 3b3c2d1),,,,,0,,,,,,,"the figures of scheduler-23 where compared: detailed route 18558/3314/2698/74/6/6/0; ECO stage before setup -9.3 hold +0.3 ps, repairs to +6.0/+8.0, 10 clock buffers, routed -4.6/-5.6 ps, touch-up round 18 cells 36 nets; gate swap stage running at landing; sign-off not rerun"

@@ -32,7 +32,7 @@ b53844e); the flow's last change to the partitions is commit 3b3c2d1.
 |---|---|---|
 | `rob_slice` | SIGNOFF PASS; own clock-path slew check passes | slice-24 (`make -C flow final-rob_slice NUM_CORES=6`, `make signoff-rob_slice JOBS=5`); slice-25, the same commands on a new build machine, gave every figure again |
 | `rob_scheduler` | SIGNOFF PASS, setup +0.07 ps at SS; own clock-path slew check passes; utilization 58.79%, a miss of 52% | scheduler-23 (`make -C flow final-rob_scheduler NUM_CORES=8`, `make signoff-rob_scheduler JOBS=10`); measure-6 |
-| `rob_top` | not signed off on the present RTL: placed, routed (detailed route clean) and through the first round of its ECO stage (setup +18.3 ps, hold +1.2 ps) on the views of the slice's final and the scheduler's route-stage database; the ECO stage on the scheduler's final views and sign-off are not run. Last SIGNOFF PASS: rob_top-19, on the RTL before b53844e | rob_top-23, rob_top-24 (`make top JOBS=8`, `make -C flow top-final NUM_CORES=8`) |
+| `rob_top` | not signed off on the present RTL: placed, routed (detailed route clean) and through its ECO stage (setup +17.4 ps, hold +1.2 ps) on the views of the slice's final and the scheduler's route-stage database; the ECO stage on the scheduler's final views and sign-off are not run. Last SIGNOFF PASS: rob_top-19, on the RTL before b53844e | rob_top-23, rob_top-24 (`make top JOBS=8`, `make -C flow top-final NUM_CORES=8`) |
 | B0 of every level | deferred, not run on this RTL | |
 
 The build machine was replaced, and both partitions were built again from
@@ -58,7 +58,7 @@ last whole sign-off (`rob_slice` slice-24, `rob_scheduler` scheduler-23,
 | Setup at SS, 5% OCV, 35 ps uncertainty | slack 0 or more | slice +37.5 ps; scheduler +0.07 ps; top +17.4 ps in its ECO stage's hold round on the views named above, not signed off | slice-24; scheduler-23; rob_top-24 |
 | Hold at SS, TT and FF, 5 ps uncertainty | slack 0 or more | slice +19.4 / +7.7 / +1.8 ps; scheduler +19.0 / +12.0 / +2.8 ps; top +1.2 ps at the ECO stage's own check, not signed off | slice-24; scheduler-23; rob_top-24 |
 | Insertion delay, skew, partition pins, flat timing | 600 ps; 100 ps; about 250 ps within 15 ps | not measured on the present partitions (flat skew 176.3 ps, a miss, on the earlier layouts) | measure-5 (earlier RTL) |
-| Max transition, signal and clock | 150 ps and 80 ps | signal: slice and scheduler pass at sign-off; clock paths (own check): slice 73.36 ps, scheduler 74.56 ps at SS; top 185.07 ps at SS before its ECO stage, not measured after it (known issues) | slice-24; scheduler-23; rob_top-23 |
+| Max transition, signal and clock | 150 ps and 80 ps | signal: slice and scheduler pass at sign-off; clock paths (own check): slice 73.36 ps, scheduler 74.56 ps at SS; top 68.60 ps at SS after its ECO stage (func mode, 185.07 ps before it; known issues) | slice-24; scheduler-23; rob_top-23, rob_top-24 |
 | Static IR drop | 3% per rail, 1.5% each level | slice 0.994%; scheduler 0.874%; top not signed off on the present RTL | slice-24; scheduler-23; rob_top-19 (earlier RTL) |
 | Egress throughput | 870 Gb/s (3.99656 beats per cycle) | 3.9980 beats per cycle, 870.3 Gb/s (8 queues per slice, seed 1); at 16 queues per slice seeds 3 and 7 miss, 3.9950 and 3.9960 | bench run `workload` in slice-24; workload-q16-2 |
 | Grant rate | one per cycle | a grant in every cycle of each window of the two-port burst, one-port, deep backlog, one-port deep, mixed-row, spread, few-deep and held-queue loads at 8 and 16 queues per slice; **miss** in the in-turn held-row loads: 0.7875 with 32 held flows (8 and 16 queues per slice), 0.9525 with 22 and 0.8925 with 30 (8 queues per slice) | bench run `burst` in scheduler-23; refill-early-1; held-queue-1; held-rows-1 |
@@ -109,7 +109,7 @@ last whole sign-off (`rob_slice` slice-24, `rob_scheduler` scheduler-23,
 |---|---|---|
 | `rob_slice:electrical:slew/*/SS`, `/FF` | 4 pins, worst `eco_clock_split_0/A` 81.89 ps at SS, 81.81 ps at FF | 73.36 / 72.34 / 70.06 ps at SS / FF / TT (slice-24) |
 | `rob_scheduler:electrical:slew/*/SS` | 1 pin, `eco_clock_split_0/A` 80.15 ps | 74.56 ps at SS (scheduler-23) |
-| `rob_top` clock paths | 9 `ring_clk` leaf-buffer inputs, worst 185.07 ps at SS (rob_top-23, route stage) | open: the ECO stage split those nets with 6 buffers (rob_top-24); not measured after it |
+| `rob_top` clock paths | 9 `ring_clk` leaf-buffer inputs, worst 185.07 ps at SS (rob_top-23, route stage) | after the ECO stage's 6 split buffers, func mode: 68.60 / 68.47 / 65.88 ps at SS / FF / TT, 0 of 2,591 pins over 80 ps (rob_top-24, on the views named in the status; shift mode not measured) |
 
 - **Flat timing and the clock window** were last measured on the layouts
   of the RTL before b53844e (run measure-5): flat skew 176.3 ps against
